@@ -292,17 +292,12 @@ class Lane:
 
     def match(self, up, down):
         window = self.registers.continuity_window
-        best, best_distance = -1, 0
         for slot, entry in enumerate(self.slots):
             if entry is None:
                 continue
-            up_distance = abs(up - entry.up_position)
-            down_distance = abs(down - entry.down_position)
-            if up_distance > window or down_distance > window:
-                continue
-            if best < 0 or up_distance + down_distance < best_distance:
-                best, best_distance = slot, up_distance + down_distance
-        return best
+            if abs(up - entry.up_position) <= window and abs(down - entry.down_position) <= window:
+                return slot
+        return -1
 
     def evaluate(self, up_peak, down_peak, up, down):
         registers = self.registers

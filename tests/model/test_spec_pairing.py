@@ -248,6 +248,46 @@ def test_track_check_fails_without_fold_evidence():
         check_resolution(emitted, 2)
 
 
+# history slots
+
+def continued_slot(own, left, up=bins(40)[0], down=bins(44)[0]):
+    arbiter = pairing.Arbiter(spec_registers())
+    arbiter.history[2] = [pairing.HistoryEntry(u, d, DIRECT, True) for u, d in own]
+    arbiter.history[1] = [pairing.HistoryEntry(u, d, DIRECT, True) for u, d in left]
+    out = run(arbiter, {2: ([(up, 300)], [(down, 300)], None, None)})
+    assert len(out[2]) == 1
+    return out[2][0].match
+
+
+def check_lowest_slot(match):
+    up, down = bins(40)[0], bins(44)[0]
+    assert match(own=[(up + 60, down + 60), (up + 1, down)], left=[]) == 0
+    assert match(own=[(up + 60, down - 60)], left=[(up, down)]) == 0
+    assert match(own=[(up + 65, down)], left=[(up + 30, down + 30), (up, down)]) == 8
+    assert match(own=[(up + 65, down)], left=[(up + 65, down)]) == -1
+
+
+def test_lowest_slot_in_the_window_is_continued():
+    check_lowest_slot(continued_slot)
+
+
+def test_slot_check_fails_on_nearest_slot(monkeypatch):
+    def nearest(self, up, down):
+        window = self.registers.continuity_window
+        best, best_distance = -1, 0
+        for slot, entry in enumerate(self.slots):
+            if entry is None:
+                continue
+            up_distance, down_distance = abs(up - entry.up_position), abs(down - entry.down_position)
+            if up_distance <= window and down_distance <= window and (best < 0 or up_distance + down_distance < best_distance):
+                best, best_distance = slot, up_distance + down_distance
+        return best
+
+    monkeypatch.setattr(pairing.Lane, "match", nearest)
+    with pytest.raises(AssertionError):
+        check_lowest_slot(continued_slot)
+
+
 # near-fold recovery
 
 def near_fold_receding():
