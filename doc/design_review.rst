@@ -5,7 +5,9 @@ The architecture was reviewed before design work against the requirements,
 by working concrete cases through it and recomputing its budgets. Each row
 below is one fault with the case that shows it. Rows 1 to 11 are the faults
 found in that review and rows A to D are cases found afterwards in the plan
-itself. High means wrong or missing points, a hang or a broken limit in
+itself. Row E is a change of the architecture made during implementation,
+and the rows after it are the faults found when that change was reviewed in
+the same way. High means wrong or missing points, a hang or a broken limit in
 normal operation. Medium means an error in a limited case or one that is
 flagged. Low means a budget or placement that could not be built as planned.
 
@@ -221,3 +223,23 @@ A row stays open until the test or run named in it has landed and passes.
        30 to 35 us
      - test passes (framer model tests, frame testbench on both sides of
        the limit, system run 1 mac_pause)
+   * - E
+     - Built as rows 1 and 2 ask (one lane per beam, four lanes of an
+       arbiter in parallel, 24 slots searched for the nearest one in every
+       pair), one arbiter takes 69,419 logic cells and 34,090 flip-flops.
+       Both arbiters beside the other units, which take 57,323 cells and
+       60,169 flip-flops, need 196,161 cells on a device of 83,640.
+     - low
+     - Each arbiter has two engines and each engine serves two beams in
+       turn, costing the second beam while the first is walked. A pair
+       continues the lowest history slot inside the window, which needs one
+       window test per peak and slot instead of a sum and minimum per pair
+       and slot (same pair records on every pixel of the committed scenes).
+       Lists, tables, history and pair records are kept in distributed RAM.
+       The pairing budget becomes 500 pt_clk cycles, which puts the latency
+       at 33.50 us at grade 8 and 38.05 us at grade 7.
+     - pairing unit testbench (worst case against 500 cycles), engine
+       testbench, out-of-context runs of the engine and the arbiter, the
+       whole-design pack and place and route with the arbiters, max_load
+       latency in the top-level testbench
+     - open

@@ -103,11 +103,10 @@ The engine must finish 1,024 cycles within a chirp and the sample FIFO must
 drain at more than 80 M entries/s, so dp_clk must exceed 80 MHz. The latency
 gives the tighter bound. The stages that do not scale with these clocks
 take 10.74 us (capture 0.3, crossing 0.5, frame start 1.0 and transmission
-8.94), and the rest take 1,664 dp_clk and 660 pt_clk cycles. With pt_clk at
-0.75 of dp_clk this is 2,544 dp_clk cycle times, so the 40 us limit needs
-dp_clk of at least 86.9 MHz. At 90 MHz the total would be 39.0 us, which
-leaves no margin. dp_clk is therefore 100 MHz and pt_clk 75 MHz, which gives
-36.2 us and 1,280 cycles per chirp.
+8.94), and the rest take 1,664 dp_clk and 800 pt_clk cycles. With pt_clk at
+0.75 of dp_clk this is 2,731 dp_clk cycle times, so the 40 us limit needs
+dp_clk of at least 93.3 MHz. dp_clk is therefore 100 MHz and pt_clk 75 MHz,
+which gives 38.1 us and 1,280 cycles per chirp.
 
 Note that at 100 MHz the chirp stream carries on average four samples in
 five cycles.

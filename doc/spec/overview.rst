@@ -54,7 +54,7 @@ are shared.
    * - Pairing arbiter
      - 2
      - pt_clk
-     - beams 0 to 3 and beams 4 to 7, one lane per beam, cross-beam claims
+     - beams 0 to 3 and beams 4 to 7, two engines of two beams each, cross-beam claims
    * - Solve
      - 1
      - pt_clk

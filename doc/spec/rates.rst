@@ -123,18 +123,20 @@ first. This wait is part of the crossing stage in the latency budget.
 
 The pixel record FIFO beside it holds four records of 192 bits. A record is
 written when both sides have ended the pixel and is released when the framer
-closes that pixel's frame, about 23 us later at grade 8 and 27 us at grade 7
+closes that pixel's frame, about 25 us later at grade 8 and 29 us at grade 7
 (the stages from the engine to the frame). With a pixel every 25.6 us at
 most two records wait, and two entries are spare.
 
 Pairing and solve
 -----------------
 
-The pairing budget is 360 pt_clk cycles per pixel for all lanes, from the
-last down-chirp list of the pixel to the last pair out. The architecture
-estimate for a lane is 64 cycles of costing, up to 130 of ranking, 64 of
-walking and about 80 for the recovery passes and claims, 338 cycles. The
-pairing section gives the count of its own design against the same budget.
+The pairing budget is 500 pt_clk cycles per pixel, from the last down-chirp
+list of the pixel to the last pair out. The architecture gave 360 cycles to
+one lane per beam with the four lanes of an arbiter in parallel. Built that
+way, one arbiter needs about 69,000 logic cells, so the two do not fit beside
+the rest of the design. Each arbiter therefore has two engines, and each
+engine serves two beams in turn (design review row E). The pairing section
+gives the count of its design against this budget.
 
 The solve accepts one point every two pt_clk cycles. A pixel has at most 64
 points (eight per beam), which take 128 cycles to issue. The budget for the
@@ -211,9 +213,9 @@ because each waits for the whole down chirp of the pixel.
      - 0.5 us
      - 0.5 us
    * - Claims and pairing
-     - 360 pt_clk
-     - 4.0 us
-     - 4.8 us
+     - 500 pt_clk
+     - 5.6 us
+     - 6.7 us
    * - Solve and calibration of 64 points
      - 300 pt_clk
      - 3.3 us
@@ -228,8 +230,8 @@ because each waits for the whole down chirp of the pixel.
      - 8.9 us
    * - Total
      -
-     - 31.8 us
-     - 36.1 us
+     - 33.4 us
+     - 38.0 us
 
 The crossing stage holds when the pixel offsets of the two sides differ by
 at most 24 samples (0.3 us), because the arbiters wait for the lists of both
@@ -340,10 +342,10 @@ recorded here.
      - 113.1 Mb/s on the link, 80.0 Mb/s of point records
      - Output bandwidth
    * - Latency at grade 8
-     - 31.8 us
-     - 31.94 us without rounding the stages
+     - 33.4 us
+     - 33.50 us without rounding the stages
      - Latency
    * - Latency at grade 7
-     - about 36.1 us
-     - 36.18 us without rounding the stages
+     - about 38.0 us
+     - 38.05 us without rounding the stages
      - Latency

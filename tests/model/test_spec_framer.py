@@ -314,7 +314,7 @@ def test_start_rule_counts_transmission_time():
     assert framer.may_start(age_35us, 0, 82 + 16 * 16, LIMIT) == rule(age_35us, 350)
 
 
-@pytest.mark.parametrize("start_us, sent", [(22.9, True), (30.0, True), (30.9, True), (35.0, False)])
+@pytest.mark.parametrize("start_us, sent", [(24.5, True), (30.0, True), (30.9, True), (35.0, False)])
 def test_stall_table(start_us, sent):
     age = int(start_us * 1e-6 * DP_HZ)
     assert framer.may_start(age, 0, 82 + 64 * 16, LIMIT) is sent
