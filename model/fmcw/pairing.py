@@ -292,12 +292,17 @@ class Lane:
 
     def match(self, up, down):
         window = self.registers.continuity_window
+        found = []
         for slot, entry in enumerate(self.slots):
             if entry is None:
                 continue
-            if abs(up - entry.up_position) <= window and abs(down - entry.down_position) <= window:
-                return slot
-        return -1
+            up_distance = abs(up - entry.up_position)
+            down_distance = abs(down - entry.down_position)
+            if up_distance <= window and down_distance <= window:
+                found.append((up_distance + down_distance, slot))
+                if len(found) == 2:
+                    break
+        return min(found)[1] if found else -1
 
     def evaluate(self, up_peak, down_peak, up, down):
         registers = self.registers

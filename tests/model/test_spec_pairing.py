@@ -259,33 +259,72 @@ def continued_slot(own, left, up=bins(40)[0], down=bins(44)[0]):
     return out[2][0].match
 
 
-def check_lowest_slot(match):
+def check_slot_rule(match):
     up, down = bins(40)[0], bins(44)[0]
-    assert match(own=[(up + 60, down + 60), (up + 1, down)], left=[]) == 0
-    assert match(own=[(up + 60, down - 60)], left=[(up, down)]) == 0
-    assert match(own=[(up + 65, down)], left=[(up + 30, down + 30), (up, down)]) == 8
+    assert match(own=[(up + 60, down + 60), (up + 1, down)], left=[]) == 1
+    assert match(own=[(up + 30, down), (up + 30, down)], left=[]) == 0
+    assert match(own=[(up + 60, down - 60)], left=[(up, down)]) == 8
+    assert match(own=[(up + 60, down), (up + 50, down)], left=[(up, down)]) == 1
+    assert match(own=[(up + 65, down)], left=[(up + 30, down + 30), (up, down)]) == 9
     assert match(own=[(up + 65, down)], left=[(up + 65, down)]) == -1
 
 
-def test_lowest_slot_in_the_window_is_continued():
-    check_lowest_slot(continued_slot)
+def pixel_with_history(own, left, right, ups, downs, beam=2):
+    arbiter = pairing.Arbiter(spec_registers())
+    for source, entries in ((beam, own), (beam - 1, left), (beam + 1, right)):
+        arbiter.history[source] = [pairing.HistoryEntry(u, d, reading, True) for u, d, reading in entries]
+    out = run(arbiter, {beam: (ups, downs, None, None)})
+    return sorted((p.up_position, p.down_position, p.reading, bool(p.shared)) for p in out[beam])
 
 
-def test_slot_check_fails_on_nearest_slot(monkeypatch):
-    def nearest(self, up, down):
-        window = self.registers.continuity_window
-        best, best_distance = -1, 0
-        for slot, entry in enumerate(self.slots):
-            if entry is None:
-                continue
-            up_distance, down_distance = abs(up - entry.up_position), abs(down - entry.down_position)
-            if up_distance <= window and down_distance <= window and (best < 0 or up_distance + down_distance < best_distance):
-                best, best_distance = slot, up_distance + down_distance
-        return best
+# three geometries where the lowest matching slot is another return's track
+def check_close_returns(pixel):
+    merged_down = pixel(own=[(1004, 2000, DIRECT), (1100, 2000, DIRECT)], left=[], right=[],
+                        ups=[(944, 300), (1064, 300)], downs=[(2000, 300)])
+    assert merged_down == [(944, 2000, DIRECT, False), (1064, 2000, DIRECT, True)]
+    image = pixel(own=[], left=[(1110, 2000, DIRECT)], right=[(1010, 2000, DIRECT)],
+                  ups=[(960, 300), (1056, 300)], downs=[(2000, 300)])
+    assert image == [(960, 2000, DIRECT, False)]
+    entering = pixel(own=[(1000, 2000, DIRECT)], left=[], right=[(1050, 2050, UP_FOLDED)],
+                     ups=[(950, 300), (1050, 340)], downs=[(1950, 300), (2050, 340)])
+    assert entering == [(950, 1950, DIRECT, False), (1050, 2050, UP_FOLDED, False)]
 
-    monkeypatch.setattr(pairing.Lane, "match", nearest)
+
+def test_nearer_of_the_two_lowest_slots_is_continued():
+    check_slot_rule(continued_slot)
+
+
+def test_close_returns_keep_their_own_tracks():
+    check_close_returns(pixel_with_history)
+
+
+def lowest_slot(self, up, down):
+    window = self.registers.continuity_window
+    for slot, entry in enumerate(self.slots):
+        if entry is not None and abs(up - entry.up_position) <= window and abs(down - entry.down_position) <= window:
+            return slot
+    return -1
+
+
+def nearest_slot(self, up, down):
+    window = self.registers.continuity_window
+    found = [(abs(up - entry.up_position) + abs(down - entry.down_position), slot)
+             for slot, entry in enumerate(self.slots)
+             if entry is not None and abs(up - entry.up_position) <= window and abs(down - entry.down_position) <= window]
+    return min(found)[1] if found else -1
+
+
+@pytest.mark.parametrize("rule", [lowest_slot, nearest_slot])
+def test_slot_check_fails_on_other_rules(monkeypatch, rule):
+    monkeypatch.setattr(pairing.Lane, "match", rule)
     with pytest.raises(AssertionError):
-        check_lowest_slot(continued_slot)
+        check_slot_rule(continued_slot)
+
+
+def test_close_returns_check_fails_on_the_lowest_slot(monkeypatch):
+    monkeypatch.setattr(pairing.Lane, "match", lowest_slot)
+    with pytest.raises(AssertionError):
+        check_close_returns(pixel_with_history)
 
 
 # near-fold recovery
