@@ -243,3 +243,61 @@ A row stays open until the test or run named in it has landed and passes.
        whole-design pack and place and route with the arbiters, max_load
        latency in the top-level testbench
      - open
+   * - F
+     - Slots A (1004, 2000) and B (1100, 2000) of the previous pixel, and
+       now A at (944, 2000) and B at (1064, 2000) under one merged down
+       peak (positions in 1/64 bin, window 64). With the lowest matching
+       slot, B's pair continues slot 0 like A's, so shared-peak recovery
+       refuses it and B is lost without a flag. A crosstalk image
+       (1056, 2000) that matches slot 8 of beam b - 1 before slot 16 of
+       beam b + 1 is emitted as a shared point.
+     - medium
+     - Of the matching slots the two lowest are compared and the nearer
+       one is continued (history section).
+     - model spec test of close returns (merged down peak, image); pairing
+       unit and engine testbenches against the model
+     - test passes in the model
+   * - G
+     - Own slot 0 holds A (1000, 2000) direct and slot 16 of beam b + 1
+       holds B (1050, 2050) up-folded. Now A is at (950, 1950) and B at
+       (1050, 2050), 2.5 dB stronger. With the lowest matching slot, B
+       continues A's track and is emitted direct (range and velocity
+       swapped) without a flag.
+     - medium
+     - As row F.
+     - model spec test of close returns (entering return)
+     - test passes in the model
+   * - H
+     - A beam keeps every pair it emitted, so an ambiguous folded return
+       emitted direct in pixel n would favour the direct reading from pixel
+       n + 1 on.
+     - medium
+     - None needed. An ambiguous pair is written as not firm and the
+       history term uses only firm entries (history section).
+     - model spec tests of the oncoming car (ambiguous until the track
+       decides)
+     - test passes in the model
+   * - I
+     - No resource figure was given for the rebuilt arbiter. The figures
+       of row E leave 26,340 LUT4 and 23,440 flip-flops for both arbiters
+       on a full device, about 13,800 LUT4 at a fill of 85 %.
+     - low
+     - Targets of 4,000 LUT4 and 2,500 flip-flops per engine and 3,000 and
+       2,500 per arbiter without its engines, and the CFAR, the FFT engine
+       and control reduced in area.
+     - out-of-context runs of the engine and the arbiter, whole-design pack
+     - open
+   * - J
+     - Found while checking row G. Two returns 100 apart in both chirps
+       with equal strength (magnitudes equal after the window-loss
+       correction), A direct with Doppler 500 and B up-folded with Doppler
+       1550, ego at rest. The joint check takes the cross pairs, because
+       the two true pairs differ by the spread cap in Doppler and the cross
+       pairs by 200. Without the joint check the true pairs are taken. The
+       nearest-slot rule gives the same result.
+     - medium
+     - None yet. The spread term assumes that two returns close in both
+       chirps belong to one object.
+     - model spec test of two close returns of different velocity (listed
+       miss, expected to fail)
+     - open, known issue

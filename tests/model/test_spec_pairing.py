@@ -500,3 +500,16 @@ def test_full_load_cycles_within_budget():
         beams[beam] = (up, down, (bins(3)[0], 400), (bins(4)[0], 400))
     run(arbiter, beams)
     assert arbiter.counters["cycles_max"] <= 333 < 360
+
+
+# two close returns of different velocity and equal strength; a known issue of the joint check
+@pytest.mark.xfail(strict=True, reason="joint check takes the cross pairs of two close returns of equal strength")
+def test_close_returns_of_equal_strength_are_not_cross_paired():
+    scallop = pairing.scallop_table()
+
+    def peak(position):
+        return position, 300 - scallop[((position + 32) & 63)]
+
+    out = pixel_with_history(own=[(1000, 2000, DIRECT)], left=[], right=[(1050, 2050, UP_FOLDED)],
+                             ups=[peak(950), peak(1050)], downs=[peak(1950), peak(2050)])
+    assert out == [(950, 1950, DIRECT, False), (1050, 2050, UP_FOLDED, False)]
