@@ -1,19 +1,28 @@
 FFT_BUILD := $(BUILD)/fft
-FFT_RTL := rtl/fft/fft_pkg.sv rtl/fft/fft_bank.sv rtl/fft/fft_collect.sv rtl/fft/fft_compute.sv rtl/fft/fft_engine.sv
+FFT_RTL := rtl/fft/fft_pkg.sv rtl/fft/fft_bank.sv rtl/fft/fft_multiplier.sv rtl/fft/fft_collect.sv \
+    rtl/fft/fft_compute.sv rtl/fft/fft_engine.sv
+FFT_MODELS := sim/primitives/MULT18X18D.v
 FFT_SEEDS ?= 1 2 3 4
 
-.PHONY: fft-model fft-lint fft-sim fft-sim-full fft-four-state fft-synth fft-pnr
+.PHONY: fft-model fft-lint fft-multiplier fft-sim fft-sim-full fft-four-state fft-synth fft-pnr
 
 fft-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider sim/fft/test_fft_model.py
 
 fft-lint:
-	verilator --lint-only -Wall $(FFT_RTL) --top-module fft_engine
+	verilator --lint-only -Wall sim/primitives/lint.vlt $(FFT_RTL) $(FFT_MODELS) --top-module fft_engine
 
-$(FFT_BUILD)/obj/tb_fft_engine: $(FFT_RTL) sim/fft/tb_fft_engine.cpp
+fft-multiplier:
+	mkdir -p $(FFT_BUILD)
+	iverilog -g2012 -o $(FFT_BUILD)/multiplier -s tb_fft_multiplier rtl/fft/fft_multiplier.sv $(FFT_MODELS) \
+	    sim/fft/tb_fft_multiplier.sv
+	vvp -n $(FFT_BUILD)/multiplier | tee $(FFT_BUILD)/multiplier.log
+	grep -qx "PASS" $(FFT_BUILD)/multiplier.log
+
+$(FFT_BUILD)/obj/tb_fft_engine: $(FFT_RTL) $(FFT_MODELS) sim/fft/tb_fft_engine.cpp
 	mkdir -p $(FFT_BUILD)
 	verilator --cc --exe --build -j 4 -O2 -CFLAGS -O2 --top-module fft_engine \
-	    -Mdir $(FFT_BUILD)/obj -o tb_fft_engine $(FFT_RTL) sim/fft/tb_fft_engine.cpp
+	    -Mdir $(FFT_BUILD)/obj -o tb_fft_engine $(FFT_RTL) $(FFT_MODELS) sim/fft/tb_fft_engine.cpp
 
 fft-sim: $(FFT_BUILD)/obj/tb_fft_engine
 	$(PYTHON) sim/fft/make_vectors.py --out $(FFT_BUILD)/short.bin --scene-pixels 2 --beams 0,5 --random 12
@@ -27,18 +36,19 @@ fft-sim-full: $(FFT_BUILD)/obj/tb_fft_engine
 
 fft-four-state:
 	mkdir -p $(FFT_BUILD)
-	iverilog -g2012 -o $(FFT_BUILD)/four_state -s tb_fft_four_state $(FFT_RTL) sim/fft/tb_fft_four_state.sv
+	iverilog -g2012 -o $(FFT_BUILD)/four_state -s tb_fft_four_state $(FFT_RTL) $(FFT_MODELS) sim/fft/tb_fft_four_state.sv
 	vvp -n $(FFT_BUILD)/four_state +total=$$($(PYTHON) sim/fft/make_vectors.py --four-state-total) \
 	    | tee $(FFT_BUILD)/four_state.log
 	grep -qx "PASS" $(FFT_BUILD)/four_state.log
 
 fft-synth:
 	mkdir -p $(FFT_BUILD)
-	TMPDIR=/tmp yosys -q -l $(FFT_BUILD)/yosys.log syn/fft/synth.ys
+	TMPDIR=/tmp yosys -q -l $(FFT_BUILD)/yosys.log -p "script syn/fft/synth.ys; \
+	    write_json $(FFT_BUILD)/fft_engine.json; tee -o $(FFT_BUILD)/fft_engine_stat.txt stat"
 	$(PYTHON) syn/fft/check_stat.py $(FFT_BUILD)/fft_engine_stat.txt
 
 fft-pnr: fft-synth
 	syn/fft/pnr.sh $(FFT_SEEDS)
 
-CI_TESTS += fft-model fft-lint fft-sim fft-four-state fft-synth
+CI_TESTS += fft-model fft-lint fft-multiplier fft-sim fft-four-state fft-synth
 FULL_RUNS += fft-sim-full fft-pnr

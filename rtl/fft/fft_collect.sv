@@ -41,17 +41,15 @@ module fft_collect
     logic [35:0] coefficients2;
 
     logic        valid3, last3, lost3, odd3;
-    logic signed [11:0] sample3;
-    logic signed [17:0] coefficient3;
     logic [8:0]  pair3;
     logic [19:0] tag3;
 
     logic        valid4, last4, lost4, odd4;
-    logic signed [29:0] product4;
     logic [8:0]  pair4;
     logic [19:0] tag4;
 
     logic        valid5, last5, lost5, odd5;
+    logic [35:0] product5;
     data_t       windowed5;
     logic [8:0]  pair5;
     logic [19:0] tag5;
@@ -107,32 +105,37 @@ module fft_collect
         coefficients2 <= window_read;
     end
 
-    // window multiply
+    // window multiply, operands registered in cycle 3 and the product out in cycle 5
+    fft_multiplier window (
+        .clk,
+        .a({{6{sample2[11]}}, sample2}),
+        .b(half2 ? coefficients2[35:18] : coefficients2[17:0]),
+        .p(product5)
+    );
+
+    assign windowed5 = data_t'(($signed(product5) + 36'sd2048) >>> 12);
+
     always_ff @(posedge clk) begin
-        valid3       <= valid2;
-        last3        <= last2;
-        lost3        <= lost2;
-        odd3         <= odd2;
-        sample3      <= sample2;
-        coefficient3 <= half2 ? coefficients2[35:18] : coefficients2[17:0];
-        pair3        <= pair2;
-        tag3         <= tag2;
+        valid3 <= valid2;
+        last3  <= last2;
+        lost3  <= lost2;
+        odd3   <= odd2;
+        pair3  <= pair2;
+        tag3   <= tag2;
 
-        valid4   <= valid3;
-        last4    <= last3;
-        lost4    <= lost3;
-        odd4     <= odd3;
-        product4 <= sample3 * coefficient3;
-        pair4    <= pair3;
-        tag4     <= tag3;
+        valid4 <= valid3;
+        last4  <= last3;
+        lost4  <= lost3;
+        odd4   <= odd3;
+        pair4  <= pair3;
+        tag4   <= tag3;
 
-        valid5    <= valid4;
-        last5     <= last4;
-        lost5     <= lost4;
-        odd5      <= odd4;
-        windowed5 <= data_t'((product4 + 30'sd2048) >>> 12);
-        pair5     <= pair4;
-        tag5      <= tag4;
+        valid5 <= valid4;
+        last5  <= last4;
+        lost5  <= lost4;
+        odd5   <= odd4;
+        pair5  <= pair4;
+        tag5   <= tag4;
     end
 
     // pairs to the banks, flush at the chirp end

@@ -270,28 +270,22 @@ module fft_compute
         magnitude_operand[1] <= low_imag;
     end
 
-    // products, registered on both sides so that the multiplier paths stay local
-    data_t operand_data_q [1:3][3];
-    data_t operand_twiddle_q [1:3][3];
-    data_t magnitude_operand_q [2];
-    logic signed [35:0] product [1:3][3];
-    logic signed [35:0] product_q [1:3][3];
-    logic signed [35:0] square [2];
-    logic signed [35:0] square_q [2];
+    // products through the input, pipeline and output registers of each MULT18X18D
+    logic [35:0] product [1:3][3];
+    logic [35:0] square [2];
 
-    always_ff @(posedge clk) begin
-        for (int g = 1; g <= 3; g++)
-            for (int m = 0; m < 3; m++) begin
-                operand_data_q[g][m]    <= operand_data[g][m];
-                operand_twiddle_q[g][m] <= operand_twiddle[g][m];
-                product[g][m]           <= operand_data_q[g][m] * operand_twiddle_q[g][m];
-                product_q[g][m]         <= product[g][m];
-            end
-        for (int m = 0; m < 2; m++) begin
-            magnitude_operand_q[m] <= magnitude_operand[m];
-            square[m]              <= magnitude_operand_q[m] * magnitude_operand_q[m];
-            square_q[m]            <= square[m];
+    for (genvar g = 1; g <= 3; g++) begin : complex
+        for (genvar m = 0; m < 3; m++) begin : part
+            fft_multiplier multiplier (
+                .clk, .a(operand_data[g][m]), .b(operand_twiddle[g][m]), .p(product[g][m])
+            );
         end
+    end
+
+    for (genvar m = 0; m < 2; m++) begin : magnitude
+        fft_multiplier multiplier (
+            .clk, .a(magnitude_operand[m]), .b(magnitude_operand[m]), .p(square[m])
+        );
     end
 
     // products combined and floored
@@ -301,8 +295,8 @@ module fft_compute
     always_ff @(posedge clk) begin
         for (int g = 1; g <= 3; g++) begin
             logic signed [33:0] real_full, imag_full;
-            real_full = 34'(product_q[g][0]) - 34'(product_q[g][1]);
-            imag_full = 34'(product_q[g][0]) + 34'(product_q[g][2]);
+            real_full = 34'($signed(product[g][0])) - 34'($signed(product[g][1]));
+            imag_full = 34'($signed(product[g][0])) + 34'($signed(product[g][2]));
             combined_real[g] <= product_t'(real_full >>> PRODUCT_SHIFT);
             combined_imag[g] <= product_t'(imag_full >>> PRODUCT_SHIFT);
         end
@@ -424,8 +418,8 @@ module fft_compute
 
     always_ff @(posedge clk) begin
         beat_bin        <= pipe_count[14];
-        beat_power_low  <= 36'(square_q[0]) + 36'(square_q[1]);
-        beat_power_high <= 36'(product_q[2][0]) + 36'(product_q[2][1]);
+        beat_power_low  <= square[0] + square[1];
+        beat_power_high <= product[2][0] + product[2][1];
     end
 
     assign finished = pipe_valid[16] && pipe_last[16];
