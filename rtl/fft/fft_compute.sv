@@ -81,6 +81,7 @@ module fft_compute
         if (phase_now == 3'(SPLIT_PHASE)) begin
             next_address[0] = {1'b0, step_now};
             next_address[1] = step_now == 8'd0 ? 9'd256 : 9'd0 - {1'b0, step_now};
+            next_address[3] = next_address[1];
         end
     end
 
@@ -159,25 +160,24 @@ module fft_compute
         end
     end
 
-    // table reads, one cycle late in the split
+    // table reads, one cycle after the data reads and two in the split
     always_ff @(posedge clk)
-        if (pipe_valid[0] && pipe_split[0]) begin
-            table_address[0] <= {1'b1, pipe_count[0]};
+        if (pipe_valid[1] && pipe_split[1]) begin
+            table_address[0] <= {1'b1, pipe_count[1]};
             table_address[1] <= 9'd256;
-            table_address[2] <= 9'd256;
-        end else if (issued.pass == 3'd4) begin
+            table_address[2] <= 9'd128;
+        end else if (pipe_pass[0] == 3'd4) begin
             table_address[0] <= 9'd128;
-            table_address[1] <= {2'b10, issued.count[6:0]};
-            table_address[2] <= {2'b10, issued.count[6:0]};
+            table_address[1] <= {2'b10, pipe_count[0][6:0]};
+            table_address[2] <= {2'b10, pipe_count[0][6:0]};
         end else
             for (int j = 0; j < 3; j++)
-                table_address[j] <= {3'b010, twiddle_step(issued.pass, issued.count[5:0])};
+                table_address[j] <= {3'b010, twiddle_step(pipe_pass[0], pipe_count[0][5:0])};
 
     // read data, banks to slots
     logic [35:0] data_q [4];
     logic [35:0] table_q [3];
     logic [35:0] slot [4];
-    data_t       twiddle_real [3], twiddle_plus [3], twiddle_minus [3];
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++)
@@ -186,55 +186,19 @@ module fft_compute
             table_q[j] <= table_read[j];
         for (int s = 0; s < 4; s++)
             slot[s] <= keep[2][s] ? data_q[slot_bank[2][s]] : 36'd0;
-        for (int j = 0; j < 3; j++) begin
-            twiddle_plus[j]  <= data_t'(table_q[j][17:0]);
-            twiddle_minus[j] <= data_t'(table_q[j][35:18]);
-            twiddle_real[j]  <= data_t'(($signed({table_q[j][17], table_q[j][17:0]})
-                                         - $signed({table_q[j][35], table_q[j][35:18]})) >>> 1);
-        end
     end
 
-    // split sums and differences
-    logic signed [18:0] sum_real, sum_imag, sum_imag_negated;
-    logic signed [18:0] sum_real_d [5:9], sum_imag_d [5:9], sum_imag_negated_d [5:9];
+    // split differences
     data_t difference_real, difference_imag;
-    data_t bin0_real, bin256_real, bin256_imag;
-    data_t bin0_real_d [5:9], bin256_real_d [5:9], bin256_imag_d [5:9];
 
     always_ff @(posedge clk) begin
-        logic signed [18:0] a_real, a_imag, b_real, b_imag;
-        a_real = 19'(data_t'(slot[0][17:0]));
-        a_imag = 19'(data_t'(slot[0][35:18]));
-        b_real = 19'(data_t'(slot[1][17:0]));
-        b_imag = 19'(data_t'(slot[1][35:18]));
-        sum_real         <= a_real + b_real + 19'sd1;
-        sum_imag         <= a_imag - b_imag + 19'sd1;
-        sum_imag_negated <= b_imag - a_imag + 19'sd1;
-        difference_real  <= data_t'(a_real - b_real);
-        difference_imag  <= data_t'(a_imag + b_imag);
-        bin0_real        <= data_t'(a_real + a_imag);
-        bin256_real      <= data_t'(b_real);
-        bin256_imag      <= data_t'(-b_imag);
-
-        sum_real_d[5]         <= sum_real;
-        sum_imag_d[5]         <= sum_imag;
-        sum_imag_negated_d[5] <= sum_imag_negated;
-        bin0_real_d[5]        <= bin0_real;
-        bin256_real_d[5]      <= bin256_real;
-        bin256_imag_d[5]      <= bin256_imag;
-        for (int n = 6; n <= 9; n++) begin
-            sum_real_d[n]         <= sum_real_d[n-1];
-            sum_imag_d[n]         <= sum_imag_d[n-1];
-            sum_imag_negated_d[n] <= sum_imag_negated_d[n-1];
-            bin0_real_d[n]        <= bin0_real_d[n-1];
-            bin256_real_d[n]      <= bin256_real_d[n-1];
-            bin256_imag_d[n]      <= bin256_imag_d[n-1];
-        end
+        difference_real <= data_t'(data_t'(slot[0][17:0]) - data_t'(slot[1][17:0]));
+        difference_imag <= data_t'(data_t'(slot[0][35:18]) + data_t'(slot[1][35:18]));
     end
 
-    // multiplier operands
+    // multiplier operands, the twiddles straight from the table register
     data_t operand_data [1:3][3];
-    data_t operand_twiddle [1:3][3];
+    data_t twiddle [1:3][3];
     data_t low_real, low_imag, high_real, high_imag;
     data_t magnitude_operand [2];
     logic  split_at_operands, split_at_magnitude;
@@ -248,12 +212,13 @@ module fft_compute
 
     always_ff @(posedge clk) begin
         for (int g = 1; g <= 3; g++) begin
-            operand_data[g][0]    <= pre_add(slot[g]);
-            operand_data[g][1]    <= data_t'(slot[g][35:18]);
-            operand_data[g][2]    <= data_t'(slot[g][17:0]);
-            operand_twiddle[g][0] <= twiddle_real[g-1];
-            operand_twiddle[g][1] <= twiddle_plus[g-1];
-            operand_twiddle[g][2] <= twiddle_minus[g-1];
+            operand_data[g][0] <= pre_add(slot[g]);
+            operand_data[g][1] <= data_t'(slot[g][35:18]);
+            operand_data[g][2] <= data_t'(slot[g][17:0]);
+            twiddle[g][0]      <= data_t'(($signed({table_q[g-1][17], table_q[g-1][17:0]})
+                                          - $signed({table_q[g-1][35], table_q[g-1][35:18]})) >>> 1);
+            twiddle[g][1]      <= data_t'(table_q[g-1][17:0]);
+            twiddle[g][2]      <= data_t'(table_q[g-1][35:18]);
         end
         if (split_at_operands) begin
             operand_data[1][0] <= data_t'(difference_real + difference_imag);
@@ -261,10 +226,10 @@ module fft_compute
             operand_data[1][2] <= difference_real;
         end
         if (split_at_magnitude) begin
-            operand_data[2][0]    <= high_real;
-            operand_twiddle[2][0] <= high_real;
-            operand_data[2][1]    <= high_imag;
-            operand_twiddle[2][1] <= high_imag;
+            operand_data[2][0] <= high_real;
+            twiddle[2][0]      <= high_real;
+            operand_data[2][1] <= high_imag;
+            twiddle[2][1]      <= high_imag;
         end
         magnitude_operand[0] <= low_real;
         magnitude_operand[1] <= low_imag;
@@ -277,7 +242,7 @@ module fft_compute
     for (genvar g = 1; g <= 3; g++) begin : complex
         for (genvar m = 0; m < 3; m++) begin : part
             fft_multiplier multiplier (
-                .clk, .a(operand_data[g][m]), .b(operand_twiddle[g][m]), .p(product[g][m])
+                .clk, .a(operand_data[g][m]), .b(twiddle[g][m]), .p(product[g][m])
             );
         end
     end
@@ -305,6 +270,25 @@ module fft_compute
         for (int n = 5; n <= 8; n++)
             for (int part = 0; part < 2; part++)
                 slot0_d[n][part] <= slot0_d[n-1][part];
+    end
+
+    // Split sums in cycle 10. The split reads B into slot 3 as well, and the idle
+    // multiplier 3 returns it times W^0 as 8 B, so B needs no delay line.
+    logic signed [18:0] sum_real, sum_imag, sum_imag_negated;
+    data_t bin0_real, bin256_real, bin256_imag;
+
+    always_ff @(posedge clk) begin
+        logic signed [18:0] a_real, a_imag, b_real, b_imag;
+        a_real = 19'(slot0_d[8][0]);
+        a_imag = 19'(slot0_d[8][1]);
+        b_real = 19'(combined_real[3] >>> 3);
+        b_imag = 19'(combined_imag[3] >>> 3);
+        sum_real         <= a_real + b_real + 19'sd1;
+        sum_imag         <= a_imag - b_imag + 19'sd1;
+        sum_imag_negated <= b_imag - a_imag + 19'sd1;
+        bin0_real        <= data_t'(a_real + a_imag);
+        bin256_real      <= data_t'(b_real);
+        bin256_imag      <= data_t'(-b_imag);
     end
 
     // 4-point DFT
@@ -348,20 +332,20 @@ module fft_compute
             y_imag[3] <= level2_t'(u_imag[1]) + level2_t'(u_real[3]);
         end
 
-    always_ff @(posedge clk)
+    always_comb
         for (int s = 0; s < 4; s++) begin
-            rounded_real[s] <= data_t'((y_real[s] + level2_t'(16)) >>> 5);
-            rounded_imag[s] <= data_t'((y_imag[s] + level2_t'(16)) >>> 5);
+            rounded_real[s] = data_t'((y_real[s] + level2_t'(16)) >>> 5);
+            rounded_imag[s] = data_t'((y_imag[s] + level2_t'(16)) >>> 5);
         end
 
-    // slots to banks, selects one stage ahead of the data
+    // slots to banks, selects one stage ahead of the data and rounding in the write stage
     address_t   write_slot_address [4];
     logic [1:0] write_slot [4];
     logic [6:0] write_word [4];
 
     always_comb
         for (int s = 0; s < 4; s++)
-            write_slot_address[s] = slot_address(pipe_pass[10], pipe_count[10][6:0], 2'(s));
+            write_slot_address[s] = slot_address(pipe_pass[9], pipe_count[9][6:0], 2'(s));
 
     always_ff @(posedge clk)
         for (int k = 0; k < 4; k++) begin
@@ -379,7 +363,7 @@ module fft_compute
             write_enable <= '0;
         else
             for (int k = 0; k < 4; k++)
-                write_enable[k] <= pipe_valid[11] && !pipe_split[11];
+                write_enable[k] <= pipe_valid[10] && !pipe_split[10];
 
     always_ff @(posedge clk)
         for (int k = 0; k < 4; k++) begin
@@ -391,16 +375,16 @@ module fft_compute
     always_ff @(posedge clk) begin
         logic signed [21:0] scaled_real, scaled_imag, scaled_imag_negated;
         logic signed [21:0] q_real, q_imag;
-        scaled_real         = 22'(sum_real_d[9]) <<< 3;
-        scaled_imag         = 22'(sum_imag_d[9]) <<< 3;
-        scaled_imag_negated = 22'(sum_imag_negated_d[9]) <<< 3;
+        scaled_real         = 22'(sum_real) <<< 3;
+        scaled_imag         = 22'(sum_imag) <<< 3;
+        scaled_imag_negated = 22'(sum_imag_negated) <<< 3;
         q_real              = 22'(combined_real[1]);
         q_imag              = 22'(combined_imag[1]);
         if (pipe_count[9] == 8'd0) begin
-            low_real  <= bin0_real_d[9];
+            low_real  <= bin0_real;
             low_imag  <= '0;
-            high_real <= bin256_real_d[9];
-            high_imag <= bin256_imag_d[9];
+            high_real <= bin256_real;
+            high_imag <= bin256_imag;
         end else begin
             low_real  <= data_t'((scaled_real + q_imag) >>> 4);
             low_imag  <= data_t'((scaled_imag - q_real) >>> 4);
