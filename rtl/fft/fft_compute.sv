@@ -338,25 +338,36 @@ module fft_compute
             rounded_imag[s] = data_t'((y_imag[s] + level2_t'(16)) >>> 5);
         end
 
-    // slots to banks, selects one stage ahead of the data and rounding in the write stage
-    address_t   write_slot_address [4];
-    logic [1:0] write_slot [4];
-    logic [6:0] write_word [4];
+    // Slots to banks. Slot s of a butterfly goes to bank(slot 0) ^ s, with slots 1
+    // and 2 exchanged in passes 1 and 3, so three levels of 2:1 multiplexers do
+    // the work of a 4:1 multiplexer per bank.
+    logic [1:0]  write_bank;
+    logic        write_exchange;
+    logic [6:0]  write_word [4];
+    logic [35:0] relabeled [4], exchanged [4];
 
-    always_comb
-        for (int s = 0; s < 4; s++)
-            write_slot_address[s] = slot_address(pipe_pass[9], pipe_count[9][6:0], 2'(s));
-
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
+        logic [1:0] bank_zero, write_slot;
+        bank_zero      = bank_of(slot_address(pipe_pass[9], pipe_count[9][6:0], 2'd0));
+        write_bank     <= bank_zero;
+        write_exchange <= pipe_pass[9][0];
         for (int k = 0; k < 4; k++) begin
-            write_slot[k] <= '0;
-            write_word[k] <= '0;
-            for (int s = 0; s < 4; s++)
-                if (bank_of(write_slot_address[s]) == 2'(k)) begin
-                    write_slot[k] <= 2'(s);
-                    write_word[k] <= write_slot_address[s][8:2];
-                end
+            write_slot    = 2'(k) ^ bank_zero;
+            write_slot    = pipe_pass[9][0] ? {write_slot[0], write_slot[1]} : write_slot;
+            write_word[k] <= 7'(slot_address(pipe_pass[9], pipe_count[9][6:0], write_slot) >> 2);
         end
+    end
+
+    always_comb begin
+        for (int s = 0; s < 4; s++)
+            relabeled[s] = {rounded_imag[s], rounded_real[s]};
+        if (write_exchange) begin
+            relabeled[1] = {rounded_imag[2], rounded_real[2]};
+            relabeled[2] = {rounded_imag[1], rounded_real[1]};
+        end
+        for (int t = 0; t < 4; t++)
+            exchanged[t] = write_bank[0] ? relabeled[t ^ 1] : relabeled[t];
+    end
 
     always_ff @(posedge clk or posedge reset)
         if (reset)
@@ -368,7 +379,7 @@ module fft_compute
     always_ff @(posedge clk)
         for (int k = 0; k < 4; k++) begin
             write_address[k] <= {2'b00, write_word[k]};
-            write_data[k]    <= {rounded_imag[write_slot[k]], rounded_real[write_slot[k]]};
+            write_data[k]    <= write_bank[1] ? exchanged[k ^ 2] : exchanged[k];
         end
 
     // split outputs, bins 0 and 256 directly in beat 0
