@@ -324,7 +324,7 @@ module pair_engine
                 since             = mask_time - 6'd9;
                 mask_stream       = 1'b1;
                 mask_stream_group = since >= 6'd20 ? 2'd2 : since >= 6'd10 ? 2'd1 : 2'd0;
-                mask_stream_peak  = 4'(since - 6'(10 * mask_stream_group));
+                mask_stream_peak  = 4'(since >= 6'd20 ? since - 6'd20 : since >= 6'd10 ? since - 6'd10 : since);
                 mask_load         = mask_stream_group != 2'd2 && mask_stream_peak >= 4'd1 && mask_stream_peak <= 4'd8;
                 mask_load_slot    = 3'(mask_stream_peak - 4'd1);
                 mask_load_group   = mask_stream_group + 2'd1;
@@ -523,25 +523,34 @@ module pair_engine
 
     localparam int DEPTH = 11;
 
+    // the step rides a 16-deep LUT RAM delay line to the last stage; the few fields that stages
+    // in between need travel in flip-flops
     logic [DEPTH:1] live;
-    step_t          stage_step [1:DEPTH];
+    logic [DEPTH:1] stage_beam;
+    logic [DEPTH:1] stage_present;
+    logic           stage_collect;
+    logic [3:0]     delay_pointer;
+    step_t          step_delay [16];
+    step_t          result_step;
 
     always_ff @(posedge clk) begin
-        live <= reset || start ? '0 : {live[DEPTH-1:1], step_live};
-        stage_step[1] <= '{beam: step_beam, up: step_up, down: step_down, collect: step_collect,
-                           index: step_index, near_fold: step_near_fold, shared: step_shared,
-                           present: step_present, last: step_last};
-        for (int s = 2; s <= DEPTH; s++)
-            stage_step[s] <= stage_step[s - 1];
+        live          <= reset || start ? '0 : {live[DEPTH-1:1], step_live};
+        stage_beam    <= {stage_beam[DEPTH-1:1], step_beam};
+        stage_present <= {stage_present[DEPTH-1:1], step_present};
+        stage_collect <= step_collect;
+        delay_pointer <= delay_pointer + 1'b1;
+        step_delay[delay_pointer] <= '{beam: step_beam, up: step_up, down: step_down, collect: step_collect,
+                                       index: step_index, near_fold: step_near_fold, shared: step_shared,
+                                       present: step_present, last: step_last};
     end
+
+    assign result_step = step_delay[delay_pointer - 4'(DEPTH)];
 
     // stage 1: peaks and the common window mask
     logic [14:0] s1_up, s1_down;
     logic [10:0] s1_up_corrected, s1_down_corrected;
     logic [23:0] s1_common;
     logic [4:0]  s1_match;
-    logic [14:0] s2_up, s2_down;
-    logic [14:0] stage_up, stage_down;
 
     always_ff @(posedge clk) begin
         s1_up             <= read_up_peak.position;
@@ -550,12 +559,7 @@ module pair_engine
         s1_down_corrected <= read_down_peak.corrected;
         s1_common         <= up_mask_read & down_mask_read;
         s1_match          <= step_match;
-        s2_up             <= s1_up;
-        s2_down           <= s1_down;
     end
-
-    assign stage_up   = s2_up;
-    assign stage_down = s2_down;
 
     // stage 2: sums of the pair and the two lowest slots inside the window
     logic [15:0]        s2_sum;
@@ -571,7 +575,7 @@ module pair_engine
         s2_sum        <= 16'(s1_up) + 16'(s1_down);
         s2_difference <= 16'(s1_down) - 16'(s1_up);
         s2_magnitude  <= 12'(s1_down_corrected) - 12'(s1_up_corrected);
-        if (stage_step[1].collect) begin
+        if (stage_collect) begin
             s2_first_found  <= s1_match != 5'(NO_MATCH);
             s2_first        <= s1_match;
             s2_second_found <= 1'b0;
@@ -583,16 +587,17 @@ module pair_engine
         s2_second <= second[4:0];
     end
 
-    assign first_read_beam  = front_state == FRONT_MASK ? front_beam : stage_step[2].beam;
+    assign first_read_beam  = front_state == FRONT_MASK ? front_beam : stage_beam[2];
     assign first_read_slot  = front_state == FRONT_MASK ? {mask_load_group, mask_load_slot} : s2_first;
-    assign second_read_beam = stage_step[2].beam;
+    assign second_read_beam = stage_beam[2];
     assign second_read_slot = s2_second;
 
     // stage 3: steps to both slots; inside the window a step fits eleven bits exactly
     logic [15:0]        s3_sum;
     logic signed [15:0] s3_difference;
-    logic [14:0]        s3_difference_size;
-    logic [10:0]        s3_magnitude;
+    logic               s3_direct_valid, s3_folded_valid;
+    logic               s3_gated;
+    logic [3:0]         s3_magnitude;
     logic               s3_first_found, s3_second_found;
     logic [4:0]         s3_first, s3_second;
     slot_position_t     s3_first_position, s3_second_position;
@@ -600,21 +605,32 @@ module pair_engine
     logic signed [20:0] s3_ego_direct;
 
     always_ff @(posedge clk) begin
+        logic [15:0] size;
+        logic [10:0] magnitude;
+        logic [11:0] twice_up, twice_down;
+        size       = 16'(s2_difference < 0 ? -s2_difference : s2_difference);
+        magnitude  = 11'(s2_magnitude < 0 ? -s2_magnitude : s2_magnitude);
+        twice_up   = 12'(s2_sum) - 12'(s2_difference);
+        twice_down = 12'(s2_sum) + 12'(s2_difference);
         s3_sum              <= s2_sum;
         s3_difference       <= s2_difference;
-        s3_difference_size  <= 15'(s2_difference < 0 ? -s2_difference : s2_difference);
-        s3_magnitude        <= 11'(s2_magnitude < 0 ? -s2_magnitude : s2_magnitude);
+        s3_direct_valid     <= s2_sum >= settings.range_low && s2_sum <= settings.range_high
+                               && size <= settings.doppler_limit;
+        s3_folded_valid     <= s2_difference != 0 && size >= settings.range_low && size <= settings.range_high
+                               && s2_sum <= settings.doppler_limit;
+        s3_gated            <= magnitude >= 11'(settings.magnitude_gate);
+        s3_magnitude        <= magnitude < 11'(settings.magnitude_cap) ? 4'(magnitude) : settings.magnitude_cap;
         s3_first_found      <= s2_first_found;
         s3_second_found     <= s2_second_found;
         s3_first            <= s2_first;
         s3_second           <= s2_second;
         s3_first_position   <= first_read;
         s3_second_position  <= second_read;
-        s3_step[0]          <= 11'(stage_up) - 11'(first_read.up);
-        s3_step[1]          <= 11'(stage_down) - 11'(first_read.down);
-        s3_step[2]          <= 11'(stage_up) - 11'(second_read.up);
-        s3_step[3]          <= 11'(stage_down) - 11'(second_read.down);
-        s3_ego_direct       <= 21'(s2_difference) - 21'(expected[beam_of(stage_step[2].beam)]);
+        s3_step[0]          <= twice_up[11:1] - 11'(first_read.up);
+        s3_step[1]          <= twice_down[11:1] - 11'(first_read.down);
+        s3_step[2]          <= twice_up[11:1] - 11'(second_read.up);
+        s3_step[3]          <= twice_down[11:1] - 11'(second_read.down);
+        s3_ego_direct       <= 21'(s2_difference) - 21'(expected[beam_of(stage_beam[2])]);
     end
 
     // stage 4: distances to both slots, the envelope and the prediction of the folded reading
@@ -628,8 +644,17 @@ module pair_engine
     logic               s4_direct_valid, s4_folded_valid;
     logic               s4_gated;
     logic [3:0]         s4_magnitude;
-    logic [19:0]        s4_ego_direct;
+    logic [3:0]         s4_ego_direct;
     logic signed [20:0] s4_ego_folded;
+
+    // min(|x|, tolerance) >> 4, with a tolerance below 256 so that only |x| < 256 needs its size
+    function automatic logic [3:0] ego_term(logic signed [20:0] value, logic [7:0] tolerance);
+        logic       near;
+        logic [7:0] size;
+        near = value[20:8] == '0 || (value[20:8] == '1 && value[7:0] != '0);
+        size  = value[20] ? 8'(-value[7:0]) : value[7:0];
+        return near && size < tolerance ? 4'(size >> 4) : 4'(tolerance >> 4);
+    endfunction
 
     function automatic logic [9:0] small_size(logic signed [10:0] value);
         return 10'(value < 0 ? -value : value);
@@ -637,7 +662,7 @@ module pair_engine
 
     always_ff @(posedge clk) begin
         logic signed [19:0] prediction;
-        prediction = expected[beam_of(stage_step[3].beam)];
+        prediction = expected[beam_of(stage_beam[3])];
         s4_sum             <= s3_sum;
         s4_difference      <= s3_difference;
         s4_first_found     <= s3_first_found;
@@ -649,13 +674,11 @@ module pair_engine
         s4_step            <= s3_step;
         s4_first_distance  <= 11'(small_size(s3_step[0])) + 11'(small_size(s3_step[1]));
         s4_second_distance <= 11'(small_size(s3_step[2])) + 11'(small_size(s3_step[3]));
-        s4_direct_valid    <= s3_sum >= settings.range_low && s3_sum <= settings.range_high
-                              && 16'(s3_difference_size) <= settings.doppler_limit;
-        s4_folded_valid    <= s3_difference != 0 && 16'(s3_difference_size) >= settings.range_low
-                              && 16'(s3_difference_size) <= settings.range_high && s3_sum <= settings.doppler_limit;
-        s4_gated           <= s3_magnitude >= 11'(settings.magnitude_gate);
-        s4_magnitude       <= s3_magnitude < 11'(settings.magnitude_cap) ? 4'(s3_magnitude) : settings.magnitude_cap;
-        s4_ego_direct      <= 20'(s3_ego_direct < 0 ? -s3_ego_direct : s3_ego_direct);
+        s4_direct_valid    <= s3_direct_valid;
+        s4_folded_valid    <= s3_folded_valid;
+        s4_gated           <= s3_gated;
+        s4_magnitude       <= s3_magnitude;
+        s4_ego_direct      <= ego_term(s3_ego_direct, settings.ego_tolerance);
         s4_ego_folded      <= s3_difference > 0 ? 21'(s3_sum) - 21'(prediction) : -21'(s3_sum) - 21'(prediction);
     end
 
@@ -669,8 +692,7 @@ module pair_engine
     logic               s5_direct_valid, s5_folded_valid;
     logic               s5_gated;
     logic [3:0]         s5_magnitude;
-    logic [3:0]         s5_ego_direct;
-    logic [19:0]        s5_ego_folded;
+    logic [3:0]         s5_ego_direct, s5_ego_folded;
 
     always_ff @(posedge clk) begin
         logic second;
@@ -686,69 +708,74 @@ module pair_engine
         s5_folded_valid <= s4_folded_valid;
         s5_gated        <= s4_gated;
         s5_magnitude    <= s4_magnitude;
-        s5_ego_direct   <= s4_ego_direct < 20'(settings.ego_tolerance) ? 4'(s4_ego_direct >> 4)
-                                                                       : 4'(settings.ego_tolerance >> 4);
-        s5_ego_folded   <= 20'(s4_ego_folded < 0 ? -s4_ego_folded : s4_ego_folded);
+        s5_ego_direct   <= s4_ego_direct;
+        s5_ego_folded   <= ego_term(s4_ego_folded, settings.ego_tolerance);
     end
 
-    assign rest_read_beam = stage_step[5].beam;
+    assign rest_read_beam = stage_beam[5];
     assign rest_read_slot = s5_slot;
 
-    // stage 6: the chosen entry as position sum and difference, and the track steps
+    // stage 6: the chosen entry as position sum and difference, and the track steps. Fields that
+    // the last stage alone needs go to a second delay line here.
+    typedef struct packed {
+        logic [4:0] slot;
+        logic [3:0] age;
+        logic [1:0] folded_reading;
+        logic       direct_valid;
+        logic       folded_valid;
+        logic       gated;
+        logic [3:0] magnitude;
+        logic [3:0] ego_direct;
+        logic [3:0] ego_folded;
+    } late_t;
+
+    localparam int LATE_DELAY = DEPTH - 6;
+
+    late_t late_delay [16];
+    late_t late;
+    logic  s6_preferred_valid;
     logic [15:0]        s6_sum;
     logic signed [15:0] s6_difference;
     logic               s6_matched, s6_firm;
-    logic [4:0]         s6_slot;
     logic [15:0]        s6_entry_sum;
     logic signed [15:0] s6_entry_difference;
     logic [1:0]         s6_entry_reading;
-    logic [3:0]         s6_age;
     logic [10:0]        s6_entry_direct, s6_entry_folded;
     logic [10:0]        s6_direct_step, s6_folded_step;
-    logic               s6_direct_valid, s6_folded_valid;
-    logic               s6_gated;
-    logic [3:0]         s6_magnitude;
-    logic [3:0]         s6_ego [2];
 
     always_ff @(posedge clk) begin
         logic signed [11:0] folded, direct;
+        logic [3:0]         age;
+        age    = !s5_matched ? 4'd0 : rest_read.age == 4'(AGE_MAX) ? 4'(AGE_MAX) : rest_read.age + 1'b1;
         folded = 12'(s5_down_step) + 12'(s5_up_step);
         direct = 12'(s5_down_step) - 12'(s5_up_step);
         s6_sum              <= s5_sum;
         s6_difference       <= s5_difference;
         s6_matched          <= s5_matched;
         s6_firm             <= s5_matched && rest_read.firm;
-        s6_slot             <= s5_slot;
         s6_entry_sum        <= 16'(s5_position.up) + 16'(s5_position.down);
         s6_entry_difference <= 16'(s5_position.down) - 16'(s5_position.up);
         s6_entry_reading    <= rest_read.reading;
-        s6_age              <= !s5_matched ? 4'd0 : rest_read.age == 4'(AGE_MAX) ? 4'(AGE_MAX) : rest_read.age + 1'b1;
         s6_entry_direct     <= rest_read.direct;
         s6_entry_folded     <= rest_read.folded;
         s6_direct_step      <= 11'(direct < 0 ? -direct : direct);
         s6_folded_step      <= 11'(folded < 0 ? -folded : folded);
-        s6_direct_valid     <= s5_direct_valid;
-        s6_folded_valid     <= s5_folded_valid;
-        s6_gated            <= s5_gated;
-        s6_magnitude        <= s5_magnitude;
-        s6_ego[0]           <= s5_ego_direct;
-        s6_ego[1]           <= s5_ego_folded < 20'(settings.ego_tolerance) ? 4'(s5_ego_folded >> 4)
-                                                                           : 4'(settings.ego_tolerance >> 4);
+        s6_preferred_valid  <= s5_matched && resolve_enabled(settings) && age >= settings.resolve_pixels;
+        late_delay[delay_pointer] <= '{
+            slot: s5_slot, age: age, folded_reading: s5_difference > 0 ? 2'd1 : 2'd2,
+            direct_valid: s5_direct_valid, folded_valid: s5_folded_valid, gated: s5_gated,
+            magnitude: s5_magnitude, ego_direct: s5_ego_direct,
+            ego_folded: s5_ego_folded};
     end
+
+    assign late = late_delay[delay_pointer - 4'(LATE_DELAY)];
 
     // stage 7: differences to the entry for both readings. With A and B the sum and difference
     // of the pair, the folded reading is (|B|, sign(B) A), so its distance to an entry (S, T) is
     // |A - sign(B) T| + |B - sign(B) S|.
     logic [16:0]        s7_direct_range, s7_direct_doppler, s7_folded_range, s7_folded_doppler;
     logic [12:0]        s7_direct_raw, s7_folded_raw;
-    logic               s7_matched, s7_firm;
-    logic [4:0]         s7_slot;
-    logic [3:0]         s7_age;
-    logic [1:0]         s7_folded_reading;
-    logic               s7_direct_valid, s7_folded_valid;
-    logic               s7_gated;
-    logic [3:0]         s7_magnitude;
-    logic [3:0]         s7_ego [2];
+    logic               s7_matched, s7_firm, s7_preferred_valid;
 
     function automatic logic [16:0] size_of_difference(logic signed [17:0] left, logic signed [17:0] right);
         logic signed [17:0] value;
@@ -776,29 +803,15 @@ module pair_engine
         s7_folded_doppler <= size_of_difference(a, positive ? entry_doppler : -entry_doppler);
         s7_direct_raw     <= 13'(s6_entry_direct) + 13'(s6_direct_step);
         s7_folded_raw     <= 13'(s6_entry_folded) + 13'(s6_folded_step);
-        s7_matched        <= s6_matched;
-        s7_firm           <= s6_firm;
-        s7_slot           <= s6_slot;
-        s7_age            <= s6_age;
-        s7_folded_reading <= positive ? 2'd1 : 2'd2;
-        s7_direct_valid   <= s6_direct_valid;
-        s7_folded_valid   <= s6_folded_valid;
-        s7_gated          <= s6_gated;
-        s7_magnitude      <= s6_magnitude;
-        s7_ego            <= s6_ego;
+        s7_matched         <= s6_matched;
+        s7_firm            <= s6_firm;
+        s7_preferred_valid <= s6_preferred_valid;
     end
 
     // stage 8: distances and the halved track
     logic [17:0] s8_distance [2];
     logic [10:0] s8_direct, s8_folded;
     logic        s8_preferred_valid, s8_firm;
-    logic [4:0]  s8_slot;
-    logic [3:0]  s8_age;
-    logic [1:0]  s8_folded_reading;
-    logic        s8_direct_valid, s8_folded_valid;
-    logic        s8_gated;
-    logic [3:0]  s8_magnitude;
-    logic [3:0]  s8_ego [2];
 
     always_ff @(posedge clk) begin
         logic halve;
@@ -807,16 +820,8 @@ module pair_engine
         s8_distance[1]     <= 18'(s7_folded_range) + 18'(s7_folded_doppler);
         s8_direct          <= !s7_matched ? 11'd0 : halve ? 11'(s7_direct_raw >> 1) : 11'(s7_direct_raw);
         s8_folded          <= !s7_matched ? 11'd0 : halve ? 11'(s7_folded_raw >> 1) : 11'(s7_folded_raw);
-        s8_preferred_valid <= s7_matched && resolve_enabled(settings) && s7_age >= settings.resolve_pixels;
+        s8_preferred_valid <= s7_preferred_valid;
         s8_firm            <= s7_firm;
-        s8_slot            <= s7_slot;
-        s8_age             <= s7_age;
-        s8_folded_reading  <= s7_folded_reading;
-        s8_direct_valid    <= s7_direct_valid;
-        s8_folded_valid    <= s7_folded_valid;
-        s8_gated           <= s7_gated;
-        s8_magnitude       <= s7_magnitude;
-        s8_ego             <= s7_ego;
     end
 
     // stage 9: history terms and the totals of the track evidence
@@ -824,13 +829,6 @@ module pair_engine
     logic [14:0] s9_direct_total, s9_folded_total;
     logic [10:0] s9_direct, s9_folded;
     logic        s9_preferred_valid;
-    logic [4:0]  s9_slot;
-    logic [3:0]  s9_age;
-    logic [1:0]  s9_folded_reading;
-    logic        s9_direct_valid, s9_folded_valid;
-    logic        s9_gated;
-    logic [3:0]  s9_magnitude;
-    logic [3:0]  s9_ego [2];
 
     always_ff @(posedge clk) begin
         for (int r = 0; r < 2; r++)
@@ -841,27 +839,12 @@ module pair_engine
         s9_direct          <= s8_direct;
         s9_folded          <= s8_folded;
         s9_preferred_valid <= s8_preferred_valid;
-        s9_slot            <= s8_slot;
-        s9_age             <= s8_age;
-        s9_folded_reading  <= s8_folded_reading;
-        s9_direct_valid    <= s8_direct_valid;
-        s9_folded_valid    <= s8_folded_valid;
-        s9_gated           <= s8_gated;
-        s9_magnitude       <= s8_magnitude;
-        s9_ego             <= s8_ego;
     end
 
     // stage 10: preferred reading of the track
     logic [1:0]  s10_preferred;
     logic [3:0]  s10_history [2];
     logic [10:0] s10_direct, s10_folded;
-    logic [4:0]  s10_slot;
-    logic [3:0]  s10_age;
-    logic [1:0]  s10_folded_reading;
-    logic        s10_direct_valid, s10_folded_valid;
-    logic        s10_gated;
-    logic [3:0]  s10_magnitude;
-    logic [3:0]  s10_ego [2];
 
     always_ff @(posedge clk) begin
         s10_preferred      <= !s9_preferred_valid ? 2'd0
@@ -870,14 +853,6 @@ module pair_engine
         s10_history        <= s9_history;
         s10_direct         <= s9_direct;
         s10_folded         <= s9_folded;
-        s10_slot           <= s9_slot;
-        s10_age            <= s9_age;
-        s10_folded_reading <= s9_folded_reading;
-        s10_direct_valid   <= s9_direct_valid;
-        s10_folded_valid   <= s9_folded_valid;
-        s10_gated          <= s9_gated;
-        s10_magnitude      <= s9_magnitude;
-        s10_ego            <= s9_ego;
     end
 
     // stage 11: reading by prediction, track evidence and history in that order, direct on a tie
@@ -897,35 +872,33 @@ module pair_engine
         preferred   = s10_preferred != 2'd0;
         evidence[0] = s10_preferred == 2'd1 ? 4'd0 : settings.continuity_cap;
         evidence[1] = s10_preferred == 2'd2 ? 4'd0 : settings.continuity_cap;
-        key[0]      = {s10_ego[0], evidence[0], s10_history[0]};
-        key[1]      = {s10_ego[1], evidence[1], s10_history[1]};
-        both        = s10_direct_valid && s10_folded_valid;
-        take_folded = !s10_direct_valid || (s10_folded_valid && key[1] < key[0]);
+        key[0]      = {late.ego_direct, evidence[0], s10_history[0]};
+        key[1]      = {late.ego_folded, evidence[1], s10_history[1]};
+        both        = late.direct_valid && late.folded_valid;
+        take_folded = !late.direct_valid || (late.folded_valid && key[1] < key[0]);
         tie         = both && key[0] == key[1];
-        track       = both && s10_ego[0] == s10_ego[1] && evidence[0] != evidence[1];
+        track       = both && late.ego_direct == late.ego_folded && evidence[0] != evidence[1];
         continuity  = preferred ? evidence[take_folded] : s10_history[take_folded];
-        total       = 6'(s10_ego[take_folded] >> 1) + 6'(continuity) + 6'(s10_magnitude);
+        total       = 6'((take_folded ? late.ego_folded : late.ego_direct) >> 1) + 6'(continuity) + 6'(late.magnitude);
 
-        result_word.reading  <= !stage_step[10].present || s10_gated || !(s10_direct_valid || s10_folded_valid) ? NONE
-                              : take_folded ? s10_folded_reading : 2'd0;
+        result_word.reading  <= !stage_present[10] || late.gated || !(late.direct_valid || late.folded_valid) ? NONE
+                              : take_folded ? late.folded_reading : 2'd0;
         result_word.cost     <= total > 6'(COST_MAX) ? 5'(COST_MAX) : total[4:0];
-        result_word.match    <= s10_slot;
+        result_word.match    <= late.slot;
         result_ambiguous     <= tie;
         result_track_decided <= track;
         result_firm          <= !tie && !track;
-        result_age           <= s10_age;
+        result_age           <= late.age;
         result_direct        <= s10_direct;
         result_folded        <= s10_folded;
     end
 
     // table writes from stage 9
-    step_t result_step;
     logic  result_live;
     logic  table_write, fold_write, append;
     logic [2:0] result_up, result_down;
     logic  result_beam;
 
-    assign result_step = stage_step[DEPTH];
     assign result_live = live[DEPTH] && !result_step.collect;
     assign result_up   = result_step.up[2:0];
     assign result_down = result_step.down[2:0];

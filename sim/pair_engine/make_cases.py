@@ -204,8 +204,27 @@ def random_runs(count, beams, seed):
     return runs
 
 
-# the longest run: every entry exists at one cost, so the walk visits all 64 and makes eight
-# takes, each after a full joint check, and both low-band peaks are present
+# the longest walk: all entries but (7, 7) at one cost and no spread, so the walk visits 63
+# entries and makes seven takes, each after a full joint check, then both recovery passes scan a
+# lone peak of each chirp
+def longest_walk(beams):
+    registers = pairing.Registers()
+    registers.magnitude_gate = 10
+    registers.spread_cap = 0
+    lanes = []
+    for beam in range(beams):
+        up = [pairing.Candidate(64 * (60 + 3 * k), 500) for k in range(PEAKS)]
+        down = [pairing.Candidate(64 * (90 + 2 * k + beam), 500) for k in range(PEAKS)]
+        up[7] = pairing.Candidate(up[7].position, 509)
+        down[7] = pairing.Candidate(down[7].position, 491)
+        up.append(pairing.Candidate(100, 400, True))
+        down.append(pairing.Candidate(120, 300, True))
+        lanes.append(LaneInput(0, [None] * SLOTS, up, down))
+    return [Run("longest walk", registers, lanes)]
+
+
+# every entry exists at one cost, so the walk visits all 64 and makes eight takes, seven of them
+# after a full joint check, and both low-band peaks are present
 def worst_runs(beams):
     registers = pairing.Registers()
     registers.magnitude_gate = 255
@@ -320,7 +339,7 @@ def main():
 
     for beams, limit in ((2, 440), (1, 300)):
         short = args.suite == "short"
-        runs = worst_runs(beams) + random_runs(300 if short else 3000, beams, seed=17 + beams)
+        runs = longest_walk(beams) + worst_runs(beams) + random_runs(300 if short else 3000, beams, seed=17 + beams)
         if beams == 2:
             runs += scene_runs(SCENES, 6 if short else None, beams)
         write(runs, beams, limit, args.out / f"beams{beams}.txt")

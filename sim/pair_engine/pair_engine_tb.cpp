@@ -50,6 +50,8 @@ struct Write {
 
 class Bench {
 public:
+    bool verbose = false;
+
     Bench(int beams, bool plant) : beams(beams), plant(plant) {
         top = new Vpair_engine;
         top->clk = 0;
@@ -240,6 +242,8 @@ private:
             int cycles = int(finished - started);
             if (cycles > worst)
                 worst = cycles;
+            if (verbose)
+                printf("run %d: %d cycles\n", runs, cycles);
             if (cycles > limit) {
                 fprintf(stderr, "run %d: done after %d cycles, limit %d\n", runs, cycles, limit);
                 ok = false;
@@ -316,6 +320,8 @@ int main(int argc, char **argv) {
             plant = true;
         else if (!strncmp(argv[k], "--beams=", 8))
             beams = atoi(argv[k] + 8);
+        else if (!strcmp(argv[k], "--cycles"))
+            continue;
         else if (argv[k][0] != '+')
             path = argv[k];
     }
@@ -329,6 +335,9 @@ int main(int argc, char **argv) {
         return 2;
     }
     Bench bench(beams, plant);
+    for (int k = 1; k < argc; k++)
+        if (!strcmp(argv[k], "--cycles"))
+            bench.verbose = true;
     int result = bench.run(input);
     if (plant)
         printf("planted error in the first valid expected pair\n");
