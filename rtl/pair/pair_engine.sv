@@ -1077,13 +1077,12 @@ module pair_engine
     logic        walk_up_low, walk_down_low;
 
     logic [2:0]  visit_up, visit_down;
-    logic [4:0]  visit_cost;
     cell_t       visit_cell;
     logic [14:0] visit_up_position, visit_down_position;
     logic        across_found, first_found, second_found;
     logic [2:0]  across_down, first_up, second_up;
     cell_t       across_cell, first_other_cell, first_partner_cell, second_partner_cell, second_other_cell;
-    logic [14:0] first_up_position, second_up_position, across_down_position;
+    logic [14:0] first_up_position;
     logic signed [16:0] doppler_visit, doppler_across, doppler_first_partner, doppler_first_other;
     logic signed [16:0] doppler_second_partner, doppler_second_other;
     logic signed [17:0] first_keep_delta, first_swap_delta, second_keep_delta, second_swap_delta;
@@ -1141,7 +1140,14 @@ module pair_engine
                     walk_up_address[beam]   = {up_page[beam], first_up};
                     walk_down_address[beam] = {down_page[beam], across_down};
                 end
-                WALK_OTHER: walk_up_address[beam] = {up_page[beam], second_up};
+                WALK_OTHER: begin
+                    walk_up_address[beam]   = {up_page[beam], second_up};
+                    walk_down_address[beam] = {down_page[beam], across_down};
+                end
+                WALK_PARTNER: begin
+                    walk_up_address[beam]   = {up_page[beam], second_up};
+                    walk_down_address[beam] = {down_page[beam], across_down};
+                end
                 default: ;
             endcase
         end
@@ -1237,7 +1243,6 @@ module pair_engine
                     else if (sequence_state == SEQUENCE_RUN && !entry_taken) begin
                         visit_up            <= entry_up;
                         visit_down          <= entry_down;
-                        visit_cost          <= bucket;
                         visit_cell          <= row_read[entry_down];
                         visit_up_position   <= walk_up_position;
                         visit_down_position <= walk_down_position;
@@ -1271,7 +1276,6 @@ module pair_engine
                         second_partner_cell  <= column_pick.word;
                         first_partner_cell   <= row_read[across_down];
                         first_up_position    <= walk_up_position;
-                        across_down_position <= walk_down_position;
                         doppler_across       <= doppler(across_cell.reading, visit_up_position, walk_down_position);
                         doppler_first_other  <= doppler(first_other_cell.reading, walk_up_position, visit_down_position);
                         walk_state           <= WALK_OTHER;
@@ -1279,15 +1283,14 @@ module pair_engine
 
                 WALK_OTHER: begin
                     second_other_cell     <= row_read[visit_down];
-                    second_up_position    <= walk_up_position;
-                    doppler_first_partner <= doppler(first_partner_cell.reading, first_up_position, across_down_position);
+                    doppler_first_partner <= doppler(first_partner_cell.reading, first_up_position, walk_down_position);
                     first_swap_delta      <= 18'(doppler_across) - 18'(doppler_first_other);
                     walk_state            <= WALK_PARTNER;
                 end
 
                 WALK_PARTNER: begin
-                    doppler_second_partner <= doppler(second_partner_cell.reading, second_up_position, across_down_position);
-                    doppler_second_other   <= doppler(second_other_cell.reading, second_up_position, visit_down_position);
+                    doppler_second_partner <= doppler(second_partner_cell.reading, walk_up_position, walk_down_position);
+                    doppler_second_other   <= doppler(second_other_cell.reading, walk_up_position, visit_down_position);
                     first_keep_delta       <= 18'(doppler_visit) - 18'(doppler_first_partner);
                     walk_state             <= WALK_DELTA;
                 end
@@ -1309,9 +1312,9 @@ module pair_engine
                 WALK_GAIN: begin
                     logic signed [7:0] first_gain, second_gain;
                     logic              use_first, use_second;
-                    first_gain  = 8'(visit_cost) + 8'(first_partner_cell.cost) + 8'(first_keep_spread)
+                    first_gain  = 8'(bucket) + 8'(first_partner_cell.cost) + 8'(first_keep_spread)
                                   - 8'(across_cell.cost) - 8'(first_other_cell.cost) - 8'(first_swap_spread);
-                    second_gain = 8'(visit_cost) + 8'(second_partner_cell.cost) + 8'(second_keep_spread)
+                    second_gain = 8'(bucket) + 8'(second_partner_cell.cost) + 8'(second_keep_spread)
                                   - 8'(across_cell.cost) - 8'(second_other_cell.cost) - 8'(second_swap_spread);
                     use_first   = first_found && exists(first_partner_cell) && first_gain > 0;
                     use_second  = second_found && exists(second_other_cell)
