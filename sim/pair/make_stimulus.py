@@ -83,26 +83,31 @@ class Case:
         return [f"word {side} {word:011x}" for word in words]
 
     def run_pixel(self, angle, up_lists, down_lists, ego=0, lost=(False, False), stale=(), flags=None,
-                  early_up=False, skip_side=None, early_side=None):
+                  early_up=False, skip_side=None, early_side=None, early_all=False):
         pixel = self.pixel
         self.pixel += 1
         up_words = [f"word {side} {word:011x}" for side in (0, 1) if side != skip_side
                     for word in self.side_words(up_lists, 0, side, pixel, lost[side], stale, flags)]
-        if early_up and "wait_end" in self.events:
-            # the up lists arrive while the pixel before is still being paired
+        down_words = []
+        for side in (0, 1):
+            if side != skip_side:
+                down_words += [f"word {side} {word:011x}"
+                               for word in self.side_words(down_lists, 1, side, pixel, lost[side], stale, flags)]
+            if early_side is not None and side == early_side[0]:
+                down_words += early_side[1]
+        early = "wait_end" in self.events and (early_up or early_all)
+        if early:
+            # the lists arrive while the pixel before is still being paired
             last = len(self.events) - 1 - self.events[::-1].index("wait_end")
-            self.events[last:last] = up_words
+            self.events[last:last] = up_words + (down_words if early_all else [])
             up_words = []
+            if early_all:
+                down_words = []
         self.registers.ego_velocity = ego
         self.events.append(f"reg {0x204:03x} {ego & 0xFFFF:x}")
         self.events.append(f"pixel {pixel_record(pixel, angle, *lost)}")
         self.events.extend(up_words)
-        for side in (0, 1):
-            if side != skip_side:
-                for word in self.side_words(down_lists, 1, side, pixel, lost[side], stale, flags):
-                    self.events.append(f"word {side} {word:011x}")
-            if early_side is not None and side == early_side[0]:
-                self.events.extend(early_side[1])
+        self.events.extend(down_words)
         self.events.append("wait_end")
 
         # the model sees what the words carry, with a stale up list read as no list
@@ -300,6 +305,52 @@ def overlap(seed=19):
     return case.finish()
 
 
+def next_lists(seed=25):
+    case = Case("next_lists", seed=seed)
+    rng = case.random
+    tracks = [[(bins(rng.uniform(40, 220)), bins(rng.uniform(-50, 50)), rng.randint(400, 470))
+               for _ in range(rng.randint(4, 8))] for _ in range(params.BEAMS)]
+    for pixel in range(8):
+        up_lists, down_lists = [], []
+        for beam in range(params.BEAMS):
+            targets = [(r + bins(0.05) * pixel, d, m) for r, d, m in tracks[beam]]
+            up, down = targets_to_lists(targets, rng, clutter=1)
+            if beam % 3 == pixel % 3:
+                up.append(peak(bins(rng.uniform(1.5, 5)), rng.randint(400, 460), True))
+                down.append(peak(bins(rng.uniform(1.5, 5)), rng.randint(400, 460), True))
+            up_lists.append(up)
+            down_lists.append(down)
+        # every list of the next pixel follows at once, so both pages of a list are in use while
+        # a run, its passes and the history rewrite go on
+        lost = (pixel == 5, pixel == 3)
+        case.run_pixel(31700 + 30 * pixel, up_lists, down_lists, lost=lost, early_all=pixel > 0)
+    return case.finish()
+
+
+def fold_across(seed=27):
+    case = Case("fold_across", seed=seed)
+    rng = case.random
+    for pixel in range(6):
+        up_lists = [[] for _ in range(params.BEAMS)]
+        down_lists = [[] for _ in range(params.BEAMS)]
+        # folded returns seen by three adjacent beams, the range beat moving from beam to beam
+        for first in rng.sample(range(params.BEAMS - 2), 4):
+            range_beat = bins(rng.uniform(15, 60))
+            doppler = range_beat + bins(rng.uniform(8, 30)) * rng.choice([1, -1])
+            level = rng.randint(420, 470)
+            step = rng.choice([4, 8, 16, -8])
+            for beam in range(first, first + 3):
+                shifted = range_beat + step * (beam - first)
+                up_lists[beam].append(peak(abs(shifted - doppler) + rng.randint(-2, 2), level + rng.randint(-3, 3)))
+                down_lists[beam].append(peak(shifted + doppler + rng.randint(-2, 2), level + rng.randint(-3, 3)))
+        for beam in range(params.BEAMS):
+            up_lists[beam] = sorted(up_lists[beam], key=lambda c: -c.magnitude)[:params.PEAKS_PER_CHIRP]
+            down_lists[beam] = sorted(down_lists[beam], key=lambda c: -c.magnitude)[:params.PEAKS_PER_CHIRP]
+        case.run_pixel(32400 + 10 * pixel, up_lists, down_lists)
+        case.clear_history()
+    return case.finish()
+
+
 def lost_early(seed=21):
     case = Case("lost_early", seed=seed)
     rng = case.random
@@ -380,7 +431,7 @@ def scene_case(name, pixels=None):
 
 def suite(name):
     cases = [worst_case(), equal_costs(), lone_peaks(), shared_peaks(), cross_claims(), stale_and_lost(),
-             swap_check(), overlap(), lost_early(), orphan_lists(), control_variants()]
+             swap_check(), overlap(), next_lists(), fold_across(), lost_early(), orphan_lists(), control_variants()]
     if name == "short":
         cases += [scene_case(scene, pixels=6) for scene in ("crossing", "near_fold_approaching", "max_load")]
     elif name == "full":
