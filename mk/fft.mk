@@ -1,13 +1,21 @@
 FFT_BUILD := $(BUILD)/fft
-FFT_RTL := rtl/fft/fft_pkg.sv rtl/fft/fft_bank.sv rtl/fft/fft_multiplier.sv rtl/fft/fft_collect.sv \
+FFT_RTL := rtl/fft/fft_pkg.sv rtl/fft/fft_tables_pkg.sv rtl/fft/fft_bank.sv rtl/fft/fft_multiplier.sv rtl/fft/fft_collect.sv \
     rtl/fft/fft_compute.sv rtl/fft/fft_engine.sv
-FFT_MODELS := sim/primitives/MULT18X18D.v
+FFT_MODELS := sim/primitives/MULT18X18D.v sim/primitives/PDPW16KD.v
 FFT_SEEDS ?= 1 2 3 4
 
-.PHONY: fft-model fft-lint fft-multiplier fft-sim fft-sim-full fft-four-state fft-synth fft-pnr
+.PHONY: fft-model fft-tables fft-lint fft-multiplier fft-sim fft-sim-full fft-four-state fft-synth fft-pnr
 
 fft-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider sim/fft/test_fft_model.py
+
+# the block RAM package must match the tables it is generated from
+FFT_TABLES := rtl/fft/fft_bank0.hex rtl/fft/fft_bank1.hex rtl/fft/fft_bank2.hex rtl/fft/fft_bank3.hex
+
+fft-tables:
+	mkdir -p $(FFT_BUILD)
+	$(PYTHON) syn/fft/bank_init.py --out $(FFT_BUILD)/fft_tables_pkg.sv $(FFT_TABLES)
+	diff -u rtl/fft/fft_tables_pkg.sv $(FFT_BUILD)/fft_tables_pkg.sv
 
 fft-lint:
 	verilator --lint-only -Wall sim/primitives/lint.vlt $(FFT_RTL) $(FFT_MODELS) --top-module fft_engine
@@ -46,9 +54,13 @@ fft-synth:
 	TMPDIR=/tmp yosys -q -l $(FFT_BUILD)/yosys.log -p "script syn/fft/synth.ys; \
 	    write_json $(FFT_BUILD)/fft_engine.json; tee -o $(FFT_BUILD)/fft_engine_stat.txt stat"
 	$(PYTHON) syn/fft/check_stat.py $(FFT_BUILD)/fft_engine_stat.txt
+	TMPDIR=/tmp yosys -q -l $(FFT_BUILD)/yosys_reference.log -p "read_slang syn/fft/bank_reference.sv \
+	    --top fft_bank_references; synth_ecp5 -nowidelut -top fft_bank_references; \
+	    write_json $(FFT_BUILD)/bank_reference.json"
+	$(PYTHON) syn/fft/check_tables.py $(FFT_BUILD)/fft_engine.json $(FFT_BUILD)/bank_reference.json
 
 fft-pnr: fft-synth
 	syn/fft/pnr.sh $(FFT_SEEDS)
 
-CI_TESTS += fft-model fft-lint fft-multiplier fft-sim fft-four-state fft-synth
+CI_TESTS += fft-model fft-tables fft-lint fft-multiplier fft-sim fft-four-state fft-synth
 FULL_RUNS += fft-sim-full fft-pnr

@@ -38,7 +38,6 @@ module fft_collect
     logic [11:0] sample2;
     logic [8:0]  pair2;
     logic [19:0] tag2;
-    logic [35:0] coefficients2;
 
     logic        valid3, last3, lost3, odd3;
     logic [8:0]  pair3;
@@ -102,14 +101,13 @@ module fft_collect
         sample2       <= sample1;
         pair2         <= pair1;
         tag2          <= tag1;
-        coefficients2 <= window_read;
     end
 
     // window multiply, operands registered in cycle 3 and the product out in cycle 5
     fft_multiplier window (
         .clk,
         .a({{6{sample2[11]}}, sample2}),
-        .b(half2 ? coefficients2[35:18] : coefficients2[17:0]),
+        .b(half2 ? window_read[35:18] : window_read[17:0]),
         .p(product5)
     );
 

@@ -175,18 +175,11 @@ module fft_compute
                 table_address[j] <= {3'b010, twiddle_step(pipe_pass[0], pipe_count[0][5:0])};
 
     // read data, banks to slots
-    logic [35:0] data_q [4];
-    logic [35:0] table_q [3];
     logic [35:0] slot [4];
 
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++)
-            data_q[k] <= data_read[k];
-        for (int j = 0; j < 3; j++)
-            table_q[j] <= table_read[j];
+    always_ff @(posedge clk)
         for (int s = 0; s < 4; s++)
-            slot[s] <= keep[2][s] ? data_q[slot_bank[2][s]] : 36'd0;
-    end
+            slot[s] <= keep[2][s] ? data_read[slot_bank[2][s]] : 36'd0;
 
     // split differences
     data_t difference_real, difference_imag;
@@ -215,10 +208,10 @@ module fft_compute
             operand_data[g][0] <= pre_add(slot[g]);
             operand_data[g][1] <= data_t'(slot[g][35:18]);
             operand_data[g][2] <= data_t'(slot[g][17:0]);
-            twiddle[g][0]      <= data_t'(($signed({table_q[g-1][17], table_q[g-1][17:0]})
-                                          - $signed({table_q[g-1][35], table_q[g-1][35:18]})) >>> 1);
-            twiddle[g][1]      <= data_t'(table_q[g-1][17:0]);
-            twiddle[g][2]      <= data_t'(table_q[g-1][35:18]);
+            twiddle[g][0]      <= data_t'(($signed({table_read[g-1][17], table_read[g-1][17:0]})
+                                          - $signed({table_read[g-1][35], table_read[g-1][35:18]})) >>> 1);
+            twiddle[g][1]      <= data_t'(table_read[g-1][17:0]);
+            twiddle[g][2]      <= data_t'(table_read[g-1][35:18]);
         end
         if (split_at_operands) begin
             operand_data[1][0] <= data_t'(difference_real + difference_imag);

@@ -1,6 +1,4 @@
-module fft_engine #(
-    parameter TABLES = "rtl/fft/"
-) (
+module fft_engine (
     input  logic        clk,
     input  logic        reset,
 
@@ -23,7 +21,8 @@ module fft_engine #(
 
     import fft_pkg::*;
 
-    logic compute_set, window_set;
+    logic       compute_set;
+    logic [1:0] window_set;
 
     // collection
     logic [8:0]  window_address;
@@ -46,7 +45,9 @@ module fft_engine #(
     // computation
     logic        start, busy;
     address_t    data_address [4];
-    logic [35:0] data_read [4];
+    // keep the set multiplexer on its own, because ABC otherwise copies it
+    // into each slot's bank multiplexer at 72 LUTs more
+    (* keep *) logic [35:0] data_read [4];
     address_t    table_address [3];
     logic [35:0] table_read [3];
     logic [3:0]  compute_enable;
@@ -90,7 +91,7 @@ module fft_engine #(
                 end
             end
 
-            fft_bank #(.TABLES(TABLES), .BANK(b)) bank (
+            fft_bank #(.BANK(b)) bank (
                 .clk,
                 .write_enable, .write_address, .write_data,
                 .read_address, .read_data(read_data[set][b])
@@ -106,7 +107,7 @@ module fft_engine #(
         for (int j = 0; j < 3; j++)
             table_read[j] = read_data[!compute_set][j];
 
-    assign window_read = read_data[window_set][3];
+    assign window_read = read_data[window_set[1]][3];
 
     // a chirp end swaps the sets unless the other one is still busy
     logic accept;
@@ -117,12 +118,12 @@ module fft_engine #(
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
             compute_set <= 1'b0;
-            window_set  <= 1'b1;
+            window_set  <= 2'b11;
             overrun     <= 1'b0;
         end else begin
             if (accept)
                 compute_set <= !compute_set;
-            window_set <= !compute_set;
+            window_set <= {window_set[0], !compute_set};
             overrun    <= chirp_end && !chirp_lost && busy;
         end
 
