@@ -36,11 +36,14 @@ module tb_cfar;
   logic [43:0] expected [$];
   longint      end_time [$];
   bit          end_check [$];
+  longint      end_fixed [$];
   longint      cycle = 0;
   int          errors = 0;
   int          words_checked = 0;
   int          lists_checked = 0;
   int          budget_lists = 0;
+  int          exact_lists = 0;
+  longint      ready_low_cycle = 0;
   longint      worst_latency = 0;
   int          ready_mode = 0;
   logic        end_produces = 1'b0;
@@ -52,9 +55,25 @@ module tb_cfar;
       $display("ERROR cycle %0d: unknown output after reset", cycle);
       errors++;
     end
+    if (!candidate_ready)
+      ready_low_cycle <= cycle;
     if (!reset && spectrum_valid && spectrum_last && end_produces) begin
       end_time.push_back(cycle);
       end_check.push_back(end_budget);
+      // an end beat that finds the CFAR idle must see its list end after the
+      // specified latency, plus the candidate count, when ready stays high
+      if (end_time.size() == 1)
+        end_fixed.push_back(spectrum_tag[2] ? 3 : longint'(search_last) + (ref_cells[4] ? 16 : 8)
+                            + (guard_cells[1:0] == 2'd0 ? 4 : longint'(guard_cells[1:0])) + 17);
+      else
+        end_fixed.push_back(-1);
+    end
+
+    // a scan reads its page without read-during-write protection in the block
+    // RAM, so no beat may be written into that page while it is read
+    if (!reset && dut.beat_write && dut.reading && dut.write_page == dut.job_page) begin
+      $display("ERROR cycle %0d: spectrum beat written into the page being scanned", cycle);
+      errors++;
     end
     if (!reset && candidate_valid && candidate_ready) begin
       if (expected.size() == 0) begin
@@ -74,6 +93,14 @@ module tb_cfar;
           $display("ERROR cycle %0d: list end without a chirp", cycle);
           errors++;
         end else begin
+          if (end_fixed[0] >= 0 && ready_low_cycle < end_time[0]) begin
+            exact_lists++;
+            if (cycle - end_time[0] != end_fixed[0] + longint'(candidate_word[25:22])) begin
+              $display("ERROR cycle %0d: list end %0d cycles after its end beat, specified %0d", cycle,
+                       cycle - end_time[0], end_fixed[0] + longint'(candidate_word[25:22]));
+              errors++;
+            end
+          end
           if (end_check[0]) begin
             budget_lists++;
             if (cycle - end_time[0] > worst_latency)
@@ -85,6 +112,7 @@ module tb_cfar;
           end
           void'(end_time.pop_front());
           void'(end_check.pop_front());
+          void'(end_fixed.pop_front());
         end
       end
     end
@@ -122,6 +150,7 @@ module tb_cfar;
     expected.delete();
     end_time.delete();
     end_check.delete();
+    end_fixed.delete();
     reset <= 1'b0;
   endtask
 
@@ -263,9 +292,9 @@ module tb_cfar;
 
     ready_mode = 0;
     drain();
-    $display("%0d chirps, %0d lists and %0d words compared, worst list-end latency %0d cycles over %0d lists (budget %0d)",
-             chirps, lists_checked, words_checked, worst_latency, budget_lists, BUDGET);
-    if (errors == 0 && lists_checked > 0 && budget_lists > 0)
+    $display("%0d chirps, %0d lists and %0d words compared, worst list-end latency %0d cycles over %0d lists (budget %0d), %0d lists at the specified latency",
+             chirps, lists_checked, words_checked, worst_latency, budget_lists, BUDGET, exact_lists);
+    if (errors == 0 && lists_checked > 0 && budget_lists > 0 && exact_lists > 0)
       $display("PASS");
     else
       $display("FAIL with %0d errors", errors);
