@@ -35,9 +35,11 @@ def main():
     for seed in seeds:
         report = out / f"seed{seed}.json"
         log = out / f"seed{seed}.log"
-        if (out / f"seed{seed}.status").exists() or not report.exists():
-            print(f"seed {seed}: nextpnr failed, see {log}")
+        # nextpnr also exits with an error when the clock misses, after it has written its report
+        if (out / f"seed{seed}.status").exists():
             ok = False
+        if not report.exists():
+            print(f"seed {seed}: nextpnr failed before its report, see {log}")
             continue
         data = json.loads(report.read_text())
         fmax = data.get("fmax", {})
