@@ -27,31 +27,28 @@ module fft_collect
     logic        valid0, last0, lost0;
     logic [11:0] sample0;
     logic [9:0]  index0;
-    logic [19:0] tag0;
 
     logic        valid1, last1, lost1, half1, odd1;
     logic [11:0] sample1;
     logic [8:0]  pair1;
-    logic [19:0] tag1;
 
     logic        valid2, last2, lost2, half2, odd2;
     logic [11:0] sample2;
     logic [8:0]  pair2;
-    logic [19:0] tag2;
 
     logic        valid3, last3, lost3, odd3;
     logic [8:0]  pair3;
-    logic [19:0] tag3;
+    logic [11:0] tag3;
 
     logic        valid4, last4, lost4, odd4;
     logic [8:0]  pair4;
-    logic [19:0] tag4;
+    logic [11:0] tag4;
 
     logic        valid5, last5, lost5, odd5;
     logic [35:0] product5;
     data_t       windowed5;
     logic [8:0]  pair5;
-    logic [19:0] tag5;
+    logic [11:0] tag5;
 
     logic        pending;
     data_t       even;
@@ -74,10 +71,11 @@ module fft_collect
                 armed <= 1'b1;
         end
 
+    // A chirp-end beat carries its tag in the sample and index fields, bits 19:12
+    // as the pair, because it has no sample and no sample beat needs a tag.
     always_ff @(posedge clk) begin
-        sample0 <= in_sample;
-        index0  <= in_index;
-        tag0    <= in_tag;
+        sample0 <= in_last ? in_tag[11:0] : in_sample;
+        index0  <= in_last ? {1'b0, in_tag[19:12], 1'b0} : in_index;
     end
 
     assign window_address = {1'b1, index0[9] ? ~index0[8:1] : index0[8:1]};
@@ -91,7 +89,6 @@ module fft_collect
         odd1    <= index0[0];
         sample1 <= sample0;
         pair1   <= index0[9:1];
-        tag1    <= tag0;
 
         valid2        <= valid1;
         last2         <= last1;
@@ -100,7 +97,6 @@ module fft_collect
         odd2          <= odd1;
         sample2       <= sample1;
         pair2         <= pair1;
-        tag2          <= tag1;
     end
 
     // window multiply, operands registered in cycle 3 and the product out in cycle 5
@@ -119,7 +115,7 @@ module fft_collect
         lost3  <= lost2;
         odd3   <= odd2;
         pair3  <= pair2;
-        tag3   <= tag2;
+        tag3   <= sample2;
 
         valid4 <= valid3;
         last4  <= last3;
@@ -185,6 +181,6 @@ module fft_collect
 
     always_ff @(posedge clk)
         if (valid5 && last5)
-            chirp_tag <= tag5;
+            chirp_tag <= {pair5[7:0], tag5};
 
 endmodule

@@ -81,7 +81,6 @@ module fft_compute
         if (phase_now == 3'(SPLIT_PHASE)) begin
             next_address[0] = {1'b0, step_now};
             next_address[1] = step_now == 8'd0 ? 9'd256 : 9'd0 - {1'b0, step_now};
-            next_address[3] = next_address[1];
         end
     end
 
@@ -147,6 +146,8 @@ module fft_compute
             slot_bank[0][s] <= bank_of(slot_address_q[s]);
             keep[0][s]      <= issued.pass != 3'd0 || {1'b0, digit_unreverse(slot_address_q[s])} < chirp_words;
         end
+        if (issued.split)
+            slot_bank[0][3] <= bank_of(slot_address_q[1]);
         for (int k = 0; k < 4; k++) begin
             data_address[k] <= '0;
             for (int s = 0; s < 4; s++)
@@ -189,7 +190,9 @@ module fft_compute
         difference_imag <= data_t'(data_t'(slot[0][35:18]) + data_t'(slot[1][35:18]));
     end
 
-    // multiplier operands, the twiddles straight from the table register
+    // Multiplier operands. Only the words are registered, and the pre-add and the
+    // twiddle difference are formed on the way into the multipliers' input registers.
+    logic [35:0] operand_word [1:3], table_word [1:3];
     data_t operand_data [1:3][3];
     data_t twiddle [1:3][3];
     data_t low_real, low_imag, high_real, high_imag;
@@ -205,28 +208,31 @@ module fft_compute
 
     always_ff @(posedge clk) begin
         for (int g = 1; g <= 3; g++) begin
-            operand_data[g][0] <= pre_add(slot[g]);
-            operand_data[g][1] <= data_t'(slot[g][35:18]);
-            operand_data[g][2] <= data_t'(slot[g][17:0]);
-            twiddle[g][0]      <= data_t'(($signed({table_read[g-1][17], table_read[g-1][17:0]})
-                                          - $signed({table_read[g-1][35], table_read[g-1][35:18]})) >>> 1);
-            twiddle[g][1]      <= data_t'(table_read[g-1][17:0]);
-            twiddle[g][2]      <= data_t'(table_read[g-1][35:18]);
+            operand_word[g] <= slot[g];
+            table_word[g]   <= table_read[g-1];
         end
-        if (split_at_operands) begin
-            operand_data[1][0] <= data_t'(difference_real + difference_imag);
-            operand_data[1][1] <= difference_imag;
-            operand_data[1][2] <= difference_real;
-        end
+        if (split_at_operands)
+            operand_word[1] <= {difference_imag, difference_real};
+
+        // squares of X[512 - k] on parts 1 and 2 of multiplier 2
         if (split_at_magnitude) begin
-            operand_data[2][0] <= high_real;
-            twiddle[2][0]      <= high_real;
-            operand_data[2][1] <= high_imag;
-            twiddle[2][1]      <= high_imag;
+            operand_word[2] <= {high_imag, high_real};
+            table_word[2]   <= {high_real, high_imag};
         end
         magnitude_operand[0] <= low_real;
         magnitude_operand[1] <= low_imag;
     end
+
+    always_comb
+        for (int g = 1; g <= 3; g++) begin
+            operand_data[g][0] = pre_add(operand_word[g]);
+            operand_data[g][1] = data_t'(operand_word[g][35:18]);
+            operand_data[g][2] = data_t'(operand_word[g][17:0]);
+            twiddle[g][0]      = data_t'(($signed({table_word[g][17], table_word[g][17:0]})
+                                         - $signed({table_word[g][35], table_word[g][35:18]})) >>> 1);
+            twiddle[g][1]      = data_t'(table_word[g][17:0]);
+            twiddle[g][2]      = data_t'(table_word[g][35:18]);
+        end
 
     // products through the input, pipeline and output registers of each MULT18X18D
     logic [35:0] product [1:3][3];
@@ -407,7 +413,7 @@ module fft_compute
     always_ff @(posedge clk) begin
         beat_bin        <= pipe_count[14];
         beat_power_low  <= square[0] + square[1];
-        beat_power_high <= product[2][0] + product[2][1];
+        beat_power_high <= product[2][1] + product[2][2];
     end
 
     assign finished = pipe_valid[16] && pipe_last[16];
