@@ -101,8 +101,10 @@ module fft_compute
 
     logic [16:0] pipe_valid, pipe_last;
     logic [14:0] pipe_split;
-    logic [2:0]  pipe_pass [0:16];
-    logic [7:0]  pipe_count [0:16];
+    logic [2:0]  pipe_pass;
+    logic [7:0]  pipe_count [0:1];
+    logic [2:0]  late_pass;
+    logic [7:0]  late_count;
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
@@ -116,12 +118,27 @@ module fft_compute
         end
 
     always_ff @(posedge clk) begin
-        pipe_pass[0]  <= issued.pass;
+        pipe_pass     <= issued.pass;
         pipe_count[0] <= issued.count;
-        for (int n = 1; n <= 16; n++) begin
-            pipe_pass[n]  <= pipe_pass[n-1];
-            pipe_count[n] <= pipe_count[n-1];
-        end
+        pipe_count[1] <= pipe_count[0];
+    end
+
+    // Pass and count reach stage 9 and the bin beat through distributed RAM
+    // written by the issued beat, in place of 120 pipeline registers.
+    logic [3:0] delay_address;
+    (* ram_style = "distributed" *) logic [10:0] control_delay [16];
+    (* ram_style = "distributed" *) logic [7:0]  bin_delay [16];
+
+    always_ff @(posedge clk or posedge reset)
+        if (reset)
+            delay_address <= '0;
+        else
+            delay_address <= delay_address + 4'd1;
+
+    always_ff @(posedge clk) begin
+        control_delay[delay_address] <= {issued.pass, issued.count};
+        bin_delay[delay_address]     <= issued.count;
+        {late_pass, late_count}      <= control_delay[delay_address - 4'd9];
     end
 
     // a new chirp waits until the pipeline is empty, because the split and the
@@ -167,13 +184,13 @@ module fft_compute
             table_address[0] <= {1'b1, pipe_count[1]};
             table_address[1] <= 9'd256;
             table_address[2] <= 9'd128;
-        end else if (pipe_pass[0] == 3'd4) begin
+        end else if (pipe_pass == 3'd4) begin
             table_address[0] <= 9'd128;
             table_address[1] <= {2'b10, pipe_count[0][6:0]};
             table_address[2] <= {2'b10, pipe_count[0][6:0]};
         end else
             for (int j = 0; j < 3; j++)
-                table_address[j] <= {3'b010, twiddle_step(pipe_pass[0], pipe_count[0][5:0])};
+                table_address[j] <= {3'b010, twiddle_step(pipe_pass, pipe_count[0][5:0])};
 
     // read data, banks to slots
     logic [35:0] slot [4];
@@ -311,7 +328,7 @@ module fft_compute
 
     // the radix-2 outputs are doubled so that every pass rounds with one shift
     always_ff @(posedge clk)
-        if (pipe_pass[9] == 3'd4) begin
+        if (late_pass == 3'd4) begin
             y_real[0] <= level2_t'(u_real[0]) <<< 1;
             y_imag[0] <= level2_t'(u_imag[0]) <<< 1;
             y_real[1] <= level2_t'(u_real[2]) <<< 1;
@@ -347,13 +364,13 @@ module fft_compute
 
     always_ff @(posedge clk) begin
         logic [1:0] bank_zero, write_slot;
-        bank_zero      = bank_of(slot_address(pipe_pass[9], pipe_count[9][6:0], 2'd0));
+        bank_zero      = bank_of(slot_address(late_pass, late_count[6:0], 2'd0));
         write_bank     <= bank_zero;
-        write_exchange <= pipe_pass[9][0];
+        write_exchange <= late_pass[0];
         for (int k = 0; k < 4; k++) begin
             write_slot    = 2'(k) ^ bank_zero;
-            write_slot    = pipe_pass[9][0] ? {write_slot[0], write_slot[1]} : write_slot;
-            write_word[k] <= 7'(slot_address(pipe_pass[9], pipe_count[9][6:0], write_slot) >> 2);
+            write_slot    = late_pass[0] ? {write_slot[0], write_slot[1]} : write_slot;
+            write_word[k] <= 7'(slot_address(late_pass, late_count[6:0], write_slot) >> 2);
         end
     end
 
@@ -390,7 +407,7 @@ module fft_compute
         scaled_imag_negated = 22'(sum_imag_negated) <<< 3;
         q_real              = 22'(combined_real[1]);
         q_imag              = 22'(combined_imag[1]);
-        if (pipe_count[9] == 8'd0) begin
+        if (late_count == 8'd0) begin
             low_real  <= bin0_real;
             low_imag  <= '0;
             high_real <= bin256_real;
@@ -411,7 +428,7 @@ module fft_compute
             beat_valid <= pipe_valid[14] && pipe_split[14];
 
     always_ff @(posedge clk) begin
-        beat_bin        <= pipe_count[14];
+        beat_bin        <= bin_delay[delay_address - 4'd15];
         beat_power_low  <= square[0] + square[1];
         beat_power_high <= product[2][1] + product[2][2];
     end

@@ -22,11 +22,13 @@ def main(path):
         print(f"{path}: no DP16KD or PDPW16KD line")
         return 1
 
-    # the banks are PDPW16KD, which nextpnr packs as DP16KD
-    luts = counts["LUT4"] + 2 * counts["CCU2C"]
+    # the banks are PDPW16KD, which nextpnr packs as DP16KD, and a TRELLIS_DPR16X4
+    # counts as its four RAM LUTs and two write-port LUTs
+    luts = counts["LUT4"] + 2 * counts["CCU2C"] + 6 * counts.get("TRELLIS_DPR16X4", 0)
     block_rams = counts.get("DP16KD", 0) + counts.get("PDPW16KD", 0)
     flip_flops = counts["TRELLIS_FF"]
-    print(f"LUT4 {luts} ({counts['LUT4']} logic, {counts['CCU2C']} CCU2C), FF {flip_flops}, "
+    print(f"LUT4 {luts} ({counts['LUT4']} logic, {counts['CCU2C']} CCU2C, "
+          f"{counts.get('TRELLIS_DPR16X4', 0)} TRELLIS_DPR16X4), FF {flip_flops}, "
           f"EBR {block_rams}, MULT18X18D {counts['MULT18X18D']}")
 
     status = 0
