@@ -13,7 +13,7 @@ ctl-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Isim/ctl sim/ctl/lint.vlt \
 		$(CTL_RTL) sim/ctl/dtr_model.sv --top-module ctl_top
 	verilator --lint-only -Wall -Wno-DECLFILENAME sim/ctl/lint.vlt \
-		rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/ctl/ctl_scan.sv --top-module ctl_scan
+		rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/ctl/ctl_counter.sv rtl/ctl/ctl_scan.sv --top-module ctl_scan
 
 $(CTL_BUILD)/images/good.hex: sim/ctl/make_flash_image.py model/fmcw/flash.py
 	$(PYTHON) sim/ctl/make_flash_image.py $(CTL_BUILD)/images
@@ -24,7 +24,7 @@ ctl-regbus:
 
 ctl-flash: $(CTL_BUILD)/images/good.hex
 	sim/ctl/build_tb.sh tb_ctl
-	sim/ctl/run_tests.sh $(CTL_BUILD)/tb_ctl/tb_ctl flash_good flash_crc flash_magic flash_host
+	sim/ctl/run_tests.sh $(CTL_BUILD)/tb_ctl/tb_ctl flash_good flash_crc flash_magic flash_version flash_length flash_host
 
 ctl-align:
 	sim/ctl/build_tb.sh tb_ctl

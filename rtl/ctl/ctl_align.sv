@@ -83,7 +83,7 @@ module ctl_align #(
     logic [2:0]      tries;
     logic [7:0]      failures;
     logic [1:0]      edges;
-    logic [7:0][6:0] targets;
+    logic [63:0]     lane_trim;
     logic [6:0]      stride;
     logic [2:0]      lane;
     logic [15:0]     elapsed;
@@ -92,12 +92,13 @@ module ctl_align #(
 
     assign status = {failures, 1'b0, width, 1'b0, centre, step, 3'b0, side_good};
 
-    // target of one data lane: the centre plus its signed trim
-    logic signed [8:0] lane_sum;
-    logic [6:0]        lane_target;
+    // A data lane steps while the stride is below the centre plus its trim,
+    // clamped to 0 and 127. Comparing the trim with the stride less the
+    // centre gives the same steps without an adder per lane, and the last
+    // stride (127) never steps.
+    logic signed [7:0] offset;
 
-    assign lane_sum    = $signed({2'b00, centre}) + $signed(trim[8*lane +: 8]);
-    assign lane_target = lane_sum < 0 ? 7'd0 : lane_sum > 9'sd127 ? 7'd127 : lane_sum[6:0];
+    assign offset = $signed({1'b0, stride}) - $signed({1'b0, centre});
 
     logic measured_good;
     assign measured_good = fco_error_count == count_start;
@@ -160,7 +161,7 @@ module ctl_align #(
             best_length     <= '0;
             tries           <= '0;
             edges           <= '0;
-            targets         <= '0;
+            lane_trim       <= '0;
             stride          <= '0;
             lane            <= '0;
             elapsed         <= '0;
@@ -386,8 +387,9 @@ module ctl_align #(
                             end
                         end
                         2'd1: begin
-                            targets[lane] <= lane_target;
-                            lane          <= lane + 1'b1;
+                            if (lane == 3'd0)
+                                lane_trim <= trim;
+                            lane <= lane + 1'b1;
                             if (lane == 3'd7) begin
                                 timer  <= '0;
                                 stride <= '0;
@@ -396,8 +398,9 @@ module ctl_align #(
                         end
                         default: begin
                             for (int n = 0; n < 8; n++)
-                                delay_move[n] <= timer[1] == 1'b0 && stride < targets[n];
-                            delay_move[8] <= timer[1] == 1'b0 && stride < centre;
+                                delay_move[n] <= timer[1] == 1'b0 && stride != 7'd127
+                                                 && offset < $signed(lane_trim[8*n +: 8]);
+                            delay_move[8] <= timer[1] == 1'b0 && offset < 0;
                             if (timer[1:0] == 2'd3) begin
                                 stride <= stride + 1'b1;
                                 if (stride == 7'd127) begin

@@ -44,18 +44,17 @@ module ctl_bus #(
 );
 
     logic [5:1] channel_start;
+    logic [5:1] channel_late;
     logic [5:1] channel_done;
     logic [5:1] channel_error;
-
     logic [5:1] channel_busy;
-    logic [6:0] channel_waited [5:1];
 
     for (genvar n = 1; n <= 5; n++) begin : channels
-        ctl_hs_master #(.TIMEOUT(TIMEOUT)) master (
+        ctl_hs_master master (
             .clk       (clk),
             .reset     (reset),
             .start     (channel_start[n]),
-            .waited    (channel_waited[n]),
+            .late      (channel_late[n]),
             .busy      (channel_busy[n]),
             .done      (channel_done[n]),
             .timed_out (channel_error[n]),
@@ -67,46 +66,70 @@ module ctl_bus #(
         );
     end
 
+    // Each master has one age counter, cleared when its access reaches the
+    // bus and running until the next one. Both the wait for a channel and
+    // the channel itself end the access when it reaches the limit, and two
+    // registers lie between that cycle and its completion.
+    logic       spi_accept;
+    logic       loader_accept;
+    logic [6:0] spi_age;
+    logic [6:0] loader_age;
+    logic       spi_late;
+    logic       loader_late;
+
+    assign spi_late    = spi_age == 7'(TIMEOUT - 3);
+    assign loader_late = loader_age == 7'(TIMEOUT - 3);
+
+    always_ff @(posedge clk)
+        if (reset || spi_accept)
+            spi_age <= '0;
+        else
+            spi_age <= spi_age + 1'b1;
+
+    always_ff @(posedge clk)
+        if (reset || loader_accept)
+            loader_age <= '0;
+        else
+            loader_age <= loader_age + 1'b1;
+
     // spi access
     logic       spi_taken;
     logic       spi_waiting;
-    logic [6:0] spi_waited;
     logic [3:0] spi_block;
     logic       local_pending;
     logic       spi_go;
     logic       spi_expire;
 
     assign spi_block  = spi_address[15:12];
+    assign spi_accept = spi_request && !spi_taken;
     assign spi_go     = spi_waiting && !channel_busy[spi_block[2:0]];
-    // an access counts from the cycle in which it reached the bus, and two
-    // registers lie between that cycle and its completion
-    assign spi_expire = spi_waiting && spi_waited == 7'(TIMEOUT - 3);
+    assign spi_expire = spi_waiting && spi_late;
 
     // loader access, block 2 only
-    logic       loader_taken;
-    logic       loader_waiting;
-    logic [6:0] loader_waited;
-    logic       loader_go;
-    logic       loader_expire;
-    logic       loader_owns;
+    logic loader_taken;
+    logic loader_waiting;
+    logic loader_go;
+    logic loader_expire;
+    logic loader_owns;
 
+    assign loader_accept = loader_request && !loader_taken;
     assign loader_go     = loader_waiting && !channel_busy[2] && !(spi_go && spi_block == 4'd2);
-    assign loader_expire = loader_waiting && loader_waited == 7'(TIMEOUT - 3);
+    assign loader_expire = loader_waiting && loader_late;
 
     // every channel takes the held fields of the spi access, and block 2
     // those of the loader while the loader owns it
     always_comb begin
         for (int n = 1; n <= 5; n++) begin
-            channel_start[n]  = spi_go && !spi_expire && spi_block == 4'(n);
-            channel_waited[n] = spi_waited + 7'd2;
-            hs_write[n]       = spi_write;
-            hs_address[n]     = spi_address[11:0];
-            hs_wdata[n]       = spi_wdata;
+            channel_start[n] = spi_go && !spi_expire && spi_block == 4'(n);
+            channel_late[n]  = spi_late;
+            hs_write[n]      = spi_write;
+            hs_address[n]    = spi_address[11:0];
+            hs_wdata[n]      = spi_wdata;
         end
-        if (loader_go && !loader_expire) begin
-            channel_start[2]  = 1'b1;
-            channel_waited[2] = loader_waited + 7'd2;
-        end
+        if (loader_go && !loader_expire)
+            channel_start[2] = 1'b1;
+        if (loader_owns)
+            channel_late[2] = loader_late;
         if (loader_owns || (loader_go && !loader_expire)) begin
             hs_write[2]   = loader_write;
             hs_address[2] = loader_address;
@@ -114,11 +137,45 @@ module ctl_bus #(
         end
     end
 
+    // completions, at most one per master in a cycle
+    logic [5:1] spi_from;
+    logic       spi_channel_done;
+    logic       spi_channel_error;
+    logic       loader_channel_done;
+
+    always_comb begin
+        spi_from = channel_done;
+        if (loader_owns)
+            spi_from[2] = 1'b0;
+        spi_channel_done    = |spi_from;
+        spi_channel_error   = |(spi_from & channel_error);
+        loader_channel_done = loader_owns && channel_done[2];
+    end
+
+    // read data of a good completion, zero otherwise
+    logic [31:0] spi_read;
+
+    always_comb begin
+        spi_read = local_pending && !local_valid ? local_rdata : '0;
+        for (int n = 1; n <= 5; n++)
+            if (spi_from[n] && !channel_error[n])
+                spi_read = spi_read | hs_rdata[n];
+    end
+
+    // the loader takes the responder's read data, which stay until the next
+    // access on the channel, and ignores them after an error
+    assign loader_rdata = hs_rdata[2];
+
+    logic spi_error;
+    logic loader_error;
+
+    assign spi_error    = (spi_accept && spi_block > 4'd5) || spi_expire || spi_channel_error;
+    assign loader_error = loader_expire || (loader_channel_done && channel_error[2]);
+
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
             spi_taken      <= 1'b0;
             spi_waiting    <= 1'b0;
-            spi_waited     <= '0;
             local_pending  <= 1'b0;
             local_valid    <= 1'b0;
             local_write    <= 1'b0;
@@ -130,28 +187,19 @@ module ctl_bus #(
             spi_rdata      <= '0;
             loader_taken   <= 1'b0;
             loader_waiting <= 1'b0;
-            loader_waited  <= '0;
             loader_owns    <= 1'b0;
             loader_done    <= 1'b0;
             loader_timeout <= 1'b0;
-            loader_rdata   <= '0;
             error_event    <= 1'b0;
             error_address  <= '0;
             unmapped_event <= 1'b0;
             timeout_event  <= '0;
         end else begin
-            spi_done       <= 1'b0;
-            spi_unmapped   <= 1'b0;
-            spi_timeout    <= 1'b0;
-            loader_done    <= 1'b0;
-            loader_timeout <= 1'b0;
             local_valid    <= 1'b0;
-            error_event    <= 1'b0;
             unmapped_event <= 1'b0;
-            timeout_event  <= '0;
 
             // a new spi access: block 0 is local, 6 to 15 are unmapped
-            if (spi_request && !spi_taken) begin
+            if (spi_accept) begin
                 spi_taken <= 1'b1;
                 if (spi_block == 4'd0) begin
                     local_valid   <= 1'b1;
@@ -160,85 +208,51 @@ module ctl_bus #(
                     local_wdata   <= spi_wdata;
                     local_pending <= 1'b1;
                 end else if (spi_block > 4'd5) begin
-                    spi_done       <= 1'b1;
-                    spi_unmapped   <= 1'b1;
-                    spi_rdata      <= '0;
                     unmapped_event <= 1'b1;
-                    error_event    <= 1'b1;
-                    error_address  <= spi_address;
                 end else begin
                     spi_waiting <= 1'b1;
-                    spi_waited  <= '0;
                 end
             end
 
-            if (local_pending && !local_valid) begin
+            if (local_pending && !local_valid)
                 local_pending <= 1'b0;
-                spi_done      <= 1'b1;
-                spi_rdata     <= local_rdata;
-            end
 
             // waiting for a channel still counts towards the time-out
-            if (spi_waiting) begin
-                if (spi_expire) begin
-                    spi_waiting   <= 1'b0;
-                    spi_done      <= 1'b1;
-                    spi_timeout   <= 1'b1;
-                    spi_rdata     <= '0;
-                    error_event   <= 1'b1;
-                    error_address <= spi_address;
-                    timeout_event[spi_block[2:0]] <= 1'b1;
-                end else if (spi_go) begin
-                    spi_waiting <= 1'b0;
-                end else begin
-                    spi_waited <= spi_waited + 1'b1;
-                end
-            end
+            if (spi_expire || spi_go)
+                spi_waiting <= 1'b0;
 
-            if (loader_request && !loader_taken) begin
+            if (loader_accept) begin
                 loader_taken   <= 1'b1;
                 loader_waiting <= 1'b1;
-                loader_waited  <= '0;
             end
+            if (loader_expire) begin
+                loader_waiting <= 1'b0;
+            end else if (loader_go) begin
+                loader_waiting <= 1'b0;
+                loader_owns    <= 1'b1;
+            end
+            if (loader_channel_done)
+                loader_owns <= 1'b0;
 
-            if (loader_waiting) begin
-                if (loader_expire) begin
-                    loader_waiting <= 1'b0;
-                    loader_done    <= 1'b1;
-                    loader_timeout <= 1'b1;
-                    loader_rdata   <= '0;
-                    error_event    <= 1'b1;
-                    error_address  <= {4'd2, loader_address};
-                    timeout_event[2] <= 1'b1;
-                end else if (loader_go) begin
-                    loader_waiting <= 1'b0;
-                    loader_owns    <= 1'b1;
-                end else begin
-                    loader_waited <= loader_waited + 1'b1;
-                end
-            end
+            // completions go back to whoever started them
+            spi_done       <= (spi_accept && spi_block > 4'd5) || (local_pending && !local_valid)
+                              || spi_expire || spi_channel_done;
+            spi_unmapped   <= spi_accept && spi_block > 4'd5;
+            spi_timeout    <= spi_expire || spi_channel_error;
+            spi_rdata      <= spi_read;
+            loader_done    <= loader_expire || loader_channel_done;
+            loader_timeout <= loader_error;
 
-            // channel completions go back to whoever started them
-            for (int n = 1; n <= 5; n++) begin
-                if (channel_done[n]) begin
-                    if (n == 2 && loader_owns) begin
-                        loader_owns     <= 1'b0;
-                        loader_done     <= 1'b1;
-                        loader_timeout  <= channel_error[n];
-                        loader_rdata    <= channel_error[n] ? 32'h0 : hs_rdata[n];
-                        if (channel_error[n]) error_address <= {4'd2, loader_address};
-                    end else begin
-                        spi_done      <= 1'b1;
-                        spi_timeout   <= channel_error[n];
-                        spi_rdata     <= channel_error[n] ? 32'h0 : hs_rdata[n];
-                        if (channel_error[n]) error_address <= spi_address;
-                    end
-                    if (channel_error[n]) begin
-                        error_event      <= 1'b1;
-                        timeout_event[n] <= 1'b1;
-                    end
-                end
-            end
+            error_event   <= spi_error || loader_error;
+            timeout_event <= channel_done & channel_error;
+            if (spi_expire)
+                timeout_event[spi_block[2:0]] <= 1'b1;
+            if (loader_expire)
+                timeout_event[2] <= 1'b1;
+            if (loader_error)
+                error_address <= {4'd2, loader_address};
+            else if (spi_error)
+                error_address <= spi_address;
 
             // a request stays up until its completion has been seen
             if (!spi_request)

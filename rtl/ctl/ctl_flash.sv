@@ -75,6 +75,7 @@ module ctl_flash #(
     logic        op_abort;
     logic        op_busy;
     logic        op_done;
+    logic        op_complete;
     logic [7:0]  tx_byte;
     logic        tx_taken;
     logic        rx_valid;
@@ -93,6 +94,7 @@ module ctl_flash #(
         .abort        (op_abort),
         .busy         (op_busy),
         .done         (op_done),
+        .complete     (op_complete),
         .tx_byte      (tx_byte),
         .tx_taken     (tx_taken),
         .rx_valid     (rx_valid),
@@ -105,16 +107,18 @@ module ctl_flash #(
         .flash_d_in   (flash_d_in)
     );
 
-    // page buffer, one port: the running command owns it
-    logic [31:0] page [64];
+    // Page buffer, one port: the running command owns it. The word read in
+    // a write cycle is never used, so the block RAM may return either word.
+    (* no_rw_check *) logic [31:0] page [64];
     logic [5:0]  page_address;
-    logic        page_write;
+    logic [3:0]  page_write;
     logic [31:0] page_wdata;
     logic [31:0] page_rdata;
 
     always_ff @(posedge clk) begin
-        if (page_write)
-            page[page_address] <= page_wdata;
+        for (int lane = 0; lane < 4; lane++)
+            if (page_write[lane])
+                page[page_address][8*lane +: 8] <= page_wdata[8*lane +: 8];
         page_rdata <= page[page_address];
     end
 
@@ -154,23 +158,20 @@ module ctl_flash #(
     assign command_write = reg_valid && reg_write && reg_address == 7'h20;
     assign page_host     = reg_valid && reg_address[6];
 
-    // page buffer port
-    logic [8:0]  byte_index;
-    logic [23:0] read_word;
+    // page buffer port; a page read writes each byte into its lane, and the
+    // first byte of a word clears the rest, so a short tail reads as zero
+    logic [8:0] byte_index;
 
     always_comb begin
         page_address = reg_address[5:0];
-        page_write   = page_host && reg_write && !host_busy;
+        page_write   = {4{page_host && reg_write && !host_busy}};
         page_wdata   = reg_wdata;
         if (host_busy) begin
             page_address = byte_index[7:2];
-            page_write   = host == H_READ && rx_valid && (byte_index[1:0] == 2'd3 || byte_index + 1'b1 == length);
-            case (byte_index[1:0])
-                2'd0: page_wdata = {rx_byte, 24'h0};
-                2'd1: page_wdata = {read_word[7:0], rx_byte, 16'h0};
-                2'd2: page_wdata = {read_word[15:0], rx_byte, 8'h0};
-                default: page_wdata = {read_word, rx_byte};
-            endcase
+            page_write   = '0;
+            if (host == H_READ && rx_valid)
+                page_write = byte_index[1:0] == 2'd0 ? 4'b1111 : 4'b1000 >> byte_index[1:0];
+            page_wdata = byte_index[1:0] == 2'd0 ? {rx_byte, 24'h0} : {4{rx_byte}};
         end
     end
 
@@ -183,10 +184,9 @@ module ctl_flash #(
         endcase
 
     // loader stream state
-    logic [16:0] stream_count;
-    logic [23:0] header_magic;
-    logic [7:0]  header_version;
-    logic [23:0] header_length;
+    logic [4:0]  header_index;
+    logic        header_wrong;
+    logic        header_failed;
     logic [31:0] header_crc;
     logic [31:0] crc;
     logic [23:0] assembly;
@@ -199,6 +199,34 @@ module ctl_flash #(
     logic        start_load;
     logic [24:0] poll_timer;
     logic        poll_erase;
+
+    // Header bytes are checked as they arrive. A wrong byte is remembered
+    // until the end of its field (magic 0 to 3, version 4 and 5, length 8 to
+    // 11), where the load ends with that field's result.
+    logic [7:0] header_expected;
+    logic       header_checked;
+
+    always_comb begin
+        header_checked = 1'b1;
+        case (header_index[3:0])
+            4'd0:  header_expected = MAGIC[31:24];
+            4'd1:  header_expected = MAGIC[23:16];
+            4'd2:  header_expected = MAGIC[15:8];
+            4'd3:  header_expected = MAGIC[7:0];
+            4'd4:  header_expected = VERSION[15:8];
+            4'd5:  header_expected = VERSION[7:0];
+            4'd8:  header_expected = 8'(PAYLOAD_BYTES >> 24);
+            4'd9:  header_expected = 8'(PAYLOAD_BYTES >> 16);
+            4'd10: header_expected = 8'(PAYLOAD_BYTES >> 8);
+            4'd11: header_expected = 8'(PAYLOAD_BYTES);
+            default: begin
+                header_expected = 8'h0;
+                header_checked  = 1'b0;
+            end
+        endcase
+    end
+
+    assign header_failed = header_wrong || (header_checked && !header_index[4] && rx_byte != header_expected);
 
     // the engine stops at a byte boundary when the next byte would complete
     // a word while the last one still waits for the bus
@@ -226,11 +254,8 @@ module ctl_flash #(
             op_bytes        <= '0;
             op_abort        <= 1'b0;
             byte_index      <= '0;
-            read_word       <= '0;
-            stream_count    <= '0;
-            header_magic    <= '0;
-            header_version  <= '0;
-            header_length   <= '0;
+            header_index    <= '0;
+            header_wrong    <= 1'b0;
             header_crc      <= '0;
             crc             <= '1;
             assembly        <= '0;
@@ -369,10 +394,8 @@ module ctl_flash #(
                 end
 
                 H_READ: begin
-                    if (rx_valid) begin
+                    if (rx_valid)
                         byte_index <= byte_index + 1'b1;
-                        read_word  <= {read_word[15:0], rx_byte};
-                    end
                     if (op_done)
                         host <= H_FINISH;
                 end
@@ -418,7 +441,8 @@ module ctl_flash #(
                             op_address      <= CAL_BASE;
                             op_mode         <= READ4;
                             op_bytes        <= PAYLOAD_BYTES + 17'd16;
-                            stream_count    <= '0;
+                            header_index    <= '0;
+                            header_wrong    <= 1'b0;
                             crc             <= '1;
                         end
                     end
@@ -427,32 +451,27 @@ module ctl_flash #(
                 // read-only pass: header, then the CRC of the payload
                 L_CHECK: begin
                     if (rx_valid) begin
-                        stream_count <= stream_count + 1'b1;
-                        if (stream_count < 17'd4)
-                            header_magic <= {header_magic[15:0], rx_byte};
-                        else if (stream_count < 17'd6)
-                            header_version <= rx_byte;
-                        else if (stream_count >= 17'd8 && stream_count < 17'd12)
-                            header_length <= {header_length[15:0], rx_byte};
-                        else if (stream_count >= 17'd12 && stream_count < 17'd16)
-                            header_crc <= {header_crc[23:0], rx_byte};
-                        else if (stream_count >= 17'd16)
+                        if (!header_index[4])
+                            header_index <= header_index + 1'b1;
+                        header_wrong <= header_failed;
+                        if (header_index[4])
                             crc <= crc_byte(crc, rx_byte);
+                        else if (header_index[3:2] == 2'd3)
+                            header_crc <= {header_crc[23:0], rx_byte};
 
-                        if (stream_count == 17'd3 && {header_magic, rx_byte} != MAGIC) begin
+                        if (header_index == 5'd3 && header_failed) begin
                             load_result <= RESULT_MAGIC;
                             op_abort    <= 1'b1;
-                        end else if (stream_count == 17'd5 && {header_version[7:0], rx_byte} != VERSION) begin
+                        end else if (header_index == 5'd5 && header_failed) begin
                             load_result <= RESULT_VERSION;
                             op_abort    <= 1'b1;
-                        end else if (stream_count == 17'd11
-                                     && {header_length, rx_byte} != 32'(PAYLOAD_BYTES)) begin
+                        end else if (header_index == 5'd11 && header_failed) begin
                             load_result <= RESULT_LENGTH;
                             op_abort    <= 1'b1;
                         end
                     end
                     if (op_done) begin
-                        if (stream_count != PAYLOAD_BYTES + 17'd16) begin
+                        if (!op_complete) begin
                             loader <= L_END;
                         end else if (~crc != header_crc) begin
                             load_result <= RESULT_CRC;

@@ -1,20 +1,18 @@
-module ctl_hs_master #(
-    parameter int TIMEOUT = 64
-) (
-    input  logic       clk,
-    input  logic       reset,
+module ctl_hs_master (
+    input  logic clk,
+    input  logic reset,
 
-    input  logic       start,
-    input  logic [6:0] waited,
-    output logic       busy,
-    output logic       done,
-    output logic       timed_out,
-    output logic       ready,
+    input  logic start,
+    input  logic late,
+    output logic busy,
+    output logic done,
+    output logic timed_out,
+    output logic ready,
 
-    output logic       hs_req,
-    output logic       hs_clear,
-    input  logic       hs_ack,
-    input  logic       hs_alive
+    output logic hs_req,
+    output logic hs_clear,
+    input  logic hs_ack,
+    input  logic hs_alive
 );
 
     logic ack_seen;
@@ -30,11 +28,11 @@ module ctl_hs_master #(
     typedef enum logic [2:0] {CLEAR, WAKE, IDLE, BUSY, DRAIN} state_t;
     state_t state;
 
-    logic [6:0] age;
-    logic       expire;
+    // the age of the access is kept by the bus, which counts from the
+    // moment the access reached it
+    logic expire;
 
-    // the time-out counts from the moment the access reached the bus
-    assign expire = busy && age == 7'(TIMEOUT - 1);
+    assign expire = busy && late;
     assign ready  = state == IDLE && alive_seen && !ack_seen;
 
     always_ff @(posedge clk or posedge reset)
@@ -43,19 +41,14 @@ module ctl_hs_master #(
             hs_req    <= 1'b0;
             hs_clear  <= 1'b1;
             busy      <= 1'b0;
-            age       <= '0;
             done      <= 1'b0;
             timed_out <= 1'b0;
         end else begin
             done      <= 1'b0;
             timed_out <= 1'b0;
 
-            if (start) begin
+            if (start)
                 busy <= 1'b1;
-                age  <= waited + 1'b1;
-            end else if (busy) begin
-                age <= age + 1'b1;
-            end
 
             case (state)
                 CLEAR:

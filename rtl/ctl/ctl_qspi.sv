@@ -11,6 +11,7 @@ module ctl_qspi (
     input  logic        abort,
     output logic        busy,
     output logic        done,
+    output logic        complete,
 
     input  logic [7:0]  tx_byte,
     output logic        tx_taken,
@@ -67,6 +68,7 @@ module ctl_qspi (
             gap_count   <= '0;
             stop        <= 1'b0;
             done        <= 1'b0;
+            complete    <= 1'b0;
             tx_taken    <= 1'b0;
             rx_valid    <= 1'b0;
             rx_byte     <= '0;
@@ -90,6 +92,7 @@ module ctl_qspi (
                         bytes_left  <= mode == NO_DATA ? 17'd0 : byte_count;
                         cycles_left <= '0;
                         stop        <= 1'b0;
+                        complete    <= 1'b0;
                         flash_cs_n  <= 1'b0;
                         flash_d_out <= {3'b111, command[7]};
                         flash_d_oe  <= 4'b1101;
@@ -142,6 +145,8 @@ module ctl_qspi (
                                 rx_valid <= 1'b1;
                                 rx_byte  <= byte_in;
                             end
+                            if (bytes_left == 17'd1)
+                                complete <= 1'b1;
                             if (bytes_left == 17'd1 || stop || abort)
                                 state <= DESELECT;
                             else if (rx_hold)

@@ -1,7 +1,7 @@
 module ctl_regs #(
     parameter bit GRADE7 = 1'b0,
     parameter int DTR_INTERVAL = 50_000,
-    parameter int PHY_RESET_CYCLES = 500_000
+    parameter int PHY_RESET_MS = 10
 ) (
     input  logic         clk,
     input  logic         reset,
@@ -198,9 +198,23 @@ module ctl_regs #(
     logic [31:0] right_losses;
     logic [15:0] bus_timeouts;
     logic [15:0] load_failures;
+
+    // saturating counters, a clear and an event in one cycle leave 1
+    ctl_counter left_clock_count (.clk, .reset, .clear(writes(LEFT_LOSSES)), .count(clock_lost[0]),
+                                  .value(left_losses[15:0]));
+    ctl_counter left_frame_count (.clk, .reset, .clear(writes(LEFT_LOSSES)), .count(frame_lost[0]),
+                                  .value(left_losses[31:16]));
+    ctl_counter right_clock_count (.clk, .reset, .clear(writes(RIGHT_LOSSES)), .count(clock_lost[1]),
+                                   .value(right_losses[15:0]));
+    ctl_counter right_frame_count (.clk, .reset, .clear(writes(RIGHT_LOSSES)), .count(frame_lost[1]),
+                                   .value(right_losses[31:16]));
+    ctl_counter timeout_count (.clk, .reset, .clear(writes(BUS_TIMEOUTS)), .count(|timeout_event),
+                               .value(bus_timeouts));
+    ctl_counter failure_count (.clk, .reset, .clear(writes(LOAD_FAILURES)), .count(load_failed),
+                               .value(load_failures));
     logic [15:0] bus_error_address;
     logic        phy_hold;
-    logic [18:0] phy_timer;
+    logic [3:0]  phy_timer;
     logic [23:0] align_control;
     logic [20:0] status_events;
 
@@ -214,13 +228,7 @@ module ctl_regs #(
     assign fco_error_limit = align_control[15:8];
     assign eye_min         = align_control[23:16];
     assign irq_n           = !(|(status & irq_enable));
-    assign phy_reset_n     = !phy_hold && phy_timer == 0;
-
-    function automatic logic [15:0] bump16(logic [15:0] value, logic cleared, logic event_in);
-        logic [15:0] base;
-        base = cleared ? 16'h0 : value;
-        return event_in && base != 16'hffff ? base + 1'b1 : base;
-    endfunction
+    assign phy_reset_n     = !phy_hold && phy_timer == 4'(PHY_RESET_MS);
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
@@ -229,13 +237,9 @@ module ctl_regs #(
             status            <= '0;
             irq_enable        <= '0;
             temperature_limit <= 6'h3f;
-            left_losses       <= '0;
-            right_losses      <= '0;
-            bus_timeouts      <= '0;
-            load_failures     <= '0;
             bus_error_address <= '0;
             phy_hold          <= 1'b0;
-            phy_timer         <= 19'(PHY_RESET_CYCLES);
+            phy_timer         <= '0;
             align_control     <= 24'h08_1003;
             align_now         <= '0;
             left_trim         <= '0;
@@ -264,18 +268,12 @@ module ctl_regs #(
             // status: an event wins over a write of one in the same cycle
             status <= (writes(STATUS) ? status & ~local_wdata[20:0] : status) | status_events;
 
-            // counters: a clear and an event in one cycle leave 1
-            left_losses[15:0]   <= bump16(left_losses[15:0], writes(LEFT_LOSSES), clock_lost[0]);
-            left_losses[31:16]  <= bump16(left_losses[31:16], writes(LEFT_LOSSES), frame_lost[0]);
-            right_losses[15:0]  <= bump16(right_losses[15:0], writes(RIGHT_LOSSES), clock_lost[1]);
-            right_losses[31:16] <= bump16(right_losses[31:16], writes(RIGHT_LOSSES), frame_lost[1]);
-            bus_timeouts        <= bump16(bus_timeouts, writes(BUS_TIMEOUTS), |timeout_event);
-            load_failures       <= bump16(load_failures, writes(LOAD_FAILURES), load_failed);
             if (error_event)
                 bus_error_address <= error_address;
 
-            if (phy_timer != 0)
-                phy_timer <= phy_timer - 1'b1;
+            // PHY reset counted in DTR periods from the end of the reset
+            if (phy_timer != 4'(PHY_RESET_MS) && dtr_timer == 17'(DTR_INTERVAL - 1))
+                phy_timer <= phy_timer + 1'b1;
 
             // DTR conversions
             dtr_timer <= dtr_timer == 17'(DTR_INTERVAL - 1) ? '0 : dtr_timer + 1'b1;

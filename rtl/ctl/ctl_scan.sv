@@ -87,25 +87,37 @@ module ctl_scan #(
     // their wide fields sit in small memories with one writer each
     logic [3:0]       open_valid;
     logic [3:0][15:0] open_number;
-    logic [3:0][15:0] deadline;
-    logic [3:0]       late;
+    logic             late;
     logic [3:0]       left_done;
     logic [3:0]       right_done;
     logic [1:0]       tail;
     logic [31:0]      retire_number;
     logic             retire;
 
+    // The memories have one read port, at the tail except in the cycle in
+    // which the last retired pixel leaves as the record.
     logic [79:0] pixel_memory [4];
     logic [34:0] left_memory [4];
     logic [34:0] right_memory [4];
+    logic        recording;
+    logic [1:0]  record_slot;
+    logic [1:0]  read_slot;
     logic [79:0] tail_pixel;
     logic [34:0] tail_left;
     logic [34:0] tail_right;
 
-    assign tail_pixel = pixel_memory[tail];
-    assign tail_left  = left_memory[tail];
-    assign tail_right = right_memory[tail];
-    assign retire     = open_valid[tail] && ((left_done[tail] && right_done[tail]) || late[tail]);
+    assign read_slot  = recording ? record_slot : tail;
+    assign tail_pixel = pixel_memory[read_slot];
+    assign tail_left  = left_memory[read_slot];
+    assign tail_right = right_memory[read_slot];
+    assign retire     = open_valid[tail] && ((left_done[tail] && right_done[tail]) || late);
+
+    // Pixels are accepted at least SPACING cycles apart and retire by their
+    // own limit, so only the tail can reach its limit. It is found from the
+    // low bits of its timestamp.
+    logic [15:0] limit_stamp;
+
+    assign limit_stamp = now[15:0] - 16'(SIDE_LIMIT);
 
     logic [1:0] left_slot;
     logic [1:0] right_slot;
@@ -130,6 +142,21 @@ module ctl_scan #(
                                          right_status_short_tail, right_status_truncated};
     end
 
+    // the record is read from the memories while it is valid
+    logic [31:0] record_number;
+    logic        record_left;
+    logic        record_right;
+
+    assign record = {record_number, tail_pixel,
+                     record_left ? tail_left[34:3] : 32'h0,
+                     record_right ? tail_right[34:3] : 32'h0,
+                     8'h0, !record_left || tail_left[2], !record_right || tail_right[2],
+                     record_left && tail_left[1], record_right && tail_right[1],
+                     record_left && tail_left[0], record_right && tail_right[0],
+                     2'b00};
+
+    assign lost_event = recording && (record[7] || record[6]);
+
     // registers
     logic [31:0] last_number;
     logic [63:0] last_time;
@@ -140,6 +167,11 @@ module ctl_scan #(
     logic [31:0] pll_b_losses;
     logic        lock_seen;
     logic        lock_last;
+
+    ctl_counter early_counter (.clk, .reset, .clear(reg_valid && reg_write && reg_address == SEQ_EARLY),
+                               .count(early), .value(early_count));
+    ctl_counter glitch_counter (.clk, .reset, .clear(reg_valid && reg_write && reg_address == SEQ_GLITCHES),
+                                .count(glitch), .value(glitch_count));
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
@@ -153,29 +185,29 @@ module ctl_scan #(
             pixel_number <= '0;
             open_valid    <= '0;
             open_number   <= '0;
-            deadline      <= '0;
-            late          <= '0;
+            late          <= 1'b0;
             left_done     <= '0;
             right_done    <= '0;
             tail          <= '0;
             retire_number <= '0;
             record_valid <= 1'b0;
-            record       <= '0;
-            lost_event   <= 1'b0;
+            recording    <= 1'b0;
+            record_slot  <= '0;
+            record_number <= '0;
+            record_left  <= 1'b0;
+            record_right <= 1'b0;
             last_number  <= '0;
             last_time    <= '0;
             time_high    <= '0;
             last_angle   <= '0;
             left_offset  <= 10'd16;
             right_offset <= 10'd16;
-            early_count  <= '0;
-            glitch_count <= '0;
             reg_rdata    <= '0;
         end else begin
             now          <= now + 1'b1;
             pixel_issue  <= 1'b0;
             record_valid <= 1'b0;
-            lost_event   <= 1'b0;
+            recording    <= 1'b0;
 
             // strobe
             if (!strobe)
@@ -198,8 +230,6 @@ module ctl_scan #(
                 since_last         <= '0;
                 open_valid[slot]   <= 1'b1;
                 open_number[slot]  <= next_number[15:0];
-                deadline[slot]     <= now[15:0] + 16'(SIDE_LIMIT);
-                late[slot]         <= 1'b0;
                 left_done[slot]    <= 1'b0;
                 right_done[slot]   <= 1'b0;
                 last_number        <= next_number;
@@ -212,28 +242,19 @@ module ctl_scan #(
                 left_done[left_slot] <= 1'b1;
             if (right_match)
                 right_done[right_slot] <= 1'b1;
-            for (int slot = 0; slot < 4; slot++)
-                if (open_valid[slot] && now[15:0] == deadline[slot])
-                    late[slot] <= 1'b1;
+            late <= open_valid[tail] && !retire && !recording && tail_pixel[31:16] == limit_stamp;
 
             // records leave in pixel order; a side that never reported is lost
             if (retire) begin
-                logic left_lost;
-                logic right_lost;
-                left_lost  = !left_done[tail] || tail_left[2];
-                right_lost = !right_done[tail] || tail_right[2];
                 open_valid[tail] <= 1'b0;
+                recording        <= 1'b1;
                 tail             <= tail + 1'b1;
                 retire_number    <= retire_number + 1'b1;
                 record_valid     <= !record_full;
-                lost_event       <= left_lost || right_lost;
-                record <= {retire_number, tail_pixel,
-                           left_done[tail] ? tail_left[34:3] : 32'h0,
-                           right_done[tail] ? tail_right[34:3] : 32'h0,
-                           8'h0, left_lost, right_lost,
-                           left_done[tail] && tail_left[1], right_done[tail] && tail_right[1],
-                           left_done[tail] && tail_left[0], right_done[tail] && tail_right[0],
-                           2'b00};
+                record_slot      <= tail;
+                record_number    <= retire_number;
+                record_left      <= left_done[tail];
+                record_right     <= right_done[tail];
             end
 
             // host access
@@ -243,10 +264,6 @@ module ctl_scan #(
                     RIGHT_OFFSET: right_offset <= reg_wdata[9:0];
                     default: ;
                 endcase
-            early_count  <= reg_valid && reg_write && reg_address == SEQ_EARLY ? 16'(early)
-                            : early_count + 16'(early && early_count != 16'hffff);
-            glitch_count <= reg_valid && reg_write && reg_address == SEQ_GLITCHES ? 16'(glitch)
-                            : glitch_count + 16'(glitch && glitch_count != 16'hffff);
 
             if (reg_valid && !reg_write) begin
                 case (reg_address)

@@ -13,7 +13,7 @@ case $top in
         sources="$common rtl/ctl/*.sv sim/ctl/dtr_model.sv sim/ctl/qspi_flash_model.sv
                  sim/ctl/tb_domain.sv sim/ctl/tb_capture_stub.sv sim/ctl/tb_ctl.sv" ;;
     tb_scan)
-        sources="$common rtl/ctl/ctl_scan.sv sim/ctl/tb_scan.sv" ;;
+        sources="$common rtl/ctl/ctl_counter.sv rtl/ctl/ctl_scan.sv sim/ctl/tb_scan.sv" ;;
     *)
         echo "unknown testbench $top" >&2
         exit 1 ;;

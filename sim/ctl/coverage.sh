@@ -14,7 +14,7 @@ flags="--binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --coverage-line -I
 verilator $flags --Mdir "$out/tb_ctl" -o tb_ctl --top-module tb_ctl $common rtl/ctl/*.sv \
     sim/ctl/dtr_model.sv sim/ctl/qspi_flash_model.sv sim/ctl/tb_domain.sv \
     sim/ctl/tb_capture_stub.sv sim/ctl/tb_ctl.sv > "$out/build.log" 2>&1
-verilator $flags --Mdir "$out/tb_scan" -o tb_scan --top-module tb_scan $common rtl/ctl/ctl_scan.sv \
+verilator $flags --Mdir "$out/tb_scan" -o tb_scan --top-module tb_scan $common rtl/ctl/ctl_counter.sv rtl/ctl/ctl_scan.sv \
     sim/ctl/tb_scan.sv >> "$out/build.log" 2>&1
 
 run() {
@@ -30,6 +30,8 @@ run tb_ctl flash_host good.hex &
 run tb_ctl flash_good good.hex &
 run tb_ctl flash_crc crc.hex &
 run tb_ctl flash_magic magic.hex &
+run tb_ctl flash_version version.hex &
+run tb_ctl flash_length length.hex &
 run tb_scan strobes &
 run tb_scan sides &
 wait

@@ -41,6 +41,18 @@ def main(out):
     bad[0:4] = struct.pack(">I", flash.MAGIC ^ 1)
     write_hex(out / "magic.hex", bad, base)
 
+    # a wrong first version byte and a wrong middle length byte, each
+    # followed by correct bytes of its field
+    bad = bytearray(region)
+    bad[4] ^= 0x80
+    assert flash.check_region(bytes(b"\xff" * base) + bytes(bad))[0] == "version"
+    write_hex(out / "version.hex", bad, base)
+
+    bad = bytearray(region)
+    bad[9] ^= 0x02
+    assert flash.check_region(bytes(b"\xff" * base) + bytes(bad))[0] == "length"
+    write_hex(out / "length.hex", bad, base)
+
 
 if __name__ == "__main__":
     main(sys.argv[1])

@@ -11,7 +11,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 BUILD = ROOT / os.environ.get("BUILD", "build") / "ctl"
 IMAGES = BUILD / "images"
-IMAGE = {"flash_good": "good.hex", "flash_host": "good.hex", "flash_crc": "crc.hex", "flash_magic": "magic.hex"}
+IMAGE = {"flash_good": "good.hex", "flash_host": "good.hex", "flash_crc": "crc.hex", "flash_magic": "magic.hex",
+         "flash_version": "version.hex", "flash_length": "length.hex"}
 
 
 def mutants():

@@ -12,6 +12,8 @@ for test in "$@"; do
         flash_good|flash_host) image=$images/good.hex ;;
         flash_crc) image=$images/crc.hex ;;
         flash_magic) image=$images/magic.hex ;;
+        flash_version) image=$images/version.hex ;;
+        flash_length) image=$images/length.hex ;;
     esac
     log=$logs/$test.log
     timeout 900 "$binary" +test="$test" ${image:++image=$image} +words="$images/good_words.txt" > "$log" 2>&1

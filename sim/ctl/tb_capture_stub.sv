@@ -31,6 +31,7 @@ module tb_capture_stub #(
     logic break_word = 0;
 
     int taps [9];
+    int steps [9];
     int slip = 0;
     int moves = 0;
     int loads = 0;
@@ -42,6 +43,7 @@ module tb_capture_stub #(
     logic [8:0] move_seen = 0;
 
     initial foreach (taps[k]) taps[k] = 0;
+    initial foreach (steps[k]) steps[k] = 0;
 
     // adc clock from the dco while the edge clock runs
     logic adc_clk = 0;
@@ -64,11 +66,13 @@ module tb_capture_stub #(
     always @(posedge ctl_clk) begin
         if (!delay_load_n) begin
             foreach (taps[k]) taps[k] = 0;
+            foreach (steps[k]) steps[k] = 0;
             loads++;
         end else begin
             for (int k = 0; k < 9; k++) begin
                 if (delay_move[k] && !move_seen[k]) begin
                     moves++;
+                    steps[k]++;
                     if (!delay_direction[k] && taps[k] < 127) taps[k]++;
                     else if (delay_direction[k] && taps[k] > 0) taps[k]--;
                 end

@@ -273,7 +273,8 @@ module tb_ctl;
         $timeformat(-9, 0, " ns", 0);
         if (!$value$plusargs("test=%s", test))
             test = "blocks";
-        if (test inside {"flash_good", "flash_crc", "flash_magic", "flash_host", "all"}) begin
+        if (test inside {"flash_good", "flash_crc", "flash_magic", "flash_version", "flash_length",
+                         "flash_host", "all"}) begin
             string image;
             if (!$value$plusargs("image=%s", image))
                 $fatal(1, "no flash image given");
@@ -298,6 +299,8 @@ module tb_ctl;
             "flash_good":  test_flash_good();
             "flash_crc":   test_flash_refused("crc");
             "flash_magic": test_flash_refused("magic");
+            "flash_version": test_flash_refused("version");
+            "flash_length": test_flash_refused("length");
             "flash_host":  test_flash_host();
             "align":       test_align();
             "alignreset":  test_align_reset();

@@ -40,6 +40,8 @@ localparam int OP_READ = 4;
 localparam int OP_LOAD = 5;
 localparam int LOAD_OK = 1;
 localparam int LOAD_MAGIC = 2;
+localparam int LOAD_VERSION = 3;
+localparam int LOAD_LENGTH = 4;
 localparam int LOAD_CRC = 5;
 
 function automatic logic [31:0] pattern(int block, int offset, int round);
@@ -363,7 +365,8 @@ endfunction
 task automatic test_flash_refused(string reason);
     int result;
     wait_load(result);
-    check(result == (reason == "crc" ? LOAD_CRC : LOAD_MAGIC), $sformatf("load result %0d", result));
+    check(result == (reason == "crc" ? LOAD_CRC : reason == "version" ? LOAD_VERSION
+                     : reason == "length" ? LOAD_LENGTH : LOAD_MAGIC), $sformatf("load result %0d", result));
     check(channel_accesses[2] == 0, $sformatf("%0d block 2 accesses during a refused load", channel_accesses[2]));
     check(pt.store_writes == 0 && pt.slope_writes == 0 && pt.control_writes == 0,
           "block 2 written by a refused load");
@@ -453,6 +456,20 @@ task automatic wait_good(int side, realtime limit, output realtime took);
     took = $realtime - start;
 endtask
 
+// every data lane steps from zero to the centre plus its trim, clamped to the line
+task automatic check_lane_steps(int side, logic [63:0] trims);
+    int centre;
+    int want;
+    for (int lane = 0; lane < 8; lane++) begin
+        centre = side == 0 ? left_capture.steps[8] : right_capture.steps[8];
+        want = centre + int'($signed(trims[8 * lane +: 8]));
+        want = want < 0 ? 0 : want > 127 ? 127 : want;
+        check((side == 0 ? left_capture.steps[lane] : right_capture.steps[lane]) == want,
+              $sformatf("side %0d lane %0d stepped %0d times, expected %0d", side, lane,
+                        side == 0 ? left_capture.steps[lane] : right_capture.steps[lane], want));
+    end
+endtask
+
 task automatic test_align();
     realtime took;
     int centre;
@@ -464,6 +481,9 @@ task automatic test_align();
     right_capture.good_slip = 1;
     spi_write(LEFT_LANE_TRIM, 32'h02_01_00_ff);
     spi_write(LEFT_LANE_TRIM + 1, 32'hfe_03_00_00);
+    // right trims that reach both ends of the delay line
+    spi_write(RIGHT_LANE_TRIM, 32'h80_7f_e0_00);
+    spi_write(RIGHT_LANE_TRIM + 1, 32'h05_64_65_9b);
     spi_write(ALIGN_CONTROL, 32'h0008_1033);
 
     wait_good(0, 1ms, took);
@@ -477,6 +497,8 @@ task automatic test_align();
           $sformatf("left lane taps %0d %0d %0d", left_capture.taps[0], left_capture.taps[3], left_capture.taps[7]));
     check(left_capture.slip == 4, $sformatf("left slip %0d", left_capture.slip));
     check(right_capture.taps[8] inside {[26:28]}, $sformatf("right FCO tap %0d", right_capture.taps[8]));
+    check_lane_steps(0, 64'hfe03_0000_0201_00ff);
+    check_lane_steps(1, 64'h0564_659b_807f_e000);
 
     // left clock stops: left lost, right untouched
     fork

@@ -8,6 +8,7 @@ module tb_scan;
     localparam int PIXEL_CYCLES = 3072;
     localparam int ACCEPT_MIN = 6;
     localparam int ACCEPT_MAX = 6;
+    localparam int SILENT_RECORD = 6145;
 
     logic dp_clk = 0;
     logic reset = 1;
@@ -84,16 +85,24 @@ module tb_scan;
 
     status_t side_queue [2][$];
 
+    // what each side sent for a pixel, by the low bits of its number
+    logic [31:0]     sent_first [2][256];
+    bit              silent [2][256];
+    longint unsigned issued [256];
+
     for (genvar side = 0; side < 2; side++) begin : sides
         always @(posedge dp_clk) begin
             status_valid[side] <= 0;
             if (pixel_issue) begin
                 status_t entry;
+                issued[pixel_number[7:0]] = now;
+                silent[side][pixel_number[7:0]] = side_mode[side] == 2;
                 entry.pixel = pixel_number;
                 entry.first = 32'(side_index[side] + now / 2);
                 entry.lost = side_mode[side] == 1;
                 entry.truncated = side_mode[side] == 3;
                 entry.due = now + (side_mode[side] == 1 ? 64 : PIXEL_CYCLES + 40 + 7 * side);
+                sent_first[side][pixel_number[7:0]] = side_mode[side] == 2 ? 32'h0 : entry.lost ? 32'h0 : entry.first;
                 if (side_mode[side] != 2)
                     side_queue[side].push_back(entry);
             end
@@ -146,6 +155,16 @@ module tb_scan;
                 fail($sformatf("pixel %0d truncated flags %b, expected %b", next_pixel, record[3:2], want.truncated));
             if (record[15:8] != 0 || record[1:0] != 0)
                 fail("reserved record bits set");
+            if (record[79:48] != sent_first[0][next_pixel[7:0]] || record[47:16] != sent_first[1][next_pixel[7:0]])
+                fail($sformatf("pixel %0d first samples %h %h, expected %h %h", next_pixel, record[79:48],
+                               record[47:16], sent_first[0][next_pixel[7:0]], sent_first[1][next_pixel[7:0]]));
+            // a side that never reports ends the pixel a fixed time after its issue
+            if (silent[0][next_pixel[7:0]] || silent[1][next_pixel[7:0]]) begin
+                checks++;
+                if (now - issued[next_pixel[7:0]] != SILENT_RECORD)
+                    fail($sformatf("pixel %0d with a silent side recorded %0d cycles after its issue, expected %0d",
+                                   next_pixel, now - issued[next_pixel[7:0]], SILENT_RECORD));
+            end
             next_pixel = next_pixel + 1;
         end
     end
@@ -292,6 +311,17 @@ module tb_scan;
             strobe(60, 16'h6002, 1);
             pixel_gap(PIXEL_NS);
             wait_cycles(PIXEL_CYCLES);
+
+            // a silent side on a slot that an earlier pixel of that side filled
+            strobe(60, 16'h6003, 1);
+            pixel_gap(PIXEL_NS);
+            strobe(60, 16'h6004, 1);
+            pixel_gap(PIXEL_NS);
+            side_mode = '{2, 0};
+            strobe(60, 16'h6005, 1);
+            pixel_gap(PIXEL_NS);
+            side_mode = '{0, 0};
+            wait_cycles(3 * PIXEL_CYCLES);
         end
 
         wait_cycles(200);

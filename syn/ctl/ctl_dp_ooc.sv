@@ -13,6 +13,7 @@ module ctl_dp_ooc (
     input  logic [31:0]  status_pixel,
     input  logic [63:0]  status_first,
     input  logic [5:0]   status_flags,
+    input  logic [191:0] side_counts,
     output logic         record_valid,
     output logic [191:0] record,
     input  logic         record_full,
@@ -51,7 +52,8 @@ module ctl_dp_ooc (
         .right_status_valid(status_valid[1]), .right_status_pixel(status_pixel[31:16]),
         .right_status_first(status_first[63:32]), .right_status_lost(status_flags[3]),
         .right_status_short_tail(status_flags[4]), .right_status_truncated(status_flags[5]),
-        .record_valid, .record, .record_full,
+        .left_counts(side_counts[95:0]), .right_counts(side_counts[191:96]),
+        .record_valid, .record, .record_full, .lost_event(),
         .reg_valid(reg_valid && reg_address[11:4] == 0), .reg_write, .reg_address(reg_address[3:0]),
         .reg_wdata, .reg_rdata
     );

@@ -20,7 +20,7 @@ tee -q -o $out/ctl_top-stat.txt stat
 "
 
 yosys -q -l "$out/ctl_dp-synth.log" -p "
-read_slang -v $cells rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/ctl/ctl_scan.sv rtl/ctl/ctl_hs_slave.sv syn/ctl/ctl_dp_ooc.sv --top ctl_dp_ooc
+read_slang -v $cells rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/ctl/ctl_counter.sv rtl/ctl/ctl_scan.sv rtl/ctl/ctl_hs_slave.sv syn/ctl/ctl_dp_ooc.sv --top ctl_dp_ooc
 hierarchy -check -top ctl_dp_ooc
 synth_ecp5 -nowidelut -top ctl_dp_ooc -json $out/ctl_dp.json
 check -assert
