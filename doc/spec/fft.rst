@@ -496,6 +496,29 @@ Multipliers
      - idle
      - square ``X[k]``
 
+Resources
+---------
+
+.. list-table:: One engine out of context (Yosys 0.69, nextpnr-ecp5 0.11)
+   :header-rows: 1
+
+   * - Resource
+     - Count
+   * - LUT4, a CCU2C counted as two and a TRELLIS_DPR16X4 as six
+     - 3,588
+   * - TRELLIS_COMB after packing
+     - 3,822
+   * - TRELLIS_RAMW after packing
+     - 5
+   * - TRELLIS_FF
+     - 2,209
+   * - DP16KD (PDPW16KD in the netlist)
+     - 8
+   * - MULT18X18D
+     - 12
+
+The synthesis check of the engine fails above 3,800 LUT4 or 3,000 flip-flops.
+
 Ports
 -----
 
