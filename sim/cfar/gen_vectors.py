@@ -192,6 +192,13 @@ SETTINGS = [
                   search_last=300, low_last=12, low_alpha_exponent=6, low_alpha_mantissa=3),
     cfar.Settings(ref_cells=16, guard_cells=1, alpha_exponent=1, alpha_mantissa=0, search_first=2,
                   low_last=1),
+    # the other three pairs of reference and guard cells
+    cfar.Settings(ref_cells=8, guard_cells=2, alpha_exponent=5, alpha_mantissa=1, search_first=10,
+                  search_last=480, low_last=9, low_alpha_exponent=2, low_alpha_mantissa=2),
+    cfar.Settings(ref_cells=8, guard_cells=4, alpha_exponent=4, alpha_mantissa=3, search_last=505,
+                  low_alpha_exponent=5, low_alpha_mantissa=1),
+    cfar.Settings(ref_cells=16, guard_cells=3, alpha_exponent=3, alpha_mantissa=1, search_first=30,
+                  search_last=510, low_last=29, low_alpha_exponent=3, low_alpha_mantissa=0),
 ]
 
 
@@ -245,6 +252,16 @@ def build(seed, scenes_per_file):
     out.chirp(random_spectrum(rng), gap=600, budget=False)
     out.chirp(None, gap=0, budget=False)
     out.chirp(random_spectrum(rng), gap=900, budget=False)
+
+    # a scan that starts a few cycles after the list of the scan before, which
+    # ended early in the spectrum, so the delay lines still hold its last bins;
+    # these are made full scale, and no reference window of the band reaches them
+    out.set(cfar.Settings(ref_cells=16, guard_cells=2, search_last=300))
+    for gap in (None, 0, 100, 100):
+        power = random_spectrum(rng)
+        power[325:336] = (1 << 36) - 1
+        out.chirp(power, gap=gap, budget=False)
+    out.set(SETTINGS[0])
 
     # long stall: two pages fill, two spectra dropped, one end beat dropped
     # the first list must hold a candidate word, so that its list end never

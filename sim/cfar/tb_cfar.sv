@@ -29,6 +29,34 @@ module tb_cfar;
 
   cfar #(.BEAM(3'd5)) dut (.*);
 
+`ifdef CFAR_REFERENCE
+  // an earlier implementation beside the design, compared at every port in
+  // every cycle after reset
+  logic        reference_valid;
+  logic [43:0] reference_word;
+  logic [15:0] reference_spectra, reference_lists;
+  longint      differences = 0;
+
+  cfar_reference #(.BEAM(3'd5)) reference (
+    .clk, .reset, .spectrum_valid, .spectrum_last, .spectrum_bin, .spectrum_power_low,
+    .spectrum_power_high, .spectrum_tag, .ref_cells, .guard_cells, .alpha_mantissa, .alpha_exponent,
+    .low_alpha_mantissa, .low_alpha_exponent, .search_first, .search_last, .low_last,
+    .candidate_valid(reference_valid), .candidate_ready, .candidate_word(reference_word),
+    .dropped_spectra(reference_spectra), .dropped_lists(reference_lists)
+  );
+
+  always @(negedge clk)
+    if (!reset && (candidate_valid !== reference_valid || (candidate_valid && candidate_word !== reference_word)
+                   || dropped_spectra !== reference_spectra || dropped_lists !== reference_lists)) begin
+      if (differences < 10)
+        $display("ERROR cycle %0d: ports differ from the reference, valid %b %b, word %011h %011h, drops %0d %0d %0d %0d",
+                 cycle, candidate_valid, reference_valid, candidate_word, reference_word, dropped_spectra,
+                 reference_spectra, dropped_lists, reference_lists);
+      differences++;
+      errors++;
+    end
+`endif
+
   always #4 clk = !clk;
 
   // expectations
