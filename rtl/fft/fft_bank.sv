@@ -14,9 +14,8 @@ module fft_bank
     localparam logic [20479:0] INIT = BANK == 0 ? BANK0_INIT : BANK == 1 ? BANK1_INIT
                                     : BANK == 2 ? BANK2_INIT : BANK3_INIT;
 
-    // The read data pass the block's own output register, which Yosys does not
-    // infer, so a read takes two cycles and needs no fabric register behind it.
-    // Reads and writes never meet on one word.
+    // reads and writes never meet on one word, and the read data pass the
+    // block's own output register, which Yosys does not infer
     PDPW16KD #(
         .REGMODE("OUTREG"), .RESETMODE("SYNC"), .GSR("DISABLED"),
         .INITVAL_00(INIT[0 +: 320]), .INITVAL_01(INIT[320 +: 320]), .INITVAL_02(INIT[640 +: 320]),

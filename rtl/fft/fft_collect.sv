@@ -71,8 +71,8 @@ module fft_collect
                 armed <= 1'b1;
         end
 
-    // A chirp-end beat carries its tag in the sample and index fields, bits 19:12
-    // as the pair, because it has no sample and no sample beat needs a tag.
+    // a chirp-end beat carries its tag in the sample and index fields, bits 19:12
+    // as the pair, because it has no sample and no sample beat needs a tag
     always_ff @(posedge clk) begin
         sample0 <= in_last ? in_tag[11:0] : in_sample;
         index0  <= in_last ? {1'b0, in_tag[19:12], 1'b0} : in_index;

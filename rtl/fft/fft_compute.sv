@@ -123,8 +123,8 @@ module fft_compute
         pipe_count[1] <= pipe_count[0];
     end
 
-    // Pass and count reach stage 9 and the bin beat through distributed RAM
-    // written by the issued beat, in place of 120 pipeline registers.
+    // pass and count reach stage 9 and the bin beat through distributed RAM
+    // written by the issued beat, in place of 120 pipeline registers
     logic [3:0] delay_address;
     (* ram_style = "distributed" *) logic [10:0] control_delay [16];
     (* ram_style = "distributed" *) logic [7:0]  bin_delay [16];
@@ -207,8 +207,8 @@ module fft_compute
         difference_imag <= data_t'(data_t'(slot[0][35:18]) + data_t'(slot[1][35:18]));
     end
 
-    // Multiplier operands. Only the words are registered, and the pre-add and the
-    // twiddle difference are formed on the way into the multipliers' input registers.
+    // multiplier operands, registered as words, with the pre-add and the twiddle
+    // difference formed on the way into the multipliers' own input registers
     logic [35:0] operand_word [1:3], table_word [1:3];
     data_t operand_data [1:3][3];
     data_t twiddle [1:3][3];
@@ -288,8 +288,8 @@ module fft_compute
                 slot0_d[n][part] <= slot0_d[n-1][part];
     end
 
-    // Split sums in cycle 10. The split reads B into slot 3 as well, and the idle
-    // multiplier 3 returns it times W^0 as 8 B, so B needs no delay line.
+    // split sums in cycle 10, with B read into slot 3 as well and returned by the
+    // idle multiplier 3 times W^0 as 8 B, so that B needs no delay line
     logic signed [18:0] sum_real, sum_imag, sum_imag_negated;
     data_t bin0_real, bin256_real, bin256_imag;
 
@@ -354,9 +354,9 @@ module fft_compute
             rounded_imag[s] = data_t'((y_imag[s] + level2_t'(16)) >>> 5);
         end
 
-    // Slots to banks. Slot s of a butterfly goes to bank(slot 0) ^ s, with slots 1
-    // and 2 exchanged in passes 1 and 3, so three levels of 2:1 multiplexers do
-    // the work of a 4:1 multiplexer per bank.
+    // slot s of a butterfly goes to bank(slot 0) ^ s, with slots 1 and 2 exchanged
+    // in passes 1 and 3, so three levels of 2:1 multiplexers replace a 4:1
+    // multiplexer per bank
     logic [1:0]  write_bank;
     logic        write_exchange;
     logic [6:0]  write_word [4];

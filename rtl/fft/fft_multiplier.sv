@@ -9,8 +9,7 @@ module fft_multiplier #(
     output logic [35:0] p
 );
 
-    // The registers are the block's own. Yosys maps a multiplier without them,
-    // and fabric registers beside the DSP row cost 72 to 108 flip-flops each.
+    // the block's own registers, because Yosys maps a multiplier without them
     logic sign_unused;
 
     MULT18X18D #(

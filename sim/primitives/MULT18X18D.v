@@ -33,8 +33,8 @@ module MULT18X18D #(
     output SIGNEDP
 );
 
-    // The shift and register-out ports of the cascade are left out, so a design
-    // that uses them fails to elaborate against this model instead of running wrong.
+    // the shift and register-out ports of the cascade are left out, so a design
+    // that uses them fails to elaborate instead of running wrong
 
     wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
     wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};

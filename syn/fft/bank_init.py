@@ -1,12 +1,3 @@
-"""Initial values of the engine's block RAMs as a SystemVerilog package.
-
-The tables come from the model (python3 -m fmcw.fft tables rtl/fft), and a
-bank is a PDPW16KD in 512 x 36 mode, so every word is written into the
-INITVAL parameters as Yosys lays out an inferred memory of the same shape:
-word w fills 18-bit units 2w (bits 17:0) and 2w + 1 (bits 35:18), and each
-INITVAL holds 16 units of 20 bits, of which the low 18 are used.
-"""
-
 import argparse
 import sys
 
@@ -27,6 +18,8 @@ def read_table(path):
     return words
 
 
+# word w fills the 18-bit units 2w (bits 17:0) and 2w + 1 (bits 35:18), and an
+# INITVAL holds 16 units of 20 bits, as Yosys lays out an inferred 512 x 36 memory
 def initial_values(words):
     units = []
     for word in words:

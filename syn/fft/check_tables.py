@@ -1,6 +1,3 @@
-"""Block RAM initial values of the engine netlist against Yosys's own mapping
-of the same tables read into inferred memories."""
-
 import json
 import re
 import sys
@@ -24,6 +21,7 @@ def initial_values(path, module, cell_type):
     return values
 
 
+# the engine's INITVALs against Yosys's own mapping of the same tables
 def main(engine_path, reference_path):
     engine = initial_values(engine_path, "fft_engine", "PDPW16KD")
     reference = initial_values(reference_path, "fft_bank_references", "DP16KD")
