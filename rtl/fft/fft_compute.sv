@@ -158,10 +158,18 @@ module fft_compute
     logic [1:0] slot_bank [0:2][4];
     logic [3:0] keep [0:2];
 
+    // slot s of pass 0 holds the packed index 128 s + r, so one compare of r with
+    // the low bits of the word count masks all four slots
+    logic [6:0] quarter_index;
+    logic [3:0] quarters;
+
+    assign quarter_index = {issued.count[1:0], issued.count[3:2], issued.count[5:4], issued.count[6]};
+    assign quarters      = {1'b0, chirp_words[9:7]} - {3'b000, chirp_words[6:0] <= quarter_index};
+
     always_ff @(posedge clk) begin
         for (int s = 0; s < 4; s++) begin
             slot_bank[0][s] <= bank_of(slot_address_q[s]);
-            keep[0][s]      <= issued.pass != 3'd0 || {1'b0, digit_unreverse(slot_address_q[s])} < chirp_words;
+            keep[0][s]      <= issued.pass != 3'd0 || (!quarters[3] && quarters[2:0] >= 3'(s));
         end
         if (issued.split)
             slot_bank[0][3] <= bank_of(slot_address_q[1]);
