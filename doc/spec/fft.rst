@@ -505,9 +505,9 @@ Resources
    * - Resource
      - Count
    * - LUT4, a CCU2C counted as two and a TRELLIS_DPR16X4 as six
-     - 3,588
+     - 3,557
    * - TRELLIS_COMB after packing
-     - 3,822
+     - 3,779
    * - TRELLIS_RAMW after packing
      - 5
    * - TRELLIS_FF

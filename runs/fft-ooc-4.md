@@ -1,6 +1,6 @@
-# FFT engine out of context, runs 9 to 14
+# FFT engine out of context, runs 9 to 15
 
-These runs cut the engine's flip-flops from 4,854 to 2,209 with fewer LUTs and the same spectra, overruns and port timing. The flow is that of run 8 (Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11.1 at 160 MHz out of context, `syn/fft/floorplan.py`). Runs 9 to 13 were placed on seeds 1 and 2 only. Run 14 is the committed state on all four seeds, two at a time:
+These runs cut the engine's flip-flops from 4,854 to 2,209 with fewer LUTs and the same spectra, overruns and port timing. The flow is that of run 8 (Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11.1 at 160 MHz out of context, `syn/fft/floorplan.py`). Runs 9 to 13 were placed on seeds 1 and 2 only. Runs 14 and 15 were placed on all four seeds, two at a time, and run 15 is the committed state:
 
 ```
 make BUILD=build/fft fft-model fft-tables fft-lint fft-multiplier fft-sim fft-four-state fft-synth fft-sim-full
@@ -12,7 +12,7 @@ BUILD=build/fft syn/fft/pnr.sh 3 4
 
 The flip-flops of the run 8 netlist were counted by the name of the net on their output in the JSON netlist. Seven groups held two thirds of them:
 
-| Group | Run 8 | Run 14 | Change |
+| Group | Run 8 | Run 15 | Change |
 |---|---|---|---|
 | Registers on either side of the 12 multipliers | 1,191 | 0 | the MULT18X18D's own input, pipeline and output registers |
 | Split sums, bins 0 and 256 and their five-cycle delay lines | 666 | 111 | sums formed in cycle 10 from slot 0's delay line and from B, which multiplier 3 returns times W^0 |
@@ -47,17 +47,19 @@ The block RAM initial values are generated from the model's tables into `rtl/fft
 | 12 | a3ee1e7 | 3,570 | 3,808 | 2,522 | 8 | 12 | 181.0, 193.3 |
 | 13 | 6c9e5c4 | 3,539 | 3,773 | 2,325 | 8 | 12 | 200.1, 189.5 |
 | 14 | 21d89e4 | 3,588 | 3,822 | 2,209 | 8 | 12 | 185.6, 189.3, 191.5, 195.6 |
+| 15 | ecb610b | 3,557 | 3,779 | 2,209 | 8 | 12 | 190.7, 189.8, 191.9, 186.6 |
 
-Run 14 also packs 5 TRELLIS_RAMW. Its banks are PDPW16KD in the netlist and DP16KD after packing. The worst path of seed 1 now starts at the chirp-end flag and runs through the accept and the sequencer into the slot addresses:
+Runs 14 and 15 also pack 5 TRELLIS_RAMW. Their banks are PDPW16KD in the netlist and DP16KD after packing. Run 15 differs from run 14 only in the pass 0 mask, which now compares the packed index of slot 0 with the low bits of the word count once instead of four times (31 LUT4 fewer, checked against the four compares for every word count, count and slot). The worst path of run 14 started at the chirp-end flag and ran through the accept and the sequencer into the slot addresses (185.6 MHz on seed 1). In run 15 the worst seed is 4, from the slot addresses through the bank function into the bank addresses, with 2.02 ns on one net across the band:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source collect.lost5_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
-Info:      setup  0.00  5.39 Source compute.slot_address_q[1]_TRELLIS_FF_Q_7.DI
-Info: 1.76 ns logic, 3.62 ns routing
-Info: Max frequency for clock 'clk': 185.60 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source compute.slot_address_q[1]_TRELLIS_FF_Q_7.Q
+Info:    routing  2.02  3.32 Net compute.slot_bank[0]_TRELLIS_FF_Q_5_DI[2] (67,66) -> (97,66)
+Info:      setup  0.00  5.36 Source compute.data_address_TRELLIS_FF_Q_19.DI
+Info: 1.12 ns logic, 4.24 ns routing
+Info: Max frequency for clock 'clk': 186.57 MHz (PASS at 160.00 MHz)
 ```
 
-The short and full-size testbench runs (8,784 spectra, 982 cycles from the last sample to the end beat), the four-state run and the system testbench (`make BUILD=build/fft-top system-ci`, 11 runs) pass on every commit from 46e4dcf to 21d89e4.
+The short and full-size testbench runs (8,784 spectra, 982 cycles from the last sample to the end beat), the four-state run and the system testbench (`make BUILD=build/fft-top system-ci`, 11 runs) pass on every commit from 46e4dcf to ecb610b.
 
 ## Tried and dropped
 
@@ -75,6 +77,6 @@ A second sequencer started 11 cycles late in place of the pass and count pipelin
 ## Not checked
 
 - Hold. nextpnr printed no hold figure.
-- The engine inside the whole design. `syn/top/floorplan.py` matches the multipliers and block RAMs by instance prefix and cell type, and a PDPW16KD is a DP16KD when the placement script runs, so it should need no change. It was not run. `syn/top/check_fit.py` will list the 64 PDPW16KD of the engines apart from the DP16KD in its synthesis table.
+- The engine placed inside the whole design. `make floorplan-check` on commit 2110de6 (the engine of run 14) finds 12 multipliers and 8 + 2 block RAMs for every beam, because a PDPW16KD is a DP16KD when the placement script runs, so `syn/top/floorplan.py` needs no change. Its synthesis table lists the 64 PDPW16KD of the engines apart from the 73 DP16KD, and the whole design without the arbiters synthesizes to 39,495 flip-flops and 52,387 LUT4.
 - The register modes of the MULT18X18D and the PDPW16KD on silicon. The models follow the primitives' port and parameter definitions, the INITVAL layout is checked against Yosys's own mapping, and small designs with both cells packed into a bitstream with ecppack. nextpnr times a registered MULT18X18D only at its ports, not the multiply between its input and pipeline registers.
 - The data ports on cycles without `out_valid`. They now carry other values than before, which the stream format leaves free. Every bin beat, end beat, overrun and queue overflow is unchanged.
