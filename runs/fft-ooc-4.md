@@ -49,7 +49,7 @@ The block RAM initial values are generated from the model's tables into `rtl/fft
 | 14 | 21d89e4 | 3,588 | 3,822 | 2,209 | 8 | 12 | 185.6, 189.3, 191.5, 195.6 |
 | 15 | ecb610b | 3,557 | 3,779 | 2,209 | 8 | 12 | 190.7, 189.8, 191.9, 186.6 |
 
-Runs 14 and 15 also pack 5 TRELLIS_RAMW. Their banks are PDPW16KD in the netlist and DP16KD after packing. Run 15 differs from run 14 only in the pass 0 mask, which now compares the packed index of slot 0 with the low bits of the word count once instead of four times (31 LUT4 fewer, checked against the four compares for every word count, count and slot). The worst path of run 14 started at the chirp-end flag and ran through the accept and the sequencer into the slot addresses (185.6 MHz on seed 1). In run 15 the worst seed is 4, from the slot addresses through the bank function into the bank addresses, with 2.02 ns on one net across the band:
+Runs 14 and 15 also pack 5 TRELLIS_RAMW. Their banks are PDPW16KD in the netlist and DP16KD after packing. Run 15 differs from run 14 only in the pass 0 mask, which now compares the packed index with the low bits of the word count once instead of four times (31 LUT4 fewer). A one-off Python check found both masks equal for every word count, count and slot. The worst path of run 14 started at the chirp-end flag and ran through the accept and the sequencer into the slot addresses (185.6 MHz on seed 1). In run 15 the worst seed is 4, from the slot addresses through the bank function into the bank addresses, with 2.02 ns on one net across the band:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source compute.slot_address_q[1]_TRELLIS_FF_Q_7.Q
