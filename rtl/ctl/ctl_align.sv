@@ -25,7 +25,7 @@ module ctl_align #(
     output logic [8:0]  delay_direction,
     output logic        slip_request,
     input  logic        fco_lost,
-    input  logic [15:0] fco_error_count,
+    input  logic [8:0]  fco_error_count,
     input  logic        activity,
     output logic        side_good
 );
@@ -74,7 +74,7 @@ module ctl_align #(
     // sequence state
     logic [7:0]      timer;
     logic [1:0]      phase;
-    logic [15:0]     count_start;
+    logic [8:0]      count_start;
     logic [6:0]      tap;
     logic [6:0]      run_start;
     logic [7:0]      run_length;
@@ -100,6 +100,8 @@ module ctl_align #(
 
     assign offset = $signed({1'b0, stride}) - $signed({1'b0, centre});
 
+    // A window holds at most 262 FCO words (the 256-word check), so nine
+    // bits of the wrapping error count tell whether it moved.
     logic measured_good;
     assign measured_good = fco_error_count == count_start;
 
@@ -111,6 +113,23 @@ module ctl_align #(
     endtask
 
     logic move_last;
+
+    // time from the recovered clock to good, in us, cleared where the
+    // sequence below starts timing
+    logic timing_start;
+
+    assign timing_start = (step == MONITOR && auto_enable && side_good && !clock_absent && fco_lost)
+                          || (step == WAIT_CLOCK && edges == 2'd2);
+
+    always_ff @(posedge clk)
+        if (reset || timing_start) begin
+            elapsed  <= '0;
+            prescale <= '0;
+        end else if (timing) begin
+            prescale <= prescale == 6'(CYCLES_PER_US - 1) ? '0 : prescale + 1'b1;
+            if (prescale == 6'(CYCLES_PER_US - 1) && elapsed != '1)
+                elapsed <= elapsed + 1'b1;
+        end
 
     always_ff @(posedge clk or posedge por_reset)
         if (por_reset) begin
@@ -164,8 +183,6 @@ module ctl_align #(
             lane_trim       <= '0;
             stride          <= '0;
             lane            <= '0;
-            elapsed         <= '0;
-            prescale        <= '0;
             timing          <= 1'b0;
             time_us         <= '0;
             clock_lost      <= 1'b0;
@@ -180,13 +197,6 @@ module ctl_align #(
             slip_request   <= 1'b0;
             timer          <= timer + 1'b1;
 
-            // time from the recovered clock to good, in us
-            if (timing) begin
-                prescale <= prescale == 6'(CYCLES_PER_US - 1) ? '0 : prescale + 1'b1;
-                if (prescale == 6'(CYCLES_PER_US - 1) && elapsed != '1)
-                    elapsed <= elapsed + 1'b1;
-            end
-
             case (step)
                 MONITOR:
                     if (auto_enable && side_good && clock_absent) begin
@@ -197,8 +207,6 @@ module ctl_align #(
                         frame_lost    <= 1'b1;
                         capture_reset <= 1'b1;
                         timer         <= '0;
-                        elapsed       <= '0;
-                        prescale      <= '0;
                         timing        <= 1'b1;
                         step          <= STOP;
                     end else if (auto_enable && !side_good || realign_now) begin
@@ -217,8 +225,6 @@ module ctl_align #(
                     if (edges == 2'd2) begin
                         capture_reset <= 1'b1;
                         timer         <= '0;
-                        elapsed       <= '0;
-                        prescale      <= '0;
                         timing        <= 1'b1;
                         step          <= STOP;
                     end

@@ -152,11 +152,12 @@ module ctl_bus #(
         loader_channel_done = loader_owns && channel_done[2];
     end
 
-    // read data of a good completion, zero otherwise
+    // read data of a good completion, zero otherwise; block 0 gives zero
+    // outside the cycle in which its access completes
     logic [31:0] spi_read;
 
     always_comb begin
-        spi_read = local_pending && !local_valid ? local_rdata : '0;
+        spi_read = local_rdata;
         for (int n = 1; n <= 5; n++)
             if (spi_from[n] && !channel_error[n])
                 spi_read = spi_read | hs_rdata[n];

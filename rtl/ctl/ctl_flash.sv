@@ -134,7 +134,8 @@ module ctl_flash #(
     logic        failed;
     logic        load_waiting;
 
-    assign reg_rdata = page_read ? page_rdata : register_rdata;
+    // both zero outside the cycle after a read
+    assign reg_rdata = (page_read ? page_rdata : '0) | register_rdata;
     assign length = flash_length == 0 || flash_length > 9'd256 ? 9'd256 : flash_length;
 
     typedef enum logic [3:0] {
@@ -157,6 +158,52 @@ module ctl_flash #(
     logic page_host;
     assign command_write = reg_valid && reg_write && reg_address == 7'h20;
     assign page_host     = reg_valid && reg_address[6];
+
+    // The engine takes its command when it starts, in the cycle after the
+    // state of the host command or of the loader has moved to that command.
+    always_comb begin
+        op_command      = 8'h05;
+        op_with_address = 1'b0;
+        op_address      = flash_address;
+        op_mode         = READ;
+        op_bytes        = 17'd1;
+        if (loader_busy) begin
+            if (loader == L_CHECK || loader == L_STREAM) begin
+                op_command      = 8'h6b;
+                op_with_address = 1'b1;
+                op_mode         = READ4;
+            end
+            op_address = loader == L_CHECK ? CAL_BASE : CAL_BASE + 24'd16;
+            if (loader == L_CHECK)
+                op_bytes = PAYLOAD_BYTES + 17'd16;
+            else if (loader == L_STREAM)
+                op_bytes = PAYLOAD_BYTES;
+        end else begin
+            case (host)
+                H_ENABLE: begin
+                    op_command = 8'h06;
+                    op_mode    = NO_DATA;
+                end
+                H_PROGRAM: begin
+                    op_command      = 8'h02;
+                    op_with_address = 1'b1;
+                    op_mode         = WRITE;
+                    op_bytes        = 17'(length);
+                end
+                H_ERASE: begin
+                    op_command      = 8'h20;
+                    op_with_address = 1'b1;
+                    op_mode         = NO_DATA;
+                end
+                H_READ: begin
+                    op_command      = 8'h03;
+                    op_with_address = 1'b1;
+                    op_bytes        = 17'(length);
+                end
+                default: ;
+            endcase
+        end
+    end
 
     // page buffer port; a page read writes each byte into its lane, and the
     // first byte of a word clears the rest, so a short tail reads as zero
@@ -234,6 +281,18 @@ module ctl_flash #(
     assign streaming = loader == L_STREAM || loader == L_SLOPE_ADDRESS;
     assign rx_hold   = streaming && word_full && assembly_count >= 2'd2;
 
+    always_ff @(posedge clk)
+        if (reset || !reg_valid || reg_write)
+            register_rdata <= '0;
+        else
+            case (reg_address)
+                7'h21: register_rdata <= {8'h0, flash_address};
+                7'h22: register_rdata <= {23'h0, flash_length};
+                7'h23: register_rdata <= {14'h0, failed, refused, status_register, load_result,
+                                          load_waiting, 1'b0, loader_busy, host_busy};
+                default: register_rdata <= '0;
+            endcase
+
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
             host            <= H_IDLE;
@@ -247,11 +306,6 @@ module ctl_flash #(
             load_waiting    <= 1'b0;
             start_load      <= 1'b1;
             op_start        <= 1'b0;
-            op_command      <= '0;
-            op_with_address <= 1'b0;
-            op_address      <= '0;
-            op_mode         <= NO_DATA;
-            op_bytes        <= '0;
             op_abort        <= 1'b0;
             byte_index      <= '0;
             header_index    <= '0;
@@ -274,7 +328,6 @@ module ctl_flash #(
             load_good       <= 1'b0;
             load_failed     <= 1'b0;
             command_done    <= 1'b0;
-            register_rdata  <= '0;
             page_read       <= 1'b0;
         end else begin
             op_start     <= 1'b0;
@@ -288,16 +341,7 @@ module ctl_flash #(
                 flash_address <= reg_wdata[23:0];
             if (reg_valid && reg_write && reg_address == 7'h22)
                 flash_length <= reg_wdata[8:0];
-            if (reg_valid && !reg_write) begin
-                page_read <= reg_address[6] && !host_busy;
-                case (reg_address)
-                    7'h21: register_rdata <= {8'h0, flash_address};
-                    7'h22: register_rdata <= {23'h0, flash_length};
-                    7'h23: register_rdata <= {14'h0, failed, refused, status_register, load_result,
-                                              load_waiting, 1'b0, loader_busy, host_busy};
-                    default: register_rdata <= '0;
-                endcase
-            end
+            page_read <= reg_valid && !reg_write && reg_address[6] && !host_busy;
 
             // host commands: one flash operation at a time, a load waits for
             // a host command, anything else that arrives while busy is refused
@@ -317,30 +361,18 @@ module ctl_flash #(
                         4'd1: begin
                             poll_erase <= 1'b0;
                             host       <= H_ENABLE;
-                            op_command <= 8'h06;
-                            op_mode    <= NO_DATA;
                         end
                         4'd2: begin
                             poll_erase <= 1'b1;
                             host       <= H_ENABLE;
-                            op_command <= 8'h06;
-                            op_mode    <= NO_DATA;
                         end
                         4'd3: begin
                             host       <= H_STATUS;
-                            op_command <= 8'h05;
-                            op_mode    <= READ;
-                            op_bytes   <= 17'd1;
                         end
                         default: begin
                             host       <= H_READ;
-                            op_command <= 8'h03;
-                            op_mode    <= READ;
-                            op_bytes   <= 17'(length);
                         end
                     endcase
-                    op_with_address <= reg_wdata[3:0] == 4'd4;
-                    op_address      <= flash_address;
                     op_start        <= 1'b1;
                 end else begin
                     refused <= 1'b1;
@@ -351,10 +383,6 @@ module ctl_flash #(
                 H_ENABLE:
                     if (op_done) begin
                         host            <= host_t'(poll_erase ? H_ERASE : H_PROGRAM);
-                        op_command      <= poll_erase ? 8'h20 : 8'h02;
-                        op_with_address <= 1'b1;
-                        op_mode         <= poll_erase ? NO_DATA : WRITE;
-                        op_bytes        <= 17'(length);
                         op_start        <= 1'b1;
                     end
 
@@ -362,10 +390,6 @@ module ctl_flash #(
                     if (op_done) begin
                         host            <= H_POLL;
                         poll_timer      <= '0;
-                        op_command      <= 8'h05;
-                        op_with_address <= 1'b0;
-                        op_mode         <= READ;
-                        op_bytes        <= 17'd1;
                         op_start        <= 1'b1;
                     end
 
@@ -421,10 +445,6 @@ module ctl_flash #(
                     if (start_load && !host_busy && !op_busy) begin
                         start_load      <= 1'b0;
                         loader          <= L_READY;
-                        op_command      <= 8'h05;
-                        op_with_address <= 1'b0;
-                        op_mode         <= READ;
-                        op_bytes        <= 17'd1;
                         op_start        <= 1'b1;
                     end
 
@@ -436,11 +456,6 @@ module ctl_flash #(
                         op_start <= 1'b1;
                         if (!status_register[0]) begin
                             loader          <= L_CHECK;
-                            op_command      <= 8'h6b;
-                            op_with_address <= 1'b1;
-                            op_address      <= CAL_BASE;
-                            op_mode         <= READ4;
-                            op_bytes        <= PAYLOAD_BYTES + 17'd16;
                             header_index    <= '0;
                             header_wrong    <= 1'b0;
                             crc             <= '1;
@@ -520,11 +535,6 @@ module ctl_flash #(
                             loader      <= L_END;
                         end else begin
                             loader          <= L_STREAM;
-                            op_command      <= 8'h6b;
-                            op_with_address <= 1'b1;
-                            op_address      <= CAL_BASE + 24'd16;
-                            op_mode         <= READ4;
-                            op_bytes        <= PAYLOAD_BYTES;
                             op_start        <= 1'b1;
                             assembly_count  <= '0;
                             word_full       <= 1'b0;

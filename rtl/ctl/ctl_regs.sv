@@ -249,7 +249,6 @@ module ctl_regs #(
             dtr_last          <= '0;
             temperature       <= '0;
             temperature_valid <= 1'b0;
-            own_rdata         <= '0;
             dtr_pending       <= 1'b0;
         end else begin
             // host writes
@@ -288,51 +287,54 @@ module ctl_regs #(
                 temperature_valid <= 1'b1;
             end
 
-            // reads
-            if (local_valid) begin
-                case (local_address)
-                    ID:                 own_rdata <= 32'h464d_4357;
-                    VERSION:            own_rdata <= {15'b0, GRADE7, 16'h0001};
-                    SCRATCH:            own_rdata <= scratch;
-                    RESET_CONTROL:      own_rdata <= {26'b0, soft_reset, 1'b0};
-                    RESET_STATUS:       own_rdata <= {14'b0, pll_b_seen, pll_a_seen, 2'b0,
-                                                        channel_ready, 3'b0, domain_reset_seen, 1'b0};
-                    STATUS:             own_rdata <= {11'b0, status};
-                    IRQ_ENABLE:         own_rdata <= {11'b0, irq_enable};
-                    TEMPERATURE:        own_rdata <= {temperature_valid, 25'b0, temperature};
-                    TEMPERATURE_LIMIT:  own_rdata <= {26'b0, temperature_limit};
-                    PLL_A_LOSSES:       own_rdata <= {16'b0, pll_a_losses};
-                    LEFT_LOSSES:        own_rdata <= left_losses;
-                    RIGHT_LOSSES:       own_rdata <= right_losses;
-                    BUS_TIMEOUTS:       own_rdata <= {16'b0, bus_timeouts};
-                    LOAD_FAILURES:      own_rdata <= {16'b0, load_failures};
-                    RESET_CAUSE:        own_rdata <= {28'b0, reset_cause};
-                    BUS_ERROR_ADDRESS:  own_rdata <= {16'b0, bus_error_address};
-                    PHY_CONTROL:        own_rdata <= {31'b0, phy_hold};
-                    ALIGN_CONTROL:      own_rdata <= {8'b0, align_control};
-                    LEFT_ALIGN_STATUS:  own_rdata <= left_align_status;
-                    RIGHT_ALIGN_STATUS: own_rdata <= right_align_status;
-                    LEFT_ALIGN_TIME:    own_rdata <= {16'b0, left_align_time};
-                    RIGHT_ALIGN_TIME:   own_rdata <= {16'b0, right_align_time};
-                    LEFT_FCO_ERRORS:    own_rdata <= {16'b0, left_fco_errors};
-                    RIGHT_FCO_ERRORS:   own_rdata <= {16'b0, right_fco_errors};
-                    LEFT_LANE_TRIM:     own_rdata <= left_trim[31:0];
-                    LEFT_LANE_TRIM + 1: own_rdata <= left_trim[63:32];
-                    RIGHT_LANE_TRIM:    own_rdata <= right_trim[31:0];
-                    RIGHT_LANE_TRIM + 1: own_rdata <= right_trim[63:32];
-                    default:            own_rdata <= '0;
-                endcase
-            end
         end
 
-    logic flash_read;
+    // Block 0 decodes only offsets 0x000 to 0x03F, and the map below is
+    // indexed by the low six bits. Read data are zero except in the cycle
+    // after the access, so the bus can merge every source with an OR, and
+    // the zeros come from the synchronous reset of the flops.
+    logic [31:0] read_map [64];
 
-    always_ff @(posedge clk or posedge reset)
-        if (reset)
-            flash_read <= 1'b0;
-        else if (local_valid)
-            flash_read <= flash_selected;
+    always_comb begin
+        for (int k = 0; k < 64; k++)
+            read_map[k] = '0;
+        read_map[6'(ID)]                  = 32'h464d_4357;
+        read_map[6'(VERSION)]             = {15'b0, GRADE7, 16'h0001};
+        read_map[6'(SCRATCH)]             = scratch;
+        read_map[6'(RESET_CONTROL)]       = {26'b0, soft_reset, 1'b0};
+        read_map[6'(RESET_STATUS)]        = {14'b0, pll_b_seen, pll_a_seen, 2'b0, channel_ready, 3'b0,
+                                             domain_reset_seen, 1'b0};
+        read_map[6'(STATUS)]              = {11'b0, status};
+        read_map[6'(IRQ_ENABLE)]          = {11'b0, irq_enable};
+        read_map[6'(TEMPERATURE)]         = {temperature_valid, 25'b0, temperature};
+        read_map[6'(TEMPERATURE_LIMIT)]   = {26'b0, temperature_limit};
+        read_map[6'(PLL_A_LOSSES)]        = {16'b0, pll_a_losses};
+        read_map[6'(LEFT_LOSSES)]         = left_losses;
+        read_map[6'(RIGHT_LOSSES)]        = right_losses;
+        read_map[6'(BUS_TIMEOUTS)]        = {16'b0, bus_timeouts};
+        read_map[6'(LOAD_FAILURES)]       = {16'b0, load_failures};
+        read_map[6'(RESET_CAUSE)]         = {28'b0, reset_cause};
+        read_map[6'(BUS_ERROR_ADDRESS)]   = {16'b0, bus_error_address};
+        read_map[6'(PHY_CONTROL)]         = {31'b0, phy_hold};
+        read_map[6'(ALIGN_CONTROL)]       = {8'b0, align_control};
+        read_map[6'(LEFT_ALIGN_STATUS)]   = left_align_status;
+        read_map[6'(RIGHT_ALIGN_STATUS)]  = right_align_status;
+        read_map[6'(LEFT_ALIGN_TIME)]     = {16'b0, left_align_time};
+        read_map[6'(RIGHT_ALIGN_TIME)]    = {16'b0, right_align_time};
+        read_map[6'(LEFT_FCO_ERRORS)]     = {16'b0, left_fco_errors};
+        read_map[6'(RIGHT_FCO_ERRORS)]    = {16'b0, right_fco_errors};
+        read_map[6'(LEFT_LANE_TRIM)]      = left_trim[31:0];
+        read_map[6'(LEFT_LANE_TRIM + 1)]  = left_trim[63:32];
+        read_map[6'(RIGHT_LANE_TRIM)]     = right_trim[31:0];
+        read_map[6'(RIGHT_LANE_TRIM + 1)] = right_trim[63:32];
+    end
 
-    assign local_rdata = flash_read ? flash_rdata : own_rdata;
+    always_ff @(posedge clk)
+        if (reset || !local_valid || local_address[11:6] != 0)
+            own_rdata <= '0;
+        else
+            own_rdata <= read_map[local_address[5:0]];
+
+    assign local_rdata = own_rdata | flash_rdata;
 
 endmodule

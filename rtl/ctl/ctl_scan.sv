@@ -66,7 +66,7 @@ module ctl_scan #(
 
     // glitch filter and spacing
     logic [3:0]  run;
-    logic [15:0] since_last;
+    logic [$clog2(SPACING):0] since_last;
     logic        seen_before;
     logic        spaced;
     logic        filtered;
@@ -86,7 +86,6 @@ module ctl_scan #(
     // pixels waiting for the status of both sides, oldest at the tail;
     // their wide fields sit in small memories with one writer each
     logic [3:0]       open_valid;
-    logic [3:0][15:0] open_number;
     logic             late;
     logic [3:0]       left_done;
     logic [3:0]       right_done;
@@ -126,10 +125,19 @@ module ctl_scan #(
 
     assign left_slot   = left_status_pixel[1:0];
     assign right_slot  = right_status_pixel[1:0];
-    assign left_match  = left_status_valid && open_valid[left_slot]
-                         && open_number[left_slot] == left_status_pixel && !left_done[left_slot];
-    assign right_match = right_status_valid && open_valid[right_slot]
-                         && open_number[right_slot] == right_status_pixel && !right_done[right_slot];
+    // The open pixels are numbered in order from the tail, so a slot below
+    // the tail holds a pixel of the next group of four.
+    logic [15:2] tail_group;
+    logic [15:2] next_group;
+    logic        left_number_open;
+    logic        right_number_open;
+
+    assign tail_group        = retire_number[15:2];
+    assign next_group        = tail_group + 1'b1;
+    assign left_number_open  = left_status_pixel[15:2] == (left_slot < tail ? next_group : tail_group);
+    assign right_number_open = right_status_pixel[15:2] == (right_slot < tail ? next_group : tail_group);
+    assign left_match  = left_status_valid && open_valid[left_slot] && left_number_open && !left_done[left_slot];
+    assign right_match = right_status_valid && open_valid[right_slot] && right_number_open && !right_done[right_slot];
 
     always_ff @(posedge clk) begin
         if (accept)
@@ -173,10 +181,16 @@ module ctl_scan #(
     ctl_counter glitch_counter (.clk, .reset, .clear(reg_valid && reg_write && reg_address == SEQ_GLITCHES),
                                 .count(glitch), .value(glitch_count));
 
+    // cleared at every accepted strobe, saturating above the spacing
+    always_ff @(posedge clk)
+        if (reset || accept)
+            since_last <= '0;
+        else if (since_last != '1)
+            since_last <= since_last + 1'b1;
+
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
             run          <= '0;
-            since_last   <= '0;
             seen_before  <= 1'b0;
             spaced       <= 1'b0;
             now          <= '0;
@@ -184,7 +198,6 @@ module ctl_scan #(
             pixel_issue  <= 1'b0;
             pixel_number <= '0;
             open_valid    <= '0;
-            open_number   <= '0;
             late          <= 1'b0;
             left_done     <= '0;
             right_done    <= '0;
@@ -214,11 +227,9 @@ module ctl_scan #(
                 run <= '0;
             else if (run != 4'(FILTER))
                 run <= run + 1'b1;
-            if (since_last != 16'hffff)
-                since_last <= since_last + 1'b1;
 
             // registered, so the spacing compare stays off the accept path
-            spaced <= !accept && since_last >= 16'(SPACING - 1);
+            spaced <= !accept && since_last >= ($clog2(SPACING) + 1)'(SPACING - 1);
 
             if (accept) begin
                 logic [1:0] slot;
@@ -227,9 +238,7 @@ module ctl_scan #(
                 pixel_number       <= next_number[15:0];
                 next_number        <= next_number + 1'b1;
                 seen_before        <= 1'b1;
-                since_last         <= '0;
                 open_valid[slot]   <= 1'b1;
-                open_number[slot]  <= next_number[15:0];
                 left_done[slot]    <= 1'b0;
                 right_done[slot]   <= 1'b0;
                 last_number        <= next_number;

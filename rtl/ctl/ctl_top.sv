@@ -241,7 +241,7 @@ module ctl_top #(
         .delay_direction (left_delay_direction),
         .slip_request    (left_slip_request),
         .fco_lost        (left_fco_lost),
-        .fco_error_count (left_fco_error_count),
+        .fco_error_count (left_fco_error_count[8:0]),
         .activity        (left_activity),
         .side_good       (left_side_good)
     );
@@ -268,7 +268,7 @@ module ctl_top #(
         .delay_direction (right_delay_direction),
         .slip_request    (right_slip_request),
         .fco_lost        (right_fco_lost),
-        .fco_error_count (right_fco_error_count),
+        .fco_error_count (right_fco_error_count[8:0]),
         .activity        (right_activity),
         .side_good       (right_side_good)
     );

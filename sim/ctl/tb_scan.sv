@@ -89,6 +89,8 @@ module tb_scan;
     logic [31:0]     sent_first [2][256];
     bit              silent [2][256];
     longint unsigned issued [256];
+    longint unsigned delivered [2][256];
+    longint unsigned last_record = 0;
 
     for (genvar side = 0; side < 2; side++) begin : sides
         always @(posedge dp_clk) begin
@@ -109,6 +111,7 @@ module tb_scan;
             if (side_queue[side].size() > 0 && side_queue[side][0].due <= now) begin
                 status_t entry;
                 entry = side_queue[side].pop_front();
+                delivered[side][entry.pixel[7:0]] = now;
                 status_valid[side] <= 1;
                 status_pixel[side] <= entry.pixel;
                 status_first[side] <= entry.lost ? 32'h0 : entry.first;
@@ -158,6 +161,18 @@ module tb_scan;
             if (record[79:48] != sent_first[0][next_pixel[7:0]] || record[47:16] != sent_first[1][next_pixel[7:0]])
                 fail($sformatf("pixel %0d first samples %h %h, expected %h %h", next_pixel, record[79:48],
                                record[47:16], sent_first[0][next_pixel[7:0]], sent_first[1][next_pixel[7:0]]));
+            // a pixel that both sides reported leaves once the older ones have
+            if (!silent[0][next_pixel[7:0]] && !silent[1][next_pixel[7:0]]) begin
+                longint unsigned ready;
+                ready = delivered[0][next_pixel[7:0]] > delivered[1][next_pixel[7:0]]
+                        ? delivered[0][next_pixel[7:0]] : delivered[1][next_pixel[7:0]];
+                ready = ready > last_record ? ready : last_record;
+                checks++;
+                if (now > ready + 3)
+                    fail($sformatf("pixel %0d recorded %0d cycles after both sides and the older pixels",
+                                   next_pixel, now - ready));
+            end
+            last_record = now;
             // a side that never reports ends the pixel a fixed time after its issue
             if (silent[0][next_pixel[7:0]] || silent[1][next_pixel[7:0]]) begin
                 checks++;
@@ -319,6 +334,17 @@ module tb_scan;
             pixel_gap(PIXEL_NS);
             side_mode = '{2, 0};
             strobe(60, 16'h6005, 1);
+            pixel_gap(PIXEL_NS);
+            side_mode = '{0, 0};
+            strobe(60, 16'h6006, 1);
+            pixel_gap(PIXEL_NS);
+
+            // statuses of the next group of four while the last slot waits
+            side_mode = '{0, 2};
+            strobe(60, 16'h6007, 1);
+            pixel_gap(PIXEL_NS);
+            side_mode = '{1, 1};
+            strobe(60, 16'h6008, 1);
             pixel_gap(PIXEL_NS);
             side_mode = '{0, 0};
             wait_cycles(3 * PIXEL_CYCLES);
