@@ -128,11 +128,12 @@ word ``a + j b`` is multiplied in three-multiplication form:
 ``t = wr (a + b)``, ``re = (t - b P) >> 13``, ``im = (t + a M) >> 13``
 
 Only one operand is pre-added on the data side. The other two products take
-the data parts as they are and the sums from the table. The products are
-exact integers and the shift floors them to three fraction bits. Input 0 of
-a butterfly is not multiplied and is scaled by 8 to match. In pass 4 the
-second input pair (``x(a+1)``) goes through the first complex multiplier
-with ``W = 1``, which is exact.
+the data parts as they are and the sums from the table. The three
+MULT18X18D of a complex multiplier are its parts 0, 1 and 2, which form
+``t``, ``b P`` and ``a M``. The products are exact integers and the shift
+floors them to three fraction bits. Input 0 of a butterfly is not multiplied
+and is scaled by 8 to match. In pass 4 the second input pair (``x(a+1)``)
+goes through the first complex multiplier with ``W = 1``, which is exact.
 
 The 4-point DFT is formed in two levels, ``u0 = s0 + s2``, ``u1 = s0 - s2``,
 ``u2 = s1 + s3``, ``u3 = s1 - s3``, then ``y0 = u0 + u2``, ``y1 = u1 - j
@@ -164,9 +165,9 @@ where the pair in parentheses is (real, imaginary) and ``Qr``, ``Qi`` are in
 and its mirror ``X[512 - k] = conj(S/2 + jQ/2)``, rounded half up. Bins 0 and
 256 come from the self pairs ``(Z[0], Z[0], W^0)`` and ``(Z[256], Z[256],
 W^256)``, whose products are exact, which reduces them to ``X[0] = Z0r +
-Z0i`` and ``X[256] = conj(Z[256])``. The engine computes these two directly
-in beat 0 and needs no multiplier for them. ``X`` is the 1,024-point DFT of
-the windowed samples divided by 512.
+Z0i`` and ``X[256] = conj(Z[256])``. The engine forms these two in beat 0
+from ``A`` and ``B`` alone and does not use the product ``Q``. ``X`` is the
+1,024-point DFT of the windowed samples divided by 512.
 
 Squared magnitude
 -----------------
@@ -372,7 +373,7 @@ committed with the RTL.
    * - 2
      - 128 + u
      - ``W512^(6u)``
-     - multiplier 3, passes 0 to 3
+     - multiplier 3, passes 0 to 3 (the split reads ``u = 0``)
    * - 2
      - 256 + v
      - ``W512^(2v + 1)``
@@ -385,6 +386,13 @@ committed with the RTL.
 Sample ``n`` reads window word ``i = n[8:1]`` for ``n`` < 512 and ``i =
 ~n[8:1]`` above, and takes the high half when ``n[0] ^ n[9]`` is set.
 
+Each bank is a PDPW16KD whose read data pass the block's own output register
+(``REGMODE = OUTREG``). ``syn/fft/bank_init.py`` packs the four table files
+into the INITVAL parameters of the banks, in the generated package
+``rtl/fft/fft_tables_pkg.sv``. The committed package must equal a fresh
+output of the generator, and every INITVAL of the engine must equal Yosys's
+own mapping of the same files into an inferred memory.
+
 Schedule
 --------
 
@@ -394,48 +402,90 @@ rounded and paired with its neighbour, and the pair is written to bank
 seven stages. When it leaves them, the set changes role and the first
 butterfly is issued.
 
-.. list-table:: Butterfly pipeline, cycles after issue
+Each step is listed in the cycle whose closing clock edge registers its
+result, counted from the issue in cycle 0.
+
+.. list-table:: Butterfly and split pipeline, cycles after issue
    :header-rows: 1
 
    * - Cycle
-     - Step
+     - Butterfly
+     - Split
    * - 0
      - slot addresses registered
+     - addresses of ``A = Z[k]`` and ``B = Z[512 - k]`` registered
    * - 1
-     - bank addresses, slot banks and table addresses registered
+     - bank addresses, slot banks and pass 0 mask registered
+     - bank addresses registered, slot 3 takes the bank of ``B``
    * - 2
+     - EBR read, table addresses registered
      - EBR read
    * - 3
-     - read data registered
+     - EBR output register, table read
+     - EBR output register, table address of ``W1024^k`` registered
    * - 4
-     - banks to slots, pass 0 masking, ``wr`` from the table
+     - banks to slots with pass 0 masking, table output register
+     - banks to slots (``A`` in slot 0, ``B`` in slots 1 and 3)
    * - 5
-     - pre-add and multiplier operands
+     - operand and table words registered
+     - ``D`` registered, operand and table words of multiplier 3 (``B``
+       and ``W^0``) registered
    * - 6
-     - operands registered again beside the multipliers
+     - pre-add and ``wr`` formed, MULT18X18D input registers
+     - operand and table words of multiplier 1 (``D`` and ``W1024^k``)
+       registered
    * - 7
-     - products
+     - MULT18X18D pipeline registers
+     - input registers of multiplier 1
    * - 8
-     - products registered again
+     - MULT18X18D output registers
+     - pipeline registers of multiplier 1
    * - 9
      - products combined and floored
-   * - 10, 11
-     - DFT levels
+     - ``8B`` from multiplier 3, output registers of multiplier 1
+   * - 10
+     - first DFT level
+     - ``S``, ``X[0]`` and ``X[256]`` formed, ``Q = W D`` floored
+   * - 11
+     - second DFT level, write words and banks
+     - ``X[k]`` and ``X[512 - k]``
    * - 12
-     - rounding, write slots chosen
+     - rounding, slots to banks, write register
+     - magnitude operands
    * - 13
-     - slots to banks, write registered
-   * - 14
      - EBR write
+     - MULT18X18D input registers
+   * - 14
+     -
+     - squares formed in the pipeline registers
+   * - 15
+     -
+     - MULT18X18D output registers
+   * - 16
+     -
+     - power sums
+   * - 17
+     -
+     - spectrum beat in the output register
 
-The multiplier rows and the EBR rows of the floorplan are far apart, so
-every multiplier has a register on each side with no logic between it and
-the MULT18X18D. A pass issues 128 cycles and then waits 12, because the
-next pass may read the word written last. The split issues one beat per
-cycle, reads its twiddle one cycle after its data, forms ``S`` and ``D`` in
-cycle 5 and reaches the multiplier operands in cycle 6. The squares are
-formed in cycle 14 and the spectrum beat is in the output register 17 cycles
-after issue.
+Every multiplier is a MULT18X18D with its own input, pipeline and output
+registers in use, because Yosys maps a multiplier without them. The pre-add
+and the twiddle ``wr = (P - M) >> 1`` are formed between the operand and
+table words of cycle 5 and the input registers, and the products are
+combined behind the output registers. Only the MULT18X18D cells therefore
+need to be placed on the DSP row.
+
+A pass issues a butterfly in each of 128 cycles and then waits 12. The data
+need only the wait before the split. The last butterfly of pass 4 writes
+address 511 in cycle 13 after its issue, and the second split beat reads it
+three cycles later. Between the butterfly passes an address is read again
+at least 33 cycles after its write.
+
+The split issues one beat per cycle. Multiplier 3 returns ``B`` as ``8B``
+through a ``W^0`` table word, so ``S`` is formed from it and from ``A`` in
+the delay line of slot 0, and ``B`` needs no delay line of its own. The
+twiddle of multiplier 1 is read two cycles after the data, one cycle later
+than in a butterfly.
 
 .. list-table:: Cycle count of one chirp, between the cycles in which the beats are on the streams
    :header-rows: 1
@@ -482,11 +532,11 @@ Multipliers
    * - Complex multiplier 2
      - 3
      - input 2
-     - two of them square ``X[512 - k]``
+     - parts 1 and 2 square ``X[512 - k]``
    * - Complex multiplier 3
      - 3
      - input 3
-     - idle
+     - ``B`` times ``W^0``
    * - Window
      - 1
      - sample times coefficient during collection
