@@ -4,7 +4,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-SEQUENTIAL = {"TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD"}
+SEQUENTIAL = {"TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "PDPW16KD"}
 WEIGHT = {"LUT4": 1, "CCU2C": 2, "PFUMX": 0, "L6MUX21": 0}
 
 
@@ -69,7 +69,7 @@ def sink_name(cell_name):
         name = bit_name.get(cell_outputs(cell)[0], cell_name)
     if cell["type"] == "TRELLIS_DPR16X4":
         return "lut ram " + re.sub(r"\.\d+\.\d+$", "", group_name(name))
-    if cell["type"] == "DP16KD":
+    if cell["type"] in ("DP16KD", "PDPW16KD"):
         return "block ram " + re.sub(r"\.\d+\.\d+$", "", group_name(name))
     return re.sub(r"\.\d+\.\d+_D[IO][AB]?\d*$", " bypass", group_name(name))
 

@@ -23,8 +23,9 @@ commit = subprocess.run(["git", "log", "-1", "--format=%h", "--", "rtl/cfar", "s
 dirty = subprocess.run(["git", "status", "--porcelain", "rtl/cfar", "syn/cfar"], capture_output=True, text=True).stdout.strip()
 
 print(f"rtl/cfar and syn/cfar at commit {commit}{' with local changes' if dirty else ''}")
+# block RAMs placed by hand are PDPW16KD cells until nextpnr packs them as DP16KD
 print("synthesis: " + ", ".join(f"{name} {cells.get(name, 0)}" for name in
-                                ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD")))
+                                ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "PDPW16KD")))
 print(f"LUT4 equivalent (LUT4 + 2 x CCU2C): {cells.get('LUT4', 0) + 2 * cells.get('CCU2C', 0)}")
 
 passed = []
