@@ -190,7 +190,6 @@ module ctl_regs #(
     assign temperature_accept = dtr_pending && dtr_seen[7] && dtr_seen == dtr_last && !dtr_start;
 
     // registers cleared by a ctl_clk reset
-    logic [31:0] scratch;
     logic [20:0] status;
     logic [20:0] irq_enable;
     logic [5:0]  temperature_limit;
@@ -232,7 +231,6 @@ module ctl_regs #(
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
-            scratch           <= '0;
             soft_reset        <= '0;
             status            <= '0;
             irq_enable        <= '0;
@@ -252,7 +250,6 @@ module ctl_regs #(
             dtr_pending       <= 1'b0;
         end else begin
             // host writes
-            if (writes(SCRATCH))           scratch <= local_wdata;
             if (writes(RESET_CONTROL))     soft_reset <= local_wdata[5:1];
             if (writes(IRQ_ENABLE))        irq_enable <= local_wdata[20:0];
             if (writes(TEMPERATURE_LIMIT)) temperature_limit <= local_wdata[5:0];
@@ -300,7 +297,6 @@ module ctl_regs #(
             read_map[k] = '0;
         read_map[6'(ID)]                  = 32'h464d_4357;
         read_map[6'(VERSION)]             = {15'b0, GRADE7, 16'h0001};
-        read_map[6'(SCRATCH)]             = scratch;
         read_map[6'(RESET_CONTROL)]       = {26'b0, soft_reset, 1'b0};
         read_map[6'(RESET_STATUS)]        = {14'b0, pll_b_seen, pll_a_seen, 2'b0, channel_ready, 3'b0,
                                              domain_reset_seen, 1'b0};
@@ -323,10 +319,6 @@ module ctl_regs #(
         read_map[6'(RIGHT_ALIGN_TIME)]    = {16'b0, right_align_time};
         read_map[6'(LEFT_FCO_ERRORS)]     = {16'b0, left_fco_errors};
         read_map[6'(RIGHT_FCO_ERRORS)]    = {16'b0, right_fco_errors};
-        read_map[6'(LEFT_LANE_TRIM)]      = left_trim[31:0];
-        read_map[6'(LEFT_LANE_TRIM + 1)]  = left_trim[63:32];
-        read_map[6'(RIGHT_LANE_TRIM)]     = right_trim[31:0];
-        read_map[6'(RIGHT_LANE_TRIM + 1)] = right_trim[63:32];
     end
 
     always_ff @(posedge clk)
@@ -335,6 +327,33 @@ module ctl_regs #(
         else
             own_rdata <= read_map[local_address[5:0]];
 
-    assign local_rdata = own_rdata | flash_rdata;
+    // SCRATCH and the lane trims, which only the host writes, are read back
+    // from a block RAM copy. A word reads as zero until it has been written
+    // since the last reset, through the output reset of the RAM.
+    (* no_rw_check *) logic [31:0] word_copy [64];
+    logic [31:0] copy_rdata;
+    logic [4:0]  copy_written;
+    logic        copy_word;
+    logic [2:0]  copy_index;
+
+    assign copy_word  = local_address == SCRATCH || local_address[11:2] == LEFT_LANE_TRIM[11:2];
+    assign copy_index = local_address == SCRATCH ? 3'd0 : 3'd1 + 3'(local_address[1:0]);
+
+    always_ff @(posedge clk) begin
+        if (local_valid && local_write && copy_word)
+            word_copy[local_address[5:0]] <= local_wdata;
+        if (reset || !(local_valid && !local_write && copy_word && copy_written[copy_index]))
+            copy_rdata <= '0;
+        else
+            copy_rdata <= word_copy[local_address[5:0]];
+    end
+
+    always_ff @(posedge clk or posedge reset)
+        if (reset)
+            copy_written <= '0;
+        else if (local_valid && local_write && copy_word)
+            copy_written[copy_index] <= 1'b1;
+
+    assign local_rdata = own_rdata | copy_rdata | flash_rdata;
 
 endmodule

@@ -59,6 +59,15 @@ task automatic test_blocks();
     read_expect(ID, 32'h464d_4357, "id");
     spi_write(SCRATCH, 32'hcafe_f00d);
     read_expect(SCRATCH, 32'hcafe_f00d, "scratch");
+    // the words kept in the block RAM copy, and an offset beyond the map
+    // whose low bits are those of a trim word
+    for (int k = 0; k < 4; k++)
+        spi_write(LEFT_LANE_TRIM + 16'(k), 32'h5a00_0000 | 32'(k));
+    spi_write(16'h00b8, 32'hdead_beef);
+    read_expect(16'h00b8, 32'h0, "offset beyond the block 0 map");
+    for (int k = 0; k < 4; k++)
+        read_expect(LEFT_LANE_TRIM + 16'(k), 32'h5a00_0000 | 32'(k), "lane trim word");
+    read_expect(SCRATCH, 32'hcafe_f00d, "scratch after the trim writes");
     for (int block = 1; block <= 5; block++) begin
         read_expect(block_address(block, 0), BLOCK_IDS[block], "block id");
         for (int offset = 1; offset < 4; offset++)
@@ -236,6 +245,9 @@ task automatic test_ctl_reset();
     byte head [$] = '{8'h02, 8'h10, 8'h05};
     byte tail [$] = '{8'h02, 8'h10, 8'h05, 8'haa, 8'hbb, 8'hcc, 8'hdd};
     spi_write(16'h1005, 32'h1111_1111);
+    spi_write(SCRATCH, 32'h600d_cafe);
+    spi_write(RIGHT_LANE_TRIM, 32'h0102_0304);
+    read_expect(SCRATCH, 32'h600d_cafe, "scratch before the ctl resets");
 
     // reset between bytes, released with CS_N still low
     spi_select();
@@ -285,6 +297,7 @@ task automatic test_ctl_reset();
     join
     read_expect(16'h3006, 32'h6666_0006, "channel after a ctl reset during its request");
     read_expect(SCRATCH, 32'h0, "scratch after the ctl reset");
+    read_expect(RIGHT_LANE_TRIM, 32'h0, "right lane trim after the ctl reset");
 
     // the soft reset bit of ctl gives a pulse of 16 cycles
     fork
