@@ -1,7 +1,7 @@
 CTL_BUILD := $(BUILD)/ctl
 CTL_RTL := rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv $(wildcard rtl/ctl/*.sv)
 
-.PHONY: model ctl-model ctl-lint ctl-regbus ctl-flash ctl-align ctl-scan ctl-mutants ctl-ooc ctl-coverage ctl-xcheck
+.PHONY: model ctl-model ctl-lint ctl-regbus ctl-flash ctl-align ctl-scan ctl-mutants ctl-ooc ctl-area ctl-coverage ctl-xcheck
 
 ctl-model:
 	sim/ctl/run_model.sh
@@ -39,6 +39,9 @@ ctl-mutants: $(CTL_BUILD)/images/good.hex
 
 ctl-ooc:
 	syn/ctl/ooc.sh
+
+ctl-area:
+	syn/ctl/area.sh
 
 ctl-coverage: $(CTL_BUILD)/images/good.hex
 	sim/ctl/coverage.sh

@@ -286,10 +286,10 @@ module ctl_regs #(
 
         end
 
-    // Block 0 decodes only offsets 0x000 to 0x03F, and the map below is
-    // indexed by the low six bits. Read data are zero except in the cycle
-    // after the access, so the bus can merge every source with an OR, and
-    // the zeros come from the synchronous reset of the flops.
+    // The registers of this module lie at offsets 0x000 to 0x03F, and the map
+    // below is indexed by the low six bits. Read data are zero except in the
+    // cycle after the access, which lets the bus merge every source with an
+    // OR. The zeros come from the synchronous reset of the flops.
     logic [31:0] read_map [64];
 
     always_comb begin

@@ -63,7 +63,7 @@ Figures name the run record they come from, and each record names its commit.
 | FFT engine out of context at 160 MHz | 163.3 to 174.5 MHz on four seeds, 3,600 LUT4, 8 EBR, 12 MULT18X18D | fft-ooc-3 |
 | CFAR out of context at 160 MHz | 170.3 to 181.2 MHz on four seeds | cfar-ooc-4 |
 | Solve and frame path out of context | solve 122.5 to 124.3 MHz at 120, frame path 137.6 to 149.7 MHz at 120 and 168.6 to 169.2 MHz at 165 | backend-ooc-1 |
-| Control out of context | ctl_clk 106.6 MHz at 67, dp_clk parts 170.7 MHz at 160 | ctl-ooc-1 |
+| Control out of context | ctl_clk 137.8 MHz at 67, dp_clk parts 168.9 MHz at 160 | ctl-ooc-2 |
 | Capture side out of context at 160 MHz | dp_clk 160.6 to 172.0 MHz, capture clock 201.2 to 217.9 MHz on four seeds | capture-ooc-1 |
 | Pin plan | every port has its pin and I/O standard, checked against the Trellis database | tests/model/test_pinplan.py |
 | Planted faults | six of six caught | plant-1 |
@@ -91,7 +91,7 @@ The known issues below give each open item with its cause.
 6. Model figures miss the targets (model-figures-3): multi_return 4.44 % wrong and 4.44 % missed, near_fold_approaching 3.78 % and 3.82 %, near_fold_receding 4.22 % and 4.25 %, crossing 0 % and 4.70 %, crosstalk 1.71 % wrong. The causes are wrong fold readings of weak or single-beam returns in their first pixels (one pixel of one beam cannot separate the readings without beat phase), vehicles entering a crossing on a merged beat with no history, and ten crosstalk copies at couplings from -12.5 to -4.9 dB. Three versions of the algorithm were tried and are recorded there.
 7. A ctl_clk reset returns ALIGN_CONTROL and the lane trims to their reset values, as the reset plan gives for block 0, so the host must write them again. The alignment itself is kept over the reset.
 8. A frame still in the ring at a dp_clk reset is judged against the new time base, so its age means nothing and it may be sent (framer section). AGE_OFFSET above 8,192 is not prevented by the RTL.
-9. Several units exceed their LUT estimates: CFAR about 1,634 LUT4 each against 900, control about 5,670 against 1,800, frame path 3,544 against 2,500, capture about 1,523 per side against 1,200 (top-synth-2 and the unit records). The estimates are not targets, and the whole design without the arbiters uses 53,447 LUT4.
+9. Several units exceed their LUT estimates: CFAR about 1,634 LUT4 each against 900, control about 4,440 against 1,800, frame path 3,544 against 2,500, capture about 1,523 per side against 1,200 (top-synth-2 and the unit records). The estimates are not targets, and the whole design without the arbiters uses 53,447 LUT4.
 10. The four-state Icarus run of the whole top does not compile, because the pairing arbiters use constructs Icarus 13 rejects. The units run four-state on their own.
 11. A CFAR spectrum dropped because both buffer pages were full is reported with the lost bit of the list-end word, which otherwise means a lost side.
 12. The model tests keep four strict expected failures where the model and its specification disagree: the FFT bound table row for the windowed word -65,534 - j65,535 (its bound is two below the 18-bit limit, not three), the CFAR position error near half-bin offsets (up to 1.83/64 bin against the stated 1/64), the calibration flag during the loader's write pass (the model keeps CALIBRATED set), and the solve's flags for an uncalibrated store with an ECC error (flag 4 is set beside flag 3).
