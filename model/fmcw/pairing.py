@@ -288,7 +288,7 @@ class Lane:
         self.slots = slots
         self.swaps = 0
         self.lone = 0
-        self.cycles = 0
+        self.cycles = lane_cycles(0, 0, 0, 0, 0)
 
     def match(self, up, down):
         window = self.registers.continuity_window
@@ -582,7 +582,7 @@ class Arbiter:
                 counters["shared"] += pair.shared
                 counters["track_decided"] += pair.decided_by == "track"
                 counters["beam_decided"] += pair.decided_by == "beam"
-        self.last_cycles = pixel_cycles([lane.cycles for lane in lanes if lane is not None])
+        self.last_cycles = pixel_cycles([None if lane is None else lane.cycles for lane in lanes])
         counters["cycles_max"] = max(counters["cycles_max"], self.last_cycles)
 
     def claimed(self, pair, beam, pairs, up_lists, down_lists, lost):
@@ -642,30 +642,32 @@ class Arbiter:
         return DIRECT if choice == "direct" else None
 
 
-# pass lengths in pt_clk cycles, all lanes in parallel
-DISTANCE_LATENCY = 2
-COSTING_LATENCY = 6
-JOINT_CYCLES = 6
-NEAR_FOLD_LATENCY = 4
-SHARED_LATENCY = 3
-EXCHANGE_CYCLES = PEAKS + 2
-CLAIM_CYCLES = 2 * (PEAKS + 1) * 2 + 2
-BEAM_TEST_CYCLES = PEAKS + 2
-OUTPUT_CYCLES = PEAKS
+# pass lengths in pt_clk cycles; an engine costs its second beam while it walks the first
+START_CYCLES = 51
+COSTING_LATENCY = 12
+JOINT_CYCLES = 10
+RECOVERY_CYCLES = 2 * (PEAKS + 4) + 2 * PEAKS + 3
+DRAIN_CYCLES = 13
+COPY_CYCLES = 2 * PEAKS + 3
+FOLD_CYCLES = 2 * PEAKS + 3
+OUTPUT_CYCLES = PEAKS + 3
 
 
 def lane_cycles(ups, downs, visited, buckets, takes):
-    distance = downs + DISTANCE_LATENCY
-    costing = ups * downs + COSTING_LATENCY
-    walk = buckets + visited + JOINT_CYCLES * takes
-    near_fold = 2 * (PEAKS + NEAR_FOLD_LATENCY)
-    shared = 2 * PEAKS + SHARED_LATENCY
-    return distance + costing + walk + near_fold + shared
+    costing = ups * downs + 2 * PEAKS + COSTING_LATENCY
+    walk = visited + JOINT_CYCLES * takes + RECOVERY_CYCLES
+    return costing, walk
+
+
+def engine_cycles(first, second):
+    return START_CYCLES + COSTING_LATENCY + max(first[1], second[0]) + second[1] + DRAIN_CYCLES
 
 
 def pixel_cycles(lane_counts):
-    tail = EXCHANGE_CYCLES + CLAIM_CYCLES + BEAM_TEST_CYCLES + OUTPUT_CYCLES
-    return max(lane_counts, default=0) + tail
+    idle = lane_cycles(0, 0, 0, 0, 0)
+    lanes = [idle if count is None else count for count in lane_counts]
+    engines = [engine_cycles(lanes[beam], lanes[beam + 1]) for beam in range(0, len(lanes) - 1, 2)]
+    return max(engines, default=0) + COPY_CYCLES + FOLD_CYCLES + OUTPUT_CYCLES
 
 
-PAIR_CYCLES_WORST = pixel_cycles([lane_cycles(PEAKS, PEAKS, PEAKS * PEAKS, BUCKETS, PEAKS)])
+PAIR_CYCLES_WORST = pixel_cycles([lane_cycles(PEAKS, PEAKS, PEAKS * PEAKS, BUCKETS, PEAKS)] * params.BEAMS)
