@@ -36,7 +36,8 @@ module pair_engine
     input  history_write_t     history_write
 );
 
-    localparam int GROUPS = 3;
+    localparam int GROUPS = 6;
+    localparam int WIDTH = 4;
     localparam logic [1:0] NONE = 2'd3;
 
     // a cost table word; reading 3 marks a pair without an entry
@@ -54,11 +55,6 @@ module pair_engine
         logic       near_fold;
         logic       shared;
     } take_t;
-
-    typedef struct packed {
-        logic [14:0] position;
-        logic [10:0] corrected;
-    } cost_peak_t;
 
     typedef struct packed {
         logic [14:0] position;
@@ -98,32 +94,11 @@ module pair_engine
         return result;
     endfunction
 
-    // best of eight by cost, the lower index on a tie; every pair is compared at once
+    // best entry of a row or column
     typedef struct packed {
         logic       found;
         logic [2:0] index;
-        cell_t      word;
     } pick_t;
-
-    function automatic pick_t best_pick(logic [7:0] present, cell_t [7:0] words);
-        logic [7:0] wins;
-        pick_t      result;
-        for (int k = 0; k < 8; k++) begin
-            wins[k] = present[k];
-            for (int other = 0; other < 8; other++)
-                if (other < k)
-                    wins[k] = wins[k] && !(present[other] && words[other].cost <= words[k].cost);
-                else if (other > k)
-                    wins[k] = wins[k] && !(present[other] && words[other].cost < words[k].cost);
-        end
-        result = '0;
-        for (int k = 0; k < 8; k++) begin
-            pick_t candidate;
-            candidate = '{found: 1'b1, index: 3'(k), word: words[k]};
-            result    = result | (candidate & {$bits(pick_t){wins[k]}});
-        end
-        return result;
-    endfunction
 
     function automatic logic [7:0] below_count(logic [3:0] count);
         logic [7:0] mask;
@@ -132,54 +107,49 @@ module pair_engine
         return mask;
     endfunction
 
-    function automatic logic [3:0] spread(logic signed [17:0] delta, logic [10:0] cap);
-        logic [17:0] size;
-        size = delta < 0 ? 18'(-delta) : 18'(delta);
+    // min(|sum - base|, cap) >> 7, the size taken from the two differences side by side
+    function automatic logic [3:0] spread(logic signed [17:0] sum, logic signed [17:0] base, logic [10:0] cap);
+        logic signed [18:0] forward, backward;
+        logic [17:0]        size;
+        forward  = 19'(sum) - 19'(base);
+        backward = 19'(base) - 19'(sum);
+        size     = forward[18] ? 18'(backward) : 18'(forward);
         return size < 18'(cap) ? 4'(size >> 7) : 4'(cap >> 7);
     endfunction
 
-    // list store: costing copy with the corrected magnitude, per beam a second copy with the
-    // magnitude for the walk and the output
-    cost_peak_t up_cost_list [16 * BEAMS];
-    cost_peak_t down_cost_list [16 * BEAMS];
-    cost_peak_t low_cost_list [4 * BEAMS];
-    out_peak_t  low_out_list [4 * BEAMS];
+    // list store in block RAM, the low-band peak at index 8 of its page. The costing copy is read
+    // a cycle ahead of the step and the output copy a cycle ahead of the result. A page in use is
+    // never written, so the read-during-write behaviour of the RAM does not matter.
+    (* ram_style = "block", no_rw_check *) peak_t up_cost_list [64];
+    (* ram_style = "block", no_rw_check *) peak_t down_cost_list [64];
+    (* ram_style = "block", no_rw_check *) peak_t up_out_list [64];
+    (* ram_style = "block", no_rw_check *) peak_t down_out_list [64];
 
-    logic list_main, list_low;
-    assign list_main = list_write && !reset && !list_index[3];
-    assign list_low  = list_write && !reset && list_index[3];
+    logic [5:0] list_address;
+    logic       list_up, list_down;
+    assign list_address = {beam_of(list_beam), list_page, list_index};
+    assign list_up      = list_write && !reset && !list_direction;
+    assign list_down    = list_write && !reset && list_direction;
+
+    logic [5:0] cost_up_address, cost_down_address, out_up_address, out_down_address;
+    peak_t      cost_up_read, cost_down_read, out_up_read, out_down_read;
 
     always_ff @(posedge clk) begin
-        if (list_main && !list_direction)
-            up_cost_list[{beam_of(list_beam), list_page, list_index[2:0]}] <= '{list_peak.position, list_peak.corrected};
-        if (list_main && list_direction)
-            down_cost_list[{beam_of(list_beam), list_page, list_index[2:0]}] <= '{list_peak.position, list_peak.corrected};
-        if (list_low) begin
-            low_cost_list[{beam_of(list_beam), list_direction, list_page}] <= '{list_peak.position, list_peak.corrected};
-            low_out_list[{beam_of(list_beam), list_direction, list_page}]  <= '{list_peak.position, list_peak.magnitude};
+        if (list_up) begin
+            up_cost_list[list_address] <= list_peak;
+            up_out_list[list_address]  <= list_peak;
         end
+        if (list_down) begin
+            down_cost_list[list_address] <= list_peak;
+            down_out_list[list_address]  <= list_peak;
+        end
+        cost_up_read   <= up_cost_list[cost_up_address];
+        cost_down_read <= down_cost_list[cost_down_address];
+        out_up_read    <= up_out_list[out_up_address];
+        out_down_read  <= down_out_list[out_down_address];
     end
 
-    logic [3:0] walk_up_address [BEAMS], walk_down_address [BEAMS];
-    out_peak_t  walk_up_read [BEAMS], walk_down_read [BEAMS];
-
-    for (genvar beam = 0; beam < BEAMS; beam++) begin : out_lists
-        out_peak_t up_list [16];
-        out_peak_t down_list [16];
-
-        always_ff @(posedge clk)
-            if (list_main && beam_of(list_beam) == beam[0]) begin
-                if (!list_direction)
-                    up_list[{list_page, list_index[2:0]}] <= '{list_peak.position, list_peak.magnitude};
-                else
-                    down_list[{list_page, list_index[2:0]}] <= '{list_peak.position, list_peak.magnitude};
-            end
-
-        assign walk_up_read[beam]   = up_list[walk_up_address[beam]];
-        assign walk_down_read[beam] = down_list[walk_down_address[beam]];
-    end
-
-    // history: slot flags in flip-flops, entries in three banks of eight slots
+    // history: slot flags in flip-flops, entries in block RAM, the positions twice
     logic [23:0] slot_valid [BEAMS];
 
     always_ff @(posedge clk)
@@ -189,12 +159,12 @@ module pair_engine
             else if (history_write.write && beam_of(history_beam) == beam[0] && history_write.slot < 5'd24)
                 slot_valid[beam][history_write.slot] <= 1'b1;
 
-    // positions for the window tests and the two lowest matching slots, the rest for the chosen one
     typedef struct packed {
         logic [14:0] up;
         logic [14:0] down;
     } slot_position_t;
 
+    // the age is kept one pixel on, as a continuing pair takes it
     typedef struct packed {
         logic [1:0]  reading;
         logic        firm;
@@ -203,41 +173,29 @@ module pair_engine
         logic [10:0] folded;
     } slot_rest_t;
 
-    logic           first_read_beam, second_read_beam, rest_read_beam;
-    logic [4:0]     first_read_slot, second_read_slot, rest_read_slot;
+    (* ram_style = "block", no_rw_check *) slot_position_t first_positions [64];
+    (* ram_style = "block", no_rw_check *) slot_position_t second_positions [64];
+    (* ram_style = "block", no_rw_check *) slot_rest_t     rests [64];
+
+    logic [5:0]     first_address, second_address, rest_address;
     slot_position_t first_read, second_read;
     slot_rest_t     rest_read;
-    slot_position_t first_bank_read [GROUPS], second_bank_read [GROUPS];
-    slot_rest_t     rest_bank_read [GROUPS];
 
-    function automatic int bank_of(logic [4:0] slot);
-        return slot[4] ? 2 : slot[3] ? 1 : 0;
-    endfunction
-
-    for (genvar bank = 0; bank < GROUPS; bank++) begin : history_banks
-        slot_position_t positions [8 * BEAMS];
-        slot_rest_t     rests [8 * BEAMS];
-        logic           mine;
-
-        assign mine = history_write.write && !reset && history_write.slot[4:3] == 2'(bank);
-
-        always_ff @(posedge clk)
-            if (mine) begin
-                positions[{beam_of(history_beam), history_write.slot[2:0]}] <= '{history_write.entry.up_position,
-                                                                                 history_write.entry.down_position};
-                rests[{beam_of(history_beam), history_write.slot[2:0]}] <= '{
-                    history_write.entry.reading, history_write.entry.firm, history_write.entry.age,
-                    history_write.entry.variation_direct, history_write.entry.variation_folded};
-            end
-
-        assign first_bank_read[bank]  = positions[{beam_of(first_read_beam), first_read_slot[2:0]}];
-        assign second_bank_read[bank] = positions[{beam_of(second_read_beam), second_read_slot[2:0]}];
-        assign rest_bank_read[bank]   = rests[{beam_of(rest_read_beam), rest_read_slot[2:0]}];
+    always_ff @(posedge clk) begin
+        if (history_write.write && !reset) begin
+            first_positions[{beam_of(history_beam), history_write.slot}]  <= '{history_write.entry.up_position,
+                                                                               history_write.entry.down_position};
+            second_positions[{beam_of(history_beam), history_write.slot}] <= '{history_write.entry.up_position,
+                                                                               history_write.entry.down_position};
+            rests[{beam_of(history_beam), history_write.slot}] <= '{
+                history_write.entry.reading, history_write.entry.firm,
+                history_write.entry.age == 4'(AGE_MAX) ? 4'(AGE_MAX) : history_write.entry.age + 1'b1,
+                history_write.entry.variation_direct, history_write.entry.variation_folded};
+        end
+        first_read  <= first_positions[first_address];
+        second_read <= second_positions[second_address];
+        rest_read   <= rests[rest_address];
     end
-
-    assign first_read  = first_bank_read[bank_of(first_read_slot)];
-    assign second_read = second_bank_read[bank_of(second_read_slot)];
-    assign rest_read   = rest_bank_read[bank_of(rest_read_slot)];
 
     // step registers feeding the pipeline
     logic       step_live;
@@ -250,29 +208,26 @@ module pair_engine
     logic       step_present;
     logic       step_last;
 
-    // window masks of the beam in hand, one bit per slot, written a group of eight slots at a time
-    logic       mask_write;
-    logic [3:0] mask_peak;
-    logic [1:0] mask_group;
-    logic [7:0] mask_up_bits, mask_down_bits;
-    logic       mask_up_live, mask_down_live;
+    // window masks of the beam in hand, one bit per slot, written a group of four slots at a time
+    logic             mask_write;
+    logic [3:0]       mask_peak;
+    logic [2:0]       mask_group;
+    logic [WIDTH-1:0] mask_up_bits, mask_down_bits;
 
     logic [23:0] up_mask_read, down_mask_read;
 
     for (genvar group = 0; group < GROUPS; group++) begin : mask_groups
-        logic [7:0] up_mask [16];
-        logic [7:0] down_mask [16];
+        logic [WIDTH-1:0] up_mask [16];
+        logic [WIDTH-1:0] down_mask [16];
 
         always_ff @(posedge clk)
-            if (mask_write && mask_group == 2'(group) && mask_up_live)
-                up_mask[mask_peak] <= mask_up_bits;
-
-        always_ff @(posedge clk)
-            if (mask_write && mask_group == 2'(group) && mask_down_live)
+            if (mask_write && mask_group == 3'(group)) begin
+                up_mask[mask_peak]   <= mask_up_bits;
                 down_mask[mask_peak] <= mask_down_bits;
+            end
 
-        assign up_mask_read[8 * group +: 8]   = up_mask[step_up];
-        assign down_mask_read[8 * group +: 8] = down_mask[step_down];
+        assign up_mask_read[WIDTH * group +: WIDTH]   = up_mask[step_up];
+        assign down_mask_read[WIDTH * group +: WIDTH] = down_mask[step_down];
     end
 
     // front end: masks and costing of each beam, then the re-costing of the taken pairs
@@ -285,6 +240,8 @@ module pair_engine
     logic [3:0]   front_row, front_column;
     logic [BEAMS-1:0] walk_finished;
     logic [3:0]   chosen_count [BEAMS];
+    logic [3:0]   written_total;
+    logic         walk_beam;
 
     // taken pairs, read one ahead of their step
     take_t      chosen [8 * BEAMS];
@@ -292,117 +249,119 @@ module pair_engine
 
     assign chosen_read = chosen[{beam_of(front_beam), front_step[2:0]}];
 
-    // mask phase: slots of group g go to the shadow registers while group g-1 is tested
-    logic [14:0] shadow_up [8], shadow_down [8];
-    logic [7:0]  shadow_valid;
-    logic [14:0] held_up [8], held_down [8];
-    logic [7:0]  held_valid;
-    logic [5:0]  mask_time;
-    logic        mask_load;
-    logic [2:0]  mask_load_slot;
-    logic [1:0]  mask_load_group;
-    logic        mask_stream;
-    logic [3:0]  mask_stream_peak;
-    logic [1:0]  mask_stream_group;
-    logic        mask_transfer;
+    // mask phase. A group of four slots goes to the shadow registers, two slots a cycle, while
+    // the held group is tested against the peaks, which stream from the output copy of the lists
+    // highest index first. The costing starts before the last group is through, because its first
+    // row needs only the first peaks of that group.
+    localparam int MASK_FIRST = 1;
+    localparam int MASK_COST = MASK_FIRST + 9 * (GROUPS - 1) + 4;
+    localparam int MASK_END = MASK_FIRST + 9 * GROUPS - 1;
 
-    // a group streams ten peaks: eight main-band pairs, then the low-band up and down peaks
-    always_comb begin
-        logic [5:0] since;
-        mask_load         = 1'b0;
-        mask_load_slot    = mask_time[2:0];
-        mask_load_group   = 2'd0;
-        mask_stream       = 1'b0;
-        mask_stream_peak  = '0;
-        mask_stream_group = 2'd0;
-        mask_transfer     = 1'b0;
-        since             = '0;
-        if (front_state == FRONT_MASK) begin
-            if (mask_time < 6'd8) begin
-                mask_load = 1'b1;
-            end else if (mask_time >= 6'd9 && mask_time < 6'd39) begin
-                since             = mask_time - 6'd9;
-                mask_stream       = 1'b1;
-                mask_stream_group = since >= 6'd20 ? 2'd2 : since >= 6'd10 ? 2'd1 : 2'd0;
-                mask_stream_peak  = 4'(since >= 6'd20 ? since - 6'd20 : since >= 6'd10 ? since - 6'd10 : since);
-                mask_load         = mask_stream_group != 2'd2 && mask_stream_peak >= 4'd1 && mask_stream_peak <= 4'd8;
-                mask_load_slot    = 3'(mask_stream_peak - 4'd1);
-                mask_load_group   = mask_stream_group + 2'd1;
+    typedef struct packed {
+        logic       load;
+        logic [2:0] load_group;
+        logic       load_half;
+        logic       stream;
+        logic [2:0] stream_group;
+        logic [3:0] stream_peak;
+        logic       transfer;
+    } mask_step_t;
+
+    // the schedule of mask time n from that of time n - 1
+    function automatic mask_step_t mask_schedule(mask_step_t last, logic [5:0] n);
+        mask_step_t plan;
+        plan           = '0;
+        plan.load      = n < 6'd2;
+        plan.load_half = n[0];
+        if (n >= 6'(MASK_FIRST) && n <= 6'(MASK_END)) begin
+            plan.stream       = 1'b1;
+            plan.stream_group = !last.stream ? 3'd0 : last.stream_peak == 4'd0 ? last.stream_group + 3'd1
+                                                                              : last.stream_group;
+            plan.stream_peak  = !last.stream || last.stream_peak == 4'd0 ? 4'd8 : last.stream_peak - 4'd1;
+            plan.transfer     = plan.stream_peak == 4'd6;
+            if (plan.stream_group != 3'd5 && (plan.stream_peak == 4'd5 || plan.stream_peak == 4'd4)) begin
+                plan.load       = 1'b1;
+                plan.load_group = plan.stream_group + 3'd1;
+                plan.load_half  = plan.stream_peak == 4'd4;
             end
-            mask_transfer = mask_time == 6'd8 || mask_time == 6'd19 || mask_time == 6'd29;
         end
-    end
+        return plan;
+    endfunction
+
+    logic [14:0] shadow_up [WIDTH], shadow_down [WIDTH];
+    logic [WIDTH-1:0] shadow_valid;
+    logic [14:0] held_up [WIDTH], held_down [WIDTH];
+    logic [WIDTH-1:0] held_valid;
+    logic [5:0]  mask_time;
+    logic        mask_run;
+    mask_step_t  mask_now;
+    logic        mask_loaded, mask_loaded_half;
+    logic [2:0]  mask_loaded_group;
+    logic        mask_load;
+    logic [2:0]  mask_load_group;
+    logic        mask_load_half;
+    logic [3:0]  mask_stream_peak;
+
+    assign mask_load        = mask_run && mask_now.load;
+    assign mask_load_group  = mask_now.load_group;
+    assign mask_load_half   = mask_now.load_half;
+    assign mask_stream_peak = mask_now.stream_peak;
 
     always_ff @(posedge clk) begin
-        if (mask_load) begin
-            shadow_up[mask_load_slot]    <= first_read.up;
-            shadow_down[mask_load_slot]  <= first_read.down;
-            shadow_valid[mask_load_slot] <= slot_valid[beam_of(front_beam)][{mask_load_group, mask_load_slot}];
+        mask_loaded       <= mask_load;
+        mask_loaded_half  <= mask_load_half;
+        mask_loaded_group <= mask_load_group;
+        if (mask_loaded) begin
+            shadow_up[2 * mask_loaded_half]        <= first_read.up;
+            shadow_down[2 * mask_loaded_half]      <= first_read.down;
+            shadow_up[2 * mask_loaded_half + 1]    <= second_read.up;
+            shadow_down[2 * mask_loaded_half + 1]  <= second_read.down;
+            shadow_valid[2 * mask_loaded_half]     <= slot_valid[beam_of(front_beam)][{mask_loaded_group, mask_loaded_half, 1'b0}];
+            shadow_valid[2 * mask_loaded_half + 1] <= slot_valid[beam_of(front_beam)][{mask_loaded_group, mask_loaded_half, 1'b1}];
         end
-        if (mask_transfer) begin
+        if (mask_run && mask_now.transfer) begin
             held_up    <= shadow_up;
             held_down  <= shadow_down;
             held_valid <= shadow_valid;
         end
     end
 
-    // list reads of the costing copy: a step, or a streamed peak of the mask phase
-    logic       read_beam;
-    logic [3:0] read_up, read_down;
-    logic       read_low_direction;
-    cost_peak_t read_up_peak, read_down_peak, read_low_peak;
-    logic       read_up_page, read_down_page;
-
-    always_comb begin
-        if (front_state == FRONT_MASK) begin
-            read_beam = front_beam;
-            read_up   = mask_stream_peak == 4'd9 ? 4'd0 : mask_stream_peak;
-            read_down = mask_stream_peak;
-        end else begin
-            read_beam = step_beam;
-            read_up   = step_up;
-            read_down = step_down;
-        end
-        read_up_page       = up_page[beam_of(read_beam)];
-        read_down_page     = down_page[beam_of(read_beam)];
-        read_low_direction = read_up != 4'd8;
-        read_low_peak      = low_cost_list[{beam_of(read_beam), read_low_direction,
-                                            read_low_direction ? read_down_page : read_up_page}];
-        read_up_peak       = read_up[3] ? read_low_peak
-                                        : up_cost_list[{beam_of(read_beam), read_up_page, read_up[2:0]}];
-        read_down_peak     = read_down[3] ? read_low_peak
-                                          : down_cost_list[{beam_of(read_beam), read_down_page, read_down[2:0]}];
-    end
-
-    // window tests of the streamed peaks against the eight held slots; a bound is clamped to the
+    // window tests of the streamed peaks against the four held slots; a bound is clamped to the
     // position range, so each test is two 15-bit compares
-    logic        stream_live;
-    logic [3:0]  stream_peak;
-    logic [1:0]  stream_group;
+    logic        stream_live, read_live, bound_live;
+    logic [3:0]  stream_peak, read_peak, bound_peak;
+    logic [2:0]  stream_group, read_group, bound_group;
+    logic [14:0] stream_up, stream_down;
     logic [14:0] up_low_bound, up_high_bound, down_low_bound, down_high_bound;
 
     always_ff @(posedge clk) begin
         logic [15:0] low, high;
-        stream_live  <= !reset && mask_stream;
-        stream_peak  <= mask_stream_peak;
-        stream_group <= mask_stream_group;
-        low  = 16'(read_up_peak.position) - 16'(settings.continuity_window);
-        high = 16'(read_up_peak.position) + 16'(settings.continuity_window);
+        stream_live  <= !reset && mask_run && mask_now.stream;
+        stream_peak  <= mask_now.stream_peak;
+        stream_group <= mask_now.stream_group;
+        read_live    <= !reset && stream_live;
+        read_peak    <= stream_peak;
+        read_group   <= stream_group;
+        stream_up    <= out_up_read.position;
+        stream_down  <= out_down_read.position;
+        bound_live   <= !reset && read_live;
+        bound_peak   <= read_peak;
+        bound_group  <= read_group;
+        low  = 16'(stream_up) - 16'(settings.continuity_window);
+        high = 16'(stream_up) + 16'(settings.continuity_window);
         up_low_bound  <= low[15] ? 15'd0 : low[14:0];
         up_high_bound <= high[15] ? 15'h7FFF : high[14:0];
-        low  = 16'(read_down_peak.position) - 16'(settings.continuity_window);
-        high = 16'(read_down_peak.position) + 16'(settings.continuity_window);
+        low  = 16'(stream_down) - 16'(settings.continuity_window);
+        high = 16'(stream_down) + 16'(settings.continuity_window);
         down_low_bound  <= low[15] ? 15'd0 : low[14:0];
         down_high_bound <= high[15] ? 15'h7FFF : high[14:0];
     end
 
     always_ff @(posedge clk) begin
-        mask_write     <= !reset && stream_live;
-        mask_group     <= stream_group;
-        mask_peak      <= stream_peak == 4'd9 ? 4'd8 : stream_peak;
-        mask_up_live   <= stream_peak != 4'd9;
-        mask_down_live <= stream_peak != 4'd8;
-        for (int k = 0; k < 8; k++) begin
+        mask_write <= !reset && bound_live;
+        mask_group <= bound_group;
+        mask_peak  <= bound_peak;
+        for (int k = 0; k < WIDTH; k++) begin
             mask_up_bits[k]   <= held_valid[k] && held_up[k] >= up_low_bound && held_up[k] <= up_high_bound;
             mask_down_bits[k] <= held_valid[k] && held_down[k] >= down_low_bound && held_down[k] <= down_high_bound;
         end
@@ -419,29 +378,44 @@ module pair_engine
         present_down = front_column == 4'd8 ? down_low_present[b] : front_column < down_count[b];
     end
 
+    // list addresses of the front end, a cycle ahead of their use
+    always_comb begin
+        logic b;
+        b = beam_of(front_beam);
+        cost_up_address   = {b, up_page[b], front_state == FRONT_COLLECT ? chosen_read.up : front_row};
+        cost_down_address = {b, down_page[b], front_state == FRONT_COLLECT ? chosen_read.down : front_column};
+    end
+
     always_ff @(posedge clk) begin
         step_live <= 1'b0;
         step_last <= 1'b0;
         if (reset) begin
             front_state <= FRONT_IDLE;
+            mask_run    <= 1'b0;
         end else if (start) begin
             front_state <= FRONT_MASK;
             front_beam  <= 1'b0;
             mask_time   <= '0;
-        end else
+            mask_run    <= 1'b1;
+            mask_now    <= mask_schedule('0, '0);
+        end else begin
+            if (mask_run) begin
+                mask_time <= mask_time + 1'b1;
+                mask_run  <= mask_time != 6'(MASK_END);
+                mask_now  <= mask_schedule(mask_now, mask_time + 1'b1);
+            end
             case (front_state)
                 FRONT_MASK: begin
-                    mask_time <= mask_time + 1'b1;
-                    if (mask_time == 6'd38) begin
+                    if (mask_time == 6'(MASK_COST)) begin
                         front_state  <= FRONT_COST;
                         front_row    <= 4'd7;
-                        front_column <= 4'd8;
+                        front_column <= 4'd7;
                     end
                 end
 
-                // rows from 7 down to 0, each with its near-fold step first and its columns
-                // downwards, then the low-band up peak; the main entries so reach the buckets in
-                // falling index order
+                // the main entries row by row from (7, 7) down to (0, 0), so that they reach the
+                // buckets in falling index order, then the near-fold steps of the low-band down peak
+                // and of the low-band up peak
                 FRONT_COST: begin
                     step_live    <= 1'b1;
                     step_beam    <= front_beam;
@@ -450,24 +424,30 @@ module pair_engine
                     step_collect <= 1'b0;
                     step_present <= present_up && present_down;
                     step_last    <= front_row == 4'd8 && front_column == 4'd0;
-                    if (front_column == 4'd0) begin
+                    if (front_column == 4'd8) begin
                         front_row    <= front_row == 4'd0 ? 4'd8 : front_row - 1'b1;
                         front_column <= front_row == 4'd0 ? 4'd7 : 4'd8;
-                    end else
+                    end else if (front_row == 4'd8 || front_column != 4'd0)
                         front_column <= front_column - 1'b1;
+                    else begin
+                        front_row    <= front_row == 4'd0 ? 4'd7 : front_row - 1'b1;
+                        front_column <= front_row == 4'd0 ? 4'd8 : 4'd7;
+                    end
                     if (front_row == 4'd8 && front_column == 4'd0) begin
                         gap_time    <= '0;
                         front_state <= FRONT_GAP;
                     end
                 end
 
-                // the last steps still read the history for three cycles
+                // the last step still reads the history positions in the next cycle
                 FRONT_GAP: begin
                     gap_time <= gap_time + 1'b1;
-                    if (gap_time == 2'd3) begin
+                    if (gap_time == 2'd1) begin
                         if (BEAMS > 1 && !front_beam) begin
                             front_beam  <= 1'b1;
                             mask_time   <= '0;
+                            mask_run    <= 1'b1;
+                            mask_now    <= mask_schedule('0, '0);
                             front_state <= FRONT_MASK;
                         end else begin
                             front_beam  <= 1'b0;
@@ -476,13 +456,15 @@ module pair_engine
                     end
                 end
 
-                FRONT_WAIT:
-                    if (walk_finished[beam_of(front_beam)]) begin
-                        front_step  <= '0;
-                        front_state <= FRONT_COLLECT;
-                    end
+                FRONT_WAIT: begin
+                    front_step  <= '0;
+                    front_state <= FRONT_COLLECT;
+                end
 
-                FRONT_COLLECT: begin
+                // a taken pair is re-costed as soon as it is in the chosen list, so the pairs of a
+                // beam can go out while its walk still runs the recovery passes
+                FRONT_COLLECT: if (walk_finished[beam_of(front_beam)]
+                                   || (walk_beam == front_beam && 4'(front_step[2:0]) < written_total)) begin
                     front_step   <= front_step + 1'b1;
                     step_live    <= 1'b1;
                     step_beam    <= front_beam;
@@ -493,7 +475,8 @@ module pair_engine
                     step_match   <= chosen_read.match;
                     step_near_fold <= chosen_read.near_fold;
                     step_shared  <= chosen_read.shared;
-                    step_present <= 4'(front_step[2:0]) < chosen_count[beam_of(front_beam)];
+                    step_present <= !walk_finished[beam_of(front_beam)]
+                                    || 4'(front_step[2:0]) < chosen_count[beam_of(front_beam)];
                     step_last    <= front_step[2:0] == 3'd7;
                     if (front_step[2:0] == 3'd7) begin
                         if (BEAMS > 1 && !front_beam) begin
@@ -506,6 +489,7 @@ module pair_engine
 
                 default: ;
             endcase
+        end
     end
 
     // costing pipeline, shared by the beams
@@ -531,7 +515,7 @@ module pair_engine
     logic           stage_collect;
     logic [3:0]     delay_pointer;
     step_t          step_delay [16];
-    step_t          result_step;
+    step_t          next_result_step, result_step;
 
     always_ff @(posedge clk) begin
         live          <= reset || start ? '0 : {live[DEPTH-1:1], step_live};
@@ -544,36 +528,54 @@ module pair_engine
                                        present: step_present, last: step_last};
     end
 
-    assign result_step = step_delay[delay_pointer - 4'(DEPTH)];
+    assign next_result_step = step_delay[delay_pointer - 4'(DEPTH - 1)];
+
+    always_ff @(posedge clk)
+        result_step <= next_result_step;
+
+    // output copy: the streamed peaks of the mask phase, or the pair of the next result
+    always_comb begin
+        logic b;
+        b = beam_of(mask_run ? front_beam : next_result_step.beam);
+        out_up_address   = {b, up_page[b], mask_run ? mask_stream_peak : next_result_step.up};
+        out_down_address = {b, down_page[b], mask_run ? mask_stream_peak : next_result_step.down};
+    end
 
     // stage 1: peaks and the common window mask
     logic [14:0] s1_up, s1_down;
     logic [10:0] s1_up_corrected, s1_down_corrected;
-    logic [23:0] s1_common;
+    logic [23:0] s1_common, s1_rest;
     logic [4:0]  s1_match;
 
     always_ff @(posedge clk) begin
-        s1_up             <= read_up_peak.position;
-        s1_down           <= read_down_peak.position;
-        s1_up_corrected   <= read_up_peak.corrected;
-        s1_down_corrected <= read_down_peak.corrected;
+        s1_up             <= cost_up_read.position;
+        s1_down           <= cost_down_read.position;
+        s1_up_corrected   <= cost_up_read.corrected;
+        s1_down_corrected <= cost_down_read.corrected;
         s1_common         <= up_mask_read & down_mask_read;
+        s1_rest           <= (up_mask_read & down_mask_read) & ((up_mask_read & down_mask_read) - 1'b1);
         s1_match          <= step_match;
     end
 
     // stage 2: sums of the pair and the two lowest slots inside the window
     logic [15:0]        s2_sum;
     logic signed [15:0] s2_difference;
+    logic [14:0]        s2_size;
     logic signed [11:0] s2_magnitude;
     logic               s2_first_found, s2_second_found;
     logic [4:0]         s2_first, s2_second;
 
+    logic [5:0] first_lowest, second_lowest;
+    assign first_lowest  = lowest({8'd0, s1_common});
+    assign second_lowest = lowest({8'd0, s1_rest});
+
     always_ff @(posedge clk) begin
         logic [5:0] first, second;
-        first  = lowest({8'd0, s1_common});
-        second = lowest({8'd0, s1_common & (s1_common - 1'b1)});
+        first  = first_lowest;
+        second = second_lowest;
         s2_sum        <= 16'(s1_up) + 16'(s1_down);
         s2_difference <= 16'(s1_down) - 16'(s1_up);
+        s2_size       <= s1_down > s1_up ? s1_down - s1_up : s1_up - s1_down;
         s2_magnitude  <= 12'(s1_down_corrected) - 12'(s1_up_corrected);
         if (stage_collect) begin
             s2_first_found  <= s1_match != 5'(NO_MATCH);
@@ -587,10 +589,43 @@ module pair_engine
         s2_second <= second[4:0];
     end
 
-    assign first_read_beam  = front_state == FRONT_MASK ? front_beam : stage_beam[2];
-    assign first_read_slot  = front_state == FRONT_MASK ? {mask_load_group, mask_load_slot} : s2_first;
-    assign second_read_beam = stage_beam[2];
-    assign second_read_slot = s2_second;
+    // history reads for stage 3, or two slots of the mask phase
+    always_comb
+        if (mask_load) begin
+            first_address  = {beam_of(front_beam), mask_load_group, mask_load_half, 1'b0};
+            second_address = {beam_of(front_beam), mask_load_group, mask_load_half, 1'b1};
+        end else begin
+            first_address  = {beam_of(stage_beam[1]), stage_collect ? s1_match : first_lowest[4:0]};
+            second_address = {beam_of(stage_beam[1]), second_lowest[4:0]};
+        end
+
+    // doppler table: the doppler sums of both readings of every main pair, for the joint check; the
+    // folded reading is up-folded when the difference is positive and down-folded otherwise
+    typedef struct packed {
+        logic signed [16:0] direct;
+        logic signed [16:0] folded;
+    } doppler_t;
+
+    (* ram_style = "block", no_rw_check *) doppler_t doppler_table [128];
+
+    logic [6:0] doppler_address;
+    doppler_t   doppler_read;
+    logic       s1_main, s2_main, s3_main;
+    logic [6:0] s1_pair, s2_pair, s3_pair;
+    doppler_t   s3_doppler;
+
+    always_ff @(posedge clk) begin
+        s1_main    <= step_live && !step_collect && !step_up[3] && !step_down[3];
+        s1_pair    <= {beam_of(step_beam), step_up[2:0], step_down[2:0]};
+        s2_main    <= s1_main;
+        s2_pair    <= s1_pair;
+        s3_main    <= s2_main;
+        s3_pair    <= s2_pair;
+        s3_doppler <= '{17'(s2_difference), s2_difference > 0 ? 17'(s2_sum) : -17'(s2_sum)};
+        if (s3_main)
+            doppler_table[s3_pair] <= s3_doppler;
+        doppler_read <= doppler_table[doppler_address];
+    end
 
     // stage 3: steps to both slots; inside the window a step fits eleven bits exactly
     logic [15:0]        s3_sum;
@@ -600,7 +635,6 @@ module pair_engine
     logic [3:0]         s3_magnitude;
     logic               s3_first_found, s3_second_found;
     logic [4:0]         s3_first, s3_second;
-    slot_position_t     s3_first_position, s3_second_position;
     logic signed [10:0] s3_step [4];
     logic signed [20:0] s3_ego_direct;
 
@@ -608,7 +642,7 @@ module pair_engine
         logic [15:0] size;
         logic [10:0] magnitude;
         logic [11:0] twice_up, twice_down;
-        size       = 16'(s2_difference < 0 ? -s2_difference : s2_difference);
+        size       = 16'(s2_size);
         magnitude  = 11'(s2_magnitude < 0 ? -s2_magnitude : s2_magnitude);
         twice_up   = 12'(s2_sum) - 12'(s2_difference);
         twice_down = 12'(s2_sum) + 12'(s2_difference);
@@ -624,8 +658,6 @@ module pair_engine
         s3_second_found     <= s2_second_found;
         s3_first            <= s2_first;
         s3_second           <= s2_second;
-        s3_first_position   <= first_read;
-        s3_second_position  <= second_read;
         s3_step[0]          <= twice_up[11:1] - 11'(first_read.up);
         s3_step[1]          <= twice_down[11:1] - 11'(first_read.down);
         s3_step[2]          <= twice_up[11:1] - 11'(second_read.up);
@@ -638,7 +670,6 @@ module pair_engine
     logic signed [15:0] s4_difference;
     logic               s4_first_found, s4_second_found;
     logic [4:0]         s4_first, s4_second;
-    slot_position_t     s4_first_position, s4_second_position;
     logic signed [10:0] s4_step [4];
     logic [10:0]        s4_first_distance, s4_second_distance;
     logic               s4_direct_valid, s4_folded_valid;
@@ -669,8 +700,6 @@ module pair_engine
         s4_second_found    <= s3_second_found;
         s4_first           <= s3_first;
         s4_second          <= s3_second;
-        s4_first_position  <= s3_first_position;
-        s4_second_position <= s3_second_position;
         s4_step            <= s3_step;
         s4_first_distance  <= 11'(small_size(s3_step[0])) + 11'(small_size(s3_step[1]));
         s4_second_distance <= 11'(small_size(s3_step[2])) + 11'(small_size(s3_step[3]));
@@ -679,7 +708,7 @@ module pair_engine
         s4_gated           <= s3_gated;
         s4_magnitude       <= s3_magnitude;
         s4_ego_direct      <= ego_term(s3_ego_direct, settings.ego_tolerance);
-        s4_ego_folded      <= s3_difference > 0 ? 21'(s3_sum) - 21'(prediction) : -21'(s3_sum) - 21'(prediction);
+        s4_ego_folded      <= 21'(s3_doppler.folded) - 21'(prediction);
     end
 
     // stage 5: the nearer of the two slots, the lower one on a tie
@@ -687,7 +716,6 @@ module pair_engine
     logic signed [15:0] s5_difference;
     logic               s5_matched;
     logic [4:0]         s5_slot;
-    slot_position_t     s5_position;
     logic signed [10:0] s5_up_step, s5_down_step;
     logic               s5_direct_valid, s5_folded_valid;
     logic               s5_gated;
@@ -701,7 +729,6 @@ module pair_engine
         s5_difference   <= s4_difference;
         s5_matched      <= s4_first_found;
         s5_slot         <= !s4_first_found ? 5'(NO_MATCH) : second ? s4_second : s4_first;
-        s5_position     <= second ? s4_second_position : s4_first_position;
         s5_up_step      <= second ? s4_step[2] : s4_step[0];
         s5_down_step    <= second ? s4_step[3] : s4_step[1];
         s5_direct_valid <= s4_direct_valid;
@@ -712,18 +739,21 @@ module pair_engine
         s5_ego_folded   <= ego_term(s4_ego_folded, settings.ego_tolerance);
     end
 
-    assign rest_read_beam = stage_beam[5];
-    assign rest_read_slot = s5_slot;
+    always_comb begin
+        logic second;
+        second       = s4_second_found && s4_second_distance < s4_first_distance;
+        rest_address = {beam_of(stage_beam[4]), !s4_first_found ? 5'(NO_MATCH) : second ? s4_second : s4_first};
+    end
 
-    // stage 6: the chosen entry as position sum and difference, and the track steps. Fields that
-    // the last stage alone needs go to a second delay line here.
+    // stage 6: range and doppler sums of the chosen entry, from the pair's sums less the steps, and
+    // the track steps. The steps are exact inside the window, and the sums of an entry matter only
+    // when the pair continues it. Fields that the last stage alone needs go to a second delay line.
     typedef struct packed {
         logic [4:0] slot;
         logic [3:0] age;
-        logic [1:0] folded_reading;
+        logic       up_folded;
         logic       direct_valid;
         logic       folded_valid;
-        logic       gated;
         logic [3:0] magnitude;
         logic [3:0] ego_direct;
         logic [3:0] ego_folded;
@@ -737,70 +767,83 @@ module pair_engine
     logic [15:0]        s6_sum;
     logic signed [15:0] s6_difference;
     logic               s6_matched, s6_firm;
-    logic [15:0]        s6_entry_sum;
-    logic signed [15:0] s6_entry_difference;
-    logic [1:0]         s6_entry_reading;
+    logic signed [17:0] s6_entry_range, s6_entry_doppler;
     logic [10:0]        s6_entry_direct, s6_entry_folded;
     logic [10:0]        s6_direct_step, s6_folded_step;
 
     always_ff @(posedge clk) begin
         logic signed [11:0] folded, direct;
+        logic signed [17:0] sum, difference;
         logic [3:0]         age;
-        age    = !s5_matched ? 4'd0 : rest_read.age == 4'(AGE_MAX) ? 4'(AGE_MAX) : rest_read.age + 1'b1;
+        logic               up, down;
+        age    = s5_matched ? rest_read.age : 4'd0;
         folded = 12'(s5_down_step) + 12'(s5_up_step);
         direct = 12'(s5_down_step) - 12'(s5_up_step);
+        sum    = 18'(s5_sum);
+        difference = 18'(s5_difference);
+        down   = rest_read.reading[1];
+        up     = rest_read.reading == 2'd1;
+
+        // direct (S, T), up-folded (T, S), down-folded (-T, -S) of the entry sums S and T
+        s6_entry_range   <= up ? difference - 18'(direct) : down ? 18'(direct) - difference : sum - 18'(folded);
+        s6_entry_doppler <= up ? sum - 18'(folded) : down ? 18'(folded) - sum : difference - 18'(direct);
         s6_sum              <= s5_sum;
         s6_difference       <= s5_difference;
         s6_matched          <= s5_matched;
         s6_firm             <= s5_matched && rest_read.firm;
-        s6_entry_sum        <= 16'(s5_position.up) + 16'(s5_position.down);
-        s6_entry_difference <= 16'(s5_position.down) - 16'(s5_position.up);
-        s6_entry_reading    <= rest_read.reading;
         s6_entry_direct     <= rest_read.direct;
         s6_entry_folded     <= rest_read.folded;
         s6_direct_step      <= 11'(direct < 0 ? -direct : direct);
         s6_folded_step      <= 11'(folded < 0 ? -folded : folded);
         s6_preferred_valid  <= s5_matched && resolve_enabled(settings) && age >= settings.resolve_pixels;
         late_delay[delay_pointer] <= '{
-            slot: s5_slot, age: age, folded_reading: s5_difference > 0 ? 2'd1 : 2'd2,
-            direct_valid: s5_direct_valid, folded_valid: s5_folded_valid, gated: s5_gated,
+            slot: s5_slot, age: age, up_folded: s5_difference > 0,
+            direct_valid: s5_direct_valid && !s5_gated, folded_valid: s5_folded_valid && !s5_gated,
             magnitude: s5_magnitude, ego_direct: s5_ego_direct,
             ego_folded: s5_ego_folded};
     end
 
-    assign late = late_delay[delay_pointer - 4'(LATE_DELAY)];
+    always_ff @(posedge clk)
+        late <= late_delay[delay_pointer - 4'(LATE_DELAY - 1)];
 
     // stage 7: differences to the entry for both readings. With A and B the sum and difference
     // of the pair, the folded reading is (|B|, sign(B) A), so its distance to an entry (S, T) is
     // |A - sign(B) T| + |B - sign(B) S|.
-    logic [16:0]        s7_direct_range, s7_direct_doppler, s7_folded_range, s7_folded_doppler;
+    typedef struct packed {
+        logic       beyond;
+        logic [8:0] amount;
+    } bounded_t;
+
+    bounded_t              s7_direct_range, s7_direct_doppler, s7_folded_range, s7_folded_doppler;
     logic [12:0]        s7_direct_raw, s7_folded_raw;
     logic               s7_matched, s7_firm, s7_preferred_valid;
 
-    function automatic logic [16:0] size_of_difference(logic signed [17:0] left, logic signed [17:0] right);
-        logic signed [17:0] value;
-        value = left - right;
-        return 17'(value < 0 ? -value : value);
+    // the size of a value below 512, or beyond; from a distance of 512 on the history term is the cap
+    function automatic bounded_t bounded(logic signed [17:0] value);
+        bounded_t result;
+        result.beyond = !(value[17:9] == '0 || (value[17:9] == '1 && value[8:0] != '0));
+        result.amount = value[17] ? 9'(-value[8:0]) : value[8:0];
+        return result;
+    endfunction
+
+    function automatic bounded_t size_of_difference(logic signed [17:0] left, logic signed [17:0] right);
+        return bounded(left - right);
+    endfunction
+
+    function automatic bounded_t size_of_sum(logic signed [17:0] left, logic signed [17:0] right);
+        return bounded(left + right);
     endfunction
 
     always_ff @(posedge clk) begin
-        logic signed [17:0] a, b, ah, bh, entry_range, entry_doppler;
-        logic               up, down, positive;
+        logic signed [17:0] a, b;
+        logic               positive;
         a        = 18'(s6_sum);
         b        = 18'(s6_difference);
-        ah       = 18'(s6_entry_sum);
-        bh       = 18'(s6_entry_difference);
-        down     = s6_entry_reading[1];
-        up       = s6_entry_reading == 2'd1;
         positive = s6_difference > 0;
-
-        // entry range and doppler: direct (ah, bh), up-folded (bh, ah), down-folded (-bh, -ah)
-        entry_range   = up ? bh : down ? -bh : ah;
-        entry_doppler = up ? ah : down ? -ah : bh;
-        s7_direct_range   <= size_of_difference(a, entry_range);
-        s7_direct_doppler <= size_of_difference(b, entry_doppler);
-        s7_folded_range   <= size_of_difference(b, positive ? entry_range : -entry_range);
-        s7_folded_doppler <= size_of_difference(a, positive ? entry_doppler : -entry_doppler);
+        s7_direct_range   <= size_of_difference(a, s6_entry_range);
+        s7_direct_doppler <= size_of_difference(b, s6_entry_doppler);
+        s7_folded_range   <= positive ? size_of_difference(b, s6_entry_range) : size_of_sum(b, s6_entry_range);
+        s7_folded_doppler <= positive ? size_of_difference(a, s6_entry_doppler) : size_of_sum(a, s6_entry_doppler);
         s7_direct_raw     <= 13'(s6_entry_direct) + 13'(s6_direct_step);
         s7_folded_raw     <= 13'(s6_entry_folded) + 13'(s6_folded_step);
         s7_matched         <= s6_matched;
@@ -809,15 +852,18 @@ module pair_engine
     end
 
     // stage 8: distances and the halved track
-    logic [17:0] s8_distance [2];
+    logic        s8_beyond [2];
+    logic [9:0]  s8_distance [2];
     logic [10:0] s8_direct, s8_folded;
     logic        s8_preferred_valid, s8_firm;
 
     always_ff @(posedge clk) begin
         logic halve;
         halve = s7_direct_raw > 13'(VARIATION_HALF) || s7_folded_raw > 13'(VARIATION_HALF);
-        s8_distance[0]     <= 18'(s7_direct_range) + 18'(s7_direct_doppler);
-        s8_distance[1]     <= 18'(s7_folded_range) + 18'(s7_folded_doppler);
+        s8_distance[0]     <= 10'(s7_direct_range.amount) + 10'(s7_direct_doppler.amount);
+        s8_distance[1]     <= 10'(s7_folded_range.amount) + 10'(s7_folded_doppler.amount);
+        s8_beyond[0]        <= s7_direct_range.beyond || s7_direct_doppler.beyond;
+        s8_beyond[1]        <= s7_folded_range.beyond || s7_folded_doppler.beyond;
         s8_direct          <= !s7_matched ? 11'd0 : halve ? 11'(s7_direct_raw >> 1) : 11'(s7_direct_raw);
         s8_folded          <= !s7_matched ? 11'd0 : halve ? 11'(s7_folded_raw >> 1) : 11'(s7_folded_raw);
         s8_preferred_valid <= s7_preferred_valid;
@@ -832,7 +878,7 @@ module pair_engine
 
     always_ff @(posedge clk) begin
         for (int r = 0; r < 2; r++)
-            s9_history[r] <= s8_firm && s8_distance[r] >> 5 < 18'(settings.continuity_cap)
+            s9_history[r] <= s8_firm && !s8_beyond[r] && 5'(s8_distance[r] >> 5) < 5'(settings.continuity_cap)
                              ? 4'(s8_distance[r] >> 5) : settings.continuity_cap;
         s9_direct_total    <= 15'(s8_direct) + 15'(s8_direct >> settings.resolve_shift) + 15'(settings.resolve_margin);
         s9_folded_total    <= 15'(s8_folded) + 15'(s8_folded >> settings.resolve_shift) + 15'(settings.resolve_margin);
@@ -866,8 +912,8 @@ module pair_engine
         logic [3:0]  evidence [2];
         logic [11:0] key [2];
         logic        take_folded, both, tie, track;
-        logic [3:0]  continuity;
-        logic [5:0]  total;
+        logic [5:0]  total [2];
+        logic [4:0]  cost [2];
 
         preferred   = s10_preferred != 2'd0;
         evidence[0] = s10_preferred == 2'd1 ? 4'd0 : settings.continuity_cap;
@@ -878,12 +924,16 @@ module pair_engine
         take_folded = !late.direct_valid || (late.folded_valid && key[1] < key[0]);
         tie         = both && key[0] == key[1];
         track       = both && late.ego_direct == late.ego_folded && evidence[0] != evidence[1];
-        continuity  = preferred ? evidence[take_folded] : s10_history[take_folded];
-        total       = 6'((take_folded ? late.ego_folded : late.ego_direct) >> 1) + 6'(continuity) + 6'(late.magnitude);
 
-        result_word.reading  <= !stage_present[10] || late.gated || !(late.direct_valid || late.folded_valid) ? NONE
-                              : take_folded ? late.folded_reading : 2'd0;
-        result_word.cost     <= total > 6'(COST_MAX) ? 5'(COST_MAX) : total[4:0];
+        // the cost of either reading is formed beside the choice
+        total[0] = 6'(late.ego_direct >> 1) + 6'(preferred ? evidence[0] : s10_history[0]) + 6'(late.magnitude);
+        total[1] = 6'(late.ego_folded >> 1) + 6'(preferred ? evidence[1] : s10_history[1]) + 6'(late.magnitude);
+        for (int r = 0; r < 2; r++)
+            cost[r] = total[r] > 6'(COST_MAX) ? 5'(COST_MAX) : total[r][4:0];
+
+        result_word.reading  <= !stage_present[10] || !(late.direct_valid || late.folded_valid) ? NONE
+                              : take_folded ? (late.up_folded ? 2'd1 : 2'd2) : 2'd0;
+        result_word.cost     <= cost[take_folded];
         result_word.match    <= late.slot;
         result_ambiguous     <= tie;
         result_track_decided <= track;
@@ -893,7 +943,7 @@ module pair_engine
         result_folded        <= s10_folded;
     end
 
-    // table writes from stage 9
+    // table writes from the result
     logic  result_live;
     logic  table_write, fold_write, append;
     logic [2:0] result_up, result_down;
@@ -909,7 +959,6 @@ module pair_engine
 
     // cost table twice: by row (bank j holds row i at address i) and by column
     logic [2:0]   row_address, column_address;
-    logic         table_beam;
     cell_t [7:0]  row_read, column_read;
 
     for (genvar bank = 0; bank < 8; bank++) begin : tables
@@ -924,8 +973,8 @@ module pair_engine
                     column_bank[{result_beam, result_down}] <= result_word;
             end
 
-        assign row_read[bank]    = row_bank[{beam_of(table_beam), row_address}];
-        assign column_read[bank] = column_bank[{beam_of(table_beam), column_address}];
+        assign row_read[bank]    = row_bank[{beam_of(walk_beam), row_address}];
+        assign column_read[bank] = column_bank[{beam_of(walk_beam), column_address}];
     end
 
     // near-fold entries: lone up peak k with the low-band down peak at k, lone down peak k with
@@ -938,63 +987,75 @@ module pair_engine
         if (fold_write)
             fold_table[{result_beam, result_step.up[3], result_step.up[3] ? result_down : result_up}] <= result_word;
 
-    assign fold_read = fold_table[{beam_of(table_beam), fold_address}];
+    assign fold_read = fold_table[{beam_of(walk_beam), fold_address}];
 
     // bucket lists per beam, built by insertion at the head, so falling index order in gives
-    // rising index order out; a link holds the next entry and a flag for the end of the bucket
+    // rising index order out; a link holds the next entry and a flag for the end of the bucket.
+    // The heads are read by the costing of one beam and the walk of the other at once, the links
+    // only by the walk.
     logic [31:0] bucket_used [BEAMS];
     logic [4:0]  walk_bucket_address;
     logic [5:0]  walk_entry_address;
     logic [5:0]  head_read [BEAMS];
-    logic [6:0]  link_read [BEAMS];
+    logic [6:0]  link [64 * BEAMS];
+    logic [6:0]  link_read;
     logic        costing_beam [BEAMS];
-    logic        walk_beam;
+
+    assign link_read = link[{beam_of(walk_beam), walk_entry_address}];
+
+    always_ff @(posedge clk)
+        if (append)
+            link[{result_beam, result_up, result_down}] <= {!bucket_used[result_beam][result_word.cost],
+                                                            head_read[result_beam]};
 
     for (genvar beam = 0; beam < BEAMS; beam++) begin : buckets
         logic [5:0] head [32];
-        logic [6:0] link [64];
         logic [4:0] head_address;
         logic       mine;
 
         assign mine         = append && result_beam == beam[0];
         assign head_address = costing_beam[beam] ? result_word.cost : walk_bucket_address;
         assign head_read[beam] = head[head_address];
-        assign link_read[beam] = link[walk_entry_address];
 
         always_ff @(posedge clk)
-            if (mine) begin
-                head[result_word.cost]          <= {result_up, result_down};
-                link[{result_up, result_down}] <= {!bucket_used[beam][result_word.cost], head_read[beam]};
-            end
+            if (mine)
+                head[result_word.cost] <= {result_up, result_down};
 
         always_ff @(posedge clk)
             if (reset || (step_live && !step_collect && beam_of(step_beam) == beam[0]
-                          && step_up == 4'd7 && step_down == 4'd8))
+                          && step_up == 4'd7 && step_down == 4'd7))
                 bucket_used[beam] <= '0;
             else if (mine)
                 bucket_used[beam][result_word.cost] <= 1'b1;
     end
 
-    // a beam is costing from its first step until its last result
-    logic [BEAMS-1:0] cost_pending, cost_finished;
+    // a beam is costing from its first step until the result of its last main entry (0, 0); the walk
+    // starts there, while the near-fold entries are still on their way
+    logic [BEAMS-1:0] cost_pending, main_finished, cost_finished;
+    logic             main_step;
+
+    assign main_step = front_state == FRONT_COST && front_row != 4'd8 && front_column != 4'd8;
 
     always_ff @(posedge clk)
         for (int beam = 0; beam < BEAMS; beam++)
             if (reset || start) begin
                 cost_pending[beam]  <= 1'b0;
+                main_finished[beam] <= 1'b0;
                 cost_finished[beam] <= 1'b0;
             end else begin
-                if (front_state == FRONT_COST && beam_of(front_beam) == beam[0])
+                if (main_step && beam_of(front_beam) == beam[0])
                     cost_pending[beam] <= 1'b1;
-                if (live[DEPTH] && !result_step.collect && result_step.last && result_beam == beam[0]) begin
+                if (table_write && result_up == 3'd0 && result_down == 3'd0 && result_beam == beam[0]) begin
                     cost_pending[beam]  <= 1'b0;
-                    cost_finished[beam] <= 1'b1;
+                    main_finished[beam] <= 1'b1;
                 end
+                if (live[DEPTH] && !result_step.collect && result_step.last && result_beam == beam[0])
+                    cost_finished[beam] <= 1'b1;
             end
 
     always_comb
         for (int beam = 0; beam < BEAMS; beam++)
-            costing_beam[beam] = cost_pending[beam] || (front_state == FRONT_COST && beam_of(front_beam) == beam[0]);
+            costing_beam[beam] = cost_pending[beam];
 
     // rank sequencer; the next bucket is kept ready so a bucket change costs no cycle
     typedef enum logic [1:0] {SEQUENCE_IDLE, SEQUENCE_FIRST, SEQUENCE_SECOND, SEQUENCE_RUN} sequence_state_t;
@@ -1003,7 +1064,7 @@ module pair_engine
     logic        sequence_begin;
     logic        sequence_advance;
     logic        sequence_end;
-    logic [5:0]  sequence_entry;
+    logic [5:0]  sequence_entry, sequence_next;
     logic [4:0]  bucket;
     logic [5:0]  next_bucket;
     logic [31:0] buckets_left;
@@ -1011,11 +1072,20 @@ module pair_engine
     logic [6:0]  walk_link;
 
     assign walk_head           = head_read[beam_of(walk_beam)];
-    assign walk_link           = link_read[beam_of(walk_beam)];
+    assign walk_link           = link_read;
     assign walk_bucket_address = sequence_state == SEQUENCE_SECOND ? bucket : next_bucket[4:0];
     assign walk_entry_address  = sequence_entry;
 
-    always_ff @(posedge clk)
+    always_comb
+        if (sequence_state == SEQUENCE_SECOND || (sequence_state == SEQUENCE_RUN && sequence_advance && walk_link[6]))
+            sequence_next = walk_head;
+        else if (sequence_state == SEQUENCE_RUN && sequence_advance)
+            sequence_next = walk_link[5:0];
+        else
+            sequence_next = sequence_entry;
+
+    always_ff @(posedge clk) begin
+        sequence_entry <= sequence_next;
         if (reset || start || sequence_begin) begin
             sequence_state <= sequence_begin ? SEQUENCE_FIRST : SEQUENCE_IDLE;
             sequence_end   <= sequence_begin && bucket_used[beam_of(walk_beam)] == '0;
@@ -1028,42 +1098,47 @@ module pair_engine
                     logic [5:0] first;
                     first          = lowest(buckets_left);
                     bucket         <= first[4:0];
-                    buckets_left   <= buckets_left & ~(32'd1 << first[4:0]);
+                    buckets_left   <= buckets_left & (buckets_left - 1'b1);
                     sequence_state <= SEQUENCE_SECOND;
                 end
                 SEQUENCE_SECOND: begin
                     logic [5:0] second;
                     second         = lowest(buckets_left);
-                    sequence_entry <= walk_head;
                     next_bucket    <= second;
-                    buckets_left   <= buckets_left & ~(32'd1 << second[4:0]);
+                    buckets_left   <= buckets_left & (buckets_left - 1'b1);
                     sequence_state <= SEQUENCE_RUN;
                 end
                 SEQUENCE_RUN:
                     if (sequence_advance) begin
-                        if (!walk_link[6])
-                            sequence_entry <= walk_link[5:0];
-                        else if (!next_bucket[5]) begin
+                        if (walk_link[6] && !next_bucket[5]) begin
                             sequence_end   <= 1'b1;
                             sequence_state <= SEQUENCE_IDLE;
-                        end else begin
+                        end else if (walk_link[6]) begin
                             logic [5:0] after;
                             after          = lowest(buckets_left);
                             bucket         <= next_bucket[4:0];
-                            sequence_entry <= walk_head;
                             next_bucket    <= after;
-                            buckets_left   <= buckets_left & ~(32'd1 << after[4:0]);
+                            buckets_left   <= buckets_left & (buckets_left - 1'b1);
                         end
                     end
                 default: ;
             endcase
+    end
 
     // greedy walk, recovery passes; the loop carries the taken masks
     typedef enum logic [4:0] {
-        WALK_IDLE, WALK_START, WALK_VISIT, WALK_ACROSS, WALK_SECOND, WALK_OTHER, WALK_PARTNER, WALK_DELTA,
-        WALK_SPREAD, WALK_GAIN, WALK_DECIDE, WALK_FOLD_UP, WALK_FOLD_DOWN, WALK_SHARED_UP, WALK_SHARED_DOWN,
-        WALK_SHARED_TURN, WALK_COUNT, WALK_NEXT, WALK_END
+        WALK_IDLE, WALK_VISIT, WALK_ACROSS, WALK_SECOND, WALK_OTHER, WALK_FIRST_SWAP, WALK_FIRST_KEEP,
+        WALK_SECOND_KEEP, WALK_SECOND_SWAP, WALK_SPREAD, WALK_GAIN, WALK_FOLD_UP, WALK_FOLD_UP_TAKE, WALK_FOLD_DOWN,
+        WALK_FOLD_DOWN_TAKE, WALK_SHARED_UP, WALK_SHARED_DOWN, WALK_SHARED_TURN, WALK_COUNT, WALK_NEXT, WALK_END
     } walk_state_t;
+
+    // registered take
+    typedef struct packed {
+        take_t      pair;
+        logic       marks_up;
+        logic       marks_down;
+        logic [2:0] index;
+    } marked_take_t;
 
     walk_state_t walk_state;
     logic [7:0]  up_taken, down_taken;
@@ -1071,21 +1146,23 @@ module pair_engine
     logic [4:0]  down_taker [8];
     logic [3:0]  chosen_total;
     logic [3:0]  swap_total;
-    logic        pending_valid;
-    take_t       pending_take;
+    logic        take_valid_q, second_valid_q;
+    logic signed [7:0] first_base, second_base, first_gain;
+    logic signed [8:0] second_margin;
+    logic              use_first, second_usable;
+
+    logic              gain_pending, gain_swap, gain_second, gain_both;
+    logic [2:0]        gain_index;
+    marked_take_t take_q, second_q;
     logic [7:0]  up_exists, down_exists;
     logic        walk_up_low, walk_down_low;
 
     logic [2:0]  visit_up, visit_down;
     cell_t       visit_cell;
-    logic [14:0] visit_up_position, visit_down_position;
     logic        across_found, first_found, second_found;
     logic [2:0]  across_down, first_up, second_up;
     cell_t       across_cell, first_other_cell, first_partner_cell, second_partner_cell, second_other_cell;
-    logic [14:0] first_up_position;
-    logic signed [16:0] doppler_visit, doppler_across, doppler_first_partner, doppler_first_other;
-    logic signed [16:0] doppler_second_partner, doppler_second_other;
-    logic signed [17:0] first_keep_delta, first_swap_delta, second_keep_delta, second_swap_delta;
+    logic signed [17:0] doppler_sum, doppler_visit, doppler_across;
     logic [3:0]  first_keep_spread, first_swap_spread, second_keep_spread, second_swap_spread;
 
     logic        scan_peak_live;
@@ -1097,8 +1174,9 @@ module pair_engine
     logic        scan_found;
     logic [2:0]  scan_best;
     cell_t       scan_cell;
-    logic        shared_phase;
-    logic [7:0]  shared_options;
+    logic [1:0]  shared_phase;
+    logic        shared_found;
+    logic [2:0]  shared_other;
 
     logic [2:0]  entry_up, entry_down;
     logic        entry_taken;
@@ -1107,88 +1185,22 @@ module pair_engine
     assign entry_taken = up_taken[entry_up] || down_taken[entry_down];
 
     assign collect_reading  = live[DEPTH] && result_step.collect;
-    assign sequence_begin   = walk_state == WALK_START;
+    assign sequence_begin   = walk_state == WALK_IDLE && main_finished[beam_of(walk_beam)];
     assign sequence_advance = (walk_state == WALK_VISIT && sequence_state == SEQUENCE_RUN && chosen_total != 4'd8
-                               && (entry_taken || !joint_enabled(settings)))
-                              || walk_state == WALK_DECIDE;
+                               && entry_taken)
+                              || (walk_state == WALK_SECOND && (!across_found || !joint_enabled(settings)))
+                              || walk_state == WALK_GAIN;
 
-    // table and list addresses of the walk
-    always_comb begin
-        table_beam     = walk_beam;
-        row_address    = entry_up;
-        column_address = entry_down;
-        fold_address   = {walk_state == WALK_FOLD_DOWN, scan_peak};
-        case (walk_state)
-            WALK_ACROSS: begin
-                row_address    = visit_up;
-                column_address = visit_down;
-            end
-            WALK_SECOND: begin
-                row_address    = first_up;
-                column_address = across_down;
-            end
-            WALK_OTHER: row_address = second_up;
-            WALK_SHARED_UP: row_address = scan_peak;
-            WALK_SHARED_DOWN: column_address = scan_peak;
-            default: ;
-        endcase
-        for (int beam = 0; beam < BEAMS; beam++) begin
-            walk_up_address[beam]   = {up_page[beam], entry_up};
-            walk_down_address[beam] = {down_page[beam], entry_down};
-            case (walk_state)
-                WALK_SECOND: begin
-                    walk_up_address[beam]   = {up_page[beam], first_up};
-                    walk_down_address[beam] = {down_page[beam], across_down};
-                end
-                WALK_OTHER: begin
-                    walk_up_address[beam]   = {up_page[beam], second_up};
-                    walk_down_address[beam] = {down_page[beam], across_down};
-                end
-                WALK_PARTNER: begin
-                    walk_up_address[beam]   = {up_page[beam], second_up};
-                    walk_down_address[beam] = {down_page[beam], across_down};
-                end
-                default: ;
-            endcase
-        end
-        if (collect_reading)
-            for (int beam = 0; beam < BEAMS; beam++)
-                if (beam_of(result_step.beam) == beam[0]) begin
-                    walk_up_address[beam]   = {up_page[beam], result_step.up[2:0]};
-                    walk_down_address[beam] = {down_page[beam], result_step.down[2:0]};
-                end
-    end
-
-    logic [14:0] walk_up_position, walk_down_position;
-    assign walk_up_position   = walk_up_read[beam_of(walk_beam)].position;
-    assign walk_down_position = walk_down_read[beam_of(walk_beam)].position;
-
-    logic [7:0] row_exists, column_exists;
+    // doppler table reads of the joint check, each a cycle before it comes out of the table
     always_comb
-        for (int k = 0; k < 8; k++) begin
-            row_exists[k]    = exists(row_read[k]);
-            column_exists[k] = exists(column_read[k]);
-        end
-
-    pick_t row_pick, column_pick;
-    logic [7:0] row_present, column_present;
-
-    always_comb begin
-        row_present    = row_exists & ~down_taken;
-        column_present = column_exists & ~up_taken;
-        row_present[visit_down]  = 1'b0;
-        column_present[visit_up] = 1'b0;
-        if (walk_state == WALK_SHARED_UP)
-            row_present = shared_options;
-        if (walk_state == WALK_SHARED_DOWN)
-            column_present = shared_options;
-        row_pick    = best_pick(row_present, row_read);
-        column_pick = best_pick(column_present, column_read);
-    end
-
-    function automatic logic signed [16:0] doppler(logic [1:0] reading, logic [14:0] up, logic [14:0] down);
-        return doppler_of(reading, up, down);
-    endfunction
+        case (walk_state)
+            WALK_SECOND:      doppler_address = {beam_of(walk_beam), visit_up, across_down};
+            WALK_OTHER:       doppler_address = {beam_of(walk_beam), first_up, visit_down};
+            WALK_FIRST_SWAP:  doppler_address = {beam_of(walk_beam), first_up, across_down};
+            WALK_FIRST_KEEP:  doppler_address = {beam_of(walk_beam), second_up, across_down};
+            WALK_SECOND_KEEP: doppler_address = {beam_of(walk_beam), second_up, visit_down};
+            default:          doppler_address = {beam_of(walk_beam), visit_up, visit_down};
+        endcase
 
     function automatic logic [7:0] takers_differ(logic [4:0] takers [8], cell_t [7:0] words, logic [7:0] taken);
         logic [7:0] result;
@@ -1197,282 +1209,366 @@ module pair_engine
         return result;
     endfunction
 
+    // one pick a cycle, on what was read in the cycle before: the row of the visited pair, then the
+    // columns of the visited and the across pair, or the options of a shared recovery. Entries that
+    // may be picked are free and other than the visited pair.
+    logic       pick_row;
+    logic [7:0] pick_present;
+    logic [4:0] pick_cost [8];
+    pick_t      pick;
+
+    assign pick_row = !(walk_state == WALK_ACROSS || walk_state == WALK_SECOND || walk_state == WALK_SHARED_DOWN);
+
+    always_ff @(posedge clk) begin
+        logic [2:0] skip;
+        skip = !pick_row ? visit_up : walk_state == WALK_VISIT ? entry_down : visit_down;
+        for (int k = 0; k < 8; k++) begin
+            pick_present[k] <= pick_row ? exists(row_read[k]) && !down_taken[k] && 3'(k) != skip
+                                        : exists(column_read[k]) && !up_taken[k] && 3'(k) != skip;
+            pick_cost[k]    <= pick_row ? row_read[k].cost : column_read[k].cost;
+        end
+        if (walk_state == WALK_SHARED_UP && scan_peak_live && shared_phase == 2'd0)
+            pick_present <= takers_differ(down_taker, row_read, down_taken);
+        if (walk_state == WALK_SHARED_DOWN && scan_peak_live && shared_phase == 2'd0)
+            pick_present <= takers_differ(up_taker, column_read, up_taken);
+    end
+
+    // every pair of entries compared once, entry o ahead of entry k > o when its cost is not higher;
+    // the compares are kept as nets, so that ABC does not fold them into the wins
+    (* keep *) logic [7:0] ahead [8];
+    logic [7:0] wins;
+
+    // a cost compare written out bit by bit, so that it maps to LUTs; a carry chain costs twice as
+    // much for five bits
+    function automatic logic not_above(logic [4:0] left, logic [4:0] right);
+        logic greater, equal;
+        greater = 1'b0;
+        equal   = 1'b1;
+        for (int b = 4; b >= 0; b--) begin
+            greater = greater || (equal && left[b] && !right[b]);
+            equal   = equal && left[b] == right[b];
+        end
+        return !greater;
+    endfunction
+
+    always_comb
+        for (int k = 0; k < 8; k++)
+            for (int other = 0; other < 8; other++)
+                ahead[k][other] = other < k ? not_above(pick_cost[other], pick_cost[k]) : 1'b0;
+
+    always_comb
+        for (int k = 0; k < 8; k++) begin
+            logic lost;
+            lost = 1'b0;
+            for (int other = 0; other < 8; other++)
+                if (other < k)
+                    lost = lost || (pick_present[other] && ahead[k][other]);
+                else if (other > k)
+                    lost = lost || (pick_present[other] && !ahead[other][k]);
+            wins[k] = pick_present[k] && !lost;
+        end
+
+    always_comb begin
+        pick.found = pick_present != '0;
+        for (int b = 0; b < 3; b++) begin
+            pick.index[b] = 1'b0;
+            for (int k = 0; k < 8; k++)
+                if (k[b])
+                    pick.index[b] = pick.index[b] || wins[k];
+        end
+    end
+
+    // table addresses
+    logic [3:0] scan_next;
+    logic       check_second;
+
+    assign check_second = walk_state == WALK_SECOND && across_found && joint_enabled(settings);
+
+    // lone peaks of a recovery scan
+    logic       scan_down, scan_open;
+    logic [7:0] scan_mask, scan_rest;
+
+    always_comb begin
+        scan_down = walk_state == WALK_FOLD_DOWN || walk_state == WALK_SHARED_DOWN;
+        if (walk_state == WALK_SHARED_UP || walk_state == WALK_SHARED_DOWN)
+            scan_open = shared_enabled(settings);
+        else
+            scan_open = near_fold_enabled(settings) && (scan_down ? walk_up_low : walk_down_low)
+                        && chosen_total != 4'd8;
+        scan_mask   = scan_peak_live ? scan_left
+                    : !scan_open ? 8'd0 : scan_down ? ~down_taken & down_exists : ~up_taken & up_exists;
+        scan_next = lowest8(scan_mask);
+        scan_rest   = scan_mask & ~(8'd1 << scan_next[2:0]);
+    end
+
+    always_ff @(posedge clk) begin
+        if (check_second || walk_state == WALK_OTHER)
+            row_address <= pick.index;
+        else if (walk_state == WALK_SHARED_UP) begin
+            if (!scan_peak_live || shared_phase == 2'd2)
+                row_address <= scan_next[2:0];
+        end else if (walk_state != WALK_ACROSS && walk_state != WALK_FIRST_SWAP)
+            row_address <= sequence_next[5:3];
+        if (walk_state == WALK_ACROSS)
+            column_address <= pick.index;
+        else if (walk_state == WALK_SHARED_DOWN) begin
+            if (!scan_peak_live || shared_phase == 2'd2)
+                column_address <= scan_next[2:0];
+        end else if (!check_second && walk_state != WALK_OTHER)
+            column_address <= sequence_next[2:0];
+    end
+
+    // doppler sums and spreads of the joint check. A sum is registered as it leaves the table, because
+    // the block RAM output comes late in the cycle, and its spread is formed in the next cycle.
+    logic       arriving_folded;
+    logic [3:0] spread_now;
+
+    always_comb begin
+        logic [1:0]         reading;
+        logic signed [17:0] base;
+        case (walk_state)
+            WALK_SECOND:      reading = visit_cell.reading;
+            WALK_OTHER:       reading = across_cell.reading;
+            WALK_FIRST_SWAP:  reading = first_other_cell.reading;
+            WALK_FIRST_KEEP:  reading = first_partner_cell.reading;
+            WALK_SECOND_KEEP: reading = second_partner_cell.reading;
+            default:          reading = second_other_cell.reading;
+        endcase
+        arriving_folded = reading != 2'd0;
+        base = walk_state == WALK_FIRST_KEEP || walk_state == WALK_SPREAD ? doppler_across : doppler_visit;
+        spread_now = spread(doppler_sum, base, settings.spread_cap);
+    end
+
+    // the decision of a joint check and the peaks it marks, kept apart so that the late spread
+    // term passes few levels
+    (* keep *) logic   gain_second_now;
+    logic              gain_swap_now, gain_both_now;
+    logic [7:0]        gain_up_mark, gain_down_mark;
+
+    assign gain_second_now = second_usable && second_margin > $signed({5'd0, second_swap_spread});
+    assign gain_swap_now   = use_first || gain_second_now;
+    assign gain_both_now   = gain_swap_now && chosen_total != 4'd7;
+    assign gain_up_mark    = 8'd1 << visit_up
+                             | (gain_both_now ? (gain_second_now ? 8'd1 << second_up : 8'd1 << first_up) : 8'd0);
+    assign gain_down_mark  = gain_swap_now ? 8'd1 << across_down | (gain_both_now ? 8'd1 << visit_down : 8'd0)
+                                           : 8'd1 << visit_down;
+
     logic [3:0] walk_beam_up_count, walk_beam_down_count;
 
     assign walk_beam_up_count   = up_count[beam_of(walk_beam)];
     assign walk_beam_down_count = down_count[beam_of(walk_beam)];
 
     always_ff @(posedge clk) begin
-        logic  take_valid, take_marks_up, take_marks_down, second_valid, fresh;
-        take_t take_now, second_take;
-        fresh        = 1'b0;
-        take_valid   = 1'b0;
-        take_now     = '0;
+        logic       take_valid, take_marks_up, take_marks_down, fresh;
+        logic [7:0] up_mark, down_mark;
+        take_t      take_now;
+        fresh           = 1'b0;
+        take_valid      = 1'b0;
+        take_now        = '0;
         take_marks_up   = 1'b1;
         take_marks_down = 1'b1;
-        second_valid = 1'b0;
-        second_take  = '0;
+        up_mark         = '0;
+        down_mark       = '0;
+
+        doppler_sum <= arriving_folded ? 18'(doppler_read.folded) : 18'(doppler_read.direct);
+        if (walk_state == WALK_OTHER)
+            doppler_visit <= doppler_sum;
+        if (walk_state == WALK_FIRST_SWAP)
+            doppler_across <= doppler_sum;
+        if (walk_state == WALK_FIRST_KEEP)
+            first_swap_spread <= spread_now;
+        if (walk_state == WALK_SECOND_KEEP)
+            first_keep_spread <= spread_now;
+        if (walk_state == WALK_SECOND_SWAP)
+            second_keep_spread <= spread_now;
+        if (walk_state == WALK_SPREAD)
+            second_swap_spread <= spread_now;
+
+        // the gains in parts, as their terms arrive
+        first_base    <= 8'(bucket) + 8'(first_partner_cell.cost) - 8'(across_cell.cost) - 8'(first_other_cell.cost);
+        second_base   <= 8'(bucket) + 8'(second_partner_cell.cost) - 8'(across_cell.cost) - 8'(second_other_cell.cost);
+        first_gain    <= first_base + 8'(first_keep_spread) - 8'(first_swap_spread);
+        use_first     <= first_found && exists(first_partner_cell) && first_gain > 0;
+        second_usable <= second_found && exists(second_other_cell);
+        second_margin <= 9'(second_base) + $signed({5'd0, second_keep_spread})
+                         - (first_found && exists(first_partner_cell) && first_gain > 0 ? 9'(first_gain) : 9'sd0);
 
         if (reset || start) begin
-            walk_state    <= WALK_IDLE;
-            walk_beam     <= 1'b0;
-            walk_finished <= '0;
-            pending_valid <= 1'b0;
+            walk_state     <= WALK_IDLE;
+            walk_beam      <= 1'b0;
+            walk_finished  <= '0;
+            take_valid_q   <= 1'b0;
+            second_valid_q <= 1'b0;
+            gain_pending   <= 1'b0;
+            written_total  <= '0;
         end else begin
+            gain_pending <= 1'b0;
             case (walk_state)
                 WALK_IDLE: begin
                     scan_peak_live <= 1'b0;
                     scan_found     <= 1'b0;
-                    if (cost_finished[beam_of(walk_beam)]) begin
+                    if (main_finished[beam_of(walk_beam)]) begin
                         fresh         = 1'b1;
                         swap_total    <= '0;
                         up_exists     <= below_count(walk_beam_up_count);
                         down_exists   <= below_count(walk_beam_down_count);
                         walk_up_low   <= up_low_present[beam_of(walk_beam)];
                         walk_down_low <= down_low_present[beam_of(walk_beam)];
-                        walk_state    <= WALK_START;
+                        walk_state    <= WALK_VISIT;
                     end
                 end
 
-                WALK_START:
-                    walk_state <= WALK_VISIT;
-
                 WALK_VISIT:
-                    if (chosen_total == 4'd8 || sequence_end)
-                        walk_state <= WALK_FOLD_UP;
-                    else if (sequence_state == SEQUENCE_RUN && !entry_taken) begin
-                        visit_up            <= entry_up;
-                        visit_down          <= entry_down;
-                        visit_cell          <= row_read[entry_down];
-                        visit_up_position   <= walk_up_position;
-                        visit_down_position <= walk_down_position;
-                        if (!joint_enabled(settings)) begin
-                            take_valid = 1'b1;
-                            take_now   = '{up: {1'b0, entry_up}, down: {1'b0, entry_down},
-                                           match: row_read[entry_down].match, near_fold: 1'b0, shared: 1'b0};
-                        end else
-                            walk_state <= WALK_ACROSS;
+                    if (chosen_total == 4'd8 || sequence_end) begin
+                        fold_address <= {1'b0, 3'd0};
+                        walk_state   <= WALK_FOLD_UP;
+                    end else if (sequence_state == SEQUENCE_RUN && !entry_taken) begin
+                        visit_up   <= entry_up;
+                        visit_down <= entry_down;
+                        walk_state <= WALK_ACROSS;
                     end
 
-                // best free down peak of the row and best free up peak of the column
+                // best free down peak of the row; the entries themselves are read again later
                 WALK_ACROSS: begin
-                    {across_found, across_down} <= {row_pick.found, row_pick.index};
-                    across_cell                 <= row_pick.word;
-                    {first_found, first_up}     <= {column_pick.found, column_pick.index};
-                    first_other_cell            <= column_pick.word;
-                    doppler_visit               <= doppler(visit_cell.reading, visit_up_position, visit_down_position);
+                    visit_cell                  <= row_read[visit_down];
+                    {across_found, across_down} <= {pick.found, pick.index};
                     walk_state                  <= WALK_SECOND;
                 end
 
-                // second up peak from the column of the across entry
+                // best free up peak of the column of the visited pair
                 WALK_SECOND:
-                    if (!across_found) begin
+                    if (!across_found || !joint_enabled(settings)) begin
                         take_valid = 1'b1;
                         take_now   = '{up: {1'b0, visit_up}, down: {1'b0, visit_down}, match: visit_cell.match,
                                        near_fold: 1'b0, shared: 1'b0};
-                        walk_state <= WALK_DECIDE;
+                        walk_state <= WALK_VISIT;
                     end else begin
-                        {second_found, second_up} <= {column_pick.found, column_pick.index};
-                        second_partner_cell  <= column_pick.word;
-                        first_partner_cell   <= row_read[across_down];
-                        first_up_position    <= walk_up_position;
-                        doppler_across       <= doppler(across_cell.reading, visit_up_position, walk_down_position);
-                        doppler_first_other  <= doppler(first_other_cell.reading, walk_up_position, visit_down_position);
-                        walk_state           <= WALK_OTHER;
+                        {first_found, first_up} <= {pick.found, pick.index};
+                        across_cell             <= row_read[across_down];
+                        walk_state              <= WALK_OTHER;
                     end
 
+                // second up peak from the column of the across entry
                 WALK_OTHER: begin
-                    second_other_cell     <= row_read[visit_down];
-                    doppler_first_partner <= doppler(first_partner_cell.reading, first_up_position, walk_down_position);
-                    first_swap_delta      <= 18'(doppler_across) - 18'(doppler_first_other);
-                    walk_state            <= WALK_PARTNER;
+                    {second_found, second_up} <= {pick.found, pick.index};
+                    first_other_cell          <= row_read[visit_down];
+                    first_partner_cell        <= row_read[across_down];
+                    walk_state                <= WALK_FIRST_SWAP;
                 end
 
-                WALK_PARTNER: begin
-                    doppler_second_partner <= doppler(second_partner_cell.reading, walk_up_position, walk_down_position);
-                    doppler_second_other   <= doppler(second_other_cell.reading, walk_up_position, visit_down_position);
-                    first_keep_delta       <= 18'(doppler_visit) - 18'(doppler_first_partner);
-                    walk_state             <= WALK_DELTA;
+                WALK_FIRST_SWAP: begin
+                    second_other_cell   <= row_read[visit_down];
+                    second_partner_cell <= row_read[across_down];
+                    walk_state          <= WALK_FIRST_KEEP;
                 end
 
-                WALK_DELTA: begin
-                    second_keep_delta <= 18'(doppler_visit) - 18'(doppler_second_partner);
-                    second_swap_delta <= 18'(doppler_across) - 18'(doppler_second_other);
-                    walk_state        <= WALK_SPREAD;
-                end
+                WALK_FIRST_KEEP:
+                    walk_state <= WALK_SECOND_KEEP;
 
-                WALK_SPREAD: begin
-                    first_keep_spread  <= spread(first_keep_delta, settings.spread_cap);
-                    first_swap_spread  <= spread(first_swap_delta, settings.spread_cap);
-                    second_keep_spread <= spread(second_keep_delta, settings.spread_cap);
-                    second_swap_spread <= spread(second_swap_delta, settings.spread_cap);
-                    walk_state         <= WALK_GAIN;
-                end
+                WALK_SECOND_KEEP:
+                    walk_state <= WALK_SECOND_SWAP;
 
+                WALK_SECOND_SWAP:
+                    walk_state <= WALK_SPREAD;
+
+                WALK_SPREAD:
+                    walk_state <= WALK_GAIN;
+
+                // the masks change here from decoded peaks; the pairs follow a cycle later
                 WALK_GAIN: begin
-                    logic signed [7:0] first_gain, second_gain;
-                    logic              use_first, use_second;
-                    first_gain  = 8'(bucket) + 8'(first_partner_cell.cost) + 8'(first_keep_spread)
-                                  - 8'(across_cell.cost) - 8'(first_other_cell.cost) - 8'(first_swap_spread);
-                    second_gain = 8'(bucket) + 8'(second_partner_cell.cost) + 8'(second_keep_spread)
-                                  - 8'(across_cell.cost) - 8'(second_other_cell.cost) - 8'(second_swap_spread);
-                    use_first   = first_found && exists(first_partner_cell) && first_gain > 0;
-                    use_second  = second_found && exists(second_other_cell)
-                                  && second_gain > (use_first ? first_gain : 8'sd0);
-                    take_valid  = 1'b1;
-                    if (use_first || use_second) begin
-                        swap_total <= swap_total + 1'b1;
-                        take_now = '{up: {1'b0, visit_up}, down: {1'b0, across_down}, match: across_cell.match,
-                                     near_fold: 1'b0, shared: 1'b0};
-                        second_valid = chosen_total != 4'd7;
-                        second_take  = '{up: {1'b0, use_second ? second_up : first_up}, down: {1'b0, visit_down},
-                                         match: use_second ? second_other_cell.match : first_other_cell.match,
-                                         near_fold: 1'b0, shared: 1'b0};
-                    end else
-                        take_now = '{up: {1'b0, visit_up}, down: {1'b0, visit_down}, match: visit_cell.match,
-                                     near_fold: 1'b0, shared: 1'b0};
-                    walk_state <= WALK_DECIDE;
+                    swap_total    <= swap_total + 4'(gain_swap_now);
+                    gain_pending  <= 1'b1;
+                    gain_swap     <= gain_swap_now;
+                    gain_second   <= gain_second_now;
+                    gain_index    <= chosen_total[2:0];
+                    gain_both     <= gain_both_now;
+                    chosen_total  <= chosen_total + 4'd1 + 4'(gain_both_now);
+                    walk_state    <= WALK_VISIT;
                 end
-
-                WALK_DECIDE:
-                    walk_state <= WALK_VISIT;
 
                 // near-fold recovery: the cheapest lone peak with the other chirp's low-band peak,
-                // scanned one lone peak a cycle
-                WALK_FOLD_UP: begin
-                    logic [3:0] next;
-                    logic [7:0] left;
-                    logic       better;
-                    if (!scan_peak_live) begin
-                        left = ~up_taken & up_exists;
-                        if (!near_fold_enabled(settings) || !walk_down_low || chosen_total == 4'd8)
-                            left = '0;
-                    end else
-                        left = scan_left;
-                    better = scan_peak_live && exists(fold_read) && (!scan_found || fold_read.cost < scan_cell.cost);
-                    if (better) begin
-                        scan_found <= 1'b1;
-                        scan_best  <= scan_peak;
-                        scan_cell  <= fold_read;
-                    end
-                    next = lowest8(left);
-                    scan_peak      <= next[2:0];
-                    scan_left      <= left & ~(8'd1 << next[2:0]);
-                    scan_peak_live <= next[3];
-                    if (!next[3]) begin
-                        if (scan_found || better) begin
-                            take_valid      = 1'b1;
-                            take_marks_down = 1'b0;
-                            take_now = '{up: {1'b0, better ? scan_peak : scan_best}, down: 4'd8,
-                                         match: better ? fold_read.match : scan_cell.match,
-                                         near_fold: 1'b1, shared: 1'b0};
+                // scanned one lone peak a cycle and taken in the cycle after. The near-fold entries
+                // are the last results of the costing, so the scan waits for them.
+                WALK_FOLD_UP, WALK_FOLD_DOWN:
+                    if (scan_peak_live || cost_finished[beam_of(walk_beam)]) begin
+                        logic [3:0] next;
+                        logic       better, down;
+                        down = walk_state == WALK_FOLD_DOWN;
+                        better = scan_peak_live && exists(fold_read) && (!scan_found || fold_read.cost < scan_cell.cost);
+                        if (better) begin
+                            scan_found <= 1'b1;
+                            scan_best  <= scan_peak;
+                            scan_cell  <= fold_read;
                         end
-                        scan_found     <= 1'b0;
-                        scan_peak_live <= 1'b0;
-                        walk_state     <= WALK_FOLD_DOWN;
+                        next = scan_next;
+                        scan_peak      <= next[2:0];
+                        fold_address   <= {down, next[2:0]};
+                        scan_left      <= scan_rest;
+                        scan_peak_live <= next[3];
+                        if (!next[3])
+                            walk_state <= down ? WALK_FOLD_DOWN_TAKE : WALK_FOLD_UP_TAKE;
                     end
-                end
 
-                WALK_FOLD_DOWN: begin
-                    logic [3:0] next;
-                    logic [7:0] left;
-                    logic       better;
-                    if (!scan_peak_live) begin
-                        left = ~down_taken & down_exists;
-                        if (!near_fold_enabled(settings) || !walk_up_low || chosen_total == 4'd8)
-                            left = '0;
-                    end else
-                        left = scan_left;
-                    better = scan_peak_live && exists(fold_read) && (!scan_found || fold_read.cost < scan_cell.cost);
-                    if (better) begin
-                        scan_found <= 1'b1;
-                        scan_best  <= scan_peak;
-                        scan_cell  <= fold_read;
+                WALK_FOLD_UP_TAKE, WALK_FOLD_DOWN_TAKE: begin
+                    logic down;
+                    down = walk_state == WALK_FOLD_DOWN_TAKE;
+                    if (scan_found) begin
+                        take_valid      = 1'b1;
+                        take_now = '{up: down ? 4'd8 : {1'b0, scan_best}, down: down ? {1'b0, scan_best} : 4'd8,
+                                     match: scan_cell.match, near_fold: 1'b1, shared: 1'b0};
                     end
-                    next = lowest8(left);
-                    scan_peak      <= next[2:0];
-                    scan_left      <= left & ~(8'd1 << next[2:0]);
-                    scan_peak_live <= next[3];
-                    if (!next[3]) begin
-                        if (scan_found || better) begin
-                            take_valid    = 1'b1;
-                            take_marks_up = 1'b0;
-                            take_now = '{up: 4'd8, down: {1'b0, better ? scan_peak : scan_best},
-                                         match: better ? fold_read.match : scan_cell.match,
-                                         near_fold: 1'b1, shared: 1'b0};
-                        end
-                        scan_found     <= 1'b0;
-                        scan_peak_live <= 1'b0;
-                        shared_phase   <= 1'b0;
-                        walk_state     <= WALK_SHARED_UP;
-                    end
+                    take_marks_up   = !down;
+                    take_marks_down = down;
+                    scan_found     <= 1'b0;
+                    scan_peak_live <= 1'b0;
+                    shared_phase   <= '0;
+                    fold_address   <= {1'b1, 3'd0};
+                    walk_state     <= down ? WALK_SHARED_UP : WALK_FOLD_DOWN;
                 end
 
                 // shared recovery: a lone peak with a taken peak whose first taker continued
-                // another slot; two cycles a lone peak, options and then the pick
-                WALK_SHARED_UP: begin
+                // another slot; three cycles a lone peak, the options, the pick and the take
+                WALK_SHARED_UP, WALK_SHARED_DOWN: begin
                     logic [3:0] next;
+                    logic       down;
+                    down = walk_state == WALK_SHARED_DOWN;
                     if (!scan_peak_live) begin
-                        next = lowest8(shared_enabled(settings) ? ~up_taken & up_exists : 8'd0);
+                        next = scan_next;
                         scan_peak      <= next[2:0];
-                        scan_left      <= ~up_taken & up_exists & ~(8'd1 << next[2:0]);
+                        scan_left      <= scan_rest;
                         scan_peak_live <= next[3];
-                        shared_phase   <= 1'b0;
+                        shared_phase   <= '0;
                         if (!next[3] || chosen_total == 4'd8)
-                            walk_state <= WALK_SHARED_TURN;
-                    end else if (!shared_phase) begin
-                        shared_options <= takers_differ(down_taker, row_read, down_taken);
-                        shared_phase   <= 1'b1;
+                            walk_state <= down ? WALK_COUNT : WALK_SHARED_TURN;
+                    end else if (shared_phase == 2'd0) begin
+                        shared_phase <= 2'd1;
+                    end else if (shared_phase == 2'd1) begin
+                        shared_found <= pick.found;
+                        shared_other <= pick.index;
+                        shared_phase <= 2'd2;
                     end else begin
-                        if (row_pick.found && chosen_total != 4'd8) begin
+                        if (shared_found && chosen_total != 4'd8) begin
                             take_valid      = 1'b1;
-                            take_marks_down = 1'b0;
-                            take_now = '{up: {1'b0, scan_peak}, down: {1'b0, row_pick.index}, match: row_pick.word.match,
+                            take_marks_up   = !down;
+                            take_marks_down = down;
+                            take_now = '{up: {1'b0, down ? shared_other : scan_peak},
+                                         down: {1'b0, down ? scan_peak : shared_other},
+                                         match: down ? column_read[shared_other].match : row_read[shared_other].match,
                                          near_fold: 1'b0, shared: 1'b1};
                         end
-                        next = lowest8(scan_left);
+                        next = scan_next;
                         scan_peak      <= next[2:0];
-                        scan_left      <= scan_left & ~(8'd1 << next[2:0]);
+                        scan_left      <= scan_rest;
                         scan_peak_live <= next[3];
-                        shared_phase   <= 1'b0;
-                        if (!next[3] || chosen_total + 4'(row_pick.found) == 4'd8)
-                            walk_state <= WALK_SHARED_TURN;
+                        shared_phase   <= '0;
+                        if (!next[3] || chosen_total + 4'(shared_found) == 4'd8)
+                            walk_state <= down ? WALK_COUNT : WALK_SHARED_TURN;
                     end
                 end
 
                 WALK_SHARED_TURN: begin
                     scan_peak_live <= 1'b0;
                     walk_state     <= WALK_SHARED_DOWN;
-                end
-
-                WALK_SHARED_DOWN: begin
-                    logic [3:0] next;
-                    if (!scan_peak_live) begin
-                        next = lowest8(shared_enabled(settings) ? ~down_taken & down_exists : 8'd0);
-                        scan_peak      <= next[2:0];
-                        scan_left      <= ~down_taken & down_exists & ~(8'd1 << next[2:0]);
-                        scan_peak_live <= next[3];
-                        shared_phase   <= 1'b0;
-                        if (!next[3] || chosen_total == 4'd8)
-                            walk_state <= WALK_COUNT;
-                    end else if (!shared_phase) begin
-                        shared_options <= takers_differ(up_taker, column_read, up_taken);
-                        shared_phase   <= 1'b1;
-                    end else begin
-                        if (column_pick.found && chosen_total != 4'd8) begin
-                            take_valid    = 1'b1;
-                            take_marks_up = 1'b0;
-                            take_now = '{up: {1'b0, column_pick.index}, down: {1'b0, scan_peak},
-                                         match: column_pick.word.match, near_fold: 1'b0, shared: 1'b1};
-                        end
-                        next = lowest8(scan_left);
-                        scan_peak      <= next[2:0];
-                        scan_left      <= scan_left & ~(8'd1 << next[2:0]);
-                        scan_peak_live <= next[3];
-                        shared_phase   <= 1'b0;
-                        if (!next[3] || chosen_total + 4'(column_pick.found) == 4'd8)
-                            walk_state <= WALK_COUNT;
-                    end
                 end
 
                 WALK_COUNT: begin
@@ -1497,49 +1593,54 @@ module pair_engine
                 default: ;
             endcase
 
-            // takes of this cycle; a walk take marks both peaks, a recovery take only the lone one
+            // the taken masks change at once; the takers and the chosen list follow through a
+            // register, the second pair of a swap a cycle after the first
             if (take_valid) begin
-                if (take_marks_up) begin
-                    up_taken[take_now.up[2:0]] <= 1'b1;
-                    up_taker[take_now.up[2:0]] <= take_now.match;
-                end
-                if (take_marks_down) begin
-                    down_taken[take_now.down[2:0]] <= 1'b1;
-                    down_taker[take_now.down[2:0]] <= take_now.match;
-                end
+                if (take_marks_up)
+                    up_mark = 8'd1 << take_now.up[2:0];
+                if (take_marks_down)
+                    down_mark = 8'd1 << take_now.down[2:0];
             end
-            if (second_valid) begin
-                up_taken[second_take.up[2:0]]     <= 1'b1;
-                up_taker[second_take.up[2:0]]     <= second_take.match;
-                down_taken[second_take.down[2:0]] <= 1'b1;
-                down_taker[second_take.down[2:0]] <= second_take.match;
+            if (walk_state == WALK_GAIN) begin
+                up_mark   = gain_up_mark;
+                down_mark = gain_down_mark;
             end
-            chosen_total  <= fresh ? 4'd0 : chosen_total + 4'(take_valid) + 4'(second_valid);
-            if (fresh) begin
-                up_taken   <= '0;
-                down_taken <= '0;
+            up_taken   <= fresh ? '0 : up_taken | up_mark;
+            down_taken <= fresh ? '0 : down_taken | down_mark;
+            written_total <= fresh || walk_state == WALK_NEXT ? 4'd0 : written_total + 4'(take_valid_q);
+            if (take_valid_q) begin
+                if (take_q.marks_up)
+                    up_taker[take_q.pair.up[2:0]] <= take_q.pair.match;
+                if (take_q.marks_down)
+                    down_taker[take_q.pair.down[2:0]] <= take_q.pair.match;
+                chosen[{beam_of(walk_beam), take_q.index}] <= take_q.pair;
             end
-            pending_valid <= second_valid;
-            pending_take  <= second_take;
-
-            // the second pair of a swap is written in the cycle after the first, when the walk takes nothing
-            if (take_valid || pending_valid)
-                chosen[{beam_of(walk_beam), pending_valid ? chosen_total[2:0] - 3'd1 : chosen_total[2:0]}]
-                    <= pending_valid ? pending_take : take_now;
+            take_valid_q   <= take_valid || second_valid_q || gain_pending;
+            if (second_valid_q)
+                take_q <= second_q;
+            else if (gain_pending)
+                take_q <= '{pair: gain_swap ? '{up: {1'b0, visit_up}, down: {1'b0, across_down}, match: across_cell.match,
+                                                 near_fold: 1'b0, shared: 1'b0}
+                                            : '{up: {1'b0, visit_up}, down: {1'b0, visit_down}, match: visit_cell.match,
+                                                 near_fold: 1'b0, shared: 1'b0},
+                            marks_up: 1'b1, marks_down: 1'b1, index: gain_index};
+            else
+                take_q <= '{pair: take_now, marks_up: take_marks_up, marks_down: take_marks_down,
+                            index: chosen_total[2:0]};
+            second_valid_q <= gain_pending && gain_both;
+            second_q       <= '{pair: '{up: {1'b0, gain_second ? second_up : first_up}, down: {1'b0, visit_down},
+                                        match: gain_second ? second_other_cell.match : first_other_cell.match,
+                                        near_fold: 1'b0, shared: 1'b0},
+                                marks_up: 1'b1, marks_down: 1'b1, index: gain_index + 3'd1};
+            if (walk_state != WALK_GAIN)
+                chosen_total <= fresh ? 4'd0 : chosen_total + 4'(take_valid);
         end
     end
 
-
-    // output: positions and magnitudes read beside the stage 9 result of a re-costed pair
+    // output: positions and magnitudes of a re-costed pair, read beside its result
     out_peak_t output_up, output_down;
-    always_comb begin
-        output_up   = walk_up_read[beam_of(result_step.beam)];
-        output_down = walk_down_read[beam_of(result_step.beam)];
-        if (result_step.up[3])
-            output_up = low_out_list[{beam_of(result_step.beam), 1'b0, up_page[beam_of(result_step.beam)]}];
-        if (result_step.down[3])
-            output_down = low_out_list[{beam_of(result_step.beam), 1'b1, down_page[beam_of(result_step.beam)]}];
-    end
+    assign output_up   = '{out_up_read.position, out_up_read.magnitude};
+    assign output_down = '{out_down_read.position, out_down_read.magnitude};
 
     always_ff @(posedge clk) begin
         pair_write <= !reset && !start && collect_reading;

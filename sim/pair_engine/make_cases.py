@@ -55,6 +55,7 @@ class Run:
     name: str
     registers: pairing.Registers
     lanes: list
+    late_lists: bool = False
 
 
 def lane_result(registers, lane_input):
@@ -243,6 +244,38 @@ def worst_runs(beams):
     return runs
 
 
+# history distances at the ends of the range the engine keeps exactly: a distance term of 511 or
+# 512 either way, for every reading of the entry, so that a term from 512 on gives the cap
+def distance_ends(beams):
+    registers = pairing.Registers()
+    registers.continuity_window = 600
+    registers.continuity_cap = 15
+    registers.magnitude_gate = 255
+    steps = [(256, 256), (-256, -256), (255, 256), (-256, -255), (256, -256), (-256, 256), (300, 212),
+             (211, -300), (0, 511), (0, -512)]
+    lanes = []
+    for reading in range(3):
+        for up_step, down_step in steps:
+            up = [pairing.Candidate(8000, 500), pairing.Candidate(9100, 500)]
+            down = [pairing.Candidate(12000, 500), pairing.Candidate(7000, 500)]
+            slots = [None] * SLOTS
+            slots[0] = pairing.HistoryEntry(8000 - up_step, 12000 - down_step, reading, True, 3, 100, 900)
+            slots[9] = pairing.HistoryEntry(9100 - down_step, 7000 - up_step, reading, True, 15, 2047, 2040)
+            lanes.append(LaneInput(0, slots, up, down))
+    return [Run(f"distance ends {number}", registers, lanes[number:number + beams])
+            for number in range(0, len(lanes) - beams + 1, beams)]
+
+
+# the lists of a run written in the cycles just before its start, so that the block RAM reads of
+# the mask phase and the costing follow the writes closely
+def late_list_runs(count, beams, seed):
+    runs = random_runs(count, beams, seed)
+    for run in runs:
+        run.name = "late lists " + run.name
+        run.late_lists = True
+    return runs
+
+
 # per-lane inputs of the model's arbiter on the committed scenes
 def scene_runs(names, pixels, beams):
     runs = []
@@ -292,7 +325,8 @@ def write(runs, beams, limit, path):
                     writes.append(f"list {beam} {direction} {pages[beam][direction]} 8 {peak_word(low):x}")
         return writes
 
-    lines += list_writes(runs[0], page)
+    if not runs[0].late_lists:
+        lines += list_writes(runs[0], page)
     for number, run in enumerate(runs):
         registers = run.registers
         lines.append(f"# {run.name}")
@@ -307,6 +341,9 @@ def write(runs, beams, limit, path):
                     word = pack(ENTRY_FIELDS, {name: getattr(entry, name) for name, _ in ENTRY_FIELDS})
                     lines.append(f"history {beam} {slot} {word:x}")
 
+        if run.late_lists:
+            lines += list_writes(run, page)
+
         counts = []
         for beam, lane in enumerate(run.lanes):
             up, up_low = split(lane.up_list)
@@ -317,7 +354,7 @@ def write(runs, beams, limit, path):
 
         # the next run's lists go to the other pages while this one runs
         page = [[1 - value for value in beam] for beam in page]
-        if number + 1 < len(runs):
+        if number + 1 < len(runs) and not runs[number + 1].late_lists:
             lines += ["during " + line for line in list_writes(runs[number + 1], page)]
 
         for beam, lane in enumerate(run.lanes):
@@ -339,7 +376,9 @@ def main():
 
     for beams, limit in ((2, 440), (1, 300)):
         short = args.suite == "short"
-        runs = longest_walk(beams) + worst_runs(beams) + random_runs(300 if short else 3000, beams, seed=17 + beams)
+        runs = longest_walk(beams) + worst_runs(beams) + distance_ends(beams)
+        runs += random_runs(300 if short else 3000, beams, seed=17 + beams)
+        runs += late_list_runs(20 if short else 200, beams, seed=31 + beams)
         if beams == 2:
             runs += scene_runs(SCENES, 6 if short else None, beams)
         write(runs, beams, limit, args.out / f"beams{beams}.txt")

@@ -17,6 +17,8 @@ synth_ecp5 -nowidelut -top pair_engine -json $out/pair_engine.json
 check -assert
 tee -q -o $out/stat.txt stat
 "
+${PYTHON:-python3} syn/pair_engine/area.py "$out/pair_engine.json" pair_engine > "$out/area.txt"
+${PYTHON:-python3} syn/pair_engine/depth.py "$out/pair_engine.json" pair_engine 7.0 > "$out/depth.txt"
 
 # the engine alone, two seeds side by side; out of context its ports are no pads and have no
 # pins, so they stay unconstrained here and only here
