@@ -5,7 +5,7 @@ PRIMITIVE_MODELS := $(wildcard sim/primitives/*.v)
 TOP_SOURCES = -Irtl/cfar $(shell syn/top/sources.sh)
 CAPTURE_SCENE := tests/cases/strobe_faults.npz
 
-.PHONY: synth pack pnr bitstream synth-full pack-full lpf lpf-check rtl-lint capture-model capture-sim common-fifo primitives top-smoke top-four-state
+.PHONY: synth pack pnr pnr-report bitstream synth-full pack-full lpf lpf-check rtl-lint capture-model capture-sim common-fifo primitives top-smoke top-four-state
 
 # whole design
 synth:
@@ -18,6 +18,10 @@ pack:
 pnr:
 	syn/top/synth.sh
 	syn/top/pnr.sh
+
+# summary of the seeds that an earlier pnr left in the build folder
+pnr-report:
+	$(PYTHON) syn/top/timing_summary.py $(TOP_BUILD) $(or $(SEEDS),1 2 3 4)
 
 # floorplan names against the netlist, without placement
 .PHONY: floorplan-check

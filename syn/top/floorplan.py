@@ -1,12 +1,15 @@
+import collections
 import re
 
-# column bands, two per half of the die, each holding 12 multipliers and
-# at least 12 block RAMs of a row
+# Column bands, two per half of the die. Neighbouring bands share one pair
+# of DSP and EBR columns, so that every band keeps spare sites. The right
+# half of a DSP row has exactly the 24 multipliers of its two engines, and
+# bands without spare sites leave the placer no room to move a multiplier.
 COLUMNS = {
-    ("left", "outer"): (0, 29),
+    ("left", "outer"): (0, 33),
     ("left", "inner"): (30, 64),
-    ("right", "inner"): (65, 94),
-    ("right", "outer"): (95, 125),
+    ("right", "inner"): (60, 94),
+    ("right", "outer"): (91, 125),
 }
 
 # DSP row and the EBR row that goes with it
@@ -15,6 +18,15 @@ BANDS = {"upper": (58, 70), "lower": (34, 46)}
 ENGINE_MULTIPLIERS = 12
 MEMORIES = {"engine": 8, "detector": 2}
 BEAMS = 8
+
+# Each capture side is held beside its own bank (bank 6 on the left edge,
+# bank 3 on the right, rows 47 to 92), so that the sample FIFO, the framing
+# and the lane logic stay next to their I/O registers.
+CAPTURE = {"left": (2, 47, 13, 93), "right": (113, 47, 124, 93)}
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+# a logic region fuller than this leaves the legaliser too little room
+LOGIC_FILL_LIMIT = 0.70
 
 
 def engine_site(beam):
@@ -25,29 +37,58 @@ def engine_site(beam):
     return COLUMNS[(side, column)], BANDS[band]
 
 
+# sites of each type inside each region, and the hard-block sites by row
+sites = collections.Counter()
+regions = {}
+hard_sites = collections.defaultdict(list)
+
+
+def add_region(name, x0, y0, x1, y1):
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    regions[name] = (x0, y0, x1, y1)
+
+
 for beam in range(BEAMS):
     (x0, x1), (dsp_row, ebr_row) = engine_site(beam)
-    ctx.createRectangularRegion(f"beam{beam}_multipliers", x0, dsp_row, x1, dsp_row)
-    ctx.createRectangularRegion(f"beam{beam}_memories", x0, ebr_row, x1, ebr_row)
+    add_region(f"beam{beam}_multipliers", x0, dsp_row, x1, dsp_row)
+    add_region(f"beam{beam}_memories", x0, ebr_row, x1, ebr_row)
+for side, (x0, y0, x1, y1) in CAPTURE.items():
+    add_region(f"{side}_capture", x0, y0, x1, y1)
 
-# only the multipliers and block RAMs are placed here, because registers held
-# in a band beside the DSP row leave the static placer without a legal
-# placement
+for bel in ctx.getBels():
+    bel_type = ctx.getBelType(bel)
+    loc = ctx.getBelLocation(bel)
+    if bel_type in ("MULT18X18D", "DP16KD"):
+        hard_sites[(loc.y, bel_type)].append(loc.x)
+    for name, (x0, y0, x1, y1) in regions.items():
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            sites[(name, bel_type)] += 1
+
+# Only the multipliers, the block RAMs and the capture logic are placed
+# here. Registers held beside the DSP rows left no legal placement.
 beam_pattern = re.compile(r"^beams\[(\d)\]\.(engine|detector)\.")
 multipliers = [0] * BEAMS
 memories = {(beam, unit): 0 for beam in range(BEAMS) for unit in MEMORIES}
+demand = collections.Counter()
 
 for name, cell in ctx.cells:
+    side = name.split(".")[0]
+    if side in CAPTURE and cell.type in LOGIC_TYPES:
+        ctx.constrainCellToRegion(name, f"{side}_capture")
+        demand[(f"{side}_capture", cell.type)] += 1
+        continue
+
     match = beam_pattern.match(name)
     if not match:
         continue
     beam, unit = int(match.group(1)), match.group(2)
-
     if cell.type == "MULT18X18D" and unit == "engine":
         ctx.constrainCellToRegion(name, f"beam{beam}_multipliers")
+        demand[(f"beam{beam}_multipliers", cell.type)] += 1
         multipliers[beam] += 1
     elif cell.type == "DP16KD":
         ctx.constrainCellToRegion(name, f"beam{beam}_memories")
+        demand[(f"beam{beam}_memories", cell.type)] += 1
         memories[(beam, unit)] += 1
 
 # a renamed instance must not silently drop out of the floorplan
@@ -55,11 +96,35 @@ errors = [f"beam {beam}: {count} multipliers, not {ENGINE_MULTIPLIERS}"
           for beam, count in enumerate(multipliers) if count != ENGINE_MULTIPLIERS]
 errors += [f"beam {beam} {unit}: {count} block RAMs, not {MEMORIES[unit]}"
            for (beam, unit), count in memories.items() if count != MEMORIES[unit]]
+for side in CAPTURE:
+    if demand[(f"{side}_capture", "TRELLIS_COMB")] == 0:
+        errors.append(f"{side} capture: no logic cells")
+
+# Overlapping bands share sites, so every run of neighbouring bands on a
+# row must also keep a spare site.
+bands_by_row = collections.defaultdict(list)
+for (name, cell_type), count in sorted(demand.items()):
+    available = sites[(name, cell_type)]
+    share = count / available if available else float("inf")
+    print(f"floorplan: {name:18s} {cell_type:12s} {count:5d} of {available:5d} sites ({100 * share:5.1f} %)")
+    if cell_type in LOGIC_TYPES:
+        if share > LOGIC_FILL_LIMIT:
+            errors.append(f"{name}: {cell_type} {100 * share:.0f} % full, limit {100 * LOGIC_FILL_LIMIT:.0f} %")
+        continue
+    x0, y0, x1, y1 = regions[name]
+    bands_by_row[(y0, cell_type)].append((x0, x1, count))
+
+for (row, cell_type), bands in sorted(bands_by_row.items()):
+    bands.sort()
+    for first in range(len(bands)):
+        for last in range(first, len(bands)):
+            run = bands[first:last + 1]
+            needed = sum(count for _, _, count in run)
+            available = sum(1 for x in hard_sites[(row, cell_type)]
+                            if any(x0 <= x <= x1 for x0, x1, _ in run))
+            if needed >= available:
+                errors.append(f"row {row} columns {run[0][0]} to {run[-1][1]}: {needed} {cell_type} "
+                              f"on {available} sites, no spare site")
+
 if errors:
     raise RuntimeError("floorplan: " + "; ".join(errors))
-
-for beam in range(BEAMS):
-    (x0, x1), (dsp_row, ebr_row) = engine_site(beam)
-    print(f"floorplan: beam {beam} columns {x0} to {x1}, {multipliers[beam]} multipliers on DSP row "
-          f"{dsp_row}, {memories[(beam, 'engine')]} + {memories[(beam, 'detector')]} block RAMs "
-          f"on EBR row {ebr_row}")

@@ -1,6 +1,7 @@
 import collections
-import re
 import sys
+
+from units import unit_of
 
 TILE = 6
 WIDTH, HEIGHT = 126, 95
@@ -8,28 +9,13 @@ ENGINE_COLOURS = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728",
                   "#9467bd", "#8c564b", "#e377c2", "#17becf"]
 UNIT_COLOURS = {
     "CFAR": "#bcbd22",
+    "pairing": "#ff00ff",
     "capture": "#000000",
     "control": "#a0a0a0",
     "solve and calibration": "#00c080",
     "framer and MAC": "#4040ff",
     "other": "#e0e0e0",
 }
-
-
-def unit_of(name):
-    match = re.match(r"beams\[(\d)\]\.(engine|detector)\.", name)
-    if match:
-        return f"engine {match.group(1)}" if match.group(2) == "engine" else "CFAR"
-    top = name.split(".")[0]
-    if top in ("left", "right"):
-        return "capture"
-    if top in ("control", "sequencer") or top.startswith("channels["):
-        return "control"
-    if top == "solver":
-        return "solve and calibration"
-    if top == "frames":
-        return "framer and MAC"
-    return "other"
 
 
 def colour_of(unit):
@@ -43,7 +29,7 @@ def main():
     tiles = collections.defaultdict(collections.Counter)
     with open(dump) as stream:
         for line in stream:
-            x, y, _, name = line.rstrip("\n").split("\t")
+            x, y, _, _, name = line.rstrip("\n").split("\t")
             tiles[(int(x), int(y))][unit_of(name)] += 1
     if not tiles:
         raise SystemExit(f"{dump}: no placed cells")

@@ -9,22 +9,19 @@ committed=${seeds%% *}
 # results of an earlier run must not stand in for a seed that fails to report
 for seed in $seeds; do
     rm -f "$out/seed$seed.status" "$out/seed$seed-report.json" "$out/seed$seed.config" \
-        "$out/seed$seed-placed.svg" "$out/seed$seed-placement.tsv"
+        "$out/seed$seed-placement.tsv"
 done
-rm -f "$out/placement.svg" "$out/placement.png"
+rm -f "$out/pnr-summary.txt" "$out/placement.svg" "$out/placement.png"
 
-# seeds side by side
+# HeAP stops in its first legalisation on this design, so the static
+# placer is kept.
 declare -A jobs
 for seed in $seeds; do
-    picture=()
-    if [ "$seed" = "$committed" ]; then
-        picture=(--placed-svg "$out/seed$seed-placed.svg" --pre-route syn/top/placement_dump.py)
-    fi
     PLACEMENT_DUMP="$out/seed$seed-placement.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
         --json "$out/bamburgh_top.json" --lpf rtl/top/bamburgh.lpf \
         --pre-place syn/top/floorplan.py --placer static --router router1 --seed "$seed" \
-        "${picture[@]}" \
-        --textcfg "$out/seed$seed.config" --report "$out/seed$seed-report.json" \
+        --pre-route syn/top/placement_dump.py \
+        --textcfg "$out/seed$seed.config" --report "$out/seed$seed-report.json" --detailed-timing-report \
         -l "$out/seed$seed.log" >"$out/seed$seed.out" 2>&1 &
     jobs[$seed]=$!
 done
@@ -38,8 +35,7 @@ done
 status=0
 ${PYTHON:-python3} syn/top/timing_summary.py "$out" $seeds | tee "$out/pnr-summary.txt" || status=$?
 
-# placement picture of the committed seed, one colour per unit, since the
-# render of nextpnr draws every bel and is unreadable at 800 pixels
+# placement picture of the committed seed, one colour per unit
 ${PYTHON:-python3} syn/top/placement_picture.py "$out/seed$committed-placement.tsv" "$out/placement.svg"
 rsvg-convert --width 800 "$out/placement.svg" -o "$out/placement.png"
 exit $status
