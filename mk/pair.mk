@@ -1,7 +1,7 @@
 PAIR_BUILD := $(BUILD)/pair
-PAIR_MODEL_COMMIT := fadfeebaa98aab62d72a7e506246346c018cd4e4
+PAIR_MODEL_COMMIT := 3cb03a77eed450b42e965918c7caf37dcb7c7413
 PAIR_SOURCES := rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
-    rtl/pair/pair_pkg.sv rtl/pair/pair_tables.sv rtl/pair/pair_lane.sv rtl/pair/pair_explain.sv \
+    rtl/pair/pair_pkg.sv rtl/pair/pair_tables.sv rtl/pair/pair_engine.sv rtl/pair/pair_explain.sv \
     rtl/pair/pair_boundary.sv rtl/pair/pair_arbiter.sv rtl/pair/pair_top.sv
 
 .PHONY: pair-model-sync pair-tables pair-lint pair-sim pair-sim-full pair-ooc
@@ -29,7 +29,7 @@ pair-lint:
 
 $(PAIR_BUILD)/obj/pair_tb: $(PAIR_SOURCES) sim/pair/pair_tb.cpp
 	mkdir -p $(PAIR_BUILD)
-	verilator --cc --exe --build -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module pair_top -Mdir $(PAIR_BUILD)/obj -o pair_tb \
 	    $(PAIR_SOURCES) sim/pair/pair_tb.cpp > $(PAIR_BUILD)/build.log
 
@@ -46,7 +46,8 @@ pair-sim-full: $(PAIR_BUILD)/obj/pair_tb
 	$(PYTHON) sim/pair/check_pair.py $(PAIR_BUILD)/full
 
 pair-ooc:
-	syn/pair/ooc.sh
+	TOP=pair_arbiter syn/pair/ooc.sh
+	TOP=pair_top syn/pair/ooc.sh
 
 CI_TESTS += pair-model-sync pair-tables pair-lint pair-sim
 FULL_RUNS += pair-sim-full pair-ooc

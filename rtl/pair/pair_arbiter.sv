@@ -17,32 +17,35 @@ module pair_arbiter
     output logic                lists_ready,
     input  logic                want_valid,
     input  logic [15:0]         want_pixel,
+    input  logic                want_load,
     input  logic                run_start,
     input  logic                lost,
     output logic                lanes_done,
     input  logic                copy_start,
     output logic                copy_done,
-    input  logic                fold_start,
     output logic                fold_done,
     input  logic                output_start,
     output logic                output_done,
     output logic                history_done,
     input  logic                history_clear,
 
-    // beams 3 and 4 between the arbiters
-    output peak_t [8:0]         edge_up_out,
-    output logic [8:0]          edge_up_valid_out,
-    output peak_t [8:0]         edge_down_out,
-    output logic [8:0]          edge_down_valid_out,
-    output pair_slot_t [7:0]    edge_pairs_out,
+    // boundary of beams 3 and 4: the right arbiter sends the lists, pairs and claims of beam 4,
+    // the left one computes the boundary and sends back what beam 4 needs
+    output edge_list_t          edge_list_out,
+    input  edge_list_t          edge_list_in,
+    output list_run_t           edge_run_out,
+    input  list_run_t           edge_run_in,
+    output edge_pair_t          edge_pair_out,
+    input  edge_pair_t          edge_pair_in,
+    output logic [17:0]         edge_explained_out,
+    input  logic [17:0]         edge_explained_in,
+    output logic [7:0]          edge_copy_out,
+    input  logic [7:0]          edge_copy_in,
     output logic [7:0]          edge_claimed_out,
-    output history_write_t      edge_history_out,
-    input  peak_t [8:0]         edge_up_in,
-    input  logic [8:0]          edge_up_valid_in,
-    input  peak_t [8:0]         edge_down_in,
-    input  logic [8:0]          edge_down_valid_in,
-    input  pair_slot_t [7:0]    edge_pairs_in,
     input  logic [7:0]          edge_claimed_in,
+    output edge_fold_t          edge_fold_out,
+    input  edge_fold_t          edge_fold_in,
+    output history_write_t      edge_history_out,
     input  history_write_t      edge_history_in,
 
     // pair records of this side, in beam and return order
@@ -55,28 +58,15 @@ module pair_arbiter
 );
 
     localparam logic [2:0] FIRST_BEAM = SIDE == 0 ? 3'd0 : 3'd4;
-    localparam int EDGE_LANE = SIDE == 0 ? 3 : 0;
+    localparam int SEEN = SIDE == 0 ? 5 : 4;
+    localparam int BOUNDARIES = SEEN - 1;
 
-    // candidate stores: a list collects in its pending store and is committed at its list end
-    typedef struct packed {
-        peak_t [7:0] peaks;
-        logic [3:0]  count;
-        logic        low_present;
-        peak_t       low;
-        logic [2:0]  status;
-    } list_t;
-
-    list_t       pending [4][2];
-    list_t       committed [4][2];
-    logic [1:0]  committed_valid [4];
-    logic [15:0] committed_pixel [4][2];
-    logic        busy;
-
-    logic [1:0]  word_lane;
-    logic        word_direction;
-    logic        word_end;
-    logic        word_low;
-    peak_t       word_peak;
+    // candidate words
+    logic [1:0] word_lane;
+    logic       word_direction;
+    logic       word_end;
+    logic       word_low;
+    peak_t      word_peak;
 
     assign word_end       = candidate_data[43];
     assign word_lane      = candidate_data[14:13];
@@ -86,58 +76,83 @@ module pair_arbiter
                               corrected: 11'(candidate_data[27:18])
                                          + 11'(pair_tables::SCALLOP[{~candidate_data[33], candidate_data[32:28]}])};
 
-    // a list end waits while its store holds a list that may still be paired: the list of the
+    // list pages: a list fills the page its committed list does not use and takes it over at its list end
+    logic [3:0]  fill_count [4][2];
+    logic        fill_low [4][2];
+    logic        current [4][2];
+    logic        held [4][2];
+    logic [15:0] held_pixel [4][2];
+    logic [3:0]  held_count [4][2];
+    logic        held_low [4][2];
+    logic [2:0]  held_status [4][2];
+    logic        busy;
+
+    // a list end waits while its page pair holds a list that may still be paired: the list of the
     // pixel record in hand, or any list while no record is in hand. Pixel numbers restart after
     // a dp_clk reset, so no order between them is assumed.
-    function automatic logic needed(logic [15:0] pixel);
-        return !want_valid || pixel == want_pixel;
-    endfunction
+    logic       wanted [4][2];
+    logic       want_fresh;
+    logic [1:0] blocking [4];
+    logic       word_blocked;
+    logic       accept_peak;
 
-    logic word_blocked;
-    assign word_blocked   = word_end && committed_valid[word_lane][word_direction]
-                            && needed(committed_pixel[word_lane][word_direction]);
+    // the pixel-number tests are registered, so every list end is held back in the cycle after a
+    // record is taken, while they still compare against the record before
+    always_ff @(posedge clk) begin
+        want_fresh <= !reset && want_load;
+        for (int lane = 0; lane < 4; lane++)
+            for (int direction = 0; direction < 2; direction++)
+                if (candidate_read && word_end && word_lane == 2'(lane) && word_direction == direction[0])
+                    wanted[lane][direction] <= candidate_data[42:27] == want_pixel;
+                else
+                    wanted[lane][direction] <= held_pixel[lane][direction] == want_pixel;
+    end
+
+    always_comb
+        for (int lane = 0; lane < 4; lane++)
+            for (int direction = 0; direction < 2; direction++)
+                blocking[lane][direction] = held[lane][direction]
+                                            && (!want_valid || want_fresh || wanted[lane][direction]);
+
+    assign word_blocked   = word_end && blocking[word_lane][word_direction];
     assign candidate_read = !candidate_empty && !word_blocked;
+    assign accept_peak    = candidate_read && !word_end
+                            && (word_low ? !fill_low[word_lane][word_direction]
+                                         : fill_count[word_lane][word_direction] != 4'd8);
 
     always_ff @(posedge clk)
         if (reset) begin
-            for (int lane = 0; lane < 4; lane++) begin
-                committed_valid[lane] <= '0;
+            for (int lane = 0; lane < 4; lane++)
                 for (int direction = 0; direction < 2; direction++) begin
-                    pending[lane][direction].count       <= '0;
-                    pending[lane][direction].low_present <= 1'b0;
+                    held[lane][direction]       <= 1'b0;
+                    current[lane][direction]    <= 1'b0;
+                    fill_count[lane][direction] <= '0;
+                    fill_low[lane][direction]   <= 1'b0;
                 end
-            end
         end else begin
-            for (int lane = 0; lane < 4; lane++)
-                for (int direction = 0; direction < 2; direction++)
-                    if (candidate_read && word_end && word_lane == 2'(lane) && word_direction == direction[0]) begin
-                        committed[lane][direction]        <= pending[lane][direction];
-                        committed[lane][direction].status <= {candidate_data[12:5] != 8'd0, candidate_data[20],
-                                                              candidate_data[21]};
-                        committed_pixel[lane][direction]  <= candidate_data[42:27];
-                        committed_valid[lane][direction]  <= 1'b1;
-                        pending[lane][direction].count       <= '0;
-                        pending[lane][direction].low_present <= 1'b0;
-                    end
-            for (int lane = 0; lane < 4; lane++)
-                for (int direction = 0; direction < 2; direction++)
-                    if (candidate_read && !word_end && word_lane == 2'(lane) && word_direction == direction[0]) begin
-                        if (word_low) begin
-                            if (!pending[lane][direction].low_present) begin
-                                pending[lane][direction].low         <= word_peak;
-                                pending[lane][direction].low_present <= 1'b1;
-                            end
-                        end else if (pending[lane][direction].count != 4'd8) begin
-                            pending[lane][direction].peaks[pending[lane][direction].count[2:0]] <= word_peak;
-                            pending[lane][direction].count <= pending[lane][direction].count + 1'b1;
-                        end
-                    end
+            if (candidate_read && word_end) begin
+                held[word_lane][word_direction]        <= 1'b1;
+                held_pixel[word_lane][word_direction]  <= candidate_data[42:27];
+                held_count[word_lane][word_direction]  <= fill_count[word_lane][word_direction];
+                held_low[word_lane][word_direction]    <= fill_low[word_lane][word_direction];
+                held_status[word_lane][word_direction] <= {candidate_data[12:5] != 8'd0, candidate_data[20],
+                                                           candidate_data[21]};
+                current[word_lane][word_direction]     <= !current[word_lane][word_direction];
+                fill_count[word_lane][word_direction]  <= '0;
+                fill_low[word_lane][word_direction]    <= 1'b0;
+            end
+            if (accept_peak) begin
+                if (word_low)
+                    fill_low[word_lane][word_direction] <= 1'b1;
+                else
+                    fill_count[word_lane][word_direction] <= fill_count[word_lane][word_direction] + 1'b1;
+            end
             // the lists of the pixel just paired are released
             if (copy_start)
                 for (int lane = 0; lane < 4; lane++)
                     for (int direction = 0; direction < 2; direction++)
-                        if (committed_pixel[lane][direction] == want_pixel)
-                            committed_valid[lane][direction] <= 1'b0;
+                        if (wanted[lane][direction])
+                            held[lane][direction] <= 1'b0;
         end
 
     always_ff @(posedge clk)
@@ -147,270 +162,587 @@ module pair_arbiter
             busy <= 1'b1;
 
     always_comb begin
-        lists_ready = !busy;
+        lists_ready = !busy && !want_fresh;
         for (int lane = 0; lane < 4; lane++)
-            lists_ready = lists_ready && committed_valid[lane][1] && committed_pixel[lane][1] == want_pixel;
+            lists_ready = lists_ready && held[lane][1] && wanted[lane][1];
     end
 
-    // lists as the lanes see them: a lost side has none, a stale up list is dropped
-    peak_t [8:0] up_list [4];
-    peak_t [8:0] down_list [4];
-    logic [8:0]  up_valid [4];
-    logic [8:0]  down_valid [4];
-    logic [3:0]  up_count [4];
-    logic [3:0]  down_count [4];
-    logic [2:0]  beam_status [4];
+    // accepted candidates go to the engine and the claim copy a cycle later
+    logic       store_write;
+    logic [1:0] store_lane;
+    logic       store_direction;
+    logic       store_page;
+    logic [3:0] store_index;
+    peak_t      store_peak;
 
-    for (genvar lane = 0; lane < 4; lane++) begin : lists
-        logic use_up;
-        assign use_up = !lost && committed_valid[lane][0] && committed_pixel[lane][0] == want_pixel;
-        assign up_count[lane]   = use_up ? committed[lane][0].count : 4'd0;
-        assign down_count[lane] = lost ? 4'd0 : committed[lane][1].count;
-        assign up_list[lane]    = {committed[lane][0].low, committed[lane][0].peaks};
-        assign down_list[lane]  = {committed[lane][1].low, committed[lane][1].peaks};
-        for (genvar k = 0; k < 8; k++) begin : valid_bits
-            assign up_valid[lane][k]   = k < up_count[lane];
-            assign down_valid[lane][k] = k < down_count[lane];
-        end
-        assign up_valid[lane][8]   = use_up && committed[lane][0].low_present;
-        assign down_valid[lane][8] = !lost && committed[lane][1].low_present;
-        assign beam_status[lane]   = committed[lane][1].status | (use_up ? committed[lane][0].status : 3'd0);
-    end
-
-    assign edge_up_out         = up_list[EDGE_LANE];
-    assign edge_up_valid_out   = up_valid[EDGE_LANE];
-    assign edge_down_out       = down_list[EDGE_LANE];
-    assign edge_down_valid_out = down_valid[EDGE_LANE];
-
-    // lanes and the per-peak claim test against the neighbours' lists
-    pair_slot_t [7:0] lane_pairs [4];
-    logic [3:0]       lane_done;
-    logic [3:0]       lane_swapped [4];
-    logic [4:0]       lane_lone [4];
-    logic [8:0]       up_explained [4];
-    logic [8:0]       down_explained [4];
-    history_write_t   history_stream [4];
-    logic             clear_slots;
-    logic [2:0]       status_held [4];
-
-    for (genvar lane = 0; lane < 4; lane++) begin : lanes
-        pair_lane lane_unit (
-            .clk              (clk),
-            .reset            (reset),
-            .settings         (settings),
-            .expected         (expected[lane]),
-            .start            (run_start),
-            .up_peaks         (committed[lane][0].peaks),
-            .up_count         (up_count[lane]),
-            .up_low_present   (up_valid[lane][8]),
-            .up_low           (committed[lane][0].low),
-            .down_peaks       (committed[lane][1].peaks),
-            .down_count       (down_count[lane]),
-            .down_low_present (down_valid[lane][8]),
-            .down_low         (committed[lane][1].low),
-            .done             (lane_done[lane]),
-            .pairs            (lane_pairs[lane]),
-            .swapped          (lane_swapped[lane]),
-            .lone             (lane_lone[lane]),
-            .history_clear    (clear_slots),
-            .history_write    (history_stream[lane])
-        );
-
-        // the status travels with the pixel after the lists are released
-        always_ff @(posedge clk)
-            if (run_start)
-                status_held[lane] <= 3'd0;
-            else if (lane_done[lane] && busy)
-                status_held[lane] <= beam_status[lane];
-    end
-
-    // per-peak claim test on the boundaries, both chirps
-    logic [7:0]  explain_done;
-    logic [8:0]  up_left_explained [4], up_right_explained [4];
-    logic [8:0]  down_left_explained [4], down_right_explained [4];
-
-    for (genvar index = 0; index < 4; index++) begin : explains
-        localparam int LOW = SIDE == 0 ? index : index - 1;
-        localparam int HIGH = SIDE == 0 ? index + 1 : index;
-
-        peak_t [8:0] up_low_list, up_high_list, down_low_list, down_high_list;
-        logic [8:0]  up_low_valid, up_high_valid, down_low_valid, down_high_valid;
-
-        if (LOW < 0) begin : edge_low
-            assign up_low_list    = edge_up_in;
-            assign up_low_valid   = edge_up_valid_in;
-            assign down_low_list  = edge_down_in;
-            assign down_low_valid = edge_down_valid_in;
-        end else begin : lane_low
-            assign up_low_list    = up_list[LOW < 0 ? 0 : LOW];
-            assign up_low_valid   = up_valid[LOW < 0 ? 0 : LOW];
-            assign down_low_list  = down_list[LOW < 0 ? 0 : LOW];
-            assign down_low_valid = down_valid[LOW < 0 ? 0 : LOW];
-        end
-        if (HIGH > 3) begin : edge_high
-            assign up_high_list    = edge_up_in;
-            assign up_high_valid   = edge_up_valid_in;
-            assign down_high_list  = edge_down_in;
-            assign down_high_valid = edge_down_valid_in;
-        end else begin : lane_high
-            assign up_high_list    = up_list[HIGH > 3 ? 3 : HIGH];
-            assign up_high_valid   = up_valid[HIGH > 3 ? 3 : HIGH];
-            assign down_high_list  = down_list[HIGH > 3 ? 3 : HIGH];
-            assign down_high_valid = down_valid[HIGH > 3 ? 3 : HIGH];
-        end
-
-        pair_explain up_explain (
-            .clk             (clk),
-            .reset           (reset),
-            .settings        (settings),
-            .start           (run_start),
-            .left            (up_low_list),
-            .left_valid      (up_low_valid),
-            .right           (up_high_list),
-            .right_valid     (up_high_valid),
-            .done            (explain_done[2 * index]),
-            .left_explained  (up_left_explained[index]),
-            .right_explained (up_right_explained[index])
-        );
-
-        pair_explain down_explain (
-            .clk             (clk),
-            .reset           (reset),
-            .settings        (settings),
-            .start           (run_start),
-            .left            (down_low_list),
-            .left_valid      (down_low_valid),
-            .right           (down_high_list),
-            .right_valid     (down_high_valid),
-            .done            (explain_done[2 * index + 1]),
-            .left_explained  (down_left_explained[index]),
-            .right_explained (down_right_explained[index])
-        );
-    end
-
-    // a lane is the right member of the boundary below it and the left member of the one above
-    for (genvar lane = 0; lane < 4; lane++) begin : explain_routes
-        localparam int BELOW = SIDE == 0 ? lane - 1 : lane;
-        localparam int ABOVE = SIDE == 0 ? lane : lane + 1;
-        assign up_explained[lane] = (BELOW >= 0 ? up_right_explained[BELOW < 0 ? 0 : BELOW] : 9'd0)
-                                    | (ABOVE <= 3 ? up_left_explained[ABOVE > 3 ? 3 : ABOVE] : 9'd0);
-        assign down_explained[lane] = (BELOW >= 0 ? down_right_explained[BELOW < 0 ? 0 : BELOW] : 9'd0)
-                                      | (ABOVE <= 3 ? down_left_explained[ABOVE > 3 ? 3 : ABOVE] : 9'd0);
-    end
-
-    assign lanes_done     = &lane_done && &explain_done;
-    assign edge_pairs_out = lane_pairs[EDGE_LANE];
-
-    // claims and the fold test on the boundaries between adjacent beams
-    pair_slot_t [7:0] boundary_left [4];
-    pair_slot_t [7:0] boundary_right [4];
-    logic [7:0]       boundary_left_kept [4];
-    logic [7:0]       boundary_right_kept [4];
-    logic [7:0]       left_copy [4], right_copy [4];
-    logic [7:0]       left_found [4], right_found [4];
-    logic [11:0]      left_direct [4][8], left_folded [4][8];
-    logic [11:0]      right_direct [4][8], right_folded [4][8];
-    logic [3:0]       boundary_done;
-    logic             fold_pass;
-    logic [7:0]       claimed [4];
-    logic [7:0]       kept [4];
-    logic [7:0]       edge_kept_in;
-
-    for (genvar lane = 0; lane < 4; lane++) begin : claims
-        for (genvar k = 0; k < 8; k++) begin : per_pair
-            logic copy, explained;
-            // boundary b lies between lanes b-1 and b on the right arbiter, b and b+1 on the left
-            if (SIDE == 0) begin : left_side
-                assign copy = (lane > 0 && right_copy[lane == 0 ? 0 : lane - 1][k]) || left_copy[lane][k];
-            end else begin : right_side
-                assign copy = right_copy[lane][k] || (lane < 3 && left_copy[lane == 3 ? 3 : lane + 1][k]);
-            end
-            assign explained = up_explained[lane][lane_pairs[lane][k].up_peak]
-                               && down_explained[lane][lane_pairs[lane][k].down_peak];
-            assign claimed[lane][k] = claims_enabled(settings) && lane_pairs[lane][k].valid && (copy || explained);
-            assign kept[lane][k]    = lane_pairs[lane][k].valid && !claimed[lane][k];
-        end
-    end
-
-    assign edge_claimed_out = claimed[EDGE_LANE];
-    for (genvar k = 0; k < 8; k++) begin : edge_kept
-        assign edge_kept_in[k] = edge_pairs_in[k].valid && !edge_claimed_in[k];
-    end
-
-    // the left arbiter's boundaries are (0,1) (1,2) (2,3) (3,4); the right one's (3,4) (4,5) (5,6) (6,7)
-    for (genvar index = 0; index < 4; index++) begin : boundaries
-        if (SIDE == 0) begin : left_side
-            assign boundary_left[index]       = lane_pairs[index];
-            assign boundary_left_kept[index]  = kept[index];
-            assign boundary_right[index]      = index == 3 ? edge_pairs_in : lane_pairs[index == 3 ? 3 : index + 1];
-            assign boundary_right_kept[index] = index == 3 ? edge_kept_in : kept[index == 3 ? 3 : index + 1];
-        end else begin : right_side
-            assign boundary_left[index]       = index == 0 ? edge_pairs_in : lane_pairs[index == 0 ? 0 : index - 1];
-            assign boundary_left_kept[index]  = index == 0 ? edge_kept_in : kept[index == 0 ? 0 : index - 1];
-            assign boundary_right[index]      = lane_pairs[index];
-            assign boundary_right_kept[index] = kept[index];
-        end
-
-        pair_boundary boundary (
-            .clk          (clk),
-            .reset        (reset),
-            .settings     (settings),
-            .left         (boundary_left[index]),
-            .right        (boundary_right[index]),
-            .left_kept    (boundary_left_kept[index]),
-            .right_kept   (boundary_right_kept[index]),
-            .start        (copy_start || fold_start),
-            .pass         (fold_start),
-            .done         (boundary_done[index]),
-            .left_copy    (left_copy[index]),
-            .right_copy   (right_copy[index]),
-            .left_found   (left_found[index]),
-            .right_found  (right_found[index]),
-            .left_direct  (left_direct[index]),
-            .left_folded  (left_folded[index]),
-            .right_direct (right_direct[index]),
-            .right_folded (right_folded[index])
-        );
+    always_ff @(posedge clk) begin
+        store_write     <= !reset && accept_peak;
+        store_lane      <= word_lane;
+        store_direction <= word_direction;
+        store_page      <= !current[word_lane][word_direction];
+        store_index     <= word_low ? 4'd8 : fill_count[word_lane][word_direction];
+        store_peak      <= word_peak;
     end
 
     always_ff @(posedge clk)
+        edge_list_out <= '{write: !reset && store_write && store_lane == 2'd0, direction: store_direction,
+                           page: store_page, index: store_index, position: store_peak.position,
+                           magnitude: store_peak.magnitude};
+
+    // run parameters, held from the start of a run: a lost side has no lists, a stale up list is dropped
+    list_run_t  run_next [4];
+    list_run_t  held_run [4];
+    list_run_t  own_run [4];
+    list_run_t  run [SEEN];
+    logic [2:0] status [4];
+    logic       armed;
+
+    always_comb
+        for (int lane = 0; lane < 4; lane++) begin
+            logic use_up;
+            use_up = !lost && held[lane][0] && wanted[lane][0];
+            run_next[lane] = '{up_page: current[lane][0], down_page: current[lane][1],
+                               up_count: use_up ? held_count[lane][0] : 4'd0,
+                               down_count: lost ? 4'd0 : held_count[lane][1],
+                               up_low_present: use_up && held_low[lane][0],
+                               down_low_present: !lost && held_low[lane][1]};
+        end
+
+    always_ff @(posedge clk)
+        if (run_start)
+            for (int lane = 0; lane < 4; lane++) begin
+                logic use_up;
+                use_up = !lost && held[lane][0] && wanted[lane][0];
+                held_run[lane] <= run_next[lane];
+                status[lane]   <= held_status[lane][1] | (use_up ? held_status[lane][0] : 3'd0);
+            end
+
+    assign own_run = run_start ? run_next : held_run;
+
+    for (genvar beam = 0; beam < SEEN; beam++) begin : runs
+        if (beam == 4) begin : edge_beam
+            assign run[beam] = edge_run_in;
+        end else begin : own_beam
+            assign run[beam] = held_run[beam];
+        end
+    end
+
+    assign edge_run_out = held_run[0];
+
+    always_ff @(posedge clk)
+        if (reset)
+            armed <= 1'b0;
+        else if (run_start)
+            armed <= 1'b1;
+        else if (copy_start)
+            armed <= 1'b0;
+
+    // engines, beams 0 and 1 in the first, 2 and 3 in the second
+    logic [1:0]     engine_done;
+    logic [1:0]     pair_write;
+    logic [1:0]     pair_beam;
+    logic [2:0]     pair_index [2];
+    pair_slot_t     pair_data [2];
+    logic [3:0]     engine_swapped [4];
+    logic [4:0]     engine_lone [4];
+    logic           history_start;
+    logic [1:0]     engine_history_beam;
+    history_write_t engine_history [2];
+
+    for (genvar engine = 0; engine < 2; engine++) begin : engines
+        logic [3:0] up_count [2], down_count [2];
+        logic [3:0] swapped [2];
+        logic [4:0] lone [2];
+
+        assign up_count   = '{own_run[2 * engine].up_count, own_run[2 * engine + 1].up_count};
+        assign down_count = '{own_run[2 * engine].down_count, own_run[2 * engine + 1].down_count};
+        assign engine_swapped[2 * engine]     = swapped[0];
+        assign engine_swapped[2 * engine + 1] = swapped[1];
+        assign engine_lone[2 * engine]        = lone[0];
+        assign engine_lone[2 * engine + 1]    = lone[1];
+
+        pair_engine #(.BEAMS(2)) unit (
+            .clk              (clk),
+            .reset            (reset),
+            .settings         (settings),
+            .expected         (expected[2 * engine +: 2]),
+            .list_write       (store_write && store_lane[1] == engine[0]),
+            .list_beam        (store_lane[0]),
+            .list_direction   (store_direction),
+            .list_page        (store_page),
+            .list_index       (store_index),
+            .list_peak        (store_peak),
+            .start            (run_start),
+            .up_page          ({own_run[2 * engine + 1].up_page, own_run[2 * engine].up_page}),
+            .down_page        ({own_run[2 * engine + 1].down_page, own_run[2 * engine].down_page}),
+            .up_count         (up_count),
+            .down_count       (down_count),
+            .up_low_present   ({own_run[2 * engine + 1].up_low_present, own_run[2 * engine].up_low_present}),
+            .down_low_present ({own_run[2 * engine + 1].down_low_present, own_run[2 * engine].down_low_present}),
+            .done             (engine_done[engine]),
+            .pair_write       (pair_write[engine]),
+            .pair_beam        (pair_beam[engine]),
+            .pair_index       (pair_index[engine]),
+            .pair_data        (pair_data[engine]),
+            .swapped          (swapped),
+            .lone             (lone),
+            .history_clear    ((history_clear && engine_done[engine]) || history_start),
+            .history_beam     (engine_history_beam[engine]),
+            .history_write    (engine_history[engine])
+        );
+    end
+
+    function automatic pair_probe_t probe_of(pair_slot_t pair);
+        return '{valid: pair.valid, up_position: pair.up_position, down_position: pair.down_position,
+                 strength: 11'(pair.up_magnitude) + 11'(pair.down_magnitude)};
+    endfunction
+
+    // pairs of every beam in LUT RAM, all read at one address
+    typedef struct packed {
+        pair_slot_t slot;
+        logic [10:0] strength;
+    } stored_pair_t;
+
+    stored_pair_t pair_read [4];
+    pair_probe_t  probe_read [4];
+
+    // every pass reads the stores at its step, counted from its start pulse; each store has its
+    // own copy of the count to keep the fan-out of the read address short
+    logic copy_end;
+    logic fold_start;
+    logic phase_start;
+
+    assign phase_start = copy_start || fold_start || output_start || history_start;
+
+    for (genvar beam = 0; beam < 4; beam++) begin : pair_stores
+        stored_pair_t memory [8];
+        (* keep *) logic [2:0] address;
+
+        always_ff @(posedge clk)
+            address <= phase_start ? 3'd0 : address + 3'd1;
+
+        always_ff @(posedge clk)
+            if (pair_write[beam / 2] && pair_beam[beam / 2] == beam[0])
+                memory[pair_index[beam / 2]] <= '{slot: pair_data[beam / 2],
+                                                  strength: probe_of(pair_data[beam / 2]).strength};
+
+        assign pair_read[beam]  = memory[address];
+        assign probe_read[beam] = '{valid: pair_read[beam].slot.valid, up_position: pair_read[beam].slot.up_position,
+                                    down_position: pair_read[beam].slot.down_position,
+                                    strength: pair_read[beam].strength};
+    end
+
+    always_ff @(posedge clk)
+        edge_pair_out <= '{write: !reset && pair_write[0] && !pair_beam[0], index: pair_index[0],
+                           pair: probe_of(pair_data[0])};
+
+    pair_probe_t edge_memory [8];
+    pair_probe_t edge_read;
+
+    always_ff @(posedge clk)
+        if (edge_pair_in.write)
+            edge_memory[edge_pair_in.index] <= edge_pair_in.pair;
+
+    (* keep *) logic [2:0] edge_address;
+
+    always_ff @(posedge clk)
+        edge_address <= phase_start ? 3'd0 : edge_address + 3'd1;
+
+    assign edge_read = edge_memory[edge_address];
+
+    // claim copy of the lists: main-band peaks of each beam and direction by page, low-band peaks
+    // of even and odd beams apart, because a boundary reads one of each
+    logic [1:0] explain_done;
+    logic [8:0] explained [2][SEEN];
+
+    for (genvar direction = 0; direction < 2; direction++) begin : explains
+        logic [3:0]      count [SEEN];
+        logic [SEEN-1:0] low_present;
+        logic [SEEN-1:0] page;
+        logic [2:0]      boundary;
+        logic [3:0]      left_index, right_index;
+        candidate_t      left, right;
+        candidate_t      main_read [SEEN];
+        candidate_t      even_low, odd_low;
+        logic [2:0]      even_beam, odd_beam;
+        logic [2:0]      read_boundary;
+        logic [3:0]      read_left, read_right;
+        candidate_t      low_even [4];
+        candidate_t      low_odd [4];
+        candidate_t      edge_low [2];
+
+        for (genvar beam = 0; beam < SEEN; beam++) begin : lists
+            candidate_t memory [16];
+            logic       write;
+            logic [3:0] address;
+            candidate_t peak;
+
+            if (beam == 4) begin : edge_beam
+                assign write   = edge_list_in.write && edge_list_in.direction == direction[0] && !edge_list_in.index[3];
+                assign address = {edge_list_in.page, edge_list_in.index[2:0]};
+                assign peak    = '{position: edge_list_in.position, magnitude: edge_list_in.magnitude};
+            end else begin : own_beam
+                assign write   = store_write && store_lane == 2'(beam) && store_direction == direction[0]
+                                 && !store_index[3];
+                assign address = {store_page, store_index[2:0]};
+                assign peak    = '{position: store_peak.position, magnitude: store_peak.magnitude};
+            end
+
+            always_ff @(posedge clk)
+                if (write)
+                    memory[address] <= peak;
+
+            logic [3:0] read_address;
+
+            always_ff @(posedge clk)
+                read_address <= {page[beam], 3'(beam) == boundary ? left_index[2:0] : right_index[2:0]};
+
+            assign count[beam]       = direction ? run[beam].down_count : run[beam].up_count;
+            assign low_present[beam] = direction ? run[beam].down_low_present : run[beam].up_low_present;
+            assign page[beam]        = direction ? run[beam].down_page : run[beam].up_page;
+            assign main_read[beam]   = memory[read_address];
+        end
+
+        always_ff @(posedge clk)
+            if (store_write && store_direction == direction[0] && store_index[3] && store_lane[0])
+                low_odd[{store_lane[1], store_page}] <= '{position: store_peak.position,
+                                                          magnitude: store_peak.magnitude};
+
+        always_ff @(posedge clk)
+            if (store_write && store_direction == direction[0] && store_index[3] && !store_lane[0])
+                low_even[{store_lane[1], store_page}] <= '{position: store_peak.position,
+                                                           magnitude: store_peak.magnitude};
+
+        always_ff @(posedge clk)
+            if (edge_list_in.write && edge_list_in.direction == direction[0] && edge_list_in.index[3])
+                edge_low[edge_list_in.page] <= '{position: edge_list_in.position,
+                                                 magnitude: edge_list_in.magnitude};
+
+        always_ff @(posedge clk) begin
+            read_boundary <= boundary;
+            read_left     <= left_index;
+            read_right    <= right_index;
+        end
+
+        // a boundary joins an even and an odd beam
+        assign even_beam = read_boundary[0] ? read_boundary + 3'd1 : read_boundary;
+        assign odd_beam  = read_boundary[0] ? read_boundary : read_boundary + 3'd1;
+        assign odd_low   = low_odd[{odd_beam[1], page[odd_beam[1:0]]}];
+
+        if (SEEN == 5) begin : with_edge
+            assign even_low = even_beam == 3'd4 ? edge_low[page[4]]
+                                                : low_even[{even_beam[1], page[even_beam]}];
+        end else begin : without_edge
+            assign even_low = low_even[{even_beam[1], page[even_beam[1:0]]}];
+        end
+
+        assign left  = read_left[3] ? (read_boundary[0] ? odd_low : even_low) : main_read[read_boundary];
+        assign right = read_right[3] ? (read_boundary[0] ? even_low : odd_low)
+                                     : main_read[read_boundary == 3'(BOUNDARIES) ? BOUNDARIES : read_boundary + 3'd1];
+
+        pair_explain #(.BOUNDARIES(BOUNDARIES)) unit (
+            .clk         (clk),
+            .reset       (reset),
+            .settings    (settings),
+            .start       (run_start),
+            .count       (count),
+            .low_present (low_present),
+            .boundary    (boundary),
+            .left_index  (left_index),
+            .right_index (right_index),
+            .left        (left),
+            .right       (right),
+            .done        (explain_done[direction]),
+            .explained   (explained[direction])
+        );
+    end
+
+    logic [8:0] up_explained [4];
+    logic [8:0] down_explained [4];
+
+    for (genvar beam = 0; beam < 4; beam++) begin : explained_routes
+        if (SIDE == 1 && beam == 0) begin : edge_beam
+            assign up_explained[beam]   = explained[0][beam] | edge_explained_in[8:0];
+            assign down_explained[beam] = explained[1][beam] | edge_explained_in[17:9];
+        end else begin : own_beam
+            assign up_explained[beam]   = explained[0][beam];
+            assign down_explained[beam] = explained[1][beam];
+        end
+    end
+
+    if (SEEN == 5) begin : edge_explained
+        assign edge_explained_out = {explained[1][4], explained[0][4]};
+    end else begin : no_edge_explained
+        assign edge_explained_out = '0;
+    end
+
+    assign lanes_done = armed && !run_start && &engine_done && &explain_done;
+
+    // copy and fold passes: every late beam's pairs sit in one bank and meet the pairs of the
+    // early beams on both sides, read one a step (bank 0: beams 0 and 2, bank 1: beams 2 and 4)
+    logic       pass_running;
+    logic       pass_kind;
+    logic [3:0] pass_step;
+    logic       pass_end;
+
+    // the fold pass follows the claims at once; both arbiters keep in step because they start
+    // the copy pass together and take the same number of cycles
+    assign fold_start = copy_end;
+
+    always_ff @(posedge clk)
+        if (reset)
+            pass_running <= 1'b0;
+        else if (copy_start || fold_start) begin
+            pass_running <= 1'b1;
+            pass_kind    <= fold_start;
+            pass_step    <= '0;
+        end else if (pass_running) begin
+            pass_step <= pass_step + 1'b1;
+            if (pass_step == 4'd15)
+                pass_running <= 1'b0;
+        end
+
+    logic [7:0] pair_valid_bits [4];
+    logic [7:0] pair_explained [4];
+    logic [7:0] copy_marks [4];
+    logic [7:0] claimed [4];
+    logic [7:0] kept [4];
+
+    logic       mark_live [2];
+    logic [3:0] mark_step [2];
+    logic       mark_copy [2];
+    logic       result_live [2];
+    logic [3:0] result_step [2];
+    logic [11:0] result_direct [2], result_folded [2];
+    logic [7:0]  slot_valid [2], slot_copy [2];
+    logic [12:0] slot_direct [2][8], slot_folded [2][8];
+
+    for (genvar bank = 0; bank < 2; bank++) begin : banks
+        pair_probe_t probe;
+        logic        eligible;
+        logic [2:0]  index;
+
+        assign index = pass_step[2:0];
+
+        always_comb begin
+            if (!pass_step[3]) begin
+                probe    = probe_read[2 * bank];
+                eligible = pass_kind ? kept[2 * bank][index] : probe.valid;
+            end else if (bank == 0) begin
+                probe    = probe_read[2];
+                eligible = pass_kind ? kept[2][index] : probe.valid;
+            end else begin
+                probe    = edge_read;
+                eligible = SEEN == 5 && probe.valid && !(pass_kind && edge_claimed_in[index]);
+            end
+        end
+
+        pair_boundary unit (
+            .clk            (clk),
+            .reset          (reset),
+            .settings       (settings),
+            .load           (pair_write[bank] && pair_beam[bank]),
+            .load_index     (pair_index[bank]),
+            .load_pair      (probe_of(pair_data[bank])),
+            .start          (copy_start || fold_start),
+            .pass           (fold_start),
+            .probe_live     (pass_running),
+            .probe_step     (pass_step),
+            .probe          (probe),
+            .probe_eligible (eligible),
+            .slot_kept      (kept[2 * bank + 1]),
+            .mark_live      (mark_live[bank]),
+            .mark_step      (mark_step[bank]),
+            .mark_copy      (mark_copy[bank]),
+            .result_live    (result_live[bank]),
+            .result_step    (result_step[bank]),
+            .result_direct  (result_direct[bank]),
+            .result_folded  (result_folded[bank]),
+            .slot_valid     (slot_valid[bank]),
+            .slot_copy      (slot_copy[bank]),
+            .slot_direct    (slot_direct[bank]),
+            .slot_folded    (slot_folded[bank])
+        );
+    end
+
+    // presence and the peak test of every pair, read in the first half of the copy pass
+    always_ff @(posedge clk)
+        if (pass_running && !pass_kind && !pass_step[3])
+            for (int beam = 0; beam < 4; beam++) begin
+                pair_valid_bits[beam][pass_step[2:0]] <= pair_read[beam].slot.valid;
+                pair_explained[beam][pass_step[2:0]]  <= up_explained[beam][pair_read[beam].slot.up_peak]
+                                                         && down_explained[beam][pair_read[beam].slot.down_peak];
+            end
+
+    // copy marks of the early beams from the probe results
+    logic [7:0] early_copy [2];
+    logic [7:0] edge_copy;
+
+    always_ff @(posedge clk)
+        if (copy_start) begin
+            early_copy[0] <= '0;
+            early_copy[1] <= '0;
+            edge_copy     <= '0;
+        end else begin
+            if (mark_live[0] && mark_copy[0]) begin
+                if (!mark_step[0][3])
+                    early_copy[0][mark_step[0][2:0]] <= 1'b1;
+                else
+                    early_copy[1][mark_step[0][2:0]] <= 1'b1;
+            end
+            if (mark_live[1] && mark_copy[1]) begin
+                if (!mark_step[1][3])
+                    early_copy[1][mark_step[1][2:0]] <= 1'b1;
+                else
+                    edge_copy[mark_step[1][2:0]] <= 1'b1;
+            end
+        end
+
+    assign edge_copy_out = SEEN == 5 ? edge_copy : 8'd0;
+
+    assign copy_marks[0] = early_copy[0] | (SIDE == 1 ? edge_copy_in : 8'd0);
+    assign copy_marks[1] = slot_copy[0];
+    assign copy_marks[2] = early_copy[1];
+    assign copy_marks[3] = slot_copy[1];
+
+    // claims, decided in the cycle after the last copy mark, when the marks of both sides are in
+    assign pass_end = result_live[0] && result_step[0] == 4'd15;
+
+    always_ff @(posedge clk)
+        copy_end <= !reset && mark_live[0] && mark_step[0] == 4'd15;
+
+    always_ff @(posedge clk)
         if (reset || copy_start)
-            fold_pass <= 1'b0;
-        else if (fold_start)
-            fold_pass <= 1'b1;
+            for (int beam = 0; beam < 4; beam++) begin
+                claimed[beam] <= '0;
+                kept[beam]    <= '0;
+            end
+        else if (copy_end)
+            for (int beam = 0; beam < 4; beam++)
+                for (int k = 0; k < 8; k++) begin
+                    logic claim;
+                    claim = claims_enabled(settings) && pair_valid_bits[beam][k]
+                            && (copy_marks[beam][k] || pair_explained[beam][k]);
+                    claimed[beam][k] <= claim;
+                    kept[beam][k]    <= pair_valid_bits[beam][k] && !claim;
+                end
 
-    assign copy_done = &boundary_done && !fold_pass;
-    assign fold_done = &boundary_done && fold_pass;
+    assign edge_claimed_out = SIDE == 1 ? claimed[0] : 8'd0;
 
-    // output: every lane writes its kept pairs in order, one pair a cycle, with the fold test decided on the way
+    // fold sums of the early beams: the lower bank's result is written, the upper one added
+    typedef struct packed {
+        logic [12:0] direct;
+        logic [12:0] folded;
+    } sums_t;
+
+    logic       sum_write [2];
+    logic       sum_add [2];
+    logic [2:0] sum_index [2];
+    logic [11:0] sum_direct [2], sum_folded [2];
+    logic [2:0] output_step;
     logic       writing;
-    logic [3:0] write_step;
-    logic [2:0] write_index [4];
+
+    always_comb begin
+        sum_write[0]  = result_live[0] && !result_step[0][3];
+        sum_add[0]    = 1'b0;
+        sum_index[0]  = result_step[0][2:0];
+        sum_direct[0] = result_direct[0];
+        sum_folded[0] = result_folded[0];
+        if (SIDE == 1 && edge_fold_in.write) begin
+            sum_write[0]  = 1'b1;
+            sum_add[0]    = 1'b1;
+            sum_index[0]  = edge_fold_in.index;
+            sum_direct[0] = edge_fold_in.direct;
+            sum_folded[0] = edge_fold_in.folded;
+        end
+        sum_write[1]  = (result_live[1] && !result_step[1][3]) || (result_live[0] && result_step[0][3]);
+        sum_add[1]    = result_live[0] && result_step[0][3];
+        sum_index[1]  = sum_add[1] ? result_step[0][2:0] : result_step[1][2:0];
+        sum_direct[1] = sum_add[1] ? result_direct[0] : result_direct[1];
+        sum_folded[1] = sum_add[1] ? result_folded[0] : result_folded[1];
+    end
+
+    sums_t sum_read [2];
+
+    for (genvar early = 0; early < 2; early++) begin : sums
+        sums_t      memory [8];
+        logic [2:0] address;
+        assign address         = writing || !pass_kind ? output_step : sum_index[early];
+        assign sum_read[early] = memory[address];
+
+        always_ff @(posedge clk)
+            if (sum_write[early])
+                memory[sum_index[early]]
+                    <= '{direct: (sum_add[early] ? sum_read[early].direct : 13'd0) + 13'(sum_direct[early]),
+                         folded: (sum_add[early] ? sum_read[early].folded : 13'd0) + 13'(sum_folded[early])};
+    end
+
+    always_ff @(posedge clk)
+        edge_fold_out <= '{write: !reset && SEEN == 5 && result_live[1] && result_step[1][3],
+                           index: result_step[1][2:0], direct: result_direct[1], folded: result_folded[1]};
+
+    // the right arbiter adds the left one's fold sums of beam 4 a cycle after the last result,
+    // long before the output pass reads them
+    always_ff @(posedge clk)
+        if (reset) begin
+            copy_done <= 1'b0;
+            fold_done <= 1'b0;
+        end else begin
+            if (copy_start)
+                copy_done <= 1'b0;
+            else if (mark_live[0] && mark_step[0] == 4'd15)
+                copy_done <= 1'b1;
+            if (copy_start)
+                fold_done <= 1'b0;
+            else if (pass_end)
+                fold_done <= 1'b1;
+        end
+
+    // output: every beam writes its kept pairs in order, one pair a cycle, with the fold test decided on the way
+    logic       read_live;
+    logic [2:0] read_step;
+    logic       late;
+    logic [2:0] late_step;
     logic [3:0] record_count [4];
-    logic [63:0] record_buffer [4][8];
+    logic [2:0] write_index [4];
     logic [1:0] final_reading [4][8];
-    logic [7:0] final_ambiguous [4];
     logic [7:0] final_firm [4];
-    logic [7:0] beam_decided [4];
-    logic [3:0] lane_decide;
     logic [3:0] late_keep;
+    logic [3:0] late_decide;
     pair_slot_t late_pair [4];
+
+    typedef struct packed {
+        logic [1:0]  reading;
+        logic        ambiguous;
+        logic        near_fold;
+        logic        shared;
+        logic [14:0] up_position;
+        logic [14:0] down_position;
+        logic [9:0]  up_magnitude;
+        logic [9:0]  down_magnitude;
+    } record_t;
+
+    record_t record_word [4];
+    logic [3:0] read_index;
 
     always_ff @(posedge clk)
         if (reset)
             writing <= 1'b0;
         else if (output_start) begin
-            writing    <= 1'b1;
-            write_step <= '0;
+            writing     <= 1'b1;
+            output_step <= '0;
         end else if (writing) begin
-            write_step <= write_step + 1'b1;
-            if (write_step == 4'd7)
+            output_step <= output_step + 1'b1;
+            if (output_step == 3'd7)
                 writing <= 1'b0;
         end
 
-    logic       history_start;
-    logic       late;
-    logic [2:0] late_step;
+    always_ff @(posedge clk) begin
+        read_live <= !reset && !output_start && writing;
+        read_step <= output_step;
+        late      <= !reset && !output_start && read_live;
+        late_step <= read_step;
+    end
 
     assign history_start = late && late_step == 3'd7;
 
@@ -420,79 +752,70 @@ module pair_arbiter
         else if (history_start)
             output_done <= 1'b1;
 
-    // one selector per lane serves the output scan and then the history scan
-    logic       history_running;
-    logic [4:0] history_step;
-    logic [2:0] scan_index;
-    pair_slot_t scan_pair [4];
-    logic [3:0] scan_kept;
-
-    assign scan_index = writing ? write_step[2:0] : history_step[2:0];
-
-    for (genvar lane = 0; lane < 4; lane++) begin : selectors
-        assign scan_pair[lane] = lane_pairs[lane][scan_index];
-        assign scan_kept[lane] = kept[lane][scan_index];
-    end
-
-    // the fold sums of pair k are registered in step k, and pair k is decided and written in step k + 1
-    always_ff @(posedge clk) begin
-        late      <= !reset && !output_start && writing;
-        late_step <= write_step[2:0];
-    end
-
-    for (genvar lane = 0; lane < 4; lane++) begin : outputs
-        localparam int LEFT_BOUNDARY = SIDE == 0 ? lane - 1 : lane;
-        localparam int RIGHT_BOUNDARY = SIDE == 0 ? lane : lane + 1;
-
-        logic       has_left, has_right;
+    for (genvar beam = 0; beam < 4; beam++) begin : outputs
+        record_t     memory [8];
+        logic [12:0] direct_read, folded_read;
         logic [12:0] direct, folded;
-        pair_slot_t pair;
-        logic       keep;
-        logic [1:0] choice;
-        logic       decide;
+        logic [14:0] direct_total, folded_total;
+        pair_slot_t  pair;
+        logic        keep;
+        logic [1:0]  choice;
+        logic        decide;
 
-        assign has_left  = LEFT_BOUNDARY >= 0 && right_found[LEFT_BOUNDARY < 0 ? 0 : LEFT_BOUNDARY][write_step[2:0]];
-        assign has_right = RIGHT_BOUNDARY <= 3 && left_found[RIGHT_BOUNDARY > 3 ? 3 : RIGHT_BOUNDARY][write_step[2:0]];
-
-        always_ff @(posedge clk) begin
-            direct <= (has_left ? 13'(right_direct[LEFT_BOUNDARY < 0 ? 0 : LEFT_BOUNDARY][write_step[2:0]]) : 13'd0)
-                      + (has_right ? 13'(left_direct[RIGHT_BOUNDARY > 3 ? 3 : RIGHT_BOUNDARY][write_step[2:0]]) : 13'd0);
-            folded <= (has_left ? 13'(right_folded[LEFT_BOUNDARY < 0 ? 0 : LEFT_BOUNDARY][write_step[2:0]]) : 13'd0)
-                      + (has_right ? 13'(left_folded[RIGHT_BOUNDARY > 3 ? 3 : RIGHT_BOUNDARY][write_step[2:0]]) : 13'd0);
-            pair   <= scan_pair[lane];
-            keep   <= writing && scan_kept[lane];
+        if (beam % 2 == 0) begin : early_sums
+            assign direct_read = sum_read[beam / 2].direct;
+            assign folded_read = sum_read[beam / 2].folded;
+        end else begin : slot_sums
+            assign direct_read = slot_direct[beam / 2][output_step];
+            assign folded_read = slot_folded[beam / 2][output_step];
         end
 
-        assign choice = steadier(direct, folded, settings.beam_margin, settings.resolve_shift);
+        logic [12:0] direct_early, folded_early;
+        pair_slot_t  pair_early;
+        logic        keep_early;
+
+        // the steadier test of the fold sums: read, totals, then the test and the write
+        always_ff @(posedge clk) begin
+            pair_early   <= pair_read[beam].slot;
+            keep_early   <= writing && kept[beam][output_step];
+            direct_early <= direct_read;
+            folded_early <= folded_read;
+            pair         <= pair_early;
+            keep         <= keep_early;
+            direct       <= direct_early;
+            folded       <= folded_early;
+            direct_total <= 15'(direct_early) + 15'(direct_early >> settings.resolve_shift) + 15'(settings.beam_margin);
+            folded_total <= 15'(folded_early) + 15'(folded_early >> settings.resolve_shift) + 15'(settings.beam_margin);
+        end
+
+        assign choice = folded_total <= 15'(direct) ? 2'd2 : direct_total <= 15'(folded) ? 2'd1 : 2'd0;
         assign decide = resolve_enabled(settings) && pair.ambiguous && choice != 2'd0;
-        assign late_keep[lane]   = late && keep;
-        assign late_pair[lane]   = pair;
-        assign lane_decide[lane] = decide;
+        assign record_word[beam] = memory[read_index[2:0]];
+        assign late_keep[beam]   = late && keep;
+        assign late_pair[beam]   = pair;
+        assign late_decide[beam] = decide;
 
         always_ff @(posedge clk)
             if (output_start) begin
-                write_index[lane]  <= '0;
-                record_count[lane] <= '0;
+                write_index[beam]  <= '0;
+                record_count[beam] <= '0;
             end else if (late && keep) begin
                 logic [1:0] reading;
                 reading = !decide ? pair.reading
                         : choice == 2'd1 ? 2'd0 : pair.down_position > pair.up_position ? 2'd1 : 2'd2;
-                final_reading[lane][late_step]   <= reading;
-                final_ambiguous[lane][late_step] <= pair.ambiguous && !decide;
-                final_firm[lane][late_step]      <= pair.firm || decide;
-                beam_decided[lane][late_step]    <= decide;
-                record_buffer[lane][write_index[lane]] <= {FIRST_BEAM + 3'(lane), write_index[lane], reading,
-                                                           pair.ambiguous && !decide, pair.near_fold, pair.shared,
-                                                           pair.up_position, pair.down_position,
-                                                           pair.up_magnitude, pair.down_magnitude, status_held[lane]};
-                write_index[lane]  <= write_index[lane] + 1'b1;
-                record_count[lane] <= record_count[lane] + 1'b1;
+                final_reading[beam][late_step] <= reading;
+                final_firm[beam][late_step]    <= pair.firm || decide;
+                memory[write_index[beam]]
+                    <= '{reading: reading, ambiguous: pair.ambiguous && !decide, near_fold: pair.near_fold,
+                         shared: pair.shared, up_position: pair.up_position, down_position: pair.down_position,
+                         up_magnitude: pair.up_magnitude, down_magnitude: pair.down_magnitude};
+                write_index[beam]  <= write_index[beam] + 1'b1;
+                record_count[beam] <= record_count[beam] + 1'b1;
             end
     end
 
-    // record stream: lane 0 first
+    // record stream: beam 0 of the side first
     logic [2:0] read_lane;
-    logic [3:0] read_index;
 
     always_ff @(posedge clk)
         if (reset || output_start) begin
@@ -507,12 +830,14 @@ module pair_arbiter
         end
 
     assign record_valid     = output_done && read_lane != 3'd4 && read_index < record_count[read_lane[1:0]];
-    assign record_data      = record_buffer[read_lane[1:0]][read_index[2:0]];
+    assign record_data      = {FIRST_BEAM + read_lane, read_index[2:0],
+                               record_word[read_lane[1:0]], status[read_lane[1:0]]};
     assign records_finished = output_done && read_lane == 3'd4;
 
-    // history: 24 cycles, own pairs, then the left neighbour's, then the right neighbour's
-    logic [2:0] stream_index [4];
-    history_write_t own_stream [4];
+    // history: 48 steps per engine, the slots of its lower beam and then of its upper beam, each
+    // filled from the beam itself, its lower and its upper neighbour, eight pairs apiece
+    logic       history_running;
+    logic [5:0] history_step;
 
     always_ff @(posedge clk)
         if (reset || run_start) begin
@@ -523,64 +848,87 @@ module pair_arbiter
             history_step    <= '0;
         end else if (history_running) begin
             history_step <= history_step + 1'b1;
-            if (history_step == 5'd23) begin
+            if (history_step == 6'd47) begin
                 history_running <= 1'b0;
                 history_done    <= 1'b1;
             end
         end
 
-    assign clear_slots = history_clear || history_start;
+    function automatic history_entry_t entry_of(stored_pair_t stored, logic [1:0] reading, logic firm);
+        return '{up_position: stored.slot.up_position, down_position: stored.slot.down_position,
+                 reading: reading, firm: firm, age: stored.slot.age,
+                 variation_direct: stored.slot.variation_direct, variation_folded: stored.slot.variation_folded};
+    endfunction
 
-    for (genvar lane = 0; lane < 4; lane++) begin : histories
-        pair_slot_t pair;
-        logic       keep;
-        assign pair = scan_pair[lane];
-        assign keep = history_running && scan_kept[lane];
+    logic [4:0] step_within;
+    logic [1:0] group;
+    logic [2:0] history_index;
+
+    assign step_within   = history_step >= 6'd24 ? 5'(history_step - 6'd24) : history_step[4:0];
+    assign group         = step_within[4:3];
+    assign history_index = history_step[2:0];
+
+    for (genvar engine = 0; engine < 2; engine++) begin : histories
+        logic           upper;
+        logic signed [3:0] source;
+        logic           foreign;
+        logic           present;
+        logic           keep;
+        logic [2:0]     taken;
+        history_write_t write_next;
+        logic           foreign_next;
+
+        assign upper   = history_step >= 6'd24;
+        assign source  = 4'(2 * engine) + 4'(upper) + (group == 2'd1 ? -4'sd1 : group == 2'd2 ? 4'sd1 : 4'sd0);
+        assign foreign = (SIDE == 1 && source == -4'sd1) || (SIDE == 0 && source == 4'sd4);
+        assign present = source >= 0 && source <= 3;
+        assign keep    = history_running && present && kept[source[1:0]][history_index];
 
         always_ff @(posedge clk)
-            if (!history_running || history_step[2:0] == 3'd7)
-                stream_index[lane] <= '0;
+            if (!history_running || history_index == 3'd7)
+                taken <= '0;
             else if (keep)
-                stream_index[lane] <= stream_index[lane] + 1'b1;
+                taken <= taken + 1'b1;
+
+        always_ff @(posedge clk) begin
+            write_next.write <= keep;
+            write_next.slot  <= {group, taken};
+            write_next.entry <= entry_of(pair_read[source[1:0]], final_reading[source[1:0]][history_index],
+                                         final_firm[source[1:0]][history_index]);
+            foreign_next     <= history_running && foreign;
+            engine_history_beam[engine] <= upper;
+        end
 
         always_comb begin
-            own_stream[lane]       = '0;
-            own_stream[lane].write = keep;
-            own_stream[lane].slot  = {2'b00, stream_index[lane]};
-            own_stream[lane].entry = '{up_position: pair.up_position, down_position: pair.down_position,
-                                       reading: final_reading[lane][history_step[2:0]],
-                                       firm: final_firm[lane][history_step[2:0]], age: pair.age,
-                                       variation_direct: pair.variation_direct,
-                                       variation_folded: pair.variation_folded};
+            engine_history[engine] = write_next;
+            if (foreign_next) begin
+                engine_history[engine]      = edge_history_in;
+                engine_history[engine].slot = {write_next.slot[4:3], edge_history_in.slot[2:0]};
+            end
         end
     end
 
-    assign edge_history_out = own_stream[EDGE_LANE];
+    // the edge beam's entries for the other arbiter: beam 3 in steps 8 to 15, beam 4 in steps 40 to 47
+    localparam int EDGE_BEAM = SIDE == 0 ? 3 : 0;
+    localparam int EDGE_FROM = SIDE == 0 ? 8 : 40;
 
-    for (genvar lane = 0; lane < 4; lane++) begin : history_routes
-        history_write_t left_stream, right_stream;
-        if (lane == 0) begin : left_edge
-            assign left_stream = SIDE == 1 ? edge_history_in : '0;
-        end else begin : left_lane
-            assign left_stream = own_stream[lane - 1];
-        end
-        if (lane == 3) begin : right_edge
-            assign right_stream = SIDE == 0 ? edge_history_in : '0;
-        end else begin : right_lane
-            assign right_stream = own_stream[lane + 1];
-        end
+    logic [2:0] edge_taken;
+    logic       edge_keep;
 
-        always_comb begin
-            history_stream[lane] = own_stream[lane];
-            if (history_step >= 5'd16) begin
-                history_stream[lane]      = right_stream;
-                history_stream[lane].slot = {2'b10, right_stream.slot[2:0]};
-            end else if (history_step >= 5'd8) begin
-                history_stream[lane]      = left_stream;
-                history_stream[lane].slot = {2'b01, left_stream.slot[2:0]};
-            end
-            history_stream[lane].write = history_stream[lane].write && history_running;
-        end
+    assign edge_keep = history_running && history_step >= 6'(EDGE_FROM) && history_step < 6'(EDGE_FROM + 8)
+                       && kept[EDGE_BEAM][history_index];
+
+    always_ff @(posedge clk)
+        if (!history_running || history_index == 3'd7)
+            edge_taken <= '0;
+        else if (edge_keep)
+            edge_taken <= edge_taken + 1'b1;
+
+    always_ff @(posedge clk) begin
+        edge_history_out.write <= edge_keep;
+        edge_history_out.slot  <= {2'b00, edge_taken};
+        edge_history_out.entry <= entry_of(pair_read[EDGE_BEAM], final_reading[EDGE_BEAM][history_index],
+                                           final_firm[EDGE_BEAM][history_index]);
     end
 
     // counts of the pixel
@@ -589,15 +937,11 @@ module pair_arbiter
     always_comb
         for (int counter = 0; counter < 6; counter++) begin
             step_counts[counter] = '0;
-            for (int lane = 0; lane < 4; lane++) begin
-                pair_slot_t pair;
-                logic       keep, decide;
+            for (int beam = 0; beam < 4; beam++) begin
                 logic [5:0] flags;
-                pair   = late_pair[lane];
-                keep   = late_keep[lane];
-                decide = lane_decide[lane];
-                flags  = {decide, pair.track_decided, pair.shared, pair.near_fold, pair.ambiguous && !decide, 1'b1};
-                step_counts[counter] = step_counts[counter] + 3'(keep && flags[counter]);
+                flags = {late_decide[beam], late_pair[beam].track_decided, late_pair[beam].shared,
+                         late_pair[beam].near_fold, late_pair[beam].ambiguous && !late_decide[beam], 1'b1};
+                step_counts[counter] = step_counts[counter] + 3'(late_keep[beam] && flags[counter]);
             end
         end
 
@@ -606,14 +950,14 @@ module pair_arbiter
             counts <= '0;
             if (!reset) begin
                 logic [6:0] swaps, lone, claim_total;
-                swaps  = '0;
-                lone   = '0;
+                swaps       = '0;
+                lone        = '0;
                 claim_total = '0;
-                for (int lane = 0; lane < 4; lane++) begin
-                    swaps = swaps + 7'(lane_swapped[lane]);
-                    lone  = lone + 7'(lane_lone[lane]);
+                for (int beam = 0; beam < 4; beam++) begin
+                    swaps = swaps + 7'(engine_swapped[beam]);
+                    lone  = lone + 7'(engine_lone[beam]);
                     for (int k = 0; k < 8; k++)
-                        claim_total = claim_total + 7'(claimed[lane][k]);
+                        claim_total = claim_total + 7'(claimed[beam][k]);
                 end
                 counts.swapped <= swaps;
                 counts.lone    <= lone;

@@ -1,77 +1,144 @@
 module pair_explain
     import pair_pkg::*;
-(
+#(
+    parameter int BOUNDARIES = 4
+) (
     input  logic         clk,
     input  logic         reset,
     input  pair_config_t settings,
     input  logic         start,
 
-    // one chirp of two adjacent beams, the low-band peak at index 8
-    input  peak_t [8:0]  left,
-    input  logic [8:0]   left_valid,
-    input  peak_t [8:0]  right,
-    input  logic [8:0]   right_valid,
+    // one chirp of every beam of the boundaries; beam b + 1 is the right member of boundary b
+    input  logic [3:0]   count [BOUNDARIES + 1],
+    input  logic [BOUNDARIES:0] low_present,
+
+    output logic [2:0]   boundary,
+    output logic [3:0]   left_index,
+    output logic [3:0]   right_index,
+    input  candidate_t   left,
+    input  candidate_t   right,
 
     output logic         done,
-    output logic [8:0]   left_explained,
-    output logic [8:0]   right_explained
+    output logic [8:0]   explained [BOUNDARIES + 1]
 );
 
-    // one comparison a cycle, 81 in all, long before the claims need them
-    logic       running;
-    logic [3:0] left_index;
-    logic [3:0] right_index;
+    // candidate order of a list: main-band peaks, then the low-band peak
+    function automatic logic [4:0] first_of(logic [3:0] size, logic low);
+        if (size != 4'd0)
+            return 5'b1_0000;
+        return {low, 4'd8};
+    endfunction
+
+    function automatic logic [4:0] next_of(logic [3:0] index, logic [3:0] size, logic low);
+        if (index < 4'd8 && index + 4'd1 < size)
+            return {1'b1, index + 4'd1};
+        return {index < 4'd8 && low, 4'd8};
+    endfunction
+
+    typedef enum logic [1:0] {EXPLAIN_IDLE, EXPLAIN_SEEK, EXPLAIN_RUN} explain_state_t;
+
+    explain_state_t state;
+    logic [4:0]     left_first, right_first, left_next, right_next;
+    logic [3:0]     left_count, right_count;
+    logic           left_low, right_low;
+
+    always_comb begin
+        left_count  = count[boundary];
+        right_count = count[boundary == 3'(BOUNDARIES) ? BOUNDARIES : boundary + 1];
+        left_low    = low_present[boundary];
+        right_low   = low_present[boundary == 3'(BOUNDARIES) ? BOUNDARIES : boundary + 1];
+        left_first  = first_of(left_count, left_low);
+        right_first = first_of(right_count, right_low);
+        left_next   = next_of(left_index, left_count, left_low);
+        right_next  = next_of(right_index, right_count, right_low);
+    end
 
     always_ff @(posedge clk)
         if (reset)
-            running <= 1'b0;
+            state <= EXPLAIN_IDLE;
         else if (start) begin
-            running     <= 1'b1;
-            left_index  <= '0;
-            right_index <= '0;
-        end else if (running) begin
-            if (right_index == 4'd8) begin
-                right_index <= '0;
-                left_index  <= left_index + 1'b1;
-                if (left_index == 4'd8)
-                    running <= 1'b0;
-            end else
-                right_index <= right_index + 1'b1;
-        end
+            state    <= EXPLAIN_SEEK;
+            boundary <= '0;
+        end else
+            case (state)
+                EXPLAIN_SEEK:
+                    if (boundary == 3'(BOUNDARIES))
+                        state <= EXPLAIN_IDLE;
+                    else if (left_first[4] && right_first[4]) begin
+                        left_index  <= left_first[3:0];
+                        right_index <= right_first[3:0];
+                        state       <= EXPLAIN_RUN;
+                    end else
+                        boundary <= boundary + 1'b1;
+                EXPLAIN_RUN:
+                    if (right_next[4])
+                        right_index <= right_next[3:0];
+                    else if (left_next[4]) begin
+                        left_index  <= left_next[3:0];
+                        right_index <= right_first[3:0];
+                    end else begin
+                        boundary <= boundary + 1'b1;
+                        state    <= EXPLAIN_SEEK;
+                    end
+                default: ;
+            endcase
+
+    // the read addresses are registered outside, so the candidates arrive a cycle after their
+    // indices; they are registered as read, then compared
+    logic       issue_live;
+    logic [2:0] issue_boundary;
+    logic [3:0] issue_left, issue_right;
+    logic       c0_live;
+    logic [2:0] c0_boundary;
+    logic [3:0] c0_left, c0_right;
+    candidate_t c0_left_peak, c0_right_peak;
+
+    always_ff @(posedge clk) begin
+        issue_live     <= !reset && !start && state == EXPLAIN_RUN;
+        issue_boundary <= boundary;
+        issue_left     <= left_index;
+        issue_right    <= right_index;
+        c0_live        <= !reset && !start && issue_live;
+        c0_boundary    <= issue_boundary;
+        c0_left        <= issue_left;
+        c0_right       <= issue_right;
+        c0_left_peak   <= left;
+        c0_right_peak  <= right;
+    end
 
     logic               c1_live;
+    logic [2:0]         c1_boundary;
     logic [3:0]         c1_left, c1_right;
-    logic               c1_valid;
     logic signed [15:0] c1_step;
     logic signed [11:0] c1_magnitude_step;
 
     always_ff @(posedge clk) begin
-        c1_live           <= !reset && running;
-        c1_left           <= left_index;
-        c1_right          <= right_index;
-        c1_valid          <= left_valid[left_index] && right_valid[right_index];
-        c1_step           <= 16'(right[right_index].position) - 16'(left[left_index].position);
-        c1_magnitude_step <= 12'(right[right_index].magnitude) - 12'(left[left_index].magnitude);
+        c1_live           <= !reset && !start && c0_live;
+        c1_boundary       <= c0_boundary;
+        c1_left           <= c0_left;
+        c1_right          <= c0_right;
+        c1_step           <= 16'(c0_right_peak.position) - 16'(c0_left_peak.position);
+        c1_magnitude_step <= 12'(c0_right_peak.magnitude) - 12'(c0_left_peak.magnitude);
     end
 
     always_ff @(posedge clk)
         if (reset || start) begin
-            left_explained  <= '0;
-            right_explained <= '0;
+            for (int beam = 0; beam <= BOUNDARIES; beam++)
+                explained[beam] <= '0;
         end else if (c1_live) begin
             logic [15:0] distance;
             logic signed [11:0] ratio;
             distance = 16'(c1_step < 0 ? -c1_step : c1_step);
             ratio    = 12'(settings.crosstalk_ratio);
-            if (c1_valid && distance <= 16'(settings.claim_window)) begin
+            if (distance <= 16'(settings.claim_window)) begin
                 if (c1_magnitude_step >= ratio)
-                    left_explained[c1_left] <= 1'b1;
+                    explained[c1_boundary][c1_left] <= 1'b1;
                 if (-c1_magnitude_step >= ratio)
-                    right_explained[c1_right] <= 1'b1;
+                    explained[c1_boundary + 1][c1_right] <= 1'b1;
             end
         end
 
     always_ff @(posedge clk)
-        done <= !reset && !start && ((c1_live && !running) || done);
+        done <= !reset && !start && state == EXPLAIN_IDLE && !issue_live && !c0_live && !c1_live;
 
 endmodule

@@ -98,6 +98,53 @@ package pair_pkg;
         history_entry_t entry;
     } history_write_t;
 
+    // candidate fields of the claim test
+    typedef struct packed {
+        logic [14:0] position;
+        logic [9:0]  magnitude;
+    } candidate_t;
+
+    // what the boundary passes compare of a pair
+    typedef struct packed {
+        logic        valid;
+        logic [14:0] up_position;
+        logic [14:0] down_position;
+        logic [10:0] strength;
+    } pair_probe_t;
+
+    // list parameters of one beam for a run
+    typedef struct packed {
+        logic       up_page;
+        logic       down_page;
+        logic [3:0] up_count;
+        logic [3:0] down_count;
+        logic       up_low_present;
+        logic       down_low_present;
+    } list_run_t;
+
+    // streams between the arbiters for the boundary of beams 3 and 4
+    typedef struct packed {
+        logic        write;
+        logic        direction;
+        logic        page;
+        logic [3:0]  index;
+        logic [14:0] position;
+        logic [9:0]  magnitude;
+    } edge_list_t;
+
+    typedef struct packed {
+        logic        write;
+        logic [2:0]  index;
+        pair_probe_t pair;
+    } edge_pair_t;
+
+    typedef struct packed {
+        logic        write;
+        logic [2:0]  index;
+        logic [11:0] direct;
+        logic [11:0] folded;
+    } edge_fold_t;
+
     // per-pixel counts of one side
     typedef struct packed {
         logic [6:0] pairs;

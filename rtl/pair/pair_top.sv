@@ -191,57 +191,59 @@ module pair_top
     logic               ego_start;
     logic               ego_busy;
     logic [3:0]         ego_step;
-    logic [1:0]         ego_phase;
     logic signed [17:0] multiplier_a, multiplier_b;
     logic signed [35:0] product;
-    logic signed [17:0] boresight, azimuth;
+    logic signed [17:0] azimuth;
     logic signed [19:0] expected [8];
 
     always_ff @(posedge pt_clk)
         product <= multiplier_a * multiplier_b;
 
+    // a product lands two cycles after its operands, so the beams follow one a cycle once the
+    // azimuth term is known
     always_ff @(posedge pt_clk)
         if (pt_reset) begin
             ego_busy <= 1'b0;
         end else if (ego_start) begin
-            ego_busy  <= 1'b1;
-            ego_step  <= '0;
-            ego_phase <= '0;
+            ego_busy <= 1'b1;
+            ego_step <= '0;
         end else if (ego_busy) begin
-            ego_phase <= ego_phase + 1'b1;
-            case (ego_phase)
-                2'd0: begin
-                    multiplier_a <= ego_step == 4'd0 ? 18'(ego_velocity)
-                                  : ego_step == 4'd1 ? boresight : azimuth;
-                    multiplier_b <= ego_step == 4'd0 ? $signed({2'b00, ego_scale})
-                                  : ego_step == 4'd1 ? $signed({1'b0, cos_azimuth_read})
-                                  : $signed({1'b0, cos_elevation[3'(ego_step - 4'd2)]});
+            ego_step <= ego_step + 1'b1;
+            case (ego_step)
+                4'd0: begin
+                    multiplier_a <= 18'(ego_velocity);
+                    multiplier_b <= $signed({2'b00, ego_scale});
                 end
-                2'd2: begin
-                    if (ego_step == 4'd0)
-                        boresight <= 18'(product >>> 14);
-                    else if (ego_step == 4'd1)
-                        azimuth <= 18'(product >>> 16);
-                    else
-                        expected[3'(ego_step - 4'd2)] <= 20'(product >>> 16);
-                    ego_phase <= '0;
-                    ego_step  <= ego_step + 1'b1;
-                    if (ego_step == 4'd9)
-                        ego_busy <= 1'b0;
+                4'd2: begin
+                    multiplier_a <= 18'(product >>> 14);
+                    multiplier_b <= $signed({1'b0, cos_azimuth_read});
                 end
-                default: ;
+                4'd4: begin
+                    azimuth      <= 18'(product >>> 16);
+                    multiplier_a <= 18'(product >>> 16);
+                    multiplier_b <= $signed({1'b0, cos_elevation[0]});
+                end
+                default:
+                    if (ego_step > 4'd4 && ego_step < 4'd12) begin
+                        multiplier_a <= azimuth;
+                        multiplier_b <= $signed({1'b0, cos_elevation[3'(ego_step - 4'd4)]});
+                    end
             endcase
+            if (ego_step >= 4'd6)
+                expected[3'(ego_step - 4'd6)] <= 20'(product >>> 16);
+            if (ego_step == 4'd13)
+                ego_busy <= 1'b0;
         end
 
     // pixel sequence
     typedef enum logic [3:0] {
-        PIXEL_IDLE, PIXEL_EGO, PIXEL_LISTS, PIXEL_RUN, PIXEL_COPY, PIXEL_FOLD, PIXEL_WAIT_OUTPUT,
-        PIXEL_OUTPUT, PIXEL_HISTORY
+        PIXEL_IDLE, PIXEL_EGO, PIXEL_LISTS, PIXEL_CLEAR, PIXEL_RUN, PIXEL_COPY, PIXEL_FOLD,
+        PIXEL_WAIT_OUTPUT, PIXEL_OUTPUT, PIXEL_HISTORY
     } pixel_state_t;
 
     pixel_state_t pixel_state;
     logic [1:0]   lists_ready, lanes_done, copy_done, fold_done, output_done, history_done;
-    logic         run_start, copy_start, fold_start, output_start, history_clear;
+    logic         run_start, copy_start, output_start, history_clear;
     logic         merge_idle;
     logic         counting;
     logic [15:0]  cycle_count;
@@ -255,14 +257,12 @@ module pair_top
             pixel_state   <= PIXEL_IDLE;
             run_start     <= 1'b0;
             copy_start    <= 1'b0;
-            fold_start    <= 1'b0;
             output_start  <= 1'b0;
             history_clear <= 1'b0;
             clear_taken   <= 1'b0;
         end else begin
             run_start     <= 1'b0;
             copy_start    <= 1'b0;
-            fold_start    <= 1'b0;
             output_start  <= 1'b0;
             history_clear <= 1'b0;
             clear_taken   <= 1'b0;
@@ -275,26 +275,32 @@ module pair_top
                 PIXEL_EGO:
                     if (!ego_busy && !ego_start)
                         pixel_state <= PIXEL_LISTS;
+                // the engines take a history clear only between runs, so it goes a cycle ahead
                 PIXEL_LISTS:
                     if (&lists_ready) begin
-                        run_start     <= 1'b1;
                         history_clear <= control[8];
                         clear_taken   <= control[8];
-                        pixel_state   <= PIXEL_RUN;
+                        run_start     <= !control[8];
+                        pixel_state   <= control[8] ? PIXEL_CLEAR : PIXEL_RUN;
                     end
+                PIXEL_CLEAR: begin
+                    run_start   <= 1'b1;
+                    pixel_state <= PIXEL_RUN;
+                end
                 PIXEL_RUN:
                     if (&lanes_done && !run_start) begin
                         copy_start  <= 1'b1;
                         pixel_state <= PIXEL_COPY;
                     end
+                // the arbiters go on to the fold test by themselves
                 PIXEL_COPY:
-                    if (&copy_done && !copy_start) begin
-                        fold_start  <= 1'b1;
+                    if (&copy_done && !copy_start)
                         pixel_state <= PIXEL_FOLD;
-                    end
                 PIXEL_FOLD:
-                    if (&fold_done && !fold_start)
-                        pixel_state <= PIXEL_WAIT_OUTPUT;
+                    if (&fold_done) begin
+                        output_start <= merge_idle;
+                        pixel_state  <= merge_idle ? PIXEL_OUTPUT : PIXEL_WAIT_OUTPUT;
+                    end
                 PIXEL_WAIT_OUTPUT:
                     if (merge_idle) begin
                         output_start <= 1'b1;
@@ -349,56 +355,61 @@ module pair_top
         end
 
     // arbiters
-    peak_t [8:0]      up_edge [2], down_edge [2];
-    logic [8:0]       up_edge_valid [2], down_edge_valid [2];
-    pair_slot_t [7:0] pairs_edge [2];
-    logic [7:0]       claimed_edge [2];
-    history_write_t   history_edge [2];
-    logic [1:0]       record_valid, records_finished, record_read;
-    logic [63:0]      record_data [2];
+    edge_list_t     edge_list [2];
+    list_run_t      edge_run [2];
+    edge_pair_t     edge_pair [2];
+    logic [17:0]    edge_explained [2];
+    logic [7:0]     edge_copy [2];
+    logic [7:0]     edge_claimed [2];
+    edge_fold_t     edge_fold [2];
+    history_write_t edge_history [2];
+    logic [1:0]     record_valid, records_finished, record_read;
+    logic [63:0]    record_data [2];
 
     for (genvar side = 0; side < 2; side++) begin : arbiters
         pair_arbiter #(.SIDE(side)) arbiter (
-            .clk                 (pt_clk),
-            .reset               (pt_reset),
-            .settings            (settings),
-            .expected            (expected[4 * side +: 4]),
-            .candidate_data      (side == 0 ? left_data : right_data),
-            .candidate_empty     (side == 0 ? left_empty : right_empty),
-            .candidate_read      (candidate_read[side]),
-            .lists_ready         (lists_ready[side]),
-            .want_valid          (pixel_state != PIXEL_IDLE),
-            .want_pixel          (work_record[175:160]),
-            .run_start           (run_start),
-            .lost                (work_record[7 - side]),
-            .lanes_done          (lanes_done[side]),
-            .copy_start          (copy_start),
-            .copy_done           (copy_done[side]),
-            .fold_start          (fold_start),
-            .fold_done           (fold_done[side]),
-            .output_start        (output_start),
-            .output_done         (output_done[side]),
-            .history_done        (history_done[side]),
-            .history_clear       (history_clear),
-            .edge_up_out         (up_edge[side]),
-            .edge_up_valid_out   (up_edge_valid[side]),
-            .edge_down_out       (down_edge[side]),
-            .edge_down_valid_out (down_edge_valid[side]),
-            .edge_pairs_out      (pairs_edge[side]),
-            .edge_claimed_out    (claimed_edge[side]),
-            .edge_history_out    (history_edge[side]),
-            .edge_up_in          (up_edge[1 - side]),
-            .edge_up_valid_in    (up_edge_valid[1 - side]),
-            .edge_down_in        (down_edge[1 - side]),
-            .edge_down_valid_in  (down_edge_valid[1 - side]),
-            .edge_pairs_in       (pairs_edge[1 - side]),
-            .edge_claimed_in     (claimed_edge[1 - side]),
-            .edge_history_in     (history_edge[1 - side]),
-            .record_valid        (record_valid[side]),
-            .records_finished    (records_finished[side]),
-            .record_data         (record_data[side]),
-            .record_read         (record_read[side]),
-            .counts              (side_counts[side])
+            .clk                (pt_clk),
+            .reset              (pt_reset),
+            .settings           (settings),
+            .expected           (expected[4 * side +: 4]),
+            .candidate_data     (side == 0 ? left_data : right_data),
+            .candidate_empty    (side == 0 ? left_empty : right_empty),
+            .candidate_read     (candidate_read[side]),
+            .lists_ready        (lists_ready[side]),
+            .want_valid         (pixel_state != PIXEL_IDLE),
+            .want_pixel         (work_record[175:160]),
+            .want_load          (ego_start),
+            .run_start          (run_start),
+            .lost               (work_record[7 - side]),
+            .lanes_done         (lanes_done[side]),
+            .copy_start         (copy_start),
+            .copy_done          (copy_done[side]),
+            .fold_done          (fold_done[side]),
+            .output_start       (output_start),
+            .output_done        (output_done[side]),
+            .history_done       (history_done[side]),
+            .history_clear      (history_clear),
+            .edge_list_out      (edge_list[side]),
+            .edge_list_in       (edge_list[1 - side]),
+            .edge_run_out       (edge_run[side]),
+            .edge_run_in        (edge_run[1 - side]),
+            .edge_pair_out      (edge_pair[side]),
+            .edge_pair_in       (edge_pair[1 - side]),
+            .edge_explained_out (edge_explained[side]),
+            .edge_explained_in  (edge_explained[1 - side]),
+            .edge_copy_out      (edge_copy[side]),
+            .edge_copy_in       (edge_copy[1 - side]),
+            .edge_claimed_out   (edge_claimed[side]),
+            .edge_claimed_in    (edge_claimed[1 - side]),
+            .edge_fold_out      (edge_fold[side]),
+            .edge_fold_in       (edge_fold[1 - side]),
+            .edge_history_out   (edge_history[side]),
+            .edge_history_in    (edge_history[1 - side]),
+            .record_valid       (record_valid[side]),
+            .records_finished   (records_finished[side]),
+            .record_data        (record_data[side]),
+            .record_read        (record_read[side]),
+            .counts             (side_counts[side])
         );
     end
 
