@@ -1,9 +1,9 @@
 # Top place and route, run 3
 
-The third whole-design place and route. The netlist is the one that `make synth` wrote in a clean export of commit 46e4dcf, in which the FFT engines keep their multiplier registers inside the MULT18X18D (50,641 flip-flops against 60,169 in run 2). The floorplan and flow files are those of the commit that adds this record. The netlist is built with `WITH_PAIRING=0`, so the pairing arbiters, the candidate merge and the pixel record FIFO are not in it and its figures sign nothing off.
+The third whole-design place and route. The netlist is the one that `make synth` wrote in a clean export of commit 46e4dcf, in which the FFT engines keep their multiplier registers inside the MULT18X18D (50,641 flip-flops against 60,169 in run 2). The four seeds ran with the floorplan and flow of commit a4ed7ee. Seed 1 was then run again with the floorplan that now stands, which also holds the CFARs (see its own section). The netlist is built with `WITH_PAIRING=0`, so the pairing arbiters, the candidate merge and the pixel record FIFO are not in it and its figures sign nothing off.
 
 ```
-git archive 46e4dcf | tar -x -C build/toppnr/run/tree     # then this commit's syn/top and mk/top.mk
+git archive 46e4dcf | tar -x -C build/toppnr/run/tree     # with syn/top and mk/top.mk of a4ed7ee
 make BUILD=build/toppnr pnr                              # seeds 1 to 4 side by side, --placer static, router1
 ```
 
@@ -96,6 +96,51 @@ The CFAR endpoints are the largest group. Each CFAR's two block RAMs are held on
 
 The adc_r_clk failures start in the register channel of block 5, which runs on adc_r_clk but was placed near control at column 36, 76 columns from the side it serves, with 4.19 ns on one net. The endpoints are the clock enables of the strobe filter, behind five LUT levels.
 
+## Seed 1 with the CFARs and the ADC-clock registers held
+
+The floorplan was changed after the four seeds had routed, and seed 1 was placed and routed again on the same netlist. Three things changed:
+
+- Each CFAR's logic and its two block RAMs are held in its engine's column band on the far side of its DSP row (rows 59 to 93 for the upper band, rows 2 to 33 for the lower one), so its RAMs now sit on EBR row 82 or 22 beside its logic.
+- Every register on adc_l_clk or adc_r_clk goes into its capture region, which takes in the register channel of block 4 or 5.
+- Only registers, carry cells and distributed RAM are held by name. Plain LUTs follow their registers, so that a LUT named after a framing net is no longer held at the die edge.
+
+| Clock | Constraint | Run 3, seed 1 | Held CFARs, seed 1 |
+|---|---|---|---|
+| dp_clk | 120 MHz | 78.06 MHz | 87.79 MHz |
+| pt_clk | 90 MHz | 117.94 MHz | 131.23 MHz |
+| mac_clk | 125 MHz | 137.91 MHz | 150.99 MHz |
+| adc_l_clk | 120 MHz | 159.80 MHz | 171.53 MHz |
+| adc_r_clk | 120 MHz | 116.25 MHz, fails | 159.90 MHz |
+| ctl_clk | 50 MHz | 93.52 MHz | 89.55 MHz |
+| dp_clk endpoints over the period | | 213 | 243 (CFAR 111, capture 63, control 47, engines 22) |
+| worst ctl_clk > adc_r_clk path | | 6.67 ns | 6.70 ns |
+| worst ctl_clk > pt_clk path | | 5.53 ns | 8.53 ns |
+| routing time | | 1,479 s | 1,039 s |
+
+Both legalisations of the static placer passed, and the CFARs now form strips along the top and bottom edges under their bands. Every clock gained except ctl_clk, and adc_r_clk meets its constraint again. The worst dp_clk path is now shared CFAR logic:
+
+```
+Info:   clk-to-q  0.40  Source guard_cells_TRELLIS_FF_Q_1 (34,52)
+Info:    routing  3.64  Net guard_cells[0] (34,52) -> (91,71)
+Info:    routing  5.63  Net beams[5].detector.left_first_TRELLIS_FF_Q_2_DI[2] (91,85) -> (32,18)
+Info:                   Sink beams[2].detector.left_first_TRELLIS_FF_Q_2.M
+```
+
+The eight CFARs derive their window bounds from the same setting registers of block 1 with the same logic, so Yosys merged that logic into one copy, which sits in beam 5's region and drives all eight CFARs. The capture endpoints rose from 16 to 63 (worst 9.88 ns), because the framing LUTs are no longer held beside their registers.
+
+Seeds 2 to 4 were not run with this floorplan, so whether their legalisation ends is not known.
+
+## Changes outside the floorplan
+
+The remaining failures need RTL changes in units that this flow does not own:
+
+| Path | Change |
+|---|---|
+| CFAR window bounds from the block 1 settings (11.39 ns) | each CFAR registers its own copy of `ref_cells`, `guard_cells` and the search limits at its input, kept apart (for example by a `keep` attribute, checked in the netlist) so that Yosys does not merge the eight copies, and derives its bounds from the copy; a setting then takes effect one dp_clk cycle later |
+| block 1 read data (12.36 to 12.81 ns in run 3, 10.26 ns with held CFARs) | the sequencer reads `left_counts` and `right_counts` from a registered copy taken every dp_clk cycle beside the sequencer, instead of from the counters in the two framings at opposite edges |
+| FCO error limit (6.05 to 6.70 ns to adc_r_clk) | `ctl_top` drives `left_fco_error_limit` and `right_fco_error_limit` from one register; one register per side, kept apart in the same way, lets each sit beside its side |
+| block 2 channel address (5.53 to 8.53 ns to pt_clk) | the address and write data of each channel pass six LUT levels of the shared bus master before the pt_clk register; a ctl_clk register per channel on `hs_address` and `hs_wdata`, loaded before `hs_req` rises, makes the crossing register to register |
+
 ## Utilisation
 
 | Resource | Run 2 | Run 3 | Device | Run 3 share |
@@ -168,6 +213,7 @@ Drawn by `make pnr` from the placement of seed 1 (`placement_dump.py`, `placemen
 | adc_r_clk, seed 1 | 166.72 MHz | 160.21 MHz | 116.25 MHz |
 | Routing time, seed 1 | 2,050 s | 1,054 s | 1,479 s |
 | Hold | not reported | not reported | analysed by nextpnr, no violation |
+| dp_clk, seed 1, held CFARs | | | 87.79 MHz |
 
 Holding the captures beside their banks removed the framing path and gained 9 % on dp_clk, but it moved the capture away from control and the sequencer. The block 5 channel and the strobe filter now cost adc_r_clk 44 MHz on seed 1, and three crossing paths to and from the right side exceed 6 ns.
 
@@ -175,5 +221,6 @@ Holding the captures beside their banks removed the framing path and gained 9 % 
 
 - dp_clk fails on every seed, adc_r_clk on seeds 1 and 2 and mac_clk on seed 4, and every seed fails the crossing check, so `make pnr` fails and no bitstream exists.
 - The paths behind the worst ctl_clk to adc_r_clk and ctl_clk to pt_clk paths are not checked.
+- The floorplan with held CFARs was run on seed 1 only.
 - The pairing arbiters are not in the netlist.
 - The phase of mac_txc against TXD and TX_CTL at the pins, and the calibration store on EBR row 22, as in run 2.
