@@ -51,7 +51,7 @@ Seed 2 legalised with the new bands alone, so the full bands of run 2 are the li
 | adc_l_clk | 120 MHz | 159.80 | 152.84 | 160.23 | 159.13 |
 | adc_r_clk | 120 MHz | 116.25, fails | 118.54, fails | 124.07 | 123.99 |
 | ctl_clk | 50 MHz | 93.52 | 94.75 | 94.08 | 94.30 |
-| hold violations | none | 0 | 0 | 0 | 0 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
 | routing time | | 1,479 s | 2,510 s | 3,779 s | 4,946 s |
 
 Frequencies are in MHz. Router1 spent most of its time on seeds 3 and 4 near 30,000 remaining arcs, ripping up about half of every batch again, for 40 to 55 minutes before it converged.
@@ -136,10 +136,10 @@ The remaining failures need RTL changes in units that this flow does not own:
 
 | Path | Change |
 |---|---|
-| CFAR window bounds from the block 1 settings (11.39 ns) | each CFAR registers its own copy of `ref_cells`, `guard_cells` and the search limits at its input, kept apart (for example by a `keep` attribute, checked in the netlist) so that Yosys does not merge the eight copies, and derives its bounds from the copy; a setting then takes effect one dp_clk cycle later |
+| CFAR window bounds from the block 1 settings (11.39 ns) | each CFAR registers its own copy of `ref_cells`, `guard_cells` and the search limits at its input, kept apart (for example by a `keep` attribute, checked in the netlist) so that Yosys does not merge the eight copies, and derives its bounds from the copy. A setting then takes effect one dp_clk cycle later. |
 | block 1 read data (12.36 to 12.81 ns in run 3, 10.26 ns with held CFARs) | the sequencer reads `left_counts` and `right_counts` from a registered copy taken every dp_clk cycle beside the sequencer, instead of from the counters in the two framings at opposite edges |
-| FCO error limit (6.05 to 6.70 ns to adc_r_clk) | `ctl_top` drives `left_fco_error_limit` and `right_fco_error_limit` from one register; one register per side, kept apart in the same way, lets each sit beside its side |
-| block 2 channel address (5.53 to 8.53 ns to pt_clk) | the address and write data of each channel pass six LUT levels of the shared bus master before the pt_clk register; a ctl_clk register per channel on `hs_address` and `hs_wdata`, loaded before `hs_req` rises, makes the crossing register to register |
+| FCO error limit (6.05 to 6.70 ns to adc_r_clk) | `ctl_top` drives `left_fco_error_limit` and `right_fco_error_limit` from one register. One register per side, kept apart in the same way, lets each sit beside its side. |
+| block 2 channel address (5.53 to 8.53 ns to pt_clk) | the address and write data of each channel pass six LUT levels of the shared bus master before the pt_clk register. A ctl_clk register per channel on `hs_address` and `hs_wdata`, loaded before `hs_req` rises, makes the crossing register to register. |
 
 ## Utilisation
 
