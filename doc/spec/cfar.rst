@@ -399,11 +399,14 @@ events are counted in CFAR_DROPS.
 Resources
 ---------
 
-A CFAR takes two EBR, 32 distributed RAMs of 16 x 4 bits (the end-beat
-queue, the list and the history of right sums) and no multiplier. Its logic is about twice the 900 LUT4 per CFAR
-of the resource plan, because the window, threshold and comparison paths
-carry 36 to 45 bits. The out-of-context figures are kept in the run records
-(``runs/cfar-ooc-*.md``).
+A CFAR takes two EBR, 54 distributed RAMs of 16 x 4 bits (the end-beat
+queue, the list, the window delay lines and the history of right sums) and
+no multiplier. Out of context it takes about 1,110 LUT4 equivalents (LUT4
+plus two per carry cell), 1,530 logic cells after packing and 750
+flip-flops. This is above the 900 LUT4 per CFAR of the resource plan, because
+the threshold product, its exponent shift and the comparison are exact over
+36 to 45 bits and alone take about 345 LUT4 equivalents. The out-of-context
+figures are kept in the run records (``runs/cfar-ooc-*.md``).
 
 Reset
 -----

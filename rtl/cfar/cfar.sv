@@ -42,10 +42,9 @@ module cfar #(
   logic   scan_done;
 
   // spectrum buffer, two halves of two pages
+  // a scan never reads the page that is being written, so the block RAMs need
+  // no read-during-write rule, and the testbench checks it on every beat
 
-  logic [35:0] low_mem  [0:511];
-  logic [35:0] high_mem [0:511];
-  logic [35:0] low_q, high_q;
   logic [35:0] low_data, high_data;
   logic [8:0]  read_address;
   logic        write_page;
@@ -55,26 +54,28 @@ module cfar #(
 
   assign beat_write = spectrum_valid && !spectrum_last && !page_busy[write_page] && !reset;
 
-  always_ff @(posedge clk) begin
-    if (beat_write) begin
-      low_mem[{write_page, spectrum_bin}] <= spectrum_power_low;
-      high_mem[{write_page, 8'd0 - spectrum_bin}] <= spectrum_power_high;
-    end
-    low_q  <= low_mem[read_address];
-    high_q <= high_mem[read_address];
-    low_data <= low_q;
-    high_data <= high_q;
-  end
+  cfar_buffer low_half (
+    .clk, .write_enable(beat_write), .write_address({write_page, spectrum_bin}),
+    .write_data(spectrum_power_low), .read_address, .read_data(low_data)
+  );
+
+  cfar_buffer high_half (
+    .clk, .write_enable(beat_write), .write_address({write_page, 8'd0 - spectrum_bin}),
+    .write_data(spectrum_power_high), .read_address, .read_data(high_data)
+  );
 
   // job queue
+  // four entries use eight slots, so the slot of the job in hand is not
+  // written again before its list end, because at most five pushes follow its
+  // pop
+  // one read port serves the head while idle and the job in hand otherwise
 
-  logic [19:0] queue_tag     [0:3];
-  logic [3:0]  queue_dropped;
-  logic [3:0]  queue_page;
-  logic [1:0]  queue_head, queue_tail;
+  logic [21:0] queue_entry [0:7];
+  logic [2:0]  queue_head, queue_tail, job_slot;
   logic [2:0]  queue_count;
   logic        queue_push, queue_pop;
   logic        end_beat, end_dropped, end_good;
+  logic [21:0] job_entry;
 
   assign end_beat    = spectrum_valid && spectrum_last;
   assign end_dropped = drop_pending || page_busy[write_page];
@@ -88,18 +89,23 @@ module cfar #(
   logic        job_lost;
   logic        job_page;
 
+  assign job_entry = queue_entry[state == IDLE ? queue_head : job_slot];
+  assign job_tag   = job_entry[19:0];
+  assign job_lost  = job_entry[2] || job_entry[21];
+  assign job_page  = job_entry[20];
+
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_tag[queue_tail] <= spectrum_tag;
-      queue_dropped[queue_tail] <= end_dropped;
-      queue_page[queue_tail] <= write_page;
-    end
-    if (queue_pop) begin
-      job_tag  <= queue_tag[queue_head];
-      job_lost <= queue_tag[queue_head][2] || queue_dropped[queue_head];
-      job_page <= queue_page[queue_head];
-    end
+    if (queue_push)
+      queue_entry[queue_tail] <= {end_dropped, write_page, spectrum_tag};
+    if (queue_pop)
+      job_slot <= queue_head;
   end
+
+  // the carry out of the increment stops a counter at 0xFFFF
+  logic [16:0] spectra_next, lists_next;
+
+  assign spectra_next = {1'b0, dropped_spectra} + 17'd1;
+  assign lists_next   = {1'b0, dropped_lists} + 17'd1;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -114,9 +120,9 @@ module cfar #(
     end else begin
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
       if (queue_push)
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 3'd1;
       if (queue_pop)
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 3'd1;
 
       if (spectrum_valid && !spectrum_last && page_busy[write_page])
         drop_pending <= 1'b1;
@@ -130,10 +136,10 @@ module cfar #(
         write_page <= !write_page;
       end
 
-      if (queue_push && !spectrum_tag[2] && end_dropped && dropped_spectra != 16'hFFFF)
-        dropped_spectra <= dropped_spectra + 16'd1;
-      if (end_beat && !queue_push && dropped_lists != 16'hFFFF)
-        dropped_lists <= dropped_lists + 16'd1;
+      if (queue_push && !spectrum_tag[2] && end_dropped && !spectra_next[16])
+        dropped_spectra <= spectra_next[15:0];
+      if (end_beat && !queue_push && !lists_next[16])
+        dropped_lists <= lists_next[15:0];
     end
   end
 
@@ -144,11 +150,16 @@ module cfar #(
   logic [1:0] main_mantissa, low_mantissa;
   logic [2:0] main_exponent, low_exponent;
   logic [8:0] band_first, band_last, low_band_last;
-  logic [9:0] left_first;
-  logic [4:0] history_offset;
-  logic [2:0] guard_value;
+  logic [4:0] ref_value, guard_value;
+  logic [9:0] bin_start;
+  logic [4:0] left_first;
 
-  assign guard_value = {guard_cells[1:0] == 2'd0, guard_cells[1:0]};
+  assign ref_value   = ref16 ? 5'd16 : 5'd8;
+  assign guard_value = {2'd0, guard == 2'd0, guard};
+
+  // -(N + G + 4) and N + G as bit fields, because G is 1 to 4 and never carries
+  assign bin_start  = {5'b11111, ref_cells[4] ? 3'b010 : 3'b100, 2'd0 - guard_cells[1:0]};
+  assign left_first = {ref16, !ref16, guard_value[2:0]};
 
   always_ff @(posedge clk) begin
     if (scan_start) begin
@@ -161,8 +172,6 @@ module cfar #(
       band_first <= search_first;
       band_last <= search_last;
       low_band_last <= low_last;
-      left_first <= {5'd0, ref_cells[4], !ref_cells[4], guard_value + 3'd1};
-      history_offset <= 5'd0 - {ref_cells[4], !ref_cells[4], 3'd0} - {1'b0, guard_value, 1'b0};
     end
   end
 
@@ -178,22 +187,25 @@ module cfar #(
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       reading <= 1'b0;
-      read_index <= '0;
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
     end else begin
-      if (scan_start) begin
+      if (scan_start)
         reading <= 1'b1;
-        read_index <= '0;
-      end else if (scan_done) begin
+      else if (scan_done)
         reading <= 1'b0;
-      end else if (reading && !read_index[9]) begin
-        read_index <= read_index + 10'd1;
-      end
       read_valid_1 <= reading && !scan_start;
       read_valid_2 <= read_valid_1 && !scan_start;
     end
   end
+
+  // read_index is not cleared by reset, since nothing reads it before a scan
+  // starts
+  always_ff @(posedge clk)
+    if (scan_start)
+      read_index <= '0;
+    else if (reading && !scan_done && !read_index[9])
+      read_index <= read_index + 10'd1;
 
   always_ff @(posedge clk) begin
     read_high_1 <= read_index[8];
@@ -202,172 +214,221 @@ module cfar #(
     read_zero_2 <= read_zero_1;
   end
 
-  // window chain
-  // the guard tap is selected a stage early and registered, so the guard
-  // setting does not sit in front of the zero test
+  // bin j of the scan is at the front 3 + j cycles after scan_start, and bins
+  // past 511 enter as zero
 
   logic [35:0] front;
-  logic        front_valid;
-  logic [35:0] chain_right [0:15];
-  logic [35:0] guard_right [0:1];
-  logic [35:0] cut_ahead, cut;
-  logic        cut_zero, cut_zero32, cut_zero16;
-  logic [35:0] guard_left  [0:1];
-  logic [35:0] leave_right, ahead_next;
 
-  assign leave_right = ref16 ? chain_right[15] : chain_right[7];
+  assign front = read_valid_2 && !read_zero_2 ? (read_high_2 ? high_data : low_data) : 36'd0;
 
-  always_comb
-    case (guard)
-      2'd1:    ahead_next = ref16 ? chain_right[14] : chain_right[6];
-      2'd2:    ahead_next = leave_right;
-      2'd3:    ahead_next = guard_right[0];
-      default: ahead_next = guard_right[1];
-    endcase
+  // delay lines in distributed RAM, all written every cycle
+  // the read addresses are registered a cycle ahead, so they use the settings
+  // of the previous scan for one cycle after scan_start, when no read is used
 
-  always_ff @(posedge clk) begin
-    if (scan_start) begin
-      front <= '0;
-      cut_ahead <= '0;
-      cut <= '0;
-      cut_zero <= 1'b1;
-      cut_zero32 <= 1'b1;
-      cut_zero16 <= 1'b1;
-      for (int i = 0; i < 16; i++)
-        chain_right[i] <= '0;
-      for (int i = 0; i < 2; i++) begin
-        guard_right[i] <= '0;
-        guard_left[i] <= '0;
-      end
-    end else begin
-      front <= read_valid_2 && !read_zero_2 ? (read_high_2 ? high_data : low_data) : 36'd0;
-      chain_right[0] <= front;
-      for (int i = 1; i < 16; i++)
-        chain_right[i] <= chain_right[i - 1];
-      guard_right[0] <= leave_right;
-      guard_right[1] <= guard_right[0];
-      cut_ahead <= ahead_next;
-      cut <= cut_ahead;
-      cut_zero <= cut_ahead == '0;
-      cut_zero32 <= cut_ahead[35:4] == '0;
-      cut_zero16 <= cut_ahead[35:20] == '0;
-      guard_left[0] <= cut;
-      guard_left[1] <= guard_left[0];
-    end
-  end
+  logic [3:0]  window_write;
+  logic [3:0]  leave_read, power_read, log_read, history_read, history_tail;
+
+  assign history_tail = window_write ^ 4'd8;
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
-      front_valid <= 1'b0;
+      window_write <= '0;
     else
-      front_valid <= read_valid_2 && !scan_start;
+      window_write <= window_write + 4'd1;
 
-  // running window sums
-  // the left window of bin k is the right window of bin k - N - 2G - 1, so the
-  // left sum is the right sum replayed from a 32-word history
+  always_ff @(posedge clk) begin
+    leave_read   <= window_write + 4'd1 - 4'(ref_value - 5'd1);
+    power_read   <= window_write + 4'd1 - 4'(guard_value + 5'd5);
+    log_read     <= window_write + 4'd1 - 4'(guard_value + 5'd2);
+    history_read <= window_write + 4'd1 - 4'(ref_value + {guard_value[3:0], 1'b0} - 5'd8);
+  end
+
+  // bin leaving the right window, N cycles behind the front
+  // entries written before the scan are masked until N + 1 bins have been read
+
+  logic [35:0] leave_mem [0:15];
+  logic [35:0] leave;
+  logic        leave_on, leave_ok;
+
+  assign leave_ok = leave_on && !scan_start;
+
+  always_ff @(posedge clk)
+    if (scan_start)
+      leave_on <= 1'b0;
+    else if (read_index == 10'(ref_value))
+      leave_on <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    leave_mem[window_write] <= front;
+    leave <= leave_ok ? leave_mem[leave_read] : 36'd0;
+  end
+
+  // right window sum
+  // the sum is held at zero once the window reaches past bin 511, which is
+  // where the right window stops being used
 
   logic signed [36:0] delta_right;
-  logic [39:0] sum_right, sum_left;
-  logic [39:0] right_history [0:31];
-  logic [4:0]  history_write;
+  logic [39:0] sum_right;
+  logic        front_end;
 
   always_ff @(posedge clk) begin
-    if (scan_start) begin
-      delta_right <= '0;
-      sum_right <= '0;
-    end else begin
-      delta_right <= $signed({1'b0, front}) - $signed({1'b0, leave_right});
-      sum_right <= sum_right + 40'($signed(delta_right));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    right_history[history_write] <= sum_right;
-    history_write <= scan_start ? 5'd0 : history_write + 5'd1;
-    sum_left <= right_history[history_write + history_offset];
-  end
-
-  // the sums and guard_left[1] now belong to bin cut_bin, which trails the
-  // front by N + G + 2 bins
-  logic       sum_valid_0, sum_valid;
-  logic       sum_high_0, sum_high;
-  logic [9:0] cut_bin;
-  logic       low_inside, main_inside, left_inside;
-  logic       at_low_first, at_low_last, at_first, at_last, at_left;
-  logic       in_low, in_main, left_ok, right_ok;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      sum_valid_0 <= 1'b0;
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid_0 <= front_valid && !scan_start;
-      sum_valid <= sum_valid_0 && !scan_start;
-    end
-  end
-
-  // the right window is complete while the front has not passed bin 511
-  logic [9:0] front_index;
-
-  always_ff @(posedge clk) begin
+    front_end <= read_zero_2;
     if (scan_start)
-      front_index <= '0;
-    else if (front_valid && !front_index[9])
-      front_index <= front_index + 10'd1;
-    sum_high_0 <= front_index[9];
-    sum_high <= sum_high_0;
+      delta_right <= '0;
+    else
+      delta_right <= $signed({1'b0, front}) - $signed({1'b0, leave});
+    if (scan_start || front_end)
+      sum_right <= '0;
+    else
+      sum_right <= sum_right + 40'($signed(delta_right));
   end
 
-  assign at_low_first = cut_bin == 10'd1;
-  assign at_low_last  = cut_bin == 10'(low_band_last);
-  assign at_first     = cut_bin == 10'(band_first);
-  assign at_last      = cut_bin == 10'(band_last);
-  assign at_left      = cut_bin == left_first;
-  assign in_low       = at_low_first || low_inside;
-  assign in_main      = at_first || main_inside;
-  assign left_ok      = at_left || left_inside;
-  assign right_ok     = !sum_high;
+  // bin counter and band flags
+  // bin_count is k when sum_right holds the right sum of bin k
+
+  logic [9:0] bin_count;
+  logic       scanning;
+  logic       at_left, at_low_first, at_low_last, at_first, at_last;
+  logic       left_inside, low_inside, main_inside;
+  logic       left_next, in_low, in_main;
+
+  assign scanning     = state == SCAN && !scan_start;
+  assign at_left      = bin_count == 10'(left_first);
+  assign at_low_first = bin_count == 10'd1;
+  assign at_low_last  = bin_count == 10'(low_band_last);
+  assign at_first     = bin_count == 10'(band_first);
+  assign at_last      = bin_count == 10'(band_last);
+  assign left_next    = at_left || left_inside;
+  assign in_low       = scanning && (at_low_first || low_inside);
+  assign in_main      = scanning && (at_first || main_inside);
 
   always_ff @(posedge clk) begin
     if (scan_start) begin
-      cut_bin <= 10'd0 - {5'd0, ref_cells[4], !ref_cells[4], guard_value};
+      bin_count <= bin_start;
+      left_inside <= 1'b0;
       low_inside <= 1'b0;
       main_inside <= 1'b0;
-      left_inside <= 1'b0;
-    end else if (sum_valid) begin
-      cut_bin <= cut_bin + 10'd1;
+    end else if (state == SCAN) begin
+      bin_count <= bin_count + 10'd1;
+      left_inside <= left_next;
       low_inside <= in_low && !at_low_last;
       main_inside <= in_main && !at_last;
-      left_inside <= left_ok;
     end
   end
 
-  // log of the cut in four stages
+  // left window sum, the right sum of bin k - N - 2G - 1
+  // the delay of up to 24 cycles runs through two 16-word RAMs in series, the
+  // first reads asynchronously into the second, so no bank multiplexer is needed
+  // words from before the scan are read only while the left window is unused
+
+  logic [39:0] history_early [0:15];
+  logic [39:0] history_late  [0:15];
+  logic [39:0] sum_left;
+  logic        left_ok, right_ok;
+
+  always_ff @(posedge clk) begin
+    history_early[window_write] <= sum_right;
+    history_late[window_write] <= history_early[history_read];
+    sum_left <= left_next ? history_late[history_tail] : 40'd0;
+    left_ok <= left_next;
+    right_ok <= !front_end;
+  end
+
+  // band flags follow bin k to the list
+
+  logic [8:1] main_delay, low_delay;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      main_delay <= '0;
+      low_delay <= '0;
+    end else begin
+      main_delay <= {main_delay[7:1], in_main};
+      low_delay <= {low_delay[7:1], in_low};
+    end
+
+  // threshold
+  // 4 M P > (4 + m) 2^e S is tested as P > floor(2 (4 + m) S / 2^A) with
+  // A = 3 + log2(N) + t - e, which is exact for an integer P and needs a 37-bit
+  // comparison only. 7S is formed as 8S + 1 + ~S, so every mantissa takes one
+  // adder.
+
+  logic [40:0] sum_both;
+  logic [1:0]  mantissa_1;
+  logic [2:0]  shift_1, shift_2;
+  logic [43:0] alpha_2;
+  logic [35:0] limit_3;
+  logic [8:4]  pass_delay;
+  logic [35:0] power_mem [0:15];
+  logic [43:0] alpha_base, alpha_add;
+  logic [44:0] alpha_scaled;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [36:0] margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    alpha_base = mantissa_1 == 2'd3 ? {sum_both, 3'b001} : {1'b0, sum_both, 2'b00};
+    case (mantissa_1)
+      2'd0:    alpha_add = '0;
+      2'd1:    alpha_add = 44'(sum_both);
+      2'd2:    alpha_add = 44'({sum_both, 1'b0});
+      default: alpha_add = ~44'(sum_both);
+    endcase
+  end
+
+  // the sign of a difference maps to the carry chain alone, where yosys builds
+  // a comparison with an extra LUT per bit
+  assign alpha_scaled = {alpha_2, 1'b0} >> shift_2;
+  assign margin = {1'b0, limit_3} - {1'b0, power_mem[power_read]};
+
+  always_ff @(posedge clk) begin
+    power_mem[window_write] <= leave;
+
+    sum_both <= 41'(sum_left) + 41'(sum_right);
+    mantissa_1 <= in_low ? low_mantissa : main_mantissa;
+    shift_1 <= 3'(3'd6 + 3'(ref16) + 3'(left_ok && right_ok) - (in_low ? low_exponent : main_exponent));
+
+    alpha_2 <= alpha_base + alpha_add;
+    shift_2 <= shift_1;
+
+    // a limit beyond 36 bits is held at all ones, which no power exceeds
+    limit_3 <= alpha_scaled[44:36] != '0 ? '1 : alpha_scaled[35:0];
+
+    pass_delay <= {pass_delay[7:4], margin[36]};
+  end
+
+  // log of the leaving bin in four stages
+  // a zero power takes every normalizing shift, 47 bits in all, which wraps
+  // the exponent to 52, so an exponent of 48 or more stands for a zero power
 
   logic [21:0] log_wide;
   logic [9:0]  log_narrow;
   logic [1:0]  log_zeros_a;
   logic [3:0]  log_zeros_b;
-  logic        log_zero_a, log_zero_b, log_zero_c;
   logic [5:0]  log_mantissa, log_exponent;
-  logic [9:0]  log_out, log_centre, log_below;
+  logic [9:0]  log_out;
+
+  logic [4:0]  log_step;
+
+  assign log_step = log_table(log_mantissa);
 
   always_ff @(posedge clk) begin
     logic [21:0] by16;
     logic [13:0] by8;
     logic [9:0]  by4;
     logic [7:0]  by2;
-    logic        zero8, zero4, zero2, zero1;
+    logic        zero32, zero16, zero8, zero4, zero2, zero1;
 
-    if (cut_zero32)
-      by16 = {cut[3:0], 18'd0};
-    else if (cut_zero16)
-      by16 = {cut[19:0], 2'd0};
+    zero32 = leave[35:4] == '0;
+    zero16 = leave[35:20] == '0;
+    if (zero32)
+      by16 = {leave[3:0], 18'd0};
+    else if (zero16)
+      by16 = {leave[19:0], 2'd0};
     else
-      by16 = cut[35:14];
+      by16 = leave[35:14];
     log_wide <= by16;
-    log_zeros_a <= {cut_zero32, cut_zero16 && !cut_zero32};
-    log_zero_a <= cut_zero;
+    log_zeros_a <= {zero32, zero16 && !zero32};
 
     zero8 = log_wide[21:14] == '0;
     by8 = zero8 ? log_wide[13:0] : log_wide[21:8];
@@ -375,292 +436,141 @@ module cfar #(
     by4 = zero4 ? by8[9:0] : by8[13:4];
     log_narrow <= by4;
     log_zeros_b <= {log_zeros_a, zero8, zero4};
-    log_zero_b <= log_zero_a;
 
     zero2 = log_narrow[9:8] == '0;
     by2 = zero2 ? log_narrow[7:0] : log_narrow[9:2];
     zero1 = !by2[7];
     log_mantissa <= zero1 ? by2[5:0] : by2[6:1];
     log_exponent <= 6'd35 - {log_zeros_b, zero2, zero1};
-    log_zero_c <= log_zero_b;
 
-    log_out <= log_zero_c ? 10'd0 : {log_exponent, 4'd0} + 10'(log_table(log_mantissa));
-    log_centre <= log_out;
+    log_out <= log_exponent[5:4] == 2'b11 ? 10'd0 : {log_exponent + 6'(log_step[4]), log_step[3:0]};
+  end
+
+  // local maximum and interpolation
+  // log_next, log_centre and log_below hold L[k+1], L[k] and L[k-1] five
+  // cycles after the right sum of bin k, and rising_6 holds L[k] > L[k-1]
+
+  logic [9:0]  log_mem [0:15];
+  logic [9:0]  log_next, log_centre, log_below, magnitude_7, magnitude_8;
+  logic [10:0] rise;
+  logic [9:0]  fall;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] centre_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        rising_6;
+  logic [9:0]  distance_6;
+  logic [5:0]  step_7;
+  logic [14:0] position_8;
+  logic        peak_6, peak_7, peak_8, negative_6, negative_7;
+
+  assign log_next = log_mem[log_read];
+  assign rise = {1'b0, log_next} - {1'b0, log_below};
+  assign fall = log_below - log_next;
+  assign centre_next = {1'b0, log_centre} - {1'b0, log_next};
+
+  always_ff @(posedge clk) begin
+    log_mem[window_write] <= log_out;
+    log_centre <= log_next;
     log_below <= log_centre;
-  end
 
-  // decision stage 0: edges, band and alpha
+    // L[k] > L[k-1] is the rising test of the cycle before
+    rising_6 <= centre_next[10];
+    peak_6 <= rising_6 && !centre_next[10];
+    negative_6 <= rise[10];
+    distance_6 <= rise[10] ? fall : rise[9:0];
 
-  logic [39:0] use_left, use_right;
-  logic [35:0] power_0;
-  logic [8:0]  bin_0;
-  logic        valid_0, last_0, main_0, low_0;
-  logic [2:0]  shift_0;
-  logic [1:0]  mantissa_0;
+    step_7 <= distance_6[9:7] != '0 ? 6'd32 : interp_table(distance_6[6:0]);
+    negative_7 <= negative_6;
+    peak_7 <= peak_6;
+    magnitude_7 <= log_below;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      valid_0 <= 1'b0;
-      last_0 <= 1'b0;
-    end else begin
-      valid_0 <= sum_valid;
-      last_0 <= sum_valid && at_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    use_left <= left_ok ? sum_left : 40'd0;
-    use_right <= right_ok ? sum_right : 40'd0;
-    power_0 <= guard_left[1];
-    bin_0 <= cut_bin[8:0];
-    main_0 <= sum_valid && in_main;
-    low_0 <= sum_valid && in_low;
-    mantissa_0 <= in_low ? low_mantissa : main_mantissa;
-    shift_0 <= 3'(3'd6 + 3'(ref16) + 3'(left_ok && right_ok) - (in_low ? low_exponent : main_exponent));
-  end
-
-  // decision stage 1: reference sum
-
-  logic [40:0] sum_1;
-  logic [35:0] power_1;
-  logic [8:0]  bin_1;
-  logic        valid_1, last_1, main_1, low_1;
-  logic [2:0]  shift_1;
-  logic [1:0]  mantissa_1;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      valid_1 <= 1'b0;
-      last_1 <= 1'b0;
-    end else begin
-      valid_1 <= valid_0;
-      last_1 <= last_0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sum_1 <= 41'(use_left) + 41'(use_right);
-    power_1 <= power_0;
-    bin_1 <= bin_0;
-    main_1 <= main_0;
-    low_1 <= low_0;
-    shift_1 <= shift_0;
-    mantissa_1 <= mantissa_0;
-  end
-
-  // decision stage 2: alpha partial sums, shifted cut
-
-  logic [43:0] alpha_a_2, alpha_b_2;
-  logic [42:0] power_2;
-  logic [8:0]  bin_2;
-  logic        valid_2, last_2, main_2, low_2;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      valid_2 <= 1'b0;
-      last_2 <= 1'b0;
-    end else begin
-      valid_2 <= valid_1;
-      last_2 <= last_1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    alpha_a_2 <= {1'b0, sum_1, 2'b00} + (mantissa_1[1] ? {2'b00, sum_1, 1'b0} : 44'd0);
-    alpha_b_2 <= mantissa_1[0] ? 44'(sum_1) : 44'd0;
-    power_2 <= 43'(power_1) << shift_1;
-    bin_2 <= bin_1;
-    main_2 <= main_1;
-    low_2 <= low_1;
-  end
-
-  // decision stage 3: alpha product, local maximum
-  // log_out, log_centre and log_below hold L[k+1], L[k] and L[k-1] here
-
-  logic [43:0] alpha_3;
-  logic [42:0] power_3;
-  logic [8:0]  bin_3;
-  logic [9:0]  magnitude_3;
-  logic        valid_3, last_3, main_3, low_3, peak_3;
-  logic signed [10:0] difference_3;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      valid_3 <= 1'b0;
-      last_3 <= 1'b0;
-    end else begin
-      valid_3 <= valid_2;
-      last_3 <= last_2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    alpha_3 <= alpha_a_2 + alpha_b_2;
-    power_3 <= power_2;
-    bin_3 <= bin_2;
-    main_3 <= main_2;
-    low_3 <= low_2;
-    peak_3 <= log_centre > log_below && log_centre >= log_out;
-    magnitude_3 <= log_centre;
-    difference_3 <= $signed({1'b0, log_out}) - $signed({1'b0, log_below});
-  end
-
-  // decision stage 4: threshold comparison, neighbour distance
-
-  logic [8:0]  bin_4;
-  logic [9:0]  magnitude_4, distance_4;
-  logic        valid_4, last_4, main_4, low_4, peak_4, pass_4, negative_4;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      valid_4 <= 1'b0;
-      last_4 <= 1'b0;
-    end else begin
-      valid_4 <= valid_3;
-      last_4 <= last_3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pass_4 <= {2'b00, power_3} > {alpha_3, 1'b0};
-    negative_4 <= difference_3 < 0;
-    distance_4 <= difference_3 < 0 ? 10'(-difference_3) : 10'(difference_3);
-    bin_4 <= bin_3;
-    magnitude_4 <= magnitude_3;
-    main_4 <= main_3;
-    low_4 <= low_3;
-    peak_4 <= peak_3;
-  end
-
-  // decision stage 5: interpolation table
-
-  logic [8:0]  bin_5;
-  logic [9:0]  magnitude_5;
-  logic [5:0]  step_5;
-  logic        valid_5, last_5, main_5, low_5, peak_5, pass_5, negative_5;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      valid_5 <= 1'b0;
-      last_5 <= 1'b0;
-    end else begin
-      valid_5 <= valid_4;
-      last_5 <= last_4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    step_5 <= distance_4[9:7] != '0 ? 6'd32 : interp_table(distance_4[6:0]);
-    negative_5 <= negative_4;
-    bin_5 <= bin_4;
-    magnitude_5 <= magnitude_4;
-    main_5 <= main_4;
-    low_5 <= low_4;
-    peak_5 <= peak_4;
-    pass_5 <= pass_4;
-  end
-
-  // decision stage 6: interpolated position
-
-  logic [14:0] position_6;
-  logic [9:0]  magnitude_6;
-  logic        valid_6, last_6, main_6, low_6, peak_6, pass_6;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      valid_6 <= 1'b0;
-      last_6 <= 1'b0;
-    end else begin
-      valid_6 <= valid_5;
-      last_6 <= last_5;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic [14:0] offset;
-    if (negative_5)
-      offset = 15'd0 - 15'(step_5);
-    else
-      offset = step_5 == 6'd32 ? 15'd31 : 15'(step_5);
-    position_6 <= {bin_5, 6'd0} + offset;
-    magnitude_6 <= magnitude_5;
-    main_6 <= main_5;
-    low_6 <= low_5;
-    peak_6 <= peak_5;
-    pass_6 <= pass_5;
+    // bin_count runs seven bins ahead here
+    position_8[14:6] <= bin_count[8:0] - (negative_7 && step_7 != '0 ? 9'd8 : 9'd7);
+    position_8[5:0] <= negative_7 ? 6'd0 - step_7 : (step_7 == 6'd32 ? 6'd31 : step_7);
+    peak_8 <= peak_7;
+    magnitude_8 <= magnitude_7;
   end
 
   // sorted list of the eight strongest
-  // the magnitudes shift in registers for the comparison, while each position
-  // is written once into a small RAM and only its slot number shifts
+  // each candidate stays in its slot of the magnitude registers and of the
+  // word RAM, and only the slot numbers are kept in rank order
 
-  logic        detect_main, detect_low;
-  logic [7:0]  entry_valid;
+  logic        detect_main, detect_low, insert;
+  logic        low_valid, low_pass, low_better;
   logic [9:0]  entry_magnitude [0:7];
   logic [2:0]  entry_slot [0:7];
-  logic [24:0] entry_store [0:7];
+  logic [24:0] entry_store [0:15];
+  logic [7:0]  stronger;
   logic [2:0]  new_slot;
+  logic [3:0]  rank;
   logic [3:0]  list_count;
   logic [7:0]  overflow;
-  logic [7:0]  above;
+  logic [8:0]  overflow_next;
+  logic        list_full;
 
-  assign detect_main = valid_6 && main_6 && peak_6 && pass_6;
-  assign detect_low  = valid_6 && low_6 && peak_6;
-  assign new_slot    = entry_valid[7] ? entry_slot[7] : list_count[2:0];
+  assign detect_main = state == SCAN && main_delay[8] && peak_8 && pass_delay[8];
+  assign detect_low  = state == SCAN && low_delay[8] && peak_8;
+  assign list_full   = list_count[3];
+  assign overflow_next = {1'b0, overflow} + 9'd1;
+  assign new_slot    = list_full ? entry_slot[7] : list_count[2:0];
+  assign insert      = detect_main && rank != 4'd8;
+
+  always_comb begin
+    rank = '0;
+    for (int i = 0; i < 8; i++)
+      rank = rank + 4'(stronger[i]);
+  end
 
   // the comparison runs a stage early against the list as it stands, which
   // cannot miss an insertion because two neighbouring bins are never both peaks
+  // slot 0 holds the low-band peak until the main band starts, so its
+  // comparison also serves the low band
   always_ff @(posedge clk)
     for (int i = 0; i < 8; i++)
-      above[i] <= !entry_valid[i] || magnitude_5 > entry_magnitude[i];
-
-  always_ff @(posedge clk)
-    if (detect_main && above[7])
-      entry_store[new_slot] <= {position_6, magnitude_6};
+      stronger[i] <= (list_count > 4'(i) || (i == 0 && low_delay[7] && low_valid))
+                     && entry_magnitude[i] >= magnitude_7;
 
   always_ff @(posedge clk) begin
-    if (scan_start) begin
-      entry_valid <= '0;
-      list_count <= '0;
-      overflow <= '0;
-    end else if (detect_main) begin
-      for (int i = 0; i < 8; i++) begin
-        if (above[i]) begin
-          if (i == 0 || !above[i == 0 ? 0 : i - 1]) begin
-            entry_valid[i] <= 1'b1;
-            entry_magnitude[i] <= magnitude_6;
-            entry_slot[i] <= new_slot;
-          end else begin
-            entry_valid[i] <= entry_valid[i - 1];
-            entry_magnitude[i] <= entry_magnitude[i - 1];
-            entry_slot[i] <= entry_slot[i - 1];
-          end
-        end
-      end
-      if (entry_valid[7]) begin
-        if (overflow != 8'd255)
-          overflow <= overflow + 8'd1;
-      end else begin
-        list_count <= list_count + 4'd1;
-      end
+    if (insert || low_better)
+      entry_magnitude[new_slot] <= magnitude_8;
+    if (insert) begin
+      for (int i = 0; i < 8; i++)
+        if (4'(i) > rank)
+          entry_slot[i] <= entry_slot[i == 0 ? 0 : i - 1];
+        else if (4'(i) == rank)
+          entry_slot[i] <= new_slot;
     end
   end
 
   // strongest low-band peak
 
-  logic        low_valid, low_pass;
-  logic [9:0]  low_magnitude;
-  logic [14:0] low_position;
+  assign low_better = detect_low && !stronger[0];
 
+  // the list is empty during the low band, so new_slot is 0 there
+  always_ff @(posedge clk)
+    if (insert || low_better)
+      entry_store[{low_better, new_slot}] <= {position_8, magnitude_8};
+
+  // cleared when a job is taken, so a lost job finds an empty list
   always_ff @(posedge clk) begin
-    if (scan_start) begin
+    if (queue_pop) begin
+      list_count <= '0;
+      overflow <= '0;
       low_valid <= 1'b0;
       low_pass <= 1'b0;
-    end else if (detect_low && (!low_valid || magnitude_6 > low_magnitude)) begin
-      low_valid <= 1'b1;
-      low_pass <= pass_6;
-      low_magnitude <= magnitude_6;
-      low_position <= position_6;
+    end else begin
+      if (detect_main) begin
+        if (list_full) begin
+          if (!overflow_next[8])
+            overflow <= overflow_next[7:0];
+        end else begin
+          list_count <= list_count + 4'd1;
+        end
+      end
+      if (low_better) begin
+        low_valid <= 1'b1;
+        low_pass <= pass_delay[8];
+      end
     end
   end
 
@@ -669,29 +579,31 @@ module cfar #(
   logic [3:0] emit_index;
   logic       emit_load;
   logic       emit_end;
+  logic       emit_low;
   logic       low_report;
   logic [3:0] word_count;
+  logic [24:0] word_entry;
   logic [43:0] next_word;
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
       scan_start <= 1'b0;
     else
-      scan_start <= queue_pop && !(queue_tag[queue_head][2] || queue_dropped[queue_head]);
-  assign scan_done  = state == SCAN && last_6;
+      scan_start <= queue_pop && !job_lost;
+  assign scan_done  = state == SCAN && main_delay[8] && !main_delay[7];
   assign emit_load  = state == EMIT && (!candidate_valid || candidate_ready);
-  assign low_report = !job_lost && low_valid && low_pass;
-  assign word_count = job_lost ? 4'd0 : list_count + 4'(low_report);
+  assign low_report = low_valid && low_pass;
+  assign word_count = list_count + 4'(low_report);
   assign emit_end   = emit_index == word_count;
+  assign emit_low   = emit_index == list_count;
+  assign word_entry = entry_store[emit_low ? 4'd8 : {1'b0, entry_slot[emit_index[2:0]]}];
 
   always_comb begin
     if (emit_end)
       next_word = {1'b1, job_tag[19:4], job_lost, word_count, job_tag[1], job_tag[0], 3'b000,
-                   job_tag[3], BEAM, job_lost ? 8'd0 : overflow, 5'd0};
-    else if (emit_index == list_count)
-      next_word = {1'b0, low_position, low_magnitude, 1'b1, job_tag[3], BEAM, 13'd0};
+                   job_tag[3], BEAM, overflow, 5'd0};
     else
-      next_word = {1'b0, entry_store[entry_slot[emit_index[2:0]]], 1'b0, job_tag[3], BEAM, 13'd0};
+      next_word = {1'b0, word_entry, emit_low, job_tag[3], BEAM, 13'd0};
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -704,7 +616,7 @@ module cfar #(
       case (state)
         IDLE:
           if (queue_pop) begin
-            if (queue_tag[queue_head][2] || queue_dropped[queue_head])
+            if (job_lost)
               state <= EMIT;
             else
               state <= SCAN;
