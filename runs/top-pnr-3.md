@@ -128,7 +128,7 @@ Info:                   Sink beams[2].detector.left_first_TRELLIS_FF_Q_2.M
 
 The eight CFARs derive their window bounds from the same setting registers of block 1 with the same logic, so Yosys merged that logic into one copy, which sits in beam 5's region and drives all eight CFARs. The capture endpoints rose from 16 to 63 (worst 9.88 ns), because the framing LUTs are no longer held beside their registers.
 
-Seeds 2 to 4 were not run with this floorplan, so whether their legalisation ends is not known.
+Seeds 2 to 4 were placed with this floorplan, without routing, and all three passed both legalisations within 10 minutes. They were stopped in refinement, so they have no timing.
 
 ## Changes outside the floorplan
 
@@ -221,6 +221,6 @@ Holding the captures beside their banks removed the framing path and gained 9 % 
 
 - dp_clk fails on every seed, adc_r_clk on seeds 1 and 2 and mac_clk on seed 4, and every seed fails the crossing check, so `make pnr` fails and no bitstream exists.
 - The paths behind the worst ctl_clk to adc_r_clk and ctl_clk to pt_clk paths are not checked.
-- The floorplan with held CFARs was run on seed 1 only.
+- The floorplan with held CFARs was routed on seed 1 only.
 - The pairing arbiters are not in the netlist.
 - The phase of mac_txc against TXD and TX_CTL at the pins, and the calibration store on EBR row 22, as in run 2.
