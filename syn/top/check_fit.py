@@ -30,11 +30,15 @@ def synth_rows(path):
     lut4 = (cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0)
             + 6 * cells.get("TRELLIS_DPR16X4", 0))
     rows = [("LUT4", lut4, DEVICE["LUT4"])]
+    # a PDPW16KD takes a DP16KD site
+    block_rams = cells.get("DP16KD", 0) + cells.get("PDPW16KD", 0)
+    if block_rams:
+        rows.append(("DP16KD", block_rams, DEVICE["DP16KD"]))
     for name in DEVICE:
-        if name != "LUT4" and name in cells:
+        if name not in ("LUT4", "DP16KD") and name in cells:
             rows.append((name, cells[name], DEVICE[name]))
     rows.append(("TRELLIS_FF", cells.get("TRELLIS_FF", 0), DEVICE["TRELLIS_FF"]))
-    other = sorted(set(cells) - set(DEVICE) - {"LUT4", "CCU2C", "TRELLIS_DPR16X4"})
+    other = sorted(set(cells) - set(DEVICE) - {"LUT4", "CCU2C", "TRELLIS_DPR16X4", "PDPW16KD"})
     return rows, {name: cells[name] for name in other}
 
 
