@@ -61,20 +61,23 @@ module pair_arbiter
     localparam int SEEN = SIDE == 0 ? 5 : 4;
     localparam int BOUNDARIES = SEEN - 1;
 
-    // candidate words
-    logic [1:0] word_lane;
-    logic       word_direction;
-    logic       word_end;
-    logic       word_low;
-    peak_t      word_peak;
+    // candidate words, one held in a register ahead of the list logic because the FIFO's read
+    // data come straight from its distributed RAM
+    logic [43:0] word;
+    logic        word_valid;
+    logic        word_take;
+    logic [1:0]  word_lane;
+    logic        word_direction;
+    logic        word_end;
+    logic        word_low;
+    peak_t       word_peak;
 
-    assign word_end       = candidate_data[43];
-    assign word_lane      = candidate_data[14:13];
-    assign word_direction = candidate_data[16];
-    assign word_low       = candidate_data[17];
-    assign word_peak      = '{position: candidate_data[42:28], magnitude: candidate_data[27:18],
-                              corrected: 11'(candidate_data[27:18])
-                                         + 11'(pair_tables::SCALLOP[{~candidate_data[33], candidate_data[32:28]}])};
+    assign word_end       = word[43];
+    assign word_lane      = word[14:13];
+    assign word_direction = word[16];
+    assign word_low       = word[17];
+    assign word_peak      = '{position: word[42:28], magnitude: word[27:18],
+                              corrected: 11'(word[27:18]) + 11'(pair_tables::SCALLOP[{~word[33], word[32:28]}])};
 
     // list pages: a list fills the page its committed list does not use and takes it over at its list end
     logic [3:0]  fill_count [4][2];
@@ -102,8 +105,8 @@ module pair_arbiter
         want_fresh <= !reset && want_load;
         for (int lane = 0; lane < 4; lane++)
             for (int direction = 0; direction < 2; direction++)
-                if (candidate_read && word_end && word_lane == 2'(lane) && word_direction == direction[0])
-                    wanted[lane][direction] <= candidate_data[42:27] == want_pixel;
+                if (word_take && word_end && word_lane == 2'(lane) && word_direction == direction[0])
+                    wanted[lane][direction] <= word[42:27] == want_pixel;
                 else
                     wanted[lane][direction] <= held_pixel[lane][direction] == want_pixel;
     end
@@ -115,8 +118,18 @@ module pair_arbiter
                                             && (!want_valid || want_fresh || wanted[lane][direction]);
 
     assign word_blocked   = word_end && blocking[word_lane][word_direction];
-    assign candidate_read = !candidate_empty && !word_blocked;
-    assign accept_peak    = candidate_read && !word_end
+    always_ff @(posedge clk)
+        if (reset)
+            word_valid <= 1'b0;
+        else if (candidate_read) begin
+            word       <= candidate_data;
+            word_valid <= 1'b1;
+        end else if (word_take)
+            word_valid <= 1'b0;
+
+    assign word_take      = word_valid && !word_blocked;
+    assign candidate_read = !candidate_empty && (!word_valid || word_take);
+    assign accept_peak    = word_take && !word_end
                             && (word_low ? !fill_low[word_lane][word_direction]
                                          : fill_count[word_lane][word_direction] != 4'd8);
 
@@ -130,13 +143,12 @@ module pair_arbiter
                     fill_low[lane][direction]   <= 1'b0;
                 end
         end else begin
-            if (candidate_read && word_end) begin
+            if (word_take && word_end) begin
                 held[word_lane][word_direction]        <= 1'b1;
-                held_pixel[word_lane][word_direction]  <= candidate_data[42:27];
+                held_pixel[word_lane][word_direction]  <= word[42:27];
                 held_count[word_lane][word_direction]  <= fill_count[word_lane][word_direction];
                 held_low[word_lane][word_direction]    <= fill_low[word_lane][word_direction];
-                held_status[word_lane][word_direction] <= {candidate_data[12:5] != 8'd0, candidate_data[20],
-                                                           candidate_data[21]};
+                held_status[word_lane][word_direction] <= {word[12:5] != 8'd0, word[20], word[21]};
                 current[word_lane][word_direction]     <= !current[word_lane][word_direction];
                 fill_count[word_lane][word_direction]  <= '0;
                 fill_low[word_lane][word_direction]    <= 1'b0;
