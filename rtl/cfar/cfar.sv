@@ -143,6 +143,24 @@ module cfar #(
     end
   end
 
+  // setting copies
+  // each CFAR holds its own copy, marked keep so that yosys does not merge the
+  // eight copies and their bound logic into one that spans the die. A write
+  // reaches the scan one cycle later.
+
+  logic       ref16_copy;
+  logic [1:0] guard_copy;
+  logic [8:0] first_copy, last_copy, low_last_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ref16_copy <= ref_cells[4];
+    guard_copy <= guard_cells[1:0];
+    first_copy <= search_first;
+    last_copy <= search_last;
+    low_last_copy <= low_last;
+  end
+
   // settings, sampled at scan start
 
   logic       ref16;
@@ -158,20 +176,20 @@ module cfar #(
   assign guard_value = {2'd0, guard == 2'd0, guard};
 
   // -(N + G + 4) and N + G as bit fields, because G is 1 to 4 and never carries
-  assign bin_start  = {5'b11111, ref_cells[4] ? 3'b010 : 3'b100, 2'd0 - guard_cells[1:0]};
+  assign bin_start  = {5'b11111, ref16_copy ? 3'b010 : 3'b100, 2'd0 - guard_copy};
   assign left_first = {ref16, !ref16, guard_value[2:0]};
 
   always_ff @(posedge clk) begin
     if (scan_start) begin
-      ref16 <= ref_cells[4];
-      guard <= guard_cells[1:0];
+      ref16 <= ref16_copy;
+      guard <= guard_copy;
       main_mantissa <= alpha_mantissa;
       main_exponent <= alpha_exponent;
       low_mantissa <= low_alpha_mantissa;
       low_exponent <= low_alpha_exponent;
-      band_first <= search_first;
-      band_last <= search_last;
-      low_band_last <= low_last;
+      band_first <= first_copy;
+      band_last <= last_copy;
+      low_band_last <= low_last_copy;
     end
   end
 
