@@ -181,6 +181,17 @@ module ctl_scan #(
     ctl_counter glitch_counter (.clk, .reset, .clear(reg_valid && reg_write && reg_address == SEQ_GLITCHES),
                                 .count(glitch), .value(glitch_count));
 
+    // framing counters
+    // reads take a copy registered here every cycle, because the counters sit
+    // in the framings at both die edges, so a read lags them by one cycle
+    logic [5:0][15:0] left_copy;
+    logic [5:0][15:0] right_copy;
+
+    always_ff @(posedge clk) begin
+        left_copy  <= left_counts;
+        right_copy <= right_counts;
+    end
+
     // cleared at every accepted strobe, saturating above the spacing
     always_ff @(posedge clk)
         if (reset || accept)
@@ -287,9 +298,9 @@ module ctl_scan #(
                     PLL_B_LOSSES:   reg_rdata <= pll_b_losses;
                     default:
                         if (reg_address[4:3] == 2'b01 && reg_address[2:0] < 3'd6)
-                            reg_rdata <= {16'h0, left_counts[reg_address[2:0]]};
+                            reg_rdata <= {16'h0, left_copy[reg_address[2:0]]};
                         else if (reg_address[4:3] == 2'b10 && reg_address[2:0] < 3'd6)
-                            reg_rdata <= {16'h0, right_counts[reg_address[2:0]]};
+                            reg_rdata <= {16'h0, right_copy[reg_address[2:0]]};
                         else
                             reg_rdata <= '0;
                 endcase
