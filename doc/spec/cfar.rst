@@ -18,10 +18,12 @@ gives this unit none.
 Spectrum buffer
 ---------------
 
-The buffer has two halves of 512 x 36 bits, one EBR each, and each half is
-split into two pages of 256 words. The buffer alternates between the pages,
-so one page can receive a spectrum while the other is scanned, and a page is
-released when its scan ends.
+The buffer has two halves of 512 x 36 bits, each a PDPW16KD block RAM, and
+each half is split into two pages of 256 words. The buffer alternates
+between the pages, so one page can receive a spectrum while the other is
+scanned. A page is taken when the end beat of its spectrum is queued, unless
+the chirp is lost or its spectrum was dropped, and it is released when its
+scan ends.
 
 Within a page, the low half holds bins 0 to 255 at address ``k`` and the high
 half holds bins 256 to 511 at address ``k - 256``. A spectrum beat with low
@@ -67,16 +69,15 @@ more bins away does not raise the threshold.
 The right sum is a running sum. Each cycle the scan adds the bin that enters
 the right window and subtracts the bin that leaves it. The left window of
 bin ``k`` is the right window of bin ``k - N - 2G - 1``, so the left sum is the
-right sum of that earlier bin. The edge selection above is applied to the
-sums afterwards. Bins read past 511 enter as zero.
+right sum of that earlier bin.
 
 Detection
 ---------
 
 The threshold factor is ``alpha = (4 + m) x 2^e / 4`` with a 2-bit mantissa
 ``m`` and a 3-bit exponent ``e`` from 1 to 6. This covers 2 to 112 (3.0 dB
-to 20.5 dB) in four steps per octave, and the product needs only two
-additions and a shift. A bin passes when
+to 20.5 dB) in four steps per octave, and the product needs one addition
+and a shift. A bin passes when
 
 ``4 x M x P[k] > (4 + m) x 2^e x S``
 
@@ -329,32 +330,163 @@ The other offsets from 0x100 to 0x11F are reserved and read as zero.
 Structure
 ---------
 
-The scan reads one bin per cycle through the EBR output register into a
-shift chain of 36-bit words. Taps on the chain give the bin that leaves the
-right window (tap 8 or 16, after the reference-cell setting) and the cell
-under test. The guard setting selects among four taps for the cell under
-test, and the selection is registered a stage ahead so that it does not sit
-in front of the zero tests of the magnitude. The chain and the running sum
-are cleared when a scan starts, so bins before 0 enter as zero. Each right
-sum is also written into a 32-word distributed RAM, which returns it
-``N + 2G + 1`` cycles later as the left sum. Words from before the scan are
-read back only while the left window is not used.
+The scan reads one bin per cycle from both halves of the page and never
+stalls. Wide values are kept in distributed RAM rather than in registers.
+The window is formed by delay lines, and each block RAM read passes the
+block's own output register, so no fabric register stands behind it. A scan
+never reads the page that is being written, so the block RAMs need no
+read-during-write rule.
 
-The magnitude is computed from the cell under test in four stages: the
-zero tests ride with the chain, then the value is normalized by 32 or 16, by
-8 and 4, and by 2 and 1, and the last stage adds the table entry. The
-threshold product is formed as ``4S + 2S m1 + S m0`` in two adder stages, and
-the cell under test is shifted left by ``3 + log2(N) + t - e`` (0 to 7),
-where ``t`` is 1 when both windows are used, and compared with twice the
-product.
+Scan pipeline
+~~~~~~~~~~~~~
 
-The list keeps the eight magnitudes in registers, sorted, with a 3-bit slot
-number beside each. A detection is compared with all eight entries one stage
-before it is inserted, which is safe because two neighbouring bins are never
-both local maxima. The position and magnitude of each detection are written
-once into an 8-word distributed RAM at its slot, and the slot numbers shift
-with the magnitudes. An evicted entry gives its slot to the new one. The
-list words are read from this RAM in slot order.
+The table gives the stages of bin ``k``, counted from the cycle in which the
+bin is addressed. The scan addresses bin 0 in the cycle after it starts and
+one more bin in each cycle after that. Bins addressed past 511 enter the
+pipeline as zero.
+
+.. list-table:: Stages of bin k
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - bin ``k`` addressed in both block RAMs
+   * - 2
+     - bin ``k`` at the block RAM output registers
+   * - ``N + 2``
+     - bin ``k`` leaves the right window
+   * - ``N + G + 4``
+     - right and left sums of bin ``k``, band and edge flags
+   * - ``N + G + 5``
+     - sum of the windows used, shift ``A`` and mantissa
+   * - ``N + G + 6``
+     - ``(4 + m) S``
+   * - ``N + G + 7``
+     - limit ``floor(2 (4 + m) S / 2^A)``
+   * - ``N + G + 8``
+     - threshold result of bin ``k``
+   * - ``N + G + 10``
+     - local-maximum result and ``|D|``
+   * - ``N + G + 11``
+     - interpolation table entry and ``L[k]``
+   * - ``N + G + 12``
+     - list comparison result, detection and insertion, end of the scan after
+       ``SEARCH_LAST``
+
+The magnitude of bin ``k`` is computed from the leaving bin in four stages
+(normalization by 32 or 16, by 8 and 4, by 2 and 1, then the table), so
+``L[k]`` is complete in cycle ``N + 6``. A zero power takes every
+normalization step, which wraps the exponent to 52, and an exponent of 48 or
+more gives ``L`` = 0. The local maximum uses one comparison per cycle
+(``L[k+1] > L[k]``), because ``L[k] >= L[k+1]`` is its negation one bin
+later.
+
+Delay lines
+~~~~~~~~~~~
+
+Every delay line is a 16-word distributed RAM written in every cycle. Its
+read address is registered a cycle ahead from the settings, so in the cycle
+after a scan starts it still follows the settings of the previous scan. No
+read of that cycle is used.
+
+.. list-table:: Distributed RAMs
+   :header-rows: 1
+
+   * - RAM
+     - Bits
+     - Written with
+     - Delay
+     - Read as
+   * - ``leave_mem``
+     - 36
+     - block RAM output
+     - ``N``
+     - bin leaving the right window, input of the magnitude and of ``power_mem``
+   * - ``power_mem``
+     - 36
+     - leaving bin
+     - ``G + 5``
+     - ``P[k]`` at the threshold comparison
+   * - ``log_mem``
+     - 10
+     - magnitude
+     - ``G + 2``
+     - ``L[k+1]`` for the local maximum and the interpolation
+   * - ``history_early``, ``history_late``
+     - 40
+     - right sum
+     - ``N + 2G - 8``, then 8
+     - left sum, the right sum of bin ``k - N - 2G - 1``
+   * - ``entry_store``
+     - 25
+     - position and magnitude
+     - none
+     - list words (slots 0 to 7) and the low-band word (word 8)
+   * - ``queue_entry``
+     - 22
+     - end-beat tag, page and dropped bit
+     - none
+     - job queue and the job in hand
+
+The two history RAMs run in series, the first read asynchronously into the
+second, so a delay of up to 24 cycles needs no bank multiplexer. With
+``N`` = 16 and ``G`` = 4 the first RAM is read at the address written in the
+same cycle, and the old word is the one wanted.
+
+Words written before a scan are never used. The bin leaving the right window
+is held at zero until bin 0 reaches it, the left sum is held at zero while
+the left window is unused, and the other lines are read only for bins
+outside both bands at that time. The right sum is cleared once its window
+reaches past bin 511, so ``S`` is always the sum of the windows used.
+
+Threshold
+~~~~~~~~~
+
+The test ``4 x M x P[k] > (4 + m) x 2^e x S`` is made exactly and without a
+multiplier as
+
+``P[k] > floor(2 x (4 + m) x S / 2^A)``, with ``A = 3 + log2(N) + t - e``
+
+where ``t`` is 1 when both windows are used. This follows from
+``M = 2^(log2(N) + t)`` and holds because ``P[k]`` is an integer. ``A`` lies
+in 0 to 7 for every supported setting. The product ``(4 + m) S`` takes one
+adder for every mantissa, with ``7S`` formed as ``8S + 1 + ~S`` modulo
+``2^44``. A limit of ``2^36`` or more is held at ``2^36 - 1``, which no power
+exceeds. The comparison is taken from the sign of a 37-bit difference,
+because Yosys maps ``>`` with a LUT beside every carry cell and the
+difference alone uses the carry chain.
+
+Candidate list
+~~~~~~~~~~~~~~
+
+Each main-band detection keeps the slot it is written to, in the magnitude
+registers and in ``entry_store``. Only the 3-bit slot numbers are kept in
+rank order. A detection is compared with all eight slots a cycle before its
+insertion, which is safe because two neighbouring bins are never both local
+maxima. Its rank is the number of slots at least as strong, which puts it
+behind every equal entry. The slot numbers from that rank on move down by
+one, and a full list gives its last slot to the new entry or drops it.
+
+Until the main band starts, slot 0 holds the strongest low-band magnitude,
+so its comparator also serves the low band. The low-band word is kept in
+word 8 of ``entry_store``. The list words are read in rank order through
+the slot numbers, then word 8 when the low-band peak passed, then the list
+end.
+
+Job queue and settings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The end-beat queue keeps its four entries in eight slots, so the slot of the
+job in hand is not written again before its list end. The tag, page and lost
+bit of the job in hand are read from the queue through one read port, which
+serves the head while the CFAR is idle. A lost job skips the scan and goes
+straight to its list end.
+
+Each CFAR registers its own copy of the window and band fields at its input.
+The copy is marked to be kept, so that synthesis does not merge the eight
+copies and their bound logic into one copy that drives all eight CFARs
+across the die.
 
 Timing
 ------
@@ -362,9 +494,10 @@ Timing
 With ready held high and the CFAR idle, the list-end word is taken
 ``SEARCH_LAST + N + G + C + 17`` cycles after the end beat, where ``C`` is the
 number of candidate words. The last bin the scan needs is
-``SEARCH_LAST + N + G + 1``, because the cell under test trails the read by
-``N + G`` bins and the local maximum needs one bin beyond it. The pipeline from the read to the list
-insertion and the words after the scan make up the rest.
+``SEARCH_LAST + N + G``, the end of the right window of ``SEARCH_LAST``. The
+scan starts two cycles after the end beat and addresses that bin
+``SEARCH_LAST + N + G + 1`` cycles later. The scan ends 12 cycles after that
+address, and the first word is taken two cycles after the end of the scan.
 
 .. list-table:: List-end latency against the 640-cycle budget
    :header-rows: 1
@@ -399,14 +532,15 @@ events are counted in CFAR_DROPS.
 Resources
 ---------
 
-A CFAR takes two EBR, 54 distributed RAMs of 16 x 4 bits (the end-beat
-queue, the list, the window delay lines and the history of right sums) and
-no multiplier. Out of context it takes about 1,110 LUT4 equivalents (LUT4
-plus two per carry cell), 1,530 logic cells after packing and 750
-flip-flops. This is above the 900 LUT4 per CFAR of the resource plan, because
-the threshold product, its exponent shift and the comparison are exact over
-36 to 45 bits and alone take about 345 LUT4 equivalents. The out-of-context
-figures are kept in the run records (``runs/cfar-ooc-*.md``).
+A CFAR takes two block RAMs (PDPW16KD), 54 distributed RAMs of 16 x 4 bits
+(the end-beat queue, the list, the window delay lines and the history of
+right sums) and no multiplier. Out of context it takes about 1,110 LUT4
+equivalents (LUT4 plus two per carry cell), 1,530 logic cells after packing
+and 780 flip-flops, of which 30 hold the settings copy. This is above the
+900 LUT4 per CFAR of the resource plan, because the threshold product, its
+exponent shift and the comparison are exact over 36 to 45 bits and alone
+take about 345 LUT4 equivalents. The out-of-context figures are kept in the
+run records (``runs/cfar-ooc-*.md``).
 
 Reset
 -----
