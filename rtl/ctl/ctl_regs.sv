@@ -39,7 +39,8 @@ module ctl_regs #(
 
     output logic [1:0]   align_auto,
     output logic [1:0]   align_now,
-    output logic [7:0]   fco_error_limit,
+    output logic [7:0]   left_fco_error_limit,
+    output logic [7:0]   right_fco_error_limit,
     output logic [7:0]   eye_min,
     output logic [63:0]  left_trim,
     output logic [63:0]  right_trim,
@@ -224,7 +225,6 @@ module ctl_regs #(
                             pll_a_lost || (pll_b_last && !pll_b_seen), timeout_event, unmapped_event};
 
     assign align_auto      = align_control[1:0];
-    assign fco_error_limit = align_control[15:8];
     assign eye_min         = align_control[23:16];
     assign irq_n           = !(|(status & irq_enable));
     assign phy_reset_n     = !phy_hold && phy_timer == 4'(PHY_RESET_MS);
@@ -291,6 +291,19 @@ module ctl_regs #(
     // cycle after the access, which lets the bus merge every source with an
     // OR. The zeros come from the synchronous reset of the flops.
     logic [31:0] read_map [64];
+
+    // fco error limits
+    // one register per side with the same reset and write, kept apart so that
+    // each can be placed beside its own capture side
+    (* keep *)
+    always_ff @(posedge clk or posedge reset)
+        if (reset) begin
+            left_fco_error_limit  <= 8'h10;
+            right_fco_error_limit <= 8'h10;
+        end else if (writes(ALIGN_CONTROL)) begin
+            left_fco_error_limit  <= local_wdata[15:8];
+            right_fco_error_limit <= local_wdata[15:8];
+        end
 
     always_comb begin
         for (int k = 0; k < 64; k++)

@@ -203,7 +203,6 @@ module ctl_top #(
     // alignment supervisor, one per side
     logic [1:0]  align_auto;
     logic [1:0]  align_now;
-    logic [7:0]  fco_error_limit;
     logic [7:0]  eye_min;
     logic [63:0] left_trim;
     logic [63:0] right_trim;
@@ -215,9 +214,6 @@ module ctl_top #(
     logic [1:0]  frame_lost;
     logic [1:0]  side_good_event;
     logic [1:0]  attempt_failed;
-
-    assign left_fco_error_limit  = fco_error_limit;
-    assign right_fco_error_limit = fco_error_limit;
 
     ctl_align left_align (
         .clk             (ctl_clk),
@@ -306,7 +302,8 @@ module ctl_top #(
         .command_done       (command_done),
         .align_auto         (align_auto),
         .align_now          (align_now),
-        .fco_error_limit    (fco_error_limit),
+        .left_fco_error_limit  (left_fco_error_limit),
+        .right_fco_error_limit (right_fco_error_limit),
         .eye_min            (eye_min),
         .left_trim          (left_trim),
         .right_trim         (right_trim),
