@@ -14,6 +14,8 @@ built, so the runs name the pairing sources and the engine apart.
 | one arbiter, run 14 | 5699f7c | lanes | 1 | 49.38 MHz | | 69,419 | 34,090 | 592 | 4 |
 | one arbiter | ee81976 | 62afc30 | 1 | 50.33 MHz | | 30,738 | 10,617 | 802 | 0 |
 | one arbiter | ee81976 | 62afc30 | 2 | 51.62 MHz | | 30,738 | 10,617 | 802 | 0 |
+| one arbiter | 32bf2f1 | 1e4ae46 | 1 | 93.14 MHz | | 23,865 | 9,986 | 502 | 16 |
+| one arbiter | 32bf2f1 | 1e4ae46 | 2 | 105.69 MHz | | 23,865 | 9,986 | 502 | 16 |
 | pair_top | ee81976 | 62afc30 | 1 | 50.08 MHz | 164.47 MHz | 63,789 | 22,607 | 1,657 | 1 |
 | pair_top | ee81976 | 62afc30 | 2 | 47.38 MHz | 169.69 MHz | 63,789 | 22,607 | 1,657 | 1 |
 | pair_top | ee81976 | 1e4ae46 | 1 | 67.05 MHz | 154.82 MHz | 50,088 | 21,263 | 1,057 | 33 |
@@ -103,6 +105,11 @@ The dp_clk miss of seed 1 (154.82 MHz) lies in the candidate FIFO's write
 side (reset synchronizer to the RAM write enable), which seed 2 meets at
 182.75 MHz.
 
-Not checked: hold, seeds 3 and 4, one arbiter alone with the engine of
-1e4ae46 (that run was stopped when 32bf2f1 replaced its sources), and the
-stand-in run on 32bf2f1. The whole design with the arbiters was not placed.
+One arbiter alone at 32bf2f1 clears the 90 MHz of pt_clk on both seeds but
+not 120 MHz. Seed 1 ends inside the engine (walk state to a swap spread of
+the joint check, 10.74 ns) and seed 2 on the probe path of a bank (pass step
+through the pair-store read to the slot subtractors, 9.46 ns).
+
+Not checked: hold, seeds 3 and 4, the run of ee81976 alone with the engine
+of 1e4ae46 (stopped when 32bf2f1 replaced its sources), and the stand-in run
+on 32bf2f1. The whole design with the arbiters was not placed.
