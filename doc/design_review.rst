@@ -32,11 +32,13 @@ A row stays open until the test or run named in it has landed and passes.
      - One lane per beam, all four in parallel. Only the cheapest valid
        reading of each pair is ranked (64 entries a lane), with a quantized
        cost and an index tie-break, which leaves the greedy result
-       unchanged.
+       unchanged. Row E later replaced the four lanes by two engines of
+       two beams each, within a budget of 500 cycles.
      - max_load scene: pairing cycle count in the model, arbiter cycles and
        end-to-end latency in the top-level testbench
-     - test passes in simulation (system run 1: at most 262 of 360 cycles
-       and 27.0 us on max_load); the arbiters do not yet fit the device
+     - test passes in simulation (system run 2: at most 418 of 500 cycles
+       and 28.76 us on max_load); the pairing unit does not yet fit the
+       device (top synthesis run 3)
    * - 2
      - Beats f_u = 6 and f_d = 26 MHz come from a target at range beat 10
        and Doppler 16 MHz approaching, and equally from the direct reading
@@ -94,8 +96,8 @@ A row stays open until the test or run named in it has landed and passes.
        budget of 1,024 cycles.
      - out-of-context timing and cycle count of one engine, full-length
        run with every chirp done within 1,024 cycles
-     - test passes (fft out-of-context run 3: 982 cycles, 163 to 175 MHz;
-       system run 1: at most 996 cycles)
+     - test passes (fft out-of-context run 4: 982 cycles, 186.6 to
+       191.9 MHz; system run 2: at most 996 cycles)
    * - 7
      - The scanner clock is asynchronous, so at 100 ppm one pixel in five is
        2,047 samples. Framing at the first sample out of the dp_clk FIFO
@@ -139,7 +141,7 @@ A row stays open until the test or run named in it has landed and passes.
        cycle after release, PLL lock loss injected, dual-clock FIFO
        testbench
      - open: the dp_clk, pt_clk, mac_clk, capture and ctl_clk resets pass
-       (system run 1, control testbench), PLL lock loss not run
+       (system runs 1 and 2, control testbench), PLL lock loss not run
    * - 10
      - A bad CRC was found only after the table had been overwritten,
        leaving valid SECDED over wrong data. A scrub write-back could
@@ -164,8 +166,9 @@ A row stays open until the test or run named in it has landed and passes.
        register stages on long multiplier-to-EBR paths.
      - full place and route with the row floorplan, routed timing of the
        engine paths
-     - open: top place and route run 2 has the engines on their rows,
-       seed 1 routed, dp_clk short on the framing path, no arbiters
+     - open: top place and route run 3 has the engines on their rows
+       with spare sites and all four seeds routed, dp_clk 78 to 88 MHz
+       against 120 MHz, without the pairing unit
    * - A
      - With the ego at rest, a windscreen and an interior at range beats
        100 and 110 bins with Doppler 10 give up peaks 90 and 100 and down
@@ -232,9 +235,10 @@ A row stays open until the test or run named in it has landed and passes.
      - low
      - Each arbiter has two engines and each engine serves two beams in
        turn, costing the second beam while the first is walked. A pair
-       continues the lowest history slot inside the window, which needs one
-       window test per peak and slot instead of a sum and minimum per pair
-       and slot (same pair records on every pixel of the committed scenes).
+       continues the nearer of the two lowest history slots inside the
+       window (row F), which needs one window test per peak and slot and
+       two distance sums per pair instead of a sum and minimum per pair and
+       slot (same pair records on every pixel of the committed scenes).
        Lists, tables, history and pair records are kept in distributed RAM.
        The pairing budget becomes 500 pt_clk cycles, which puts the latency
        at 33.50 us at grade 8 and 38.05 us at grade 7.
@@ -242,7 +246,10 @@ A row stays open until the test or run named in it has landed and passes.
        testbench, out-of-context runs of the engine and the arbiter, the
        whole-design pack and place and route with the arbiters, max_load
        latency in the top-level testbench
-     - open
+     - open: the testbenches pass (unit worst 474 of 500 cycles, engine 434
+       of 440, system run 2 at most 418 cycles and 28.76 us), but the whole
+       design does not fit (top synthesis run 3: 121 % of the LUTs) and the
+       unit misses pt_clk out of context (pair run 15)
    * - F
      - Slots A (1004, 2000) and B (1100, 2000) of the previous pixel, and
        now A at (944, 2000) and B at (1064, 2000) under one merged down
@@ -256,7 +263,8 @@ A row stays open until the test or run named in it has landed and passes.
        one is continued (history section).
      - model spec test of close returns (merged down peak, image); pairing
        unit and engine testbenches against the model
-     - test passes in the model
+     - test passes (model spec tests; engine and pairing unit testbenches
+       bit exact with the model at 3cb03a7)
    * - G
      - Own slot 0 holds A (1000, 2000) direct and slot 16 of beam b + 1
        holds B (1050, 2050) up-folded. Now A is at (950, 1950) and B at
@@ -266,7 +274,8 @@ A row stays open until the test or run named in it has landed and passes.
      - medium
      - As row F.
      - model spec test of close returns (entering return)
-     - test passes in the model
+     - test passes (model spec tests; engine and pairing unit testbenches
+       bit exact with the model at 3cb03a7)
    * - H
      - A beam keeps every pair it emitted, so an ambiguous folded return
        emitted direct in pixel n would favour the direct reading from pixel
@@ -286,7 +295,9 @@ A row stays open until the test or run named in it has landed and passes.
        2,500 per arbiter without its engines, and the CFAR, the FFT engine
        and control reduced in area.
      - out-of-context runs of the engine and the arbiter, whole-design pack
-     - open
+     - open: the engine takes 4,886 LUT4 (pair-engine run 2), an arbiter
+       without its engines 11,969 (pair run 15), and the whole design
+       101,312 LUT4 (top synthesis run 3)
    * - J
      - Found while checking row G. Two returns 100 apart in both chirps
        with equal strength (magnitudes equal after the window-loss
