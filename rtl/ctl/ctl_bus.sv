@@ -117,25 +117,48 @@ module ctl_bus #(
     assign loader_expire = loader_waiting && loader_late;
 
     // every channel takes the held fields of the spi access, and block 2
-    // those of the loader while the loader owns it
+    // those of the loader when the loader starts it
+    // the select follows the loader start rather than loader_owns, because
+    // loader_owns is still high in the cycle after a loader access completes,
+    // when a waiting spi access to block 2 can already start
+    logic [5:1]       field_write;
+    logic [5:1][11:0] field_address;
+    logic [5:1][31:0] field_wdata;
+
     always_comb begin
         for (int n = 1; n <= 5; n++) begin
             channel_start[n] = spi_go && !spi_expire && spi_block == 4'(n);
             channel_late[n]  = spi_late;
-            hs_write[n]      = spi_write;
-            hs_address[n]    = spi_address[11:0];
-            hs_wdata[n]      = spi_wdata;
+            field_write[n]   = spi_write;
+            field_address[n] = spi_address[11:0];
+            field_wdata[n]   = spi_wdata;
         end
-        if (loader_go && !loader_expire)
+        if (loader_go && !loader_expire) begin
             channel_start[2] = 1'b1;
+            field_write[2]   = loader_write;
+            field_address[2] = loader_address;
+            field_wdata[2]   = loader_wdata;
+        end
         if (loader_owns)
             channel_late[2] = loader_late;
-        if (loader_owns || (loader_go && !loader_expire)) begin
-            hs_write[2]   = loader_write;
-            hs_address[2] = loader_address;
-            hs_wdata[2]   = loader_wdata;
-        end
     end
+
+    // channel fields
+    // loaded when the access starts, a cycle before the master raises hs_req,
+    // so the crossing starts at a register, and held until the next start
+    always_ff @(posedge clk or posedge reset)
+        if (reset) begin
+            hs_write   <= '0;
+            hs_address <= '0;
+            hs_wdata   <= '0;
+        end else begin
+            for (int n = 1; n <= 5; n++)
+                if (channel_start[n]) begin
+                    hs_write[n]   <= field_write[n];
+                    hs_address[n] <= field_address[n];
+                    hs_wdata[n]   <= field_wdata[n];
+                end
+        end
 
     // completions, at most one per master in a cycle
     logic [5:1] spi_from;

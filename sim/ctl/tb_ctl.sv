@@ -242,6 +242,15 @@ module tb_ctl;
     for (genvar n = 1; n <= 5; n++) begin : request_rules
         always @(posedge hs_req[n])
             if (hs_ack[n]) fail($sformatf("block %0d request raised with acknowledge high", n));
+
+        // the fields must already hold in the cycle before the request rises
+        logic [44:0] fields_before;
+
+        always @(negedge ctl_clk) begin
+            if (hs_req[n] && {hs_write[n], hs_address[n], hs_wdata[n]} !== fields_before)
+                fail($sformatf("block %0d fields changed while the request was up", n));
+            fields_before <= {hs_write[n], hs_address[n], hs_wdata[n]};
+        end
     end
 
     // register access helpers
