@@ -31,7 +31,7 @@ The design does not fit. Against top-synth-2 the part without pairing fell from 
 
 ## What the difference holds
 
-The difference is more than the pairing unit. With `WITH_PAIRING=0` the pair input of the solve is tied idle, so synthesis removes most of the solve, the calibration read path and the framer behind it. Out of context the solve with its store takes 4,161 LUT4 and 4,904 flip-flops (backend-ooc-1), while the placed run 3 of the top without pairing shows 1,276 logic cells and 743 flip-flops for it (top-pnr-3). The out-of-context figures of the pairing parts at 7610842 are:
+The difference is more than the pairing unit. With `WITH_PAIRING=0` the pair input of the solve is tied idle, so synthesis removes most of the solve, the calibration read path and the framer behind it. Out of context the solve with its store takes 4,161 LUT4 and 4,904 flip-flops (backend-ooc-1), while the placed run 3 of the top without pairing shows 1,276 logic cells and 743 flip-flops for it (top-pnr-3). The out-of-context synthesis of one arbiter on the same export (`TOP=pair_arbiter syn/pair/ooc.sh`, which keeps the hierarchy for its statistics) gives the parts below. Its placement, seeds 1 and 2, reached 102.27 and 98.38 MHz against 120 MHz.
 
 | Part | LUT4 | Count | Total |
 |---|---|---|---|
