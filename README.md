@@ -11,7 +11,7 @@ The point former of a coherent FMCW lidar on a Lattice LFE5U-85F (CABGA554), spe
 | doc/design_review.rst | the review table: failing case, severity, fix, covering test or run, status |
 | doc/verification.rst | the planted-fault check |
 | doc/pins.csv | the pin plan, from which rtl/top/bamburgh.lpf is generated (`make lpf`) |
-| rtl/pair/README.rst | the pairing arbiter's microarchitecture and cycle bound |
+| rtl/pair/README.rst | the pairing unit's microarchitecture (engines and arbiters) and cycle bound |
 | runs/ | one record per run that decided something, with the commit it ran on |
 
 ## Layout
@@ -35,7 +35,7 @@ The test command is
 make test
 ```
 
-which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, the planted-fault check, whole-design synthesis and the nextpnr pack for `--85k --package CABGA554 --speed 8`). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. It took 9 min 25 s and, on a loaded machine, 12 min 46 s on 15 cores.
+which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, the planted-fault check, whole-design synthesis and the nextpnr pack for `--85k --package CABGA554 --speed 8`, both without the pairing unit because the design with it does not fit; `make pack-full` synthesizes the whole design and stops on the fit check). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of eddf117 it ran 861 tests (6 strict expected failures) in 8 min 25 s on 15 cores, beside two place-and-route seeds.
 
 Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes.
 
@@ -51,31 +51,34 @@ Figures name the run record they come from, and each record names its commit.
 
 | Item | Figure | Record |
 |---|---|---|
-| System testbench on every committed scene | 527 frames and 8,052 points equal to the model bit for bit, none missing or extra | system-1, at 14d18d7 |
-| Point latency | 27.0 us at most (max_load), limit 40 us | system-1 |
-| Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-1, fft-ooc-3 |
-| Arbiter cycles per pixel | 262 at most in the system run, 318 at most over every scene in the unit testbench, budget 360 | system-1, rtl/pair/README.rst |
-| Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1 |
-| ADC loss, FCO break, capture reset | other side bit exact, realigned in 112 to 115 us, budget 1 ms | system-1 |
-| Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset | system-1, ctl unit testbench |
+| System testbench on every committed scene | 527 frames and 8,052 points equal to the model bit for bit, none missing or extra | system-2, at 7610842 |
+| Point latency | 28.76 us at most (max_load), limit 40 us | system-2 |
+| Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-2, fft-ooc-4 |
+| Pairing cycles per pixel | 418 at most in the system run, 474 at most in the pairing unit testbench (next pixel's lists sent during a run), budget 500 | system-2, rtl/pair/README.rst |
+| Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1, system-2 |
+| ADC loss, FCO break, capture reset | other side bit exact, realigned in 112 to 115 us (budget 1 ms) | system-1, passing again in system-2 |
+| Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset | system-2, ctl unit testbench |
 | Register access to a stopped domain | error within 64 ctl_clk cycles, no late completion | ctl unit testbench, make model |
-| Line coverage of the RTL by the system runs | 91.5 % | system-1, at c5824de |
-| FFT engine out of context at 160 MHz | 163.3 to 174.5 MHz on four seeds, 3,600 LUT4, 8 EBR, 12 MULT18X18D | fft-ooc-3 |
-| CFAR out of context at 160 MHz | 170.3 to 181.2 MHz on four seeds | cfar-ooc-4 |
-| Solve and frame path out of context | solve 122.5 to 124.3 MHz at 120, frame path 137.6 to 149.7 MHz at 120 and 168.6 to 169.2 MHz at 165 | backend-ooc-1 |
+| Line coverage of the RTL by the system runs | 92.1 % | system-2 |
+| FFT engine out of context at 160 MHz | 186.6 to 191.9 MHz on four seeds, 3,557 LUT4, 2,209 flip-flops, 8 EBR, 12 MULT18X18D | fft-ooc-4 |
+| CFAR out of context at 160 MHz | 183.4 to 192.2 MHz on four seeds, 1,106 LUT4, 752 flip-flops | cfar-ooc-5 |
+| Pairing engine (two beams) out of context at 120 MHz | 122.7 and 133.9 MHz on two seeds, worst 434 of 440 cycles | pair-engine-ooc-2 |
+| Solve and frame path out of context | solve 122.5 to 124.3 MHz at 120, frame path 152.9 to 155.3 MHz at 120 and 166.8 to 178.6 MHz at 165 | backend-ooc-1, backend-ooc-2 |
 | Control out of context | ctl_clk 137.8 MHz at 67, dp_clk parts 168.9 MHz at 160 | ctl-ooc-2 |
 | Capture side out of context at 160 MHz | dp_clk 160.6 to 172.0 MHz, capture clock 201.2 to 217.9 MHz on four seeds | capture-ooc-1 |
+| Hold | no violation on any of four routed seeds (design without the pairing unit) | top-pnr-3 |
 | Pin plan | every port has its pin and I/O standard, checked against the Trellis database | tests/model/test_pinplan.py |
-| Planted faults | six of six caught | plant-1 |
+| Planted faults | the five active rows caught by their checks (one row retired because its logic was removed) | CI plant-check, plant-1 |
 
 ### Open
 
 | Item | State | Record |
 |---|---|---|
-| Pairing arbiter area | one arbiter takes 69,419 logic cells against 2,500 LUT4 in the plan, so the two arbiters do not fit the device and the synthesized top leaves them out (`WITH_PAIRING=0`) | pair-ooc-14, top-synth-2 |
-| Pairing arbiter timing | one lane 97.1 MHz and one arbiter 49.4 MHz out of context against a 120 MHz aim for the 90 MHz pt_clk | pair-ooc-12, pair-ooc-14 |
-| Whole-design place and route | only without the arbiters, seed 1 routed with the row floorplan: dp_clk 71.46 MHz against 120 MHz (right framing path, 12.3 ns of it routing), every other clock met; seeds 2 to 4 unfinished; hold not reported | top-pnr-2, at 88a7057 |
-| Crossing bounds | every crossing under the specification's 6 ns in run 2 (largest ctl_clk to pt_clk, 5.87 ns), but 9.71 ns in run 1 | top-pnr-2, top-pnr-1 |
+| Whole design with the pairing unit | 101,312 LUT4 (121 % of the device) and 55,964 flip-flops, so it does not fit; CI synthesizes and packs with `WITH_PAIRING=0` | top-synth-3, at 7610842 |
+| Pairing unit area | about 52,100 LUT4 in the whole design against 5,000 in the plan; per arbiter two engines of 4,886 and 11,670 to 11,969 outside them, of which the two boundary banks take 5,676 | top-synth-3, pair-engine-ooc-2, pair-ooc-15 |
+| Pairing timing | one arbiter 93.1 and 105.7 MHz out of context on two seeds against the 120 MHz aim; pair_top 78.9 and 72.7 MHz on pt_clk, short of its 90 MHz | pair-ooc-15, at 32bf2f1 |
+| Whole-design place and route | without the pairing unit, all four seeds routed: dp_clk 78.1 to 80.9 MHz against 120 MHz (87.8 MHz on seed 1 with the later floorplan), adc_r_clk short on seeds 1 and 2, mac_clk on seed 4, every other clock met | top-pnr-3, at 46e4dcf |
+| Crossing bounds | every register-to-register crossing under the specification's 6 ns on all four seeds, but the worst ctl_clk paths into adc_r_clk and pt_clk take 6.05 to 7.11 ns through logic, so every seed fails the check | top-pnr-3 |
 | Model figures | wrong pairs and missed returns above 1 % and 2 % on five of ten scenes | model-figures-3 |
 | Grade 7 | not started | |
 
@@ -83,22 +86,28 @@ The known issues below give each open item with its cause.
 
 ## Known issues
 
-1. The pairing arbiters do not fit. The model's rules run at one pair a cycle in each lane, and every lane searches 24 history slots for each of its 80 pairs, which makes a lane about 11,300 logic cells. The plan gives the two arbiters 5,000 LUT4. A cheaper history rule in the model (for example one match per peak instead of per pair, or the beam's own slots only) and a lane that reuses one search unit are needed. Until then CI synthesizes and packs the top with `WITH_PAIRING=0`, and `make pack-full` shows the miss.
-2. The pairing arbiter misses its clock (49.4 MHz out of context against 90 MHz), because its paths are mostly wire across a design that fills the die.
-3. dp_clk reached 66.6 MHz in the first routed top (top-pnr-1), on a path from the sample FIFO's distributed RAM through the 32-bit start arithmetic of the pixel framing. The framing has since been pipelined and its arithmetic narrowed, and capture_side reaches 160.6 to 172.0 MHz on dp_clk out of context (capture-ooc-1), yet the routed top of run 2 still reaches only 71.46 MHz (top-pnr-2): the framing cells are placed across the die from their ADC's bank, and 12.3 ns of the path is routing. A placement region per capture side beside its bank is the next step. The floorplan script (syn/top/floorplan.py) holds each engine's multipliers and block RAMs on its rows, but not the registers beside the multipliers, which the static placer could not legalise. The engine paths are hidden behind the framing path, so whether they meet 120 MHz in the top is not known.
-4. Only seed 1 of each whole-design run routed, on a netlist without the arbiters. In run 1 seeds 2 to 4 were stopped by hand, and in run 2 they were still legalising after 50 minutes when the record was written. No hold figure exists. The release needs the committed seed and one of three others met, hold included.
-5. The ctl_clk to pt_clk register crossing had 9.71 ns of routed delay in run 1 and 5.87 ns in run 2, against the 6 ns bound of the clocks section, so the bound holds with 0.13 ns to spare on one seed only.
-6. Model figures miss the targets (model-figures-3): multi_return 4.44 % wrong and 4.44 % missed, near_fold_approaching 3.78 % and 3.82 %, near_fold_receding 4.22 % and 4.25 %, crossing 0 % and 4.70 %, crosstalk 1.71 % wrong. The causes are wrong fold readings of weak or single-beam returns in their first pixels (one pixel of one beam cannot separate the readings without beat phase), vehicles entering a crossing on a merged beat with no history, and ten crosstalk copies at couplings from -12.5 to -4.9 dB. Three versions of the algorithm were tried and are recorded there.
-7. A ctl_clk reset returns ALIGN_CONTROL and the lane trims to their reset values, as the reset plan gives for block 0, so the host must write them again. The alignment itself is kept over the reset.
-8. A frame still in the ring at a dp_clk reset is judged against the new time base, so its age means nothing and it may be sent (framer section). AGE_OFFSET above 8,192 is not prevented by the RTL.
-9. Several units exceed their LUT estimates: CFAR about 1,634 LUT4 each against 900, control about 4,440 against 1,800, frame path 3,544 against 2,500, capture about 1,523 per side against 1,200 (top-synth-2 and the unit records). The estimates are not targets, and the whole design without the arbiters uses 53,447 LUT4.
-10. The four-state Icarus run of the whole top does not compile, because the pairing arbiters use constructs Icarus 13 rejects. The units run four-state on their own.
-11. A CFAR spectrum dropped because both buffer pages were full is reported with the lost bit of the list-end word, which otherwise means a lost side.
-12. The model tests keep four strict expected failures where the model and its specification disagree: the FFT bound table row for the windowed word -65,534 - j65,535 (its bound is two below the 18-bit limit, not three), the CFAR position error near half-bin offsets (up to 1.83/64 bin against the stated 1/64), the calibration flag during the loader's write pass (the model keeps CALIBRATED set), and the solve's flags for an uncalibrated store with an ECC error (flag 4 is set beside flag 3).
-13. The reported first-sample index lies one or two samples before the scene rule for an offset of 13 (system-1), because the capture marks the sample whose word is complete when the synchronized strobe is seen. The frames are bit exact because the model frames at the reported indices.
-14. The Rumur models of the register crossing, the calibration store port and the frame ring were written after their RTL, not before it.
-15. nextpnr ignores DRIVE on the 2.5 V RGMII pins, and the phase of mac_txc is not timed.
-16. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator) and the netlist smoke test of the whole top.
+1. The whole design with the pairing unit does not fit (top-synth-3): 101,312 LUT4 against 83,640. The pairing unit was rebuilt around two engines per arbiter, each serving two beams in turn, with a cheaper history rule and its stores in distributed and block RAM (design review rows E to I), which took it from about 141,000 to about 52,100 LUT4. About 26,000 LUT4 more must go before the static placer can be expected to legalise the design. Most of the arbiter outside its engines is the copy and fold tests of the boundary banks: every boundary joins a beam that an engine pairs first with one that it pairs second, so the 448 pair comparisons of the seven boundaries fall in the 55 cycles after the engines (pair-ooc-15). The engines miss their own target of 4,000 LUT4 by 886. Starting the comparisons of a boundary as the late beam's pairs stream out, and holding more of the arbiter's stores in block RAM (33 of 208 are still free with the pairing unit in), are the next steps.
+2. With `WITH_PAIRING=0` the pair input of the solve is tied idle, so synthesis also removes most of the solve, the calibration read path and the framer. The CI synthesis, the floorplan check and the routed runs top-pnr-1 to top-pnr-3 therefore understate those units (the solve with its store takes 4,161 LUT4 and 4,904 flip-flops out of context, against 1,276 logic cells and 743 flip-flops in top-pnr-3).
+3. The pairing unit misses pt_clk out of context (pair-ooc-15): pair_top reaches 78.9 and 72.7 MHz against 90 MHz, on paths between pair_top and the left arbiter that are mostly wire (lists_ready into the cycle counter, and the pixel state through want_valid into the list-end test). One arbiter alone reaches 93.1 and 105.7 MHz and the engine alone 122.7 MHz (pair-engine-ooc-2), against the 120 MHz aim. Registering lists_ready and the pixel-record hand-over in the arbiters is the next step. The probe path of a boundary bank (9.46 ns) also needs a register, which costs two of the three spare cycles of the unit's 497-cycle bound.
+4. When every list of a pixel is committed before its pixel record arrives, the pairing count also holds the 14 cycles of the T_ego products, so the unit's bound becomes 511 cycles against the budget of 500 (rtl/pair/README.rst). This needs late pixel records, and the largest count measured is 474. No test fails without the one-cycle hold of a list end after a pixel record is taken, so that rule is unchecked.
+5. dp_clk reaches 78.1 to 80.9 MHz in the routed top without the pairing unit (top-pnr-3), and 87.8 MHz on seed 1 with the later floorplan, which holds each capture side beside its bank and each CFAR in its engine's band. The remaining paths need RTL changes that the record lists: a per-CFAR copy of the block 1 window settings, a registered copy of the framing counts beside the sequencer, one FCO error limit register per side and registered addresses on the register channels. The four changes are now in the RTL (8f81c17, ec1462d, c227553 and 8ee789f), and each passes its unit tests and the system testbench. They have not yet been through a routed run.
+6. Every routed seed fails the crossing check (top-pnr-3). The register-to-register crossings are all under 6 ns, but the FCO error limit path from ctl_clk into adc_r_clk (6.05 to 6.70 ns) and the block 2 register channel into pt_clk (5.53 to 8.53 ns) run through logic, and because nextpnr names one path per clock pair they hide the other paths of their pairs. The per-side FCO limit registers and the registered channel fields of item 5 address these two paths.
+7. Only seed 1 was routed with the later floorplan, so no release set of four seeds exists for it, and no bitstream exists. nextpnr relates no pair of clocks (the PLL outputs are separate nets), so every crossing is bounded only by the routed-delay check, and hold between clocks is not analysed.
+8. Model figures miss the targets (model-figures-3): multi_return 4.44 % wrong and 4.44 % missed, near_fold_approaching 3.78 % and 3.82 %, near_fold_receding 4.22 % and 4.25 %, crossing 0 % and 4.70 %, crosstalk 1.71 % wrong. The causes are wrong fold readings of weak or single-beam returns in their first pixels (one pixel of one beam cannot separate the readings without beat phase), vehicles entering a crossing on a merged beat with no history, and ten crosstalk copies at couplings from -12.5 to -4.9 dB. Three versions of the algorithm were tried and are recorded there. The history rule of the rebuilt pairing gives the same pair records on every pixel of the scenes.
+9. The joint check takes the cross pairs of two returns 100/64 bin apart in both chirps when they have equal strength and different velocities (design review row J), because its spread term assumes two close returns belong to one object. A strict expected-failure spec test keeps the case listed.
+10. A ctl_clk reset returns ALIGN_CONTROL and the lane trims to their reset values, as the reset plan gives for block 0, so the host must write them again. The alignment itself is kept over the reset.
+11. A frame still in the ring at a dp_clk reset is judged against the new time base, so its age means nothing and it may be sent (framer section). AGE_OFFSET above 8,192 is not prevented by the RTL.
+12. Several units exceed their LUT estimates: the pairing unit (above), control 4,079 LUT4 against 1,800 (ctl-ooc-2, a target of 3,000 missed after the rework), the CFAR 1,106 against 900 (cfar-ooc-5), the frame path 3,475 against 2,500 (backend-ooc-2) and capture about 1,523 per side against 1,200. The estimates are not targets.
+13. The four-state Icarus run of the whole top does not compile, because the pairing unit uses constructs Icarus 13 rejects. The units run four-state on their own.
+14. A CFAR spectrum dropped because both buffer pages were full is reported with the lost bit of the list-end word, which otherwise means a lost side.
+15. The model tests keep strict expected failures where the model and its specification disagree: the FFT bound table row for the windowed word -65,534 - j65,535 (its bound is two below the 18-bit limit, not three), the CFAR position error near half-bin offsets (up to 1.83/64 bin against the stated 1/64), the calibration flag during the loader's write pass (the model keeps CALIBRATED set), the solve's flags for an uncalibrated store with an ECC error (flag 4 is set beside flag 3) and the cross pairs of item 9.
+16. The reported first-sample index lies one or two samples before the scene rule for an offset of 13 (system-1), because the capture marks the sample whose word is complete when the synchronized strobe is seen. The frames are bit exact because the model frames at the reported indices.
+17. The Rumur models of the register crossing, the calibration store port and the frame ring were written after their RTL, not before it.
+18. nextpnr ignores DRIVE on the 2.5 V RGMII pins, and the phase of mac_txc is not timed.
+19. The pairing engine leaves a block RAM read of a word being written undefined and relies on the page and history rules to keep reads off such words. The engine and unit testbenches exercise those rules, but no netlist simulation was run.
+20. Planted fault P03 was retired with the status logic deleted, because control now times only the oldest open pixel and the per-slot late flag it planted into is gone. No row was drawn to replace it, so five rows are active.
+21. The system testbench does not reach an SPI access to block 2 in the cycle after a flash loader access. A fault there in the registered channel fields passed system-ci and was caught only by the control testbench (ctl-flash), which now also checks that no channel field changes while its request is up.
+22. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator) and the netlist smoke test of the whole top.
 
 ## Tools
 
