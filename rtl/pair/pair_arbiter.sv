@@ -99,23 +99,36 @@ module pair_arbiter
     logic       word_blocked;
     logic       accept_peak;
 
+    // record hand-over
+    logic        pixel_in_hand;
+    logic [15:0] pixel_number;
+    logic        pixel_taken;
+
+    // registered for the wire from pair_top. In the cycle after a record is taken the arbiter
+    // still sees none in hand, so every held list end waits one cycle longer.
+    always_ff @(posedge clk) begin
+        pixel_in_hand <= !reset && want_valid;
+        pixel_number  <= want_pixel;
+        pixel_taken   <= !reset && want_load;
+    end
+
     // the pixel-number tests are registered, so every list end is held back in the cycle after a
     // record is taken, while they still compare against the record before
     always_ff @(posedge clk) begin
-        want_fresh <= !reset && want_load;
+        want_fresh <= !reset && pixel_taken;
         for (int lane = 0; lane < 4; lane++)
             for (int direction = 0; direction < 2; direction++)
                 if (word_take && word_end && word_lane == 2'(lane) && word_direction == direction[0])
-                    wanted[lane][direction] <= word[42:27] == want_pixel;
+                    wanted[lane][direction] <= word[42:27] == pixel_number;
                 else
-                    wanted[lane][direction] <= held_pixel[lane][direction] == want_pixel;
+                    wanted[lane][direction] <= held_pixel[lane][direction] == pixel_number;
     end
 
     always_comb
         for (int lane = 0; lane < 4; lane++)
             for (int direction = 0; direction < 2; direction++)
                 blocking[lane][direction] = held[lane][direction]
-                                            && (!want_valid || want_fresh || wanted[lane][direction]);
+                                            && (!pixel_in_hand || want_fresh || wanted[lane][direction]);
 
     assign word_blocked   = word_end && blocking[word_lane][word_direction];
     always_ff @(posedge clk)
@@ -173,11 +186,17 @@ module pair_arbiter
         else if (run_start)
             busy <= 1'b1;
 
-    always_comb begin
-        lists_ready = !busy && !want_fresh;
-        for (int lane = 0; lane < 4; lane++)
-            lists_ready = lists_ready && held[lane][1] && wanted[lane][1];
-    end
+    // registered for the wire back to pair_top, whose cycle count starts one higher to cover it
+    always_ff @(posedge clk)
+        if (reset)
+            lists_ready <= 1'b0;
+        else begin
+            logic ready;
+            ready = !busy && !want_fresh;
+            for (int lane = 0; lane < 4; lane++)
+                ready = ready && held[lane][1] && wanted[lane][1];
+            lists_ready <= ready;
+        end
 
     // accepted candidates go to the engine and the claim copy a cycle later
     logic       store_write;

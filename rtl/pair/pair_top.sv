@@ -325,9 +325,10 @@ module pair_top
                 counter[index] <= '0;
         end else begin
             pixel_done <= 1'b0;
+            // lists_ready comes a cycle late from the arbiters' register, so the count starts at 2
             if (!counting && &lists_ready && pixel_state inside {PIXEL_IDLE, PIXEL_EGO, PIXEL_LISTS}) begin
                 counting    <= 1'b1;
-                cycle_count <= 16'd1;
+                cycle_count <= 16'd2;
             end else if (counting)
                 cycle_count <= cycle_count + 1'b1;
             if (pixel_state == PIXEL_OUTPUT && &output_done && !output_start) begin
