@@ -113,3 +113,49 @@ through the pair-store read to the slot subtractors, 9.46 ns).
 Not checked: hold, seeds 3 and 4, the run of ee81976 alone with the engine
 of 1e4ae46 (stopped when 32bf2f1 replaced its sources), and the stand-in run
 on 32bf2f1. The whole design with the arbiters was not placed.
+
+## Registered crossings, 689bc2b
+
+689bc2b registers `lists_ready` in each arbiter and the record hand-over
+(in-hand bit, pixel number and load pulse) on the arbiter side, so both
+paths above start at a register. The cycle count starts at 2 to keep
+counting from the last down-chirp list word, and the worst case of the
+budget goes from 497 to 498 cycles. `syn/pair/ooc.sh` was run with
+`TOP=pair_top` on an export of 689bc2b (engine unchanged from 1e4ae46),
+seeds 1 and 2 side by side.
+
+| Block | Pairing sources | Seed | pt_clk | dp_clk | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|---|---|---|
+| pair_top | 32bf2f1 | 1 | 78.93 MHz | 179.31 MHz | 50,109 | 21,345 | 1,057 | 33 |
+| pair_top | 32bf2f1 | 2 | 72.71 MHz | 198.81 MHz | 50,109 | 21,345 | 1,057 | 33 |
+| pair_top | 689bc2b | 1 | 71.19 MHz | 186.25 MHz | 50,090 | 21,383 | 1,057 | 33 |
+| pair_top | 689bc2b | 2 | 72.58 MHz | 182.78 MHz | 50,090 | 21,383 | 1,057 | 33 |
+
+Neither crossing appears on a critical path any more, but pt_clk did not
+improve. Both seeds end on other wires that leave pair_top. On seed 1 the
+path runs from the pixel state through `ego_start` to the clock enable of
+the `expected` registers (14.05 ns), which the placer has pulled towards
+the arbiters. On seed 2 it runs from a `settings` register to the fold
+totals of the left arbiter's output pass (13.78 ns).
+
+```
+seed 1
+     clk-to-q  0.40  0.40 Source pixel_state_TRELLIS_FF_Q.Q
+      routing  3.91  5.34 Net ego_start_LUT4_Z_D[2] (60,71) -> (38,20)
+      routing  5.86  11.38 Net ego_busy_TRELLIS_FF_Q_DI_LUT4_Z_C[2] (38,20) -> (113,20)
+        setup  0.00  14.05 Source expected_TRELLIS_FF_Q_127.CE
+   1.29 ns logic, 12.75 ns routing
+seed 2
+     clk-to-q  0.40  0.40 Source settings_TRELLIS_FF_Q_11.Q
+      routing  8.76  9.16 Net settings[42] (85,3) -> (62,69)
+        setup  0.00  13.78 Source arbiters[0].arbiter.outputs[1].direct_total_TRELLIS_FF_Q_14.DI
+   2.02 ns logic, 11.76 ns routing
+```
+
+The pixel cycle counts of `make pair-sim` moved by one cycle. Most cases
+gained one (worst 463 to 464, overlap 466 to 467). next_lists dropped from
+474 to 473 because its pixel records arrive late, and the overall worst went
+from 474 to 473 against the bound of 500. `make pair-sim-full` gives the
+same worst, 473.
+
+Not checked: hold, seeds 3 and 4, and one arbiter alone on 689bc2b.
