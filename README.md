@@ -54,7 +54,7 @@ Figures name the run record they come from, and each record names its commit.
 | System testbench on every committed scene | 527 frames and 8,052 points equal to the model bit for bit, none missing or extra | system-2, at 7610842 |
 | Point latency | 28.76 us at most (max_load), limit 40 us | system-2 |
 | Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-2, fft-ooc-4 |
-| Pairing cycles per pixel | 418 at most in the system run, 474 at most in the pairing unit testbench (next pixel's lists sent during a run), budget 500 | system-2, rtl/pair/README.rst |
+| Pairing cycles per pixel | 418 at most in the system run, 473 at most in the pairing unit testbench (next pixel's lists sent during a run), budget 500 | system-2, rtl/pair/README.rst |
 | Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1, system-2 |
 | ADC loss, FCO break, capture reset | other side bit exact, realigned in 112 to 115 us (budget 1 ms) | system-1, passing again in system-2 |
 | Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset | system-2, ctl unit testbench |
@@ -76,8 +76,8 @@ Figures name the run record they come from, and each record names its commit.
 |---|---|---|
 | Whole design with the pairing unit | 101,312 LUT4 (121 % of the device) and 55,964 flip-flops, so it does not fit; CI synthesizes and packs with `WITH_PAIRING=0` | top-synth-3, at 7610842 |
 | Pairing unit area | about 52,100 LUT4 in the whole design against 5,000 in the plan; per arbiter two engines of 4,886 and 11,670 to 11,969 outside them, of which the two boundary banks take 5,676 | top-synth-3, pair-engine-ooc-2, pair-ooc-15 |
-| Pairing timing | one arbiter 93.1 and 105.7 MHz out of context on two seeds against the 120 MHz aim; pair_top 78.9 and 72.7 MHz on pt_clk, short of its 90 MHz | pair-ooc-15, at 32bf2f1 |
-| Whole-design place and route | without the pairing unit, all four seeds routed: dp_clk 78.1 to 80.9 MHz against 120 MHz (87.8 MHz on seed 1 with the later floorplan), adc_r_clk short on seeds 1 and 2, mac_clk on seed 4, every other clock met | top-pnr-3, at 46e4dcf |
+| Pairing timing | one arbiter 93.1 and 105.7 MHz out of context on two seeds against the 120 MHz aim (32bf2f1); pair_top 71.2 and 72.6 MHz on pt_clk, short of its 90 MHz (689bc2b) | pair-ooc-15 |
+| Whole-design place and route | run 4 (e70c8f1) stalled in legalisation with the floorplan on both seeds; in run 3, without the pairing unit, all four seeds routed: dp_clk 78.1 to 80.9 MHz against 120 MHz (87.8 MHz on seed 1 with the later floorplan), adc_r_clk short on seeds 1 and 2, mac_clk on seed 4, every other clock met | top-pnr-4, top-pnr-3 at 46e4dcf |
 | Crossing bounds | every register-to-register crossing under the specification's 6 ns on all four seeds, but the worst ctl_clk paths into adc_r_clk and pt_clk take 6.05 to 7.11 ns through logic, so every seed fails the check | top-pnr-3 |
 | Model figures | wrong pairs and missed returns above 1 % and 2 % on five of ten scenes | model-figures-3 |
 | Grade 7 | not started | |
@@ -88,9 +88,9 @@ The known issues below give each open item with its cause.
 
 1. The whole design with the pairing unit does not fit (top-synth-3): 101,312 LUT4 against 83,640. The pairing unit was rebuilt around two engines per arbiter, each serving two beams in turn, with a cheaper history rule and its stores in distributed and block RAM (design review rows E to I), which took it from about 141,000 to about 52,100 LUT4. About 26,000 LUT4 more must go before the static placer can be expected to legalise the design. Most of the arbiter outside its engines is the copy and fold tests of the boundary banks: every boundary joins a beam that an engine pairs first with one that it pairs second, so the 448 pair comparisons of the seven boundaries fall in the 55 cycles after the engines (pair-ooc-15). The engines miss their own target of 4,000 LUT4 by 886. Starting the comparisons of a boundary as the late beam's pairs stream out, and holding more of the arbiter's stores in block RAM (33 of 208 are still free with the pairing unit in), are the next steps.
 2. With `WITH_PAIRING=0` the pair input of the solve is tied idle, so synthesis also removes most of the solve, the calibration read path and the framer. The CI synthesis, the floorplan check and the routed runs top-pnr-1 to top-pnr-3 therefore understate those units (the solve with its store takes 4,161 LUT4 and 4,904 flip-flops out of context, against 1,276 logic cells and 743 flip-flops in top-pnr-3).
-3. The pairing unit misses pt_clk out of context (pair-ooc-15): pair_top reaches 78.9 and 72.7 MHz against 90 MHz, on paths between pair_top and the left arbiter that are mostly wire (lists_ready into the cycle counter, and the pixel state through want_valid into the list-end test). One arbiter alone reaches 93.1 and 105.7 MHz and the engine alone 122.7 MHz (pair-engine-ooc-2), against the 120 MHz aim. Registering lists_ready and the pixel-record hand-over in the arbiters is the next step. The probe path of a boundary bank (9.46 ns) also needs a register, which costs two of the three spare cycles of the unit's 497-cycle bound.
-4. When every list of a pixel is committed before its pixel record arrives, the pairing count also holds the 14 cycles of the T_ego products, so the unit's bound becomes 511 cycles against the budget of 500 (rtl/pair/README.rst). This needs late pixel records, and the largest count measured is 474. No test fails without the one-cycle hold of a list end after a pixel record is taken, so that rule is unchecked.
-5. dp_clk reaches 78.1 to 80.9 MHz in the routed top without the pairing unit (top-pnr-3), and 87.8 MHz on seed 1 with the later floorplan, which holds each capture side beside its bank and each CFAR in its engine's band. The remaining paths need RTL changes that the record lists: a per-CFAR copy of the block 1 window settings, a registered copy of the framing counts beside the sequencer, one FCO error limit register per side and registered addresses on the register channels. The four changes are now in the RTL (8f81c17, ec1462d, c227553 and 8ee789f), and each passes its unit tests and the system testbench. They have not yet been through a routed run.
+3. The pairing unit misses pt_clk out of context (pair-ooc-15): at 32bf2f1 pair_top reached 78.9 and 72.7 MHz against 90 MHz, on paths between pair_top and the left arbiter that are mostly wire (lists_ready into the cycle counter, and the pixel state through want_valid into the list-end test). One arbiter alone reaches 93.1 and 105.7 MHz and the engine alone 122.7 MHz (pair-engine-ooc-2), against the 120 MHz aim. lists_ready and the pixel-record hand-over are now registered in the arbiters (689bc2b), which moves the unit's bound from 497 to 498 cycles. In pair_top out of context this moved the worst paths without a gain, 71.2 and 72.6 MHz against 78.9 and 72.7 (pair-ooc-15): the pixel state through ego_start into the clock enable of the T_ego registers, and the settings fan-out into the fold totals of the left arbiter, both mostly wire, are the next to register. The probe path of a boundary bank (9.46 ns) also needs a register, which would take the last two spare cycles of the bound.
+4. When every list of a pixel is committed before its pixel record arrives, the pairing count also holds the last 12 of the 14 cycles of the T_ego products, so the unit's bound becomes 510 cycles against the budget of 500 (rtl/pair/README.rst). This needs late pixel records, and the largest count measured is 473. No test fails without the one-cycle hold of a list end after a pixel record is taken, so that rule is unchecked.
+5. dp_clk reaches 78.1 to 80.9 MHz in the routed top without the pairing unit (top-pnr-3), and 87.8 MHz on seed 1 with the later floorplan, which holds each capture side beside its bank and each CFAR in its engine's band. The remaining paths need RTL changes that the record lists: a per-CFAR copy of the block 1 window settings, a registered copy of the framing counts beside the sequencer, one FCO error limit register per side and registered addresses on the register channels. The four changes are now in the RTL (8f81c17, ec1462d, c227553 and 8ee789f), and each passes its unit tests and the system testbench. The first three were placed in run 4 (top-pnr-4), but neither seed left the static placer's logic legalisation with the floorplan within 50 minutes, while the same netlist legalised within 10 minutes without it, so their effect on timing is not measured.
 6. Every routed seed fails the crossing check (top-pnr-3). The register-to-register crossings are all under 6 ns, but the FCO error limit path from ctl_clk into adc_r_clk (6.05 to 6.70 ns) and the block 2 register channel into pt_clk (5.53 to 8.53 ns) run through logic, and because nextpnr names one path per clock pair they hide the other paths of their pairs. The per-side FCO limit registers and the registered channel fields of item 5 address these two paths.
 7. Only seed 1 was routed with the later floorplan, so no release set of four seeds exists for it, and no bitstream exists. nextpnr relates no pair of clocks (the PLL outputs are separate nets), so every crossing is bounded only by the routed-delay check, and hold between clocks is not analysed.
 8. Model figures miss the targets (model-figures-3): multi_return 4.44 % wrong and 4.44 % missed, near_fold_approaching 3.78 % and 3.82 %, near_fold_receding 4.22 % and 4.25 %, crossing 0 % and 4.70 %, crosstalk 1.71 % wrong. The causes are wrong fold readings of weak or single-beam returns in their first pixels (one pixel of one beam cannot separate the readings without beat phase), vehicles entering a crossing on a merged beat with no history, and ten crosstalk copies at couplings from -12.5 to -4.9 dB. Three versions of the algorithm were tried and are recorded there. The history rule of the rebuilt pairing gives the same pair records on every pixel of the scenes.
@@ -107,7 +107,8 @@ The known issues below give each open item with its cause.
 19. The pairing engine leaves a block RAM read of a word being written undefined and relies on the page and history rules to keep reads off such words. The engine and unit testbenches exercise those rules, but no netlist simulation was run.
 20. Planted fault P03 was retired with the status logic deleted, because control now times only the oldest open pixel and the per-slot late flag it planted into is gone. No row was drawn to replace it, so five rows are active.
 21. The system testbench does not reach an SPI access to block 2 in the cycle after a flash loader access. A fault there in the registered channel fields passed system-ci and was caught only by the control testbench (ctl-flash), which now also checks that no channel field changes while its request is up.
-22. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator) and the netlist smoke test of the whole top.
+22. The pairing and engine testbenches take their model from a pinned commit with `git show`, so they need a git checkout and fail in a tree exported with `git archive`. Release runs must start from a clone.
+23. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator) and the netlist smoke test of the whole top.
 
 ## Tools
 
