@@ -246,7 +246,7 @@ A row stays open until the test or run named in it has landed and passes.
        testbench, out-of-context runs of the engine and the arbiter, the
        whole-design pack and place and route with the arbiters, max_load
        latency in the top-level testbench
-     - open: the testbenches pass (unit worst 474 of 500 cycles, engine 434
+     - open: the testbenches pass (unit worst 473 of 500 cycles, engine 434
        of 440, system run 2 at most 418 cycles and 28.76 us), but the whole
        design does not fit (top synthesis run 3: 121 % of the LUTs) and the
        unit misses pt_clk out of context (pair run 15)
