@@ -1,6 +1,6 @@
 CFAR_BUILD := $(BUILD)/cfar
-CFAR_RTL := $(wildcard rtl/cfar/*.sv) rtl/cfar/cfar_tables.svh
-CFAR_SOURCES := $(wildcard rtl/cfar/*.sv) sim/primitives/PDPW16KD.v
+CFAR_RTL := $(wildcard rtl/cfar/*.sv) rtl/common/ebr_512x36.sv rtl/cfar/cfar_tables.svh
+CFAR_SOURCES := $(wildcard rtl/cfar/*.sv) rtl/common/ebr_512x36.sv sim/primitives/PDPW16KD.v
 
 .PHONY: cfar-model cfar-lint cfar-sim cfar-sim-long cfar-icarus cfar-equiv cfar-ooc
 

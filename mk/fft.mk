@@ -1,5 +1,5 @@
 FFT_BUILD := $(BUILD)/fft
-FFT_RTL := rtl/fft/fft_pkg.sv rtl/fft/fft_tables_pkg.sv rtl/fft/fft_bank.sv rtl/fft/fft_multiplier.sv rtl/fft/fft_collect.sv \
+FFT_RTL := rtl/fft/fft_pkg.sv rtl/fft/fft_tables_pkg.sv rtl/common/ebr_512x36.sv rtl/fft/fft_multiplier.sv rtl/fft/fft_collect.sv \
     rtl/fft/fft_compute.sv rtl/fft/fft_engine.sv
 FFT_MODELS := sim/primitives/MULT18X18D.v sim/primitives/PDPW16KD.v
 FFT_SEEDS ?= 1 2 3 4

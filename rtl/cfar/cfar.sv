@@ -54,12 +54,12 @@ module cfar #(
 
   assign beat_write = spectrum_valid && !spectrum_last && !page_busy[write_page] && !reset;
 
-  cfar_buffer low_half (
+  ebr_512x36 low_half (
     .clk, .write_enable(beat_write), .write_address({write_page, spectrum_bin}),
     .write_data(spectrum_power_low), .read_address, .read_data(low_data)
   );
 
-  cfar_buffer high_half (
+  ebr_512x36 high_half (
     .clk, .write_enable(beat_write), .write_address({write_page, 8'd0 - spectrum_bin}),
     .write_data(spectrum_power_high), .read_address, .read_data(high_data)
   );

@@ -91,7 +91,9 @@ module fft_engine (
                 end
             end
 
-            fft_bank #(.BANK(b)) bank (
+            // reads and writes of the engine never meet on one word
+            ebr_512x36 #(.INIT(b == 0 ? fft_tables_pkg::BANK0_INIT : b == 1 ? fft_tables_pkg::BANK1_INIT
+                               : b == 2 ? fft_tables_pkg::BANK2_INIT : fft_tables_pkg::BANK3_INIT)) bank (
                 .clk,
                 .write_enable, .write_address, .write_data,
                 .read_address, .read_data(read_data[set][b])

@@ -1,7 +1,5 @@
-module fft_bank
-    import fft_tables_pkg::*;
-#(
-    parameter int BANK = 0
+module ebr_512x36 #(
+    parameter logic [20479:0] INIT = 20480'd0
 ) (
     input  logic        clk,
     input  logic        write_enable,
@@ -11,11 +9,8 @@ module fft_bank
     output logic [35:0] read_data
 );
 
-    localparam logic [20479:0] INIT = BANK == 0 ? BANK0_INIT : BANK == 1 ? BANK1_INIT
-                                    : BANK == 2 ? BANK2_INIT : BANK3_INIT;
-
-    // reads and writes never meet on one word, and the read data pass the
-    // block's own output register, which Yosys does not infer
+    // the read data pass the block's own output register, which yosys does not
+    // infer, so a read takes two cycles with no fabric register behind it
     PDPW16KD #(
         .REGMODE("OUTREG"), .RESETMODE("SYNC"), .GSR("DISABLED"),
         .INITVAL_00(INIT[0 +: 320]), .INITVAL_01(INIT[320 +: 320]), .INITVAL_02(INIT[640 +: 320]),
