@@ -77,7 +77,8 @@ capture-sim:
 
 common-fifo:
 	mkdir -p $(COMMON_BUILD)
-	iverilog -g2012 -o $(COMMON_BUILD)/fifo_tb rtl/common/*.sv sim/capture/async_fifo_tb.sv
+	iverilog -g2012 -o $(COMMON_BUILD)/fifo_tb rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
+	    sim/capture/async_fifo_tb.sv
 	vvp -n $(COMMON_BUILD)/fifo_tb | tee $(COMMON_BUILD)/fifo_tb.log
 	grep -qx "1 passed, 0 failed" $(COMMON_BUILD)/fifo_tb.log
 
