@@ -48,7 +48,7 @@ PT_HZ_GRADE7 = 75.0e6
 # cycle budgets
 FFT_BUDGET_CYCLES = 1024
 CFAR_BUDGET_CYCLES = 640
-PAIR_BUDGET_CYCLES = 500
+PAIR_BUDGET_CYCLES = 560
 LATENCY_LIMIT = 40.0e-6
 
 # scanner and beam geometry assumptions

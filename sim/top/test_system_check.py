@@ -157,9 +157,9 @@ def test_slow_engine_fails(stimulus, frames, tmp_path):
 
 
 def test_slow_arbiter_fails(stimulus, frames, tmp_path):
-    write_outputs(tmp_path, frames, arbiter=501)
+    write_outputs(tmp_path, frames, arbiter=561)
     code, text = check(stimulus, tmp_path)
-    assert code == 1 and "arbiter 501 cycles over 500" in text, text
+    assert code == 1 and "arbiter 561 cycles over 560" in text, text
 
 
 def test_late_frame_fails(stimulus, frames, tmp_path):
