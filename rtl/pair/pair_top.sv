@@ -202,12 +202,19 @@ module pair_top
     // a product lands two cycles after its operands, so the beams follow one a cycle once the
     // azimuth term is known
     always_ff @(posedge pt_clk)
-        if (pt_reset) begin
+        if (pt_reset)
             ego_busy <= 1'b0;
-        end else if (ego_start) begin
+        else if (ego_start)
             ego_busy <= 1'b1;
+        else if (ego_busy && ego_step == 4'd13)
+            ego_busy <= 1'b0;
+
+    // ego_start comes only in PIXEL_IDLE, where the products are never busy, so the product
+    // registers are enabled by ego_busy alone and stay off the record hand-over path
+    always_ff @(posedge pt_clk) begin
+        if (ego_start)
             ego_step <= '0;
-        end else if (ego_busy) begin
+        if (ego_busy) begin
             ego_step <= ego_step + 1'b1;
             case (ego_step)
                 4'd0: begin
@@ -231,9 +238,26 @@ module pair_top
             endcase
             if (ego_step >= 4'd6)
                 expected[3'(ego_step - 4'd6)] <= 20'(product >>> 16);
-            if (ego_step == 4'd13)
-                ego_busy <= 1'b0;
         end
+    end
+
+    // arbiter copies
+    // every arbiter takes the settings, the ego values and the phase pulses from registers of
+    // its own, so that each set can be placed beside its arbiter. A settings write therefore
+    // reaches the arbiters one cycle after it completes. The settings copies are kept apart
+    // because both hold the same value.
+    logic signed [19:0] arbiter_expected [8];
+
+    always_ff @(posedge pt_clk)
+        arbiter_expected <= expected;
+
+    for (genvar side = 0; side < 2; side++) begin : copies
+        pair_config_t arbiter_settings;
+
+        (* keep *)
+        always_ff @(posedge pt_clk)
+            arbiter_settings <= settings;
+    end
 
     // pixel sequence
     typedef enum logic [3:0] {
@@ -243,7 +267,7 @@ module pair_top
 
     pixel_state_t pixel_state;
     logic [1:0]   lists_ready, lanes_done, copy_done, fold_done, output_done, history_done;
-    logic         run_start, copy_start, output_start, history_clear;
+    logic [1:0]   run_start, copy_start, output_start, history_clear;
     logic         merge_idle;
     logic         counting;
     logic [15:0]  cycle_count;
@@ -252,19 +276,21 @@ module pair_top
     assign pixel_ready = pixel_state == PIXEL_IDLE && !pt_reset;
     assign ego_start   = pixel_valid && pixel_ready;
 
+    // one copy of each phase pulse per arbiter, kept apart like the settings copies
+    (* keep *)
     always_ff @(posedge pt_clk)
         if (pt_reset) begin
             pixel_state   <= PIXEL_IDLE;
-            run_start     <= 1'b0;
-            copy_start    <= 1'b0;
-            output_start  <= 1'b0;
-            history_clear <= 1'b0;
+            run_start     <= '0;
+            copy_start    <= '0;
+            output_start  <= '0;
+            history_clear <= '0;
             clear_taken   <= 1'b0;
         end else begin
-            run_start     <= 1'b0;
-            copy_start    <= 1'b0;
-            output_start  <= 1'b0;
-            history_clear <= 1'b0;
+            run_start     <= '0;
+            copy_start    <= '0;
+            output_start  <= '0;
+            history_clear <= '0;
             clear_taken   <= 1'b0;
             case (pixel_state)
                 PIXEL_IDLE:
@@ -278,36 +304,36 @@ module pair_top
                 // the engines take a history clear only between runs, so it goes a cycle ahead
                 PIXEL_LISTS:
                     if (&lists_ready) begin
-                        history_clear <= control[8];
+                        history_clear <= {2{control[8]}};
                         clear_taken   <= control[8];
-                        run_start     <= !control[8];
+                        run_start     <= {2{!control[8]}};
                         pixel_state   <= control[8] ? PIXEL_CLEAR : PIXEL_RUN;
                     end
                 PIXEL_CLEAR: begin
-                    run_start   <= 1'b1;
+                    run_start   <= '1;
                     pixel_state <= PIXEL_RUN;
                 end
                 PIXEL_RUN:
-                    if (&lanes_done && !run_start) begin
-                        copy_start  <= 1'b1;
+                    if (&lanes_done && !run_start[0]) begin
+                        copy_start  <= '1;
                         pixel_state <= PIXEL_COPY;
                     end
                 // the arbiters go on to the fold test by themselves
                 PIXEL_COPY:
-                    if (&copy_done && !copy_start)
+                    if (&copy_done && !copy_start[0])
                         pixel_state <= PIXEL_FOLD;
                 PIXEL_FOLD:
                     if (&fold_done) begin
-                        output_start <= merge_idle;
+                        output_start <= {2{merge_idle}};
                         pixel_state  <= merge_idle ? PIXEL_OUTPUT : PIXEL_WAIT_OUTPUT;
                     end
                 PIXEL_WAIT_OUTPUT:
                     if (merge_idle) begin
-                        output_start <= 1'b1;
+                        output_start <= '1;
                         pixel_state  <= PIXEL_OUTPUT;
                     end
                 PIXEL_OUTPUT:
-                    if (&output_done && !output_start)
+                    if (&output_done && !output_start[0])
                         pixel_state <= PIXEL_HISTORY;
                 PIXEL_HISTORY:
                     if (&history_done)
@@ -331,7 +357,7 @@ module pair_top
                 cycle_count <= 16'd2;
             end else if (counting)
                 cycle_count <= cycle_count + 1'b1;
-            if (pixel_state == PIXEL_OUTPUT && &output_done && !output_start) begin
+            if (pixel_state == PIXEL_OUTPUT && &output_done && !output_start[0]) begin
                 logic [6:0] values [9];
                 counting     <= 1'b0;
                 pixel_done   <= 1'b1;
@@ -371,8 +397,8 @@ module pair_top
         pair_arbiter #(.SIDE(side)) arbiter (
             .clk                (pt_clk),
             .reset              (pt_reset),
-            .settings           (settings),
-            .expected           (expected[4 * side +: 4]),
+            .settings           (copies[side].arbiter_settings),
+            .expected           (arbiter_expected[4 * side +: 4]),
             .candidate_data     (side == 0 ? left_data : right_data),
             .candidate_empty    (side == 0 ? left_empty : right_empty),
             .candidate_read     (candidate_read[side]),
@@ -380,16 +406,16 @@ module pair_top
             .want_valid         (pixel_state != PIXEL_IDLE),
             .want_pixel         (work_record[175:160]),
             .want_load          (ego_start),
-            .run_start          (run_start),
+            .run_start          (run_start[side]),
             .lost               (work_record[7 - side]),
             .lanes_done         (lanes_done[side]),
-            .copy_start         (copy_start),
+            .copy_start         (copy_start[side]),
             .copy_done          (copy_done[side]),
             .fold_done          (fold_done[side]),
-            .output_start       (output_start),
+            .output_start       (output_start[side]),
             .output_done        (output_done[side]),
             .history_done       (history_done[side]),
-            .history_clear      (history_clear),
+            .history_clear      (history_clear[side]),
             .edge_list_out      (edge_list[side]),
             .edge_list_in       (edge_list[1 - side]),
             .edge_run_out       (edge_run[side]),
@@ -431,7 +457,7 @@ module pair_top
         else
             case (merge_state)
                 MERGE_IDLE:
-                    if (output_start) begin
+                    if (output_start[0]) begin
                         pair_pixel  <= work_record;
                         merge_state <= MERGE_LEFT;
                     end
