@@ -29,7 +29,7 @@ pair-lint:
 
 $(PAIR_BUILD)/obj/pair_tb: $(PAIR_SOURCES) sim/pair/pair_tb.cpp
 	mkdir -p $(PAIR_BUILD)
-	verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --cc --exe --build -j 3 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module pair_top -Mdir $(PAIR_BUILD)/obj -o pair_tb \
 	    $(PAIR_SOURCES) sim/pair/pair_tb.cpp > $(PAIR_BUILD)/build.log
 
@@ -37,13 +37,13 @@ pair-sim: $(PAIR_BUILD)/obj/pair_tb
 	$(call pair_reference,$(PAIR_BUILD)/model-short)
 	PYTHONPATH=$(PAIR_BUILD)/model-short $(PYTHON) sim/pair/make_stimulus.py short $(PAIR_BUILD)/short
 	$(PAIR_BUILD)/obj/pair_tb $(PAIR_BUILD)/short/stimulus.txt $(PAIR_BUILD)/short/output.txt
-	$(PYTHON) sim/pair/check_pair.py --self-test $(PAIR_BUILD)/short
+	PYTHONPATH=$(PAIR_BUILD)/model-short $(PYTHON) sim/pair/check_pair.py --self-test $(PAIR_BUILD)/short
 
 pair-sim-full: $(PAIR_BUILD)/obj/pair_tb
 	$(call pair_reference,$(PAIR_BUILD)/model-full)
 	PYTHONPATH=$(PAIR_BUILD)/model-full $(PYTHON) sim/pair/make_stimulus.py full $(PAIR_BUILD)/full
 	$(PAIR_BUILD)/obj/pair_tb $(PAIR_BUILD)/full/stimulus.txt $(PAIR_BUILD)/full/output.txt
-	$(PYTHON) sim/pair/check_pair.py $(PAIR_BUILD)/full
+	PYTHONPATH=$(PAIR_BUILD)/model-full $(PYTHON) sim/pair/check_pair.py $(PAIR_BUILD)/full
 
 pair-ooc:
 	TOP=pair_arbiter syn/pair/ooc.sh

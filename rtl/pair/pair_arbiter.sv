@@ -339,11 +339,9 @@ module pair_arbiter
 
     // every pass reads the stores at its step, counted from its start pulse; each store has its
     // own copy of the count to keep the fan-out of the read address short
-    logic copy_end;
-    logic fold_start;
     logic phase_start;
 
-    assign phase_start = copy_start || fold_start || output_start || history_start;
+    assign phase_start = copy_start || output_start || history_start;
 
     for (genvar beam = 0; beam < 4; beam++) begin : pair_stores
         stored_pair_t memory [8];
@@ -509,27 +507,42 @@ module pair_arbiter
 
     assign lanes_done = armed && !run_start && &engine_done && &explain_done;
 
-    // copy and fold passes: every late beam's pairs sit in one bank and meet the pairs of the
-    // early beams on both sides, read one a step (bank 0: beams 0 and 2, bank 1: beams 2 and 4)
-    logic       pass_running;
-    logic       pass_kind;
-    logic [3:0] pass_step;
-    logic       pass_end;
+    // copy and fold passes: the bank holds the pairs of both late beams (1 and 3 of the side) and
+    // meets the pairs of their neighbours, read one a step. Each pass has four sub-passes of eight
+    // steps, a late beam against one neighbour each, and the fold pass follows the copy pass at
+    // once. The order differs between the sides so that every claim a sub-pass of the fold pass
+    // needs is decided before it starts, and so that the fold sums of beam 4 from the left arbiter
+    // reach the right one after its own.
+    localparam logic [1:0] EARLY_LOW = 2'd0, EARLY_HIGH = 2'd1, EDGE = 2'd2;
 
-    // the fold pass follows the claims at once; both arbiters keep in step because they start
-    // the copy pass together and take the same number of cycles
-    assign fold_start = copy_end;
+    function automatic logic [2:0] route(logic fold, logic [1:0] sub);
+        if (SIDE == 0)
+            case (sub)
+                2'd0:    return fold ? {1'b1, EARLY_HIGH} : {1'b1, EDGE};
+                2'd1:    return fold ? {1'b1, EDGE} : {1'b1, EARLY_HIGH};
+                2'd2:    return {1'b0, EARLY_HIGH};
+                default: return {1'b0, EARLY_LOW};
+            endcase
+        case (sub)
+            2'd0:    return {1'b0, EARLY_LOW};
+            2'd1:    return {1'b0, EARLY_HIGH};
+            2'd2:    return {1'b1, EARLY_HIGH};
+            default: return {1'b1, EDGE};
+        endcase
+    endfunction
+
+    logic       pass_running;
+    logic [5:0] pass_step;
 
     always_ff @(posedge clk)
         if (reset)
             pass_running <= 1'b0;
-        else if (copy_start || fold_start) begin
+        else if (copy_start) begin
             pass_running <= 1'b1;
-            pass_kind    <= fold_start;
             pass_step    <= '0;
         end else if (pass_running) begin
             pass_step <= pass_step + 1'b1;
-            if (pass_step == 4'd15)
+            if (pass_step == 6'd63)
                 pass_running <= 1'b0;
         end
 
@@ -539,70 +552,80 @@ module pair_arbiter
     logic [7:0] claimed [4];
     logic [7:0] kept [4];
 
-    logic       mark_live [2];
-    logic [3:0] mark_step [2];
-    logic       mark_copy [2];
-    logic       result_live [2];
-    logic [3:0] result_step [2];
-    logic [11:0] result_direct [2], result_folded [2];
+    logic        mark_live;
+    logic [5:0]  mark_step;
+    logic        mark_copy;
+    logic        result_live;
+    logic [5:0]  result_step;
+    logic [10:0] result_direct, result_folded;
     logic [7:0]  slot_valid [2], slot_copy [2];
-    logic [12:0] slot_direct [2][8], slot_folded [2][8];
+    logic [11:0] slot_direct [2][8], slot_folded [2][8];
+    logic [2:0]  probe_route;
+    logic [1:0]  mark_source, result_source;
+    pair_probe_t probe;
+    logic        eligible;
+    logic [2:0]  probe_index;
 
-    for (genvar bank = 0; bank < 2; bank++) begin : banks
-        pair_probe_t probe;
-        logic        eligible;
-        logic [2:0]  index;
+    assign probe_route   = route(pass_step[5], pass_step[4:3]);
+    assign probe_index   = pass_step[2:0];
+    assign mark_source   = 2'(route(mark_step[5], mark_step[4:3]));
+    assign result_source = 2'(route(result_step[5], result_step[4:3]));
 
-        assign index = pass_step[2:0];
-
-        always_comb begin
-            if (!pass_step[3]) begin
-                probe    = probe_read[2 * bank];
-                eligible = pass_kind ? kept[2 * bank][index] : probe.valid;
-            end else if (bank == 0) begin
-                probe    = probe_read[2];
-                eligible = pass_kind ? kept[2][index] : probe.valid;
-            end else begin
-                probe    = edge_read;
-                eligible = SEEN == 5 && probe.valid && !(pass_kind && edge_claimed_in[index]);
+    always_comb
+        case (probe_route[1:0])
+            EARLY_LOW: begin
+                probe    = probe_read[0];
+                eligible = pass_step[5] ? kept[0][probe_index] : probe.valid;
             end
-        end
+            EARLY_HIGH: begin
+                probe    = probe_read[2];
+                eligible = pass_step[5] ? kept[2][probe_index] : probe.valid;
+            end
+            default: begin
+                probe    = edge_read;
+                eligible = SEEN == 5 && probe.valid && !(pass_step[5] && edge_claimed_in[probe_index]);
+            end
+        endcase
 
-        pair_boundary unit (
-            .clk            (clk),
-            .reset          (reset),
-            .settings       (settings),
-            .load           (pair_write[bank] && pair_beam[bank]),
-            .load_index     (pair_index[bank]),
-            .load_pair      (probe_of(pair_data[bank])),
-            .start          (copy_start || fold_start),
-            .pass           (fold_start),
-            .probe_live     (pass_running),
-            .probe_step     (pass_step),
-            .probe          (probe),
-            .probe_eligible (eligible),
-            .slot_kept      (kept[2 * bank + 1]),
-            .mark_live      (mark_live[bank]),
-            .mark_step      (mark_step[bank]),
-            .mark_copy      (mark_copy[bank]),
-            .result_live    (result_live[bank]),
-            .result_step    (result_step[bank]),
-            .result_direct  (result_direct[bank]),
-            .result_folded  (result_folded[bank]),
-            .slot_valid     (slot_valid[bank]),
-            .slot_copy      (slot_copy[bank]),
-            .slot_direct    (slot_direct[bank]),
-            .slot_folded    (slot_folded[bank])
-        );
-    end
+    pair_probe_t load_pairs [2];
 
-    // presence and the peak test of every pair, read in the first half of the copy pass
+    assign load_pairs[0] = probe_of(pair_data[0]);
+    assign load_pairs[1] = probe_of(pair_data[1]);
+
+    pair_boundary bank (
+        .clk            (clk),
+        .reset          (reset),
+        .settings       (settings),
+        .load           ({pair_write[1] && pair_beam[1], pair_write[0] && pair_beam[0]}),
+        .load_index     (pair_index),
+        .load_pair      (load_pairs),
+        .start          (copy_start),
+        .probe_live     (pass_running),
+        .probe_step     (pass_step),
+        .probe_beam     (probe_route[2]),
+        .probe          (probe),
+        .probe_eligible (eligible),
+        .slot_kept      ('{kept[1], kept[3]}),
+        .mark_live      (mark_live),
+        .mark_step      (mark_step),
+        .mark_copy      (mark_copy),
+        .result_live    (result_live),
+        .result_step    (result_step),
+        .result_direct  (result_direct),
+        .result_folded  (result_folded),
+        .slot_valid     (slot_valid),
+        .slot_copy      (slot_copy),
+        .slot_direct    (slot_direct),
+        .slot_folded    (slot_folded)
+    );
+
+    // presence and the peak test of every pair, read in the first sub-pass of the copy pass
     always_ff @(posedge clk)
-        if (pass_running && !pass_kind && !pass_step[3])
+        if (pass_running && pass_step[5:3] == 3'd0)
             for (int beam = 0; beam < 4; beam++) begin
-                pair_valid_bits[beam][pass_step[2:0]] <= pair_read[beam].slot.valid;
-                pair_explained[beam][pass_step[2:0]]  <= up_explained[beam][pair_read[beam].slot.up_peak]
-                                                         && down_explained[beam][pair_read[beam].slot.down_peak];
+                pair_valid_bits[beam][probe_index] <= pair_read[beam].slot.valid;
+                pair_explained[beam][probe_index]  <= up_explained[beam][pair_read[beam].slot.up_peak]
+                                                      && down_explained[beam][pair_read[beam].slot.down_peak];
             end
 
     // copy marks of the early beams from the probe results
@@ -614,20 +637,12 @@ module pair_arbiter
             early_copy[0] <= '0;
             early_copy[1] <= '0;
             edge_copy     <= '0;
-        end else begin
-            if (mark_live[0] && mark_copy[0]) begin
-                if (!mark_step[0][3])
-                    early_copy[0][mark_step[0][2:0]] <= 1'b1;
-                else
-                    early_copy[1][mark_step[0][2:0]] <= 1'b1;
-            end
-            if (mark_live[1] && mark_copy[1]) begin
-                if (!mark_step[1][3])
-                    early_copy[1][mark_step[1][2:0]] <= 1'b1;
-                else
-                    edge_copy[mark_step[1][2:0]] <= 1'b1;
-            end
-        end
+        end else if (mark_live && mark_copy)
+            case (mark_source)
+                EARLY_LOW:  early_copy[0][mark_step[2:0]] <= 1'b1;
+                EARLY_HIGH: early_copy[1][mark_step[2:0]] <= 1'b1;
+                default:    edge_copy[mark_step[2:0]] <= 1'b1;
+            endcase
 
     assign edge_copy_out = SEEN == 5 ? edge_copy : 8'd0;
 
@@ -636,61 +651,52 @@ module pair_arbiter
     assign copy_marks[2] = early_copy[1];
     assign copy_marks[3] = slot_copy[1];
 
-    // claims, decided in the cycle after the last copy mark, when the marks of both sides are in
-    assign pass_end = result_live[0] && result_step[0] == 4'd15;
-
+    // claims follow the marks in every cycle. A beam's marks are complete some steps before the
+    // first sub-pass of the fold test that reads its claims (at least three cycles, for beam 4 on
+    // the right); the route order sets that margin.
     always_ff @(posedge clk)
-        copy_end <= !reset && mark_live[0] && mark_step[0] == 4'd15;
-
-    always_ff @(posedge clk)
-        if (reset || copy_start)
-            for (int beam = 0; beam < 4; beam++) begin
-                claimed[beam] <= '0;
-                kept[beam]    <= '0;
+        for (int beam = 0; beam < 4; beam++)
+            for (int k = 0; k < 8; k++) begin
+                logic claim;
+                claim = claims_enabled(settings) && pair_valid_bits[beam][k]
+                        && (copy_marks[beam][k] || pair_explained[beam][k]);
+                claimed[beam][k] <= claim;
+                kept[beam][k]    <= pair_valid_bits[beam][k] && !claim;
             end
-        else if (copy_end)
-            for (int beam = 0; beam < 4; beam++)
-                for (int k = 0; k < 8; k++) begin
-                    logic claim;
-                    claim = claims_enabled(settings) && pair_valid_bits[beam][k]
-                            && (copy_marks[beam][k] || pair_explained[beam][k]);
-                    claimed[beam][k] <= claim;
-                    kept[beam][k]    <= pair_valid_bits[beam][k] && !claim;
-                end
 
     assign edge_claimed_out = SIDE == 1 ? claimed[0] : 8'd0;
 
-    // fold sums of the early beams: the lower bank's result is written, the upper one added
+    // fold sums of the early beams: a neighbour's first result is written, the second one added
     typedef struct packed {
-        logic [12:0] direct;
-        logic [12:0] folded;
+        logic [11:0] direct;
+        logic [11:0] folded;
     } sums_t;
 
-    logic       sum_write [2];
-    logic       sum_add [2];
-    logic [2:0] sum_index [2];
-    logic [11:0] sum_direct [2], sum_folded [2];
-    logic [2:0] output_step;
-    logic       writing;
+    logic        sum_write [2];
+    logic        sum_add [2];
+    logic [2:0]  sum_index [2];
+    logic [10:0] sum_direct [2], sum_folded [2];
+    logic [2:0]  output_step;
+    logic        writing;
 
     always_comb begin
-        sum_write[0]  = result_live[0] && !result_step[0][3];
+        sum_write[0]  = result_live && result_source == EARLY_LOW;
         sum_add[0]    = 1'b0;
-        sum_index[0]  = result_step[0][2:0];
-        sum_direct[0] = result_direct[0];
-        sum_folded[0] = result_folded[0];
+        sum_index[0]  = result_step[2:0];
+        sum_direct[0] = result_direct;
+        sum_folded[0] = result_folded;
         if (SIDE == 1 && edge_fold_in.write) begin
             sum_write[0]  = 1'b1;
             sum_add[0]    = 1'b1;
             sum_index[0]  = edge_fold_in.index;
-            sum_direct[0] = edge_fold_in.direct;
-            sum_folded[0] = edge_fold_in.folded;
+            sum_direct[0] = 11'(edge_fold_in.direct);
+            sum_folded[0] = 11'(edge_fold_in.folded);
         end
-        sum_write[1]  = (result_live[1] && !result_step[1][3]) || (result_live[0] && result_step[0][3]);
-        sum_add[1]    = result_live[0] && result_step[0][3];
-        sum_index[1]  = sum_add[1] ? result_step[0][2:0] : result_step[1][2:0];
-        sum_direct[1] = sum_add[1] ? result_direct[0] : result_direct[1];
-        sum_folded[1] = sum_add[1] ? result_folded[0] : result_folded[1];
+        sum_write[1]  = result_live && result_source == EARLY_HIGH;
+        sum_add[1]    = result_step[4:3] == 2'd2;
+        sum_index[1]  = result_step[2:0];
+        sum_direct[1] = result_direct;
+        sum_folded[1] = result_folded;
     end
 
     sums_t sum_read [2];
@@ -698,22 +704,23 @@ module pair_arbiter
     for (genvar early = 0; early < 2; early++) begin : sums
         sums_t      memory [8];
         logic [2:0] address;
-        assign address         = writing || !pass_kind ? output_step : sum_index[early];
+        assign address         = writing ? output_step : sum_index[early];
         assign sum_read[early] = memory[address];
 
         always_ff @(posedge clk)
             if (sum_write[early])
                 memory[sum_index[early]]
-                    <= '{direct: (sum_add[early] ? sum_read[early].direct : 13'd0) + 13'(sum_direct[early]),
-                         folded: (sum_add[early] ? sum_read[early].folded : 13'd0) + 13'(sum_folded[early])};
+                    <= '{direct: (sum_add[early] ? sum_read[early].direct : 12'd0) + 12'(sum_direct[early]),
+                         folded: (sum_add[early] ? sum_read[early].folded : 12'd0) + 12'(sum_folded[early])};
     end
 
     always_ff @(posedge clk)
-        edge_fold_out <= '{write: !reset && SEEN == 5 && result_live[1] && result_step[1][3],
-                           index: result_step[1][2:0], direct: result_direct[1], folded: result_folded[1]};
+        edge_fold_out <= '{write: !reset && SEEN == 5 && result_live && result_source == EDGE,
+                           index: result_step[2:0], direct: 12'(result_direct), folded: 12'(result_folded)};
 
-    // the right arbiter adds the left one's fold sums of beam 4 a cycle after the last result,
-    // long before the output pass reads them
+    // the output pass may start once the slot totals of the last step are written in the cycle
+    // before its first read: fold_done rises with the result of step 59, four steps ahead of the
+    // last one. The sums of the early beams trail the output pass by at least five cycles.
     always_ff @(posedge clk)
         if (reset) begin
             copy_done <= 1'b0;
@@ -721,11 +728,11 @@ module pair_arbiter
         end else begin
             if (copy_start)
                 copy_done <= 1'b0;
-            else if (mark_live[0] && mark_step[0] == 4'd15)
+            else if (mark_live && mark_step == 6'd31)
                 copy_done <= 1'b1;
             if (copy_start)
                 fold_done <= 1'b0;
-            else if (pass_end)
+            else if (result_live && result_step == 6'd59)
                 fold_done <= 1'b1;
         end
 

@@ -4,7 +4,9 @@ import pathlib
 import statistics
 import sys
 
-BUDGET = 500
+from fmcw import params
+
+BUDGET = params.PAIR_BUDGET_CYCLES
 FIELDS = [("beam", 61, 3), ("index", 58, 3), ("reading", 56, 2), ("ambiguous", 55, 1), ("near_fold", 54, 1),
           ("shared", 53, 1), ("up", 38, 15), ("down", 23, 15), ("up_mag", 13, 10), ("down_mag", 3, 10)]
 COUNTERS = 10
