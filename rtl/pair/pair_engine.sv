@@ -558,6 +558,7 @@ module pair_engine
     end
 
     // stage 2: sums of the pair and the two lowest slots inside the window
+    logic [14:0]        s2_up, s2_down;
     logic [15:0]        s2_sum;
     logic signed [15:0] s2_difference;
     logic [14:0]        s2_size;
@@ -573,6 +574,8 @@ module pair_engine
         logic [5:0] first, second;
         first  = first_lowest;
         second = second_lowest;
+        s2_up         <= s1_up;
+        s2_down       <= s1_down;
         s2_sum        <= 16'(s1_up) + 16'(s1_down);
         s2_difference <= 16'(s1_down) - 16'(s1_up);
         s2_size       <= s1_down > s1_up ? s1_down - s1_up : s1_up - s1_down;
@@ -628,7 +631,6 @@ module pair_engine
     end
 
     // stage 3: steps to both slots; inside the window a step fits eleven bits exactly
-    logic [15:0]        s3_sum;
     logic signed [15:0] s3_difference;
     logic               s3_direct_valid, s3_folded_valid;
     logic               s3_gated;
@@ -637,16 +639,18 @@ module pair_engine
     logic [4:0]         s3_first, s3_second;
     logic signed [10:0] s3_step [4];
     logic signed [20:0] s3_ego_direct;
+    logic [8:0]         s3_up_low, s3_down_low;
+
+    // the low byte of a position, bit 8 set from 256 on
+    function automatic logic [8:0] low_byte(logic [14:0] position);
+        return {position[14:8] != '0, position[7:0]};
+    endfunction
 
     always_ff @(posedge clk) begin
         logic [15:0] size;
         logic [10:0] magnitude;
-        logic [11:0] twice_up, twice_down;
         size       = 16'(s2_size);
         magnitude  = 11'(s2_magnitude < 0 ? -s2_magnitude : s2_magnitude);
-        twice_up   = 12'(s2_sum) - 12'(s2_difference);
-        twice_down = 12'(s2_sum) + 12'(s2_difference);
-        s3_sum              <= s2_sum;
         s3_difference       <= s2_difference;
         s3_direct_valid     <= s2_sum >= settings.range_low && s2_sum <= settings.range_high
                                && size <= settings.doppler_limit;
@@ -658,25 +662,28 @@ module pair_engine
         s3_second_found     <= s2_second_found;
         s3_first            <= s2_first;
         s3_second           <= s2_second;
-        s3_step[0]          <= twice_up[11:1] - 11'(first_read.up);
-        s3_step[1]          <= twice_down[11:1] - 11'(first_read.down);
-        s3_step[2]          <= twice_up[11:1] - 11'(second_read.up);
-        s3_step[3]          <= twice_down[11:1] - 11'(second_read.down);
+        s3_step[0]          <= 11'(s2_up) - 11'(first_read.up);
+        s3_step[1]          <= 11'(s2_down) - 11'(first_read.down);
+        s3_step[2]          <= 11'(s2_up) - 11'(second_read.up);
+        s3_step[3]          <= 11'(s2_down) - 11'(second_read.down);
         s3_ego_direct       <= 21'(s2_difference) - 21'(expected[beam_of(stage_beam[2])]);
+        s3_up_low           <= low_byte(s2_up);
+        s3_down_low         <= low_byte(s2_down);
     end
 
     // stage 4: distances to both slots, the envelope and the prediction of the folded reading
-    logic [15:0]        s4_sum;
     logic signed [15:0] s4_difference;
     logic               s4_first_found, s4_second_found;
     logic [4:0]         s4_first, s4_second;
     logic signed [10:0] s4_step [4];
+    logic [9:0]         s4_size [4];
     logic [10:0]        s4_first_distance, s4_second_distance;
     logic               s4_direct_valid, s4_folded_valid;
     logic               s4_gated;
     logic [3:0]         s4_magnitude;
     logic [3:0]         s4_ego_direct;
     logic signed [20:0] s4_ego_folded;
+    logic [8:0]         s4_up_low, s4_down_low;
 
     // min(|x|, tolerance) >> 4, with a tolerance below 256 so that only |x| < 256 needs its size
     function automatic logic [3:0] ego_term(logic signed [20:0] value, logic [7:0] tolerance);
@@ -694,13 +701,14 @@ module pair_engine
     always_ff @(posedge clk) begin
         logic signed [19:0] prediction;
         prediction = expected[beam_of(stage_beam[3])];
-        s4_sum             <= s3_sum;
         s4_difference      <= s3_difference;
         s4_first_found     <= s3_first_found;
         s4_second_found    <= s3_second_found;
         s4_first           <= s3_first;
         s4_second          <= s3_second;
         s4_step            <= s3_step;
+        for (int k = 0; k < 4; k++)
+            s4_size[k] <= small_size(s3_step[k]);
         s4_first_distance  <= 11'(small_size(s3_step[0])) + 11'(small_size(s3_step[1]));
         s4_second_distance <= 11'(small_size(s3_step[2])) + 11'(small_size(s3_step[3]));
         s4_direct_valid    <= s3_direct_valid;
@@ -709,34 +717,40 @@ module pair_engine
         s4_magnitude       <= s3_magnitude;
         s4_ego_direct      <= ego_term(s3_ego_direct, settings.ego_tolerance);
         s4_ego_folded      <= 21'(s3_doppler.folded) - 21'(prediction);
+        s4_up_low          <= s3_up_low;
+        s4_down_low        <= s3_down_low;
     end
 
     // stage 5: the nearer of the two slots, the lower one on a tie
-    logic [15:0]        s5_sum;
-    logic signed [15:0] s5_difference;
+    logic               s5_up_folded;
     logic               s5_matched;
     logic [4:0]         s5_slot;
     logic signed [10:0] s5_up_step, s5_down_step;
+    logic [9:0]         s5_up_size, s5_down_size;
     logic               s5_direct_valid, s5_folded_valid;
     logic               s5_gated;
     logic [3:0]         s5_magnitude;
     logic [3:0]         s5_ego_direct, s5_ego_folded;
+    logic [8:0]         s5_up_low, s5_down_low;
 
     always_ff @(posedge clk) begin
         logic second;
         second = s4_second_found && s4_second_distance < s4_first_distance;
-        s5_sum          <= s4_sum;
-        s5_difference   <= s4_difference;
+        s5_up_folded    <= s4_difference > 0;
         s5_matched      <= s4_first_found;
         s5_slot         <= !s4_first_found ? 5'(NO_MATCH) : second ? s4_second : s4_first;
         s5_up_step      <= second ? s4_step[2] : s4_step[0];
         s5_down_step    <= second ? s4_step[3] : s4_step[1];
+        s5_up_size      <= second ? s4_size[2] : s4_size[0];
+        s5_down_size    <= second ? s4_size[3] : s4_size[1];
         s5_direct_valid <= s4_direct_valid;
         s5_folded_valid <= s4_folded_valid;
         s5_gated        <= s4_gated;
         s5_magnitude    <= s4_magnitude;
         s5_ego_direct   <= s4_ego_direct;
         s5_ego_folded   <= ego_term(s4_ego_folded, settings.ego_tolerance);
+        s5_up_low       <= s4_up_low;
+        s5_down_low     <= s4_down_low;
     end
 
     always_comb begin
@@ -745,9 +759,12 @@ module pair_engine
         rest_address = {beam_of(stage_beam[4]), !s4_first_found ? 5'(NO_MATCH) : second ? s4_second : s4_first};
     end
 
-    // stage 6: range and doppler sums of the chosen entry, from the pair's sums less the steps, and
-    // the track steps. The steps are exact inside the window, and the sums of an entry matter only
-    // when the pair continues it. Fields that the last stage alone needs go to a second delay line.
+    // stage 6: the parts of the history distances and the track steps. With du and dd the steps
+    // to the entry, a reading of the pair lies 2 max(|du|, |dd|) from the same reading of the
+    // entry, and otherwise 2 max(A, |dd|), 2 max(B, |du|) or 2 max(A, B) away, where A and B are
+    // the sums of the up and of the down positions of pair and entry. Only distances below 512
+    // count, so every part is kept as four bits of its value over 16 and a flag for 256 and beyond.
+    // Fields that the last stage alone needs go to a second delay line.
     typedef struct packed {
         logic [4:0] slot;
         logic [3:0] age;
@@ -764,31 +781,37 @@ module pair_engine
     late_t late_delay [16];
     late_t late;
     logic  s6_preferred_valid;
-    logic [15:0]        s6_sum;
-    logic signed [15:0] s6_difference;
     logic               s6_matched, s6_firm;
-    logic signed [17:0] s6_entry_range, s6_entry_doppler;
     logic [10:0]        s6_entry_direct, s6_entry_folded;
     logic [10:0]        s6_direct_step, s6_folded_step;
+    logic [4:0]         s6_up_sum, s6_down_sum, s6_up_size, s6_down_size;
+    logic               s6_direct_up_sum, s6_direct_down_sum, s6_folded_up_sum, s6_folded_down_sum;
+
+    function automatic logic [4:0] part(logic [11:0] value);
+        return {value[11:8] != '0, value[7:4]};
+    endfunction
 
     always_ff @(posedge clk) begin
         logic signed [11:0] folded, direct;
-        logic signed [17:0] sum, difference;
+        logic [11:0]        up_sum, down_sum;
         logic [3:0]         age;
         logic               up, down;
-        age    = s5_matched ? rest_read.age : 4'd0;
-        folded = 12'(s5_down_step) + 12'(s5_up_step);
-        direct = 12'(s5_down_step) - 12'(s5_up_step);
-        sum    = 18'(s5_sum);
-        difference = 18'(s5_difference);
-        down   = rest_read.reading[1];
-        up     = rest_read.reading == 2'd1;
+        age      = s5_matched ? rest_read.age : 4'd0;
+        folded   = 12'(s5_down_step) + 12'(s5_up_step);
+        direct   = 12'(s5_down_step) - 12'(s5_up_step);
+        up_sum   = {3'd0, s5_up_low[7:0], 1'b0} - 12'(s5_up_step);
+        down_sum = {3'd0, s5_down_low[7:0], 1'b0} - 12'(s5_down_step);
+        down     = rest_read.reading[1];
+        up       = rest_read.reading == 2'd1;
 
-        // direct (S, T), up-folded (T, S), down-folded (-T, -S) of the entry sums S and T
-        s6_entry_range   <= up ? difference - 18'(direct) : down ? 18'(direct) - difference : sum - 18'(folded);
-        s6_entry_doppler <= up ? sum - 18'(folded) : down ? 18'(folded) - sum : difference - 18'(direct);
-        s6_sum              <= s5_sum;
-        s6_difference       <= s5_difference;
+        s6_up_sum           <= part(up_sum) | {s5_up_low[8], 4'd0};
+        s6_down_sum         <= part(down_sum) | {s5_down_low[8], 4'd0};
+        s6_up_size          <= part(12'(s5_up_size));
+        s6_down_size        <= part(12'(s5_down_size));
+        s6_direct_up_sum    <= up;
+        s6_direct_down_sum  <= down;
+        s6_folded_up_sum    <= s5_up_folded != up;
+        s6_folded_down_sum  <= s5_up_folded == down;
         s6_matched          <= s5_matched;
         s6_firm             <= s5_matched && rest_read.firm;
         s6_entry_direct     <= rest_read.direct;
@@ -797,7 +820,7 @@ module pair_engine
         s6_folded_step      <= 11'(folded < 0 ? -folded : folded);
         s6_preferred_valid  <= s5_matched && resolve_enabled(settings) && age >= settings.resolve_pixels;
         late_delay[delay_pointer] <= '{
-            slot: s5_slot, age: age, up_folded: s5_difference > 0,
+            slot: s5_slot, age: age, up_folded: s5_up_folded,
             direct_valid: s5_direct_valid && !s5_gated, folded_valid: s5_folded_valid && !s5_gated,
             magnitude: s5_magnitude, ego_direct: s5_ego_direct,
             ego_folded: s5_ego_folded};
@@ -806,64 +829,36 @@ module pair_engine
     always_ff @(posedge clk)
         late <= late_delay[delay_pointer - 4'(LATE_DELAY - 1)];
 
-    // stage 7: differences to the entry for both readings. With A and B the sum and difference
-    // of the pair, the folded reading is (|B|, sign(B) A), so its distance to an entry (S, T) is
-    // |A - sign(B) T| + |B - sign(B) S|.
-    typedef struct packed {
-        logic       beyond;
-        logic [8:0] amount;
-    } bounded_t;
-
-    bounded_t              s7_direct_range, s7_direct_doppler, s7_folded_range, s7_folded_doppler;
+    // stage 7: the distance of both readings over 32, from 16 on standing for 512 and beyond
+    logic [4:0]         s7_distance [2];
     logic [12:0]        s7_direct_raw, s7_folded_raw;
     logic               s7_matched, s7_firm, s7_preferred_valid;
 
-    // the size of a value below 512, or beyond; from a distance of 512 on the history term is the cap
-    function automatic bounded_t bounded(logic signed [17:0] value);
-        bounded_t result;
-        result.beyond = !(value[17:9] == '0 || (value[17:9] == '1 && value[8:0] != '0));
-        result.amount = value[17] ? 9'(-value[8:0]) : value[8:0];
-        return result;
-    endfunction
-
-    function automatic bounded_t size_of_difference(logic signed [17:0] left, logic signed [17:0] right);
-        return bounded(left - right);
-    endfunction
-
-    function automatic bounded_t size_of_sum(logic signed [17:0] left, logic signed [17:0] right);
-        return bounded(left + right);
+    function automatic logic [4:0] larger(logic [4:0] left, logic [4:0] right);
+        return left > right ? left : right;
     endfunction
 
     always_ff @(posedge clk) begin
-        logic signed [17:0] a, b;
-        logic               positive;
-        a        = 18'(s6_sum);
-        b        = 18'(s6_difference);
-        positive = s6_difference > 0;
-        s7_direct_range   <= size_of_difference(a, s6_entry_range);
-        s7_direct_doppler <= size_of_difference(b, s6_entry_doppler);
-        s7_folded_range   <= positive ? size_of_difference(b, s6_entry_range) : size_of_sum(b, s6_entry_range);
-        s7_folded_doppler <= positive ? size_of_difference(a, s6_entry_doppler) : size_of_sum(a, s6_entry_doppler);
-        s7_direct_raw     <= 13'(s6_entry_direct) + 13'(s6_direct_step);
-        s7_folded_raw     <= 13'(s6_entry_folded) + 13'(s6_folded_step);
+        s7_distance[0]     <= larger(s6_direct_up_sum ? s6_up_sum : s6_up_size,
+                                     s6_direct_down_sum ? s6_down_sum : s6_down_size);
+        s7_distance[1]     <= larger(s6_folded_up_sum ? s6_up_sum : s6_up_size,
+                                     s6_folded_down_sum ? s6_down_sum : s6_down_size);
+        s7_direct_raw      <= 13'(s6_entry_direct) + 13'(s6_direct_step);
+        s7_folded_raw      <= 13'(s6_entry_folded) + 13'(s6_folded_step);
         s7_matched         <= s6_matched;
         s7_firm            <= s6_firm;
         s7_preferred_valid <= s6_preferred_valid;
     end
 
-    // stage 8: distances and the halved track
-    logic        s8_beyond [2];
-    logic [9:0]  s8_distance [2];
+    // stage 8: the halved track
+    logic [4:0]  s8_distance [2];
     logic [10:0] s8_direct, s8_folded;
     logic        s8_preferred_valid, s8_firm;
 
     always_ff @(posedge clk) begin
         logic halve;
         halve = s7_direct_raw > 13'(VARIATION_HALF) || s7_folded_raw > 13'(VARIATION_HALF);
-        s8_distance[0]     <= 10'(s7_direct_range.amount) + 10'(s7_direct_doppler.amount);
-        s8_distance[1]     <= 10'(s7_folded_range.amount) + 10'(s7_folded_doppler.amount);
-        s8_beyond[0]        <= s7_direct_range.beyond || s7_direct_doppler.beyond;
-        s8_beyond[1]        <= s7_folded_range.beyond || s7_folded_doppler.beyond;
+        s8_distance        <= s7_distance;
         s8_direct          <= !s7_matched ? 11'd0 : halve ? 11'(s7_direct_raw >> 1) : 11'(s7_direct_raw);
         s8_folded          <= !s7_matched ? 11'd0 : halve ? 11'(s7_folded_raw >> 1) : 11'(s7_folded_raw);
         s8_preferred_valid <= s7_preferred_valid;
@@ -878,8 +873,8 @@ module pair_engine
 
     always_ff @(posedge clk) begin
         for (int r = 0; r < 2; r++)
-            s9_history[r] <= s8_firm && !s8_beyond[r] && 5'(s8_distance[r] >> 5) < 5'(settings.continuity_cap)
-                             ? 4'(s8_distance[r] >> 5) : settings.continuity_cap;
+            s9_history[r] <= s8_firm && s8_distance[r] < 5'(settings.continuity_cap)
+                             ? s8_distance[r][3:0] : settings.continuity_cap;
         s9_direct_total    <= 15'(s8_direct) + 15'(s8_direct >> settings.resolve_shift) + 15'(settings.resolve_margin);
         s9_folded_total    <= 15'(s8_folded) + 15'(s8_folded >> settings.resolve_shift) + 15'(settings.resolve_margin);
         s9_direct          <= s8_direct;

@@ -266,6 +266,30 @@ def distance_ends(beams):
             for number in range(0, len(lanes) - beams + 1, beams)]
 
 
+# peaks and history near position 0, where the sum of the up or of the down positions of a pair
+# and its entry falls below 512 and sets the history distance between two different readings
+def near_origin_runs(count, beams, seed):
+    rng = random.Random(seed)
+    runs = []
+    for number in range(count):
+        registers = random_registers(rng)
+        if rng.random() < 0.7:
+            registers.range_low = 0
+            registers.range_high = 65535
+            registers.doppler_limit = 65535
+            registers.magnitude_gate = 255
+        if rng.random() < 0.5:
+            registers.ego_tolerance = 0
+        lanes = []
+        for _ in range(beams):
+            up = [pairing.Candidate(rng.randrange(400), rng.randrange(480, 520)) for _ in range(rng.randrange(1, 9))]
+            down = [pairing.Candidate(rng.randrange(400), rng.randrange(480, 520)) for _ in range(rng.randrange(1, 9))]
+            slots = random_history(rng, up, down, registers.continuity_window)
+            lanes.append(LaneInput(rng.choice([0, rng.randint(-600, 600)]), slots, up, down))
+        runs.append(Run(f"near origin {number}", registers, lanes))
+    return runs
+
+
 # the lists of a run written in the cycles just before its start, so that the block RAM reads of
 # the mask phase and the costing follow the writes closely
 def late_list_runs(count, beams, seed):
@@ -379,6 +403,7 @@ def main():
         runs = longest_walk(beams) + worst_runs(beams) + distance_ends(beams)
         runs += random_runs(300 if short else 3000, beams, seed=17 + beams)
         runs += late_list_runs(20 if short else 200, beams, seed=31 + beams)
+        runs += near_origin_runs(40 if short else 400, beams, seed=43 + beams)
         if beams == 2:
             runs += scene_runs(SCENES, 6 if short else None, beams)
         write(runs, beams, limit, args.out / f"beams{beams}.txt")
