@@ -42,7 +42,7 @@ module pair_top
     logic        left_empty, right_empty;
     logic        left_read, right_read;
 
-    async_fifo #(.WIDTH(44), .ADDRESS_BITS(6)) left_fifo (
+    pair_candidate_fifo left_fifo (
         .write_clk    (dp_clk),
         .write_reset  (dp_reset),
         .write_enable (candidate_left_write),
@@ -55,7 +55,7 @@ module pair_top
         .read_empty   (left_empty)
     );
 
-    async_fifo #(.WIDTH(44), .ADDRESS_BITS(6)) right_fifo (
+    pair_candidate_fifo right_fifo (
         .write_clk    (dp_clk),
         .write_reset  (dp_reset),
         .write_enable (candidate_right_write),
@@ -75,10 +75,19 @@ module pair_top
     logic signed [15:0] ego_velocity;
     logic [15:0]        ego_scale;
     logic [16:0]        cos_elevation [8];
-    logic [31:0]        counter [pair_tables::COUNTERS];
     logic               clear_taken;
 
-    localparam int unsigned COUNTER_CYCLES = pair_tables::COUNTERS - 1;
+    localparam int unsigned COUNTS = pair_tables::COUNTERS - 1;
+
+    logic [31:0]        count_memory [16];
+    logic [31:0]        count_next;
+    logic [6:0]         count_value;
+    logic [3:0]         count_index;
+    logic               count_clearing;
+    logic               count_adding;
+    logic               counts_added;
+    logic [COUNTS-1:0]  count_live;
+    logic [15:0]        cycles_max;
 
     assign settings.control = control[4:0];
 
@@ -170,8 +179,11 @@ module pair_top
         endcase
         if (address >= pair_tables::OFFSET_COS_ELEVATION && address < pair_tables::OFFSET_COS_ELEVATION + 8)
             register_read_data <= 32'(cos_elevation[register_address[2:0]]);
-        if (address >= pair_tables::OFFSET_COUNTERS && address < pair_tables::OFFSET_COUNTERS + pair_tables::COUNTERS)
-            register_read_data <= counter[address - pair_tables::OFFSET_COUNTERS];
+        if (address >= pair_tables::OFFSET_COUNTERS && address < pair_tables::OFFSET_COUNTERS + COUNTS)
+            register_read_data <= count_live[4'(address - pair_tables::OFFSET_COUNTERS)]
+                                  ? count_memory[4'(address - pair_tables::OFFSET_COUNTERS)] : '0;
+        if (address == pair_tables::OFFSET_COUNTERS + COUNTS)
+            register_read_data <= 32'(cycles_max);
     end
 
     // ego prediction: boresight, azimuth, then one product per beam on a shared multiplier
@@ -343,12 +355,45 @@ module pair_top
         end
 
     // cycle count and counters
+    // counters 0 to 8 sit in distributed RAM, which synthesis doubles so that the register read
+    // and the update each have a read port. After a pixel the update adds the nine counts one a
+    // cycle while the arbiters still hold them, and the end beat waits for it. After a reset the
+    // words are cleared one a cycle and read as zero until they are.
+    function automatic logic [6:0] count_of(side_counts_t counts, logic [3:0] index);
+        case (index)
+            4'd0:    return counts.pairs;
+            4'd1:    return counts.ambiguous;
+            4'd2:    return counts.near_fold;
+            4'd3:    return counts.shared;
+            4'd4:    return counts.claimed;
+            4'd5:    return counts.track_decided;
+            4'd6:    return counts.beam_decided;
+            4'd7:    return counts.swapped;
+            default: return counts.lone;
+        endcase
+    endfunction
+
+    always_comb begin
+        logic [32:0] total;
+        count_value = count_of(side_counts[0], count_index) + count_of(side_counts[1], count_index);
+        total       = 33'(count_memory[count_index]) + 33'(count_value);
+        count_next  = count_clearing ? '0 : total[32] ? 32'hFFFF_FFFF : total[31:0];
+    end
+
+    always_ff @(posedge pt_clk)
+        if (count_clearing || count_adding)
+            count_memory[count_index] <= count_next;
+
     always_ff @(posedge pt_clk)
         if (pt_reset) begin
-            counting   <= 1'b0;
-            pixel_done <= 1'b0;
-            for (int index = 0; index < pair_tables::COUNTERS; index++)
-                counter[index] <= '0;
+            counting       <= 1'b0;
+            pixel_done     <= 1'b0;
+            count_clearing <= 1'b1;
+            count_adding   <= 1'b0;
+            count_index    <= '0;
+            count_live     <= '0;
+            counts_added   <= 1'b0;
+            cycles_max     <= '0;
         end else begin
             pixel_done <= 1'b0;
             // lists_ready comes a cycle late from the arbiters' register, so the count starts at 2
@@ -357,27 +402,27 @@ module pair_top
                 cycle_count <= 16'd2;
             end else if (counting)
                 cycle_count <= cycle_count + 1'b1;
+
+            if (output_start[0])
+                counts_added <= 1'b0;
+            if (count_clearing || count_adding) begin
+                count_live[count_index] <= 1'b1;
+                count_index             <= count_index + 1'b1;
+                if (count_index == 4'(COUNTS - 1)) begin
+                    count_clearing <= 1'b0;
+                    count_adding   <= 1'b0;
+                    counts_added   <= count_adding;
+                end
+            end
+
             if (pixel_state == PIXEL_OUTPUT && &output_done && !output_start[0]) begin
-                logic [6:0] values [9];
                 counting     <= 1'b0;
                 pixel_done   <= 1'b1;
                 pixel_cycles <= cycle_count;
-                values[0] = side_counts[0].pairs + side_counts[1].pairs;
-                values[1] = side_counts[0].ambiguous + side_counts[1].ambiguous;
-                values[2] = side_counts[0].near_fold + side_counts[1].near_fold;
-                values[3] = side_counts[0].shared + side_counts[1].shared;
-                values[4] = side_counts[0].claimed + side_counts[1].claimed;
-                values[5] = side_counts[0].track_decided + side_counts[1].track_decided;
-                values[6] = side_counts[0].beam_decided + side_counts[1].beam_decided;
-                values[7] = side_counts[0].swapped + side_counts[1].swapped;
-                values[8] = side_counts[0].lone + side_counts[1].lone;
-                for (int index = 0; index < 9; index++) begin
-                    logic [32:0] total;
-                    total = 33'(counter[index]) + 33'(values[index]);
-                    counter[index] <= total[32] ? 32'hFFFF_FFFF : total[31:0];
-                end
-                if (32'(cycle_count) > counter[COUNTER_CYCLES])
-                    counter[COUNTER_CYCLES] <= 32'(cycle_count);
+                count_adding <= 1'b1;
+                count_index  <= '0;
+                if (cycle_count > cycles_max)
+                    cycles_max <= cycle_count;
             end
         end
 
@@ -468,7 +513,7 @@ module pair_top
                     if (records_finished[1])
                         merge_state <= MERGE_END;
                 MERGE_END:
-                    if (pair_ready)
+                    if (pair_ready && counts_added)
                         merge_state <= MERGE_IDLE;
                 default: merge_state <= MERGE_IDLE;
             endcase
@@ -490,11 +535,157 @@ module pair_top
                 record_read[1] = pair_ready;
             end
             MERGE_END: begin
-                pair_valid = 1'b1;
+                pair_valid = counts_added;
                 pair_last  = 1'b1;
             end
             default: ;
         endcase
     end
+
+endmodule
+
+// Candidate FIFO of one side in a block RAM, 64 words deep like the distributed RAM FIFO it
+// replaces. The block RAM keeps bits 43:13 of a word and whether its overflow field (bits 12:5)
+// is nonzero, which is all that the arbiters read, and the reserved bits 4:0 come back as zero.
+// The head word waits in the block RAM's output latch. The read pointer that goes back to the
+// writer counts only words taken from there, so the FIFO still holds exactly 64 words.
+/* verilator lint_off DECLFILENAME */
+module pair_candidate_fifo (
+    input  logic        write_clk,
+    input  logic        write_reset,
+    input  logic        write_enable,
+    input  logic [43:0] write_data,
+    output logic        write_full,
+
+    input  logic        read_clk,
+    input  logic        read_reset,
+    input  logic        read_enable,
+    output logic [43:0] read_data,
+    output logic        read_empty
+);
+
+    localparam int ADDRESS_BITS = 6;
+
+    function automatic logic [ADDRESS_BITS:0] to_gray(logic [ADDRESS_BITS:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    // one-unit reset
+    logic unit_reset;
+    logic write_held;
+    logic read_held;
+    logic read_released_at_writer;
+    logic write_released_at_reader;
+
+    assign unit_reset = write_reset | read_reset;
+
+    reset_sync write_reset_sync (.clk(write_clk), .reset_in(unit_reset), .reset_out(write_held));
+    reset_sync read_reset_sync  (.clk(read_clk),  .reset_in(unit_reset), .reset_out(read_held));
+
+    sync_2ff read_state_sync (
+        .clk   (write_clk),
+        .reset (write_held),
+        .in    (~read_held),
+        .out   (read_released_at_writer)
+    );
+
+    sync_2ff write_state_sync (
+        .clk   (read_clk),
+        .reset (read_held),
+        .in    (~write_held),
+        .out   (write_released_at_reader)
+    );
+
+    // write side
+    (* ram_style = "block" *)
+    logic [31:0] memory [1 << ADDRESS_BITS];
+
+    logic [ADDRESS_BITS:0] write_binary;
+    logic [ADDRESS_BITS:0] write_gray;
+    logic [ADDRESS_BITS:0] taken_gray_at_writer;
+    logic [ADDRESS_BITS:0] write_binary_next;
+    logic                  write_accept;
+    logic [ADDRESS_BITS:0] taken_gray;
+
+    sync_2ff #(.WIDTH(ADDRESS_BITS + 1)) taken_pointer_sync (
+        .clk   (write_clk),
+        .reset (write_held),
+        .in    (taken_gray),
+        .out   (taken_gray_at_writer)
+    );
+
+    assign write_binary_next = write_binary + 1'b1;
+    assign write_full = write_gray == {~taken_gray_at_writer[ADDRESS_BITS:ADDRESS_BITS-1],
+                                       taken_gray_at_writer[ADDRESS_BITS-2:0]}
+                        | write_held | ~read_released_at_writer;
+    assign write_accept = write_enable & ~write_full;
+
+    always_ff @(posedge write_clk)
+        if (write_accept)
+            memory[write_binary[ADDRESS_BITS-1:0]] <= {write_data[43:13], write_data[12:5] != 8'd0};
+
+    always_ff @(posedge write_clk or posedge write_held)
+        if (write_held) begin
+            write_binary <= '0;
+            write_gray   <= '0;
+        end else if (write_accept) begin
+            write_binary <= write_binary_next;
+            write_gray   <= to_gray(write_binary_next);
+        end
+
+    // read side: fetch into the output latch, then take
+    logic [ADDRESS_BITS:0] write_gray_at_reader;
+    logic [ADDRESS_BITS:0] fetch_binary;
+    logic [ADDRESS_BITS:0] fetch_gray;
+    logic [ADDRESS_BITS:0] fetch_binary_next;
+    logic [ADDRESS_BITS:0] taken_binary;
+    logic [ADDRESS_BITS:0] taken_binary_next;
+    logic                  stored;
+    logic                  head_valid;
+    logic                  fetch;
+    logic                  take;
+    logic [31:0]           head;
+
+    sync_2ff #(.WIDTH(ADDRESS_BITS + 1)) write_pointer_sync (
+        .clk   (read_clk),
+        .reset (read_held),
+        .in    (write_gray),
+        .out   (write_gray_at_reader)
+    );
+
+    assign stored            = fetch_gray != write_gray_at_reader && !read_held && write_released_at_reader;
+    assign read_empty        = !head_valid | read_held | ~write_released_at_reader;
+    assign take              = read_enable & ~read_empty;
+    assign fetch             = stored && (!head_valid || take);
+    assign fetch_binary_next = fetch_binary + 1'b1;
+    assign taken_binary_next = taken_binary + 1'b1;
+
+    always_ff @(posedge read_clk)
+        if (fetch)
+            head <= memory[fetch_binary[ADDRESS_BITS-1:0]];
+
+    always_ff @(posedge read_clk or posedge read_held)
+        if (read_held) begin
+            fetch_binary <= '0;
+            fetch_gray   <= '0;
+            taken_binary <= '0;
+            taken_gray   <= '0;
+            head_valid   <= 1'b0;
+        end else begin
+            if (fetch) begin
+                fetch_binary <= fetch_binary_next;
+                fetch_gray   <= to_gray(fetch_binary_next);
+            end
+            if (take) begin
+                taken_binary <= taken_binary_next;
+                taken_gray   <= to_gray(taken_binary_next);
+            end
+            if (fetch)
+                head_valid <= 1'b1;
+            else if (take)
+                head_valid <= 1'b0;
+        end
+
+    assign read_data = {head[31:1], 7'd0, head[0], 5'd0};
 
 endmodule
