@@ -987,21 +987,14 @@ module pair_engine
     // bucket lists per beam, built by insertion at the head, so falling index order in gives
     // rising index order out; a link holds the next entry and a flag for the end of the bucket.
     // The heads are read by the costing of one beam and the walk of the other at once, the links
-    // only by the walk.
+    // only by the walk. The walk reads the links of its beam only once they are all written.
     logic [31:0] bucket_used [BEAMS];
     logic [4:0]  walk_bucket_address;
-    logic [5:0]  walk_entry_address;
     logic [5:0]  head_read [BEAMS];
-    logic [6:0]  link [64 * BEAMS];
     logic [6:0]  link_read;
     logic        costing_beam [BEAMS];
 
-    assign link_read = link[{beam_of(walk_beam), walk_entry_address}];
-
-    always_ff @(posedge clk)
-        if (append)
-            link[{result_beam, result_up, result_down}] <= {!bucket_used[result_beam][result_word.cost],
-                                                            head_read[result_beam]};
+    (* ram_style = "block", no_rw_check *) logic [6:0] link [64 * BEAMS];
 
     for (genvar beam = 0; beam < BEAMS; beam++) begin : buckets
         logic [5:0] head [32];
@@ -1069,7 +1062,6 @@ module pair_engine
     assign walk_head           = head_read[beam_of(walk_beam)];
     assign walk_link           = link_read;
     assign walk_bucket_address = sequence_state == SEQUENCE_SECOND ? bucket : next_bucket[4:0];
-    assign walk_entry_address  = sequence_entry;
 
     always_comb
         if (sequence_state == SEQUENCE_SECOND || (sequence_state == SEQUENCE_RUN && sequence_advance && walk_link[6]))
@@ -1078,6 +1070,14 @@ module pair_engine
             sequence_next = walk_link[5:0];
         else
             sequence_next = sequence_entry;
+
+    // the link of the next entry is read as it becomes the current one
+    always_ff @(posedge clk) begin
+        if (append)
+            link[{result_beam, result_up, result_down}] <= {!bucket_used[result_beam][result_word.cost],
+                                                            head_read[result_beam]};
+        link_read <= link[{beam_of(walk_beam), sequence_next}];
+    end
 
     always_ff @(posedge clk) begin
         sequence_entry <= sequence_next;
