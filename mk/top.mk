@@ -7,39 +7,49 @@ CAPTURE_SCENE := tests/cases/strobe_faults.npz
 
 .PHONY: synth pack pnr pnr-report bitstream synth-full pack-full lpf lpf-check rtl-lint capture-model capture-sim common-fifo primitives top-smoke top-four-state
 
-# whole design
+# whole design, built without the pairing unit unless WITH_PAIRING=1
+WITH_PAIRING ?= 0
+ifeq ($(WITH_PAIRING),1)
+TOP_OUT := $(BUILD)/top-full
+TOP_FLOW := TOP_OUT=$(TOP_OUT) TOP_PARAMETERS=
+else
+TOP_OUT := $(TOP_BUILD)
+TOP_FLOW := TOP_OUT=$(TOP_OUT)
+endif
+
 synth:
-	syn/top/synth.sh
+	$(TOP_FLOW) syn/top/synth.sh
 
 pack:
-	syn/top/synth.sh
-	syn/top/pack.sh
+	$(TOP_FLOW) syn/top/synth.sh
+	$(TOP_FLOW) syn/top/pack.sh
 
+# the pack stops a netlist that does not fit before the seeds start
 pnr:
-	syn/top/synth.sh
-	syn/top/pnr.sh
+	$(TOP_FLOW) syn/top/synth.sh
+	$(TOP_FLOW) syn/top/pack.sh
+	$(TOP_FLOW) syn/top/pnr.sh
 
 # summary of the seeds that an earlier pnr left in the build folder
 pnr-report:
-	$(PYTHON) syn/top/timing_summary.py $(TOP_BUILD) $(or $(SEEDS),1 2 3 4)
+	$(PYTHON) syn/top/timing_summary.py $(TOP_OUT) $(or $(SEEDS),1 2 3 4)
 
-# floorplan names against the netlist, without placement
+# floorplan names, clusters and fill against the netlist, without placement
 .PHONY: floorplan-check
 floorplan-check:
-	syn/top/synth.sh
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(TOP_BUILD)/bamburgh_top.json \
-	    --lpf rtl/top/bamburgh.lpf --run syn/top/floorplan_check.py -l $(TOP_BUILD)/floorplan-check.log
+	$(TOP_FLOW) syn/top/synth.sh
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(TOP_OUT)/bamburgh_top.json \
+	    --lpf rtl/top/bamburgh.lpf --run syn/top/floorplan_check.py -l $(TOP_OUT)/floorplan-check.log
 
 bitstream: pnr
-	syn/top/bitstream.sh
+	$(TOP_FLOW) syn/top/bitstream.sh
 
 # the whole design with the pairing arbiters, which does not fit yet
 synth-full:
-	TOP_OUT=$(BUILD)/top-full TOP_PARAMETERS= syn/top/synth.sh
+	$(MAKE) --no-print-directory synth WITH_PAIRING=1
 
 pack-full:
-	TOP_OUT=$(BUILD)/top-full TOP_PARAMETERS= syn/top/synth.sh
-	TOP_OUT=$(BUILD)/top-full syn/top/pack.sh
+	$(MAKE) --no-print-directory pack WITH_PAIRING=1
 
 # constraints
 lpf:

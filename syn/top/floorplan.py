@@ -33,8 +33,17 @@ LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 # row and its logic wherever the engines leave room.
 DETECTOR_ROWS = {"upper": (59, 93), "lower": (2, 33)}
 
+# Each arbiter's engine RAMs go on EBR row 82 in its own half, and the two
+# column ranges meet in the centre, where pair_top sits between them. The
+# pairing logic itself is left to the placer.
+ARBITER_MEMORIES = {0: (22, 64, 82), 1: (60, 103, 82)}
+ARBITER_ENGINES = 2
+
 # a logic region fuller than this leaves the legaliser too little room
 LOGIC_FILL_LIMIT = 0.70
+
+# columns of the die that hold slices
+LOGIC_COLUMNS = (2, 124)
 
 
 def engine_site(beam):
@@ -67,6 +76,13 @@ for beam in range(BEAMS):
     y0, y1 = DETECTOR_ROWS["upper" if dsp_row == BANDS["upper"][0] else "lower"]
     add_region(f"beam{beam}_detector", x0, y0, x1, y1)
 
+pairing = False
+for name, _ in ctx.cells:
+    pairing = pairing or name.startswith("paired.")
+if pairing:
+    for side, (x0, x1, row) in ARBITER_MEMORIES.items():
+        add_region(f"arbiter{side}_memories", x0, row, x1, row)
+
 for bel in ctx.getBels():
     bel_type = ctx.getBelType(bel)
     loc = ctx.getBelLocation(bel)
@@ -76,10 +92,11 @@ for bel in ctx.getBels():
         if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
             sites[(name, bel_type)] += 1
 
+
 # Yosys names a LUT after a net that it drives or reads, which may belong
-# to a neighbouring unit, so plain LUTs are left to follow their registers.
-# A LUT of the block 1 read path named after a framing net was held at the
-# right edge and put 6.6 ns of routing on that path.
+# to a neighbouring unit, so a plain LUT is held only with the register in
+# its own slice. A LUT of the block 1 read path named after a framing net
+# was held at the right edge and put 6.6 ns of routing on that path.
 def region_logic(cell):
     if cell.type not in LOGIC_TYPES:
         return False
@@ -92,23 +109,112 @@ def clock_of(cell):
     return cell.ports["CLK"].net.name
 
 
-# Registers held beside the DSP rows left no legal placement, so the engine
-# logic is not placed here.
 beam_pattern = re.compile(r"^beams\[(\d)\]\.(engine|detector)\.")
-multipliers = [0] * BEAMS
-memories = {(beam, unit): 0 for beam in range(BEAMS) for unit in MEMORIES}
+arbiter_pattern = re.compile(r"^paired\.pairing\.arbiters\[(\d)\]\.arbiter\.engines\[(\d)\]\.")
+
+
+def logic_region(name, cell):
+    if not region_logic(cell):
+        return None
+    side = ADC_CLOCKS.get(clock_of(cell)) or name.split(".")[0]
+    if side in CAPTURE:
+        return f"{side}_capture"
+    match = beam_pattern.match(name)
+    if match and match.group(2) == "detector":
+        return f"beam{match.group(1)}_detector"
+    return None
+
+
+# clusters as the packer leaves them
+cluster_parent = {}
+
+
+def cluster_root(name):
+    root = name
+    while cluster_parent.get(root, root) != root:
+        root = cluster_parent[root]
+    while cluster_parent.get(name, name) != root:
+        cluster_parent[name], name = root, cluster_parent[name]
+    return root
+
+
+def join(first, second):
+    first, second = cluster_root(first), cluster_root(second)
+    if first != second:
+        cluster_parent[first] = second
+
+
+def port_net(cell, port):
+    return cell.ports[port].net if port in cell.ports else None
+
+
+def parameter(cell, name):
+    return str(cell.params[name]).strip() if name in cell.params else ""
+
+
+logic_cells = {}
+for name, cell in ctx.cells:
+    if cell.type not in LOGIC_TYPES:
+        continue
+    logic_cells[name] = cell
+    carry = port_net(cell, "FCO")
+    if carry is not None:
+        for user in carry.users:
+            join(name, user.cell.name)
+    for suffix in ("$DPRAM_COMB", "$RAMW_BLOCK", "$RAMW_SLICE"):
+        if suffix in name:
+            join(name, name.split(suffix)[0] + "$DPRAM_COMB0")
+    data = port_net(cell, "DI")
+    if cell.type == "TRELLIS_FF" and parameter(cell, "SD") == "1" and data is not None:
+        join(name, data.driver.cell.name)
+
+clusters = collections.defaultdict(list)
+for name in logic_cells:
+    clusters[cluster_root(name)].append(name)
+
+held = {}
 demand = collections.Counter()
 
 
 def constrain(name, cell, region):
     ctx.constrainCellToRegion(name, region)
+    held[name] = region
     demand[(region, cell.type)] += 1
 
 
+# Each cluster takes the region that most of its members ask for. A
+# register can carry the name of a neighbouring CFAR (bits of one CFAR's
+# dropped-list counter were named after another CFAR's read path), and the
+# packer ties it to the carry chain that drives it. Held by name, such a
+# cluster has members in disjoint regions, and the static placer searches
+# for a place for it without end.
+moved = 0
+for members in clusters.values():
+    wanted = collections.Counter()
+    for name in members:
+        region = logic_region(name, logic_cells[name])
+        if region:
+            wanted[region] += 1
+    if not wanted:
+        continue
+    region = sorted(wanted.items(), key=lambda item: (-item[1], item[0]))[0][0]
+    moved += sum(count for other, count in wanted.items() if other != region)
+    for name in members:
+        constrain(name, logic_cells[name], region)
+
+multipliers = [0] * BEAMS
+memories = {(beam, unit): 0 for beam in range(BEAMS) for unit in MEMORIES}
+arbiter_memories = collections.Counter()
+pairing_blocks = collections.Counter()
+
 for name, cell in ctx.cells:
-    side = ADC_CLOCKS.get(clock_of(cell)) or name.split(".")[0]
-    if side in CAPTURE and region_logic(cell):
-        constrain(name, cell, f"{side}_capture")
+    if name.startswith("paired.") and cell.type in ("MULT18X18D", "DP16KD"):
+        pairing_blocks[cell.type] += 1
+    match = arbiter_pattern.match(name)
+    if match and cell.type == "DP16KD":
+        side, engine = int(match.group(1)), int(match.group(2))
+        constrain(name, cell, f"arbiter{side}_memories")
+        arbiter_memories[(side, engine)] += 1
         continue
 
     match = beam_pattern.match(name)
@@ -124,8 +230,11 @@ for name, cell in ctx.cells:
     elif cell.type == "DP16KD":
         constrain(name, cell, f"beam{beam}_detector")
         memories[(beam, unit)] += 1
-    elif unit == "detector" and region_logic(cell):
-        constrain(name, cell, f"beam{beam}_detector")
+
+if moved:
+    print(f"floorplan: {moved} logic cells follow their cluster into another region")
+if pairing:
+    print(f"floorplan: pairing unit {pairing_blocks['DP16KD']} DP16KD, {pairing_blocks['MULT18X18D']} MULT18X18D")
 
 # a renamed instance must not silently drop out of the floorplan
 errors = [f"beam {beam}: {count} multipliers, not {ENGINE_MULTIPLIERS}"
@@ -135,6 +244,37 @@ errors += [f"beam {beam} {unit}: {count} block RAMs, not {MEMORIES[unit]}"
 for side in CAPTURE:
     if demand[(f"{side}_capture", "TRELLIS_COMB")] == 0:
         errors.append(f"{side} capture: no logic cells")
+if pairing:
+    for side in ARBITER_MEMORIES:
+        for engine in range(ARBITER_ENGINES):
+            count = arbiter_memories[(side, engine)]
+            if count != MEMORIES["engine"]:
+                errors.append(f"arbiter {side} engine {engine}: {count} block RAMs, not {MEMORIES['engine']}")
+
+
+# Every member of a cluster must fit inside the regions of all the others,
+# and a carry chain runs along X at eight LUTs per tile, so the common part
+# must also be wide enough for it.
+def overlap(names):
+    x0, y0, x1, y1 = LOGIC_COLUMNS[0], 0, LOGIC_COLUMNS[1], 10 ** 6
+    for name in names:
+        a0, b0, a1, b1 = regions[name]
+        x0, y0, x1, y1 = max(x0, a0), max(y0, b0), min(x1, a1), min(y1, b1)
+    return x0, y0, x1, y1
+
+
+split = []
+for members in clusters.values():
+    names = sorted(set(held[name] for name in members if name in held))
+    if not names:
+        continue
+    carries = sum(1 for name in members if parameter(logic_cells[name], "MODE") == "CCU2")
+    x0, y0, x1, y1 = overlap(names)
+    if x0 > x1 or y0 > y1 or x1 - x0 + 1 < (carries + 7) // 8:
+        label = min((name for name in members if not name.startswith("$")), default=min(members))
+        split.append(f"{label} ({len(members)} cells in {', '.join(names)})")
+if split:
+    errors.append(f"{len(split)} clusters fit no single place: " + "; ".join(split[:4]))
 
 # Overlapping bands share sites, so every run of neighbouring bands on a
 # row must also keep a spare site.

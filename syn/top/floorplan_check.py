@@ -1,4 +1,4 @@
 # the pre-place hook does not run without placement, so pack here and
-# apply the floorplan to find renamed cells in seconds
+# apply the floorplan to find renamed cells and split clusters in seconds
 ctx.pack()
 exec(open("syn/top/floorplan.py").read())
