@@ -379,8 +379,8 @@ module pair_arbiter
 
     assign edge_read = edge_memory[edge_address];
 
-    // claim copy of the lists: main-band peaks of each beam and direction by page, low-band peaks
-    // of even and odd beams apart, because a boundary reads one of each
+    // claim copy of the lists, one block RAM per direction for the beams of the side (both pages,
+    // the low-band peak at index 8) and distributed RAM for beam 4 in the left arbiter
     logic [1:0] explain_done;
     logic [8:0] explained [2][SEEN];
 
@@ -388,86 +388,54 @@ module pair_arbiter
         logic [3:0]      count [SEEN];
         logic [SEEN-1:0] low_present;
         logic [SEEN-1:0] page;
-        logic [2:0]      boundary;
-        logic [3:0]      left_index, right_index;
-        candidate_t      left, right;
-        candidate_t      main_read [SEEN];
-        candidate_t      even_low, odd_low;
-        logic [2:0]      even_beam, odd_beam;
-        logic [2:0]      read_boundary;
-        logic [3:0]      read_left, read_right;
-        candidate_t      low_even [4];
-        candidate_t      low_odd [4];
-        candidate_t      edge_low [2];
+        logic            read_live;
+        logic [2:0]      read_beam;
+        logic [3:0]      read_index;
+        candidate_t      candidate;
 
-        for (genvar beam = 0; beam < SEEN; beam++) begin : lists
-            candidate_t memory [16];
-            logic       write;
-            logic [3:0] address;
-            candidate_t peak;
-
-            if (beam == 4) begin : edge_beam
-                assign write   = edge_list_in.write && edge_list_in.direction == direction[0] && !edge_list_in.index[3];
-                assign address = {edge_list_in.page, edge_list_in.index[2:0]};
-                assign peak    = '{position: edge_list_in.position, magnitude: edge_list_in.magnitude};
-            end else begin : own_beam
-                assign write   = store_write && store_lane == 2'(beam) && store_direction == direction[0]
-                                 && !store_index[3];
-                assign address = {store_page, store_index[2:0]};
-                assign peak    = '{position: store_peak.position, magnitude: store_peak.magnitude};
-            end
-
-            always_ff @(posedge clk)
-                if (write)
-                    memory[address] <= peak;
-
-            logic [3:0] read_address;
-
-            always_ff @(posedge clk)
-                read_address <= {page[beam], 3'(beam) == boundary ? left_index[2:0] : right_index[2:0]};
-
+        for (genvar beam = 0; beam < SEEN; beam++) begin : runs
             assign count[beam]       = direction ? run[beam].down_count : run[beam].up_count;
             assign low_present[beam] = direction ? run[beam].down_low_present : run[beam].up_low_present;
             assign page[beam]        = direction ? run[beam].down_page : run[beam].up_page;
-            assign main_read[beam]   = memory[read_address];
         end
 
-        always_ff @(posedge clk)
-            if (store_write && store_direction == direction[0] && store_index[3] && store_lane[0])
-                low_odd[{store_lane[1], store_page}] <= '{position: store_peak.position,
-                                                          magnitude: store_peak.magnitude};
-
-        always_ff @(posedge clk)
-            if (store_write && store_direction == direction[0] && store_index[3] && !store_lane[0])
-                low_even[{store_lane[1], store_page}] <= '{position: store_peak.position,
-                                                           magnitude: store_peak.magnitude};
-
-        always_ff @(posedge clk)
-            if (edge_list_in.write && edge_list_in.direction == direction[0] && edge_list_in.index[3])
-                edge_low[edge_list_in.page] <= '{position: edge_list_in.position,
-                                                 magnitude: edge_list_in.magnitude};
+        (* ram_style = "block", no_rw_check *) candidate_t copy [128];
+        candidate_t copy_read;
 
         always_ff @(posedge clk) begin
-            read_boundary <= boundary;
-            read_left     <= left_index;
-            read_right    <= right_index;
+            if (store_write && store_direction == direction[0])
+                copy[{store_lane, store_page, store_index}] <= '{position: store_peak.position,
+                                                                 magnitude: store_peak.magnitude};
+            copy_read <= copy[{read_beam[1:0], page[read_beam[1:0]], read_index}];
         end
-
-        // a boundary joins an even and an odd beam
-        assign even_beam = read_boundary[0] ? read_boundary + 3'd1 : read_boundary;
-        assign odd_beam  = read_boundary[0] ? read_boundary : read_boundary + 3'd1;
-        assign odd_low   = low_odd[{odd_beam[1], page[odd_beam[1:0]]}];
 
         if (SEEN == 5) begin : with_edge
-            assign even_low = even_beam == 3'd4 ? edge_low[page[4]]
-                                                : low_even[{even_beam[1], page[even_beam]}];
-        end else begin : without_edge
-            assign even_low = low_even[{even_beam[1], page[even_beam[1:0]]}];
-        end
+            candidate_t memory [16];
+            candidate_t edge_low [2];
+            logic       from_edge;
+            logic       low;
+            logic [3:0] address;
 
-        assign left  = read_left[3] ? (read_boundary[0] ? odd_low : even_low) : main_read[read_boundary];
-        assign right = read_right[3] ? (read_boundary[0] ? even_low : odd_low)
-                                     : main_read[read_boundary == 3'(BOUNDARIES) ? BOUNDARIES : read_boundary + 3'd1];
+            always_ff @(posedge clk)
+                if (edge_list_in.write && edge_list_in.direction == direction[0] && !edge_list_in.index[3])
+                    memory[{edge_list_in.page, edge_list_in.index[2:0]}] <= '{position: edge_list_in.position,
+                                                                             magnitude: edge_list_in.magnitude};
+
+            always_ff @(posedge clk)
+                if (edge_list_in.write && edge_list_in.direction == direction[0] && edge_list_in.index[3])
+                    edge_low[edge_list_in.page] <= '{position: edge_list_in.position,
+                                                     magnitude: edge_list_in.magnitude};
+
+            always_ff @(posedge clk) begin
+                from_edge <= read_beam == 3'd4;
+                low       <= read_index[3];
+                address   <= {page[4], read_index[2:0]};
+            end
+
+            assign candidate = !from_edge ? copy_read : low ? edge_low[address[3]] : memory[address];
+        end else begin : without_edge
+            assign candidate = copy_read;
+        end
 
         pair_explain #(.BOUNDARIES(BOUNDARIES)) unit (
             .clk         (clk),
@@ -476,11 +444,10 @@ module pair_arbiter
             .start       (run_start),
             .count       (count),
             .low_present (low_present),
-            .boundary    (boundary),
-            .left_index  (left_index),
-            .right_index (right_index),
-            .left        (left),
-            .right       (right),
+            .read_live   (read_live),
+            .read_beam   (read_beam),
+            .read_index  (read_index),
+            .candidate   (candidate),
             .done        (explain_done[direction]),
             .explained   (explained[direction])
         );
@@ -676,7 +643,7 @@ module pair_arbiter
     logic        sum_add [2];
     logic [2:0]  sum_index [2];
     logic [10:0] sum_direct [2], sum_folded [2];
-    logic [2:0]  output_step;
+    logic [3:0]  output_step;
     logic        writing;
 
     always_comb begin
@@ -699,13 +666,15 @@ module pair_arbiter
         sum_folded[1] = result_folded;
     end
 
+    // the output pass reads the sums while the last adds of beam 2 are still made, so each memory
+    // has a read port of its own for the adds
     sums_t sum_read [2];
+    sums_t sum_final [2];
 
     for (genvar early = 0; early < 2; early++) begin : sums
-        sums_t      memory [8];
-        logic [2:0] address;
-        assign address         = writing ? output_step : sum_index[early];
-        assign sum_read[early] = memory[address];
+        sums_t memory [8];
+        assign sum_read[early]  = memory[sum_index[early]];
+        assign sum_final[early] = memory[output_step[2:0]];
 
         always_ff @(posedge clk)
             if (sum_write[early])
@@ -718,9 +687,11 @@ module pair_arbiter
         edge_fold_out <= '{write: !reset && SEEN == 5 && result_live && result_source == EDGE,
                            index: result_step[2:0], direct: 12'(result_direct), folded: 12'(result_folded)};
 
-    // the output pass may start once the slot totals of the last step are written in the cycle
-    // before its first read: fold_done rises with the result of step 59, four steps ahead of the
-    // last one. The sums of the early beams trail the output pass by at least five cycles.
+    // fold_done rises with the result of step 51, so the output pass starts while the last twelve
+    // steps are still in the bank. Each half of the output pass reads its beams after their sums
+    // are complete: the late beam of sub-passes 0 and 1 and beam 2 in the first half (at least
+    // five cycles of margin), the other late beam in the second half (its totals are written in
+    // the cycle before) and beam 0 there too (five cycles).
     always_ff @(posedge clk)
         if (reset) begin
             copy_done <= 1'b0;
@@ -732,23 +703,12 @@ module pair_arbiter
                 copy_done <= 1'b1;
             if (copy_start)
                 fold_done <= 1'b0;
-            else if (result_live && result_step == 6'd59)
+            else if (result_live && result_step == 6'd51)
                 fold_done <= 1'b1;
         end
 
-    // output: every beam writes its kept pairs in order, one pair a cycle, with the fold test decided on the way
-    logic       read_live;
-    logic [2:0] read_step;
-    logic       late;
-    logic [2:0] late_step;
-    logic [3:0] record_count [4];
-    logic [2:0] write_index [4];
-    logic [1:0] final_reading [4][8];
-    logic [7:0] final_firm [4];
-    logic [3:0] late_keep;
-    logic [3:0] late_decide;
-    pair_slot_t late_pair [4];
-
+    // output: two lanes write the kept pairs in order, one pair a cycle each, and decide the fold
+    // test on the way. Lane 0 takes the late beams, lane 1 the early ones (beam 2, then beam 0).
     typedef struct packed {
         logic [1:0]  reading;
         logic        ambiguous;
@@ -760,8 +720,21 @@ module pair_arbiter
         logic [9:0]  down_magnitude;
     } record_t;
 
-    record_t record_word [4];
+    logic       output_half;
+    logic [2:0] output_index;
+    logic       late_bank;
+    logic [3:0] record_count [4];
+    logic [2:0] write_index [4];
+    logic [1:0] final_reading [4][8];
+    logic [7:0] final_firm [4];
+    record_t    record_word [4];
     logic [3:0] read_index;
+    logic       read_live, total_live, late;
+    logic [3:0] read_step, total_step, late_step;
+
+    assign output_half  = output_step[3];
+    assign output_index = output_step[2:0];
+    assign late_bank    = output_half ^ (SIDE == 0);
 
     always_ff @(posedge clk)
         if (reset)
@@ -771,18 +744,20 @@ module pair_arbiter
             output_step <= '0;
         end else if (writing) begin
             output_step <= output_step + 1'b1;
-            if (output_step == 3'd7)
+            if (output_step == 4'd15)
                 writing <= 1'b0;
         end
 
     always_ff @(posedge clk) begin
-        read_live <= !reset && !output_start && writing;
-        read_step <= output_step;
-        late      <= !reset && !output_start && read_live;
-        late_step <= read_step;
+        read_live  <= !reset && !output_start && writing;
+        read_step  <= output_step;
+        total_live <= !reset && !output_start && read_live;
+        total_step <= read_step;
+        late       <= !reset && !output_start && total_live;
+        late_step  <= total_step;
     end
 
-    assign history_start = late && late_step == 3'd7;
+    assign history_start = late && late_step == 4'd15;
 
     always_ff @(posedge clk)
         if (reset || output_start)
@@ -790,63 +765,90 @@ module pair_arbiter
         else if (history_start)
             output_done <= 1'b1;
 
-    for (genvar beam = 0; beam < 4; beam++) begin : outputs
-        record_t     memory [8];
-        logic [12:0] direct_read, folded_read;
-        logic [12:0] direct, folded;
-        logic [14:0] direct_total, folded_total;
-        pair_slot_t  pair;
-        logic        keep;
-        logic [1:0]  choice;
+    logic [1:0] lane_beam [2];
+    logic [1:0] late_beam [2];
+    logic       late_keep [2];
+    logic       late_decide [2];
+    pair_slot_t late_pair [2];
+    logic [1:0] late_reading [2];
+
+    assign lane_beam[0] = {late_bank, 1'b1};
+    assign lane_beam[1] = {!output_half, 1'b0};
+
+    for (genvar lane = 0; lane < 2; lane++) begin : lanes
+        logic [11:0] direct_read, folded_read;
+
+        if (lane == 0) begin : late_sums
+            assign direct_read = slot_direct[late_bank][output_index];
+            assign folded_read = slot_folded[late_bank][output_index];
+        end else begin : early_sums
+            assign direct_read = sum_final[!output_half].direct;
+            assign folded_read = sum_final[!output_half].folded;
+        end
+
+        // read, totals of the steadier test, the test, then the write
+        pair_slot_t  read_pair, total_pair, decide_pair;
+        logic        read_keep, total_keep, decide_keep;
+        logic [1:0]  read_beam, total_beam, decide_beam;
+        logic [11:0] read_direct, read_folded, total_direct, total_folded;
+        logic [13:0] direct_total, folded_total;
         logic        decide;
+        logic [1:0]  choice;
 
-        if (beam % 2 == 0) begin : early_sums
-            assign direct_read = sum_read[beam / 2].direct;
-            assign folded_read = sum_read[beam / 2].folded;
-        end else begin : slot_sums
-            assign direct_read = slot_direct[beam / 2][output_step];
-            assign folded_read = slot_folded[beam / 2][output_step];
-        end
-
-        logic [12:0] direct_early, folded_early;
-        pair_slot_t  pair_early;
-        logic        keep_early;
-
-        // the steadier test of the fold sums: read, totals, then the test and the write
         always_ff @(posedge clk) begin
-            pair_early   <= pair_read[beam].slot;
-            keep_early   <= writing && kept[beam][output_step];
-            direct_early <= direct_read;
-            folded_early <= folded_read;
-            pair         <= pair_early;
-            keep         <= keep_early;
-            direct       <= direct_early;
-            folded       <= folded_early;
-            direct_total <= 15'(direct_early) + 15'(direct_early >> settings.resolve_shift) + 15'(settings.beam_margin);
-            folded_total <= 15'(folded_early) + 15'(folded_early >> settings.resolve_shift) + 15'(settings.beam_margin);
+            read_pair    <= pair_read[lane_beam[lane]].slot;
+            read_keep    <= writing && kept[lane_beam[lane]][output_index];
+            read_beam    <= lane_beam[lane];
+            read_direct  <= direct_read;
+            read_folded  <= folded_read;
+            total_pair   <= read_pair;
+            total_keep   <= read_keep;
+            total_beam   <= read_beam;
+            total_direct <= read_direct;
+            total_folded <= read_folded;
+            direct_total <= 14'(read_direct) + 14'(read_direct >> settings.resolve_shift) + 14'(settings.beam_margin);
+            folded_total <= 14'(read_folded) + 14'(read_folded >> settings.resolve_shift) + 14'(settings.beam_margin);
         end
 
-        assign choice = folded_total <= 15'(direct) ? 2'd2 : direct_total <= 15'(folded) ? 2'd1 : 2'd0;
-        assign decide = resolve_enabled(settings) && pair.ambiguous && choice != 2'd0;
+        assign choice = folded_total <= 14'(total_direct) ? 2'd2 : direct_total <= 14'(total_folded) ? 2'd1 : 2'd0;
+
+        always_ff @(posedge clk) begin
+            decide_pair <= total_pair;
+            decide_keep <= total_keep;
+            decide_beam <= total_beam;
+            decide      <= resolve_enabled(settings) && total_pair.ambiguous && choice != 2'd0;
+            late_reading[lane] <= resolve_enabled(settings) && total_pair.ambiguous && choice != 2'd0
+                                  ? (choice == 2'd1 ? 2'd0 : total_pair.down_position > total_pair.up_position ? 2'd1 : 2'd2)
+                                  : total_pair.reading;
+        end
+
+        assign late_keep[lane]   = late && decide_keep;
+        assign late_decide[lane] = decide;
+        assign late_pair[lane]   = decide_pair;
+        assign late_beam[lane]   = decide_beam;
+    end
+
+    // records of each beam; lane 0 writes the late beams, lane 1 the early ones
+    for (genvar beam = 0; beam < 4; beam++) begin : outputs
+        localparam int LANE = beam % 2 == 1 ? 0 : 1;
+        record_t memory [8];
+        logic    write;
+
+        assign write             = late_keep[LANE] && late_beam[LANE] == 2'(beam);
         assign record_word[beam] = memory[read_index[2:0]];
-        assign late_keep[beam]   = late && keep;
-        assign late_pair[beam]   = pair;
-        assign late_decide[beam] = decide;
 
         always_ff @(posedge clk)
             if (output_start) begin
                 write_index[beam]  <= '0;
                 record_count[beam] <= '0;
-            end else if (late && keep) begin
-                logic [1:0] reading;
-                reading = !decide ? pair.reading
-                        : choice == 2'd1 ? 2'd0 : pair.down_position > pair.up_position ? 2'd1 : 2'd2;
-                final_reading[beam][late_step] <= reading;
-                final_firm[beam][late_step]    <= pair.firm || decide;
+            end else if (write) begin
+                final_reading[beam][late_step[2:0]] <= late_reading[LANE];
+                final_firm[beam][late_step[2:0]]    <= late_pair[LANE].firm || late_decide[LANE];
                 memory[write_index[beam]]
-                    <= '{reading: reading, ambiguous: pair.ambiguous && !decide, near_fold: pair.near_fold,
-                         shared: pair.shared, up_position: pair.up_position, down_position: pair.down_position,
-                         up_magnitude: pair.up_magnitude, down_magnitude: pair.down_magnitude};
+                    <= '{reading: late_reading[LANE], ambiguous: late_pair[LANE].ambiguous && !late_decide[LANE],
+                         near_fold: late_pair[LANE].near_fold, shared: late_pair[LANE].shared,
+                         up_position: late_pair[LANE].up_position, down_position: late_pair[LANE].down_position,
+                         up_magnitude: late_pair[LANE].up_magnitude, down_magnitude: late_pair[LANE].down_magnitude};
                 write_index[beam]  <= write_index[beam] + 1'b1;
                 record_count[beam] <= record_count[beam] + 1'b1;
             end
@@ -970,16 +972,16 @@ module pair_arbiter
     end
 
     // counts of the pixel
-    logic [2:0] step_counts [6];
+    logic [1:0] step_counts [6];
 
     always_comb
         for (int counter = 0; counter < 6; counter++) begin
             step_counts[counter] = '0;
-            for (int beam = 0; beam < 4; beam++) begin
+            for (int lane = 0; lane < 2; lane++) begin
                 logic [5:0] flags;
-                flags = {late_decide[beam], late_pair[beam].track_decided, late_pair[beam].shared,
-                         late_pair[beam].near_fold, late_pair[beam].ambiguous && !late_decide[beam], 1'b1};
-                step_counts[counter] = step_counts[counter] + 3'(late_keep[beam] && flags[counter]);
+                flags = {late_decide[lane], late_pair[lane].track_decided, late_pair[lane].shared,
+                         late_pair[lane].near_fold, late_pair[lane].ambiguous && !late_decide[lane], 1'b1};
+                step_counts[counter] = step_counts[counter] + 2'(late_keep[lane] && flags[counter]);
             end
         end
 

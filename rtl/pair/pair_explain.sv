@@ -12,11 +12,11 @@ module pair_explain
     input  logic [3:0]   count [BOUNDARIES + 1],
     input  logic [BOUNDARIES:0] low_present,
 
-    output logic [2:0]   boundary,
-    output logic [3:0]   left_index,
-    output logic [3:0]   right_index,
-    input  candidate_t   left,
-    input  candidate_t   right,
+    // one candidate read a cycle, its data in the next cycle
+    output logic         read_live,
+    output logic [2:0]   read_beam,
+    output logic [3:0]   read_index,
+    input  candidate_t   candidate,
 
     output logic         done,
     output logic [8:0]   explained [BOUNDARIES + 1]
@@ -35,9 +35,12 @@ module pair_explain
         return {index < 4'd8 && low, 4'd8};
     endfunction
 
-    typedef enum logic [1:0] {EXPLAIN_IDLE, EXPLAIN_SEEK, EXPLAIN_RUN} explain_state_t;
+    // the left candidate is read once and held while every right candidate is read against it
+    typedef enum logic [1:0] {EXPLAIN_IDLE, EXPLAIN_SEEK, EXPLAIN_LEFT, EXPLAIN_RUN} explain_state_t;
 
     explain_state_t state;
+    logic [2:0]     boundary;
+    logic [3:0]     left_index, right_index;
     logic [4:0]     left_first, right_first, left_next, right_next;
     logic [3:0]     left_count, right_count;
     logic           left_low, right_low;
@@ -67,15 +70,18 @@ module pair_explain
                     else if (left_first[4] && right_first[4]) begin
                         left_index  <= left_first[3:0];
                         right_index <= right_first[3:0];
-                        state       <= EXPLAIN_RUN;
+                        state       <= EXPLAIN_LEFT;
                     end else
                         boundary <= boundary + 1'b1;
+                EXPLAIN_LEFT:
+                    state <= EXPLAIN_RUN;
                 EXPLAIN_RUN:
                     if (right_next[4])
                         right_index <= right_next[3:0];
                     else if (left_next[4]) begin
                         left_index  <= left_next[3:0];
                         right_index <= right_first[3:0];
+                        state       <= EXPLAIN_LEFT;
                     end else begin
                         boundary <= boundary + 1'b1;
                         state    <= EXPLAIN_SEEK;
@@ -83,27 +89,33 @@ module pair_explain
                 default: ;
             endcase
 
-    // the read addresses are registered outside, so the candidates arrive a cycle after their
-    // indices; they are registered as read, then compared
-    logic       issue_live;
+    assign read_live  = !start && (state == EXPLAIN_LEFT || state == EXPLAIN_RUN);
+    assign read_beam  = state == EXPLAIN_LEFT ? boundary : boundary + 3'd1;
+    assign read_index = state == EXPLAIN_LEFT ? left_index : right_index;
+
+    logic       issue_live, issue_right;
     logic [2:0] issue_boundary;
-    logic [3:0] issue_left, issue_right;
+    logic [3:0] issue_left, issue_index;
+    candidate_t held_left;
     logic       c0_live;
     logic [2:0] c0_boundary;
     logic [3:0] c0_left, c0_right;
     candidate_t c0_left_peak, c0_right_peak;
 
     always_ff @(posedge clk) begin
-        issue_live     <= !reset && !start && state == EXPLAIN_RUN;
+        issue_live     <= !reset && read_live;
+        issue_right    <= state == EXPLAIN_RUN;
         issue_boundary <= boundary;
         issue_left     <= left_index;
-        issue_right    <= right_index;
-        c0_live        <= !reset && !start && issue_live;
+        issue_index    <= read_index;
+        if (issue_live && !issue_right)
+            held_left <= candidate;
+        c0_live        <= !reset && !start && issue_live && issue_right;
         c0_boundary    <= issue_boundary;
         c0_left        <= issue_left;
-        c0_right       <= issue_right;
-        c0_left_peak   <= left;
-        c0_right_peak  <= right;
+        c0_right       <= issue_index;
+        c0_left_peak   <= held_left;
+        c0_right_peak  <= candidate;
     end
 
     logic               c1_live;
