@@ -207,9 +207,39 @@ module calib_store
         endcase
     end
 
-    function automatic logic [15:0] saturating(input logic [15:0] value, input logic step);
-        return (step && value != 16'hFFFF) ? value + 1'b1 : value;
-    endfunction
+    // ECC counters
+    // a write clears a pair and wins over a count in the same cycle, and a count stops at 0xFFFF
+    logic [4:0] count_step, count_clear;
+
+    assign count_step = {grant_scrub_write && scrub_cancel,
+                         source_decode == SOURCE_SCRUB && decoded_status == UNCORRECTABLE,
+                         source_decode == SOURCE_SCRUB && decoded_status == CORRECTED,
+                         source_decode == SOURCE_SOLVE && decoded_status == UNCORRECTABLE,
+                         source_decode == SOURCE_SOLVE && decoded_status == CORRECTED};
+    assign count_clear = {reg_take && reg_write && reg_address == SCRUB_CANCELLED,
+                          {2{reg_take && reg_write && reg_address == SCRUB_ECC}},
+                          {2{reg_take && reg_write && reg_address == SOLVE_ECC}}};
+
+    for (genvar k = 0; k < 5; k++) begin : counters
+        logic [15:0] value;
+        logic [16:0] incremented;
+
+        assign incremented = 17'(value) + 17'd1;
+
+        always_ff @(posedge clock or posedge reset)
+            if (reset)
+                value <= '0;
+            else if (count_clear[k])
+                value <= '0;
+            else if (count_step[k] && !incremented[16])
+                value <= incremented[15:0];
+    end
+
+    assign solve_corrected = counters[0].value;
+    assign solve_failed    = counters[1].value;
+    assign scrub_corrected = counters[2].value;
+    assign scrub_failed    = counters[3].value;
+    assign scrub_cancelled = counters[4].value;
 
     function automatic logic [13:0] next_address(input logic [13:0] address);
         return address == LAST_ADDRESS ? 14'd0 : address + 1'b1;
@@ -228,11 +258,6 @@ module calib_store
             read_result <= '0;
             read_check <= '0;
             read_valid <= 1'b0;
-            solve_corrected <= '0;
-            solve_failed <= '0;
-            scrub_corrected <= '0;
-            scrub_failed <= '0;
-            scrub_cancelled <= '0;
             write_pending <= 1'b0;
             write_address <= '0;
             write_data <= '0;
@@ -285,26 +310,6 @@ module calib_store
             end
             if (grant_host_read)
                 host_read_pending <= 1'b0;
-
-            // counters cleared by a write
-            if (reg_take && reg_write && reg_address == SOLVE_ECC) begin
-                solve_corrected <= '0;
-                solve_failed <= '0;
-            end else if (source_decode == SOURCE_SOLVE) begin
-                solve_corrected <= saturating(solve_corrected, decoded_status == CORRECTED);
-                solve_failed <= saturating(solve_failed, decoded_status == UNCORRECTABLE);
-            end
-            if (reg_take && reg_write && reg_address == SCRUB_ECC) begin
-                scrub_corrected <= '0;
-                scrub_failed <= '0;
-            end else if (source_decode == SOURCE_SCRUB) begin
-                scrub_corrected <= saturating(scrub_corrected, decoded_status == CORRECTED);
-                scrub_failed <= saturating(scrub_failed, decoded_status == UNCORRECTABLE);
-            end
-            if (reg_take && reg_write && reg_address == SCRUB_CANCELLED)
-                scrub_cancelled <= '0;
-            else
-                scrub_cancelled <= saturating(scrub_cancelled, grant_scrub_write && scrub_cancel);
 
             if (source_decode == SOURCE_HOST) begin
                 read_result <= solve_data;

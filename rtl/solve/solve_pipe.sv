@@ -35,8 +35,9 @@ module solve_pipe #(
     localparam logic [15:0] SOLVE_POINTS  = 16'h2252;
     localparam int STAGES = 26;
 
+    // the velocity gain 126976 is 2^17 - 2^12, so with the rounding half of 2^17 every term
+    // divides by 2^12 and the velocity is (31 total + 32) >> 6
     localparam logic [17:0] RANGE_GAIN    = 18'd163727;
-    localparam logic [17:0] VELOCITY_GAIN = 18'd126976;
 
     function automatic logic signed [17:0] beam_elevation(input logic [2:0] beam);
         case (beam)
@@ -147,7 +148,7 @@ module solve_pipe #(
     end
 
     logic [33:0]        range_coarse [3:5];
-    logic signed [35:0] velocity_3;
+    logic signed [23:0] velocity_3;
     logic [15:0]        difference_d [3:4];
     logic signed [17:0] total_d [3:7];
     logic [63:0]        pair_d [3:6];
@@ -157,7 +158,7 @@ module solve_pipe #(
         range_coarse[3] <= 34'(difference_2 * RANGE_GAIN);
         range_coarse[4] <= range_coarse[3];
         range_coarse[5] <= range_coarse[4];
-        velocity_3 <= total_2 * $signed(VELOCITY_GAIN);
+        velocity_3 <= (24'(total_2) <<< 5) - 24'(total_2);
         difference_d[3] <= difference_2;
         difference_d[4] <= difference_d[3];
         total_d[3] <= total_2;
@@ -177,7 +178,7 @@ module solve_pipe #(
 
     always_ff @(posedge clock) begin
         range_slope_5 <= $signed({2'd0, difference_d[4]}) * slope_4;
-        velocity_4 <= 16'((velocity_3 + 36'sd131072) >>> 18);
+        velocity_4 <= 16'((velocity_3 + 24'sd32) >>> 6);
     end
 
     logic signed [39:0] range_fine [6:10];
@@ -257,12 +258,13 @@ module solve_pipe #(
         coupling_high_9 <= (42'(coupling_8) <<< 6) + (42'(coupling_8) <<< 4);
         coupling_low_9 <= (42'(coupling_8) <<< 1) + 42'(coupling_8);
         coupling_10 <= 19'((coupling_high_9 + coupling_low_9) >>> 23);
-        range_total_11 <= 41'(range_fine[10]) + 41'(coupling_10) + (41'(offset_d[10]) <<< 18);
+        range_total_11 <= 41'(range_fine[10]) + 41'(coupling_10) + ((41'(offset_d[10]) <<< 18) | 41'sd32768);
     end
 
+    // the rounding half rides in the clear low bits of the offset term
     logic signed [24:0] range_rounded_11;
 
-    assign range_rounded_11 = 25'((range_total_11 + 41'sd32768) >>> 16);
+    assign range_rounded_11 = 25'(range_total_11 >>> 16);
 
     always_ff @(posedge clock) begin
         range_d[12] <= range_rounded_11 < 0 ? 22'd0

@@ -81,24 +81,17 @@ module solve_trig #(
         negative_4 <= negative_3;
     end
 
-    // first-order products in DSP; second-order products 9 x 6 in LUTs as pair sums
-    function automatic logic [11:0] pair_sum(input logic [8:0] value, input logic [1:0] bits);
-        return (bits[0] ? 12'(value) : 12'd0) + (bits[1] ? 12'(value) << 1 : 12'd0);
-    endfunction
-
+    // first-order and second-order products in multipliers
     logic signed [35:0] cosine_step_5, sine_step_5;
-    logic [11:0]        sine_pairs_5 [3];
-    logic [11:0]        cosine_pairs_5 [3];
+    logic [14:0]        sine_square_5, cosine_square_5;
     logic [26:0]        sine_5, cosine_5;
     logic               negative_5;
 
     always_ff @(posedge clock) begin
         cosine_step_5 <= step_4 * $signed({1'b0, cosine_4[26:10]});
         sine_step_5 <= step_4 * $signed({1'b0, sine_4[26:10]});
-        for (int k = 0; k < 3; k++) begin
-            sine_pairs_5[k] <= pair_sum(sine_4[26:18], half_square_4[2 * k +: 2]);
-            cosine_pairs_5[k] <= pair_sum(cosine_4[26:18], half_square_4[2 * k +: 2]);
-        end
+        sine_square_5 <= sine_4[26:18] * half_square_4;
+        cosine_square_5 <= cosine_4[26:18] * half_square_4;
         sine_5 <= sine_4;
         cosine_5 <= cosine_4;
         negative_5 <= negative_4;
@@ -110,8 +103,8 @@ module solve_trig #(
     logic               negative_6;
 
     always_ff @(posedge clock) begin
-        sine_square_6 <= 15'(sine_pairs_5[0]) + (15'(sine_pairs_5[1]) << 2) + (15'(sine_pairs_5[2]) << 4);
-        cosine_square_6 <= 15'(cosine_pairs_5[0]) + (15'(cosine_pairs_5[1]) << 2) + (15'(cosine_pairs_5[2]) << 4);
+        sine_square_6 <= sine_square_5;
+        cosine_square_6 <= cosine_square_5;
         cosine_step_6 <= cosine_step_5;
         sine_step_6 <= sine_step_5;
         sine_6 <= sine_5;
