@@ -972,6 +972,17 @@ module pair_engine
         assign column_read[bank] = column_bank[{beam_of(walk_beam), column_address}];
     end
 
+    // the entries once more in block RAM, read beside the doppler table by the joint check
+    (* ram_style = "block", no_rw_check *) cell_t cell_table [128];
+
+    cell_t cell_read;
+
+    always_ff @(posedge clk) begin
+        if (table_write)
+            cell_table[{result_beam, result_up, result_down}] <= result_word;
+        cell_read <= cell_table[doppler_address];
+    end
+
     // near-fold entries: lone up peak k with the low-band down peak at k, lone down peak k with
     // the low-band up peak at 8 + k
     cell_t      fold_table [16 * BEAMS];
@@ -1142,7 +1153,7 @@ module pair_engine
     logic [3:0]  chosen_total;
     logic [3:0]  swap_total;
     logic        take_valid_q, second_valid_q;
-    logic signed [7:0] first_base, second_base, first_gain;
+    logic signed [7:0] first_base, first_gain;
     logic signed [8:0] second_margin;
     logic              use_first, second_usable;
 
@@ -1297,12 +1308,10 @@ module pair_engine
     end
 
     always_ff @(posedge clk) begin
-        if (check_second || walk_state == WALK_OTHER)
-            row_address <= pick.index;
-        else if (walk_state == WALK_SHARED_UP) begin
+        if (walk_state == WALK_SHARED_UP) begin
             if (!scan_peak_live || shared_phase == 2'd2)
                 row_address <= scan_next[2:0];
-        end else if (walk_state != WALK_ACROSS && walk_state != WALK_FIRST_SWAP)
+        end else
             row_address <= sequence_next[5:3];
         if (walk_state == WALK_ACROSS)
             column_address <= pick.index;
@@ -1319,17 +1328,8 @@ module pair_engine
     logic [3:0] spread_now;
 
     always_comb begin
-        logic [1:0]         reading;
         logic signed [17:0] base;
-        case (walk_state)
-            WALK_SECOND:      reading = visit_cell.reading;
-            WALK_OTHER:       reading = across_cell.reading;
-            WALK_FIRST_SWAP:  reading = first_other_cell.reading;
-            WALK_FIRST_KEEP:  reading = first_partner_cell.reading;
-            WALK_SECOND_KEEP: reading = second_partner_cell.reading;
-            default:          reading = second_other_cell.reading;
-        endcase
-        arriving_folded = reading != 2'd0;
+        arriving_folded = cell_read.reading != 2'd0;
         base = walk_state == WALK_FIRST_KEEP || walk_state == WALK_SPREAD ? doppler_across : doppler_visit;
         spread_now = spread(doppler_sum, base, settings.spread_cap);
     end
@@ -1357,6 +1357,7 @@ module pair_engine
         logic       take_valid, take_marks_up, take_marks_down, fresh;
         logic [7:0] up_mark, down_mark;
         take_t      take_now;
+        logic signed [7:0] second_base;
         fresh           = 1'b0;
         take_valid      = 1'b0;
         take_now        = '0;
@@ -1380,8 +1381,8 @@ module pair_engine
             second_swap_spread <= spread_now;
 
         // the gains in parts, as their terms arrive
+        second_base   = 8'(bucket) + 8'(second_partner_cell.cost) - 8'(across_cell.cost) - 8'(second_other_cell.cost);
         first_base    <= 8'(bucket) + 8'(first_partner_cell.cost) - 8'(across_cell.cost) - 8'(first_other_cell.cost);
-        second_base   <= 8'(bucket) + 8'(second_partner_cell.cost) - 8'(across_cell.cost) - 8'(second_other_cell.cost);
         first_gain    <= first_base + 8'(first_keep_spread) - 8'(first_swap_spread);
         use_first     <= first_found && exists(first_partner_cell) && first_gain > 0;
         second_usable <= second_found && exists(second_other_cell);
@@ -1425,46 +1426,51 @@ module pair_engine
 
                 // best free down peak of the row; the entries themselves are read again later
                 WALK_ACROSS: begin
-                    visit_cell                  <= row_read[visit_down];
                     {across_found, across_down} <= {pick.found, pick.index};
                     walk_state                  <= WALK_SECOND;
                 end
 
-                // best free up peak of the column of the visited pair
-                WALK_SECOND:
+                // best free up peak of the column of the visited pair; the entries of the check come
+                // out of the cell table one a cycle from here on
+                WALK_SECOND: begin
+                    visit_cell <= cell_read;
                     if (!across_found || !joint_enabled(settings)) begin
                         take_valid = 1'b1;
-                        take_now   = '{up: {1'b0, visit_up}, down: {1'b0, visit_down}, match: visit_cell.match,
+                        take_now   = '{up: {1'b0, visit_up}, down: {1'b0, visit_down}, match: cell_read.match,
                                        near_fold: 1'b0, shared: 1'b0};
                         walk_state <= WALK_VISIT;
                     end else begin
                         {first_found, first_up} <= {pick.found, pick.index};
-                        across_cell             <= row_read[across_down];
                         walk_state              <= WALK_OTHER;
                     end
+                end
 
                 // second up peak from the column of the across entry
                 WALK_OTHER: begin
                     {second_found, second_up} <= {pick.found, pick.index};
-                    first_other_cell          <= row_read[visit_down];
-                    first_partner_cell        <= row_read[across_down];
+                    across_cell               <= cell_read;
                     walk_state                <= WALK_FIRST_SWAP;
                 end
 
                 WALK_FIRST_SWAP: begin
-                    second_other_cell   <= row_read[visit_down];
-                    second_partner_cell <= row_read[across_down];
-                    walk_state          <= WALK_FIRST_KEEP;
+                    first_other_cell <= cell_read;
+                    walk_state       <= WALK_FIRST_KEEP;
                 end
 
-                WALK_FIRST_KEEP:
-                    walk_state <= WALK_SECOND_KEEP;
+                WALK_FIRST_KEEP: begin
+                    first_partner_cell <= cell_read;
+                    walk_state         <= WALK_SECOND_KEEP;
+                end
 
-                WALK_SECOND_KEEP:
-                    walk_state <= WALK_SECOND_SWAP;
+                WALK_SECOND_KEEP: begin
+                    second_partner_cell <= cell_read;
+                    walk_state          <= WALK_SECOND_SWAP;
+                end
 
-                WALK_SECOND_SWAP:
-                    walk_state <= WALK_SPREAD;
+                WALK_SECOND_SWAP: begin
+                    second_other_cell <= cell_read;
+                    walk_state        <= WALK_SPREAD;
+                end
 
                 WALK_SPREAD:
                     walk_state <= WALK_GAIN;
