@@ -1,0 +1,73 @@
+# pair_top out of context, top run 1
+
+After the hand-over between pair_top and the arbiters was registered (689bc2b),
+pair_top still ended at 71.19 and 72.58 MHz on pt_clk (pair-ooc-15). Both paths
+left pair_top on long wires. On seed 1 the pixel state ran through `ego_start`
+into the clock enable of the `expected` registers, which the placer had pulled
+towards the arbiters, and on seed 2 a `settings` register fed the output pass of
+the left arbiter from the far side of the die.
+
+c95634e changes pair_top only:
+
+- Each arbiter takes the settings, the eight `T_ego` values and the four phase
+  pulses (`run_start`, `copy_start`, `output_start`, `history_clear`) from
+  registers of its own. The settings and pulse copies carry `keep` on their
+  processes, so that synthesis does not merge the two identical sets.
+- The ego products are enabled by `ego_busy` alone. `ego_start` comes only in
+  the idle state, where the products are never busy, so its priority over the
+  products was never used and only put the record hand-over in front of the
+  clock enables.
+
+A settings write now reaches the arbiters one pt_clk cycle after it completes.
+The pixel cycle counts of `make pair-sim` did not change (worst 473).
+
+The flattened netlist of the run holds 314 flip-flops for the two settings
+copies, none of them carrying the name of both copies, and two flip-flops each
+for `run_start`, `copy_start` and `output_start`. `history_clear` has one
+flip-flop of its own, and its second copy was merged with `clear_taken`, which
+has the same input.
+
+## Run
+
+`syn/pair/ooc.sh` with `TOP=pair_top` on an export of c95634e, seeds 1 and 2
+side by side, 120 MHz on pt_clk and 160 MHz on dp_clk. The arbiter is that of
+689bc2b and the engine that of 1e4ae46.
+
+| Commit | Seed | pt_clk | dp_clk | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 689bc2b (pair-ooc-15) | 1 | 71.19 MHz | 186.25 MHz | 50,090 | 21,383 |
+| 689bc2b (pair-ooc-15) | 2 | 72.58 MHz | 182.78 MHz | 50,090 | 21,383 |
+| c95634e | 1 | 80.63 MHz | 133.60 MHz | 50,106 | 21,861 |
+| c95634e | 2 | 83.79 MHz | 156.03 MHz | 50,106 | 21,861 |
+
+pair_top's own logic grew from 1,720 to 1,739 LUT4 equivalents and from 1,335
+to 1,813 flip-flops.
+
+Neither the ego path nor a settings path is critical any more. pt_clk gained 9
+and 11 MHz but stays below the 90 MHz of pt_clk. On seed 1 the path runs from
+the right arbiter's copy of `copy_start` to a LUT of that arbiter's copy-end
+logic at the other edge of the die and back into the clock enable of its
+`kept` registers. On seed 2 it runs from the right arbiter's candidate word
+through its list-end test and `candidate_read` into the read side of the
+distributed RAM FIFO in pair_top and back into the arbiter's word register.
+
+```
+seed 1
+     clk-to-q  0.40  0.40 Source copy_start_TRELLIS_FF_Q_1.Q
+      routing  4.66  5.05 Net copy_start[1] (70,59) -> (8,25)
+      routing  4.95  10.19 Net arbiters[1].arbiter.copy_end_LUT4_D_Z[1] (8,25) -> (68,48)
+        setup  0.00  12.40 Source arbiters[1].arbiter.kept[0]_TRELLIS_FF_Q_6.CE
+   0.75 ns logic, 11.65 ns routing
+seed 2
+      routing  3.01  8.57 Net candidate_read[1] (33,64) -> (8,27)
+      routing  2.89  11.64 Net arbiters[1].arbiter.candidate_read_LUT4_D_Z[2] (8,27) -> (30,44)
+   1.65 ns logic, 10.28 ns routing
+```
+
+dp_clk fell on both seeds, although its logic did not change. Its path runs
+from the write-side reset synchronizer of the right FIFO through
+`candidate_right_full` to the write enable of the FIFO's distributed RAM, and
+the three ends were placed far apart ((31,19), (17,36) and (11,9) on seed 1).
+d5f1454 replaces that FIFO with one in a block RAM.
+
+Not checked: hold, seeds 3 and 4, and the whole design.
