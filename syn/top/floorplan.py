@@ -34,8 +34,10 @@ LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 DETECTOR_ROWS = {"upper": (59, 93), "lower": (2, 33)}
 
 # Each arbiter's engine RAMs go on EBR row 82 in its own half, and the two
-# column ranges meet in the centre, where pair_top sits between them. The
-# pairing logic itself is left to the placer.
+# column ranges meet in the centre, so that the exchange across beams 3 and
+# 4 stays short. Row 22 is left to the calibration store. The pairing logic
+# is not held, because at the size that the whole design must reach, a
+# region per arbiter at the fill limit would take a third of the die.
 ARBITER_MEMORIES = {0: (22, 64, 82), 1: (60, 103, 82)}
 ARBITER_ENGINES = 2
 
