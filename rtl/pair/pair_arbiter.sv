@@ -328,38 +328,60 @@ module pair_arbiter
                  strength: 11'(pair.up_magnitude) + 11'(pair.down_magnitude)};
     endfunction
 
-    // pairs of every beam in LUT RAM, all read at one address
+    // pairs of the two beams of an engine in one LUT RAM. No pass reads two beams of one engine in
+    // the same cycle: the copy pass reads the presence and peak tests of beams 0 and 3 in its
+    // first sub-pass and of beams 1 and 2 in its second, beside the probes. The output pass starts
+    // during the last sub-pass of the fold test, which reads no store, and takes the stores over.
     typedef struct packed {
         pair_slot_t slot;
         logic [10:0] strength;
     } stored_pair_t;
 
-    stored_pair_t pair_read [4];
-    pair_probe_t  probe_read [4];
-
-    // every pass reads the stores at its step, counted from its start pulse; each store has its
-    // own copy of the count to keep the fan-out of the read address short
-    logic phase_start;
+    stored_pair_t pair_read [2];
+    logic         store_beam [2];
+    logic         pass_running;
+    logic [5:0]   pass_step;
+    logic         writing;
+    logic [3:0]   output_step;
+    logic         phase_start;
+    logic         history_upper;
+    logic [1:0]   history_group;
 
     assign phase_start = copy_start || output_start || history_start;
 
-    for (genvar beam = 0; beam < 4; beam++) begin : pair_stores
-        stored_pair_t memory [8];
+    always_comb begin
+        logic history_bit;
+        history_bit = history_upper ? history_group == 2'd0 : history_group != 2'd0;
+        store_beam[0] = history_bit;
+        store_beam[1] = history_bit;
+        if (writing) begin
+            store_beam[0] = !output_step[3];
+            store_beam[1] = output_step[3];
+        end else if (pass_running) begin
+            store_beam[0] = !pass_step[5] && pass_step[4:3] == 2'd1;
+            store_beam[1] = !pass_step[5] && pass_step[4:3] == 2'd0;
+        end
+    end
+
+    for (genvar engine = 0; engine < 2; engine++) begin : pair_stores
+        stored_pair_t memory [16];
         (* keep *) logic [2:0] address;
 
         always_ff @(posedge clk)
             address <= phase_start ? 3'd0 : address + 3'd1;
 
         always_ff @(posedge clk)
-            if (pair_write[beam / 2] && pair_beam[beam / 2] == beam[0])
-                memory[pair_index[beam / 2]] <= '{slot: pair_data[beam / 2],
-                                                  strength: probe_of(pair_data[beam / 2]).strength};
+            if (pair_write[engine])
+                memory[{pair_beam[engine], pair_index[engine]}] <= '{slot: pair_data[engine],
+                                                                     strength: probe_of(pair_data[engine]).strength};
 
-        assign pair_read[beam]  = memory[address];
-        assign probe_read[beam] = '{valid: pair_read[beam].slot.valid, up_position: pair_read[beam].slot.up_position,
-                                    down_position: pair_read[beam].slot.down_position,
-                                    strength: pair_read[beam].strength};
+        assign pair_read[engine] = memory[{store_beam[engine], address}];
     end
+
+    function automatic pair_probe_t probe_from(stored_pair_t stored);
+        return '{valid: stored.slot.valid, up_position: stored.slot.up_position,
+                 down_position: stored.slot.down_position, strength: stored.strength};
+    endfunction
 
     always_ff @(posedge clk)
         edge_pair_out <= '{write: !reset && pair_write[0] && !pair_beam[0], index: pair_index[0],
@@ -372,10 +394,11 @@ module pair_arbiter
         if (edge_pair_in.write)
             edge_memory[edge_pair_in.index] <= edge_pair_in.pair;
 
+    // the output pass starts during the last sub-pass, which reads only this memory
     (* keep *) logic [2:0] edge_address;
 
     always_ff @(posedge clk)
-        edge_address <= phase_start ? 3'd0 : edge_address + 3'd1;
+        edge_address <= copy_start ? 3'd0 : edge_address + 3'd1;
 
     assign edge_read = edge_memory[edge_address];
 
@@ -477,29 +500,20 @@ module pair_arbiter
     // copy and fold passes: the bank holds the pairs of both late beams (1 and 3 of the side) and
     // meets the pairs of their neighbours, read one a step. Each pass has four sub-passes of eight
     // steps, a late beam against one neighbour each, and the fold pass follows the copy pass at
-    // once. The order differs between the sides so that every claim a sub-pass of the fold pass
-    // needs is decided before it starts, and so that the fold sums of beam 4 from the left arbiter
-    // reach the right one after its own.
+    // once. Beam 1 comes first. The left arbiter marks beam 4 in the third sub-pass of the copy
+    // pass, early enough for the right one to decide its claims before its fold pass, and adds
+    // into beam 3 last in the fold pass, so the fold sums of beam 4 reach the right arbiter after
+    // its own.
     localparam logic [1:0] EARLY_LOW = 2'd0, EARLY_HIGH = 2'd1, EDGE = 2'd2;
 
     function automatic logic [2:0] route(logic fold, logic [1:0] sub);
-        if (SIDE == 0)
-            case (sub)
-                2'd0:    return fold ? {1'b1, EARLY_HIGH} : {1'b1, EDGE};
-                2'd1:    return fold ? {1'b1, EDGE} : {1'b1, EARLY_HIGH};
-                2'd2:    return {1'b0, EARLY_HIGH};
-                default: return {1'b0, EARLY_LOW};
-            endcase
         case (sub)
             2'd0:    return {1'b0, EARLY_LOW};
             2'd1:    return {1'b0, EARLY_HIGH};
-            2'd2:    return {1'b1, EARLY_HIGH};
-            default: return {1'b1, EDGE};
+            2'd2:    return SIDE == 0 && !fold ? {1'b1, EDGE} : {1'b1, EARLY_HIGH};
+            default: return SIDE == 0 && !fold ? {1'b1, EARLY_HIGH} : {1'b1, EDGE};
         endcase
     endfunction
-
-    logic       pass_running;
-    logic [5:0] pass_step;
 
     always_ff @(posedge clk)
         if (reset)
@@ -541,11 +555,11 @@ module pair_arbiter
     always_comb
         case (probe_route[1:0])
             EARLY_LOW: begin
-                probe    = probe_read[0];
+                probe    = probe_from(pair_read[0]);
                 eligible = pass_step[5] ? kept[0][probe_index] : probe.valid;
             end
             EARLY_HIGH: begin
-                probe    = probe_read[2];
+                probe    = probe_from(pair_read[1]);
                 eligible = pass_step[5] ? kept[2][probe_index] : probe.valid;
             end
             default: begin
@@ -586,13 +600,16 @@ module pair_arbiter
         .slot_folded    (slot_folded)
     );
 
-    // presence and the peak test of every pair, read in the first sub-pass of the copy pass
+    // presence and the peak test of every pair: beams 0 and 3 in the first sub-pass of the copy
+    // pass, beams 1 and 2 in the second
     always_ff @(posedge clk)
-        if (pass_running && pass_step[5:3] == 3'd0)
-            for (int beam = 0; beam < 4; beam++) begin
-                pair_valid_bits[beam][probe_index] <= pair_read[beam].slot.valid;
-                pair_explained[beam][probe_index]  <= up_explained[beam][pair_read[beam].slot.up_peak]
-                                                      && down_explained[beam][pair_read[beam].slot.down_peak];
+        if (pass_running && pass_step[5:4] == 2'd0)
+            for (int engine = 0; engine < 2; engine++) begin
+                logic [1:0] beam;
+                beam = 2'(2 * engine) + 2'(store_beam[engine]);
+                pair_valid_bits[beam][probe_index] <= pair_read[engine].slot.valid;
+                pair_explained[beam][probe_index]  <= up_explained[beam][pair_read[engine].slot.up_peak]
+                                                      && down_explained[beam][pair_read[engine].slot.down_peak];
             end
 
     // copy marks of the early beams from the probe results
@@ -643,8 +660,6 @@ module pair_arbiter
     logic        sum_add [2];
     logic [2:0]  sum_index [2];
     logic [10:0] sum_direct [2], sum_folded [2];
-    logic [3:0]  output_step;
-    logic        writing;
 
     always_comb begin
         sum_write[0]  = result_live && result_source == EARLY_LOW;
@@ -727,14 +742,14 @@ module pair_arbiter
     logic [2:0] write_index [4];
     logic [1:0] final_reading [4][8];
     logic [7:0] final_firm [4];
-    record_t    record_word [4];
     logic [3:0] read_index;
+    logic [2:0] read_lane;
     logic       read_live, total_live, late;
     logic [3:0] read_step, total_step, late_step;
 
     assign output_half  = output_step[3];
     assign output_index = output_step[2:0];
-    assign late_bank    = output_half ^ (SIDE == 0);
+    assign late_bank    = output_half;
 
     always_ff @(posedge clk)
         if (reset)
@@ -796,7 +811,7 @@ module pair_arbiter
         logic [1:0]  choice;
 
         always_ff @(posedge clk) begin
-            read_pair    <= pair_read[lane_beam[lane]].slot;
+            read_pair    <= pair_read[lane == 0 ? output_half : !output_half].slot;
             read_keep    <= writing && kept[lane_beam[lane]][output_index];
             read_beam    <= lane_beam[lane];
             read_direct  <= direct_read;
@@ -828,14 +843,29 @@ module pair_arbiter
         assign late_beam[lane]   = decide_beam;
     end
 
-    // records of each beam; lane 0 writes the late beams, lane 1 the early ones
+    // records in one LUT RAM per lane, beams 1 and 3 in that of lane 0 and beams 0 and 2 in that
+    // of lane 1
+    record_t record_stored [2];
+
+    for (genvar lane = 0; lane < 2; lane++) begin : records
+        record_t memory [16];
+
+        always_ff @(posedge clk)
+            if (late_keep[lane])
+                memory[{late_beam[lane][1], write_index[late_beam[lane]]}]
+                    <= '{reading: late_reading[lane], ambiguous: late_pair[lane].ambiguous && !late_decide[lane],
+                         near_fold: late_pair[lane].near_fold, shared: late_pair[lane].shared,
+                         up_position: late_pair[lane].up_position, down_position: late_pair[lane].down_position,
+                         up_magnitude: late_pair[lane].up_magnitude, down_magnitude: late_pair[lane].down_magnitude};
+
+        assign record_stored[lane] = memory[{read_lane[1], read_index[2:0]}];
+    end
+
     for (genvar beam = 0; beam < 4; beam++) begin : outputs
         localparam int LANE = beam % 2 == 1 ? 0 : 1;
-        record_t memory [8];
-        logic    write;
+        logic write;
 
-        assign write             = late_keep[LANE] && late_beam[LANE] == 2'(beam);
-        assign record_word[beam] = memory[read_index[2:0]];
+        assign write = late_keep[LANE] && late_beam[LANE] == 2'(beam);
 
         always_ff @(posedge clk)
             if (output_start) begin
@@ -844,18 +874,12 @@ module pair_arbiter
             end else if (write) begin
                 final_reading[beam][late_step[2:0]] <= late_reading[LANE];
                 final_firm[beam][late_step[2:0]]    <= late_pair[LANE].firm || late_decide[LANE];
-                memory[write_index[beam]]
-                    <= '{reading: late_reading[LANE], ambiguous: late_pair[LANE].ambiguous && !late_decide[LANE],
-                         near_fold: late_pair[LANE].near_fold, shared: late_pair[LANE].shared,
-                         up_position: late_pair[LANE].up_position, down_position: late_pair[LANE].down_position,
-                         up_magnitude: late_pair[LANE].up_magnitude, down_magnitude: late_pair[LANE].down_magnitude};
                 write_index[beam]  <= write_index[beam] + 1'b1;
                 record_count[beam] <= record_count[beam] + 1'b1;
             end
     end
 
     // record stream: beam 0 of the side first
-    logic [2:0] read_lane;
 
     always_ff @(posedge clk)
         if (reset || output_start) begin
@@ -871,7 +895,7 @@ module pair_arbiter
 
     assign record_valid     = output_done && read_lane != 3'd4 && read_index < record_count[read_lane[1:0]];
     assign record_data      = {FIRST_BEAM + read_lane, read_index[2:0],
-                               record_word[read_lane[1:0]], status[read_lane[1:0]]};
+                               record_stored[!read_lane[0]], status[read_lane[1:0]]};
     assign records_finished = output_done && read_lane == 3'd4;
 
     // history: 48 steps per engine, the slots of its lower beam and then of its upper beam, each
@@ -906,6 +930,8 @@ module pair_arbiter
 
     assign step_within   = history_step >= 6'd24 ? 5'(history_step - 6'd24) : history_step[4:0];
     assign group         = step_within[4:3];
+    assign history_upper = history_step >= 6'd24;
+    assign history_group = group;
     assign history_index = history_step[2:0];
 
     for (genvar engine = 0; engine < 2; engine++) begin : histories
@@ -933,7 +959,7 @@ module pair_arbiter
         always_ff @(posedge clk) begin
             write_next.write <= keep;
             write_next.slot  <= {group, taken};
-            write_next.entry <= entry_of(pair_read[source[1:0]], final_reading[source[1:0]][history_index],
+            write_next.entry <= entry_of(pair_read[source[1]], final_reading[source[1:0]][history_index],
                                          final_firm[source[1:0]][history_index]);
             foreign_next     <= history_running && foreign;
             engine_history_beam[engine] <= upper;
@@ -967,7 +993,7 @@ module pair_arbiter
     always_ff @(posedge clk) begin
         edge_history_out.write <= edge_keep;
         edge_history_out.slot  <= {2'b00, edge_taken};
-        edge_history_out.entry <= entry_of(pair_read[EDGE_BEAM], final_reading[EDGE_BEAM][history_index],
+        edge_history_out.entry <= entry_of(pair_read[EDGE_BEAM / 2], final_reading[EDGE_BEAM][history_index],
                                            final_firm[EDGE_BEAM][history_index]);
     end
 

@@ -351,6 +351,31 @@ def fold_across(seed=27):
     return case.finish()
 
 
+def fold_full(seed=29):
+    case = Case("fold_full", seed=seed)
+    rng = case.random
+    for pixel in range(4):
+        up_lists = [[] for _ in range(params.BEAMS)]
+        down_lists = [[] for _ in range(params.BEAMS)]
+        # eight folded returns in every beam, so the fold test decides pairs of every index on
+        # every boundary, the last steps of each pass included
+        for target in range(params.PEAKS_PER_CHIRP):
+            range_beat = bins(20 + 22 * target + rng.uniform(0, 8))
+            doppler = range_beat + bins(rng.uniform(8, 30)) * rng.choice([1, -1])
+            level = 400 + 8 * target + rng.randint(0, 3)
+            step = rng.choice([4, 8, 16, -8])
+            for beam in range(params.BEAMS):
+                shifted = range_beat + step * beam
+                up_lists[beam].append(peak(abs(shifted - doppler) + rng.randint(-2, 2), level + rng.randint(-3, 3)))
+                down_lists[beam].append(peak(shifted + doppler + rng.randint(-2, 2), level + rng.randint(-3, 3)))
+        for beam in range(params.BEAMS):
+            up_lists[beam] = sorted(up_lists[beam], key=lambda c: -c.magnitude)[:params.PEAKS_PER_CHIRP]
+            down_lists[beam] = sorted(down_lists[beam], key=lambda c: -c.magnitude)[:params.PEAKS_PER_CHIRP]
+        case.run_pixel(32500 + 10 * pixel, up_lists, down_lists)
+        case.clear_history()
+    return case.finish()
+
+
 def lost_early(seed=21):
     case = Case("lost_early", seed=seed)
     rng = case.random
@@ -431,7 +456,7 @@ def scene_case(name, pixels=None):
 
 def suite(name):
     cases = [worst_case(), equal_costs(), lone_peaks(), shared_peaks(), cross_claims(), stale_and_lost(),
-             swap_check(), overlap(), next_lists(), fold_across(), lost_early(), orphan_lists(), control_variants()]
+             swap_check(), overlap(), next_lists(), fold_across(), fold_full(), lost_early(), orphan_lists(), control_variants()]
     if name == "short":
         cases += [scene_case(scene, pixels=6) for scene in ("crossing", "near_fold_approaching", "max_load")]
     elif name == "full":
