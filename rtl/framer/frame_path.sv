@@ -39,14 +39,14 @@ module frame_path (
     logic        slot_free;
     logic [2:0]  write_slot;
     logic        commit;
-    logic [26:0] commit_descriptor;
+    logic [37:0] commit_descriptor;
     logic        write_in_reset, read_in_reset;
     logic        ring_read;
     logic [10:0] ring_read_address;
     logic [63:0] ring_read_data;
     logic        frame_waiting;
     logic [2:0]  read_slot;
-    logic [26:0] head_descriptor;
+    logic [37:0] head_descriptor;
     logic [3:0]  frames_waiting;
     logic        release_slot;
 

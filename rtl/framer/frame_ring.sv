@@ -7,7 +7,7 @@ module frame_ring (
     output logic        slot_free,
     output logic [2:0]  write_slot,
     input  logic        commit,
-    input  logic [26:0] commit_descriptor,
+    input  logic [37:0] commit_descriptor,
     output logic        write_in_reset,
 
     input  logic        read_clock,
@@ -17,7 +17,7 @@ module frame_ring (
     output logic [63:0] ring_read_data,
     output logic        frame_waiting,
     output logic [2:0]  read_slot,
-    output logic [26:0] head_descriptor,
+    output logic [37:0] head_descriptor,
     output logic [3:0]  frames_waiting,
     input  logic        release_slot,
     output logic        read_in_reset
@@ -72,7 +72,7 @@ module frame_ring (
     end
 
     // descriptors, written before the pointer that publishes them
-    logic [26:0] descriptors [8];
+    logic [37:0] descriptors [8];
 
     always_ff @(posedge write_clock)
         if (commit && !write_in_reset)

@@ -14,7 +14,7 @@ module point_framer (
     input  logic [2:0]   write_slot,
     input  logic         ring_in_reset,
     output logic         commit,
-    output logic [26:0]  commit_descriptor,
+    output logic [37:0]  commit_descriptor,
 
     input  logic         reg_valid,
     input  logic         reg_write,
@@ -25,19 +25,19 @@ module point_framer (
     output logic         reg_hit
 );
 
-    localparam logic [15:0] DEST_MAC_HIGH  = 16'h2260;
-    localparam logic [15:0] DEST_MAC_LOW   = 16'h2261;
-    localparam logic [15:0] SRC_MAC_HIGH   = 16'h2262;
-    localparam logic [15:0] SRC_MAC_LOW    = 16'h2263;
-    localparam logic [15:0] SRC_IP         = 16'h2264;
-    localparam logic [15:0] DEST_IP        = 16'h2265;
-    localparam logic [15:0] UDP_PORTS      = 16'h2266;
-    localparam logic [15:0] IP_TTL_TOS     = 16'h2267;
-    localparam logic [15:0] AGE_OFFSET     = 16'h2268;
-    localparam logic [15:0] FRAMES_BUILT   = 16'h2269;
-    localparam logic [15:0] FRAMES_DROPPED = 16'h226A;
+    localparam logic [3:0] DEST_MAC_HIGH  = 4'h0;
+    localparam logic [3:0] DEST_MAC_LOW   = 4'h1;
+    localparam logic [3:0] SRC_MAC_HIGH   = 4'h2;
+    localparam logic [3:0] SRC_MAC_LOW    = 4'h3;
+    localparam logic [3:0] SRC_IP         = 4'h4;
+    localparam logic [3:0] DEST_IP        = 4'h5;
+    localparam logic [3:0] UDP_PORTS      = 4'h6;
+    localparam logic [3:0] IP_TTL_TOS     = 4'h7;
+    localparam logic [3:0] AGE_OFFSET     = 4'h8;
+    localparam logic [3:0] FRAMES_BUILT   = 4'h9;
+    localparam logic [3:0] FRAMES_DROPPED = 4'hA;
 
-    typedef enum logic [2:0] {IDLE, OPEN, DROP, COUNT, CHECKSUM, FOLD, HEADER, SETTLE} state_t;
+    typedef enum logic [2:0] {IDLE, OPEN, DROP, COUNT, HEADER, SETTLE} state_t;
 
     // registers
     logic [47:0] dest_mac, src_mac;
@@ -45,11 +45,18 @@ module point_framer (
     logic [15:0] ttl_tos, age_offset;
     logic [31:0] frames_built, frames_dropped;
 
-    assign reg_hit = reg_address >= DEST_MAC_HIGH && reg_address <= FRAMES_DROPPED;
+    // registers 0x2260 to 0x226A; the read data are decoded from the offset alone,
+    // because the bus takes them only on a hit
+    logic [3:0] offset;
+    logic       reg_written;
+
+    assign offset = reg_address[3:0];
+    assign reg_hit = reg_address[15:4] == 12'h226 && offset <= FRAMES_DROPPED;
+    assign reg_written = reg_valid && reg_write && reg_hit;
     assign reg_ready = 1'b1;
 
     always_comb
-        case (reg_address)
+        case (offset)
             DEST_MAC_HIGH:  reg_read_data = {16'd0, dest_mac[47:32]};
             DEST_MAC_LOW:   reg_read_data = dest_mac[31:0];
             SRC_MAC_HIGH:   reg_read_data = {16'd0, src_mac[47:32]};
@@ -77,13 +84,18 @@ module point_framer (
     assign queue_empty = queue_write == queue_read;
     assign head = queue[queue_read[3:0]];
 
-    // pixel records of end beats, at most two outstanding
-    logic [191:0] pixel_records [2];
-    logic         record_write, record_read;
+    // Pixel records of end beats, in flip-flops. A record is read in place until its
+    // frame is committed, so the next end beat but one must not arrive before then.
+    logic [191:0] record_even, record_odd;
+    logic         record_write, record_read, record_select;
 
     always_ff @(posedge clock)
-        if (in_valid && in_last)
-            pixel_records[record_write] <= in_pixel;
+        if (in_valid && in_last && !record_write)
+            record_even <= in_pixel;
+
+    always_ff @(posedge clock)
+        if (in_valid && in_last && record_write)
+            record_odd <= in_pixel;
 
     // frame state
     state_t       state;
@@ -92,43 +104,22 @@ module point_framer (
     logic [63:0]  mask;
     logic [31:0]  sequence_number;
     logic [191:0] record;
+
+    assign record = record_select ? record_odd : record_even;
     logic [6:0]   count;
     logic [31:0]  per_beam;
     logic [7:0]   lost;
-    logic [10:0]  frame_length;
-    logic [15:0]  ip_length, udp_length;
-    logic [19:0]  checksum_sum;
-    logic [15:0]  checksum;
-    logic [3:0]   header_word;
+    logic [3:0]   step;
     logic [5:0]   point_slot;
     logic [63:0]  second_word;
     logic [5:0]   point_slot_held;
     logic         abandon;
+    logic         last_step;
+    logic         write_first, write_second, write_header;
+    logic         pixel_dropped, pixel_built, pixel_closed;
 
     assign point_slot = head[23:18];
     assign pop = !queue_empty && (state == IDLE || state == DROP || (state == OPEN && !second_half && !ring_in_reset));
-
-    // header bytes 0 to 81, after six bytes of padding that align the end to a word
-    logic [703:0] header;
-
-    assign header = {
-        48'd0,
-        dest_mac, src_mac, 16'h0800,
-        8'h45, ttl_tos[15:8], ip_length, sequence_number[15:0], 16'h4000, ttl_tos[7:0], 8'd17, checksum,
-        src_ip, dest_ip,
-        udp_ports, udp_length, 16'd0,
-        8'd1, {1'b0, count}, lost, record[7:2], 2'd0,
-        sequence_number, record[191:160], record[159:96], record[95:80], 16'd0,
-        record[79:48], record[47:16], per_beam, 32'd0
-    };
-
-    function automatic logic [3:0] ones(input logic [7:0] value);
-        logic [3:0] total;
-        total = '0;
-        for (int i = 0; i < 8; i++)
-            total = total + 4'(value[i]);
-        return total;
-    endfunction
 
     logic [63:0] final_mask;
     logic [7:0]  lost_now;
@@ -146,8 +137,6 @@ module point_framer (
             udp_ports <= {16'd18000, 16'd18000};
             ttl_tos <= 16'd64;
             age_offset <= 16'd3094;
-            frames_built <= '0;
-            frames_dropped <= '0;
             queue_write <= '0;
             queue_read <= '0;
             record_write <= 1'b0;
@@ -155,21 +144,14 @@ module point_framer (
             state <= IDLE;
             second_half <= 1'b0;
             slot <= '0;
-            mask <= '0;
             sequence_number <= '0;
-            record <= '0;
-            count <= '0;
-            per_beam <= '0;
+            record_select <= 1'b0;
             lost <= '0;
-            frame_length <= '0;
-            ip_length <= '0;
-            udp_length <= '0;
-            checksum_sum <= '0;
-            header_word <= '0;
+            step <= '0;
             abandon <= 1'b0;
         end else begin
-            if (reg_valid && reg_write)
-                case (reg_address)
+            if (reg_written)
+                case (offset)
                     DEST_MAC_HIGH:  dest_mac[47:32] <= reg_write_data[15:0];
                     DEST_MAC_LOW:   dest_mac[31:0] <= reg_write_data;
                     SRC_MAC_HIGH:   src_mac[47:32] <= reg_write_data[15:0];
@@ -195,20 +177,15 @@ module point_framer (
                         if (!slot_free) begin
                             if (!head[128])
                                 state <= DROP;
-                            if (head[128]) begin
-                                frames_dropped <= frames_dropped + 1'b1;
-                                sequence_number <= sequence_number + 1'b1;
+                            else
                                 record_read <= !record_read;
-                            end
                         end else begin
                             slot <= write_slot;
-                            mask <= '0;
                             if (head[128]) begin
-                                record <= pixel_records[record_read];
+                                record_select <= record_read;
                                 record_read <= !record_read;
                                 state <= COUNT;
                             end else begin
-                                mask[point_slot] <= 1'b1;
                                 second_half <= 1'b1;
                                 state <= OPEN;
                             end
@@ -222,54 +199,27 @@ module point_framer (
                         second_half <= 1'b0;
                     else if (!queue_empty) begin
                         if (head[128]) begin
-                            record <= pixel_records[record_read];
+                            record_select <= record_read;
                             record_read <= !record_read;
                             state <= COUNT;
                         end else begin
-                            mask[point_slot] <= 1'b1;
                             second_half <= 1'b1;
                         end
                     end
                 DROP:
                     if (!queue_empty && head[128]) begin
-                        frames_dropped <= frames_dropped + 1'b1;
-                        sequence_number <= sequence_number + 1'b1;
                         record_read <= !record_read;
                         state <= IDLE;
                     end
                 COUNT: begin
-                    mask <= final_mask;
                     lost <= lost_now;
-                    per_beam <= {ones(final_mask[7:0]), ones(final_mask[15:8]), ones(final_mask[23:16]),
-                                 ones(final_mask[31:24]), ones(final_mask[39:32]), ones(final_mask[47:40]),
-                                 ones(final_mask[55:48]), ones(final_mask[63:56])};
-                    state <= CHECKSUM;
-                end
-                CHECKSUM: begin
-                    count <= 7'(per_beam[31:28]) + 7'(per_beam[27:24]) + 7'(per_beam[23:20]) + 7'(per_beam[19:16])
-                           + 7'(per_beam[15:12]) + 7'(per_beam[11:8]) + 7'(per_beam[7:4]) + 7'(per_beam[3:0]);
-                    state <= FOLD;
-                end
-                FOLD: begin
-                    frame_length <= 11'd82 + {count, 4'd0};
-                    ip_length <= 16'd68 + {5'd0, count, 4'd0};
-                    udp_length <= 16'd48 + {5'd0, count, 4'd0};
-                    checksum_sum <= 20'h4500 + 20'(ttl_tos[15:8]) + 20'd68 + {9'd0, count, 4'd0}
-                                  + 20'(sequence_number[15:0]) + 20'h4000 + {4'd0, ttl_tos[7:0], 8'd17}
-                                  + 20'(src_ip[31:16]) + 20'(src_ip[15:0]) + 20'(dest_ip[31:16]) + 20'(dest_ip[15:0]);
-                    header_word <= '0;
+                    step <= 4'd1;
                     state <= HEADER;
                 end
                 HEADER: begin
-                    header_word <= header_word + 1'b1;
-                    if (header_word == 4'd11) begin
-                        if (ring_in_reset || abandon)
-                            frames_dropped <= frames_dropped + 1'b1;
-                        else
-                            frames_built <= frames_built + 1'b1;
-                        sequence_number <= sequence_number + 1'b1;
+                    step <= step + 1'b1;
+                    if (last_step)
                         state <= SETTLE;
-                    end
                 end
                 SETTLE: begin
                     abandon <= 1'b0;
@@ -279,20 +229,199 @@ module point_framer (
                     state <= IDLE;
             endcase
 
-            if (ring_in_reset && (state == COUNT || state == CHECKSUM || state == FOLD || state == HEADER))
+            if (ring_in_reset && (state == COUNT || state == HEADER))
                 abandon <= 1'b1;
 
-            if (reg_valid && reg_write && reg_address == FRAMES_BUILT)
-                frames_built <= '0;
-            if (reg_valid && reg_write && reg_address == FRAMES_DROPPED)
-                frames_dropped <= '0;
+            if (pixel_closed)
+                sequence_number <= sequence_number + 1'b1;
         end
 
-    // checksum folded while the first header words go out
-    logic [16:0] fold_once;
+    // The point mask and the frame counters clear synchronously, through the flip-flop
+    // set/reset input, and take the domain reset from a registered copy of it. The mask
+    // is cleared after every frame and every dropped pixel, so a set needs no clear term.
+    logic clear_reset;
 
-    assign fold_once = 17'(checksum_sum[15:0]) + 17'(checksum_sum[19:16]);
-    assign checksum = ~(fold_once[15:0] + 16'(fold_once[16]));
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            clear_reset <= 1'b1;
+        else
+            clear_reset <= 1'b0;
+
+    always_ff @(posedge clock)
+        if (clear_reset || state == SETTLE || state == DROP)
+            mask <= '0;
+        else if (write_first)
+            mask[point_slot] <= 1'b1;
+
+    // pixel counters
+    assign last_step = state == HEADER && step == 4'd14;
+    assign pixel_dropped = !queue_empty && head[128] && (state == IDLE && !slot_free || state == DROP)
+                           || last_step && (ring_in_reset || abandon);
+    assign pixel_built = last_step && !ring_in_reset && !abandon;
+    assign pixel_closed = pixel_dropped || pixel_built;
+
+    // a clear in the cycle of an event leaves zero
+    always_ff @(posedge clock) begin
+        if (clear_reset || reg_written && offset == FRAMES_BUILT)
+            frames_built <= '0;
+        else if (pixel_built)
+            frames_built <= frames_built + 1'b1;
+        if (clear_reset || reg_written && offset == FRAMES_DROPPED)
+            frames_dropped <= '0;
+        else if (pixel_dropped)
+            frames_dropped <= frames_dropped + 1'b1;
+    end
+
+    // Points per beam, one beam a cycle, beam 0 first. A beam is counted from the mask
+    // one cycle before it is added (COUNT and steps 1 to 7), with its side's lost flag
+    // applied there because the mask of COUNT is not yet cleared of lost beams.
+    logic        counting;
+    logic [2:0]  beam;
+    logic [3:0]  beam_count;
+    logic [16:0] wire_sum;
+
+    function automatic logic [3:0] ones(input logic [7:0] value);
+        logic [3:0] total;
+        total = '0;
+        for (int i = 0; i < 8; i++)
+            total = total + 4'(value[i]);
+        return total;
+    endfunction
+
+    function automatic logic [12:0] times_983(input logic [3:0] value);
+        case (value)
+            4'd1:    return 13'd983;
+            4'd2:    return 13'd1966;
+            4'd3:    return 13'd2949;
+            4'd4:    return 13'd3932;
+            4'd5:    return 13'd4915;
+            4'd6:    return 13'd5898;
+            4'd7:    return 13'd6881;
+            4'd8:    return 13'd7864;
+            default: return 13'd0;
+        endcase
+    endfunction
+
+    assign beam = state == COUNT ? 3'd0 : step[2:0];
+    assign counting = state == HEADER && step <= 4'd8;
+
+    always_ff @(posedge clock)
+        beam_count <= lost_now[beam] ? 4'd0 : ones(mask[8 * beam +: 8]);
+
+    // The wire time in dp_clk cycles, ceil(24 (94 + 16 n) / 25), equals (983 n + 5839) / 64
+    // rounded down for every count n from 0 to 64, so it is summed per beam with the count.
+    always_ff @(posedge clock)
+        if (state == COUNT) begin
+            count <= '0;
+            wire_sum <= 17'd5839;
+        end else if (counting) begin
+            count <= count + 7'(beam_count);
+            wire_sum <= wire_sum + 17'(times_983(beam_count));
+            per_beam <= {per_beam[27:0], beam_count};
+        end
+
+    // header checksum, one 16-bit term a cycle with the carry wrapped round
+    logic [15:0] checksum_term, checksum;
+    logic [16:0] checksum_sum;
+
+    always_comb
+        case (step)
+            4'd1:    checksum_term = 16'h8555;
+            4'd2:    checksum_term = {ttl_tos[7:0], ttl_tos[15:8]};
+            4'd3:    checksum_term = src_ip[31:16];
+            4'd4:    checksum_term = src_ip[15:0];
+            4'd5:    checksum_term = dest_ip[31:16];
+            4'd6:    checksum_term = dest_ip[15:0];
+            4'd7:    checksum_term = sequence_number[15:0];
+            4'd9:    checksum_term = {5'd0, count, 4'd0};
+            default: checksum_term = '0;
+        endcase
+
+    always_ff @(posedge clock)
+        if (state == COUNT)
+            checksum_sum <= '0;
+        else
+            checksum_sum <= 17'(checksum_sum[15:0]) + 17'(checksum_term) + 17'(checksum_sum[16]);
+
+    assign checksum = ~checksum_sum[15:0];
+
+    // header words, in an order that leaves the count and the checksum to the end
+    logic [3:0]  header_word;
+    logic [63:0] header_data;
+    logic [15:0] ip_length, udp_length;
+    logic [10:0] frame_length;
+
+    assign ip_length = {5'd0, count + 7'd4, 4'd4};
+    assign udp_length = {5'd0, count + 7'd3, 4'd0};
+    assign frame_length = {count + 7'd5, 4'd2};
+
+    always_comb
+        case (step)
+            4'd3:    header_word = 4'd0;
+            4'd4:    header_word = 4'd1;
+            4'd5:    header_word = 4'd4;
+            4'd6:    header_word = 4'd7;
+            4'd7:    header_word = 4'd8;
+            4'd8:    header_word = 4'd9;
+            4'd9:    header_word = 4'd10;
+            4'd10:   header_word = 4'd2;
+            4'd11:   header_word = 4'd5;
+            4'd12:   header_word = 4'd6;
+            4'd13:   header_word = 4'd3;
+            default: header_word = 4'd15;
+        endcase
+
+    // header words as an AND-OR of one-hot selects, zero outside the header steps,
+    // with the two held records kept apart so that no 2:1 multiplexer precedes it
+    logic [15:0] word_select;
+    logic        even, odd;
+
+    always_comb begin
+        word_select = '0;
+        if (state == HEADER && step >= 4'd3)
+            word_select[header_word] = 1'b1;
+    end
+
+    assign even = !record_select;
+    assign odd = record_select;
+
+    always_comb begin
+        header_data = '0;
+        if (word_select[0])
+            header_data |= {48'd0, dest_mac[47:32]};
+        if (word_select[1])
+            header_data |= {dest_mac[31:0], src_mac[47:16]};
+        if (word_select[2])
+            header_data |= {src_mac[15:0], 16'h0800, 8'h45, ttl_tos[15:8], ip_length};
+        if (word_select[3])
+            header_data |= {sequence_number[15:0], 16'h4000, ttl_tos[7:0], 8'd17, checksum};
+        if (word_select[4])
+            header_data |= {src_ip, dest_ip};
+        if (word_select[5])
+            header_data |= {udp_ports, udp_length, 16'd0};
+        if (word_select[6])
+            header_data |= {8'd1, 1'b0, count, lost, 8'd0, sequence_number};
+        if (word_select[6] && even)
+            header_data |= {24'd0, record_even[7:2], 2'd0, 32'd0};
+        if (word_select[6] && odd)
+            header_data |= {24'd0, record_odd[7:2], 2'd0, 32'd0};
+        if (word_select[7] && even)
+            header_data |= record_even[191:128];
+        if (word_select[7] && odd)
+            header_data |= record_odd[191:128];
+        if (word_select[8] && even)
+            header_data |= {record_even[127:80], 16'd0};
+        if (word_select[8] && odd)
+            header_data |= {record_odd[127:80], 16'd0};
+        if (word_select[9] && even)
+            header_data |= {record_even[79:48], record_even[47:16]};
+        if (word_select[9] && odd)
+            header_data |= {record_odd[79:48], record_odd[47:16]};
+        if (word_select[10])
+            header_data |= {per_beam, 32'd0};
+        if (word_select[15])
+            header_data |= final_mask;
+    end
 
     // ring writes, registered on their way to the EBR
     logic        write_next;
@@ -312,33 +441,23 @@ module point_framer (
     always_ff @(posedge clock) begin
         ring_write_address <= address_next;
         ring_write_data <= data_next;
-        commit_descriptor <= {frame_length, 16'(record[111:96] + age_offset)};
+        commit_descriptor <= {wire_sum[16:6], frame_length, 16'(record[111:96] + age_offset)};
     end
 
+    assign write_first = (state == IDLE && slot_free || state == OPEN && !second_half) && !queue_empty && !head[128];
+    assign write_second = state == OPEN && second_half;
+    assign write_header = state == HEADER && step >= 4'd3;
+
     always_comb begin
-        write_next = 1'b0;
-        address_next = {slot, 8'd0};
-        data_next = head[127:64];
-        commit_next = 1'b0;
-        if ((state == IDLE && !queue_empty && slot_free && !head[128])
-            || (state == OPEN && !second_half && !queue_empty && !head[128])) begin
-            write_next = 1'b1;
-            address_next = {state == IDLE ? write_slot : slot, 8'd16 + {1'b0, point_slot, 1'b0}};
-        end else if (state == OPEN && second_half) begin
-            write_next = 1'b1;
+        write_next = write_first || write_second || write_header;
+        commit_next = write_header && pixel_built;
+        data_next = header_data | (write_second ? second_word : '0) | (write_first ? head[127:64] : '0);
+        if (write_header)
+            address_next = {slot, 4'd0, header_word};
+        else if (write_second)
             address_next = {slot, 8'd16 + {1'b0, point_slot_held, 1'b1}};
-            data_next = second_word;
-        end else if (state == HEADER) begin
-            write_next = 1'b1;
-            if (header_word == 4'd11) begin
-                address_next = {slot, 8'd15};
-                data_next = mask;
-                commit_next = !abandon && !ring_in_reset;
-            end else begin
-                address_next = {slot, 4'd0, header_word};
-                data_next = header[703 - 64 * header_word -: 64];
-            end
-        end
+        else
+            address_next = {state == IDLE ? write_slot : slot, 8'd16 + {1'b0, point_slot, 1'b0}};
     end
 
     // second word of a point, written in the next cycle

@@ -4,7 +4,7 @@ module mac_tx (
 
     input  logic        frame_waiting,
     input  logic [2:0]  read_slot,
-    input  logic [26:0] head_descriptor,
+    input  logic [37:0] head_descriptor,
     input  logic [3:0]  frames_waiting,
     output logic        ring_read,
     output logic [10:0] ring_read_address,
@@ -28,12 +28,12 @@ module mac_tx (
     output logic        reg_hit
 );
 
-    localparam logic [15:0] MAC_CONTROL     = 16'h3000;
-    localparam logic [15:0] LATENCY_LIMIT   = 16'h3001;
-    localparam logic [15:0] FRAMES_SENT     = 16'h3002;
-    localparam logic [15:0] FRAMES_STALE    = 16'h3003;
-    localparam logic [15:0] FRAMES_DISABLED = 16'h3004;
-    localparam logic [15:0] MAC_STATUS      = 16'h3005;
+    localparam logic [2:0] MAC_CONTROL     = 3'd0;
+    localparam logic [2:0] LATENCY_LIMIT   = 3'd1;
+    localparam logic [2:0] FRAMES_SENT     = 3'd2;
+    localparam logic [2:0] FRAMES_STALE    = 3'd3;
+    localparam logic [2:0] FRAMES_DISABLED = 3'd4;
+    localparam logic [2:0] MAC_STATUS      = 3'd5;
     localparam int GAP_CYCLES = 12;
 
     typedef enum logic [3:0] {GAP, IDLE, LOAD, AGE, COST, COMPARE, DECIDE, PREAMBLE, DATA, PAD, FCS} state_t;
@@ -47,29 +47,45 @@ module mac_tx (
         return value;
     endfunction
 
-    // dp_clk time
-    logic [15:0] time_gray_sync, now;
+    // dp_clk time. The Gray code is turned to binary in two halves around one register,
+    // which keeps per bit the XOR of the Gray bits from it to the top of its group of
+    // four, so that the age subtraction starts from one LUT level.
+    logic [15:0] time_gray_sync, suffix, now;
 
     sync_2ff #(.WIDTH(16)) time_sync (.clk(clock), .reset(reset), .in(dp_time_gray), .out(time_gray_sync));
 
     always_ff @(posedge clock or posedge reset)
         if (reset)
-            now <= '0;
+            suffix <= '0;
         else
-            for (int i = 15; i >= 0; i--)
-                now[i] <= ^(time_gray_sync >> i);
+            for (int i = 0; i < 16; i++)
+                suffix[i] <= ^(time_gray_sync[4 * (i / 4) +: 4] >> (i % 4));
+
+    always_comb
+        for (int i = 0; i < 16; i++) begin
+            now[i] = suffix[i];
+            for (int group = i / 4 + 1; group < 4; group++)
+                now[i] ^= suffix[4 * group];
+        end
 
     // registers
     logic        enable, pause;
     logic [15:0] limit;
     logic [31:0] frames_sent, frames_stale, frames_disabled;
+    logic        count_sent, count_stale, count_disabled;
     logic        sending;
 
-    assign reg_hit = reg_address >= MAC_CONTROL && reg_address <= MAC_STATUS;
+    // registers 0x3000 to 0x3005, read data decoded from the offset alone
+    logic [2:0] offset;
+    logic       reg_written;
+
+    assign offset = reg_address[2:0];
+    assign reg_hit = reg_address[15:3] == 13'h0600 && offset <= MAC_STATUS;
+    assign reg_written = reg_valid && reg_write && reg_hit;
     assign reg_ready = 1'b1;
 
     always_comb
-        case (reg_address)
+        case (offset)
             MAC_CONTROL:     reg_read_data = {30'd0, pause, enable};
             LATENCY_LIMIT:   reg_read_data = {16'd0, limit};
             FRAMES_SENT:     reg_read_data = frames_sent;
@@ -88,13 +104,37 @@ module mac_tx (
     logic [2:0]  preamble_count;
     logic [1:0]  fcs_count;
     logic [31:0] crc;
-    logic [21:0] age_cost, wire_cost, limit_cost;
+    logic [16:0] age_sum;
     logic        in_time;
     logic [15:0] reference, age;
-    logic [10:0] wire_length;
+    logic [10:0] wire_cost;
     logic [10:0] last_index;
     logic        short_frame;
     assign sending = state == PREAMBLE || state == DATA || state == PAD || state == FCS;
+
+    // Frame counters. Their reset is synchronous, from a registered copy of the domain
+    // reset, so that it shares the flip-flop set/reset input with the clear.
+    logic counter_reset;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            counter_reset <= 1'b1;
+        else
+            counter_reset <= 1'b0;
+
+    assign count_disabled = state == IDLE && frame_waiting && !release_slot && !enable;
+    assign count_stale = state == DECIDE && !in_time;
+    assign count_sent = state == FCS && fcs_count == 2'd3;
+
+    saturating_counter sent_counter (
+        .clock, .reset(counter_reset), .count(count_sent),
+        .clear(reg_written && offset == FRAMES_SENT), .value(frames_sent));
+    saturating_counter stale_counter (
+        .clock, .reset(counter_reset), .count(count_stale),
+        .clear(reg_written && offset == FRAMES_STALE), .value(frames_stale));
+    saturating_counter disabled_counter (
+        .clock, .reset(counter_reset), .count(count_disabled),
+        .clear(reg_written && offset == FRAMES_DISABLED), .value(frames_disabled));
 
     // word fetch and byte lanes
     fetch_t      fetch;
@@ -104,7 +144,7 @@ module mac_tx (
     logic [3:0]  header_word;
     logic [1:0]  flight, data_flight;
     logic [2:0]  words_ahead;
-    logic [63:0] words [2];
+    logic [63:0] word_zero, word_one, head_word;
     logic [1:0]  word_count;
     logic        word_head;
     logic [63:0] current;
@@ -127,31 +167,54 @@ module mac_tx (
     logic [5:0]  slot_register;
     logic [7:0]  data_byte;
 
-    // lowest set bit of the mask in two registered steps: within each byte, then across bytes
-    logic [7:0]  byte_present;
-    logic [2:0]  byte_lowest [8];
+    // Next point slot. The mask stays whole in remaining, the beams still to visit are
+    // marked in beams_left and the returns still to send of one beam sit in pending, so
+    // that only one byte of the mask is searched at a time.
+    logic [7:0]  beams_left, pending;
+    logic [2:0]  beam, next_beam, next_return;
+    logic        beam_ready;
     logic [1:0]  next_wait;
     logic        points_left;
     logic        clear_slot;
-
-    always_ff @(posedge clock)
-        for (int b = 0; b < 8; b++) begin
-            byte_present[b] <= |remaining[8 * b +: 8];
-            byte_lowest[b] <= '0;
-            for (int i = 7; i >= 0; i--)
-                if (remaining[8 * b + i])
-                    byte_lowest[b] <= 3'(i);
-        end
+    logic        mask_arrives;
 
     always_comb begin
-        next_slot = '0;
-        for (int b = 7; b >= 0; b--)
-            if (byte_present[b])
-                next_slot = {3'(b), byte_lowest[b]};
+        next_return = '0;
+        for (int i = 7; i >= 0; i--)
+            if (pending[i])
+                next_return = 3'(i);
     end
 
+    assign next_slot = {beam, next_return};
+    assign mask_arrives = fetch == FETCH_MASK_WAIT && flight[1] && !data_flight[1];
+
+    // the lowest beam still to visit is registered, one cycle behind beams_left
+    always_ff @(posedge clock) begin
+        beam_ready <= !mask_arrives && beams_left != '0;
+        for (int b = 7; b >= 0; b--)
+            if (beams_left[b])
+                next_beam <= 3'(b);
+    end
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            beams_left <= '0;
+            pending <= '0;
+            beam <= '0;
+        end else if (mask_arrives) begin
+            for (int b = 0; b < 8; b++)
+                beams_left[b] <= |ring_read_data[8 * b +: 8];
+            pending <= '0;
+        end else if (clear_slot)
+            pending[point_slot[2:0]] <= 1'b0;
+        else if (pending == '0 && beam_ready) begin
+            pending <= remaining[8 * next_beam +: 8];
+            beam <= next_beam;
+            beams_left[next_beam] <= 1'b0;
+        end
+
     always_ff @(posedge clock)
-        points_left <= |byte_present;
+        points_left <= pending != '0 || beams_left != '0;
 
     // the ring answers two cycles after a read (EBR, then a register beside it)
     assign words_ahead = 3'(word_count) + 3'(data_flight[0]) + 3'(data_flight[1]);
@@ -195,9 +258,6 @@ module mac_tx (
             enable <= 1'b0;
             pause <= 1'b0;
             limit <= 16'd4786;
-            frames_sent <= '0;
-            frames_stale <= '0;
-            frames_disabled <= '0;
             state <= IDLE;
             gap_count <= '0;
             length <= '0;
@@ -206,13 +266,11 @@ module mac_tx (
             preamble_count <= '0;
             fcs_count <= '0;
             crc <= '1;
-            age_cost <= '0;
+            age_sum <= '0;
             wire_cost <= '0;
-            limit_cost <= '0;
             in_time <= 1'b0;
             reference <= '0;
             age <= '0;
-            wire_length <= '0;
             last_index <= '0;
             short_frame <= 1'b0;
             fetch <= FETCH_DONE;
@@ -234,18 +292,16 @@ module mac_tx (
         end else begin
             release_slot <= 1'b0;
 
-            if (reg_valid && reg_write)
-                case (reg_address)
+            if (reg_written)
+                case (offset)
                     MAC_CONTROL:     {pause, enable} <= reg_write_data[1:0];
                     LATENCY_LIMIT:   limit <= reg_write_data[15:0];
-                    FRAMES_SENT:     frames_sent <= '0;
-                    FRAMES_STALE:    frames_stale <= '0;
-                    FRAMES_DISABLED: frames_disabled <= '0;
                     default: ;
                 endcase
 
-            // start rule: 25 age + 24 wire <= 25 limit, in dp_clk cycles. A paused frame
-            // goes round the decision loop until it is stale, so its age can never wrap.
+            // start rule: 25 age + 24 wire <= 25 limit in dp_clk cycles, taken as
+            // age + ceil(24 wire / 25) <= limit with the wire time from the framer. A paused
+            // frame goes round the decision loop until it is stale, so its age can never wrap.
             case (state)
                 GAP:
                     if (gap_count == 4'd1)
@@ -254,34 +310,30 @@ module mac_tx (
                         gap_count <= gap_count - 1'b1;
                 IDLE:
                     if (frame_waiting && !release_slot) begin
-                        if (!enable) begin
+                        if (!enable)
                             release_slot <= 1'b1;
-                            if (frames_disabled != '1)
-                                frames_disabled <= frames_disabled + 1'b1;
-                        end else
+                        else
                             state <= LOAD;
                     end
                 LOAD: begin
                     reference <= head_descriptor[15:0];
                     length <= head_descriptor[26:16];
+                    wire_cost <= head_descriptor[37:27];
                     short_frame <= head_descriptor[26:16] < 11'd60;
                     state <= AGE;
                 end
                 AGE: begin
                     age <= now - reference;
-                    wire_length <= short_frame ? 11'd72 : length + 11'd12;
                     last_index <= length - 1'b1;
                     state <= COST;
                 end
                 COST: begin
                     // an age in the top 8,192 counts is a reference still ahead of now, taken as zero
-                    age_cost <= &age[15:13] ? '0 : (22'(age) << 4) + (22'(age) << 3) + 22'(age);
-                    wire_cost <= (22'(wire_length) << 4) + (22'(wire_length) << 3);
-                    limit_cost <= (22'(limit) << 4) + (22'(limit) << 3) + 22'(limit);
+                    age_sum <= (&age[15:13] ? 17'd0 : 17'(age)) + 17'(wire_cost);
                     state <= COMPARE;
                 end
                 COMPARE: begin
-                    in_time <= age_cost + wire_cost <= limit_cost;
+                    in_time <= age_sum <= 17'(limit);
                     state <= DECIDE;
                 end
                 DECIDE:
@@ -298,8 +350,6 @@ module mac_tx (
                         first_word <= 1'b1;
                     end else begin
                         release_slot <= 1'b1;
-                        if (frames_stale != '1)
-                            frames_stale <= frames_stale + 1'b1;
                         state <= IDLE;
                     end
                 PREAMBLE: begin
@@ -308,7 +358,6 @@ module mac_tx (
                         state <= DATA;
                 end
                 DATA: begin
-                    crc <= crc_byte(crc, data_byte);
                     byte_count <= byte_count + 1'b1;
                     if (byte_count == last_index && pad_count != 0)
                         state <= PAD;
@@ -317,7 +366,6 @@ module mac_tx (
                     fcs_count <= '0;
                 end
                 PAD: begin
-                    crc <= crc_byte(crc, 8'd0);
                     pad_count <= pad_count - 1'b1;
                     if (pad_count == 6'd1)
                         state <= FCS;
@@ -329,13 +377,15 @@ module mac_tx (
                         gap_count <= 4'(GAP_CYCLES);
                         release_slot <= 1'b1;
                         fetch <= FETCH_DONE;
-                        if (frames_sent != '1)
-                            frames_sent <= frames_sent + 1'b1;
                     end
                 end
                 default:
                     state <= IDLE;
             endcase
+
+            // one byte-wide CRC step serves the data and the padding
+            if (state == DATA || state == PAD)
+                crc <= crc_byte(crc, state == DATA ? data_byte : 8'd0);
 
             // a ring reset cuts the frame short, without FCS, and forgets the head
             if (ring_in_reset && state != GAP && state != IDLE) begin
@@ -384,25 +434,31 @@ module mac_tx (
             endcase
             slot_register <= next_slot;
 
-            // the mask bit of a fetched point is cleared a cycle later, off the issue path
+            // the pending bit of a fetched point is cleared a cycle later, off the issue path
             clear_slot <= issue && fetch == FETCH_FIRST;
-            if (clear_slot)
-                remaining[point_slot] <= 1'b0;
 
-            // two-word buffer; the mask read does not enter it
-            if (data_flight[1])
-                words[word_count == 2'd0 ? word_head : !word_head] <= ring_read_data;
             word_count <= word_count_next;
             current_bytes <= current_bytes_next;
             if (load) begin
                 word_head <= !word_head;
-                current <= first_word ? words[word_head] << 48 : words[word_head];
+                current <= first_word ? head_word << 48 : head_word;
                 first_word <= 1'b0;
             end else if (consume)
                 current <= current << 8;
             if (state == DECIDE)
                 word_head <= 1'b0;
         end
+
+    // two-word buffer in flip-flops; the mask read does not enter it
+    always_ff @(posedge clock)
+        if (data_flight[1]) begin
+            if (word_count == 2'd0 ? word_head : !word_head)
+                word_one <= ring_read_data;
+            else
+                word_zero <= ring_read_data;
+        end
+
+    assign head_word = word_head ? word_one : word_zero;
 
     // output register
     logic [7:0] tx_byte;
