@@ -142,7 +142,6 @@ module capture_side #(
     always_ff @(posedge adc_clk or posedge adc_reset)
         if (adc_reset) begin
             strobe_run     <= '0;
-            glitch_count   <= '0;
             sample_valid   <= 1'b0;
             samples        <= '0;
             sample_fco_ok  <= 1'b0;
@@ -157,10 +156,6 @@ module capture_side #(
         end else begin
             activity_count <= activity_count + 1'b1;
             sample_valid   <= word_valid;
-            if (glitch_clear)
-                glitch_count <= '0;
-            else if (glitch_seen)
-                glitch_count <= glitch_count + 1'b1;
             if (word_valid) begin
                 for (int channel = 0; channel < 4; channel++)
                     samples[12*channel +: 12] <= {words[2*channel], words[2*channel+1]};
@@ -212,13 +207,23 @@ module capture_side #(
     logic        fifo_full;
     logic        fifo_empty;
     logic        fifo_read;
-    logic [81:0] fifo_entry;
+    logic [82:0] fifo_entry;
+    logic        sample_gap;
 
-    async_fifo #(.WIDTH(82), .ADDRESS_BITS(4)) sample_fifo (
+    // An entry written after a refused write or a reset does not follow the
+    // entry before it. A reset of the FIFO from either side shows full here
+    // for several cycles, so an entry lost to it is always followed by a gap.
+    always_ff @(posedge adc_clk or posedge adc_reset)
+        if (adc_reset)
+            sample_gap <= 1'b1;
+        else if (sample_valid)
+            sample_gap <= fifo_full;
+
+    async_fifo #(.WIDTH(83), .ADDRESS_BITS(4)) sample_fifo (
         .write_clk    (adc_clk),
         .write_reset  (adc_reset),
         .write_enable (sample_valid),
-        .write_data   ({sample_fco_ok, sample_mark, sample_index, samples}),
+        .write_data   ({sample_gap, sample_fco_ok, sample_mark, sample_index, samples}),
         .write_full   (fifo_full),
         .read_clk     (dp_clk),
         .read_reset   (dp_reset),
@@ -237,30 +242,56 @@ module capture_side #(
     assign reg_ready      = 1'b1;
 
     always_ff @(posedge adc_clk or posedge adc_reset)
-        if (adc_reset) begin
-            overflow_count <= '0;
-            capture_event  <= 1'b0;
-            reg_rdata      <= '0;
-        end else begin
-            if (overflow_clear)
-                overflow_count <= '0;
-            else if (overflow_seen)
-                overflow_count <= overflow_count + 1'b1;
+        if (adc_reset)
+            capture_event <= 1'b0;
+        else
             capture_event <= overflow_seen || glitch_seen;
-            if (reg_valid)
-                case (reg_address)
-                    12'h000: reg_rdata <= sample_index;
-                    12'h001: reg_rdata <= 32'(overflow_count);
-                    12'h002: reg_rdata <= 32'(glitch_count);
-                    default: reg_rdata <= '0;
-                endcase
-        end
+
+    // Both counters saturate. Their reset and clear are synchronous, so that
+    // they use the set and reset input of the flops. The domain reset lasts
+    // three clock edges after a stopped clock returns, so they are cleared.
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge adc_clk) begin
+        if (adc_reset || overflow_clear)
+            overflow_count <= '0;
+        else if (overflow_seen && overflow_count != '1)
+            overflow_count <= overflow_count + 1'b1;
+        if (adc_reset || glitch_clear)
+            glitch_count <= '0;
+        else if (glitch_seen && glitch_count != '1)
+            glitch_count <= glitch_count + 1'b1;
+    end
+
+    // read flops per register, zero outside the cycle after their read
+    logic [31:0] index_rdata;
+    logic [15:0] overflow_rdata;
+    logic [15:0] glitch_rdata;
+
+    always_ff @(posedge adc_clk) begin
+        if (adc_reset || !reg_valid || reg_address != 12'h000)
+            index_rdata <= '0;
+        else
+            index_rdata <= sample_index;
+        if (adc_reset || !reg_valid || reg_address != 12'h001)
+            overflow_rdata <= '0;
+        else
+            overflow_rdata <= overflow_count;
+        if (adc_reset || !reg_valid || reg_address != 12'h002)
+            glitch_rdata <= '0;
+        else
+            glitch_rdata <= glitch_count;
+    end
+
+    /* verilator lint_on SYNCASYNCNET */
+
+    assign reg_rdata = index_rdata | 32'(overflow_rdata) | 32'(glitch_rdata);
 
     // pixel framing
     pixel_framing framing (
         .clk               (dp_clk),
         .reset             (dp_reset),
         .entry_valid       (!fifo_empty),
+        .entry_gap         (fifo_entry[82]),
         .entry_fco_ok      (fifo_entry[81]),
         .entry_mark        (fifo_entry[80]),
         .entry_index       (fifo_entry[79:48]),

@@ -7,6 +7,7 @@ module pixel_framing #(
     input  logic        reset,
 
     input  logic        entry_valid,
+    input  logic        entry_gap,
     input  logic        entry_fco_ok,
     input  logic        entry_mark,
     input  logic [31:0] entry_index,
@@ -46,6 +47,8 @@ module pixel_framing #(
     localparam logic [11:0] TIMEOUT = 12'd2056;
     localparam logic signed [12:0] GAP_MAX = 13'sd4095;
     localparam int SHORT_TAIL_MAX = 2;
+    localparam int AGE_BITS = $clog2(MATCH_WINDOW);
+    localparam int STALL_BITS = $clog2(STALL_LIMIT);
 
     typedef struct packed {
         logic [31:0] index;
@@ -53,6 +56,7 @@ module pixel_framing #(
     } slot_t;
 
     typedef struct packed {
+        logic        gap;
         logic        fco_ok;
         logic        mark;
         slot_t       data;
@@ -94,18 +98,16 @@ module pixel_framing #(
     logic        spare_fco_ok;
     logic        spare_follows;
     logic        move_follows;
-    logic [31:0] moved_successor;
-    logic [31:0] expect_index;
 
     assign entry_read = !fetched_valid || !spare_valid;
     assign move       = fetched_valid && !spare_valid;
     assign head       = slots[read_slot];
 
-    // An entry follows when its index is the one expect_index will hold when
-    // it reaches the head: one past the entry moved in before it, or past the
-    // last entry read when the slots are empty.
-    assign move_follows = head_valid ? fetched.data.index == moved_successor
-                                     : fetched.data.index == expect_index;
+    // The FIFO delivers entries in the order they were written and marks
+    // each one written after a refused write or a reset, which are the only
+    // ways an index can be skipped. An entry without the mark follows the
+    // entry read before it, so no index is compared.
+    assign move_follows = !fetched.gap;
 
     // Entries already out of the FIFO are kept through a capture reset, as the
     // framing had taken them before the reset reached the FIFO read side.
@@ -135,12 +137,10 @@ module pixel_framing #(
 
     always_ff @(posedge clk) begin
         if (entry_read)
-            fetched <= '{entry_fco_ok, entry_mark, '{entry_index, entry_samples}};
+            fetched <= '{entry_gap, entry_fco_ok, entry_mark, '{entry_index, entry_samples}};
 
-        if (move) begin
+        if (move)
             slots[write_slot] <= fetched.data;
-            moved_successor   <= fetched.data.index + 1'b1;
-        end
 
         if (pop && spare_valid) begin
             head_mark    <= spare_mark;
@@ -160,7 +160,7 @@ module pixel_framing #(
     // sequencer issue awaiting a marker
     logic        issue_valid;
     logic [31:0] issue_number;
-    logic [7:0]  issue_age;
+    logic [AGE_BITS-1:0] issue_age;
 
     // pixels to report lost, oldest first
     logic [1:0]       lost_fill;
@@ -191,7 +191,7 @@ module pixel_framing #(
     logic        expect_valid;
     logic        mark_done;
     logic [3:0]  match_wait;
-    logic [7:0]  stall;
+    logic [STALL_BITS-1:0] stall;
     logic        stall_last;
 
     // chirp-end beats owed
@@ -313,11 +313,43 @@ module pixel_framing #(
             lost_push        = 1'b1;
             lost_push_number = pending_number;
         end else if (issue_valid && !claim
-                     && (pixel_issue || issue_age == 8'(MATCH_WINDOW - 1))) begin
+                     && (pixel_issue || issue_age == AGE_BITS'(MATCH_WINDOW - 1))) begin
             lost_push        = 1'b1;
             lost_push_number = issue_number;
         end
     end
+
+    // Wide fields follow their source while nothing holds them, so that
+    // their enables come from flops and not from the action decode. The
+    // pixel fields are loaded while no pixel is active, which includes the
+    // start, and the beat fields while no chirp end is owed, which includes
+    // every action that owes one. A sample beat carries the head's samples,
+    // and the samples of other cycles are not looked at.
+    always_ff @(posedge clk or posedge reset)
+        if (reset) begin
+            first        <= '0;
+            number       <= '0;
+            end_number   <= '0;
+            end_first    <= '0;
+            chirp_sample <= '0;
+        end else begin
+            if (!active) begin
+                first  <= head.index;
+                number <= pending_number;
+            end
+            if (!end_up_due && !end_down_due) begin
+                end_number <= number;
+                end_first  <= first;
+            end
+            chirp_sample <= head.samples;
+        end
+
+    // lost pixels, from a lost down-chirp end or from the lost queue
+    always_ff @(posedge clk or posedge reset)
+        if (reset)
+            lost_count <= '0;
+        else if ((act[SEND_DOWN_END] && end_lost) || (act[SEND_LOST] && lost_down_next))
+            lost_count <= lost_count + 1'b1;
 
     // Counters replace the 32-bit index arithmetic. An entry that reaches a
     // decision follows the entry read before it, because a gap aborts or drops
@@ -372,7 +404,7 @@ module pixel_framing #(
                 start_early <= within_spacing(spacing_next);
             end
 
-            stall_last <= act[STALL] && stall == 8'(STALL_LIMIT - 2);
+            stall_last <= act[STALL] && stall == STALL_BITS'(STALL_LIMIT - 2);
         end
 
     always_ff @(posedge clk or posedge reset)
@@ -387,29 +419,23 @@ module pixel_framing #(
             lost_older        <= '0;
             lost_down_next    <= 1'b0;
             active            <= 1'b0;
-            first             <= '0;
             position          <= '0;
-            number            <= '0;
             pending_valid     <= 1'b0;
             pending_close     <= 1'b0;
             pending_number    <= '0;
             last_valid        <= 1'b0;
             expect_valid      <= 1'b0;
-            expect_index      <= '0;
             mark_done         <= 1'b0;
             match_wait        <= '0;
             stall             <= '0;
             end_up_due        <= 1'b0;
             end_down_due      <= 1'b0;
-            end_number        <= '0;
-            end_first         <= '0;
             end_lost          <= 1'b0;
             end_short         <= 1'b0;
             end_long          <= 1'b0;
             end_truncated     <= 1'b0;
             chirp_valid       <= 1'b0;
             chirp_last        <= 1'b0;
-            chirp_sample      <= '0;
             chirp_index       <= '0;
             chirp_tag         <= '0;
             status_valid      <= 1'b0;
@@ -423,18 +449,15 @@ module pixel_framing #(
             long_tail_count   <= '0;
             truncated_count   <= '0;
             unmatched_count   <= '0;
-            lost_count        <= '0;
         end else begin
             chirp_valid  <= 1'b0;
             chirp_last   <= 1'b0;
-            chirp_sample <= '0;
             chirp_index  <= '0;
             chirp_tag    <= '0;
             status_valid <= 1'b0;
 
             if (pop) begin
                 expect_valid <= 1'b1;
-                expect_index <= head.index + 1'b1;
                 mark_done    <= 1'b0;
                 match_wait   <= '0;
             end
@@ -463,7 +486,6 @@ module pixel_framing #(
                     short_tail_count  <= short_tail_count + 16'(end_short);
                     long_tail_count   <= long_tail_count + 16'(end_long);
                     truncated_count   <= truncated_count + 16'(end_truncated);
-                    lost_count        <= lost_count + 16'(end_lost);
                 end
 
                 act[SEND_LOST]: begin
@@ -478,7 +500,6 @@ module pixel_framing #(
                         status_lost       <= 1'b1;
                         status_short_tail <= 1'b0;
                         status_truncated  <= 1'b0;
-                        lost_count        <= lost_count + 1'b1;
                     end
                 end
 
@@ -492,8 +513,6 @@ module pixel_framing #(
                     if (active) begin
                         end_up_due    <= position < CHIRP;
                         end_down_due  <= 1'b1;
-                        end_number    <= number;
-                        end_first     <= first;
                         end_lost      <= !position_full;
                         end_short     <= 1'b0;
                         end_long      <= 1'b0;
@@ -528,8 +547,6 @@ module pixel_framing #(
 
                 act[CLOSE_NORMAL], act[CLOSE_TRUNCATED], act[CLOSE_SHORT]: begin
                     end_down_due  <= 1'b1;
-                    end_number    <= number;
-                    end_first     <= first;
                     end_lost      <= 1'b0;
                     end_short     <= act[CLOSE_SHORT];
                     end_long      <= act[CLOSE_SHORT] && PIXEL - position > 12'(SHORT_TAIL_MAX);
@@ -541,23 +558,18 @@ module pixel_framing #(
 
                 act[START]: begin
                     active        <= 1'b1;
-                    first         <= head.index;
-                    number        <= pending_number;
                     position      <= 12'd1;
                     pending_valid <= 1'b0;
                     chirp_valid   <= 1'b1;
-                    chirp_sample  <= head.samples;
                     chirp_index   <= '0;
                 end
 
                 act[SAMPLE]: begin
                     position     <= position + 1'b1;
                     chirp_valid  <= 1'b1;
-                    chirp_sample <= head.samples;
                     chirp_index  <= position[9:0];
                     if (position == CHIRP - 12'd1) begin
                         end_up_due <= 1'b1;
-                        end_number <= number;
                         end_lost   <= 1'b0;
                     end
                 end
@@ -576,7 +588,7 @@ module pixel_framing #(
             end else if (claim) begin
                 issue_valid <= 1'b0;
             end else if (issue_valid) begin
-                if (issue_age == 8'(MATCH_WINDOW - 1))
+                if (issue_age == AGE_BITS'(MATCH_WINDOW - 1))
                     issue_valid <= 1'b0;
                 else
                     issue_age <= issue_age + 1'b1;
@@ -585,10 +597,13 @@ module pixel_framing #(
             // Lost queue. Every queued pixel was issued before a claimed one,
             // and one pushed later was issued after it, so the order against the
             // pending pixel is a flag set at the claim and cleared on a push.
-            if (lost_push && (lost_pop || lost_fill != 2'd2)) begin
+            // The free slot takes the push number in every cycle, and only the
+            // write pointer waits for a push, which keeps the action decode
+            // off the enables of the slots.
+            if (lost_pop || lost_fill != 2'd2)
                 lost_numbers[lost_write] <= lost_push_number;
-                lost_write               <= !lost_write;
-            end
+            if (lost_push && (lost_pop || lost_fill != 2'd2))
+                lost_write <= !lost_write;
             if (lost_pop)
                 lost_read <= !lost_read;
 
