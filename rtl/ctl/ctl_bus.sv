@@ -46,6 +46,7 @@ module ctl_bus #(
     logic [5:1] channel_start;
     logic [5:1] channel_late;
     logic [5:1] channel_done;
+    logic [5:1] channel_taking;
     logic [5:1] channel_error;
     logic [5:1] channel_busy;
 
@@ -57,6 +58,7 @@ module ctl_bus #(
             .late      (channel_late[n]),
             .busy      (channel_busy[n]),
             .done      (channel_done[n]),
+            .taking    (channel_taking[n]),
             .timed_out (channel_error[n]),
             .ready     (channel_ready[n]),
             .hs_req    (hs_req[n]),
@@ -175,15 +177,23 @@ module ctl_bus #(
         loader_channel_done = loader_owns && channel_done[2];
     end
 
-    // read data of a good completion, zero otherwise; block 0 gives zero
+    // read data of a good spi completion, taken from the responder in the
+    // cycle before the completion and zero otherwise; block 0 gives zero
     // outside the cycle in which its access completes
-    logic [31:0] spi_read;
+    logic [5:1][31:0] channel_rdata;
+    logic [31:0]      spi_read;
+
+    always_ff @(posedge clk)
+        for (int n = 1; n <= 5; n++)
+            if (reset || !channel_taking[n] || (n == 2 && loader_owns))
+                channel_rdata[n] <= '0;
+            else
+                channel_rdata[n] <= hs_rdata[n];
 
     always_comb begin
         spi_read = local_rdata;
         for (int n = 1; n <= 5; n++)
-            if (spi_from[n] && !channel_error[n])
-                spi_read = spi_read | hs_rdata[n];
+            spi_read = spi_read | channel_rdata[n];
     end
 
     // the loader takes the responder's read data, which stay until the next

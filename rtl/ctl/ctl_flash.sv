@@ -2,11 +2,12 @@ module ctl_flash #(
     parameter logic [23:0] CAL_BASE = 24'h80_0000,
     parameter logic [16:0] PAYLOAD_BYTES = 17'd104_448,
     parameter int WORD_WRITES = 24_576,
-    parameter int PROGRAM_LIMIT = 500_000,
-    parameter int ERASE_LIMIT = 25_000_000
+    parameter int PROGRAM_LIMIT_MS = 10,
+    parameter int ERASE_LIMIT_MS = 500
 ) (
     input  logic        clk,
     input  logic        reset,
+    input  logic        millisecond,
 
     input  logic        reg_valid,
     input  logic        reg_write,
@@ -57,10 +58,10 @@ module ctl_flash #(
     localparam logic [1:0] READ    = 2'd2;
     localparam logic [1:0] READ4   = 2'd3;
 
-    function automatic logic [31:0] crc_byte(logic [31:0] crc, logic [7:0] data);
+    function automatic logic [31:0] crc_step(logic [31:0] crc, logic [1:0] data);
         logic [31:0] value;
         value = crc;
-        for (int k = 0; k < 8; k++)
+        for (int k = 0; k < 2; k++)
             value = (value >> 1) ^ ((value[0] ^ data[k]) ? 32'hedb8_8320 : 32'h0);
         return value;
     endfunction
@@ -244,8 +245,31 @@ module ctl_flash #(
     logic [31:0] control_value;
     logic        stream_done;
     logic        start_load;
-    logic [24:0] poll_timer;
+    logic [8:0]  poll_time;
     logic        poll_erase;
+
+    // The payload CRC takes two bits a cycle. A quad read delivers a byte
+    // every four cycles, so each byte is done when the next one arrives, and
+    // the last one well before the engine reports the end of the read.
+    logic [7:0] crc_data;
+    logic [2:0] crc_steps;
+
+    always_ff @(posedge clk) begin
+        if (reset || (loader == L_READY && op_done && !status_register[0]))
+            crc <= '1;
+        else if (crc_steps != 0)
+            crc <= crc_step(crc, crc_data[1:0]);
+
+        if (reset) begin
+            crc_steps <= '0;
+        end else if (loader == L_CHECK && rx_valid && header_index[4]) begin
+            crc_data  <= rx_byte;
+            crc_steps <= 3'd4;
+        end else if (crc_steps != 0) begin
+            crc_data  <= crc_data >> 2;
+            crc_steps <= crc_steps - 1'b1;
+        end
+    end
 
     // Header bytes are checked as they arrive. A wrong byte is remembered
     // until the end of its field (magic 0 to 3, version 4 and 5, length 8 to
@@ -281,17 +305,28 @@ module ctl_flash #(
     assign streaming = loader == L_STREAM || loader == L_SLOPE_ADDRESS;
     assign rx_hold   = streaming && word_full && assembly_count >= 2'd2;
 
-    always_ff @(posedge clk)
-        if (reset || !reg_valid || reg_write)
-            register_rdata <= '0;
+    // one set of read flops per register, merged with an OR
+    logic [23:0] address_rdata;
+    logic [8:0]  length_rdata;
+    logic [17:0] status_rdata;
+
+    always_ff @(posedge clk) begin
+        if (reset || !reg_valid || reg_write || reg_address != 7'h21)
+            address_rdata <= '0;
         else
-            case (reg_address)
-                7'h21: register_rdata <= {8'h0, flash_address};
-                7'h22: register_rdata <= {23'h0, flash_length};
-                7'h23: register_rdata <= {14'h0, failed, refused, status_register, load_result,
-                                          load_waiting, 1'b0, loader_busy, host_busy};
-                default: register_rdata <= '0;
-            endcase
+            address_rdata <= flash_address;
+        if (reset || !reg_valid || reg_write || reg_address != 7'h22)
+            length_rdata <= '0;
+        else
+            length_rdata <= flash_length;
+        if (reset || !reg_valid || reg_write || reg_address != 7'h23)
+            status_rdata <= '0;
+        else
+            status_rdata <= {failed, refused, status_register, load_result, load_waiting, 1'b0,
+                             loader_busy, host_busy};
+    end
+
+    assign register_rdata = {8'h0, address_rdata} | {23'h0, length_rdata} | {14'h0, status_rdata};
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
@@ -311,7 +346,6 @@ module ctl_flash #(
             header_index    <= '0;
             header_wrong    <= 1'b0;
             header_crc      <= '0;
-            crc             <= '1;
             assembly        <= '0;
             assembly_count  <= '0;
             word_full       <= 1'b0;
@@ -319,7 +353,7 @@ module ctl_flash #(
             word_count      <= '0;
             control_value   <= '0;
             stream_done     <= 1'b0;
-            poll_timer      <= '0;
+            poll_time       <= '0;
             poll_erase      <= 1'b0;
             bus_request     <= 1'b0;
             bus_write       <= 1'b0;
@@ -389,19 +423,22 @@ module ctl_flash #(
                 H_PROGRAM, H_ERASE:
                     if (op_done) begin
                         host            <= H_POLL;
-                        poll_timer      <= '0;
+                        poll_time       <= '0;
                         op_start        <= 1'b1;
                     end
 
-                // status reads until the write is done or the limit passes
+                // Status reads until the write is done or the limit passes. The
+                // time is counted in milliseconds of the free-running DTR timer,
+                // so a write fails between the limit and a millisecond after it.
                 H_POLL: begin
-                    poll_timer <= poll_timer + 1'b1;
+                    if (millisecond)
+                        poll_time <= poll_time + 1'b1;
                     if (rx_valid)
                         status_register <= rx_byte;
                     if (op_done) begin
                         if (!status_register[0]) begin
                             host <= H_FINISH;
-                        end else if (poll_timer > 25'(poll_erase ? ERASE_LIMIT : PROGRAM_LIMIT)) begin
+                        end else if (poll_time > 9'(poll_erase ? ERASE_LIMIT_MS : PROGRAM_LIMIT_MS)) begin
                             failed <= 1'b1;
                             host   <= H_FINISH;
                         end else begin
@@ -458,7 +495,6 @@ module ctl_flash #(
                             loader          <= L_CHECK;
                             header_index    <= '0;
                             header_wrong    <= 1'b0;
-                            crc             <= '1;
                         end
                     end
                 end
@@ -469,9 +505,7 @@ module ctl_flash #(
                         if (!header_index[4])
                             header_index <= header_index + 1'b1;
                         header_wrong <= header_failed;
-                        if (header_index[4])
-                            crc <= crc_byte(crc, rx_byte);
-                        else if (header_index[3:2] == 2'd3)
+                        if (!header_index[4] && header_index[3:2] == 2'd3)
                             header_crc <= {header_crc[23:0], rx_byte};
 
                         if (header_index == 5'd3 && header_failed) begin

@@ -6,6 +6,7 @@ module ctl_hs_master (
     input  logic late,
     output logic busy,
     output logic done,
+    output logic taking,
     output logic timed_out,
     output logic ready,
 
@@ -34,6 +35,7 @@ module ctl_hs_master (
 
     assign expire = busy && late;
     assign ready  = state == IDLE && alive_seen && !ack_seen;
+    assign taking = state == BUSY && alive_seen && ack_seen && !expire;
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
@@ -91,7 +93,7 @@ module ctl_hs_master (
             endcase
 
             // completion
-            if (state == BUSY && alive_seen && ack_seen && !expire) begin
+            if (taking) begin
                 done <= 1'b1;
                 busy <= 1'b0;
             end else if (expire || (state == BUSY && !alive_seen)) begin

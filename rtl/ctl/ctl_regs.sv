@@ -21,6 +21,7 @@ module ctl_regs #(
     input  logic         pll_b_lock,
     output logic         irq_n,
     output logic         phy_reset_n,
+    output logic         millisecond,
 
     input  logic         unmapped_event,
     input  logic [5:1]   timeout_event,
@@ -189,6 +190,7 @@ module ctl_regs #(
     sync_2ff #(.WIDTH(8)) dtr_sync (.clk(clk), .reset(reset), .in(dtr_out), .out(dtr_seen));
 
     assign temperature_accept = dtr_pending && dtr_seen[7] && dtr_seen == dtr_last && !dtr_start;
+    assign millisecond        = dtr_timer == 17'(DTR_INTERVAL - 1);
 
     // registers cleared by a ctl_clk reset
     logic [20:0] status;
@@ -268,11 +270,11 @@ module ctl_regs #(
                 bus_error_address <= error_address;
 
             // PHY reset counted in DTR periods from the end of the reset
-            if (phy_timer != 4'(PHY_RESET_MS) && dtr_timer == 17'(DTR_INTERVAL - 1))
+            if (phy_timer != 4'(PHY_RESET_MS) && millisecond)
                 phy_timer <= phy_timer + 1'b1;
 
             // DTR conversions
-            dtr_timer <= dtr_timer == 17'(DTR_INTERVAL - 1) ? '0 : dtr_timer + 1'b1;
+            dtr_timer <= millisecond ? '0 : dtr_timer + 1'b1;
             dtr_start <= dtr_timer < 17'd16;
             dtr_last  <= dtr_seen;
             if (dtr_start)
@@ -286,11 +288,12 @@ module ctl_regs #(
 
         end
 
-    // The registers of this module lie at offsets 0x000 to 0x03F, and the map
-    // below is indexed by the low six bits. Read data are zero except in the
-    // cycle after the access, which lets the bus merge every source with an
-    // OR. The zeros come from the synchronous reset of the flops.
+    // The registers of this module lie at offsets 0x000 to 0x03F. Each one
+    // has its own read flops, loaded in the cycle after its access and zero
+    // otherwise through their synchronous reset, so the read data of every
+    // source are merged with an OR and no read multiplexer is built.
     logic [31:0] read_map [64];
+    logic [31:0] read_hold [64];
 
     // fco error limits
     // one register per side with the same reset and write, kept apart so that
@@ -335,10 +338,17 @@ module ctl_regs #(
     end
 
     always_ff @(posedge clk)
-        if (reset || !local_valid || local_address[11:6] != 0)
-            own_rdata <= '0;
-        else
-            own_rdata <= read_map[local_address[5:0]];
+        for (int k = 0; k < 64; k++)
+            if (reset || !local_valid || local_address != 12'(k))
+                read_hold[k] <= '0;
+            else
+                read_hold[k] <= read_map[k];
+
+    always_comb begin
+        own_rdata = '0;
+        for (int k = 0; k < 64; k++)
+            own_rdata = own_rdata | read_hold[k];
+    end
 
     // SCRATCH and the lane trims, which only the host writes, are read back
     // from a block RAM copy. A word reads as zero until it has been written

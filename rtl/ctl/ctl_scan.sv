@@ -96,19 +96,30 @@ module ctl_scan #(
     // The memories have one read port, at the tail except in the cycle in
     // which the last retired pixel leaves as the record.
     logic [79:0] pixel_memory [4];
-    logic [34:0] left_memory [4];
-    logic [34:0] right_memory [4];
+    logic [34:0] left_memory [8];
+    logic [34:0] right_memory [8];
     logic        recording;
+    logic        record_left;
+    logic        record_right;
     logic [1:0]  record_slot;
     logic [1:0]  read_slot;
     logic [79:0] tail_pixel;
     logic [34:0] tail_left;
     logic [34:0] tail_right;
 
+    // Words 4 to 7 of the side memories are never written and hold the
+    // fields of a side that did not report (first index zero, lost). A
+    // record reads them instead of masking the fields of its slot.
+    initial
+        for (int k = 0; k < 8; k++) begin
+            left_memory[k]  = k < 4 ? '0 : 35'b100;
+            right_memory[k] = k < 4 ? '0 : 35'b100;
+        end
+
     assign read_slot  = recording ? record_slot : tail;
     assign tail_pixel = pixel_memory[read_slot];
-    assign tail_left  = left_memory[read_slot];
-    assign tail_right = right_memory[read_slot];
+    assign tail_left  = left_memory[{!record_left, read_slot}];
+    assign tail_right = right_memory[{!record_right, read_slot}];
     assign retire     = open_valid[tail] && ((left_done[tail] && right_done[tail]) || late);
 
     // Pixels are accepted at least SPACING cycles apart and retire by their
@@ -126,14 +137,15 @@ module ctl_scan #(
     assign left_slot   = left_status_pixel[1:0];
     assign right_slot  = right_status_pixel[1:0];
     // The open pixels are numbered in order from the tail, so a slot below
-    // the tail holds a pixel of the next group of four.
+    // the tail holds a pixel of the next group of four. The next group is
+    // counted beside the retired number, which keeps its adder off the path
+    // from the status compare to the slot memories.
     logic [15:2] tail_group;
     logic [15:2] next_group;
     logic        left_number_open;
     logic        right_number_open;
 
     assign tail_group        = retire_number[15:2];
-    assign next_group        = tail_group + 1'b1;
     assign left_number_open  = left_status_pixel[15:2] == (left_slot < tail ? next_group : tail_group);
     assign right_number_open = right_status_pixel[15:2] == (right_slot < tail ? next_group : tail_group);
     assign left_match  = left_status_valid && open_valid[left_slot] && left_number_open && !left_done[left_slot];
@@ -143,25 +155,19 @@ module ctl_scan #(
         if (accept)
             pixel_memory[next_number[1:0]] <= {now, angle};
         if (left_match)
-            left_memory[left_slot] <= {left_status_first, left_status_lost,
-                                       left_status_short_tail, left_status_truncated};
+            left_memory[{1'b0, left_slot}] <= {left_status_first, left_status_lost,
+                                               left_status_short_tail, left_status_truncated};
         if (right_match)
-            right_memory[right_slot] <= {right_status_first, right_status_lost,
-                                         right_status_short_tail, right_status_truncated};
+            right_memory[{1'b0, right_slot}] <= {right_status_first, right_status_lost,
+                                                 right_status_short_tail, right_status_truncated};
     end
 
     // the record is read from the memories while it is valid
     logic [31:0] record_number;
-    logic        record_left;
-    logic        record_right;
 
-    assign record = {record_number, tail_pixel,
-                     record_left ? tail_left[34:3] : 32'h0,
-                     record_right ? tail_right[34:3] : 32'h0,
-                     8'h0, !record_left || tail_left[2], !record_right || tail_right[2],
-                     record_left && tail_left[1], record_right && tail_right[1],
-                     record_left && tail_left[0], record_right && tail_right[0],
-                     2'b00};
+    assign record = {record_number, tail_pixel, tail_left[34:3], tail_right[34:3],
+                     8'h0, tail_left[2], tail_right[2], tail_left[1], tail_right[1],
+                     tail_left[0], tail_right[0], 2'b00};
 
     assign lost_event = recording && (record[7] || record[6]);
 
@@ -181,16 +187,6 @@ module ctl_scan #(
     ctl_counter glitch_counter (.clk, .reset, .clear(reg_valid && reg_write && reg_address == SEQ_GLITCHES),
                                 .count(glitch), .value(glitch_count));
 
-    // framing counters
-    // reads take a copy registered here every cycle, because the counters sit
-    // in the framings at both die edges, so a read lags them by one cycle
-    logic [5:0][15:0] left_copy;
-    logic [5:0][15:0] right_copy;
-
-    always_ff @(posedge clk) begin
-        left_copy  <= left_counts;
-        right_copy <= right_counts;
-    end
 
     // cleared at every accepted strobe, saturating above the spacing
     always_ff @(posedge clk)
@@ -214,6 +210,7 @@ module ctl_scan #(
             right_done    <= '0;
             tail          <= '0;
             retire_number <= '0;
+            next_group    <= 14'd1;
             record_valid <= 1'b0;
             recording    <= 1'b0;
             record_slot  <= '0;
@@ -226,7 +223,6 @@ module ctl_scan #(
             last_angle   <= '0;
             left_offset  <= 10'd16;
             right_offset <= 10'd16;
-            reg_rdata    <= '0;
         end else begin
             now          <= now + 1'b1;
             pixel_issue  <= 1'b0;
@@ -270,6 +266,8 @@ module ctl_scan #(
                 recording        <= 1'b1;
                 tail             <= tail + 1'b1;
                 retire_number    <= retire_number + 1'b1;
+                if (retire_number[1:0] == 2'd3)
+                    next_group <= next_group + 1'b1;
                 record_valid     <= !record_full;
                 record_slot      <= tail;
                 record_number    <= retire_number;
@@ -285,29 +283,46 @@ module ctl_scan #(
                     default: ;
                 endcase
 
-            if (reg_valid && !reg_write) begin
-                case (reg_address)
-                    PIXEL_NUMBER:   reg_rdata <= last_number;
-                    TIMESTAMP_LOW:  reg_rdata <= last_time[31:0];
-                    TIMESTAMP_HIGH: reg_rdata <= time_high;
-                    ANGLE:          reg_rdata <= {16'h0, last_angle};
-                    LEFT_OFFSET:    reg_rdata <= {22'h0, left_offset};
-                    RIGHT_OFFSET:   reg_rdata <= {22'h0, right_offset};
-                    SEQ_EARLY:      reg_rdata <= {16'h0, early_count};
-                    SEQ_GLITCHES:   reg_rdata <= {16'h0, glitch_count};
-                    PLL_B_LOSSES:   reg_rdata <= pll_b_losses;
-                    default:
-                        if (reg_address[4:3] == 2'b01 && reg_address[2:0] < 3'd6)
-                            reg_rdata <= {16'h0, left_copy[reg_address[2:0]]};
-                        else if (reg_address[4:3] == 2'b10 && reg_address[2:0] < 3'd6)
-                            reg_rdata <= {16'h0, right_copy[reg_address[2:0]]};
-                        else
-                            reg_rdata <= '0;
-                endcase
-                if (reg_address == TIMESTAMP_LOW)
-                    time_high <= last_time[63:32];
-            end
+            if (reg_valid && !reg_write && reg_address == TIMESTAMP_LOW)
+                time_high <= last_time[63:32];
         end
+
+    // Every register has its own read flops, loaded in the cycle after its
+    // read and zero otherwise, and the read data are their OR. The framing
+    // counters at both die edges go straight into their read flops.
+    logic [31:0] read_map [32];
+    logic [31:0] read_hold [32];
+
+    always_comb begin
+        for (int k = 0; k < 32; k++)
+            read_map[k] = '0;
+        read_map[PIXEL_NUMBER]   = last_number;
+        read_map[TIMESTAMP_LOW]  = last_time[31:0];
+        read_map[TIMESTAMP_HIGH] = time_high;
+        read_map[ANGLE]          = {16'h0, last_angle};
+        read_map[LEFT_OFFSET]    = {22'h0, left_offset};
+        read_map[RIGHT_OFFSET]   = {22'h0, right_offset};
+        read_map[SEQ_EARLY]      = {16'h0, early_count};
+        read_map[SEQ_GLITCHES]   = {16'h0, glitch_count};
+        read_map[PLL_B_LOSSES]   = pll_b_losses;
+        for (int k = 0; k < 6; k++) begin
+            read_map[8 + k]  = {16'h0, left_counts[k]};
+            read_map[16 + k] = {16'h0, right_counts[k]};
+        end
+    end
+
+    always_ff @(posedge clk)
+        for (int k = 0; k < 32; k++)
+            if (reset || !reg_valid || reg_write || reg_address != 5'(k))
+                read_hold[k] <= '0;
+            else
+                read_hold[k] <= read_map[k];
+
+    always_comb begin
+        reg_rdata = '0;
+        for (int k = 0; k < 32; k++)
+            reg_rdata = reg_rdata | read_hold[k];
+    end
 
     // PLL B lock losses, kept through a dp_clk reset
     sync_2ff lock_sync (.clk(clk), .reset(por_reset), .in(pll_b_lock), .out(lock_seen));

@@ -172,12 +172,14 @@ module ctl_top #(
     logic        load_good;
     logic        load_failed;
     logic        command_done;
+    logic        millisecond;
 
     assign flash_clk_ts = 1'b0;
 
     ctl_flash flash (
         .clk          (ctl_clk),
         .reset        (ctl_reset),
+        .millisecond  (millisecond),
         .reg_valid    (flash_valid),
         .reg_write    (flash_write),
         .reg_address  (flash_address),
@@ -287,6 +289,7 @@ module ctl_top #(
         .pll_b_lock         (pll_b_lock),
         .irq_n              (irq_n),
         .phy_reset_n        (phy_reset_n),
+        .millisecond        (millisecond),
         .unmapped_event     (unmapped_event),
         .timeout_event      (timeout_event),
         .error_event        (error_event),

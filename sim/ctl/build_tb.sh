@@ -26,6 +26,6 @@ flock 9
 if [ -x "$out/$top" ] && [ -z "$(find $sources sim/ctl/*.svh -newer "$out/$top" -print -quit)" ]; then
     exit 0
 fi
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --assert \
     -Isim/ctl -CFLAGS -O1 --Mdir "$out" -o "$top" --top-module "$top" $sources > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; exit 1; }

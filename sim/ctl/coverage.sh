@@ -9,7 +9,7 @@ rm -rf "$out"
 mkdir -p "$out"
 export TMPDIR=/tmp
 common="rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv"
-flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --coverage-line -Isim/ctl -CFLAGS -O1"
+flags="--binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --coverage-line -Isim/ctl -CFLAGS -O1"
 
 verilator $flags --Mdir "$out/tb_ctl" -o tb_ctl --top-module tb_ctl $common rtl/ctl/*.sv \
     sim/ctl/dtr_model.sv sim/ctl/qspi_flash_model.sv sim/ctl/tb_domain.sv \

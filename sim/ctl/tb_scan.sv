@@ -223,10 +223,16 @@ module tb_scan;
         reg_valid <= 1;
         reg_write <= 0;
         reg_address <= address;
+        // Read data are valid for one cycle only. Which edge takes the request
+        // depends on the order of this process and the flops, and both
+        // cycles are looked at, since the data are zero in the other one.
+        @(negedge dp_clk);
+        value = reg_rdata;
         @(posedge dp_clk);
         reg_valid <= 0;
+        @(negedge dp_clk);
+        value = value | reg_rdata;
         @(posedge dp_clk);
-        value = reg_rdata;
     endtask
 
     task automatic write_register(input logic [4:0] address, input logic [31:0] value);
