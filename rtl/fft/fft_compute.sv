@@ -36,8 +36,8 @@ module fft_compute
     typedef logic signed [20:0] level1_t;
     typedef logic signed [21:0] level2_t;
 
-    // sequencer
-    logic       running;
+    // sequencer, with one lead cycle before the split that reads B of beat 0
+    logic       running, lead;
     logic [2:0] phase, phase_now;
     logic [7:0] step, step_now;
     logic [9:0] chirp_words;
@@ -50,6 +50,7 @@ module fft_compute
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
             running     <= 1'b0;
+            lead        <= 1'b0;
             phase       <= '0;
             step        <= '0;
             chirp_words <= '0;
@@ -59,10 +60,15 @@ module fft_compute
             step        <= 8'd1;
             chirp_words <= words;
         end else if (running) begin
+            lead <= 1'b0;
             if (phase == 3'(SPLIT_PHASE)) begin
                 step <= step + 8'd1;
-                if (step == 8'd255)
+                if (step == 8'd255 && !lead)
                     running <= 1'b0;
+            end else if (phase == 3'd4 && step == 8'(PASS_PERIOD - 2)) begin
+                phase <= 3'(SPLIT_PHASE);
+                step  <= 8'd255;
+                lead  <= 1'b1;
             end else if (step == 8'(PASS_PERIOD - 1)) begin
                 phase <= phase + 3'd1;
                 step  <= '0;
@@ -70,34 +76,42 @@ module fft_compute
                 step <= step + 8'd1;
         end
 
-    // slot addresses one cycle ahead of the bank addresses
-    address_t next_address [4];
-    address_t slot_address_q [4];
+    // slot 0 address one cycle ahead of the bank addresses, and in the split
+    // A = Z[k] of this beat and B = Z[511 - k] of the next
+    address_t first_address, mirror_address;
     control_t issued;
-
-    always_comb begin
-        for (int s = 0; s < 4; s++)
-            next_address[s] = slot_address(phase_now, step_now[6:0], 2'(s));
-        if (phase_now == 3'(SPLIT_PHASE)) begin
-            next_address[0] = {1'b0, step_now};
-            next_address[1] = step_now == 8'd0 ? 9'd256 : 9'd0 - {1'b0, step_now};
-        end
-    end
 
     always_ff @(posedge clk or posedge reset)
         if (reset)
             issued <= '0;
         else begin
-            issued.valid <= issue;
+            issued.valid <= issue && !lead;
             issued.split <= phase_now == 3'(SPLIT_PHASE);
-            issued.last  <= phase_now == 3'(SPLIT_PHASE) && step_now == 8'd255;
+            issued.last  <= phase_now == 3'(SPLIT_PHASE) && step_now == 8'd255 && !lead;
             issued.pass  <= phase_now;
             issued.count <= step_now;
         end
 
-    always_ff @(posedge clk)
-        for (int s = 0; s < 4; s++)
-            slot_address_q[s] <= next_address[s];
+    always_ff @(posedge clk) begin
+        first_address  <= phase_now == 3'(SPLIT_PHASE) ? {1'b0, step_now}
+                                                      : slot_address(phase_now, step_now[6:0], 2'd0);
+        mirror_address <= {1'b1, ~step_now};
+    end
+
+    // input 0 carries the rounding offset of all four outputs, 8 (x0 + 2) = 8 x0 + 16,
+    // so the write stage only drops bits. Pass 3 adds 48 to its outputs below address
+    // 256, which pass 4 reads as x0 and x1, so pass 4 finds its own +16 in place.
+    logic [1:0] offset_pipe [1:5];
+
+    always_ff @(posedge clk) begin
+        case (issued.pass)
+            3'd0, 3'd1, 3'd2: offset_pipe[1] <= 2'b01;
+            3'd3:             offset_pipe[1] <= issued.count[6] ? 2'b01 : 2'b11;
+            default:          offset_pipe[1] <= 2'b00;
+        endcase
+        for (int n = 2; n <= 5; n++)
+            offset_pipe[n] <= offset_pipe[n-1];
+    end
 
     logic [16:0] pipe_valid, pipe_last;
     logic [14:0] pipe_split;
@@ -154,8 +168,8 @@ module fft_compute
 
     assign busy = running || issued.valid || pipeline_busy;
 
-    // bank addresses, bank of each slot, pass 0 mask
-    logic [1:0] slot_bank [0:2][4];
+    // bank addresses, network selects, pass 0 mask
+    logic [3:0] first_select [0:2], second_select [0:2];
     logic [3:0] keep [0:2];
 
     // slot s of pass 0 holds the packed index 128 s + r, so one compare of r with
@@ -166,23 +180,47 @@ module fft_compute
     assign quarter_index = {issued.count[1:0], issued.count[3:2], issued.count[5:4], issued.count[6]};
     assign quarters      = {1'b0, chirp_words[9:7]} - {3'b000, chirp_words[6:0] <= quarter_index};
 
+    // slot s of every butterfly is in bank b ^ s, b the bank of slot 0, so two
+    // levels of exchanges connect banks and slots. In the split, slot 0 draws on
+    // elements 0 and 2 of the first level and slot 3 on elements 1 and 3, so each
+    // reaches any bank.
+    logic [1:0] base_bank, split_bank;
+    logic [4:1] pass_flags;
+
+    // digit of slot s in the word address, for passes 1 to 4
+    function automatic logic [6:0] slot_digit(logic [4:1] flags, logic [1:0] s);
+        return {flags[4] & s[1], {2{flags[3]}} & s, {2{flags[2]}} & s, {2{flags[1]}} & s};
+    endfunction
+
+    always_ff @(posedge clk)
+        for (int p = 1; p <= 4; p++)
+            pass_flags[p] <= phase_now == 3'(p);
+
+    assign base_bank  = bank_of(first_address);
+    assign split_bank = bank_of(mirror_address);
+
     always_ff @(posedge clk) begin
-        for (int s = 0; s < 4; s++) begin
-            slot_bank[0][s] <= bank_of(slot_address_q[s]);
-            keep[0][s]      <= issued.pass != 3'd0 || (!quarters[3] && quarters[2:0] >= 3'(s));
+        for (int s = 0; s < 4; s++)
+            keep[0][s] <= issued.pass != 3'd0 || (!quarters[3] && quarters[2:0] >= 3'(s));
+        if (issued.split) begin
+            first_select[0]  <= {!split_bank[0], base_bank[0], !split_bank[0], base_bank[0]};
+            second_select[0] <= {!split_bank[1], base_bank[1], base_bank[1], base_bank[1]};
+        end else begin
+            first_select[0]  <= {4{base_bank[0]}};
+            second_select[0] <= {4{base_bank[1]}};
         end
-        if (issued.split)
-            slot_bank[0][3] <= bank_of(slot_address_q[1]);
         for (int k = 0; k < 4; k++) begin
             data_address[k] <= '0;
             for (int s = 0; s < 4; s++)
-                if (bank_of(slot_address_q[s]) == 2'(k) && (!issued.split || s < 2))
-                    data_address[k] <= {2'b00, slot_address_q[s][8:2]};
+                if ((base_bank ^ 2'(s)) == 2'(k))
+                    data_address[k] <= {2'b00, first_address[8:2] | slot_digit(pass_flags, 2'(s))};
+            if (issued.split && split_bank == 2'(k))
+                data_address[k] <= {2'b00, mirror_address[8:2]};
         end
         for (int n = 1; n <= 2; n++) begin
-            for (int s = 0; s < 4; s++)
-                slot_bank[n][s] <= slot_bank[n-1][s];
-            keep[n] <= keep[n-1];
+            first_select[n]  <= first_select[n-1];
+            second_select[n] <= second_select[n-1];
+            keep[n]          <= keep[n-1];
         end
     end
 
@@ -201,18 +239,26 @@ module fft_compute
                 table_address[j] <= {3'b010, twiddle_step(pipe_pass, pipe_count[0][5:0])};
 
     // read data, banks to slots
+    logic [35:0] exchanged_read [4];
     logic [35:0] slot [4];
+
+    always_comb
+        for (int e = 0; e < 4; e++)
+            exchanged_read[e] = first_select[2][e] ? data_read[e ^ 1] : data_read[e];
 
     always_ff @(posedge clk)
         for (int s = 0; s < 4; s++)
-            slot[s] <= keep[2][s] ? data_read[slot_bank[2][s]] : 36'd0;
+            slot[s] <= !keep[2][s] ? 36'd0 : second_select[2][s] ? exchanged_read[s ^ 2] : exchanged_read[s];
 
-    // split differences
-    data_t difference_real, difference_imag;
+    // B of a split beat is read a cycle ahead of its A, because the two share a
+    // bank in some beats, so B and its product 8 B are held a cycle
+    logic [35:0] split_b;
+    data_t       difference_real, difference_imag;
 
     always_ff @(posedge clk) begin
-        difference_real <= data_t'(data_t'(slot[0][17:0]) - data_t'(slot[1][17:0]));
-        difference_imag <= data_t'(data_t'(slot[0][35:18]) + data_t'(slot[1][35:18]));
+        split_b         <= slot[3];
+        difference_real <= data_t'(data_t'(slot[0][17:0]) - data_t'(split_b[17:0]));
+        difference_imag <= data_t'(data_t'(slot[0][35:18]) + data_t'(split_b[35:18]));
     end
 
     // multiplier operands, registered as words, with the pre-add and the twiddle
@@ -291,22 +337,26 @@ module fft_compute
         end
         slot0_d[4][0] <= data_t'(slot[0][17:0]);
         slot0_d[4][1] <= data_t'(slot[0][35:18]);
-        for (int n = 5; n <= 8; n++)
+        for (int part = 0; part < 2; part++)
+            slot0_d[5][part] <= slot0_d[4][part] + data_t'({offset_pipe[5], 1'b0});
+        for (int n = 6; n <= 8; n++)
             for (int part = 0; part < 2; part++)
                 slot0_d[n][part] <= slot0_d[n-1][part];
     end
 
-    // split sums in cycle 10, with B read into slot 3 as well and returned by the
-    // idle multiplier 3 times W^0 as 8 B, so that B needs no delay line
+    // split sums in cycle 10, with 8 B from the idle multiplier 3 times W^0
     logic signed [18:0] sum_real, sum_imag, sum_imag_negated;
+    product_t split_b_real, split_b_imag;
     data_t bin0_real, bin256_real, bin256_imag;
 
     always_ff @(posedge clk) begin
         logic signed [18:0] a_real, a_imag, b_real, b_imag;
+        split_b_real <= combined_real[3];
+        split_b_imag <= combined_imag[3];
         a_real = 19'(slot0_d[8][0]);
         a_imag = 19'(slot0_d[8][1]);
-        b_real = 19'(combined_real[3] >>> 3);
-        b_imag = 19'(combined_imag[3] >>> 3);
+        b_real = 19'(split_b_real >>> 3);
+        b_imag = 19'(split_b_imag >>> 3);
         sum_real         <= a_real + b_real + 19'sd1;
         sum_imag         <= a_imag - b_imag + 19'sd1;
         sum_imag_negated <= b_imag - a_imag + 19'sd1;
@@ -358,40 +408,27 @@ module fft_compute
 
     always_comb
         for (int s = 0; s < 4; s++) begin
-            rounded_real[s] = data_t'((y_real[s] + level2_t'(16)) >>> 5);
-            rounded_imag[s] = data_t'((y_imag[s] + level2_t'(16)) >>> 5);
+            rounded_real[s] = data_t'(y_real[s] >>> 5);
+            rounded_imag[s] = data_t'(y_imag[s] >>> 5);
         end
 
-    // slot s of a butterfly goes to bank(slot 0) ^ s, with slots 1 and 2 exchanged
-    // in passes 1 and 3, so three levels of 2:1 multiplexers replace a 4:1
-    // multiplexer per bank
+    // slot s of a butterfly goes to bank b ^ s, two levels of exchanges
     logic [1:0]  write_bank;
-    logic        write_exchange;
     logic [6:0]  write_word [4];
-    logic [35:0] relabeled [4], exchanged [4];
+    logic [35:0] exchanged [4];
 
     always_ff @(posedge clk) begin
-        logic [1:0] bank_zero, write_slot;
-        bank_zero      = bank_of(slot_address(late_pass, late_count[6:0], 2'd0));
-        write_bank     <= bank_zero;
-        write_exchange <= late_pass[0];
-        for (int k = 0; k < 4; k++) begin
-            write_slot    = 2'(k) ^ bank_zero;
-            write_slot    = late_pass[0] ? {write_slot[0], write_slot[1]} : write_slot;
-            write_word[k] <= 7'(slot_address(late_pass, late_count[6:0], write_slot) >> 2);
-        end
+        logic [1:0] bank_zero;
+        bank_zero  = bank_of(slot_address(late_pass, late_count[6:0], 2'd0));
+        write_bank <= bank_zero;
+        for (int k = 0; k < 4; k++)
+            write_word[k] <= 7'(slot_address(late_pass, late_count[6:0], 2'(k) ^ bank_zero) >> 2);
     end
 
-    always_comb begin
-        for (int s = 0; s < 4; s++)
-            relabeled[s] = {rounded_imag[s], rounded_real[s]};
-        if (write_exchange) begin
-            relabeled[1] = {rounded_imag[2], rounded_real[2]};
-            relabeled[2] = {rounded_imag[1], rounded_real[1]};
-        end
+    always_comb
         for (int t = 0; t < 4; t++)
-            exchanged[t] = write_bank[0] ? relabeled[t ^ 1] : relabeled[t];
-    end
+            exchanged[t] = write_bank[0] ? {rounded_imag[t ^ 1], rounded_real[t ^ 1]}
+                                         : {rounded_imag[t], rounded_real[t]};
 
     always_ff @(posedge clk or posedge reset)
         if (reset)

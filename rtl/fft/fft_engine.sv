@@ -132,35 +132,35 @@ module fft_engine (
     // end beats in chirp order
     localparam int QUEUE = 4;
 
-    logic [20:0] queue [QUEUE];
+    (* ram_style = "distributed" *) logic [20:0] queue [QUEUE];
+    logic [1:0]  queue_head, queue_tail;
     logic [2:0]  queue_fill;
-    logic        push, pop, head_computed;
+    logic        push, pop, stored, head_computed;
     logic [19:0] head_tag;
 
     assign push          = chirp_end;
-    assign head_computed = queue[0][20];
-    assign head_tag      = queue[0][19:0];
+    assign stored        = push && !(queue_fill == 3'(QUEUE) && !pop);
+    assign {head_computed, head_tag} = queue[queue_head];
     assign pop           = queue_fill != 3'd0 && (head_computed ? finished : !beat_valid);
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
+            queue_head     <= '0;
+            queue_tail     <= '0;
             queue_fill     <= '0;
             queue_overflow <= 1'b0;
         end else begin
-            queue_overflow <= push && !pop && queue_fill == 3'(QUEUE);
-            if (push && !(queue_fill == 3'(QUEUE) && !pop))
-                queue_fill <= queue_fill + 3'd1 - (pop ? 3'd1 : 3'd0);
-            else if (pop)
-                queue_fill <= queue_fill - 3'd1;
+            queue_overflow <= push && !stored;
+            queue_fill     <= queue_fill + 3'(stored) - 3'(pop);
+            if (stored)
+                queue_tail <= queue_tail + 2'd1;
+            if (pop)
+                queue_head <= queue_head + 2'd1;
         end
 
     always_ff @(posedge clk)
-        for (int e = 0; e < QUEUE; e++) begin
-            if (pop && e < QUEUE - 1)
-                queue[e] <= queue[e + 1];
-            if (push && 3'(e) == queue_fill - (pop ? 3'd1 : 3'd0))
-                queue[e] <= {accept, accept ? chirp_tag : {chirp_tag[19:3], 1'b1, chirp_tag[1:0]}};
-        end
+        if (stored)
+            queue[queue_tail] <= {accept, accept ? chirp_tag : {chirp_tag[19:3], 1'b1, chirp_tag[1:0]}};
 
     // spectrum stream
     always_ff @(posedge clk or posedge reset)

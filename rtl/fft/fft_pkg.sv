@@ -8,8 +8,9 @@ package fft_pkg;
     typedef logic signed [DATA-1:0] data_t;
     typedef logic [8:0] address_t;
 
+    // the digits of a, with a[8] on the high bank bit
     function automatic logic [1:0] bank_of(address_t a);
-        return {a[1] ^ a[2] ^ a[5] ^ a[6] ^ a[8], a[0] ^ a[3] ^ a[4] ^ a[7]};
+        return a[1:0] ^ a[3:2] ^ a[5:4] ^ a[7:6] ^ {a[8], 1'b0};
     endfunction
 
     // packed index m to its load address

@@ -87,6 +87,43 @@ def test_schedule_is_exact_dft_in_float():
     assert np.allclose(memory, np.fft.fft(z))
 
 
+# The engine places address a in bank d0 ^ d1 ^ d2 ^ d3 ^ 2 d4 (fft_pkg::bank_of),
+# so slot s of every butterfly is in bank b ^ s, and the split reads B of beat
+# k + 1 together with A of beat k.
+
+def engine_bank(a):
+    a = np.asarray(a)
+    return (a ^ (a >> 2) ^ (a >> 4) ^ (a >> 6) ^ ((a >> 7) & 2)) & 3
+
+
+def split_reads():
+    step = np.arange(256)
+    return step, 511 - step
+
+
+@pytest.mark.parametrize("p", range(5))
+def test_engine_slot_in_bank_of_slot0_xor_slot(p):
+    banks = engine_bank(fft.pass_addresses(p))
+    assert np.array_equal(banks, banks[:, :1] ^ np.arange(4)[None, :])
+
+
+def test_engine_split_reads_conflict_free():
+    first, mirror = split_reads()
+    assert np.all(engine_bank(first) != engine_bank(mirror))
+    assert set(mirror[:-1] + first[1:]) == {512} and mirror[-1] == 256
+
+
+def test_engine_map_fails_on_same_beat_pairs():
+    k = np.arange(256)
+    other = np.where(k == 0, 256, 512 - k)
+    assert np.any(engine_bank(k) == engine_bank(other))
+
+
+def test_engine_local_address_unique_per_bank():
+    a = np.arange(512)
+    assert len(set(zip(engine_bank(a).tolist(), fft.local_address(a).tolist()))) == 512
+
+
 def test_bank_check_fails_on_plain_interleave(monkeypatch):
     monkeypatch.setattr(fft, "bank", lambda a: np.asarray(a) & 3)
     k = np.arange(1, 256)
