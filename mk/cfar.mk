@@ -1,6 +1,7 @@
 CFAR_BUILD := $(BUILD)/cfar
-CFAR_RTL := $(wildcard rtl/cfar/*.sv) rtl/common/ebr_512x36.sv rtl/cfar/cfar_tables.svh
-CFAR_SOURCES := $(wildcard rtl/cfar/*.sv) rtl/common/ebr_512x36.sv sim/primitives/PDPW16KD.v
+CFAR_RTL := $(wildcard rtl/cfar/*.sv) rtl/common/ebr_512x36.sv rtl/fft/fft_multiplier.sv rtl/cfar/cfar_tables.svh
+CFAR_SOURCES := $(wildcard rtl/cfar/*.sv) rtl/common/ebr_512x36.sv rtl/fft/fft_multiplier.sv \
+	sim/primitives/PDPW16KD.v sim/primitives/MULT18X18D.v
 
 .PHONY: cfar-model cfar-lint cfar-sim cfar-sim-long cfar-icarus cfar-equiv cfar-ooc
 
@@ -10,7 +11,7 @@ cfar-model:
 cfar-lint:
 	verilator --lint-only -Wall -Irtl/cfar sim/primitives/lint.vlt --top-module cfar $(CFAR_SOURCES)
 
-cfar-sim: $(CFAR_RTL) sim/primitives/PDPW16KD.v sim/cfar/tb_cfar.sv sim/cfar/gen_vectors.py sim/cfar/line_coverage.py
+cfar-sim: $(CFAR_RTL) sim/primitives/PDPW16KD.v sim/primitives/MULT18X18D.v sim/cfar/tb_cfar.sv sim/cfar/gen_vectors.py sim/cfar/line_coverage.py
 	rm -rf $(CFAR_BUILD)/annotated $(CFAR_BUILD)/coverage_*.dat
 	mkdir -p $(CFAR_BUILD)
 	$(PYTHON) sim/cfar/gen_vectors.py --out $(CFAR_BUILD)/vectors.txt
@@ -39,7 +40,7 @@ cfar-sim-long: cfar-sim
 	done
 
 # four-state run of the same vectors, so an unknown after reset shows up
-cfar-icarus: $(CFAR_RTL) sim/primitives/PDPW16KD.v sim/cfar/tb_cfar.sv sim/cfar/gen_vectors.py
+cfar-icarus: $(CFAR_RTL) sim/primitives/PDPW16KD.v sim/primitives/MULT18X18D.v sim/cfar/tb_cfar.sv sim/cfar/gen_vectors.py
 	mkdir -p $(CFAR_BUILD)/icarus
 	$(PYTHON) sim/cfar/gen_vectors.py --out $(CFAR_BUILD)/icarus/vectors.txt
 	iverilog -g2012 -Irtl/cfar -o $(CFAR_BUILD)/icarus/tb_cfar $(CFAR_SOURCES) sim/cfar/tb_cfar.sv \
@@ -51,7 +52,7 @@ cfar-icarus: $(CFAR_RTL) sim/primitives/PDPW16KD.v sim/cfar/tb_cfar.sv sim/cfar/
 # the design against the implementation of run 4, port by port in every cycle
 CFAR_REFERENCE := 2d225a5
 
-cfar-equiv: $(CFAR_RTL) sim/primitives/PDPW16KD.v sim/cfar/tb_cfar.sv sim/cfar/gen_vectors.py
+cfar-equiv: $(CFAR_RTL) sim/primitives/PDPW16KD.v sim/primitives/MULT18X18D.v sim/cfar/tb_cfar.sv sim/cfar/gen_vectors.py
 	mkdir -p $(CFAR_BUILD)/equiv
 	git show $(CFAR_REFERENCE):rtl/cfar/cfar.sv > $(CFAR_BUILD)/equiv/reference.sv
 	sed 's/^module cfar /module cfar_reference /' $(CFAR_BUILD)/equiv/reference.sv > $(CFAR_BUILD)/equiv/cfar_reference.sv

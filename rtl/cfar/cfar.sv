@@ -256,7 +256,7 @@ module cfar #(
 
   always_ff @(posedge clk) begin
     leave_read   <= window_write + 4'd1 - 4'(ref_value - 5'd1);
-    power_read   <= window_write + 4'd1 - 4'(guard_value + 5'd5);
+    power_read   <= window_write + 4'd1 - 4'(guard_value + 5'd6);
     log_read     <= window_write + 4'd1 - 4'(guard_value + 5'd2);
     history_read <= window_write + 4'd1 - 4'(ref_value + {guard_value[3:0], 1'b0} - 5'd8);
   end
@@ -366,53 +366,67 @@ module cfar #(
     end
 
   // threshold
-  // 4 M P > (4 + m) 2^e S is tested as P > floor(2 (4 + m) S / 2^A) with
-  // A = 3 + log2(N) + t - e, which is exact for an integer P and needs a 37-bit
-  // comparison only. 7S is formed as 8S + 1 + ~S, so every mantissa takes one
-  // adder.
+  // 4 M P > (4 + m) 2^e S holds exactly when P > floor(S K / 128), with
+  // K = (4 + m) 2^(8 - A) and A = 3 + log2(N) + t - e in 0 to 7. Three
+  // MULT18X18D form S K from 17-bit slices of S, so the mantissa and the
+  // shift need no adder or shifter in the fabric. The result is ready in
+  // stage 9, three stages ahead of the detection.
 
   logic [40:0] sum_both;
   logic [1:0]  mantissa_1;
-  logic [2:0]  shift_1, shift_2;
-  logic [43:0] alpha_2;
-  logic [35:0] limit_3;
-  logic [8:4]  pass_delay;
+  logic [2:0]  shift_1;
+  logic [10:0] factor;
+  logic [16:0] sum_slice [3];
+  logic [35:0] slice_product [3];
+  logic [35:0] limit_4;
+  logic [8:5]  pass_delay;
   logic [35:0] power_mem [0:15];
-  logic [43:0] alpha_base, alpha_add;
-  logic [44:0] alpha_scaled;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [36:0] margin;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb begin
-    alpha_base = mantissa_1 == 2'd3 ? {sum_both, 3'b001} : {1'b0, sum_both, 2'b00};
-    case (mantissa_1)
-      2'd0:    alpha_add = '0;
-      2'd1:    alpha_add = 44'(sum_both);
-      2'd2:    alpha_add = 44'({sum_both, 1'b0});
-      default: alpha_add = ~44'(sum_both);
-    endcase
+  always_ff @(posedge clk) begin
+    sum_both <= 41'(sum_left) + 41'(sum_right);
+    mantissa_1 <= in_low ? low_mantissa : main_mantissa;
+    shift_1 <= 3'(3'd6 + 3'(ref16) + 3'(left_ok && right_ok) - (in_low ? low_exponent : main_exponent));
+  end
+
+  assign factor       = 11'({1'b1, mantissa_1, 8'd0} >> shift_1);
+  assign sum_slice[0] = sum_both[16:0];
+  assign sum_slice[1] = sum_both[33:17];
+  assign sum_slice[2] = 17'(sum_both[40:34]);
+
+  // S and K in the input registers, S K in the output registers
+  for (genvar i = 0; i < 3; i++) begin : slices
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    fft_multiplier #(.PIPELINE_REGISTER(1'b0)) multiplier (
+      .clk,
+      .a({1'b0, sum_slice[i]}),
+      .b({7'd0, factor}),
+      .p(product)
+    );
+
+    assign slice_product[i] = product;
   end
 
   // the sign of a difference maps to the carry chain alone, where yosys builds
   // a comparison with an extra LUT per bit
-  assign alpha_scaled = {alpha_2, 1'b0} >> shift_2;
-  assign margin = {1'b0, limit_3} - {1'b0, power_mem[power_read]};
+  assign margin = {1'b0, limit_4} - {1'b0, power_mem[power_read]};
 
   always_ff @(posedge clk) begin
+    logic [35:0] upper;
+
     power_mem[window_write] <= leave;
 
-    sum_both <= 41'(sum_left) + 41'(sum_right);
-    mantissa_1 <= in_low ? low_mantissa : main_mantissa;
-    shift_1 <= 3'(3'd6 + 3'(ref16) + 3'(left_ok && right_ok) - (in_low ? low_exponent : main_exponent));
+    // S K = upper 2^17 + slice 0, and a limit of 2^36 or more is held at all
+    // ones, which no power exceeds
+    upper = 36'(slice_product[1][27:0]) + 36'({slice_product[2][17:0], 6'd0, slice_product[0][27:17]});
+    limit_4 <= upper[35:26] != '0 ? '1 : {upper[25:0], slice_product[0][16:7]};
 
-    alpha_2 <= alpha_base + alpha_add;
-    shift_2 <= shift_1;
-
-    // a limit beyond 36 bits is held at all ones, which no power exceeds
-    limit_3 <= alpha_scaled[44:36] != '0 ? '1 : alpha_scaled[35:0];
-
-    pass_delay <= {pass_delay[7:4], margin[36]};
+    pass_delay <= {pass_delay[7:5], margin[36]};
   end
 
   // log of the leaving bin in four stages

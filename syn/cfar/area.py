@@ -4,7 +4,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-SEQUENTIAL = {"TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "PDPW16KD"}
+SEQUENTIAL = {"TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "PDPW16KD", "MULT18X18D"}
 WEIGHT = {"LUT4": 1, "CCU2C": 2, "PFUMX": 0, "L6MUX21": 0}
 
 

@@ -9,7 +9,7 @@ export TMPDIR=/tmp
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -q -l "$out/synth.log" -p "
-read_slang -v $cells -I rtl/cfar $(ls rtl/cfar/*.sv | tr '\n' ' ') rtl/common/ebr_512x36.sv --top cfar
+read_slang -v $cells -I rtl/cfar $(ls rtl/cfar/*.sv | tr '\n' ' ') rtl/common/ebr_512x36.sv rtl/fft/fft_multiplier.sv --top cfar
 hierarchy -check -top cfar
 synth_ecp5 -nowidelut -top cfar -json $out/cfar.json
 check -assert

@@ -5,6 +5,7 @@ from pathlib import Path
 
 TARGET_MHZ = 160.0
 SEEDS = (1, 2, 3, 4)
+LUT_LIMIT = 950
 
 
 def fail(message):
@@ -25,8 +26,12 @@ dirty = subprocess.run(["git", "status", "--porcelain", "rtl/cfar", "syn/cfar"],
 print(f"rtl/cfar and syn/cfar at commit {commit}{' with local changes' if dirty else ''}")
 # block RAMs placed by hand are PDPW16KD cells until nextpnr packs them as DP16KD
 print("synthesis: " + ", ".join(f"{name} {cells.get(name, 0)}" for name in
-                                ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "PDPW16KD")))
-print(f"LUT4 equivalent (LUT4 + 2 x CCU2C): {cells.get('LUT4', 0) + 2 * cells.get('CCU2C', 0)}")
+                                ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "PDPW16KD", "MULT18X18D")))
+luts = cells.get('LUT4', 0) + 2 * cells.get('CCU2C', 0)
+print(f"LUT4 equivalent (LUT4 + 2 x CCU2C): {luts}, with 6 per TRELLIS_DPR16X4: "
+      f"{luts + 6 * cells.get('TRELLIS_DPR16X4', 0)}")
+if luts > LUT_LIMIT:
+    fail(f"LUT4 equivalent over the limit of {LUT_LIMIT}")
 
 passed = []
 for seed in SEEDS:
