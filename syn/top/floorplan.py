@@ -37,7 +37,8 @@ DETECTOR_ROWS = {"upper": (59, 93), "lower": (2, 33)}
 # column ranges meet in the centre, so that the exchange across beams 3 and
 # 4 stays short. Row 22 is left to the calibration store. The pairing logic
 # is not held, because at the size that the whole design must reach, a
-# region per arbiter at the fill limit would take a third of the die.
+# region per arbiter at the fill limit would take more than a quarter of
+# the die.
 ARBITER_MEMORIES = {0: (22, 64, 82), 1: (60, 103, 82)}
 ARBITER_ENGINES = 2
 
@@ -115,14 +116,29 @@ beam_pattern = re.compile(r"^beams\[(\d)\]\.(engine|detector)\.")
 arbiter_pattern = re.compile(r"^paired\.pairing\.arbiters\[(\d)\]\.arbiter\.engines\[(\d)\]\.")
 
 
+# Registers and adders keep the source line of their RTL, which names the
+# unit even where the cell name comes from another unit's net. Block 1's
+# event counters in the top level were named after CFAR nets, held in
+# CFAR regions on both sides of the die, and made the worst dp_clk path.
+UNIT_SOURCES = {"capture": ("rtl/capture/", "rtl/common/"), "detector": ("rtl/cfar/", "rtl/common/")}
+
+
+def from_unit(cell, unit):
+    source = str(cell.attrs["src"]).split("|")[0] if "src" in cell.attrs else ""
+    return not source.startswith("rtl/") or source.startswith(UNIT_SOURCES[unit])
+
+
 def logic_region(name, cell):
     if not region_logic(cell):
         return None
-    side = ADC_CLOCKS.get(clock_of(cell)) or name.split(".")[0]
-    if side in CAPTURE:
+    side = ADC_CLOCKS.get(clock_of(cell))
+    if side:
+        return f"{side}_capture"
+    side = name.split(".")[0]
+    if side in CAPTURE and from_unit(cell, "capture"):
         return f"{side}_capture"
     match = beam_pattern.match(name)
-    if match and match.group(2) == "detector":
+    if match and match.group(2) == "detector" and from_unit(cell, "detector"):
         return f"beam{match.group(1)}_detector"
     return None
 
