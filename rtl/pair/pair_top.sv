@@ -81,10 +81,13 @@ module pair_top
 
     logic [31:0]        count_memory [16];
     logic [31:0]        count_next;
-    logic [6:0]         count_value;
+    logic [6:0]         count_value, count_first, count_second;
     logic [3:0]         count_index;
+    logic [3:0]         count_slot;
     logic               count_clearing;
     logic               count_adding;
+    logic               count_write;
+    logic               count_zero;
     logic               counts_added;
     logic [COUNTS-1:0]  count_live;
     logic [15:0]        cycles_max;
@@ -356,9 +359,10 @@ module pair_top
 
     // cycle count and counters
     // counters 0 to 8 sit in distributed RAM, which synthesis doubles so that the register read
-    // and the update each have a read port. After a pixel the update adds the nine counts one a
-    // cycle while the arbiters still hold them, and the end beat waits for it. After a reset the
-    // words are cleared one a cycle and read as zero until they are.
+    // and the update each have a read port. After a pixel the update steps through them, with
+    // the two sides' counts of a counter registered ahead of the adders, while the arbiters
+    // still hold their counts, and the end beat waits for it. After a reset the words are
+    // cleared the same way and read as zero until they are.
     function automatic logic [6:0] count_of(side_counts_t counts, logic [3:0] index);
         case (index)
             4'd0:    return counts.pairs;
@@ -373,16 +377,23 @@ module pair_top
         endcase
     endfunction
 
+    always_ff @(posedge pt_clk) begin
+        count_first  <= count_of(side_counts[0], count_index);
+        count_second <= count_of(side_counts[1], count_index);
+        count_slot   <= count_index;
+        count_zero   <= count_clearing;
+    end
+
     always_comb begin
         logic [32:0] total;
-        count_value = count_of(side_counts[0], count_index) + count_of(side_counts[1], count_index);
-        total       = 33'(count_memory[count_index]) + 33'(count_value);
-        count_next  = count_clearing ? '0 : total[32] ? 32'hFFFF_FFFF : total[31:0];
+        count_value = count_first + count_second;
+        total       = 33'(count_memory[count_slot]) + 33'(count_value);
+        count_next  = count_zero ? '0 : total[32] ? 32'hFFFF_FFFF : total[31:0];
     end
 
     always_ff @(posedge pt_clk)
-        if (count_clearing || count_adding)
-            count_memory[count_index] <= count_next;
+        if (count_write)
+            count_memory[count_slot] <= count_next;
 
     always_ff @(posedge pt_clk)
         if (pt_reset) begin
@@ -391,6 +402,7 @@ module pair_top
             count_clearing <= 1'b1;
             count_adding   <= 1'b0;
             count_index    <= '0;
+            count_write    <= 1'b0;
             count_live     <= '0;
             counts_added   <= 1'b0;
             cycles_max     <= '0;
@@ -403,17 +415,22 @@ module pair_top
             end else if (counting)
                 cycle_count <= cycle_count + 1'b1;
 
-            if (output_start[0])
-                counts_added <= 1'b0;
+            // counter update
+            count_write <= count_clearing || count_adding;
             if (count_clearing || count_adding) begin
-                count_live[count_index] <= 1'b1;
-                count_index             <= count_index + 1'b1;
+                count_index <= count_index + 1'b1;
                 if (count_index == 4'(COUNTS - 1)) begin
                     count_clearing <= 1'b0;
                     count_adding   <= 1'b0;
-                    counts_added   <= count_adding;
                 end
             end
+            if (count_write) begin
+                count_live[count_slot] <= 1'b1;
+                if (count_slot == 4'(COUNTS - 1) && !count_zero)
+                    counts_added <= 1'b1;
+            end
+            if (output_start[0])
+                counts_added <= 1'b0;
 
             if (pixel_state == PIXEL_OUTPUT && &output_done && !output_start[0]) begin
                 counting     <= 1'b0;
