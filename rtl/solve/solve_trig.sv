@@ -97,27 +97,24 @@ module solve_trig #(
         negative_5 <= negative_4;
     end
 
+    // the table terms and the second-order terms are summed a stage ahead of the first-order ones
     logic signed [35:0] cosine_step_6, sine_step_6;
-    logic [14:0]        sine_square_6, cosine_square_6;
-    logic [26:0]        sine_6, cosine_6;
+    logic signed [28:0] sine_base_6, versine_base_6;
     logic               negative_6;
 
     always_ff @(posedge clock) begin
-        sine_square_6 <= sine_square_5;
-        cosine_square_6 <= cosine_square_5;
+        sine_base_6 <= $signed({2'd0, sine_5}) - $signed({14'd0, sine_square_5 >> 8});
+        versine_base_6 <= $signed(29'(1 << 26)) - $signed({2'd0, cosine_5}) + $signed({14'd0, cosine_square_5 >> 8});
         cosine_step_6 <= cosine_step_5;
         sine_step_6 <= sine_step_5;
-        sine_6 <= sine_5;
-        cosine_6 <= cosine_5;
         negative_6 <= negative_5;
     end
 
     // sum and clamp
     logic signed [28:0] sine_sum, versine_sum;
 
-    assign sine_sum = $signed({2'd0, sine_6}) + 29'(cosine_step_6 >>> 16) - $signed({14'd0, sine_square_6 >> 8});
-    assign versine_sum = $signed(29'(1 << 26)) - $signed({2'd0, cosine_6}) + 29'(sine_step_6 >>> 16)
-                       + $signed({14'd0, cosine_square_6 >> 8});
+    assign sine_sum = sine_base_6 + 29'(cosine_step_6 >>> 16);
+    assign versine_sum = versine_base_6 + 29'(sine_step_6 >>> 16);
 
     function automatic logic [25:0] clamp(input logic signed [28:0] value);
         if (value < 0)
