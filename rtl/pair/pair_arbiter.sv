@@ -343,23 +343,30 @@ module pair_arbiter
     logic [5:0]   pass_step;
     logic         writing;
     logic [3:0]   output_step;
+    logic [5:0]   history_step;
     logic         phase_start;
-    logic         history_upper;
-    logic [1:0]   history_group;
 
     assign phase_start = copy_start || output_start || history_start;
 
-    always_comb begin
-        logic history_bit;
-        history_bit = history_upper ? history_group == 2'd0 : history_group != 2'd0;
-        store_beam[0] = history_bit;
-        store_beam[1] = history_bit;
-        if (writing) begin
-            store_beam[0] = !output_step[3];
-            store_beam[1] = output_step[3];
-        end else if (pass_running) begin
-            store_beam[0] = !pass_step[5] && pass_step[4:3] == 2'd1;
-            store_beam[1] = !pass_step[5] && pass_step[4:3] == 2'd0;
+    // the beam half of each store address is registered, formed from the counts of the next cycle
+    always_ff @(posedge clk) begin
+        logic [5:0] pass_next, history_next;
+        logic [3:0] output_next;
+        logic [4:0] position;
+        logic       history_bit;
+        pass_next    = copy_start ? 6'd0 : pass_step + 6'd1;
+        output_next  = output_start ? 4'd0 : output_step + 4'd1;
+        history_next = history_start ? 6'd0 : history_step + 6'd1;
+        position     = history_next >= 6'd24 ? 5'(history_next - 6'd24) : history_next[4:0];
+        history_bit  = history_next >= 6'd24 ? position[4:3] == 2'd0 : position[4:3] != 2'd0;
+        store_beam[0] <= history_bit;
+        store_beam[1] <= history_bit;
+        if (output_start || (writing && output_step != 4'd15)) begin
+            store_beam[0] <= !output_next[3];
+            store_beam[1] <= output_next[3];
+        end else if (copy_start || (pass_running && pass_step != 6'd63)) begin
+            store_beam[0] <= !pass_next[5] && pass_next[4:3] == 2'd1;
+            store_beam[1] <= !pass_next[5] && pass_next[4:3] == 2'd0;
         end
     end
 
@@ -540,7 +547,7 @@ module pair_arbiter
     logic [5:0]  result_step;
     logic [10:0] result_direct, result_folded;
     logic [7:0]  slot_valid [2], slot_copy [2];
-    logic [11:0] slot_direct [2][8], slot_folded [2][8];
+    logic [11:0] slot_direct [8], slot_folded [8];
     logic [2:0]  probe_route;
     logic [1:0]  mark_source, result_source;
     pair_probe_t probe;
@@ -594,6 +601,7 @@ module pair_arbiter
         .result_step    (result_step),
         .result_direct  (result_direct),
         .result_folded  (result_folded),
+        .total_load     (writing && output_step == 4'd7),
         .slot_valid     (slot_valid),
         .slot_copy      (slot_copy),
         .slot_direct    (slot_direct),
@@ -704,9 +712,9 @@ module pair_arbiter
 
     // fold_done rises with the result of step 51, so the output pass starts while the last twelve
     // steps are still in the bank. Each half of the output pass reads its beams after their sums
-    // are complete: the late beam of sub-passes 0 and 1 and beam 2 in the first half (at least
-    // five cycles of margin), the other late beam in the second half (its totals are written in
-    // the cycle before) and beam 0 there too (five cycles).
+    // are complete: beam 1 and beam 2 in the first half (at least five cycles of margin), beam 3
+    // and beam 0 in the second. The totals of beam 3 are loaded at the last step of the first
+    // half, in the first cycle in which the nearest pairs of step 63 are in place.
     always_ff @(posedge clk)
         if (reset) begin
             copy_done <= 1'b0;
@@ -723,7 +731,8 @@ module pair_arbiter
         end
 
     // output: two lanes write the kept pairs in order, one pair a cycle each, and decide the fold
-    // test on the way. Lane 0 takes the late beams, lane 1 the early ones (beam 2, then beam 0).
+    // test on the way. Each lane reads the store of one engine, lane 0 beam 1 and then beam 0,
+    // lane 1 beam 2 and then beam 3.
     typedef struct packed {
         logic [1:0]  reading;
         logic        ambiguous;
@@ -737,7 +746,6 @@ module pair_arbiter
 
     logic       output_half;
     logic [2:0] output_index;
-    logic       late_bank;
     logic [3:0] record_count [4];
     logic [2:0] write_index [4];
     logic [1:0] final_reading [4][8];
@@ -749,7 +757,6 @@ module pair_arbiter
 
     assign output_half  = output_step[3];
     assign output_index = output_step[2:0];
-    assign late_bank    = output_half;
 
     always_ff @(posedge clk)
         if (reset)
@@ -787,19 +794,15 @@ module pair_arbiter
     pair_slot_t late_pair [2];
     logic [1:0] late_reading [2];
 
-    assign lane_beam[0] = {late_bank, 1'b1};
-    assign lane_beam[1] = {!output_half, 1'b0};
+    assign lane_beam[0] = {1'b0, !output_half};
+    assign lane_beam[1] = {1'b1, output_half};
 
     for (genvar lane = 0; lane < 2; lane++) begin : lanes
         logic [11:0] direct_read, folded_read;
 
-        if (lane == 0) begin : late_sums
-            assign direct_read = slot_direct[late_bank][output_index];
-            assign folded_read = slot_folded[late_bank][output_index];
-        end else begin : early_sums
-            assign direct_read = sum_final[!output_half].direct;
-            assign folded_read = sum_final[!output_half].folded;
-        end
+        // the late beam of the lane reads the bank's totals, the early one its sums
+        assign direct_read = (output_half == lane[0]) ? slot_direct[output_index] : sum_final[lane].direct;
+        assign folded_read = (output_half == lane[0]) ? slot_folded[output_index] : sum_final[lane].folded;
 
         // read, totals of the steadier test, the test, then the write
         pair_slot_t  read_pair, total_pair, decide_pair;
@@ -811,7 +814,7 @@ module pair_arbiter
         logic [1:0]  choice;
 
         always_ff @(posedge clk) begin
-            read_pair    <= pair_read[lane == 0 ? output_half : !output_half].slot;
+            read_pair    <= pair_read[lane].slot;
             read_keep    <= writing && kept[lane_beam[lane]][output_index];
             read_beam    <= lane_beam[lane];
             read_direct  <= direct_read;
@@ -843,7 +846,7 @@ module pair_arbiter
         assign late_beam[lane]   = decide_beam;
     end
 
-    // records in one LUT RAM per lane, beams 1 and 3 in that of lane 0 and beams 0 and 2 in that
+    // records in one LUT RAM per lane, beams 0 and 1 in that of lane 0 and beams 2 and 3 in that
     // of lane 1
     record_t record_stored [2];
 
@@ -852,17 +855,17 @@ module pair_arbiter
 
         always_ff @(posedge clk)
             if (late_keep[lane])
-                memory[{late_beam[lane][1], write_index[late_beam[lane]]}]
+                memory[{late_beam[lane][0], write_index[late_beam[lane]]}]
                     <= '{reading: late_reading[lane], ambiguous: late_pair[lane].ambiguous && !late_decide[lane],
                          near_fold: late_pair[lane].near_fold, shared: late_pair[lane].shared,
                          up_position: late_pair[lane].up_position, down_position: late_pair[lane].down_position,
                          up_magnitude: late_pair[lane].up_magnitude, down_magnitude: late_pair[lane].down_magnitude};
 
-        assign record_stored[lane] = memory[{read_lane[1], read_index[2:0]}];
+        assign record_stored[lane] = memory[{read_lane[0], read_index[2:0]}];
     end
 
     for (genvar beam = 0; beam < 4; beam++) begin : outputs
-        localparam int LANE = beam % 2 == 1 ? 0 : 1;
+        localparam int LANE = beam / 2;
         logic write;
 
         assign write = late_keep[LANE] && late_beam[LANE] == 2'(beam);
@@ -895,13 +898,12 @@ module pair_arbiter
 
     assign record_valid     = output_done && read_lane != 3'd4 && read_index < record_count[read_lane[1:0]];
     assign record_data      = {FIRST_BEAM + read_lane, read_index[2:0],
-                               record_stored[!read_lane[0]], status[read_lane[1:0]]};
+                               record_stored[read_lane[1]], status[read_lane[1:0]]};
     assign records_finished = output_done && read_lane == 3'd4;
 
     // history: 48 steps per engine, the slots of its lower beam and then of its upper beam, each
     // filled from the beam itself, its lower and its upper neighbour, eight pairs apiece
     logic       history_running;
-    logic [5:0] history_step;
 
     always_ff @(posedge clk)
         if (reset || run_start) begin
@@ -930,8 +932,6 @@ module pair_arbiter
 
     assign step_within   = history_step >= 6'd24 ? 5'(history_step - 6'd24) : history_step[4:0];
     assign group         = step_within[4:3];
-    assign history_upper = history_step >= 6'd24;
-    assign history_group = group;
     assign history_index = history_step[2:0];
 
     for (genvar engine = 0; engine < 2; engine++) begin : histories

@@ -28,10 +28,13 @@ module pair_boundary
     output logic [10:0]       result_direct,
     output logic [10:0]       result_folded,
 
+    // the totals of the first late beam are formed at the start of sub-pass 2 and read in the first
+    // half of the output pass; those of the second one are loaded at total_load
+    input  logic              total_load,
     output logic [7:0]        slot_valid [2],
     output logic [7:0]        slot_copy [2],
-    output logic [11:0]       slot_direct [2][8],
-    output logic [11:0]       slot_folded [2][8]
+    output logic [11:0]       slot_direct [8],
+    output logic [11:0]       slot_folded [8]
 );
 
     pair_probe_t slot [2][8];
@@ -214,32 +217,29 @@ module pair_boundary
     end
 
     // nearest probe of each side per slot. The first side's best is kept in its sums at the first
-    // step of the second side, and both are added into the beam's totals at the first step of
-    // the next beam or in the cycle after the pass.
+    // step of the second side, and both are added into the totals at the first step of the next
+    // beam or at total_load, which comes after the pass.
     nearest_t    side_best [8];
+    logic [10:0] side_direct [8], side_folded [8];
     logic [10:0] first_direct [8], first_folded [8];
-    logic        flush;
-    logic        flush_beam;
-
-    always_ff @(posedge clk) begin
-        flush      <= !reset && c3_live && c3_step == 6'd63;
-        flush_beam <= c3_beam;
-    end
 
     always_ff @(posedge clk)
         for (int m = 0; m < 8; m++) begin
             logic opening;
             opening = c3_step[2:0] == 3'd0;
             if (c3_live && opening && c3_step[3]) begin
-                first_direct[m] <= direct_of(side_best[m]);
-                first_folded[m] <= folded_of(side_best[m]);
+                first_direct[m] <= side_direct[m];
+                first_folded[m] <= side_folded[m];
             end
-            if (flush || (c3_live && opening && c3_step[4:3] == 2'd2)) begin
-                slot_direct[flush ? flush_beam : !c3_beam][m] <= 12'(first_direct[m]) + 12'(direct_of(side_best[m]));
-                slot_folded[flush ? flush_beam : !c3_beam][m] <= 12'(first_folded[m]) + 12'(folded_of(side_best[m]));
+            if (total_load || (c3_live && opening && c3_step[4:3] == 2'd2)) begin
+                slot_direct[m] <= 12'(first_direct[m]) + 12'(side_direct[m]);
+                slot_folded[m] <= 12'(first_folded[m]) + 12'(side_folded[m]);
             end
-            if (c3_live && (opening || (c3_unit[m].found && (!side_best[m].found || c3_unit[m].key < side_best[m].key))))
-                side_best[m] <= c3_unit[m];
+            if (c3_live && (opening || (c3_unit[m].found && (!side_best[m].found || c3_unit[m].key < side_best[m].key)))) begin
+                side_best[m]   <= c3_unit[m];
+                side_direct[m] <= direct_of(c3_unit[m]);
+                side_folded[m] <= folded_of(c3_unit[m]);
+            end
         end
 
 endmodule

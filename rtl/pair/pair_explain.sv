@@ -118,18 +118,28 @@ module pair_explain
         c0_right_peak  <= candidate;
     end
 
+    // the claim window has 10 bits, so a step beyond +-1023 is only flagged; the stronger-by test
+    // of the right candidate compares the step with the negated ratio
     logic               c1_live;
     logic [2:0]         c1_boundary;
     logic [3:0]         c1_left, c1_right;
-    logic signed [15:0] c1_step;
+    logic               c1_reachable;
+    logic signed [10:0] c1_step;
     logic signed [11:0] c1_magnitude_step;
+    logic signed [11:0] ratio, negated_ratio;
+
+    assign ratio         = 12'(settings.crosstalk_ratio);
+    assign negated_ratio = -ratio;
 
     always_ff @(posedge clk) begin
+        logic signed [15:0] step;
+        step              = 16'(c0_right_peak.position) - 16'(c0_left_peak.position);
         c1_live           <= !reset && !start && c0_live;
         c1_boundary       <= c0_boundary;
         c1_left           <= c0_left;
         c1_right          <= c0_right;
-        c1_step           <= 16'(c0_right_peak.position) - 16'(c0_left_peak.position);
+        c1_reachable      <= step[15:10] == 6'b000000 || (step[15:10] == 6'b111111 && step[9:0] != 10'd0);
+        c1_step           <= step[10:0];
         c1_magnitude_step <= 12'(c0_right_peak.magnitude) - 12'(c0_left_peak.magnitude);
     end
 
@@ -138,14 +148,12 @@ module pair_explain
             for (int beam = 0; beam <= BOUNDARIES; beam++)
                 explained[beam] <= '0;
         end else if (c1_live) begin
-            logic [15:0] distance;
-            logic signed [11:0] ratio;
-            distance = 16'(c1_step < 0 ? -c1_step : c1_step);
-            ratio    = 12'(settings.crosstalk_ratio);
-            if (distance <= 16'(settings.claim_window)) begin
+            logic [9:0] distance;
+            distance = c1_step < 0 ? 10'(-c1_step) : 10'(c1_step);
+            if (c1_reachable && distance <= settings.claim_window) begin
                 if (c1_magnitude_step >= ratio)
                     explained[c1_boundary][c1_left] <= 1'b1;
-                if (-c1_magnitude_step >= ratio)
+                if (c1_magnitude_step <= negated_ratio)
                     explained[c1_boundary + 1][c1_right] <= 1'b1;
             end
         end

@@ -376,6 +376,31 @@ def fold_full(seed=29):
     return case.finish()
 
 
+def fold_last(seed=31):
+    case = Case("fold_last", seed=seed)
+    rng = case.random
+    for pixel in range(4):
+        up_lists = [[] for _ in range(params.BEAMS)]
+        down_lists = [[] for _ in range(params.BEAMS)]
+        # eight returns in beams 4 and 5, the weakest also in beam 3 and nowhere else, so beam 4
+        # takes it last and only the last step of the fold pass can decide its pair in beam 3
+        for target in range(params.PEAKS_PER_CHIRP):
+            range_beat = bins(10 + 14 * target + rng.uniform(0, 4))
+            doppler = range_beat + bins(rng.uniform(8, 20))
+            level = 470 - 10 * target
+            beams = (3, 4, 5) if target == params.PEAKS_PER_CHIRP - 1 else (4, 5)
+            for beam in beams:
+                shifted = range_beat + 16 * (beam - 4)
+                up_lists[beam].append(peak(abs(shifted - doppler) + rng.randint(-1, 1), level))
+                down_lists[beam].append(peak(shifted + doppler + rng.randint(-1, 1), level))
+        for beam in range(params.BEAMS):
+            up_lists[beam] = sorted(up_lists[beam], key=lambda c: -c.magnitude)[:params.PEAKS_PER_CHIRP]
+            down_lists[beam] = sorted(down_lists[beam], key=lambda c: -c.magnitude)[:params.PEAKS_PER_CHIRP]
+        case.run_pixel(32600 + 10 * pixel, up_lists, down_lists)
+        case.clear_history()
+    return case.finish()
+
+
 def lost_early(seed=21):
     case = Case("lost_early", seed=seed)
     rng = case.random
@@ -456,7 +481,7 @@ def scene_case(name, pixels=None):
 
 def suite(name):
     cases = [worst_case(), equal_costs(), lone_peaks(), shared_peaks(), cross_claims(), stale_and_lost(),
-             swap_check(), overlap(), next_lists(), fold_across(), fold_full(), lost_early(), orphan_lists(), control_variants()]
+             swap_check(), overlap(), next_lists(), fold_across(), fold_full(), fold_last(), lost_early(), orphan_lists(), control_variants()]
     if name == "short":
         cases += [scene_case(scene, pixels=6) for scene in ("crossing", "near_fold_approaching", "max_load")]
     elif name == "full":
