@@ -369,8 +369,8 @@ module cfar #(
   // 4 M P > (4 + m) 2^e S holds exactly when P > floor(S K / 128), with
   // K = (4 + m) 2^(8 - A) and A = 3 + log2(N) + t - e in 0 to 7. Three
   // MULT18X18D form S K from 17-bit slices of S, so the mantissa and the
-  // shift need no adder or shifter in the fabric. The result is ready in
-  // stage 9, three stages ahead of the detection.
+  // shift need no adder or shifter in the fabric. The result is ready five
+  // stages after the sums, three ahead of the detection.
 
   logic [40:0] sum_both;
   logic [1:0]  mantissa_1;
