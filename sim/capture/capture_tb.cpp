@@ -138,6 +138,7 @@ int main(int argc, char** argv) {
         bool dco_off = false;
         bool fco_broken = false;
         bool dp_held = false;
+        bool dp_stopped = false;
         bool capture_held = false;
         for (const Fault& fault : stimulus.faults) {
             if (fault.kind == "dco" && time >= fault.start && time < fault.end)
@@ -149,6 +150,8 @@ int main(int argc, char** argv) {
                 capture_held = true;
             if (fault.kind == "dp_reset" && time >= fault.start && time < fault.end)
                 dp_held = true;
+            if (fault.kind == "dp_stall" && time >= fault.start && time < fault.end)
+                dp_stopped = true;
             if (fault.kind == "fco" && time >= fault.start && time < fault.end)
                 fco_broken = true;
         }
@@ -171,7 +174,8 @@ int main(int argc, char** argv) {
             next_dco = stimulus.first_sample + (dco_edge + 0.5) * bit_period;
         }
         if (next_dp == time) {
-            top->dp_clk = !top->dp_clk;
+            // a stopped dp_clk stays low
+            top->dp_clk = !top->dp_clk && !dp_stopped;
             dp_rise = top->dp_clk;
             double wander = 1.0 + stimulus.dp_wander_ppm * 1e-6
                 * std::sin(2.0 * M_PI * time / stimulus.dp_wander_period);

@@ -107,10 +107,11 @@ def main():
     def sample_at(time_ps):
         return int(math.ceil((time_ps - first_ps) / sample_ps - 1e-9))
 
-    # a fault window lasts from the fault to the next good, widened by a pixel each side
+    # a fault window lasts from the fault to the next good, widened by a pixel each
+    # side; a stopped dp_clk leaves the side good and ends with the stop
     windows = []
-    for _, start, end in faults:
-        good = min([t for t in goods if t > end] + [math.inf])
+    for kind, start, end in faults:
+        good = end if kind == "dp_stall" else min([t for t in goods if t > end] + [math.inf])
         windows.append((start - PIXEL_PS, good + PIXEL_PS))
     start_window = (0.0, goods[0] + PIXEL_PS) if goods else (0.0, math.inf)
 
@@ -142,7 +143,7 @@ def main():
     status = [row for row, _, _ in pixels]
 
     checks.check("pixels framed", len(status) > 10, f"{len(status)} pixels")
-    expected_goods = 1 + sum(1 for kind, _, _ in faults if kind != "dp_reset")
+    expected_goods = 1 + sum(1 for kind, _, _ in faults if kind not in ("dp_reset", "dp_stall"))
     checks.check("side good again after every capture fault", len(goods) == expected_goods,
                  f"{len(goods)} good events, {expected_goods} expected")
     checks.check("chirp stream order", not protocol, "; ".join(protocol[:5]))

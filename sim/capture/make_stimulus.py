@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--dp-wander-ppm", type=float, default=150.0)
     parser.add_argument("--dp-wander-us", type=float, default=37.0)
     parser.add_argument("--faults", action="store_true",
-                        help="stop the DCO, reset the capture domain, break the FCO word and reset dp_clk")
+                        help="stop the DCO, stop dp_clk, reset the capture domain, break the FCO word and reset dp_clk")
     args = parser.parse_args()
 
     scene = np.load(args.scene)
@@ -58,7 +58,10 @@ def main():
     if args.faults:
         # pixel, position in it in samples, length in us
         edges = shift_ps + scene["strobe_time"][scene["strobe_kind"] == 0] * 1e12
+        # dp_clk stops long enough for the sample FIFO to refuse writes, with
+        # no reset, so the framing must see the gap that the refusal leaves
         for kind, pixel, position, length in (("dco", 14, 500, 30.0),
+                                              ("dp_stall", 19, 700, 1.0),
                                               ("capture_reset", 24, 1500, 2.0),
                                               ("fco", 29, 700, 2.0),
                                               ("dp_reset", 34, 200, 1.0)):
