@@ -89,6 +89,18 @@ checker tests, the three short runs and the eight fault runs) and `make
 rtl-lint top-smoke` passed on a tree of 255a11e with these files and the
 control changes of run ctl-ooc-3, and again on 8bf4078.
 
+No test reached a refused write outside a reset, so a side that never marked
+a gap after one passed every check of `capture-sim`, and so would the old
+index compare with its check removed. The fault run now also stops dp_clk for
+1 us inside pixel 19, without a reset, and the FIFO refuses 51 writes. The
+previous RTL and 2d699cb give identical outputs on that run, and the side
+without the mark fails it:
+
+```
+FAIL  chirp samples equal the model pixel 19: samples differ; pixel 19: samples differ
+FAIL  faults made lost pixels 4 lost
+```
+
 ## Not checked
 
 - The whole design was not placed again, so the in-context dp_clk is open.
