@@ -1,10 +1,10 @@
 module ctl_align #(
-    parameter int QUIET_LIMIT = 64,
-    parameter int CYCLES_PER_US = 50
+    parameter int QUIET_LIMIT = 64
 ) (
     input  logic        clk,
     input  logic        reset,
     input  logic        por_reset,
+    input  logic        microsecond,
 
     input  logic        auto_enable,
     input  logic        realign_now,
@@ -87,7 +87,6 @@ module ctl_align #(
     logic [6:0]      stride;
     logic [2:0]      lane;
     logic [15:0]     elapsed;
-    logic [5:0]      prescale;
     logic            timing;
 
     assign status = {failures, 1'b0, width, 1'b0, centre, step, 3'b0, side_good};
@@ -114,22 +113,19 @@ module ctl_align #(
 
     logic move_last;
 
-    // time from the recovered clock to good, in us, cleared where the
-    // sequence below starts timing
+    // Time from the recovered clock to good, cleared where the sequence
+    // below starts timing. It counts the ticks of a microsecond prescaler
+    // that both sides share, so it can be one above the whole microseconds.
     logic timing_start;
 
     assign timing_start = (step == MONITOR && auto_enable && side_good && !clock_absent && fco_lost)
                           || (step == WAIT_CLOCK && edges == 2'd2);
 
     always_ff @(posedge clk)
-        if (reset || timing_start) begin
-            elapsed  <= '0;
-            prescale <= '0;
-        end else if (timing) begin
-            prescale <= prescale == 6'(CYCLES_PER_US - 1) ? '0 : prescale + 1'b1;
-            if (prescale == 6'(CYCLES_PER_US - 1) && elapsed != '1)
-                elapsed <= elapsed + 1'b1;
-        end
+        if (reset || timing_start)
+            elapsed <= '0;
+        else if (timing && microsecond && elapsed != '1)
+            elapsed <= elapsed + 1'b1;
 
     always_ff @(posedge clk or posedge por_reset)
         if (por_reset) begin
@@ -368,8 +364,9 @@ module ctl_align #(
                                 count_start <= fco_error_count;
                             if (timer == 8'd35) begin
                                 timer <= '0;
+                                // the tap has just stepped down from best_start
                                 if (measured_good) begin
-                                    best_start  <= best_start - 1'b1;
+                                    best_start  <= fco_tap;
                                     best_length <= best_length + 1'b1;
                                 end else begin
                                     delay_direction[8] <= 1'b0;

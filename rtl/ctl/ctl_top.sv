@@ -202,7 +202,18 @@ module ctl_top #(
         .flash_d_in   (flash_d_in)
     );
 
-    // alignment supervisor, one per side
+    // alignment supervisor, one per side, with a shared microsecond tick
+    logic [5:0] prescale;
+    logic       microsecond;
+
+    assign microsecond = prescale == 6'd49;
+
+    always_ff @(posedge ctl_clk)
+        if (ctl_reset || microsecond)
+            prescale <= '0;
+        else
+            prescale <= prescale + 1'b1;
+
     logic [1:0]  align_auto;
     logic [1:0]  align_now;
     logic [7:0]  eye_min;
@@ -221,6 +232,7 @@ module ctl_top #(
         .clk             (ctl_clk),
         .reset           (ctl_reset),
         .por_reset       (por_reset),
+        .microsecond     (microsecond),
         .auto_enable     (align_auto[0]),
         .realign_now     (align_now[0]),
         .eye_min         (eye_min),
@@ -248,6 +260,7 @@ module ctl_top #(
         .clk             (ctl_clk),
         .reset           (ctl_reset),
         .por_reset       (por_reset),
+        .microsecond     (microsecond),
         .auto_enable     (align_auto[1]),
         .realign_now     (align_now[1]),
         .eye_min         (eye_min),
