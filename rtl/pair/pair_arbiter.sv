@@ -215,10 +215,15 @@ module pair_arbiter
         store_peak      <= word_peak;
     end
 
-    always_ff @(posedge clk)
-        edge_list_out <= '{write: !reset && store_write && store_lane == 2'd0, direction: store_direction,
-                           page: store_page, index: store_index, position: store_peak.position,
-                           magnitude: store_peak.magnitude};
+    // only the right arbiter sends lists, run parameters and pairs of its edge beam
+    if (SIDE == 1) begin : edge_lists
+        always_ff @(posedge clk)
+            edge_list_out <= '{write: !reset && store_write && store_lane == 2'd0, direction: store_direction,
+                               page: store_page, index: store_index, position: store_peak.position,
+                               magnitude: store_peak.magnitude};
+    end else begin : no_edge_lists
+        assign edge_list_out = '0;
+    end
 
     // run parameters, held from the start of a run: a lost side has no lists, a stale up list is dropped
     list_run_t  run_next [4];
@@ -258,7 +263,7 @@ module pair_arbiter
         end
     end
 
-    assign edge_run_out = held_run[0];
+    assign edge_run_out = SIDE == 1 ? held_run[0] : '0;
 
     always_ff @(posedge clk)
         if (reset)
@@ -328,6 +333,11 @@ module pair_arbiter
                  strength: 11'(pair.up_magnitude) + 11'(pair.down_magnitude)};
     endfunction
 
+    pair_probe_t load_pairs [2];
+
+    assign load_pairs[0] = probe_of(pair_data[0]);
+    assign load_pairs[1] = probe_of(pair_data[1]);
+
     // pairs of the two beams of an engine in one LUT RAM. No pass reads two beams of one engine in
     // the same cycle: the copy pass reads the presence and peak tests of beams 0 and 3 in its
     // first sub-pass and of beams 1 and 2 in its second, beside the probes. The output pass starts
@@ -380,7 +390,7 @@ module pair_arbiter
         always_ff @(posedge clk)
             if (pair_write[engine])
                 memory[{pair_beam[engine], pair_index[engine]}] <= '{slot: pair_data[engine],
-                                                                     strength: probe_of(pair_data[engine]).strength};
+                                                                     strength: load_pairs[engine].strength};
 
         assign pair_read[engine] = memory[{store_beam[engine], address}];
     end
@@ -390,24 +400,33 @@ module pair_arbiter
                  down_position: stored.slot.down_position, strength: stored.strength};
     endfunction
 
-    always_ff @(posedge clk)
-        edge_pair_out <= '{write: !reset && pair_write[0] && !pair_beam[0], index: pair_index[0],
-                           pair: probe_of(pair_data[0])};
-
-    pair_probe_t edge_memory [8];
     pair_probe_t edge_read;
 
-    always_ff @(posedge clk)
-        if (edge_pair_in.write)
-            edge_memory[edge_pair_in.index] <= edge_pair_in.pair;
+    if (SIDE == 1) begin : edge_pairs_out
+        always_ff @(posedge clk)
+            edge_pair_out <= '{write: !reset && pair_write[0] && !pair_beam[0], index: pair_index[0],
+                               pair: load_pairs[0]};
+    end else begin : no_edge_pairs_out
+        assign edge_pair_out = '0;
+    end
 
-    // the output pass starts during the last sub-pass, which reads only this memory
-    (* keep *) logic [2:0] edge_address;
+    if (SEEN == 5) begin : edge_pairs
+        pair_probe_t memory [8];
 
-    always_ff @(posedge clk)
-        edge_address <= copy_start ? 3'd0 : edge_address + 3'd1;
+        always_ff @(posedge clk)
+            if (edge_pair_in.write)
+                memory[edge_pair_in.index] <= edge_pair_in.pair;
 
-    assign edge_read = edge_memory[edge_address];
+        // the output pass starts during the last sub-pass, which reads only this memory
+        (* keep *) logic [2:0] address;
+
+        always_ff @(posedge clk)
+            address <= copy_start ? 3'd0 : address + 3'd1;
+
+        assign edge_read = memory[address];
+    end else begin : no_edge_pairs
+        assign edge_read = '0;
+    end
 
     // claim copy of the lists, one block RAM per direction for the beams of the side (both pages,
     // the low-band peak at index 8) and distributed RAM for beam 4 in the left arbiter
@@ -575,10 +594,6 @@ module pair_arbiter
             end
         endcase
 
-    pair_probe_t load_pairs [2];
-
-    assign load_pairs[0] = probe_of(pair_data[0]);
-    assign load_pairs[1] = probe_of(pair_data[1]);
 
     pair_boundary bank (
         .clk            (clk),
@@ -779,7 +794,9 @@ module pair_arbiter
         late_step  <= total_step;
     end
 
-    assign history_start = late && late_step == 4'd15;
+    // a register, because it clears the engines' history across the die
+    always_ff @(posedge clk)
+        history_start <= !reset && !output_start && total_live && total_step == 4'd15;
 
     always_ff @(posedge clk)
         if (reset || output_start)
