@@ -45,8 +45,7 @@ module point_framer (
     logic [15:0] ttl_tos, age_offset;
     logic [31:0] frames_built, frames_dropped;
 
-    // registers 0x2260 to 0x226A; the read data are decoded from the offset alone,
-    // because the bus takes them only on a hit
+    // registers 0x2260 to 0x226A, read data decoded from the offset alone
     logic [3:0] offset;
     logic       reg_written;
 
@@ -71,31 +70,34 @@ module point_framer (
             default:        reg_read_data = '0;
         endcase
 
-    // input queue: beats wait here while a header is written
-    logic [128:0] queue [16];
+    // input queue: beats wait here while a header is written. Bit 129 marks an end beat
+    // whose pixel record could not be kept.
+    logic [129:0] queue [16];
     logic [4:0]   queue_write, queue_read;
     logic         queue_empty, pop;
-    logic [128:0] head;
+    logic [129:0] head;
+    logic         record_kept;
 
     always_ff @(posedge clock)
         if (in_valid)
-            queue[queue_write[3:0]] <= {in_last, in_point};
+            queue[queue_write[3:0]] <= {in_last && !record_kept, in_last, in_point};
 
     assign queue_empty = queue_write == queue_read;
     assign head = queue[queue_read[3:0]];
 
-    // Pixel records of end beats, in flip-flops. A record is read in place until its
-    // frame is committed, so the next end beat but one must not arrive before then.
-    logic [191:0] record_even, record_odd;
-    logic         record_write, record_read, record_select;
+    // The pixel record of an end beat waits in record_next until the beat leaves the
+    // queue, and is then copied to record for the header. An end beat that arrives while
+    // the waiting record is still held has its pixel dropped and counted, which can only
+    // happen for two pixels closer than the queue delay.
+    logic [191:0] record_next;
+    logic         record_full, record_taken;
+
+    assign record_taken = pop && head[128] && !head[129];
+    assign record_kept = !record_full || record_taken;
 
     always_ff @(posedge clock)
-        if (in_valid && in_last && !record_write)
-            record_even <= in_pixel;
-
-    always_ff @(posedge clock)
-        if (in_valid && in_last && record_write)
-            record_odd <= in_pixel;
+        if (in_valid && in_last && record_kept)
+            record_next <= in_pixel;
 
     // frame state
     state_t       state;
@@ -104,8 +106,6 @@ module point_framer (
     logic [63:0]  mask;
     logic [31:0]  sequence_number;
     logic [191:0] record;
-
-    assign record = record_select ? record_odd : record_even;
     logic [6:0]   count;
     logic [31:0]  per_beam;
     logic [7:0]   lost;
@@ -120,6 +120,10 @@ module point_framer (
 
     assign point_slot = head[23:18];
     assign pop = !queue_empty && (state == IDLE || state == DROP || (state == OPEN && !second_half && !ring_in_reset));
+
+    always_ff @(posedge clock)
+        if (record_taken && (state == IDLE && slot_free || state == OPEN))
+            record <= record_next;
 
     logic [63:0] final_mask;
     logic [7:0]  lost_now;
@@ -139,13 +143,11 @@ module point_framer (
             age_offset <= 16'd3094;
             queue_write <= '0;
             queue_read <= '0;
-            record_write <= 1'b0;
-            record_read <= 1'b0;
+            record_full <= 1'b0;
             state <= IDLE;
             second_half <= 1'b0;
             slot <= '0;
             sequence_number <= '0;
-            record_select <= 1'b0;
             lost <= '0;
             step <= '0;
             abandon <= 1'b0;
@@ -166,8 +168,10 @@ module point_framer (
 
             if (in_valid)
                 queue_write <= queue_write + 1'b1;
-            if (in_valid && in_last)
-                record_write <= !record_write;
+            if (in_valid && in_last && record_kept)
+                record_full <= 1'b1;
+            else if (record_taken)
+                record_full <= 1'b0;
             if (pop)
                 queue_read <= queue_read + 1'b1;
 
@@ -177,14 +181,11 @@ module point_framer (
                         if (!slot_free) begin
                             if (!head[128])
                                 state <= DROP;
-                            else
-                                record_read <= !record_read;
                         end else begin
                             slot <= write_slot;
                             if (head[128]) begin
-                                record_select <= record_read;
-                                record_read <= !record_read;
-                                state <= COUNT;
+                                if (!head[129])
+                                    state <= COUNT;
                             end else begin
                                 second_half <= 1'b1;
                                 state <= OPEN;
@@ -198,19 +199,16 @@ module point_framer (
                     end else if (second_half)
                         second_half <= 1'b0;
                     else if (!queue_empty) begin
-                        if (head[128]) begin
-                            record_select <= record_read;
-                            record_read <= !record_read;
+                        if (head[128] && head[129])
+                            state <= SETTLE;
+                        else if (head[128])
                             state <= COUNT;
-                        end else begin
+                        else
                             second_half <= 1'b1;
-                        end
                     end
                 DROP:
-                    if (!queue_empty && head[128]) begin
-                        record_read <= !record_read;
+                    if (!queue_empty && head[128])
                         state <= IDLE;
-                    end
                 COUNT: begin
                     lost <= lost_now;
                     step <= 4'd1;
@@ -236,9 +234,9 @@ module point_framer (
                 sequence_number <= sequence_number + 1'b1;
         end
 
-    // The point mask and the frame counters clear synchronously, through the flip-flop
-    // set/reset input, and take the domain reset from a registered copy of it. The mask
-    // is cleared after every frame and every dropped pixel, so a set needs no clear term.
+    // the mask and the frame counters clear through the flip-flop set/reset input, with
+    // the domain reset taken from a registered copy. The mask is cleared after every frame
+    // and every dropped pixel, so setting a bit needs no clear term.
     logic clear_reset;
 
     always_ff @(posedge clock or posedge reset)
@@ -255,7 +253,9 @@ module point_framer (
 
     // pixel counters
     assign last_step = state == HEADER && step == 4'd14;
-    assign pixel_dropped = !queue_empty && head[128] && (state == IDLE && !slot_free || state == DROP)
+    assign pixel_dropped = !queue_empty && head[128] && (state == IDLE || state == DROP)
+                           && (!slot_free || head[129] || state == DROP)
+                           || pop && head[128] && head[129] && state == OPEN
                            || last_step && (ring_in_reset || abandon);
     assign pixel_built = last_step && !ring_in_reset && !abandon;
     assign pixel_closed = pixel_dropped || pixel_built;
@@ -272,9 +272,8 @@ module point_framer (
             frames_dropped <= frames_dropped + 1'b1;
     end
 
-    // Points per beam, one beam a cycle, beam 0 first. A beam is counted from the mask
-    // one cycle before it is added (COUNT and steps 1 to 7), with its side's lost flag
-    // applied there because the mask of COUNT is not yet cleared of lost beams.
+    // points per beam, one beam a cycle from beam 0. A beam is counted a cycle before it
+    // is added, with its side's lost flag, because the mask keeps the points of lost beams.
     logic        counting;
     logic [2:0]  beam;
     logic [3:0]  beam_count;
@@ -371,19 +370,14 @@ module point_framer (
             default: header_word = 4'd15;
         endcase
 
-    // header words as an AND-OR of one-hot selects, zero outside the header steps,
-    // with the two held records kept apart so that no 2:1 multiplexer precedes it
+    // header words as an AND-OR of one-hot selects, zero outside the header steps
     logic [15:0] word_select;
-    logic        even, odd;
 
     always_comb begin
         word_select = '0;
         if (state == HEADER && step >= 4'd3)
             word_select[header_word] = 1'b1;
     end
-
-    assign even = !record_select;
-    assign odd = record_select;
 
     always_comb begin
         header_data = '0;
@@ -400,23 +394,13 @@ module point_framer (
         if (word_select[5])
             header_data |= {udp_ports, udp_length, 16'd0};
         if (word_select[6])
-            header_data |= {8'd1, 1'b0, count, lost, 8'd0, sequence_number};
-        if (word_select[6] && even)
-            header_data |= {24'd0, record_even[7:2], 2'd0, 32'd0};
-        if (word_select[6] && odd)
-            header_data |= {24'd0, record_odd[7:2], 2'd0, 32'd0};
-        if (word_select[7] && even)
-            header_data |= record_even[191:128];
-        if (word_select[7] && odd)
-            header_data |= record_odd[191:128];
-        if (word_select[8] && even)
-            header_data |= {record_even[127:80], 16'd0};
-        if (word_select[8] && odd)
-            header_data |= {record_odd[127:80], 16'd0};
-        if (word_select[9] && even)
-            header_data |= {record_even[79:48], record_even[47:16]};
-        if (word_select[9] && odd)
-            header_data |= {record_odd[79:48], record_odd[47:16]};
+            header_data |= {8'd1, 1'b0, count, lost, record[7:2], 2'd0, sequence_number};
+        if (word_select[7])
+            header_data |= record[191:128];
+        if (word_select[8])
+            header_data |= {record[127:80], 16'd0};
+        if (word_select[9])
+            header_data |= {record[79:48], record[47:16]};
         if (word_select[10])
             header_data |= {per_beam, 32'd0};
         if (word_select[15])

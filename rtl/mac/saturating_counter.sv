@@ -6,8 +6,8 @@ module saturating_counter (
     output logic [31:0] value
 );
 
-    // The reset and the clear are synchronous, so both go to the flip-flop set/reset
-    // input instead of a LUT per bit. An event in the cycle of a clear is still counted.
+    // reset and clear are synchronous, so both use the flip-flop set/reset input instead
+    // of a LUT per bit. An event in the cycle of a clear is still counted.
     logic [32:0] next;
 
     assign next = {1'b0, value} + 33'd1;
