@@ -71,3 +71,74 @@ the three ends were placed far apart ((31,19), (17,36) and (11,9) on seed 1).
 d5f1454 replaces that FIFO with one in a block RAM.
 
 Not checked: hold, seeds 3 and 4, and the whole design.
+
+## Block RAM FIFOs and counters in distributed RAM, 02a4c9a and 41d8d1a
+
+d5f1454 cuts pair_top's own logic. Each candidate FIFO moves into one block
+RAM. The block RAM keeps bits 43:13 of a word and one bit for a nonzero
+overflow field (bits 12:5), which is all that the arbiters read, and bits 4:0
+come back as zero. The head word waits in the block RAM's output latch, and
+the pointer returned to the writer counts taken words only, so the FIFO still
+holds 64 words. Counters 0 to 8 move into distributed RAM with one adder that
+steps through them after a pixel, while the arbiters hold their counts, and
+the end beat waits until the step is done. Words not written since a reset
+read as zero. `cycles_max` stays a 16-bit register. Records, counters and
+pixel cycle counts of `make pair-sim` did not change. With the overflow bit
+left out of the block RAM, `make pair-sim` fails on 5 pixels, and with the
+last counter step left out it fails on the counters.
+
+`syn/pair/ooc.sh` with `TOP=pair_top` on an export of 02a4c9a (arbiter
+10069cc, engine 3ced587) put the new counter update on the critical path of
+both seeds: the count select, the sum of both sides, the 33-bit add and the
+saturation into the distributed RAM in one cycle (12.16 ns on seed 1).
+41d8d1a registers the two sides' counts of a counter ahead of the adders,
+and the run on an export of 41d8d1a (arbiter 0b621c4, engine 2891403) no
+longer shows a path of pair_top. Both seeds end inside an arbiter, from its
+pass step through the pair store read into the explained flags.
+
+```
+02a4c9a seed 1
+     clk-to-q  0.40  0.40 Source count_index_TRELLIS_FF_Q.Q
+      routing  0.67  12.09 Net count_next[8] (73,11) -> (73,12)
+        setup  0.00  12.16 Source count_memory.1.2$DPRAM_COMB0.WD
+   3.29 ns logic, 8.88 ns routing
+41d8d1a seed 1
+     clk-to-q  0.40  0.40 Source arbiters[0].arbiter.pass_step_TRELLIS_FF_Q.Q
+      routing  2.90  13.82 Net arbiters[0].arbiter.pair_stores[0].memory.0.25_DO_LUT4_A_Z (88,4) -> (44,4)
+        setup  0.00  13.82 Source arbiters[0].arbiter.pair_explained[0]_TRELLIS_FF_Q_2.M
+   1.84 ns logic, 11.98 ns routing
+41d8d1a seed 2
+        setup  0.00  13.10 Source arbiters[1].arbiter.pair_explained[3]_TRELLIS_FF_Q.M
+   1.84 ns logic, 11.26 ns routing
+```
+
+| Commit | Seed | pt_clk | dp_clk | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| c95634e | 1 | 80.63 MHz | 133.60 MHz | 50,106 | 21,861 | 33 |
+| c95634e | 2 | 83.79 MHz | 156.03 MHz | 50,106 | 21,861 | 33 |
+| 02a4c9a | 1 | 82.22 MHz | 199.00 MHz | 36,706 | 18,824 | 43 |
+| 02a4c9a | 2 | 85.60 MHz | 187.55 MHz | 36,706 | 18,824 | 43 |
+| 41d8d1a | 1 | 72.37 MHz | 224.62 MHz | 34,737 | 18,759 | 47 |
+| 41d8d1a | 2 | 76.34 MHz | 228.00 MHz | 34,737 | 18,759 | 47 |
+
+Most of the change in cells comes from the arbiter and the engine, which
+changed between these commits. pair_top's own logic, from the hierarchical
+statistics of the runs, and for 689bc2b from a synthesis of pair_top with the
+arbiters as black boxes (LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4):
+
+| Part | 689bc2b | c95634e | 41d8d1a |
+|---|---|---|---|
+| candidate FIFOs, both | 894 | 894 | 136 |
+| rest of pair_top | 1,720 | 1,739 | 1,160 |
+| total | 2,614 | 2,633 | 1,296 |
+| flip-flops | 1,463 | 1,941 | 1,717 |
+| DP16KD | 1 | 1 | 3 |
+
+Synthesis with parts tied off puts the register read multiplexer and the
+counters behind it at about 660 of the 1,160 LUT4 equivalents (at d5f1454)
+and the `T_ego` products at 66.
+
+pt_clk is still below 90 MHz on both seeds, now set by the arbiters. Not
+checked: hold, seeds 3 and 4, the whole design, and how much slack pair_top's
+own paths have at 41d8d1a, since nextpnr reports only the worst path of each
+clock.
