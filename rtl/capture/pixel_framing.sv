@@ -344,6 +344,14 @@ module pixel_framing #(
             chirp_sample <= head.samples;
         end
 
+    // The first-sample index of a status is read only with status_valid. A
+    // lost pixel's zero comes from the synchronous reset of the flops.
+    always_ff @(posedge clk)
+        if (act[SEND_LOST] && lost_down_next)
+            status_first <= '0;
+        else if (act[SEND_DOWN_END])
+            status_first <= end_first;
+
     // lost pixels, from a lost down-chirp end or from the lost queue
     always_ff @(posedge clk or posedge reset)
         if (reset)
@@ -440,7 +448,6 @@ module pixel_framing #(
             chirp_tag         <= '0;
             status_valid      <= 1'b0;
             status_pixel      <= '0;
-            status_first      <= '0;
             status_lost       <= 1'b0;
             status_short_tail <= 1'b0;
             status_truncated  <= 1'b0;
@@ -479,7 +486,6 @@ module pixel_framing #(
                     end_down_due      <= 1'b0;
                     status_valid      <= 1'b1;
                     status_pixel      <= end_number;
-                    status_first      <= end_first;
                     status_lost       <= end_lost;
                     status_short_tail <= end_short;
                     status_truncated  <= end_truncated;
@@ -496,7 +502,6 @@ module pixel_framing #(
                     if (lost_down_next) begin
                         status_valid      <= 1'b1;
                         status_pixel      <= lost_oldest;
-                        status_first      <= '0;
                         status_lost       <= 1'b1;
                         status_short_tail <= 1'b0;
                         status_truncated  <= 1'b0;
@@ -549,7 +554,7 @@ module pixel_framing #(
                     end_down_due  <= 1'b1;
                     end_lost      <= 1'b0;
                     end_short     <= act[CLOSE_SHORT];
-                    end_long      <= act[CLOSE_SHORT] && PIXEL - position > 12'(SHORT_TAIL_MAX);
+                    end_long      <= act[CLOSE_SHORT] && position < PIXEL - 12'(SHORT_TAIL_MAX);
                     end_truncated <= act[CLOSE_TRUNCATED];
                     active        <= 1'b0;
                     if (act[CLOSE_TRUNCATED] && !pending_valid)
