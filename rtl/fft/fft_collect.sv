@@ -14,7 +14,7 @@ module fft_collect
     input  logic [35:0] window_read,
 
     output logic [3:0]  write_enable,
-    output logic [8:0]  write_address,
+    output logic [6:0]  write_address,
     output logic [35:0] write_data,
 
     output logic        chirp_end,
@@ -171,10 +171,10 @@ module fft_collect
             even      <= windowed5;
         end
         if (valid5 && last5) begin
-            write_address <= {2'b00, flush_address[8:2]};
+            write_address <= flush_address[8:2];
             write_data    <= {18'd0, even};
         end else begin
-            write_address <= {2'b00, pair_address[8:2]};
+            write_address <= pair_address[8:2];
             write_data    <= {windowed5, even};
         end
     end

@@ -9,6 +9,7 @@ module fft_compute
     output logic        busy,
 
     output address_t    data_address [4],
+    output logic        read_collected,
     input  logic [35:0] data_read [4],
     output address_t    table_address [3],
     input  logic [35:0] table_read [3],
@@ -196,6 +197,19 @@ module fft_compute
         for (int p = 1; p <= 4; p++)
             pass_flags[p] <= phase_now == 3'(p);
 
+    // pass 0 reads the collecting set, whose table words are then data, so its
+    // twiddles are set to W^0 in the table word registers
+    logic [5:3] collected_table;
+
+    always_ff @(posedge clk or posedge reset)
+        if (reset) begin
+            read_collected  <= 1'b0;
+            collected_table <= '0;
+        end else begin
+            read_collected  <= issued.valid && issued.pass == 3'd0;
+            collected_table <= {collected_table[4:3], read_collected};
+        end
+
     assign base_bank  = bank_of(first_address);
     assign split_bank = bank_of(mirror_address);
 
@@ -231,12 +245,14 @@ module fft_compute
             table_address[1] <= 9'd256;
             table_address[2] <= 9'd128;
         end else if (pipe_pass == 3'd4) begin
-            table_address[0] <= 9'd128;
+            table_address[0] <= 9'd256;
             table_address[1] <= {2'b10, pipe_count[0][6:0]};
             table_address[2] <= {2'b10, pipe_count[0][6:0]};
-        end else
-            for (int j = 0; j < 3; j++)
+        end else begin
+            table_address[0] <= {1'b1, twiddle_step(pipe_pass, pipe_count[0][5:0]), 2'b00};
+            for (int j = 1; j < 3; j++)
                 table_address[j] <= {3'b010, twiddle_step(pipe_pass, pipe_count[0][5:0])};
+        end
 
     // read data, banks to slots
     logic [35:0] exchanged_read [4];
@@ -290,6 +306,9 @@ module fft_compute
             operand_word[2] <= {high_imag, high_real};
             table_word[2]   <= {high_real, high_imag};
         end
+        if (collected_table[5])
+            for (int g = 1; g <= 3; g++)
+                table_word[g] <= 36'hC_0001_0000;
         magnitude_operand[0] <= low_real;
         magnitude_operand[1] <= low_imag;
     end

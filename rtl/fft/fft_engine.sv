@@ -21,14 +21,11 @@ module fft_engine (
 
     import fft_pkg::*;
 
-    logic       compute_set;
-    logic [1:0] window_set;
-
     // collection
     logic [8:0]  window_address;
     logic [35:0] window_read;
     logic [3:0]  collect_enable;
-    logic [8:0]  collect_address;
+    logic [6:0]  collect_address;
     logic [35:0] collect_data;
     logic        chirp_end, chirp_lost;
     logic [19:0] chirp_tag;
@@ -45,6 +42,7 @@ module fft_engine (
     // computation
     logic        start, busy;
     address_t    data_address [4];
+    logic        read_collected;
     // keep the set multiplexer on its own, because ABC otherwise copies it
     // into each slot's bank multiplexer at 72 LUTs more
     (* keep *) logic [35:0] data_read [4];
@@ -60,58 +58,65 @@ module fft_engine (
     fft_compute compute (
         .clk, .reset,
         .start, .words(chirp_words), .busy,
-        .data_address, .data_read, .table_address, .table_read,
+        .data_address, .read_collected, .data_read, .table_address, .table_read,
         .write_enable(compute_enable), .write_address(compute_address), .write_data(compute_data),
         .beat_valid, .beat_bin, .beat_power_low, .beat_power_high, .finished
     );
 
-    // two bank sets, roles swapped at every computed chirp
-    logic [35:0] read_data [2][4];
+    // set 0 collects and set 1 computes. Pass 0 reads the chirp from set 0, which
+    // keeps two chirps in its free words, so the next one is collected while pass 0
+    // runs. The tables are read from set 0, and the window from set 1 during pass 0.
+    logic        collect_region, compute_region;
+    logic [1:0]  from_collected;
+    logic [35:0] collected_read [4], computed_read [4];
 
-    for (genvar set = 0; set < 2; set++) begin : sets
-        for (genvar b = 0; b < 4; b++) begin : banks
-            logic        computing;
-            logic        write_enable;
-            address_t    write_address, read_address;
-            logic [35:0] write_data;
+    for (genvar b = 0; b < 4; b++) begin : banks
+        localparam logic [20479:0] INIT = b == 0 ? fft_tables_pkg::BANK0_INIT : b == 1 ? fft_tables_pkg::BANK1_INIT
+                                        : b == 2 ? fft_tables_pkg::BANK2_INIT : fft_tables_pkg::BANK3_INIT;
 
-            assign computing = compute_set == 1'(set);
+        // region 1 starts at word 128 in banks 0 and 3 and at word 384 in banks 1
+        // and 2, clear of the tables that are read
+        logic [1:0] collect_high, compute_high;
+        address_t   collected_address, computed_address;
 
-            always_comb begin
-                if (computing) begin
-                    write_enable  = compute_enable[b];
-                    write_address = compute_address[b];
-                    write_data    = compute_data[b];
-                    read_address  = data_address[b];
-                end else begin
-                    write_enable  = collect_enable[b];
-                    write_address = collect_address;
-                    write_data    = collect_data;
-                    read_address  = b == 3 ? window_address : table_address[b < 3 ? b : 0];
-                end
-            end
+        assign collect_high = {collect_region && (b == 1 || b == 2), collect_region};
+        assign compute_high = {compute_region && (b == 1 || b == 2), compute_region};
 
-            // reads and writes of the engine never meet on one word
-            ebr_512x36 #(.INIT(b == 0 ? fft_tables_pkg::BANK0_INIT : b == 1 ? fft_tables_pkg::BANK1_INIT
-                               : b == 2 ? fft_tables_pkg::BANK2_INIT : fft_tables_pkg::BANK3_INIT)) bank (
-                .clk,
-                .write_enable, .write_address, .write_data,
-                .read_address, .read_data(read_data[set][b])
-            );
+        always_comb begin
+            if (read_collected)
+                collected_address = {compute_high, data_address[b][6:0]};
+            else
+                collected_address = b == 3 ? window_address : table_address[b < 3 ? b : 0];
+            computed_address = read_collected && b == 3 ? window_address : data_address[b];
         end
+
+        // reads and writes of the engine never meet on one word
+        ebr_512x36 #(.INIT(INIT)) collected (
+            .clk,
+            .write_enable(collect_enable[b]), .write_address({collect_high, collect_address}),
+            .write_data(collect_data),
+            .read_address(collected_address), .read_data(collected_read[b])
+        );
+
+        ebr_512x36 #(.INIT(INIT)) computed (
+            .clk,
+            .write_enable(compute_enable[b]), .write_address(compute_address[b]), .write_data(compute_data[b]),
+            .read_address(computed_address), .read_data(computed_read[b])
+        );
     end
 
     always_comb
         for (int b = 0; b < 4; b++)
-            data_read[b] = read_data[compute_set][b];
+            data_read[b] = from_collected[1] ? collected_read[b] : computed_read[b];
 
     always_comb
         for (int j = 0; j < 3; j++)
-            table_read[j] = read_data[!compute_set][j];
+            table_read[j] = collected_read[j];
 
-    assign window_read = read_data[window_set[1]][3];
+    assign window_read = from_collected[1] ? computed_read[3] : collected_read[3];
 
-    // a chirp end swaps the sets unless the other one is still busy
+    // a chirp end starts the computation and moves the collection to the other
+    // region unless the computation is still busy
     logic accept;
 
     assign accept = chirp_end && !chirp_lost && !busy;
@@ -119,14 +124,17 @@ module fft_engine (
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
-            compute_set <= 1'b0;
-            window_set  <= 2'b11;
-            overrun     <= 1'b0;
+            collect_region <= 1'b0;
+            compute_region <= 1'b0;
+            from_collected <= '0;
+            overrun        <= 1'b0;
         end else begin
-            if (accept)
-                compute_set <= !compute_set;
-            window_set <= {window_set[0], !compute_set};
-            overrun    <= chirp_end && !chirp_lost && busy;
+            if (accept) begin
+                collect_region <= !collect_region;
+                compute_region <= collect_region;
+            end
+            from_collected <= {from_collected[0], read_collected};
+            overrun        <= chirp_end && !chirp_lost && busy;
         end
 
     // end beats in chirp order

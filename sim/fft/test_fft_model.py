@@ -119,6 +119,32 @@ def test_engine_map_fails_on_same_beat_pairs():
     assert np.any(engine_bank(k) == engine_bank(other))
 
 
+# Pass 0 reads the collected chirp from one of two regions of the collecting
+# set and takes W^0 from a constant, so bank 0's first table is read as entries
+# 256 + 4u of its second, and the regions keep clear of every table word read.
+
+TABLE_WORDS_READ = ([range(256, 512)], [range(128, 192), range(256, 384)],
+                    [range(128, 192), range(256, 384)], [range(256, 512)])
+REGION_START = ((0, 128), (0, 384), (0, 384), (0, 128))
+
+
+def test_engine_bank0_second_table_holds_first():
+    words = fft.bank_tables()
+    u = np.arange(64)
+    assert np.array_equal(words[0, fft.TABLE_LOW + u], words[0, fft.TABLE_HIGH + 4 * u])
+
+
+def test_engine_regions_clear_of_read_tables():
+    for bank, starts in enumerate(REGION_START):
+        region = {start + w for start in starts for w in range(fft.DATA_WORDS)}
+        assert len(region) == 2 * fft.DATA_WORDS
+        assert not region & {w for words in TABLE_WORDS_READ[bank] for w in words}
+
+
+def test_engine_w0_constant():
+    assert fft.bank_tables()[0, fft.TABLE_HIGH] == 0xC_0001_0000
+
+
 def test_engine_local_address_unique_per_bank():
     a = np.arange(512)
     assert len(set(zip(engine_bank(a).tolist(), fft.local_address(a).tolist()))) == 512
