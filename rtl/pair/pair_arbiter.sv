@@ -821,31 +821,34 @@ module pair_arbiter
         assign direct_read = (output_half == lane[0]) ? slot_direct[output_index] : sum_final[lane].direct;
         assign folded_read = (output_half == lane[0]) ? slot_folded[output_index] : sum_final[lane].folded;
 
-        // read, totals of the steadier test, the test, then the write
+        // read, total of the steadier test, the test, then the write. Only the smaller sum can
+        // pass: with folded <= direct the direct test passes only where the folded one does, and
+        // the folded test wins; with folded > direct the folded test cannot pass.
         pair_slot_t  read_pair, total_pair, decide_pair;
         logic        read_keep, total_keep, decide_keep;
         logic [1:0]  read_beam, total_beam, decide_beam;
-        logic [11:0] read_direct, read_folded, total_direct, total_folded;
-        logic [13:0] direct_total, folded_total;
+        logic        read_folded_low, total_folded_low;
+        logic [11:0] read_low, read_high, total_high;
+        logic [13:0] low_total;
         logic        decide;
         logic [1:0]  choice;
 
         always_ff @(posedge clk) begin
-            read_pair    <= pair_read[lane].slot;
-            read_keep    <= writing && kept[lane_beam[lane]][output_index];
-            read_beam    <= lane_beam[lane];
-            read_direct  <= direct_read;
-            read_folded  <= folded_read;
-            total_pair   <= read_pair;
-            total_keep   <= read_keep;
-            total_beam   <= read_beam;
-            total_direct <= read_direct;
-            total_folded <= read_folded;
-            direct_total <= 14'(read_direct) + 14'(read_direct >> settings.resolve_shift) + 14'(settings.beam_margin);
-            folded_total <= 14'(read_folded) + 14'(read_folded >> settings.resolve_shift) + 14'(settings.beam_margin);
+            read_pair        <= pair_read[lane].slot;
+            read_keep        <= writing && kept[lane_beam[lane]][output_index];
+            read_beam        <= lane_beam[lane];
+            read_folded_low  <= folded_read <= direct_read;
+            read_low         <= folded_read <= direct_read ? folded_read : direct_read;
+            read_high        <= folded_read <= direct_read ? direct_read : folded_read;
+            total_pair       <= read_pair;
+            total_keep       <= read_keep;
+            total_beam       <= read_beam;
+            total_folded_low <= read_folded_low;
+            total_high       <= read_high;
+            low_total        <= 14'(read_low) + 14'(read_low >> settings.resolve_shift) + 14'(settings.beam_margin);
         end
 
-        assign choice = folded_total <= 14'(total_direct) ? 2'd2 : direct_total <= 14'(total_folded) ? 2'd1 : 2'd0;
+        assign choice = low_total > 14'(total_high) ? 2'd0 : total_folded_low ? 2'd2 : 2'd1;
 
         always_ff @(posedge clk) begin
             decide_pair <= total_pair;

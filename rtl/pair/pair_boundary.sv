@@ -58,6 +58,16 @@ module pair_boundary
     logic [11:0] p0_above;
     logic signed [12:0] p0_below;
 
+    // the slots of the step's late beam are registered beside the probe, so the select does not
+    // reach the subtractors
+    pair_probe_t p0_slot [8];
+    logic [7:0]  p0_kept;
+
+    always_ff @(posedge clk) begin
+        p0_slot <= slot[probe_beam];
+        p0_kept <= slot_kept[probe_beam];
+    end
+
     always_ff @(posedge clk) begin
         logic [8:0] ratio;
         ratio       = probe_step[5] ? {settings.crosstalk_ratio, 1'b0} : 9'(settings.copy_ratio);
@@ -92,10 +102,10 @@ module pair_boundary
         for (int m = 0; m < 8; m++) begin
             pair_probe_t        other;
             logic signed [15:0] up_step, down_step;
-            other     = slot[p0_beam][m];
+            other     = p0_slot[m];
             up_step   = 16'(other.up_position) - 16'(p0_up);
             down_step = 16'(other.down_position) - 16'(p0_down);
-            c1_both[m]           <= p0_eligible && (p0_step[5] ? slot_kept[p0_beam][m] : other.valid);
+            c1_both[m]           <= p0_eligible && (p0_step[5] ? p0_kept[m] : other.valid);
             c1_near[m]           <= reachable(up_step) && reachable(down_step);
             c1_up_step[m]        <= up_step[10:0];
             c1_down_step[m]      <= down_step[10:0];

@@ -143,22 +143,37 @@ module pair_explain
         c1_magnitude_step <= 12'(c0_right_peak.magnitude) - 12'(c0_left_peak.magnitude);
     end
 
+    // the tests are registered before they set the flags
+    logic       c2_live;
+    logic [2:0] c2_boundary;
+    logic [3:0] c2_left, c2_right;
+    logic       c2_left_explained, c2_right_explained;
+
+    always_ff @(posedge clk) begin
+        logic [9:0] distance;
+        logic       near;
+        distance = c1_step < 0 ? 10'(-c1_step) : 10'(c1_step);
+        near     = c1_reachable && distance <= settings.claim_window;
+        c2_live            <= !reset && !start && c1_live;
+        c2_boundary        <= c1_boundary;
+        c2_left            <= c1_left;
+        c2_right           <= c1_right;
+        c2_left_explained  <= near && c1_magnitude_step >= ratio;
+        c2_right_explained <= near && c1_magnitude_step <= negated_ratio;
+    end
+
     always_ff @(posedge clk)
         if (reset || start) begin
             for (int beam = 0; beam <= BOUNDARIES; beam++)
                 explained[beam] <= '0;
-        end else if (c1_live) begin
-            logic [9:0] distance;
-            distance = c1_step < 0 ? 10'(-c1_step) : 10'(c1_step);
-            if (c1_reachable && distance <= settings.claim_window) begin
-                if (c1_magnitude_step >= ratio)
-                    explained[c1_boundary][c1_left] <= 1'b1;
-                if (c1_magnitude_step <= negated_ratio)
-                    explained[c1_boundary + 1][c1_right] <= 1'b1;
-            end
+        end else if (c2_live) begin
+            if (c2_left_explained)
+                explained[c2_boundary][c2_left] <= 1'b1;
+            if (c2_right_explained)
+                explained[c2_boundary + 1][c2_right] <= 1'b1;
         end
 
     always_ff @(posedge clk)
-        done <= !reset && !start && state == EXPLAIN_IDLE && !issue_live && !c0_live && !c1_live;
+        done <= !reset && !start && state == EXPLAIN_IDLE && !issue_live && !c0_live && !c1_live && !c2_live;
 
 endmodule
