@@ -1,0 +1,81 @@
+# Pairing arbiter out of context, run 16
+
+One arbiter (`TOP=pair_arbiter`, left side) was synthesized and placed with
+`syn/pair/ooc.sh` after each step of the area work below, seeds 1 and 2 side
+by side, router2, 120 MHz on pt_clk. Each step was run on a tree of its commit
+(the first ones on the working files of that commit). The area figures exclude
+the engines. The engine was 1e4ae46 at 255a11e, was being reworked in
+between, and was 2891403 from 7b9d3ef on. A final synthesis of `pair_top` at
+a96c30a gives both sides.
+
+| Commit | Change | Bank(s) | Explain units | Arbiter's own | Without engines | seed 1 | seed 2 |
+|---|---|---|---|---|---|---|---|
+| 255a11e | before (run 15 figures in brackets) | 5,668 | 682 | 5,594 | 11,944 (11,969) | 93.57 (93.14) MHz | 103.35 (105.69) MHz |
+| 9baa61c | one bank for both late beams, 64 steps | 2,898 | 682 | 5,482 | 9,062 | 105.40 MHz | 97.37 MHz |
+| 10069cc | claim copy in block RAM, two output lanes | 2,890 | 704 | 4,154 | 7,748 | 98.48 MHz (claim copy alone) | 92.34 MHz (claim copy alone) |
+| 0b621c4 | one pair store per engine, one record store per lane | 2,901 | 704 | 3,464 | 7,069 | 89.84 MHz | 89.28 MHz |
+| 7b9d3ef | registered store address, one set of totals, explain reach flag | 2,896 | 657 | 3,256 | 6,809 | 102.17 MHz | 98.52 MHz |
+| 5ab8a5c | registered history_start, unused streams tied off | 2,888 | 657 | 3,247 | 6,792 | 94.98 MHz | 97.94 MHz |
+| a96c30a | one steadier test per lane, registered late-beam select, explain stage | 2,903 | 672 | 3,189 | 6,764 | 104.70 MHz | 97.56 MHz |
+
+LUT4 equivalents count LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4. At a96c30a one
+arbiter places in 16,501 TRELLIS_COMB, 8,673 TRELLIS_FF and 22 DP16KD (23,877,
+10,005 and 16 at 255a11e). In `pair_top` at a96c30a the left arbiter without
+engines takes 6,711 and the right one 6,420 LUT4 equivalents, and the whole
+unit 31,231 (45,800 in run 15) with 47 block RAMs, 40 of them in the engines.
+
+## Cause and fix
+
+The two banks of eight slot comparators were the largest part. One bank now
+holds the pairs of both late beams and meets one neighbour per sub-pass of
+eight steps, so a pass takes 32 steps instead of 16. The fold test follows
+the copy pass at once because the claims follow the marks in every cycle,
+and the order of the sub-passes makes every claim complete four cycles
+before a fold step reads it. The output pass runs in two lanes of 16 steps
+and starts with the result of fold step 51. After the engines the unit
+spends 82 cycles instead of 55, and the worst-case bound becomes 525 cycles
+(537 with late pixel records), measured worst 500 of 560.
+
+The claim copy of each direction went into one block RAM, read one candidate
+a cycle, so the explain unit reads a left candidate once and then every right
+candidate against it (at most 369 cycles, beside the engines). The pair
+stores were shared by the two beams of an engine and the record stores by
+the two beams of a lane, once the sub-pass order and the lanes had been
+chosen so that no pass reads two beams of one store in a cycle.
+
+Step 0b621c4 also fixed a fault of 10069cc: the output pass started while
+fold steps 61 to 63 still read the pair stores, and its counter reset made
+them read probes 0 to 2. None of the existing cases had pairs of index 5 to 7
+near a neighbour's. The new case `fold_full` fails on 10069cc in all four
+pixels (beam_decided 116 against 118), and `fold_last` fails in two pixels
+when the output pass starts one cycle early, the one place without margin.
+
+Timing moved with each step. At 0b621c4 the select of the store address ran
+through the LUT RAM into the probe and the peak tests (89.84 and 89.28 MHz);
+7b9d3ef registers the address from the counts of the next cycle. At 7b9d3ef
+both seeds ended on `history_start`, decoded from the output stages and
+driving the engines' history clear; 5ab8a5c makes it a register. At 5ab8a5c
+seed 1 ended in the explain compares into the flag enables and seed 2 in the
+late-beam select ahead of the bank's subtractors; a96c30a adds a stage to
+each. At a96c30a both seeds end on the list logic, which no step changed.
+
+```
+a96c30a seed 1
+     clk-to-q  0.40  0.40 Source word_TRELLIS_FF_Q_24.Q
+        logic  0.18  3.33 Source blocking_LUT4_B.F
+        logic  0.18  6.80 Source pixel_in_hand_LUT4_B_Z_LUT4_C_1.F
+        setup  0.00  9.55 Source held_low[1]_TRELLIS_FF_Q_1.CE
+a96c30a seed 2
+     clk-to-q  0.40  0.40 Source word_TRELLIS_FF_Q_24.Q
+        logic  0.18  5.80 Source candidate_read_LUT4_Z_D_LUT4_D.F
+        setup  0.29 10.25 Source fill_count[3]_TRELLIS_FF_Q.LSR
+```
+
+## Not met and not checked
+
+The arbiter without engines is 6,764 LUT4 equivalents against the 3,000 of
+its target, and 120 MHz is not reached on either seed. Seed 2 at a96c30a
+(97.56 MHz) is below seed 2 of run 15 (105.69 MHz) and seed 1 (104.70 MHz)
+above its seed 1 (93.14 MHz). The steps moved the two seeds by up to 10 MHz
+in opposite directions, so a single seed decides little. Hold, seeds 3 and 4,
+the right arbiter placed alone and `pair_top` placed were not run.
