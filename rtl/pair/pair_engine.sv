@@ -47,6 +47,14 @@ module pair_engine
         logic [4:0] match;
     } cell_t;
 
+    // a row or column table word
+    typedef struct packed {
+        logic       exists;
+        logic       continues;
+        logic [4:0] cost;
+        logic [4:0] match;
+    } table_t;
+
     // a pair taken by the walk or a recovery pass
     typedef struct packed {
         logic [3:0] up;
@@ -257,88 +265,65 @@ module pair_engine
     localparam int MASK_COST = MASK_FIRST + 9 * (GROUPS - 1) + 4;
     localparam int MASK_END = MASK_FIRST + 9 * GROUPS - 1;
 
-    typedef struct packed {
-        logic       load;
-        logic [2:0] load_group;
-        logic       load_half;
-        logic       stream;
-        logic [2:0] stream_group;
-        logic [3:0] stream_peak;
-        logic       transfer;
-    } mask_step_t;
-
-    // the schedule of mask time n from that of time n - 1
-    function automatic mask_step_t mask_schedule(mask_step_t last, logic [5:0] n);
-        mask_step_t plan;
-        plan           = '0;
-        plan.load      = n < 6'd2;
-        plan.load_half = n[0];
-        if (n >= 6'(MASK_FIRST) && n <= 6'(MASK_END)) begin
-            plan.stream       = 1'b1;
-            plan.stream_group = !last.stream ? 3'd0 : last.stream_peak == 4'd0 ? last.stream_group + 3'd1
-                                                                              : last.stream_group;
-            plan.stream_peak  = !last.stream || last.stream_peak == 4'd0 ? 4'd8 : last.stream_peak - 4'd1;
-            plan.transfer     = plan.stream_peak == 4'd6;
-            if (plan.stream_group != 3'd5 && (plan.stream_peak == 4'd5 || plan.stream_peak == 4'd4)) begin
-                plan.load       = 1'b1;
-                plan.load_group = plan.stream_group + 3'd1;
-                plan.load_half  = plan.stream_peak == 4'd4;
-            end
-        end
-        return plan;
-    endfunction
-
     logic [14:0] shadow_up [WIDTH], shadow_down [WIDTH];
-    logic [WIDTH-1:0] shadow_valid;
     logic [14:0] held_up [WIDTH], held_down [WIDTH];
-    logic [WIDTH-1:0] held_valid;
     logic [5:0]  mask_time;
     logic        mask_run;
-    mask_step_t  mask_now;
+    logic [3:0]  mask_stream_peak;
+    logic [2:0]  mask_stream_group;
+    logic        mask_stream, mask_transfer;
     logic        mask_loaded, mask_loaded_half;
-    logic [2:0]  mask_loaded_group;
     logic        mask_load;
     logic [2:0]  mask_load_group;
     logic        mask_load_half;
-    logic [3:0]  mask_stream_peak;
 
-    assign mask_load        = mask_run && mask_now.load;
-    assign mask_load_group  = mask_now.load_group;
-    assign mask_load_half   = mask_now.load_half;
-    assign mask_stream_peak = mask_now.stream_peak;
+    // mask time 0 and 1 load the first group, and a group is loaded at peaks 5 and 4 of the one
+    // before it
+    assign mask_stream     = mask_run && mask_time != '0;
+    assign mask_transfer   = mask_stream && mask_stream_peak == 4'd6;
+    assign mask_load       = mask_run && (mask_time < 6'd2 || (mask_stream && mask_stream_group != 3'(GROUPS - 1)
+                                                               && mask_stream_peak[3:1] == 3'd2));
+    assign mask_load_half  = mask_time < 6'd2 ? mask_time[0] : !mask_stream_peak[0];
+    assign mask_load_group = mask_time < 6'd2 ? 3'd0 : mask_stream_group + 3'd1;
 
+    // the peaks stream from 8 down to 0 once for every group, from mask time 1 on
+    always_ff @(posedge clk)
+        if (start || !mask_run) begin
+            mask_stream_peak  <= 4'd8;
+            mask_stream_group <= '0;
+        end else if (mask_time != '0) begin
+            mask_stream_peak  <= mask_stream_peak == '0 ? 4'd8 : mask_stream_peak - 1'b1;
+            mask_stream_group <= mask_stream_group + 3'(mask_stream_peak == '0);
+        end
+
+    // the masks leave out whether a slot holds an entry; the costing adds that
     always_ff @(posedge clk) begin
         mask_loaded       <= mask_load;
         mask_loaded_half  <= mask_load_half;
-        mask_loaded_group <= mask_load_group;
         if (mask_loaded) begin
             shadow_up[2 * mask_loaded_half]        <= first_read.up;
             shadow_down[2 * mask_loaded_half]      <= first_read.down;
             shadow_up[2 * mask_loaded_half + 1]    <= second_read.up;
             shadow_down[2 * mask_loaded_half + 1]  <= second_read.down;
-            shadow_valid[2 * mask_loaded_half]     <= slot_valid[beam_of(front_beam)][{mask_loaded_group, mask_loaded_half, 1'b0}];
-            shadow_valid[2 * mask_loaded_half + 1] <= slot_valid[beam_of(front_beam)][{mask_loaded_group, mask_loaded_half, 1'b1}];
         end
-        if (mask_run && mask_now.transfer) begin
+        if (mask_transfer) begin
             held_up    <= shadow_up;
             held_down  <= shadow_down;
-            held_valid <= shadow_valid;
         end
     end
 
-    // window tests of the streamed peaks against the four held slots; a bound is clamped to the
-    // position range, so each test is two 15-bit compares
+    // window tests of the streamed peaks against the four held slots, two 15-bit compares each; a
+    // bound outside the position range passes every slot
     logic        stream_live, read_live, bound_live;
     logic [3:0]  stream_peak, read_peak, bound_peak;
     logic [2:0]  stream_group, read_group, bound_group;
     logic [14:0] stream_up, stream_down;
-    logic [14:0] up_low_bound, up_high_bound, down_low_bound, down_high_bound;
+    logic [15:0] up_low_bound, up_high_bound, down_low_bound, down_high_bound;
 
     always_ff @(posedge clk) begin
-        logic [15:0] low, high;
-        stream_live  <= !reset && mask_run && mask_now.stream;
-        stream_peak  <= mask_now.stream_peak;
-        stream_group <= mask_now.stream_group;
+        stream_live  <= !reset && mask_stream;
+        stream_peak  <= mask_stream_peak;
+        stream_group <= mask_stream_group;
         read_live    <= !reset && stream_live;
         read_peak    <= stream_peak;
         read_group   <= stream_group;
@@ -347,14 +332,10 @@ module pair_engine
         bound_live   <= !reset && read_live;
         bound_peak   <= read_peak;
         bound_group  <= read_group;
-        low  = 16'(stream_up) - 16'(settings.continuity_window);
-        high = 16'(stream_up) + 16'(settings.continuity_window);
-        up_low_bound  <= low[15] ? 15'd0 : low[14:0];
-        up_high_bound <= high[15] ? 15'h7FFF : high[14:0];
-        low  = 16'(stream_down) - 16'(settings.continuity_window);
-        high = 16'(stream_down) + 16'(settings.continuity_window);
-        down_low_bound  <= low[15] ? 15'd0 : low[14:0];
-        down_high_bound <= high[15] ? 15'h7FFF : high[14:0];
+        up_low_bound    <= 16'(stream_up) - 16'(settings.continuity_window);
+        up_high_bound   <= 16'(stream_up) + 16'(settings.continuity_window);
+        down_low_bound  <= 16'(stream_down) - 16'(settings.continuity_window);
+        down_high_bound <= 16'(stream_down) + 16'(settings.continuity_window);
     end
 
     always_ff @(posedge clk) begin
@@ -362,8 +343,10 @@ module pair_engine
         mask_group <= bound_group;
         mask_peak  <= bound_peak;
         for (int k = 0; k < WIDTH; k++) begin
-            mask_up_bits[k]   <= held_valid[k] && held_up[k] >= up_low_bound && held_up[k] <= up_high_bound;
-            mask_down_bits[k] <= held_valid[k] && held_down[k] >= down_low_bound && held_down[k] <= down_high_bound;
+            mask_up_bits[k]   <= (up_low_bound[15] || held_up[k] >= up_low_bound[14:0])
+                                 && (up_high_bound[15] || held_up[k] <= up_high_bound[14:0]);
+            mask_down_bits[k] <= (down_low_bound[15] || held_down[k] >= down_low_bound[14:0])
+                                 && (down_high_bound[15] || held_down[k] <= down_high_bound[14:0]);
         end
     end
 
@@ -397,12 +380,10 @@ module pair_engine
             front_beam  <= 1'b0;
             mask_time   <= '0;
             mask_run    <= 1'b1;
-            mask_now    <= mask_schedule('0, '0);
         end else begin
             if (mask_run) begin
                 mask_time <= mask_time + 1'b1;
                 mask_run  <= mask_time != 6'(MASK_END);
-                mask_now  <= mask_schedule(mask_now, mask_time + 1'b1);
             end
             case (front_state)
                 FRONT_MASK: begin
@@ -447,7 +428,6 @@ module pair_engine
                             front_beam  <= 1'b1;
                             mask_time   <= '0;
                             mask_run    <= 1'b1;
-                            mask_now    <= mask_schedule('0, '0);
                             front_state <= FRONT_MASK;
                         end else begin
                             front_beam  <= 1'b0;
@@ -507,14 +487,12 @@ module pair_engine
 
     localparam int DEPTH = 11;
 
-    // the step rides a 16-deep LUT RAM delay line to the last stage; the few fields that stages
-    // in between need travel in flip-flops
+    // the step rides a shift register to the last stage
     logic [DEPTH:1] live;
     logic [DEPTH:1] stage_beam;
     logic [DEPTH:1] stage_present;
     logic           stage_collect;
-    logic [3:0]     delay_pointer;
-    step_t          step_delay [16];
+    step_t          step_delay [DEPTH-1];
     step_t          next_result_step, result_step;
 
     always_ff @(posedge clk) begin
@@ -522,13 +500,14 @@ module pair_engine
         stage_beam    <= {stage_beam[DEPTH-1:1], step_beam};
         stage_present <= {stage_present[DEPTH-1:1], step_present};
         stage_collect <= step_collect;
-        delay_pointer <= delay_pointer + 1'b1;
-        step_delay[delay_pointer] <= '{beam: step_beam, up: step_up, down: step_down, collect: step_collect,
-                                       index: step_index, near_fold: step_near_fold, shared: step_shared,
-                                       present: step_present, last: step_last};
+        step_delay[0] <= '{beam: step_beam, up: step_up, down: step_down, collect: step_collect,
+                           index: step_index, near_fold: step_near_fold, shared: step_shared,
+                           present: step_present, last: step_last};
+        for (int k = 1; k < DEPTH - 1; k++)
+            step_delay[k] <= step_delay[k - 1];
     end
 
-    assign next_result_step = step_delay[delay_pointer - 4'(DEPTH - 1)];
+    assign next_result_step = step_delay[DEPTH - 2];
 
     always_ff @(posedge clk)
         result_step <= next_result_step;
@@ -548,12 +527,14 @@ module pair_engine
     logic [4:0]  s1_match;
 
     always_ff @(posedge clk) begin
+        logic [23:0] common;
+        common = up_mask_read & down_mask_read & slot_valid[beam_of(step_beam)];
         s1_up             <= cost_up_read.position;
         s1_down           <= cost_down_read.position;
         s1_up_corrected   <= cost_up_read.corrected;
         s1_down_corrected <= cost_down_read.corrected;
-        s1_common         <= up_mask_read & down_mask_read;
-        s1_rest           <= (up_mask_read & down_mask_read) & ((up_mask_read & down_mask_read) - 1'b1);
+        s1_common         <= common;
+        s1_rest           <= common & (common - 1'b1);
         s1_match          <= step_match;
     end
 
@@ -561,7 +542,6 @@ module pair_engine
     logic [14:0]        s2_up, s2_down;
     logic [15:0]        s2_sum;
     logic signed [15:0] s2_difference;
-    logic [14:0]        s2_size;
     logic signed [11:0] s2_magnitude;
     logic               s2_first_found, s2_second_found;
     logic [4:0]         s2_first, s2_second;
@@ -578,7 +558,6 @@ module pair_engine
         s2_down       <= s1_down;
         s2_sum        <= 16'(s1_up) + 16'(s1_down);
         s2_difference <= 16'(s1_down) - 16'(s1_up);
-        s2_size       <= s1_down > s1_up ? s1_down - s1_up : s1_up - s1_down;
         s2_magnitude  <= 12'(s1_down_corrected) - 12'(s1_up_corrected);
         if (stage_collect) begin
             s2_first_found  <= s1_match != 5'(NO_MATCH);
@@ -649,7 +628,7 @@ module pair_engine
     always_ff @(posedge clk) begin
         logic [15:0] size;
         logic [10:0] magnitude;
-        size       = 16'(s2_size);
+        size       = s2_difference < 0 ? 16'(-s2_difference) : 16'(s2_difference);
         magnitude  = 11'(s2_magnitude < 0 ? -s2_magnitude : s2_magnitude);
         s3_difference       <= s2_difference;
         s3_direct_valid     <= s2_sum >= settings.range_low && s2_sum <= settings.range_high
@@ -764,7 +743,7 @@ module pair_engine
     // entry, and otherwise 2 max(A, |dd|), 2 max(B, |du|) or 2 max(A, B) away, where A and B are
     // the sums of the up and of the down positions of pair and entry. Only distances below 512
     // count, so every part is kept as four bits of its value over 16 and a flag for 256 and beyond.
-    // Fields that the last stage alone needs go to a second delay line.
+    // Fields that the last stage alone needs go to a second shift register.
     typedef struct packed {
         logic [4:0] slot;
         logic [3:0] age;
@@ -778,7 +757,7 @@ module pair_engine
 
     localparam int LATE_DELAY = DEPTH - 6;
 
-    late_t late_delay [16];
+    late_t late_delay [LATE_DELAY-1];
     late_t late;
     logic  s6_preferred_valid;
     logic               s6_matched, s6_firm;
@@ -819,15 +798,15 @@ module pair_engine
         s6_direct_step      <= 11'(direct < 0 ? -direct : direct);
         s6_folded_step      <= 11'(folded < 0 ? -folded : folded);
         s6_preferred_valid  <= s5_matched && resolve_enabled(settings) && age >= settings.resolve_pixels;
-        late_delay[delay_pointer] <= '{
+        late_delay[0] <= '{
             slot: s5_slot, age: age, up_folded: s5_up_folded,
             direct_valid: s5_direct_valid && !s5_gated, folded_valid: s5_folded_valid && !s5_gated,
             magnitude: s5_magnitude, ego_direct: s5_ego_direct,
             ego_folded: s5_ego_folded};
+        for (int k = 1; k < LATE_DELAY - 1; k++)
+            late_delay[k] <= late_delay[k - 1];
+        late <= late_delay[LATE_DELAY - 2];
     end
-
-    always_ff @(posedge clk)
-        late <= late_delay[delay_pointer - 4'(LATE_DELAY - 1)];
 
     // stage 7: the distance of both readings over 32, from 16 on standing for 512 and beyond
     logic [4:0]         s7_distance [2];
@@ -865,9 +844,10 @@ module pair_engine
         s8_firm            <= s7_firm;
     end
 
-    // stage 9: history terms and the totals of the track evidence
+    // stage 9: history terms and the totals of the track evidence. A track sum is at most 2047 and
+    // the margin at most 1023, so a total fits 13 bits.
     logic [3:0]  s9_history [2];
-    logic [14:0] s9_direct_total, s9_folded_total;
+    logic [12:0] s9_direct_total, s9_folded_total;
     logic [10:0] s9_direct, s9_folded;
     logic        s9_preferred_valid;
 
@@ -875,8 +855,8 @@ module pair_engine
         for (int r = 0; r < 2; r++)
             s9_history[r] <= s8_firm && s8_distance[r] < 5'(settings.continuity_cap)
                              ? s8_distance[r][3:0] : settings.continuity_cap;
-        s9_direct_total    <= 15'(s8_direct) + 15'(s8_direct >> settings.resolve_shift) + 15'(settings.resolve_margin);
-        s9_folded_total    <= 15'(s8_folded) + 15'(s8_folded >> settings.resolve_shift) + 15'(settings.resolve_margin);
+        s9_direct_total    <= 13'(s8_direct) + 13'(s8_direct >> settings.resolve_shift) + 13'(settings.resolve_margin);
+        s9_folded_total    <= 13'(s8_folded) + 13'(s8_folded >> settings.resolve_shift) + 13'(settings.resolve_margin);
         s9_direct          <= s8_direct;
         s9_folded          <= s8_folded;
         s9_preferred_valid <= s8_preferred_valid;
@@ -889,8 +869,8 @@ module pair_engine
 
     always_ff @(posedge clk) begin
         s10_preferred      <= !s9_preferred_valid ? 2'd0
-                            : s9_folded_total <= 15'(s9_direct) ? 2'd2
-                            : s9_direct_total <= 15'(s9_folded) ? 2'd1 : 2'd0;
+                            : s9_folded_total <= 13'(s9_direct) ? 2'd2
+                            : s9_direct_total <= 13'(s9_folded) ? 2'd1 : 2'd0;
         s10_history        <= s9_history;
         s10_direct         <= s9_direct;
         s10_folded         <= s9_folded;
@@ -903,32 +883,34 @@ module pair_engine
     logic [10:0] result_direct, result_folded;
 
     always_ff @(posedge clk) begin
-        logic        preferred;
+        logic        preferred, decisive;
         logic [3:0]  evidence [2];
-        logic [11:0] key [2];
+        logic        ego_equal, history_equal, folded_ahead;
         logic        take_folded, both, tie, track;
-        logic [5:0]  total [2];
-        logic [4:0]  cost [2];
+        logic [5:0]  total;
 
-        preferred   = s10_preferred != 2'd0;
-        evidence[0] = s10_preferred == 2'd1 ? 4'd0 : settings.continuity_cap;
-        evidence[1] = s10_preferred == 2'd2 ? 4'd0 : settings.continuity_cap;
-        key[0]      = {late.ego_direct, evidence[0], s10_history[0]};
-        key[1]      = {late.ego_folded, evidence[1], s10_history[1]};
-        both        = late.direct_valid && late.folded_valid;
-        take_folded = !late.direct_valid || (late.folded_valid && key[1] < key[0]);
-        tie         = both && key[0] == key[1];
-        track       = both && late.ego_direct == late.ego_folded && evidence[0] != evidence[1];
+        // the keys (ego, evidence, history) compared term by term; the evidence terms differ only
+        // when the track prefers a reading and the cap is not 0
+        preferred     = s10_preferred != 2'd0;
+        decisive      = preferred && settings.continuity_cap != '0;
+        evidence[0]   = s10_preferred == 2'd1 ? 4'd0 : settings.continuity_cap;
+        evidence[1]   = s10_preferred == 2'd2 ? 4'd0 : settings.continuity_cap;
+        ego_equal     = late.ego_direct == late.ego_folded;
+        history_equal = s10_history[0] == s10_history[1];
+        folded_ahead  = late.ego_folded < late.ego_direct
+                        || (ego_equal && (decisive ? s10_preferred == 2'd2 : s10_history[1] < s10_history[0]));
+        both          = late.direct_valid && late.folded_valid;
+        take_folded   = !late.direct_valid || (late.folded_valid && folded_ahead);
+        tie           = both && ego_equal && !decisive && history_equal;
+        track         = both && ego_equal && decisive;
 
-        // the cost of either reading is formed beside the choice
-        total[0] = 6'(late.ego_direct >> 1) + 6'(preferred ? evidence[0] : s10_history[0]) + 6'(late.magnitude);
-        total[1] = 6'(late.ego_folded >> 1) + 6'(preferred ? evidence[1] : s10_history[1]) + 6'(late.magnitude);
-        for (int r = 0; r < 2; r++)
-            cost[r] = total[r] > 6'(COST_MAX) ? 5'(COST_MAX) : total[r][4:0];
+        // cost of the chosen reading
+        total = 6'((take_folded ? late.ego_folded : late.ego_direct) >> 1) + 6'(late.magnitude)
+                + 6'(preferred ? evidence[take_folded] : s10_history[take_folded]);
 
         result_word.reading  <= !stage_present[10] || !(late.direct_valid || late.folded_valid) ? NONE
                               : take_folded ? (late.up_folded ? 2'd1 : 2'd2) : 2'd0;
-        result_word.cost     <= cost[take_folded];
+        result_word.cost     <= total > 6'(COST_MAX) ? 5'(COST_MAX) : total[4:0];
         result_word.match    <= late.slot;
         result_ambiguous     <= tie;
         result_track_decided <= track;
@@ -954,52 +936,55 @@ module pair_engine
 
     // cost table twice: by row (bank j holds row i at address i) and by column
     logic [2:0]   row_address, column_address;
-    cell_t [7:0]  row_read, column_read;
+    table_t [7:0] row_read, column_read;
+    table_t       table_word;
+
+    assign table_word = '{exists: exists(result_word), continues: exists(result_word) && result_word.match != 5'(NO_MATCH),
+                          cost: result_word.cost, match: result_word.match};
 
     for (genvar bank = 0; bank < 8; bank++) begin : tables
-        cell_t row_bank [8 * BEAMS];
-        cell_t column_bank [8 * BEAMS];
+        table_t row_bank [8 * BEAMS];
+        table_t column_bank [8 * BEAMS];
 
         always_ff @(posedge clk)
             if (table_write) begin
                 if (result_down == 3'(bank))
-                    row_bank[{result_beam, result_up}] <= result_word;
+                    row_bank[{result_beam, result_up}] <= table_word;
                 if (result_up == 3'(bank))
-                    column_bank[{result_beam, result_down}] <= result_word;
+                    column_bank[{result_beam, result_down}] <= table_word;
             end
 
         assign row_read[bank]    = row_bank[{beam_of(walk_beam), row_address}];
         assign column_read[bank] = column_bank[{beam_of(walk_beam), column_address}];
     end
 
-    // the entries once more in block RAM, read beside the doppler table by the joint check
-    (* ram_style = "block", no_rw_check *) cell_t cell_table [128];
+    // the entries once more in block RAM, read beside the doppler table by the joint check, and
+    // behind them the near-fold entries: lone up peak k with the low-band down peak at k, lone
+    // down peak k with the low-band up peak at 8 + k
+    (* ram_style = "block", no_rw_check *) cell_t cell_table [256];
 
-    cell_t cell_read;
+    logic [7:0] cell_write_address, cell_address;
+    cell_t      cell_read, fold_read;
+
+    assign cell_write_address = fold_write ? {2'b10, result_beam, 1'b0, result_step.up[3],
+                                              result_step.up[3] ? result_down : result_up}
+                                           : {1'b0, result_beam, result_up, result_down};
 
     always_ff @(posedge clk) begin
-        if (table_write)
-            cell_table[{result_beam, result_up, result_down}] <= result_word;
-        cell_read <= cell_table[doppler_address];
+        if (result_live)
+            cell_table[cell_write_address] <= result_word;
+        cell_read <= cell_table[cell_address];
     end
 
-    // near-fold entries: lone up peak k with the low-band down peak at k, lone down peak k with
-    // the low-band up peak at 8 + k
-    cell_t      fold_table [16 * BEAMS];
-    logic [3:0] fold_address;
-    cell_t      fold_read;
-
-    always_ff @(posedge clk)
-        if (fold_write)
-            fold_table[{result_beam, result_step.up[3], result_step.up[3] ? result_down : result_up}] <= result_word;
-
-    assign fold_read = fold_table[{beam_of(walk_beam), fold_address}];
+    assign fold_read = cell_read;
 
     // bucket lists per beam, built by insertion at the head, so falling index order in gives
     // rising index order out; a link holds the next entry and a flag for the end of the bucket.
     // The heads are read by the costing of one beam and the walk of the other at once, the links
-    // only by the walk. The walk reads the links of its beam only once they are all written.
-    logic [31:0] bucket_used [BEAMS];
+    // only by the walk. The walk reads the links of its beam only once they are all written. One
+    // set of used flags serves both beams, because the walk copies them as it starts, long before
+    // the costing of the next beam clears them.
+    logic [31:0] bucket_used;
     logic [4:0]  walk_bucket_address;
     logic [5:0]  head_read [BEAMS];
     logic [6:0]  link_read;
@@ -1020,13 +1005,13 @@ module pair_engine
             if (mine)
                 head[result_word.cost] <= {result_up, result_down};
 
-        always_ff @(posedge clk)
-            if (reset || (step_live && !step_collect && beam_of(step_beam) == beam[0]
-                          && step_up == 4'd7 && step_down == 4'd7))
-                bucket_used[beam] <= '0;
-            else if (mine)
-                bucket_used[beam][result_word.cost] <= 1'b1;
     end
+
+    always_ff @(posedge clk)
+        if (reset || (step_live && !step_collect && step_up == 4'd7 && step_down == 4'd7))
+            bucket_used <= '0;
+        else if (append)
+            bucket_used[result_word.cost] <= 1'b1;
 
     // a beam is costing from its first step until the result of its last main entry (0, 0); the walk
     // starts there, while the near-fold entries are still on their way
@@ -1082,21 +1067,24 @@ module pair_engine
         else
             sequence_next = sequence_entry;
 
-    // the link of the next entry is read as it becomes the current one
+    // the link of the next entry is read as it becomes the current one. The read is enabled only
+    // then, so that the late link bits pass one LUT before they address the block RAM again.
     always_ff @(posedge clk) begin
         if (append)
-            link[{result_beam, result_up, result_down}] <= {!bucket_used[result_beam][result_word.cost],
+            link[{result_beam, result_up, result_down}] <= {!bucket_used[result_word.cost],
                                                             head_read[result_beam]};
-        link_read <= link[{beam_of(walk_beam), sequence_next}];
+        if (sequence_state == SEQUENCE_SECOND || (sequence_state == SEQUENCE_RUN && sequence_advance))
+            link_read <= link[{beam_of(walk_beam),
+                               sequence_state == SEQUENCE_SECOND || walk_link[6] ? walk_head : walk_link[5:0]}];
     end
 
     always_ff @(posedge clk) begin
         sequence_entry <= sequence_next;
         if (reset || start || sequence_begin) begin
             sequence_state <= sequence_begin ? SEQUENCE_FIRST : SEQUENCE_IDLE;
-            sequence_end   <= sequence_begin && bucket_used[beam_of(walk_beam)] == '0;
-            buckets_left   <= bucket_used[beam_of(walk_beam)];
-            if (sequence_begin && bucket_used[beam_of(walk_beam)] == '0)
+            sequence_end   <= sequence_begin && bucket_used == '0;
+            buckets_left   <= bucket_used;
+            if (sequence_begin && bucket_used == '0)
                 sequence_state <= SEQUENCE_IDLE;
         end else
             case (sequence_state)
@@ -1180,6 +1168,9 @@ module pair_engine
     logic        scan_found;
     logic [2:0]  scan_best;
     cell_t       scan_cell;
+    logic        fold_live;
+    logic [2:0]  fold_peak;
+    cell_t       fold_held;
     logic [1:0]  shared_phase;
     logic        shared_found;
     logic [2:0]  shared_other;
@@ -1197,52 +1188,12 @@ module pair_engine
                               || (walk_state == WALK_SECOND && (!across_found || !joint_enabled(settings)))
                               || walk_state == WALK_GAIN;
 
-    // doppler table reads of the joint check, each a cycle before it comes out of the table
-    always_comb
-        case (walk_state)
-            WALK_SECOND:      doppler_address = {beam_of(walk_beam), visit_up, across_down};
-            WALK_OTHER:       doppler_address = {beam_of(walk_beam), first_up, visit_down};
-            WALK_FIRST_SWAP:  doppler_address = {beam_of(walk_beam), first_up, across_down};
-            WALK_FIRST_KEEP:  doppler_address = {beam_of(walk_beam), second_up, across_down};
-            WALK_SECOND_KEEP: doppler_address = {beam_of(walk_beam), second_up, visit_down};
-            default:          doppler_address = {beam_of(walk_beam), visit_up, visit_down};
-        endcase
-
-    function automatic logic [7:0] takers_differ(logic [4:0] takers [8], cell_t [7:0] words, logic [7:0] taken);
+    function automatic logic [7:0] takers_differ(logic [4:0] takers [8], table_t [7:0] words, logic [7:0] taken);
         logic [7:0] result;
         for (int k = 0; k < 8; k++)
-            result[k] = exists(words[k]) && words[k].match != 5'(NO_MATCH) && taken[k] && takers[k] != words[k].match;
+            result[k] = words[k].continues && taken[k] && takers[k] != words[k].match;
         return result;
     endfunction
-
-    // one pick a cycle, on what was read in the cycle before: the row of the visited pair, then the
-    // columns of the visited and the across pair, or the options of a shared recovery. Entries that
-    // may be picked are free and other than the visited pair.
-    logic       pick_row;
-    logic [7:0] pick_present;
-    logic [4:0] pick_cost [8];
-    pick_t      pick;
-
-    assign pick_row = !(walk_state == WALK_ACROSS || walk_state == WALK_SECOND || walk_state == WALK_SHARED_DOWN);
-
-    always_ff @(posedge clk) begin
-        logic [2:0] skip;
-        skip = !pick_row ? visit_up : walk_state == WALK_VISIT ? entry_down : visit_down;
-        for (int k = 0; k < 8; k++) begin
-            pick_present[k] <= pick_row ? exists(row_read[k]) && !down_taken[k] && 3'(k) != skip
-                                        : exists(column_read[k]) && !up_taken[k] && 3'(k) != skip;
-            pick_cost[k]    <= pick_row ? row_read[k].cost : column_read[k].cost;
-        end
-        if (walk_state == WALK_SHARED_UP && scan_peak_live && shared_phase == 2'd0)
-            pick_present <= takers_differ(down_taker, row_read, down_taken);
-        if (walk_state == WALK_SHARED_DOWN && scan_peak_live && shared_phase == 2'd0)
-            pick_present <= takers_differ(up_taker, column_read, up_taken);
-    end
-
-    // every pair of entries compared once, entry o ahead of entry k > o when its cost is not higher;
-    // the compares are kept as nets, so that ABC does not fold them into the wins
-    (* keep *) logic [7:0] ahead [8];
-    logic [7:0] wins;
 
     // a cost compare written out bit by bit, so that it maps to LUTs; a carry chain costs twice as
     // much for five bits
@@ -1257,32 +1208,94 @@ module pair_engine
         return !greater;
     endfunction
 
-    always_comb
-        for (int k = 0; k < 8; k++)
-            for (int other = 0; other < 8; other++)
-                ahead[k][other] = other < k ? not_above(pick_cost[other], pick_cost[k]) : 1'b0;
+    // one pick a cycle, on what was read in the cycle before: the row of the visited pair, then the
+    // columns of the visited and the across pair, or the options of a shared recovery. Entries that
+    // may be picked are free and other than the visited pair. The better entry of each pair of
+    // neighbours, the lower one on equal costs, is chosen as the table is read; its compares run
+    // on the row and the column side by side and are kept as nets, to keep them off the option
+    // logic.
+    logic       pick_row;
+    logic [7:0] options;
+    logic [4:0] option_cost [8];
+    (* keep *) logic [3:0] row_upper_cheaper, column_upper_cheaper;
+    logic [3:0] pair_present, pair_upper;
+    logic [4:0] pair_cost [4];
+    pick_t      pick;
+
+    assign pick_row = !(walk_state == WALK_ACROSS || walk_state == WALK_SECOND || walk_state == WALK_SHARED_DOWN);
+
+    always_comb begin
+        logic [2:0] skip;
+        skip = !pick_row ? visit_up : walk_state == WALK_VISIT ? entry_down : visit_down;
+        for (int k = 0; k < 8; k++) begin
+            options[k]     = pick_row ? row_read[k].exists && !down_taken[k] && 3'(k) != skip
+                                      : column_read[k].exists && !up_taken[k] && 3'(k) != skip;
+            option_cost[k] = pick_row ? row_read[k].cost : column_read[k].cost;
+        end
+        if (walk_state == WALK_SHARED_UP && scan_peak_live && shared_phase == 2'd0)
+            options = takers_differ(down_taker, row_read, down_taken);
+        if (walk_state == WALK_SHARED_DOWN && scan_peak_live && shared_phase == 2'd0)
+            options = takers_differ(up_taker, column_read, up_taken);
+    end
 
     always_comb
-        for (int k = 0; k < 8; k++) begin
+        for (int p = 0; p < 4; p++) begin
+            row_upper_cheaper[p]    = !not_above(row_read[2 * p].cost, row_read[2 * p + 1].cost);
+            column_upper_cheaper[p] = !not_above(column_read[2 * p].cost, column_read[2 * p + 1].cost);
+        end
+
+    always_ff @(posedge clk)
+        for (int p = 0; p < 4; p++) begin
+            logic upper;
+            upper = options[2 * p + 1]
+                    && (!options[2 * p] || (pick_row ? row_upper_cheaper[p] : column_upper_cheaper[p]));
+            pair_upper[p]   <= upper;
+            pair_present[p] <= options[2 * p] || options[2 * p + 1];
+            pair_cost[p]    <= upper ? option_cost[2 * p + 1] : option_cost[2 * p];
+        end
+
+    // every pair of the four compared once, the lower one ahead when its cost is not higher; the
+    // compares are kept as nets, so that ABC does not fold them into the wins
+    (* keep *) logic [3:0] ahead [4];
+    logic [3:0] wins;
+
+    always_comb
+        for (int q = 0; q < 4; q++)
+            for (int p = 0; p < 4; p++)
+                ahead[q][p] = p < q ? not_above(pair_cost[p], pair_cost[q]) : 1'b0;
+
+    always_comb
+        for (int q = 0; q < 4; q++) begin
             logic lost;
             lost = 1'b0;
-            for (int other = 0; other < 8; other++)
-                if (other < k)
-                    lost = lost || (pick_present[other] && ahead[k][other]);
-                else if (other > k)
-                    lost = lost || (pick_present[other] && !ahead[other][k]);
-            wins[k] = pick_present[k] && !lost;
+            for (int p = 0; p < 4; p++)
+                if (p < q)
+                    lost = lost || (pair_present[p] && ahead[q][p]);
+                else if (p > q)
+                    lost = lost || (pair_present[p] && !ahead[p][q]);
+            wins[q] = pair_present[q] && !lost;
         end
 
     always_comb begin
-        pick.found = pick_present != '0;
-        for (int b = 0; b < 3; b++) begin
-            pick.index[b] = 1'b0;
-            for (int k = 0; k < 8; k++)
-                if (k[b])
-                    pick.index[b] = pick.index[b] || wins[k];
-        end
+        pick.found    = pair_present != '0;
+        pick.index[2] = wins[2] || wins[3];
+        pick.index[1] = wins[1] || wins[3];
+        pick.index[0] = (wins & pair_upper) != '0;
     end
+
+    // doppler and cell table reads, each a cycle before it comes out of the table: the entries of a
+    // joint check, or the entry that a shared recovery takes
+    always_comb
+        case (walk_state)
+            WALK_SECOND:      doppler_address = {beam_of(walk_beam), visit_up, across_down};
+            WALK_OTHER:       doppler_address = {beam_of(walk_beam), first_up, visit_down};
+            WALK_FIRST_SWAP:  doppler_address = {beam_of(walk_beam), first_up, across_down};
+            WALK_FIRST_KEEP:  doppler_address = {beam_of(walk_beam), second_up, across_down};
+            WALK_SECOND_KEEP: doppler_address = {beam_of(walk_beam), second_up, visit_down};
+            WALK_SHARED_UP:   doppler_address = {beam_of(walk_beam), scan_peak, shared_other};
+            WALK_SHARED_DOWN: doppler_address = {beam_of(walk_beam), shared_other, scan_peak};
+            default:          doppler_address = {beam_of(walk_beam), visit_up, visit_down};
+        endcase
 
     // table addresses
     logic [3:0] scan_next;
@@ -1306,6 +1319,11 @@ module pair_engine
         scan_next = lowest8(scan_mask);
         scan_rest   = scan_mask & ~(8'd1 << scan_next[2:0]);
     end
+
+    // a near-fold scan reads the entry of the lone peak that it moves to
+    assign cell_address = walk_state == WALK_FOLD_UP || walk_state == WALK_FOLD_DOWN
+                          ? {2'b10, beam_of(walk_beam), 1'b0, walk_state == WALK_FOLD_DOWN, scan_next[2:0]}
+                          : {1'b0, doppler_address};
 
     always_ff @(posedge clk) begin
         if (walk_state == WALK_SHARED_UP) begin
@@ -1397,8 +1415,20 @@ module pair_engine
             second_valid_q <= 1'b0;
             gain_pending   <= 1'b0;
             written_total  <= '0;
+            fold_live      <= 1'b0;
         end else begin
             gain_pending <= 1'b0;
+
+            // a near-fold entry is registered as it leaves the block RAM and compared a cycle later
+            fold_live <= (walk_state == WALK_FOLD_UP || walk_state == WALK_FOLD_DOWN) && scan_peak_live;
+            fold_peak <= scan_peak;
+            fold_held <= fold_read;
+            if (fold_live && exists(fold_held) && (!scan_found || !not_above(scan_cell.cost, fold_held.cost))) begin
+                scan_found <= 1'b1;
+                scan_best  <= fold_peak;
+                scan_cell  <= fold_held;
+            end
+
             case (walk_state)
                 WALK_IDLE: begin
                     scan_peak_live <= 1'b0;
@@ -1416,7 +1446,6 @@ module pair_engine
 
                 WALK_VISIT:
                     if (chosen_total == 4'd8 || sequence_end) begin
-                        fold_address <= {1'b0, 3'd0};
                         walk_state   <= WALK_FOLD_UP;
                     end else if (sequence_state == SEQUENCE_RUN && !entry_taken) begin
                         visit_up   <= entry_up;
@@ -1493,39 +1522,33 @@ module pair_engine
                 WALK_FOLD_UP, WALK_FOLD_DOWN:
                     if (scan_peak_live || cost_finished[beam_of(walk_beam)]) begin
                         logic [3:0] next;
-                        logic       better, down;
+                        logic       down;
                         down = walk_state == WALK_FOLD_DOWN;
-                        better = scan_peak_live && exists(fold_read) && (!scan_found || fold_read.cost < scan_cell.cost);
-                        if (better) begin
-                            scan_found <= 1'b1;
-                            scan_best  <= scan_peak;
-                            scan_cell  <= fold_read;
-                        end
                         next = scan_next;
                         scan_peak      <= next[2:0];
-                        fold_address   <= {down, next[2:0]};
                         scan_left      <= scan_rest;
                         scan_peak_live <= next[3];
                         if (!next[3])
                             walk_state <= down ? WALK_FOLD_DOWN_TAKE : WALK_FOLD_UP_TAKE;
                     end
 
-                WALK_FOLD_UP_TAKE, WALK_FOLD_DOWN_TAKE: begin
-                    logic down;
-                    down = walk_state == WALK_FOLD_DOWN_TAKE;
-                    if (scan_found) begin
-                        take_valid      = 1'b1;
-                        take_now = '{up: down ? 4'd8 : {1'b0, scan_best}, down: down ? {1'b0, scan_best} : 4'd8,
-                                     match: scan_cell.match, near_fold: 1'b1, shared: 1'b0};
+                // the last entry of the scan is still compared in the first cycle here
+                WALK_FOLD_UP_TAKE, WALK_FOLD_DOWN_TAKE:
+                    if (!fold_live) begin
+                        logic down;
+                        down = walk_state == WALK_FOLD_DOWN_TAKE;
+                        if (scan_found) begin
+                            take_valid      = 1'b1;
+                            take_now = '{up: down ? 4'd8 : {1'b0, scan_best}, down: down ? {1'b0, scan_best} : 4'd8,
+                                         match: scan_cell.match, near_fold: 1'b1, shared: 1'b0};
+                        end
+                        take_marks_up   = !down;
+                        take_marks_down = down;
+                        scan_found     <= 1'b0;
+                        scan_peak_live <= 1'b0;
+                        shared_phase   <= '0;
+                        walk_state     <= down ? WALK_SHARED_UP : WALK_FOLD_DOWN;
                     end
-                    take_marks_up   = !down;
-                    take_marks_down = down;
-                    scan_found     <= 1'b0;
-                    scan_peak_live <= 1'b0;
-                    shared_phase   <= '0;
-                    fold_address   <= {1'b1, 3'd0};
-                    walk_state     <= down ? WALK_SHARED_UP : WALK_FOLD_DOWN;
-                end
 
                 // shared recovery: a lone peak with a taken peak whose first taker continued
                 // another slot; three cycles a lone peak, the options, the pick and the take
@@ -1554,8 +1577,7 @@ module pair_engine
                             take_marks_down = down;
                             take_now = '{up: {1'b0, down ? shared_other : scan_peak},
                                          down: {1'b0, down ? scan_peak : shared_other},
-                                         match: down ? column_read[shared_other].match : row_read[shared_other].match,
-                                         near_fold: 1'b0, shared: 1'b1};
+                                         match: '0, near_fold: 1'b0, shared: 1'b1};
                         end
                         next = scan_next;
                         scan_peak      <= next[2:0];
@@ -1608,13 +1630,19 @@ module pair_engine
             end
             up_taken   <= fresh ? '0 : up_taken | up_mark;
             down_taken <= fresh ? '0 : down_taken | down_mark;
+
             written_total <= fresh || walk_state == WALK_NEXT ? 4'd0 : written_total + 4'(take_valid_q);
+            // the slot of a shared pair comes out of the cell table just now
             if (take_valid_q) begin
+                take_t pair;
+                pair = take_q.pair;
+                if (pair.shared)
+                    pair.match = cell_read.match;
                 if (take_q.marks_up)
-                    up_taker[take_q.pair.up[2:0]] <= take_q.pair.match;
+                    up_taker[pair.up[2:0]] <= pair.match;
                 if (take_q.marks_down)
-                    down_taker[take_q.pair.down[2:0]] <= take_q.pair.match;
-                chosen[{beam_of(walk_beam), take_q.index}] <= take_q.pair;
+                    down_taker[pair.down[2:0]] <= pair.match;
+                chosen[{beam_of(walk_beam), take_q.index}] <= pair;
             end
             take_valid_q   <= take_valid || second_valid_q || gain_pending;
             if (second_valid_q)
