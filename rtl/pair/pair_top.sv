@@ -153,40 +153,58 @@ module pair_top
             end
         end
 
+    // register read
+    // every readable register has read flip-flops of its own, cleared through their reset input
+    // unless its offset is presented, and the read data are the OR of them all
+    localparam int unsigned READ_BASE = pair_tables::OFFSET_CONTROL;
+    localparam int unsigned READS     = 64;
+
+    logic [READS-1:0][31:0] read_value;
+    logic [READS-1:0][31:0] read_flops;
+    logic [31:0]            count_read;
+    logic [3:0]             count_read_index;
+
+    always_comb begin
+        read_value = '0;
+        read_value[pair_tables::OFFSET_CONTROL - READ_BASE]           = 32'(control);
+        read_value[pair_tables::OFFSET_RANGE_LOW - READ_BASE]         = 32'(settings.range_low);
+        read_value[pair_tables::OFFSET_RANGE_HIGH - READ_BASE]        = 32'(settings.range_high);
+        read_value[pair_tables::OFFSET_DOPPLER_LIMIT - READ_BASE]     = 32'(settings.doppler_limit);
+        read_value[pair_tables::OFFSET_EGO_VELOCITY - READ_BASE]      = 32'(ego_velocity);
+        read_value[pair_tables::OFFSET_EGO_SCALE - READ_BASE]         = 32'(ego_scale);
+        read_value[pair_tables::OFFSET_EGO_TOLERANCE - READ_BASE]     = 32'(settings.ego_tolerance);
+        read_value[pair_tables::OFFSET_CONTINUITY_WINDOW - READ_BASE] = 32'(settings.continuity_window);
+        read_value[pair_tables::OFFSET_CONTINUITY_CAP - READ_BASE]    = 32'(settings.continuity_cap);
+        read_value[pair_tables::OFFSET_MAGNITUDE_CAP - READ_BASE]     = 32'(settings.magnitude_cap);
+        read_value[pair_tables::OFFSET_MAGNITUDE_GATE - READ_BASE]    = 32'(settings.magnitude_gate);
+        read_value[pair_tables::OFFSET_SPREAD_CAP - READ_BASE]        = 32'(settings.spread_cap);
+        read_value[pair_tables::OFFSET_RESOLVE_PIXELS - READ_BASE]    = 32'(settings.resolve_pixels);
+        read_value[pair_tables::OFFSET_RESOLVE_MARGIN - READ_BASE]    = 32'(settings.resolve_margin);
+        read_value[pair_tables::OFFSET_RESOLVE_SHIFT - READ_BASE]     = 32'(settings.resolve_shift);
+        read_value[pair_tables::OFFSET_BEAM_MARGIN - READ_BASE]       = 32'(settings.beam_margin);
+        read_value[pair_tables::OFFSET_CLAIM_WINDOW - READ_BASE]      = 32'(settings.claim_window);
+        read_value[pair_tables::OFFSET_CROSSTALK_RATIO - READ_BASE]   = 32'(settings.crosstalk_ratio);
+        read_value[pair_tables::OFFSET_COPY_WINDOW - READ_BASE]       = 32'(settings.copy_window);
+        read_value[pair_tables::OFFSET_COPY_RATIO - READ_BASE]        = 32'(settings.copy_ratio);
+        for (int beam = 0; beam < 8; beam++)
+            read_value[pair_tables::OFFSET_COS_ELEVATION - READ_BASE + beam] = 32'(cos_elevation[beam]);
+        read_value[pair_tables::OFFSET_COUNTERS + COUNTS - READ_BASE] = 32'(cycles_max);
+    end
+
+    assign count_read_index = 4'(register_address - 12'(pair_tables::OFFSET_COUNTERS));
+
     always_ff @(posedge pt_clk) begin
-        logic [31:0] address;
-        address = 32'(register_address);
-        register_read_data <= '0;
-        case (address)
-            pair_tables::OFFSET_CONTROL:           register_read_data <= 32'(control);
-            pair_tables::OFFSET_RANGE_LOW:         register_read_data <= 32'(settings.range_low);
-            pair_tables::OFFSET_RANGE_HIGH:        register_read_data <= 32'(settings.range_high);
-            pair_tables::OFFSET_DOPPLER_LIMIT:     register_read_data <= 32'(settings.doppler_limit);
-            pair_tables::OFFSET_EGO_VELOCITY:      register_read_data <= 32'(ego_velocity);
-            pair_tables::OFFSET_EGO_SCALE:         register_read_data <= 32'(ego_scale);
-            pair_tables::OFFSET_EGO_TOLERANCE:     register_read_data <= 32'(settings.ego_tolerance);
-            pair_tables::OFFSET_CONTINUITY_WINDOW: register_read_data <= 32'(settings.continuity_window);
-            pair_tables::OFFSET_CONTINUITY_CAP:    register_read_data <= 32'(settings.continuity_cap);
-            pair_tables::OFFSET_MAGNITUDE_CAP:     register_read_data <= 32'(settings.magnitude_cap);
-            pair_tables::OFFSET_MAGNITUDE_GATE:    register_read_data <= 32'(settings.magnitude_gate);
-            pair_tables::OFFSET_SPREAD_CAP:        register_read_data <= 32'(settings.spread_cap);
-            pair_tables::OFFSET_RESOLVE_PIXELS:    register_read_data <= 32'(settings.resolve_pixels);
-            pair_tables::OFFSET_RESOLVE_MARGIN:    register_read_data <= 32'(settings.resolve_margin);
-            pair_tables::OFFSET_RESOLVE_SHIFT:     register_read_data <= 32'(settings.resolve_shift);
-            pair_tables::OFFSET_BEAM_MARGIN:       register_read_data <= 32'(settings.beam_margin);
-            pair_tables::OFFSET_CLAIM_WINDOW:      register_read_data <= 32'(settings.claim_window);
-            pair_tables::OFFSET_CROSSTALK_RATIO:   register_read_data <= 32'(settings.crosstalk_ratio);
-            pair_tables::OFFSET_COPY_WINDOW:       register_read_data <= 32'(settings.copy_window);
-            pair_tables::OFFSET_COPY_RATIO:        register_read_data <= 32'(settings.copy_ratio);
-            default: ;
-        endcase
-        if (address >= pair_tables::OFFSET_COS_ELEVATION && address < pair_tables::OFFSET_COS_ELEVATION + 8)
-            register_read_data <= 32'(cos_elevation[register_address[2:0]]);
-        if (address >= pair_tables::OFFSET_COUNTERS && address < pair_tables::OFFSET_COUNTERS + COUNTS)
-            register_read_data <= count_live[4'(address - pair_tables::OFFSET_COUNTERS)]
-                                  ? count_memory[4'(address - pair_tables::OFFSET_COUNTERS)] : '0;
-        if (address == pair_tables::OFFSET_COUNTERS + COUNTS)
-            register_read_data <= 32'(cycles_max);
+        for (int offset = 0; offset < READS; offset++)
+            read_flops[offset] <= register_address == 12'(READ_BASE + offset) ? read_value[offset] : '0;
+        count_read <= register_address >= 12'(pair_tables::OFFSET_COUNTERS)
+                      && register_address < 12'(pair_tables::OFFSET_COUNTERS + COUNTS)
+                      && count_live[count_read_index] ? count_memory[count_read_index] : '0;
+    end
+
+    always_comb begin
+        register_read_data = count_read;
+        for (int offset = 0; offset < READS; offset++)
+            register_read_data = register_read_data | read_flops[offset];
     end
 
     // ego prediction: boresight, azimuth, then one product per beam on a shared multiplier
