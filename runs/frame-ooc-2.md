@@ -33,8 +33,8 @@ Info: Max frequency for clock 'mac_clock': 166.31 MHz (PASS at 165.02 MHz)
 | pt_clock | 120 MHz | 135.0 MHz | 129.3 MHz | 135.3 MHz | 125.2 MHz | 137.9 MHz | 125.1 MHz |
 | mac_clock | 165 MHz | 171.9 MHz | 177.1 MHz | 171.7 MHz | 166.1 MHz | 175.6 MHz | 166.3 MHz |
 
-The frame testbench, the chain testbench, the four-state Icarus run, the lint and the system testbench (`make system-ci`) pass byte for byte.
+The frame testbench, the chain testbench, the four-state Icarus run, the lint and the system testbench (`make system-ci`) pass byte for byte, and so does the frame testbench on the synthesized netlist (`make backend-netlist`, 32 frames).
 
 ## Not checked
 
-The burst case is not part of the frame testbench and was run only from a scratch testbench, so no CI check covers the drop of a pixel whose record could not be kept. The framer section of the specification still gives a full ring as the only reason for FRAMES_DROPPED. The mac_clock margin is 0.7 % on seeds 1 and 3, and the MAC placement moves by several percent between seeds with no change to its own logic. The netlist testbench was not run, hold was not checked out of context, the clocks are not on global nets, and the crossing paths of the ring are not bounded here.
+The burst case is not part of the frame testbench and was run only from a scratch testbench, so no CI check covers the drop of a pixel whose record could not be kept. The framer section of the specification still gives a full ring as the only reason for FRAMES_DROPPED. The mac_clock margin is 0.7 % on seeds 1 and 3, and the MAC placement moves by several percent between seeds with no change to its own logic. Hold was not checked out of context, the clocks are not on global nets, and the crossing paths of the ring are not bounded here.
