@@ -10,7 +10,7 @@ The start rule formed 25 a, 24 w and 25 LATENCY_LIMIT with seven adders. Because
 
 The IPv4 header checksum was an 11-term 20-bit sum in one cycle, with two folds, and the point count was eight parallel popcounts and an adder tree. Both are now serial within the existing header cycles: one beam is counted per cycle and one 16-bit term is added per cycle, with the carry wrapped round and two flush steps. The header words are now written in the order 0, 1, 4, 7, 8, 9, 10, 2, 5, 6, 3 and then the mask, so that the words that need the count come after it and the checksum word comes last.
 
-The two held pixel records took 46 DPR16X4 and a 192-bit copy register. They are now two flip-flop records read in place, and the header is an AND-OR of one-hot word selects, with separate terms for the two records so that no 2:1 multiplexer precedes it. A record stays in use until its frame is committed, so the end beat of the pixel after next must not arrive within the 16 header cycles. Pixels arrive at least 2,000 pt_clk cycles apart, and so do the end beats of every testbench. The point mask is cleared synchronously after each frame and each dropped pixel, and the lost beams are removed as the mask word is written. The registers are decoded from their offset within the block, and the high address bits are compared once for the hit.
+The two held pixel records took 46 DPR16X4 and a 192-bit copy register. They are now two flip-flop records read in place, and the header is an AND-OR of one-hot word selects, with separate terms for the two records so that no 2:1 multiplexer precedes it. A record stays in use until its frame is committed, so the end beat of the pixel after next must not arrive within the 16 header cycles. The pairing unit delivers pixels hundreds of pt_clk cycles apart, and the testbenches space them by microseconds (run frame-ooc-2 shows what a closer burst did to this version). The point mask is cleared synchronously after each frame and each dropped pixel, and the lost beams are removed as the mask word is written. The registers are decoded from their offset within the block, and the high address bits are compared once for the hit.
 
 In the MAC, the two-word buffer moved from LUT RAM to flip-flops. The next point slot came from a 64-bit mask with a bit cleared per point and a two-level priority encoder. The mask is now kept whole, a byte of beams still to visit and a byte of returns of the current beam are kept beside it, and the slot is ready at the same cycle as before.
 
