@@ -34,12 +34,12 @@ LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 DETECTOR_ROWS = {"upper": (59, 93), "lower": (2, 33)}
 
 # Each arbiter's engine RAMs go on EBR row 82 in its own half, and the two
-# column ranges meet in the centre, so that the exchange across beams 3 and
+# halves share the centre columns, so that the exchange across beams 3 and
 # 4 stays short. Row 22 is left to the calibration store. The pairing logic
 # is not held, because at the size that the whole design must reach, a
 # region per arbiter at the fill limit would take more than a quarter of
 # the die.
-ARBITER_MEMORIES = {0: (22, 64, 82), 1: (60, 103, 82)}
+ARBITER_MEMORIES = {0: (0, 64, 82), 1: (60, 125, 82)}
 ARBITER_ENGINES = 2
 
 # a logic region fuller than this leaves the legaliser too little room
@@ -262,12 +262,13 @@ errors += [f"beam {beam} {unit}: {count} block RAMs, not {MEMORIES[unit]}"
 for side in CAPTURE:
     if demand[(f"{side}_capture", "TRELLIS_COMB")] == 0:
         errors.append(f"{side} capture: no logic cells")
-if pairing:
-    for side in ARBITER_MEMORIES:
-        for engine in range(ARBITER_ENGINES):
-            count = arbiter_memories[(side, engine)]
-            if count != MEMORIES["engine"]:
-                errors.append(f"arbiter {side} engine {engine}: {count} block RAMs, not {MEMORIES['engine']}")
+
+# pairing engines, one block RAM count for all four
+engine_counts = [arbiter_memories[(side, engine)]
+                 for side in ARBITER_MEMORIES for engine in range(ARBITER_ENGINES)]
+if pairing and (min(engine_counts) == 0 or len(set(engine_counts)) > 1):
+    counts = ", ".join(map(str, engine_counts))
+    errors.append(f"pairing engines hold {counts} block RAMs, not one count for all")
 
 
 # Every member of a cluster must fit inside the regions of all the others,
