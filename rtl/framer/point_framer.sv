@@ -85,7 +85,7 @@ module point_framer (
     assign queue_empty = queue_write == queue_read;
     assign head = queue[queue_read[3:0]];
 
-    // The pixel record of an end beat waits in record_next until the beat leaves the
+    // the pixel record of an end beat waits in record_next until the beat leaves the
     // queue, and is then copied to record for the header. An end beat that arrives while
     // the waiting record is still held has its pixel dropped and counted, which can only
     // happen for two pixels closer than the queue delay.
