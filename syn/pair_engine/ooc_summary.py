@@ -5,7 +5,7 @@ import re
 import sys
 
 TARGET_MHZ = 120.0
-LUT_TARGET = 4000
+LUT_TARGET = 3800
 FF_TARGET = 2500
 
 
