@@ -360,26 +360,15 @@ module solve_pipe #(
     assign point_last = last[STAGES];
     assign point_data = {x_26, y_26, z_d[26], velocity_d[26], intensity_d[26], head_d[26], flags_d[26]};
 
-    // pixel records of end beats wait beside the pipeline
-    logic [191:0] pixel_queue [16];
-    logic [3:0]   queue_write, queue_read;
+    // the pixel record of an end beat waits beside the pipeline. End beats come at least 26
+    // cycles apart, so it stays until its end beat has left.
+    logic [191:0] end_pixel;
 
     always_ff @(posedge clock)
         if (take && pair_last)
-            pixel_queue[queue_write] <= pixel;
+            end_pixel <= pixel;
 
-    always_ff @(posedge clock or posedge reset)
-        if (reset) begin
-            queue_write <= '0;
-            queue_read <= '0;
-        end else begin
-            if (take && pair_last)
-                queue_write <= queue_write + 1'b1;
-            if (point_valid && point_last)
-                queue_read <= queue_read + 1'b1;
-        end
-
-    assign point_pixel = pixel_queue[queue_read];
+    assign point_pixel = end_pixel;
 
     // registers
     logic [31:0] points_solved;

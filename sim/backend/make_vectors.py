@@ -19,6 +19,8 @@ OP_RESET = 4
 OP_RELEASE = 5
 PT_DOMAIN = 1
 MAC_DOMAIN = 2
+# the solve holds one pixel record, so an end beat waits this many cycles after the one before
+END_GAP = 26
 
 BLOCK2 = 0x2000
 REG = {
@@ -163,8 +165,8 @@ def solve_vectors(rng, pixels, out):
             expect_point(pair, record, calibrated)
         program.append(beat(1, pixel_word, 0))
         expect.append("1%048x" % pixel_word)
-        if rng.random() < 0.3:
-            program.append(command(OP_WAIT, rng.randrange(1, 30)))
+        gap = rng.randrange(1, 30) if rng.random() < 0.3 else 0
+        program.append(command(OP_WAIT, max(gap, END_GAP)))
     program.append(command(OP_WAIT, 100))
 
     write(out, "solve_program.hex", program)

@@ -51,6 +51,21 @@ module solve_tb;
     int mismatches = 0;
     string vectors;
 
+    // end beats at least 26 cycles apart, because the solve holds one pixel record
+    int cycle = 0;
+    int end_cycle = -26;
+
+    always @(posedge clock) begin
+        cycle++;
+        if (!reset && pair_valid && pair_ready && pair_last) begin
+            if (cycle - end_cycle < 26) begin
+                mismatches++;
+                $display("end beat %0d cycles after the one before", cycle - end_cycle);
+            end
+            end_cycle = cycle;
+        end
+    end
+
     // output check; a reset marker ends the beats that may be lost in a reset
     int compared = 0;
 
