@@ -353,24 +353,33 @@ module pair_arbiter
     logic [5:0]   pass_step;
     logic         writing;
     logic [3:0]   output_step;
-    logic [5:0]   history_step;
+    logic [6:0]   history_step;
     logic         phase_start;
 
     assign phase_start = copy_start || output_start || history_start;
 
-    // the beam half of each store address is registered, formed from the counts of the next cycle
-    always_ff @(posedge clk) begin
-        logic [5:0] pass_next, history_next;
-        logic [3:0] output_next;
+    // the beam half of each store address is registered, formed from the counts of the next cycle;
+    // the history reads one beam a step, in both stores at the same half
+    function automatic logic signed [3:0] history_source(logic [6:0] step);
+        logic       engine, upper;
+        logic [5:0] offset;
         logic [4:0] position;
-        logic       history_bit;
-        pass_next    = copy_start ? 6'd0 : pass_step + 6'd1;
-        output_next  = output_start ? 4'd0 : output_step + 4'd1;
-        history_next = history_start ? 6'd0 : history_step + 6'd1;
-        position     = history_next >= 6'd24 ? 5'(history_next - 6'd24) : history_next[4:0];
-        history_bit  = history_next >= 6'd24 ? position[4:3] == 2'd0 : position[4:3] != 2'd0;
-        store_beam[0] <= history_bit;
-        store_beam[1] <= history_bit;
+        engine   = step >= 7'd48;
+        offset   = engine ? 6'(step - 7'd48) : step[5:0];
+        upper    = offset >= 6'd24;
+        position = upper ? 5'(offset - 6'd24) : offset[4:0];
+        return 4'(2 * engine) + 4'(upper) + (position[4:3] == 2'd1 ? -4'sd1 : position[4:3] == 2'd2 ? 4'sd1 : 4'sd0);
+    endfunction
+
+    always_ff @(posedge clk) begin
+        logic [5:0]        pass_next;
+        logic [3:0]        output_next;
+        logic signed [3:0] source_next;
+        pass_next     = copy_start ? 6'd0 : pass_step + 6'd1;
+        output_next   = output_start ? 4'd0 : output_step + 4'd1;
+        source_next   = history_source(history_start ? 7'd0 : history_step + 7'd1);
+        store_beam[0] <= source_next[0];
+        store_beam[1] <= source_next[0];
         if (output_start || (writing && output_step != 4'd15)) begin
             store_beam[0] <= !output_next[3];
             store_beam[1] <= output_next[3];
@@ -921,9 +930,10 @@ module pair_arbiter
                                record_stored[read_lane[1]], status[read_lane[1:0]]};
     assign records_finished = output_done && read_lane == 3'd4;
 
-    // history: 48 steps per engine, the slots of its lower beam and then of its upper beam, each
-    // filled from the beam itself, its lower and its upper neighbour, eight pairs apiece
-    logic       history_running;
+    // history: 48 steps for the first engine and then 48 for the second, the slots of its lower
+    // beam and then of its upper beam, each filled from the beam itself, its lower and its upper
+    // neighbour, eight pairs apiece
+    logic history_running;
 
     always_ff @(posedge clk)
         if (reset || run_start) begin
@@ -934,7 +944,7 @@ module pair_arbiter
             history_step    <= '0;
         end else if (history_running) begin
             history_step <= history_step + 1'b1;
-            if (history_step == 6'd47) begin
+            if (history_step == 7'd95) begin
                 history_running <= 1'b0;
                 history_done    <= 1'b1;
             end
@@ -946,62 +956,68 @@ module pair_arbiter
                  variation_direct: stored.slot.variation_direct, variation_folded: stored.slot.variation_folded};
     endfunction
 
-    logic [4:0] step_within;
-    logic [1:0] group;
-    logic [2:0] history_index;
+    logic              history_engine, history_upper;
+    logic [1:0]        group;
+    logic [2:0]        history_index;
+    logic signed [3:0] source;
+    logic              foreign, present, keep;
+    logic [2:0]        taken;
+    history_write_t    write_next;
+    logic              foreign_next, engine_next;
 
-    assign step_within   = history_step >= 6'd24 ? 5'(history_step - 6'd24) : history_step[4:0];
-    assign group         = step_within[4:3];
+    always_comb begin
+        logic [5:0] offset;
+        logic [4:0] position;
+        history_engine = history_step >= 7'd48;
+        offset         = history_engine ? 6'(history_step - 7'd48) : history_step[5:0];
+        history_upper  = offset >= 6'd24;
+        position       = history_upper ? 5'(offset - 6'd24) : offset[4:0];
+        group          = position[4:3];
+    end
+
     assign history_index = history_step[2:0];
+    assign source        = history_source(history_step);
+    assign foreign       = (SIDE == 1 && source == -4'sd1) || (SIDE == 0 && source == 4'sd4);
+    assign present       = source >= 0 && source <= 3;
+    assign keep          = history_running && present && kept[source[1:0]][history_index];
+
+    always_ff @(posedge clk)
+        if (!history_running || history_index == 3'd7)
+            taken <= '0;
+        else if (keep)
+            taken <= taken + 1'b1;
+
+    always_ff @(posedge clk) begin
+        write_next.write <= keep;
+        write_next.slot  <= {group, taken};
+        write_next.entry <= entry_of(pair_read[source[1]], final_reading[source[1:0]][history_index],
+                                     final_firm[source[1:0]][history_index]);
+        foreign_next     <= history_running && foreign;
+        engine_next      <= history_engine;
+        engine_history_beam[0] <= history_upper;
+        engine_history_beam[1] <= history_upper;
+    end
 
     for (genvar engine = 0; engine < 2; engine++) begin : histories
-        logic           upper;
-        logic signed [3:0] source;
-        logic           foreign;
-        logic           present;
-        logic           keep;
-        logic [2:0]     taken;
-        history_write_t write_next;
-        logic           foreign_next;
-
-        assign upper   = history_step >= 6'd24;
-        assign source  = 4'(2 * engine) + 4'(upper) + (group == 2'd1 ? -4'sd1 : group == 2'd2 ? 4'sd1 : 4'sd0);
-        assign foreign = (SIDE == 1 && source == -4'sd1) || (SIDE == 0 && source == 4'sd4);
-        assign present = source >= 0 && source <= 3;
-        assign keep    = history_running && present && kept[source[1:0]][history_index];
-
-        always_ff @(posedge clk)
-            if (!history_running || history_index == 3'd7)
-                taken <= '0;
-            else if (keep)
-                taken <= taken + 1'b1;
-
-        always_ff @(posedge clk) begin
-            write_next.write <= keep;
-            write_next.slot  <= {group, taken};
-            write_next.entry <= entry_of(pair_read[source[1]], final_reading[source[1:0]][history_index],
-                                         final_firm[source[1:0]][history_index]);
-            foreign_next     <= history_running && foreign;
-            engine_history_beam[engine] <= upper;
-        end
-
         always_comb begin
             engine_history[engine] = write_next;
             if (foreign_next) begin
                 engine_history[engine]      = edge_history_in;
                 engine_history[engine].slot = {write_next.slot[4:3], edge_history_in.slot[2:0]};
             end
+            engine_history[engine].write = engine_history[engine].write && engine_next == engine[0];
         end
     end
 
-    // the edge beam's entries for the other arbiter: beam 3 in steps 8 to 15, beam 4 in steps 40 to 47
+    // the edge beam's entries for the other arbiter: beam 3 in steps 8 to 15, beam 4 in steps 88
+    // to 95. In those steps the reader has no beam of its own and reads the edge beam.
     localparam int EDGE_BEAM = SIDE == 0 ? 3 : 0;
-    localparam int EDGE_FROM = SIDE == 0 ? 8 : 40;
+    localparam int EDGE_FROM = SIDE == 0 ? 8 : 88;
 
     logic [2:0] edge_taken;
     logic       edge_keep;
 
-    assign edge_keep = history_running && history_step >= 6'(EDGE_FROM) && history_step < 6'(EDGE_FROM + 8)
+    assign edge_keep = history_running && history_step >= 7'(EDGE_FROM) && history_step < 7'(EDGE_FROM + 8)
                        && kept[EDGE_BEAM][history_index];
 
     always_ff @(posedge clk)
@@ -1013,9 +1029,9 @@ module pair_arbiter
     always_ff @(posedge clk) begin
         edge_history_out.write <= edge_keep;
         edge_history_out.slot  <= {2'b00, edge_taken};
-        edge_history_out.entry <= entry_of(pair_read[EDGE_BEAM / 2], final_reading[EDGE_BEAM][history_index],
-                                           final_firm[EDGE_BEAM][history_index]);
     end
+
+    assign edge_history_out.entry = write_next.entry;
 
     // counts of the pixel
     logic [1:0] step_counts [6];

@@ -105,7 +105,7 @@ int main(int argc, char** argv) {
     long idle_left = 0;
     int read_pending = 0;
     uint32_t read_address = 0;
-    const uint64_t limit = 4000000000ULL;
+    const uint64_t limit = 8000000000ULL;
     uint64_t last_progress = 0;
 
     while (true) {
