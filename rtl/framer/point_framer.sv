@@ -37,6 +37,14 @@ module point_framer (
     localparam logic [3:0] FRAMES_BUILT   = 4'h9;
     localparam logic [3:0] FRAMES_DROPPED = 4'hA;
 
+    localparam logic [47:0] DEST_MAC_RESET   = 48'hFFFF_FFFF_FFFF;
+    localparam logic [47:0] SRC_MAC_RESET    = 48'h0200_0000_0000;
+    localparam logic [31:0] SRC_IP_RESET     = 32'd0;
+    localparam logic [31:0] DEST_IP_RESET    = 32'hFFFF_FFFF;
+    localparam logic [31:0] UDP_PORTS_RESET  = {16'd18000, 16'd18000};
+    localparam logic [15:0] IP_TTL_TOS_RESET = 16'd64;
+    localparam logic [15:0] AGE_OFFSET_RESET = 16'd3094;
+
     typedef enum logic [2:0] {IDLE, OPEN, DROP, COUNT, HEADER, SETTLE} state_t;
 
     // registers
@@ -54,17 +62,38 @@ module point_framer (
     assign reg_written = reg_valid && reg_write && reg_hit;
     assign reg_ready = 1'b1;
 
+    // read-back copy of the address registers in LUT RAM, with a flag per register for
+    // a write since the reset, before which the reset value is read
+    logic [31:0] shadow [16];
+    logic [15:0] written;
+    logic [31:0] shadow_data, reset_data;
+
+    always_ff @(posedge clock)
+        if (reg_written && offset <= AGE_OFFSET)
+            shadow[offset] <= reg_write_data;
+
+    assign shadow_data = shadow[offset];
+
     always_comb
         case (offset)
-            DEST_MAC_HIGH:  reg_read_data = {16'd0, dest_mac[47:32]};
-            DEST_MAC_LOW:   reg_read_data = dest_mac[31:0];
-            SRC_MAC_HIGH:   reg_read_data = {16'd0, src_mac[47:32]};
-            SRC_MAC_LOW:    reg_read_data = src_mac[31:0];
-            SRC_IP:         reg_read_data = src_ip;
-            DEST_IP:        reg_read_data = dest_ip;
-            UDP_PORTS:      reg_read_data = udp_ports;
-            IP_TTL_TOS:     reg_read_data = {16'd0, ttl_tos};
-            AGE_OFFSET:     reg_read_data = {16'd0, age_offset};
+            DEST_MAC_HIGH:  reset_data = {16'd0, DEST_MAC_RESET[47:32]};
+            DEST_MAC_LOW:   reset_data = DEST_MAC_RESET[31:0];
+            SRC_MAC_HIGH:   reset_data = {16'd0, SRC_MAC_RESET[47:32]};
+            SRC_MAC_LOW:    reset_data = SRC_MAC_RESET[31:0];
+            SRC_IP:         reset_data = SRC_IP_RESET;
+            DEST_IP:        reset_data = DEST_IP_RESET;
+            UDP_PORTS:      reset_data = UDP_PORTS_RESET;
+            IP_TTL_TOS:     reset_data = {16'd0, IP_TTL_TOS_RESET};
+            AGE_OFFSET:     reset_data = {16'd0, AGE_OFFSET_RESET};
+            default:        reset_data = '0;
+        endcase
+
+    always_comb
+        case (offset)
+            DEST_MAC_HIGH, SRC_MAC_HIGH, IP_TTL_TOS, AGE_OFFSET:
+                reg_read_data = written[offset] ? {16'd0, shadow_data[15:0]} : reset_data;
+            DEST_MAC_LOW, SRC_MAC_LOW, SRC_IP, DEST_IP, UDP_PORTS:
+                reg_read_data = written[offset] ? shadow_data : reset_data;
             FRAMES_BUILT:   reg_read_data = frames_built;
             FRAMES_DROPPED: reg_read_data = frames_dropped;
             default:        reg_read_data = '0;
@@ -134,13 +163,13 @@ module point_framer (
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            dest_mac <= 48'hFFFF_FFFF_FFFF;
-            src_mac <= 48'h0200_0000_0000;
-            src_ip <= '0;
-            dest_ip <= 32'hFFFF_FFFF;
-            udp_ports <= {16'd18000, 16'd18000};
-            ttl_tos <= 16'd64;
-            age_offset <= 16'd3094;
+            dest_mac <= DEST_MAC_RESET;
+            src_mac <= SRC_MAC_RESET;
+            src_ip <= SRC_IP_RESET;
+            dest_ip <= DEST_IP_RESET;
+            udp_ports <= UDP_PORTS_RESET;
+            ttl_tos <= IP_TTL_TOS_RESET;
+            age_offset <= AGE_OFFSET_RESET;
             queue_write <= '0;
             queue_read <= '0;
             record_full <= 1'b0;
@@ -151,7 +180,10 @@ module point_framer (
             lost <= '0;
             step <= '0;
             abandon <= 1'b0;
+            written <= '0;
         end else begin
+            if (reg_written && offset <= AGE_OFFSET)
+                written[offset] <= 1'b1;
             if (reg_written)
                 case (offset)
                     DEST_MAC_HIGH:  dest_mac[47:32] <= reg_write_data[15:0];
