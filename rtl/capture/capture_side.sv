@@ -247,19 +247,26 @@ module capture_side #(
         else
             capture_event <= overflow_seen || glitch_seen;
 
-    // Both counters saturate. Their reset and clear are synchronous, so that
-    // they use the set and reset input of the flops. The domain reset lasts
-    // three clock edges after a stopped clock returns, so they are cleared.
+    // Both counters saturate on the carry out of their increment. Their
+    // reset and clear are synchronous, so that they use the set and reset
+    // input of the flops. The domain reset lasts three clock edges after a
+    // stopped clock returns, so they are cleared.
+    logic [16:0] overflow_next;
+    logic [16:0] glitch_next;
+
+    assign overflow_next = {1'b0, overflow_count} + 1'b1;
+    assign glitch_next   = {1'b0, glitch_count} + 1'b1;
+
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge adc_clk) begin
         if (adc_reset || overflow_clear)
             overflow_count <= '0;
-        else if (overflow_seen && overflow_count != '1)
-            overflow_count <= overflow_count + 1'b1;
+        else if (overflow_seen && !overflow_next[16])
+            overflow_count <= overflow_next[15:0];
         if (adc_reset || glitch_clear)
             glitch_count <= '0;
-        else if (glitch_seen && glitch_count != '1)
-            glitch_count <= glitch_count + 1'b1;
+        else if (glitch_seen && !glitch_next[16])
+            glitch_count <= glitch_next[15:0];
     end
 
     // read flops per register, zero outside the cycle after their read

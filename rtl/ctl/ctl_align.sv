@@ -55,16 +55,18 @@ module ctl_align #(
     assign clock_absent = quiet >= 7'(QUIET_LIMIT);
 
     always_ff @(posedge clk or posedge reset)
-        if (reset) begin
+        if (reset)
             activity_last <= 1'b0;
-            quiet         <= '0;
-        end else begin
+        else
             activity_last <= activity;
-            if (toggled || step == STOP || step == DIVIDER_RESET || step == RESTART)
-                quiet <= '0;
-            else if (!clock_absent)
-                quiet <= quiet + 1'b1;
-        end
+
+    // Internal counts clear through the synchronous set and reset input of
+    // their flops. The reset lasts three clock edges after ctl_clk returns.
+    always_ff @(posedge clk)
+        if (reset || toggled || step == STOP || step == DIVIDER_RESET || step == RESTART)
+            quiet <= '0;
+        else if (!clock_absent)
+            quiet <= quiet + 1'b1;
 
     // alignment kept through a ctl_clk reset
     logic [6:0]      fco_tap;
@@ -121,11 +123,25 @@ module ctl_align #(
     assign timing_start = (step == MONITOR && auto_enable && side_good && !clock_absent && fco_lost)
                           || (step == WAIT_CLOCK && edges == 2'd2);
 
+    // saturating counts stop on the carry out of their increment
+    logic [16:0] elapsed_next;
+    logic [8:0]  failures_next;
+
+    assign elapsed_next  = {1'b0, elapsed} + 1'b1;
+    assign failures_next = {1'b0, failures} + 1'b1;
+
     always_ff @(posedge clk)
         if (reset || timing_start)
             elapsed <= '0;
-        else if (timing && microsecond && elapsed != '1)
-            elapsed <= elapsed + 1'b1;
+        else if (timing && microsecond && !elapsed_next[16])
+            elapsed <= elapsed_next[15:0];
+
+    // the swept FCO tap, from the start of the sweep to its last step
+    always_ff @(posedge clk)
+        if (reset || (step == RELEASE && edges == 2'd2))
+            tap <= '0;
+        else if (step == SWEEP && phase[1])
+            tap <= tap + 1'b1;
 
     always_ff @(posedge clk or posedge por_reset)
         if (por_reset) begin
@@ -152,8 +168,8 @@ module ctl_align #(
                 centre <= best_start + 7'(best_length[7:1]);
                 width  <= best_length[7] ? 7'd127 : best_length[6:0];
             end
-            if (attempt_failed && failures != 8'hff)
-                failures <= failures + 1'b1;
+            if (attempt_failed && !failures_next[8])
+                failures <= failures_next[7:0];
         end
 
     always_ff @(posedge clk or posedge reset)
@@ -169,7 +185,6 @@ module ctl_align #(
             timer           <= '0;
             phase           <= '0;
             count_start     <= '0;
-            tap             <= '0;
             run_start       <= '0;
             run_length      <= '0;
             best_start      <= '0;
@@ -259,7 +274,6 @@ module ctl_align #(
                         edges <= edges + 1'b1;
                     if (edges == 2'd2) begin
                         delay_load_n <= 1'b0;
-                        tap          <= '0;
                         run_length   <= '0;
                         best_length  <= '0;
                         phase        <= 2'd0;
@@ -306,7 +320,6 @@ module ctl_align #(
                         default: begin
                             timer <= '0;
                             phase <= 2'd0;
-                            tap   <= tap + 1'b1;
                             if (tap == 7'd127) begin
                                 step <= EXTEND;
                                 if (best_length < eye_min)

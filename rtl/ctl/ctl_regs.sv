@@ -128,6 +128,11 @@ module ctl_regs #(
 
     assign pll_a_lost = pll_a_last && !pll_a_seen;
 
+    // the count stops on the carry out of its increment
+    logic [16:0] pll_a_losses_next;
+
+    assign pll_a_losses_next = {1'b0, pll_a_losses} + 1'b1;
+
     always_ff @(posedge clk or posedge por_reset)
         if (por_reset) begin
             pll_a_last   <= 1'b0;
@@ -137,8 +142,8 @@ module ctl_regs #(
         end else begin
             pll_a_last <= pll_a_seen;
             pll_b_last <= pll_b_seen;
-            if (pll_a_lost && pll_a_losses != '1)
-                pll_a_losses <= pll_a_losses + 1'b1;
+            if (pll_a_lost && !pll_a_losses_next[16])
+                pll_a_losses <= pll_a_losses_next[15:0];
             if (writes(RESET_CAUSE))
                 reset_cause <= reset_cause & ~local_wdata[3:0];
             if (pll_a_lost)
@@ -164,7 +169,7 @@ module ctl_regs #(
             soft_reset_count <= soft_reset_count - 1'b1;
 
     // temperature, one conversion a millisecond
-    logic [16:0] dtr_timer;
+    logic [$clog2(DTR_INTERVAL)-1:0] dtr_timer;
     logic        dtr_start;
     logic [7:0]  dtr_out;
     logic [7:0]  dtr_seen;
@@ -190,7 +195,7 @@ module ctl_regs #(
     sync_2ff #(.WIDTH(8)) dtr_sync (.clk(clk), .reset(reset), .in(dtr_out), .out(dtr_seen));
 
     assign temperature_accept = dtr_pending && dtr_seen[7] && dtr_seen == dtr_last && !dtr_start;
-    assign millisecond        = dtr_timer == 17'(DTR_INTERVAL - 1);
+    assign millisecond        = dtr_timer == $bits(dtr_timer)'(DTR_INTERVAL - 1);
 
     // registers cleared by a ctl_clk reset
     logic [20:0] status;
@@ -275,7 +280,7 @@ module ctl_regs #(
 
             // DTR conversions
             dtr_timer <= millisecond ? '0 : dtr_timer + 1'b1;
-            dtr_start <= dtr_timer < 17'd16;
+            dtr_start <= dtr_timer < 16;
             dtr_last  <= dtr_seen;
             if (dtr_start)
                 dtr_pending <= 1'b1;

@@ -188,12 +188,17 @@ module ctl_scan #(
                                 .count(glitch), .value(glitch_count));
 
 
-    // cleared at every accepted strobe, saturating above the spacing
+    // cleared at every accepted strobe, saturating above the spacing on the
+    // carry out of its increment
+    logic [$clog2(SPACING)+1:0] since_next;
+
+    assign since_next = {1'b0, since_last} + 1'b1;
+
     always_ff @(posedge clk)
         if (reset || accept)
             since_last <= '0;
-        else if (since_last != '1)
-            since_last <= since_last + 1'b1;
+        else if (!since_next[$clog2(SPACING)+1])
+            since_last <= since_next[$clog2(SPACING):0];
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
@@ -327,14 +332,18 @@ module ctl_scan #(
     // PLL B lock losses, kept through a dp_clk reset
     sync_2ff lock_sync (.clk(clk), .reset(por_reset), .in(pll_b_lock), .out(lock_seen));
 
+    logic [32:0] pll_b_losses_next;
+
+    assign pll_b_losses_next = {1'b0, pll_b_losses} + 1'b1;
+
     always_ff @(posedge clk or posedge por_reset)
         if (por_reset) begin
             lock_last    <= 1'b0;
             pll_b_losses <= '0;
         end else begin
             lock_last <= lock_seen;
-            if (lock_last && !lock_seen && pll_b_losses != '1)
-                pll_b_losses <= pll_b_losses + 1'b1;
+            if (lock_last && !lock_seen && !pll_b_losses_next[32])
+                pll_b_losses <= pll_b_losses_next[31:0];
         end
 
 endmodule
