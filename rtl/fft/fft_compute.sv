@@ -364,7 +364,7 @@ module fft_compute
     end
 
     // split sums in cycle 10, with 8 B from the idle multiplier 3 times W^0
-    logic signed [18:0] sum_real, sum_imag, sum_imag_negated;
+    logic signed [18:0] sum_real, sum_imag, imag_difference;
     product_t split_b_real, split_b_imag;
     data_t bin0_real, bin256_real, bin256_imag;
 
@@ -378,10 +378,10 @@ module fft_compute
         b_imag = 19'(split_b_imag >>> 3);
         sum_real         <= a_real + b_real + 19'sd1;
         sum_imag         <= a_imag - b_imag + 19'sd1;
-        sum_imag_negated <= b_imag - a_imag + 19'sd1;
+        imag_difference  <= a_imag - b_imag;
         bin0_real        <= data_t'(a_real + a_imag);
         bin256_real      <= data_t'(b_real);
-        bin256_imag      <= data_t'(-b_imag);
+        bin256_imag      <= data_t'(b_imag);
     end
 
     // 4-point DFT
@@ -463,14 +463,17 @@ module fft_compute
         end
 
     // split outputs, bins 0 and 256 directly in beat 0
+    // The imaginary parts of X[512 - k] and X[256] leave negated, which the power
+    // does not see, because -floor((8 - 8 (Ai - Bi) - Qr) / 16) needs only Ai - Bi
+    // as (Qr + 8 (Ai - Bi) + 7) >> 4.
     always_ff @(posedge clk) begin
-        logic signed [21:0] scaled_real, scaled_imag, scaled_imag_negated;
+        logic signed [21:0] scaled_real, scaled_imag, mirror_imag;
         logic signed [21:0] q_real, q_imag;
-        scaled_real         = 22'(sum_real) <<< 3;
-        scaled_imag         = 22'(sum_imag) <<< 3;
-        scaled_imag_negated = 22'(sum_imag_negated) <<< 3;
-        q_real              = 22'(combined_real[1]);
-        q_imag              = 22'(combined_imag[1]);
+        scaled_real = 22'(sum_real) <<< 3;
+        scaled_imag = 22'(sum_imag) <<< 3;
+        mirror_imag = {imag_difference, 3'b111};
+        q_real      = 22'(combined_real[1]);
+        q_imag      = 22'(combined_imag[1]);
         if (late_count == 8'd0) begin
             low_real  <= bin0_real;
             low_imag  <= '0;
@@ -480,7 +483,7 @@ module fft_compute
             low_real  <= data_t'((scaled_real + q_imag) >>> 4);
             low_imag  <= data_t'((scaled_imag - q_real) >>> 4);
             high_real <= data_t'((scaled_real - q_imag) >>> 4);
-            high_imag <= data_t'((scaled_imag_negated - q_real) >>> 4);
+            high_imag <= data_t'((mirror_imag + q_real) >>> 4);
         end
     end
 
