@@ -446,7 +446,6 @@ module pair_arbiter
         logic [3:0]      count [SEEN];
         logic [SEEN-1:0] low_present;
         logic [SEEN-1:0] page;
-        logic            read_live;
         logic [2:0]      read_beam;
         logic [3:0]      read_index;
         candidate_t      candidate;
@@ -502,7 +501,6 @@ module pair_arbiter
             .start       (run_start),
             .count       (count),
             .low_present (low_present),
-            .read_live   (read_live),
             .read_beam   (read_beam),
             .read_index  (read_index),
             .candidate   (candidate),
@@ -574,7 +572,7 @@ module pair_arbiter
     logic        result_live;
     logic [5:0]  result_step;
     logic [10:0] result_direct, result_folded;
-    logic [7:0]  slot_valid [2], slot_copy [2];
+    logic [7:0]  slot_copy [2];
     logic [11:0] slot_direct [8], slot_folded [8];
     logic [2:0]  probe_route;
     logic [1:0]  mark_source, result_source;
@@ -626,22 +624,36 @@ module pair_arbiter
         .result_direct  (result_direct),
         .result_folded  (result_folded),
         .total_load     (writing && output_step == 4'd7),
-        .slot_valid     (slot_valid),
         .slot_copy      (slot_copy),
         .slot_direct    (slot_direct),
         .slot_folded    (slot_folded)
     );
 
     // presence and the peak test of every pair: beams 0 and 3 in the first sub-pass of the copy
-    // pass, beams 1 and 2 in the second
+    // pass, beams 1 and 2 in the second, from store data registered ahead of the test
+    logic       test_live;
+    logic [2:0] test_index;
+    logic [1:0] test_beam [2];
+    logic       test_valid [2];
+    logic [3:0] test_up [2], test_down [2];
+
+    always_ff @(posedge clk) begin
+        test_live  <= pass_running && pass_step[5:4] == 2'd0;
+        test_index <= probe_index;
+        for (int engine = 0; engine < 2; engine++) begin
+            test_beam[engine]  <= 2'(2 * engine) + 2'(store_beam[engine]);
+            test_valid[engine] <= pair_read[engine].slot.valid;
+            test_up[engine]    <= pair_read[engine].slot.up_peak;
+            test_down[engine]  <= pair_read[engine].slot.down_peak;
+        end
+    end
+
     always_ff @(posedge clk)
-        if (pass_running && pass_step[5:4] == 2'd0)
+        if (test_live)
             for (int engine = 0; engine < 2; engine++) begin
-                logic [1:0] beam;
-                beam = 2'(2 * engine) + 2'(store_beam[engine]);
-                pair_valid_bits[beam][probe_index] <= pair_read[engine].slot.valid;
-                pair_explained[beam][probe_index]  <= up_explained[beam][pair_read[engine].slot.up_peak]
-                                                      && down_explained[beam][pair_read[engine].slot.down_peak];
+                pair_valid_bits[test_beam[engine]][test_index] <= test_valid[engine];
+                pair_explained[test_beam[engine]][test_index]  <= up_explained[test_beam[engine]][test_up[engine]]
+                                                                  && down_explained[test_beam[engine]][test_down[engine]];
             end
 
     // copy marks of the early beams from the probe results

@@ -31,7 +31,6 @@ module pair_boundary
     // the totals of the first late beam are formed at the start of sub-pass 2 and read in the first
     // half of the output pass; those of the second one are loaded at total_load
     input  logic              total_load,
-    output logic [7:0]        slot_valid [2],
     output logic [7:0]        slot_copy [2],
     output logic [11:0]       slot_direct [8],
     output logic [11:0]       slot_folded [8]
@@ -43,10 +42,6 @@ module pair_boundary
         always_ff @(posedge clk)
             if (load[beam])
                 slot[beam][load_index[beam]] <= load_pair[beam];
-
-        for (genvar m = 0; m < 8; m++) begin : valids
-            assign slot_valid[beam][m] = slot[beam][m].valid;
-        end
     end
 
     // probe register; the strength limits of the probe are formed once here for all eight slots
@@ -167,13 +162,11 @@ module pair_boundary
 
     logic       c3_live;
     logic [5:0] c3_step;
-    logic       c3_beam;
     nearest_t   c3_unit [8];
 
     always_ff @(posedge clk) begin
         c3_live <= !reset && c2_live && c2_step[5];
         c3_step <= c2_step;
-        c3_beam <= c2_beam;
         for (int m = 0; m < 8; m++) begin
             logic signed [10:0] difference;
             difference = 11'(c2_up_distance[m]) - 11'(c2_down_distance[m]);

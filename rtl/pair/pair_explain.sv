@@ -13,7 +13,6 @@ module pair_explain
     input  logic [BOUNDARIES:0] low_present,
 
     // one candidate read a cycle, its data in the next cycle
-    output logic         read_live,
     output logic [2:0]   read_beam,
     output logic [3:0]   read_index,
     input  candidate_t   candidate,
@@ -89,7 +88,6 @@ module pair_explain
                 default: ;
             endcase
 
-    assign read_live  = !start && (state == EXPLAIN_LEFT || state == EXPLAIN_RUN);
     assign read_beam  = state == EXPLAIN_LEFT ? boundary : boundary + 3'd1;
     assign read_index = state == EXPLAIN_LEFT ? left_index : right_index;
 
@@ -103,7 +101,7 @@ module pair_explain
     candidate_t c0_left_peak, c0_right_peak;
 
     always_ff @(posedge clk) begin
-        issue_live     <= !reset && read_live;
+        issue_live     <= !reset && !start && (state == EXPLAIN_LEFT || state == EXPLAIN_RUN);
         issue_right    <= state == EXPLAIN_RUN;
         issue_boundary <= boundary;
         issue_left     <= left_index;
