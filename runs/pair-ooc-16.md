@@ -5,8 +5,8 @@ One arbiter (`TOP=pair_arbiter`, left side) was synthesized and placed with
 by side, router2, 120 MHz on pt_clk. Each step was run on a tree of its commit
 (the first ones on the working files of that commit). The area figures exclude
 the engines. The engine was 1e4ae46 at 255a11e, was being reworked in
-between, and was 2891403 from 7b9d3ef on. A final synthesis of `pair_top` at
-a96c30a gives both sides.
+between, was 2891403 from 7b9d3ef to a96c30a and 843d4cf at 0616785. A final
+synthesis of `pair_top` at 0616785 gives both sides.
 
 | Commit | Change | Bank(s) | Explain units | Arbiter's own | Without engines | seed 1 | seed 2 |
 |---|---|---|---|---|---|---|---|
@@ -17,12 +17,14 @@ a96c30a gives both sides.
 | 7b9d3ef | registered store address, one set of totals, explain reach flag | 2,896 | 657 | 3,256 | 6,809 | 102.17 MHz | 98.52 MHz |
 | 5ab8a5c | registered history_start, unused streams tied off | 2,888 | 657 | 3,247 | 6,792 | 94.98 MHz | 97.94 MHz |
 | a96c30a | one steadier test per lane, registered late-beam select, explain stage | 2,903 | 672 | 3,189 | 6,764 | 104.70 MHz | 97.56 MHz |
+| 8c1983b | history rewritten one engine after the other | 2,898 | 672 | 3,013 | 6,585 | 96.65 MHz | 102.22 MHz |
+| 0616785 | registered peak test, unused signals removed | 2,898 | 661 | 3,005 | 6,564 | 103.62 MHz | 104.30 MHz |
 
-LUT4 equivalents count LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4. At a96c30a one
-arbiter places in 16,501 TRELLIS_COMB, 8,673 TRELLIS_FF and 22 DP16KD (23,877,
-10,005 and 16 at 255a11e). In `pair_top` at a96c30a the left arbiter without
-engines takes 6,711 and the right one 6,420 LUT4 equivalents, and the whole
-unit 31,231 (45,800 in run 15) with 47 block RAMs, 40 of them in the engines.
+LUT4 equivalents count LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4. At 0616785 one
+arbiter places in 15,331 TRELLIS_COMB, 8,915 TRELLIS_FF and 22 DP16KD (23,877,
+10,005 and 16 at 255a11e). In `pair_top` at 0616785 the left arbiter without
+engines takes 6,552 and the right one 6,215 LUT4 equivalents, and the whole
+unit 28,798 (45,800 in run 15) with 47 block RAMs, 40 of them in the engines.
 
 ## Cause and fix
 
@@ -41,7 +43,10 @@ a cycle, so the explain unit reads a left candidate once and then every right
 candidate against it (at most 369 cycles, beside the engines). The pair
 stores were shared by the two beams of an engine and the record stores by
 the two beams of a lane, once the sub-pass order and the lanes had been
-chosen so that no pass reads two beams of one store in a cycle.
+chosen so that no pass reads two beams of one store in a cycle. The history
+is rewritten one engine after the other (96 steps, outside the cycle budget),
+so one reader serves both engines and the other arbiter. The full run of
+`pair_tb` then took longer than its absolute cap of 4 ms, which rose to 8 ms.
 
 Step 0b621c4 also fixed a fault of 10069cc: the output pass started while
 fold steps 61 to 63 still read the pair stores, and its counter reset made
@@ -57,25 +62,29 @@ both seeds ended on `history_start`, decoded from the output stages and
 driving the engines' history clear; 5ab8a5c makes it a register. At 5ab8a5c
 seed 1 ended in the explain compares into the flag enables and seed 2 in the
 late-beam select ahead of the bank's subtractors; a96c30a adds a stage to
-each. At a96c30a both seeds end on the list logic, which no step changed.
+each. At a96c30a both seeds ended on the list logic, which no step changed,
+and at 8c1983b seed 1 on the pair store read into the peak test, which
+0616785 registers. At 0616785 both seeds end inside an engine.
 
 ```
 a96c30a seed 1
      clk-to-q  0.40  0.40 Source word_TRELLIS_FF_Q_24.Q
         logic  0.18  3.33 Source blocking_LUT4_B.F
-        logic  0.18  6.80 Source pixel_in_hand_LUT4_B_Z_LUT4_C_1.F
         setup  0.00  9.55 Source held_low[1]_TRELLIS_FF_Q_1.CE
-a96c30a seed 2
-     clk-to-q  0.40  0.40 Source word_TRELLIS_FF_Q_24.Q
-        logic  0.18  5.80 Source candidate_read_LUT4_Z_D_LUT4_D.F
-        setup  0.29 10.25 Source fill_count[3]_TRELLIS_FF_Q.LSR
+0616785 seed 1
+        logic  0.18  8.65 Source engines[1].unit.spread_now_LUT4_Z_1.F
+        setup  0.00  9.65 Source engines[1].unit.second_keep_spread_TRELLIS_FF_Q_3.M
+0616785 seed 2
+        logic  0.18  7.82 Source engines[0].unit.first_address_LUT4_Z.F
+        setup  0.17  9.59 Source engines[0].unit.first_positions.0.0.ADB5
 ```
 
 ## Not met and not checked
 
-The arbiter without engines is 6,764 LUT4 equivalents against the 3,000 of
-its target, and 120 MHz is not reached on either seed. Seed 2 at a96c30a
-(97.56 MHz) is below seed 2 of run 15 (105.69 MHz) and seed 1 (104.70 MHz)
-above its seed 1 (93.14 MHz). The steps moved the two seeds by up to 10 MHz
-in opposite directions, so a single seed decides little. Hold, seeds 3 and 4,
-the right arbiter placed alone and `pair_top` placed were not run.
+The left arbiter without engines is 6,564 LUT4 equivalents alone (6,552 in
+`pair_top`) against the 3,000 of its target, and 120 MHz is not reached on
+either seed. Seed 1 at 0616785 (103.62 MHz) is above seed 1 of run 15
+(93.14 MHz) and seed 2 (104.30 MHz) is 1.4 MHz below its seed 2 (105.69
+MHz). The steps moved the two seeds by up to 10 MHz in opposite directions,
+so a single seed decides little. Hold, seeds 3 and 4, the right arbiter
+placed alone and `pair_top` placed were not run.
