@@ -40,7 +40,7 @@ spends 82 cycles instead of 55, and the worst-case bound becomes 525 cycles
 
 The claim copy of each direction went into one block RAM, read one candidate
 a cycle, so the explain unit reads a left candidate once and then every right
-candidate against it (at most 369 cycles, beside the engines). The pair
+candidate against it (at most 371 cycles, beside the engines). The pair
 stores were shared by the two beams of an engine and the record stores by
 the two beams of a lane, once the sub-pass order and the lanes had been
 chosen so that no pass reads two beams of one store in a cycle. The history
