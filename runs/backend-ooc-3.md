@@ -106,4 +106,4 @@ name of its one array, so it was not done.
 
 Hold, seeds 3 and 4, and the placed whole design. `make backend-netlist`
 passed on the netlists of 02a4c9a and 230880a (1,136 beats, 32 frames) and
-was not run on 8988343.
+of 8988343 (1,139 beats, 32 frames).
