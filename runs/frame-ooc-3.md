@@ -21,4 +21,4 @@ Info: Max frequency for clock 'mac_clock': 167.59 MHz (PASS at 165.02 MHz)
 | pt_clock | 120 MHz | 125.2 MHz | 137.9 MHz | 125.1 MHz | 132.7 MHz | 130.8 MHz | 128.2 MHz |
 | mac_clock | 165 MHz | 166.1 MHz | 175.6 MHz | 166.3 MHz | 167.6 MHz | 175.6 MHz | 188.1 MHz |
 
-The frame and chain testbenches, the four-state Icarus run, the lint and the system testbench (`make system-ci`) pass. The netlist testbench was not rerun for this commit. Hold, global clocks and the crossing bounds of the ring were not checked out of context, as in the earlier runs.
+The frame and chain testbenches, the four-state Icarus run, the lint, the system testbench (`make system-ci`), the planted-fault check and the frame testbench on the synthesized netlist (`make backend-netlist`) pass. Hold, global clocks and the crossing bounds of the ring were not checked out of context, as in the earlier runs.
