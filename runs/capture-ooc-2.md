@@ -39,7 +39,9 @@ adders took about 170 more.
 - In a second step (876d10c) the zero first-sample index of a lost pixel's
   status comes from the synchronous reset of its flops, and a tail is long
   when `position < 2,046`, which equals `2,048 - position > 2` for the
-  positions of an active pixel and needs no subtraction.
+  positions of an active pixel and needs no subtraction. In a third
+  (658d85c, with the control unit) the two register counters stop on the
+  carry out of their increment instead of a test of all sixteen bits.
 
 Two changes are for timing. The first version failed dp_clk on two seeds of
 four (158.9 and 155.3 MHz) on the usual path from the action decode into
@@ -66,21 +68,21 @@ Both runs used `syn/capture/ooc.sh` with seeds 1 to 4, two at a time. The
 before figures are those of run 1 (commit 99fc1b2, unchanged since), and
 seeds 1 and 2 were run again and gave the same figures.
 
-| Figure | Before (99fc1b2) | 2d699cb | After (876d10c) |
-|---|---|---|---|
-| LUT4 | 1,075 | 709 | 675 |
-| CCU2C | 224 | 187 | 181 |
-| TRELLIS_DPR16X4 | 21 | 21 | 21 |
-| LUT4 + 2 x CCU2C | 1,523 | 1,083 | 1,037 |
-| LUT4 + 2 x CCU2C + 6 x DPR16X4 | 1,649 | 1,209 | 1,163 |
-| TRELLIS_COMB after placement | 1,779 | 1,331 | 1,281 |
-| TRELLIS_FF | 1,395 | 1,352 | 1,352 |
-| dp_clk, seeds 1 to 4 (MHz) | 165.4, 160.6, 165.8, 172.0 | 167.3, 173.1, 160.5, 162.2 | 163.1, 175.7, 177.8, 166.1 |
-| dco, seeds 1 to 4 (MHz) | 210.4, 217.9, 213.2, 201.2 | 202.0, 203.8, 205.9, 210.7 | 212.3, 206.9, 218.9, 212.5 |
+| Figure | Before (99fc1b2) | 2d699cb | 876d10c | After (658d85c) |
+|---|---|---|---|---|
+| LUT4 | 1,075 | 709 | 675 | 667 |
+| CCU2C | 224 | 187 | 181 | 183 |
+| TRELLIS_DPR16X4 | 21 | 21 | 21 | 21 |
+| LUT4 + 2 x CCU2C | 1,523 | 1,083 | 1,037 | 1,033 |
+| LUT4 + 2 x CCU2C + 6 x DPR16X4 | 1,649 | 1,209 | 1,163 | 1,159 |
+| TRELLIS_COMB after placement | 1,779 | 1,331 | 1,281 | 1,277 |
+| TRELLIS_FF | 1,395 | 1,352 | 1,352 | 1,352 |
+| dp_clk, seeds 1 to 4 (MHz) | 165.4, 160.6, 165.8, 172.0 | 167.3, 173.1, 160.5, 162.2 | 163.1, 175.7, 177.8, 166.1 | 173.8, 165.3, 167.9, 169.1 |
+| dco, seeds 1 to 4 (MHz) | 210.4, 217.9, 213.2, 201.2 | 202.0, 203.8, 205.9, 210.7 | 212.3, 206.9, 218.9, 212.5 | 269.6, 258.3, 255.0, 230.5 |
 
-Each side is 486 LUT4 equivalents smaller, 972 for the two, and meets the
+Each side is 490 LUT4 equivalents smaller, 980 for the two, and meets the
 1,200 of the plan when the FIFO's distributed RAM is left out as in run 1
-(1,163 with it). The critical dp_clk path is still the action decode, now
+(1,159 with it). The critical dp_clk path is still the action decode, now
 into the head and valid flags, with six LUT levels. The dco path moved from
 the gearbox to the FIFO write pointer.
 
@@ -91,8 +93,8 @@ events and summaries of both runs (strobes and faults) are byte for byte those
 of the previous RTL, including the cycle of every event. `make system-ci` (the
 checker tests, the three short runs and the eight fault runs) and `make
 rtl-lint top-smoke` passed on a tree of 255a11e with these files and the
-control changes of run ctl-ooc-3, again on 8bf4078, and for 876d10c on
-5ab8a5c with its one changed file.
+control changes of run ctl-ooc-3, again on 8bf4078, for 876d10c on 5ab8a5c
+with its one changed file, and for 658d85c on 8988343.
 
 No test reached a refused write outside a reset, so a side that never marked
 a gap after one passed every check of `capture-sim`, and so would the old
