@@ -93,6 +93,46 @@ module pair_engine
         return {group_used != '0, group, group_first[group]};
     endfunction
 
+    // the two lowest set bits of a slot mask, each as {found, slot}, from groups of four slots
+    typedef struct packed {
+        logic       first_found;
+        logic [4:0] first;
+        logic       second_found;
+        logic [4:0] second;
+    } two_slots_t;
+
+    function automatic two_slots_t two_lowest(logic [23:0] mask);
+        two_slots_t result;
+        logic [5:0] used, crowded, after;
+        logic [1:0] first_in [6], second_in [6];
+        logic [2:0] group, next_group;
+        for (int g = 0; g < 6; g++) begin
+            used[g]      = mask[4 * g +: 4] != '0;
+            crowded[g]   = (mask[4 * g +: 4] & (mask[4 * g +: 4] - 4'd1)) != '0;
+            first_in[g]  = '0;
+            second_in[g] = '0;
+            for (int k = 3; k >= 0; k--)
+                if (mask[4 * g + k]) begin
+                    second_in[g] = first_in[g];
+                    first_in[g]  = 2'(k);
+                end
+        end
+        group = '0;
+        for (int g = 5; g >= 0; g--)
+            if (used[g])
+                group = 3'(g);
+        after = used & ~(6'd1 << group);
+        next_group = '0;
+        for (int g = 5; g >= 0; g--)
+            if (after[g])
+                next_group = 3'(g);
+        result.first_found  = used != '0;
+        result.first        = {group, first_in[group]};
+        result.second_found = crowded[group] || after != '0;
+        result.second       = crowded[group] ? {group, second_in[group]} : {next_group, first_in[next_group]};
+        return result;
+    endfunction
+
     function automatic logic [3:0] lowest8(logic [7:0] mask);
         logic [3:0] result;
         result = '0;
@@ -122,7 +162,7 @@ module pair_engine
         forward  = 19'(sum) - 19'(base);
         backward = 19'(base) - 19'(sum);
         size     = forward[18] ? 18'(backward) : 18'(forward);
-        return size < 18'(cap) ? 4'(size >> 7) : 4'(cap >> 7);
+        return size[17:11] == '0 && size[10:0] < cap ? size[10:7] : cap[10:7];
     endfunction
 
     // list store in block RAM, the low-band peak at index 8 of its page. The costing copy is read
@@ -523,18 +563,15 @@ module pair_engine
     // stage 1: peaks and the common window mask
     logic [14:0] s1_up, s1_down;
     logic [10:0] s1_up_corrected, s1_down_corrected;
-    logic [23:0] s1_common, s1_rest;
+    logic [23:0] s1_common;
     logic [4:0]  s1_match;
 
     always_ff @(posedge clk) begin
-        logic [23:0] common;
-        common = up_mask_read & down_mask_read & slot_valid[beam_of(step_beam)];
         s1_up             <= cost_up_read.position;
         s1_down           <= cost_down_read.position;
         s1_up_corrected   <= cost_up_read.corrected;
         s1_down_corrected <= cost_down_read.corrected;
-        s1_common         <= common;
-        s1_rest           <= common & (common - 1'b1);
+        s1_common         <= up_mask_read & down_mask_read & slot_valid[beam_of(step_beam)];
         s1_match          <= step_match;
     end
 
@@ -546,9 +583,11 @@ module pair_engine
     logic               s2_first_found, s2_second_found;
     logic [4:0]         s2_first, s2_second;
 
+    two_slots_t lowest_slots;
     logic [5:0] first_lowest, second_lowest;
-    assign first_lowest  = lowest({8'd0, s1_common});
-    assign second_lowest = lowest({8'd0, s1_rest});
+    assign lowest_slots  = two_lowest(s1_common);
+    assign first_lowest  = {lowest_slots.first_found, lowest_slots.first};
+    assign second_lowest = {lowest_slots.second_found, lowest_slots.second};
 
     always_ff @(posedge clk) begin
         logic [5:0] first, second;
@@ -844,10 +883,13 @@ module pair_engine
         s8_firm            <= s7_firm;
     end
 
-    // stage 9: history terms and the totals of the track evidence. A track sum is at most 2047 and
-    // the margin at most 1023, so a total fits 13 bits.
+    // stage 9: history terms, and the track evidence taken apart: the folded reading is steadier
+    // when (Vf >> shift) + margin <= Vd - Vf, the direct one when (Vd >> shift) + margin <= Vf - Vd.
+    // A track sum is at most 2047 and the margin at most 1023, so a need fits 12 bits and a need
+    // plus the lead 14.
     logic [3:0]  s9_history [2];
-    logic [12:0] s9_direct_total, s9_folded_total;
+    logic signed [11:0] s9_lead;
+    logic [11:0] s9_direct_need, s9_folded_need;
     logic [10:0] s9_direct, s9_folded;
     logic        s9_preferred_valid;
 
@@ -855,8 +897,9 @@ module pair_engine
         for (int r = 0; r < 2; r++)
             s9_history[r] <= s8_firm && s8_distance[r] < 5'(settings.continuity_cap)
                              ? s8_distance[r][3:0] : settings.continuity_cap;
-        s9_direct_total    <= 13'(s8_direct) + 13'(s8_direct >> settings.resolve_shift) + 13'(settings.resolve_margin);
-        s9_folded_total    <= 13'(s8_folded) + 13'(s8_folded >> settings.resolve_shift) + 13'(settings.resolve_margin);
+        s9_lead            <= 12'(s8_direct) - 12'(s8_folded);
+        s9_direct_need     <= 12'(s8_direct >> settings.resolve_shift) + 12'(settings.resolve_margin);
+        s9_folded_need     <= 12'(s8_folded >> settings.resolve_shift) + 12'(settings.resolve_margin);
         s9_direct          <= s8_direct;
         s9_folded          <= s8_folded;
         s9_preferred_valid <= s8_preferred_valid;
@@ -869,8 +912,8 @@ module pair_engine
 
     always_ff @(posedge clk) begin
         s10_preferred      <= !s9_preferred_valid ? 2'd0
-                            : s9_folded_total <= 13'(s9_direct) ? 2'd2
-                            : s9_direct_total <= 13'(s9_folded) ? 2'd1 : 2'd0;
+                            : $signed({1'b0, s9_folded_need}) <= 13'(s9_lead) ? 2'd2
+                            : $signed({2'b0, s9_direct_need}) + 14'(s9_lead) <= 14'sd0 ? 2'd1 : 2'd0;
         s10_history        <= s9_history;
         s10_direct         <= s9_direct;
         s10_folded         <= s9_folded;

@@ -290,6 +290,34 @@ def near_origin_runs(count, beams, seed):
     return runs
 
 
+# track sums at the top of their range against a large margin, so that the sums that decide the
+# track evidence come near their widest
+def track_ends(count, beams, seed):
+    rng = random.Random(seed)
+    runs = []
+    for number in range(count):
+        registers = pairing.Registers()
+        registers.magnitude_gate = 255
+        registers.resolve_margin = rng.randrange(900, 1024)
+        registers.resolve_shift = rng.randrange(3)
+        registers.resolve_pixels = rng.randrange(3)
+        lanes = []
+        for _ in range(beams):
+            up, down = random_lists(rng, rng.randrange(1, 9), rng.randrange(1, 9))
+            slots = [None] * SLOTS
+            for slot in range(SLOTS):
+                if rng.random() < 0.5:
+                    u = rng.choice(up).position + rng.randint(-8, 8)
+                    d = rng.choice(down).position + rng.randint(-8, 8)
+                    high, low = rng.randrange(2000, 2048), rng.randrange(300, 1200)
+                    direct, folded = (high, low) if rng.random() < 0.5 else (low, high)
+                    slots[slot] = pairing.HistoryEntry(clamp_position(u), clamp_position(d), rng.randrange(3),
+                                                       rng.random() < 0.7, 15, direct, folded)
+            lanes.append(LaneInput(0, slots, up, down))
+        runs.append(Run(f"track ends {number}", registers, lanes))
+    return runs
+
+
 # the lists of a run written in the cycles just before its start, so that the block RAM reads of
 # the mask phase and the costing follow the writes closely
 def late_list_runs(count, beams, seed):
@@ -404,6 +432,7 @@ def main():
         runs += random_runs(300 if short else 3000, beams, seed=17 + beams)
         runs += late_list_runs(20 if short else 200, beams, seed=31 + beams)
         runs += near_origin_runs(40 if short else 400, beams, seed=43 + beams)
+        runs += track_ends(20 if short else 200, beams, seed=53 + beams)
         if beams == 2:
             runs += scene_runs(SCENES, 6 if short else None, beams)
         write(runs, beams, limit, args.out / f"beams{beams}.txt")
