@@ -12,8 +12,7 @@ maximum of the low band is tracked apart.
 
 The reference is ``model/fmcw/cfar.py``. The RTL must produce the same words
 in the same order for the same spectrum, tag and settings. Every quantity
-below is an integer. The CFAR uses no multiplier, because the resource plan
-gives this unit none.
+below is an integer.
 
 Spectrum buffer
 ---------------
@@ -76,8 +75,7 @@ Detection
 
 The threshold factor is ``alpha = (4 + m) x 2^e / 4`` with a 2-bit mantissa
 ``m`` and a 3-bit exponent ``e`` from 1 to 6. This covers 2 to 112 (3.0 dB
-to 20.5 dB) in four steps per octave, and the product needs one addition
-and a shift. A bin passes when
+to 20.5 dB) in four steps per octave. A bin passes when
 
 ``4 x M x P[k] > (4 + m) x 2^e x S``
 
@@ -361,10 +359,13 @@ pipeline as zero.
    * - ``N + G + 5``
      - sum of the windows used, shift ``A`` and mantissa
    * - ``N + G + 6``
-     - ``(4 + m) S``
+     - slices of ``S`` and the factor ``K`` in the MULT18X18D input
+       registers
    * - ``N + G + 7``
-     - limit ``floor(2 (4 + m) S / 2^A)``
+     - products of the slices in the MULT18X18D output registers
    * - ``N + G + 8``
+     - limit ``floor(S K / 128)``
+   * - ``N + G + 9``
      - threshold result of bin ``k``
    * - ``N + G + 10``
      - local-maximum result and ``|D|``
@@ -406,7 +407,7 @@ read of that cycle is used.
    * - ``power_mem``
      - 36
      - leaving bin
-     - ``G + 5``
+     - ``G + 6``
      - ``P[k]`` at the threshold comparison
    * - ``log_mem``
      - 10
@@ -443,19 +444,36 @@ reaches past bin 511, so ``S`` is always the sum of the windows used.
 Threshold
 ~~~~~~~~~
 
-The test ``4 x M x P[k] > (4 + m) x 2^e x S`` is made exactly and without a
-multiplier as
+The test ``4 x M x P[k] > (4 + m) x 2^e x S`` is made exactly as
 
-``P[k] > floor(2 x (4 + m) x S / 2^A)``, with ``A = 3 + log2(N) + t - e``
+``P[k] > floor(S x K / 128)``, with ``K = (4 + m) x 2^(8 - A)`` and
+``A = 3 + log2(N) + t - e``
 
 where ``t`` is 1 when both windows are used. This follows from
 ``M = 2^(log2(N) + t)`` and holds because ``P[k]`` is an integer. ``A`` lies
-in 0 to 7 for every supported setting. The product ``(4 + m) S`` takes one
-adder for every mantissa, with ``7S`` formed as ``8S + 1 + ~S`` modulo
-``2^44``. A limit of ``2^36`` or more is held at ``2^36 - 1``, which no power
-exceeds. The comparison is taken from the sign of a 37-bit difference,
-because Yosys maps ``>`` with a LUT beside every carry cell and the
-difference alone uses the carry chain.
+in 0 to 7 for every supported setting, so ``K`` is an integer of at most 11
+bits (1,792). A limit of ``2^36`` or more is held at ``2^36 - 1``, which no
+power exceeds.
+
+Three MULT18X18D multiply the 17-bit slices ``S0``, ``S1`` and ``S2`` of
+the 41-bit sum ``S`` by ``K``, so the mantissa and the exponent need no
+adder or shifter in the fabric. They are instances of ``fft_multiplier``
+(``rtl/fft``) with their input and output registers and without the
+pipeline register. The upper bits of ``S0 K`` and ``S2 K`` do not overlap,
+so one 36-bit adder joins the three products as
+
+``S K = (S1 K + S2 K 2^17 + floor(S0 K / 2^17)) 2^17 + (S0 K mod 2^17)``
+
+and the limit is bits 7 and up of ``S K``. ``S``, the mantissa and the
+shift are registered in the fabric, and ``K`` is formed from them on the
+way into the input registers, because the band logic in front of ``K``
+leaves no time for the route to the DSP row. The threshold result of bin
+``k`` is ready three cycles before the detection, and ``power_mem`` delays
+``P[k]`` to meet it.
+
+The comparison is taken from the sign of a 37-bit difference, because Yosys
+maps ``>`` with a LUT beside every carry cell and the difference alone uses
+the carry chain.
 
 Candidate list
 ~~~~~~~~~~~~~~
@@ -534,13 +552,37 @@ Resources
 
 A CFAR takes two block RAMs (PDPW16KD), 54 distributed RAMs of 16 x 4 bits
 (the end-beat queue, the list, the window delay lines and the history of
-right sums) and no multiplier. Out of context it takes about 1,110 LUT4
-equivalents (LUT4 plus two per carry cell), 1,530 logic cells after packing
-and 780 flip-flops, of which 30 hold the settings copy. This is above the
-900 LUT4 per CFAR of the resource plan, because the threshold product, its
-exponent shift and the comparison are exact over 36 to 45 bits and alone
-take about 345 LUT4 equivalents. The out-of-context figures are kept in the
-run records (``runs/cfar-ooc-*.md``).
+right sums) and three MULT18X18D for the threshold.
+
+.. list-table:: One CFAR out of context (LFE5U-85F, speed 8, 160 MHz)
+   :header-rows: 1
+
+   * - Resource
+     - Count
+   * - LUT4, a CCU2C counted as two
+     - 898
+   * - The same with a TRELLIS_DPR16X4 counted as six
+     - 1,222
+   * - TRELLIS_COMB after packing
+     - 1,324
+   * - TRELLIS_FF
+     - 732, of which 30 hold the settings copy
+   * - TRELLIS_DPR16X4
+     - 54
+   * - DP16KD (PDPW16KD in the netlist)
+     - 2
+   * - MULT18X18D
+     - 3
+   * - Worst Fmax of seeds 1 to 4
+     - 167.9 MHz
+
+This is within the 900 LUT4 per CFAR of the resource plan, and the
+out-of-context flow fails above 950. The threshold, with the sum of the
+windows, the product and the comparison, takes about 143 LUT4 equivalents.
+The resource plan gives the CFAR no multiplier, so the eight CFARs need 24
+MULT18X18D beyond it. The floorplan does not place them, and their paths
+from the fabric registers are timed out of context only. The runs are
+recorded in ``runs/cfar-ooc-*.md``.
 
 Reset
 -----
