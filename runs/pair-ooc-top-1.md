@@ -110,6 +110,11 @@ pass step through the pair store read into the explained flags.
 41d8d1a seed 2
         setup  0.00  13.10 Source arbiters[1].arbiter.pair_explained[3]_TRELLIS_FF_Q.M
    1.84 ns logic, 11.26 ns routing
+8988343 seed 1
+     clk-to-q  0.40  0.40 Source arbiters[1].arbiter.pair_stores[0].address_TRELLIS_FF_Q.Q
+      routing  3.95  4.35 Net arbiters[1].arbiter.pair_stores[0].address[0] (38,24) -> (94,25)
+        setup  0.00  12.63 Source arbiters[1].arbiter.pair_explained[1]_TRELLIS_FF_Q_6.M
+   1.48 ns logic, 11.16 ns routing
 ```
 
 | Commit | Seed | pt_clk | dp_clk | TRELLIS_COMB | TRELLIS_FF | DP16KD |
@@ -120,25 +125,34 @@ pass step through the pair store read into the explained flags.
 | 02a4c9a | 2 | 85.60 MHz | 187.55 MHz | 36,706 | 18,824 | 43 |
 | 41d8d1a | 1 | 72.37 MHz | 224.62 MHz | 34,737 | 18,759 | 47 |
 | 41d8d1a | 2 | 76.34 MHz | 228.00 MHz | 34,737 | 18,759 | 47 |
+| 8988343 | 1 | 79.16 MHz | 320.41 MHz | 31,865 | 20,043 | 47 |
+| 8988343 | 2 | 86.95 MHz | 175.07 MHz | 31,865 | 20,043 | 47 |
 
 Most of the change in cells comes from the arbiter and the engine, which
 changed between these commits. pair_top's own logic, from the hierarchical
 statistics of the runs, and for 689bc2b from a synthesis of pair_top with the
 arbiters as black boxes (LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4):
 
-| Part | 689bc2b | c95634e | 41d8d1a |
-|---|---|---|---|
-| candidate FIFOs, both | 894 | 894 | 136 |
-| rest of pair_top | 1,720 | 1,739 | 1,160 |
-| total | 2,614 | 2,633 | 1,296 |
-| flip-flops | 1,463 | 1,941 | 1,717 |
-| DP16KD | 1 | 1 | 3 |
+| Part | 689bc2b | c95634e | 41d8d1a | 8988343 |
+|---|---|---|---|---|
+| candidate FIFOs, both | 894 | 894 | 136 | 140 |
+| rest of pair_top | 1,720 | 1,739 | 1,160 | 932 |
+| total | 2,614 | 2,633 | 1,296 | 1,072 |
+| flip-flops | 1,463 | 1,941 | 1,717 | 2,062 |
+| DP16KD | 1 | 1 | 3 | 3 |
 
-Synthesis with parts tied off puts the register read multiplexer and the
-counters behind it at about 660 of the 1,160 LUT4 equivalents (at d5f1454)
-and the `T_ego` products at 66.
+Synthesis with parts tied off put the register read multiplexer and the
+counters behind it at about 660 of the 1,102 LUT4 equivalents at d5f1454
+and the `T_ego` products at 66. 11627d1 replaces the read multiplexer with
+read flip-flops per register, cleared through their reset input unless the
+register's offset is presented, and an OR of all of them, which saves 228
+LUT4 equivalents for 345 flip-flops. The counters now take 316.
 
-pt_clk is still below 90 MHz on both seeds, now set by the arbiters. Not
+8988343 (arbiter a96c30a, engine 843d4cf) again ends inside the arbiters on
+both seeds, from the pair store address through its read into the explained
+flags (12.63 and 11.50 ns, 10 to 11 ns of it routing).
+
+pt_clk is still below 90 MHz on both seeds, set by the arbiters. Not
 checked: hold, seeds 3 and 4, the whole design, and how much slack pair_top's
-own paths have at 41d8d1a, since nextpnr reports only the worst path of each
-clock.
+own paths have at 41d8d1a and 8988343, since nextpnr reports only the worst
+path of each clock.
