@@ -725,21 +725,53 @@ module pair_arbiter
         sum_folded[1] = result_folded;
     end
 
-    // the output pass reads the sums while the last adds of beam 2 are still made, so each memory
-    // has a read port of its own for the adds
     sums_t sum_read [2];
-    sums_t sum_final [2];
+    sums_t sum_next [2];
+    logic  sum_final [2];
 
     for (genvar early = 0; early < 2; early++) begin : sums
         sums_t memory [8];
-        assign sum_read[early]  = memory[sum_index[early]];
-        assign sum_final[early] = memory[output_step[2:0]];
+        assign sum_read[early] = memory[sum_index[early]];
+        assign sum_next[early] = '{direct: (sum_add[early] ? sum_read[early].direct : 12'd0) + 12'(sum_direct[early]),
+                                   folded: (sum_add[early] ? sum_read[early].folded : 12'd0) + 12'(sum_folded[early])};
+
+        // beam 0 of the left side has one neighbour, every other early beam two
+        assign sum_final[early] = sum_write[early] && (sum_add[early] || (SIDE == 0 && early == 0));
 
         always_ff @(posedge clk)
             if (sum_write[early])
-                memory[sum_index[early]]
-                    <= '{direct: (sum_add[early] ? sum_read[early].direct : 12'd0) + 12'(sum_direct[early]),
-                         folded: (sum_add[early] ? sum_read[early].folded : 12'd0) + 12'(sum_folded[early])};
+                memory[sum_index[early]] <= sum_next[early];
+    end
+
+    // fold test of the early beams, decided as their sums are completed: beam 0 of the left side at
+    // its write (results of steps 32 to 39), beam 2 at its add (steps 48 to 55) and beam 4 of the
+    // right side at the add from the other arbiter (its steps 56 to 63). The two early beams of a
+    // side never complete in the same cycle.
+    logic [1:0]  early_choice [2][8];
+    logic        choice_live, choice_beam, choice_folded_low, total_choice_live, total_choice_beam;
+    logic        total_choice_folded_low;
+    logic [2:0]  choice_index, total_choice_index;
+    logic [11:0] choice_low, choice_high, total_choice_high;
+    logic [13:0] choice_total;
+
+    always_ff @(posedge clk) begin
+        sums_t final_sum;
+        final_sum          = sum_final[1] ? sum_next[1] : sum_next[0];
+        choice_live        <= !reset && (sum_final[0] || sum_final[1]);
+        choice_beam        <= sum_final[1];
+        choice_index       <= sum_final[1] ? sum_index[1] : sum_index[0];
+        choice_folded_low  <= final_sum.folded <= final_sum.direct;
+        choice_low         <= final_sum.folded <= final_sum.direct ? final_sum.folded : final_sum.direct;
+        choice_high        <= final_sum.folded <= final_sum.direct ? final_sum.direct : final_sum.folded;
+        total_choice_live  <= !reset && choice_live;
+        total_choice_beam  <= choice_beam;
+        total_choice_index <= choice_index;
+        total_choice_folded_low <= choice_folded_low;
+        total_choice_high  <= choice_high;
+        choice_total       <= 14'(choice_low) + 14'(choice_low >> settings.resolve_shift) + 14'(settings.beam_margin);
+        if (total_choice_live)
+            early_choice[total_choice_beam][total_choice_index]
+                <= choice_total > 14'(total_choice_high) ? 2'd0 : total_choice_folded_low ? 2'd2 : 2'd1;
     end
 
     always_ff @(posedge clk)
@@ -747,10 +779,11 @@ module pair_arbiter
                            index: result_step[2:0], direct: 12'(result_direct), folded: 12'(result_folded)};
 
     // fold_done rises with the result of step 51, so the output pass starts while the last twelve
-    // steps are still in the bank. Each half of the output pass reads its beams after their sums
-    // are complete: beam 1 and beam 2 in the first half (at least five cycles of margin), beam 3
-    // and beam 0 in the second. The totals of beam 3 are loaded at the last step of the first
-    // half, in the first cycle in which the nearest pairs of step 63 are in place.
+    // steps are still in the bank. Each half of the output pass reads its beams after their fold
+    // tests are complete: beam 1 and beam 2 in the first half (at least three cycles of margin),
+    // beam 3 and beam 0 in the second (beam 4 of the right side two cycles). The totals of beam 3
+    // are loaded at the last step of the first half, in the first cycle in which the nearest
+    // pairs of step 63 are in place.
     always_ff @(posedge clk)
         if (reset) begin
             copy_done <= 1'b0;
@@ -835,41 +868,50 @@ module pair_arbiter
     assign lane_beam[0] = {1'b0, !output_half};
     assign lane_beam[1] = {1'b1, output_half};
 
+    // the steadier test of the late beam of the step, lane 0 in the first half and lane 1 in the
+    // second. Only the smaller sum can pass: with folded <= direct the direct test passes only
+    // where the folded one does, and the folded test wins; with folded > direct the folded test
+    // cannot pass.
+    logic        late_folded_low, total_late_folded_low, read_half, total_half;
+    logic [11:0] late_low, late_high, total_late_high;
+    logic [13:0] late_total;
+    logic [1:0]  late_choice, read_early_choice, total_early_choice;
+
+    always_ff @(posedge clk) begin
+        late_folded_low       <= slot_folded[output_index] <= slot_direct[output_index];
+        late_low              <= slot_folded[output_index] <= slot_direct[output_index] ? slot_folded[output_index]
+                                                                                          : slot_direct[output_index];
+        late_high             <= slot_folded[output_index] <= slot_direct[output_index] ? slot_direct[output_index]
+                                                                                          : slot_folded[output_index];
+        read_early_choice     <= early_choice[!output_half][output_index];
+        read_half             <= output_half;
+        total_late_folded_low <= late_folded_low;
+        total_late_high       <= late_high;
+        late_total            <= 14'(late_low) + 14'(late_low >> settings.resolve_shift) + 14'(settings.beam_margin);
+        total_early_choice    <= read_early_choice;
+        total_half            <= read_half;
+    end
+
+    assign late_choice = late_total > 14'(total_late_high) ? 2'd0 : total_late_folded_low ? 2'd2 : 2'd1;
+
     for (genvar lane = 0; lane < 2; lane++) begin : lanes
-        logic [11:0] direct_read, folded_read;
-
-        // the late beam of the lane reads the bank's totals, the early one its sums
-        assign direct_read = (output_half == lane[0]) ? slot_direct[output_index] : sum_final[lane].direct;
-        assign folded_read = (output_half == lane[0]) ? slot_folded[output_index] : sum_final[lane].folded;
-
-        // read, total of the steadier test, the test, then the write. Only the smaller sum can
-        // pass: with folded <= direct the direct test passes only where the folded one does, and
-        // the folded test wins; with folded > direct the folded test cannot pass.
+        // read, the test, then the write
         pair_slot_t  read_pair, total_pair, decide_pair;
         logic        read_keep, total_keep, decide_keep;
         logic [1:0]  read_beam, total_beam, decide_beam;
-        logic        read_folded_low, total_folded_low;
-        logic [11:0] read_low, read_high, total_high;
-        logic [13:0] low_total;
         logic        decide;
         logic [1:0]  choice;
 
         always_ff @(posedge clk) begin
-            read_pair        <= pair_read[lane].slot;
-            read_keep        <= writing && kept[lane_beam[lane]][output_index];
-            read_beam        <= lane_beam[lane];
-            read_folded_low  <= folded_read <= direct_read;
-            read_low         <= folded_read <= direct_read ? folded_read : direct_read;
-            read_high        <= folded_read <= direct_read ? direct_read : folded_read;
-            total_pair       <= read_pair;
-            total_keep       <= read_keep;
-            total_beam       <= read_beam;
-            total_folded_low <= read_folded_low;
-            total_high       <= read_high;
-            low_total        <= 14'(read_low) + 14'(read_low >> settings.resolve_shift) + 14'(settings.beam_margin);
+            read_pair  <= pair_read[lane].slot;
+            read_keep  <= writing && kept[lane_beam[lane]][output_index];
+            read_beam  <= lane_beam[lane];
+            total_pair <= read_pair;
+            total_keep <= read_keep;
+            total_beam <= read_beam;
         end
 
-        assign choice = low_total > 14'(total_high) ? 2'd0 : total_folded_low ? 2'd2 : 2'd1;
+        assign choice = total_half == lane[0] ? late_choice : total_early_choice;
 
         always_ff @(posedge clk) begin
             decide_pair <= total_pair;
