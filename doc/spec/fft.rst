@@ -3,12 +3,13 @@ Window, FFT and squared magnitude
 
 Each beam has its own engine in dp_clk. It takes its channel of the side's
 chirp stream, windows every sample as it arrives and stores pairs of
-windowed samples as complex words in one of two bank sets. When the
-chirp-end beat arrives, the full set is transformed in place while the other
-set collects the next chirp. Five passes (radix 4, 4, 4, 4 and 2) give the
-512-point complex spectrum of the packed chirp, a split pass turns it into
-the spectrum of the 1,024 real samples, and the squared magnitude of every
-bin leaves on the spectrum stream at two bins per cycle.
+windowed samples as complex words in bank set 0. When the chirp-end beat
+arrives, pass 0 reads the chirp from set 0 into set 1 while the next chirp
+is collected beside it in set 0, and the later passes work in place in set
+1 only. Five passes (radix 4, 4, 4, 4 and 2) give the 512-point complex
+spectrum of the packed chirp, a split pass turns it into the spectrum of
+the 1,024 real samples, and the squared magnitude of every bin leaves on
+the spectrum stream at two bins per cycle.
 
 The reference is ``model/fmcw/fft.py``. The RTL must give the same spectrum
 words as ``spectrum()`` for every chirp. Every quantity below is an integer,
@@ -147,6 +148,18 @@ The engine doubles the radix-2 sums, so every pass rounds with a shift of 5.
 The total shift over the passes is 9, so ``Z`` is the 512-point DFT of
 ``z`` divided by 512, within the rounding error.
 
+The engine adds the rounding offset to input 0 rather than to each output.
+Every output of a radix-4 butterfly contains the scaled input 0 once with a
+plus sign, so input 0 enters the DFT as ``8 (x0 + 2)`` and the write stage
+only drops five bits. Each doubled output of pass 4 contains ``8 x(a)`` or
+``8 x(a+1)`` twice instead, so its offset of 16 is one added to each of
+these words. Pass 3 adds 48 instead of 16 in its butterflies ``c`` = 0 to
+63, whose outputs lie below address 256, and so stores those words one
+above the values defined here. Pass 4 reads exactly these words as
+``x(a)`` and ``x(a+1)`` and adds no offset of its own. Every other stored
+word and every output of pass 4 equals the value defined here, and the
+raised words add at most 2 to a pre-added operand.
+
 Real split
 ----------
 
@@ -168,6 +181,12 @@ W^256)``, whose products are exact, which reduces them to ``X[0] = Z0r +
 Z0i`` and ``X[256] = conj(Z[256])``. The engine forms these two in beat 0
 from ``A`` and ``B`` alone and does not use the product ``Q``. ``X`` is the
 1,024-point DFT of the windowed samples divided by 512.
+
+Only the powers leave the engine, so it forms the imaginary parts of
+``X[512 - k]`` and ``X[256]`` with the opposite sign, as ``(8 Si + 7 + Qr)
+>> 4`` and ``Z256i``. Because ``-floor(v / 16) = floor((15 - v) / 16)``,
+each is exactly the negation of the value above. The first needs only the
+difference ``Si = Ai - Bi``.
 
 Squared magnitude
 -----------------
@@ -291,60 +310,72 @@ changes by less than 0.02 dB. For a full-scale tone the rounding floor lies
 Banks
 -----
 
-A bank set is four 512 x 36 EBR banks, each with one read and one write port.
-Address ``a`` (9 bits, digits ``d0 = a[1:0]``, ``d1 = a[3:2]``, ``d2 =
-a[5:4]``, ``d3 = a[7:6]``, ``d4 = a[8]``) is placed in bank
+The engine has two bank sets, each of four 512 x 36 EBR banks with one read
+and one write port. Address ``a`` of a chirp (9 bits, digits ``d0 =
+a[1:0]``, ``d1 = a[3:2]``, ``d2 = a[5:4]``, ``d3 = a[7:6]``, ``d4 = a[8]``)
+is placed in bank
 
-``bank(a) = {a1 ^ a2 ^ a5 ^ a6 ^ a8, a0 ^ a3 ^ a4 ^ a7}``
+``bank(a) = d0 ^ d1 ^ d2 ^ d3 ^ 2 d4``
 
-at word ``a[8:2]``. In digits this is ``d0 ^ sw(d1) ^ d2 ^ sw(d3) ^ 2 d4``,
-where ``sw`` swaps the two bits of a digit. Fixing the other digits leaves
-``d0`` to choose between the four banks, so every bank holds exactly one of
-the four addresses that share ``a[8:2]``.
+at word ``a[8:2]`` of its region. Bit 8 goes to the high bank bit, so in
+bits the bank is ``{a1 ^ a3 ^ a5 ^ a7 ^ a8, a0 ^ a2 ^ a4 ^ a6}``. Fixing the
+other digits leaves ``d0`` to choose between the four banks, so every bank
+holds exactly one of the four addresses that share ``a[8:2]``.
 
-The map is conflict-free for every access group:
+A radix-4 butterfly of pass ``p`` runs digit ``p`` through 0 to 3 with the
+other digits fixed. The radix-2 cycle of pass 4 takes ``a``, ``a + 1``,
+``a + 256`` and ``a + 257`` (``a`` even), which runs bit 0 of ``d0`` and
+``d4``.
+In every pass slot ``s`` of a butterfly therefore lies in bank ``b ^ s``,
+where ``b`` is the bank of slot 0, and the four banks differ. The word of
+slot ``s`` is the word of slot 0 with ``s`` in the place of digit ``p``. In
+pass 4 the high bit of ``s`` is bit 6 of the word, and in pass 0 all four
+words are equal.
 
-* A radix-4 butterfly of pass ``p`` runs digit ``p`` through 0 to 3 with the
-  other digits fixed. That digit enters the bank through a bijection (``sw``
-  or the identity), so the four banks differ.
-* The radix-2 cycle ``a``, ``a + 1``, ``a + 256``, ``a + 257`` (``a`` even)
-  has the banks ``b``, ``b ^ 1``, ``b ^ 2`` and ``b ^ 3``.
-* The split reads ``k`` and ``512 - k``. For ``k`` = 1 to 255 with ``t``
-  trailing zeros, ``512 - k`` equals ``k`` in bits ``t`` and below and is
-  inverted above. The bank function is linear, so the two banks differ by
-  the parities of the inverted bits that feed each bank bit, and the table
-  shows that one parity is always odd. Beat 0 reads addresses 0 (bank 0) and
-  256 (bank 2).
+Two levels of exchanges connect the banks with the slots, on the read side
+and on the write side. The first level exchanges element ``e`` with ``e ^
+1`` when bit 0 of ``b`` is set, and the second exchanges ``e`` with ``e ^
+2`` when bit 1 is set.
 
-.. list-table:: Split pass, bits inverted between k and 512 - k
-   :header-rows: 1
+The split needs ``Z[k]`` and ``Z[512 - k]``, which can share a bank
+(addresses 4 and 508 both lie in bank 1). For ``k`` = 0 to 255, address
+``511 - k`` is ``k`` with every bit inverted. That inverts all four low
+digits, which cancel in the bank, and ``d4``, so ``bank(511 - k) =
+bank(k) ^ 2`` always differs from ``bank(k)``. The split therefore reads
+``A = Z[k]`` of beat ``k`` together with ``B = Z[511 - k]`` of beat ``k +
+1`` and holds ``B`` for a cycle. ``B`` of beat 0 (``Z[256]``) is read in a lead
+cycle before beat 0, and the word read beside beat 255 (address 256 again)
+is not used. Slot 0 takes ``A`` through elements 0 and 2 of the first level
+and slot 3 takes ``B`` through elements 1 and 3, each with its own selects,
+so both reach any bank.
 
-   * - Trailing zeros t
-     - Inverted bits
-     - Parity of bank bit 0 (bits 0, 3, 4, 7)
-     - Parity of bank bit 1 (bits 1, 2, 5, 6, 8)
-   * - 0, 1, 2
-     - t+1 to 8
-     - odd (3, 4, 7)
-     - even or odd
-   * - 3
-     - 4 to 8
-     - even (4, 7)
-     - odd (5, 6, 8)
-   * - 4, 5, 6
-     - t+1 to 8
-     - odd (7)
-     - even or odd
-   * - 7
-     - 8
-     - even
-     - odd (8)
+Bank sets
+~~~~~~~~~
 
-The data of a chirp use words 0 to 127 of each bank. The twiddle and
-window tables lie above them and are loaded at configuration. They are read
-through the read ports of the collecting set. A collecting set only writes,
-so its four read ports are free, and both sets hold the same tables. The
-tables are generated by ``python3 -m fmcw.fft tables rtl/fft`` and are
+Set 0 collects the chirps and holds the tables, and set 1 computes. Set 0
+keeps two chirps in two regions. Region 0 is words 0 to 127 of every bank.
+Region 1 is words 128 to 255 of banks 0 and 3 and words 384 to 511 of banks
+1 and 2, which keeps it clear of every table word that is read.
+
+The collection writes one region. When a chirp is accepted for computing,
+the collection moves to the other region, and pass 0 reads the chirp from
+the region it was collected in and writes its outputs to words 0 to 127 of
+set 1. Passes 1 to 4 and the split read and write set 1 only. A lost or
+dropped chirp leaves the collection in its region, so the next chirp is
+written over it. Pass 0 and the collection use different regions, so the
+reads and writes of set 0 never meet on one word.
+
+Tables
+~~~~~~
+
+The twiddle and window tables are loaded into both sets at configuration and
+are never written. Passes 1 to 4 and the split read the twiddles through the
+read ports of banks 0 to 2 of set 0, and the collection reads the window
+through bank 3 of set 0. During pass 0 these read ports carry the chirp.
+Pass 0 needs only ``W^0``, which is loaded into the table word registers as
+the constant ``0xC_0001_0000`` (``P`` = 65,536, ``M`` = -65,536), and the
+window is read from bank 3 of set 1, whose read port is free until pass 1.
+The tables are generated by ``python3 -m fmcw.fft tables rtl/fft`` and are
 committed with the RTL.
 
 .. list-table:: Table words in every bank set
@@ -353,19 +384,15 @@ committed with the RTL.
    * - Bank
      - Words
      - Contents
-     - Used by
-   * - 0
-     - 128 + u, u = 0 to 63
-     - ``W512^(2u)``
-     - multiplier 1, passes 0 to 3 (pass 4 reads ``u = 0``)
+     - Read by
    * - 0
      - 256 + k, k = 0 to 255
      - ``W1024^k``
-     - multiplier 1, split
+     - multiplier 1, passes 1 to 3 at ``k = 4u``, pass 4 at ``k`` = 0, split
    * - 1
-     - 128 + u
+     - 128 + u, u = 0 to 63
      - ``W512^(4u)``
-     - multiplier 2, passes 0 to 3
+     - multiplier 2, passes 1 to 3
    * - 1
      - 256 + v, v = 0 to 127
      - ``W512^(2v)``
@@ -373,7 +400,7 @@ committed with the RTL.
    * - 2
      - 128 + u
      - ``W512^(6u)``
-     - multiplier 3, passes 0 to 3 (the split reads ``u = 0``)
+     - multiplier 3, passes 1 to 3 (the split reads ``u = 0``)
    * - 2
      - 256 + v
      - ``W512^(2v + 1)``
@@ -382,6 +409,10 @@ committed with the RTL.
      - 256 + i, i = 0 to 255
      - ``c[2i]`` in bits 17:0, ``c[2i + 1]`` in bits 35:18
      - window
+
+The generator also writes ``W512^(2u)`` to words 128 to 191 of bank 0, the
+same values as words ``256 + 4u``. No pass reads them, and in set 0 they
+are overwritten as part of region 1.
 
 Sample ``n`` reads window word ``i = n[8:1]`` for ``n`` < 512 and ``i =
 ~n[8:1]`` above, and takes the high half when ``n[0] ^ n[9]`` is set.
@@ -398,9 +429,9 @@ Schedule
 
 A sample enters the input register, reads its coefficient, is multiplied,
 rounded and paired with its neighbour, and the pair is written to bank
-``bank(r(m))`` of the collecting set. The chirp-end beat follows the same
-seven stages. When it leaves them, the set changes role and the first
-butterfly is issued.
+``bank(r(m))`` of set 0, in the region being collected. The chirp-end beat
+follows the same seven stages. When it leaves them, the collection moves to
+the other region and the first butterfly is issued.
 
 Each step is listed in the cycle whose closing clock edge registers its
 result, counted from the issue in cycle 0.
@@ -412,11 +443,12 @@ result, counted from the issue in cycle 0.
      - Butterfly
      - Split
    * - 0
-     - slot addresses registered
-     - addresses of ``A = Z[k]`` and ``B = Z[512 - k]`` registered
+     - slot 0 address registered
+     - addresses of ``A = Z[k]`` and of ``B`` of the next beat (``Z[511 -
+       k]``) registered
    * - 1
-     - bank addresses, slot banks and pass 0 mask registered
-     - bank addresses registered, slot 3 takes the bank of ``B``
+     - bank addresses, exchange selects and pass 0 mask registered
+     - bank addresses and exchange selects registered
    * - 2
      - EBR read, table addresses registered
      - EBR read
@@ -424,14 +456,17 @@ result, counted from the issue in cycle 0.
      - EBR output register, table read
      - EBR output register, table address of ``W1024^k`` registered
    * - 4
-     - banks to slots with pass 0 masking, table output register
-     - banks to slots (``A`` in slot 0, ``B`` in slots 1 and 3)
+     - banks to slots through the two exchange levels, pass 0 masking,
+       table output register
+     - banks to slots (``A`` in slot 0, next ``B`` in slot 3)
    * - 5
-     - operand and table words registered
-     - ``D`` registered, operand and table words of multiplier 3 (``B``
-       and ``W^0``) registered
+     - operand and table words registered (``W^0`` in pass 0)
+     - ``D`` registered from ``A`` and the ``B`` held since the previous
+       beat, next ``B`` held, operand and table words of multiplier 3
+       (next ``B`` and ``W^0``) registered
    * - 6
-     - pre-add and ``wr`` formed, MULT18X18D input registers
+     - pre-add and ``wr`` formed, MULT18X18D input registers, rounding
+       offset added to input 0
      - operand and table words of multiplier 1 (``D`` and ``W1024^k``)
        registered
    * - 7
@@ -442,15 +477,18 @@ result, counted from the issue in cycle 0.
      - pipeline registers of multiplier 1
    * - 9
      - products combined and floored
-     - ``8B`` from multiplier 3, output registers of multiplier 1
+     - ``8B`` of the next beat from multiplier 3, output registers of
+       multiplier 1
    * - 10
      - first DFT level
-     - ``S``, ``X[0]`` and ``X[256]`` formed, ``Q = W D`` floored
+     - ``8B`` of the next beat held, ``S``, ``X[0]`` and ``X[256]``
+       formed, ``Q = W D`` floored
    * - 11
      - second DFT level, write words and banks
      - ``X[k]`` and ``X[512 - k]``
    * - 12
-     - rounding, slots to banks, write register
+     - shift by 5, slots to banks through the two exchange levels, write
+       register
      - magnitude operands
    * - 13
      - EBR write
@@ -475,17 +513,21 @@ table words of cycle 5 and the input registers, and the products are
 combined behind the output registers. Only the MULT18X18D cells therefore
 need to be placed on the DSP row.
 
-A pass issues a butterfly in each of 128 cycles and then waits 12. The data
-need only the wait before the split. The last butterfly of pass 4 writes
-address 511 in cycle 13 after its issue, and the second split beat reads it
-three cycles later. Between the butterfly passes an address is read again
-at least 33 cycles after its write.
+Passes 0 to 3 issue a butterfly in each of 128 cycles and then wait 12.
+Pass 4 waits 11, and the lead cycle of the split takes the place of its
+last wait cycle, so the first split beat is still issued 700 cycles after
+the first butterfly. The data need only the wait before the split. The last butterfly of pass 4 writes address 511
+(bank 2, word 127) with the EBR write of its cycle 13, and split beat 0
+reads it two cycles later. In the split every other address is read at
+least three cycles after its write, and between the butterfly passes an
+address is read again at least 33 cycles after its write.
 
-The split issues one beat per cycle. Multiplier 3 returns ``B`` as ``8B``
-through a ``W^0`` table word, so ``S`` is formed from it and from ``A`` in
-the delay line of slot 0, and ``B`` needs no delay line of its own. The
-twiddle of multiplier 1 is read two cycles after the data, one cycle later
-than in a butterfly.
+The split issues one beat per cycle. ``B`` and its product ``8B`` from
+multiplier 3 are each held one cycle, so that beat ``k`` meets its own
+``B``. Multiplier 3 returns ``B`` as ``8B`` through the ``W^0`` word (word
+128 of bank 2), and ``S`` is formed from it and from ``A`` in the delay
+line of slot 0. The twiddle of multiplier 1 is read two cycles after the
+data, one cycle later than in a butterfly.
 
 .. list-table:: Cycle count of one chirp, between the cycles in which the beats are on the streams
    :header-rows: 1
@@ -496,7 +538,8 @@ than in a butterfly.
      - 1
    * - Chirp-end beat to the first butterfly issue
      - 7
-   * - Five passes of 128 issues and 12 drain cycles
+   * - Five passes of 128 issues and 12 further cycles, the last of them
+       the lead cycle of the split
      - 700
    * - First to last split issue (256 beats)
      - 255
@@ -508,9 +551,10 @@ than in a butterfly.
      - 982
 
 The engine budget is 1,024 cycles, which leaves 42. The testbench measures
-982 for every chirp whose end beat follows its last sample directly. The
-set being computed is read for the last time 964 cycles after its chirp-end
-beat, and the pipeline is empty after 980 cycles. The next chirp is
+982 for every chirp whose end beat follows its last sample directly. Pass 0
+reads set 0 for the last time 136 cycles after the chirp-end beat, and the
+last busy cycle of the engine is 980 cycles after it. A chirp-end beat
+leaves the collection seven cycles after it arrives, so the next chirp is
 accepted when its chirp-end beat comes 974 cycles or more after this one.
 At one sample per cycle that is any chirp of 973 samples or more, and a
 chirp from the capture has at least 1,022.
@@ -536,7 +580,7 @@ Multipliers
    * - Complex multiplier 3
      - 3
      - input 3
-     - ``B`` times ``W^0``
+     - ``B`` of the next beat times ``W^0``
    * - Window
      - 1
      - sample times coefficient during collection
@@ -555,19 +599,26 @@ Resources
    * - Resource
      - Count
    * - LUT4, a CCU2C counted as two and a TRELLIS_DPR16X4 as six
-     - 3,557
+     - 2,522
+   * - LUT4, CCU2C and TRELLIS_DPR16X4 cells
+     - 1,432, 512 and 11
    * - TRELLIS_COMB after packing
-     - 3,779
+     - 2,712
    * - TRELLIS_RAMW after packing
-     - 5
+     - 11
    * - TRELLIS_FF
-     - 2,209
+     - 2,119
    * - DP16KD (PDPW16KD in the netlist)
      - 8
    * - MULT18X18D
      - 12
+   * - Worst Fmax of seeds 1 to 4 at a 160 MHz target
+     - 205.3 MHz
 
-The synthesis check of the engine fails above 3,800 LUT4 or 3,000 flip-flops.
+The synthesis check of the engine fails above 2,600 LUT4 equivalents,
+counted as in the first row, or 3,000 flip-flops, and unless it finds 12
+MULT18X18D and 8 block RAMs. The runs are recorded in
+``runs/fft-ooc-*.md``.
 
 Ports
 -----
@@ -598,8 +649,8 @@ Ports
    * - overrun
      - 1
      - out
-     - one-cycle pulse when a chirp is dropped because the other set is
-       still being computed
+     - one-cycle pulse when a chirp is dropped because the previous chirp
+       is still being computed
    * - queue_overflow
      - 1
      - out
@@ -633,8 +684,8 @@ Reset
 -----
 
 The engine has one reset, the dp_clk domain reset, asserted asynchronously
-and released synchronously. Reset empties both bank sets and the end-beat
-queue and stops the computation. The bank contents are not cleared, because
+and released synchronously. Reset returns the collection to region 0,
+empties the end-beat queue and stops the computation. The bank contents are not cleared, because
 every word of a chirp is written or masked before it is read, and the tables
 are never written. While reset is asserted the engine ignores the chirp
 stream and its output is idle. After the release, samples are ignored

@@ -83,6 +83,9 @@ def digit_reverse(n):
 
 
 def bank(address):
+    """Bank of an address in a map that keeps k and 512 - k apart. This is not
+    the engine's map, which is d0 ^ d1 ^ d2 ^ d3 ^ 2 d4 (fft_pkg::bank_of) and
+    keeps k and 511 - k apart instead. No model output depends on either."""
     a = np.asarray(address)
     bit = [(a >> i) & 1 for i in range(9)]
     return (bit[0] ^ bit[3] ^ bit[4] ^ bit[7]) | ((bit[1] ^ bit[2] ^ bit[5] ^ bit[6] ^ bit[8]) << 1)
