@@ -18,10 +18,16 @@ if [ -f "$out/synth.ok" ] && [ -z "$(find rtl syn/top -newer "$out/synth.ok" -pr
 fi
 rm -f "$out/synth.ok"
 
+# magnitude compares become LUT trees before alumacc, because a compare on a
+# carry chain needs a feed-out cell after packing (whole design 77,612 to
+# 75,394 logic cells at 658d85c)
 yosys -q -l "$out/synth.log" -p "
 read_slang -v $cells -I rtl/cfar $(syn/top/sources.sh | tr '\n' ' ') --top bamburgh_top --allow-use-before-declare $parameters
 hierarchy -check -top bamburgh_top
-synth_ecp5 -nowidelut -top bamburgh_top -json $out/bamburgh_top.json
+synth_ecp5 -nowidelut -top bamburgh_top -run begin:coarse
+proc; opt_expr; opt_clean; opt; wreduce; peepopt; opt_clean
+techmap -map +/techmap.v t:\$lt t:\$le %u t:\$gt %u t:\$ge %u
+synth_ecp5 -nowidelut -top bamburgh_top -json $out/bamburgh_top.json -run coarse:
 check -assert
 tee -q -o $out/synth-stat.json stat -json
 "
