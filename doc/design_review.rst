@@ -5,9 +5,9 @@ The architecture was reviewed before design work against the requirements,
 by working concrete cases through it and recomputing its budgets. Each row
 below is one fault with the case that shows it. Rows 1 to 11 are the faults
 found in that review and rows A to D are cases found afterwards in the plan
-itself. Row E is a change of the architecture made during implementation,
-and the rows after it are the faults found when that change was reviewed in
-the same way. High means wrong or missing points, a hang or a broken limit in
+itself. Rows E and K are changes of the architecture made during
+implementation, and rows F to J and L to O are the cases raised when each
+change was reviewed in the same way. High means wrong or missing points, a hang or a broken limit in
 normal operation. Medium means an error in a limited case or one that is
 flagged. Low means a budget or placement that could not be built as planned.
 
@@ -312,3 +312,69 @@ A row stays open until the test or run named in it has landed and passes.
      - model spec test of two close returns of different velocity (listed
        miss, expected to fail)
      - open, known issue
+   * - K
+     - With row E built, the whole design takes 101,312 LUT4 equivalents
+       (LUT4, two per CCU2C, six per distributed RAM) on a device of
+       83,640, and each arbiter spends 5,682 of them on two banks of eight
+       pair comparators for the copy and fold tests.
+     - low
+     - One bank per arbiter serves both late beams of its side in four
+       sub-passes of eight steps, with the fold test following the copy
+       pass at once and the output pass in two lanes overlapping the last
+       twelve fold steps. The pairing budget becomes 560 pt_clk cycles
+       (latency 34.17 us at grade 8 and 38.85 us at grade 7). Stores move
+       to block RAM where a read cycle is free, and every other unit was
+       reduced in area at the same time.
+     - pairing unit testbench (worst case against 560 cycles), system
+       testbench, whole-design synthesis and pack, whole-design place and
+       route
+     - open: the unit's bound is 525 cycles (537 with late pixel records,
+       500 measured) and the whole design packs into 75,394 logic cells
+       (90.1 %) at 4967aa7; the place and route is in top-pnr-6
+   * - L
+     - Review of row K, as written in the change: each output lane sends its
+       late beam first, so beam 3 would leave before the fold sums of its
+       step 63 are complete and take the wrong fold reading.
+     - high
+     - None needed in the design, whose second lane outputs beam 2 first
+       and loads the totals of beam 3 at output step 7, the first cycle in
+       which they are complete (pairing unit documentation, cycle budget).
+       The change as written stated the lane order wrongly.
+     - pairing unit testbench cases fold_full and fold_last, which fail
+       when the output pass starts one cycle early
+     - test passes
+   * - M
+     - Review of row K: the engines' run time depends on the data, so an
+       arbiter at light load would run its passes across beams 3 and 4
+       long before the other arbiter has paired beam 3.
+     - high
+     - None needed. pair_top starts the copy pass of both arbiters in one
+       cycle, after all four engines are done, and the fold and output
+       passes follow in step.
+     - pair_top's run sequence (the copy start waits for the done of all
+       four engines), and pair-sim-full on every committed scene, where the
+       loads of the two sides differ
+     - read in the RTL and bit exact on the scenes; no test case was built
+       to fail on a start that is not in step
+   * - N
+     - Review of row K: the right arbiter needs the pairs that beam 3
+       emitted for the history of beam 4, and the left arbiter needs the
+       unpaired peaks of beam 4 for the claims of beam 3.
+     - high
+     - None needed. Both cross the arbiters as streams (edge_history both
+       ways, edge_list with every candidate of beam 4).
+     - pairing unit testbench cases claims and fold_across across beams 3
+       and 4, pair-sim-full on every committed scene
+     - test passes
+   * - O
+     - Review of row K: a setting written during a pixel's run (for example
+       copy_ratio between two copy steps, or continuity_window between the
+       costing of two beams) takes effect within the run, so the pixel is
+       paired partly with the old and partly with the new value and matches
+       the model under neither. The interface section requires a setting
+       to take effect at the unit's own boundary.
+     - medium
+     - Each arbiter must take its settings once per pixel, when the pixel
+       record is accepted.
+     - a pairing unit testbench case that writes every setting during a run
+     - open

@@ -237,8 +237,8 @@ Rounding down makes the age err on the old side.
      - Start after the last sample
      - Outcome
    * - Normal budget
-     - 24.5 us
-     - sent, last byte at 33.4 us
+     - 25.2 us
+     - sent, last byte at 34.2 us
    * - Pause ends
      - 30.0 us
      - sent, last byte at 38.9 us

@@ -130,13 +130,15 @@ most two records wait, and two entries are spare.
 Pairing and solve
 -----------------
 
-The pairing budget is 500 pt_clk cycles per pixel, from the last down-chirp
+The pairing budget is 560 pt_clk cycles per pixel, from the last down-chirp
 list of the pixel to the last pair out. The architecture gave 360 cycles to
 one lane per beam with the four lanes of an arbiter in parallel. Built that
 way, one arbiter needs about 69,000 logic cells, so the two do not fit beside
 the rest of the design. Each arbiter therefore has two engines, and each
-engine serves two beams in turn (design review row E). The pairing section
-gives the count of its design against this budget.
+engine serves two beams in turn (design review row E). The budget was then
+raised from 500 to 560 cycles so that each arbiter can run its copy and fold
+tests on one bank of comparators instead of two (design review row K). The
+pairing section gives the count of its design against this budget.
 
 The solve accepts one point every two pt_clk cycles. A pixel has at most 64
 points (eight per beam), which take 128 cycles to issue. The budget for the
@@ -213,9 +215,9 @@ because each waits for the whole down chirp of the pixel.
      - 0.5 us
      - 0.5 us
    * - Claims and pairing
-     - 500 pt_clk
-     - 5.6 us
-     - 6.7 us
+     - 560 pt_clk
+     - 6.2 us
+     - 7.5 us
    * - Solve and calibration of 64 points
      - 300 pt_clk
      - 3.3 us
@@ -230,8 +232,8 @@ because each waits for the whole down chirp of the pixel.
      - 8.9 us
    * - Total
      -
-     - 33.4 us
-     - 38.0 us
+     - 34.0 us
+     - 38.8 us
 
 The crossing stage holds when the pixel offsets of the two sides differ by
 at most 24 samples (0.3 us), because the arbiters wait for the lists of both
@@ -342,10 +344,10 @@ recorded here.
      - 113.1 Mb/s on the link, 80.0 Mb/s of point records
      - Output bandwidth
    * - Latency at grade 8
-     - 33.4 us
-     - 33.50 us without rounding the stages
+     - 34.0 us
+     - 34.17 us without rounding the stages
      - Latency
    * - Latency at grade 7
-     - about 38.0 us
-     - 38.05 us without rounding the stages
+     - about 38.8 us
+     - 38.85 us without rounding the stages
      - Latency
