@@ -5,8 +5,8 @@ One arbiter (`TOP=pair_arbiter`, left side) was synthesized and placed with
 by side, router2, 120 MHz on pt_clk. Each step was run on a tree of its commit
 (the first ones on the working files of that commit). The area figures exclude
 the engines. The engine was 1e4ae46 at 255a11e, was being reworked in
-between, was 2891403 from 7b9d3ef to a96c30a and 843d4cf at 0616785. A final
-synthesis of `pair_top` at 0616785 gives both sides.
+between, was 2891403 from 7b9d3ef to a96c30a and 843d4cf from 0616785 on. A
+final synthesis of `pair_top` at 7076e4d gives both sides.
 
 | Commit | Change | Bank(s) | Explain units | Arbiter's own | Without engines | seed 1 | seed 2 |
 |---|---|---|---|---|---|---|---|
@@ -19,12 +19,13 @@ synthesis of `pair_top` at 0616785 gives both sides.
 | a96c30a | one steadier test per lane, registered late-beam select, explain stage | 2,903 | 672 | 3,189 | 6,764 | 104.70 MHz | 97.56 MHz |
 | 8c1983b | history rewritten one engine after the other | 2,898 | 672 | 3,013 | 6,585 | 96.65 MHz | 102.22 MHz |
 | 0616785 | registered peak test, unused signals removed | 2,898 | 661 | 3,005 | 6,564 | 103.62 MHz | 104.30 MHz |
+| 7076e4d | early beams decided as their sums complete, one late-beam test | 2,898 | 661 | 2,927 | 6,486 | 103.43 MHz | 102.33 MHz |
 
-LUT4 equivalents count LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4. At 0616785 one
-arbiter places in 15,331 TRELLIS_COMB, 8,915 TRELLIS_FF and 22 DP16KD (23,877,
-10,005 and 16 at 255a11e). In `pair_top` at 0616785 the left arbiter without
-engines takes 6,552 and the right one 6,215 LUT4 equivalents, and the whole
-unit 28,798 (45,800 in run 15) with 47 block RAMs, 40 of them in the engines.
+LUT4 equivalents count LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4. At 7076e4d one
+arbiter places in 15,236 TRELLIS_COMB, 8,955 TRELLIS_FF and 22 DP16KD (23,877,
+10,005 and 16 at 255a11e). In `pair_top` at 7076e4d the left arbiter without
+engines takes 6,467 and the right one 6,173 LUT4 equivalents, and the whole
+unit 28,654 (45,800 in run 15) with 47 block RAMs, 40 of them in the engines.
 
 ## Cause and fix
 
@@ -64,7 +65,7 @@ seed 1 ended in the explain compares into the flag enables and seed 2 in the
 late-beam select ahead of the bank's subtractors; a96c30a adds a stage to
 each. At a96c30a both seeds ended on the list logic, which no step changed,
 and at 8c1983b seed 1 on the pair store read into the peak test, which
-0616785 registers. At 0616785 both seeds end inside an engine.
+0616785 registers. From 0616785 on both seeds end inside an engine.
 
 ```
 a96c30a seed 1
@@ -81,10 +82,10 @@ a96c30a seed 1
 
 ## Not met and not checked
 
-The left arbiter without engines is 6,564 LUT4 equivalents alone (6,552 in
+The left arbiter without engines is 6,486 LUT4 equivalents alone (6,467 in
 `pair_top`) against the 3,000 of its target, and 120 MHz is not reached on
-either seed. Seed 1 at 0616785 (103.62 MHz) is above seed 1 of run 15
-(93.14 MHz) and seed 2 (104.30 MHz) is 1.4 MHz below its seed 2 (105.69
+either seed. Seed 1 at 7076e4d (103.43 MHz) is above seed 1 of run 15
+(93.14 MHz) and seed 2 (102.33 MHz) is 3.4 MHz below its seed 2 (105.69
 MHz). The steps moved the two seeds by up to 10 MHz in opposite directions,
 so a single seed decides little. Hold, seeds 3 and 4, the right arbiter
 placed alone and `pair_top` placed were not run.
