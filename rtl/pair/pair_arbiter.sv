@@ -534,9 +534,9 @@ module pair_arbiter
     // meets the pairs of their neighbours, read one a step. Each pass has four sub-passes of eight
     // steps, a late beam against one neighbour each, and the fold pass follows the copy pass at
     // once. Beam 1 comes first. The left arbiter marks beam 4 in the third sub-pass of the copy
-    // pass, early enough for the right one to decide its claims before its fold pass, and adds
-    // into beam 3 last in the fold pass, so the fold sums of beam 4 reach the right arbiter after
-    // its own.
+    // pass, early enough for the right one to decide its claims before its fold pass, and meets
+    // beam 4 last in the fold pass, so the fold sums of beam 4 reach the right arbiter after its
+    // own.
     localparam logic [1:0] EARLY_LOW = 2'd0, EARLY_HIGH = 2'd1, EDGE = 2'd2;
 
     function automatic logic [2:0] route(logic fold, logic [1:0] sub);
@@ -679,9 +679,9 @@ module pair_arbiter
     assign copy_marks[2] = early_copy[1];
     assign copy_marks[3] = slot_copy[1];
 
-    // claims follow the marks in every cycle. A beam's marks are complete some steps before the
-    // first sub-pass of the fold test that reads its claims (at least three cycles, for beam 4 on
-    // the right); the route order sets that margin.
+    // claims follow the marks in every cycle. The route order completes a beam's claims at least
+    // four cycles before the first fold step that reads them is presented (beam 4 on the right,
+    // beam 2 on the left).
     always_ff @(posedge clk)
         for (int beam = 0; beam < 4; beam++)
             for (int k = 0; k < 8; k++) begin
@@ -799,9 +799,9 @@ module pair_arbiter
                 fold_done <= 1'b1;
         end
 
-    // output: two lanes write the kept pairs in order, one pair a cycle each, and decide the fold
-    // test on the way. Each lane reads the store of one engine, lane 0 beam 1 and then beam 0,
-    // lane 1 beam 2 and then beam 3.
+    // output: two lanes write the kept pairs in order, one pair a cycle each. Each lane reads the
+    // store of one engine, lane 0 beam 1 and then beam 0, lane 1 beam 2 and then beam 3, so one
+    // lane takes a late beam and the other the choices of an early beam in every step.
     typedef struct packed {
         logic [1:0]  reading;
         logic        ambiguous;
