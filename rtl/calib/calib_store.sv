@@ -208,8 +208,17 @@ module calib_store
     end
 
     // ECC counters
-    // a write clears a pair and wins over a count in the same cycle, and a count stops at 0xFFFF
+    // a write clears a pair and wins over a count in the same cycle, and a count stops at
+    // 0xFFFF. The clears go through the flip-flops' synchronous reset, so the reset of the
+    // store reaches them as a registered copy, which stays high a cycle after the release.
     logic [4:0] count_step, count_clear;
+    logic       reset_seen;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            reset_seen <= 1'b1;
+        else
+            reset_seen <= 1'b0;
 
     assign count_step = {grant_scrub_write && scrub_cancel,
                          source_decode == SOURCE_SCRUB && decoded_status == UNCORRECTABLE,
@@ -226,10 +235,8 @@ module calib_store
 
         assign incremented = 17'(value) + 17'd1;
 
-        always_ff @(posedge clock or posedge reset)
-            if (reset)
-                value <= '0;
-            else if (count_clear[k])
+        always_ff @(posedge clock)
+            if (reset_seen || count_clear[k])
                 value <= '0;
             else if (count_step[k] && !incremented[16])
                 value <= incremented[15:0];

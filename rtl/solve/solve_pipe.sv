@@ -388,7 +388,6 @@ module solve_pipe #(
             slope_write_address <= '0;
             slope_write_data <= '0;
             slope_write_pending <= 1'b0;
-            points_solved <= '0;
         end else begin
             if (slope_write_grant) begin
                 slope_write_pending <= 1'b0;
@@ -403,10 +402,26 @@ module solve_pipe #(
                     end
                     default: ;
                 endcase
-            if (reg_valid && reg_ready && reg_write && reg_address == SOLVE_POINTS)
-                points_solved <= '0;
-            else if (point_valid && !point_last && points_solved != 32'hFFFFFFFF)
-                points_solved <= points_solved + 1'b1;
         end
+
+    // points counter
+    // the clear goes through the flip-flops' synchronous reset, so the reset reaches it as a
+    // registered copy, which stays high a cycle after the release; a count stops at the carry
+    logic        reset_seen;
+    logic [32:0] points_next;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            reset_seen <= 1'b1;
+        else
+            reset_seen <= 1'b0;
+
+    assign points_next = 33'(points_solved) + 33'd1;
+
+    always_ff @(posedge clock)
+        if (reset_seen || (reg_valid && reg_ready && reg_write && reg_address == SOLVE_POINTS))
+            points_solved <= '0;
+        else if (point_valid && !point_last && !points_next[32])
+            points_solved <= points_next[31:0];
 
 endmodule

@@ -66,6 +66,15 @@ module solve_tb;
         end
     end
 
+    // points since the last reset, for the SOLVE_POINTS counter
+    int points = 0;
+
+    always @(posedge clock)
+        if (reset)
+            points = 0;
+        else if (point_valid && !point_last)
+            points++;
+
     // output check; a reset marker ends the beats that may be lost in a reset
     int compared = 0;
 
@@ -159,6 +168,22 @@ module solve_tb;
             endcase
         end
         repeat (200) @(posedge clock);
+
+        // points counter, then its clear
+        @(negedge clock);
+        reg_address = 16'h2252;
+        #1;
+        if (reg_read_data != 32'(points)) begin
+            mismatches++;
+            $display("SOLVE_POINTS reads %0d, %0d points were sent", reg_read_data, points);
+        end
+        register_write(16'h2252, 32'd0);
+        reg_address = 16'h2252;
+        #1;
+        if (reg_read_data != 32'd0) begin
+            mismatches++;
+            $display("SOLVE_POINTS reads %0d after its clear", reg_read_data);
+        end
 
         if (received != expected_count) begin
             $display("received %0d beats, expected %0d", received, expected_count);
