@@ -1,7 +1,7 @@
 # Control unit, out-of-context area, run 3
 
 The control unit was synthesized and placed out of context with `make
-BUILD=build/ctl ctl-ooc` (`syn/ctl/ooc.sh`, seed 1) on commit acf8cf1, in the
+BUILD=build/ctl ctl-ooc` (`syn/ctl/ooc.sh`, seed 1) on commit 658d85c, in the
 two designs of runs 1 and 2: `ctl_top` on ctl_clk at 67 MHz and `ctl_dp_ooc`
 (pixel sequencer, scanner port and one register responder) at 160 MHz. The
 starting state (255a11e) was built again for the before figures. Area is
@@ -44,6 +44,10 @@ This run replaces multiplexers by flip-flops, of which 28,000 are spare.
   one shared microsecond prescaler, so the time can be one above the whole
   microseconds. The start of the extended eye is taken from the FCO tap,
   which has just stepped below it, instead of from a decrement.
+- Every saturating count stops on the carry out of its own increment, which
+  the carry chain gives for nothing, instead of a test of all its bits. The
+  supervisor's quiet count and sweep tap clear through the synchronous reset
+  of their flops, and the DTR timer has the 16 bits that 50,000 needs.
 
 The read data of blocks 1, 4 and 5 now last one cycle, as those of block 0
 did after run 2. The responder takes them in that cycle. The unit testbench
@@ -65,31 +69,32 @@ so the status compare starts at flops. This costs about 20 LUT4 equivalents.
 
 ## Results
 
-| Figure | 255a11e (before) | acf8cf1 (after) |
-|---|---|---|
-| ctl_top LUT4, CCU2C, DP16KD | 2,484, 347, 2 | 2,162, 322, 2 |
-| ctl_top LUT4 equivalents | 3,178 | 2,806 |
-| ctl_top flip-flops | 2,000 | 2,486 |
-| ctl_top TRELLIS_COMB | 3,504 | 3,120 |
-| ctl_clk | 136.50 MHz | 131.94 MHz |
-| dp part LUT4, CCU2C, TRELLIS_DPR16X4 | 462, 103, 38 | 332, 103, 38 |
-| dp part LUT4 equivalents | 896 | 766 |
-| dp part flip-flops | 628 | 774 |
-| dp part TRELLIS_COMB | 934 | 804 |
-| dp_clk | 163.24 MHz | 176.96 MHz |
-| Unit, LUT4 equivalents | 4,074 | 3,572 |
-| Unit, flip-flops | 2,628 | 3,260 |
+| Figure | 255a11e (before) | 8bf4078 | acf8cf1 | 658d85c (after) |
+|---|---|---|---|---|
+| ctl_top LUT4, CCU2C, DP16KD | 2,484, 347, 2 | 2,164, 333, 2 | 2,162, 322, 2 | 2,056, 326, 2 |
+| ctl_top LUT4 equivalents | 3,178 | 2,830 | 2,806 | 2,708 |
+| ctl_top flip-flops | 2,000 | 2,492 | 2,486 | 2,483 |
+| ctl_top TRELLIS_COMB | 3,504 | 3,156 | 3,120 | 3,022 |
+| ctl_clk | 136.50 MHz | 131.29 MHz | 131.94 MHz | 125.22 MHz |
+| dp part LUT4, CCU2C, TRELLIS_DPR16X4 | 462, 103, 38 | 332, 103, 38 | 332, 103, 38 | 299, 103, 38 |
+| dp part LUT4 equivalents | 896 | 766 | 766 | 733 |
+| dp part flip-flops | 628 | 774 | 774 | 774 |
+| dp part TRELLIS_COMB | 934 | 804 | 804 | 771 |
+| dp_clk | 163.24 MHz | 176.96 MHz | 176.96 MHz | 179.28 MHz |
+| Unit, LUT4 equivalents | 4,074 | 3,596 | 3,572 | 3,441 |
+| Unit, flip-flops | 2,628 | 3,266 | 3,260 | 3,257 |
 
-The dp part placed with seed 2 as well reached 184.88 MHz, and its path now
-runs from the tail pointer through a slot memory read into the late flag.
-The ctl_clk path still starts at the page buffer output (4.26 ns clock to
-output) and ends in the QSPI engine, and the crossing paths stay short:
+The dp part of 8bf4078 placed with seed 2 as well reached 184.88 MHz, and
+its path now runs from the tail pointer through a slot memory read into the
+late flag. The ctl_clk path still starts at the page buffer output (4.26 ns
+clock to output) and ends in the QSPI engine, so its spread between the runs
+is placement. The crossing paths stay short:
 
 ```
-Info: Max frequency for clock       'ctl_clk': 131.94 MHz (PASS at 67.00 MHz)
-Info: Max delay <async>               -> posedge ctl_clk: 4.92 ns
-Info: Max delay posedge domain_clk[1] -> posedge ctl_clk: 0.92 ns
-Info: Max frequency for clock 'clk': 176.96 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock       'ctl_clk': 125.22 MHz (PASS at 67.00 MHz)
+Info: Max delay <async>               -> posedge ctl_clk: 4.59 ns
+Info: Max delay posedge domain_clk[2] -> posedge ctl_clk: 0.94 ns
+Info: Max frequency for clock 'clk': 179.28 MHz (PASS at 160.00 MHz)
 ```
 
 ## Tests
@@ -100,25 +105,27 @@ before (channel 62, SPI 64 in the `stopped` and `resets` tests), the same
 loader timing in `flash_good` and the same realignment time in `align`
 (136.6 us). `make system-ci`, `make rtl-lint` and `make top-smoke` passed on a
 tree of 255a11e with the files of 8bf4078 and those of capture-ooc-2, on
-8bf4078 itself, and on 7430086 with the supervisor change.
+8bf4078 itself, on 7430086 with the supervisor change, and on 8988343 with
+the changes of 658d85c.
 
-`make ctl-mutants` on 8bf4078 caught all 23 rows but `slave_arm`, which is
-listed as equivalent. The row `first_gate` follows its fault to the read
-address of the side memory and is caught on the lost flags of pixel 5. The
-sequencer testbench first failed 7 register reads with its old read task,
-which sampled a cycle after the data. `make ctl-coverage` on acf8cf1 reached
-94.5 % of the lines of rtl/ctl (1,194 of 1,264, against 93.8 % in run 2), and
-`make ctl-model` passed with its four weakened models caught.
+`make ctl-mutants` on 8bf4078 and again on 658d85c caught all 22 rows but
+`slave_arm`, which is listed as equivalent. The row `first_gate` follows its
+fault to the read address of the side memory and is caught on the lost flags
+of pixel 5. The sequencer testbench first failed 7 register reads with its old
+read task, which sampled a cycle after the data. `make ctl-coverage` on 658d85c reached
+94.5 % of the lines of rtl/ctl (1,195 of 1,265, against 93.8 % in run 2), and
+`make ctl-model` passed on 8bf4078 with its four weakened models caught.
 
 ## Open points
 
-The target of 3,000 is missed by 572 after three attempts of different kinds,
+The target of 3,000 is missed by 441 after three attempts of different kinds,
 and stays listed with this figure. What remains is function rather than
-selection: the two alignment supervisors with their lane compares (about 880
-together), the flash loader with its QSPI engine (about 570), the block 0
-registers with their counters (about 480) and the read OR that merges every
-source of the bus (about 220), and in the dp part the sequencer's record
-memories (228 in distributed RAM) and the 64-bit time base.
+selection: the two alignment supervisors with their lane compares (about 820
+together), the flash loader with its QSPI engine and page buffer ports (about
+580), the block 0 registers with their counters (about 450) and the read OR
+that merges every source of the bus (about 220), and in the dp part the
+sequencer's record memories (228 in distributed RAM) and the 64-bit time
+base.
 
 Two further changes were worked out and not built. Sharing one supervisor
 between both sides by turns would need a multiplexer on every bit of the
