@@ -23,22 +23,46 @@ its word is ``111000`` when the word boundary is right. A sample instant
 gives the four 12-bit samples of the side together with a flag that says
 whether the FCO word was right.
 
-Every sample instant of a side gets a free-running sample index, which starts
-at 0 when the capture domain leaves reset. The low 32 bits of the index
-travel with the samples and go into the pixel record as the first-sample
-index of each pixel. They wrap after 53.7 s, so the testbench compares them
-modulo 2^32.
+Every sample instant of a side gets a 32-bit free-running sample index,
+which starts at 0 when the capture domain leaves reset. The index travels
+with the samples and goes into the pixel record as the first-sample index of
+each pixel. It wraps after 53.7 s, so the testbench compares it modulo 2^32.
 
 Sample FIFO
 -----------
 
-The four samples of a sample instant, its sample index, its FCO flag and its
-strobe mark form one entry of the side's sample FIFO, 16 entries deep, from
-the capture clock into dp_clk. The depth and its margin are derived in the
-rates section. The framing described below runs on the dp_clk side of the
-FIFO, on the indices that the entries carry, so its decisions depend only on
-the sample at which the strobe was seen and not on the clock phase at which
-the entries arrive.
+Each sample instant is written as one 83-bit entry of the side's sample
+FIFO, 16 entries deep, from the capture clock into dp_clk. The depth and its
+margin are derived in the rates section.
+
+.. list-table:: Sample FIFO entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 82
+     - gap mark
+   * - 81
+     - FCO word right
+   * - 80
+     - strobe mark
+   * - 79:48
+     - sample index
+   * - 47:0
+     - samples of channels 0 to 3, channel 0 in bits 11:0
+
+An entry carries the gap mark when it is the first one written after a
+refused write or after a reset of the capture domain. These are the only ways
+in which a sample instant can go missing, because the FIFO delivers its
+entries in the order they were written. A reset of the FIFO from the dp_clk
+side shows the FIFO full to the writer for at least five capture cycles, so
+an entry lost to that reset is also followed by a marked one.
+
+The framing described below runs on the dp_clk side of the FIFO. It counts
+the entries it reads instead of comparing their indices, and it takes an
+entry without the gap mark as the successor of the entry before it. Its
+decisions therefore depend only on the sample at which the strobe was seen
+and not on the clock phase at which the entries arrive.
 
 Strobe marks
 ------------
@@ -98,9 +122,10 @@ sample rule in dp_clk. For each accepted strobe it issues a pixel with:
 * the timestamp, 64 bits, dp_clk cycles since the dp_clk reset
 
 The framing of each side matches its marks to the sequencer's pixels. A mark
-takes the pixel issued in the last 64 dp_clk cycles, or waits up to eight
-entries for one. A mark that finds no pixel is counted as unmatched and its
-pixel is not framed. A pixel that no mark of a side has taken 64 dp_clk
+takes the pixel issued in the last 64 dp_clk cycles, or holds its entry and
+waits up to 12 dp_clk cycles for one (eight sample instants at 120 MHz). A
+mark that finds no pixel is counted as unmatched and its pixel is not
+framed. A pixel that no mark of a side has taken 64 dp_clk
 cycles after its issue is lost for that side. The two decisions can differ
 only for strobes that come within a sample or two of the 2,040 sample limit,
 and then the pixel is lost or dropped on one side and counted.
@@ -117,8 +142,7 @@ Lost and good travel in band, per pixel and side. A side is lost for a pixel
 when:
 
 * no mark of the side takes the pixel (no matching marker)
-* an entry of the pixel has a wrong FCO word, or its sample index does not
-  follow the previous one
+* an entry of the pixel has a wrong FCO word or carries the gap mark
 * no entry arrives for 64 dp_clk cycles while a pixel of the side is in
   progress (the ADC clock or the capture domain stopped)
 * the side is not good (see below)
@@ -152,9 +176,9 @@ words.
      - the activity bit has not toggled for 64 ctl_clk cycles
      - 1.28 us plus 0.53 us
    * - Frame alignment lost
-     - ``FCO_ERROR_LIMIT`` consecutive FCO words are wrong (a field of
-       ``ALIGN_CONTROL``, default 16)
-     - 0.2 us at the default
+     - more than ``FCO_ERROR_LIMIT`` consecutive FCO words are wrong (a
+       field of ``ALIGN_CONTROL``, default 16)
+     - 0.21 us at the default (17 words)
 
 On a loss the supervisor clears the side's good level, holds the capture
 domain in reset, counts the event and raises the interrupt. Recovery starts

@@ -66,7 +66,8 @@ after it has seen the acknowledge low and the responder alive.
        is seen low or the time-out ends, to CLEAR with an error completion
    * - DRAIN
      - low
-     - the acknowledge is seen low, to IDLE
+     - the acknowledge is seen low, to IDLE. The time-out of a waiting
+       access ends, to CLEAR with an error completion
 
 .. list-table:: Responder states (block domain)
    :header-rows: 1
@@ -82,10 +83,23 @@ after it has seen the acknowledge low and the responder alive.
      - the request is seen low, to IDLE with alive high
    * - IDLE
      - low, high
-     - the request is seen high, to ACKED after carrying out the access once
+     - the request is seen high, to ACCESS with the access presented to the
+       block
+   * - ACCESS
+     - low, high
+     - the block is ready, to CAPTURE
+   * - CAPTURE
+     - low, high
+     - the read data are captured, to ACKED
    * - ACKED
      - high, high
      - the request is seen low, to IDLE
+
+The access is carried out once, in ACCESS. The read data of blocks 1, 4 and
+5 are valid only in the cycle after the access, as those of block 0 are, and
+the responder captures them in that cycle and holds them through ACKED and
+through a reset of the channel. The bus in turn takes a channel's read data
+in the cycle in which the requester sees the acknowledge.
 
 The channel clear and the domain reset put the responder in RESET
 asynchronously, so they act while the domain clock is stopped. The
@@ -140,9 +154,9 @@ Register writes while running
 -----------------------------
 
 Settings are sampled by their units at a defined boundary, given in each
-unit section (the CFAR at the start of a scan, the framer addresses at the
-next completed frame). A write that completes close to a boundary may take
-effect at that boundary or at the next one, and the order is free.
+unit section (the CFAR at the start of a scan, the framer addresses in the
+header cycles of each frame). A write that completes close to a boundary may
+take effect at that boundary or at the next one, and the order is free.
 
 Flash
 -----
@@ -166,9 +180,12 @@ The host reaches the flash through ``FLASH_COMMAND``. A page program writes
 ``FLASH_LENGTH`` bytes (1 to 256) of the 256-byte page buffer to the page at
 ``FLASH_ADDRESS``, and a sector erase clears 4 KiB. Both are preceded by the
 write enable command, and the unit then polls the flash status until the
-write is done. If that takes longer than 10 ms for a program or 500 ms for
-an erase (assumed flash figures), the command ends with a failure. A read
-fills the page buffer from ``FLASH_ADDRESS``.
+write is done. The poll time is counted in the 1 ms ticks of the DTR timer,
+and the limit is 10 ms for a program and 500 ms for an erase (assumed flash
+figures). A write that is still in progress when more than the limit of
+ticks has passed ends the command with a failure, so the failure comes
+between the limit and 1 ms after it. A read fills the page buffer from
+``FLASH_ADDRESS``.
 
 One flash operation runs at a time. A host command that arrives while the
 loader or another host command runs is refused (``FLASH_STATUS`` bit 16) and
@@ -180,20 +197,29 @@ Health and interrupt
 
 Block 0 holds the counters that belong to ctl_clk. They count PLL A lock
 losses, bus time-outs and load failures, and per side the clock and frame
-alignment losses, failed realignments and FCO word errors. The counters of other
-domains stay in their own blocks (overflows and framing events in block 1
-and blocks 4 and 5, ECC, pairing and frame counters in block 2, MAC counters
-in block 3), and the register map lists them all. Every counter saturates.
+alignment losses, failed realignments and FCO word errors. The counters of
+other domains stay in their own blocks (overflows and framing events in
+block 1 and blocks 4 and 5, ECC, pairing and frame counters in block 2, MAC
+counters in block 3), and the register map lists them all. A counter
+saturates unless its register table says that it wraps.
 
-The DTR is started every 1 ms. When the conversion is done (DTROUT7 high)
-its code (DTROUT5 to DTROUT0) is accepted after two equal samples and shown
-in ``TEMPERATURE``. A code at or above ``TEMPERATURE_LIMIT`` sets the
+A free-running timer of 50,000 ctl_clk cycles ticks every 1 ms. The tick
+starts the DTR, times the PHY reset and counts the flash poll time. The two
+alignment supervisors share a free-running prescaler that ticks every 1 us
+and count their realignment time (``LEFT_ALIGN_TIME``, ``RIGHT_ALIGN_TIME``)
+in its ticks. Because the prescaler is not restarted with a realignment, the
+time can read one above the whole microseconds.
+
+The DTR is started at every 1 ms tick. When the conversion is done (DTROUT7
+high) its code (DTROUT5 to DTROUT0) is accepted after two equal samples and
+shown in ``TEMPERATURE``. A code at or above ``TEMPERATURE_LIMIT`` sets the
 temperature bit of ``STATUS``.
 
 IRQ_N is low while any bit of ``STATUS`` is set whose bit in ``IRQ_ENABLE``
-is set. An event sets its bit, and the host clears it by writing one. Events from other domains reach ctl_clk through pulse
-synchronizers, and two events of one kind closer than four ctl_clk cycles
-set the bit once. The counters in the source domain still count both.
+is set. An event sets its bit, and the host clears it by writing one.
+Events from other domains reach ctl_clk through pulse synchronizers, and two
+events of one kind closer than four ctl_clk cycles set the bit once. The
+counters in the source domain still count both.
 
 Reset
 -----

@@ -144,11 +144,31 @@ Framer
 The framer takes the point stream of the solve in pt_clk (point_valid,
 point_last, point_data and point_pixel of the solve section) without
 backpressure. Beats wait in a 16-entry queue while a header is written. The
-first beat of a pixel opens the next ring slot. Each point is written at its place in the
-slot as it arrives, and the end beat completes the frame: the framer writes
-the headers and the point mask, fills in the descriptor and advances the
-write pointer. Each slot is 2 KB, laid out in 64-bit words (byte 0 of the
-frame in bits 63:56 of a word):
+first beat of a pixel opens the next ring slot, and each point is written at
+its place in the slot as it leaves the queue, in two cycles of one word. The
+end beat completes the frame. The framer writes the headers and the point
+mask, fills in the descriptor and advances the write pointer.
+
+The pixel record of an end beat is kept in a waiting register from its
+arrival until the end beat leaves the queue. It is then copied to the record
+that the header reads, which frees the waiting register for the next pixel.
+An end beat that arrives while the waiting register still holds the record
+of the previous end beat has its pixel dropped. This needs two end beats
+closer than the queue delay of the first, at most about 30 pt_clk cycles,
+and the pairing unit delivers pixels hundreds of cycles apart.
+
+The header takes 16 pt_clk cycles from the end beat leaving the queue to the
+next beat. The first cycle takes the lost flags of the two sides from the
+record. In the next cycles the points of one beam are counted per cycle,
+without the beams of a lost side, which gives the per-beam counts, the point
+count ``n`` and the wire time of the descriptor. The IPv4 header checksum is
+summed over the same cycles, one 16-bit term a cycle with the carry added
+back in. Header words 0, 1, 4, 7, 8, 9, 10, 2, 5, 6 and 3 are then written in
+this order, so that the words that hold the count come after it and the
+checksum word comes last, and the point mask follows with the commit.
+
+Each slot is 2 KB, laid out in 64-bit words (byte 0 of the frame in bits
+63:56 of a word):
 
 .. list-table:: Ring slot
    :header-rows: 1
@@ -167,14 +187,32 @@ The header starts at byte 6 so that it ends on a word boundary and the point
 records stay aligned. The ring is 2,048 x 64 bits in eight EBR and holds
 eight slots.
 
-The descriptor FIFO has one entry per slot: the frame length without FCS
-(11 bits) and the age reference (16 bits). Its write pointer and the ring's
-read pointer are 4-bit Gray counters, each crossing through two flops. A
-slot is free while the write pointer is less than eight ahead of the
-synchronized read pointer. When the first beat of a pixel finds no free
-slot, the whole pixel is dropped and counted in FRAMES_DROPPED. The MAC
-advances the read pointer only after the last byte of a frame has been read
-from the ring, or when it drops the frame.
+The descriptor FIFO has one 38-bit entry per slot.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 37:27
+     - wire time, dp_clk cycles (see the latency limit)
+   * - 26:16
+     - frame length without FCS, bytes
+   * - 15:0
+     - age reference
+
+Its write pointer and the ring's read pointer are 4-bit Gray counters, each
+crossing through two flops. A slot is free while the write pointer is less
+than eight ahead of the synchronized read pointer. When the first beat of a
+pixel (or the end beat of a pixel without points) finds no free slot, the
+whole pixel is dropped. The MAC advances the read pointer only after the
+last byte of a frame has been read from the ring, or when it drops the
+frame.
+
+Every dropped pixel is counted in FRAMES_DROPPED and uses its frame
+sequence number. A pixel is dropped when it finds no free slot, when its end
+beat came while the previous record was still waiting, and when the ring is
+reset while its frame is built (see the reset below).
 
 Latency limit
 -------------
@@ -192,16 +230,24 @@ framer forms it from the pixel timestamp as
 ``(timestamp + AGE_OFFSET) mod 2^16``. The MAC reads dp_clk time through a
 16-bit Gray counter that runs in dp_clk from the same reset as the pixel
 timestamp, crosses through two flops and is converted back to binary in
-mac_clk. With the age ``a = (now - reference) mod 2^16`` in dp_clk cycles
-and the wire length ``w = 8 + max(length, 60) + 4`` in mac_clk cycles (one
-byte per cycle, 24/25 of a dp_clk cycle each), the MAC starts the frame only
-if
+mac_clk. The age is ``a = (now - reference) mod 2^16`` in dp_clk cycles.
+The wire length is ``w = 8 + max(length, 60) + 4`` in mac_clk cycles, one
+byte per cycle and 24/25 of a dp_clk cycle each. The MAC starts the frame
+only if
 
 .. math::
 
-   25\, a + 24\, w \le 25\, \mathrm{LATENCY\_LIMIT} .
+   a + \left\lceil \frac{24\, w}{25} \right\rceil \le \mathrm{LATENCY\_LIMIT} .
 
-Otherwise it drops the frame and counts it in FRAMES_STALE. The decision
+Because ``a`` and LATENCY_LIMIT are whole cycles, this holds exactly when
+``25 a + 24 w <= 25 LATENCY_LIMIT``, which is the rule of the model. The
+framer's frames are ``82 + 16 n`` bytes, so ``w = 94 + 16 n``, and the
+framer forms the wire time as ``(983 n + 5839) >> 6``, which equals
+``ceil(24 w / 25)`` for every ``n`` from 0 to 64. It adds 983 times each
+beam's count while it counts the beams and passes the result in the
+descriptor, and the MAC adds it to the age.
+
+Otherwise the MAC drops the frame and counts it in FRAMES_STALE. The decision
 takes five mac_clk cycles (load the descriptor, age, cost, compare, act),
 after which the next frame is judged by the same rule. While MAC_CONTROL
 pause is set, a frame that passes the rule is held at the head and judged
@@ -249,7 +295,7 @@ Rounding down makes the age err on the old side.
      - 35.0 us
      - dropped during the pause at 30.9 us, would end at 43.9 us
    * - Second frame queued behind a paused first frame
-     - 25 us + 9.04 us
+     - 25 us + 9.09 us
      - dropped
 
 Early frames
@@ -276,13 +322,14 @@ is bounded as follows:
 * the framer completes a frame about 23 us after its last sample (27 us at
   grade 7),
 * at most seven frames wait ahead of it in the eight-slot ring, and each
-  leaves the head within 1,130 mac_clk cycles (9.04 us) when it is sent,
+  leaves the head within 1,136 mac_clk cycles (9.09 us) when it is sent
+  (decision 6, frame 1,118 and gap 12),
 * a frame ahead that is held by a pause is dropped when its own age passes
   the limit, which happens before the age of the newer frame behind it does,
 * at the head, a frame is sent or dropped at once, or judged every six
   cycles while paused, and a disabled MAC drops it at once.
 
-A frame is therefore judged at a true age below 27 + 7 x 9.04 = 90.3 us. To
+A frame is therefore judged at a true age below 27 + 7 x 9.09 = 90.6 us. To
 reach the window, a frame would have to be completed more than 414 us (16
 pixels) after its last sample, while the pixel record FIFO holds four. At
 grade 7 the same cycle counts give a window of 81.9 us and an old-frame
@@ -402,14 +449,23 @@ Registers
    * - 0x269
      - FRAMES_BUILT
      - 0
-     - frames written to the ring, read, write to clear
+     - frames written to the ring, 32 bits, wrapping, read, write to clear
    * - 0x26A
      - FRAMES_DROPPED
      - 0
-     - pixels dropped for want of a free slot, read, write to clear
+     - pixels dropped by the framer, 32 bits, wrapping, read, write to
+       clear
 
-All registers are read and write unless stated. A change of an address
-register takes effect with the next frame completed.
+All registers are read and write unless stated. The upper half of a 16-bit
+register reads as zero. The header words and the checksum read the address
+registers in the header cycles, so a write takes effect with the next frame
+whose header starts after it. A write during the 16 header cycles of a frame
+can reach some of its header words and not others. For ``SRC_IP``,
+``DEST_IP`` and ``IP_TTL_TOS`` the header checksum can then disagree with the
+header, and the receiver discards the frame.
+
+FRAMES_BUILT and FRAMES_DROPPED wrap from 2^32 - 1 to zero. The general
+rule of the register map, that counters saturate, does not hold for them.
 
 .. list-table:: MAC registers, block 3
    :header-rows: 1
@@ -446,4 +502,4 @@ register takes effect with the next frame completed.
 
 While MAC_CONTROL enable is clear, every frame at the head of the FIFO is
 dropped and counted in FRAMES_DISABLED, so stale frames never build up.
-Counters saturate at 2^32 - 1.
+FRAMES_SENT, FRAMES_STALE and FRAMES_DISABLED saturate at 2^32 - 1.
