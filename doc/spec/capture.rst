@@ -185,47 +185,74 @@ domain in reset, counts the event and raises the interrupt. Recovery starts
 when the activity bit is seen to toggle again. The budget from the recovered
 clock to good is 1 ms and the plan is 200 us.
 
-.. list-table:: Realignment plan
+.. list-table:: Realignment sequence, worst case of one attempt
    :header-rows: 1
 
-   * - Step
+   * - Action
      - ctl_clk cycles
+     - Step in the status
    * - Stop the edge clock (ECLKSYNCB STOP), reset CLKDIVF and the IDDRX2F,
        restart, 16 cycles each
      - 48
-   * - Release the capture reset and see the side's activity
-     - 16
-   * - Sweep the FCO delay over 128 taps. Each tap takes a step (4),
-       settling (8), a count of FCO word errors over 32 words (20), reading
-       the count (4) and slips when the pattern is not found (12)
-     - 6,144
-   * - Reload the FCO delay and step to the centre of the widest run of good
-       taps, 4 cycles per tap
-     - 512
-   * - Reload the data lane delays and step each to the centre plus its
-       trim (``LEFT_LANE_TRIM`` or ``RIGHT_LANE_TRIM``), in parallel, 4 cycles
-       per tap
-     - 512
-   * - Slip to the FCO pattern, at most five slips of 24 cycles
-     - 120
-   * - Check 256 FCO words without an error
-     - 168
+     - 2 to 4
+   * - Release the capture reset and see two toggles of the activity bit
+     - 57
+     - 5
+   * - Sweep the FCO delay over 128 taps. Each tap takes a step and
+       settling (11), a count of FCO word errors over 24 cycles, the
+       decision (2) and a slip when the word is wrong (12)
+     - 6,272
+     - 6
+   * - Extend the widest run downwards. Reload the FCO delay (4), step to
+       the start of the run at 4 cycles per tap (508), find the FCO word
+       there with at most five slips (342), then step down one tap at a
+       time while the word stays right, 36 cycles per tap (216 for six
+       taps)
+     - 1,070
+     - 8
+   * - Reload every delay (4), take the lane trims (8), then step the FCO
+       delay to the centre of the run and each data lane to the centre plus
+       its trim (``LEFT_LANE_TRIM`` or ``RIGHT_LANE_TRIM``), all nine
+       together, 128 strides of 4 cycles
+     - 524
+     - 7
+   * - Find the FCO word at the centre, a count over 24 cycles after a
+       settling of 8, with at most five slips of 24 cycles
+     - 318
+     - 9
+   * - Check that no FCO word error is counted over 164 cycles (about 262
+       words)
+     - 165
+     - 10
+   * - Total of one attempt, timed by ``LEFT_ALIGN_TIME`` or
+       ``RIGHT_ALIGN_TIME``
+     - 8,454 (169 us)
+     -
    * - Set the side good, which takes effect at the next accepted strobe
        (at most 2,056 samples)
      - 1,285
-   * - Total
-     - 8,805 (176 us)
+     - 0
 
-A tap is good when no FCO word error is counted in its 32 words. The DELAYF
-step is taken as 25 ps (assumption, to be confirmed from the ECP5 data
-sheet), so 128 taps span 3.2 ns, more than the 2.08 ns bit period, and the
-sweep finds at least one whole eye. If the widest run is shorter than
-``ALIGN_EYE_MIN`` taps (a field of ``ALIGN_CONTROL``, default 8) or the final
-check fails, the attempt is counted as failed and the sequence starts again
-from its first step. An attempt takes at most 176 us, so five attempts fit in
-the 1 ms budget.
+After a clock stop the supervisor first waits for two toggles of the
+activity bit (step 1, about 57 cycles) and times the sequence from there. A
+clock that goes away in step 5 or later sends the supervisor back to that
+wait. Step 0 is monitoring. ``LEFT_ALIGN_STATUS`` and
+``RIGHT_ALIGN_STATUS`` show the step in bits 7:4, together with the last
+centre tap, the eye width and the count of failed attempts.
+
+A tap is good when no FCO word error is counted in its 24 cycles (about 38
+words). The sweep slips at every tap whose word is wrong, so it can find the
+start of the eye up to five taps late, which the extension step recovers.
+Six taps are allowed for the extension in the total. The DELAYF step is taken
+as 25 ps (assumption, to be confirmed from the ECP5 data sheet), so 128 taps
+span 3.2 ns, more than the 2.08 ns bit period, and the sweep finds at least
+one whole eye. If the widest run is shorter than ``ALIGN_EYE_MIN`` taps (a
+field of ``ALIGN_CONTROL``, default 8), the FCO word is not found at the
+centre within five slips or the final check fails, the attempt is counted as
+failed and the sequence starts again from its first step. An attempt takes
+at most 169 us, so five attempts and the wait for the strobe (871 us) fit in
+the 1 ms budget. In the control testbench each side is realigned in 131 to
+139 us, as read from ``LEFT_ALIGN_TIME`` and ``RIGHT_ALIGN_TIME``.
 
 While a capture domain is held in reset or its clock is stopped, accesses
 to its register block end with an error (see the control section).
-``LEFT_ALIGN_STATUS`` and ``RIGHT_ALIGN_STATUS`` in block 0 show the step of
-the sequence, the last centre tap and the eye width.
