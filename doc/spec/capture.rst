@@ -131,9 +131,11 @@ only for strobes that come within a sample or two of the 2,040 sample limit,
 and then the pixel is lost or dropped on one side and counted.
 
 The sequencer issues the pixel record (see the data formats section) when
-both sides have ended the down chirp of the pixel, lost or not. The record
-carries each side's first-sample index and its lost, short tail and
-truncated flags.
+both sides have ended the down chirp of the pixel, lost or not, or 6,144
+dp_clk cycles after it accepted the strobe, whichever comes first. The
+record carries each side's first-sample index and its lost, short tail and
+truncated flags. A side that has not ended the pixel by then is recorded as
+lost, with a first-sample index of zero.
 
 Lost and good
 -------------
@@ -180,10 +182,12 @@ words.
        field of ``ALIGN_CONTROL``, default 16)
      - 0.21 us at the default (17 words)
 
-On a loss the supervisor clears the side's good level, holds the capture
-domain in reset, counts the event and raises the interrupt. Recovery starts
-when the activity bit is seen to toggle again. The budget from the recovered
-clock to good is 1 ms and the plan is 200 us.
+On a loss the supervisor clears the side's good level, counts the event in
+``LEFT_LOSSES`` or ``RIGHT_LOSSES`` and sets the side's lost bit in
+``STATUS``. After a frame alignment loss the realignment starts at once.
+After a clock stop the supervisor waits until the activity bit is seen to
+toggle again. The budget from the recovered clock to good is 1 ms and the
+plan is 200 us.
 
 .. list-table:: Realignment sequence, worst case of one attempt
    :header-rows: 1
