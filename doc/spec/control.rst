@@ -227,4 +227,8 @@ Reset
 A ctl_clk reset is described in the reset plan. It clears block 0 except the
 counters and cause bits that only RESET_N clears (``PLL_A_LOSSES`` and
 ``RESET_CAUSE``), resets the responder end of every channel, disarms the SPI
-slave and restarts the loader.
+slave and restarts the loader. The alignment supervisors keep the good level
+of each side, the FCO tap, the last centre tap, the eye width and the failed
+attempts, which only RESET_N clears, so a good side stays good and is not
+realigned. Their step returns to monitoring and ``LEFT_ALIGN_TIME`` and
+``RIGHT_ALIGN_TIME`` are cleared.
