@@ -93,7 +93,17 @@ module pair_engine
         return {group_used != '0, group, group_first[group]};
     endfunction
 
-    // the two lowest set bits of a slot mask, each as {found, slot}, from groups of four slots
+    // the two lowest set bits of a slot mask, each as {found, slot}, from groups of four slots. The
+    // groups and the first two groups in use are found a stage ahead of the slots, so that the
+    // slots reach the history RAM addresses through few LUTs.
+    typedef struct packed {
+        logic [5:0]      first_group;
+        logic [5:0]      next_group;
+        logic [5:0]      crowded;
+        logic [5:0][1:0] first_in;
+        logic [5:0][1:0] second_in;
+    } slot_groups_t;
+
     typedef struct packed {
         logic       first_found;
         logic [4:0] first;
@@ -101,35 +111,59 @@ module pair_engine
         logic [4:0] second;
     } two_slots_t;
 
-    function automatic two_slots_t two_lowest(logic [23:0] mask);
-        two_slots_t result;
-        logic [5:0] used, crowded, after;
-        logic [1:0] first_in [6], second_in [6];
-        logic [2:0] group, next_group;
+    function automatic slot_groups_t slot_groups(logic [23:0] mask);
+        slot_groups_t result;
+        logic [5:0]   used;
+        logic         seen_one, seen_two;
         for (int g = 0; g < 6; g++) begin
-            used[g]      = mask[4 * g +: 4] != '0;
-            crowded[g]   = (mask[4 * g +: 4] & (mask[4 * g +: 4] - 4'd1)) != '0;
-            first_in[g]  = '0;
-            second_in[g] = '0;
+            used[g]             = mask[4 * g +: 4] != '0;
+            result.crowded[g]   = (mask[4 * g +: 4] & (mask[4 * g +: 4] - 4'd1)) != '0;
+            result.first_in[g]  = '0;
+            result.second_in[g] = '0;
             for (int k = 3; k >= 0; k--)
                 if (mask[4 * g + k]) begin
-                    second_in[g] = first_in[g];
-                    first_in[g]  = 2'(k);
+                    result.second_in[g] = result.first_in[g];
+                    result.first_in[g]  = 2'(k);
                 end
         end
-        group = '0;
-        for (int g = 5; g >= 0; g--)
-            if (used[g])
-                group = 3'(g);
-        after = used & ~(6'd1 << group);
+        seen_one = 1'b0;
+        seen_two = 1'b0;
+        for (int g = 0; g < 6; g++) begin
+            result.first_group[g] = used[g] && !seen_one;
+            result.next_group[g]  = used[g] && seen_one && !seen_two;
+            seen_two = seen_two || (used[g] && seen_one);
+            seen_one = seen_one || used[g];
+        end
+        return result;
+    endfunction
+
+    function automatic two_slots_t two_lowest(slot_groups_t groups);
+        two_slots_t result;
+        logic [2:0] group, next_group;
+        logic [1:0] first_in, second_in, next_in;
+        logic       crowded;
+        group      = '0;
         next_group = '0;
-        for (int g = 5; g >= 0; g--)
-            if (after[g])
-                next_group = 3'(g);
-        result.first_found  = used != '0;
-        result.first        = {group, first_in[group]};
-        result.second_found = crowded[group] || after != '0;
-        result.second       = crowded[group] ? {group, second_in[group]} : {next_group, first_in[next_group]};
+        first_in   = '0;
+        second_in  = '0;
+        next_in    = '0;
+        crowded    = 1'b0;
+        for (int g = 0; g < 6; g++) begin
+            if (groups.first_group[g]) begin
+                group     = group | 3'(g);
+                first_in  = first_in | groups.first_in[g];
+                second_in = second_in | groups.second_in[g];
+                crowded   = crowded | groups.crowded[g];
+            end
+            if (groups.next_group[g]) begin
+                next_group = next_group | 3'(g);
+                next_in    = next_in | groups.first_in[g];
+            end
+        end
+        result.first_found  = groups.first_group != '0;
+        result.first        = {group, first_in};
+        result.second_found = crowded || groups.next_group != '0;
+        result.second       = crowded ? {group, second_in} : {next_group, next_in};
         return result;
     endfunction
 
@@ -305,8 +339,8 @@ module pair_engine
     localparam int MASK_COST = MASK_FIRST + 9 * (GROUPS - 1) + 4;
     localparam int MASK_END = MASK_FIRST + 9 * GROUPS - 1;
 
-    logic [14:0] shadow_up [WIDTH], shadow_down [WIDTH];
-    logic [14:0] held_up [WIDTH], held_down [WIDTH];
+    logic [15:0] shadow_up_low [WIDTH], shadow_down_low [WIDTH];
+    logic [15:0] held_up_low [WIDTH], held_down_low [WIDTH];
     logic [5:0]  mask_time;
     logic        mask_run;
     logic [3:0]  mask_stream_peak;
@@ -336,29 +370,30 @@ module pair_engine
             mask_stream_group <= mask_stream_group + 3'(mask_stream_peak == '0);
         end
 
-    // the masks leave out whether a slot holds an entry; the costing adds that
+    // a slot is held as the low edge of its window, which may lie below 0; the masks leave out
+    // whether a slot holds an entry, the costing adds that
     always_ff @(posedge clk) begin
         mask_loaded       <= mask_load;
         mask_loaded_half  <= mask_load_half;
         if (mask_loaded) begin
-            shadow_up[2 * mask_loaded_half]        <= first_read.up;
-            shadow_down[2 * mask_loaded_half]      <= first_read.down;
-            shadow_up[2 * mask_loaded_half + 1]    <= second_read.up;
-            shadow_down[2 * mask_loaded_half + 1]  <= second_read.down;
+            shadow_up_low[2 * mask_loaded_half]       <= 16'(first_read.up) - 16'(settings.continuity_window);
+            shadow_down_low[2 * mask_loaded_half]     <= 16'(first_read.down) - 16'(settings.continuity_window);
+            shadow_up_low[2 * mask_loaded_half + 1]   <= 16'(second_read.up) - 16'(settings.continuity_window);
+            shadow_down_low[2 * mask_loaded_half + 1] <= 16'(second_read.down) - 16'(settings.continuity_window);
         end
         if (mask_transfer) begin
-            held_up    <= shadow_up;
-            held_down  <= shadow_down;
+            held_up_low   <= shadow_up_low;
+            held_down_low <= shadow_down_low;
         end
     end
 
-    // window tests of the streamed peaks against the four held slots, two 15-bit compares each; a
-    // bound outside the position range passes every slot
+    // window tests of the streamed peaks against the four held slots: a peak is inside when its
+    // distance above the low edge is 0 to twice the window, which a 16-bit difference with its
+    // upper five bits clear and an 11-bit compare decide
     logic        stream_live, read_live, bound_live;
     logic [3:0]  stream_peak, read_peak, bound_peak;
     logic [2:0]  stream_group, read_group, bound_group;
-    logic [14:0] stream_up, stream_down;
-    logic [15:0] up_low_bound, up_high_bound, down_low_bound, down_high_bound;
+    logic [14:0] stream_up, stream_down, bound_up, bound_down;
 
     always_ff @(posedge clk) begin
         stream_live  <= !reset && mask_stream;
@@ -372,21 +407,23 @@ module pair_engine
         bound_live   <= !reset && read_live;
         bound_peak   <= read_peak;
         bound_group  <= read_group;
-        up_low_bound    <= 16'(stream_up) - 16'(settings.continuity_window);
-        up_high_bound   <= 16'(stream_up) + 16'(settings.continuity_window);
-        down_low_bound  <= 16'(stream_down) - 16'(settings.continuity_window);
-        down_high_bound <= 16'(stream_down) + 16'(settings.continuity_window);
+        bound_up     <= stream_up;
+        bound_down   <= stream_down;
     end
+
+    function automatic logic in_window(logic [14:0] position, logic [15:0] low, logic [9:0] window);
+        logic [15:0] offset;
+        offset = 16'(position) - low;
+        return offset[15:11] == '0 && offset[10:0] <= {window, 1'b0};
+    endfunction
 
     always_ff @(posedge clk) begin
         mask_write <= !reset && bound_live;
         mask_group <= bound_group;
         mask_peak  <= bound_peak;
         for (int k = 0; k < WIDTH; k++) begin
-            mask_up_bits[k]   <= (up_low_bound[15] || held_up[k] >= up_low_bound[14:0])
-                                 && (up_high_bound[15] || held_up[k] <= up_high_bound[14:0]);
-            mask_down_bits[k] <= (down_low_bound[15] || held_down[k] >= down_low_bound[14:0])
-                                 && (down_high_bound[15] || held_down[k] <= down_high_bound[14:0]);
+            mask_up_bits[k]   <= in_window(bound_up, held_up_low[k], settings.continuity_window);
+            mask_down_bits[k] <= in_window(bound_down, held_down_low[k], settings.continuity_window);
         end
     end
 
@@ -563,7 +600,7 @@ module pair_engine
     // stage 1: peaks and the common window mask
     logic [14:0] s1_up, s1_down;
     logic [10:0] s1_up_corrected, s1_down_corrected;
-    logic [23:0] s1_common;
+    slot_groups_t s1_groups;
     logic [4:0]  s1_match;
 
     always_ff @(posedge clk) begin
@@ -571,7 +608,7 @@ module pair_engine
         s1_down           <= cost_down_read.position;
         s1_up_corrected   <= cost_up_read.corrected;
         s1_down_corrected <= cost_down_read.corrected;
-        s1_common         <= up_mask_read & down_mask_read & slot_valid[beam_of(step_beam)];
+        s1_groups         <= slot_groups(up_mask_read & down_mask_read & slot_valid[beam_of(step_beam)]);
         s1_match          <= step_match;
     end
 
@@ -585,7 +622,7 @@ module pair_engine
 
     two_slots_t lowest_slots;
     logic [5:0] first_lowest, second_lowest;
-    assign lowest_slots  = two_lowest(s1_common);
+    assign lowest_slots  = two_lowest(s1_groups);
     assign first_lowest  = {lowest_slots.first_found, lowest_slots.first};
     assign second_lowest = {lowest_slots.second_found, lowest_slots.second};
 
@@ -1184,7 +1221,7 @@ module pair_engine
     logic [3:0]  chosen_total;
     logic [3:0]  swap_total;
     logic        take_valid_q, second_valid_q;
-    logic signed [7:0] first_base, first_gain;
+    logic signed [7:0] visit_lead, first_base, first_gain;
     logic signed [8:0] second_margin;
     logic              use_first, second_usable;
 
@@ -1253,14 +1290,14 @@ module pair_engine
 
     // one pick a cycle, on what was read in the cycle before: the row of the visited pair, then the
     // columns of the visited and the across pair, or the options of a shared recovery. Entries that
-    // may be picked are free and other than the visited pair. The better entry of each pair of
-    // neighbours, the lower one on equal costs, is chosen as the table is read; its compares run
-    // on the row and the column side by side and are kept as nets, to keep them off the option
-    // logic.
+    // may be picked are free and other than the visited pair. The entries of each pair of
+    // neighbours are compared as the table is read, on the row and the column side by side, and the
+    // better one, the lower one on equal costs, is chosen behind the register.
     logic       pick_row;
-    logic [7:0] options;
-    logic [4:0] option_cost [8];
+    logic [7:0] options, options_held;
+    logic [4:0] option_cost [8], cost_held [8];
     (* keep *) logic [3:0] row_upper_cheaper, column_upper_cheaper;
+    logic [3:0] cheaper_held;
     logic [3:0] pair_present, pair_upper;
     logic [4:0] pair_cost [4];
     pick_t      pick;
@@ -1287,14 +1324,18 @@ module pair_engine
             column_upper_cheaper[p] = !not_above(column_read[2 * p].cost, column_read[2 * p + 1].cost);
         end
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
+        options_held <= options;
+        cost_held    <= option_cost;
+        for (int p = 0; p < 4; p++)
+            cheaper_held[p] <= pick_row ? row_upper_cheaper[p] : column_upper_cheaper[p];
+    end
+
+    always_comb
         for (int p = 0; p < 4; p++) begin
-            logic upper;
-            upper = options[2 * p + 1]
-                    && (!options[2 * p] || (pick_row ? row_upper_cheaper[p] : column_upper_cheaper[p]));
-            pair_upper[p]   <= upper;
-            pair_present[p] <= options[2 * p] || options[2 * p + 1];
-            pair_cost[p]    <= upper ? option_cost[2 * p + 1] : option_cost[2 * p];
+            pair_upper[p]   = options_held[2 * p + 1] && (!options_held[2 * p] || cheaper_held[p]);
+            pair_present[p] = options_held[2 * p] || options_held[2 * p + 1];
+            pair_cost[p]    = pair_upper[p] ? cost_held[2 * p + 1] : cost_held[2 * p];
         end
 
     // every pair of the four compared once, the lower one ahead when its cost is not higher; the
@@ -1442,8 +1483,9 @@ module pair_engine
             second_swap_spread <= spread_now;
 
         // the gains in parts, as their terms arrive
-        second_base   = 8'(bucket) + 8'(second_partner_cell.cost) - 8'(across_cell.cost) - 8'(second_other_cell.cost);
-        first_base    <= 8'(bucket) + 8'(first_partner_cell.cost) - 8'(across_cell.cost) - 8'(first_other_cell.cost);
+        visit_lead    <= 8'(bucket) - 8'(across_cell.cost);
+        second_base   = visit_lead + 8'(second_partner_cell.cost) - 8'(second_other_cell.cost);
+        first_base    <= visit_lead + 8'(first_partner_cell.cost) - 8'(first_other_cell.cost);
         first_gain    <= first_base + 8'(first_keep_spread) - 8'(first_swap_spread);
         use_first     <= first_found && exists(first_partner_cell) && first_gain > 0;
         second_usable <= second_found && exists(second_other_cell);
