@@ -61,4 +61,5 @@ In the second run seed 1 ends in the spread of the joint check (`walk_state -> s
 
 ## Not checked
 
-Only seeds 1 and 2 were placed, and BEAMS = 1 was not placed.
+Only seeds 1 and 2 were placed. BEAMS = 1 synthesizes at 7be1ee9 to 2,003 LUT4, 501 CCU2C, 68
+TRELLIS_DPR16X4, 2,240 FF and 10 DP16KD (3,413 LUT4 equivalents) and was not placed.
