@@ -32,7 +32,7 @@ ctl-align:
 
 ctl-scan:
 	sim/ctl/build_tb.sh tb_scan
-	sim/ctl/run_tests.sh $(CTL_BUILD)/tb_scan/tb_scan strobes sides
+	sim/ctl/run_tests.sh $(CTL_BUILD)/tb_scan/tb_scan strobes sides clears
 
 ctl-mutants: $(CTL_BUILD)/images/good.hex
 	$(PYTHON) sim/ctl/run_mutants.py

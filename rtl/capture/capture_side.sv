@@ -42,6 +42,7 @@ module capture_side #(
     input  logic        side_good,
     input  logic        pixel_issue,
     input  logic [31:0] pixel_number,
+    input  logic [5:0]  framing_clear,
 
     output logic        chirp_valid,
     output logic        chirp_last,
@@ -319,6 +320,7 @@ module capture_side #(
         .status_lost       (status_lost),
         .status_short_tail (status_short_tail),
         .status_truncated  (status_truncated),
+        .count_clear       (framing_clear),
         .early_count       (early_count),
         .short_tail_count  (short_tail_count),
         .long_tail_count   (long_tail_count),

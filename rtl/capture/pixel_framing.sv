@@ -33,6 +33,7 @@ module pixel_framing #(
     output logic        status_short_tail,
     output logic        status_truncated,
 
+    input  logic [5:0]  count_clear,
     output logic [15:0] early_count,
     output logic [15:0] short_tail_count,
     output logic [15:0] long_tail_count,
@@ -352,12 +353,34 @@ module pixel_framing #(
         else if (act[SEND_DOWN_END])
             status_first <= end_first;
 
-    // lost pixels, from a lost down-chirp end or from the lost queue
-    always_ff @(posedge clk or posedge reset)
-        if (reset)
-            lost_count <= '0;
-        else if ((act[SEND_DOWN_END] && end_lost) || (act[SEND_LOST] && lost_down_next))
-            lost_count <= lost_count + 1'b1;
+    // framing counters in register order, lost pixels from a lost down-chirp
+    // end or from the lost queue
+    logic [5:0]       counted;
+    logic [5:0][15:0] counts;
+
+    assign counted = {act[SEND_DOWN_END] && end_long,
+                      (act[SEND_DOWN_END] && end_lost) || (act[SEND_LOST] && lost_down_next),
+                      act[MARK_UNMATCHED],
+                      act[SEND_DOWN_END] && end_truncated,
+                      act[SEND_DOWN_END] && end_short,
+                      act[MARK_EARLY]};
+
+    assign {long_tail_count, lost_count, unmatched_count,
+            truncated_count, short_tail_count, early_count} = counts;
+
+    // The reset and the clear are synchronous, so that they use the set and
+    // reset input of the flops. An event in the cycle of a clear is counted
+    // after it, as in block 0.
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk)
+        for (int k = 0; k < 6; k++)
+            if (reset)
+                counts[k] <= '0;
+            else if (count_clear[k])
+                counts[k] <= 16'(counted[k]);
+            else
+                counts[k] <= counts[k] + 16'(counted[k]);
+    /* verilator lint_on SYNCASYNCNET */
 
     // Counters replace the 32-bit index arithmetic. An entry that reaches a
     // decision follows the entry read before it, because a gap aborts or drops
@@ -451,11 +474,6 @@ module pixel_framing #(
             status_lost       <= 1'b0;
             status_short_tail <= 1'b0;
             status_truncated  <= 1'b0;
-            early_count       <= '0;
-            short_tail_count  <= '0;
-            long_tail_count   <= '0;
-            truncated_count   <= '0;
-            unmatched_count   <= '0;
         end else begin
             chirp_valid  <= 1'b0;
             chirp_last   <= 1'b0;
@@ -489,9 +507,6 @@ module pixel_framing #(
                     status_lost       <= end_lost;
                     status_short_tail <= end_short;
                     status_truncated  <= end_truncated;
-                    short_tail_count  <= short_tail_count + 16'(end_short);
-                    long_tail_count   <= long_tail_count + 16'(end_long);
-                    truncated_count   <= truncated_count + 16'(end_truncated);
                 end
 
                 act[SEND_LOST]: begin
@@ -529,10 +544,8 @@ module pixel_framing #(
                     if (broken)
                         last_valid <= 1'b0;
 
-                act[MARK_EARLY]: begin
-                    early_count <= early_count + 1'b1;
-                    mark_done   <= 1'b1;
-                end
+                act[MARK_EARLY]:
+                    mark_done <= 1'b1;
 
                 act[MARK_CLAIM]: begin
                     pending_valid  <= 1'b1;
@@ -545,10 +558,8 @@ module pixel_framing #(
                 act[MARK_WAIT]:
                     match_wait <= match_wait + 1'b1;
 
-                act[MARK_UNMATCHED]: begin
-                    unmatched_count <= unmatched_count + 1'b1;
-                    mark_done       <= 1'b1;
-                end
+                act[MARK_UNMATCHED]:
+                    mark_done <= 1'b1;
 
                 act[CLOSE_NORMAL], act[CLOSE_TRUNCATED], act[CLOSE_SHORT]: begin
                     end_down_due  <= 1'b1;

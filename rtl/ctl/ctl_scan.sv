@@ -30,6 +30,8 @@ module ctl_scan #(
     input  logic               right_status_truncated,
     input  logic [5:0][15:0]   left_counts,
     input  logic [5:0][15:0]   right_counts,
+    output logic [5:0]         left_clear,
+    output logic [5:0]         right_clear,
 
     output logic               record_valid,
     output logic [191:0]       record,
@@ -51,6 +53,8 @@ module ctl_scan #(
     localparam logic [4:0] RIGHT_OFFSET   = 5'h05;
     localparam logic [4:0] SEQ_EARLY      = 5'h06;
     localparam logic [4:0] SEQ_GLITCHES   = 5'h07;
+    localparam logic [4:0] LEFT_COUNTS    = 5'h08;
+    localparam logic [4:0] RIGHT_COUNTS   = 5'h10;
     localparam logic [4:0] PLL_B_LOSSES   = 5'h18;
 
     // scanner pins
@@ -181,6 +185,21 @@ module ctl_scan #(
     logic [31:0] pll_b_losses;
     logic        lock_seen;
     logic        lock_last;
+
+    // Framing counter clears leave from flops, because they cross the die to
+    // the counters at the sides. The flops need no reset, as reg_valid is low
+    // in reset and the counters take their own reset first.
+    logic        left_counts_write;
+    logic        right_counts_write;
+
+    assign left_counts_write  = reg_valid && reg_write && reg_address[4:3] == LEFT_COUNTS[4:3];
+    assign right_counts_write = reg_valid && reg_write && reg_address[4:3] == RIGHT_COUNTS[4:3];
+
+    always_ff @(posedge clk)
+        for (int k = 0; k < 6; k++) begin
+            left_clear[k]  <= left_counts_write && reg_address[2:0] == 3'(k);
+            right_clear[k] <= right_counts_write && reg_address[2:0] == 3'(k);
+        end
 
     ctl_counter early_counter (.clk, .reset, .clear(reg_valid && reg_write && reg_address == SEQ_EARLY),
                                .count(early), .value(early_count));

@@ -238,6 +238,7 @@ module bamburgh_top #(
     logic             left_status_short, right_status_short;
     logic             left_status_truncated, right_status_truncated;
     logic [5:0][15:0] left_counts, right_counts;
+    logic [5:0]       left_clear, right_clear;
 
     capture_side left (
         .dco               (ADC_L_DCO_P),
@@ -274,6 +275,7 @@ module bamburgh_top #(
         .side_good         (left_good),
         .pixel_issue       (pixel_issue),
         .pixel_number      (pixel_number),
+        .framing_clear     (left_clear),
         .chirp_valid       (left_valid),
         .chirp_last        (left_last),
         .chirp_sample      (left_sample),
@@ -328,6 +330,7 @@ module bamburgh_top #(
         .side_good         (right_good),
         .pixel_issue       (pixel_issue),
         .pixel_number      (pixel_number),
+        .framing_clear     (right_clear),
         .chirp_valid       (right_valid),
         .chirp_last        (right_last),
         .chirp_sample      (right_sample),
@@ -380,6 +383,8 @@ module bamburgh_top #(
         .right_status_truncated  (right_status_truncated),
         .left_counts             (left_counts),
         .right_counts            (right_counts),
+        .left_clear              (left_clear),
+        .right_clear             (right_clear),
         .record_valid            (record_valid),
         .record                  (record),
         .record_full             (record_full),

@@ -140,6 +140,7 @@ module capture_tb_top (
         .side_good         (side_good),
         .pixel_issue       (pixel_issue),
         .pixel_number      (pixel_number),
+        .framing_clear     (6'd0),
         .chirp_valid       (chirp_valid),
         .chirp_last        (chirp_last),
         .chirp_sample      (chirp_sample),

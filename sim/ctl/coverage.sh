@@ -34,6 +34,7 @@ run tb_ctl flash_version version.hex &
 run tb_ctl flash_length length.hex &
 run tb_scan strobes &
 run tb_scan sides &
+run tb_scan clears &
 wait
 
 # a test that does not pass still counts as a failure of the run

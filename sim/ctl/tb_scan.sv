@@ -40,6 +40,9 @@ module tb_scan;
     logic [31:0] reg_wdata = 0;
     logic [31:0] reg_rdata;
 
+    logic [5:0]  left_clear;
+    logic [5:0]  right_clear;
+
     ctl_scan dut (
         .clk(dp_clk), .reset, .por_reset,
         .pixel_strobe_pin(strobe_pin), .angle_pin, .pll_b_lock,
@@ -50,7 +53,7 @@ module tb_scan;
         .right_status_valid(status_valid[1]), .right_status_pixel(status_pixel[1]),
         .right_status_first(status_first[1]), .right_status_lost(status_lost[1]),
         .right_status_short_tail(status_short_tail[1]), .right_status_truncated(status_truncated[1]),
-        .left_counts('0), .right_counts('0),
+        .left_counts('0), .right_counts('0), .left_clear, .right_clear,
         .record_valid, .record, .record_full, .lost_event(),
         .reg_valid, .reg_write, .reg_address, .reg_wdata, .reg_rdata
     );
@@ -121,6 +124,17 @@ module tb_scan;
             end
         end
     end
+
+    // clear pulses, left counters in bits 0 to 5 and right in 6 to 11
+    int clear_pulses [12] = '{default: 0};
+
+    always @(posedge dp_clk)
+        for (int k = 0; k < 6; k++) begin
+            if (left_clear[k])
+                clear_pulses[k]++;
+            if (right_clear[k])
+                clear_pulses[6 + k]++;
+        end
 
     // expected records, filled by the scanner tasks
     typedef struct {
@@ -354,6 +368,37 @@ module tb_scan;
             pixel_gap(PIXEL_NS);
             side_mode = '{0, 0};
             wait_cycles(3 * PIXEL_CYCLES);
+        end
+
+        if (test == "all" || test == "clears") begin
+            // a write of any value to a framing counter clears that counter alone
+            for (int address = 0; address < 32; address++) begin
+                int earlier [12];
+                earlier = clear_pulses;
+                write_register(5'(address), address % 2 == 0 ? 32'h0 : 32'hffff_ffff);
+                wait_cycles(3);
+                for (int k = 0; k < 12; k++) begin
+                    int want;
+                    want = (k < 6 && address == 8 + k) || (k >= 6 && address == 16 + k - 6) ? 1 : 0;
+                    checks++;
+                    if (clear_pulses[k] - earlier[k] != want)
+                        fail($sformatf("write to offset %02h gives %0d clear pulses of %s counter %0d, expected %0d",
+                                       address, clear_pulses[k] - earlier[k], k < 6 ? "left" : "right", k % 6, want));
+                end
+            end
+
+            // reads clear nothing
+            begin
+                int earlier [12];
+                logic [31:0] value;
+                earlier = clear_pulses;
+                for (int address = 8; address < 22; address++)
+                    read_register(5'(address), value);
+                wait_cycles(3);
+                checks++;
+                if (clear_pulses != earlier)
+                    fail("a read of a framing counter gives a clear pulse");
+            end
         end
 
         wait_cycles(200);

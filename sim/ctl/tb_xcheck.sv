@@ -68,6 +68,8 @@ module tb_xcheck;
     wire [9:0]   right_offset;
     wire         record_valid;
     wire [191:0] record;
+    wire [5:0]   left_clear;
+    wire [5:0]   right_clear;
     wire         lost_event;
     wire [31:0]  scan_rdata;
 
@@ -79,7 +81,7 @@ module tb_xcheck;
         .left_status_lost(1'b0), .left_status_short_tail(1'b0), .left_status_truncated(1'b0),
         .right_status_valid(1'b0), .right_status_pixel(16'h0), .right_status_first(32'h0),
         .right_status_lost(1'b0), .right_status_short_tail(1'b0), .right_status_truncated(1'b0),
-        .left_counts('0), .right_counts('0),
+        .left_counts('0), .right_counts('0), .left_clear, .right_clear,
         .record_valid, .record, .record_full(1'b0), .lost_event,
         .reg_valid(1'b0), .reg_write(1'b0), .reg_address(5'h0), .reg_wdata(32'h0), .reg_rdata(scan_rdata)
     );
@@ -143,6 +145,8 @@ module tb_xcheck;
         expect_known("record_valid", record_valid, 1);
         expect_known("lost_event", lost_event, 1);
         expect_known("left_offset", left_offset, 10);
+        expect_known("left_clear", left_clear, 6);
+        expect_known("right_clear", right_clear, 6);
         expect_known("hs_ack", hs_ack, 1);
         expect_known("hs_alive", hs_alive, 1);
         expect_known("reg_valid", reg_valid, 1);
