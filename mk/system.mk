@@ -44,6 +44,7 @@ endef
 system-short: $(SYSTEM_TB)
 	$(call system_run,short_max_load,max_load,--pixels 4)
 	$(call system_run,short_strobe_faults,strobe_faults,--first 8 --pixels 4)
+	$(call system_run,short_framing_clear,strobe_faults,--first 8 --pixels 4 --scenario framing_clear)
 	$(call system_run,short_multi_return,multi_return,--first 20 --pixels 3)
 
 system-faults: $(SYSTEM_TB)

@@ -367,6 +367,21 @@ SCENARIOS = {
     },
 }
 
+# framing counters of block 1, cleared by a write of any value: left EARLY alone
+# first, with the right one read back unchanged, then the others
+FRAMING_COUNTERS = ["early", "short_tails", "truncated", "unmatched", "lost", "long_tails"]
+FRAMING_ADDRESSES = [(0x1008 + k, "left_" + name) for k, name in enumerate(FRAMING_COUNTERS)] \
+    + [(0x1010 + k, "right_" + name) for k, name in enumerate(FRAMING_COUNTERS)]
+
+SCENARIOS["framing_clear"] = {
+    "nonzero": ["left_early", "right_early"],
+    "final": [("write", 0x1008, 0xFFFFFFFF, 0, "left_early_clear"),
+              ("read", 0x1008, 0, 0xFFFFFFFF, "left_early_cleared"),
+              ("read", 0x1010, "right_early", 0xFFFFFFFF, "right_early_kept")]
+    + [("write", address, 0, 0, name + "_clear") for address, name in FRAMING_ADDRESSES[1:]]
+    + [("read", address, 0, 0xFFFFFFFF, name + "_cleared") for address, name in FRAMING_ADDRESSES],
+}
+
 # the release variant is dp_reset with a strobe placed before the release write
 SCENARIOS["dp_release_at_strobe"] = dict(
     SCENARIOS["dp_reset"],
@@ -455,6 +470,9 @@ def main():
         fault_ps = expected[at]["strobe_ps"] + 10e6
         for name in scenario.get("free", []):
             counts.pop(name, None)
+        for name in scenario.get("nonzero", []):
+            if not counts.get(name):
+                raise SystemExit("%s is not known to be above zero in this window" % name)
         steps = [(kind, address, ego if data is None else data, mask, label)
                  for kind, address, data, mask, label in scenario.get("steps", [])]
         step_ps = fault_ps
@@ -490,7 +508,8 @@ def main():
         allow["scenario"] = args.scenario
         allow["fault_ps"] = fault_ps
 
-    final = final_steps(ego, counts) + scenario.get("final", [])
+    final = final_steps(ego, counts) + [(kind, address, counts[data] if isinstance(data, str) else data, mask, label)
+                                        for kind, address, data, mask, label in scenario.get("final", [])]
     if args.sweep:
         final += sweep_steps()
     if args.flash:
