@@ -17,6 +17,7 @@ module ctl_dp_ooc (
     output logic         record_valid,
     output logic [191:0] record,
     input  logic         record_full,
+    output logic [11:0]  framing_clear,
 
     input  logic         hs_req,
     input  logic         hs_clear,
@@ -53,6 +54,7 @@ module ctl_dp_ooc (
         .right_status_first(status_first[63:32]), .right_status_lost(status_flags[3]),
         .right_status_short_tail(status_flags[4]), .right_status_truncated(status_flags[5]),
         .left_counts(side_counts[95:0]), .right_counts(side_counts[191:96]),
+        .left_clear(framing_clear[5:0]), .right_clear(framing_clear[11:6]),
         .record_valid, .record, .record_full, .lost_event(),
         .reg_valid(reg_valid && reg_address[11:4] == 0), .reg_write, .reg_address(reg_address[3:0]),
         .reg_wdata, .reg_rdata
