@@ -152,7 +152,42 @@ LUT4 equivalents for 345 flip-flops. The counters now take 316.
 both seeds, from the pair store address through its read into the explained
 flags (12.63 and 11.50 ns, 10 to 11 ns of it routing).
 
-pt_clk is still below 90 MHz on both seeds, set by the arbiters. Not
-checked: hold, seeds 3 and 4, the whole design, and how much slack pair_top's
-own paths have at 41d8d1a and 8988343, since nextpnr reports only the worst
-path of each clock.
+pt_clk is still below 90 MHz on both seeds, set by the arbiters.
+
+## pair_top with registered stand-ins for the arbiters
+
+nextpnr reports only the worst path of each clock, so pair_top's own logic
+was also placed with each arbiter replaced by a stand-in that registers all
+its inputs and drives all its outputs from registers, except
+`candidate_read`, which stays one LUT behind `candidate_empty` as in the
+arbiter. The stand-in is kept in the build folder only. The pair_top sources
+are those of 8988343, placed with the same settings and
+`syn/pair/ooc_top.lpf`.
+
+| Seed | pt_clk | dp_clk | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| 1 | 136.86 MHz | 194.10 MHz | 2,878 | 3,812 | 3 |
+| 2 | 140.88 MHz | 187.02 MHz | 2,878 | 3,812 | 3 |
+
+pair_top's own logic clears the 120 MHz and 160 MHz targets on both seeds.
+Both seeds end on the counter update, from the registered side counts
+through the two adders into the write data of the counter RAM (7.31 and
+7.10 ns). The worst dp_clk path is the write side of the right candidate
+FIFO, from the synchronized read pointer through the full test into the
+byte enables of the block RAM (5.15 ns on seed 1).
+
+```
+seed 1, pt_clk
+     clk-to-q  0.40  0.40 Source count_first_TRELLIS_FF_Q_1.Q
+      setup  0.00  7.31 Source count_memory.0.7$DPRAM_COMB0.WD
+   2.75 ns logic, 4.56 ns routing
+seed 1, dp_clk
+     clk-to-q  0.40  0.40 Source right_fifo.taken_pointer_sync.out_TRELLIS_FF_Q_3.Q
+      routing  1.79  4.95 Net right_fifo.write_accept (55,3) -> (55,22)
+      setup  0.20  5.15 Source right_fifo.memory.0.0.ADA2
+   1.32 ns logic, 3.84 ns routing
+```
+
+Not checked: hold, seeds 3 and 4, and the whole design. The stand-in leaves
+out the wire between pair_top and the real arbiters, which set pt_clk in the
+runs above.
