@@ -406,7 +406,7 @@ module solve_pipe #(
 
     // points counter
     // the clear goes through the flip-flops' synchronous reset, so the reset reaches it as a
-    // registered copy, which stays high a cycle after the release; a count stops at the carry
+    // registered copy, which stays high a cycle after the release. A count stops at the carry.
     logic        reset_seen;
     logic [32:0] points_next;
 
