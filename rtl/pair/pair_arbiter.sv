@@ -877,13 +877,21 @@ module pair_arbiter
     logic [13:0] late_total;
     logic [1:0]  late_choice, read_early_choice, total_early_choice;
 
+    // the totals and choices are read at a count of their own, because the output step is wired
+    // across the arbiter
+    (* keep *) logic [3:0] totals_count;
+
+    always_ff @(posedge clk)
+        totals_count <= output_start ? 4'd0 : totals_count + 4'd1;
+
     always_ff @(posedge clk) begin
-        late_folded_low       <= slot_folded[output_index] <= slot_direct[output_index];
-        late_low              <= slot_folded[output_index] <= slot_direct[output_index] ? slot_folded[output_index]
-                                                                                          : slot_direct[output_index];
-        late_high             <= slot_folded[output_index] <= slot_direct[output_index] ? slot_direct[output_index]
-                                                                                          : slot_folded[output_index];
-        read_early_choice     <= early_choice[!output_half][output_index];
+        logic [11:0] direct, folded;
+        direct = slot_direct[totals_count[2:0]];
+        folded = slot_folded[totals_count[2:0]];
+        late_folded_low       <= folded <= direct;
+        late_low              <= folded <= direct ? folded : direct;
+        late_high             <= folded <= direct ? direct : folded;
+        read_early_choice     <= early_choice[!totals_count[3]][totals_count[2:0]];
         read_half             <= output_half;
         total_late_folded_low <= late_folded_low;
         total_late_high       <= late_high;
