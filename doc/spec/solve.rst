@@ -6,7 +6,7 @@ at the turn of the chirp and the radial velocity from the two signed beats
 of the reading, corrects the chirp slope for the scan angle, applies the
 calibration word of the pixel, and forms X, Y and Z from the corrected
 azimuth and elevation. The solve runs in pt_clk, accepts one pair every two
-cycles, and uses 8 MULT18X18D and 4 EBR.
+cycles, and uses 13 MULT18X18D and 4 EBR.
 
 The reference is ``model/fmcw/solve.py`` (``solve``). The RTL must match it
 bit for bit. Its float64 counterpart ``solve_exact`` evaluates the exact
@@ -163,9 +163,6 @@ entry holds the whole angle dependence:
    * - M2
      - ``D`` (signed 18) x ``g(theta)`` (signed 18)
      - range correction, 2^-18 LSB
-   * - M3
-     - ``S`` (signed 18) x 126,976 (signed 18)
-     - velocity, 2^-18 LSB
    * - M4
      - ``Rc`` (signed 18) x ``S`` (signed 18)
      - coupling term before scaling
@@ -184,7 +181,9 @@ entry holds the whole angle dependence:
 The velocity gain is exactly ``lambda x 1,220.7 Hz / 4 x 2^10 = 31/64``
 output LSB per unit of ``S``, which is 126,976 / 2^18, so the velocity is
 ``round_shift(S x 126976, 18)``. It cannot overflow 16 bits because
-``|S|`` is at most 65,534.
+``|S|`` is at most 65,534. Because 126,976 is 2^17 - 2^12, the product with
+its rounding half is formed without a multiplier as ``(31 S + 32) >> 6``,
+which equals it for every ``S``.
 
 The range in 2^-18 LSB is ``Rf = (M1 << 5) + M2``. The coupling term uses
 ``Rc = min(Rf >> 21, 2^17 - 1)`` (2^-9 m) and is
@@ -257,15 +256,15 @@ where ``s_i = s[i]``, ``c_i = s[768 - i]``, ``delta_r`` is the angle step in
 2^-26 rad and ``q`` is ``delta_r^2 / 2``. Both results are clamped to 0 and
 2^26 - 1. The solve uses the versine ``1 - cos`` rather than the cosine,
 because the cosine near zero angle needs 2^26 itself, which does not fit the
-18-bit operand of the following multiplier. The small products with ``q``
-are 9 x 6 bits in LUTs.
+18-bit operand of the following multiplier. The small 9 x 6 bit products
+with ``q`` are formed in multipliers.
 
 Products
 ~~~~~~~~
 
 A length ``L`` in 2^-14 m times a ratio ``T`` in 2^-26 is formed in 2^-28 m
-from one multiplier and two LUT products, which replace the bits that the
-18-bit operands drop:
+from one multiplier and two small products, which replace the bits that the
+18-bit operands drop and are formed in multipliers of their own:
 
 .. math::
 
@@ -359,7 +358,9 @@ Interfaces
 
 All pairs of a pixel come before its end beat, in any order. The solve keeps
 the order of its input, and the end beat leaves after the last point of its
-pixel. The output has no ready, because the framer always accepts a beat.
+pixel. An end beat must come at least 26 cycles after the previous one,
+because the solve holds one pixel record while an end beat passes the
+pipeline. The pairing unit sends one end beat per pixel. The output has no ready, because the framer always accepts a beat.
 
 A pair leaves the pipeline 26 cycles after it is taken. The 64 pairs of a
 full pixel therefore take at most 2 x 63 + 26 = 152 cycles from the first
