@@ -648,9 +648,11 @@ COSTING_LATENCY = 12
 JOINT_CYCLES = 10
 RECOVERY_CYCLES = 2 * (PEAKS + 4) + 2 * PEAKS + 3
 DRAIN_CYCLES = 13
-COPY_CYCLES = 2 * PEAKS + 3
-FOLD_CYCLES = 2 * PEAKS + 3
-OUTPUT_CYCLES = PEAKS + 3
+# one bank a side: four sub-passes of eight steps per pass, and the output in two lanes that
+# starts after fold step 51 with the last twelve steps beside it
+COPY_CYCLES = 4 * PEAKS + 1
+FOLD_CYCLES = 4 * PEAKS - 12 + 9
+OUTPUT_CYCLES = 2 * PEAKS + 4
 
 
 def lane_cycles(ups, downs, visited, buckets, takes):

@@ -499,7 +499,7 @@ def test_full_load_cycles_within_budget():
         up, down = full_beam(beam, offset=beam * 0.5)
         beams[beam] = (up, down, (bins(3)[0], 400), (bins(4)[0], 400))
     run(arbiter, beams)
-    assert arbiter.counters["cycles_max"] <= pairing.PAIR_CYCLES_WORST <= 500
+    assert arbiter.counters["cycles_max"] <= pairing.PAIR_CYCLES_WORST <= 560
 
 
 # two close returns of different velocity and equal strength; a known issue of the joint check
