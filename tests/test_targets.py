@@ -7,11 +7,16 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 LOGS = ROOT / "build" / "ci"
 
 
+# the longest targets go first, so that the workers do not wait on them at the end
+LONG = ["synth", "system-ci", "plant-check", "pair-sim", "pair-engine-sim"]
+
+
 def ci_targets():
     listing = subprocess.run(
         ["make", "-s", "--no-print-directory", "print-ci-tests"],
         cwd=ROOT, capture_output=True, text=True, check=True)
-    return listing.stdout.split()
+    targets = listing.stdout.split()
+    return sorted(targets, key=lambda target: LONG.index(target) if target in LONG else len(LONG))
 
 
 def test_targets_listed():
