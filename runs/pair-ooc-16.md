@@ -5,8 +5,9 @@ One arbiter (`TOP=pair_arbiter`, left side) was synthesized and placed with
 by side, router2, 120 MHz on pt_clk. Each step was run on a tree of its commit
 (the first ones on the working files of that commit). The area figures exclude
 the engines. The engine was 1e4ae46 at 255a11e, was being reworked in
-between, was 2891403 from 7b9d3ef to a96c30a and 843d4cf from 0616785 on. A
-final synthesis of `pair_top` at 7076e4d gives both sides.
+between, was 2891403 from 7b9d3ef to a96c30a, 843d4cf from 0616785 to
+7076e4d and 7be1ee9 at f05ba42. A final synthesis of `pair_top` at f05ba42
+gives both sides.
 
 | Commit | Change | Bank(s) | Explain units | Arbiter's own | Without engines | seed 1 | seed 2 |
 |---|---|---|---|---|---|---|---|
@@ -20,12 +21,13 @@ final synthesis of `pair_top` at 7076e4d gives both sides.
 | 8c1983b | history rewritten one engine after the other | 2,898 | 672 | 3,013 | 6,585 | 96.65 MHz | 102.22 MHz |
 | 0616785 | registered peak test, unused signals removed | 2,898 | 661 | 3,005 | 6,564 | 103.62 MHz | 104.30 MHz |
 | 7076e4d | early beams decided as their sums complete, one late-beam test | 2,898 | 661 | 2,927 | 6,486 | 103.43 MHz | 102.33 MHz |
+| f05ba42 | totals and choices read at a count of their own | 2,898 | 661 | 2,909 | 6,468 | 112.11 MHz | 105.19 MHz |
 
-LUT4 equivalents count LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4. At 7076e4d one
-arbiter places in 15,236 TRELLIS_COMB, 8,955 TRELLIS_FF and 22 DP16KD (23,877,
-10,005 and 16 at 255a11e). In `pair_top` at 7076e4d the left arbiter without
-engines takes 6,467 and the right one 6,173 LUT4 equivalents, and the whole
-unit 28,654 (45,800 in run 15) with 47 block RAMs, 40 of them in the engines.
+LUT4 equivalents count LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4. At f05ba42 one
+arbiter places in 15,037 TRELLIS_COMB, 8,989 TRELLIS_FF and 22 DP16KD (23,877,
+10,005 and 16 at 255a11e). In `pair_top` at f05ba42 the left arbiter without
+engines takes 6,480 and the right one 6,174 LUT4 equivalents, and the whole
+unit 28,230 (45,800 in run 15) with 47 block RAMs, 40 of them in the engines.
 
 ## Cause and fix
 
@@ -80,12 +82,42 @@ a96c30a seed 1
         setup  0.17  9.59 Source engines[0].unit.first_positions.0.0.ADB5
 ```
 
+## Whole unit
+
+`pair_top` was placed at 6fdeb94 (engine 72dd756) and at f05ba42 (engine
+7be1ee9), seeds 1 and 2 side by side, 120 MHz on pt_clk and 160 MHz on dp_clk.
+
+| Commit | Seed | pt_clk | dp_clk | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| 32bf2f1 (run 15) | 1 | 78.93 MHz | 179.31 MHz | 50,109 | 21,345 | 33 |
+| 32bf2f1 (run 15) | 2 | 72.71 MHz | 198.81 MHz | 50,109 | 21,345 | 33 |
+| 6fdeb94 | 1 | 94.45 MHz | 190.73 MHz | 31,043 | 19,930 | 47 |
+| 6fdeb94 | 2 | 93.01 MHz | 191.13 MHz | 31,043 | 19,930 | 47 |
+| f05ba42 | 1 | 87.37 MHz | 193.05 MHz | 30,888 | 20,054 | 47 |
+| f05ba42 | 2 | 84.70 MHz | 188.29 MHz | 30,888 | 20,054 | 47 |
+
+Seed 2 at 6fdeb94 ended in the left-hand lane of the output pass, where the
+shared output step ran 3.3 ns across the arbiter into the select of the
+late-beam totals; f05ba42 gives that select a count of its own. At f05ba42
+seed 1 ends on the right arbiter's list logic and seed 2 on the pixel
+sequence of `pair_top`, both mostly wire:
+
+```
+f05ba42 seed 1
+      routing  4.17 11.44 Net arbiters[1].arbiter.held[0]_TRELLIS_FF_Q_1_LSR_LUT4_Z_C_LUT4_D_Z[1] (32,7) -> (68,23)
+        setup  0.00 11.44 Source arbiters[1].arbiter.held_count[1]_TRELLIS_FF_Q_7.CE
+f05ba42 seed 2
+      routing  8.96 11.10 Net ego_busy_LUT4_C_Z[1] (60,16) -> (115,14)
+        setup  0.29 11.81 Source ego_step_TRELLIS_FF_Q_3.LSR
+```
+
 ## Not met and not checked
 
-The left arbiter without engines is 6,486 LUT4 equivalents alone (6,467 in
+The left arbiter without engines is 6,468 LUT4 equivalents alone (6,480 in
 `pair_top`) against the 3,000 of its target, and 120 MHz is not reached on
-either seed. Seed 1 at 7076e4d (103.43 MHz) is above seed 1 of run 15
-(93.14 MHz) and seed 2 (102.33 MHz) is 3.4 MHz below its seed 2 (105.69
+either seed. Seed 1 at f05ba42 (112.11 MHz) is above seed 1 of run 15
+(93.14 MHz) and seed 2 (105.19 MHz) is 0.5 MHz below its seed 2 (105.69
 MHz). The steps moved the two seeds by up to 10 MHz in opposite directions,
-so a single seed decides little. Hold, seeds 3 and 4, the right arbiter
-placed alone and `pair_top` placed were not run.
+so a single seed decides little. The whole unit misses the 90 MHz of pt_clk
+on both seeds at f05ba42. Hold, seeds 3 and 4 and the right arbiter placed
+alone were not run.
