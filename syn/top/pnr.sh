@@ -9,7 +9,7 @@ committed=${seeds%% *}
 # results of an earlier run must not stand in for a seed that fails to report
 for seed in $seeds; do
     rm -f "$out/seed$seed.status" "$out/seed$seed-report.json" "$out/seed$seed.config" \
-        "$out/seed$seed-placement.tsv"
+        "$out/seed$seed-placement.tsv" "$out/seed$seed.stalled"
 done
 rm -f "$out/pnr-summary.txt" "$out/placement.svg" "$out/placement.png"
 
@@ -27,6 +27,26 @@ for seed in $seeds; do
     jobs[$seed]=$!
 done
 
+# The static legaliser searches without end for a cluster that has no legal
+# place left, so a seed whose log stays unchanged for STALL_MINUTES is
+# stopped, and the summary fails it.
+stall_minutes=${STALL_MINUTES:-30}
+running=$seeds
+while [ -n "$running" ]; do
+    sleep 20
+    active=""
+    for seed in $running; do
+        kill -0 "${jobs[$seed]}" 2>/dev/null || continue
+        if [ -z "$(find "$out/seed$seed.log" -mmin "-$stall_minutes" 2>/dev/null)" ]; then
+            echo "stopped after $stall_minutes min without output" > "$out/seed$seed.stalled"
+            kill "${jobs[$seed]}"
+            continue
+        fi
+        active="$active $seed"
+    done
+    running=$active
+done
+
 for seed in $seeds; do
     status=0
     wait "${jobs[$seed]}" || status=$?
@@ -37,6 +57,10 @@ status=0
 ${PYTHON:-python3} syn/top/timing_summary.py "$out" $seeds | tee "$out/pnr-summary.txt" || status=$?
 
 # placement picture of the committed seed, one colour per unit
+if [ ! -f "$out/seed$committed-placement.tsv" ]; then
+    echo "seed $committed was not placed, so no placement picture" >&2
+    exit 1
+fi
 ${PYTHON:-python3} syn/top/placement_picture.py "$out/seed$committed-placement.tsv" "$out/placement.svg"
 rsvg-convert --width 800 "$out/placement.svg" -o "$out/placement.png"
 exit $status

@@ -144,6 +144,9 @@ def seed_result(out, seed):
     try:
         status_file = out / f"seed{seed}.status"
         report_file = out / f"seed{seed}-report.json"
+        stalled_file = out / f"seed{seed}.stalled"
+        if stalled_file.exists():
+            raise SeedError(stalled_file.read_text().strip())
         if not status_file.exists():
             raise SeedError("no exit status")
         result["status"] = int(status_file.read_text().strip())

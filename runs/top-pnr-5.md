@@ -46,6 +46,13 @@ The floorplan then stops when the regions of a cluster have no common part, or w
 RuntimeError: floorplan: 14 clusters fit no single place: beams[0].detector.lists_next_CCU2C_S1$CCU2_COMB0 (37 cells in beam0_detector, beam1_detector, beam3_detector); ...
 ```
 
+A stall of another kind would still hold `make pnr` for good, so `pnr.sh` now stops a seed whose log stays unchanged for `STALL_MINUTES` (30 by default), and the summary fails it. The logic legalisation, the longest silent phase of the seeds above, lasted under 4 minutes. With `STALL_MINUTES=1` on the CI netlist of f58f6a3 the script stopped seed 1 in its refinement and reported:
+
+```
+   1     none  stopped after 1 min without output  FAIL
+seed 1 was not placed, so no placement picture
+```
+
 The routed seeds of 07c68b3 showed a second effect of the names. Block 1's event counters and read registers in the top level (`engine_events`, `block1_local`) carry CFAR names too, so they were held in the CFAR regions at both edges, and the worst dp_clk path ran from (92,60) to (34,21) and back, 9.86 ns of routing in 10.97 ns. Yosys keeps the RTL source line of a register or adder in its `src` attribute, and of the cells named `beams[3].detector.`, 77 registers and 96 carry LUTs came from `rtl/top/bamburgh_top.sv` and 4 registers from `rtl/fft/fft_engine.sv`. Since 5c585ec a cell is held by name only when its source line, where one was kept, lies in the unit's own folder (`rtl/cfar/` or `rtl/capture/`, and `rtl/common/`). Every CFAR region now holds the same 878 TRELLIS_COMB, 705 TRELLIS_FF and 43 TRELLIS_RAMW.
 
 | Region | Run 4 rule | Clusters (07c68b3) | Clusters and sources (5c585ec) |
