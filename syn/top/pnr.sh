@@ -15,7 +15,7 @@ rm -f "$out/pnr-summary.txt" "$out/placement.svg" "$out/placement.png"
 
 # HeAP stops in its first legalisation on this design, so the static
 # placer is kept. Router1 routed 7,600 of 330,000 arcs in 12 minutes on the
-# whole design with the pairing unit (top-pnr-6), so router2 is used.
+# whole design with the pairing unit (top-pnr-7), so router2 is used.
 declare -A jobs
 for seed in $seeds; do
     PLACEMENT_DUMP="$out/seed$seed-placement.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
