@@ -7,8 +7,8 @@ CAPTURE_SCENE := tests/cases/strobe_faults.npz
 
 .PHONY: synth pack pnr pnr-report bitstream synth-full pack-full lpf lpf-check rtl-lint capture-model capture-sim common-fifo primitives top-smoke top-four-state
 
-# whole design, built without the pairing unit unless WITH_PAIRING=1
-WITH_PAIRING ?= 0
+# whole design; WITH_PAIRING=0 leaves the pairing unit out for quicker flow trials
+WITH_PAIRING ?= 1
 ifeq ($(WITH_PAIRING),1)
 TOP_OUT := $(BUILD)/top-full
 TOP_FLOW := TOP_OUT=$(TOP_OUT) TOP_PARAMETERS=
@@ -44,7 +44,7 @@ floorplan-check:
 bitstream: pnr
 	$(TOP_FLOW) syn/top/bitstream.sh
 
-# the whole design with the pairing arbiters, which does not fit yet
+# the whole design whatever WITH_PAIRING says
 synth-full:
 	$(MAKE) --no-print-directory synth WITH_PAIRING=1
 
