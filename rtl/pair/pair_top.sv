@@ -75,7 +75,9 @@ module pair_top
     logic signed [15:0] ego_velocity;
     logic [15:0]        ego_scale;
     logic [16:0]        cos_elevation [8];
-    logic               clear_taken;
+    logic               settings_load;
+    logic               clear_pending;
+    logic [16:0]        cos_elevation_held [8];
 
     localparam int unsigned COUNTS = pair_tables::COUNTERS - 1;
 
@@ -119,7 +121,7 @@ module pair_top
             for (int beam = 0; beam < 8; beam++)
                 cos_elevation[beam] <= pair_tables::RESET_COS_ELEVATION[beam];
         end else begin
-            if (clear_taken)
+            if (settings_load)
                 control[8] <= 1'b0;
             if (register_write) begin
                 logic [31:0] value;
@@ -261,12 +263,12 @@ module pair_top
                 4'd4: begin
                     azimuth      <= 18'(product >>> 16);
                     multiplier_a <= 18'(product >>> 16);
-                    multiplier_b <= $signed({1'b0, cos_elevation[0]});
+                    multiplier_b <= $signed({1'b0, cos_elevation_held[0]});
                 end
                 default:
                     if (ego_step > 4'd4 && ego_step < 4'd12) begin
                         multiplier_a <= azimuth;
-                        multiplier_b <= $signed({1'b0, cos_elevation[3'(ego_step - 4'd4)]});
+                        multiplier_b <= $signed({1'b0, cos_elevation_held[3'(ego_step - 4'd4)]});
                     end
             endcase
             if (ego_step >= 4'd6)
@@ -274,11 +276,50 @@ module pair_top
         end
     end
 
+    // settings snapshot
+    // the settings are taken in the cycle after a pixel record is accepted and held until the
+    // next record, so a write presented in that cycle or later belongs to the next pixel. The
+    // T_ego products read ego_velocity and ego_scale in that same cycle (step 0) and
+    // cos_elevation from a copy taken with the settings.
+    always_ff @(posedge pt_clk)
+        if (pt_reset) begin
+            settings_load <= 1'b0;
+            clear_pending <= 1'b0;
+        end else begin
+            settings_load <= ego_start;
+            if (settings_load)
+                clear_pending <= control[8];
+        end
+
+    always_ff @(posedge pt_clk)
+        if (settings_load)
+            cos_elevation_held <= cos_elevation;
+
     // arbiter copies
     // every arbiter takes the settings, the ego values and the phase pulses from registers of
-    // its own, so that each set can be placed beside its arbiter. A settings write therefore
-    // reaches the arbiters one cycle after it completes. The settings copies are kept apart
-    // because both hold the same value.
+    // its own, so that each set can be placed beside its arbiter. The settings copies are kept
+    // apart because both hold the same value.
+    localparam pair_config_t RESET_SETTINGS = '{
+        control:           5'(pair_tables::RESET_CONTROL),
+        range_low:         16'(pair_tables::RESET_RANGE_LOW),
+        range_high:        16'(pair_tables::RESET_RANGE_HIGH),
+        doppler_limit:     16'(pair_tables::RESET_DOPPLER_LIMIT),
+        ego_tolerance:     8'(pair_tables::RESET_EGO_TOLERANCE),
+        continuity_window: 10'(pair_tables::RESET_CONTINUITY_WINDOW),
+        continuity_cap:    4'(pair_tables::RESET_CONTINUITY_CAP),
+        magnitude_cap:     4'(pair_tables::RESET_MAGNITUDE_CAP),
+        magnitude_gate:    8'(pair_tables::RESET_MAGNITUDE_GATE),
+        spread_cap:        11'(pair_tables::RESET_SPREAD_CAP),
+        resolve_pixels:    4'(pair_tables::RESET_RESOLVE_PIXELS),
+        resolve_margin:    10'(pair_tables::RESET_RESOLVE_MARGIN),
+        resolve_shift:     3'(pair_tables::RESET_RESOLVE_SHIFT),
+        beam_margin:       10'(pair_tables::RESET_BEAM_MARGIN),
+        claim_window:      10'(pair_tables::RESET_CLAIM_WINDOW),
+        crosstalk_ratio:   8'(pair_tables::RESET_CROSSTALK_RATIO),
+        copy_window:       6'(pair_tables::RESET_COPY_WINDOW),
+        copy_ratio:        8'(pair_tables::RESET_COPY_RATIO)
+    };
+
     logic signed [19:0] arbiter_expected [8];
 
     always_ff @(posedge pt_clk)
@@ -286,10 +327,18 @@ module pair_top
 
     for (genvar side = 0; side < 2; side++) begin : copies
         pair_config_t arbiter_settings;
+        logic         load;
 
         (* keep *)
         always_ff @(posedge pt_clk)
-            arbiter_settings <= settings;
+            if (pt_reset) begin
+                load             <= 1'b0;
+                arbiter_settings <= RESET_SETTINGS;
+            end else begin
+                load <= ego_start;
+                if (load)
+                    arbiter_settings <= settings;
+            end
     end
 
     // pixel sequence
@@ -298,7 +347,7 @@ module pair_top
         PIXEL_WAIT_OUTPUT, PIXEL_OUTPUT, PIXEL_HISTORY
     } pixel_state_t;
 
-    pixel_state_t pixel_state;
+    pixel_state_t pixel_state /*verilator public_flat_rd*/;
     logic [1:0]   lists_ready, lanes_done, copy_done, fold_done, output_done, history_done;
     logic [1:0]   run_start, copy_start, output_start, history_clear;
     logic         merge_idle;
@@ -318,13 +367,11 @@ module pair_top
             copy_start    <= '0;
             output_start  <= '0;
             history_clear <= '0;
-            clear_taken   <= 1'b0;
         end else begin
             run_start     <= '0;
             copy_start    <= '0;
             output_start  <= '0;
             history_clear <= '0;
-            clear_taken   <= 1'b0;
             case (pixel_state)
                 PIXEL_IDLE:
                     if (pixel_valid) begin
@@ -337,10 +384,9 @@ module pair_top
                 // the engines take a history clear only between runs, so it goes a cycle ahead
                 PIXEL_LISTS:
                     if (&lists_ready) begin
-                        history_clear <= {2{control[8]}};
-                        clear_taken   <= control[8];
-                        run_start     <= {2{!control[8]}};
-                        pixel_state   <= control[8] ? PIXEL_CLEAR : PIXEL_RUN;
+                        history_clear <= {2{clear_pending}};
+                        run_start     <= {2{!clear_pending}};
+                        pixel_state   <= clear_pending ? PIXEL_CLEAR : PIXEL_RUN;
                     end
                 PIXEL_CLEAR: begin
                     run_start   <= '1;

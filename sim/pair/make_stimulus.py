@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import pathlib
 import random
 
@@ -103,8 +104,9 @@ class Case:
             up_words = []
             if early_all:
                 down_words = []
-        self.registers.ego_velocity = ego
-        self.events.append(f"reg {0x204:03x} {ego & 0xFFFF:x}")
+        if ego is not None:
+            self.registers.ego_velocity = ego
+            self.events.append(f"reg {0x204:03x} {ego & 0xFFFF:x}")
         self.events.append(f"pixel {pixel_record(pixel, angle, *lost)}")
         self.events.extend(up_words)
         self.events.extend(down_words)
@@ -455,6 +457,111 @@ def control_variants(seed=17):
     return case.finish()
 
 
+# states of the pixel sequence in pair_top
+PHASES = {"engines": 4, "copy": 5, "fold": 6, "output": 8}
+
+
+def other_settings():
+    registers = pairing.Registers()
+    registers.control = pairing.CONTROL_JOINT | pairing.CONTROL_SHARED | pairing.CONTROL_CLAIMS
+    registers.range_low = 400
+    registers.range_high = 24000
+    registers.doppler_limit = 12000
+    registers.ego_velocity = 1400
+    registers.ego_scale = 30000
+    registers.ego_tolerance = 64
+    registers.continuity_window = 40
+    registers.continuity_cap = 5
+    registers.magnitude_cap = 10
+    registers.magnitude_gate = 40
+    registers.spread_cap = 600
+    registers.resolve_pixels = 1
+    registers.resolve_margin = 12
+    registers.resolve_shift = 2
+    registers.beam_margin = 16
+    registers.claim_window = 96
+    registers.crosstalk_ratio = 48
+    registers.copy_window = 16
+    registers.copy_ratio = 24
+    registers.cos_elevation = [value - 6000 - 1000 * beam for beam, value in enumerate(registers.cos_elevation)]
+    return registers
+
+
+def settings_during_run(seed=33):
+    first = pairing.Registers()
+    first.ego_velocity = 1000
+    second = other_settings()
+    case = Case("settings_during_run", registers=dataclasses.replace(first), seed=seed)
+    rng = case.random
+    case.events.append(f"reg {0x204:03x} {first.ego_velocity & 0xFFFF:x}")
+    tracks = [[(bins(rng.uniform(40, 230)), bins(rng.uniform(-40, 40)), rng.randint(410, 470))
+               for _ in range(rng.randint(3, 6))] for _ in range(params.BEAMS)]
+    points = [("ego", 0), ("engines", 10), ("engines", 150), ("copy", 0), ("fold", 0), ("output", 0)]
+    for pixel in range(2 * len(points)):
+        up_lists, down_lists = [], []
+        for beam in range(params.BEAMS):
+            targets = [(r + bins(0.05) * pixel, d, m) for r, d, m in tracks[beam]]
+            up, down = targets_to_lists(targets, rng, clutter=1)
+            up_lists.append(up[:params.PEAKS_PER_CHIRP - 2])
+            down_lists.append(down[:params.PEAKS_PER_CHIRP - 2])
+
+        # a folded return across three beams, and a weaker copy of one return in the next beam
+        start = rng.randrange(params.BEAMS - 2)
+        range_beat = bins(rng.uniform(15, 50))
+        doppler = range_beat + bins(rng.uniform(8, 25)) * rng.choice([1, -1])
+        for beam in range(start, start + 3):
+            shifted = range_beat + 8 * (beam - start)
+            up_lists[beam].append(peak(abs(shifted - doppler) + rng.randint(-2, 2), 440))
+            down_lists[beam].append(peak(shifted + doppler + rng.randint(-2, 2), 440))
+        source = rng.randrange(params.BEAMS - 1)
+        if up_lists[source] and down_lists[source]:
+            up_lists[source + 1].append(peak(up_lists[source][0].position + 6, up_lists[source][0].magnitude - 20))
+            down_lists[source + 1].append(peak(down_lists[source][0].position - 6, down_lists[source][0].magnitude - 20))
+        if pixel % 3 == 0:
+            beam = rng.randrange(params.BEAMS)
+            down_lists[beam].append(peak(bins(rng.uniform(1.5, 5)), 430, True))
+
+        # static scenery whose direct reading only the ego term prefers, so that a T_ego product
+        # formed with another ego value or cos_elevation changes the pair
+        angle = 31800 + 40 * pixel
+        for beam, expected in enumerate(pairing.expected_doppler(case.registers, angle)):
+            up = bins(rng.uniform(50, 70))
+            up_lists[beam].append(peak(up, 480))
+            down_lists[beam].append(peak(up + expected, 480))
+        for beam in range(params.BEAMS):
+            up_lists[beam] = sorted(up_lists[beam], key=lambda c: -c.magnitude)[:params.PEAKS_PER_CHIRP]
+            down_lists[beam] = sorted(down_lists[beam], key=lambda c: -c.magnitude)[:params.PEAKS_PER_CHIRP]
+
+        # the model pairs this pixel with the settings it started with
+        case.run_pixel(angle, up_lists, down_lists, ego=None)
+
+        # every setting changes while the pixel runs, in an order that moves from pixel to pixel,
+        # and the history clear is requested in two of them
+        target = second if pixel % 2 == 0 else first
+        writes = [(offset, getattr(target, name) & ((1 << width) - 1))
+                  for offset, name, width, _ in pairing.REGISTER_MAP]
+        writes += [(pairing.COS_ELEVATION_BASE + beam, value) for beam, value in enumerate(target.cos_elevation)]
+        if pixel in (6, 9):
+            writes[0] = (writes[0][0], writes[0][1] | pairing.CONTROL_CLEAR)
+        turn = 7 * pixel % len(writes)
+        writes = writes[turn:] + writes[:turn]
+        name, delay = points[pixel % len(points)]
+        if name == "ego":
+            # the cos_elevation writes go first, so that they meet the T_ego products
+            writes.sort(key=lambda write: write[0] < pairing.COS_ELEVATION_BASE)
+        during = [f"reg {offset:03x} {value:x}" for offset, value in writes]
+        if name == "ego":
+            # the first write comes in the cycle after the record is taken, the first cycle whose
+            # writes belong to the next pixel
+            at = max(index for index, event in enumerate(case.events) if event.startswith("pixel "))
+            case.events[at + 1:at + 1] = during
+        else:
+            case.events[-1:-1] = [f"phase {PHASES[name]}"] + ([f"idle {delay:x}"] if delay else []) + during
+        for offset, value in writes:
+            pairing.write_register(case.registers, offset, value)
+    return case.finish()
+
+
 def scene_case(name, pixels=None):
     from fmcw import cfar, fft
     scene = chain.load_scene(SCENE_DIR / f"{name}.npz")
@@ -481,7 +588,8 @@ def scene_case(name, pixels=None):
 
 def suite(name):
     cases = [worst_case(), equal_costs(), lone_peaks(), shared_peaks(), cross_claims(), stale_and_lost(),
-             swap_check(), overlap(), next_lists(), fold_across(), fold_full(), fold_last(), lost_early(), orphan_lists(), control_variants()]
+             swap_check(), overlap(), next_lists(), fold_across(), fold_full(), fold_last(), lost_early(), orphan_lists(), control_variants(),
+             settings_during_run()]
     if name == "short":
         cases += [scene_case(scene, pixels=6) for scene in ("crossing", "near_fold_approaching", "max_load")]
     elif name == "full":

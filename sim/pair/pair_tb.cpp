@@ -8,6 +8,7 @@
 #include <vector>
 
 #include "Vpair_top.h"
+#include "Vpair_top___024root.h"
 #include "verilated.h"
 
 struct Event {
@@ -37,7 +38,7 @@ static bool load(const std::string& path, std::vector<Event>& events) {
             fields >> a >> b;
             event.first = parse_hex(a);
             event.second = parse_hex(b);
-        } else if (event.kind == "read" || event.kind == "idle" || event.kind == "stall") {
+        } else if (event.kind == "read" || event.kind == "idle" || event.kind == "stall" || event.kind == "phase") {
             fields >> a;
             event.first = parse_hex(a);
         } else if (event.kind == "pixel") {
@@ -217,6 +218,10 @@ int main(int argc, char** argv) {
                 for (int word = 0; word < 6; word++)
                     top.pixel_record[word] = event.words[word];
                 top.pixel_valid = 1;
+            } else if (event.kind == "phase") {
+                // wait for a state of the pixel sequence, so that the writes behind it land in one pass
+                if (top.rootp->pair_top__DOT__pixel_state == event.first)
+                    next_event++;
             } else if (event.kind == "wait_end") {
                 if (ends_seen > ends_waited) {
                     ends_waited++;
