@@ -376,5 +376,6 @@ A row stays open until the test or run named in it has landed and passes.
      - medium
      - Each arbiter must take its settings once per pixel, when the pixel
        record is accepted.
-     - a pairing unit testbench case that writes every setting during a run
-     - open
+     - pairing unit testbench case settings_during_run, which writes every
+       setting, the ego values and cos_elevation during 12 pixels
+     - test passes (it failed 11 of its 12 pixels before the fix, pair-ooc-17)
