@@ -51,6 +51,11 @@ synth-full:
 pack-full:
 	$(MAKE) --no-print-directory pack WITH_PAIRING=1
 
+# our $alu carry map against the generic one, proved per case
+.PHONY: carry-map-check
+carry-map-check:
+	syn/top/carry_map_check.sh
+
 # constraints
 lpf:
 	syn/top/make_lpf.sh
@@ -117,4 +122,4 @@ top-four-state:
 
 CI_TESTS += capture-model common-fifo primitives top-smoke rtl-lint lpf-check capture-sim synth pack
 FULL_RUNS += pnr bitstream top-four-state pack-full
-CI_TESTS += floorplan-check
+CI_TESTS += floorplan-check carry-map-check
