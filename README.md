@@ -35,9 +35,9 @@ The test command is
 make test
 ```
 
-which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, the planted-fault check, whole-design synthesis and the nextpnr pack for `--85k --package CABGA554 --speed 8`, both without the pairing unit because the design with it does not fit; `make pack-full` synthesizes the whole design and stops on the fit check). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of eddf117 it ran 861 tests (6 strict expected failures) in 8 min 25 s on 15 cores, beside two place-and-route seeds.
+which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing.
 
-Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes.
+Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes. `WITH_PAIRING=0` leaves the pairing unit out of synthesis and place and route for quicker flow trials, which also removes most of the solve, the calibration read path and the framer, because their input is then tied idle.
 
 The system testbench loads the calibration store by a testbench preload (`+calibration=` and `+slopes=` plusargs of sim/top/system_harness.sv), and one full run (`system-flash`) loads it through the flash loader from a QSPI flash model instead.
 
@@ -51,22 +51,25 @@ Figures name the run record they come from, and each record names its commit.
 
 | Item | Figure | Record |
 |---|---|---|
-| System testbench on every committed scene | 527 frames and 8,052 points equal to the model bit for bit, none missing or extra | system-2, at 7610842 |
-| Point latency | 28.76 us at most (max_load), limit 40 us | system-2 |
-| Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-2, fft-ooc-4 |
-| Pairing cycles per pixel | 418 at most in the system run, 473 at most in the pairing unit testbench (next pixel's lists sent during a run), budget 500 | system-2, rtl/pair/README.rst |
-| Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1, system-2 |
-| ADC loss, FCO break, capture reset | other side bit exact, realigned in 112 to 115 us (budget 1 ms) | system-1, passing again in system-2 |
-| Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset | system-2, ctl unit testbench |
+| System testbench on every committed scene | 527 frames and 8,052 points equal to the model bit for bit, none missing or extra | system-3, at b01f931 |
+| Point latency | 29.09 us at most (max_load), limit 40 us | system-3 |
+| Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-3, fft-ooc-7 |
+| Pairing cycles per pixel | 446 at most in the system run and 500 in the pairing unit testbench, bound 525 (537 with late pixel records), budget 560 | system-3, pair-ooc-16 |
+| Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1 to system-3 |
+| ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget | system-1 to system-3 |
+| Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset | system-3, ctl unit testbench |
+| Pairing settings written during a pixel's run | applied from the next pixel, as in the model (design review row O) | pair-ooc-17, pairing unit testbench |
 | Register access to a stopped domain | error within 64 ctl_clk cycles, no late completion | ctl unit testbench, make model |
-| Line coverage of the RTL by the system runs | 92.1 % | system-2 |
-| FFT engine out of context at 160 MHz | 186.6 to 191.9 MHz on four seeds, 3,557 LUT4, 2,209 flip-flops, 8 EBR, 12 MULT18X18D | fft-ooc-4 |
-| CFAR out of context at 160 MHz | 183.4 to 192.2 MHz on four seeds, 1,106 LUT4, 752 flip-flops | cfar-ooc-5 |
-| Pairing engine (two beams) out of context at 120 MHz | 122.7 and 133.9 MHz on two seeds, worst 434 of 440 cycles | pair-engine-ooc-2 |
-| Solve and frame path out of context | solve 122.5 to 124.3 MHz at 120, frame path 152.9 to 155.3 MHz at 120 and 166.8 to 178.6 MHz at 165 | backend-ooc-1, backend-ooc-2 |
-| Control out of context | ctl_clk 137.8 MHz at 67, dp_clk parts 168.9 MHz at 160 | ctl-ooc-2 |
-| Capture side out of context at 160 MHz | dp_clk 160.6 to 172.0 MHz, capture clock 201.2 to 217.9 MHz on four seeds | capture-ooc-1 |
-| Hold | no violation on any of four routed seeds (design without the pairing unit) | top-pnr-3 |
+| Line coverage of the RTL by the system runs | 92.1 % | system-3 |
+| Whole design fits the LFE5U-85F | 71,009 logic cells after packing (84.9 %), 55,061 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | top-synth-5, at cca29e9 |
+| CI synthesis and pack of the whole design | with the pairing unit, failing when it does not fit | tests/test_targets.py |
+| FFT engine out of context at 160 MHz | 205.3 to 220.1 MHz on four seeds, 2,522 LUT4 equivalents, 8 EBR, 12 MULT18X18D | fft-ooc-7, at af45678 |
+| CFAR out of context at 160 MHz | 167.9 to 175.3 MHz on four seeds, 898 LUT4 equivalents, 3 MULT18X18D | cfar-ooc-6, at 40ee0ea |
+| Pairing engine (two beams) out of context at 120 MHz | 121.24 and 123.53 MHz on two seeds, worst 438 of 440 cycles, 3,637 LUT4 equivalents | pair-engine-ooc-7, at 7be1ee9 |
+| Frame path out of context | pt_clk 128.2 to 132.7 MHz at 120, mac_clk 167.6 to 188.1 MHz at 165, 2,434 LUT4 equivalents | frame-ooc-3, at fb152e8 |
+| Capture side out of context at 160 MHz | dp_clk 165.3 to 173.8 MHz, capture clock 230.5 to 269.6 MHz, 1,159 LUT4 equivalents | capture-ooc-2, at 658d85c |
+| Control out of context | ctl_clk 125.22 MHz at 67, dp_clk parts 179.28 MHz at 160 | ctl-ooc-3, at 658d85c |
+| Carry map of the whole-design synthesis | equal to the generic adder in 252 proved cases | make carry-map-check |
 | Pin plan | every port has its pin and I/O standard, checked against the Trellis database | tests/model/test_pinplan.py |
 | Planted faults | the five active rows caught by their checks (one row retired because its logic was removed) | CI plant-check, plant-1 |
 
@@ -74,11 +77,10 @@ Figures name the run record they come from, and each record names its commit.
 
 | Item | State | Record |
 |---|---|---|
-| Whole design with the pairing unit | 101,312 LUT4 (121 % of the device) and 55,964 flip-flops, so it does not fit; CI synthesizes and packs with `WITH_PAIRING=0` | top-synth-3, at 7610842 |
-| Pairing unit area | about 52,100 LUT4 in the whole design against 5,000 in the plan; per arbiter two engines of 4,886 and 11,670 to 11,969 outside them, of which the two boundary banks take 5,676 | top-synth-3, pair-engine-ooc-2, pair-ooc-15 |
-| Pairing timing | one arbiter 93.1 and 105.7 MHz out of context on two seeds against the 120 MHz aim (32bf2f1); pair_top 71.2 and 72.6 MHz on pt_clk, short of its 90 MHz (689bc2b) | pair-ooc-15 |
-| Whole-design place and route | run 4 (e70c8f1) stalled in legalisation with the floorplan on both seeds; in run 3, without the pairing unit, all four seeds routed: dp_clk 78.1 to 80.9 MHz against 120 MHz (87.8 MHz on seed 1 with the later floorplan), adc_r_clk short on seeds 1 and 2, mac_clk on seed 4, every other clock met | top-pnr-4, top-pnr-3 at 46e4dcf |
-| Crossing bounds | every register-to-register crossing under the specification's 6 ns on all four seeds, but the worst ctl_clk paths into adc_r_clk and pt_clk take 6.05 to 7.11 ns through logic, so every seed fails the check | top-pnr-3 |
+| Whole-design place and route | does not route: all four seeds of `make pnr` place, but router2 turns at 36,000 to 38,000 overused wires (31,130 without timing weights) and rises again, so no Fmax, hold or crossing figure exists for the whole design | top-pnr-9 at cca29e9, top-pnr-7 and top-pnr-8 |
+| Pairing timing | pair_top 86.21 and 89.37 MHz on pt_clk out of context against 90 MHz; one arbiter 112.11 and 105.19 MHz against the 120 MHz aim | pair-ooc-17 at b01f931, pair-ooc-16 at f05ba42 |
+| Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
+| Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs and missed returns above 1 % and 2 % on five of ten scenes | model-figures-3 |
 | Grade 7 | not started | |
 
@@ -86,29 +88,31 @@ The known issues below give each open item with its cause.
 
 ## Known issues
 
-1. The whole design with the pairing unit does not fit (top-synth-3): 101,312 LUT4 against 83,640. The pairing unit was rebuilt around two engines per arbiter, each serving two beams in turn, with a cheaper history rule and its stores in distributed and block RAM (design review rows E to I), which took it from about 141,000 to about 52,100 LUT4. About 26,000 LUT4 more must go before the static placer can be expected to legalise the design. Most of the arbiter outside its engines is the copy and fold tests of the boundary banks: every boundary joins a beam that an engine pairs first with one that it pairs second, so the 448 pair comparisons of the seven boundaries fall in the 55 cycles after the engines (pair-ooc-15). The engines miss their own target of 4,000 LUT4 by 886. Starting the comparisons of a boundary as the late beam's pairs stream out, and holding more of the arbiter's stores in block RAM (33 of 208 are still free with the pairing unit in), are the next steps.
-2. With `WITH_PAIRING=0` the pair input of the solve is tied idle, so synthesis also removes most of the solve, the calibration read path and the framer. The CI synthesis, the floorplan check and the routed runs top-pnr-1 to top-pnr-3 therefore understate those units (the solve with its store takes 4,161 LUT4 and 4,904 flip-flops out of context, against 1,276 logic cells and 743 flip-flops in top-pnr-3).
-3. The pairing unit misses pt_clk out of context (pair-ooc-15): at 32bf2f1 pair_top reached 78.9 and 72.7 MHz against 90 MHz, on paths between pair_top and the left arbiter that are mostly wire (lists_ready into the cycle counter, and the pixel state through want_valid into the list-end test). One arbiter alone reaches 93.1 and 105.7 MHz and the engine alone 122.7 MHz (pair-engine-ooc-2), against the 120 MHz aim. lists_ready and the pixel-record hand-over are now registered in the arbiters (689bc2b), which moves the unit's bound from 497 to 498 cycles. In pair_top out of context this moved the worst paths without a gain, 71.2 and 72.6 MHz against 78.9 and 72.7 (pair-ooc-15): the pixel state through ego_start into the clock enable of the T_ego registers, and the settings fan-out into the fold totals of the left arbiter, both mostly wire, are the next to register. The probe path of a boundary bank (9.46 ns) also needs a register, which would take the last two spare cycles of the bound.
-4. When every list of a pixel is committed before its pixel record arrives, the pairing count also holds the last 12 of the 14 cycles of the T_ego products, so the unit's bound becomes 510 cycles against the budget of 500 (rtl/pair/README.rst). This needs late pixel records, and the largest count measured is 473. No test fails without the one-cycle hold of a list end after a pixel record is taken, so that rule is unchecked.
-5. dp_clk reaches 78.1 to 80.9 MHz in the routed top without the pairing unit (top-pnr-3), and 87.8 MHz on seed 1 with the later floorplan, which holds each capture side beside its bank and each CFAR in its engine's band. The remaining paths need RTL changes that the record lists: a per-CFAR copy of the block 1 window settings, a registered copy of the framing counts beside the sequencer, one FCO error limit register per side and registered addresses on the register channels. The four changes are now in the RTL (8f81c17, ec1462d, c227553 and 8ee789f), and each passes its unit tests and the system testbench. The first three were placed in run 4 (top-pnr-4), but neither seed left the static placer's logic legalisation with the floorplan within 50 minutes, while the same netlist legalised within 10 minutes without it, so their effect on timing is not measured.
-6. Every routed seed fails the crossing check (top-pnr-3). The register-to-register crossings are all under 6 ns, but the FCO error limit path from ctl_clk into adc_r_clk (6.05 to 6.70 ns) and the block 2 register channel into pt_clk (5.53 to 8.53 ns) run through logic, and because nextpnr names one path per clock pair they hide the other paths of their pairs. The per-side FCO limit registers and the registered channel fields of item 5 address these two paths.
-7. Only seed 1 was routed with the later floorplan, so no release set of four seeds exists for it, and no bitstream exists. nextpnr relates no pair of clocks (the PLL outputs are separate nets), so every crossing is bounded only by the routed-delay check, and hold between clocks is not analysed.
-8. Model figures miss the targets (model-figures-3): multi_return 4.44 % wrong and 4.44 % missed, near_fold_approaching 3.78 % and 3.82 %, near_fold_receding 4.22 % and 4.25 %, crossing 0 % and 4.70 %, crosstalk 1.71 % wrong. The causes are wrong fold readings of weak or single-beam returns in their first pixels (one pixel of one beam cannot separate the readings without beat phase), vehicles entering a crossing on a merged beat with no history, and ten crosstalk copies at couplings from -12.5 to -4.9 dB. Three versions of the algorithm were tried and are recorded there. The history rule of the rebuilt pairing gives the same pair records on every pixel of the scenes.
-9. The joint check takes the cross pairs of two returns 100/64 bin apart in both chirps when they have equal strength and different velocities (design review row J), because its spread term assumes two close returns belong to one object. A strict expected-failure spec test keeps the case listed.
+1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). The demand is spread over the whole die, with about three quarters of the length-2 wires and two thirds of the length-6 wires in use, and the nets are short on average in every unit. The pairing unit takes 28,005 logic cells against the 5,000 LUT4 of the plan, while the other units together stay under their plan, so routing needs the pairing unit near its planned size. HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
+2. The pairing unit misses pt_clk out of context (pair-ooc-17): pair_top reaches 86.21 and 89.37 MHz at b01f931 against 90 MHz, and one arbiter alone 112.11 and 105.19 MHz (pair-ooc-16) against the 120 MHz aim. The worst paths are mostly wire, in the right arbiter's fold choice and inside an engine's walk state. The arbiter without its engines takes 6,468 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach.
+3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
+4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
+5. `timing_summary.py` refuses a seed whose worst path starts at a multiplier output, because nextpnr's detailed net timings contain no net driven by a MULT18X18D, so the failing endpoint counts of such a seed are missing (top-pnr-6).
+6. The control unit takes 3,441 LUT4 equivalents against its own target of 3,000, after three attempts of different kinds (ctl-ooc-3). The rest is function: the two alignment supervisors, the flash loader, the block 0 registers and the read OR of the bus.
+7. Model figures miss the targets (model-figures-3): multi_return 4.44 % wrong and 4.44 % missed, near_fold_approaching 3.78 % and 3.82 %, near_fold_receding 4.22 % and 4.25 %, crossing 0 % and 4.70 %, crosstalk 1.71 % wrong. The causes are wrong fold readings of weak or single-beam returns in their first pixels, vehicles entering a crossing on a merged beat with no history, and ten crosstalk copies at couplings from -12.5 to -4.9 dB. Three versions of the algorithm were tried and are recorded there.
+8. The joint check takes the cross pairs of two returns 100/64 bin apart in both chirps when they have equal strength and different velocities (design review row J). A strict expected-failure spec test keeps the case listed.
+9. Every routed seed without the pairing unit failed the crossing check (top-pnr-3): the FCO error limit path from ctl_clk into adc_r_clk and the block 2 register channel into pt_clk ran through logic. The per-side limit registers and registered channel fields that address them are in the RTL, but no routed whole design has measured them. nextpnr relates no pair of clocks (the PLL outputs are separate nets), so every crossing is bounded only by the routed-delay check, and hold between clocks is not analysed.
 10. A ctl_clk reset returns ALIGN_CONTROL and the lane trims to their reset values, as the reset plan gives for block 0, so the host must write them again. The alignment itself is kept over the reset.
 11. A frame still in the ring at a dp_clk reset is judged against the new time base, so its age means nothing and it may be sent (framer section). AGE_OFFSET above 8,192 is not prevented by the RTL.
-12. Several units exceed their LUT estimates: the pairing unit (above), control 4,079 LUT4 against 1,800 (ctl-ooc-2, a target of 3,000 missed after the rework), the CFAR 1,106 against 900 (cfar-ooc-5), the frame path 3,475 against 2,500 (backend-ooc-2) and capture about 1,523 per side against 1,200. The estimates are not targets.
-13. The four-state Icarus run of the whole top does not compile, because the pairing unit uses constructs Icarus 13 rejects. The units run four-state on their own.
-14. A CFAR spectrum dropped because both buffer pages were full is reported with the lost bit of the list-end word, which otherwise means a lost side.
-15. The model tests keep strict expected failures where the model and its specification disagree: the FFT bound table row for the windowed word -65,534 - j65,535 (its bound is two below the 18-bit limit, not three), the CFAR position error near half-bin offsets (up to 1.83/64 bin against the stated 1/64), the calibration flag during the loader's write pass (the model keeps CALIBRATED set), the solve's flags for an uncalibrated store with an ECC error (flag 4 is set beside flag 3) and the cross pairs of item 9.
-16. The reported first-sample index lies one or two samples before the scene rule for an offset of 13 (system-1), because the capture marks the sample whose word is complete when the synchronized strobe is seen. The frames are bit exact because the model frames at the reported indices.
-17. The Rumur models of the register crossing, the calibration store port and the frame ring were written after their RTL, not before it.
-18. nextpnr ignores DRIVE on the 2.5 V RGMII pins, and the phase of mac_txc is not timed.
-19. The pairing engine leaves a block RAM read of a word being written undefined and relies on the page and history rules to keep reads off such words. The engine and unit testbenches exercise those rules, but no netlist simulation was run.
-20. Planted fault P03 was retired with the status logic deleted, because control now times only the oldest open pixel and the per-slot late flag it planted into is gone. No row was drawn to replace it, so five rows are active.
-21. The system testbench does not reach an SPI access to block 2 in the cycle after a flash loader access. A fault there in the registered channel fields passed system-ci and was caught only by the control testbench (ctl-flash), which now also checks that no channel field changes while its request is up.
-22. The pairing and engine testbenches take their model from a pinned commit with `git show`, so they need a git checkout and fail in a tree exported with `git archive`. Release runs must start from a clone.
-23. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator) and the netlist smoke test of the whole top.
+12. The frame path drops a pixel whose record cannot be kept in a burst, which counts in FRAMES_DROPPED (frame-ooc-2). Only a scratch testbench ran this case, and the framer section still gives a full ring as the only reason for FRAMES_DROPPED. The mac_clk margin out of context was 0.7 % on two seeds of frame-ooc-2 and 1.6 % on seed 1 of frame-ooc-3.
+13. Two units exceed their LUT estimates, which are not targets: the pairing unit (about 28,300 LUT4 equivalents against 5,000, pair-ooc-17) and control (3,441 against 1,800, ctl-ooc-3).
+14. The four-state Icarus run of the whole top does not compile, because the pairing unit uses constructs Icarus 13 rejects. The units run four-state on their own.
+15. A CFAR spectrum dropped because both buffer pages were full is reported with the lost bit of the list-end word, which otherwise means a lost side.
+16. The model tests keep strict expected failures where the model and its specification disagree: the FFT bound table row for the windowed word -65,534 - j65,535 (its bound is two below the 18-bit limit, not three), the CFAR position error near half-bin offsets (up to 1.83/64 bin against the stated 1/64), the calibration flag during the loader's write pass (the model keeps CALIBRATED set), the solve's flags for an uncalibrated store with an ECC error (flag 4 is set beside flag 3) and the cross pairs of item 8. The FFT section of the specification and `fft.bank()` of the model still give the old bank map and split order, which fft_pkg.sv and the FFT records supersede (fft-ooc-5).
+17. The reported first-sample index lies one or two samples before the scene rule for an offset of 13 (system-1), because the capture marks the sample whose word is complete when the synchronized strobe is seen. The frames are bit exact because the model frames at the reported indices.
+18. The Rumur models of the register crossing, the calibration store port and the frame ring were written after their RTL, not before it.
+19. nextpnr ignores DRIVE on the 2.5 V RGMII pins, and the phase of mac_txc is not timed.
+20. The pairing engine leaves a block RAM read of a word being written undefined and relies on the page and history rules to keep reads off such words. The engine and unit testbenches exercise those rules, but no netlist simulation was run.
+21. Planted fault P03 was retired with the status logic deleted, because control now times only the oldest open pixel and the per-slot late flag it planted into is gone. No row was drawn to replace it, so five rows are active.
+22. The system testbench does not reach an SPI access to block 2 in the cycle after a flash loader access. A fault there in the registered channel fields passed system-ci and was caught only by the control testbench (ctl-flash), which now also checks that no channel field changes while its request is up.
+23. The pairing and engine testbenches take their model from a pinned commit with `git show`, so they need a git checkout and fail in a tree exported with `git archive`. Release runs must start from a clone. The full run of `pair_tb` needs its absolute time cap of 8 ms.
+24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
+25. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 
 ## Tools
 
