@@ -141,7 +141,7 @@ A row stays open until the test or run named in it has landed and passes.
        cycle after release, PLL lock loss injected, dual-clock FIFO
        testbench
      - open: the dp_clk, pt_clk, mac_clk, capture and ctl_clk resets pass
-       (system runs 1 and 2, control testbench), PLL lock loss not run
+       (system runs 1 to 3, control testbench), PLL lock loss not run
    * - 10
      - A bad CRC was found only after the table had been overwritten,
        leaving valid SECDED over wrong data. A scrub write-back could
@@ -166,9 +166,10 @@ A row stays open until the test or run named in it has landed and passes.
        register stages on long multiplier-to-EBR paths.
      - full place and route with the row floorplan, routed timing of the
        engine paths
-     - open: top place and route run 3 has the engines on their rows
-       with spare sites and all four seeds routed, dp_clk 78 to 88 MHz
-       against 120 MHz, without the pairing unit
+     - open: without the pairing unit the engines sit on their rows with
+       spare sites and route (top-pnr-5, dp_clk 116.14 MHz on seed 1
+       against 120 MHz); the whole design places with them but does not
+       route (top-pnr-9)
    * - A
      - With the ego at rest, a windscreen and an interior at range beats
        100 and 110 bins with Doppler 10 give up peaks 90 and 100 and down
@@ -246,10 +247,11 @@ A row stays open until the test or run named in it has landed and passes.
        testbench, out-of-context runs of the engine and the arbiter, the
        whole-design pack and place and route with the arbiters, max_load
        latency in the top-level testbench
-     - open: the testbenches pass (unit worst 473 of 500 cycles, engine 434
-       of 440, system run 2 at most 418 cycles and 28.76 us), but the whole
-       design does not fit (top synthesis run 3: 121 % of the LUTs) and the
-       unit misses pt_clk out of context (pair run 15)
+     - open: the testbenches pass (row K raised the budget to 560 cycles;
+       unit worst 500, engine 438 of 440, system-3 at most 446 cycles and
+       29.09 us), and the whole design fits (top-synth-5), but it does not
+       route (top-pnr-9) and the unit misses pt_clk out of context
+       (pair-ooc-17)
    * - F
      - Slots A (1004, 2000) and B (1100, 2000) of the previous pixel, and
        now A at (944, 2000) and B at (1064, 2000) under one merged down
@@ -295,9 +297,10 @@ A row stays open until the test or run named in it has landed and passes.
        2,500 per arbiter without its engines, and the CFAR, the FFT engine
        and control reduced in area.
      - out-of-context runs of the engine and the arbiter, whole-design pack
-     - open: the engine takes 4,886 LUT4 (pair-engine run 2), an arbiter
-       without its engines 11,969 (pair run 15), and the whole design
-       101,312 LUT4 (top synthesis run 3)
+     - open: the engine meets its target at 3,637 LUT4 equivalents and
+       2,289 flip-flops (pair-engine-ooc-7), the arbiter without its engines
+       misses it at 6,468 (pair-ooc-16), and the whole design fits at
+       71,009 logic cells (top-synth-5) but does not route (top-pnr-9)
    * - J
      - Found while checking row G. Two returns 100 apart in both chirps
        with equal strength (magnitudes equal after the window-loss
@@ -329,8 +332,9 @@ A row stays open until the test or run named in it has landed and passes.
        testbench, whole-design synthesis and pack, whole-design place and
        route
      - open: the unit's bound is 525 cycles (537 with late pixel records,
-       500 measured) and the whole design packs into 75,394 logic cells
-       (90.1 %) at 4967aa7; the place and route is in top-pnr-6
+       500 measured) and the whole design packs into 71,009 logic cells
+       (84.9 %) at cca29e9, but it does not route (top-pnr-9), and the
+       pairing unit takes 28,005 of those cells
    * - L
      - Review of row K, as written in the change: each output lane sends its
        late beam first, so beam 3 would leave before the fold sums of its
