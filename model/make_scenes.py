@@ -6,6 +6,7 @@ import sys
 
 import numpy as np
 
+from fmcw import calibration
 from fmcw import params as p
 from fmcw import scene
 
@@ -13,6 +14,7 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 
 SLOPE_ERROR = {"offset": 0.004, "linear": 0.008, "quadratic": -0.005, "ripple": 0.002, "ripple_periods": 3.0}
 STEP = 43
+FLOAT_TOLERANCE = 1e-13
 
 
 def base(seed, sweeps, ego=0.0, coupling=-30.0, purpose=""):
@@ -337,7 +339,16 @@ def compare(directory, reference):
                     continue
                 for array in a.files:
                     x, y = a[array], b[array]
-                    if x.dtype != y.dtype or x.shape != y.shape or x.tobytes() != y.tobytes():
+                    if x.dtype != y.dtype or x.shape != y.shape:
+                        failures.append("%s.npz: %s differs" % (name, array))
+                    elif x.dtype.kind == "f":
+                        # NumPy builds differ in the last bit of cos and pow, so a float array may move
+                        # by a few ulp; the calibration words that the design is loaded with may not
+                        if not np.allclose(x, y, rtol=FLOAT_TOLERANCE, atol=0.0):
+                            failures.append("%s.npz: %s differs" % (name, array))
+                        elif array == "calibration" and calibration.quantize(x) != calibration.quantize(y):
+                            failures.append("%s.npz: calibration words differ" % name)
+                    elif x.tobytes() != y.tobytes():
                         failures.append("%s.npz: %s differs" % (name, array))
     return failures
 
