@@ -15,13 +15,16 @@ rm -f "$out/pnr-summary.txt" "$out/placement.svg" "$out/placement.png"
 
 # HeAP stops in its first legalisation on this design, so the static
 # placer is kept. Router1 routed 7,600 of 330,000 arcs in 12 minutes on the
-# whole design with the pairing unit (top-pnr-7), so router2 is used.
+# whole design with the pairing unit (top-pnr-7), so router2 is used. With
+# its default weights the overused wires turn after iteration 6 or 7 and
+# rise, while with the alternate weights they fall further before they
+# level off (top-pnr-9).
 threads=${PNR_THREADS:-2}
 declare -A jobs
 for seed in $seeds; do
     PLACEMENT_DUMP="$out/seed$seed-placement.tsv" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
         --json "$out/bamburgh_top.json" --lpf rtl/top/bamburgh.lpf \
-        --pre-place syn/top/floorplan.py --placer static --router router2 --threads "$threads" --seed "$seed" \
+        --pre-place syn/top/floorplan.py --placer static --router router2 --router2-alt-weights --threads "$threads" --seed "$seed" \
         --pre-route syn/top/placement_dump.py \
         --textcfg "$out/seed$seed.config" --report "$out/seed$seed-report.json" --detailed-timing-report \
         -l "$out/seed$seed.log" >"$out/seed$seed.out" 2>&1 &

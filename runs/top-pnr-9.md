@@ -30,6 +30,15 @@ Against run 7 on the netlist without the carry map, the best iteration improved 
 
 Without timing weights (r1) router2 reached its lowest overuse of any run, 31,130 wires at iteration 7, and turned up there too. Timing-driven costs are therefore not the cause. At iteration 6 of r1 the router held 1.56 million wires. At iteration 4 of run 8 (e5) about three quarters of the length-2 wires and two thirds of the length-6 wires of the device carried a net, and by the placement of seed 1 the wire length of the nets is short on average in every unit (engines 5.1, pairing 4.4 tiles per net), so the demand is spread over the whole die rather than drawn by long nets.
 
+Two more runs, started after the four seeds had turned, used router2's alternate weights (`--router2-alt-weights`). x3 is seed 3 with its placement unchanged, so it differs from seed 3 above only in the weights. x1 is seed 2 with `--no-tmdriv` as well. Neither turned upwards, but both levelled off far from zero:
+
+| Run | Overused wires by iteration |
+|---|---|
+| x3, seed 3 | 68,294 at 1, 42,290 at 5, 36,135 at 10, 33,324 at 16, 31,662 at 19, 31,904 at 22 |
+| x1, seed 2 without timing weights | 64,902 at 1, 33,458 at 5, 26,780 at 10, 24,114 at 18, 22,368 at 26, 21,874 at 33, 22,246 at 36 |
+
+`pnr.sh` now routes with the alternate weights, because they gave the lowest overuse with timing weights, 31,662 against 35,967 for the best seed with the default weights.
+
 ## Placer estimates
 
 MHz after placement, before routing, with the constraint of each clock:
@@ -73,4 +82,4 @@ Seed 1, one colour per unit (runs/top-pnr-9.png). The pairing unit fills the row
 
 ## Not checked
 
-Fmax after routing, hold, the crossing bounds and the bitstream, because no seed routed. Runs with `--router2-alt-weights` were started after this record and are not part of it. Router2 was stopped after 12 to 13 iterations, so a turn after many more iterations was not ruled out, though every run in runs 7 to 9 rose steadily once it had turned.
+Fmax after routing, hold, the crossing bounds and the bitstream, because no seed routed. Router2 with its default weights was stopped after 12 to 13 iterations, so a turn after many more iterations was not ruled out, though every such run in runs 7 to 9 rose steadily once it had turned. The runs with the alternate weights were still running when this record was written.
