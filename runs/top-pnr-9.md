@@ -37,6 +37,16 @@ Two more runs, started after the four seeds had turned, used router2's alternate
 | x3, seed 3 | 68,294 at 1, 42,290 at 5, 36,135 at 10, 33,324 at 16, 31,662 at 19, 31,904 at 22 |
 | x1, seed 2 without timing weights | 64,902 at 1, 33,458 at 5, 26,780 at 10, 24,114 at 18, 22,368 at 26, 21,874 at 33, 22,246 at 36 |
 
+At the plateau of x1 (iteration 37) 83 % of the remaining congestion lies in rows 18 to 72, the bands of the engines and CFARs around DSP rows 34 and 58 and EBR rows 46 and 70, while the rows above and below, which hold most of the pairing unit, are light. By the unit of each congested net the engines take 42 %, the pairing unit 27 % (its 6,321 cells inside the band and the nets that cross it) and the CFARs 12 %. Both parts hold about 85 % of their logic sites in use (40,776 cells in rows 18 to 72 and 30,233 outside them on seed 1), so the band is congested by the wiring of the engines and their multipliers rather than by a higher fill. The top single nets are still the dp_clk and pt_clk resets and the constant nets of the DSP and block RAM inputs:
+
+```
+164 domain_reset[1]
+144 $PACKER_VCC_NET
+139 $PACKER_GND_NET
+111 domain_reset[2]
+ 98 paired.pairing.arbiters[1].arbiter.pass_step[4]
+```
+
 `pnr.sh` now routes with the alternate weights, because they gave the lowest overuse with timing weights, 31,662 against 35,967 for the best seed with the default weights.
 
 ## Placer estimates
