@@ -116,4 +116,4 @@ The known issues below give each open item with its cause.
 
 ## Tools
 
-Yosys 0.69 (read_slang built in), nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus 13, Python 3 with Debian's NumPy, pytest, pytest-xdist and docutils, and Rumur from Debian for `make model`.
+Yosys 0.69 (read_slang built in), nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus 13, Python 3 with Debian's NumPy, pytest, pytest-xdist and docutils, Rumur from Debian for `make model`, and rsvg-convert (Debian package librsvg2-bin) for the placement picture of `make pnr`.
