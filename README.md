@@ -35,7 +35,7 @@ The test command is
 make test
 ```
 
-which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of c2d960e it ran 862 tests (6 strict expected failures) in 13 min 9 s on 15 cores, beside two place-and-route runs.
+which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 15c0edd it ran 862 tests (6 strict expected failures) in 14 min 12 s on 15 cores, beside three place-and-route runs.
 
 Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes. `WITH_PAIRING=0` leaves the pairing unit out of synthesis and place and route for quicker flow trials, which also removes most of the solve, the calibration read path and the framer, because their input is then tied idle.
 
@@ -88,7 +88,7 @@ The known issues below give each open item with its cause.
 
 ## Known issues
 
-1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit takes 28,005 logic cells against the 5,000 LUT4 of the plan, while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
+1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit takes 28,005 logic cells against the 5,000 LUT4 of the plan, while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
 2. The pairing unit misses pt_clk out of context (pair-ooc-17): pair_top reaches 86.21 and 89.37 MHz at b01f931 against 90 MHz, and one arbiter alone 112.11 and 105.19 MHz (pair-ooc-16) against the 120 MHz aim. The worst paths are mostly wire, in the right arbiter's fold choice and inside an engine's walk state. The arbiter without its engines takes 6,468 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach.
 3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
