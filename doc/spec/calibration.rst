@@ -334,7 +334,8 @@ Registers
    * - 0x24E
      - SOLVE_ECC
      - read, write to clear
-     - bits 15:0 corrected, 31:16 uncorrectable reads by the solve
+     - bits 15:0 corrected, 31:16 uncorrectable reads by the solve.
+       Every read by the solve is counted, also while CALIBRATED is clear
    * - 0x24F
      - SCRUB_ECC
      - read, write to clear

@@ -103,10 +103,11 @@ The engine must finish 1,024 cycles within a chirp and the sample FIFO must
 drain at more than 80 M entries/s, so dp_clk must exceed 80 MHz. The latency
 gives the tighter bound. The stages that do not scale with these clocks
 take 10.74 us (capture 0.3, crossing 0.5, frame start 1.0 and transmission
-8.94), and the rest take 1,664 dp_clk and 800 pt_clk cycles. With pt_clk at
-0.75 of dp_clk this is 2,731 dp_clk cycle times, so the 40 us limit needs
-dp_clk of at least 93.3 MHz. dp_clk is therefore 100 MHz and pt_clk 75 MHz,
-which gives 38.1 us and 1,280 cycles per chirp.
+8.94), and the rest take 1,664 dp_clk and 860 pt_clk cycles (560 for the
+pairing and 300 for the solve). With pt_clk at 0.75 of dp_clk this is 2,810.7
+dp_clk cycle times, so the 40 us limit needs dp_clk of at least 96.1 MHz.
+dp_clk is therefore 100 MHz and pt_clk 75 MHz, which gives 38.85 us and 1,280
+cycles per chirp.
 
 Note that at 100 MHz the chirp stream carries on average four samples in
 five cycles.
@@ -199,11 +200,14 @@ time-out unless the reset ends first (see the control section).
    * - pt_clk
      - Arbiters (stores and history), solve, framer and block 2 are cleared.
        Block 2 returns to its reset values and must be written again.
-       Calibration EBR contents are kept, but CALIBRATED is cleared, so
-       points are flagged uncalibrated until a load succeeds again. A loader
-       write pass in progress ends with a register error.
+       Calibration EBR contents and the slope table are kept, but CALIBRATED
+       is cleared, so points are flagged uncalibrated until a load succeeds
+       again. A loader write pass in progress ends with a register error.
      - The CFARs see the candidate FIFOs full and drop their lists, and the
-       pixel sequencer drops its records. The MAC sees the ring empty, and a
+       pixel sequencer drops its records. A spectrum that reaches a CFAR
+       while both its pages still hold lists that the reset blocked is
+       dropped with an empty lost list (counted in CFAR_DROPS), so the first
+       pixels after the release can lack those points. The MAC sees the ring empty, and a
        frame in transmission is cut short without FCS so that the receiver
        discards it. The frame sequence restarts at zero.
    * - mac_clk
@@ -216,7 +220,8 @@ time-out unless the reset ends first (see the control section).
    * - ctl_clk
      - SPI slave, register bus, flash loader, health counters of block 0
        (except the RESET_N-only counters), interrupt status and soft reset
-       bits are cleared. IRQ_N is released. The SPI slave arms only on a
+       bits are cleared. IRQ_N is released, FLASH_CS_N is high and FLASH_D
+       is released. The SPI slave arms only on a
        CS_N falling edge seen after release. The supervisor restarts in its
        monitoring state. The side good levels are cleared only by RESET_N or
        a detected loss, and the delay controls stay idle in reset, so both

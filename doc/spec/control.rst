@@ -174,7 +174,9 @@ the CRC-only pass and the write pass of the calibration section. Its writes
 go through the block 2 channel. A register error during the write pass ends
 the load with that error and leaves CALIBRATED clear. At 25 MHz a pass reads
 104,464 bytes in about 8.4 ms, and the write pass, about 26,000 register
-writes, overlaps its reading, so a load takes about 17 ms.
+writes, overlaps its reading, so a load takes about 17 ms. While the loader
+waits for the register bus it holds SCK low at a byte boundary, so a pass can
+take longer than its byte count at 25 MHz.
 
 The host reaches the flash through ``FLASH_COMMAND``. A page program writes
 ``FLASH_LENGTH`` bytes (1 to 256) of the 256-byte page buffer to the page at
@@ -210,7 +212,8 @@ and count their realignment time (``LEFT_ALIGN_TIME``, ``RIGHT_ALIGN_TIME``)
 in its ticks. Because the prescaler is not restarted with a realignment, the
 time can read one above the whole microseconds.
 
-The DTR is started at every 1 ms tick. When the conversion is done (DTROUT7
+The first DTR conversion starts when ctl_clk leaves reset, and one more at
+every 1 ms tick. When the conversion is done (DTROUT7
 high) its code (DTROUT5 to DTROUT0) is accepted after two equal samples and
 shown in ``TEMPERATURE``. A code at or above ``TEMPERATURE_LIMIT`` sets the
 temperature bit of ``STATUS``.

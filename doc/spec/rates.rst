@@ -67,7 +67,8 @@ drift by their own tolerance, which is taken as 100 ppm each (assumption).
 A drift of 0.02 % does not erode a surplus of 25 %, so the occupancy cannot
 build up over time and the FIFO never overflows. A write into a full FIFO is
 still counted, and the testbench fails on any that is not caused by a reset
-of dp_clk (see the reset plan).
+of dp_clk or of the capture domain, which refuses a few writes in the cycles
+around its release at every realignment (see the reset plan).
 
 Engines and CFAR
 ----------------

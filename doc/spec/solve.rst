@@ -299,9 +299,7 @@ uncorrectable error, zero correction is applied, and flag 3 or flag 4 of the
 point is set. An uncalibrated store sets flag 3 only, whatever the word
 read. The ambiguous, near fold and shared flags are copied from the
 pair record. Flags 5 to 7 (short tail, truncated, candidate overflow) are
-copied from pair record bits 0, 1 and 2. The data formats reserve these bits
-as zero today, so the three flags stay clear until the pair record carries
-them.
+copied from pair record bits 0, 1 and 2.
 
 Error bound
 -----------
