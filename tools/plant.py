@@ -20,10 +20,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 TABLE = ROOT / "tests" / "cases" / "planted_faults.csv"
 TABLE_NAME = "tests/cases/planted_faults.csv"
 
+FOLLOW_FIELDS = ["follow_anchor", "follow_before", "follow_after", "follow_replacement"]
 COLUMNS = ["id", "draw", "seed", "file", "line", "anchor", "before", "after",
-           "operator", "site", "target", "replacement", "check", "status", "note"]
+           "operator", "site", "target", "replacement", "check", *FOLLOW_FIELDS, "status", "note"]
 FAULT_FIELDS = ["id", "draw", "seed", "file", "anchor", "before", "after",
-                "operator", "site", "target", "replacement", "check"]
+                "operator", "site", "target", "replacement", "check", *FOLLOW_FIELDS]
 STATUSES = {"drawn", "caught", "not caught", "equivalent", "no longer builds", "logic deleted"}
 RETIRED = {"equivalent", "no longer builds", "logic deleted"}
 
@@ -536,7 +537,7 @@ def check_committed(rows):
         old = committed.get(row["id"])
         if old is None:
             errors.append(f"{row['id']} is not committed")
-        elif any(old.get(field) != row[field] for field in FAULT_FIELDS):
+        elif any((old.get(field) or "") != row[field] for field in FAULT_FIELDS):
             errors.append(f"{row['id']} differs from the committed row")
     missing = set(committed) - {row["id"] for row in rows}
     errors += [f"{name} was removed from the table" for name in sorted(missing)]
@@ -591,7 +592,7 @@ def draw(args):
                 "anchor": original.strip(), "before": source.neighbour(number, -1),
                 "after": source.neighbour(number, 1), "operator": operator, "site": str(index),
                 "target": site.text(original), "replacement": new.strip(), "check": check,
-                "status": "drawn", "note": "",
+                **{field: "" for field in FOLLOW_FIELDS}, "status": "drawn", "note": "",
             }
             added.append(row)
             taken.add((source.relative, original.strip()))
@@ -631,6 +632,8 @@ def locate(row, tree, pins):
     if kind is None:
         raise PlantError(f"{path} is not a source that can be planted")
     source = SourceFile(tree, path, kind, pins)
+    if row["follow_anchor"]:
+        return locate_followed(row, source, notes)
 
     # spacing is ignored, so that realigned columns still match
     exact = [n for n, line in enumerate(source.lines) if squeezed(line) == squeezed(row["anchor"])]
@@ -664,15 +667,67 @@ def locate(row, tree, pins):
     return source, number, False, notes
 
 
-def line_context_score(source, number, row):
-    return (similarity(row["before"], source.neighbour(number, -1))
-            + similarity(row["after"], source.neighbour(number, 1)))
+def line_context_score(source, number, row, prefix=""):
+    return (similarity(row[prefix + "before"], source.neighbour(number, -1))
+            + similarity(row[prefix + "after"], source.neighbour(number, 1)))
+
+
+def follow_edit(row):
+    anchor, replacement = squeezed(row["follow_anchor"]), squeezed(row["follow_replacement"])
+    start = 0
+    while start < min(len(anchor), len(replacement)) and anchor[start] == replacement[start]:
+        start += 1
+    end = 0
+    while (end < min(len(anchor), len(replacement)) - start
+           and anchor[len(anchor) - 1 - end] == replacement[len(replacement) - 1 - end]):
+        end += 1
+    return anchor[:start], replacement[start:len(replacement) - end], anchor[len(anchor) - end:]
+
+
+def followed_text(row, line):
+    prefix, middle, suffix = follow_edit(row)
+    text = squeezed(line)
+    if len(text) < len(prefix) + len(suffix) or not (text.startswith(prefix) and text.endswith(suffix)):
+        return None
+    return prefix + middle + suffix
+
+
+# a row carried by hand to a rewritten line is found by its follow columns
+def locate_followed(row, source, notes):
+    exact = [n for n, line in enumerate(source.lines) if squeezed(line) == squeezed(row["follow_anchor"])]
+    if len(exact) > 1:
+        scores = sorted(((line_context_score(source, n, row, "follow_"), n) for n in exact), reverse=True)
+        if scores[0][0] == scores[1][0]:
+            raise PlantError(f"follow anchor matches {len(exact)} lines of {source.relative} "
+                             "and the context does not decide")
+        exact = [scores[0][1]]
+    if exact:
+        notes.append(f"followed by hand to line {exact[0] + 1}")
+        return source, exact[0], True, notes
+
+    best = []
+    for number, line in enumerate(source.lines):
+        if not line.strip() or followed_text(row, line) is None:
+            continue
+        text_score = similarity(row["follow_anchor"], line.strip())
+        context_score = line_context_score(source, number, row, "follow_")
+        if text_score < 0.5 or context_score < 1.6:
+            continue
+        best.append((text_score + context_score, number))
+    best.sort(reverse=True)
+    if not best or (len(best) > 1 and best[0][0] - best[1][0] < 0.1):
+        raise PlantError(f"anchor lost in {source.relative}: no line close enough to '{row['follow_anchor']}'")
+    number = best[0][1]
+    notes.append(f"followed rewritten line {number + 1}: '{source.lines[number].strip()}'")
+    return source, number, False, notes
 
 
 def planted_line(row, source, number, exact):
     original = source.lines[number]
+    indent = original[:len(original) - len(original.lstrip())]
+    if row["follow_anchor"]:
+        return indent + (row["follow_replacement"] if exact else followed_text(row, original))
     if exact:
-        indent = original[:len(original) - len(original.lstrip())]
         return indent + row["replacement"]
     sites = source.sites(row["operator"], number)
     if not sites:
