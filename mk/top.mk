@@ -65,6 +65,7 @@ lpf-check:
 	syn/top/make_lpf.sh $(TOP_BUILD)/bamburgh.lpf
 	diff -u rtl/top/bamburgh.lpf $(TOP_BUILD)/bamburgh.lpf
 	$(PYTHON) tools/pinplan.py check-lpf rtl/top/bamburgh.lpf
+	$(PYTHON) tools/clockplan.py check --complete rtl/top/bamburgh.lpf rtl/top/clocks.lpf
 
 # lint, with the outputs of units that have no consumer yet waived at the top
 rtl-lint:
