@@ -829,7 +829,7 @@ def regenerate(tree, path, notes):
     result = subprocess.run([str(tree / command), str(folder / pathlib.Path(output).name)], cwd=tree,
                             capture_output=True, text=True, env=check_environment())
     if result.returncode != 0:
-        message = (result.stderr.strip().splitlines() or [f"exit {result.returncode}"])[-1]
+        message = (result.stderr.strip().splitlines() or [f"exit {result.returncode}"])[0]
         notes.append(f"{command} fails, so {output} stays as committed: {message}")
         return
     shutil.copy(folder / pathlib.Path(output).name, tree / output)
