@@ -203,7 +203,7 @@ def check_plls_table(columns, clocks, errors):
             if clock is None:
                 errors.append(f"{where}: {name} has no row in the clocks table")
             elif clock["source"] != ("pll", column["pll"], output):
-                errors.append(f"{where}: {name} on {output}, the clocks table gives {' '.join(map(str, clock['source'][1:]))}")
+                errors.append(f"{where}: {name} on {output}, the clocks table gives {describe(clock['source'])}")
             elif not same(clock["mhz"], frequency):
                 errors.append(f"{where}: {name} {mhz(frequency)}, the clocks table says {mhz(clock['mhz'])}")
     if len(references) != 1:
@@ -349,6 +349,14 @@ def rtl_clocks(primitives, errors):
     return plls, dividers, edges
 
 
+def describe(source):
+    if source[0] == "pll":
+        return f"{source[1]} {source[2]}"
+    if source[0] == "divider":
+        return f"CLKDIVF, divide by {source[1]:g}"
+    return f"{source[1]} pin, ECLKSYNCB"
+
+
 def pll_outputs(pll):
     parameters, outputs = pll["parameters"], {}
     for output in OUTPUTS:
@@ -425,12 +433,12 @@ def check_rtl(plls, dividers, edges, columns, clocks, reference, errors):
         edge_clock = clocks.get(edge_name)
         clock = clocks.get(net)
         if clock and clock["source"] != ("divider", divider["divide"]):
-            errors.append(f"RTL {divider['path']}: divides by {divider['divide']:g}, "
-                          f"the clocks table gives {net} as {clock['source']}")
+            errors.append(f"RTL {divider['path']}: {net} divided by {divider['divide']:g}, "
+                          f"the clocks table gives {describe(clock['source'])}")
         if edge_clock:
             if edge_clock["source"][0] != "pin" or edge_clock["source"][1] not in (edge["input"] or ""):
                 errors.append(f"RTL {edge['path']}: {edge_name} comes from {edge['input']}, "
-                              f"the clocks table gives {edge_clock['source']}")
+                              f"the clocks table gives {describe(edge_clock['source'])}")
             expected_ports[edge["input"]] = (edge_clock["mhz"], f"pin of {edge_name}")
             derived[net] = {"mhz": edge_clock["mhz"] / divider["divide"], "pll": None, "phase": None,
                             "where": f"RTL {divider['path']}"}

@@ -86,7 +86,7 @@ def rtl_edited(rtl, old, new):
     (".CLKOP(dp_clk), .CLKOS(pt_clk)", ".CLKOP(pt_clk), .CLKOS(dp_clk)", "CLKOP drives pt_clk, the PLL table says dp_clk"),
     ('.CLKOS2_ENABLE("ENABLED"),', "", "CLKOS2 is not enabled or not connected"),
     (".FEEDBK_PATH(\"CLKOP\")\n    ) pll_a", ".FEEDBK_PATH(\"CLKOS\")\n    ) pll_a", "feedback from CLKOS"),
-    ('CLKDIVF #(.DIV("2.0"))', 'CLKDIVF #(.DIV("4.0"))', "divides by 4"),
+    ('CLKDIVF #(.DIV("2.0"))', 'CLKDIVF #(.DIV("4.0"))', "adc_l_clk divided by 4, the clocks table gives CLKDIVF, divide by 2"),
     (") pll_b (", ") pll_c (", "no column for PLL C"),
 ])
 def test_rtl_rejects(spec, rtl, lpfs, old, new, message):
@@ -109,6 +109,8 @@ def test_rtl_rejects(spec, rtl, lpfs, old, new, message):
     ("   * - VCO\n", "   * - Lock time\n     - 1 ms\n     - 1 ms\n     - 1 ms\n   * - VCO\n",
      "row 'Lock time' not understood"),
     ("     - 120 MHz\n     - PLL A CLKOP", "     - 108 MHz\n     - PLL A CLKOP", "the clocks table says 108 MHz"),
+    ("     - PLL A CLKOP\n", "     - PLL A CLKOS2\n", "dp_clk on CLKOP, the clocks table gives PLL A CLKOS2"),
+    ("     - DCO pin, ECLKSYNCB", "     - FCO pin, ECLKSYNCB", "comes from ADC_L_DCO_P, the clocks table gives FCO pin"),
     ("     - PLL B, both grades", "     - PLL B, grade 6", "no column for PLL B at grade 8"),
 ])
 def test_spec_rejects(spec, rtl, lpfs, old, new, message):
