@@ -24,8 +24,8 @@ first step, which runs the generator again.
 
 Each target is also run once in an unchanged copy. A row whose target
 fails there too cannot show anything, so it is reported as a failure of
-its own. Rows and unchanged runs go four at a time. Six rows take about
-25 s.
+its own. Rows and unchanged runs go four at a time. Ten rows take about
+30 s.
 
 ``plant-check`` fails when any active row has an outcome other than
 caught, when fewer than three rows are active, or when no active row lies
