@@ -643,7 +643,7 @@ def locate(row, tree, pins):
         moved = []
         for relative, kind, check in pool_files(tree):
             text = (tree / relative).read_text().split("\n")
-            if any(squeezed(line) == squeezed(row["anchor"]) for line in text):
+            if any(squeezed(line) == squeezed(row["follow_anchor"] or row["anchor"]) for line in text):
                 moved.append(relative)
         if len(moved) != 1:
             raise PlantError(f"{path} is gone and its anchor is in {len(moved)} other files")
