@@ -23,7 +23,9 @@ Draw 2 was made with `tools/plant.py draw --file rtl/top/clocks.lpf=2
 --file doc/pins.csv=2` at b5a2e63. The seed came from the clock and is
 1798003662. The four rows were committed as 9b29ce8 before any run. The
 rows were then run at 9b29ce8, before the clock check existed, and
-`make plant-check` ran on e6e8459 from a clean working tree.
+`make plant-check` ran on e6e8459 from a clean working tree. It ran again on
+a91ce58, after a change to the search for renamed files, with the same
+outcome in 35 s.
 
 ```
 base  backend-frame-tb   passes                 14 s
