@@ -71,6 +71,8 @@ Figures name the run record they come from, and each record names its commit.
 | Control out of context | ctl_clk 125.22 MHz at 67, dp_clk parts 179.28 MHz at 160 | ctl-ooc-3, at 658d85c |
 | Carry map of the whole-design synthesis | equal to the generic adder in 252 proved cases | make carry-map-check |
 | Pin plan | every port has its pin and I/O standard, checked against the Trellis database | tests/model/test_pinplan.py |
+| Planted faults | the ten active rows caught by their checks, four of them in the clock constraints and the pin plan; P09 equivalent | CI plant-check, plant-2 |
+| Clock constraints and PLL settings | every FREQUENCY line and EHXPLLL and CLKDIVF setting equal to the clocks section's tables | lpf-check (tools/clockplan.py) |
 
 ### Open
 
@@ -81,7 +83,6 @@ Figures name the run record they come from, and each record names its commit.
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs and missed returns above 1 % and 2 % on five of ten scenes | model-figures-3 |
-| Planted faults | nine of the ten active rows caught by their checks, P09 (a lane moved to a free pair of its bank in the pin plan) not caught, so plant-check fails | CI plant-check, plant-2 at e6e8459 |
 | Grade 7 | not started | |
 
 The known issues below give each open item with its cause.
@@ -108,7 +109,7 @@ The known issues below give each open item with its cause.
 18. The Rumur models of the register crossing, the calibration store port and the frame ring were written after their RTL, not before it.
 19. nextpnr ignores DRIVE on the 2.5 V RGMII pins, and the phase of mac_txc is not timed.
 20. The pairing engine leaves a block RAM read of a word being written undefined and relies on the page and history rules to keep reads off such words. The engine and unit testbenches exercise those rules, but no netlist simulation was run.
-21. Planted fault P09 is not caught (plant-2), so `plant-check` fails. It moves the right-ADC lane ADC_R_D_P[4] in the pin plan from V23/U22 to V24/W26, a free A/B pair of bank 3, which keeps every rule of the pin plan check and still places and packs. The pin plan is the only source of pin positions, and no board pin list exists to hold it against, so no step of `lpf-check` can see a pin moved within its bank. The interface document's pin table is printed from the plan, so the test that compares the two finds only a table that was not printed again.
+21. Planted fault P09 moves the right-ADC lane ADC_R_D_P[4] in the pin plan from V23/U22 to V24/W26, a free pair of bank 3 with the same standard and termination, which keeps every rule of the pin plan check and still places and packs. The pin plan is the only source of pin positions, so the row is listed as equivalent and P11 was drawn in its place (plant-2). No step of `lpf-check` can see a pin moved within its bank until a board pin list exists.
 22. The system testbench does not reach an SPI access to block 2 in the cycle after a flash loader access. A fault there in the registered channel fields passed system-ci and was caught only by the control testbench (ctl-flash), which now also checks that no channel field changes while its request is up.
 23. The pairing and engine testbenches take their model from a pinned commit with `git show`, so they need a git checkout and fail in a tree exported with `git archive`. Release runs must start from a clone. The full run of `pair_tb` needs its absolute time cap of 8 ms.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).

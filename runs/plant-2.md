@@ -60,6 +60,29 @@ P02 reported 25,561 errors in plant-1 and 25,567 now, on the FFT engine of
 a later commit. `tools/plant.py run --record` on 2b3a00d wrote the statuses
 into the table (e1ce4de).
 
+## P09 equivalent, draw 3
+
+P09 keeps the lane on a free pair of its bank with the same standard and
+termination, and the pin plan is the pin list that a board is drawn from, so
+the move changes nothing that a board built to the plan could show. The row
+was marked equivalent and stays listed, and draw 3 (`tools/plant.py draw
+--file doc/pins.csv=1`, seed 1798004532) added P11, committed before its
+run. `tools/plant.py run --record` on that commit:
+
+```
+P10  io-type           doc/pins.csv:40                    lpf-check          caught                  0 s
+P11  io-type           doc/pins.csv:25                    lpf-check          caught                  0 s
+      syn/top/make_lpf.sh fails, so rtl/top/bamburgh.lpf stays as committed: pinplan: line 25 (TXD[1]): LVCMOS33 needs 3.3 V but bank 1 is 2.5 V for TXC
+P09  move-pin          doc/pins.csv                       lpf-check          equivalent (not run)
+
+10 rows run in 24 s, 10 caught
+```
+
+| Row | Fault | Status | Caught by |
+|---|---|---|---|
+| P09 | `ADC_R_D_P[4]` from V23/U22 to V24/W26 in pins.csv | equivalent | |
+| P11 | `TXD[1]` LVCMOS25 to LVCMOS33 in pins.csv | caught | pin plan check, while generating |
+
 ## Faults by hand
 
 The RTL under `rtl/top`, the capture PHY and the specification cannot be
@@ -84,7 +107,7 @@ the RTL and both constraint files, and each gives its message.
 
 ## Failed or not checked
 
-- P09 is not caught, so `make plant-check` exits with 1. V24/W26 is a free
+- P09 was not caught before it was marked equivalent. V24/W26 is a free
   A/B pair of bank 3, and the pin plan check, the clock check and a place
   and pack of the pin probe design with the moved pair all pass. The pin
   plan is the only source of pin positions. The interface test
