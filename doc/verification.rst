@@ -326,6 +326,7 @@ Limits
   positions and nothing in the project ties a pin to the board. The pin
   table of the interface document is printed from the plan, so the test
   that compares the two finds only a table that was not printed again.
+  Such a row is listed as equivalent (P09).
 - ``rtl/top/*.sv`` and the flow scripts other than ``make_lpf.sh`` cannot
   be drawn, because the only CI targets that cover them are the lint,
   ``synth`` and ``pack``, and a fault in a source list only stops the build.
