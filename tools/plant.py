@@ -20,10 +20,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 TABLE = ROOT / "tests" / "cases" / "planted_faults.csv"
 TABLE_NAME = "tests/cases/planted_faults.csv"
 
+FOLLOW_FIELDS = ["follow_anchor", "follow_before", "follow_after", "follow_replacement"]
 COLUMNS = ["id", "draw", "seed", "file", "line", "anchor", "before", "after",
-           "operator", "site", "target", "replacement", "check", "status", "note"]
+           "operator", "site", "target", "replacement", "check", *FOLLOW_FIELDS, "status", "note"]
 FAULT_FIELDS = ["id", "draw", "seed", "file", "anchor", "before", "after",
-                "operator", "site", "target", "replacement", "check"]
+                "operator", "site", "target", "replacement", "check", *FOLLOW_FIELDS]
 STATUSES = {"drawn", "caught", "not caught", "equivalent", "no longer builds", "logic deleted"}
 RETIRED = {"equivalent", "no longer builds", "logic deleted"}
 
@@ -50,6 +51,13 @@ SOURCES = [
     ("syn/top/make_lpf.sh", "flow", "lpf-check"),
 ]
 STRATA = {"rtl": ("rtl",), "constraint": ("constraint", "flow")}
+
+# a fault in a generator input reaches the generated file, as make lpf would carry it before a commit
+GENERATORS = {
+    "doc/pins.csv": ("syn/top/make_lpf.sh", "rtl/top/bamburgh.lpf"),
+    "rtl/top/clocks.lpf": ("syn/top/make_lpf.sh", "rtl/top/bamburgh.lpf"),
+    "syn/top/make_lpf.sh": ("syn/top/make_lpf.sh", "rtl/top/bamburgh.lpf"),
+}
 
 IO_TYPE_SWAP = {"LVDS": "LVCMOS25", "LVCMOS25": "LVCMOS33", "LVCMOS33": "LVCMOS25",
                 "LVCMOS18": "LVCMOS25", "LVCMOS25D": "LVDS"}
@@ -419,7 +427,7 @@ def pool_files(tree):
             relative = path.relative_to(tree).as_posix()
             if source_of(relative) != (kind, check) or relative in [f for f, _, _ in files]:
                 continue
-            if kind == "rtl" and is_generated(path.read_text()):
+            if is_generated(path.read_text()):
                 continue
             files.append((relative, kind, check))
     return files
@@ -536,7 +544,7 @@ def check_committed(rows):
         old = committed.get(row["id"])
         if old is None:
             errors.append(f"{row['id']} is not committed")
-        elif any(old.get(field) != row[field] for field in FAULT_FIELDS):
+        elif any((old.get(field) or "") != row[field] for field in FAULT_FIELDS):
             errors.append(f"{row['id']} differs from the committed row")
     missing = set(committed) - {row["id"] for row in rows}
     errors += [f"{name} was removed from the table" for name in sorted(missing)]
@@ -562,6 +570,15 @@ def candidates(tree, kinds, taken):
     return lines
 
 
+def file_count(text):
+    path, _, count = text.rpartition("=")
+    if not path or not count.isdigit():
+        raise PlantError(f"--file takes PATH=COUNT, not '{text}'")
+    if path not in [relative for relative, _, _ in pool_files(ROOT)]:
+        raise PlantError(f"{path} is not a file that can be drawn")
+    return path, int(count)
+
+
 def draw(args):
     rows = read_table()
     errors = check_committed(rows)
@@ -573,10 +590,15 @@ def draw(args):
     taken = {(row["file"], row["anchor"]) for row in rows}
     count = len(rows)
     added = []
-    for stratum, wanted in (("rtl", args.rtl), ("constraint", args.constraints)):
-        pool = candidates(ROOT, STRATA[stratum], taken)
+    groups = [("rtl", args.rtl), ("constraint", args.constraints)] + [file_count(text) for text in args.file]
+    for group, wanted in groups:
+        if group in STRATA:
+            pool = candidates(ROOT, STRATA[group], taken)
+        else:
+            pool = [line for line in candidates(ROOT, ("rtl", "constraint", "flow"), taken)
+                    if line[0].relative == group]
         if len(pool) < wanted:
-            raise PlantError(f"only {len(pool)} {stratum} lines can be drawn")
+            raise PlantError(f"only {len(pool)} lines of {group} can be drawn")
         for source, number, check in rng.sample(pool, wanted):
             operator = rng.choice(source.operators(number))
             sites = source.sites(operator, number)
@@ -591,7 +613,7 @@ def draw(args):
                 "anchor": original.strip(), "before": source.neighbour(number, -1),
                 "after": source.neighbour(number, 1), "operator": operator, "site": str(index),
                 "target": site.text(original), "replacement": new.strip(), "check": check,
-                "status": "drawn", "note": "",
+                **{field: "" for field in FOLLOW_FIELDS}, "status": "drawn", "note": "",
             }
             added.append(row)
             taken.add((source.relative, original.strip()))
@@ -621,7 +643,7 @@ def locate(row, tree, pins):
         moved = []
         for relative, kind, check in pool_files(tree):
             text = (tree / relative).read_text().split("\n")
-            if any(squeezed(line) == squeezed(row["anchor"]) for line in text):
+            if any(squeezed(line) == squeezed(row["follow_anchor"] or row["anchor"]) for line in text):
                 moved.append(relative)
         if len(moved) != 1:
             raise PlantError(f"{path} is gone and its anchor is in {len(moved)} other files")
@@ -631,6 +653,8 @@ def locate(row, tree, pins):
     if kind is None:
         raise PlantError(f"{path} is not a source that can be planted")
     source = SourceFile(tree, path, kind, pins)
+    if row["follow_anchor"]:
+        return locate_followed(row, source, notes)
 
     # spacing is ignored, so that realigned columns still match
     exact = [n for n, line in enumerate(source.lines) if squeezed(line) == squeezed(row["anchor"])]
@@ -664,15 +688,67 @@ def locate(row, tree, pins):
     return source, number, False, notes
 
 
-def line_context_score(source, number, row):
-    return (similarity(row["before"], source.neighbour(number, -1))
-            + similarity(row["after"], source.neighbour(number, 1)))
+def line_context_score(source, number, row, prefix=""):
+    return (similarity(row[prefix + "before"], source.neighbour(number, -1))
+            + similarity(row[prefix + "after"], source.neighbour(number, 1)))
+
+
+def follow_edit(row):
+    anchor, replacement = squeezed(row["follow_anchor"]), squeezed(row["follow_replacement"])
+    start = 0
+    while start < min(len(anchor), len(replacement)) and anchor[start] == replacement[start]:
+        start += 1
+    end = 0
+    while (end < min(len(anchor), len(replacement)) - start
+           and anchor[len(anchor) - 1 - end] == replacement[len(replacement) - 1 - end]):
+        end += 1
+    return anchor[:start], replacement[start:len(replacement) - end], anchor[len(anchor) - end:]
+
+
+def followed_text(row, line):
+    prefix, middle, suffix = follow_edit(row)
+    text = squeezed(line)
+    if len(text) < len(prefix) + len(suffix) or not (text.startswith(prefix) and text.endswith(suffix)):
+        return None
+    return prefix + middle + suffix
+
+
+# a row carried by hand to a rewritten line is found by its follow columns
+def locate_followed(row, source, notes):
+    exact = [n for n, line in enumerate(source.lines) if squeezed(line) == squeezed(row["follow_anchor"])]
+    if len(exact) > 1:
+        scores = sorted(((line_context_score(source, n, row, "follow_"), n) for n in exact), reverse=True)
+        if scores[0][0] == scores[1][0]:
+            raise PlantError(f"follow anchor matches {len(exact)} lines of {source.relative} "
+                             "and the context does not decide")
+        exact = [scores[0][1]]
+    if exact:
+        notes.append(f"followed by hand to line {exact[0] + 1}")
+        return source, exact[0], True, notes
+
+    best = []
+    for number, line in enumerate(source.lines):
+        if not line.strip() or followed_text(row, line) is None:
+            continue
+        text_score = similarity(row["follow_anchor"], line.strip())
+        context_score = line_context_score(source, number, row, "follow_")
+        if text_score < 0.5 or context_score < 1.6:
+            continue
+        best.append((text_score + context_score, number))
+    best.sort(reverse=True)
+    if not best or (len(best) > 1 and best[0][0] - best[1][0] < 0.1):
+        raise PlantError(f"anchor lost in {source.relative}: no line close enough to '{row['follow_anchor']}'")
+    number = best[0][1]
+    notes.append(f"followed rewritten line {number + 1}: '{source.lines[number].strip()}'")
+    return source, number, False, notes
 
 
 def planted_line(row, source, number, exact):
     original = source.lines[number]
+    indent = original[:len(original) - len(original.lstrip())]
+    if row["follow_anchor"]:
+        return indent + (row["follow_replacement"] if exact else followed_text(row, original))
     if exact:
-        indent = original[:len(original) - len(original.lstrip())]
         return indent + row["replacement"]
     sites = source.sites(row["operator"], number)
     if not sites:
@@ -742,6 +818,22 @@ def check_environment():
     environment["GIT_DIR"] = git("rev-parse", "--absolute-git-dir").stdout.strip()
     environment["TMPDIR"] = "/tmp"
     return environment
+
+
+def regenerate(tree, path, notes):
+    if path not in GENERATORS:
+        return
+    command, output = GENERATORS[path]
+    folder = tree / "out" / "regenerated"
+    folder.mkdir(parents=True, exist_ok=True)
+    result = subprocess.run([str(tree / command), str(folder / pathlib.Path(output).name)], cwd=tree,
+                            capture_output=True, text=True, env=check_environment())
+    if result.returncode != 0:
+        message = (result.stderr.strip().splitlines() or [f"exit {result.returncode}"])[0]
+        notes.append(f"{command} fails, so {output} stays as committed: {message}")
+        return
+    shutil.copy(folder / pathlib.Path(output).name, tree / output)
+    notes.append(f"{output} regenerated by {command}")
 
 
 def run_check(tree, check, log, timeout):
@@ -814,6 +906,7 @@ def run(args):
         copy_tree(files, tree)
         try:
             path, number, old, new, notes = plant(row, tree, pins)
+            regenerate(tree, path, notes)
         except (PlantError, OSError) as error:
             result.update(outcome="anchor lost", detail=str(error))
             return result
@@ -908,6 +1001,8 @@ def main(argv=None):
     draw_parser.add_argument("--rtl", type=int, default=0, help="rows drawn from the RTL")
     draw_parser.add_argument("--constraints", type=int, default=0,
                              help="rows drawn from constraints and flow settings")
+    draw_parser.add_argument("--file", action="append", default=[], metavar="PATH=COUNT",
+                             help="rows drawn from one file")
     show_parser = commands.add_parser("show", help="locate every row in the live tree")
     show_parser.add_argument("only", nargs="*")
     run_parser = commands.add_parser("run", help="plant each row in a copy and run its check")

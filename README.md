@@ -71,7 +71,8 @@ Figures name the run record they come from, and each record names its commit.
 | Control out of context | ctl_clk 125.22 MHz at 67, dp_clk parts 179.28 MHz at 160 | ctl-ooc-3, at 658d85c |
 | Carry map of the whole-design synthesis | equal to the generic adder in 252 proved cases | make carry-map-check |
 | Pin plan | every port has its pin and I/O standard, checked against the Trellis database | tests/model/test_pinplan.py |
-| Planted faults | the five active rows caught by their checks (one row retired because its logic was removed) | CI plant-check, plant-1 |
+| Planted faults | the ten active rows caught by their checks, four of them in the clock constraints and the pin plan; P09 equivalent | CI plant-check, plant-2 |
+| Clock constraints and PLL settings | every FREQUENCY line and EHXPLLL and CLKDIVF setting equal to the clocks section's tables | lpf-check (tools/clockplan.py) |
 
 ### Open
 
@@ -108,7 +109,7 @@ The known issues below give each open item with its cause.
 18. The Rumur models of the register crossing, the calibration store port and the frame ring were written after their RTL, not before it.
 19. nextpnr ignores DRIVE on the 2.5 V RGMII pins, and the phase of mac_txc is not timed.
 20. The pairing engine leaves a block RAM read of a word being written undefined and relies on the page and history rules to keep reads off such words. The engine and unit testbenches exercise those rules, but no netlist simulation was run.
-21. Planted fault P03 was retired with the status logic deleted, because control now times only the oldest open pixel and the per-slot late flag it planted into is gone. No row was drawn to replace it, so five rows are active.
+21. Planted fault P09 moves the right-ADC lane ADC_R_D_P[4] in the pin plan from V23/U22 to V24/W26, a free pair of bank 3 with the same standard and termination, which keeps every rule of the pin plan check and still places and packs. The pin plan is the only source of pin positions, so the row is listed as equivalent and P11 was drawn in its place (plant-2). No step of `lpf-check` can see a pin moved within its bank until a board pin list exists.
 22. The system testbench does not reach an SPI access to block 2 in the cycle after a flash loader access. A fault there in the registered channel fields passed system-ci and was caught only by the control testbench (ctl-flash), which now also checks that no channel field changes while its request is up.
 23. The pairing and engine testbenches take their model from a pinned commit with `git show`, so they need a git checkout and fail in a tree exported with `git archive`. Release runs must start from a clone. The full run of `pair_tb` needs its absolute time cap of 8 ms.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
