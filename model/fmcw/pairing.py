@@ -588,7 +588,6 @@ class Arbiter:
     def claimed(self, pair, beam, pairs, up_lists, down_lists, lost):
         registers = self.registers
         strength = pair.up_magnitude + pair.down_magnitude
-        up_explained = down_explained = False
         for neighbour in (beam - 1, beam + 1):
             if not 0 <= neighbour < params.BEAMS or lost[neighbour // LANES]:
                 continue
@@ -600,16 +599,17 @@ class Arbiter:
                         and other.up_magnitude + other.down_magnitude >= strength + registers.copy_ratio:
                     return True
 
-            # each peak explained by a stronger candidate of the neighbour
-            for candidate in up_lists[neighbour][:PEAKS + 1]:
-                if abs(candidate.position - pair.up_position) <= registers.claim_window \
-                        and candidate.magnitude >= pair.up_magnitude + registers.crosstalk_ratio:
-                    up_explained = True
-            for candidate in down_lists[neighbour][:PEAKS + 1]:
-                if abs(candidate.position - pair.down_position) <= registers.claim_window \
-                        and candidate.magnitude >= pair.down_magnitude + registers.crosstalk_ratio:
-                    down_explained = True
-        return up_explained and down_explained
+            # both peaks explained by stronger candidates of this one neighbour, because crosstalk
+            # copies the beats of a single beam into both chirps
+            up_explained = any(abs(candidate.position - pair.up_position) <= registers.claim_window
+                               and candidate.magnitude >= pair.up_magnitude + registers.crosstalk_ratio
+                               for candidate in up_lists[neighbour][:PEAKS + 1])
+            down_explained = any(abs(candidate.position - pair.down_position) <= registers.claim_window
+                                 and candidate.magnitude >= pair.down_magnitude + registers.crosstalk_ratio
+                                 for candidate in down_lists[neighbour][:PEAKS + 1])
+            if up_explained and down_explained:
+                return True
+        return False
 
     def beam_reading(self, pair, beam, survivors):
         if not pair.ambiguous:
