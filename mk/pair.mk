@@ -1,5 +1,5 @@
 PAIR_BUILD := $(BUILD)/pair
-PAIR_MODEL_COMMIT := db8491a6b70794c41169bcddf428c221c9593eca
+PAIR_MODEL_COMMIT := 07b1028ae13e03746007d4dde82f591b8024ee92
 PAIR_SOURCES := rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
     rtl/pair/pair_pkg.sv rtl/pair/pair_tables.sv rtl/pair/pair_engine.sv rtl/pair/pair_explain.sv \
     rtl/pair/pair_boundary.sv rtl/pair/pair_arbiter.sv rtl/pair/pair_top.sv

@@ -440,7 +440,8 @@ module pair_arbiter
     // claim copy of the lists, one block RAM per direction for the beams of the side (both pages,
     // the low-band peak at index 8) and distributed RAM for beam 4 in the left arbiter
     logic [1:0] explain_done;
-    logic [8:0] explained [2][SEEN];
+    logic [8:0] explained_left [2][SEEN];
+    logic [8:0] explained_right [2][SEEN];
 
     for (genvar direction = 0; direction < 2; direction++) begin : explains
         logic [3:0]      count [SEEN];
@@ -495,35 +496,39 @@ module pair_arbiter
         end
 
         pair_explain #(.BOUNDARIES(BOUNDARIES)) unit (
-            .clk         (clk),
-            .reset       (reset),
-            .settings    (settings),
-            .start       (run_start),
-            .count       (count),
-            .low_present (low_present),
-            .read_beam   (read_beam),
-            .read_index  (read_index),
-            .candidate   (candidate),
-            .done        (explain_done[direction]),
-            .explained   (explained[direction])
+            .clk             (clk),
+            .reset           (reset),
+            .settings        (settings),
+            .start           (run_start),
+            .count           (count),
+            .low_present     (low_present),
+            .read_beam       (read_beam),
+            .read_index      (read_index),
+            .candidate       (candidate),
+            .done            (explain_done[direction]),
+            .explained_left  (explained_left[direction]),
+            .explained_right (explained_right[direction])
         );
     end
 
-    logic [8:0] up_explained [4];
-    logic [8:0] down_explained [4];
+    // peaks explained by each neighbour
+    logic [8:0] up_left [4], up_right [4];
+    logic [8:0] down_left [4], down_right [4];
 
     for (genvar beam = 0; beam < 4; beam++) begin : explained_routes
         if (SIDE == 1 && beam == 0) begin : edge_beam
-            assign up_explained[beam]   = explained[0][beam] | edge_explained_in[8:0];
-            assign down_explained[beam] = explained[1][beam] | edge_explained_in[17:9];
+            assign up_left[beam]   = edge_explained_in[8:0];
+            assign down_left[beam] = edge_explained_in[17:9];
         end else begin : own_beam
-            assign up_explained[beam]   = explained[0][beam];
-            assign down_explained[beam] = explained[1][beam];
+            assign up_left[beam]   = explained_left[0][beam];
+            assign down_left[beam] = explained_left[1][beam];
         end
+        assign up_right[beam]   = explained_right[0][beam];
+        assign down_right[beam] = explained_right[1][beam];
     end
 
     if (SEEN == 5) begin : edge_explained
-        assign edge_explained_out = {explained[1][4], explained[0][4]};
+        assign edge_explained_out = {explained_left[1][4], explained_left[0][4]};
     end else begin : no_edge_explained
         assign edge_explained_out = '0;
     end
@@ -652,8 +657,9 @@ module pair_arbiter
         if (test_live)
             for (int engine = 0; engine < 2; engine++) begin
                 pair_valid_bits[test_beam[engine]][test_index] <= test_valid[engine];
-                pair_explained[test_beam[engine]][test_index]  <= up_explained[test_beam[engine]][test_up[engine]]
-                                                                  && down_explained[test_beam[engine]][test_down[engine]];
+                pair_explained[test_beam[engine]][test_index]  <=
+                    up_left[test_beam[engine]][test_up[engine]] && down_left[test_beam[engine]][test_down[engine]]
+                    || up_right[test_beam[engine]][test_up[engine]] && down_right[test_beam[engine]][test_down[engine]];
             end
 
     // copy marks of the early beams from the probe results

@@ -18,7 +18,11 @@ module pair_explain
     input  candidate_t   candidate,
 
     output logic         done,
-    output logic [8:0]   explained [BOUNDARIES + 1]
+
+    // peaks explained by beam b - 1 and by beam b + 1, kept apart because a ratio claim needs
+    // both peaks of a pair explained by the same neighbour
+    output logic [8:0]   explained_left [BOUNDARIES + 1],
+    output logic [8:0]   explained_right [BOUNDARIES + 1]
 );
 
     // candidate order of a list: main-band peaks, then the low-band peak
@@ -162,13 +166,15 @@ module pair_explain
 
     always_ff @(posedge clk)
         if (reset || start) begin
-            for (int beam = 0; beam <= BOUNDARIES; beam++)
-                explained[beam] <= '0;
+            for (int beam = 0; beam <= BOUNDARIES; beam++) begin
+                explained_left[beam]  <= '0;
+                explained_right[beam] <= '0;
+            end
         end else if (c2_live) begin
             if (c2_left_explained)
-                explained[c2_boundary][c2_left] <= 1'b1;
+                explained_right[c2_boundary][c2_left] <= 1'b1;
             if (c2_right_explained)
-                explained[c2_boundary + 1][c2_right] <= 1'b1;
+                explained_left[c2_boundary + 1][c2_right] <= 1'b1;
         end
 
     always_ff @(posedge clk)
