@@ -456,6 +456,69 @@ def test_ratio_rule_uses_unpaired_candidates():
     assert len(out[3]) == 1
 
 
+# ratio rule, one neighbour for both peaks
+
+WEAK_BEAT = bins(160)[0]
+
+
+def explained_case(weak_beam, up_source, down_source):
+    ups = {weak_beam: [(WEAK_BEAT, 160)]}
+    downs = {weak_beam: [(WEAK_BEAT, 160)]}
+
+    # the two strong returns differ by more than the gate, so their cross pairs are dropped
+    ups.setdefault(up_source, []).append((WEAK_BEAT, 900))
+    downs.setdefault(up_source, []).append((WEAK_BEAT + bins(100)[0], 900))
+    ups.setdefault(down_source, []).append((bins(80)[0], 800))
+    downs.setdefault(down_source, []).append((WEAK_BEAT, 800))
+
+    beams = {}
+    for beam in set(ups) | set(downs):
+        up = sorted(ups.get(beam, []), key=lambda item: -item[1])
+        down = sorted(downs.get(beam, []), key=lambda item: -item[1])
+        beams[beam] = (up, down, None, None)
+    return beams
+
+
+def strong_pairs(up_source, down_source):
+    pairs = {up_source: set(), down_source: set()}
+    pairs[up_source].add((WEAK_BEAT, WEAK_BEAT + bins(100)[0]))
+    pairs[down_source].add((bins(80)[0], WEAK_BEAT))
+    return pairs
+
+
+@pytest.mark.parametrize("weak_beam", [2, 3, 4, 5])
+@pytest.mark.parametrize("up_side, down_side", [(-1, 1), (1, -1)])
+def test_ratio_rule_needs_both_peaks_from_one_neighbour(weak_beam, up_side, down_side):
+    up_source, down_source = weak_beam + up_side, weak_beam + down_side
+    arbiter = pairing.Arbiter(spec_registers())
+    out = run(arbiter, explained_case(weak_beam, up_source, down_source))
+    for beam, pairs in strong_pairs(up_source, down_source).items():
+        assert set(positions(out[beam])) == pairs, beam
+    assert positions(out[weak_beam]) == [(WEAK_BEAT, WEAK_BEAT)]
+    assert arbiter.counters["claimed"] == 0
+
+
+def check_claimed_by_one_neighbour(weak_beam, source, registers):
+    arbiter = pairing.Arbiter(registers)
+    out = run(arbiter, explained_case(weak_beam, source, source))
+
+    # the neighbour holds no copy of the weak pair, so only the ratio rule can remove it
+    assert set(positions(out[source])) == strong_pairs(source, source)[source]
+    assert out[weak_beam] == []
+    assert arbiter.counters["claimed"] == 1
+
+
+@pytest.mark.parametrize("weak_beam", [2, 3, 4, 5])
+@pytest.mark.parametrize("side", [-1, 1])
+def test_ratio_rule_claims_both_peaks_from_one_neighbour(weak_beam, side):
+    check_claimed_by_one_neighbour(weak_beam, weak_beam + side, spec_registers())
+
+
+def test_one_neighbour_check_fails_without_claims():
+    with pytest.raises(AssertionError):
+        check_claimed_by_one_neighbour(3, 4, spec_registers(control=0x017))
+
+
 def test_lost_neighbour_claims_nothing():
     out = run(pairing.Arbiter(spec_registers()), copy_case(4, 3, 64), lost=(False, True))
     assert out[4] == [] and len(out[3]) == 1
