@@ -10,6 +10,7 @@ BUDGET = params.PAIR_BUDGET_CYCLES
 FIELDS = [("beam", 61, 3), ("index", 58, 3), ("reading", 56, 2), ("ambiguous", 55, 1), ("near_fold", 54, 1),
           ("shared", 53, 1), ("up", 38, 15), ("down", 23, 15), ("up_mag", 13, 10), ("down_mag", 3, 10)]
 COUNTERS = 10
+COUNTER_BASE = 0x220
 
 
 def decode(word):
@@ -23,13 +24,19 @@ def read_expected(path):
         if kind == "reset":
             resets.append((int(rest[0], 16), int(rest[1], 16)))
         elif kind == "case":
-            cases.append({"name": " ".join(rest), "pixels": [], "counters": None})
+            cases.append({"name": " ".join(rest), "pixels": [], "counters": None, "specified_counters": {}})
         elif kind == "pixel":
-            cases[-1]["pixels"].append({"number": int(rest[0]), "model_cycles": int(rest[1]), "records": []})
+            cases[-1]["pixels"].append({"number": int(rest[0]), "model_cycles": int(rest[1]), "records": [],
+                                        "specified": None})
         elif kind == "record":
             cases[-1]["pixels"][-1]["records"].append(int(rest[0], 16))
+        elif kind == "specified":
+            cases[-1]["pixels"][-1]["specified"] = sorted(tuple(int(value, 16) for value in item.split(":"))
+                                                          for item in rest)
         elif kind == "counters":
             cases[-1]["counters"] = [int(value) for value in rest]
+        elif kind == "specified_counter":
+            cases[-1]["specified_counters"][int(rest[0], 16)] = (rest[1], int(rest[2]))
         else:
             raise SystemExit(f"unparsed expected line: {line}")
     return cases, resets
@@ -60,6 +67,46 @@ def read_output(lines):
     if records:
         raise SystemExit(f"{len(records)} records after the last end beat")
     return pixels, cycles, reads
+
+
+def positions(records):
+    return sorted(((word >> 61) & 7, (word >> 38) & 0x7FFF, (word >> 23) & 0x7FFF) for word in records)
+
+
+def per_beam(pairs):
+    return [sum(1 for beam, _, _ in pairs if beam == number) for number in range(params.BEAMS)]
+
+
+def check_specified(cases, pixels, reads):
+    """Compare the pairs and counter moves that a case specifies by hand, without the model."""
+    failures = []
+    expected_pixels = [(case, pixel) for case in cases for pixel in case["pixels"]]
+    for (case, expected), actual in zip(expected_pixels, pixels):
+        if expected["specified"] is None:
+            continue
+        got = positions(actual["records"])
+        if got != expected["specified"]:
+            missing = [item for item in expected["specified"] if item not in got]
+            extra = [item for item in got if item not in expected["specified"]]
+            failures.append(f"{case['name']} pixel {expected['number']}: pairs per beam {per_beam(got)}, "
+                            f"specification {per_beam(expected['specified'])}, missing (beam, up, down) "
+                            f"{missing}, extra {extra}")
+    if len(pixels) < len(expected_pixels) and any(pixel["specified"] for _, pixel in expected_pixels[len(pixels):]):
+        failures.append("specified pixels missing from the output")
+
+    previous = {}
+    for number, case in enumerate(cases):
+        block = dict(reads[number * COUNTERS:(number + 1) * COUNTERS])
+        for offset, (name, moved) in case["specified_counters"].items():
+            if offset not in block:
+                failures.append(f"{case['name']}: counter 0x{offset:03x} ({name}) not read")
+                continue
+            seen = block[offset] - previous.get(offset, 0)
+            if seen != moved:
+                failures.append(f"{case['name']}: counter 0x{offset:03x} ({name}) moved by {seen}, "
+                                f"specification {moved}")
+        previous = block
+    return failures
 
 
 def check(cases, resets, lines):
@@ -122,6 +169,8 @@ def check(cases, resets, lines):
             failures.append(f"{case['name']}: cycles_max {values[COUNTERS - 1]}, largest count seen {max(seen_cycles)}")
         previous = values
 
+    failures += check_specified(cases, pixels, reads)
+
     over = [(index, count) for index, count in enumerate(cycles) if count > BUDGET]
     for index, count in over[:5]:
         failures.append(f"pixel {index} took {count} cycles, budget {BUDGET}")
@@ -160,7 +209,7 @@ def self_test(cases, resets, lines):
         "record dropped": replace_first("record", lambda line: ""),
         "cycles over budget": replace_first("cycles", lambda line: f"cycles {BUDGET + 1}"),
         "reset value": replace_first("read", lambda line: line[:-1] + ("0" if line[-1] != "0" else "1")),
-        "counter": [line if not line.startswith(f"read {0x220:03x} ") else line[:-1] + "f" for line in lines],
+        "counter": [line if not line.startswith(f"read {COUNTER_BASE:03x} ") else line[:-1] + "f" for line in lines],
         "end beat pixel": replace_first("end", lambda line: "end ffffffff"),
         "no done line": [line for line in lines if not line.startswith("done")],
         "time-out": lines + ["timeout 3"],
@@ -175,6 +224,42 @@ def self_test(cases, resets, lines):
     return missed
 
 
+def specified_self_test(cases):
+    """The specified check must pass an output built from the specification and reject two faults in it."""
+    pixels = [{"number": pixel["number"],
+               "records": [beam << 61 | up << 38 | down << 23 for beam, up, down in pixel["specified"] or []]}
+              for case in cases for pixel in case["pixels"]]
+    reads, totals = [], {}
+    for case in cases:
+        for offset, (_, moved) in case["specified_counters"].items():
+            totals[offset] = totals.get(offset, 0) + moved
+        reads += [(COUNTER_BASE + index, totals.get(COUNTER_BASE + index, 0)) for index in range(COUNTERS)]
+
+    missed = []
+    if check_specified(cases, pixels, reads):
+        missed.append("specified output")
+    first_pixel = next((index for index, pixel in enumerate(pixels) if pixel["records"]), None)
+    first_case = next((index for index, case in enumerate(cases) if case["specified_counters"]), None)
+    if first_pixel is None or first_case is None:
+        print("  no case specifies its pairs and counters")
+        return missed + ["nothing specified"]
+
+    dropped = [dict(pixel) for pixel in pixels]
+    dropped[first_pixel]["records"] = pixels[first_pixel]["records"][:-1]
+    plants = [("specified pair", dropped, reads)]
+    for offset, (name, _) in cases[first_case]["specified_counters"].items():
+        counted = list(reads)
+        at = first_case * COUNTERS + offset - COUNTER_BASE
+        counted[at] = (offset, counted[at][1] + 1)
+        plants.append((f"specified {name}", pixels, counted))
+    for name, planted_pixels, planted_reads in plants:
+        caught = bool(check_specified(cases, planted_pixels, planted_reads))
+        print(f"  plant {name:20s} {'caught' if caught else 'MISSED'}")
+        if not caught:
+            missed.append(name)
+    return missed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", type=pathlib.Path)
@@ -184,8 +269,10 @@ def main():
     lines = (args.build / "output.txt").read_text().splitlines()
     failures, summary = check(cases, resets, lines)
     print("\n".join(summary))
-    if args.self_test and not failures:
-        missed = self_test(cases, resets, lines)
+    if args.self_test:
+        missed = specified_self_test(cases)
+        if not failures:
+            missed += self_test(cases, resets, lines)
         failures += [f"planted fault not caught: {name}" for name in missed]
     if failures:
         print("FAIL")

@@ -44,6 +44,8 @@ class Case:
         self.random = random.Random(seed)
         self.events = []
         self.expected = []
+        self.specified = {}
+        self.specified_counters = {}
         self.pixel = 0
         self.events.append(f"# case {name}")
         self.write_registers()
@@ -255,6 +257,38 @@ def cross_claims(seed=11):
             up_lists[weak].append(peak(up_position + rng.randint(-offset, offset), level - drop))
             down_lists[weak].append(peak(down_position + rng.randint(-offset, offset), level - drop + rng.randint(-3, 3)))
         case.run_pixel(32500 + 20 * pixel, up_lists, down_lists)
+    return case.finish()
+
+
+def ratio_per_neighbour(seed=35):
+    case = Case("ratio_neighbour", seed=seed)
+
+    # the weak pairs of beams 2 and 5 have their up peak explained by beam 3 or 4 and their
+    # down peak by beam 1 or 6, so neither neighbour may claim them
+    for pixel, weak in enumerate(bins(beat) for beat in (140, 148, 156, 164, 172, 180)):
+        up_lists = [[] for _ in range(params.BEAMS)]
+        down_lists = [[] for _ in range(params.BEAMS)]
+        kept = []
+        for beam in range(params.BEAMS):
+            static = bins(30 + 6 * beam)
+            up_lists[beam].append(peak(static, 300))
+            down_lists[beam].append(peak(static, 300))
+            kept.append((beam, static, static))
+        for beam in (1, 6):
+            up_lists[beam].insert(0, peak(bins(80), 900))
+            down_lists[beam].insert(0, peak(weak, 900))
+            kept.append((beam, bins(80), weak))
+        for beam in (3, 4):
+            up_lists[beam].insert(0, peak(weak, 900))
+            down_lists[beam].insert(0, peak(weak + bins(100), 900))
+            kept.append((beam, weak, weak + bins(100)))
+        for beam in (2, 5):
+            up_lists[beam].append(peak(weak, 160))
+            down_lists[beam].append(peak(weak, 160))
+            kept.append((beam, weak, weak))
+        case.specified[case.pixel] = sorted(kept)
+        case.run_pixel(32768, up_lists, down_lists)
+    case.specified_counters = {"pairs": sum(len(kept) for kept in case.specified.values()), "claimed": 0}
     return case.finish()
 
 
@@ -587,7 +621,7 @@ def scene_case(name, pixels=None):
 
 
 def suite(name):
-    cases = [worst_case(), equal_costs(), lone_peaks(), shared_peaks(), cross_claims(), stale_and_lost(),
+    cases = [ratio_per_neighbour(), worst_case(), equal_costs(), lone_peaks(), shared_peaks(), cross_claims(), stale_and_lost(),
              swap_check(), overlap(), next_lists(), fold_across(), fold_full(), fold_last(), lost_early(), orphan_lists(), control_variants(),
              settings_during_run()]
     if name == "short":
@@ -621,8 +655,14 @@ def write(cases, out):
                 expected.write(f"pixel {pixel} {cycles}\n")
                 for record in records:
                     expected.write(f"record {record:016x}\n")
+                if pixel in case.specified:
+                    expected.write("specified " + " ".join(f"{beam}:{up:x}:{down:x}"
+                                                           for beam, up, down in case.specified[pixel]) + "\n")
             counters = case.arbiter.counters
             expected.write("counters " + " ".join(str(counters[name]) for name in pairing.COUNTER_NAMES) + "\n")
+            for name, moved in case.specified_counters.items():
+                offset = pairing.COUNTER_BASE + pairing.COUNTER_NAMES.index(name)
+                expected.write(f"specified_counter {offset:03x} {name} {moved}\n")
 
 
 def main():
