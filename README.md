@@ -114,6 +114,7 @@ The known issues below give each open item with its cause.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
 25. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
+27. The ratio rule of the claims in the model and the RTL removes a pair whose up peak is explained by a stronger candidate of one neighbour and whose down peak by one of the other neighbour, and counts it in `claimed`, while the pairing section asks for both peaks in one neighbour. `test_ratio_rule_needs_both_peaks_from_one_neighbour` (8 cases) and the case ratio_neighbour of `make pair-sim` fail on it (pair-tb-1).
 
 ## Tools
 
