@@ -263,9 +263,12 @@ def cross_claims(seed=11):
 def ratio_per_neighbour(seed=35):
     case = Case("ratio_neighbour", seed=seed)
 
-    # the weak pairs of beams 2 and 5 have their up peak explained by beam 3 or 4 and their
-    # down peak by beam 1 or 6, so neither neighbour may claim them
-    for pixel, weak in enumerate(bins(beat) for beat in (140, 148, 156, 164, 172, 180)):
+    # each weak pair has its up peak explained by one neighbour and its down peak by the other,
+    # so neither may claim it; the last four pixels put it on either side of beams 3 and 4
+    layouts = [[(2, 3, 1), (5, 4, 6)]] * 6 + [[(3, 4, 2)], [(3, 2, 4)], [(4, 3, 5)], [(4, 5, 3)]]
+    beats = (140, 148, 156, 164, 172, 180, 145, 155, 165, 175)
+    for layout, beat in zip(layouts, beats):
+        weak = bins(beat)
         up_lists = [[] for _ in range(params.BEAMS)]
         down_lists = [[] for _ in range(params.BEAMS)]
         kept = []
@@ -274,18 +277,16 @@ def ratio_per_neighbour(seed=35):
             up_lists[beam].append(peak(static, 300))
             down_lists[beam].append(peak(static, 300))
             kept.append((beam, static, static))
-        for beam in (1, 6):
-            up_lists[beam].insert(0, peak(bins(80), 900))
-            down_lists[beam].insert(0, peak(weak, 900))
-            kept.append((beam, bins(80), weak))
-        for beam in (3, 4):
-            up_lists[beam].insert(0, peak(weak, 900))
-            down_lists[beam].insert(0, peak(weak + bins(100), 900))
-            kept.append((beam, weak, weak + bins(100)))
-        for beam in (2, 5):
-            up_lists[beam].append(peak(weak, 160))
-            down_lists[beam].append(peak(weak, 160))
-            kept.append((beam, weak, weak))
+        for weak_beam, up_source, down_source in layout:
+            up_lists[up_source].insert(0, peak(weak, 900))
+            down_lists[up_source].insert(0, peak(weak + bins(100), 900))
+            kept.append((up_source, weak, weak + bins(100)))
+            up_lists[down_source].insert(0, peak(bins(80), 900))
+            down_lists[down_source].insert(0, peak(weak, 900))
+            kept.append((down_source, bins(80), weak))
+            up_lists[weak_beam].append(peak(weak, 160))
+            down_lists[weak_beam].append(peak(weak, 160))
+            kept.append((weak_beam, weak, weak))
         case.specified[case.pixel] = sorted(kept)
         case.run_pixel(32768, up_lists, down_lists)
     case.specified_counters = {"pairs": sum(len(kept) for kept in case.specified.values()), "claimed": 0}
