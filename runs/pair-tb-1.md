@@ -1,7 +1,7 @@
 # Pairing ratio rule per neighbour, run 1
 
 The model test and the pairing unit testbench case below were run at
-f262b29, whose model and RTL are those of 70d693f. The pairing unit
+a53b3ab, whose model and RTL are those of 70d693f. The pairing unit
 testbench takes its reference from the pinned model of db8491a.
 
 ## Fault
@@ -44,8 +44,8 @@ them with the RTL output without the model.
 | Command | Outcome |
 |---|---|
 | `pytest tests/model/test_spec_pairing.py` | 8 failed, 80 passed, 1 xfailed |
-| `make pair-sim` | FAIL, on ratio_neighbour only, 133 pixels and 3,818 records equal to the model, 3.3 s |
-| `make pair-sim-full` | FAIL, on ratio_neighbour only, 642 pixels and 11,360 records equal to the model, 36 s |
+| `make pair-sim` | FAIL, on ratio_neighbour only, 133 pixels and 3,818 records equal to the model, 4.3 s |
+| `make pair-sim-full` | FAIL, on ratio_neighbour only, 642 pixels and 11,360 records equal to the model, 38 s |
 
 Every failing spec test prints the weak pair missing:
 
