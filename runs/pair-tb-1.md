@@ -8,10 +8,11 @@ testbench takes its reference from the pinned model of db8491a.
 
 The ratio rule of the claims (specification, pairing section, claims) removes
 a pair when its up peak and its down peak both lie within `claim_window` of
-stronger candidates of one neighbour. The model and the RTL collect the two
-findings over both neighbours, so a weak pair whose up peak only beam
-`b + 1` explains and whose down peak only beam `b - 1` explains is removed
-and counted in `claimed`. Crosstalk copies the beats of one neighbour in both
+stronger candidates of one neighbour. The model (`Arbiter.claimed`) collects
+the two findings over both neighbours, so a weak pair whose up peak only
+beam `b + 1` explains and whose down peak only beam `b - 1` explains is
+removed and counted in `claimed`. The RTL gives the same records and counts
+on the case below. Its explain logic was not read. Crosstalk copies the beats of one neighbour in both
 chirps, so such a pair is a real return.
 
 ## Cases
