@@ -164,18 +164,31 @@ module pair_explain
         c2_right_explained <= near && c1_magnitude_step <= negated_ratio;
     end
 
+    // per boundary, peaks of the left beam explained by the right one and the reverse
+    logic [8:0] by_right [BOUNDARIES];
+    logic [8:0] by_left [BOUNDARIES];
+
     always_ff @(posedge clk)
         if (reset || start) begin
-            for (int beam = 0; beam <= BOUNDARIES; beam++) begin
-                explained_left[beam]  <= '0;
-                explained_right[beam] <= '0;
+            for (int b = 0; b < BOUNDARIES; b++) begin
+                by_right[b] <= '0;
+                by_left[b]  <= '0;
             end
         end else if (c2_live) begin
             if (c2_left_explained)
-                explained_right[c2_boundary][c2_left] <= 1'b1;
+                by_right[c2_boundary][c2_left] <= 1'b1;
             if (c2_right_explained)
-                explained_left[c2_boundary + 1][c2_right] <= 1'b1;
+                by_left[c2_boundary][c2_right] <= 1'b1;
         end
+
+    always_comb begin
+        explained_left[0]           = '0;
+        explained_right[BOUNDARIES] = '0;
+        for (int b = 0; b < BOUNDARIES; b++) begin
+            explained_right[b]    = by_right[b];
+            explained_left[b + 1] = by_left[b];
+        end
+    end
 
     always_ff @(posedge clk)
         done <= !reset && !start && state == EXPLAIN_IDLE && !issue_live && !c0_live && !c1_live && !c2_live;
