@@ -8,11 +8,14 @@ SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv
         system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep
 
 # the C++ harness steps time itself and interleaves the lane, strobe and SPI
-# edges with the timed events of the PLL models
+# edges with the timed events of the PLL models; parallel targets share the
+# binary, so a second build waits for the lock and keeps a binary newer than its sources
 $(SYSTEM_TB): $(wildcard rtl/*/*.sv rtl/*/*.svh syn/top/sources.* sim/primitives/*.v) \
               sim/ctl/qspi_flash_model.sv sim/top/system_harness.sv sim/top/system_monitor.sv $(SYSTEM_BINDS) \
               sim/top/system_tb.cpp
 	mkdir -p $(SYSTEM_BUILD)
+	exec 9>$(SYSTEM_BUILD)/build.lock; flock 9; \
+	if [ -x $@ ] && [ -z "$$(find $^ -newer $@ -print -quit)" ]; then exit 0; fi; \
 	verilator --cc --exe --build --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	    $(addprefix -y ,$(wildcard rtl/*/)) --top-module system_harness -Mdir $(SYSTEM_BUILD)/obj -o system_tb \
 	    $(SYSTEM_SOURCES) $(PRIMITIVE_MODELS) sim/ctl/qspi_flash_model.sv sim/top/system_monitor.sv $(SYSTEM_BINDS) \
@@ -62,6 +65,36 @@ system-ci:
 	$(MAKE) --no-print-directory system-check-test
 	$(MAKE) --no-print-directory system-short
 	$(MAKE) --no-print-directory system-faults
+
+# register field widths and undecoded offsets, TXC through a mac_clk reset and the
+# STATUS bits of the pt_clk and mac_clk events, each run on its own
+INTERFACE_RUNS := field-widths undecoded mac-reset-txc status-disabled status-stale status-ring-full status-ecc
+
+.PHONY: system-interface $(addprefix system-interface-,$(INTERFACE_RUNS))
+
+system-interface:
+	$(MAKE) --no-print-directory -k $(addprefix system-interface-,$(INTERFACE_RUNS))
+
+system-interface-field-widths: $(SYSTEM_TB)
+	$(call system_run,interface_field_widths,max_load,--pixels 1 --scenario field_widths --at 0)
+
+system-interface-undecoded: $(SYSTEM_TB)
+	$(call system_run,interface_undecoded,max_load,--pixels 1 --scenario undecoded --at 0)
+
+system-interface-mac-reset-txc: $(SYSTEM_TB)
+	$(call system_run,interface_mac_reset_txc,max_load,--pixels 7 --scenario mac_reset_txc --at 2)
+
+system-interface-status-disabled: $(SYSTEM_TB)
+	$(call system_run,interface_status_disabled,max_load,--pixels 12 --scenario status_disabled --at 2)
+
+system-interface-status-stale: $(SYSTEM_TB)
+	$(call system_run,interface_status_stale,max_load,--pixels 11 --scenario status_stale --at 2)
+
+system-interface-status-ring-full: $(SYSTEM_TB)
+	$(call system_run,interface_status_ring_full,max_load,--pixels 22 --scenario status_ring_full --at 2)
+
+system-interface-status-ecc: $(SYSTEM_TB)
+	$(call system_run,interface_status_ecc,max_load,--pixels 7 --scenario status_ecc --at 0 --ecc 5 40)
 
 system-full-%: $(SYSTEM_TB)
 	$(call system_run,full_$*,$*,)
@@ -131,5 +164,5 @@ system-coverage: $(SYSTEM_COVERAGE_TB)
 	$(PYTHON) sim/top/system_coverage.py $(SYSTEM_BUILD)/coverage/annotated rtl > $(SYSTEM_BUILD)/coverage/summary.txt; \
 	    status=$$?; cat $(SYSTEM_BUILD)/coverage/summary.txt; exit $$status
 
-CI_TESTS += system-ci
+CI_TESTS += system-ci system-interface
 FULL_RUNS += system-full system-faults-full system-flash system-coverage

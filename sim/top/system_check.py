@@ -11,6 +11,7 @@ import numpy as np
 from fmcw import cfar, chain, fft, framer, pairing, params as p, solve
 
 LATENCY_LIMIT_US = 40.0
+MAC_HZ = p.MAC_HZ
 ENGINE_LIMIT = p.FFT_BUDGET_CYCLES
 PAIR_LIMIT = p.PAIR_BUDGET_CYCLES
 DP_HZ = p.DP_HZ
@@ -89,8 +90,39 @@ class Run:
             return values
         for line in path.read_text().splitlines():
             fields = line.split()
-            if fields[0] == "read" and len(fields) == 7:
+            if fields[0] == "read" and len(fields) >= 7:
                 values[fields[6]] = int(fields[3], 16)
+        return values
+
+    def spi_failures(self):
+        """Every SPI step that the harness judged wrong, with what it wanted."""
+        path = self.output / "spi.txt"
+        if not path.exists():
+            return
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if "FAIL" not in fields:
+                continue
+            if fields[0] == "read" and len(fields) == 13:
+                self.fail("read %s %s: %s status %s, expected %s under mask %s status %s"
+                          % (fields[2], fields[6], fields[3], fields[4], fields[8], fields[10], fields[12]))
+            elif fields[0] == "irq" and len(fields) == 8:
+                self.fail("%s: IRQ_N %s, expected %s" % (fields[5], fields[3], fields[7]))
+            else:
+                self.fail("unparsed SPI line: %s" % line[:60])
+
+    def watches(self):
+        values = {}
+        path = self.output / "watch.txt"
+        if not path.exists():
+            self.fail("no watch.txt")
+            return values
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if fields[0] != "watch" or len(fields) != 8:
+                self.fail("unparsed watch line: %s" % line[:60])
+                continue
+            values[fields[1]] = [float(fields[2]), float(fields[3])] + [int(field) for field in fields[4:]]
         return values
 
     def monitor(self):
@@ -288,6 +320,52 @@ def check_order(run, matched, allow):
             run.fail("the %s count did not restart after the reset" % key)
 
 
+def check_watches(run, allow):
+    """TXC runs at mac_clk and TX_CTL and TXD stay low in each window. Both
+    edges of TXC are counted, one more or less for the window ends."""
+    expected = allow.get("watches", [])
+    if not expected:
+        return
+    seen = run.watches()
+    for watch in expected:
+        label = watch["label"]
+        if label not in seen:
+            run.fail("watch %s not reported" % label)
+            continue
+        start, end, rising, falling, tx_ctl_high, txd_high = seen[label]
+        edges = 2 * (end - start) * 1e-12 * MAC_HZ
+        if abs(rising + falling - edges) > 1:
+            run.fail("%s: %d TXC edges (%d rising) in %.3f us, expected %.0f"
+                     % (label, rising + falling, rising, (end - start) * 1e-6, edges))
+        if tx_ctl_high or txd_high:
+            run.fail("%s: TX_CTL %s and TXD %s, expected both low"
+                     % (label, "high" if tx_ctl_high else "low", "high" if txd_high else "low"))
+
+
+def check_cut(run, allow, frames):
+    """A cut frame is exactly the one on the wire when the fault lands, cut
+    before the first watch window."""
+    if not allow.get("cut_exact"):
+        return
+    cut = [end_ps for end_ps, verdict, _ in frames if verdict != "ok"]
+    limit = min((watch["start_ps"] for watch in allow.get("watches", [])), default=float("inf"))
+    if len(cut) != allow.get("cut_frames", 0):
+        run.fail("%d frames cut, the fault cuts %d" % (len(cut), allow.get("cut_frames", 0)))
+    for end_ps in cut:
+        if not allow.get("fault_ps", 0) <= end_ps <= limit:
+            run.fail("cut frame ends at %.3f us, outside the fault at %.3f us to %.3f us"
+                     % (end_ps * 1e-6, allow.get("fault_ps", 0) * 1e-6, limit * 1e-6))
+
+
+def check_events(run, allow, registers):
+    """Counters read right after an event must show it, or the event did not happen."""
+    for name in allow.get("events", []):
+        if name not in registers:
+            run.fail("register %s was not read" % name)
+        elif registers[name] == 0:
+            run.fail("register %s reads 0, so the event did not happen" % name)
+
+
 def check(run, args):
     expected = run.expected
     allow = expected.get("allow", {})
@@ -304,6 +382,9 @@ def check(run, args):
             run.fail("%s is %s" % (key, summary.get(key)))
     if summary.get("spi_done") != summary.get("spi_steps"):
         run.fail("SPI script not finished: %s of %s steps" % (summary.get("spi_done"), summary.get("spi_steps")))
+    run.spi_failures()
+    check_watches(run, allow)
+    check_cut(run, allow, frames)
 
     decoded = []
     for end_ps, verdict, data in frames:
@@ -489,12 +570,13 @@ def check(run, args):
     sent = len(decoded)
     truncated_frames = [sum(1 for _, _, header in decoded if header["flags"] & mask) for mask in (0x08, 0x04)]
     stale = len([number for number in missing if within(allow.get("missing"), number)])
+    counter = allow.get("missing_counter", "frames_stale" if allow.get("stale_missing") else None)
     wanted = {
-        "frames_built": sent + (stale if allow.get("stale_missing") else 0),
+        "frames_built": sent + (stale if counter in ("frames_stale", "frames_disabled") else 0),
         "frames_sent": sent,
-        "frames_stale": stale if allow.get("stale_missing") else 0,
-        "frames_dropped": 0,
-        "frames_disabled": 0,
+        "frames_stale": stale if counter == "frames_stale" else 0,
+        "frames_dropped": stale if counter == "frames_dropped" else 0,
+        "frames_disabled": stale if counter == "frames_disabled" else 0,
         "left_truncated": truncated_frames[0],
         "right_truncated": truncated_frames[1],
         "left_lost": lost_pixels[0],
@@ -509,6 +591,7 @@ def check(run, args):
             run.fail("register %s was not read" % name)
         elif registers[name] != value:
             run.fail("register %s reads %d, the run gives %d" % (name, registers[name], value))
+    check_events(run, allow, registers)
     if "solve_ecc" in registers:
         corrected, failed = backend.store.counters["corrected"], backend.store.counters["uncorrectable"]
         if (registers["solve_ecc"] & 0xFFFF, registers["solve_ecc"] >> 16) != (corrected, failed):

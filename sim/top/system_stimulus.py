@@ -25,6 +25,9 @@ EGO_VELOCITY = 0x2204
 CAL_CONTROL = 0x2240
 AGE_OFFSET_REGISTER = 0x2268
 MAC_CONTROL = 0x3000
+LATENCY_LIMIT = 0x3001
+STATUS = 0x0005
+IRQ_ENABLE = 0x0006
 FLASH_STATUS = 0x0023
 SOLVE_ECC = 0x224E
 ECC_BEAM = 2
@@ -152,6 +155,7 @@ COUNTERS = [
     (0x3002, "frames_sent"), (0x3003, "frames_stale"), (0x3004, "frames_disabled"),
 ]
 SPI_READ_US = 19.0
+SPI_WRITE_US = 15.0
 SPI_LAST_EDGE_PS = 150e3 + 55 * 2 * SPI_HALF_PS + SPI_HALF_PS - 40e3
 
 # strobe filters in time: a pulse under this is rejected by every filter, one over the other is taken
@@ -387,6 +391,111 @@ SCENARIOS["dp_release_at_strobe"] = dict(
     SCENARIOS["dp_reset"],
     steps=SCENARIOS["dp_reset"]["steps"][:1] + [("strobe", 2, 0, 0, "release")] + SCENARIOS["dp_reset"]["steps"][1:])
 
+# TXC watched for 1 us in the middle of a mac_clk reset; the reset write takes
+# effect 14.1 us after the fault time and the release write 28.7 us after it
+SCENARIOS["mac_reset_txc"] = dict(SCENARIOS["mac_reset"], watch=[(18.0, 1.0, "txc_in_reset")], cut_exact=True)
+
+# every pairing register and a few of the other blocks, written with the top bit of each field set
+def field_values():
+    values = [(0x2000 | offset, (1 << (width - 1)) | 1, name) for offset, name, width, _ in pairing.REGISTER_MAP
+              if name != "control"]
+    values.append((0x2200, 0x11, "control"))
+    values += [(0x2000 | pairing.COS_ELEVATION_BASE + beam, 0x1_0001, "cos_elevation_%d" % beam)
+               for beam in range(p.BEAMS)]
+    values += [(LEFT_OFFSET, 0x201, "left_offset"), (0x1101, 0x0042_0042, "cfar_alpha"),
+               (0x1102, 0x01FE_0101, "cfar_band")]
+    values += [(0x2242, 0x2001, "host_address"), (0x224D, 0x8001, "scrub_interval"), (0x2250, 0x401, "slope_address"),
+               (0x2267, 0x8001, "ip_ttl_tos"), (AGE_OFFSET_REGISTER, 0x8001, "age_offset")]
+    values += [(LATENCY_LIMIT, 0x8001, "latency_limit")]
+    values += [(IRQ_ENABLE, 0x10_0001, "irq_enable"), (0x0021, 0x80_0001, "flash_address"),
+               (0x0030, 0x0080_8003, "align_control")]
+    return values
+
+
+# the control bit 8 clears itself only at the next pixel, so it is masked
+SCENARIOS["field_widths"] = {
+    "final": [step for address, value, name in field_values()
+              for step in (("write", address, value, 0, name),
+                           ("read", address, value, 0xFFFF_FEFF if name == "control" else 0xFFFF_FFFF,
+                            "width_" + name))],
+}
+
+# undecoded offsets of every block, some of them aliases of a register under a partial decode;
+# writes go only to aliases of registers whose change is harmless and seen
+UNDECODED_READS = [0x0009, 0x0018, 0x0037, 0x0080, 0x0082, 0x0FFF,
+                   0x100E, 0x1019, 0x1084, 0x1104, 0x1118, 0x1204,
+                   0x2004, 0x2214, 0x222A, 0x2230, 0x2254, 0x226B, 0x2278,
+                   0x3006, 0x3009, 0x3011, 0x3081, 0x3089, 0x3F01,
+                   0x4003, 0x4004, 0x5003, 0x5004]
+UNDECODED_WRITES = [(0x000A, 0x0002), (0x0082, 0x0002), (0x1084, LEFT_OFFSET), (0x1204, LEFT_OFFSET),
+                    (0x2004, EGO_VELOCITY), (0x2214, EGO_VELOCITY), (0x2278, AGE_OFFSET_REGISTER),
+                    (0x3009, LATENCY_LIMIT), (0x3081, LATENCY_LIMIT), (0x5005, None)]
+UNDECODED_PATTERN = 0x0000_0321
+KNOWN_VALUES = {0x0002: 0x5AA5_C33C, LEFT_OFFSET: START_OFFSET, EGO_VELOCITY: 0x0123,
+                AGE_OFFSET_REGISTER: AGE_OFFSET, LATENCY_LIMIT: 1234}
+
+SCENARIOS["undecoded"] = {
+    "final": [("write", address, value, 0, "known_%04x" % address) for address, value in KNOWN_VALUES.items()]
+    + [("read", address, 0, 0xFFFF_FFFF, "undecoded_%04x" % address) for address in UNDECODED_READS]
+    + [("write", address, UNDECODED_PATTERN, 0, "undecoded_%04x" % address) for address, _ in UNDECODED_WRITES]
+    + [("read", address, 0, 0xFFFF_FFFF, "written_%04x" % address) for address, _ in UNDECODED_WRITES]
+    + [("read", address, KNOWN_VALUES[address], 0xFFFF_FFFF, "kept_%04x" % address)
+       for address in sorted({alias for _, alias in UNDECODED_WRITES if alias is not None})],
+}
+
+# STATUS bits 17 (pt_clk) and 18 (mac_clk), each event alone: STATUS cleared and
+# the two bits enabled, the event, its counter, STATUS and IRQ_N, then the clear
+DOMAIN_EVENTS = 0x001F_0000
+PT_EVENT = 1 << 17
+MAC_EVENT = 1 << 18
+
+
+def status_steps(event, wait_us, counter, bit, restore):
+    steps = [("write", STATUS, 0xFFFF_FFFF, 0, "status_clear"), ("write", IRQ_ENABLE, PT_EVENT | MAC_EVENT, 0, "irq_enable"),
+             ("read", STATUS, 0, DOMAIN_EVENTS, "status_before"), ("irq", 0, 1, 1, "irq_high_before")]
+    steps += event + [("wait", wait_us, 0, 0, "event")]
+    steps += [("read", counter[0], 0, 0, counter[1]), ("read", STATUS, bit, DOMAIN_EVENTS, "status_event"),
+              ("irq", 0, 0, 1, "irq_low")]
+    steps += restore + [("write", STATUS, 0xFFFF_FFFF, 0, "status_clear"),
+                        ("read", STATUS, 0, DOMAIN_EVENTS, "status_cleared"), ("irq", 0, 1, 1, "irq_high_after")]
+    return steps
+
+
+SCENARIOS["status_disabled"] = {
+    "steps": status_steps([("write", MAC_CONTROL, 0, 0, "mac_disable")], 150.0, (0x3004, "frames_disabled_event"),
+                          MAC_EVENT, [("write", MAC_CONTROL, 1, 0, "mac_enable")]),
+    "missing": [0, 8],
+    "missing_counter": "frames_disabled",
+    "events": ["frames_disabled_event"],
+}
+SCENARIOS["status_stale"] = {
+    "steps": status_steps([("write", LATENCY_LIMIT, 500, 0, "latency_limit_short")], 130.0,
+                          (0x3003, "frames_stale_event"), MAC_EVENT,
+                          [("write", LATENCY_LIMIT, framer.LATENCY_LIMIT_CYCLES, 0, "latency_limit")]),
+    "missing": [0, 8],
+    "missing_counter": "frames_stale",
+    "events": ["frames_stale_event"],
+}
+
+# the paused MAC holds eight frames under the longest limit, so the framer then drops pixels;
+# the limit is restored before the resume, so the held frames are dropped as stale, not sent late
+SCENARIOS["status_ring_full"] = {
+    "steps": status_steps([("write", LATENCY_LIMIT, 0xFFFF, 0, "latency_limit_long"),
+                           ("write", MAC_CONTROL, 3, 0, "mac_pause")], 380.0,
+                          (0x226A, "frames_dropped_event"), PT_EVENT,
+                          [("write", LATENCY_LIMIT, framer.LATENCY_LIMIT_CYCLES, 0, "latency_limit"),
+                           ("write", MAC_CONTROL, 1, 0, "mac_resume")]),
+    "missing": [0, 16],
+    "free": ["frames_built", "frames_stale", "frames_dropped"],
+    "events": ["frames_dropped_event"],
+}
+
+# run with --ecc and --at 0: the word read by the solve for the second pixel holds a double error
+SCENARIOS["status_ecc"] = {
+    "steps": status_steps([], 80.0, (SOLVE_ECC, "solve_ecc_event"), PT_EVENT, []),
+    "events": ["solve_ecc_event"],
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -490,6 +599,13 @@ def main():
             start = expected[at]["start"][side] + sample
             begin = (sides[side].origin + shift + start / sides[side].rate) * 1e12
             lines.append("dco_stop %s %.1f %.1f" % (side_name, begin, begin + args.stop_us * 1e6))
+        watches = []
+        for offset_us, length_us, label in scenario.get("watch", []):
+            start = fault_ps + offset_us * 1e6
+            lines.append("watch %.1f %.1f %s" % (start, start + length_us * 1e6, label))
+            watches.append({"label": label, "start_ps": start, "end_ps": start + length_us * 1e6})
+        if watches:
+            allow["watches"] = watches
         if "fco_break" in scenario:
             side_name, sample, length_us = scenario["fco_break"]
             side = 0 if side_name == "left" else 1
@@ -502,7 +618,8 @@ def main():
         if "lost" in scenario:
             allow["lost"] = {side: [max(0, at + window[0]), at + window[1]] for side, window in scenario["lost"].items()}
         allow["free"] = scenario.get("free", [])
-        for key in ("recover", "restart_sequence", "restart_pixel", "stale_missing", "cut_frames"):
+        for key in ("recover", "restart_sequence", "restart_pixel", "stale_missing", "cut_frames", "cut_exact",
+                    "missing_counter", "events"):
             if key in scenario:
                 allow[key] = scenario[key]
         allow["scenario"] = args.scenario
@@ -522,7 +639,8 @@ def main():
         final.append(("read", SOLVE_ECC, 0, 0, "solve_ecc"))
     lines += spi_lines(final, last_strobe + args.tail_us * 1e6)
 
-    end = last_strobe + (args.tail_us + SPI_READ_US * len(final) + 5.0) * 1e6
+    spi_us = sum(SPI_WRITE_US if step[0] == "write" else SPI_READ_US for step in final)
+    end = last_strobe + (args.tail_us + spi_us + 5.0) * 1e6
     lines.append("end_ps %.1f" % end)
     (out / "stimulus.txt").write_text("\n".join(lines) + "\n")
     if args.flash:

@@ -168,6 +168,26 @@ struct SpiStep {
     std::string label;
 };
 
+// TXC edges and the TX_CTL and TXD levels seen inside one window
+struct Watch {
+    std::string label;
+    double start = 0;
+    double end = 0;
+    long rising = 0;
+    long falling = 0;
+    bool tx_ctl_high = false;
+    bool txd_high = false;
+
+    void sample(double ps, bool txc_changed, uint8_t txc, uint8_t tx_ctl, uint8_t txd) {
+        if (ps < start || ps >= end)
+            return;
+        if (txc_changed)
+            (txc ? rising : falling)++;
+        tx_ctl_high = tx_ctl_high || tx_ctl;
+        txd_high = txd_high || txd;
+    }
+};
+
 struct PinEvent {
     Time at;
     int pin;
@@ -241,10 +261,13 @@ struct SpiHost {
             // the unmapped read and the read after a failed write end with the error bits of the status byte
             int wanted = current.label == "unmapped" ? 0x55 : current.label == "write_error_seen" ? 0x58 : 0x50;
             bool ok = (value & current.mask) == (current.data & current.mask) && status == wanted;
-            if (!ok)
-                failures++;
-            std::fprintf(log, "read %.0f %04x %08x %02x %s %s\n", now, current.address, value, status,
+            std::fprintf(log, "read %.0f %04x %08x %02x %s %s", now, current.address, value, status,
                          ok ? "ok" : "FAIL", current.label.c_str());
+            if (!ok) {
+                failures++;
+                std::fprintf(log, " expected %08x mask %08x status %02x", current.data, current.mask, wanted);
+            }
+            std::fprintf(log, "\n");
         } else {
             std::fprintf(log, "write %.0f %04x %08x %s\n", now, current.address, current.data, current.label.c_str());
         }
@@ -252,7 +275,23 @@ struct SpiHost {
         step++;
     }
 
-    void apply(Time now, double now_ps, uint8_t& cs_n, uint8_t& sck, uint8_t& mosi, uint8_t miso) {
+    // an irq step drives no pin and takes no time
+    void sample_irq(double now, uint8_t irq_n) {
+        const SpiStep& current = script[step];
+        bool ok = (irq_n & 1) == (current.data & 1);
+        std::fprintf(log, "irq %.0f IRQ_N %d %s %s", now, irq_n & 1, ok ? "ok" : "FAIL", current.label.c_str());
+        if (!ok) {
+            failures++;
+            std::fprintf(log, " expected %d", current.data & 1);
+        }
+        std::fprintf(log, "\n");
+        step++;
+    }
+
+    void apply(Time now, double now_ps, uint8_t& cs_n, uint8_t& sck, uint8_t& mosi, uint8_t miso, uint8_t irq_n) {
+        while (!busy && step < script.size() && script[step].kind == "irq"
+               && now >= at_ps(std::max(free_at, script[step].at)))
+            sample_irq(now_ps, irq_n);
         if (!busy) {
             if (step < script.size() && now >= at_ps(std::max(free_at, script[step].at)))
                 begin(now_ps);
@@ -391,6 +430,7 @@ int main(int argc, char** argv) {
     SpiHost spi;
     std::vector<Pulse> pulses;
     std::vector<AngleChange> angles;
+    std::vector<Watch> watches;
 
     std::ifstream text(in + "/stimulus.txt");
     if (!text) {
@@ -418,6 +458,13 @@ int main(int argc, char** argv) {
         else if (key == "pulse") pulses.push_back({std::stod(w[1]), std::stod(w[2])});
         else if (key == "angle") angles.push_back({std::stod(w[1]), static_cast<uint16_t>(std::stoul(w[2]))});
         else if (key == "spi_half_ps") spi.half_ps = std::stod(w[1]);
+        else if (key == "watch" && w.size() == 4) {
+            Watch watch;
+            watch.start = std::stod(w[1]);
+            watch.end = std::stod(w[2]);
+            watch.label = w[3];
+            watches.push_back(watch);
+        }
         else if (key == "spi") {
             SpiStep step;
             step.kind = w[1];
@@ -527,11 +574,13 @@ int main(int argc, char** argv) {
                 reset_now = true;
         top->RESET_N = !reset_now;
         if (now == next_spi)
-            spi.apply(now, ps, top->CS_N, top->SCK, top->MOSI, top->MISO);
+            spi.apply(now, ps, top->CS_N, top->SCK, top->MOSI, top->MISO, top->IRQ_N);
 
         top->eval();
         evaluations++;
 
+        for (Watch& watch : watches)
+            watch.sample(ps, top->TXC != txc_seen, top->TXC, top->TX_CTL, top->TXD);
         if (top->TXC != txc_seen) {
             txc_seen = top->TXC;
             if (txc_seen)
@@ -566,6 +615,13 @@ int main(int argc, char** argv) {
                  rgmii.errors, spi.failures, spi.script.size(), spi.step, left.checked, left.mismatches,
                  right.checked, right.mismatches);
     std::fclose(summary);
+    if (!watches.empty()) {
+        FILE* watch_log = std::fopen((out + "/watch.txt").c_str(), "w");
+        for (const Watch& watch : watches)
+            std::fprintf(watch_log, "watch %s %.0f %.0f %ld %ld %d %d\n", watch.label.c_str(), watch.start, watch.end,
+                         watch.rising, watch.falling, watch.tx_ctl_high, watch.txd_high);
+        std::fclose(watch_log);
+    }
     std::fclose(frames);
     std::fclose(map_log);
     std::fclose(spi.log);

@@ -172,3 +172,113 @@ def test_late_frame_fails(stimulus, frames, tmp_path):
 def test_missing_outputs_fail(stimulus, tmp_path):
     code, text = check(stimulus, tmp_path)
     assert code == 1 and "no summary.txt" in text, text
+
+
+def with_allow(stimulus, path, allow):
+    moved = path / "stimulus"
+    moved.mkdir()
+    for item in stimulus.iterdir():
+        if item.name != "expected.json":
+            (moved / item.name).symlink_to(item)
+    expected = json.loads((stimulus / "expected.json").read_text())
+    expected["allow"] = allow
+    (moved / "expected.json").write_text(json.dumps(expected))
+    return moved
+
+
+def set_registers(out, values):
+    lines = []
+    for line in (out / "spi.txt").read_text().splitlines():
+        name = line.split()[6]
+        if name in values:
+            line = "read 0 0000 %08x 50 ok %s" % (values.pop(name), name)
+        lines.append(line)
+    lines += ["read 0 0000 %08x 50 ok %s" % (value, name) for name, value in values.items()]
+    (out / "spi.txt").write_text("\n".join(lines) + "\n")
+
+
+WATCH = {"label": "txc_in_reset", "start_ps": 1.0e6, "end_ps": 2.0e6}
+
+
+def test_failed_read_is_listed(stimulus, frames, tmp_path):
+    write_outputs(tmp_path, frames)
+    with open(tmp_path / "spi.txt", "a") as stream:
+        stream.write("read 0 2204 ffff8001 50 FAIL width_ego_velocity expected 00008001 mask ffffffff status 50\n")
+    code, text = check(stimulus, tmp_path)
+    assert code == 1 and "read 2204 width_ego_velocity: ffff8001 status 50, expected 00008001" in text, text
+
+
+def test_failed_irq_is_listed(stimulus, frames, tmp_path):
+    write_outputs(tmp_path, frames)
+    with open(tmp_path / "spi.txt", "a") as stream:
+        stream.write("irq 0 IRQ_N 1 FAIL irq_low expected 0\n")
+    code, text = check(stimulus, tmp_path)
+    assert code == 1 and "irq_low: IRQ_N 1, expected 0" in text, text
+
+
+@pytest.mark.parametrize("counts, message", [
+    ("125 125 0 0", None),
+    ("0 0 0 0", "0 TXC edges (0 rising) in 1.000 us, expected 250"),
+    ("125 124 0 0", None),
+    ("125 123 0 0", "248 TXC edges"),
+    ("125 125 1 0", "TX_CTL high and TXD low"),
+    ("125 125 0 1", "TX_CTL low and TXD high"),
+])
+def test_txc_watch(stimulus, frames, tmp_path, counts, message):
+    moved = with_allow(stimulus, tmp_path, {"watches": [WATCH]})
+    write_outputs(tmp_path / "out", frames)
+    (tmp_path / "out" / "watch.txt").write_text("watch txc_in_reset 1000000 2000000 %s\n" % counts)
+    code, text = check(moved, tmp_path / "out")
+    if message is None:
+        assert code == 0, text
+    else:
+        assert code == 1 and message in text, text
+
+
+def test_missing_watch_fails(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path, {"watches": [WATCH]})
+    write_outputs(tmp_path / "out", frames)
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "no watch.txt" in text, text
+
+
+def test_cut_frame_required(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path, {"cut_exact": True, "cut_frames": 1, "fault_ps": 0.0})
+    write_outputs(tmp_path / "out", frames)
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "0 frames cut, the fault cuts 1" in text, text
+
+
+def test_cut_frame_after_watch_fails(stimulus, frames, tmp_path):
+    start = frames[1][0] - 1e6
+    watch = {"label": "txc_in_reset", "start_ps": start, "end_ps": start + 1e6}
+    moved = with_allow(stimulus, tmp_path, {"cut_exact": True, "cut_frames": 1, "fault_ps": 0.0, "watches": [watch],
+                                            "missing": [1, 1], "free": ["frames_built", "frames_sent"]})
+    write_outputs(tmp_path / "out", frames, verdicts={1: "crc"})
+    (tmp_path / "out" / "watch.txt").write_text("watch txc_in_reset %.0f %.0f 125 125 0 0\n" % (start, start + 1e6))
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "cut frame ends at" in text, text
+
+
+@pytest.mark.parametrize("value", [0, 3])
+def test_event_counter(stimulus, frames, tmp_path, value):
+    moved = with_allow(stimulus, tmp_path, {"events": ["frames_dropped_event"]})
+    write_outputs(tmp_path / "out", frames)
+    set_registers(tmp_path / "out", {"frames_dropped_event": value})
+    code, text = check(moved, tmp_path / "out")
+    if value:
+        assert code == 0, text
+    else:
+        assert code == 1 and "frames_dropped_event reads 0" in text, text
+
+
+@pytest.mark.parametrize("disabled", [0, 1])
+def test_missing_frames_counted(stimulus, frames, tmp_path, disabled):
+    moved = with_allow(stimulus, tmp_path, {"missing": [1, 1], "missing_counter": "frames_disabled"})
+    write_outputs(tmp_path / "out", frames[:1] + frames[2:])
+    set_registers(tmp_path / "out", {"frames_built": len(frames), "frames_disabled": disabled})
+    code, text = check(moved, tmp_path / "out")
+    if disabled:
+        assert code == 0, text
+    else:
+        assert code == 1 and "frames_disabled reads 0, the run gives 1" in text, text
