@@ -35,7 +35,7 @@ The test command is
 make test
 ```
 
-which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 15c0edd it ran 862 tests (6 strict expected failures) in 14 min 12 s on 15 cores, beside three place-and-route runs.
+which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames and on the interface rule runs of `system-interface`, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 15c0edd it ran 862 tests (6 strict expected failures) in 14 min 12 s on 15 cores, beside three place-and-route runs.
 
 Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes. `WITH_PAIRING=0` leaves the pairing unit out of synthesis and place and route for quicker flow trials, which also removes most of the solve, the calibration read path and the framer, because their input is then tied idle.
 
@@ -82,6 +82,7 @@ Figures name the run record they come from, and each record names its commit.
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs and missed returns above 1 % and 2 % on five of ten scenes | model-figures-3 |
+| Interface rule runs (`system-interface`) | fail in four rules: register field widths, undecoded block 3 offsets, TXC in a mac_clk reset, STATUS bits 17 and 18 | system-5, at 68ddea4 |
 | Grade 7 | not started | |
 
 The known issues below give each open item with its cause.
@@ -114,6 +115,7 @@ The known issues below give each open item with its cause.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
 25. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
+27. `make system-interface` fails on the RTL of 70d693f (system-5), in four of the interface's rules. ego_velocity reads back sign-extended (0xFFFF8001 for a written 0x00008001), although unused bits must read as zero. Block 3 answers a read at an offset that no register decodes (0x3009, 0x3011, 0x3081, 0x3089, 0x3F01) with LATENCY_LIMIT, although such an offset must read as zero. TXC shows no edge while mac_clk is held in reset, where it must keep running. STATUS bits 17 and 18 are never set, so IRQ_N stays high, for frames dropped by the MAC (disabled or stale), pixels dropped by the framer with the ring full and uncorrectable calibration reads by the solve.
 
 ## Tools
 
