@@ -33,6 +33,10 @@ FAIL irq_low: IRQ_N 1, expected 0
 
 The RTL was read to place each failure, and it is not changed here. pair_top casts the signed ego_velocity register to 32 bits in its read data, which sign-extends it. mac_tx decodes its read data from offset bits 2:0 alone, while its hit and write decode use the whole address, so reads alias LATENCY_LIMIT and writes are ignored. The TXC ODDRX1F cell takes mac_reset on its RST input, so the cell holds TXC low through the reset. bamburgh_top ties the pt_clk and mac_clk events of STATUS (domain_event 2 and 3) to zero.
 
+## Check on a changed copy
+
+To see that the runs can pass, they were run once more on a scratch copy of rtl/ in the build folder, which is not committed, with the four causes changed: ego_velocity zero-extended in the read data, the block 3 read data gated by its hit, the TXC cell without a reset, and domain events 2 and 3 taken from the framer's dropped pixel, the solve's uncorrectable count and the MAC's stale and disabled counts. All seven runs passed (1 min 48 s). TXC showed 125 rising and 125 falling edges in the window, the frame in flight was cut at 235.278 us with a bad FCS as before, STATUS bits 20:16 read 0b00100 after the disabled and stale events and 0b00010 after the framer drops and the uncorrectable reads, with IRQ_N low each time and high after the clear.
+
 ## Run times
 
 | Run | Simulated (us) | Wall (s) | Frames received |
@@ -47,4 +51,4 @@ The RTL was read to place each failure, and it is not changed here. pair_top cas
 
 ## Not run
 
-No run on mended RTL exists, so the passing side of the new harness steps (the IRQ_N step and the TXC watch) has been seen only in test_system_check.py on made-up outputs. The field width run covers every pairing register and 12 of the other registers, not all of them. The undecoded run reads 29 chosen offsets, not the whole offset space. TXC is watched for one window of 1 us only.
+The changed copy above is not a mend of the RTL, and no run of the repository's RTL passes yet. The field width run covers every pairing register and 12 of the other registers, not all of them. The undecoded run reads 29 chosen offsets, not the whole offset space. TXC is watched for one window of 1 us only. Uncorrectable reads by the scrubber, and pixels that the framer drops for a waiting record or a ring reset, were not run as STATUS bit 17 events.
