@@ -8,8 +8,8 @@ SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv
         system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep
 
 # the C++ harness steps time itself and interleaves the lane, strobe and SPI
-# edges with the timed events of the PLL models; parallel targets share the
-# binary, so a second build waits for the lock and keeps a binary newer than its sources
+# edges with the timed events of the PLL models. Parallel targets share the
+# binary, so a second build waits for the lock and keeps a binary newer than its sources.
 $(SYSTEM_TB): $(wildcard rtl/*/*.sv rtl/*/*.svh syn/top/sources.* sim/primitives/*.v) \
               sim/ctl/qspi_flash_model.sv sim/top/system_harness.sv sim/top/system_monitor.sv $(SYSTEM_BINDS) \
               sim/top/system_tb.cpp

@@ -391,8 +391,8 @@ SCENARIOS["dp_release_at_strobe"] = dict(
     SCENARIOS["dp_reset"],
     steps=SCENARIOS["dp_reset"]["steps"][:1] + [("strobe", 2, 0, 0, "release")] + SCENARIOS["dp_reset"]["steps"][1:])
 
-# TXC watched for 1 us in the middle of a mac_clk reset; the reset write takes
-# effect 14.1 us after the fault time and the release write 28.7 us after it
+# TXC watched for 1 us in the middle of a mac_clk reset. The reset write takes
+# effect 14.1 us after the fault time and the release write 28.7 us after it.
 SCENARIOS["mac_reset_txc"] = dict(SCENARIOS["mac_reset"], watch=[(18.0, 1.0, "txc_in_reset")], cut_exact=True)
 
 # every pairing register and a few of the other blocks, written with the top bit of each field set
@@ -420,8 +420,8 @@ SCENARIOS["field_widths"] = {
                             "width_" + name))],
 }
 
-# undecoded offsets of every block, some of them aliases of a register under a partial decode;
-# writes go only to aliases of registers whose change is harmless and seen
+# Undecoded offsets of every block, some of them aliases of a register under a partial decode.
+# Writes go only to aliases of registers whose change would be harmless and seen.
 UNDECODED_READS = [0x0009, 0x0018, 0x0037, 0x0080, 0x0082, 0x0FFF,
                    0x100E, 0x1019, 0x1084, 0x1104, 0x1118, 0x1204,
                    0x2004, 0x2214, 0x222A, 0x2230, 0x2254, 0x226B, 0x2278,
@@ -443,8 +443,7 @@ SCENARIOS["undecoded"] = {
        for address in sorted({alias for _, alias in UNDECODED_WRITES if alias is not None})],
 }
 
-# STATUS bits 17 (pt_clk) and 18 (mac_clk), each event alone: STATUS cleared and
-# the two bits enabled, the event, its counter, STATUS and IRQ_N, then the clear
+# STATUS bits 17 (pt_clk) and 18 (mac_clk), one event a run
 DOMAIN_EVENTS = 0x001F_0000
 PT_EVENT = 1 << 17
 MAC_EVENT = 1 << 18
@@ -477,8 +476,8 @@ SCENARIOS["status_stale"] = {
     "events": ["frames_stale_event"],
 }
 
-# the paused MAC holds eight frames under the longest limit, so the framer then drops pixels;
-# the limit is restored before the resume, so the held frames are dropped as stale, not sent late
+# Under the longest limit the paused MAC holds eight frames and the framer then drops pixels.
+# The limit is restored before the resume, so the held frames are dropped as stale, not sent late.
 SCENARIOS["status_ring_full"] = {
     "steps": status_steps([("write", LATENCY_LIMIT, 0xFFFF, 0, "latency_limit_long"),
                            ("write", MAC_CONTROL, 3, 0, "mac_pause")], 380.0,
@@ -490,7 +489,7 @@ SCENARIOS["status_ring_full"] = {
     "events": ["frames_dropped_event"],
 }
 
-# run with --ecc and --at 0: the word read by the solve for the second pixel holds a double error
+# run with --ecc and --at 0, so the double error is read by the solve after the first STATUS read
 SCENARIOS["status_ecc"] = {
     "steps": status_steps([], 80.0, (SOLVE_ECC, "solve_ecc_event"), PT_EVENT, []),
     "events": ["solve_ecc_event"],
