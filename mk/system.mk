@@ -8,11 +8,15 @@ SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv
         system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep
 
 # the C++ harness steps time itself and interleaves the lane, strobe and SPI
-# edges with the timed events of the PLL models
+# edges with the timed events of the PLL models. CI starts several system
+# targets at once, so the build holds a lock, and a later caller reuses a
+# binary that is newer than every source
 $(SYSTEM_TB): $(wildcard rtl/*/*.sv rtl/*/*.svh syn/top/sources.* sim/primitives/*.v) \
               sim/ctl/qspi_flash_model.sv sim/top/system_harness.sv sim/top/system_monitor.sv $(SYSTEM_BINDS) \
               sim/top/system_tb.cpp
 	mkdir -p $(SYSTEM_BUILD)
+	exec 9> $(SYSTEM_BUILD)/build.lock; flock 9; \
+	if [ -x $@ ] && [ -z "$$(find $^ -newer $@ -print -quit)" ]; then exit 0; fi; \
 	verilator --cc --exe --build --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	    $(addprefix -y ,$(wildcard rtl/*/)) --top-module system_harness -Mdir $(SYSTEM_BUILD)/obj -o system_tb \
 	    $(SYSTEM_SOURCES) $(PRIMITIVE_MODELS) sim/ctl/qspi_flash_model.sv sim/top/system_monitor.sv $(SYSTEM_BINDS) \

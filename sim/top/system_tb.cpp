@@ -28,6 +28,13 @@ struct Window {
     double end;
 };
 
+// a run of sample instants that carry a given FCO word instead of 111000
+struct FcoWords {
+    long first;
+    long count;
+    int word;
+};
+
 // one ADC, DCO centred in each bit
 struct Adc {
     std::string name;
@@ -38,6 +45,7 @@ struct Adc {
     long count = 0;
     std::vector<Window> stops;
     std::vector<Window> fco_breaks;
+    std::vector<FcoWords> fco_words;
 
     long bit = 0;
     long dco_edge = 0;
@@ -68,6 +76,13 @@ struct Adc {
             if (ps >= window.start && ps < window.end)
                 return true;
         return false;
+    }
+
+    const FcoWords* fco_word(long n) const {
+        for (const FcoWords& run : fco_words)
+            if (n >= run.first && n < run.first + run.count)
+                return &run;
+        return nullptr;
     }
 
     // samples outside the scene are small pseudo-random codes, so that the map stays unique
@@ -108,6 +123,8 @@ struct Adc {
             lanes = value;
             bool high = position < 3;
             fco = fco_broken(ps) ? !high : high;
+            if (const FcoWords* run = fco_word(n))
+                fco = (run->word >> (5 - position)) & 1;
             if (position == 5) {
                 recent.emplace_back(n, packed(n));
                 if (recent.size() > 16)
@@ -350,6 +367,14 @@ struct Config {
     double reference_ps = 40000;
     double reset_release_ps = 1000000;
     std::vector<Window> resets;
+    std::vector<Window> reference_stops;
+
+    bool reference_stopped(double ps) const {
+        for (const Window& window : reference_stops)
+            if (ps >= window.start && ps < window.end)
+                return true;
+        return false;
+    }
 };
 
 static std::vector<std::string> words_of(const std::string& line) {
@@ -415,6 +440,9 @@ int main(int argc, char** argv) {
             adc->first = std::stol(w[4]);
         } else if (key == "dco_stop") adc->stops.push_back({std::stod(w[2]), std::stod(w[3])});
         else if (key == "fco_break") adc->fco_breaks.push_back({std::stod(w[2]), std::stod(w[3])});
+        else if (key == "fco_words")
+            adc->fco_words.push_back({std::stol(w[2]), std::stol(w[3]), static_cast<int>(std::stoul(w[4], nullptr, 2))});
+        else if (key == "reference_stop") config.reference_stops.push_back({std::stod(w[1]), std::stod(w[2])});
         else if (key == "pulse") pulses.push_back({std::stod(w[1]), std::stod(w[2])});
         else if (key == "angle") angles.push_back({std::stod(w[1]), static_cast<uint16_t>(std::stoul(w[2]))});
         else if (key == "spi_half_ps") spi.half_ps = std::stod(w[1]);
@@ -496,7 +524,8 @@ int main(int argc, char** argv) {
         double ps = now / FS_PER_PS;
 
         if (now == next_reference) {
-            reference_high = !reference_high;
+            // a stopped reference stays low and restarts on its own edge grid
+            reference_high = !reference_high && !config.reference_stopped(ps);
             top->REF_CLK = reference_high;
             reference_edge++;
             next_reference = at_ps(reference_edge * 0.5 * config.reference_ps);
