@@ -135,5 +135,27 @@ system-coverage: $(SYSTEM_COVERAGE_TB)
 	$(PYTHON) sim/top/system_coverage.py $(SYSTEM_BUILD)/coverage/annotated rtl > $(SYSTEM_BUILD)/coverage/summary.txt; \
 	    status=$$?; cat $(SYSTEM_BUILD)/coverage/summary.txt; exit $$status
 
-CI_TESTS += system-ci
+# FCO bursts of 16 and 17 wrong words on the left side, with the ADCs and the
+# strobe delayed against REF_CLK in steps of 2.1 ns over one ctl_clk period
+SYSTEM_BURST_PHASES := 0.0 2.1 4.2 6.3 8.4 10.5 12.6 14.7 16.8 18.9
+
+# outcome of each run, with the register reads that failed
+define system_verdicts
+	failed=0; for run in $(1); do \
+	    out=$(SYSTEM_BUILD)/$$run/out; \
+	    if grep -qx "1 passed, 0 failed" $$out/check.log; then echo "$$run: passed"; \
+	    else echo "$$run: FAILED"; grep " FAIL " $$out/spi.txt; grep "^FAIL" $$out/check.log | head -10; failed=1; fi; \
+	done; exit $$failed
+endef
+
+.PHONY: system-fco-burst
+
+system-fco-burst-phase-%: $(SYSTEM_TB)
+	$(call system_simulate,fco_burst_$*,max_load,--pixels 5 --scenario fco_burst --at 0 --phase-ns $*)
+
+system-fco-burst: $(SYSTEM_TB)
+	$(MAKE) -k --no-print-directory $(addprefix system-fco-burst-phase-,$(SYSTEM_BURST_PHASES)) || true
+	$(call system_verdicts,$(addprefix fco_burst_,$(SYSTEM_BURST_PHASES)))
+
+CI_TESTS += system-ci system-fco-burst
 FULL_RUNS += system-full system-faults-full system-flash system-coverage

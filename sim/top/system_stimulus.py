@@ -26,6 +26,9 @@ CAL_CONTROL = 0x2240
 AGE_OFFSET_REGISTER = 0x2268
 MAC_CONTROL = 0x3000
 FLASH_STATUS = 0x0023
+STATUS = 0x0005
+LEFT_LOSSES = 0x0011
+LEFT_ALIGN_STATUS = 0x0031
 SOLVE_ECC = 0x224E
 ECC_BEAM = 2
 DESIGN_ID = 0x464D4357
@@ -124,7 +127,7 @@ def setup_steps(ego, preload=True):
     return steps
 
 
-def final_steps(ego, counts):
+def final_steps(ego, counts, counters=True):
     """Read-backs of the settings and the counters that the run decides.
     Counters with a zero mask are compared by the checker."""
     steps = [
@@ -135,7 +138,7 @@ def final_steps(ego, counts):
         ("read", CAL_CONTROL, 3, 3, "calibrated"),
         ("read", MAC_CONTROL, 1, 3, "mac_enable"),
     ]
-    for address, name in COUNTERS:
+    for address, name in COUNTERS if counters else []:
         if name in counts:
             steps.append(("read", address, counts[name], 0xFFFFFFFF, name))
         else:
@@ -382,6 +385,37 @@ SCENARIOS["framing_clear"] = {
     + [("read", address, 0, 0xFFFFFFFF, name + "_cleared") for address, name in FRAMING_ADDRESSES],
 }
 
+# an FCO burst is a run of sample instants whose FCO word is 011001, placed by
+# side, driven pixel, sample of that pixel and length
+BAD_FCO_WORD = "011001"
+FRAME_LOSS = 1 << 16
+FRAME_LOSS_MASK = 0xFFFF0000
+SIDE_COUNTERS = ["unmatched", "lost", "early", "truncated"]
+FREE_SIDES = ["%s_%s" % (side, name) for side in ("left", "right") for name in SIDE_COUNTERS]
+
+
+def burst(side, pixel, words):
+    return (side, pixel, 200, words, BAD_FCO_WORD)
+
+
+# sixteen wrong FCO words on the left are no loss and seventeen are one. The
+# counters stay unread so that the ten runs of the phase sweep stay short
+SCENARIOS["fco_burst"] = {
+    "counters": False,
+    "fco_words": [burst("left", 2, 16), burst("left", 4, 17)],
+    "steps": [("read", LEFT_ALIGN_STATUS, 1, 1, "left_good_before_bursts"),
+              ("write", STATUS, 0x780, 0, "status_clear"),
+              ("at", 2, 8.0, 0, "burst_16"),
+              ("read", LEFT_LOSSES, 0, FRAME_LOSS_MASK, "left_losses_after_16"),
+              ("read", STATUS, 0, 0x80, "left_lost_status_after_16"),
+              ("at", 4, 8.0, 0, "burst_17"),
+              ("read", LEFT_ALIGN_STATUS, 0, 1, "left_good_after_17"),
+              ("read", LEFT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "left_losses_after_17"),
+              ("read", STATUS, 0x80, 0x80, "left_lost_status_after_17")],
+    "lost": {"0": [2, 99]},
+    "free": FREE_SIDES,
+}
+
 # the release variant is dp_reset with a strobe placed before the release write
 SCENARIOS["dp_release_at_strobe"] = dict(
     SCENARIOS["dp_reset"],
@@ -401,6 +435,7 @@ def main():
     parser.add_argument("--at", type=int, default=2, help="driven pixel of the fault")
     parser.add_argument("--sweep", action="store_true", help="read every register after the last frame")
     parser.add_argument("--release-ns", type=float, default=0.0, help="release write before the strobe edge")
+    parser.add_argument("--phase-ns", type=float, default=0.0, help="delay of the ADCs and the strobe against REF_CLK")
     parser.add_argument("--flash", action="store_true", help="calibration from the flash loader, not the preload")
     parser.add_argument("--ecc", type=int, nargs="+", default=[], metavar="BIT",
                         help="stored bits to flip in the calibration word of beam 2 at the angle of the second pixel")
@@ -422,7 +457,7 @@ def main():
     window_start = starts[first][3]
     window_end = starts[last][3] if last < total else math.inf
     driven = [(rise, width, kind) for rise, width, kind in pulses if window_start <= rise <= window_end]
-    shift = args.ready_us * 1e-6 - window_start
+    shift = args.ready_us * 1e-6 + args.phase_ns * 1e-9 - window_start
 
     expected = []
     per_side = [framing(side, [(rise, width) for rise, width, _ in driven]) for side in sides]
@@ -459,11 +494,11 @@ def main():
         lines.append("angle %.1f %d" % (pixel["strobe_ps"] - 2e6, pixel["angle"]))
 
     ego = chain.ego_register(scene["ego_velocity"][expected[0]["scene_pixel"]]) & 0xFFFF
+    scenario = SCENARIOS.get(args.scenario, {})
     lines += spi_lines(setup_steps(ego, not args.flash), 20e6)
     last_strobe = (driven[-1][0] + shift) * 1e12
     counts = strobe_counts(sides, [(rise, width) for rise, width, _ in driven])
 
-    scenario = SCENARIOS.get(args.scenario, {})
     allow = {}
     if scenario:
         at = args.at
@@ -479,6 +514,8 @@ def main():
         for kind, address, data, mask, label in steps:
             if kind == "wait":
                 step_ps += address * 1e6
+            elif kind == "at":
+                step_ps = expected[at + address]["strobe_ps"] + data * 1e6
             elif kind == "strobe":
                 # the next write's last SCK rising edge lands release_ns before that pixel's strobe edge
                 step_ps = expected[at + address]["strobe_ps"] - args.release_ns * 1e3 - SPI_LAST_EDGE_PS
@@ -490,6 +527,9 @@ def main():
             start = expected[at]["start"][side] + sample
             begin = (sides[side].origin + shift + start / sides[side].rate) * 1e12
             lines.append("dco_stop %s %.1f %.1f" % (side_name, begin, begin + args.stop_us * 1e6))
+        for side_name, pixel, sample, length, word in scenario.get("fco_words", []):
+            side = 0 if side_name == "left" else 1
+            lines.append("fco_words %s %d %d %s" % (side_name, expected[at + pixel]["start"][side] + sample, length, word))
         if "fco_break" in scenario:
             side_name, sample, length_us = scenario["fco_break"]
             side = 0 if side_name == "left" else 1
@@ -502,14 +542,17 @@ def main():
         if "lost" in scenario:
             allow["lost"] = {side: [max(0, at + window[0]), at + window[1]] for side, window in scenario["lost"].items()}
         allow["free"] = scenario.get("free", [])
+        if not scenario.get("counters", True):
+            allow["free"] += [name for _, name in COUNTERS]
         for key in ("recover", "restart_sequence", "restart_pixel", "stale_missing", "cut_frames"):
             if key in scenario:
                 allow[key] = scenario[key]
         allow["scenario"] = args.scenario
         allow["fault_ps"] = fault_ps
 
-    final = final_steps(ego, counts) + [(kind, address, counts[data] if isinstance(data, str) else data, mask, label)
-                                        for kind, address, data, mask, label in scenario.get("final", [])]
+    final = final_steps(ego, counts, scenario.get("counters", True))
+    final += [(kind, address, counts[data] if isinstance(data, str) else data, mask, label)
+              for kind, address, data, mask, label in scenario.get("final", [])]
     if args.sweep:
         final += sweep_steps()
     if args.flash:
