@@ -148,7 +148,7 @@ define system_verdicts
 	done; exit $$failed
 endef
 
-.PHONY: system-fco-burst
+.PHONY: system-fco-burst system-reference-stop
 
 system-fco-burst-phase-%: $(SYSTEM_TB)
 	$(call system_simulate,fco_burst_$*,max_load,--pixels 5 --scenario fco_burst --at 0 --phase-ns $*)
@@ -157,5 +157,10 @@ system-fco-burst: $(SYSTEM_TB)
 	$(MAKE) -k --no-print-directory $(addprefix system-fco-burst-phase-,$(SYSTEM_BURST_PHASES)) || true
 	$(call system_verdicts,$(addprefix fco_burst_,$(SYSTEM_BURST_PHASES)))
 
-CI_TESTS += system-ci system-fco-burst
+# REF_CLK stopped for 20, 10 and 40 us after the frames of the run
+system-reference-stop: $(SYSTEM_TB)
+	$(call system_simulate,reference_stop,max_load,--pixels 2 --scenario reference_stop --at 0)
+	$(call system_verdicts,reference_stop)
+
+CI_TESTS += system-ci system-fco-burst system-reference-stop
 FULL_RUNS += system-full system-faults-full system-flash system-coverage

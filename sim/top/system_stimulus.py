@@ -26,8 +26,11 @@ CAL_CONTROL = 0x2240
 AGE_OFFSET_REGISTER = 0x2268
 MAC_CONTROL = 0x3000
 FLASH_STATUS = 0x0023
+SCRATCH = 0x0002
+RESET_STATUS = 0x0004
 STATUS = 0x0005
 LEFT_LOSSES = 0x0011
+RESET_CAUSE = 0x0015
 LEFT_ALIGN_STATUS = 0x0031
 SOLVE_ECC = 0x224E
 ECC_BEAM = 2
@@ -416,6 +419,30 @@ SCENARIOS["fco_burst"] = {
     "free": FREE_SIDES,
 }
 
+# REF_CLK stopped after the frames, so that both PLLs lose lock and every PLL
+# domain is reset, which RESET_CAUSE must report
+def reference_stop_steps(microseconds):
+    label = "%dus" % microseconds
+    return [("write", RESET_CAUSE, 0xF, 0, "reset_cause_clear"),
+            ("read", RESET_CAUSE, 0, 0xF, "reset_cause_cleared"),
+            ("write", SCRATCH, 0x5AA5_0000 | microseconds, 0, "scratch"),
+            ("write", LEFT_OFFSET, START_OFFSET, 0, "left_offset"),
+            ("write", MAC_CONTROL, 1, 0, "mac_enable"),
+            ("write", CAL_CONTROL, 3, 0, "calibrated"),
+            ("stop_reference", microseconds, 0, 0, "reference_stop"),
+            ("read", RESET_STATUS, 0x0003_3E00, 0x0003_3E3E, "reset_status_" + label),
+            ("read", SCRATCH, 0, 0xFFFFFFFF, "ctl_reset_" + label),
+            ("read", LEFT_OFFSET, 16, 0x3FF, "dp_reset_" + label),
+            ("read", CAL_CONTROL, 0, 2, "pt_reset_" + label),
+            ("read", MAC_CONTROL, 0, 1, "mac_reset_" + label),
+            ("read", RESET_CAUSE, 0x6, 0xF, "reset_cause_" + label)]
+
+
+REFERENCE_SETTLE_US = 20.0
+SCENARIOS["reference_stop"] = {
+    "after": reference_stop_steps(20) + reference_stop_steps(10) + reference_stop_steps(40),
+}
+
 # the release variant is dp_reset with a strobe placed before the release write
 SCENARIOS["dp_release_at_strobe"] = dict(
     SCENARIOS["dp_reset"],
@@ -565,7 +592,15 @@ def main():
         final.append(("read", SOLVE_ECC, 0, 0, "solve_ecc"))
     lines += spi_lines(final, last_strobe + args.tail_us * 1e6)
 
-    end = last_strobe + (args.tail_us + SPI_READ_US * len(final) + 5.0) * 1e6
+    end = last_strobe + (args.tail_us + SPI_READ_US * len(final)) * 1e6
+    for kind, address, data, mask, label in scenario.get("after", []):
+        if kind == "stop_reference":
+            lines.append("reference_stop %.1f %.1f" % (end, end + address * 1e6))
+            end += (address + REFERENCE_SETTLE_US) * 1e6
+        else:
+            lines += spi_lines([(kind, address, data, mask, label)], end)
+            end += SPI_READ_US * 1e6
+    end += 5.0e6
     lines.append("end_ps %.1f" % end)
     (out / "stimulus.txt").write_text("\n".join(lines) + "\n")
     if args.flash:
