@@ -2,7 +2,7 @@ SYSTEM_BUILD := $(BUILD)/system
 SYSTEM_TB := $(SYSTEM_BUILD)/obj/system_tb
 SYSTEM_SCENES := $(basename $(notdir $(wildcard tests/cases/*.npz)))
 SYSTEM_SOURCES = $(if $(TOP_SOURCES),$(TOP_SOURCES),-f syn/top/sources.f)
-SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv
+SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv sim/top/system_bind_capture.sv
 
 .PHONY: system-tb system-check-test system-short system-faults system-ci system-full \
         system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep
@@ -148,7 +148,7 @@ define system_verdicts
 	done; exit $$failed
 endef
 
-.PHONY: system-fco-burst system-reference-stop
+.PHONY: system-fco-burst system-reference-stop system-fco-limit
 
 system-fco-burst-phase-%: $(SYSTEM_TB)
 	$(call system_simulate,fco_burst_$*,max_load,--pixels 5 --scenario fco_burst --at 0 --phase-ns $*)
@@ -162,5 +162,11 @@ system-reference-stop: $(SYSTEM_TB)
 	$(call system_simulate,reference_stop,max_load,--pixels 2 --scenario reference_stop --at 0)
 	$(call system_verdicts,reference_stop)
 
-CI_TESTS += system-ci system-fco-burst system-reference-stop
+# FCO_ERROR_LIMIT written with a realignment of one side, and kept over a ctl_clk reset
+system-fco-limit: $(SYSTEM_TB)
+	$(call system_simulate,fco_limit_write,max_load,--pixels 18 --scenario fco_limit_write --at 0)
+	$(call system_simulate,fco_limit_reset,max_load,--pixels 10 --scenario fco_limit_reset --at 0)
+	$(call system_verdicts,fco_limit_write fco_limit_reset)
+
+CI_TESTS += system-ci system-fco-burst system-reference-stop system-fco-limit
 FULL_RUNS += system-full system-faults-full system-flash system-coverage

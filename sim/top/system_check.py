@@ -108,9 +108,32 @@ class Run:
                 pairs.append(int(fields[1]))
             elif fields[0] == "record":
                 records.append((float(fields[2]), framer.PixelRecord.unpack(int(fields[1], 16))))
-            elif fields[0] not in ("framed", "list"):
+            elif fields[0] not in ("framed", "list", "limit"):
                 self.fail("unparsed monitor line: %s" % line[:60])
         return engines, pairs, records
+
+
+def check_limits(run):
+    """The FCO error limit of a capture side is a quasi-static level that
+    may change only while the side is lost (clocks section, crossings)."""
+    path = run.output / "monitor.txt"
+    changes = 0
+    if not path.exists():
+        return changes
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if fields[0] != "limit":
+            continue
+        if len(fields) != 6:
+            run.fail("unparsed limit line: %s" % line[:60])
+            continue
+        _, where, before, after, good, time_ps = fields
+        changes += 1
+        side = "left" if ".left." in where else "right" if ".right." in where else where
+        if good != "0":
+            run.fail("%s FCO error limit changed from %d to %d at %.3f us while the side was good"
+                     % (side, int(before, 16), int(after, 16), float(time_ps) * 1e-6))
+    return changes
 
 
 def offsets_near(changes, time_ps, window_ps=70e6):
@@ -297,6 +320,7 @@ def check(run, args):
     frames = run.frames()
     changes = run.index_map()
     engines, pair_cycles, records = run.monitor()
+    limit_changes = check_limits(run)
     free = set(allow.get("free", []))
 
     for key, limit in (("bad_frames", allow.get("cut_frames", 0)), ("rgmii_errors", 0), ("spi_failures", 0)):
@@ -559,6 +583,7 @@ def check(run, args):
         "simulated_us": summary.get("simulated_us"),
         "wall_s": summary.get("wall_s"),
         "speed_us_per_s": summary["simulated_us"] / summary["wall_s"] if summary.get("wall_s") else None,
+        "limit_changes": limit_changes,
     }
 
 

@@ -118,3 +118,38 @@ module system_list_watch (
             $fwrite(log, "list %h %0t\n", data, $time);
 
 endmodule
+
+// every change of a capture side's FCO error limit, with the side's good level
+// before and after it; the checker fails a change while the side was good
+module system_limit_watch (
+    input logic       ctl_clk,
+    input logic [7:0] limit,
+    input logic       good
+);
+
+    timeunit 1ps;
+    timeprecision 1ps;
+
+    integer     log;
+    logic       good_before = 1'b0;
+    logic [7:0] limit_before;
+
+    initial log = system_monitor_pkg::log_handle();
+
+    always @(posedge ctl_clk)
+        good_before <= good;
+
+    // the ctl_clk reset clears the limit asynchronously, so every change is
+    // taken, and 1 ps later so that the clock edge has settled
+    initial begin
+        limit_before = limit;
+        forever begin
+            @(limit);
+            #1;
+            if (limit !== limit_before && log != 0)
+                $fwrite(log, "limit %m %h %h %0d %0d\n", limit_before, limit, good_before || good, $time);
+            limit_before = limit;
+        end
+    end
+
+endmodule

@@ -30,8 +30,11 @@ SCRATCH = 0x0002
 RESET_STATUS = 0x0004
 STATUS = 0x0005
 LEFT_LOSSES = 0x0011
+RIGHT_LOSSES = 0x0012
 RESET_CAUSE = 0x0015
+ALIGN_CONTROL = 0x0030
 LEFT_ALIGN_STATUS = 0x0031
+RIGHT_ALIGN_STATUS = 0x0032
 SOLVE_ECC = 0x224E
 ECC_BEAM = 2
 DESIGN_ID = 0x464D4357
@@ -419,6 +422,53 @@ SCENARIOS["fco_burst"] = {
     "free": FREE_SIDES,
 }
 
+# FCO_ERROR_LIMIT raised from 16 to 32 with a realignment of the left side. The
+# good right side keeps 16 until its next loss, and the left side takes 32
+SCENARIOS["fco_limit_write"] = {
+    "fco_words": [burst("right", 2, 17), burst("left", 10, 20), burst("left", 12, 33),
+                  burst("right", 14, 20), burst("right", 16, 33)],
+    "steps": [("write", ALIGN_CONTROL, 0x0008_2013, 0, "align_control_limit_32_left_now"),
+              ("read", ALIGN_CONTROL, 0x0008_2003, 0xFFFFFFFF, "align_control_read_back"),
+              ("read", RIGHT_ALIGN_STATUS, 1, 1, "right_good_after_write"),
+              ("at", 2, 8.0, 0, "right_burst_17"),
+              ("read", RIGHT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "right_losses_17_at_limit_16"),
+              ("write", RIGHT_LOSSES, 0, 0, "right_losses_clear"),
+              ("at", 9, 0.0, 0, "left_realigned"),
+              ("read", LEFT_ALIGN_STATUS, 1, 1, "left_good_after_realignment"),
+              ("at", 10, 8.0, 0, "left_burst_20"),
+              ("read", LEFT_LOSSES, 0, FRAME_LOSS_MASK, "left_losses_20_at_limit_32"),
+              ("at", 12, 8.0, 0, "left_burst_33"),
+              ("read", LEFT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "left_losses_33_at_limit_32"),
+              ("at", 13, 0.0, 0, "right_realigned"),
+              ("read", RIGHT_ALIGN_STATUS, 1, 1, "right_good_after_realignment"),
+              ("at", 14, 8.0, 0, "right_burst_20"),
+              ("read", RIGHT_LOSSES, 0, FRAME_LOSS_MASK, "right_losses_20_at_limit_32"),
+              ("at", 16, 8.0, 0, "right_burst_33"),
+              ("read", RIGHT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "right_losses_33_at_limit_32")],
+    "lost": {"0": [0, 99], "1": [2, 99]},
+    "free": FREE_SIDES,
+}
+
+# a limit of 32 set while both sides align after RESET_N, kept over a ctl_clk reset
+SCENARIOS["fco_limit_reset"] = {
+    "setup": [("write", ALIGN_CONTROL, 0x0008_2003, 0, "align_control_limit_32")],
+    "fco_words": [burst("left", 6, 20), burst("right", 6, 20), burst("left", 8, 33), burst("right", 8, 33)],
+    "steps": [("read", ALIGN_CONTROL, 0x0008_2003, 0xFFFFFFFF, "align_control_read_back"),
+              ("write", RESET_CONTROL, 0x1, 0, "ctl_reset"),
+              ("read", ID, DESIGN_ID, 0xFFFFFFFF, "id_after_reset"),
+              ("read", LEFT_ALIGN_STATUS, 1, 1, "left_good_after_reset"),
+              ("read", RIGHT_ALIGN_STATUS, 1, 1, "right_good_after_reset"),
+              ("at", 6, 8.0, 0, "bursts_20"),
+              ("read", LEFT_LOSSES, 0, FRAME_LOSS_MASK, "left_losses_20_after_reset"),
+              ("read", RIGHT_LOSSES, 0, FRAME_LOSS_MASK, "right_losses_20_after_reset"),
+              ("at", 8, 8.0, 0, "bursts_33"),
+              ("read", LEFT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "left_losses_33_after_reset"),
+              ("read", RIGHT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "right_losses_33_after_reset")],
+    "lost": {"0": [6, 99], "1": [6, 99]},
+    "free": FREE_SIDES,
+}
+
+
 # REF_CLK stopped after the frames, so that both PLLs lose lock and every PLL
 # domain is reset, which RESET_CAUSE must report
 def reference_stop_steps(microseconds):
@@ -522,7 +572,7 @@ def main():
 
     ego = chain.ego_register(scene["ego_velocity"][expected[0]["scene_pixel"]]) & 0xFFFF
     scenario = SCENARIOS.get(args.scenario, {})
-    lines += spi_lines(setup_steps(ego, not args.flash), 20e6)
+    lines += spi_lines(scenario.get("setup", []) + setup_steps(ego, not args.flash), 20e6)
     last_strobe = (driven[-1][0] + shift) * 1e12
     counts = strobe_counts(sides, [(rise, width) for rise, width, _ in driven])
 

@@ -172,3 +172,22 @@ def test_late_frame_fails(stimulus, frames, tmp_path):
 def test_missing_outputs_fail(stimulus, tmp_path):
     code, text = check(stimulus, tmp_path)
     assert code == 1 and "no summary.txt" in text, text
+
+
+def add_limit_change(out, good):
+    with open(out / "monitor.txt", "a") as stream:
+        stream.write("limit TOP.system_harness.dut.right.limit_watch 10 20 %d 184081000\n" % good)
+
+
+def test_limit_change_while_lost_passes(stimulus, frames, tmp_path):
+    write_outputs(tmp_path, frames)
+    add_limit_change(tmp_path, 0)
+    code, text = check(stimulus, tmp_path)
+    assert code == 0 and "limit_changes 1" in text, text
+
+
+def test_limit_change_while_good_fails(stimulus, frames, tmp_path):
+    write_outputs(tmp_path, frames)
+    add_limit_change(tmp_path, 1)
+    code, text = check(stimulus, tmp_path)
+    assert code == 1 and "right FCO error limit changed from 16 to 32 at 184.081 us while the side was good" in text, text
