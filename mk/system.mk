@@ -141,7 +141,7 @@ SYSTEM_BURST_PHASES := 0.0 2.1 4.2 6.3 8.4 10.5 12.6 14.7 16.8 18.9
 
 # outcome of each run, with the register reads that failed
 define system_verdicts
-	failed=0; for run in $(1); do \
+	@failed=0; for run in $(1); do \
 	    out=$(SYSTEM_BUILD)/$$run/out; \
 	    if grep -qx "1 passed, 0 failed" $$out/check.log; then echo "$$run: passed"; \
 	    else echo "$$run: FAILED"; grep " FAIL " $$out/spi.txt; grep "^FAIL" $$out/check.log | head -10; failed=1; fi; \
