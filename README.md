@@ -35,7 +35,7 @@ The test command is
 make test
 ```
 
-which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 15c0edd it ran 862 tests (6 strict expected failures) in 14 min 12 s on 15 cores, beside three place-and-route runs.
+which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames and its FCO burst, reference stop and FCO limit runs, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 15c0edd it ran 862 tests (6 strict expected failures) in 14 min 12 s on 15 cores, beside three place-and-route runs.
 
 Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes. `WITH_PAIRING=0` leaves the pairing unit out of synthesis and place and route for quicker flow trials, which also removes most of the solve, the calibration read path and the framer, because their input is then tied idle.
 
@@ -82,6 +82,7 @@ Figures name the run record they come from, and each record names its commit.
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs and missed returns above 1 % and 2 % on five of ten scenes | model-figures-3 |
+| FCO loss detection, FCO limit crossing, RESET_CAUSE after a reference stop | system-fco-burst, system-fco-limit and system-reference-stop fail (known issues 27 to 29) | system-6, at 052c37b |
 | Grade 7 | not started | |
 
 The known issues below give each open item with its cause.
@@ -112,8 +113,11 @@ The known issues below give each open item with its cause.
 22. The system testbench does not reach an SPI access to block 2 in the cycle after a flash loader access. A fault there in the registered channel fields passed system-ci and was caught only by the control testbench (ctl-flash), which now also checks that no channel field changes while its request is up.
 23. The pairing and engine testbenches take their model from a pinned commit with `git show`, so they need a git checkout and fail in a tree exported with `git archive`. Release runs must start from a clone. The full run of `pair_tb` needs its absolute time cap of 8 ms.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
-25. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
+25. Not run at the top level: the loss of lock of one PLL alone (system-reference-stop stops REF_CLK, which unlocks both), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
+27. A run of exactly 17 wrong FCO words, FCO_ERROR_LIMIT + 1 at the default, is missed at 4 of the 10 phases of system-fco-burst (system-6). The capture side holds its FCO error run flag for one sample instant (8.33 or 16.67 ns), and ctl_clk samples it every 20 ns, so the flag can fall between two edges. A run of 16 is never a loss, as required.
+28. RESET_CAUSE reads 0 after REF_CLK stops for 10, 20 or 40 us (system-reference-stop, system-6), although every PLL domain is reset and both PLLs lock again. Both lock levels are sampled in ctl_clk, which stops with PLL B.
+29. The FCO error limit of a good side changes at every ALIGN_CONTROL write and at a ctl_clk reset (system-fco-limit, system-6), while the crossings table gives it as a level written only while the side is lost. After a write of 0x0008_2013 the good right side needs 33 wrong words for a loss instead of 17, and after a ctl_clk reset a side aligned with a limit of 32 counts a loss on 20 words.
 
 ## Tools
 
