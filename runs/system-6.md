@@ -83,4 +83,4 @@ The current RTL gives the good right side the new limit at the write, so it need
 
 ## Not run
 
-The mended RTL was not run. The ten phases are separate runs, and the single run with one burst after each realignment was not built. The fco_burst runs leave the block 1 to 3 counters unread to stay short, so only their frames and the reads above are checked. Bursts of 18 words or more, a loss of lock of one PLL alone and line coverage were not run.
+The mended RTL was not run. A scratch copy of the RTL, outside the repository and not committed, held the FCO error run flag for three more sample instants, loaded each side's limit from ALIGN_CONTROL only while the side was not good, reset the limits with RESET_N only and set the two lock-loss bits of RESET_CAUSE asynchronously, and all three targets passed on it, so their expectations can be met. The ten phases are separate runs, and the single run with one burst after each realignment was not built. The fco_burst runs leave the block 1 to 3 counters unread to stay short, so only their frames and the reads above are checked. Bursts of 18 words or more, a loss of lock of one PLL alone and line coverage were not run.
