@@ -2,14 +2,15 @@ SYSTEM_BUILD := $(BUILD)/system
 SYSTEM_TB := $(SYSTEM_BUILD)/obj/system_tb
 SYSTEM_SCENES := $(basename $(notdir $(wildcard tests/cases/*.npz)))
 SYSTEM_SOURCES = $(if $(TOP_SOURCES),$(TOP_SOURCES),-f syn/top/sources.f)
-SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv
+SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv sim/top/system_bind_capture.sv
 
 .PHONY: system-tb system-check-test system-short system-faults system-ci system-full \
         system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep
 
 # the C++ harness steps time itself and interleaves the lane, strobe and SPI
-# edges with the timed events of the PLL models. Parallel targets share the
-# binary, so a second build waits for the lock and keeps a binary newer than its sources.
+# edges with the timed events of the PLL models. CI starts several system
+# targets at once, so the build holds a lock, and a later caller reuses a
+# binary that is newer than every source
 $(SYSTEM_TB): $(wildcard rtl/*/*.sv rtl/*/*.svh syn/top/sources.* sim/primitives/*.v) \
               sim/ctl/qspi_flash_model.sv sim/top/system_harness.sv sim/top/system_monitor.sv $(SYSTEM_BINDS) \
               sim/top/system_tb.cpp
@@ -164,5 +165,38 @@ system-coverage: $(SYSTEM_COVERAGE_TB)
 	$(PYTHON) sim/top/system_coverage.py $(SYSTEM_BUILD)/coverage/annotated rtl > $(SYSTEM_BUILD)/coverage/summary.txt; \
 	    status=$$?; cat $(SYSTEM_BUILD)/coverage/summary.txt; exit $$status
 
-CI_TESTS += system-ci system-interface
+# FCO bursts of 16 and 17 wrong words on the left side, with the ADCs and the
+# strobe delayed against REF_CLK in steps of 2.1 ns over one ctl_clk period
+SYSTEM_BURST_PHASES := 0.0 2.1 4.2 6.3 8.4 10.5 12.6 14.7 16.8 18.9
+
+# outcome of each run, with the register reads that failed
+define system_verdicts
+	@failed=0; for run in $(1); do \
+	    out=$(SYSTEM_BUILD)/$$run/out; \
+	    if grep -qx "1 passed, 0 failed" $$out/check.log; then echo "$$run: passed"; \
+	    else echo "$$run: FAILED"; grep " FAIL " $$out/spi.txt; grep "^FAIL" $$out/check.log | head -10; failed=1; fi; \
+	done; exit $$failed
+endef
+
+.PHONY: system-fco-burst system-reference-stop system-fco-limit
+
+system-fco-burst-phase-%: $(SYSTEM_TB)
+	$(call system_simulate,fco_burst_$*,max_load,--pixels 5 --scenario fco_burst --at 0 --phase-ns $*)
+
+system-fco-burst: $(SYSTEM_TB)
+	$(MAKE) -k --no-print-directory $(addprefix system-fco-burst-phase-,$(SYSTEM_BURST_PHASES)) || true
+	$(call system_verdicts,$(addprefix fco_burst_,$(SYSTEM_BURST_PHASES)))
+
+# REF_CLK stopped for 20, 10 and 40 us after the frames of the run
+system-reference-stop: $(SYSTEM_TB)
+	$(call system_simulate,reference_stop,max_load,--pixels 2 --scenario reference_stop --at 0)
+	$(call system_verdicts,reference_stop)
+
+# FCO_ERROR_LIMIT written with a realignment of one side, and kept over a ctl_clk reset
+system-fco-limit: $(SYSTEM_TB)
+	$(call system_simulate,fco_limit_write,max_load,--pixels 18 --scenario fco_limit_write --at 0)
+	$(call system_simulate,fco_limit_reset,max_load,--pixels 10 --scenario fco_limit_reset --at 0)
+	$(call system_verdicts,fco_limit_write fco_limit_reset)
+
+CI_TESTS += system-ci system-interface system-fco-burst system-reference-stop system-fco-limit
 FULL_RUNS += system-full system-faults-full system-flash system-coverage

@@ -29,6 +29,15 @@ LATENCY_LIMIT = 0x3001
 STATUS = 0x0005
 IRQ_ENABLE = 0x0006
 FLASH_STATUS = 0x0023
+SCRATCH = 0x0002
+RESET_STATUS = 0x0004
+STATUS = 0x0005
+LEFT_LOSSES = 0x0011
+RIGHT_LOSSES = 0x0012
+RESET_CAUSE = 0x0015
+ALIGN_CONTROL = 0x0030
+LEFT_ALIGN_STATUS = 0x0031
+RIGHT_ALIGN_STATUS = 0x0032
 SOLVE_ECC = 0x224E
 ECC_BEAM = 2
 DESIGN_ID = 0x464D4357
@@ -127,7 +136,7 @@ def setup_steps(ego, preload=True):
     return steps
 
 
-def final_steps(ego, counts):
+def final_steps(ego, counts, counters=True):
     """Read-backs of the settings and the counters that the run decides.
     Counters with a zero mask are compared by the checker."""
     steps = [
@@ -138,7 +147,7 @@ def final_steps(ego, counts):
         ("read", CAL_CONTROL, 3, 3, "calibrated"),
         ("read", MAC_CONTROL, 1, 3, "mac_enable"),
     ]
-    for address, name in COUNTERS:
+    for address, name in COUNTERS if counters else []:
         if name in counts:
             steps.append(("read", address, counts[name], 0xFFFFFFFF, name))
         else:
@@ -386,6 +395,108 @@ SCENARIOS["framing_clear"] = {
     + [("read", address, 0, 0xFFFFFFFF, name + "_cleared") for address, name in FRAMING_ADDRESSES],
 }
 
+# an FCO burst is a run of sample instants whose FCO word is 011001, placed by
+# side, driven pixel, sample of that pixel and length
+BAD_FCO_WORD = "011001"
+FRAME_LOSS = 1 << 16
+FRAME_LOSS_MASK = 0xFFFF0000
+SIDE_COUNTERS = ["unmatched", "lost", "early", "truncated"]
+FREE_SIDES = ["%s_%s" % (side, name) for side in ("left", "right") for name in SIDE_COUNTERS]
+
+
+def burst(side, pixel, words):
+    return (side, pixel, 200, words, BAD_FCO_WORD)
+
+
+# sixteen wrong FCO words on the left are no loss and seventeen are one. The
+# counters stay unread so that the ten runs of the phase sweep stay short
+SCENARIOS["fco_burst"] = {
+    "counters": False,
+    "fco_words": [burst("left", 2, 16), burst("left", 4, 17)],
+    "steps": [("read", LEFT_ALIGN_STATUS, 1, 1, "left_good_before_bursts"),
+              ("write", STATUS, 0x780, 0, "status_clear"),
+              ("at", 2, 8.0, 0, "burst_16"),
+              ("read", LEFT_LOSSES, 0, FRAME_LOSS_MASK, "left_losses_after_16"),
+              ("read", STATUS, 0, 0x80, "left_lost_status_after_16"),
+              ("at", 4, 8.0, 0, "burst_17"),
+              ("read", LEFT_ALIGN_STATUS, 0, 1, "left_good_after_17"),
+              ("read", LEFT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "left_losses_after_17"),
+              ("read", STATUS, 0x80, 0x80, "left_lost_status_after_17")],
+    "lost": {"0": [2, 99]},
+    "free": FREE_SIDES,
+}
+
+# FCO_ERROR_LIMIT raised from 16 to 32 with a realignment of the left side. The
+# good right side keeps 16 until its next loss, and the left side takes 32
+SCENARIOS["fco_limit_write"] = {
+    "fco_words": [burst("right", 2, 17), burst("left", 10, 20), burst("left", 12, 33),
+                  burst("right", 14, 20), burst("right", 16, 33)],
+    "steps": [("write", ALIGN_CONTROL, 0x0008_2013, 0, "align_control_limit_32_left_now"),
+              ("read", ALIGN_CONTROL, 0x0008_2003, 0xFFFFFFFF, "align_control_read_back"),
+              ("read", RIGHT_ALIGN_STATUS, 1, 1, "right_good_after_write"),
+              ("at", 2, 8.0, 0, "right_burst_17"),
+              ("read", RIGHT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "right_losses_17_at_limit_16"),
+              ("write", RIGHT_LOSSES, 0, 0, "right_losses_clear"),
+              ("at", 9, 0.0, 0, "left_realigned"),
+              ("read", LEFT_ALIGN_STATUS, 1, 1, "left_good_after_realignment"),
+              ("at", 10, 8.0, 0, "left_burst_20"),
+              ("read", LEFT_LOSSES, 0, FRAME_LOSS_MASK, "left_losses_20_at_limit_32"),
+              ("at", 12, 8.0, 0, "left_burst_33"),
+              ("read", LEFT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "left_losses_33_at_limit_32"),
+              ("at", 13, 0.0, 0, "right_realigned"),
+              ("read", RIGHT_ALIGN_STATUS, 1, 1, "right_good_after_realignment"),
+              ("at", 14, 8.0, 0, "right_burst_20"),
+              ("read", RIGHT_LOSSES, 0, FRAME_LOSS_MASK, "right_losses_20_at_limit_32"),
+              ("at", 16, 8.0, 0, "right_burst_33"),
+              ("read", RIGHT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "right_losses_33_at_limit_32")],
+    "lost": {"0": [0, 99], "1": [2, 99]},
+    "free": FREE_SIDES,
+}
+
+# a limit of 32 set while both sides align after RESET_N, kept over a ctl_clk reset
+SCENARIOS["fco_limit_reset"] = {
+    "setup": [("write", ALIGN_CONTROL, 0x0008_2003, 0, "align_control_limit_32")],
+    "fco_words": [burst("left", 6, 20), burst("right", 6, 20), burst("left", 8, 33), burst("right", 8, 33)],
+    "steps": [("read", ALIGN_CONTROL, 0x0008_2003, 0xFFFFFFFF, "align_control_read_back"),
+              ("write", RESET_CONTROL, 0x1, 0, "ctl_reset"),
+              ("read", ID, DESIGN_ID, 0xFFFFFFFF, "id_after_reset"),
+              ("read", LEFT_ALIGN_STATUS, 1, 1, "left_good_after_reset"),
+              ("read", RIGHT_ALIGN_STATUS, 1, 1, "right_good_after_reset"),
+              ("at", 6, 8.0, 0, "bursts_20"),
+              ("read", LEFT_LOSSES, 0, FRAME_LOSS_MASK, "left_losses_20_after_reset"),
+              ("read", RIGHT_LOSSES, 0, FRAME_LOSS_MASK, "right_losses_20_after_reset"),
+              ("at", 8, 8.0, 0, "bursts_33"),
+              ("read", LEFT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "left_losses_33_after_reset"),
+              ("read", RIGHT_LOSSES, FRAME_LOSS, FRAME_LOSS_MASK, "right_losses_33_after_reset")],
+    "lost": {"0": [6, 99], "1": [6, 99]},
+    "free": FREE_SIDES,
+}
+
+
+# REF_CLK stopped after the frames, so that both PLLs lose lock and every PLL
+# domain is reset, which RESET_CAUSE must report
+def reference_stop_steps(microseconds):
+    label = "%dus" % microseconds
+    return [("write", RESET_CAUSE, 0xF, 0, "reset_cause_clear"),
+            ("read", RESET_CAUSE, 0, 0xF, "reset_cause_cleared"),
+            ("write", SCRATCH, 0x5AA5_0000 | microseconds, 0, "scratch"),
+            ("write", LEFT_OFFSET, START_OFFSET, 0, "left_offset"),
+            ("write", MAC_CONTROL, 1, 0, "mac_enable"),
+            ("write", CAL_CONTROL, 3, 0, "calibrated"),
+            ("stop_reference", microseconds, 0, 0, "reference_stop"),
+            ("read", RESET_STATUS, 0x0003_3E00, 0x0003_3E3E, "reset_status_" + label),
+            ("read", SCRATCH, 0, 0xFFFFFFFF, "ctl_reset_" + label),
+            ("read", LEFT_OFFSET, 16, 0x3FF, "dp_reset_" + label),
+            ("read", CAL_CONTROL, 0, 2, "pt_reset_" + label),
+            ("read", MAC_CONTROL, 0, 1, "mac_reset_" + label),
+            ("read", RESET_CAUSE, 0x6, 0xF, "reset_cause_" + label)]
+
+
+REFERENCE_SETTLE_US = 20.0
+SCENARIOS["reference_stop"] = {
+    "after": reference_stop_steps(20) + reference_stop_steps(10) + reference_stop_steps(40),
+}
+
 # the release variant is dp_reset with a strobe placed before the release write
 SCENARIOS["dp_release_at_strobe"] = dict(
     SCENARIOS["dp_reset"],
@@ -509,6 +620,7 @@ def main():
     parser.add_argument("--at", type=int, default=2, help="driven pixel of the fault")
     parser.add_argument("--sweep", action="store_true", help="read every register after the last frame")
     parser.add_argument("--release-ns", type=float, default=0.0, help="release write before the strobe edge")
+    parser.add_argument("--phase-ns", type=float, default=0.0, help="delay of the ADCs and the strobe against REF_CLK")
     parser.add_argument("--flash", action="store_true", help="calibration from the flash loader, not the preload")
     parser.add_argument("--ecc", type=int, nargs="+", default=[], metavar="BIT",
                         help="stored bits to flip in the calibration word of beam 2 at the angle of the second pixel")
@@ -530,7 +642,7 @@ def main():
     window_start = starts[first][3]
     window_end = starts[last][3] if last < total else math.inf
     driven = [(rise, width, kind) for rise, width, kind in pulses if window_start <= rise <= window_end]
-    shift = args.ready_us * 1e-6 - window_start
+    shift = args.ready_us * 1e-6 + args.phase_ns * 1e-9 - window_start
 
     expected = []
     per_side = [framing(side, [(rise, width) for rise, width, _ in driven]) for side in sides]
@@ -567,11 +679,11 @@ def main():
         lines.append("angle %.1f %d" % (pixel["strobe_ps"] - 2e6, pixel["angle"]))
 
     ego = chain.ego_register(scene["ego_velocity"][expected[0]["scene_pixel"]]) & 0xFFFF
-    lines += spi_lines(setup_steps(ego, not args.flash), 20e6)
+    scenario = SCENARIOS.get(args.scenario, {})
+    lines += spi_lines(scenario.get("setup", []) + setup_steps(ego, not args.flash), 20e6)
     last_strobe = (driven[-1][0] + shift) * 1e12
     counts = strobe_counts(sides, [(rise, width) for rise, width, _ in driven])
 
-    scenario = SCENARIOS.get(args.scenario, {})
     allow = {}
     if scenario:
         at = args.at
@@ -587,6 +699,8 @@ def main():
         for kind, address, data, mask, label in steps:
             if kind == "wait":
                 step_ps += address * 1e6
+            elif kind == "at":
+                step_ps = expected[at + address]["strobe_ps"] + data * 1e6
             elif kind == "strobe":
                 # the next write's last SCK rising edge lands release_ns before that pixel's strobe edge
                 step_ps = expected[at + address]["strobe_ps"] - args.release_ns * 1e3 - SPI_LAST_EDGE_PS
@@ -605,6 +719,9 @@ def main():
             watches.append({"label": label, "start_ps": start, "end_ps": start + length_us * 1e6})
         if watches:
             allow["watches"] = watches
+        for side_name, pixel, sample, length, word in scenario.get("fco_words", []):
+            side = 0 if side_name == "left" else 1
+            lines.append("fco_words %s %d %d %s" % (side_name, expected[at + pixel]["start"][side] + sample, length, word))
         if "fco_break" in scenario:
             side_name, sample, length_us = scenario["fco_break"]
             side = 0 if side_name == "left" else 1
@@ -617,6 +734,8 @@ def main():
         if "lost" in scenario:
             allow["lost"] = {side: [max(0, at + window[0]), at + window[1]] for side, window in scenario["lost"].items()}
         allow["free"] = scenario.get("free", [])
+        if not scenario.get("counters", True):
+            allow["free"] += [name for _, name in COUNTERS]
         for key in ("recover", "restart_sequence", "restart_pixel", "stale_missing", "cut_frames", "cut_exact",
                     "missing_counter", "events"):
             if key in scenario:
@@ -624,8 +743,9 @@ def main():
         allow["scenario"] = args.scenario
         allow["fault_ps"] = fault_ps
 
-    final = final_steps(ego, counts) + [(kind, address, counts[data] if isinstance(data, str) else data, mask, label)
-                                        for kind, address, data, mask, label in scenario.get("final", [])]
+    final = final_steps(ego, counts, scenario.get("counters", True))
+    final += [(kind, address, counts[data] if isinstance(data, str) else data, mask, label)
+              for kind, address, data, mask, label in scenario.get("final", [])]
     if args.sweep:
         final += sweep_steps()
     if args.flash:
@@ -639,7 +759,15 @@ def main():
     lines += spi_lines(final, last_strobe + args.tail_us * 1e6)
 
     spi_us = sum(SPI_WRITE_US if step[0] == "write" else SPI_READ_US for step in final)
-    end = last_strobe + (args.tail_us + spi_us + 5.0) * 1e6
+    end = last_strobe + (args.tail_us + spi_us) * 1e6
+    for kind, address, data, mask, label in scenario.get("after", []):
+        if kind == "stop_reference":
+            lines.append("reference_stop %.1f %.1f" % (end, end + address * 1e6))
+            end += (address + REFERENCE_SETTLE_US) * 1e6
+        else:
+            lines += spi_lines([(kind, address, data, mask, label)], end)
+            end += (SPI_WRITE_US if kind == "write" else SPI_READ_US) * 1e6
+    end += 5.0e6
     lines.append("end_ps %.1f" % end)
     (out / "stimulus.txt").write_text("\n".join(lines) + "\n")
     if args.flash:
