@@ -4,8 +4,9 @@ SYSTEM_SCENES := $(basename $(notdir $(wildcard tests/cases/*.npz)))
 SYSTEM_SOURCES = $(if $(TOP_SOURCES),$(TOP_SOURCES),-f syn/top/sources.f)
 SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv
 
-.PHONY: system-tb system-check-test system-short system-faults system-ci system-full \
-        system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep
+.PHONY: system-tb system-tb-locked system-check-test system-short system-faults system-ci system-full \
+        system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep \
+        system-intake system-intake-reset system-intake-loss-left system-intake-loss-right
 
 # the C++ harness steps time itself and interleaves the lane, strobe and SPI
 # edges with the timed events of the PLL models
@@ -20,6 +21,11 @@ $(SYSTEM_TB): $(wildcard rtl/*/*.sv rtl/*/*.svh syn/top/sources.* sim/primitives
 	    || (tail -30 $(SYSTEM_BUILD)/build.log; exit 1)
 
 system-tb: $(SYSTEM_TB)
+
+# CI runs system-ci and system-intake side by side, so their one testbench is built under a lock
+system-tb-locked:
+	mkdir -p $(SYSTEM_BUILD)
+	flock $(SYSTEM_BUILD)/tb.lock $(MAKE) --no-print-directory system-tb
 
 system-check-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider sim/top/test_system_check.py
@@ -59,9 +65,26 @@ system-faults: $(SYSTEM_TB)
 
 # everything CI runs from one build, one run after another
 system-ci:
+	$(MAKE) --no-print-directory system-tb-locked
 	$(MAKE) --no-print-directory system-check-test
 	$(MAKE) --no-print-directory system-short
 	$(MAKE) --no-print-directory system-faults
+
+# list intake of the pairing unit: dp_clk resets at seven phases of a pixel, three of them while a
+# pixel record waits for its down lists, and frame alignment losses on either side while the
+# pixel before is still in the engines and CFARs; -k runs every one of them
+system-intake:
+	$(MAKE) --no-print-directory system-tb-locked
+	$(MAKE) --no-print-directory -k system-intake-reset system-intake-loss-left system-intake-loss-right
+
+system-intake-reset: $(SYSTEM_TB)
+	$(call system_run,intake_dp_reset,max_load,--scenario dp_reset_phases)
+
+system-intake-loss-left: $(SYSTEM_TB)
+	$(call system_run,intake_loss_left,moving_pair,--pixels 34 --scenario fco_word_left_phases)
+
+system-intake-loss-right: $(SYSTEM_TB)
+	$(call system_run,intake_loss_right,moving_pair,--pixels 34 --scenario fco_word_right_phases)
 
 system-full-%: $(SYSTEM_TB)
 	$(call system_run,full_$*,$*,)
@@ -131,5 +154,5 @@ system-coverage: $(SYSTEM_COVERAGE_TB)
 	$(PYTHON) sim/top/system_coverage.py $(SYSTEM_BUILD)/coverage/annotated rtl > $(SYSTEM_BUILD)/coverage/summary.txt; \
 	    status=$$?; cat $(SYSTEM_BUILD)/coverage/summary.txt; exit $$status
 
-CI_TESTS += system-ci
+CI_TESTS += system-ci system-intake
 FULL_RUNS += system-full system-faults-full system-flash system-coverage

@@ -8,7 +8,7 @@ LOGS = ROOT / "build" / "ci"
 
 
 # the longest targets go first, so that the workers do not wait on them at the end
-LONG = ["synth", "system-ci", "plant-check", "pair-sim", "pair-engine-sim"]
+LONG = ["synth", "system-ci", "plant-check", "pair-sim", "pair-engine-sim", "system-intake"]
 
 
 def ci_targets():

@@ -1,6 +1,7 @@
 bind pair_top system_pair_watch watch (
     .clk(pt_clk), .reset(pt_reset), .done(pixel_done), .cycles(pixel_cycles),
-    .record_valid(pixel_valid), .record_ready(pixel_ready), .record(pixel_record)
+    .record_valid(pixel_valid), .record_ready(pixel_ready), .record(pixel_record),
+    .state(pixel_state)
 );
 
 bind frame_path system_frame_watch watch (

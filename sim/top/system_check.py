@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import json
 import pathlib
 import re
@@ -22,6 +23,10 @@ INDEX_WINDOW = 8
 # strobe is seen, which lies up to two samples before the scene's rule.
 STROBE_DELAY_MIN = -2
 STROBE_DELAY_MAX = 0
+
+# the monitor writes the simulation time, which the harness steps in femtoseconds
+MONITOR_PS = 1e-3
+LIST_WINDOW_PS = 20e6
 
 # a frame or record with both sides lost is placed by its timestamp
 STROBE_MATCH_PS = 2e6
@@ -94,7 +99,10 @@ class Run:
         return values
 
     def monitor(self):
+        """Engine latencies, arbiter cycles and the records taken, with the pixel
+        ends, list ends and pairing states kept on the run."""
         engines, pairs, records = [], [], []
+        self.pair_times, self.framed, self.lists, self.states = [], [], [], []
         path = self.output / "monitor.txt"
         if not path.exists():
             self.fail("no monitor.txt")
@@ -104,11 +112,20 @@ class Run:
             if fields[0] == "fft":
                 beam = int(re.search(r"beams\[(\d+)\]", fields[1]).group(1))
                 engines.append((beam, int(fields[2]), int(fields[3]), int(fields[4])))
-            elif fields[0] == "pair":
+                continue
+            time_ps = float(fields[2]) * MONITOR_PS
+            if fields[0] == "pair":
                 pairs.append(int(fields[1]))
+                self.pair_times.append(time_ps)
             elif fields[0] == "record":
-                records.append((float(fields[2]), framer.PixelRecord.unpack(int(fields[1], 16))))
-            elif fields[0] not in ("framed", "list"):
+                records.append((time_ps, framer.PixelRecord.unpack(int(fields[1], 16))))
+            elif fields[0] == "framed":
+                self.framed.append((time_ps, framer.PixelRecord.unpack(int(fields[1], 16))))
+            elif fields[0] == "list":
+                self.lists.append((time_ps, int(fields[1], 16)))
+            elif fields[0] == "state":
+                self.states.append((time_ps, int(fields[1])))
+            else:
                 self.fail("unparsed monitor line: %s" % line[:60])
         return engines, pairs, records
 
@@ -186,8 +203,15 @@ def describe_difference(model, rtl):
     return "lengths differ: model %d, RTL %d bytes" % (len(model), len(rtl))
 
 
-def within(window, number):
-    return window is not None and window[0] <= number <= window[1]
+def windows(allowed):
+    """One window [first, last] or a list of them, as a list."""
+    if not allowed:
+        return []
+    return [allowed] if isinstance(allowed[0], int) else allowed
+
+
+def within(allowed, number):
+    return any(first <= number <= last for first, last in windows(allowed))
 
 
 def match_frames(run, expected, decoded, changes):
@@ -270,11 +294,11 @@ def check_order(run, matched, allow):
         header = matched[number][2]
         if previous is not None:
             before, step = previous
-            gap_allowed = missing is not None and before >= missing[0] - 1 and number <= missing[1] + 1
+            gap_allowed = any(before >= first - 1 and number <= last + 1 for first, last in windows(missing))
             for key, restart in (("sequence", "restart_sequence"), ("pixel", "restart_pixel")):
                 if header[key] == before_header[key] + (number - before):
                     continue
-                if allow.get(restart) and header[key] <= before_header[key] and restarts[key] == 0 and gap_allowed:
+                if header[key] <= before_header[key] and restarts[key] < int(allow.get(restart, 0)) and gap_allowed:
                     restarts[key] += 1
                     continue
                 if key == "sequence" and gap_allowed and header[key] > before_header[key]:
@@ -284,8 +308,50 @@ def check_order(run, matched, allow):
         previous = (number, header)
         before_header = header
     for key, restart in (("sequence", "restart_sequence"), ("pixel", "restart_pixel")):
-        if allow.get(restart) and restarts[key] != 1:
-            run.fail("the %s count did not restart after the reset" % key)
+        if allow.get(restart) and restarts[key] != int(allow[restart]):
+            run.fail("the %s count restarted %d times for %d resets" % (key, restarts[key], int(allow[restart])))
+
+
+def lists_ahead(lists):
+    """Times of the lost list ends of a pixel written into a side's candidate
+    FIFO while another beam of that side has still to write its down list end
+    of the pixel before."""
+    times = []
+    for position, (time_ps, word) in enumerate(lists):
+        if not word >> 26 & 1:
+            continue
+        beam = word >> 13 & 7
+        before = (word >> 27) - 1 & 0xFFFF
+        for later_ps, later in lists[position + 1:]:
+            if later_ps > time_ps + LIST_WINDOW_PS:
+                break
+            other = later >> 13 & 7
+            if other // 4 == beam // 4 and other != beam and later >> 16 & 1 and later >> 27 & 0xFFFF == before:
+                times.append(time_ps)
+                break
+    return times
+
+
+def resets_while_waiting(events, records, pair_times, lists):
+    """dp_clk resets that took effect while the pairing unit held a pixel
+    record whose down lists had not all been written."""
+    count = 0
+    for event in events:
+        if "release_ps" not in event:
+            continue
+        effect_ps = event["effect_ps"]
+        taken = [(time_ps, record) for time_ps, record in records if time_ps <= effect_ps]
+        if not taken:
+            continue
+        taken_ps, record = taken[-1]
+        if any(taken_ps < time_ps <= effect_ps for time_ps in pair_times):
+            continue
+        written = {word >> 13 & 7 for time_ps, word in lists
+                   if taken_ps - LIST_WINDOW_PS <= time_ps <= effect_ps and word >> 16 & 1
+                   and word >> 27 & 0xFFFF == record.number & 0xFFFF}
+        if len(written) < p.BEAMS:
+            count += 1
+    return count
 
 
 def check(run, args):
@@ -355,6 +421,19 @@ def check(run, args):
             starts.append(None if record.flags & (0x80 >> side) or not offsets else scene_index(index, offsets[0]))
         recorded[number] = (record, starts)
 
+    # the list order or reset phase that the scenario exists to test
+    ahead_times = lists_ahead(run.lists)
+    losses = [event for event in allow.get("events", []) if "end_ps" in event]
+    ahead = sum(any(event["effect_ps"] <= time_ps <= event["effect_ps"] + LIST_WINDOW_PS for time_ps in ahead_times)
+                for event in losses)
+    if allow.get("lists_ahead") and ahead < len(losses):
+        run.fail("%d of %d losses sent a lost list ahead of the pixel before on another beam of their side"
+                 % (ahead, len(losses)))
+    waiting = resets_while_waiting(allow.get("events", []), records, run.pair_times, run.lists)
+    if waiting < allow.get("waiting_resets", 0):
+        run.fail("%d dp_clk resets came while a pixel record waited for its down lists, the scenario needs %d"
+                 % (waiting, allow["waiting_resets"]))
+
     # the RTL's own first samples decide the short tails and time-outs that the model applies
     cuts = []
     for number, pixel in enumerate(expected["pixels"]):
@@ -363,26 +442,37 @@ def check(run, args):
             entry = (None, None, None, recorded[number][1])
         cuts.append([pixel["start"][side] if entry is None or entry[3][side] is None else entry[3][side]
                      for side in range(2)])
+    # a pixel that a reset flushed before the RTL reported it has its first samples anywhere the
+    # strobe rule allows, and each of them gives the pixel before its own tail
     framed = []
     for number, pixel in enumerate(expected["pixels"]):
-        tails, truncated = [], []
-        for side in range(2):
-            following = cuts[number + 1][side] if number + 1 < len(cuts) else None
-            if following is None or following - cuts[number][side] > p.STROBE_TIMEOUT:
-                tails.append(0)
-                truncated.append(1)
-            else:
-                tails.append(max(0, cuts[number][side] + p.PIXEL_SAMPLES - following))
-                truncated.append(0)
-        framed.append((tails, truncated))
+        delays = [0]
+        if number + 1 < len(cuts) and number + 1 not in matched and number + 1 not in recorded \
+                and within(allow.get("missing"), number + 1):
+            delays = list(range(STROBE_DELAY_MAX, STROBE_DELAY_MIN - 1, -1))
+        options = []
+        for delay in delays:
+            tails, truncated = [], []
+            for side in range(2):
+                following = cuts[number + 1][side] + delay if number + 1 < len(cuts) else None
+                if following is None or following - cuts[number][side] > p.STROBE_TIMEOUT:
+                    tails.append(0)
+                    truncated.append(1)
+                else:
+                    tails.append(max(0, cuts[number][side] + p.PIXEL_SAMPLES - following))
+                    truncated.append(0)
+            if (tails, truncated) not in options:
+                options.append((tails, truncated))
+        framed.append(options)
 
     # model over every expected pixel in order, so that the arbiter history follows the RTL;
-    # pixels that a reset flushed before the arbiter saw them are left out
+    # pixels that a reset flushed before the arbiter paired them are left out
     arbiter = pairing.Arbiter()
     backend = chain.Backend(scene)
     for address, bit in expected.get("ecc_flips", []):
         backend.store.flip(address, bit)
     flushed = allow.get("restart_sequence") or allow.get("restart_pixel")
+    paired = {(record.number, record.timestamp) for _, record in run.framed}
     frames_compared = points_compared = mismatches = uncalibrated = 0
     latencies, index_errors, framing_changes, timestamps = [], [], [], []
     history_cleared = False
@@ -390,10 +480,10 @@ def check(run, args):
     previous_sequence = None
     for number, pixel in enumerate(expected["pixels"]):
         angle = pixel["angle"]
-        tails, truncated = framed[number]
         arbiter.registers.ego_velocity = chain.ego_register(scene["ego_velocity"][pixel["scene_pixel"]])
         entry = matched.get(number)
-        if entry is None and number not in recorded and flushed and within(allow.get("missing"), number):
+        if entry is None and flushed and within(allow.get("missing"), number) and (
+                number not in recorded or (recorded[number][0].number, recorded[number][0].timestamp) not in paired):
             continue
         if entry is not None:
             end_ps, rtl_frame, header, starts = entry
@@ -412,6 +502,37 @@ def check(run, args):
             starts, lost, rtl_number = pixel["start"], [False, False], number
             unrecorded.append(number)
         cut = cuts[number]
+        options = framed[number] if entry is not None else framed[number][:1]
+        chosen = None
+        for tails, truncated in options:
+            trial = copy.deepcopy(arbiter) if len(options) > 1 else arbiter
+            up_lists, down_lists, status = pixel_lists(scene, cut, tails, lost, rtl_number, truncated)
+            beams = trial.run_pixel(angle, up_lists, down_lists, lost=tuple(lost), status=status)
+            records = [pair.record() for pairs in beams for pair in pairs]
+            if entry is None:
+                chosen = (trial, tails, truncated, None)
+                break
+            flags = 0
+            flags |= 0x80 if lost[0] else 0
+            flags |= 0x40 if lost[1] else 0
+            flags |= 0x20 if tails[0] and not lost[0] else 0
+            flags |= 0x10 if tails[1] and not lost[1] else 0
+            flags |= 0x08 if truncated[0] and not lost[0] else 0
+            flags |= 0x04 if truncated[1] and not lost[1] else 0
+            record = framer.PixelRecord(number=rtl_number, timestamp=header["timestamp"], angle=angle,
+                                        left_index=header["left_index"], right_index=header["right_index"],
+                                        flags=flags)
+            states = [True, False] if within(allow.get("uncalibrated"), number) else [True]
+            models = []
+            for state in states:
+                solved = [solve.solve_record(word, angle, backend.slopes, backend.store.lookup, calibrated=state)
+                          for word in records]
+                models.append(framer.build_frame(solved, record, sequence=header["sequence"]))
+            if chosen is None or rtl_frame in models:
+                chosen = (trial, tails, truncated, models)
+            if rtl_frame in models:
+                break
+        arbiter, tails, truncated, models = chosen
         for side in range(2):
             if entry is None or lost[side]:
                 continue
@@ -419,30 +540,11 @@ def check(run, args):
                 index_errors.append((number, side, starts[side], pixel["start"][side]))
             if bool(tails[side]) != bool(pixel["short_tail"][side]) or truncated[side] != pixel["truncated"][side]:
                 framing_changes.append((number, side, tails[side], truncated[side]))
-        up_lists, down_lists, status = pixel_lists(scene, cut, tails, lost, rtl_number, truncated)
-        beams = arbiter.run_pixel(angle, up_lists, down_lists, lost=tuple(lost), status=status)
-        records = [pair.record() for pairs in beams for pair in pairs]
         if entry is None:
             continue
 
-        flags = 0
-        flags |= 0x80 if lost[0] else 0
-        flags |= 0x40 if lost[1] else 0
-        flags |= 0x20 if tails[0] and not lost[0] else 0
-        flags |= 0x10 if tails[1] and not lost[1] else 0
-        flags |= 0x08 if truncated[0] and not lost[0] else 0
-        flags |= 0x04 if truncated[1] and not lost[1] else 0
         if header["angle"] != angle:
             run.fail("expected pixel %d: angle %d, RTL %d" % (number, angle, header["angle"]))
-        record = framer.PixelRecord(number=rtl_number, timestamp=header["timestamp"], angle=angle,
-                                    left_index=header["left_index"], right_index=header["right_index"],
-                                    flags=flags)
-        states = [True, False] if within(allow.get("uncalibrated"), number) else [True]
-        models = []
-        for state in states:
-            solved = [solve.solve_record(word, angle, backend.slopes, backend.store.lookup, calibrated=state)
-                      for word in records]
-            models.append(framer.build_frame(solved, record, sequence=header["sequence"]))
         frames_compared += 1
         points_compared += header["count"]
         if rtl_frame not in models:
@@ -452,7 +554,7 @@ def check(run, args):
         elif rtl_frame != models[0]:
             uncalibrated += 1
         if not flushed or not within(allow.get("missing"), number):
-            timestamps.append((pixel["strobe_ps"], header["timestamp"], header["pixel"]))
+            timestamps.append((pixel["strobe_ps"], header["timestamp"], header["pixel"], number))
 
         # latency of the frame from the earlier side's last down-chirp sample at the pins
         last_sample = []
@@ -477,8 +579,10 @@ def check(run, args):
                      % (number, side, found, wanted + STROBE_DELAY_MIN, wanted + STROBE_DELAY_MAX))
 
     # timestamps advance with the strobes, within one run of pixel numbers
-    for (strobe_a, stamp_a, pixel_a), (strobe_b, stamp_b, pixel_b) in zip(timestamps, timestamps[1:]):
+    for (strobe_a, stamp_a, pixel_a, a), (strobe_b, stamp_b, pixel_b, b) in zip(timestamps, timestamps[1:]):
         if pixel_b < pixel_a or (allow.get("restart_pixel") and stamp_b < stamp_a):
+            continue
+        if allow.get("restart_pixel") and any(a <= last and b >= first for first, last in windows(allow.get("missing"))):
             continue
         cycles = (strobe_b - strobe_a) * 1e-12 * DP_HZ
         if abs((stamp_b - stamp_a) - cycles) > TIMESTAMP_TOLERANCE:
@@ -555,6 +659,9 @@ def check(run, args):
         "engine_max_cycles": engine_max,
         "arbiter_pixels": len(pair_cycles),
         "arbiter_max_cycles": pair_max,
+        "losses_with_lists_ahead": ahead,
+        "resets_while_waiting": waiting,
+        "pairing_state_last": [run.states[-1][1], run.states[-1][0] * 1e-6] if run.states else None,
         "registers": {name: value for name, value in registers.items() if name.endswith("_us")},
         "simulated_us": summary.get("simulated_us"),
         "wall_s": summary.get("wall_s"),

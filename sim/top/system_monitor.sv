@@ -57,7 +57,7 @@ module system_engine_watch (
 
 endmodule
 
-// arbiter cycles per pixel and the pixel records it takes
+// arbiter cycles per pixel, the pixel records it takes and its pixel sequence state
 module system_pair_watch (
     input logic         clk,
     input logic         reset,
@@ -65,10 +65,12 @@ module system_pair_watch (
     input logic [15:0]  cycles,
     input logic         record_valid,
     input logic         record_ready,
-    input logic [191:0] record
+    input logic [191:0] record,
+    input logic [3:0]   state
 );
 
-    integer log;
+    integer     log;
+    logic [3:0] state_seen;
 
     initial log = system_monitor_pkg::log_handle();
 
@@ -78,7 +80,12 @@ module system_pair_watch (
                 $fwrite(log, "pair %0d %0t\n", cycles, $time);
             if (record_valid && record_ready)
                 $fwrite(log, "record %h %0t\n", record, $time);
+            if (state != state_seen)
+                $fwrite(log, "state %0d %0t\n", state, $time);
         end
+
+    always_ff @(posedge clk)
+        state_seen <= reset ? '0 : state;
 
 endmodule
 

@@ -153,6 +153,8 @@ COUNTERS = [
 ]
 SPI_READ_US = 19.0
 SPI_LAST_EDGE_PS = 150e3 + 55 * 2 * SPI_HALF_PS + SPI_HALF_PS - 40e3
+SPI_WRITE_PS = 600e3 + 56 * 2 * SPI_HALF_PS
+SPI_STEP_READ_PS = 600e3 + 72 * 2 * SPI_HALF_PS
 
 # strobe filters in time: a pulse under this is rejected by every filter, one over the other is taken
 GLITCH_ALWAYS_S = 33e-9
@@ -388,6 +390,78 @@ SCENARIOS["dp_release_at_strobe"] = dict(
     steps=SCENARIOS["dp_reset"]["steps"][:1] + [("strobe", 2, 0, 0, "release")] + SCENARIOS["dp_reset"]["steps"][1:])
 
 
+# faults repeated at several phases of a pixel in one run: each event gives a driven pixel,
+# counted from --at, and the time after its strobe at which the fault takes effect
+RELEASE_MARGIN_PS = 1e6
+# a frame still in the ring at a dp_clk reset is judged against the new time base and may be
+# counted stale, so frames_built and frames_stale are left to the run
+DP_RESET_FREE = SCENARIOS["dp_reset"]["free"] + ["frames_built", "frames_stale"]
+SCENARIOS["dp_reset_phases"] = {
+    "steps": SCENARIOS["dp_reset"]["steps"],
+    "release_step": 1,
+    "events": [(0, 22.0), (4, 24.5), (8, 14.0), (12, 18.0), (16, 2.0), (20, 6.0), (24, 10.0)],
+    "waiting_resets": 3,
+    "free": DP_RESET_FREE,
+}
+for side_name, good, align_time in (("left", 0x0031, 0x0033), ("right", 0x0032, 0x0034)):
+    SCENARIOS["fco_word_%s_phases" % side_name] = {
+        "fco_words": (side_name, 40, "011001"),
+        "events": [(0, 1.0), (10, 7.33), (20, 12.5)],
+        "lost_pixels": 9,
+        "lists_ahead": True,
+        "free": [side_name + "_unmatched", side_name + "_lost", side_name + "_early", side_name + "_truncated"],
+        "final": [("read", good, 1, 1, side_name + "_good"), ("read", align_time, 0, 0, side_name + "_align_time_us")],
+    }
+
+
+def step_length(kind):
+    return SPI_WRITE_PS if kind == "write" else SPI_STEP_READ_PS
+
+
+def place_events(scenario, events, at, expected, sides, shift, ego):
+    """Stimulus lines and checker allowances of a scenario repeated at each event."""
+    lines, allow = [], {"missing": [], "moved": [], "lost": {}, "events": []}
+    strobes = [pixel["strobe_ps"] for pixel in expected]
+    for pixel, delay_us in events:
+        if at + pixel >= len(expected):
+            raise SystemExit("event at driven pixel %d lies after the last pixel" % (at + pixel))
+        effect_ps = strobes[at + pixel] + delay_us * 1e6
+        if "steps" in scenario:
+            # the first write's last SCK rising edge lands at the effect time
+            step_ps = effect_ps - SPI_LAST_EDGE_PS
+            release_ps = None
+            for index, (kind, address, data, mask, label) in enumerate(scenario["steps"]):
+                if index == scenario.get("release_step"):
+                    release_ps = step_ps + SPI_LAST_EDGE_PS
+                lines += spi_lines([(kind, address, ego if data is None else data, mask, label)], step_ps)
+                step_ps += step_length(kind)
+            # the pixel before the reset may still be in the pairing unit, and every pixel whose
+            # strobe comes before the release is lost with the reset
+            first = max(0, max(k for k, strobe in enumerate(strobes) if strobe <= effect_ps) - 1)
+            last = max(k for k, strobe in enumerate(strobes) if strobe < release_ps + RELEASE_MARGIN_PS)
+            allow["missing"].append([first, last])
+            allow["moved"].append([first, last + 2])
+            for name in ("0", "1"):
+                allow["lost"].setdefault(name, []).append([first, last])
+            allow["events"].append({"effect_ps": effect_ps, "release_ps": release_ps})
+        if "fco_words" in scenario:
+            side_name, words, word = scenario["fco_words"]
+            side = 0 if side_name == "left" else 1
+            end_ps = effect_ps + words * 1e12 / sides[side].rate
+            lines.append("fco_break %s %.1f %.1f %s" % (side_name, effect_ps, end_ps, word))
+            allow["lost"].setdefault(str(side), []).append([at + pixel, at + pixel + scenario["lost_pixels"]])
+            allow["events"].append({"effect_ps": effect_ps, "end_ps": end_ps})
+        if max(window[1] for windows in allow["lost"].values() for window in windows) >= len(expected):
+            raise SystemExit("the window of the event at driven pixel %d runs past the last pixel" % (at + pixel))
+    if "steps" in scenario:
+        allow["restart_pixel"] = len(events)
+    for key in ("waiting_resets", "lists_ahead"):
+        allow[key] = scenario.get(key, 0)
+    if "fco_words" in scenario:
+        allow["recover"] = [side]
+    return lines, {key: value for key, value in allow.items() if value}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("scene")
@@ -399,6 +473,8 @@ def main():
     parser.add_argument("--stop-us", type=float, default=20.0)
     parser.add_argument("--scenario", choices=sorted(SCENARIOS), help="fault placed at --at")
     parser.add_argument("--at", type=int, default=2, help="driven pixel of the fault")
+    parser.add_argument("--events", nargs="+", metavar="PIXEL:US",
+                        help="events of the scenario, pixel from --at and time after its strobe")
     parser.add_argument("--sweep", action="store_true", help="read every register after the last frame")
     parser.add_argument("--release-ns", type=float, default=0.0, help="release write before the strobe edge")
     parser.add_argument("--flash", action="store_true", help="calibration from the flash loader, not the preload")
@@ -475,6 +551,19 @@ def main():
                 raise SystemExit("%s is not known to be above zero in this window" % name)
         steps = [(kind, address, ego if data is None else data, mask, label)
                  for kind, address, data, mask, label in scenario.get("steps", [])]
+        if "events" in scenario:
+            events = scenario["events"]
+            if args.events:
+                events = [(int(item.split(":")[0]), float(item.split(":")[1])) for item in args.events]
+            fault_ps = expected[at + events[0][0]]["strobe_ps"] + events[0][1] * 1e6
+            event_lines, allow = place_events(scenario, events, at, expected, sides, shift, ego)
+            lines += event_lines
+            steps = []
+            if "fco_words" in scenario:
+                side_name = scenario["fco_words"][0]
+                address = 0x0011 if side_name == "left" else 0x0012
+                scenario = dict(scenario, final=scenario["final"] + [
+                    ("read", address, len(events) << 16, 0xFFFF0000, side_name + "_alignment_losses")])
         step_ps = fault_ps
         for kind, address, data, mask, label in steps:
             if kind == "wait":

@@ -28,6 +28,13 @@ struct Window {
     double end;
 };
 
+// FCO lane word sent instead of 111000 inside the window
+struct FcoBreak {
+    double start;
+    double end;
+    int word;
+};
+
 // one ADC, DCO centred in each bit
 struct Adc {
     std::string name;
@@ -37,7 +44,7 @@ struct Adc {
     std::vector<int16_t> samples;
     long count = 0;
     std::vector<Window> stops;
-    std::vector<Window> fco_breaks;
+    std::vector<FcoBreak> fco_breaks;
 
     long bit = 0;
     long dco_edge = 0;
@@ -63,11 +70,11 @@ struct Adc {
         return false;
     }
 
-    bool fco_broken(double ps) const {
-        for (const Window& window : fco_breaks)
+    int fco_word(double ps) const {
+        for (const FcoBreak& window : fco_breaks)
             if (ps >= window.start && ps < window.end)
-                return true;
-        return false;
+                return window.word;
+        return 0x38;
     }
 
     // samples outside the scene are small pseudo-random codes, so that the map stays unique
@@ -106,8 +113,8 @@ struct Adc {
                 value |= ((sample >> (5 - position)) & 1) << (2 * channel + 1);
             }
             lanes = value;
-            bool high = position < 3;
-            fco = fco_broken(ps) ? !high : high;
+            // a word is wrong or right as a whole, decided at its first bit
+            fco = (fco_word(bit_start(bit - position)) >> (5 - position)) & 1;
             if (position == 5) {
                 recent.emplace_back(n, packed(n));
                 if (recent.size() > 16)
@@ -414,7 +421,8 @@ int main(int argc, char** argv) {
             adc->sample_ps = std::stod(w[3]);
             adc->first = std::stol(w[4]);
         } else if (key == "dco_stop") adc->stops.push_back({std::stod(w[2]), std::stod(w[3])});
-        else if (key == "fco_break") adc->fco_breaks.push_back({std::stod(w[2]), std::stod(w[3])});
+        else if (key == "fco_break")
+            adc->fco_breaks.push_back({std::stod(w[2]), std::stod(w[3]), w.size() > 4 ? std::stoi(w[4], nullptr, 2) : 0x07});
         else if (key == "pulse") pulses.push_back({std::stod(w[1]), std::stod(w[2])});
         else if (key == "angle") angles.push_back({std::stod(w[1]), static_cast<uint16_t>(std::stoul(w[2]))});
         else if (key == "spi_half_ps") spi.half_ps = std::stod(w[1]);

@@ -5,7 +5,7 @@ import sys
 
 import pytest
 
-from fmcw import chain, framer, pairing
+from fmcw import cfar, chain, framer, pairing
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
@@ -42,14 +42,14 @@ def run_model(stimulus):
     return frames
 
 
-def write_outputs(out, frames, verdicts=None, offset=INDEX_OFFSET, engine=980, arbiter=300):
+def write_outputs(out, frames, verdicts=None, offset=INDEX_OFFSET, engine=980, arbiter=300, monitor=()):
     out.mkdir(parents=True, exist_ok=True)
     verdicts = verdicts or {}
     lines = ["frame %.0f %s %s" % (end, verdicts.get(k, "ok"), data.hex()) for k, (end, data) in enumerate(frames)]
     (out / "frames.txt").write_text("\n".join(lines) + "\n")
     (out / "index_map.txt").write_text("left 0 0 %d\nright 0 0 %d\n" % (offset, offset))
     (out / "monitor.txt").write_text("fft system_harness.dut.beams[0].engine.watch 16 16 %d 1\npair %d 1\n"
-                                     % (engine, arbiter))
+                                     % (engine, arbiter) + "".join(line + "\n" for line in monitor))
     registers = {"frames_built": len(frames), "frames_sent": len(frames), "frames_stale": 0, "frames_dropped": 0,
                  "frames_disabled": 0, "left_truncated": 1, "right_truncated": 1, "left_lost": 0, "right_lost": 0,
                  "arbiter_cycles_max": arbiter}
@@ -70,6 +70,22 @@ def stimulus(tmp_path_factory):
 @pytest.fixture(scope="module")
 def frames(stimulus):
     return run_model(stimulus)
+
+
+def with_allow(stimulus, path, allow):
+    """The stimulus folder with the allowances of a scenario in its expected.json."""
+    path.mkdir()
+    for item in stimulus.iterdir():
+        if item.name != "expected.json":
+            (path / item.name).symlink_to(item)
+    expected = json.loads((stimulus / "expected.json").read_text())
+    expected["allow"] = allow
+    (path / "expected.json").write_text(json.dumps(expected))
+    return path
+
+
+def list_end(pixel, direction, beam, lost=0):
+    return "list %011x" % cfar.pack_list_end(pixel, lost, 0, 0, 0, direction, beam, 0)
 
 
 def check(stimulus, out):
@@ -172,3 +188,68 @@ def test_late_frame_fails(stimulus, frames, tmp_path):
 def test_missing_outputs_fail(stimulus, tmp_path):
     code, text = check(stimulus, tmp_path)
     assert code == 1 and "no summary.txt" in text, text
+
+
+def test_missing_frame_between_windows_fails(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"missing": [[0, 0], [2, 2]], "free": ["frames_built"]})
+    write_outputs(tmp_path / "out", frames[:1] + frames[2:])
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "no frame for expected pixel 1" in text, text
+
+
+def test_missing_frame_in_second_window_passes(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus",
+                       {"missing": [[0, 0], [1, 1]], "free": ["frames_built", "frames_sent"]})
+    write_outputs(tmp_path / "out", frames[:1] + frames[2:])
+    code, text = check(moved, tmp_path / "out")
+    assert code == 0, text
+
+
+def test_too_few_restarts_fail(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"restart_pixel": 2, "missing": [[1, 1]]})
+    write_outputs(tmp_path / "out", frames)
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "restarted 0 times for 2 resets" in text, text
+
+
+# a loss 2 us after the strobe of pixel 2, and the list ends of the side's beams
+LOSS = {"effect_ps": 2e6, "end_ps": 2.5e6}
+AHEAD = [list_end(1, 1, 1) + " 10000000000", list_end(2, 0, 1, lost=1) + " 10100000000",
+         list_end(1, 1, 0) + " 10200000000"]
+IN_ORDER = [list_end(1, 1, 1) + " 10000000000", list_end(1, 1, 0) + " 10100000000",
+            list_end(2, 0, 1, lost=1) + " 10200000000"]
+
+
+def test_lost_list_ahead_passes(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"lists_ahead": True, "events": [LOSS]})
+    write_outputs(tmp_path / "out", frames, monitor=AHEAD)
+    code, text = check(moved, tmp_path / "out")
+    assert code == 0 and "losses_with_lists_ahead 1" in text, text
+
+
+def test_lists_in_order_fail_the_loss_scenario(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"lists_ahead": True, "events": [LOSS]})
+    write_outputs(tmp_path / "out", frames, monitor=IN_ORDER)
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "0 of 1 losses sent a lost list ahead" in text, text
+
+
+# a dp_clk reset 5 us after a pixel record is taken, with three of its down lists written
+RESET = {"effect_ps": 8e6, "release_ps": 22e6}
+RECORD = "record %048x 3000000000" % framer.PixelRecord(number=7, timestamp=1, angle=0, left_index=0,
+                                                        right_index=0, flags=0).pack()
+WAITING = [RECORD] + [list_end(7, 1, beam) + " %d" % (4000000000 + 1000 * beam) for beam in range(3)]
+
+
+def test_reset_while_record_waits_passes(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"waiting_resets": 1, "events": [RESET]})
+    write_outputs(tmp_path / "out", frames, monitor=WAITING)
+    code, text = check(moved, tmp_path / "out")
+    assert code == 0 and "resets_while_waiting 1" in text, text
+
+
+def test_reset_after_the_pixel_fails_the_reset_scenario(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"waiting_resets": 1, "events": [RESET]})
+    write_outputs(tmp_path / "out", frames, monitor=WAITING + ["pair 300 6000000000"])
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "0 dp_clk resets came while a pixel record waited" in text, text
