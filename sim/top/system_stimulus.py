@@ -455,8 +455,8 @@ def place_events(scenario, events, at, expected, sides, shift, ego):
             raise SystemExit("the window of the event at driven pixel %d runs past the last pixel" % (at + pixel))
     if "steps" in scenario:
         allow["restart_pixel"] = len(events)
-    for key in ("waiting_resets", "lists_ahead"):
-        allow[key] = scenario.get(key, 0)
+    allow["waiting_resets"] = min(scenario.get("waiting_resets", 0), len(events))
+    allow["lists_ahead"] = scenario.get("lists_ahead", False)
     if "fco_words" in scenario:
         allow["recover"] = [side]
     return lines, {key: value for key, value in allow.items() if value}
