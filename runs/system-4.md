@@ -1,6 +1,6 @@
 # System testbench, run 4
 
-The list intake of the pairing unit was run in Verilator 5.046 on the RTL of commit 70d693f, with the testbench of commit d5eb449, which leaves the RTL unchanged. Two rules of the specification were tested. A dp_clk reset must flush the candidate FIFOs and the pixel record FIFO, so that the pixel in progress produces no frame and every pixel whose strobe is accepted after the release does (clocks section, dual-clock FIFOs and reset of one domain). A side that loses frame alignment must give exactly one list per beam, chirp and pixel while the other beams keep producing points (capture section, lost and good). Both rules fail on this RTL, and in both cases the pairing unit stops in PIXEL_LISTS and builds no frame again until a pt_clk reset.
+The list intake of the pairing unit was run in Verilator 5.046 on the RTL of commit 70d693f, with the testbench of commit d5eb449, which leaves the RTL unchanged. Two rules of the specification were tested. A dp_clk reset must flush the candidate FIFOs and the pixel record FIFO, so that the pixel in progress produces no frame and every pixel whose strobe is accepted after the release does (clocks section, dual-clock FIFOs and reset of one domain). A side that loses frame alignment must give exactly one list per beam, chirp and pixel while the other beams keep producing points (capture section, lost and good). Both rules fail on this RTL, and in both cases the pairing unit stops in PIXEL_LISTS and builds no frame for the rest of the run. Whether a pt_clk reset frees it was not tried.
 
 ```
 make system-intake                                              # 1 min 12 s, fails
@@ -23,7 +23,7 @@ With a strobe every 2,048 samples, the pairing unit takes the pixel record of pi
 | 10, 12, 12.5, 13 | none of pixels 4 to 8 | 1 | PIXEL_LISTS since 211.7 us |
 | 13.5, 14, 16, 18, 20, 22, 24, 25.5 | every pixel, bit exact | 7 | PIXEL_IDLE |
 
-The runs of the last row fail only the checker's own rule that the reset met a waiting record. At 0.3 us the record of pixel 1 had been taken just before the reset took effect. The unit later paired it with the lists of the new pixel 1 (PIXEL_RUN at 301.4 us) and built a frame from them, which was not sent, then took the record of the new pixel 0, whose lists had passed, and waited on it.
+The runs of the last row fail only the checker's own rule that the reset met a waiting record. At 0.3 us the record of pixel 1 had been taken just before the reset took effect. The unit later paired it with the lists of the new pixel 1 (PIXEL_RUN at 301.4 us) and built a frame from them, which was counted stale, then took the record of the new pixel 0, whose lists had passed, and waited on it.
 
 The CI run `intake_dp_reset` places seven resets in one run of max_load, at 22, 24.5, 14, 18, 2, 6 and 10 us after the strobes of driven pixels 2, 6, 10, 14, 18, 22 and 26. The first four recover and their frames are bit exact. The fifth stops the unit in PIXEL_LISTS at 621.3 us with the record of pixel 17 in hand, and pixels 19, 20, 23, 24 and 27 to 31 have no frame:
 
@@ -69,6 +69,7 @@ The CI runs `intake_loss_left` and `intake_loss_right` place losses at 1.0, 7.33
 | intake_loss_left | fails, 34 of 35 pixels without a frame | not run |
 | intake_loss_right | fails, 34 of 35 pixels without a frame | not run |
 | system-ci | passes, 2 min 50 s | not run |
+| system-faults-full | passes, 2 min 4 s at -j 3 | not run |
 
 ## Checker
 
