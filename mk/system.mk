@@ -6,7 +6,8 @@ SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv
 
 .PHONY: system-tb system-tb-locked system-check-test system-short system-faults system-ci system-full \
         system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep \
-        system-intake system-intake-reset system-intake-loss-left system-intake-loss-right
+        system-intake system-intake-reset system-intake-loss-left system-intake-loss-right \
+        system-intake-short-right system-intake-clock-left
 
 # the C++ harness steps time itself and interleaves the lane, strobe and SPI
 # edges with the timed events of the PLL models
@@ -71,11 +72,13 @@ system-ci:
 	$(MAKE) --no-print-directory system-faults
 
 # list intake of the pairing unit: dp_clk resets at seven phases of a pixel, three of them while a
-# pixel record waits for its down lists, and frame alignment losses on either side while the
-# pixel before is still in the engines and CFARs; -k runs every one of them
+# pixel record waits for its down lists, and lost sides while the pixel before is still in the
+# engines and CFARs (frame alignment losses on either side, FCO bursts under the error limit and
+# clock stops); -k runs every one of them
 system-intake:
 	$(MAKE) --no-print-directory system-tb-locked
-	$(MAKE) --no-print-directory -k system-intake-reset system-intake-loss-left system-intake-loss-right
+	$(MAKE) --no-print-directory -k system-intake-reset system-intake-loss-left system-intake-loss-right \
+	    system-intake-short-right system-intake-clock-left
 
 system-intake-reset: $(SYSTEM_TB)
 	$(call system_run,intake_dp_reset,max_load,--scenario dp_reset_phases)
@@ -85,6 +88,12 @@ system-intake-loss-left: $(SYSTEM_TB)
 
 system-intake-loss-right: $(SYSTEM_TB)
 	$(call system_run,intake_loss_right,moving_pair,--pixels 34 --scenario fco_word_right_phases)
+
+system-intake-short-right: $(SYSTEM_TB)
+	$(call system_run,intake_short_right,moving_pair,--pixels 12 --scenario fco_short_right_phases)
+
+system-intake-clock-left: $(SYSTEM_TB)
+	$(call system_run,intake_clock_left,moving_pair,--pixels 24 --scenario clock_stop_left_phases)
 
 system-full-%: $(SYSTEM_TB)
 	$(call system_run,full_$*,$*,)

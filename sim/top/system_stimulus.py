@@ -403,15 +403,36 @@ SCENARIOS["dp_reset_phases"] = {
     "waiting_resets": 3,
     "free": DP_RESET_FREE,
 }
-for side_name, good, align_time in (("left", 0x0031, 0x0033), ("right", 0x0032, 0x0034)):
-    SCENARIOS["fco_word_%s_phases" % side_name] = {
-        "fco_words": (side_name, 40, "011001"),
-        "events": [(0, 1.0), (10, 7.33), (20, 12.5)],
-        "lost_pixels": 9,
+FCO_WRONG_WORD = "011001"
+FCO_ERROR_LIMIT = 16
+LOSS_REGISTERS = {"left": (0x0011, 0x0031, 0x0033), "right": (0x0012, 0x0032, 0x0034)}
+
+
+def loss_scenario(kind, side_name, amount, events, lost_pixels):
+    """A side lost at each event, by an FCO burst of amount words or a clock
+    stop of amount us, and lost for lost_pixels pixels after the one it hits."""
+    losses, good, align_time = LOSS_REGISTERS[side_name]
+    scenario = {
+        "loss": (kind, side_name, amount),
+        "events": events,
+        "lost_pixels": lost_pixels,
         "lists_ahead": True,
         "free": [side_name + "_unmatched", side_name + "_lost", side_name + "_early", side_name + "_truncated"],
-        "final": [("read", good, 1, 1, side_name + "_good"), ("read", align_time, 0, 0, side_name + "_align_time_us")],
+        "final": [],
     }
+    if kind == "clock" or amount > FCO_ERROR_LIMIT:
+        scenario["final"] = [("read", good, 1, 1, side_name + "_good"),
+                             ("read", align_time, 0, 0, side_name + "_align_time_us")]
+    return scenario
+
+
+# nine lost pixels hold one realignment attempt at its worst (169 us) and the wait for a strobe
+for name in ("left", "right"):
+    SCENARIOS["fco_word_%s_phases" % name] = loss_scenario("fco", name, 40, [(0, 1.0), (10, 7.33), (20, 12.5)], 9)
+
+# a burst under the error limit loses only the pixel it falls in, with no realignment
+SCENARIOS["fco_short_right_phases"] = loss_scenario("fco", "right", 10, [(0, 1.0), (3, 7.33), (6, 12.5)], 0)
+SCENARIOS["clock_stop_left_phases"] = loss_scenario("clock", "left", 20.0, [(0, 1.0), (10, 12.0)], 9)
 
 
 def step_length(kind):
@@ -444,11 +465,15 @@ def place_events(scenario, events, at, expected, sides, shift, ego):
             for name in ("0", "1"):
                 allow["lost"].setdefault(name, []).append([first, last])
             allow["events"].append({"effect_ps": effect_ps, "release_ps": release_ps})
-        if "fco_words" in scenario:
-            side_name, words, word = scenario["fco_words"]
+        if "loss" in scenario:
+            kind, side_name, amount = scenario["loss"]
             side = 0 if side_name == "left" else 1
-            end_ps = effect_ps + words * 1e12 / sides[side].rate
-            lines.append("fco_break %s %.1f %.1f %s" % (side_name, effect_ps, end_ps, word))
+            if kind == "fco":
+                end_ps = effect_ps + amount * 1e12 / sides[side].rate
+                lines.append("fco_break %s %.1f %.1f %s" % (side_name, effect_ps, end_ps, FCO_WRONG_WORD))
+            else:
+                end_ps = effect_ps + amount * 1e6
+                lines.append("dco_stop %s %.1f %.1f" % (side_name, effect_ps, end_ps))
             allow["lost"].setdefault(str(side), []).append([at + pixel, at + pixel + scenario["lost_pixels"]])
             allow["events"].append({"effect_ps": effect_ps, "end_ps": end_ps})
         if max(window[1] for windows in allow["lost"].values() for window in windows) >= len(expected):
@@ -457,7 +482,7 @@ def place_events(scenario, events, at, expected, sides, shift, ego):
         allow["restart_pixel"] = len(events)
     allow["waiting_resets"] = min(scenario.get("waiting_resets", 0), len(events))
     allow["lists_ahead"] = scenario.get("lists_ahead", False)
-    if "fco_words" in scenario:
+    if "loss" in scenario and scenario["final"]:
         allow["recover"] = [side]
     return lines, {key: value for key, value in allow.items() if value}
 
@@ -559,11 +584,11 @@ def main():
             event_lines, allow = place_events(scenario, events, at, expected, sides, shift, ego)
             lines += event_lines
             steps = []
-            if "fco_words" in scenario:
-                side_name = scenario["fco_words"][0]
-                address = 0x0011 if side_name == "left" else 0x0012
+            if "loss" in scenario:
+                kind, side_name, amount = scenario["loss"]
+                count = len(events) if kind == "clock" else len(events) << 16 if amount > FCO_ERROR_LIMIT else 0
                 scenario = dict(scenario, final=scenario["final"] + [
-                    ("read", address, len(events) << 16, 0xFFFF0000, side_name + "_alignment_losses")])
+                    ("read", LOSS_REGISTERS[side_name][0], count, 0xFFFFFFFF, side_name + "_losses")])
         step_ps = fault_ps
         for kind, address, data, mask, label in steps:
             if kind == "wait":

@@ -82,7 +82,7 @@ Figures name the run record they come from, and each record names its commit.
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs and missed returns above 1 % and 2 % on five of ten scenes | model-figures-3 |
-| Pairing list intake | a dp_clk reset while a pixel record waits for its down lists, or a frame alignment loss while the pixel before is still in the engines, stops the pairing unit for good, so `make system-intake` fails | system-4, at 70d693f |
+| Pairing list intake | a dp_clk reset while a pixel record waits for its down lists, or a side lost while the pixel before is still in the engines (frame alignment loss, FCO burst under the error limit or clock stop), stops the pairing unit for good, so `make system-intake` fails | system-4, at 70d693f |
 | Grade 7 | not started | |
 
 The known issues below give each open item with its cause.
@@ -115,7 +115,7 @@ The known issues below give each open item with its cause.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
 25. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
-27. The pairing unit stops in PIXEL_LISTS and builds no frame for the rest of the run in two cases that the specification covers (system-4), so the three runs of `make system-intake` fail. A dp_clk reset that takes effect from 0.3 to 13.0 us after a strobe, while the record of the pixel before is in hand and its down lists are still in the engines and CFARs, leaves that record waiting for lists that the reset removed. A frame alignment loss from 0.5 to 12.5 us after a strobe makes a CFAR with a short list write the lost list end of the new pixel ahead of the down list end of the pixel before on another beam of its side, and that list end waits in the arbiter with the candidate FIFO behind it. The second was seen with the loss on either side. Clock stops, FCO bursts below the error limit and word slips were not run against the intake.
+27. The pairing unit stops in PIXEL_LISTS and builds no frame for the rest of the run in two cases that the specification covers (system-4), so the five runs of `make system-intake` fail. A dp_clk reset that takes effect from 0.3 to 13.0 us after a strobe, while the record of the pixel before is in hand and its down lists are still in the engines and CFARs, leaves that record waiting for lists that the reset removed. A frame alignment loss from 0.5 to 12.5 us after a strobe makes a CFAR with a short list write the lost list end of the new pixel ahead of the down list end of the pixel before on another beam of its side, and that list end waits in the arbiter with the candidate FIFO behind it. The second was seen with the loss on either side, with FCO bursts under the error limit and with clock stops. Word slips were not run against the intake.
 
 ## Tools
 

@@ -3,14 +3,14 @@
 The list intake of the pairing unit was run in Verilator 5.046 on the RTL of commit 70d693f, with the testbench of commit d5eb449, which leaves the RTL unchanged. Two rules of the specification were tested. A dp_clk reset must flush the candidate FIFOs and the pixel record FIFO, so that the pixel in progress produces no frame and every pixel whose strobe is accepted after the release does (clocks section, dual-clock FIFOs and reset of one domain). A side that loses frame alignment must give exactly one list per beam, chirp and pixel while the other beams keep producing points (capture section, lost and good). Both rules fail on this RTL, and in both cases the pairing unit stops in PIXEL_LISTS and builds no frame for the rest of the run. Whether a pt_clk reset frees it was not tried.
 
 ```
-make system-intake                                              # 1 min 12 s, fails
+make system-intake                                              # 2 min 15 s, fails
 python3 sim/top/system_stimulus.py tests/cases/max_load.npz <run> --pixels 8 \
     --scenario dp_reset_phases --events 0:<us>                  # one reset per run
 python3 sim/top/system_stimulus.py tests/cases/moving_pair.npz <run> --pixels 14 \
     --scenario fco_word_left_phases --events 0:<us>             # one loss per run
 ```
 
-Each single run was then simulated and checked as `system_run` in mk/system.mk does. The time of a reset is that of the last SCK rising edge of the RESET_CONTROL write that sets bit 1, and the hold is one SPI write (14.6 us). The time of a loss is the first of 40 FCO words 011001.
+Each single run was then simulated and checked as `system_run` in mk/system.mk does. The time of a reset is that of the last SCK rising edge of the RESET_CONTROL write that sets bit 1, and the hold is one SPI write (14.6 us). The time of a loss is the first of 40 FCO words 011001, the first of 10 such words for a burst under the error limit, or the start of a 20 us stop of the DCO. The 2 min 15 s of `make system-intake` were taken on a machine shared with other simulations and syntheses (54 to 73 us simulated per second, against 82 to 99 us/s in the quieter single runs).
 
 ## dp_clk reset
 
@@ -52,14 +52,20 @@ list pixel 1 down beam 3 lost 0 count 1 at 224.182
 
 Beam 1 still holds the up list of pixel 1, whose record is in hand, so the lost list end of pixel 2 waits in the arbiter's word register with the FIFO behind it, and the down list end of beam 3 never reaches the arbiter. The unit stays in PIXEL_LISTS from 211.7 us. The supervisor realigns the side as specified (LEFT_GOOD 1, LEFT_ALIGN_TIME 114 us, three losses counted in the CI run), but no frame comes on either side.
 
-| Loss after strobe (us) | Side | Outcome | FRAMES_BUILT |
-|---|---|---|---|
-| 0.5, 3, 5, 7.33, 9, 11, 12.5 | left | no frame from pixel 1 on | 1 |
-| 1, 7.33, 12.5 | right | no frame from pixel 1 on | 1 |
-| 13, 13.5, 16 | left | every pixel framed, 6 pixels lost on the left | 15 |
-| 16 | right | every pixel framed, 6 pixels lost on the right | 15 |
+| Loss after strobe (us) | Side | Loss | Outcome | FRAMES_BUILT |
+|---|---|---|---|---|
+| 0.5, 3, 5, 7.33, 9, 11, 12.5 | left | 40 FCO words | no frame from pixel 1 on | 1 |
+| 1, 7.33, 12.5 | right | 40 FCO words | no frame from pixel 1 on | 1 |
+| 13, 13.5, 16 | left | 40 FCO words | every pixel framed, 6 pixels lost on the left | 15 |
+| 16 | right | 40 FCO words | every pixel framed, 6 pixels lost on the right | 15 |
+| 1, 7.33, 12.5 | right | 10 FCO words | no frame from pixel 1 on | 1 |
+| 16 | right | 10 FCO words | every pixel framed, 1 pixel lost on the right | 9 |
+| 1, 12 | left | clock stop | no frame from pixel 1 on | 1 |
+| 16 | left | clock stop | every pixel framed, 6 pixels lost on the left | 15 |
 
-The CI runs `intake_loss_left` and `intake_loss_right` place losses at 1.0, 7.33 and 12.5 us after the strobes of driven pixels 2, 12 and 22 of moving_pair and ask for a frame of every one of the 35 pixels. Both get one frame, and the first loss alone is seen to send a lost list ahead (`losses_with_lists_ahead 1`), because the FIFOs do not drain after it.
+A burst of 10 wrong words stays under FCO_ERROR_LIMIT, so the side is not realigned and only the pixel that it falls in is lost, yet its lost lists take the same order. After a clock stop the framing ends the pixel lost when no entry has come for 64 dp_clk cycles, with the same result.
+
+The CI runs `intake_loss_left` and `intake_loss_right` place 40-word losses at 1.0, 7.33 and 12.5 us after the strobes of driven pixels 2, 12 and 22 of moving_pair and ask for a frame of every one of the 35 pixels. `intake_short_right` places 10-word bursts on the right at the same phases in driven pixels 2, 5 and 8, and `intake_clock_left` clock stops on the left 1.0 and 12.0 us after the strobes of driven pixels 2 and 12. Every one of them gets one frame, and only the first loss of each is seen to send a lost list ahead (`losses_with_lists_ahead 1`), because the FIFOs do not drain after it. The supervisor still realigns the side (LEFT_LOSSES reads two clock stops in `intake_clock_left`, and RIGHT_LOSSES none in `intake_short_right`).
 
 ## Before and after
 
@@ -68,6 +74,8 @@ The CI runs `intake_loss_left` and `intake_loss_right` place losses at 1.0, 7.33
 | intake_dp_reset | fails, 9 of 32 pixels without a frame outside the reset windows | not run |
 | intake_loss_left | fails, 34 of 35 pixels without a frame | not run |
 | intake_loss_right | fails, 34 of 35 pixels without a frame | not run |
+| intake_short_right | fails, 12 of 13 pixels without a frame | not run |
+| intake_clock_left | fails, 24 of 25 pixels without a frame | not run |
 | system-ci | passes, 2 min 50 s | not run |
 | system-faults-full | passes, 2 min 4 s at -j 3 | not run |
 
@@ -77,4 +85,4 @@ Two faults of the checker were found on the way and fixed in ed4742d. It read th
 
 ## Not run
 
-Clock stops, FCO bursts below the error limit and word slips were not run against the list intake. No run was made on the mended RTL, and system-intake has not run in the full `make test`.
+Word slips were not run against the list intake. No run was made on the mended RTL, and system-intake has not run in the full `make test`, only through tests/test_targets.py beside system-ci (the testbench built once under the lock).
