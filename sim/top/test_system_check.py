@@ -17,8 +17,9 @@ import system_check  # noqa: E402
 INDEX_OFFSET = 5000
 
 
-def run_model(stimulus):
-    """Harness outputs as a faultless RTL would write them."""
+def run_model(stimulus, tails=None):
+    """Harness outputs as a faultless RTL would write them, with the short
+    tails of some pixels changed."""
     expected = json.loads((stimulus / "expected.json").read_text())
     scene = chain.load_scene(expected["scene"])
     arbiter = pairing.Arbiter()
@@ -26,11 +27,12 @@ def run_model(stimulus):
     frames = []
     for number, pixel in enumerate(expected["pixels"]):
         arbiter.registers.ego_velocity = chain.ego_register(scene["ego_velocity"][pixel["scene_pixel"]])
-        up, down, status = system_check.pixel_lists(scene, pixel["start"], pixel["short_tail"], [False, False],
+        tail = (tails or {}).get(number, pixel["short_tail"])
+        up, down, status = system_check.pixel_lists(scene, pixel["start"], tail, [False, False],
                                                     number, pixel["truncated"])
         solved = [backend.point(pair.record(), pixel["angle"])[0]
                   for pairs in arbiter.run_pixel(pixel["angle"], up, down, status=status) for pair in pairs]
-        flags = (0x20 if pixel["short_tail"][0] else 0) | (0x10 if pixel["short_tail"][1] else 0)
+        flags = (0x20 if tail[0] else 0) | (0x10 if tail[1] else 0)
         flags |= (0x08 if pixel["truncated"][0] else 0) | (0x04 if pixel["truncated"][1] else 0)
         record = framer.PixelRecord(number=number, timestamp=1000 + round(pixel["strobe_ps"] * 1.2e-4),
                                     angle=pixel["angle"], left_index=pixel["start"][0] - INDEX_OFFSET,
@@ -253,3 +255,22 @@ def test_reset_after_the_pixel_fails_the_reset_scenario(stimulus, frames, tmp_pa
     write_outputs(tmp_path / "out", frames, monitor=WAITING + ["pair 300 6000000000"])
     code, text = check(moved, tmp_path / "out")
     assert code == 1 and "0 dp_clk resets came while a pixel record waited" in text, text
+
+
+# pixel 2 of multi_return starts 2,047 samples after pixel 1, so pixel 1 has a tail of one sample; a
+# capture that marked the strobe of pixel 2 one sample early gives it two, and three samples early
+# lies outside the strobe rule
+def test_tail_before_an_unreported_pixel_follows_the_strobe_rule(stimulus, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"missing": [[2, 2]], "free": ["frames_built", "frames_sent"]})
+    frames = run_model(stimulus, tails={1: [2, 2]})
+    write_outputs(tmp_path / "out", frames[:2] + frames[3:])
+    code, text = check(moved, tmp_path / "out")
+    assert code == 0, text
+
+
+def test_tail_outside_the_strobe_rule_fails(stimulus, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"missing": [[2, 2]], "free": ["frames_built", "frames_sent"]})
+    frames = run_model(stimulus, tails={1: [4, 4]})
+    write_outputs(tmp_path / "out", frames[:2] + frames[3:])
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "expected pixel 1" in text, text
