@@ -1,16 +1,16 @@
 # System testbench, run 4
 
-The list intake of the pairing unit was run in Verilator 5.046 on the RTL of commit 70d693f, with the testbench of commit d5eb449, which leaves the RTL unchanged. Two rules of the specification were tested. A dp_clk reset must flush the candidate FIFOs and the pixel record FIFO, so that the pixel in progress produces no frame and every pixel whose strobe is accepted after the release does (clocks section, dual-clock FIFOs and reset of one domain). A side that loses frame alignment must give exactly one list per beam, chirp and pixel while the other beams keep producing points (capture section, lost and good). Both rules fail on this RTL, and in both cases the pairing unit stops in PIXEL_LISTS and builds no frame for the rest of the run. Whether a pt_clk reset frees it was not tried.
+The list intake of the pairing unit was run in Verilator 5.046 on the RTL of commit 70d693f, with the testbench of commits d5eb449 and 9573a3d (the second adds the bursts under the error limit and the clock stops), which leave the RTL unchanged. Two rules of the specification were tested. A dp_clk reset must flush the candidate FIFOs and the pixel record FIFO, so that the pixel in progress produces no frame and every pixel whose strobe is accepted after the release does (clocks section, dual-clock FIFOs and reset of one domain). A side that loses frame alignment must give exactly one list per beam, chirp and pixel while the other beams keep producing points (capture section, lost and good). Both rules fail on this RTL, and in both cases the pairing unit stops in PIXEL_LISTS and builds no frame for the rest of the run. Whether a pt_clk reset frees it was not tried.
 
 ```
-make system-intake                                              # 2 min 15 s, fails
+make system-intake                                              # 1 min 29 s to 2 min 15 s, fails
 python3 sim/top/system_stimulus.py tests/cases/max_load.npz <run> --pixels 8 \
     --scenario dp_reset_phases --events 0:<us>                  # one reset per run
 python3 sim/top/system_stimulus.py tests/cases/moving_pair.npz <run> --pixels 14 \
     --scenario fco_word_left_phases --events 0:<us>             # one loss per run
 ```
 
-Each single run was then simulated and checked as `system_run` in mk/system.mk does. The time of a reset is that of the last SCK rising edge of the RESET_CONTROL write that sets bit 1, and the hold is one SPI write (14.6 us). The time of a loss is the first of 40 FCO words 011001, the first of 10 such words for a burst under the error limit, or the start of a 20 us stop of the DCO. The 2 min 15 s of `make system-intake` were taken on a machine shared with other simulations and syntheses (54 to 73 us simulated per second, against 82 to 99 us/s in the quieter single runs).
+Each single run was then simulated and checked as `system_run` in mk/system.mk does. The time of a reset is that of the last SCK rising edge of the RESET_CONTROL write that sets bit 1, and the hold is one SPI write (14.6 us). The time of a loss is the first of 40 FCO words 011001, the first of 10 such words for a burst under the error limit, or the start of a 20 us stop of the DCO. `make system-intake` ran on a machine shared with other simulations and syntheses, at 54 to 89 us simulated per second, so its time varied from 1 min 29 s to 2 min 15 s.
 
 ## dp_clk reset
 
@@ -76,7 +76,7 @@ The CI runs `intake_loss_left` and `intake_loss_right` place 40-word losses at 1
 | intake_loss_right | fails, 34 of 35 pixels without a frame | not run |
 | intake_short_right | fails, 12 of 13 pixels without a frame | not run |
 | intake_clock_left | fails, 24 of 25 pixels without a frame | not run |
-| system-ci | passes, 2 min 50 s | not run |
+| system-ci | passes, 2 min 50 s, also beside system-intake in tests/test_targets.py (2 min 59 s for both) | not run |
 | system-faults-full | passes, 2 min 4 s at -j 3 | not run |
 
 ## Checker
