@@ -14,7 +14,7 @@ Each single run was then simulated and checked as `system_run` in mk/system.mk d
 
 ## dp_clk reset
 
-With a strobe every 2,048 samples, the pairing unit takes the pixel record of pixel n 0.34 us after the strobe of pixel n + 1, when both sides have ended its down chirp. It then waits in PIXEL_LISTS until the CFARs have written the down list ends of pixel n, 12.9 to 13.2 us after that strobe. A reset that takes effect in this interval clears the engines, the CFARs and both candidate FIFOs, but the record stays in hand, so the unit goes on waiting for down lists of pixel n that will never come. After the release the pixel numbers restart at 0, and the first list end of the new pixel 0 waits in the arbiter behind the committed up list of pixel n, with the candidate FIFO behind it. The FIFO fills and the CFARs drop every later list, so output stops for good. A reset after the down list ends recovers, with the pixel after the release framed and bit exact.
+With a strobe every 2,048 samples, the pairing unit takes the pixel record of pixel n 0.34 us after the strobe of pixel n + 1, when both sides have ended its down chirp. It then waits in PIXEL_LISTS until the CFARs have written the down list ends of pixel n, 12.9 to 13.2 us after that strobe. A reset that takes effect in this interval clears the engines, the CFARs and both candidate FIFOs, but the record stays in hand, so the unit goes on waiting for down lists of pixel n that will never come. After the release the pixel numbers restart at 0. The monitor shows the 16 list ends of the new pixel 0 written into the candidate FIFOs and no list end after them, so the FIFOs fill behind a list end that the arbiter does not take, and output stops for good. A reset after the down list ends recovers, with the pixel after the release framed and bit exact.
 
 | Reset after strobe (us) | Frames after the release | FRAMES_BUILT | pair_top at the end |
 |---|---|---|---|
