@@ -4,8 +4,10 @@ SYSTEM_SCENES := $(basename $(notdir $(wildcard tests/cases/*.npz)))
 SYSTEM_SOURCES = $(if $(TOP_SOURCES),$(TOP_SOURCES),-f syn/top/sources.f)
 SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv sim/top/system_bind_capture.sv
 
-.PHONY: system-tb system-check-test system-short system-faults system-ci system-full \
-        system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep
+.PHONY: system-tb system-tb-locked system-check-test system-short system-faults system-ci system-full \
+        system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep \
+        system-intake system-intake-reset system-intake-loss-left system-intake-loss-right \
+        system-intake-short-right system-intake-clock-left
 
 # the C++ harness steps time itself and interleaves the lane, strobe and SPI
 # edges with the timed events of the PLL models. CI starts several system
@@ -24,6 +26,8 @@ $(SYSTEM_TB): $(wildcard rtl/*/*.sv rtl/*/*.svh syn/top/sources.* sim/primitives
 	    || (tail -30 $(SYSTEM_BUILD)/build.log; exit 1)
 
 system-tb: $(SYSTEM_TB)
+
+system-tb-locked: $(SYSTEM_TB)
 
 system-check-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider sim/top/test_system_check.py
@@ -63,6 +67,7 @@ system-faults: $(SYSTEM_TB)
 
 # everything CI runs from one build, one run after another
 system-ci:
+	$(MAKE) --no-print-directory system-tb-locked
 	$(MAKE) --no-print-directory system-check-test
 	$(MAKE) --no-print-directory system-short
 	$(MAKE) --no-print-directory system-faults
@@ -96,6 +101,30 @@ system-interface-status-ring-full: $(SYSTEM_TB)
 
 system-interface-status-ecc: $(SYSTEM_TB)
 	$(call system_run,interface_status_ecc,max_load,--pixels 7 --scenario status_ecc --at 0 --ecc 5 40)
+
+# list intake of the pairing unit: dp_clk resets at seven phases of a pixel, three of them while a
+# pixel record waits for its down lists, and lost sides while the pixel before is still in the
+# engines and CFARs (frame alignment losses on either side, FCO bursts under the error limit and
+# clock stops); -k runs every one of them
+system-intake:
+	$(MAKE) --no-print-directory system-tb-locked
+	$(MAKE) --no-print-directory -k system-intake-reset system-intake-loss-left system-intake-loss-right \
+	    system-intake-short-right system-intake-clock-left
+
+system-intake-reset: $(SYSTEM_TB)
+	$(call system_run,intake_dp_reset,max_load,--scenario dp_reset_phases)
+
+system-intake-loss-left: $(SYSTEM_TB)
+	$(call system_run,intake_loss_left,moving_pair,--pixels 34 --scenario fco_word_left_phases)
+
+system-intake-loss-right: $(SYSTEM_TB)
+	$(call system_run,intake_loss_right,moving_pair,--pixels 34 --scenario fco_word_right_phases)
+
+system-intake-short-right: $(SYSTEM_TB)
+	$(call system_run,intake_short_right,moving_pair,--pixels 12 --scenario fco_short_right_phases)
+
+system-intake-clock-left: $(SYSTEM_TB)
+	$(call system_run,intake_clock_left,moving_pair,--pixels 24 --scenario clock_stop_left_phases)
 
 system-full-%: $(SYSTEM_TB)
 	$(call system_run,full_$*,$*,)
@@ -198,5 +227,5 @@ system-fco-limit: $(SYSTEM_TB)
 	$(call system_simulate,fco_limit_reset,max_load,--pixels 10 --scenario fco_limit_reset --at 0)
 	$(call system_verdicts,fco_limit_write fco_limit_reset)
 
-CI_TESTS += system-ci system-interface system-fco-burst system-reference-stop system-fco-limit
+CI_TESTS += system-ci system-intake system-interface system-fco-burst system-reference-stop system-fco-limit
 FULL_RUNS += system-full system-faults-full system-flash system-coverage

@@ -166,6 +166,8 @@ COUNTERS = [
 SPI_READ_US = 19.0
 SPI_WRITE_US = 15.0
 SPI_LAST_EDGE_PS = 150e3 + 55 * 2 * SPI_HALF_PS + SPI_HALF_PS - 40e3
+SPI_WRITE_PS = 600e3 + 56 * 2 * SPI_HALF_PS
+SPI_STEP_READ_PS = 600e3 + 72 * 2 * SPI_HALF_PS
 
 # strobe filters in time: a pulse under this is rejected by every filter, one over the other is taken
 GLITCH_ALWAYS_S = 33e-9
@@ -576,7 +578,7 @@ SCENARIOS["status_disabled"] = {
                           MAC_EVENT, [("write", MAC_CONTROL, 1, 0, "mac_enable")]),
     "missing": [0, 8],
     "missing_counter": "frames_disabled",
-    "events": ["frames_disabled_event"],
+    "counter_events": ["frames_disabled_event"],
 }
 SCENARIOS["status_stale"] = {
     "steps": status_steps([("write", LATENCY_LIMIT, 500, 0, "latency_limit_short")], 130.0,
@@ -584,7 +586,7 @@ SCENARIOS["status_stale"] = {
                           [("write", LATENCY_LIMIT, framer.LATENCY_LIMIT_CYCLES, 0, "latency_limit")]),
     "missing": [0, 8],
     "missing_counter": "frames_stale",
-    "events": ["frames_stale_event"],
+    "counter_events": ["frames_stale_event"],
 }
 
 # Under the longest limit the paused MAC holds eight frames and the framer then drops pixels.
@@ -597,14 +599,111 @@ SCENARIOS["status_ring_full"] = {
                            ("write", MAC_CONTROL, 1, 0, "mac_resume")]),
     "missing": [0, 16],
     "free": ["frames_built", "frames_stale", "frames_dropped"],
-    "events": ["frames_dropped_event"],
+    "counter_events": ["frames_dropped_event"],
 }
 
 # run with --ecc and --at 0, so the double error is read by the solve after the first STATUS read
 SCENARIOS["status_ecc"] = {
     "steps": status_steps([], 80.0, (SOLVE_ECC, "solve_ecc_event"), PT_EVENT, []),
-    "events": ["solve_ecc_event"],
+    "counter_events": ["solve_ecc_event"],
 }
+
+
+# faults repeated at several phases of a pixel in one run: each event gives a driven pixel,
+# counted from --at, and the time after its strobe at which the fault takes effect
+RELEASE_MARGIN_PS = 1e6
+# a frame still in the ring at a dp_clk reset is judged against the new time base and may be
+# counted stale, so frames_built and frames_stale are left to the run
+DP_RESET_FREE = SCENARIOS["dp_reset"]["free"] + ["frames_built", "frames_stale"]
+SCENARIOS["dp_reset_phases"] = {
+    "steps": SCENARIOS["dp_reset"]["steps"],
+    "release_step": 1,
+    "events": [(0, 22.0), (4, 24.5), (8, 14.0), (12, 18.0), (16, 2.0), (20, 6.0), (24, 10.0)],
+    "waiting_resets": 3,
+    "free": DP_RESET_FREE,
+}
+FCO_WRONG_WORD = "011001"
+FCO_ERROR_LIMIT = 16
+LOSS_REGISTERS = {"left": (0x0011, 0x0031, 0x0033), "right": (0x0012, 0x0032, 0x0034)}
+
+
+def loss_scenario(kind, side_name, amount, events, lost_pixels):
+    """A side lost at each event, by an FCO burst of amount words or a clock
+    stop of amount us, and lost for lost_pixels pixels after the one it hits."""
+    losses, good, align_time = LOSS_REGISTERS[side_name]
+    scenario = {
+        "loss": (kind, side_name, amount),
+        "events": events,
+        "lost_pixels": lost_pixels,
+        "lists_ahead": True,
+        "free": [side_name + "_unmatched", side_name + "_lost", side_name + "_early", side_name + "_truncated"],
+        "final": [],
+    }
+    if kind == "clock" or amount > FCO_ERROR_LIMIT:
+        scenario["final"] = [("read", good, 1, 1, side_name + "_good"),
+                             ("read", align_time, 0, 0, side_name + "_align_time_us")]
+    return scenario
+
+
+# nine lost pixels hold one realignment attempt at its worst (169 us) and the wait for a strobe
+for name in ("left", "right"):
+    SCENARIOS["fco_word_%s_phases" % name] = loss_scenario("fco", name, 40, [(0, 1.0), (10, 7.33), (20, 12.5)], 9)
+
+# a burst under the error limit loses only the pixel it falls in, with no realignment
+SCENARIOS["fco_short_right_phases"] = loss_scenario("fco", "right", 10, [(0, 1.0), (3, 7.33), (6, 12.5)], 0)
+SCENARIOS["clock_stop_left_phases"] = loss_scenario("clock", "left", 20.0, [(0, 1.0), (10, 12.0)], 9)
+
+
+def step_length(kind):
+    return SPI_WRITE_PS if kind == "write" else SPI_STEP_READ_PS
+
+
+def place_events(scenario, events, at, expected, sides, shift, ego):
+    """Stimulus lines and checker allowances of a scenario repeated at each event."""
+    lines, allow = [], {"missing": [], "moved": [], "lost": {}, "events": []}
+    strobes = [pixel["strobe_ps"] for pixel in expected]
+    for pixel, delay_us in events:
+        if at + pixel >= len(expected):
+            raise SystemExit("event at driven pixel %d lies after the last pixel" % (at + pixel))
+        effect_ps = strobes[at + pixel] + delay_us * 1e6
+        if "steps" in scenario:
+            # the first write's last SCK rising edge lands at the effect time
+            step_ps = effect_ps - SPI_LAST_EDGE_PS
+            release_ps = None
+            for index, (kind, address, data, mask, label) in enumerate(scenario["steps"]):
+                if index == scenario.get("release_step"):
+                    release_ps = step_ps + SPI_LAST_EDGE_PS
+                lines += spi_lines([(kind, address, ego if data is None else data, mask, label)], step_ps)
+                step_ps += step_length(kind)
+            # the pixel before the reset may still be in the pairing unit, and every pixel whose
+            # strobe comes before the release is lost with the reset
+            first = max(0, max(k for k, strobe in enumerate(strobes) if strobe <= effect_ps) - 1)
+            last = max(k for k, strobe in enumerate(strobes) if strobe < release_ps + RELEASE_MARGIN_PS)
+            allow["missing"].append([first, last])
+            allow["moved"].append([first, last + 2])
+            for name in ("0", "1"):
+                allow["lost"].setdefault(name, []).append([first, last])
+            allow["events"].append({"effect_ps": effect_ps, "release_ps": release_ps})
+        if "loss" in scenario:
+            kind, side_name, amount = scenario["loss"]
+            side = 0 if side_name == "left" else 1
+            if kind == "fco":
+                end_ps = effect_ps + amount * 1e12 / sides[side].rate
+                lines.append("fco_break %s %.1f %.1f %s" % (side_name, effect_ps, end_ps, FCO_WRONG_WORD))
+            else:
+                end_ps = effect_ps + amount * 1e6
+                lines.append("dco_stop %s %.1f %.1f" % (side_name, effect_ps, end_ps))
+            allow["lost"].setdefault(str(side), []).append([at + pixel, at + pixel + scenario["lost_pixels"]])
+            allow["events"].append({"effect_ps": effect_ps, "end_ps": end_ps})
+        if max(window[1] for windows in allow["lost"].values() for window in windows) >= len(expected):
+            raise SystemExit("the window of the event at driven pixel %d runs past the last pixel" % (at + pixel))
+    if "steps" in scenario:
+        allow["restart_pixel"] = len(events)
+    allow["waiting_resets"] = min(scenario.get("waiting_resets", 0), len(events))
+    allow["lists_ahead"] = scenario.get("lists_ahead", False)
+    if "loss" in scenario and scenario["final"]:
+        allow["recover"] = [side]
+    return lines, {key: value for key, value in allow.items() if value}
 
 
 def main():
@@ -618,6 +717,8 @@ def main():
     parser.add_argument("--stop-us", type=float, default=20.0)
     parser.add_argument("--scenario", choices=sorted(SCENARIOS), help="fault placed at --at")
     parser.add_argument("--at", type=int, default=2, help="driven pixel of the fault")
+    parser.add_argument("--events", nargs="+", metavar="PIXEL:US",
+                        help="events of the scenario, pixel from --at and time after its strobe")
     parser.add_argument("--sweep", action="store_true", help="read every register after the last frame")
     parser.add_argument("--release-ns", type=float, default=0.0, help="release write before the strobe edge")
     parser.add_argument("--phase-ns", type=float, default=0.0, help="delay of the ADCs and the strobe against REF_CLK")
@@ -695,6 +796,19 @@ def main():
                 raise SystemExit("%s is not known to be above zero in this window" % name)
         steps = [(kind, address, ego if data is None else data, mask, label)
                  for kind, address, data, mask, label in scenario.get("steps", [])]
+        if "events" in scenario:
+            events = scenario["events"]
+            if args.events:
+                events = [(int(item.split(":")[0]), float(item.split(":")[1])) for item in args.events]
+            fault_ps = expected[at + events[0][0]]["strobe_ps"] + events[0][1] * 1e6
+            event_lines, allow = place_events(scenario, events, at, expected, sides, shift, ego)
+            lines += event_lines
+            steps = []
+            if "loss" in scenario:
+                kind, side_name, amount = scenario["loss"]
+                count = len(events) if kind == "clock" else len(events) << 16 if amount > FCO_ERROR_LIMIT else 0
+                scenario = dict(scenario, final=scenario["final"] + [
+                    ("read", LOSS_REGISTERS[side_name][0], count, 0xFFFFFFFF, side_name + "_losses")])
         step_ps = fault_ps
         for kind, address, data, mask, label in steps:
             if kind == "wait":
@@ -737,7 +851,7 @@ def main():
         if not scenario.get("counters", True):
             allow["free"] += [name for _, name in COUNTERS]
         for key in ("recover", "restart_sequence", "restart_pixel", "stale_missing", "cut_frames", "cut_exact",
-                    "missing_counter", "events"):
+                    "missing_counter", "counter_events"):
             if key in scenario:
                 allow[key] = scenario[key]
         allow["scenario"] = args.scenario

@@ -28,6 +28,13 @@ struct Window {
     double end;
 };
 
+// FCO lane word sent instead of 111000 inside the window
+struct FcoBreak {
+    double start;
+    double end;
+    int word;
+};
+
 // a run of sample instants that carry a given FCO word instead of 111000
 struct FcoWords {
     long first;
@@ -44,7 +51,7 @@ struct Adc {
     std::vector<int16_t> samples;
     long count = 0;
     std::vector<Window> stops;
-    std::vector<Window> fco_breaks;
+    std::vector<FcoBreak> fco_breaks;
     std::vector<FcoWords> fco_words;
 
     long bit = 0;
@@ -71,14 +78,14 @@ struct Adc {
         return false;
     }
 
-    bool fco_broken(double ps) const {
-        for (const Window& window : fco_breaks)
+    int fco_word(double ps) const {
+        for (const FcoBreak& window : fco_breaks)
             if (ps >= window.start && ps < window.end)
-                return true;
-        return false;
+                return window.word;
+        return 0x38;
     }
 
-    const FcoWords* fco_word(long n) const {
+    const FcoWords* fco_run(long n) const {
         for (const FcoWords& run : fco_words)
             if (n >= run.first && n < run.first + run.count)
                 return &run;
@@ -121,9 +128,9 @@ struct Adc {
                 value |= ((sample >> (5 - position)) & 1) << (2 * channel + 1);
             }
             lanes = value;
-            bool high = position < 3;
-            fco = fco_broken(ps) ? !high : high;
-            if (const FcoWords* run = fco_word(n))
+            // a word is wrong or right as a whole, decided at its first bit
+            fco = (fco_word(bit_start(bit - position)) >> (5 - position)) & 1;
+            if (const FcoWords* run = fco_run(n))
                 fco = (run->word >> (5 - position)) & 1;
             if (position == 5) {
                 recent.emplace_back(n, packed(n));
@@ -479,7 +486,8 @@ int main(int argc, char** argv) {
             adc->sample_ps = std::stod(w[3]);
             adc->first = std::stol(w[4]);
         } else if (key == "dco_stop") adc->stops.push_back({std::stod(w[2]), std::stod(w[3])});
-        else if (key == "fco_break") adc->fco_breaks.push_back({std::stod(w[2]), std::stod(w[3])});
+        else if (key == "fco_break")
+            adc->fco_breaks.push_back({std::stod(w[2]), std::stod(w[3]), w.size() > 4 ? std::stoi(w[4], nullptr, 2) : 0x07});
         else if (key == "fco_words")
             adc->fco_words.push_back({std::stol(w[2]), std::stol(w[3]), static_cast<int>(std::stoul(w[4], nullptr, 2))});
         else if (key == "reference_stop") config.reference_stops.push_back({std::stod(w[1]), std::stod(w[2])});
