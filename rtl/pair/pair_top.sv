@@ -172,7 +172,7 @@ module pair_top
         read_value[pair_tables::OFFSET_RANGE_LOW - READ_BASE]         = 32'(settings.range_low);
         read_value[pair_tables::OFFSET_RANGE_HIGH - READ_BASE]        = 32'(settings.range_high);
         read_value[pair_tables::OFFSET_DOPPLER_LIMIT - READ_BASE]     = 32'(settings.doppler_limit);
-        read_value[pair_tables::OFFSET_EGO_VELOCITY - READ_BASE]      = 32'(ego_velocity);
+        read_value[pair_tables::OFFSET_EGO_VELOCITY - READ_BASE]      = {16'h0, ego_velocity};
         read_value[pair_tables::OFFSET_EGO_SCALE - READ_BASE]         = 32'(ego_scale);
         read_value[pair_tables::OFFSET_EGO_TOLERANCE - READ_BASE]     = 32'(settings.ego_tolerance);
         read_value[pair_tables::OFFSET_CONTINUITY_WINDOW - READ_BASE] = 32'(settings.continuity_window);
