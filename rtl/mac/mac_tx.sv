@@ -75,7 +75,7 @@ module mac_tx (
     logic        count_sent, count_stale, count_disabled;
     logic        sending;
 
-    // registers 0x3000 to 0x3005, read data decoded from the offset alone
+    // registers 0x3000 to 0x3005
     logic [2:0] offset;
     logic       reg_written;
 
@@ -84,16 +84,20 @@ module mac_tx (
     assign reg_written = reg_valid && reg_write && reg_hit;
     assign reg_ready = 1'b1;
 
+    // the case looks at the offset only, so a miss is zeroed first
     always_comb
-        case (offset)
-            MAC_CONTROL:     reg_read_data = {30'd0, pause, enable};
-            LATENCY_LIMIT:   reg_read_data = {16'd0, limit};
-            FRAMES_SENT:     reg_read_data = frames_sent;
-            FRAMES_STALE:    reg_read_data = frames_stale;
-            FRAMES_DISABLED: reg_read_data = frames_disabled;
-            MAC_STATUS:      reg_read_data = {20'd0, frames_waiting, 7'd0, sending};
-            default:         reg_read_data = '0;
-        endcase
+        if (!reg_hit)
+            reg_read_data = '0;
+        else
+            case (offset)
+                MAC_CONTROL:     reg_read_data = {30'd0, pause, enable};
+                LATENCY_LIMIT:   reg_read_data = {16'd0, limit};
+                FRAMES_SENT:     reg_read_data = frames_sent;
+                FRAMES_STALE:    reg_read_data = frames_stale;
+                FRAMES_DISABLED: reg_read_data = frames_disabled;
+                MAC_STATUS:      reg_read_data = {20'd0, frames_waiting, 7'd0, sending};
+                default:         reg_read_data = '0;
+            endcase
 
     // frame state
     state_t      state;
