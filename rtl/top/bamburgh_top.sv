@@ -761,10 +761,11 @@ module bamburgh_top #(
         .Q    (TX_CTL)
     );
 
-    // TXC is mac_txc itself, forwarded through an output DDR cell
+    // TXC is mac_txc itself, forwarded through an output DDR cell. Its cell has no reset,
+    // because TXC must keep running while mac_clk is held in reset.
     ODDRX1F txc_cell (
         .SCLK (mac_txc),
-        .RST  (mac_reset),
+        .RST  (1'b0),
         .D0   (1'b1),
         .D1   (1'b0),
         .Q    (TXC)
