@@ -317,7 +317,9 @@ bound. The latency bounds are counted from the source register.
    * - adc_l_clk, adc_r_clk
      - ctl_clk
      - activity bit, FCO flag, FCO error run, FCO error count
-     - two-flop synchronizer, the count Gray-coded
+     - two-flop synchronizer, the count Gray-coded. The start of an error
+       run also crosses through a toggle pulse synchronizer, because a run
+       of ``FCO_ERROR_LIMIT`` + 1 words lasts less than a ctl_clk cycle
      - seen within 3 ctl_clk cycles, count skew under 6 ns routed
    * - ctl_clk
      - dp_clk

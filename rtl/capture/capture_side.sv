@@ -126,6 +126,7 @@ module capture_side #(
     logic [31:0] next_index;
     logic [7:0]  bad_run;
     logic        bad_streak;
+    logic        streak_start;
     logic [15:0] error_binary;
     logic [15:0] error_gray;
     logic [6:0]  activity_count;
@@ -151,12 +152,14 @@ module capture_side #(
             next_index     <= '0;
             bad_run        <= '0;
             bad_streak     <= 1'b0;
+            streak_start   <= 1'b0;
             error_binary   <= '0;
             error_gray     <= '0;
             activity_count <= '0;
         end else begin
             activity_count <= activity_count + 1'b1;
             sample_valid   <= word_valid;
+            streak_start   <= 1'b0;
             if (word_valid) begin
                 for (int channel = 0; channel < 4; channel++)
                     samples[12*channel +: 12] <= {words[2*channel], words[2*channel+1]};
@@ -179,19 +182,37 @@ module capture_side #(
                     if (bad_run != 8'hff)
                         bad_run <= bad_run + 1'b1;
                 end
-                bad_streak <= !word_ok && bad_run >= fco_error_limit;
+                bad_streak   <= !word_ok && bad_run >= fco_error_limit;
+                streak_start <= !word_ok && bad_run >= fco_error_limit && !bad_streak;
             end
         end
 
     // status towards the supervisor
     logic [15:0] error_gray_ctl;
 
+    logic streak_level;
+    logic streak_seen;
+
     sync_2ff #(.WIDTH(3)) status_sync (
         .clk   (ctl_clk),
         .reset (ctl_reset),
         .in    ({sample_fco_ok, bad_streak, activity_count[6]}),
-        .out   ({fco_aligned, fco_lost, activity})
+        .out   ({fco_aligned, streak_level, activity})
     );
+
+    // A run of exactly limit + 1 wrong words holds bad_streak for one sample
+    // instant, shorter than a ctl_clk cycle, so its start also crosses as a
+    // toggle. The level still reports a run that began during a ctl_clk reset.
+    pulse_sync streak_sync (
+        .source_clk   (adc_clk),
+        .source_reset (adc_reset),
+        .pulse_in     (streak_start),
+        .target_clk   (ctl_clk),
+        .target_reset (ctl_reset),
+        .pulse_out    (streak_seen)
+    );
+
+    assign fco_lost = streak_seen || streak_level;
 
     sync_2ff #(.WIDTH(16)) error_sync (
         .clk   (ctl_clk),
