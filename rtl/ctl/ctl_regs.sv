@@ -301,16 +301,20 @@ module ctl_regs #(
     logic [31:0] read_hold [64];
 
     // fco error limits
-    // one register per side with the same reset and write, kept apart so that
-    // each can be placed beside its own capture side
+    // One register per side, placed beside its own capture side. The capture
+    // clock compares it without a synchronizer, so it follows ALIGN_CONTROL
+    // only while the side is not good, and only RESET_N resets it, like the
+    // alignment that a ctl_clk reset keeps.
     (* keep *)
-    always_ff @(posedge clk or posedge reset)
-        if (reset) begin
+    always_ff @(posedge clk or posedge por_reset)
+        if (por_reset) begin
             left_fco_error_limit  <= 8'h10;
             right_fco_error_limit <= 8'h10;
-        end else if (writes(ALIGN_CONTROL)) begin
-            left_fco_error_limit  <= local_wdata[15:8];
-            right_fco_error_limit <= local_wdata[15:8];
+        end else begin
+            if (!left_align_status[0])
+                left_fco_error_limit <= align_control[15:8];
+            if (!right_align_status[0])
+                right_fco_error_limit <= align_control[15:8];
         end
 
     always_comb begin

@@ -97,7 +97,7 @@ The known issues below give each open item with its cause.
 7. Model figures miss the targets (model-figures-3): multi_return 4.44 % wrong and 4.44 % missed, near_fold_approaching 3.78 % and 3.82 %, near_fold_receding 4.22 % and 4.25 %, crossing 0 % and 4.70 %, crosstalk 1.71 % wrong. The causes are wrong fold readings of weak or single-beam returns in their first pixels, vehicles entering a crossing on a merged beat with no history, and ten crosstalk copies at couplings from -12.5 to -4.9 dB. Three versions of the algorithm were tried and are recorded there.
 8. The joint check takes the cross pairs of two returns 100/64 bin apart in both chirps when they have equal strength and different velocities (design review row J). A strict expected-failure spec test keeps the case listed.
 9. Every routed seed without the pairing unit failed the crossing check (top-pnr-3): the FCO error limit path from ctl_clk into adc_r_clk and the block 2 register channel into pt_clk ran through logic. The per-side limit registers and registered channel fields that address them are in the RTL, but no routed whole design has measured them. nextpnr relates no pair of clocks (the PLL outputs are separate nets), so every crossing is bounded only by the routed-delay check, and hold between clocks is not analysed.
-10. A ctl_clk reset returns ALIGN_CONTROL and the lane trims to their reset values, as the reset plan gives for block 0, so the host must write them again. The alignment itself is kept over the reset.
+10. A ctl_clk reset returns ALIGN_CONTROL and the lane trims to their reset values, as the reset plan gives for block 0, so the host must write them again. The alignment itself is kept over the reset, and so is the FCO error limit of each side, which takes the field of ALIGN_CONTROL again when the side is next lost.
 11. A frame still in the ring at a dp_clk reset is judged against the new time base, so its age means nothing and it may be sent (framer section). AGE_OFFSET above 8,192 is not prevented by the RTL.
 12. The frame path drops a pixel whose record cannot be kept in a burst, which counts in FRAMES_DROPPED (frame-ooc-2). Only a scratch testbench ran this case, and the framer section still gives a full ring as the only reason for FRAMES_DROPPED. The mac_clk margin out of context was 0.7 % on two seeds of frame-ooc-2 and 1.6 % on seed 1 of frame-ooc-3.
 13. Two units exceed their LUT estimates, which are not targets: the pairing unit (about 28,300 LUT4 equivalents against 5,000, pair-ooc-17) and control (3,441 against 1,800, ctl-ooc-3).
