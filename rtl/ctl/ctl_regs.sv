@@ -122,7 +122,7 @@ module ctl_regs #(
 
     // registers that only RESET_N clears
     logic [15:0] pll_a_losses;
-    logic [3:0]  reset_cause;
+    logic [1:0]  reset_cause;
     logic        pll_a_lost;
     logic        soft_reset_written;
 
@@ -138,21 +138,57 @@ module ctl_regs #(
             pll_a_last   <= 1'b0;
             pll_b_last   <= 1'b0;
             pll_a_losses <= '0;
-            reset_cause  <= 4'b0001;
+            reset_cause  <= 2'b01;
         end else begin
             pll_a_last <= pll_a_seen;
             pll_b_last <= pll_b_seen;
             if (pll_a_lost && !pll_a_losses_next[16])
                 pll_a_losses <= pll_a_losses_next[15:0];
+            // RESET_N in bit 0 and the ctl_clk soft reset in bit 3
             if (writes(RESET_CAUSE))
-                reset_cause <= reset_cause & ~local_wdata[3:0];
-            if (pll_a_lost)
-                reset_cause[1] <= 1'b1;
-            if (pll_b_last && !pll_b_seen)
-                reset_cause[2] <= 1'b1;
+                reset_cause <= reset_cause & ~{local_wdata[3], local_wdata[0]};
             if (soft_reset_written)
-                reset_cause[3] <= 1'b1;
+                reset_cause[1] <= 1'b1;
         end
+
+    // RESET_CAUSE bits 1 and 2
+    // ctl_clk comes from PLL B and stops while it is unlocked, so a loss of
+    // lock sets its flop asynchronously, and the flop is read through a
+    // synchronizer. The set is held for as long as the lock is low, so it
+    // wins over a host clear. Only a lock seen since RESET_N can be lost.
+    logic [1:0] lock_held;
+    logic [1:0] lock_loss;
+    logic       pll_a_lock_lost;
+    logic       pll_b_lock_lost;
+    logic [1:0] lock_lost_seen;
+
+    always_ff @(posedge clk or posedge por_reset)
+        if (por_reset)
+            lock_held <= '0;
+        else
+            lock_held <= lock_held | {pll_b_seen, pll_a_seen};
+
+    assign lock_loss = lock_held & ~{pll_b_lock, pll_a_lock};
+
+    // por_reset outlasts the first ctl_clk cycles after RESET_N, so its clear is synchronous
+    always_ff @(posedge clk or posedge lock_loss[0])
+        if (lock_loss[0])
+            pll_a_lock_lost <= 1'b1;
+        else if (por_reset || writes(RESET_CAUSE) && local_wdata[1])
+            pll_a_lock_lost <= 1'b0;
+
+    always_ff @(posedge clk or posedge lock_loss[1])
+        if (lock_loss[1])
+            pll_b_lock_lost <= 1'b1;
+        else if (por_reset || writes(RESET_CAUSE) && local_wdata[2])
+            pll_b_lock_lost <= 1'b0;
+
+    sync_2ff #(.WIDTH(2)) lost_sync (
+        .clk   (clk),
+        .reset (por_reset),
+        .in    ({pll_b_lock_lost, pll_a_lock_lost}),
+        .out   (lock_lost_seen)
+    );
 
     // ctl_clk soft reset, a pulse of 16 cycles that outlives this register
     logic [4:0] soft_reset_count;
@@ -334,7 +370,7 @@ module ctl_regs #(
         read_map[6'(RIGHT_LOSSES)]        = right_losses;
         read_map[6'(BUS_TIMEOUTS)]        = {16'b0, bus_timeouts};
         read_map[6'(LOAD_FAILURES)]       = {16'b0, load_failures};
-        read_map[6'(RESET_CAUSE)]         = {28'b0, reset_cause};
+        read_map[6'(RESET_CAUSE)]         = {28'b0, reset_cause[1], lock_lost_seen, reset_cause[0]};
         read_map[6'(BUS_ERROR_ADDRESS)]   = {16'b0, bus_error_address};
         read_map[6'(PHY_CONTROL)]         = {31'b0, phy_hold};
         read_map[6'(ALIGN_CONTROL)]       = {8'b0, align_control};
