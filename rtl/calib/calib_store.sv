@@ -16,7 +16,9 @@ module calib_store
     input  logic [31:0] reg_write_data,
     output logic        reg_ready,
     output logic [31:0] reg_read_data,
-    output logic        reg_hit
+    output logic        reg_hit,
+
+    output logic        uncorrectable_event
 );
 
     localparam int WORDS = 12288;
@@ -241,6 +243,13 @@ module calib_store
             else if (count_step[k] && !incremented[16])
                 value <= incremented[15:0];
     end
+
+    // uncorrectable reads by the solve or the scrubber, for the STATUS bit of block 2
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            uncorrectable_event <= 1'b0;
+        else
+            uncorrectable_event <= count_step[1] || count_step[3];
 
     assign solve_corrected = counters[0].value;
     assign solve_failed    = counters[1].value;

@@ -30,7 +30,10 @@ module frame_path (
     input  logic [31:0]  mac_reg_write_data,
     output logic         mac_reg_ready,
     output logic [31:0]  mac_reg_read_data,
-    output logic         mac_reg_hit
+    output logic         mac_reg_hit,
+
+    output logic         pixel_drop_event,
+    output logic         frame_drop_event
 );
 
     logic        ring_write;
@@ -57,7 +60,7 @@ module frame_path (
         .slot_free, .write_slot, .ring_in_reset(write_in_reset), .commit, .commit_descriptor,
         .reg_valid(pt_reg_valid), .reg_write(pt_reg_write), .reg_address(pt_reg_address),
         .reg_write_data(pt_reg_write_data), .reg_ready(pt_reg_ready), .reg_read_data(pt_reg_read_data),
-        .reg_hit(pt_reg_hit)
+        .reg_hit(pt_reg_hit), .drop_event(pixel_drop_event)
     );
 
     frame_ring frame_buffer (
@@ -77,7 +80,7 @@ module frame_path (
         .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall,
         .reg_valid(mac_reg_valid), .reg_write(mac_reg_write), .reg_address(mac_reg_address),
         .reg_write_data(mac_reg_write_data), .reg_ready(mac_reg_ready), .reg_read_data(mac_reg_read_data),
-        .reg_hit(mac_reg_hit)
+        .reg_hit(mac_reg_hit), .drop_event(frame_drop_event)
     );
 
 endmodule

@@ -22,7 +22,9 @@ module point_framer (
     input  logic [31:0]  reg_write_data,
     output logic         reg_ready,
     output logic [31:0]  reg_read_data,
-    output logic         reg_hit
+    output logic         reg_hit,
+
+    output logic         drop_event
 );
 
     localparam logic [3:0] DEST_MAC_HIGH  = 4'h0;
@@ -303,6 +305,12 @@ module point_framer (
         else if (pixel_dropped)
             frames_dropped <= frames_dropped + 1'b1;
     end
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            drop_event <= 1'b0;
+        else
+            drop_event <= pixel_dropped;
 
     // points per beam, one beam a cycle from beam 0. A beam is counted a cycle before it
     // is added, with its side's lost flag, because the mask keeps the points of lost beams.

@@ -25,7 +25,9 @@ module mac_tx (
     input  logic [31:0] reg_write_data,
     output logic        reg_ready,
     output logic [31:0] reg_read_data,
-    output logic        reg_hit
+    output logic        reg_hit,
+
+    output logic        drop_event
 );
 
     localparam logic [2:0] MAC_CONTROL     = 3'd0;
@@ -129,6 +131,12 @@ module mac_tx (
     assign count_disabled = state == IDLE && frame_waiting && !release_slot && !enable;
     assign count_stale = state == DECIDE && !in_time;
     assign count_sent = state == FCS && fcs_count == 2'd3;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            drop_event <= 1'b0;
+        else
+            drop_event <= count_stale || count_disabled;
 
     saturating_counter sent_counter (
         .clock, .reset(counter_reset), .count(count_sent),

@@ -21,7 +21,9 @@ module solve_unit #(
     input  logic [31:0]  reg_write_data,
     output logic         reg_ready,
     output logic [31:0]  reg_read_data,
-    output logic         reg_hit
+    output logic         reg_hit,
+
+    output logic         uncorrectable_event
 );
 
     logic        cal_read;
@@ -47,7 +49,8 @@ module solve_unit #(
         .solve_read(cal_read), .solve_address(cal_address),
         .solve_data(cal_data), .solve_uncorrectable(cal_uncorrectable), .calibrated,
         .reg_valid, .reg_write, .reg_address, .reg_write_data,
-        .reg_ready(store_reg_ready), .reg_read_data(store_reg_read_data), .reg_hit(store_reg_hit)
+        .reg_ready(store_reg_ready), .reg_read_data(store_reg_read_data), .reg_hit(store_reg_hit),
+        .uncorrectable_event
     );
 
     assign reg_ready = solve_reg_ready && store_reg_ready;

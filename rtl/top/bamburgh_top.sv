@@ -652,26 +652,28 @@ module bamburgh_top #(
     logic         solve_ready;
     logic [31:0]  solve_rdata;
     logic         solve_hit;
+    logic         uncorrectable_event;
 
     solve_unit solver (
-        .clock          (pt_clk),
-        .reset          (pt_reset),
-        .pair_valid     (pair_valid),
-        .pair_ready     (pair_ready),
-        .pair_last      (pair_last),
-        .pair_data      (pair_data),
-        .pixel          (pair_pixel),
-        .point_valid    (point_valid),
-        .point_last     (point_last),
-        .point_data     (point_data),
-        .point_pixel    (point_pixel),
-        .reg_valid      (reg_valid[2]),
-        .reg_write      (reg_write[2]),
-        .reg_address    ({4'h2, reg_address[2]}),
-        .reg_write_data (reg_wdata[2]),
-        .reg_ready      (solve_ready),
-        .reg_read_data  (solve_rdata),
-        .reg_hit        (solve_hit)
+        .clock               (pt_clk),
+        .reset               (pt_reset),
+        .pair_valid          (pair_valid),
+        .pair_ready          (pair_ready),
+        .pair_last           (pair_last),
+        .pair_data           (pair_data),
+        .pixel               (pair_pixel),
+        .point_valid         (point_valid),
+        .point_last          (point_last),
+        .point_data          (point_data),
+        .point_pixel         (point_pixel),
+        .reg_valid           (reg_valid[2]),
+        .reg_write           (reg_write[2]),
+        .reg_address         ({4'h2, reg_address[2]}),
+        .reg_write_data      (reg_wdata[2]),
+        .reg_ready           (solve_ready),
+        .reg_read_data       (solve_rdata),
+        .reg_hit             (solve_hit),
+        .uncorrectable_event (uncorrectable_event)
     );
 
     logic [3:0]  txd_rise;
@@ -681,6 +683,8 @@ module bamburgh_top #(
     logic        framer_ready;
     logic [31:0] framer_rdata;
     logic        framer_hit;
+    logic        pixel_drop_event;
+    logic        frame_drop_event;
 
     frame_path frames (
         .pt_clock           (pt_clk),
@@ -709,7 +713,9 @@ module bamburgh_top #(
         .mac_reg_write_data (reg_wdata[3]),
         .mac_reg_ready      (reg_ready[3]),
         .mac_reg_read_data  (reg_rdata[3]),
-        .mac_reg_hit        ()
+        .mac_reg_hit        (),
+        .pixel_drop_event   (pixel_drop_event),
+        .frame_drop_event   (frame_drop_event)
     );
 
     // block 2: pairing from 0x200 to 0x23F, then the solve, calibration store and framer,
@@ -737,9 +743,9 @@ module bamburgh_top #(
             default: reg_rdata[2] = '0;
         endcase
 
-    // events the health counters take from pt_clk and mac_clk have no source yet
-    assign domain_event[2] = 1'b0;
-    assign domain_event[3] = 1'b0;
+    // STATUS events of blocks 2 and 3, registered in their own domains
+    assign domain_event[2] = uncorrectable_event || pixel_drop_event;
+    assign domain_event[3] = frame_drop_event;
 
     // RGMII transmit cells
 
