@@ -59,6 +59,7 @@ Figures name the run record they come from, and each record names its commit.
 | ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget | system-1 to system-3 |
 | Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset | system-3, ctl unit testbench |
 | Pairing settings written during a pixel's run | applied from the next pixel, as in the model (design review row O) | pair-ooc-17, pairing unit testbench |
+| Interface rule runs (`system-interface`) | the seven runs pass: register field widths, undecoded offsets, TXC in a mac_clk reset, STATUS bits 17 and 18 | system-7, at 3c4570c |
 | Register access to a stopped domain | error within 64 ctl_clk cycles, no late completion | ctl unit testbench, make model |
 | Line coverage of the RTL by the system runs | 92.1 % | system-3 |
 | Whole design fits the LFE5U-85F | 71,009 logic cells after packing (84.9 %), 55,061 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | top-synth-5, at cca29e9 |
@@ -82,7 +83,6 @@ Figures name the run record they come from, and each record names its commit.
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs and missed returns above 1 % and 2 % on five of ten scenes | model-figures-3 |
-| Interface rule runs (`system-interface`) | fail in four rules: register field widths, undecoded block 3 offsets, TXC in a mac_clk reset, STATUS bits 17 and 18 | system-5, at 68ddea4 |
 | Grade 7 | not started | |
 
 The known issues below give each open item with its cause.
@@ -115,7 +115,6 @@ The known issues below give each open item with its cause.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
 25. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
-27. `make system-interface` fails on the RTL of 70d693f (system-5), in four of the interface's rules. ego_velocity reads back sign-extended (0xFFFF8001 for a written 0x00008001), although unused bits must read as zero. Block 3 answers a read at an offset that no register decodes (0x3009, 0x3011, 0x3081, 0x3089, 0x3F01) with LATENCY_LIMIT, although such an offset must read as zero. TXC shows no edge while mac_clk is held in reset, where it must keep running. STATUS bits 17 and 18 are never set, so IRQ_N stays high, for frames dropped by the MAC (disabled or stale), pixels dropped by the framer with the ring full and uncorrectable calibration reads by the solve.
 
 ## Tools
 
