@@ -342,6 +342,11 @@ bound. The latency bounds are counted from the source register.
      - lock-loss counters
      - two-flop synchronizer
      - losses shorter than 2 cycles of the counting clock can be missed
+   * - PLL A lock, PLL B lock
+     - ctl_clk
+     - ``RESET_CAUSE`` bits 1 and 2
+     - flop set asynchronously while the lock is low, two-flop synchronizer
+     - seen within 3 ctl_clk cycles of ctl_clk running
    * - PIXEL_STROBE pin
      - adc_l_clk, adc_r_clk, dp_clk
      - pixel strobe
