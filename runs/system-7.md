@@ -40,7 +40,7 @@ fco_limit_reset: passed
 
 ## Other checks
 
-At 9083548 these CI targets passed, each from a private clone of the commit: backend-lint, backend-calib-tb, backend-solve-tb, backend-frame-tb, backend-chain-tb, backend-icarus, rtl-lint, top-smoke, system-ci (3 min 48 s), plant-check (5 rows caught), synth (15 min 55 s) and pack, which gave 71,009 logic cells and 55,103 flip-flops. At c7b0a95 capture-sim, ctl-lint, ctl-regbus, ctl-flash, ctl-align, ctl-scan and ctl-xcheck passed in the same way, and pair-lint and pair-sim passed in the worktree with the pair_top change of 7e9fefa. No place and route was run, so the new crossings (the FCO run toggle and the RESET_CAUSE flops) have no routed delay.
+At 9083548 these CI targets passed, each from a private clone of the commit: backend-lint, backend-calib-tb, backend-solve-tb, backend-frame-tb, backend-chain-tb, backend-icarus, rtl-lint, top-smoke, system-ci (3 min 48 s), plant-check (5 rows caught), synth (15 min 55 s) and pack, which gave 71,009 logic cells and 55,103 flip-flops. At c7b0a95 capture-sim, ctl-lint, ctl-regbus, ctl-flash, ctl-align, ctl-scan and ctl-xcheck passed in the same way, and pair-lint and pair-sim passed in the worktree with the pair_top change of 7e9fefa. At e465a5e the whole test suite (the pytest run of `make test`, with 4 workers in a clone that held the builds of the runs above) gave 863 passed and 6 strict expected failures in 4 min 39 s. No place and route was run, so the new crossings (the FCO run toggle and the RESET_CAUSE flops) have no routed delay.
 
 ## Not run
 
