@@ -322,7 +322,9 @@ bound. The latency bounds are counted from the source register.
    * - adc_l_clk, adc_r_clk
      - ctl_clk
      - activity bit, FCO flag, FCO error run, FCO error count
-     - two-flop synchronizer, the count Gray-coded
+     - two-flop synchronizer, the count Gray-coded. The start of an error
+       run also crosses through a toggle pulse synchronizer, because a run
+       of ``FCO_ERROR_LIMIT`` + 1 words lasts less than a ctl_clk cycle
      - seen within 3 ctl_clk cycles, count skew under 6 ns routed
    * - ctl_clk
      - dp_clk
@@ -345,6 +347,11 @@ bound. The latency bounds are counted from the source register.
      - lock-loss counters
      - two-flop synchronizer
      - losses shorter than 2 cycles of the counting clock can be missed
+   * - PLL A lock, PLL B lock
+     - ctl_clk
+     - ``RESET_CAUSE`` bits 1 and 2
+     - flop set asynchronously while the lock is low, two-flop synchronizer
+     - seen within 3 ctl_clk cycles of ctl_clk running
    * - PIXEL_STROBE pin
      - adc_l_clk, adc_r_clk, dp_clk
      - pixel strobe

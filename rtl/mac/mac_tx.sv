@@ -25,7 +25,9 @@ module mac_tx (
     input  logic [31:0] reg_write_data,
     output logic        reg_ready,
     output logic [31:0] reg_read_data,
-    output logic        reg_hit
+    output logic        reg_hit,
+
+    output logic        drop_event
 );
 
     localparam logic [2:0] MAC_CONTROL     = 3'd0;
@@ -75,7 +77,7 @@ module mac_tx (
     logic        count_sent, count_stale, count_disabled;
     logic        sending;
 
-    // registers 0x3000 to 0x3005, read data decoded from the offset alone
+    // registers 0x3000 to 0x3005
     logic [2:0] offset;
     logic       reg_written;
 
@@ -84,16 +86,20 @@ module mac_tx (
     assign reg_written = reg_valid && reg_write && reg_hit;
     assign reg_ready = 1'b1;
 
+    // the case looks at the offset only, so a miss is zeroed first
     always_comb
-        case (offset)
-            MAC_CONTROL:     reg_read_data = {30'd0, pause, enable};
-            LATENCY_LIMIT:   reg_read_data = {16'd0, limit};
-            FRAMES_SENT:     reg_read_data = frames_sent;
-            FRAMES_STALE:    reg_read_data = frames_stale;
-            FRAMES_DISABLED: reg_read_data = frames_disabled;
-            MAC_STATUS:      reg_read_data = {20'd0, frames_waiting, 7'd0, sending};
-            default:         reg_read_data = '0;
-        endcase
+        if (!reg_hit)
+            reg_read_data = '0;
+        else
+            case (offset)
+                MAC_CONTROL:     reg_read_data = {30'd0, pause, enable};
+                LATENCY_LIMIT:   reg_read_data = {16'd0, limit};
+                FRAMES_SENT:     reg_read_data = frames_sent;
+                FRAMES_STALE:    reg_read_data = frames_stale;
+                FRAMES_DISABLED: reg_read_data = frames_disabled;
+                MAC_STATUS:      reg_read_data = {20'd0, frames_waiting, 7'd0, sending};
+                default:         reg_read_data = '0;
+            endcase
 
     // frame state
     state_t      state;
@@ -125,6 +131,12 @@ module mac_tx (
     assign count_disabled = state == IDLE && frame_waiting && !release_slot && !enable;
     assign count_stale = state == DECIDE && !in_time;
     assign count_sent = state == FCS && fcs_count == 2'd3;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            drop_event <= 1'b0;
+        else
+            drop_event <= count_stale || count_disabled;
 
     saturating_counter sent_counter (
         .clock, .reset(counter_reset), .count(count_sent),
