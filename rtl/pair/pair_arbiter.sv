@@ -79,24 +79,33 @@ module pair_arbiter
     assign word_peak      = '{position: word[42:28], magnitude: word[27:18],
                               corrected: 11'(word[27:18]) + 11'(pair_tables::SCALLOP[{~word[33], word[32:28]}])};
 
-    // list pages: a list fills the page its committed list does not use and takes it over at its list end
+    // list pages: a list fills the page its committed list does not use and takes it over at its
+    // list end. Each page keeps the pixel number and status of the list written into it.
     logic [3:0]  fill_count [4][2];
     logic        fill_low [4][2];
     logic        current [4][2];
     logic        held [4][2];
-    logic [15:0] held_pixel [4][2];
     logic [3:0]  held_count [4][2];
     logic        held_low [4][2];
     logic [2:0]  held_status [4][2];
+    logic [15:0] page_pixel [4][2][2];
+    logic [2:0]  page_status [4][2][2];
+    logic        page_wanted [4][2][2];
     logic        busy;
 
-    // a list end waits while its page pair holds a list that may still be paired: the list of the
-    // pixel record in hand, or any list while no record is in hand. Pixel numbers restart after
-    // a dp_clk reset, so no order between them is assumed.
+    // a committed list is kept while it may still be paired: the list of the pixel record in
+    // hand, or any list while no record is in hand. A list that ends meanwhile waits in its fill
+    // page and takes over once the committed list is released or no longer wanted. Only the
+    // words of its own beam and direction stop behind it, because a lost chirp's list end can
+    // come ahead of other beams' lists of the pixel in hand. Pixel numbers restart after a
+    // dp_clk reset, so no order between them is assumed.
     logic       wanted [4][2];
     logic       want_fresh;
-    logic [1:0] blocking [4];
-    logic       word_blocked;
+    logic [1:0] list_kept [4];
+    logic [1:0] waiting [4];
+    logic [1:0] promote [4];
+    logic [1:0] commit [4];
+    logic       word_commits;
     logic       accept_peak;
 
     // record hand-over
@@ -105,32 +114,37 @@ module pair_arbiter
     logic        pixel_taken;
 
     // registered for the wire from pair_top. In the cycle after a record is taken the arbiter
-    // still sees none in hand, so every held list end waits one cycle longer.
+    // still sees none in hand, so every committed list is kept one cycle longer.
     always_ff @(posedge clk) begin
         pixel_in_hand <= !reset && want_valid;
         pixel_number  <= want_pixel;
         pixel_taken   <= !reset && want_load;
     end
 
-    // the pixel-number tests are registered, so every list end is held back in the cycle after a
-    // record is taken, while they still compare against the record before
+    // the pixel-number tests are registered, so every committed list is kept in the cycle after
+    // a record is taken, while they still compare against the record before
     always_ff @(posedge clk) begin
         want_fresh <= !reset && pixel_taken;
         for (int lane = 0; lane < 4; lane++)
             for (int direction = 0; direction < 2; direction++)
-                if (word_take && word_end && word_lane == 2'(lane) && word_direction == direction[0])
-                    wanted[lane][direction] <= word[42:27] == pixel_number;
-                else
-                    wanted[lane][direction] <= held_pixel[lane][direction] == pixel_number;
+                for (int page = 0; page < 2; page++)
+                    if (word_take && word_end && word_lane == 2'(lane) && word_direction == direction[0]
+                            && current[lane][direction] != page[0])
+                        page_wanted[lane][direction][page] <= word[42:27] == pixel_number;
+                    else
+                        page_wanted[lane][direction][page] <= page_pixel[lane][direction][page] == pixel_number;
     end
 
     always_comb
         for (int lane = 0; lane < 4; lane++)
-            for (int direction = 0; direction < 2; direction++)
-                blocking[lane][direction] = held[lane][direction]
-                                            && (!pixel_in_hand || want_fresh || wanted[lane][direction]);
+            for (int direction = 0; direction < 2; direction++) begin
+                wanted[lane][direction]      = page_wanted[lane][direction][current[lane][direction]];
+                held_status[lane][direction] = page_status[lane][direction][current[lane][direction]];
+                list_kept[lane][direction]   = held[lane][direction]
+                                               && (!pixel_in_hand || want_fresh || wanted[lane][direction]);
+                promote[lane][direction]     = waiting[lane][direction] && !list_kept[lane][direction];
+            end
 
-    assign word_blocked   = word_end && blocking[word_lane][word_direction];
     always_ff @(posedge clk)
         if (reset)
             word_valid <= 1'b0;
@@ -140,37 +154,59 @@ module pair_arbiter
         end else if (word_take)
             word_valid <= 1'b0;
 
-    assign word_take      = word_valid && !word_blocked;
+    assign word_take      = word_valid && !waiting[word_lane][word_direction];
+    assign word_commits   = word_take && word_end && !list_kept[word_lane][word_direction];
     assign candidate_read = !candidate_empty && (!word_valid || word_take);
     assign accept_peak    = word_take && !word_end
                             && (word_low ? !fill_low[word_lane][word_direction]
                                          : fill_count[word_lane][word_direction] != 4'd8);
 
+    always_comb
+        for (int lane = 0; lane < 4; lane++)
+            for (int direction = 0; direction < 2; direction++)
+                commit[lane][direction] = promote[lane][direction]
+                                          || word_commits && word_lane == 2'(lane) && word_direction == direction[0];
+
+    // lists being filled and lists waiting
     always_ff @(posedge clk)
         if (reset) begin
             for (int lane = 0; lane < 4; lane++)
                 for (int direction = 0; direction < 2; direction++) begin
-                    held[lane][direction]       <= 1'b0;
-                    current[lane][direction]    <= 1'b0;
+                    waiting[lane][direction]    <= 1'b0;
                     fill_count[lane][direction] <= '0;
                     fill_low[lane][direction]   <= 1'b0;
                 end
         end else begin
-            if (word_take && word_end) begin
-                held[word_lane][word_direction]        <= 1'b1;
-                held_pixel[word_lane][word_direction]  <= word[42:27];
-                held_count[word_lane][word_direction]  <= fill_count[word_lane][word_direction];
-                held_low[word_lane][word_direction]    <= fill_low[word_lane][word_direction];
-                held_status[word_lane][word_direction] <= {word[12:5] != 8'd0, word[20], word[21]};
-                current[word_lane][word_direction]     <= !current[word_lane][word_direction];
-                fill_count[word_lane][word_direction]  <= '0;
-                fill_low[word_lane][word_direction]    <= 1'b0;
-            end
+            if (word_take && word_end && !word_commits)
+                waiting[word_lane][word_direction] <= 1'b1;
             if (accept_peak) begin
                 if (word_low)
                     fill_low[word_lane][word_direction] <= 1'b1;
                 else
                     fill_count[word_lane][word_direction] <= fill_count[word_lane][word_direction] + 1'b1;
+            end
+            for (int lane = 0; lane < 4; lane++)
+                for (int direction = 0; direction < 2; direction++)
+                    if (commit[lane][direction]) begin
+                        waiting[lane][direction]    <= 1'b0;
+                        fill_count[lane][direction] <= '0;
+                        fill_low[lane][direction]   <= 1'b0;
+                    end
+        end
+
+    // committed lists
+    always_ff @(posedge clk)
+        if (reset) begin
+            for (int lane = 0; lane < 4; lane++)
+                for (int direction = 0; direction < 2; direction++) begin
+                    held[lane][direction]    <= 1'b0;
+                    current[lane][direction] <= 1'b0;
+                end
+        end else begin
+            if (word_take && word_end) begin
+                page_pixel[word_lane][word_direction][!current[word_lane][word_direction]]  <= word[42:27];
+                page_status[word_lane][word_direction][!current[word_lane][word_direction]] <=
+                    {word[12:5] != 8'd0, word[20], word[21]};
             end
             // the lists of the pixel just paired are released
             if (copy_start)
@@ -178,6 +214,14 @@ module pair_arbiter
                     for (int direction = 0; direction < 2; direction++)
                         if (wanted[lane][direction])
                             held[lane][direction] <= 1'b0;
+            for (int lane = 0; lane < 4; lane++)
+                for (int direction = 0; direction < 2; direction++)
+                    if (commit[lane][direction]) begin
+                        held[lane][direction]       <= 1'b1;
+                        held_count[lane][direction] <= fill_count[lane][direction];
+                        held_low[lane][direction]   <= fill_low[lane][direction];
+                        current[lane][direction]    <= !current[lane][direction];
+                    end
         end
 
     always_ff @(posedge clk)
