@@ -155,10 +155,12 @@ after the reader's release, and the reader can see it two of its cycles
 later. While the unit is held, a writer drops what it cannot write and
 counts it with the overflows of that FIFO.
 
-The reader of a candidate FIFO or of the pixel record FIFO treats a reset of
-its FIFO as a flush. The arbiter clears the up store and any pixel in
-progress for that side, and the framer drops the frame in progress, because
-pixel numbers restart after a dp_clk reset.
+The readers of the candidate FIFOs and of the pixel record FIFO treat a
+reset of their FIFOs as a flush, because pixel numbers restart after a
+dp_clk reset. The arbiters drop every list that no started run uses, and the
+pairing unit drops a pixel record whose run has not started. A run that has
+started holds all its lists in pt_clk, so it finishes and its frame is
+built. The solve and the framer therefore receive only whole pixels.
 
 Reset of one domain
 -------------------
@@ -193,9 +195,9 @@ time-out unless the reset ends first (see the control section).
        kept.
      - The capture sides see the sample FIFOs full and drop their entries,
        counted as overflows. pt_clk sees the candidate FIFOs and
-       the pixel record FIFO empty and flushes, so the pixel in progress
-       produces no frame. The first pixel after release is the first whose
-       strobe is accepted after release.
+       the pixel record FIFO empty and flushes, so a pixel whose pairing
+       run has not started produces no frame. The first pixel after release
+       is the first whose strobe is accepted after release.
    * - pt_clk
      - Arbiters (stores and history), solve, framer and block 2 are cleared.
        Block 2 returns to its reset values and must be written again.

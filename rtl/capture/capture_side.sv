@@ -230,7 +230,8 @@ module capture_side #(
         .read_reset   (dp_reset),
         .read_enable  (fifo_read),
         .read_data    (fifo_entry),
-        .read_empty   (fifo_empty)
+        .read_empty   (fifo_empty),
+        .read_in_reset()
     );
 
     // block 4 or 5 registers

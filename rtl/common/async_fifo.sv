@@ -12,7 +12,8 @@ module async_fifo #(
     input  logic             read_reset,
     input  logic             read_enable,
     output logic [WIDTH-1:0] read_data,
-    output logic             read_empty
+    output logic             read_empty,
+    output logic             read_in_reset
 );
 
     localparam int DEPTH = 1 << ADDRESS_BITS;
@@ -103,7 +104,8 @@ module async_fifo #(
     );
 
     assign read_binary_next = read_binary + 1'b1;
-    assign read_empty = read_gray == write_gray_at_reader | read_held | ~write_released_at_reader;
+    assign read_in_reset = read_held | ~write_released_at_reader;
+    assign read_empty    = read_gray == write_gray_at_reader | read_in_reset;
     assign read_accept = read_enable & ~read_empty;
     assign read_data   = memory[read_binary[ADDRESS_BITS-1:0]];
 

@@ -12,6 +12,7 @@ module pair_arbiter
     input  logic [43:0]         candidate_data,
     input  logic                candidate_empty,
     output logic                candidate_read,
+    input  logic                flush,
 
     // pixel sequence
     output logic                lists_ready,
@@ -107,6 +108,7 @@ module pair_arbiter
     logic [1:0] commit [4];
     logic       word_commits;
     logic       accept_peak;
+    logic       keep_run;
 
     // record hand-over
     logic        pixel_in_hand;
@@ -146,7 +148,7 @@ module pair_arbiter
             end
 
     always_ff @(posedge clk)
-        if (reset)
+        if (reset || flush)
             word_valid <= 1'b0;
         else if (candidate_read) begin
             word       <= candidate_data;
@@ -167,9 +169,9 @@ module pair_arbiter
                 commit[lane][direction] = promote[lane][direction]
                                           || word_commits && word_lane == 2'(lane) && word_direction == direction[0];
 
-    // lists being filled and lists waiting
+    // lists being filled and lists waiting, all dropped by a flush
     always_ff @(posedge clk)
-        if (reset) begin
+        if (reset || flush) begin
             for (int lane = 0; lane < 4; lane++)
                 for (int direction = 0; direction < 2; direction++) begin
                     waiting[lane][direction]    <= 1'b0;
@@ -194,7 +196,9 @@ module pair_arbiter
                     end
         end
 
-    // committed lists
+    // committed lists, of which a flush keeps only those of a run that pair_top has started
+    assign keep_run = busy || run_start || history_clear;
+
     always_ff @(posedge clk)
         if (reset) begin
             for (int lane = 0; lane < 4; lane++)
@@ -222,6 +226,10 @@ module pair_arbiter
                         held_low[lane][direction]   <= fill_low[lane][direction];
                         current[lane][direction]    <= !current[lane][direction];
                     end
+            if (flush)
+                for (int lane = 0; lane < 4; lane++)
+                    for (int direction = 0; direction < 2; direction++)
+                        held[lane][direction] <= held[lane][direction] && keep_run && wanted[lane][direction];
         end
 
     always_ff @(posedge clk)

@@ -14,10 +14,11 @@ module pair_top
     input  logic         pt_clk,
     input  logic         pt_reset,
 
-    // pixel records
+    // pixel records, and the reset of their FIFO as seen by its reader
     input  logic         pixel_valid,
     input  logic [191:0] pixel_record,
     output logic         pixel_ready,
+    input  logic         pixel_in_reset,
 
     // pair records to the solve
     output logic         pair_valid,
@@ -41,6 +42,7 @@ module pair_top
     logic [43:0] left_data, right_data;
     logic        left_empty, right_empty;
     logic        left_read, right_read;
+    logic        left_in_reset, right_in_reset;
 
     pair_candidate_fifo left_fifo (
         .write_clk    (dp_clk),
@@ -52,7 +54,8 @@ module pair_top
         .read_reset   (pt_reset),
         .read_enable  (left_read),
         .read_data    (left_data),
-        .read_empty   (left_empty)
+        .read_empty   (left_empty),
+        .read_in_reset(left_in_reset)
     );
 
     pair_candidate_fifo right_fifo (
@@ -65,8 +68,21 @@ module pair_top
         .read_reset   (pt_reset),
         .read_enable  (right_read),
         .read_data    (right_data),
-        .read_empty   (right_empty)
+        .read_empty   (right_empty),
+        .read_in_reset(right_in_reset)
     );
+
+    // flush
+    // the candidate FIFOs and the pixel record FIFO are reset together, by dp_reset or pt_reset.
+    // Their reset level reaches pt_clk through two flops, and no FIFO is read while the flush is
+    // up, so that no word written after the release is lost to it.
+    (* keep *) logic flush_meta;
+    logic            flush;
+
+    always_ff @(posedge pt_clk) begin
+        flush_meta <= left_in_reset | right_in_reset | pixel_in_reset;
+        flush      <= flush_meta;
+    end
 
     // registers
     logic [191:0]       work_record;
@@ -77,6 +93,7 @@ module pair_top
     logic [16:0]        cos_elevation [8];
     logic               settings_load;
     logic               clear_pending;
+    logic               pixel_drop;
     logic [16:0]        cos_elevation_held [8];
 
     localparam int unsigned COUNTS = pair_tables::COUNTERS - 1;
@@ -123,6 +140,8 @@ module pair_top
         end else begin
             if (settings_load)
                 control[8] <= 1'b0;
+            if (pixel_drop && clear_pending)
+                control[8] <= 1'b1;
             if (register_write) begin
                 logic [31:0] value;
                 value = register_write_data;
@@ -351,12 +370,23 @@ module pair_top
     logic [1:0]   lists_ready, lanes_done, copy_done, fold_done, output_done, history_done;
     logic [1:0]   run_start, copy_start, output_start, history_clear;
     logic         merge_idle;
+    logic         flushed;
     logic         counting;
     logic [15:0]  cycle_count;
     side_counts_t side_counts [2];
 
-    assign pixel_ready = pixel_state == PIXEL_IDLE && !pt_reset;
+    assign pixel_ready = pixel_state == PIXEL_IDLE && !pt_reset && !flush;
     assign ego_start   = pixel_valid && pixel_ready;
+
+    // a flush drops the record in hand until its run starts, because the lists it waits for are
+    // gone. A flush during the products is kept until they end.
+    assign pixel_drop = pixel_state == PIXEL_LISTS && (flush || flushed);
+
+    always_ff @(posedge pt_clk)
+        if (pt_reset || pixel_state == PIXEL_IDLE)
+            flushed <= 1'b0;
+        else if (flush)
+            flushed <= 1'b1;
 
     // one copy of each phase pulse per arbiter, kept apart like the settings copies
     (* keep *)
@@ -383,7 +413,9 @@ module pair_top
                         pixel_state <= PIXEL_LISTS;
                 // the engines take a history clear only between runs, so it goes a cycle ahead
                 PIXEL_LISTS:
-                    if (&lists_ready) begin
+                    if (pixel_drop)
+                        pixel_state <= PIXEL_IDLE;
+                    else if (&lists_ready) begin
                         history_clear <= {2{clear_pending}};
                         run_start     <= {2{!clear_pending}};
                         pixel_state   <= clear_pending ? PIXEL_CLEAR : PIXEL_RUN;
@@ -473,11 +505,13 @@ module pair_top
         end else begin
             pixel_done <= 1'b0;
             // lists_ready comes a cycle late from the arbiters' register, so the count starts at 2
-            if (!counting && &lists_ready && pixel_state inside {PIXEL_IDLE, PIXEL_EGO, PIXEL_LISTS}) begin
+            if (!counting && &lists_ready && !flush && pixel_state inside {PIXEL_IDLE, PIXEL_EGO, PIXEL_LISTS}) begin
                 counting    <= 1'b1;
                 cycle_count <= 16'd2;
             end else if (counting)
                 cycle_count <= cycle_count + 1'b1;
+            if (pixel_drop)
+                counting <= 1'b0;
 
             // counter update
             count_write <= count_clearing || count_adding;
@@ -526,8 +560,9 @@ module pair_top
             .settings           (copies[side].arbiter_settings),
             .expected           (arbiter_expected[4 * side +: 4]),
             .candidate_data     (side == 0 ? left_data : right_data),
-            .candidate_empty    (side == 0 ? left_empty : right_empty),
+            .candidate_empty    ((side == 0 ? left_empty : right_empty) || flush),
             .candidate_read     (candidate_read[side]),
+            .flush              (flush),
             .lists_ready        (lists_ready[side]),
             .want_valid         (pixel_state != PIXEL_IDLE),
             .want_pixel         (work_record[175:160]),
@@ -642,7 +677,8 @@ module pair_candidate_fifo (
     input  logic        read_reset,
     input  logic        read_enable,
     output logic [43:0] read_data,
-    output logic        read_empty
+    output logic        read_empty,
+    output logic        read_in_reset
 );
 
     localparam int ADDRESS_BITS = 6;
@@ -735,7 +771,8 @@ module pair_candidate_fifo (
     );
 
     assign stored            = fetch_gray != write_gray_at_reader && !read_held && write_released_at_reader;
-    assign read_empty        = !head_valid | read_held | ~write_released_at_reader;
+    assign read_in_reset     = read_held | ~write_released_at_reader;
+    assign read_empty        = !head_valid | read_in_reset;
     assign take              = read_enable & ~read_empty;
     assign fetch             = stored && (!head_valid || take);
     assign fetch_binary_next = fetch_binary + 1'b1;

@@ -581,6 +581,7 @@ module bamburgh_top #(
         logic         pixel_record_empty;
         logic         pixel_record_valid;
         logic         pixel_record_ready;
+        logic         pixel_record_in_reset;
         logic [191:0] pixel_record;
 
         async_fifo #(.WIDTH(192), .ADDRESS_BITS(4)) record_fifo (
@@ -593,7 +594,8 @@ module bamburgh_top #(
             .read_reset     (pt_reset),
             .read_enable    (pixel_record_valid && pixel_record_ready),
             .read_data      (pixel_record),
-            .read_empty     (pixel_record_empty)
+            .read_empty     (pixel_record_empty),
+            .read_in_reset  (pixel_record_in_reset)
         );
 
         assign pixel_record_valid = !pixel_record_empty;
@@ -613,6 +615,7 @@ module bamburgh_top #(
             .pixel_valid           (pixel_record_valid),
             .pixel_record          (pixel_record),
             .pixel_ready           (pixel_record_ready),
+            .pixel_in_reset        (pixel_record_in_reset),
             .pair_valid            (pair_valid),
             .pair_ready            (pair_ready),
             .pair_last             (pair_last),

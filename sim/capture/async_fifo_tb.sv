@@ -14,6 +14,7 @@ module async_fifo_tb;
     logic [WIDTH-1:0] read_data;
     logic write_full;
     logic read_empty;
+    logic read_in_reset;
 
     always #5.0 write_clk = ~write_clk;
     always #6.65 read_clk = ~read_clk;
