@@ -51,7 +51,7 @@ Figures name the run record they come from, and each record names its commit.
 
 | Item | Figure | Record |
 |---|---|---|
-| System testbench on every committed scene | 527 frames and 8,052 points equal to the model bit for bit, none missing or extra | system-3, at b01f931 |
+| System testbench on every committed scene | 527 frames and 8,052 points equal to the model bit for bit, none missing or extra | system-3 at b01f931, system-5 at 2277098 |
 | Point latency | 29.09 us at most (max_load), limit 40 us | system-3 |
 | Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-3, fft-ooc-7 |
 | Pairing cycles per pixel | 446 at most in the system run and 500 in the pairing unit testbench, bound 525 (537 with late pixel records), budget 560 | system-3, pair-ooc-16 |
@@ -61,7 +61,7 @@ Figures name the run record they come from, and each record names its commit.
 | Pairing settings written during a pixel's run | applied from the next pixel, as in the model (design review row O) | pair-ooc-17, pairing unit testbench |
 | Register access to a stopped domain | error within 64 ctl_clk cycles, no late completion | ctl unit testbench, make model |
 | Line coverage of the RTL by the system runs | 92.1 % | system-3 |
-| Whole design fits the LFE5U-85F | 71,009 logic cells after packing (84.9 %), 55,061 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | top-synth-5, at cca29e9 |
+| Whole design fits the LFE5U-85F | 71,474 logic cells after packing (85.5 %), 55,407 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | system-5 at 2277098, top-synth-5 at cca29e9 |
 | CI synthesis and pack of the whole design | with the pairing unit, failing when it does not fit | tests/test_targets.py |
 | FFT engine out of context at 160 MHz | 205.3 to 220.1 MHz on four seeds, 2,522 LUT4 equivalents, 8 EBR, 12 MULT18X18D | fft-ooc-7, at af45678 |
 | CFAR out of context at 160 MHz | 167.9 to 175.3 MHz on four seeds, 898 LUT4 equivalents, 3 MULT18X18D | cfar-ooc-6, at 40ee0ea |
@@ -89,7 +89,7 @@ The known issues below give each open item with its cause.
 ## Known issues
 
 1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit takes 28,005 logic cells against the 5,000 LUT4 of the plan, while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
-2. The pairing unit misses pt_clk out of context (pair-ooc-17): pair_top reaches 86.21 and 89.37 MHz at b01f931 against 90 MHz, and one arbiter alone 112.11 and 105.19 MHz (pair-ooc-16) against the 120 MHz aim. The worst paths are mostly wire, in the right arbiter's fold choice and inside an engine's walk state. The arbiter without its engines takes 6,468 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach.
+2. The pairing unit misses pt_clk out of context (pair-ooc-17): pair_top reaches 86.21 and 89.37 MHz at b01f931 against 90 MHz, and one arbiter alone 112.11 and 105.19 MHz (pair-ooc-16) against the 120 MHz aim. The worst paths are mostly wire, in the right arbiter's fold choice and inside an engine's walk state. The arbiter without its engines takes 6,468 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages and flush of its list intake add 221 LUT4 in synthesis (system-5).
 3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
 5. `timing_summary.py` refuses a seed whose worst path starts at a multiplier output, because nextpnr's detailed net timings contain no net driven by a MULT18X18D, so the failing endpoint counts of such a seed are missing (top-pnr-6).
