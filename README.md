@@ -35,7 +35,7 @@ The test command is
 make test
 ```
 
-which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, its runs of the pairing unit's list intake (`system-intake`, which fails on the current RTL, known issue 27), the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 15c0edd it ran 862 tests (6 strict expected failures) in 14 min 12 s on 15 cores, beside three place-and-route runs.
+which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, its runs of the pairing unit's list intake (`system-intake`), the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 15c0edd it ran 862 tests (6 strict expected failures) in 14 min 12 s on 15 cores, beside three place-and-route runs.
 
 Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes. `WITH_PAIRING=0` leaves the pairing unit out of synthesis and place and route for quicker flow trials, which also removes most of the solve, the calibration read path and the framer, because their input is then tied idle.
 
@@ -56,8 +56,9 @@ Figures name the run record they come from, and each record names its commit.
 | Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-3, fft-ooc-7 |
 | Pairing cycles per pixel | 446 at most in the system run and 500 in the pairing unit testbench, bound 525 (537 with late pixel records), budget 560 | system-3, pair-ooc-16 |
 | Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1 to system-3 |
-| ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget, at the phases of the fault runs (known issue 27 gives those that stop the pairing unit) | system-1 to system-3 |
-| Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset, at the phases of the fault runs (known issue 27 gives the dp_clk phases that stop the pairing unit) | system-3, ctl unit testbench |
+| ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget, also with the loss while the pixel before is still in the engines | system-1 to system-3, system-5 |
+| Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset, and a frame for every pixel accepted after a dp_clk reset at seven phases of a pixel | system-3, system-5, ctl unit testbench |
+| Pairing list intake (`make system-intake`) | a frame for every pixel accepted after a dp_clk reset that met a pixel record in hand, and for every pixel of a side lost while the pixel before is still in the engines, bit exact | system-5 |
 | Pairing settings written during a pixel's run | applied from the next pixel, as in the model (design review row O) | pair-ooc-17, pairing unit testbench |
 | Register access to a stopped domain | error within 64 ctl_clk cycles, no late completion | ctl unit testbench, make model |
 | Line coverage of the RTL by the system runs | 92.1 % | system-3 |
@@ -82,7 +83,6 @@ Figures name the run record they come from, and each record names its commit.
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs and missed returns above 1 % and 2 % on five of ten scenes | model-figures-3 |
-| Pairing list intake | a dp_clk reset while a pixel record waits for its down lists, or a side lost while the pixel before is still in the engines (frame alignment loss, FCO burst under the error limit or clock stop), stops the pairing unit for good, so `make system-intake` fails | system-4, at 70d693f |
 | Grade 7 | not started | |
 
 The known issues below give each open item with its cause.
@@ -115,7 +115,6 @@ The known issues below give each open item with its cause.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
 25. Not run at the top level: PLL lock loss (the top smoke test checks only that a lock loss resets the domains), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
-27. The pairing unit stops in PIXEL_LISTS and builds no frame for the rest of the run in two cases that the specification covers (system-4), so the five runs of `make system-intake` fail. A dp_clk reset that takes effect from 0.3 to 13.0 us after a strobe, while the record of the pixel before is in hand and its down lists are still in the engines and CFARs, leaves that record waiting for lists that the reset removed. A frame alignment loss from 0.5 to 12.5 us after a strobe makes a CFAR with a short list write the lost list end of the new pixel ahead of the down list end of the pixel before on another beam of its side, and that list end waits in the arbiter with the candidate FIFO behind it. The second was seen with the loss on either side, with FCO bursts under the error limit and with clock stops. Word slips were not run against the intake.
 
 ## Tools
 

@@ -26,7 +26,21 @@ make pack                                            # 16 min 42 s, fits
 | release_40 / 60 / 80 | 7 / 8 / 8 | 448 / 448 / 512 | 0 | 3 / 2 / 2 | 0, 0 / 1, 1 / 0, 0 | 446 |
 | ecc_single, sweep_max_load | 4, 5 | 76, 320 | 0 | 0 | 0, 0 | 405, 446 |
 
-Every figure equals run 3. The latency stays at 29.09 us at most and the engine at 996 cycles. The pairing unit testbench gives 123 pixels and 3,706 records equal to the model, worst 501 cycles, as before.
+Every figure equals run 3. The latency stays at 29.09 us at most and the engine at 996 cycles. After the testbench of run 4 was merged (0d78830), `system-ci` (22 checker tests, the short and the fault runs), `system-full` and `system-faults-full` passed again with the same figures, in 6 min 45 s together. The pairing unit testbench gives 123 pixels and 3,706 records equal to the model, worst 501 cycles, as before.
+
+## The intake runs of run 4
+
+The testbench of run 4 (`make system-intake`, merged at 0d78830) was run against the mend, and all five runs pass:
+
+| Run | Frames compared | Points | Mismatches | Frames missing | Lost (left, right) | Arbiter max (cycles) |
+|---|---|---|---|---|---|---|
+| intake_dp_reset | 17 | 1,088 | 0 | 15, inside the windows of the resets | 0, 0 | 446 |
+| intake_loss_left | 35 | 288 | 0 | 0 | 15, 0 | 407 |
+| intake_loss_right | 35 | 288 | 0 | 0 | 0, 15 | 407 |
+| intake_short_right | 13 | 90 | 0 | 0 | 0, 3 | 407 |
+| intake_clock_left | 25 | 188 | 0 | 0 | 12, 0 | 407 |
+
+In intake_dp_reset three of the seven resets met a pixel record in hand, and the unit ends in PIXEL_IDLE. FRAMES_BUILT reads 18 and FRAMES_STALE 1. The target took 2 min 54 s.
 
 ## Before and after
 
@@ -57,6 +71,6 @@ Synthesis of `pair_arbiter` alone (`SIDE` 0, `synth_ecp5 -nowidelut -noflatten`)
 
 ## Not run or failing
 
-A dp_clk reset that takes effect 14 to 20 us after a strobe, while the pixel before it is paired or just framed, fails the checker both before and after the mend. The run of that pixel started before the flush and finishes, but its frame reaches the MAC after the time base restarted and is dropped as stale (known issue 11), which the dp_reset scenario does not allow for in FRAMES_BUILT and FRAMES_STALE. The checker then cannot place the pixel record of that pixel, because `system_monitor.sv` writes its times in femtoseconds and `system_check.py` reads them as picoseconds, so its model leaves the pixel out and the next frames differ from it in their history. With the monitor times divided by 1,000 in a scratch copy of the checker, every frame of these seven runs equals the model and only the two counters fail. Neither file was changed.
+A dp_clk reset that takes effect 14 to 20 us after a strobe, while the pixel before it is paired or just framed, fails the checker of 2277098 both before and after the mend. The run of that pixel started before the flush and finishes, but its frame reaches the MAC after the time base restarted and is dropped as stale (known issue 11), which the dp_reset scenario does not allow for in FRAMES_BUILT and FRAMES_STALE. The checker then cannot place the pixel record of that pixel, because `system_monitor.sv` writes its times in femtoseconds and `system_check.py` reads them as picoseconds, so its model leaves the pixel out and the next frames differ from it in their history. With the monitor times divided by 1,000 in a scratch copy of the checker, every frame of these seven runs equals the model and only the two counters fail. The checker merged from run 4 reads the monitor times in femtoseconds and gives the same result, and its intake scenario allows for the stale frame.
 
-The pairing testbench does not drive a flush after its start, and the committed system scenarios reset dp_clk only before the record of the pixel in progress is issued. The unit's timing after the change was not measured.
+The pairing testbench does not drive a flush after its start. Word slips were not run against the intake, and the unit's timing after the change was not measured.
