@@ -12,6 +12,7 @@ The full runs used the testbench built from the tree of 2277098 before it was co
 make -k -j 4 system-full system-faults-full        # 4 min 42 s, 24 runs passed
 make pair-lint pair-tables pair-sim rtl-lint common-fifo capture-sim top-smoke system-ci
 make pack                                            # 16 min 42 s, fits
+make pair-sim-full floorplan-check                   # 45 s and 17 min 43 s, pass
 ```
 
 | Run | Frames compared | Points | Mismatches | Frames missing | Lost (left, right) | Arbiter max (cycles) |
@@ -26,7 +27,7 @@ make pack                                            # 16 min 42 s, fits
 | release_40 / 60 / 80 | 7 / 8 / 8 | 448 / 448 / 512 | 0 | 3 / 2 / 2 | 0, 0 / 1, 1 / 0, 0 | 446 |
 | ecc_single, sweep_max_load | 4, 5 | 76, 320 | 0 | 0 | 0, 0 | 405, 446 |
 
-Every figure equals run 3. The latency stays at 29.09 us at most and the engine at 996 cycles. After the testbench of run 4 was merged (0d78830), `system-ci` (22 checker tests, the short and the fault runs), `system-full` and `system-faults-full` passed again with the same figures, in 6 min 45 s together. The pairing unit testbench gives 123 pixels and 3,706 records equal to the model, worst 501 cycles, as before.
+Every figure equals run 3. The latency stays at 29.09 us at most and the engine at 996 cycles. After the testbench of run 4 was merged (0d78830), `system-ci` (22 checker tests, the short and the fault runs), `system-full` and `system-faults-full` passed again with the same figures, in 6 min 45 s together. The pairing unit testbench gives 123 pixels and 3,706 records equal to the model, worst 501 cycles, as before, and its full run every pixel of every scene (632 pixels, 11,248 records, worst 501 cycles).
 
 ## The intake runs of run 4
 
