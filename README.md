@@ -56,13 +56,14 @@ Figures name the run record they come from, and each record names its commit.
 | Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-3, fft-ooc-7 |
 | Pairing cycles per pixel | 446 at most in the system run and 500 in the pairing unit testbench, bound 525 (537 with late pixel records), budget 560 | system-3, pair-ooc-16 |
 | Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1 to system-3 |
-| ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget, at the phases of the fault runs (known issue 27 gives those that stop the pairing unit) | system-1 to system-3 |
-| Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset, at the phases of the fault runs (known issue 27 gives the dp_clk phases that stop the pairing unit) | system-3, ctl unit testbench |
+| ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget, also with the loss while the pixel before is still in the engines | system-1 to system-3, system-8 |
+| Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset, and a frame for every pixel accepted after a dp_clk reset at seven phases of a pixel | system-3, system-8, ctl unit testbench |
+| Pairing list intake (`make system-intake`) | a frame for every pixel accepted after a dp_clk reset that met a pixel record in hand, and for every pixel of a side lost while the pixel before is still in the engines, bit exact | system-8 |
 | Pairing settings written during a pixel's run | applied from the next pixel, as in the model (design review row O) | pair-ooc-17, pairing unit testbench |
 | Interface rule runs (`system-interface`) | the seven runs pass: register field widths, undecoded offsets, TXC in a mac_clk reset, STATUS bits 17 and 18 | system-7, at 3c4570c |
 | Register access to a stopped domain | error within 64 ctl_clk cycles, no late completion | ctl unit testbench, make model |
 | Line coverage of the RTL by the system runs | 92.1 % | system-3 |
-| Whole design fits the LFE5U-85F | 71,009 logic cells after packing (84.9 %), 55,061 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | top-synth-5, at cca29e9 |
+| Whole design fits the LFE5U-85F | 71,474 logic cells after packing (85.5 %), 55,407 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | system-8 at 2277098, top-synth-5 at cca29e9 |
 | CI synthesis and pack of the whole design | with the pairing unit, failing when it does not fit | tests/test_targets.py |
 | FFT engine out of context at 160 MHz | 205.3 to 220.1 MHz on four seeds, 2,522 LUT4 equivalents, 8 EBR, 12 MULT18X18D | fft-ooc-7, at af45678 |
 | CFAR out of context at 160 MHz | 167.9 to 175.3 MHz on four seeds, 898 LUT4 equivalents, 3 MULT18X18D | cfar-ooc-6, at 40ee0ea |
@@ -84,7 +85,6 @@ Figures name the run record they come from, and each record names its commit.
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs or missed returns above 1 % and 2 % on six of ten scenes | model-figures-4 |
-| Pairing list intake | a dp_clk reset while a pixel record waits for its down lists, or a side lost while the pixel before is still in the engines (frame alignment loss, FCO burst under the error limit or clock stop), stops the pairing unit for good, so `make system-intake` fails | system-4, at 70d693f |
 | Grade 7 | not started | |
 
 The known issues below give each open item with its cause.
@@ -92,7 +92,7 @@ The known issues below give each open item with its cause.
 ## Known issues
 
 1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit takes 28,005 logic cells against the 5,000 LUT4 of the plan, while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
-2. The pairing unit misses pt_clk out of context (pair-ooc-17): pair_top reaches 86.21 and 89.37 MHz at b01f931 against 90 MHz, and one arbiter alone 112.11 and 105.19 MHz (pair-ooc-16) against the 120 MHz aim. The worst paths are mostly wire, in the right arbiter's fold choice and inside an engine's walk state. The arbiter without its engines takes 6,468 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach.
+2. The pairing unit misses pt_clk out of context (pair-ooc-17): pair_top reaches 86.21 and 89.37 MHz at b01f931 against 90 MHz, and one arbiter alone 112.11 and 105.19 MHz (pair-ooc-16) against the 120 MHz aim. The worst paths are mostly wire, in the right arbiter's fold choice and inside an engine's walk state. The arbiter without its engines takes 6,468 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages and flush of its list intake add 221 LUT4 in synthesis (system-8).
 3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
 5. `timing_summary.py` refuses a seed whose worst path starts at a multiplier output, because nextpnr's detailed net timings contain no net driven by a MULT18X18D, so the failing endpoint counts of such a seed are missing (top-pnr-6).
@@ -117,7 +117,6 @@ The known issues below give each open item with its cause.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
 25. Not run at the top level: the loss of lock of one PLL alone (system-reference-stop stops REF_CLK, which unlocks both), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
-27. The pairing unit stops in PIXEL_LISTS and builds no frame for the rest of the run in two cases that the specification covers (system-4), so the five runs of `make system-intake` fail. A dp_clk reset that takes effect from 0.3 to 13.0 us after a strobe, while the record of the pixel before is in hand and its down lists are still in the engines and CFARs, leaves that record waiting for lists that the reset removed. A frame alignment loss from 0.5 to 12.5 us after a strobe makes a CFAR with a short list write the lost list end of the new pixel ahead of the down list end of the pixel before on another beam of its side, and that list end waits in the arbiter with the candidate FIFO behind it. The second was seen with the loss on either side, with FCO bursts under the error limit and with clock stops. Word slips were not run against the intake.
 
 ## Tools
 
