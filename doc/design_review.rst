@@ -124,9 +124,12 @@ A row stays open until the test or run named in it has landed and passes.
        store entries are dropped.
      - top-level testbench removing and restoring each DCO mid-chirp and
        breaking the FCO word with the clock running: the other side's
-       points unchanged, recovery within 1 ms
+       points unchanged, recovery within 1 ms. ``make system-intake`` loses
+       a side while the pixel before is still in the engines, so that a
+       lost list end comes ahead of that pixel's lists on other beams
      - test passes (system run 1: adc_loss_left, adc_loss_right,
-       fco_break_left)
+       fco_break_left; system-intake, which stopped the pairing unit
+       before the list order fix, system-4 and system-8)
    * - 9
      - A pt_clk reset moves the frame ring write pointer while the MAC
        keeps sending stale frames. A ctl_clk reset that ends inside an SPI
@@ -138,10 +141,13 @@ A row stays open until the test or run named in it has landed and passes.
        CS_N falling edge seen out of reset. The requester waits for the
        acknowledge low. PLL lock drives the resets at all times.
      - each domain reset alone in mid-traffic with an access in the first
-       cycle after release, PLL lock loss injected, dual-clock FIFO
+       cycle after release, a dp_clk reset at seven phases of a pixel
+       (``make system-intake``), PLL lock loss injected, dual-clock FIFO
        testbench
      - open: the dp_clk, pt_clk, mac_clk, capture and ctl_clk resets pass
-       (system runs 1 to 3, control testbench), PLL lock loss not run
+       (system runs 1 to 3 and 8, control testbench), and a REF_CLK stop
+       that unlocks both PLLs passes (system-reference-stop, system-7).
+       The lock loss of one PLL alone is not run
    * - 10
      - A bad CRC was found only after the table had been overwritten,
        leaving valid SECDED over wrong data. A scrub write-back could

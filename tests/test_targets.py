@@ -8,7 +8,8 @@ LOGS = ROOT / "build" / "ci"
 
 
 # the longest targets go first, so that the workers do not wait on them at the end
-LONG = ["synth", "system-ci", "plant-check", "pair-sim", "pair-engine-sim", "system-intake"]
+LONG = ["synth", "system-ci", "plant-check", "pair-sim", "pair-engine-sim", "system-intake", "system-interface",
+        "system-fco-burst", "system-fco-limit"]
 
 
 def ci_targets():
