@@ -51,19 +51,21 @@ Figures name the run record they come from, and each record names its commit.
 
 | Item | Figure | Record |
 |---|---|---|
-| System testbench on every committed scene | 527 frames and 8,137 points equal to the model bit for bit, none missing or extra | pair-claims-1, at e2cb03d |
-| Point latency | 29.09 us at most (max_load), limit 40 us | system-3 |
-| Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-3, fft-ooc-7 |
-| Pairing cycles per pixel | 446 at most in the system run and 500 in the pairing unit testbench, bound 525 (537 with late pixel records), budget 560 | system-3, pair-ooc-16 |
+| System testbench on every committed scene | 527 frames and 8,137 points equal to the model bit for bit, none missing or extra | system-9, at d85b9f4 |
+| Point latency | 29.09 us at most (max_load), limit 40 us | system-9 |
+| Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-9, fft-ooc-7 |
+| Pairing cycles per pixel | 446 at most in the system run and 501 in the pairing unit testbench, bound 525 (537 with late pixel records), budget 560 | system-9, system-8, pair-ooc-16 |
 | Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1 to system-3 |
 | ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget, also with the loss while the pixel before is still in the engines | system-1 to system-3, system-8 |
 | Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset, and a frame for every pixel accepted after a dp_clk reset at seven phases of a pixel | system-3, system-8, ctl unit testbench |
 | Pairing list intake (`make system-intake`) | a frame for every pixel accepted after a dp_clk reset that met a pixel record in hand, and for every pixel of a side lost while the pixel before is still in the engines, bit exact | system-8 |
+| Ratio claim per neighbour | a pair is claimed only when one neighbour explains both its peaks; the unit testbench case ratio_neighbour keeps the weak pairs (1, 2, 2, 2, 2, 2, 2, 1 per beam), checked against the specification and not the model | pair-tb-1, pair-claims-1 |
 | Pairing settings written during a pixel's run | applied from the next pixel, as in the model (design review row O) | pair-ooc-17, pairing unit testbench |
-| Interface rule runs (`system-interface`) | the seven runs pass: register field widths, undecoded offsets, TXC in a mac_clk reset, STATUS bits 17 and 18 | system-7, at 3c4570c |
+| Interface rule runs (`system-interface`) | the seven runs pass: register field widths, undecoded offsets, TXC in a mac_clk reset, STATUS bits 17 and 18 | system-5, system-7, at 3c4570c |
+| FCO loss detection, FCO limit crossing, RESET_CAUSE after a reference stop | a burst of 17 wrong FCO words counted at all ten phases and one of 16 never, a good side's limit unchanged by a write and a ctl_clk reset, RESET_CAUSE bits 1 and 2 after REF_CLK stops of 10, 20 and 40 us | system-6, system-7 |
 | Register access to a stopped domain | error within 64 ctl_clk cycles, no late completion | ctl unit testbench, make model |
-| Line coverage of the RTL by the system runs | 92.1 % | system-3 |
-| Whole design fits the LFE5U-85F | 71,474 logic cells after packing (85.5 %), 55,407 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | system-8 at 2277098, top-synth-5 at cca29e9 |
+| Line coverage of the RTL by the system runs | 91.9 % | system-9 |
+| Whole design fits the LFE5U-85F | 71,462 LUT4 equivalents in synthesis, 71,589 logic cells after packing (85.6 %), 55,516 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | system-9, at d85b9f4 |
 | CI synthesis and pack of the whole design | with the pairing unit, failing when it does not fit | tests/test_targets.py |
 | FFT engine out of context at 160 MHz | 205.3 to 220.1 MHz on four seeds, 2,522 LUT4 equivalents, 8 EBR, 12 MULT18X18D | fft-ooc-7, at af45678 |
 | CFAR out of context at 160 MHz | 167.9 to 175.3 MHz on four seeds, 898 LUT4 equivalents, 3 MULT18X18D | cfar-ooc-6, at 40ee0ea |
@@ -91,7 +93,7 @@ The known issues below give each open item with its cause.
 
 ## Known issues
 
-1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit takes 28,005 logic cells against the 5,000 LUT4 of the plan, while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
+1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit took 28,005 logic cells at cca29e9 against the 5,000 LUT4 of the plan, and the mends of its list intake and claims add about 600 logic cells to the whole design (71,589 at d85b9f4, system-9), while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
 2. The pairing unit misses pt_clk out of context (pair-ooc-17): pair_top reaches 86.21 and 89.37 MHz at b01f931 against 90 MHz, and one arbiter alone 112.11 and 105.19 MHz (pair-ooc-16) against the 120 MHz aim. The worst paths are mostly wire, in the right arbiter's fold choice and inside an engine's walk state. The arbiter without its engines takes 6,468 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages and flush of its list intake add 221 LUT4 in synthesis (system-8).
 3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
@@ -101,9 +103,9 @@ The known issues below give each open item with its cause.
 8. The joint check takes the cross pairs of two returns 100/64 bin apart in both chirps when they have equal strength and different velocities (design review row J). A strict expected-failure spec test keeps the case listed.
 9. Every routed seed without the pairing unit failed the crossing check (top-pnr-3): the FCO error limit path from ctl_clk into adc_r_clk and the block 2 register channel into pt_clk ran through logic. The per-side limit registers and registered channel fields that address them are in the RTL, but no routed whole design has measured them. nextpnr relates no pair of clocks (the PLL outputs are separate nets), so every crossing is bounded only by the routed-delay check, and hold between clocks is not analysed.
 10. A ctl_clk reset returns ALIGN_CONTROL and the lane trims to their reset values, as the reset plan gives for block 0, so the host must write them again. The alignment itself is kept over the reset, and so is the FCO error limit of each side, which takes the field of ALIGN_CONTROL again when the side is next lost.
-11. A frame still in the ring at a dp_clk reset is judged against the new time base, so its age means nothing and it may be sent (framer section). AGE_OFFSET above 8,192 is not prevented by the RTL.
+11. A frame still in the ring at a dp_clk reset is judged against the new time base, so its age means nothing and it may be sent (framer section). A pixel whose pairing run started before the flush of a dp_clk reset is finished and framed, but its frame is then dropped as stale, so a reset 14 to 20 us after a strobe costs that pixel too (system-8). AGE_OFFSET above 8,192 is not prevented by the RTL.
 12. The frame path drops a pixel whose record cannot be kept in a burst, which counts in FRAMES_DROPPED (frame-ooc-2). Only a scratch testbench ran this case, and the framer section still gives a full ring as the only reason for FRAMES_DROPPED. The mac_clk margin out of context was 0.7 % on two seeds of frame-ooc-2 and 1.6 % on seed 1 of frame-ooc-3.
-13. Two units exceed their LUT estimates, which are not targets: the pairing unit (about 28,300 LUT4 equivalents against 5,000, pair-ooc-17) and control (3,441 against 1,800, ctl-ooc-3).
+13. Two units exceed their LUT estimates, which are not targets: the pairing unit (28,739 LUT4 equivalents in its out-of-context synthesis at e1f6227, against 5,000) and control (3,441 against 1,800, ctl-ooc-3).
 14. The four-state Icarus run of the whole top does not compile, because the pairing unit uses constructs Icarus 13 rejects. The units run four-state on their own.
 15. A CFAR spectrum dropped because both buffer pages were full is reported with the lost bit of the list-end word, which otherwise means a lost side.
 16. The model tests keep strict expected failures where the model and its specification disagree: the FFT bound table row for the windowed word -65,534 - j65,535 (its bound is two below the 18-bit limit, not three), the CFAR position error near half-bin offsets (up to 1.83/64 bin against the stated 1/64), the calibration flag during the loader's write pass (the model keeps CALIBRATED set), the solve's flags for an uncalibrated store with an ECC error (flag 4 is set beside flag 3) and the cross pairs of item 8. The FFT section of the specification and `fft.bank()` of the model still give the old bank map and split order, which fft_pkg.sv and the FFT records supersede (fft-ooc-5).
@@ -117,6 +119,8 @@ The known issues below give each open item with its cause.
 24. The pairing unit testbench drives one event a cycle, so a setting written in the very cycle in which a pixel record is accepted is not tested (pair-ooc-17).
 25. Not run at the top level: the loss of lock of one PLL alone (system-reference-stop stops REF_CLK, which unlocks both), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
+27. A host write of FCO_ERROR_LIMIT in the few cycles before a side becomes good can reach its capture domain in the cycle in which the side is set good, so a wrong FCO word there could meet a limit in change. No run places a wrong word in that window (system-7).
+28. The list intake is run against dp_clk resets, frame alignment losses, FCO bursts under the limit and clock stops (system-intake), but not against word slips, and the pairing unit testbench drives no flush (system-8).
 
 ## Tools
 
