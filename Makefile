@@ -12,7 +12,7 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 test:
-	$(PYTHON) -m pytest -n 8 -q -rfE tests
+	$(PYTHON) -m pytest -n 8 --maxschedchunk 1 -q -rfE --durations 12 tests
 
 print-ci-tests:
 	@echo $(CI_TESTS)
