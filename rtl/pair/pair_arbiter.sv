@@ -91,7 +91,6 @@ module pair_arbiter
     logic [2:0]  held_status [4][2];
     logic [15:0] page_pixel [4][2][2];
     logic [2:0]  page_status [4][2][2];
-    logic        page_wanted [4][2][2];
     logic        busy;
 
     // a committed list is kept while it may still be paired: the list of the pixel record in
@@ -101,12 +100,15 @@ module pair_arbiter
     // come ahead of other beams' lists of the pixel in hand. Pixel numbers restart after a
     // dp_clk reset, so no order between them is assumed.
     logic       wanted [4][2];
+    logic       wanted_next [4][2][2];
+    logic       current_next [4][2];
     logic       want_fresh;
+    logic [1:0] word_here [4];
+    logic [1:0] take_here [4];
+    logic [1:0] accept_here [4];
     logic [1:0] list_kept [4];
     logic [1:0] waiting [4];
-    logic [1:0] promote [4];
     logic [1:0] commit [4];
-    logic       word_commits;
     logic       accept_peak;
     logic       keep_run;
 
@@ -123,30 +125,8 @@ module pair_arbiter
         pixel_taken   <= !reset && want_load;
     end
 
-    // the pixel-number tests are registered, so every committed list is kept in the cycle after
-    // a record is taken, while they still compare against the record before
-    always_ff @(posedge clk) begin
-        want_fresh <= !reset && pixel_taken;
-        for (int lane = 0; lane < 4; lane++)
-            for (int direction = 0; direction < 2; direction++)
-                for (int page = 0; page < 2; page++)
-                    if (word_take && word_end && word_lane == 2'(lane) && word_direction == direction[0]
-                            && current[lane][direction] != page[0])
-                        page_wanted[lane][direction][page] <= word[42:27] == pixel_number;
-                    else
-                        page_wanted[lane][direction][page] <= page_pixel[lane][direction][page] == pixel_number;
-    end
-
-    always_comb
-        for (int lane = 0; lane < 4; lane++)
-            for (int direction = 0; direction < 2; direction++) begin
-                wanted[lane][direction]      = page_wanted[lane][direction][current[lane][direction]];
-                held_status[lane][direction] = page_status[lane][direction][current[lane][direction]];
-                list_kept[lane][direction]   = held[lane][direction]
-                                               && (!pixel_in_hand || want_fresh || wanted[lane][direction]);
-                promote[lane][direction]     = waiting[lane][direction] && !list_kept[lane][direction];
-            end
-
+    // word decisions per beam and direction, so that none of them passes a select by the word's
+    // own lane
     always_ff @(posedge clk)
         if (reset || flush)
             word_valid <= 1'b0;
@@ -156,45 +136,70 @@ module pair_arbiter
         end else if (word_take)
             word_valid <= 1'b0;
 
+    always_comb
+        for (int lane = 0; lane < 4; lane++)
+            for (int direction = 0; direction < 2; direction++) begin
+                word_here[lane][direction]   = word_valid && word_lane == 2'(lane)
+                                               && word_direction == direction[0];
+                take_here[lane][direction]   = word_here[lane][direction] && !waiting[lane][direction];
+                accept_here[lane][direction] = take_here[lane][direction] && !word_end
+                                               && (word_low ? !fill_low[lane][direction]
+                                                            : fill_count[lane][direction] != 4'd8);
+                list_kept[lane][direction]   = held[lane][direction]
+                                               && (!pixel_in_hand || want_fresh || wanted[lane][direction]);
+                commit[lane][direction]      = !list_kept[lane][direction]
+                                               && (waiting[lane][direction] || word_here[lane][direction] && word_end);
+            end
+
     assign word_take      = word_valid && !waiting[word_lane][word_direction];
-    assign word_commits   = word_take && word_end && !list_kept[word_lane][word_direction];
     assign candidate_read = !candidate_empty && (!word_valid || word_take);
-    assign accept_peak    = word_take && !word_end
-                            && (word_low ? !fill_low[word_lane][word_direction]
-                                         : fill_count[word_lane][word_direction] != 4'd8);
+    assign accept_peak    = |{accept_here[3], accept_here[2], accept_here[1], accept_here[0]};
+
+    // the pixel-number tests are registered, so every committed list is kept in the cycle after
+    // a record is taken, while they still compare against the record before. Only the test of
+    // the page that becomes current is kept, and a list end taken in this cycle is tested from
+    // the word.
+    always_comb
+        for (int lane = 0; lane < 4; lane++)
+            for (int direction = 0; direction < 2; direction++) begin
+                current_next[lane][direction] = !reset && (current[lane][direction] ^ commit[lane][direction]);
+                for (int page = 0; page < 2; page++)
+                    if (take_here[lane][direction] && word_end && current[lane][direction] != page[0])
+                        wanted_next[lane][direction][page] = word[42:27] == pixel_number;
+                    else
+                        wanted_next[lane][direction][page] = page_pixel[lane][direction][page] == pixel_number;
+            end
+
+    always_ff @(posedge clk) begin
+        want_fresh <= !reset && pixel_taken;
+        for (int lane = 0; lane < 4; lane++)
+            for (int direction = 0; direction < 2; direction++)
+                wanted[lane][direction] <= wanted_next[lane][direction][current_next[lane][direction]];
+    end
 
     always_comb
         for (int lane = 0; lane < 4; lane++)
             for (int direction = 0; direction < 2; direction++)
-                commit[lane][direction] = promote[lane][direction]
-                                          || word_commits && word_lane == 2'(lane) && word_direction == direction[0];
+                held_status[lane][direction] = page_status[lane][direction][current[lane][direction]];
 
     // lists being filled and lists waiting, all dropped by a flush
     always_ff @(posedge clk)
-        if (reset || flush) begin
-            for (int lane = 0; lane < 4; lane++)
-                for (int direction = 0; direction < 2; direction++) begin
+        for (int lane = 0; lane < 4; lane++)
+            for (int direction = 0; direction < 2; direction++)
+                if (reset || flush || commit[lane][direction]) begin
                     waiting[lane][direction]    <= 1'b0;
                     fill_count[lane][direction] <= '0;
                     fill_low[lane][direction]   <= 1'b0;
-                end
-        end else begin
-            if (word_take && word_end && !word_commits)
-                waiting[word_lane][word_direction] <= 1'b1;
-            if (accept_peak) begin
-                if (word_low)
-                    fill_low[word_lane][word_direction] <= 1'b1;
-                else
-                    fill_count[word_lane][word_direction] <= fill_count[word_lane][word_direction] + 1'b1;
-            end
-            for (int lane = 0; lane < 4; lane++)
-                for (int direction = 0; direction < 2; direction++)
-                    if (commit[lane][direction]) begin
-                        waiting[lane][direction]    <= 1'b0;
-                        fill_count[lane][direction] <= '0;
-                        fill_low[lane][direction]   <= 1'b0;
+                end else begin
+                    if (word_here[lane][direction] && word_end)
+                        waiting[lane][direction] <= 1'b1;
+                    if (accept_here[lane][direction]) begin
+                        if (word_low)
+                            fill_low[lane][direction] <= 1'b1;
+                        else
+                            fill_count[lane][direction] <= fill_count[lane][direction] + 1'b1;
                     end
-        end
+                end
 
     // committed lists, of which a flush keeps only those of a run that pair_top has started
     assign keep_run = busy || run_start || history_clear;
@@ -206,31 +211,26 @@ module pair_arbiter
                     held[lane][direction]    <= 1'b0;
                     current[lane][direction] <= 1'b0;
                 end
-        end else begin
-            if (word_take && word_end) begin
-                page_pixel[word_lane][word_direction][!current[word_lane][word_direction]]  <= word[42:27];
-                page_status[word_lane][word_direction][!current[word_lane][word_direction]] <=
-                    {word[12:5] != 8'd0, word[20], word[21]};
-            end
-            // the lists of the pixel just paired are released
-            if (copy_start)
-                for (int lane = 0; lane < 4; lane++)
-                    for (int direction = 0; direction < 2; direction++)
-                        if (wanted[lane][direction])
-                            held[lane][direction] <= 1'b0;
+        end else
             for (int lane = 0; lane < 4; lane++)
-                for (int direction = 0; direction < 2; direction++)
+                for (int direction = 0; direction < 2; direction++) begin
+                    if (take_here[lane][direction] && word_end) begin
+                        page_pixel[lane][direction][!current[lane][direction]]  <= word[42:27];
+                        page_status[lane][direction][!current[lane][direction]] <=
+                            {word[12:5] != 8'd0, word[20], word[21]};
+                    end
+                    // the lists of the pixel just paired are released
+                    if (copy_start && wanted[lane][direction])
+                        held[lane][direction] <= 1'b0;
                     if (commit[lane][direction]) begin
                         held[lane][direction]       <= 1'b1;
                         held_count[lane][direction] <= fill_count[lane][direction];
                         held_low[lane][direction]   <= fill_low[lane][direction];
                         current[lane][direction]    <= !current[lane][direction];
                     end
-            if (flush)
-                for (int lane = 0; lane < 4; lane++)
-                    for (int direction = 0; direction < 2; direction++)
+                    if (flush)
                         held[lane][direction] <= held[lane][direction] && keep_run && wanted[lane][direction];
-        end
+                end
 
     always_ff @(posedge clk)
         if (reset || copy_start)
