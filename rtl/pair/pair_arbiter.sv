@@ -125,8 +125,6 @@ module pair_arbiter
         pixel_taken   <= !reset && want_load;
     end
 
-    // word decisions per beam and direction, so that none of them passes a select by the word's
-    // own lane
     always_ff @(posedge clk)
         if (reset || flush)
             word_valid <= 1'b0;
@@ -136,6 +134,8 @@ module pair_arbiter
         end else if (word_take)
             word_valid <= 1'b0;
 
+    // each beam and direction decides on its own, which keeps a select by the word's lane out
+    // of the commit and the fill enables
     always_comb
         for (int lane = 0; lane < 4; lane++)
             for (int direction = 0; direction < 2; direction++) begin
@@ -153,7 +153,9 @@ module pair_arbiter
 
     assign word_take      = word_valid && !waiting[word_lane][word_direction];
     assign candidate_read = !candidate_empty && (!word_valid || word_take);
-    assign accept_peak    = |{accept_here[3], accept_here[2], accept_here[1], accept_here[0]};
+    assign accept_peak    = word_take && !word_end
+                            && (word_low ? !fill_low[word_lane][word_direction]
+                                         : fill_count[word_lane][word_direction] != 4'd8);
 
     // the pixel-number tests are registered, so every committed list is kept in the cycle after
     // a record is taken, while they still compare against the record before. Only the test of
