@@ -69,6 +69,10 @@ The flash run loads the calibration region from the QSPI flash model in 19.3 ms 
 
 The coverage set is that of run 3 and does not include the new CI runs, so the flush, the waiting pages and the new control flops are counted only as far as the fault runs reach them. That, with the 38 lines that the mends add, moves the figure from 92.1 % to 91.9 %.
 
+## Retimed intake
+
+At 4db44b7, which decides the list intake per beam and direction (pair-ooc-18), `system-full` and `system-faults-full` gave the same frames, points and figures, and the pairing unit testbench wrote byte-identical records, counters and cycle counts to those of the e1f6227 arbiter.
+
 ## Not run
 
 The netlist smoke test, the four-state run of the top and any place and route of the whole design were not run. Word slips were not run against the list intake.
