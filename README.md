@@ -35,7 +35,7 @@ The test command is
 make test
 ```
 
-which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, on the pairing unit's list intake (`system-intake`), on the interface rule runs (`system-interface`) and on the FCO burst, reference stop and FCO limit runs, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 15c0edd it ran 862 tests (6 strict expected failures) in 14 min 12 s on 15 cores, beside three place-and-route runs.
+which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, on the pairing unit's list intake (`system-intake`), on the interface rule runs (`system-interface`) and on the FCO burst, reference stop and FCO limit runs, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 37fca51 with an empty HOME it ran 927 tests (6 strict expected failures) in 15 min 51 s on 15 cores, of which the synthesis took 15 min 8 s.
 
 Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes. `WITH_PAIRING=0` leaves the pairing unit out of synthesis and place and route for quicker flow trials, which also removes most of the solve, the calibration read path and the framer, because their input is then tied idle.
 
@@ -65,7 +65,7 @@ Figures name the run record they come from, and each record names its commit.
 | FCO loss detection, FCO limit crossing, RESET_CAUSE after a reference stop | a burst of 17 wrong FCO words counted at all ten phases and one of 16 never, a good side's limit unchanged by a write and a ctl_clk reset, RESET_CAUSE bits 1 and 2 after REF_CLK stops of 10, 20 and 40 us | system-6, system-7 |
 | Register access to a stopped domain | error within 64 ctl_clk cycles, no late completion | ctl unit testbench, make model |
 | Line coverage of the RTL by the system runs | 91.9 % | system-9 |
-| Whole design fits the LFE5U-85F | 71,462 LUT4 equivalents in synthesis, 71,589 logic cells after packing (85.6 %), 55,516 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | system-9, at d85b9f4 |
+| Whole design fits the LFE5U-85F | 71,526 LUT4 in synthesis, 71,653 logic cells after packing (85.7 %), 55,493 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | CI synth and pack on a clean clone of 37fca51 |
 | CI synthesis and pack of the whole design | with the pairing unit, failing when it does not fit | tests/test_targets.py |
 | FFT engine out of context at 160 MHz | 205.3 to 220.1 MHz on four seeds, 2,522 LUT4 equivalents, 8 EBR, 12 MULT18X18D | fft-ooc-7, at af45678 |
 | CFAR out of context at 160 MHz | 167.9 to 175.3 MHz on four seeds, 898 LUT4 equivalents, 3 MULT18X18D | cfar-ooc-6, at 40ee0ea |
