@@ -654,38 +654,48 @@ def locate(row, tree, pins):
         raise PlantError(f"{path} is not a source that can be planted")
     source = SourceFile(tree, path, kind, pins)
     if row["follow_anchor"]:
-        return locate_followed(row, source, notes)
-
-    # spacing is ignored, so that realigned columns still match
-    exact = [n for n, line in enumerate(source.lines) if squeezed(line) == squeezed(row["anchor"])]
-    if len(exact) > 1:
-        scores = [(line_context_score(source, n, row), n) for n in exact]
-        scores.sort(reverse=True)
-        if scores[0][0] == scores[1][0]:
-            raise PlantError(f"anchor matches {len(exact)} lines of {path} and the context does not decide")
-        exact = [scores[0][1]]
-    if exact:
-        number = exact[0]
-        if row["line"] and int(row["line"]) != number + 1:
+        number, exact = nearest_line(source, row, "follow_",
+                                     lambda number, line: followed_text(row, line) is not None)
+        if exact:
+            notes.append(f"followed by hand to line {number + 1}")
+    else:
+        number, exact = nearest_line(source, row, "",
+                                     lambda number, line: source.sites(row["operator"], number))
+        if exact and row["line"] and int(row["line"]) != number + 1:
             notes.append(f"line moved from {row['line']} to {number + 1}")
-        return source, number, True, notes
+    if not exact:
+        notes.append(f"followed rewritten line {number + 1}: '{source.lines[number].strip()}'")
+    return source, number, exact, notes
+
+
+# the anchor of the drawn columns, or of the follow columns with prefix follow_, matched exactly
+# with spacing ignored, so that realigned columns still match, or else the closest usable line
+# whose neighbours are still in place
+def nearest_line(source, row, prefix, usable):
+    anchor = row[prefix + "anchor"]
+    exact = [n for n, line in enumerate(source.lines) if squeezed(line) == squeezed(anchor)]
+    if len(exact) > 1:
+        scores = sorted(((line_context_score(source, n, row, prefix), n) for n in exact), reverse=True)
+        if scores[0][0] == scores[1][0]:
+            raise PlantError(f"{'follow ' if prefix else ''}anchor matches {len(exact)} lines of "
+                             f"{source.relative} and the context does not decide")
+        return scores[0][1], True
+    if exact:
+        return exact[0], True
 
     best = []
     for number, line in enumerate(source.lines):
-        if not line.strip() or not source.sites(row["operator"], number):
+        if not line.strip() or not usable(number, line):
             continue
-        # a rewritten line is followed only where its neighbours are still in place
-        text_score = similarity(row["anchor"], line.strip())
-        context_score = line_context_score(source, number, row)
+        text_score = similarity(anchor, line.strip())
+        context_score = line_context_score(source, number, row, prefix)
         if text_score < 0.5 or context_score < 1.6:
             continue
         best.append((text_score + context_score, number))
     best.sort(reverse=True)
     if not best or (len(best) > 1 and best[0][0] - best[1][0] < 0.1):
-        raise PlantError(f"anchor lost in {path}: no line close enough to '{row['anchor']}'")
-    number = best[0][1]
-    notes.append(f"followed rewritten line {number + 1}: '{source.lines[number].strip()}'")
-    return source, number, False, notes
+        raise PlantError(f"anchor lost in {source.relative}: no line close enough to '{anchor}'")
+    return best[0][1], False
 
 
 def line_context_score(source, number, row, prefix=""):
@@ -711,36 +721,6 @@ def followed_text(row, line):
     if len(text) < len(prefix) + len(suffix) or not (text.startswith(prefix) and text.endswith(suffix)):
         return None
     return prefix + middle + suffix
-
-
-# a row carried by hand to a rewritten line is found by its follow columns
-def locate_followed(row, source, notes):
-    exact = [n for n, line in enumerate(source.lines) if squeezed(line) == squeezed(row["follow_anchor"])]
-    if len(exact) > 1:
-        scores = sorted(((line_context_score(source, n, row, "follow_"), n) for n in exact), reverse=True)
-        if scores[0][0] == scores[1][0]:
-            raise PlantError(f"follow anchor matches {len(exact)} lines of {source.relative} "
-                             "and the context does not decide")
-        exact = [scores[0][1]]
-    if exact:
-        notes.append(f"followed by hand to line {exact[0] + 1}")
-        return source, exact[0], True, notes
-
-    best = []
-    for number, line in enumerate(source.lines):
-        if not line.strip() or followed_text(row, line) is None:
-            continue
-        text_score = similarity(row["follow_anchor"], line.strip())
-        context_score = line_context_score(source, number, row, "follow_")
-        if text_score < 0.5 or context_score < 1.6:
-            continue
-        best.append((text_score + context_score, number))
-    best.sort(reverse=True)
-    if not best or (len(best) > 1 and best[0][0] - best[1][0] < 0.1):
-        raise PlantError(f"anchor lost in {source.relative}: no line close enough to '{row['follow_anchor']}'")
-    number = best[0][1]
-    notes.append(f"followed rewritten line {number + 1}: '{source.lines[number].strip()}'")
-    return source, number, False, notes
 
 
 def planted_line(row, source, number, exact):
