@@ -94,15 +94,16 @@ module pair_arbiter
     logic        busy;
 
     // a committed list is kept while it may still be paired: the list of the pixel record in
-    // hand, or any list while no record is in hand. A list that ends meanwhile waits in its fill
-    // page and takes over once the committed list is released or no longer wanted. Only the
-    // words of its own beam and direction stop behind it, because a lost chirp's list end can
-    // come ahead of other beams' lists of the pixel in hand. Pixel numbers restart after a
-    // dp_clk reset, so no order between them is assumed.
+    // hand, or any list while no record is in hand or once the record's lists are released. A
+    // list that ends meanwhile waits in its fill page and takes over once the committed list is
+    // released or no longer wanted. Only the words of its own beam and direction stop behind it,
+    // because a lost chirp's list end can come ahead of other beams' lists of the pixel in hand.
+    // Pixel numbers restart after a dp_clk reset, so no order between them is assumed.
     logic       wanted [4][2];
     logic       wanted_next [4][2][2];
     logic       current_next [4][2];
     logic       want_fresh;
+    logic       keep_all;
     logic [1:0] word_here [4];
     logic [1:0] take_here [4];
     logic [1:0] accept_here [4];
@@ -146,7 +147,7 @@ module pair_arbiter
                                                && (word_low ? !fill_low[lane][direction]
                                                             : fill_count[lane][direction] != 4'd8);
                 list_kept[lane][direction]   = held[lane][direction]
-                                               && (!pixel_in_hand || want_fresh || wanted[lane][direction]);
+                                               && (!pixel_in_hand || keep_all || wanted[lane][direction]);
                 commit[lane][direction]      = !list_kept[lane][direction]
                                                && (waiting[lane][direction] || word_here[lane][direction] && word_end);
             end
@@ -172,8 +173,12 @@ module pair_arbiter
                         wanted_next[lane][direction][page] = page_pixel[lane][direction][page] == pixel_number;
             end
 
+    // the record in hand stays until its history is written, while a lost side, which ends its
+    // lists at its strobes, can be two pixels ahead of it. Every committed list is therefore
+    // kept from copy_start until the cycle after the next record is taken.
     always_ff @(posedge clk) begin
         want_fresh <= !reset && pixel_taken;
+        keep_all   <= !reset && (pixel_taken || copy_start || keep_all && !want_fresh);
         for (int lane = 0; lane < 4; lane++)
             for (int direction = 0; direction < 2; direction++)
                 wanted[lane][direction] <= wanted_next[lane][direction][current_next[lane][direction]];
