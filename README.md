@@ -120,7 +120,8 @@ The known issues below give each open item with its cause.
 25. Not run at the top level: the loss of lock of one PLL alone (system-reference-stop stops REF_CLK, which unlocks both), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
 27. A host write of FCO_ERROR_LIMIT in the few cycles before a side becomes good can reach its capture domain in the cycle in which the side is set good, so a wrong FCO word there could meet a limit in change. No run places a wrong word in that window (system-7).
-28. The list intake is run against dp_clk resets, frame alignment losses, FCO bursts under the limit and clock stops (system-intake), but not against word slips, and the pairing unit testbench drives no flush (system-8).
+28. The list intake is run against dp_clk resets, frame alignment losses, FCO bursts under the limit and clock stops (system-intake), but not against word slips, and the pairing unit testbench drives no flush (system-8). The committed runs set both pixel offsets to 13 samples, so none of them puts a lost side two pixels ahead of the record in hand, which needs offsets near 1,023 (Pairing arbiter RTL, List order). That lead was run only by hand (system-10).
+29. A side that is good for one pixel and lost for the next two can, by the latency bounds, send a list end of the second lost pixel into its candidate FIFO ahead of a down list of the good pixel on another of its beams, when that list end comes within 95 dp_clk cycles of its strobe, the offset is above 955 samples and the strobes come close to 2,040 samples apart (Pairing arbiter RTL, List order). The list end then waits in the word register in front of a list that the record in hand needs, and the pairing unit stops. No run has produced this order.
 
 ## Tools
 
