@@ -175,7 +175,8 @@ module pair_arbiter
 
     // the record in hand stays until its history is written, while a lost side, which ends its
     // lists at its strobes, can be two pixels ahead of it. Every committed list is therefore
-    // kept from copy_start until the cycle after the next record is taken.
+    // kept from copy_start to the second cycle after the next record is taken, the last cycle
+    // in which the pixel-number tests still compare against the record before.
     always_ff @(posedge clk) begin
         want_fresh <= !reset && pixel_taken;
         keep_all   <= !reset && (pixel_taken || copy_start || keep_all && !want_fresh);
