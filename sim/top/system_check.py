@@ -28,6 +28,7 @@ STROBE_DELAY_MAX = 0
 # the monitor writes the simulation time, which the harness steps in femtoseconds
 MONITOR_PS = 1e-3
 LIST_WINDOW_PS = 20e6
+LEAD_WINDOW_PS = 200e6
 
 # a frame or record with both sides lost is placed by its timestamp
 STROBE_MATCH_PS = 2e6
@@ -389,6 +390,28 @@ def lists_ahead(lists):
     return times
 
 
+def lost_leads(lists, records, pair_times, losses):
+    """For each loss, the largest number of pixels by which a list end of the
+    lost side runs ahead of the pixel record that the pairing unit holds, a
+    record being held from its taking until its pixel is paired."""
+    leads = []
+    for loss in losses:
+        lead = None
+        for time_ps, word in lists:
+            if time_ps > loss["effect_ps"] + LEAD_WINDOW_PS:
+                break
+            side = (word >> 13 & 7) // p.BEAMS_PER_SIDE
+            if time_ps < loss["effect_ps"] or side != loss["side"] or not word >> 26 & 1:
+                continue
+            taken = [(taken_ps, record) for taken_ps, record in records if taken_ps <= time_ps]
+            if not taken or any(taken[-1][0] < done_ps <= time_ps for done_ps in pair_times):
+                continue
+            ahead = (word >> 27) - taken[-1][1].number & 0xFFFF
+            lead = ahead if lead is None else max(lead, ahead)
+        leads.append(lead)
+    return leads
+
+
 def resets_while_waiting(events, records, pair_times, lists):
     """dp_clk resets that took effect while the pairing unit held a pixel
     record whose down lists had not all been written."""
@@ -509,6 +532,10 @@ def check(run, args):
                 lost_pixels[side] += 1
                 if not within(allow.get("lost", {}).get(str(side)), number):
                     run.fail("expected pixel %d: side %d reported lost" % (number, side))
+    for side, numbers in allow.get("flagged", {}).items():
+        for number in numbers:
+            if number in matched and not matched[number][2]["flags"] & (0x80 >> int(side)):
+                run.fail("expected pixel %d: side %s not reported lost where its loss falls" % (number, side))
     for side in allow.get("recover", []):
         tail = [number for number in sorted(matched)][-RECOVERED_PIXELS:]
         if len(tail) < RECOVERED_PIXELS or any(matched[number][2]["flags"] & (0x80 >> side) for number in tail):
@@ -536,6 +563,10 @@ def check(run, args):
     if allow.get("lists_ahead") and ahead < len(losses):
         run.fail("%d of %d losses sent a lost list ahead of the pixel before on another beam of their side"
                  % (ahead, len(losses)))
+    leads = lost_leads(run.lists, records, run.pair_times, [event for event in losses if "side" in event])
+    if allow.get("lead") and any(lead is None or lead < allow["lead"] for lead in leads):
+        run.fail("losses sent lost list ends %s pixels ahead of the record in hand, the scenario needs %d"
+                 % (leads, allow["lead"]))
     waiting = resets_while_waiting(allow.get("events", []), records, run.pair_times, run.lists)
     if waiting < allow.get("waiting_resets", 0):
         run.fail("%d dp_clk resets came while a pixel record waited for its down lists, the scenario needs %d"
@@ -769,6 +800,7 @@ def check(run, args):
         "arbiter_pixels": len(pair_cycles),
         "arbiter_max_cycles": pair_max,
         "losses_with_lists_ahead": ahead,
+        "lost_leads": leads,
         "resets_while_waiting": waiting,
         "pairing_state_last": [run.states[-1][1], run.states[-1][0] * 1e-6] if run.states else None,
         "registers": {name: value for name, value in registers.items() if name.endswith("_us")},

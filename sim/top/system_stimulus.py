@@ -10,7 +10,6 @@ import numpy as np
 from fmcw import calibration, cfar, chain, flash, framer, pairing, params as p, solve
 
 START_OFFSET = 13
-AGE_OFFSET = (3 * (START_OFFSET + p.PIXEL_SAMPLES - 1)) // 2
 FILTER_SAMPLES = 4
 SCENE_OFFSET = 16
 REFERENCE_PS = 40000.0
@@ -43,6 +42,14 @@ ECC_BEAM = 2
 DESIGN_ID = 0x464D4357
 
 
+def age_offset(offset):
+    """dp_clk cycles from the pixel timestamp to the last down-chirp sample, rounded down."""
+    return (3 * (offset + p.PIXEL_SAMPLES - 1)) // 2
+
+
+AGE_OFFSET = age_offset(START_OFFSET)
+
+
 class Side:
     def __init__(self, origin, rate):
         self.origin = origin
@@ -55,14 +62,14 @@ class Side:
         return max(0, self.first_at_or_after(end) - self.first_at_or_after(start))
 
 
-def framing(side, pulses):
+def framing(side, pulses, start_offset=SCENE_OFFSET):
     """Starts, short tails and time-outs of one side for the pulses driven,
     by the rules of the scene section."""
     accepted = []
     for rise, width in pulses:
         if side.instants(rise, rise + width) < FILTER_SAMPLES:
             continue
-        start = side.first_at_or_after(rise) + SCENE_OFFSET
+        start = side.first_at_or_after(rise) + start_offset
         if accepted and start - accepted[-1][0] < p.STROBE_MIN_SPACING:
             continue
         accepted.append((start, rise))
@@ -122,12 +129,12 @@ def spi_lines(steps, at):
             for kind, address, data, mask, label in steps]
 
 
-def setup_steps(ego, preload=True):
+def setup_steps(ego, preload=True, offset=START_OFFSET):
     steps = [
         ("read", ID, DESIGN_ID, 0xFFFFFFFF, "id"),
-        ("write", LEFT_OFFSET, START_OFFSET, 0, "left_offset"),
-        ("write", RIGHT_OFFSET, START_OFFSET, 0, "right_offset"),
-        ("write", AGE_OFFSET_REGISTER, AGE_OFFSET, 0, "age_offset"),
+        ("write", LEFT_OFFSET, offset, 0, "left_offset"),
+        ("write", RIGHT_OFFSET, offset, 0, "right_offset"),
+        ("write", AGE_OFFSET_REGISTER, age_offset(offset), 0, "age_offset"),
         ("write", EGO_VELOCITY, ego, 0, "ego_velocity"),
         ("write", MAC_CONTROL, 1, 0, "mac_enable"),
     ]
@@ -136,13 +143,13 @@ def setup_steps(ego, preload=True):
     return steps
 
 
-def final_steps(ego, counts, counters=True):
+def final_steps(ego, counts, counters=True, offset=START_OFFSET):
     """Read-backs of the settings and the counters that the run decides.
     Counters with a zero mask are compared by the checker."""
     steps = [
-        ("read", LEFT_OFFSET, START_OFFSET, 0x3FF, "left_offset"),
-        ("read", RIGHT_OFFSET, START_OFFSET, 0x3FF, "right_offset"),
-        ("read", AGE_OFFSET_REGISTER, AGE_OFFSET, 0xFFFF, "age_offset"),
+        ("read", LEFT_OFFSET, offset, 0x3FF, "left_offset"),
+        ("read", RIGHT_OFFSET, offset, 0x3FF, "right_offset"),
+        ("read", AGE_OFFSET_REGISTER, age_offset(offset), 0xFFFF, "age_offset"),
         ("read", EGO_VELOCITY, ego, 0xFFFF, "ego_velocity"),
         ("read", CAL_CONTROL, 3, 3, "calibrated"),
         ("read", MAC_CONTROL, 1, 3, "mac_enable"),
@@ -649,6 +656,13 @@ def loss_scenario(kind, side_name, amount, events, lost_pixels):
 for name in ("left", "right"):
     SCENARIOS["fco_word_%s_phases" % name] = loss_scenario("fco", name, 40, [(0, 1.0), (10, 7.33), (20, 12.5)], 9)
 
+# run with --offset 1023, where a lost side issues list ends two pixels ahead of the record in
+# hand; the first three phases fall in the down chirp of the pixel before the strobe
+for name in ("left", "right"):
+    SCENARIOS["fco_offset_%s_phases" % name] = dict(
+        loss_scenario("fco", name, 40, [(0, 1.0), (10, 6.5), (20, 12.0), (30, 17.5), (40, 23.0)], 9),
+        lists_ahead=False, lead=2)
+
 # a burst under the error limit loses only the pixel it falls in, with no realignment
 SCENARIOS["fco_short_right_phases"] = loss_scenario("fco", "right", 10, [(0, 1.0), (3, 7.33), (6, 12.5)], 0)
 SCENARIOS["clock_stop_left_phases"] = loss_scenario("clock", "left", 20.0, [(0, 1.0), (10, 12.0)], 9)
@@ -693,14 +707,22 @@ def place_events(scenario, events, at, expected, sides, shift, ego):
             else:
                 end_ps = effect_ps + amount * 1e6
                 lines.append("dco_stop %s %.1f %.1f" % (side_name, effect_ps, end_ps))
-            allow["lost"].setdefault(str(side), []).append([at + pixel, at + pixel + scenario["lost_pixels"]])
-            allow["events"].append({"effect_ps": effect_ps, "end_ps": end_ps})
+
+            # the pixel in progress at the loss is lost, and so is the next one when the side must realign
+            origin_ps = (sides[side].origin + shift) * 1e12
+            hit = max([k for k, item in enumerate(expected)
+                       if origin_ps + item["start"][side] * 1e12 / sides[side].rate <= effect_ps] or [at + pixel])
+            allow["lost"].setdefault(str(side), []).append([min(hit, at + pixel), at + pixel + scenario["lost_pixels"]])
+            allow.setdefault("flagged", {}).setdefault(str(side), []).extend(
+                [hit, hit + 1] if scenario["final"] else [hit])
+            allow["events"].append({"effect_ps": effect_ps, "end_ps": end_ps, "side": side})
         if max(window[1] for windows in allow["lost"].values() for window in windows) >= len(expected):
             raise SystemExit("the window of the event at driven pixel %d runs past the last pixel" % (at + pixel))
     if "steps" in scenario:
         allow["restart_pixel"] = len(events)
     allow["waiting_resets"] = min(scenario.get("waiting_resets", 0), len(events))
     allow["lists_ahead"] = scenario.get("lists_ahead", False)
+    allow["lead"] = scenario.get("lead", 0)
     if "loss" in scenario and scenario["final"]:
         allow["recover"] = [side]
     return lines, {key: value for key, value in allow.items() if value}
@@ -723,6 +745,10 @@ def main():
     parser.add_argument("--release-ns", type=float, default=0.0, help="release write before the strobe edge")
     parser.add_argument("--phase-ns", type=float, default=0.0, help="delay of the ADCs and the strobe against REF_CLK")
     parser.add_argument("--flash", action="store_true", help="calibration from the flash loader, not the preload")
+    parser.add_argument("--offset", type=int, default=START_OFFSET,
+                        help="LEFT_OFFSET and RIGHT_OFFSET, with the strobes moved ahead of the sweeps to match")
+    parser.add_argument("--strobe-samples", type=float, default=0.0,
+                        help="strobes evenly spaced by this many nominal samples, 0 for the scene's strobes")
     parser.add_argument("--ecc", type=int, nargs="+", default=[], metavar="BIT",
                         help="stored bits to flip in the calibration word of beam 2 at the angle of the second pixel")
     args = parser.parse_args()
@@ -743,15 +769,28 @@ def main():
     window_start = starts[first][3]
     window_end = starts[last][3] if last < total else math.inf
     driven = [(rise, width, kind) for rise, width, kind in pulses if window_start <= rise <= window_end]
-    shift = args.ready_us * 1e-6 + args.phase_ns * 1e-9 - window_start
+    if args.strobe_samples:
+        if any(kind for _, _, kind in driven):
+            raise SystemExit("--strobe-samples needs a window without strobe faults")
+        driven = [(window_start + k * args.strobe_samples / p.SAMPLE_RATE, width, kind)
+                  for k, (_, width, kind) in enumerate(driven)]
+
+    # a larger offset is met by strobes that lead the sweeps by as many more left samples, so that
+    # the pixels keep the scene's samples
+    advance = (args.offset - START_OFFSET) / sides[0].rate
+    driven = [(rise - advance, width, kind) for rise, width, kind in driven]
+    shift = args.ready_us * 1e-6 + args.phase_ns * 1e-9 - driven[0][0]
 
     expected = []
-    per_side = [framing(side, [(rise, width) for rise, width, _ in driven]) for side in sides]
+    start_offset = SCENE_OFFSET + args.offset - START_OFFSET
+    per_side = [framing(side, [(rise, width) for rise, width, _ in driven], start_offset) for side in sides]
     if len(per_side[0]) != len(per_side[1]):
         raise SystemExit("the sides accept different pulses")
     for number, (left, right) in enumerate(zip(*per_side)):
         scene_pixel = int(np.searchsorted(scene["pixel_start"][0], left[0]))
-        if scene_pixel >= total or scene["pixel_start"][0][scene_pixel] != left[0]:
+        if args.strobe_samples:
+            scene_pixel = first + number
+        elif scene_pixel >= total or scene["pixel_start"][0][scene_pixel] != left[0]:
             raise SystemExit("pixel %d starts at no scene pixel" % number)
         expected.append({
             "scene_pixel": scene_pixel,
@@ -781,7 +820,7 @@ def main():
 
     ego = chain.ego_register(scene["ego_velocity"][expected[0]["scene_pixel"]]) & 0xFFFF
     scenario = SCENARIOS.get(args.scenario, {})
-    lines += spi_lines(scenario.get("setup", []) + setup_steps(ego, not args.flash), 20e6)
+    lines += spi_lines(scenario.get("setup", []) + setup_steps(ego, not args.flash, args.offset), 20e6)
     last_strobe = (driven[-1][0] + shift) * 1e12
     counts = strobe_counts(sides, [(rise, width) for rise, width, _ in driven])
 
@@ -857,7 +896,7 @@ def main():
         allow["scenario"] = args.scenario
         allow["fault_ps"] = fault_ps
 
-    final = final_steps(ego, counts, scenario.get("counters", True))
+    final = final_steps(ego, counts, scenario.get("counters", True), args.offset)
     final += [(kind, address, counts[data] if isinstance(data, str) else data, mask, label)
               for kind, address, data, mask, label in scenario.get("final", [])]
     if args.sweep:
@@ -898,8 +937,8 @@ def main():
         "shift_s": shift,
         "sides": [{"origin_s": side.origin + shift, "rate_hz": side.rate} for side in sides],
         "samples": sample_count,
-        "start_offset": START_OFFSET,
-        "age_offset": AGE_OFFSET,
+        "start_offset": args.offset,
+        "age_offset": age_offset(args.offset),
         "pulses": [[(rise + shift) * 1e12, width * 1e12, int(kind)] for rise, width, kind in driven],
         "pixels": expected,
         "end_ps": end,

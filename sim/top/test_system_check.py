@@ -353,6 +353,34 @@ def test_lists_in_order_fail_the_loss_scenario(stimulus, frames, tmp_path):
     assert code == 1 and "0 of 1 losses sent a lost list ahead" in text, text
 
 
+# a right loss, with the lost up list end of pixel 9 written while the record of pixel 7 is in hand
+RIGHT_LOSS = {"effect_ps": 2e6, "end_ps": 2.5e6, "side": 1}
+HELD = ["record %048x 3000000000" % framer.PixelRecord(number=7, timestamp=1, angle=0, left_index=0,
+                                                       right_index=0, flags=0).pack(),
+        list_end(9, 0, 5, lost=1) + " 4000000000"]
+
+
+def test_lost_list_two_ahead_of_the_held_record_passes(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"lead": 2, "events": [RIGHT_LOSS]})
+    write_outputs(tmp_path / "out", frames, monitor=HELD)
+    code, text = check(moved, tmp_path / "out")
+    assert code == 0 and "lost_leads [2]" in text, text
+
+
+def test_lost_list_after_the_record_is_paired_fails_the_lead(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"lead": 2, "events": [RIGHT_LOSS]})
+    write_outputs(tmp_path / "out", frames, monitor=HELD[:1] + ["pair 300 3500000000"] + HELD[1:])
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "lost list ends [None] pixels ahead of the record in hand" in text, text
+
+
+def test_pixel_of_a_loss_without_the_lost_flag_fails(stimulus, frames, tmp_path):
+    moved = with_allow(stimulus, tmp_path / "stimulus", {"lost": {"1": [[1, 2]]}, "flagged": {"1": [1]}})
+    write_outputs(tmp_path / "out", frames)
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "expected pixel 1: side 1 not reported lost where its loss falls" in text, text
+
+
 # a dp_clk reset 5 us after a pixel record is taken, with three of its down lists written
 RESET = {"effect_ps": 8e6, "release_ps": 22e6}
 RECORD = "record %048x 3000000000" % framer.PixelRecord(number=7, timestamp=1, angle=0, left_index=0,
