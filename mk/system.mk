@@ -7,7 +7,8 @@ SYSTEM_BINDS := sim/top/system_bind_engine.sv sim/top/system_bind_pair.sv sim/to
 .PHONY: system-tb system-tb-locked system-check-test system-short system-faults system-ci system-full \
         system-faults-full system-flash system-ecc-single system-release system-coverage system-sweep \
         system-intake system-intake-reset system-intake-loss-left system-intake-loss-right \
-        system-intake-short-right system-intake-clock-left
+        system-intake-short-right system-intake-clock-left system-intake-offset system-intake-offset-right \
+        system-intake-offset-left system-intake-offset-right-2040
 
 # the C++ harness steps time itself and interleaves the lane, strobe and SPI
 # edges with the timed events of the PLL models. CI starts several system
@@ -126,6 +127,23 @@ system-intake-short-right: $(SYSTEM_TB)
 system-intake-clock-left: $(SYSTEM_TB)
 	$(call system_run,intake_clock_left,moving_pair,--pixels 24 --scenario clock_stop_left_phases)
 
+# frame alignment losses at five phases of a pixel with both offsets at 1,023, on either side, and on
+# the right with the strobes 25.509 us apart, which each side counts as 2,040 or 2,041 samples and the
+# sequencer as 3,061 or 3,062 dp_clk cycles
+system-intake-offset:
+	$(MAKE) --no-print-directory system-tb-locked
+	$(MAKE) --no-print-directory -k system-intake-offset-right system-intake-offset-left system-intake-offset-right-2040
+
+system-intake-offset-right: $(SYSTEM_TB)
+	$(call system_run,intake_offset_right,crossing,--pixels 54 --offset 1023 --scenario fco_offset_right_phases)
+
+system-intake-offset-left: $(SYSTEM_TB)
+	$(call system_run,intake_offset_left,crossing,--pixels 54 --offset 1023 --scenario fco_offset_left_phases)
+
+system-intake-offset-right-2040: $(SYSTEM_TB)
+	$(call system_run,intake_offset_right_2040,crossing,--pixels 54 --offset 1023 --strobe-samples 2040.75 \
+	    --scenario fco_offset_right_phases)
+
 system-full-%: $(SYSTEM_TB)
 	$(call system_run,full_$*,$*,)
 
@@ -227,5 +245,6 @@ system-fco-limit: $(SYSTEM_TB)
 	$(call system_simulate,fco_limit_reset,max_load,--pixels 10 --scenario fco_limit_reset --at 0)
 	$(call system_verdicts,fco_limit_write fco_limit_reset)
 
-CI_TESTS += system-ci system-intake system-interface system-fco-burst system-reference-stop system-fco-limit
+CI_TESTS += system-ci system-intake system-intake-offset system-interface system-fco-burst system-reference-stop \
+    system-fco-limit
 FULL_RUNS += system-full system-faults-full system-flash system-coverage

@@ -35,7 +35,7 @@ The test command is
 make test
 ```
 
-which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, on the pairing unit's list intake (`system-intake`), on the interface rule runs (`system-interface`) and on the FCO burst, reference stop and FCO limit runs, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 37fca51 with an empty HOME it ran 927 tests (6 strict expected failures) in 15 min 51 s on 15 cores, of which the synthesis took 15 min 8 s.
+which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, on the pairing unit's list intake (`system-intake`, and `system-intake-offset` with both pixel offsets at 1,023), on the interface rule runs (`system-interface`) and on the FCO burst, reference stop and FCO limit runs, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 37fca51 with an empty HOME it ran 927 tests (6 strict expected failures) in 15 min 51 s on 15 cores, of which the synthesis took 15 min 8 s.
 
 Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes. `WITH_PAIRING=0` leaves the pairing unit out of synthesis and place and route for quicker flow trials, which also removes most of the solve, the calibration read path and the framer, because their input is then tied idle.
 
@@ -121,6 +121,7 @@ The known issues below give each open item with its cause.
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
 27. A host write of FCO_ERROR_LIMIT in the few cycles before a side becomes good can reach its capture domain in the cycle in which the side is set good, so a wrong FCO word there could meet a limit in change. No run places a wrong word in that window (system-7).
 28. The list intake is run against dp_clk resets, frame alignment losses, FCO bursts under the limit and clock stops (system-intake), but not against word slips, and the pairing unit testbench drives no flush (system-8).
+29. With both pixel offsets at 1,023, a side that loses frame alignment issues its lost list ends two pixels ahead of the pixel record in hand, and the arbiter replaces the committed lists of the next pixel before they are paired. The pairing unit then waits in PIXEL_LISTS for good, so `system-intake-offset` fails on this RTL with FRAMES_BUILT at 2 in each of its three runs (system-11).
 
 ## Tools
 
