@@ -207,6 +207,13 @@ def scene_index(index, offset):
     return (index + offset) & 0xFFFFFFFF
 
 
+def reported_start(index, offsets, wanted):
+    """Scene sample of a first-sample index, by the offset that puts it nearest the strobe's start."""
+    found = [scene_index(index, offset) for offset in offsets]
+    return min((start for start in found if abs(start - wanted) <= INDEX_WINDOW),
+               key=lambda start: abs(start - wanted), default=None)
+
+
 def decode(frame):
     if len(frame) < framer.FRAME_HEADER:
         return None
@@ -553,7 +560,7 @@ def check(run, args):
             index = record.left_index if side == 0 else record.right_index
             offsets = offsets_near(changes[name], time_ps)
             starts.append(None if record.flags & (0x80 >> side) or not offsets else scene_index(index, offsets[0]))
-        recorded[number] = (record, starts)
+        recorded[number] = (record, starts, time_ps)
 
     # the list order or reset phase that the scenario exists to test
     ahead_times = lists_ahead(run.lists)
@@ -572,14 +579,27 @@ def check(run, args):
         run.fail("%d dp_clk resets came while a pixel record waited for its down lists, the scenario needs %d"
                  % (waiting, allow["waiting_resets"]))
 
-    # the RTL's own first samples decide the short tails and time-outs that the model applies
+    # the RTL's own first samples decide the short tails and time-outs that the model applies. A side
+    # that loses a pixel after its mark took it still reports the first sample, and that mark decided
+    # the tail of the pixel before. A lost side without a mark reports zero
     cuts = []
     for number, pixel in enumerate(expected["pixels"]):
-        entry = matched.get(number)
-        if entry is None and number in recorded:
-            entry = (None, None, None, recorded[number][1])
-        cuts.append([pixel["start"][side] if entry is None or entry[3][side] is None else entry[3][side]
-                     for side in range(2)])
+        cut = list(pixel["start"])
+        cuts.append(cut)
+        if number in matched:
+            time_ps, _, header, starts = matched[number]
+            indices = (header["left_index"], header["right_index"])
+        elif number in recorded:
+            record, starts, time_ps = recorded[number]
+            indices = (record.left_index, record.right_index)
+        else:
+            continue
+        for side, name in enumerate(("left", "right")):
+            if starts[side] is not None:
+                cut[side] = starts[side]
+            elif indices[side]:
+                reported = reported_start(indices[side], offsets_near(changes[name], time_ps), cut[side])
+                cut[side] = cut[side] if reported is None else reported
     # a pixel that a reset flushed before the RTL reported it has its first samples anywhere the
     # strobe rule allows, and each of them gives the pixel before its own tail
     framed = []
@@ -633,7 +653,7 @@ def check(run, args):
                 history_cleared = True
             previous_sequence = header["sequence"]
         elif number in recorded:
-            record, starts = recorded[number]
+            record, starts, _ = recorded[number]
             lost = [bool(record.flags & 0x80), bool(record.flags & 0x40)]
             rtl_number = record.number
         else:

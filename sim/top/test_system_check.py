@@ -17,9 +17,9 @@ import system_check  # noqa: E402
 INDEX_OFFSET = 5000
 
 
-def run_model(stimulus, tails=None):
+def run_model(stimulus, tails=None, lost=None, starts=None):
     """Harness outputs as a faultless RTL would write them, with the short
-    tails of some pixels changed."""
+    tails, lost sides or reported first samples of some pixels changed."""
     expected = json.loads((stimulus / "expected.json").read_text())
     scene = chain.load_scene(expected["scene"])
     arbiter = pairing.Arbiter()
@@ -28,15 +28,23 @@ def run_model(stimulus, tails=None):
     for number, pixel in enumerate(expected["pixels"]):
         arbiter.registers.ego_velocity = chain.ego_register(scene["ego_velocity"][pixel["scene_pixel"]])
         tail = (tails or {}).get(number, pixel["short_tail"])
-        up, down, status = system_check.pixel_lists(scene, pixel["start"], tail, [False, False],
+        sides_lost = (lost or {}).get(number, [False, False])
+        first = (starts or {}).get(number, pixel["start"])
+        up, down, status = system_check.pixel_lists(scene, pixel["start"], tail, sides_lost,
                                                     number, pixel["truncated"])
         solved = [backend.point(pair.record(), pixel["angle"])[0]
-                  for pairs in arbiter.run_pixel(pixel["angle"], up, down, status=status) for pair in pairs]
-        flags = (0x20 if tail[0] else 0) | (0x10 if tail[1] else 0)
-        flags |= (0x08 if pixel["truncated"][0] else 0) | (0x04 if pixel["truncated"][1] else 0)
+                  for pairs in arbiter.run_pixel(pixel["angle"], up, down, lost=tuple(sides_lost), status=status)
+                  for pair in pairs]
+        flags = 0
+        for side in range(2):
+            if sides_lost[side]:
+                flags |= 0x80 >> side
+            else:
+                flags |= (0x20 if tail[side] else 0) >> side
+                flags |= (0x08 if pixel["truncated"][side] else 0) >> side
         record = framer.PixelRecord(number=number, timestamp=1000 + round(pixel["strobe_ps"] * 1.2e-4),
-                                    angle=pixel["angle"], left_index=pixel["start"][0] - INDEX_OFFSET,
-                                    right_index=pixel["start"][1] - INDEX_OFFSET, flags=flags)
+                                    angle=pixel["angle"], left_index=first[0] - INDEX_OFFSET,
+                                    right_index=first[1] - INDEX_OFFSET, flags=flags)
         frame = framer.build_frame(solved, record, sequence=number)
         end = (expected["sides"][0]["origin_s"] * 1e12
                + (pixel["start"][0] + 2048) * 1e12 / expected["sides"][0]["rate_hz"] + 30e6)
@@ -417,5 +425,37 @@ def test_tail_outside_the_strobe_rule_fails(stimulus, tmp_path):
     moved = with_allow(stimulus, tmp_path / "stimulus", {"missing": [[2, 2]], "free": ["frames_built", "frames_sent"]})
     frames = run_model(stimulus, tails={1: [4, 4]})
     write_outputs(tmp_path / "out", frames[:2] + frames[3:])
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "expected pixel 1" in text, text
+
+
+# strobes 2,040.75 samples apart give pixel 1 a left tail of seven samples. Pixel 2 is lost on the left
+# after its mark, which came one sample early, so the tail is eight and the frame of pixel 2 still
+# reports that first sample
+@pytest.fixture(scope="module")
+def close_strobes(tmp_path_factory):
+    path = tmp_path_factory.mktemp("close_strobes")
+    subprocess.run([sys.executable, str(HERE / "system_stimulus.py"), str(SCENE), str(path), "--pixels", "3",
+                    "--strobe-samples", "2040.75"], check=True, capture_output=True)
+    return path
+
+
+def lost_after_mark(stimulus, left_tail):
+    expected = json.loads((stimulus / "expected.json").read_text())
+    start = expected["pixels"][2]["start"]
+    return run_model(stimulus, tails={1: [left_tail, expected["pixels"][1]["short_tail"][1]]},
+                     lost={2: [True, False]}, starts={2: [start[0] - 1, start[1]]})
+
+
+def test_tail_before_a_side_lost_after_its_mark_follows_the_reported_sample(close_strobes, tmp_path):
+    moved = with_allow(close_strobes, tmp_path / "stimulus", {"lost": {"0": [[2, 2]]}, "free": ["left_lost"]})
+    write_outputs(tmp_path / "out", lost_after_mark(close_strobes, 8))
+    code, text = check(moved, tmp_path / "out")
+    assert code == 0, text
+
+
+def test_tail_against_the_sample_a_lost_side_reports_fails(close_strobes, tmp_path):
+    moved = with_allow(close_strobes, tmp_path / "stimulus", {"lost": {"0": [[2, 2]]}, "free": ["left_lost"]})
+    write_outputs(tmp_path / "out", lost_after_mark(close_strobes, 7))
     code, text = check(moved, tmp_path / "out")
     assert code == 1 and "expected pixel 1" in text, text
