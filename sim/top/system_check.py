@@ -599,6 +599,9 @@ def check(run, args):
                 cut[side] = starts[side]
             elif indices[side]:
                 reported = reported_start(indices[side], offsets_near(changes[name], time_ps), cut[side])
+                if reported is not None and not STROBE_DELAY_MIN <= reported - cut[side] <= STROBE_DELAY_MAX:
+                    run.fail("expected pixel %d: lost side %d first sample %d, the strobe gives %d to %d"
+                             % (number, side, reported, cut[side] + STROBE_DELAY_MIN, cut[side] + STROBE_DELAY_MAX))
                 cut[side] = cut[side] if reported is None else reported
     # a pixel that a reset flushed before the RTL reported it has its first samples anywhere the
     # strobe rule allows, and each of them gives the pixel before its own tail

@@ -440,11 +440,11 @@ def close_strobes(tmp_path_factory):
     return path
 
 
-def lost_after_mark(stimulus, left_tail):
+def lost_after_mark(stimulus, left_tail, early=1):
     expected = json.loads((stimulus / "expected.json").read_text())
     start = expected["pixels"][2]["start"]
     return run_model(stimulus, tails={1: [left_tail, expected["pixels"][1]["short_tail"][1]]},
-                     lost={2: [True, False]}, starts={2: [start[0] - 1, start[1]]})
+                     lost={2: [True, False]}, starts={2: [start[0] - early, start[1]]})
 
 
 def test_tail_before_a_side_lost_after_its_mark_follows_the_reported_sample(close_strobes, tmp_path):
@@ -459,3 +459,10 @@ def test_tail_against_the_sample_a_lost_side_reports_fails(close_strobes, tmp_pa
     write_outputs(tmp_path / "out", lost_after_mark(close_strobes, 7))
     code, text = check(moved, tmp_path / "out")
     assert code == 1 and "expected pixel 1" in text, text
+
+
+def test_lost_side_mark_outside_the_strobe_rule_fails(close_strobes, tmp_path):
+    moved = with_allow(close_strobes, tmp_path / "stimulus", {"lost": {"0": [[2, 2]]}, "free": ["left_lost"]})
+    write_outputs(tmp_path / "out", lost_after_mark(close_strobes, 10, early=3))
+    code, text = check(moved, tmp_path / "out")
+    assert code == 1 and "expected pixel 2: lost side 0 first sample" in text, text
