@@ -23,17 +23,17 @@ The checker now takes the first sample that a lost side reports, mapped to the s
 
 ```
 make system-intake-offset-right-2040             # 69cf306: fails as above
-make system-intake-offset                        # 877c687: three runs pass, 1 min 40 s on three cores
+make system-intake-offset                        # 09e196e: three runs pass, 1 min 40 s on three cores
 make -k system-intake system-short system-faults # 17 runs pass, 4 min 21 s on three cores
-make system-check-test                           # 45 passed
+make system-check-test                           # 877c687: 45 passed
 ```
 
-Every run was built and simulated on three cores. The checker of 877c687 also passes the outputs of all 20 runs again.
+Every run was built and simulated on three cores with the RTL of 69cf306. The checker changed to that of 877c687 while the 17 runs of the second line were simulated, and the checker of 877c687 was then run again over the outputs of all 20 runs, which all pass.
 
 | Case | 69cf306 | 09e196e | 877c687 |
 |---|---|---|---|
-| intake_offset_right | pass | not run | pass |
-| intake_offset_left | pass | not run | pass |
+| intake_offset_right | pass | pass | pass |
+| intake_offset_left | pass | pass | pass |
 | intake_offset_right_2040 | fails, pixel 41, two bytes | pass | pass, 55 frames, 404 points |
 | lost side reported one sample early, tail that follows it (checker case) | fails on pixel 1 | passes | passes |
 | the same with the strobe rule's tail (checker case) | passes | fails on pixel 1 | fails on pixel 1 |
