@@ -1,6 +1,6 @@
 # System testbench, run 12: the tail before a side lost after its mark
 
-On the tree of 69cf306 `make system-intake-offset` passed two of its three runs. The third, `intake_offset_right_2040`, gave all 55 frames and differed from the model in one byte of one frame:
+On the tree of 69cf306 `make system-intake-offset` passes two of its three runs. The third, `intake_offset_right_2040`, gave all 55 frames and differed from the model in one byte of one frame:
 
 ```
 FAIL expected pixel 41 (scene pixel 41, frame 41): point 9 byte 12: model 7c, RTL 74
@@ -28,12 +28,12 @@ make -k system-intake system-short system-faults # 17 runs pass, 4 min 21 s on t
 make system-check-test                           # 877c687: 45 passed
 ```
 
-Every run was built and simulated on three cores with the RTL of 69cf306. The checker changed to that of 877c687 while the 17 runs of the second line were simulated, and the checker of 877c687 was then run again over the outputs of all 20 runs, which all pass.
+Every run was built and simulated on three cores with the RTL of 69cf306. The checker changed to that of 877c687 while the 17 runs of the third line were simulated, and the checker of 877c687 was then run again over the outputs of all 20 runs, which all pass.
 
 | Case | 69cf306 | 09e196e | 877c687 |
 |---|---|---|---|
-| intake_offset_right | pass | pass | pass |
-| intake_offset_left | pass | pass | pass |
+| intake_offset_right | not run again | pass | pass |
+| intake_offset_left | not run again | pass | pass |
 | intake_offset_right_2040 | fails, pixel 41, two bytes | pass | pass, 55 frames, 404 points |
 | lost side reported one sample early, tail that follows it (checker case) | fails on pixel 1 | passes | passes |
 | the same with the strobe rule's tail (checker case) | passes | fails on pixel 1 | fails on pixel 1 |
