@@ -587,8 +587,10 @@ class Arbiter:
 
     def claimed(self, pair, beam, pairs, up_lists, down_lists, lost):
         registers = self.registers
+        ratio = registers.crosstalk_ratio
         strength = pair.up_magnitude + pair.down_magnitude
-        for neighbour in (beam - 1, beam + 1):
+        up_near, down_near = [False, False], [False, False]
+        for side, neighbour in enumerate((beam - 1, beam + 1)):
             if not 0 <= neighbour < params.BEAMS or lost[neighbour // LANES]:
                 continue
 
@@ -609,7 +611,20 @@ class Arbiter:
                                  for candidate in down_lists[neighbour][:PEAKS + 1])
             if up_explained and down_explained:
                 return True
-        return False
+
+            # peaks 1 to 4 ratios below a candidate of this neighbour, for the cross rule
+            up_near[side] = any(abs(candidate.position - pair.up_position) <= registers.claim_window
+                                and pair.up_magnitude + ratio <= candidate.magnitude
+                                < pair.up_magnitude + 4 * ratio
+                                for candidate in up_lists[neighbour][:PEAKS + 1])
+            down_near[side] = any(abs(candidate.position - pair.down_position) <= registers.claim_window
+                                  and pair.down_magnitude + ratio <= candidate.magnitude
+                                  < pair.down_magnitude + 4 * ratio
+                                  for candidate in down_lists[neighbour][:PEAKS + 1])
+
+        # an up copy of one neighbour paired with a down copy of the other, whose other-chirp copies
+        # are missing or merged
+        return up_near[0] and down_near[1] or up_near[1] and down_near[0]
 
     def beam_reading(self, pair, beam, survivors):
         if not pair.ambiguous:
