@@ -40,6 +40,8 @@ module pair_arbiter
     input  edge_pair_t          edge_pair_in,
     output logic [17:0]         edge_explained_out,
     input  logic [17:0]         edge_explained_in,
+    output logic [17:0]         edge_near_out,
+    input  logic [17:0]         edge_near_in,
     output logic [7:0]          edge_copy_out,
     input  logic [7:0]          edge_copy_in,
     output logic [7:0]          edge_claimed_out,
@@ -496,6 +498,8 @@ module pair_arbiter
     logic [1:0] explain_done;
     logic [8:0] explained_left [2][SEEN];
     logic [8:0] explained_right [2][SEEN];
+    logic [8:0] near_left [2][SEEN];
+    logic [8:0] near_right [2][SEEN];
 
     for (genvar direction = 0; direction < 2; direction++) begin : explains
         logic [3:0]      count [SEEN];
@@ -561,30 +565,42 @@ module pair_arbiter
             .candidate       (candidate),
             .done            (explain_done[direction]),
             .explained_left  (explained_left[direction]),
-            .explained_right (explained_right[direction])
+            .explained_right (explained_right[direction]),
+            .near_left       (near_left[direction]),
+            .near_right      (near_right[direction])
         );
     end
 
     // peaks explained by each neighbour
     logic [8:0] up_left [4], up_right [4];
     logic [8:0] down_left [4], down_right [4];
+    logic [8:0] up_near_left [4], up_near_right [4];
+    logic [8:0] down_near_left [4], down_near_right [4];
 
     for (genvar beam = 0; beam < 4; beam++) begin : explained_routes
         if (SIDE == 1 && beam == 0) begin : edge_beam
-            assign up_left[beam]   = edge_explained_in[8:0];
-            assign down_left[beam] = edge_explained_in[17:9];
+            assign up_left[beam]        = edge_explained_in[8:0];
+            assign down_left[beam]      = edge_explained_in[17:9];
+            assign up_near_left[beam]   = edge_near_in[8:0];
+            assign down_near_left[beam] = edge_near_in[17:9];
         end else begin : own_beam
-            assign up_left[beam]   = explained_left[0][beam];
-            assign down_left[beam] = explained_left[1][beam];
+            assign up_left[beam]        = explained_left[0][beam];
+            assign down_left[beam]      = explained_left[1][beam];
+            assign up_near_left[beam]   = near_left[0][beam];
+            assign down_near_left[beam] = near_left[1][beam];
         end
-        assign up_right[beam]   = explained_right[0][beam];
-        assign down_right[beam] = explained_right[1][beam];
+        assign up_right[beam]        = explained_right[0][beam];
+        assign down_right[beam]      = explained_right[1][beam];
+        assign up_near_right[beam]   = near_right[0][beam];
+        assign down_near_right[beam] = near_right[1][beam];
     end
 
     if (SEEN == 5) begin : edge_explained
         assign edge_explained_out = {explained_left[1][4], explained_left[0][4]};
+        assign edge_near_out      = {near_left[1][4], near_left[0][4]};
     end else begin : no_edge_explained
         assign edge_explained_out = '0;
+        assign edge_near_out      = '0;
     end
 
     assign lanes_done = armed && !run_start && &engine_done && &explain_done;
@@ -621,6 +637,7 @@ module pair_arbiter
 
     logic [7:0] pair_valid_bits [4];
     logic [7:0] pair_explained [4];
+    logic [7:0] pair_crossed [4];
     logic [7:0] copy_marks [4];
     logic [7:0] claimed [4];
     logic [7:0] kept [4];
@@ -707,13 +724,22 @@ module pair_arbiter
         end
     end
 
+    // the cross flag is kept apart from the ratio flag so that each stays one LUT behind its flag
+    // selects, as the peak test lies near the worst paths of the arbiter
     always_ff @(posedge clk)
         if (test_live)
             for (int engine = 0; engine < 2; engine++) begin
-                pair_valid_bits[test_beam[engine]][test_index] <= test_valid[engine];
-                pair_explained[test_beam[engine]][test_index]  <=
-                    up_left[test_beam[engine]][test_up[engine]] && down_left[test_beam[engine]][test_down[engine]]
-                    || up_right[test_beam[engine]][test_up[engine]] && down_right[test_beam[engine]][test_down[engine]];
+                logic [1:0] beam;
+                logic [3:0] up, down;
+                beam = test_beam[engine];
+                up   = test_up[engine];
+                down = test_down[engine];
+                pair_valid_bits[beam][test_index] <= test_valid[engine];
+                pair_explained[beam][test_index]  <=
+                    up_left[beam][up] && down_left[beam][down] || up_right[beam][up] && down_right[beam][down];
+                pair_crossed[beam][test_index]    <=
+                    up_near_left[beam][up] && down_near_right[beam][down]
+                    || up_near_right[beam][up] && down_near_left[beam][down];
             end
 
     // copy marks of the early beams from the probe results
@@ -747,7 +773,7 @@ module pair_arbiter
             for (int k = 0; k < 8; k++) begin
                 logic claim;
                 claim = claims_enabled(settings) && pair_valid_bits[beam][k]
-                        && (copy_marks[beam][k] || pair_explained[beam][k]);
+                        && (copy_marks[beam][k] || pair_explained[beam][k] || pair_crossed[beam][k]);
                 claimed[beam][k] <= claim;
                 kept[beam][k]    <= pair_valid_bits[beam][k] && !claim;
             end

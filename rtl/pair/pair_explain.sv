@@ -20,9 +20,11 @@ module pair_explain
     output logic         done,
 
     // peaks explained by beam b - 1 and by beam b + 1, kept apart because a ratio claim needs
-    // both peaks of a pair explained by the same neighbour
+    // both peaks of a pair explained by the same neighbour; near means 1 to 4 ratios below
     output logic [8:0]   explained_left [BOUNDARIES + 1],
-    output logic [8:0]   explained_right [BOUNDARIES + 1]
+    output logic [8:0]   explained_right [BOUNDARIES + 1],
+    output logic [8:0]   near_left [BOUNDARIES + 1],
+    output logic [8:0]   near_right [BOUNDARIES + 1]
 );
 
     // candidate order of a list: main-band peaks, then the low-band peak
@@ -128,10 +130,12 @@ module pair_explain
     logic               c1_reachable;
     logic signed [10:0] c1_step;
     logic signed [11:0] c1_magnitude_step;
-    logic signed [11:0] ratio, negated_ratio;
+    logic signed [11:0] ratio, negated_ratio, four_ratios, negated_four_ratios;
 
-    assign ratio         = 12'(settings.crosstalk_ratio);
-    assign negated_ratio = -ratio;
+    assign ratio               = 12'(settings.crosstalk_ratio);
+    assign negated_ratio       = -ratio;
+    assign four_ratios         = {2'b00, settings.crosstalk_ratio, 2'b00};
+    assign negated_four_ratios = -four_ratios;
 
     always_ff @(posedge clk) begin
         logic signed [15:0] step;
@@ -150,43 +154,58 @@ module pair_explain
     logic [2:0] c2_boundary;
     logic [3:0] c2_left, c2_right;
     logic       c2_left_explained, c2_right_explained;
+    logic       c2_left_near, c2_right_near;
 
     always_ff @(posedge clk) begin
         logic [9:0] distance;
-        logic       near;
-        distance = c1_step < 0 ? 10'(-c1_step) : 10'(c1_step);
-        near     = c1_reachable && distance <= settings.claim_window;
+        logic       in_window;
+        distance  = c1_step < 0 ? 10'(-c1_step) : 10'(c1_step);
+        in_window = c1_reachable && distance <= settings.claim_window;
         c2_live            <= !reset && !start && c1_live;
         c2_boundary        <= c1_boundary;
         c2_left            <= c1_left;
         c2_right           <= c1_right;
-        c2_left_explained  <= near && c1_magnitude_step >= ratio;
-        c2_right_explained <= near && c1_magnitude_step <= negated_ratio;
+        c2_left_explained  <= in_window && c1_magnitude_step >= ratio;
+        c2_right_explained <= in_window && c1_magnitude_step <= negated_ratio;
+        c2_left_near       <= in_window && c1_magnitude_step >= ratio && c1_magnitude_step < four_ratios;
+        c2_right_near      <= in_window && c1_magnitude_step <= negated_ratio && c1_magnitude_step > negated_four_ratios;
     end
 
     // per boundary, peaks of the left beam explained by the right one and the reverse
     logic [8:0] by_right [BOUNDARIES];
     logic [8:0] by_left [BOUNDARIES];
+    logic [8:0] near_by_right [BOUNDARIES];
+    logic [8:0] near_by_left [BOUNDARIES];
 
     always_ff @(posedge clk)
         if (reset || start) begin
             for (int b = 0; b < BOUNDARIES; b++) begin
-                by_right[b] <= '0;
-                by_left[b]  <= '0;
+                by_right[b]      <= '0;
+                by_left[b]       <= '0;
+                near_by_right[b] <= '0;
+                near_by_left[b]  <= '0;
             end
         end else if (c2_live) begin
             if (c2_left_explained)
                 by_right[c2_boundary][c2_left] <= 1'b1;
             if (c2_right_explained)
                 by_left[c2_boundary][c2_right] <= 1'b1;
+            if (c2_left_near)
+                near_by_right[c2_boundary][c2_left] <= 1'b1;
+            if (c2_right_near)
+                near_by_left[c2_boundary][c2_right] <= 1'b1;
         end
 
     always_comb begin
         explained_left[0]           = '0;
         explained_right[BOUNDARIES] = '0;
+        near_left[0]                = '0;
+        near_right[BOUNDARIES]      = '0;
         for (int b = 0; b < BOUNDARIES; b++) begin
             explained_right[b]    = by_right[b];
             explained_left[b + 1] = by_left[b];
+            near_right[b]         = near_by_right[b];
+            near_left[b + 1]      = near_by_left[b];
         end
     end
 

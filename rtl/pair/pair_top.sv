@@ -546,6 +546,7 @@ module pair_top
     list_run_t      edge_run [2];
     edge_pair_t     edge_pair [2];
     logic [17:0]    edge_explained [2];
+    logic [17:0]    edge_near [2];
     logic [7:0]     edge_copy [2];
     logic [7:0]     edge_claimed [2];
     edge_fold_t     edge_fold [2];
@@ -585,6 +586,8 @@ module pair_top
             .edge_pair_in       (edge_pair[1 - side]),
             .edge_explained_out (edge_explained[side]),
             .edge_explained_in  (edge_explained[1 - side]),
+            .edge_near_out      (edge_near[side]),
+            .edge_near_in       (edge_near[1 - side]),
             .edge_copy_out      (edge_copy[side]),
             .edge_copy_in       (edge_copy[1 - side]),
             .edge_claimed_out   (edge_claimed[side]),
