@@ -1,7 +1,7 @@
 MODEL_BUILD := $(BUILD)/model
 FIGURES_RECORD ?= $(MODEL_BUILD)/model-figures.md
 FIGURES_COMMIT ?= HEAD
-PAIRING_DIGESTS := near_fold_approaching=a73d88b5f0530955 crossing=672363314ff0e9b2
+PAIRING_DIGESTS := near_fold_approaching=d902e8dcca35f392 crossing=672363314ff0e9b2
 
 .PHONY: figures figures-check
 

@@ -1,5 +1,5 @@
 PAIR_BUILD := $(BUILD)/pair
-PAIR_MODEL_COMMIT := 07b1028ae13e03746007d4dde82f591b8024ee92
+PAIR_MODEL_COMMIT := 1a25e2d73f1fa8a4678e5506dd6fba9264298c62
 PAIR_SOURCES := rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
     rtl/pair/pair_pkg.sv rtl/pair/pair_tables.sv rtl/pair/pair_engine.sv rtl/pair/pair_explain.sv \
     rtl/pair/pair_boundary.sv rtl/pair/pair_arbiter.sv rtl/pair/pair_top.sv
