@@ -51,8 +51,8 @@ A row stays open until the test or run named in it has landed and passes.
        history.
      - near-fold scenes with targets entering the beam in the fold region,
        a wrong reading counted as a wrong pair, model below 1 %
-     - open: the test runs and misses the target (model figures 4: 8.64 % and
-       7.72 % wrong pairs on the near-fold scenes)
+     - open: the test runs and misses the target (model figures 5: 3.78 % and
+       4.22 % wrong pairs on the near-fold scenes)
    * - 3
      - A receding near-fold return leaves a lone up peak that was never
        recovered, while every lone down peak was recovered, so weak, merged
@@ -83,7 +83,7 @@ A row stays open until the test or run named in it has landed and passes.
      - Claims are decided on pairs after pairing, using both chirps.
      - crosstalk scene with the coupling swept across the ratio register,
        ghost points counted as wrong pairs
-     - open: the test runs and misses the target (model figures 4: crosstalk 3.03 %
+     - open: the test runs and misses the target (model figures 5: crosstalk 1.71 %
        wrong pairs)
    * - 6
      - The window multiplies during collection and cannot borrow the

@@ -86,7 +86,7 @@ Figures name the run record they come from, and each record names its commit.
 | Pairing timing | pair_top 86.66 and 89.81 MHz on pt_clk out of context against 90 MHz; one arbiter 103.10 and 103.18 MHz against the 120 MHz aim | pair-ooc-18, at 4db44b7 |
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
-| Model figures | wrong pairs or missed returns above 1 % and 2 % on six of ten scenes | model-figures-4 |
+| Model figures | wrong pairs or missed returns above 1 % and 2 % on five of ten scenes | model-figures-5 |
 | Grade 7 | not started | |
 
 The known issues below give each open item with its cause.
@@ -99,7 +99,7 @@ The known issues below give each open item with its cause.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
 5. `timing_summary.py` refuses a seed whose worst path starts at a multiplier output, because nextpnr's detailed net timings contain no net driven by a MULT18X18D, so the failing endpoint counts of such a seed are missing (top-pnr-6).
 6. The control unit takes 3,441 LUT4 equivalents against its own target of 3,000, after three attempts of different kinds (ctl-ooc-3). The rest is function: the two alignment supervisors, the flash loader, the block 0 registers and the read OR of the bus.
-7. Model figures miss the targets (model-figures-4): multi_return 4.44 % wrong and 4.44 % missed, near_fold_approaching 8.64 % and 3.82 %, near_fold_receding 7.72 % and 4.25 %, crossing 1.26 % and 4.70 %, crosstalk 3.03 % wrong, strobe_faults 2.08 % wrong. The causes are wrong fold readings of weak or single-beam returns in their first pixels, vehicles entering a crossing on a merged beat with no history, ten crosstalk copies at couplings from -12.5 to -4.9 dB, and 86 cross pairs of two weak peaks, the up peak explained by a stronger candidate of one neighbour and the down peak by one of the other (crosstalk copies in the pixels traced). The ratio rule keeps these, because it needs both peaks explained by one neighbour. Three versions of the algorithm were tried and are recorded in model-figures-3.
+7. Model figures miss the targets (model-figures-5): multi_return 4.44 % wrong and 4.44 % missed, near_fold_approaching 3.78 % and 3.82 %, near_fold_receding 4.22 % and 4.25 %, crossing 0 % and 4.70 %, crosstalk 1.71 % wrong. The causes are wrong fold readings of weak or single-beam returns in their first pixels, vehicles entering a crossing on a merged beat with no history, and ten crosstalk copies at couplings from -12.5 to -4.9 dB. The Cross claim, which removes pairs of an up copy of one neighbour and a down copy of the other, would also remove a weak true return lying 1 to 4 crosstalk ratios below a candidate of each neighbour in opposite chirps. No committed scene holds one. Three versions of the algorithm were tried and are recorded in model-figures-3.
 8. The joint check takes the cross pairs of two returns 100/64 bin apart in both chirps when they have equal strength and different velocities (design review row J). A strict expected-failure spec test keeps the case listed.
 9. Every routed seed without the pairing unit failed the crossing check (top-pnr-3): the FCO error limit path from ctl_clk into adc_r_clk and the block 2 register channel into pt_clk ran through logic. The per-side limit registers and registered channel fields that address them are in the RTL, but no routed whole design has measured them. nextpnr relates no pair of clocks (the PLL outputs are separate nets), so every crossing is bounded only by the routed-delay check, and hold between clocks is not analysed.
 10. A ctl_clk reset returns ALIGN_CONTROL and the lane trims to their reset values, as the reset plan gives for block 0, so the host must write them again. The alignment itself is kept over the reset, and so is the FCO error limit of each side, which takes the field of ALIGN_CONTROL again when the side is next lost.
