@@ -535,6 +535,129 @@ def test_claim_check_fails_without_claims():
         assert out[3] == []
 
 
+# cross rule, one copy from each neighbour
+
+RATIO = SPEC_REGISTERS[0x211][2]
+WINDOW = SPEC_REGISTERS[0x210][2]
+
+
+def cross_case(weak_beam, up_source, down_source, up_step, down_step, up_shift=0, down_shift=0):
+    # each source keeps its other chirp's peak away from the weak pair, so only the cross rule applies
+    beams = {weak_beam: ([(WEAK_BEAT, 160)], [(WEAK_BEAT, 160)], None, None)}
+    beams[up_source] = ([(WEAK_BEAT + up_shift, 160 + up_step)],
+                        [(WEAK_BEAT + bins(100)[0], 160 + up_step)], None, None)
+    beams[down_source] = ([(bins(80)[0], 160 + down_step)],
+                          [(WEAK_BEAT + down_shift, 160 + down_step)], None, None)
+    return beams
+
+
+def source_pairs(up_source, down_source, up_shift=0, down_shift=0):
+    return {up_source: [(WEAK_BEAT + up_shift, WEAK_BEAT + bins(100)[0])],
+            down_source: [(bins(80)[0], WEAK_BEAT + down_shift)]}
+
+
+def check_cross_claimed(weak_beam, up_source, down_source, up_step, down_step, registers, claimed=True, **shifts):
+    arbiter = pairing.Arbiter(registers)
+    out = run(arbiter, cross_case(weak_beam, up_source, down_source, up_step, down_step, **shifts))
+    for beam, pairs in source_pairs(up_source, down_source, **shifts).items():
+        assert positions(out[beam]) == pairs, beam
+    if claimed:
+        assert out[weak_beam] == []
+        assert arbiter.counters["claimed"] == 1
+    else:
+        assert positions(out[weak_beam]) == [(WEAK_BEAT, WEAK_BEAT)]
+        assert arbiter.counters["claimed"] == 0
+
+
+@pytest.mark.parametrize("weak_beam", [1, 2, 3, 4, 5, 6])
+@pytest.mark.parametrize("up_side, down_side", [(-1, 1), (1, -1)])
+@pytest.mark.parametrize("up_step, down_step", [(3 * RATIO // 2, 3 * RATIO), (3 * RATIO, 3 * RATIO // 2)])
+def test_cross_rule_claims_a_copy_from_each_neighbour(weak_beam, up_side, down_side, up_step, down_step):
+    check_cross_claimed(weak_beam, weak_beam + up_side, weak_beam + down_side, up_step, down_step, spec_registers())
+
+
+# steps at both ends of the ratio band, for one peak while the other lies two ratios below
+@pytest.mark.parametrize("weak_beam, up_source, down_source", [(3, 4, 2), (4, 3, 5)])
+@pytest.mark.parametrize("edge_peak", ["up", "down"])
+@pytest.mark.parametrize("ratio", [RATIO, 48])
+@pytest.mark.parametrize("ratios, offset, claimed", [(1, 0, True), (1, -1, False), (4, -1, True), (4, 0, False)])
+def test_cross_rule_ratio_band(weak_beam, up_source, down_source, edge_peak, ratio, ratios, offset, claimed):
+    edge = ratios * ratio + offset
+    steps = (edge, 2 * ratio) if edge_peak == "up" else (2 * ratio, edge)
+    check_cross_claimed(weak_beam, up_source, down_source, *steps, spec_registers(crosstalk_ratio=ratio), claimed)
+
+
+@pytest.mark.parametrize("edge_peak", ["up", "down"])
+@pytest.mark.parametrize("shift, claimed", [(WINDOW, True), (-WINDOW, True), (WINDOW + 1, False), (-WINDOW - 1, False)])
+def test_cross_rule_window(edge_peak, shift, claimed):
+    shifts = {f"{edge_peak}_shift": shift}
+    check_cross_claimed(3, 2, 4, 2 * RATIO, 2 * RATIO, spec_registers(), claimed, **shifts)
+
+
+def test_cross_check_fails_without_claims():
+    registers = spec_registers(control=0x017)
+    check_cross_claimed(3, 4, 2, 2 * RATIO, 2 * RATIO, registers, claimed=False)
+    with pytest.raises(AssertionError):
+        check_cross_claimed(3, 4, 2, 2 * RATIO, 2 * RATIO, registers)
+
+
+# the band is met by one candidate in both position and ratio, not by two candidates between them
+@pytest.mark.parametrize("second, claimed", [((WINDOW // 2, 2 * RATIO), True), ((WINDOW + 1, 2 * RATIO), False)])
+def test_cross_rule_takes_each_candidate_alone(second, claimed):
+    shift, step = second
+    beams = cross_case(3, 2, 4, 2 * RATIO, 2 * RATIO)
+    beams[2] = ([(WEAK_BEAT, 160 + 5 * RATIO), (WEAK_BEAT + shift, 160 + step)],
+                [(WEAK_BEAT + bins(100)[0], 160 + 5 * RATIO)], None, None)
+    arbiter = pairing.Arbiter(spec_registers())
+    out = run(arbiter, beams)
+    assert positions(out[2]) == [(WEAK_BEAT, WEAK_BEAT + bins(100)[0])]
+    assert (out[3] == []) is claimed
+    assert arbiter.counters["claimed"] == int(claimed)
+
+
+@pytest.mark.parametrize("weak_beam, up_source, down_source", [(3, 4, 2), (3, 2, 4), (4, 3, 5), (4, 5, 3)])
+def test_lost_neighbour_explains_no_cross_pair(weak_beam, up_source, down_source):
+    lost = (False, True) if weak_beam == 3 else (True, False)
+    arbiter = pairing.Arbiter(spec_registers())
+    out = run(arbiter, cross_case(weak_beam, up_source, down_source, 2 * RATIO, 2 * RATIO), lost=lost)
+    assert positions(out[weak_beam]) == [(WEAK_BEAT, WEAK_BEAT)]
+    assert arbiter.counters["claimed"] == 0
+
+
+# beam 0 and beam 7 have one neighbour, and the beam at the other end of the row is none
+@pytest.mark.parametrize("weak_beam, up_source, down_source", [(0, 1, 7), (0, 7, 1), (7, 6, 0), (7, 0, 6)])
+def test_cross_rule_needs_two_neighbours(weak_beam, up_source, down_source):
+    check_cross_claimed(weak_beam, up_source, down_source, 2 * RATIO, 2 * RATIO, spec_registers(), claimed=False)
+
+
+def near_fold_copies(weak_beam, up_source, down_source, receding):
+    # the weak near-fold pair takes one peak from the low band, and so does the neighbour that explains it
+    weak, low = bins(98)[0], bins(2)[0]
+    strong = 160 + 2 * RATIO
+    if receding:
+        beams = {weak_beam: ([(weak, 160)], [], None, (low, 160)),
+                 up_source: ([(weak, strong)], [(bins(140)[0], strong)], None, None),
+                 down_source: ([(bins(60)[0], strong)], [(bins(64)[0], strong)], None, (low, strong))}
+    else:
+        beams = {weak_beam: ([], [(weak, 160)], (low, 160), None),
+                 up_source: ([(bins(60)[0], strong)], [(bins(64)[0], strong)], (low, strong), None),
+                 down_source: ([(bins(40)[0], strong)], [(weak, strong)], None, None)}
+    return beams
+
+
+@pytest.mark.parametrize("weak_beam, up_source, down_source", [(3, 2, 4), (4, 5, 3)])
+@pytest.mark.parametrize("receding", [True, False])
+def test_cross_rule_uses_the_low_band_candidate(weak_beam, up_source, down_source, receding):
+    beams = near_fold_copies(weak_beam, up_source, down_source, receding)
+    alone = run(pairing.Arbiter(spec_registers()), {weak_beam: beams[weak_beam]})
+    assert len(alone[weak_beam]) == 1 and alone[weak_beam][0].near_fold
+    arbiter = pairing.Arbiter(spec_registers())
+    out = run(arbiter, beams)
+    assert len(out[up_source]) == 1 and len(out[down_source]) == 1
+    assert out[weak_beam] == []
+    assert arbiter.counters["claimed"] == 1
+
+
 # counters
 
 def test_counters_of_the_swapped_car():
