@@ -238,23 +238,35 @@ def specified_self_test(cases):
     missed = []
     if check_specified(cases, pixels, reads):
         missed.append("specified output")
-    first_pixel = next((index for index, pixel in enumerate(pixels) if pixel["records"]), None)
-    first_case = next((index for index, case in enumerate(cases) if case["specified_counters"]), None)
-    if first_pixel is None or first_case is None:
+    first = 0
+    plants = []
+    for number, case in enumerate(cases):
+        span = range(first, first + len(case["pixels"]))
+        first += len(case["pixels"])
+        if not case["specified_counters"]:
+            continue
+        at = next((index for index in span if pixels[index]["records"]), None)
+        if at is None:
+            missed.append(f"{case['name']} states no pairs")
+            continue
+
+        # one pair dropped, one pair twice, each stated counter moved by one
+        dropped = [dict(pixel) for pixel in pixels]
+        dropped[at]["records"] = pixels[at]["records"][:-1]
+        added = [dict(pixel) for pixel in pixels]
+        added[at]["records"] = pixels[at]["records"] + pixels[at]["records"][-1:]
+        plants += [(f"{case['name']} pair dropped", dropped, reads), (f"{case['name']} pair added", added, reads)]
+        for offset, (name, _) in case["specified_counters"].items():
+            counted = list(reads)
+            index = number * COUNTERS + offset - COUNTER_BASE
+            counted[index] = (offset, counted[index][1] + 1)
+            plants.append((f"{case['name']} {name}", pixels, counted))
+    if not plants:
         print("  no case specifies its pairs and counters")
         return missed + ["nothing specified"]
-
-    dropped = [dict(pixel) for pixel in pixels]
-    dropped[first_pixel]["records"] = pixels[first_pixel]["records"][:-1]
-    plants = [("specified pair", dropped, reads)]
-    for offset, (name, _) in cases[first_case]["specified_counters"].items():
-        counted = list(reads)
-        at = first_case * COUNTERS + offset - COUNTER_BASE
-        counted[at] = (offset, counted[at][1] + 1)
-        plants.append((f"specified {name}", pixels, counted))
     for name, planted_pixels, planted_reads in plants:
         caught = bool(check_specified(cases, planted_pixels, planted_reads))
-        print(f"  plant {name:20s} {'caught' if caught else 'MISSED'}")
+        print(f"  plant {name:32s} {'caught' if caught else 'MISSED'}")
         if not caught:
             missed.append(name)
     return missed

@@ -293,6 +293,54 @@ def ratio_per_neighbour(seed=35):
     return case.finish()
 
 
+def cross_copies(seed=37):
+    case = Case("cross_copies", seed=seed)
+
+    # weak beam, source of its up peak and of its down peak, how far each source lies above the weak
+    # peak, and whether the weak pair stays. Each source's other peak lies far from the weak pair, so
+    # only the cross rule can remove it, and only when both steps lie from 64 up to but not 256.
+    layouts = [
+        [(2, 1, 3, 96, 192, False), (5, 6, 4, 192, 96, False)],
+        [(2, 3, 1, 128, 160, False), (5, 4, 6, 160, 128, False)],
+        [(1, 0, 2, 150, 110, False), (6, 7, 5, 110, 150, False)],
+        [(2, 1, 3, 64, 255, False), (5, 4, 6, 255, 64, False)],
+        [(3, 4, 2, 96, 192, False), (6, 5, 7, 256, 128, True)],
+        [(3, 2, 4, 192, 96, False), (6, 7, 5, 128, 300, True)],
+        [(4, 3, 5, 128, 128, False), (1, 2, 0, 300, 300, True)],
+        [(4, 5, 3, 160, 96, False), (1, 0, 2, 63, 128, True)],
+    ]
+    claimed = 0
+    for pixel, layout in enumerate(layouts):
+        up_lists = [[] for _ in range(params.BEAMS)]
+        down_lists = [[] for _ in range(params.BEAMS)]
+        kept = []
+        for beam in range(params.BEAMS):
+            static = bins(30 + 6 * beam)
+            up_lists[beam].append(peak(static, 300))
+            down_lists[beam].append(peak(static, 300))
+            kept.append((beam, static, static))
+        for number, (weak_beam, up_source, down_source, up_step, down_step, stays) in enumerate(layout):
+            weak, other = bins(140 + 30 * number + 4 * pixel), bins(80 + 10 * number)
+            up_lists[weak_beam].append(peak(weak, 400))
+            down_lists[weak_beam].append(peak(weak, 400))
+            if stays:
+                kept.append((weak_beam, weak, weak))
+            else:
+                claimed += 1
+            up_lists[up_source].append(peak(weak, 400 + up_step))
+            down_lists[up_source].append(peak(weak + bins(100), 400 + up_step))
+            kept.append((up_source, weak, weak + bins(100)))
+            up_lists[down_source].append(peak(other, 400 + down_step))
+            down_lists[down_source].append(peak(weak, 400 + down_step))
+            kept.append((down_source, other, weak))
+        up_lists = [sorted(candidates, key=lambda c: -c.magnitude) for candidates in up_lists]
+        down_lists = [sorted(candidates, key=lambda c: -c.magnitude) for candidates in down_lists]
+        case.specified[case.pixel] = sorted(kept)
+        case.run_pixel(32768, up_lists, down_lists)
+    case.specified_counters = {"pairs": sum(len(kept) for kept in case.specified.values()), "claimed": claimed}
+    return case.finish()
+
+
 def stale_and_lost(seed=13):
     case = Case("stale_lost", seed=seed)
     rng = case.random
@@ -623,8 +671,8 @@ def scene_case(name, pixels=None):
 
 def suite(name):
     cases = [ratio_per_neighbour(), worst_case(), equal_costs(), lone_peaks(), shared_peaks(), cross_claims(), stale_and_lost(),
-             swap_check(), overlap(), next_lists(), fold_across(), fold_full(), fold_last(), lost_early(), orphan_lists(), control_variants(),
-             settings_during_run()]
+             swap_check(), overlap(), next_lists(), cross_copies(), fold_across(), fold_full(), fold_last(), lost_early(),
+             orphan_lists(), control_variants(), settings_during_run()]
     if name == "short":
         cases += [scene_case(scene, pixels=6) for scene in ("crossing", "near_fold_approaching", "max_load")]
     elif name == "full":
