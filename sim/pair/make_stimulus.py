@@ -337,6 +337,34 @@ def cross_copies(seed=37):
         down_lists = [sorted(candidates, key=lambda c: -c.magnitude) for candidates in down_lists]
         case.specified[case.pixel] = sorted(kept)
         case.run_pixel(32768, up_lists, down_lists)
+
+    # near-fold weak pairs in beam 3 and in beam 4 whose low-band peak only the low-band candidate
+    # of a neighbour explains, which that neighbour leaves unpaired
+    for weak_beam, main_source, low_source, receding in ((3, 2, 4, True), (4, 3, 5, False)):
+        up_lists = [[] for _ in range(params.BEAMS)]
+        down_lists = [[] for _ in range(params.BEAMS)]
+        kept = []
+        for beam in range(params.BEAMS):
+            static = bins(30 + 6 * beam)
+            up_lists[beam].append(peak(static, 300))
+            down_lists[beam].append(peak(static, 300))
+            kept.append((beam, static, static))
+        main, low, strong = bins(98), bins(2), 400 + 128
+        main_lists, low_lists = (up_lists, down_lists) if receding else (down_lists, up_lists)
+        main_lists[weak_beam].append(peak(main, 400))
+        low_lists[weak_beam].append(peak(low, 400, True))
+        main_lists[main_source].append(peak(main, strong))
+        low_lists[main_source].append(peak(bins(140), strong))
+        kept.append((main_source, *((main, bins(140)) if receding else (bins(140), main))))
+        up_lists[low_source].append(peak(bins(110), strong))
+        down_lists[low_source].append(peak(bins(114), strong))
+        low_lists[low_source].append(peak(low, strong, True))
+        kept.append((low_source, bins(110), bins(114)))
+        claimed += 1
+        up_lists = [sorted(candidates, key=lambda c: (c.low_band, -c.magnitude)) for candidates in up_lists]
+        down_lists = [sorted(candidates, key=lambda c: (c.low_band, -c.magnitude)) for candidates in down_lists]
+        case.specified[case.pixel] = sorted(kept)
+        case.run_pixel(32768, up_lists, down_lists)
     case.specified_counters = {"pairs": sum(len(kept) for kept in case.specified.values()), "claimed": claimed}
     return case.finish()
 
