@@ -630,6 +630,22 @@ def test_cross_rule_needs_two_neighbours(weak_beam, up_source, down_source):
     check_cross_claimed(weak_beam, up_source, down_source, 2 * RATIO, 2 * RATIO, spec_registers(), claimed=False)
 
 
+# the weak up peak lies half a bin off, where the scallop correction is largest
+@pytest.mark.parametrize("step, claimed", [(RATIO, True), (4 * RATIO, False)])
+def test_cross_rule_takes_uncorrected_magnitudes(step, claimed):
+    half = BIN // 2
+    beams = cross_case(3, 2, 4, step, 2 * RATIO)
+    beams[3] = ([(WEAK_BEAT + half, 160)], [(WEAK_BEAT, 160)], None, None)
+    assert pairing.corrected_magnitude(pairing.Candidate(WEAK_BEAT + half, 160)) == 160 + max(pairing.SCALLOP)
+    arbiter = pairing.Arbiter(spec_registers())
+    out = run(arbiter, beams)
+    assert positions(out[2]) == [(WEAK_BEAT, WEAK_BEAT + bins(100)[0])]
+    assert (out[3] == []) is claimed
+    if not claimed:
+        assert positions(out[3]) == [(WEAK_BEAT + half, WEAK_BEAT)]
+    assert arbiter.counters["claimed"] == int(claimed)
+
+
 def near_fold_copies(weak_beam, up_source, down_source, receding):
     # the weak near-fold pair takes one peak from the low band, and so does the neighbour that explains it
     weak, low = bins(98)[0], bins(2)[0]
