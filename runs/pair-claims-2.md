@@ -117,13 +117,32 @@ reset of `result_word` (9.75 ns, 2.34 ns logic, 7.41 ns routing):
         setup  0.29  9.75 Source engines[1].unit.result_word_TRELLIS_FF_Q_2.LSR
 ```
 
+## Tests of the rule
+
+The model tests of the Cross rule (tests/model/test_spec_pairing.py, section
+"cross rule, one copy from each neighbour", 81 cases written from the rule
+text) and the pairing unit testbench case `cross_copies` (10 pixels, its
+outcome stated by hand and checked without the model) were written apart
+from the model and the RTL and merged afterwards.
+
+| Check | 55f49af, before the rule | after the merge |
+|---|---|---|
+| `pytest tests/model` | 50 failed, 896 passed, 6 expected failures | 946 passed, 6 expected failures |
+| `make pair-sim`, `cross_copies` | fails in all 10 pixels: pairs counter +134 against +120, `claimed` +0 against +14, the cross pairs of beams 2, 3 and 5 kept | passes, every stated case and all 13 planted faults caught |
+
+The 50 failures before the rule are exactly the cases that expect a claim;
+the cases that expect a pair kept (lost neighbour, beams 0 and 7, claims
+disabled, the band and window edges on the kept side) pass before and after.
+`cross_copies` includes pairs explained across beams 3 and 4, band edges of
+exactly one ratio and of four ratios less one step, control pairs four
+ratios or more below that must be kept, and near-fold pairs explained by a
+neighbour's low-band candidate.
+
 ## Not checked
 
-No testbench case or model test was written for the rule here. The rule
-was exercised only where the committed scenes and the existing cases hold
-cross pairs, and no case builds the weak true return that the rule removes
-with the copies. Seed 2, the detailed timing report of the new flag paths,
-`pair_top` out of context, the right arbiter alone, whole-design synthesis
-and place and route, the coverage run and the flash run were not run. The
-system runs used `make -j 3` for `system-ci system-intake` to stay within
-four jobs beside a synthesis.
+No case builds the weak true return that the rule removes with the copies,
+other than the model tests that state its removal. Seed 2, the detailed
+timing report of the new flag paths, `pair_top` out of context, the right
+arbiter alone, whole-design synthesis and place and route, the coverage run
+and the flash run were not run here. The system runs used `make -j 3` for
+`system-ci system-intake` to stay within four jobs beside a synthesis.
