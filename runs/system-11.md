@@ -59,15 +59,23 @@ All 15 give the frames of pixels 0 and 1 and none after, FRAMES_BUILT 2, one los
 
 ## After the mend
 
-To be filled in from the mended RTL: `make system-intake-offset` and `make system-intake`, with frames, points, pixels lost per side, `lost_leads`, the alignment time and the wall time of each run.
+The keep rule of 3137c5a (a committed list is kept from the copy start that
+released the record's lists until the next record is taken) and the checker
+fix of system-12 were merged with this target, and `make -j4 system-ci
+system-intake system-intake-offset` was run on the merge (the tree of
+eb68636, which also holds the Cross claim rule of pair-claims-2). Every run
+passed, bit exact against the model:
 
 | Run | 55f49af | After the mend |
 |---|---|---|
-| intake_offset_right | fails, 53 of 55 pixels without a frame, FRAMES_BUILT 2 | not run |
-| intake_offset_left | fails, 53 of 55 pixels without a frame, FRAMES_BUILT 2 | not run |
-| intake_offset_right_2040 | fails, 53 of 55 pixels without a frame, FRAMES_BUILT 2 | not run |
-| system-intake (five runs) | passes, 91 s | not run |
+| intake_offset_right | fails, 53 of 55 pixels without a frame, FRAMES_BUILT 2 | 55 frames, 362 points, 31 pixels lost on the right, `lost_leads` 2, 2, 2, 2, 2, realigned in 114 us, 29.7 s |
+| intake_offset_left | fails, 53 of 55 pixels without a frame, FRAMES_BUILT 2 | 55 frames, 386 points, 30 pixels lost on the left, `lost_leads` 2, 2, 2, 2, 2, realigned in 114 us, 31.8 s |
+| intake_offset_right_2040 | fails, 53 of 55 pixels without a frame, FRAMES_BUILT 2 | 55 frames, 403 points, 31 pixels lost on the right, `lost_leads` 2, 2, 2, 2, 2, realigned in 117 us, 30.1 s |
+| system-intake (five runs) | passes, 91 s | passes, `lost_leads` 1 in every loss run |
+
+Each loss therefore put the lost side two pixels ahead of the record in
+hand, and every pixel still has its frame with the lost side flagged.
 
 ## Not run or unchecked
 
-No run was made on a mended RTL, so the rule on `lost_leads` has been seen to fail only in the checker's own cases and on this RTL, where the record is never released. The runs do not read CFAR_DROPS. Offsets that differ between the sides, clock stops and bursts under the error limit at an offset of 1,023, the left side at 2,040.75 samples, strobe periods near 2,056 samples and word slips were not run. `make test` and any place and route were not run.
+The runs do not read CFAR_DROPS. Offsets that differ between the sides, clock stops and bursts under the error limit at an offset of 1,023, the left side at 2,040.75 samples, strobe periods near 2,056 samples and word slips were not run. `make test` and any place and route were not run.
