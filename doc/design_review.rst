@@ -126,10 +126,15 @@ A row stays open until the test or run named in it has landed and passes.
        breaking the FCO word with the clock running: the other side's
        points unchanged, recovery within 1 ms. ``make system-intake`` loses
        a side while the pixel before is still in the engines, so that a
-       lost list end comes ahead of that pixel's lists on other beams
+       lost list end comes ahead of that pixel's lists on other beams, and
+       ``make system-intake-offset`` loses a side at five phases of a pixel
+       with both pixel offsets at 1,023, two pixels ahead of the record in
+       hand
      - test passes (system run 1: adc_loss_left, adc_loss_right,
        fco_break_left; system-intake, which stopped the pairing unit
-       before the list order fix, system-4 and system-8)
+       before the list order fix, system-4 and system-8;
+       system-intake-offset, which stopped it before the keep rule,
+       system-11)
    * - 9
      - A pt_clk reset moves the frame ring write pointer while the MAC
        keeps sending stale frames. A ctl_clk reset that ends inside an SPI

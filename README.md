@@ -58,7 +58,7 @@ Figures name the run record they come from, and each record names its commit.
 | Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1 to system-3 |
 | ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget, also with the loss while the pixel before is still in the engines | system-1 to system-3, system-8 |
 | Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset, and a frame for every pixel accepted after a dp_clk reset at seven phases of a pixel | system-3, system-8, ctl unit testbench |
-| Pairing list intake (`make system-intake`) | a frame for every pixel accepted after a dp_clk reset that met a pixel record in hand, and for every pixel of a side lost while the pixel before is still in the engines, bit exact | system-8 |
+| Pairing list intake (`make system-intake`, `make system-intake-offset`) | a frame for every pixel accepted after a dp_clk reset that met a pixel record in hand, for every pixel of a side lost while the pixel before is still in the engines, and for every pixel of a side lost at five phases with both pixel offsets at 1,023, two pixels ahead of the record in hand, bit exact | system-8, system-11 |
 | Ratio claim per neighbour | the ratio rule claims a pair only when one neighbour explains both its peaks; the unit testbench case ratio_neighbour keeps the weak pairs, which lie more than four ratios below both neighbours (1, 2, 2, 2, 2, 2, 2, 1 per beam), checked against the specification and not the model | pair-tb-1, pair-claims-1 |
 | Cross claim | a pair whose up peak lies 1 to 4 crosstalk ratios below a candidate of one neighbour and whose down peak below one of the other is claimed, RTL equal to the model on every scene (642 pixels of the pairing unit testbench, 527 frames of the system runs) | pair-claims-2, model-figures-5 |
 | Pairing settings written during a pixel's run | applied from the next pixel, as in the model (design review row O) | pair-ooc-17, pairing unit testbench |
