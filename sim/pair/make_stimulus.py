@@ -459,6 +459,42 @@ def lost_early(seed=21):
     return case.finish()
 
 
+def lost_two_ahead(seed=39):
+    case = Case("lost_two_ahead", seed=seed)
+    rng = case.random
+    tracks = [[(bins(rng.uniform(60, 200)), bins(rng.uniform(-30, 30)), rng.randint(400, 470))
+               for _ in range(4)] for _ in range(params.BEAMS)]
+    pixels = []
+    for pixel in range(10):
+        lists = [targets_to_lists(tracks[beam], rng, magnitude_noise=2) for beam in range(params.BEAMS)]
+        pixels.append(([up for up, _ in lists], [down for _, down in lists]))
+
+    # pixel n of each round, with its side and the beam whose down list of n comes last
+    rounds = {1: (0, 2), 5: (1, 4)}
+    lost_pixels = {pixel + step: side for pixel, (side, _) in rounds.items() for step in (1, 2)}
+    for pixel, (up_lists, down_lists) in enumerate(pixels):
+        lost = tuple(lost_pixels.get(pixel) == side for side in (0, 1))
+        if pixel not in rounds:
+            case.run_pixel(32400 + 25 * pixel, up_lists, down_lists, lost=lost, skip_side=lost_pixels.get(pixel))
+            continue
+
+        # the side is good for n and lost for n + 1 and n + 2. Its idle CFARs end both lost pixels
+        # at once, so their list ends come ahead of the slow beam's down list of n.
+        side, slow = rounds[pixel]
+        case.run_pixel(32400 + 25 * pixel, up_lists, down_lists, skip_side=side)
+        beams = [side * params.BEAMS_PER_SIDE + lane for lane in range(params.BEAMS_PER_SIDE)]
+        words = case.side_words(up_lists, 0, side, pixel, False)
+        for group in ([beam for beam in beams if beam != slow], [slow]):
+            for beam in group:
+                words += [candidate_word(c.position, c.magnitude, c.low_band, 1, beam) for c in down_lists[beam]]
+                words.append(list_end_word(pixel, False, len(down_lists[beam]), 1, beam))
+            for step in (1, 2):
+                for beam in group:
+                    words += [list_end_word(pixel + step, True, 0, direction, beam) for direction in (0, 1)]
+        case.events[-1:-1] = [f"word {side} {word:011x}" for word in words]
+    return case.finish()
+
+
 def orphan_lists(seed=23):
     case = Case("orphan_lists", seed=seed)
     rng = case.random
@@ -631,10 +667,13 @@ def suite(name):
         cases += [scene_case(scene) for scene in SCENES]
     elif name != "synthetic":
         raise SystemExit(f"unknown suite {name}")
-    return cases
+
+    # the solve's ready turns random halfway through the cases before lost_two_ahead, which runs
+    # last because a unit that stops on it loses no other case's output
+    return cases + [lost_two_ahead()], len(cases) // 2
 
 
-def write(cases, out):
+def write(cases, half, out):
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "stimulus.txt", "w") as stimulus, open(out / "expected.txt", "w") as expected:
         stimulus.write("stall 0\n")
@@ -648,7 +687,7 @@ def write(cases, out):
             stimulus.write(f"read {offset:03x}\n")
             expected.write(f"reset {offset:03x} {value:x}\n")
         for number, case in enumerate(cases):
-            if number == len(cases) // 2:
+            if number == half:
                 stimulus.write("stall 1\n")
             stimulus.write("\n".join(case.events) + "\n")
             expected.write(f"case {case.name}\n")
@@ -671,7 +710,7 @@ def main():
     parser.add_argument("suite", choices=["synthetic", "short", "full"])
     parser.add_argument("out", type=pathlib.Path)
     args = parser.parse_args()
-    write(suite(args.suite), args.out)
+    write(*suite(args.suite), args.out)
 
 
 if __name__ == "__main__":

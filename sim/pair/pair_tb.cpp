@@ -16,6 +16,7 @@ struct Event {
     uint32_t first = 0;
     uint64_t second = 0;
     std::vector<uint32_t> words;
+    std::string case_name;
 };
 
 static uint64_t parse_hex(const std::string& text) {
@@ -27,12 +28,16 @@ static bool load(const std::string& path, std::vector<Event>& events) {
     if (!input)
         return false;
     std::string line;
+    std::string case_name = "before the first case";
     while (std::getline(input, line)) {
         std::istringstream fields(line);
         Event event;
         fields >> event.kind;
+        if (line.rfind("# case ", 0) == 0)
+            case_name = line.substr(7);
         if (event.kind.empty() || event.kind[0] == '#')
             continue;
+        event.case_name = case_name;
         std::string a, b;
         if (event.kind == "reg") {
             fields >> a >> b;
@@ -113,7 +118,14 @@ int main(int argc, char** argv) {
         bool dp_edge = dp_next <= pt_next;
         uint64_t now = dp_edge ? dp_next : pt_next;
         if (now > limit || pt_cycles - last_progress > 200000) {
-            std::fprintf(stderr, "time-out at event %zu of %zu, ends %ld\n", next_event, events.size(), ends_seen);
+            static const char* states[] = {"IDLE", "EGO", "LISTS", "CLEAR", "RUN", "COPY", "FOLD",
+                                           "WAIT_OUTPUT", "OUTPUT", "HISTORY"};
+            unsigned state = top.rootp->pair_top__DOT__pixel_state;
+            std::fprintf(stderr, "time-out in case %s at event %zu of %zu: no progress for %llu pt_clk cycles, "
+                         "pixel sequence in PIXEL_%s, %ld end beats, %zu and %zu words not yet in the FIFOs\n",
+                         next_event < events.size() ? events[next_event].case_name.c_str() : "after the last case",
+                         next_event, events.size(), (unsigned long long)(pt_cycles - last_progress),
+                         state < 10 ? states[state] : "?", ends_seen, side_words[0].size(), side_words[1].size());
             std::fprintf(output, "timeout %zu\n", next_event);
             std::fclose(output);
             return 1;
