@@ -573,26 +573,33 @@ def check(run, args):
                  % (waiting, allow["waiting_resets"]))
 
     # the RTL's own first samples decide the short tails and time-outs that the model applies
-    cuts = []
+    cuts, reported = [], []
     for number, pixel in enumerate(expected["pixels"]):
         entry = matched.get(number)
         if entry is None and number in recorded:
             entry = (None, None, None, recorded[number][1])
         cuts.append([pixel["start"][side] if entry is None or entry[3][side] is None else entry[3][side]
                      for side in range(2)])
+        reported.append([entry is not None and entry[3][side] is not None for side in range(2)])
     # a pixel that a reset flushed before the RTL reported it has its first samples anywhere the
-    # strobe rule allows, and each of them gives the pixel before its own tail
+    # strobe rule allows, and each of them gives the pixel before its own tail. So does a side
+    # that is lost in the next pixel, because a lost side reports no first sample.
+    window = list(range(STROBE_DELAY_MAX, STROBE_DELAY_MIN - 1, -1))
     framed = []
     for number, pixel in enumerate(expected["pixels"]):
-        delays = [0]
+        delays = [(0, 0)]
         if number + 1 < len(cuts) and number + 1 not in matched and number + 1 not in recorded \
                 and within(allow.get("missing"), number + 1):
-            delays = list(range(STROBE_DELAY_MAX, STROBE_DELAY_MIN - 1, -1))
+            delays = [(delay, delay) for delay in window]
+        elif number + 1 in matched or number + 1 in recorded:
+            unknown = [window if reported[number][side] and not reported[number + 1][side] else [0]
+                       for side in range(2)]
+            delays = [(left, right) for left in unknown[0] for right in unknown[1]]
         options = []
         for delay in delays:
             tails, truncated = [], []
             for side in range(2):
-                following = cuts[number + 1][side] + delay if number + 1 < len(cuts) else None
+                following = cuts[number + 1][side] + delay[side] if number + 1 < len(cuts) else None
                 if following is None or following - cuts[number][side] > p.STROBE_TIMEOUT:
                     tails.append(0)
                     truncated.append(1)
