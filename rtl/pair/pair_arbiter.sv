@@ -93,6 +93,13 @@ module pair_arbiter
     logic [2:0]  page_status [4][2][2];
     logic        busy;
 
+    // a list end that finds both pages in use is parked until the waiting list commits and then
+    // takes the freed page. It has no candidates, because any candidate of its list would have
+    // waited in the word register ahead of it, so only its header is kept.
+    logic        parked [4][2];
+    logic [15:0] parked_pixel [4][2];
+    logic [2:0]  parked_status [4][2];
+
     // a committed list is kept while it may still be paired: the list of the pixel record in
     // hand, or any list while no record is in hand or once the record's lists are released. A
     // list that ends meanwhile waits in its fill page and takes over once the committed list is
@@ -110,6 +117,9 @@ module pair_arbiter
     logic [1:0] list_kept [4];
     logic [1:0] waiting [4];
     logic [1:0] commit [4];
+    logic [1:0] behind_here [4];
+    logic [1:0] park_here [4];
+    logic [1:0] refill_here [4];
     logic       accept_peak;
     logic       keep_run;
 
@@ -150,9 +160,15 @@ module pair_arbiter
                                                && (!pixel_in_hand || keep_all || wanted[lane][direction]);
                 commit[lane][direction]      = !list_kept[lane][direction]
                                                && (waiting[lane][direction] || word_here[lane][direction] && word_end);
+                behind_here[lane][direction] = word_here[lane][direction] && word_end && waiting[lane][direction]
+                                               && !parked[lane][direction];
+                park_here[lane][direction]   = behind_here[lane][direction] && list_kept[lane][direction];
+                refill_here[lane][direction] = waiting[lane][direction] && !list_kept[lane][direction]
+                                               && (parked[lane][direction] || behind_here[lane][direction]);
             end
 
-    assign word_take      = word_valid && !waiting[word_lane][word_direction];
+    assign word_take      = word_valid && (!waiting[word_lane][word_direction]
+                                           || word_end && !parked[word_lane][word_direction]);
     assign candidate_read = !candidate_empty && (!word_valid || word_take);
     assign accept_peak    = word_take && !word_end
                             && (word_low ? !fill_low[word_lane][word_direction]
@@ -190,24 +206,56 @@ module pair_arbiter
             for (int direction = 0; direction < 2; direction++)
                 held_status[lane][direction] = page_status[lane][direction][current[lane][direction]];
 
-    // lists being filled and lists waiting, all dropped by a flush
+    // lists being filled, waiting and parked, all dropped by a flush. A list end that comes while
+    // a list waits takes the page that the waiting list frees in the same cycle, or else is parked.
+    // While a list waits, commit is the inverse of its keep test, so the keep test is used here to
+    // keep the word decode off the path into waiting.
+    always_ff @(posedge clk)
+        for (int lane = 0; lane < 4; lane++)
+            for (int direction = 0; direction < 2; direction++) begin
+                if (reset || flush)
+                    waiting[lane][direction] <= 1'b0;
+                else
+                    waiting[lane][direction] <= parked[lane][direction] || behind_here[lane][direction]
+                                                || list_kept[lane][direction] && (waiting[lane][direction]
+                                                   || word_here[lane][direction] && word_end);
+
+                if (reset || flush || commit[lane][direction]) begin
+                    fill_count[lane][direction] <= '0;
+                    fill_low[lane][direction]   <= 1'b0;
+                end else if (accept_here[lane][direction]) begin
+                    if (word_low)
+                        fill_low[lane][direction] <= 1'b1;
+                    else
+                        fill_count[lane][direction] <= fill_count[lane][direction] + 1'b1;
+                end
+            end
+
     always_ff @(posedge clk)
         for (int lane = 0; lane < 4; lane++)
             for (int direction = 0; direction < 2; direction++)
-                if (reset || flush || commit[lane][direction]) begin
-                    waiting[lane][direction]    <= 1'b0;
-                    fill_count[lane][direction] <= '0;
-                    fill_low[lane][direction]   <= 1'b0;
-                end else begin
-                    if (word_here[lane][direction] && word_end)
-                        waiting[lane][direction] <= 1'b1;
-                    if (accept_here[lane][direction]) begin
-                        if (word_low)
-                            fill_low[lane][direction] <= 1'b1;
-                        else
-                            fill_count[lane][direction] <= fill_count[lane][direction] + 1'b1;
-                    end
+                if (reset || flush)
+                    parked[lane][direction] <= 1'b0;
+                else if (parked[lane][direction])
+                    parked[lane][direction] <= list_kept[lane][direction];
+                else if (park_here[lane][direction]) begin
+                    parked[lane][direction]        <= 1'b1;
+                    parked_pixel[lane][direction]  <= word[42:27];
+                    parked_status[lane][direction] <= {word[12:5] != 8'd0, word[20], word[21]};
                 end
+
+    // page headers: no list end leaves the register while a header is parked, so the parked bit
+    // alone selects between the two
+    logic [15:0] header_pixel [4][2];
+    logic [2:0]  header_status [4][2];
+
+    always_comb
+        for (int lane = 0; lane < 4; lane++)
+            for (int direction = 0; direction < 2; direction++) begin
+                header_pixel[lane][direction]  = parked[lane][direction] ? parked_pixel[lane][direction] : word[42:27];
+                header_status[lane][direction] = parked[lane][direction] ? parked_status[lane][direction]
+                                                                         : {word[12:5] != 8'd0, word[20], word[21]};
+            end
 
     // committed lists, of which a flush keeps only those of a run that pair_top has started
     assign keep_run = busy || run_start || history_clear;
@@ -222,11 +270,12 @@ module pair_arbiter
         end else
             for (int lane = 0; lane < 4; lane++)
                 for (int direction = 0; direction < 2; direction++) begin
-                    if (take_here[lane][direction] && word_end) begin
-                        page_pixel[lane][direction][!current[lane][direction]]  <= word[42:27];
-                        page_status[lane][direction][!current[lane][direction]] <=
-                            {word[12:5] != 8'd0, word[20], word[21]};
-                    end
+                    for (int page = 0; page < 2; page++)
+                        if (take_here[lane][direction] && word_end && current[lane][direction] != page[0]
+                            || refill_here[lane][direction] && current[lane][direction] == page[0]) begin
+                            page_pixel[lane][direction][page]  <= header_pixel[lane][direction];
+                            page_status[lane][direction][page] <= header_status[lane][direction];
+                        end
                     // the lists of the pixel just paired are released
                     if (copy_start && wanted[lane][direction])
                         held[lane][direction] <= 1'b0;

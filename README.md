@@ -59,6 +59,7 @@ Figures name the run record they come from, and each record names its commit.
 | ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget, also with the loss while the pixel before is still in the engines | system-1 to system-3, system-8 |
 | Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset, and a frame for every pixel accepted after a dp_clk reset at seven phases of a pixel | system-3, system-8, ctl unit testbench |
 | Pairing list intake (`make system-intake`) | a frame for every pixel accepted after a dp_clk reset that met a pixel record in hand, and for every pixel of a side lost while the pixel before is still in the engines, bit exact | system-8 |
+| Pairing list intake with both offsets at 1,023 (`make system-intake-offset`) | a frame for each of the 55 pixels of all three runs, bit exact, with the lost side's list ends two pixels ahead of the record in hand after every loss | pair-tb-2 |
 | Ratio claim per neighbour | a pair is claimed only when one neighbour explains both its peaks; the unit testbench case ratio_neighbour keeps the weak pairs (1, 2, 2, 2, 2, 2, 2, 1 per beam), checked against the specification and not the model | pair-tb-1, pair-claims-1 |
 | Pairing settings written during a pixel's run | applied from the next pixel, as in the model (design review row O) | pair-ooc-17, pairing unit testbench |
 | Interface rule runs (`system-interface`) | the seven runs pass: register field widths, undecoded offsets, TXC in a mac_clk reset, STATUS bits 17 and 18 | system-5, system-7, at 3c4570c |
@@ -94,7 +95,7 @@ The known issues below give each open item with its cause.
 ## Known issues
 
 1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit took 28,005 logic cells at cca29e9 against the 5,000 LUT4 of the plan, and the mends of its list intake and claims add about 600 logic cells to the whole design (71,589 at d85b9f4, system-9), while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
-2. The pairing unit misses pt_clk out of context (pair-ooc-18): pair_top reaches 86.66 and 89.81 MHz at 4db44b7 against 90 MHz (86.21 and 89.37 at b01f931, pair-ooc-17), and one arbiter alone 103.10 and 103.18 MHz against the 120 MHz aim (112.11 and 105.19 at f05ba42, pair-ooc-16). The first form of the list intake mend put nine LUT levels on the arbiter's worst path (95.46 MHz on seed 1); the intake now decides each beam and direction from a registered test of the current page and arrives by 7.2 ns, and the worst paths are again inside the engines (the spread_now chain), in the fold choice and in a claim flag, and in pair_top mostly wire (4.20 ns from the left arbiter's settings copy to its bank, 5.47 ns on run_start). The arbiter without its engines takes 6,810 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages, the flush and the per-neighbour claims add to it. The unchanged behaviour of the retimed intake rests on the unit and system testbenches and on a bounded miter of 8 cycles (deeper ones timed out).
+2. The pairing unit misses pt_clk out of context (pair-ooc-18): pair_top reaches 86.66 and 89.81 MHz at 4db44b7 against 90 MHz (86.21 and 89.37 at b01f931, pair-ooc-17), and one arbiter alone 103.10 and 103.18 MHz against the 120 MHz aim (112.11 and 105.19 at f05ba42, pair-ooc-16). The first form of the list intake mend put nine LUT levels on the arbiter's worst path (95.46 MHz on seed 1); the intake now decides each beam and direction from a registered test of the current page and arrives by 7.2 ns, and the worst paths are again inside the engines (the spread_now chain), in the fold choice and in a claim flag, and in pair_top mostly wire (4.20 ns from the left arbiter's settings copy to its bank, 5.47 ns on run_start). The arbiter without its engines takes 6,810 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages, the flush, the per-neighbour claims and the parked list ends (233 LUT4 and 160 TRELLIS_FF in synthesis, pair-tb-2) add to it. The unchanged behaviour of the retimed intake rests on the unit and system testbenches and on a bounded miter of 8 cycles (deeper ones timed out).
 3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
 5. `timing_summary.py` refuses a seed whose worst path starts at a multiplier output, because nextpnr's detailed net timings contain no net driven by a MULT18X18D, so the failing endpoint counts of such a seed are missing (top-pnr-6).
@@ -120,8 +121,7 @@ The known issues below give each open item with its cause.
 25. Not run at the top level: the loss of lock of one PLL alone (system-reference-stop stops REF_CLK, which unlocks both), a flash image with a bad CRC (run in the control testbench, which asserts that no write happens) and a host write racing a scrub correction (run in the calibration store testbench). Not run at all: the DELAYF eye search (DELAYF has no delay under Verilator), the netlist smoke test of the whole top and any simulation of the whole-design netlist with the carry map (top-synth-5).
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
 27. A host write of FCO_ERROR_LIMIT in the few cycles before a side becomes good can reach its capture domain in the cycle in which the side is set good, so a wrong FCO word there could meet a limit in change. No run places a wrong word in that window (system-7).
-28. The list intake is run against dp_clk resets, frame alignment losses, FCO bursts under the limit and clock stops (system-intake), but not against word slips, and the pairing unit testbench drives no flush (system-8). The lead of a lost side two pixels ahead of the record in hand, with both pixel offsets at 1,023, is run by system-intake-offset (system-11).
-29. A side that is good for one pixel and lost for the next two can, by the latency bounds, send a list end of the second lost pixel into its candidate FIFO ahead of a down list of the good pixel on another of its beams, when that list end comes within 95 dp_clk cycles of its strobe, the offset is above 955 samples and the strobes come close to 2,040 samples apart (Pairing arbiter RTL, List order). The list end then waits in the word register in front of a list that the record in hand needs, and the pairing unit stops. No run has produced this order.
+28. The list intake is run against dp_clk resets, frame alignment losses, FCO bursts under the limit and clock stops (system-intake), but not against word slips, and the pairing unit testbench drives no flush (system-8). The lead of a lost side two pixels ahead of the record in hand, with both pixel offsets at 1,023, is run by system-intake-offset (system-11, pair-tb-2), but no run is known to flush a parked list end.
 
 ## Tools
 
