@@ -189,14 +189,16 @@ module pair_engine
         return mask;
     endfunction
 
-    // min(|sum - base|, cap) >> 7, the size taken from the two differences side by side
-    function automatic logic [3:0] spread(logic signed [17:0] sum, logic signed [17:0] base, logic [10:0] cap);
-        logic signed [18:0] forward, backward;
-        logic [17:0]        size;
-        forward  = 19'(sum) - 19'(base);
-        backward = 19'(base) - 19'(sum);
-        size     = forward[18] ? 18'(backward) : 18'(forward);
-        return size[17:11] == '0 && size[10:0] < cap ? size[10:7] : cap[10:7];
+    // min(|sum - base|, cap) >> 7 from the bounds base - cap and base + cap, formed a cycle ahead.
+    // Inside the bounds the difference is below 2048, so its low 12 bits give the size.
+    function automatic logic [3:0] spread(logic signed [17:0] sum, logic signed [17:0] base,
+                                          logic signed [19:0] low, logic signed [19:0] high, logic [10:0] cap);
+        logic [11:0] forward, backward;
+        logic        bounded;
+        forward  = 12'(sum) - 12'(base);
+        backward = 12'(base) - 12'(sum);
+        bounded  = 20'(sum) > low && 20'(sum) < high;
+        return !bounded ? cap[10:7] : forward[11] ? backward[10:7] : forward[10:7];
     endfunction
 
     // list store in block RAM, the low-band peak at index 8 of its page. The costing copy is read
@@ -387,7 +389,7 @@ module pair_engine
         end
     end
 
-    // window tests of the streamed peaks against the four held slots: a peak is inside when its
+    // window tests of the streamed peaks against the four held slots: a peak is within when its
     // distance above the low edge is 0 to twice the window, which a 16-bit difference with its
     // upper five bits clear and an 11-bit compare decide
     logic        stream_live, read_live, bound_live;
@@ -612,7 +614,7 @@ module pair_engine
         s1_match          <= step_match;
     end
 
-    // stage 2: sums of the pair and the two lowest slots inside the window
+    // stage 2: sums of the pair and the two lowest slots within the window
     logic [14:0]        s2_up, s2_down;
     logic [15:0]        s2_sum;
     logic signed [15:0] s2_difference;
@@ -685,7 +687,7 @@ module pair_engine
         doppler_read <= doppler_table[doppler_address];
     end
 
-    // stage 3: steps to both slots; inside the window a step fits eleven bits exactly
+    // stage 3: steps to both slots; within the window a step fits eleven bits exactly
     logic signed [15:0] s3_difference;
     logic               s3_direct_valid, s3_folded_valid;
     logic               s3_gated;
@@ -1139,13 +1141,13 @@ module pair_engine
     assign walk_link           = link_read;
     assign walk_bucket_address = sequence_state == SEQUENCE_SECOND ? bucket : next_bucket[4:0];
 
-    always_comb
-        if (sequence_state == SEQUENCE_SECOND || (sequence_state == SEQUENCE_RUN && sequence_advance && walk_link[6]))
-            sequence_next = walk_head;
-        else if (sequence_state == SEQUENCE_RUN && sequence_advance)
-            sequence_next = walk_link[5:0];
-        else
-            sequence_next = sequence_entry;
+    // the link bits come late from the block RAM, so every choice but theirs is made ahead
+    (* keep *) logic       link_step;
+    (* keep *) logic [5:0] sequence_early;
+
+    assign link_step      = sequence_state == SEQUENCE_RUN && sequence_advance;
+    assign sequence_early = sequence_state == SEQUENCE_SECOND || link_step ? walk_head : sequence_entry;
+    assign sequence_next  = link_step && !walk_link[6] ? walk_link[5:0] : sequence_early;
 
     // the link of the next entry is read as it becomes the current one. The read is enabled only
     // then, so that the late link bits pass one LUT before they address the block RAM again.
@@ -1409,31 +1411,48 @@ module pair_engine
                           ? {2'b10, beam_of(walk_beam), 1'b0, walk_state == WALK_FOLD_DOWN, scan_next[2:0]}
                           : {1'b0, doppler_address};
 
-    always_ff @(posedge clk) begin
-        if (walk_state == WALK_SHARED_UP) begin
-            if (!scan_peak_live || shared_phase == 2'd2)
-                row_address <= scan_next[2:0];
-        end else
-            row_address <= sequence_next[5:3];
+    // a link step comes only from VISIT, SECOND without a check or GAIN, where both addresses take
+    // the next entry, so the link bits pass one LUT behind the other choices
+    (* keep *) logic [2:0] row_early, column_early;
+
+    always_comb begin
+        row_early = sequence_early[5:3];
+        if (walk_state == WALK_SHARED_UP)
+            row_early = !scan_peak_live || shared_phase == 2'd2 ? scan_next[2:0] : row_address;
+        column_early = column_address;
         if (walk_state == WALK_ACROSS)
-            column_address <= pick.index;
+            column_early = pick.index;
         else if (walk_state == WALK_SHARED_DOWN) begin
             if (!scan_peak_live || shared_phase == 2'd2)
-                column_address <= scan_next[2:0];
+                column_early = scan_next[2:0];
         end else if (!check_second && walk_state != WALK_OTHER)
-            column_address <= sequence_next[2:0];
+            column_early = sequence_early[2:0];
+    end
+
+    always_ff @(posedge clk) begin
+        row_address    <= link_step && !walk_link[6] ? walk_link[5:3] : row_early;
+        column_address <= link_step && !walk_link[6] ? walk_link[2:0] : column_early;
     end
 
     // doppler sums and spreads of the joint check. A sum is registered as it leaves the table, because
-    // the block RAM output comes late in the cycle, and its spread is formed in the next cycle.
-    logic       arriving_folded;
-    logic [3:0] spread_now;
+    // the block RAM output comes late in the cycle, and its spread is formed in the next cycle. The
+    // base of that spread and its bounds are registered a cycle ahead from the state, which steps
+    // through the check without a branch: the across sum in FIRST_KEEP and SPREAD, else the visited.
+    logic               arriving_folded;
+    logic [3:0]         spread_now;
+    logic signed [17:0] spread_base;
+    logic signed [19:0] spread_low, spread_high;
 
-    always_comb begin
+    assign arriving_folded = cell_read.reading != 2'd0;
+    assign spread_now      = spread(doppler_sum, spread_base, spread_low, spread_high, settings.spread_cap);
+
+    always_ff @(posedge clk) begin
         logic signed [17:0] base;
-        arriving_folded = cell_read.reading != 2'd0;
-        base = walk_state == WALK_FIRST_KEEP || walk_state == WALK_SPREAD ? doppler_across : doppler_visit;
-        spread_now = spread(doppler_sum, base, settings.spread_cap);
+        base = walk_state == WALK_FIRST_SWAP ? doppler_sum : walk_state == WALK_SECOND_SWAP ? doppler_across
+                                                                                            : doppler_visit;
+        spread_base <= base;
+        spread_low  <= 20'(base) - 20'(settings.spread_cap);
+        spread_high <= 20'(base) + 20'(settings.spread_cap);
     end
 
     // the decision of a joint check and the peaks it marks, kept apart so that the late spread
@@ -1442,13 +1461,27 @@ module pair_engine
     logic              gain_swap_now, gain_both_now;
     logic [7:0]        gain_up_mark, gain_down_mark;
 
+    // the peaks of a check are set at least two cycles before its gain, so their decodes are
+    // registered and only the decision reaches the taken masks
+    logic [7:0] visit_up_bit, visit_down_bit, across_down_bit, first_up_bit, second_up_bit;
+    logic       one_below_full;
+
+    always_ff @(posedge clk) begin
+        visit_up_bit    <= 8'd1 << visit_up;
+        visit_down_bit  <= 8'd1 << visit_down;
+        across_down_bit <= 8'd1 << across_down;
+        first_up_bit    <= 8'd1 << first_up;
+        second_up_bit   <= 8'd1 << second_up;
+        one_below_full  <= chosen_total == 4'd7;
+    end
+
     assign gain_second_now = second_usable && second_margin > $signed({5'd0, second_swap_spread});
     assign gain_swap_now   = use_first || gain_second_now;
-    assign gain_both_now   = gain_swap_now && chosen_total != 4'd7;
-    assign gain_up_mark    = 8'd1 << visit_up
-                             | (gain_both_now ? (gain_second_now ? 8'd1 << second_up : 8'd1 << first_up) : 8'd0);
-    assign gain_down_mark  = gain_swap_now ? 8'd1 << across_down | (gain_both_now ? 8'd1 << visit_down : 8'd0)
-                                           : 8'd1 << visit_down;
+    assign gain_both_now   = gain_swap_now && !one_below_full;
+    assign gain_up_mark    = visit_up_bit
+                             | (gain_both_now ? (gain_second_now ? second_up_bit : first_up_bit) : 8'd0);
+    assign gain_down_mark  = gain_swap_now ? across_down_bit | (gain_both_now ? visit_down_bit : 8'd0)
+                                           : visit_down_bit;
 
     logic [3:0] walk_beam_up_count, walk_beam_down_count;
 
