@@ -90,10 +90,15 @@ module pair_boundary
         return value[15:10] == 6'b000000 || (value[15:10] == 6'b111111 && value[9:0] != 10'd0);
     endfunction
 
+    // the window of the step is registered here, beside the tests, because the settings come
+    // from across the unit
+    logic [9:0] window;
+
     always_ff @(posedge clk) begin
         c1_live <= !reset && p0_live;
         c1_step <= p0_step;
         c1_beam <= p0_beam;
+        window  <= p0_step[5] ? settings.continuity_window : 10'(settings.copy_window);
         for (int m = 0; m < 8; m++) begin
             pair_probe_t        other;
             logic signed [15:0] up_step, down_step;
@@ -110,10 +115,6 @@ module pair_boundary
     end
 
     // stage 2: window tests; both passes share them with their own window
-    logic [9:0] window;
-
-    assign window = c1_step[5] ? settings.continuity_window : 10'(settings.copy_window);
-
     logic        c2_live;
     logic [5:0]  c2_step;
     logic        c2_beam;

@@ -369,6 +369,7 @@ module pair_top
     pixel_state_t pixel_state /*verilator public_flat_rd*/;
     logic [1:0]   lists_ready, lanes_done, copy_done, fold_done, output_done, history_done;
     logic [1:0]   run_start, copy_start, output_start, history_clear;
+    logic [3:0]   engine_start;
     logic         merge_idle;
     logic         flushed;
     logic         counting;
@@ -388,17 +389,20 @@ module pair_top
         else if (flush)
             flushed <= 1'b1;
 
-    // one copy of each phase pulse per arbiter, kept apart like the settings copies
+    // one copy of each phase pulse per arbiter, and of the run start per engine, kept apart like
+    // the settings copies
     (* keep *)
     always_ff @(posedge pt_clk)
         if (pt_reset) begin
             pixel_state   <= PIXEL_IDLE;
             run_start     <= '0;
+            engine_start  <= '0;
             copy_start    <= '0;
             output_start  <= '0;
             history_clear <= '0;
         end else begin
             run_start     <= '0;
+            engine_start  <= '0;
             copy_start    <= '0;
             output_start  <= '0;
             history_clear <= '0;
@@ -418,11 +422,13 @@ module pair_top
                     else if (&lists_ready) begin
                         history_clear <= {2{clear_pending}};
                         run_start     <= {2{!clear_pending}};
+                        engine_start  <= {4{!clear_pending}};
                         pixel_state   <= clear_pending ? PIXEL_CLEAR : PIXEL_RUN;
                     end
                 PIXEL_CLEAR: begin
-                    run_start   <= '1;
-                    pixel_state <= PIXEL_RUN;
+                    run_start    <= '1;
+                    engine_start <= '1;
+                    pixel_state  <= PIXEL_RUN;
                 end
                 PIXEL_RUN:
                     if (&lanes_done && !run_start[0]) begin
@@ -568,6 +574,7 @@ module pair_top
             .want_pixel         (work_record[175:160]),
             .want_load          (ego_start),
             .run_start          (run_start[side]),
+            .engine_start       (engine_start[2 * side +: 2]),
             .lost               (work_record[7 - side]),
             .lanes_done         (lanes_done[side]),
             .copy_start         (copy_start[side]),
@@ -731,11 +738,21 @@ module pair_candidate_fifo (
         .out   (taken_gray_at_writer)
     );
 
+    // the pointer test is registered against the taken pointer of the cycle before, so that only
+    // one LUT lies ahead of the block RAM write. The taken pointer only advances, so the flag can
+    // stay up one cycle longer than the space requires, and never comes too late.
+    logic pointer_full;
+
     assign write_binary_next = write_binary + 1'b1;
-    assign write_full = write_gray == {~taken_gray_at_writer[ADDRESS_BITS:ADDRESS_BITS-1],
-                                       taken_gray_at_writer[ADDRESS_BITS-2:0]}
-                        | write_held | ~read_released_at_writer;
-    assign write_accept = write_enable & ~write_full;
+    assign write_full        = pointer_full | write_held | ~read_released_at_writer;
+    assign write_accept      = write_enable & ~write_full;
+
+    always_ff @(posedge write_clk or posedge write_held)
+        if (write_held)
+            pointer_full <= 1'b0;
+        else
+            pointer_full <= (write_accept ? to_gray(write_binary_next) : write_gray)
+                            == {~taken_gray_at_writer[ADDRESS_BITS:ADDRESS_BITS-1], taken_gray_at_writer[ADDRESS_BITS-2:0]};
 
     always_ff @(posedge write_clk)
         if (write_accept)
