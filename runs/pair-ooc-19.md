@@ -79,9 +79,9 @@ The register and RAM inputs that the detailed reports give past 8.33 ns:
 No spread register is among them after 91052e2. Most of the engine counts are
 the 32 flip-flops of `buckets_left`, whose enable follows the test of the
 entry's peaks (`up_taken` and `down_taken` selected by the entry),
-`sequence_advance` and the link bits. The arbiter's own are the fold choice
-(`choice_low`, `choice_high`) and the `pair_explained` flags. The worst paths
-now:
+`sequence_advance` and the link bits. The arbiter's own are the fold choices
+of the early and the late beams (`choice_low`, `choice_high`, `late_high`) and
+the `pair_explained` flags. The worst paths now:
 
 ```
 91052e2 seed 1
@@ -146,9 +146,9 @@ Neither shortened its own paths on the placed runs, so neither was kept.
 | negative window compare | 95.72 and 108.20 MHz | 93.61 and 94.01 MHz | 224.22 and 184.47 MHz |
 | with it undone, fold choice per early beam | 104.82 and 108.13 MHz | 80.78 and 82.71 MHz | 213.13 and 231.48 MHz |
 
-Across these five placements of nearly the same RTL the arbiter moved between
-95.72 and 108.86 MHz and `pair_top` between 80.78 and 96.06 MHz on pt_clk, so
-a figure of one seed decides little.
+Across the four trees with the new engine (eight placements) the arbiter
+moved between 95.72 and 108.86 MHz, and across three trees `pair_top` between
+80.78 and 96.06 MHz on pt_clk, so a figure of one seed decides little.
 
 ## Behaviour
 
