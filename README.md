@@ -94,7 +94,7 @@ The known issues below give each open item with its cause.
 ## Known issues
 
 1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit took 28,005 logic cells at cca29e9 against the 5,000 LUT4 of the plan, and the mends of its list intake and claims add about 600 logic cells to the whole design (71,589 at d85b9f4, system-9), while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
-2. The pairing unit misses pt_clk out of context on one seed (pair-ooc-19): pair_top reaches 96.06 and 89.55 MHz at af7a6ae against 90 MHz (86.66 and 89.81 at 4db44b7, pair-ooc-18), and one arbiter alone 106.56 and 100.84 MHz against the 120 MHz aim (108.86 and 106.96 with the engine change alone, 103.10 and 103.18 at 4db44b7, 112.11 and 105.19 at f05ba42, pair-ooc-16). The spread of the joint check, which ended both seeds of the arbiter at 4db44b7, now comes from bounds registered a cycle ahead, and the worst paths are the enable of the rank sequencer's `buckets_left` in an engine (nine LUT levels, about 7.9 ns of wire), the fold choice and the `pair_explained` flags, and in pair_top wire from the history clear and from `run_start` into an explain unit. Eight placements of four nearly equal trees gave the arbiter 95.72 to 108.86 MHz, so single seeds decide little. The arbiter without its engines takes 6,828 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages, the flush and the per-neighbour claims add to it. The unchanged behaviour of the retimed intake rests on the unit and system testbenches and on a bounded miter of 8 cycles (deeper ones timed out).
+2. The pairing unit misses pt_clk out of context on one seed (pair-ooc-19): pair_top reaches 96.06 and 89.55 MHz at af7a6ae against 90 MHz (86.66 and 89.81 at 4db44b7, pair-ooc-18), and one arbiter alone 106.56 and 100.84 MHz against the 120 MHz aim (108.86 and 106.96 with the engine change alone, 103.10 and 103.18 at 4db44b7, 112.11 and 105.19 at f05ba42, pair-ooc-16). The spread of the joint check, which ended both seeds of the arbiter at 4db44b7, now comes from bounds registered a cycle ahead, and the worst paths are the enable of the rank sequencer's `buckets_left` in an engine (nine LUT levels, about 7.9 ns of wire), the fold choice and the `pair_explained` flags, and in pair_top wire from the history clear and from `run_start` into an explain unit. Ten placements of five nearly equal trees gave the arbiter 95.72 to 108.86 MHz, so single seeds decide little. The arbiter without its engines takes 6,828 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages, the flush and the per-neighbour claims add to it. The unchanged behaviour of the retimed intake rests on the unit and system testbenches and on a bounded miter of 8 cycles (deeper ones timed out).
 3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
 5. `timing_summary.py` refuses a seed whose worst path starts at a multiplier output, because nextpnr's detailed net timings contain no net driven by a MULT18X18D, so the failing endpoint counts of such a seed are missing (top-pnr-6).

@@ -134,21 +134,30 @@ af7a6ae seed 2
 
 ## Variants placed and dropped
 
-Two further forms were placed on the same engine and the same `pair_top`
-changes. Stage 2 of the bank tested each step against the window and its
+Three further forms were placed. The first two had the engine of 91052e2 and
+the `pair_top` changes of af7a6ae. Stage 2 of the bank tested each step against the window and its
 negative instead of forming the distance first, which took 100 CCU2C more (the
 bank at 3,137 LUT4 equivalents) and left the bank paths at 9.24 to 9.66 ns.
 The fold choice compared the sums of each early beam before the beam select.
-Neither shortened its own paths on the placed runs, so neither was kept.
+Neither shortened its own paths on the placed runs, so neither was kept. The
+third was af7a6ae with the entry's peaks decoded as the entry is registered,
+so that the entry test ahead of `sequence_advance` is an AND-OR of the taken
+masks instead of two selects (3,722 LUT4 equivalents and 2,396 TRELLIS_FF per
+engine). The `buckets_left` enable of seed 2 then started at the link block
+RAM (9.31 ns), and seed 1 ended on the new decode, behind the head read of the
+rank sequencer (9.50 ns). Its testbench output was equal to that of 55f49af.
+It was not kept, because it moved the figures both ways and `pair_top` seed 1
+fell below its figure before.
 
 | Variant | Arbiter, seeds 1 and 2 | pair_top pt_clk | pair_top dp_clk |
 |---|---|---|---|
 | negative window compare | 95.72 and 108.20 MHz | 93.61 and 94.01 MHz | 224.22 and 184.47 MHz |
 | with it undone, fold choice per early beam | 104.82 and 108.13 MHz | 80.78 and 82.71 MHz | 213.13 and 231.48 MHz |
+| af7a6ae with the entry's peaks decoded | 105.23 and 107.43 MHz | 85.19 and 93.65 MHz | 186.25 and 200.44 MHz |
 
-Across the four trees with the new engine (eight placements) the arbiter
-moved between 95.72 and 108.86 MHz, and across three trees `pair_top` between
-80.78 and 96.06 MHz on pt_clk, so a figure of one seed decides little.
+Across the five trees with the new engine (ten placements) the arbiter moved
+between 95.72 and 108.86 MHz, and across four trees `pair_top` between 80.78
+and 96.06 MHz on pt_clk, so a figure of one seed decides little.
 
 ## Behaviour
 
