@@ -6,8 +6,8 @@ seeds 1 and 2 side by side, 120 MHz on pt_clk and 160 MHz on dp_clk, with
 `--detailed-timing-report` added on every run. The figures before are those of
 a run at 55f49af, whose pairing RTL is that of 4db44b7, and they repeat the
 figures of run 18 exactly. The arbiter was placed at 91052e2 and at
-af7a6ae, and `pair_top` at af7a6ae only. Two variants
-that were placed and then dropped are listed under the figures.
+af7a6ae, and `pair_top` at af7a6ae only. Three variants that were placed
+and then dropped are listed under the figures.
 
 ## Cause and fix
 
