@@ -780,22 +780,40 @@ module pair_arbiter
         end
     end
 
-    // the cross flag is kept apart from the ratio flag so that each stays one LUT behind its flag
-    // selects, as the peak test lies near the worst paths of the arbiter
+    // the flags of each engine's pair are selected into registers and written a cycle later, which
+    // keeps the selects apart from the long wires to the flag registers of all four beams. The last
+    // pair of the second sub-pass is written long before the fold test reads its claim.
+    logic       mark_test_live;
+    logic [2:0] mark_test_index;
+    logic [1:0] mark_test_beam [2];
+    logic       mark_test_valid [2];
+    logic       mark_test_explained [2];
+    logic       mark_test_crossed [2];
+
+    always_ff @(posedge clk) begin
+        mark_test_live  <= test_live;
+        mark_test_index <= test_index;
+        for (int engine = 0; engine < 2; engine++) begin
+            logic [1:0] beam;
+            logic [3:0] up, down;
+            beam = test_beam[engine];
+            up   = test_up[engine];
+            down = test_down[engine];
+            mark_test_beam[engine]      <= beam;
+            mark_test_valid[engine]     <= test_valid[engine];
+            mark_test_explained[engine] <= up_left[beam][up] && down_left[beam][down]
+                                           || up_right[beam][up] && down_right[beam][down];
+            mark_test_crossed[engine]   <= up_near_left[beam][up] && down_near_right[beam][down]
+                                           || up_near_right[beam][up] && down_near_left[beam][down];
+        end
+    end
+
     always_ff @(posedge clk)
-        if (test_live)
+        if (mark_test_live)
             for (int engine = 0; engine < 2; engine++) begin
-                logic [1:0] beam;
-                logic [3:0] up, down;
-                beam = test_beam[engine];
-                up   = test_up[engine];
-                down = test_down[engine];
-                pair_valid_bits[beam][test_index] <= test_valid[engine];
-                pair_explained[beam][test_index]  <=
-                    up_left[beam][up] && down_left[beam][down] || up_right[beam][up] && down_right[beam][down];
-                pair_crossed[beam][test_index]    <=
-                    up_near_left[beam][up] && down_near_right[beam][down]
-                    || up_near_right[beam][up] && down_near_left[beam][down];
+                pair_valid_bits[mark_test_beam[engine]][mark_test_index] <= mark_test_valid[engine];
+                pair_explained[mark_test_beam[engine]][mark_test_index]  <= mark_test_explained[engine];
+                pair_crossed[mark_test_beam[engine]][mark_test_index]    <= mark_test_crossed[engine];
             end
 
     // copy marks of the early beams from the probe results
