@@ -914,12 +914,23 @@ module pair_arbiter
     logic [11:0] choice_low, choice_high, total_choice_high;
     logic [13:0] choice_total;
 
+    // the completed sum is registered before its compare, which keeps the sum store read and its
+    // add apart from the choice
+    logic  final_live, final_beam;
+    logic [2:0] final_index;
+    sums_t final_sum;
+
     always_ff @(posedge clk) begin
-        sums_t final_sum;
-        final_sum          = sum_final[1] ? sum_next[1] : sum_next[0];
-        choice_live        <= !reset && (sum_final[0] || sum_final[1]);
-        choice_beam        <= sum_final[1];
-        choice_index       <= sum_final[1] ? sum_index[1] : sum_index[0];
+        final_live  <= !reset && (sum_final[0] || sum_final[1]);
+        final_beam  <= sum_final[1];
+        final_index <= sum_final[1] ? sum_index[1] : sum_index[0];
+        final_sum   <= sum_final[1] ? sum_next[1] : sum_next[0];
+    end
+
+    always_ff @(posedge clk) begin
+        choice_live        <= !reset && final_live;
+        choice_beam        <= final_beam;
+        choice_index       <= final_index;
         choice_folded_low  <= final_sum.folded <= final_sum.direct;
         choice_low         <= final_sum.folded <= final_sum.direct ? final_sum.folded : final_sum.direct;
         choice_high        <= final_sum.folded <= final_sum.direct ? final_sum.direct : final_sum.folded;
@@ -940,8 +951,8 @@ module pair_arbiter
 
     // fold_done rises with the result of step 51, so the output pass starts while the last twelve
     // steps are still in the bank. Each half of the output pass reads its beams after their fold
-    // tests are complete: beam 1 and beam 2 in the first half (at least three cycles of margin),
-    // beam 3 and beam 0 in the second (beam 4 of the right side two cycles). The totals of beam 3
+    // tests are complete: beam 1 and beam 2 in the first half (at least two cycles of margin),
+    // beam 3 and beam 0 in the second (beam 4 of the right side one cycle). The totals of beam 3
     // are loaded at the last step of the first half, in the first cycle in which the nearest
     // pairs of step 63 are in place.
     always_ff @(posedge clk)
