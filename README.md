@@ -84,7 +84,7 @@ Figures name the run record they come from, and each record names its commit.
 | Item | State | Record |
 |---|---|---|
 | Whole-design place and route | does not route: all four seeds of `make pnr` place, but router2 turns at 36,000 to 38,000 overused wires and rises again, and with its alternate weights, now in the flow, it levels off at 30,000 to 32,000 (21,500 without timing weights), so no Fmax, hold or crossing figure exists for the whole design | top-pnr-9 at cca29e9, top-pnr-10 at fc21f5f, top-pnr-7 and top-pnr-8 |
-| Pairing timing | pair_top 96.06 and 89.55 MHz on pt_clk out of context against 90 MHz, dp_clk 229.04 and 189.21 MHz against its 160 MHz aim; one arbiter 106.56 and 100.84 MHz against the 120 MHz aim | pair-ooc-19, at af7a6ae |
+| Pairing timing | pair_top 94.58 and 95.24 MHz on pt_clk out of context against 90 MHz, dp_clk 204.46 and 225.48 MHz against its 160 MHz aim; one arbiter 108.90 and 108.61 MHz against the 120 MHz aim | pair-ooc-20, at 9774fdd |
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs or missed returns above 1 % and 2 % on five of ten scenes | model-figures-5 |
@@ -95,7 +95,7 @@ The known issues below give each open item with its cause.
 ## Known issues
 
 1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit took 28,005 logic cells at cca29e9 against the 5,000 LUT4 of the plan, and the mends of its list intake and claims add about 600 logic cells to the whole design (71,589 at d85b9f4, system-9), while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
-2. The pairing unit misses pt_clk out of context on one seed (pair-ooc-19): pair_top reaches 96.06 and 89.55 MHz at af7a6ae against 90 MHz (86.66 and 89.81 at 4db44b7, pair-ooc-18), and one arbiter alone 106.56 and 100.84 MHz against the 120 MHz aim (108.86 and 106.96 with the engine change alone, 103.10 and 103.18 at 4db44b7, 112.11 and 105.19 at f05ba42, pair-ooc-16). The spread of the joint check, which ended both seeds of the arbiter at 4db44b7, now comes from bounds registered a cycle ahead, and the worst paths are the enable of the rank sequencer's `buckets_left` in an engine (nine LUT levels, about 7.9 ns of wire), the fold choice and the `pair_explained` flags, and in pair_top wire from the history clear and from `run_start` into an explain unit. Ten placements of five nearly equal trees gave the arbiter 95.72 to 108.86 MHz, so single seeds decide little. The arbiter without its engines takes 6,828 LUT4 equivalents against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages, the flush and the per-neighbour claims add to it. The unchanged behaviour of the retimed intake rests on the unit and system testbenches and on a bounded miter of 8 cycles (deeper ones timed out).
+2. One pairing arbiter misses its out-of-context aim of 120 MHz (pair-ooc-20): 108.90 and 108.61 MHz at 9774fdd, against 112.11 and 105.19 MHz at f05ba42 (pair-ooc-16), so seed 1 stays below the figure stated before the mends of the list intake and claims. pair_top meets pt_clk out of context at 94.58 and 95.24 MHz (86.66 and 89.81 at 4db44b7, pair-ooc-18) and dp_clk at 204.46 and 225.48 MHz. The work of pair-ooc-19 and pair-ooc-20 registered the engine's joint-check spread from bounds a cycle ahead, a start flip-flop per engine, the bank window, the candidate FIFO's full test, the flag selects of the peak test and the completed fold sums. Both arbiter seeds now end in the engines' rank sequencer (the `buckets_left` enable, nine LUT levels, and `walk_state`, about 7.2 ns of wire), which was not worked on. Ten placements of five nearly equal trees in pair-ooc-19 gave the arbiter 95.72 to 108.86 MHz, so single seeds decide little. The arbiter without its engines takes 7,495 LUT4 equivalents at 9774fdd against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages, the flush, the per-neighbour and Cross claims and the parked list ends add to it. The unchanged behaviour of the retimed intake rests on the unit and system testbenches and on a bounded miter of 8 cycles (deeper ones timed out).
 3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
 5. `timing_summary.py` refuses a seed whose worst path starts at a multiplier output, because nextpnr's detailed net timings contain no net driven by a MULT18X18D, so the failing endpoint counts of such a seed are missing (top-pnr-6).
@@ -122,6 +122,7 @@ The known issues below give each open item with its cause.
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
 27. A host write of FCO_ERROR_LIMIT in the few cycles before a side becomes good can reach its capture domain in the cycle in which the side is set good, so a wrong FCO word there could meet a limit in change. No run places a wrong word in that window (system-7).
 28. The list intake is run against dp_clk resets, frame alignment losses, FCO bursts under the limit and clock stops (system-intake), but not against word slips, and the pairing unit testbench drives no flush (system-8). The lead of a lost side two pixels ahead of the record in hand, with both pixel offsets at 1,023, is run by system-intake-offset (system-11, pair-tb-2), but no run is known to flush a parked list end.
+29. The pixel sequencer accepts a strobe only 3,061 dp_clk cycles or more after the last accepted one, against the 3,060 of the capture section (Pixel sequencer and marker matching): its spacing compare is registered (`since_last >= SPACING - 1` in ctl_scan.sv), which adds a cycle. A scratch run with strobes 2,040.5 samples apart (3,060.75 cycles) had 14 of 54 strobes refused as early while both capture sides took them (system-11), so strobes exactly 2,040 samples apart can lose pixels. The offset runs of system-intake-offset use 2,040.75 samples for this reason. This was found by that run and by reading the RTL, and was not mended.
 
 ## Tools
 
