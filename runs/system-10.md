@@ -41,4 +41,4 @@ From the monitor's list ends and pairing states, a lost side was two pixels ahea
 
 ## Not run
 
-The pairing unit testbench sends no list two pixels ahead, and no committed target runs the offsets at 1,023. The order of known issue 29 (a side good for pixel n and lost for n + 1 and n + 2, whose list end of n + 2 passes a down list of n on another of its beams) was derived from the latency bounds and not run. The unit's timing after the change was not measured, and `make test` and every place and route were not run.
+The pairing unit testbench sends no list two pixels ahead, and no committed target runs the offsets at 1,023. The order in which a side good for pixel n and lost for n + 1 and n + 2 sends a list end of n + 2 ahead of a down list of n on another of its beams was derived from the latency bounds and not run here (it is run and mended in pair-tb-2). The unit's timing after the change was not measured, and `make test` and every place and route were not run.
