@@ -1,5 +1,5 @@
 PAIR_ENGINE_BUILD := $(BUILD)/pair_engine
-PAIR_ENGINE_MODEL_COMMIT := 07b1028ae13e03746007d4dde82f591b8024ee92
+PAIR_ENGINE_MODEL_COMMIT := 1a25e2d73f1fa8a4678e5506dd6fba9264298c62
 PAIR_ENGINE_SOURCES := rtl/pair/pair_pkg.sv rtl/pair/pair_engine.sv
 
 .PHONY: pair-engine-model-sync pair-engine-lint pair-engine-sim pair-engine-sim-full pair-engine-ooc
