@@ -35,7 +35,7 @@ The test command is
 make test
 ```
 
-which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, on the pairing unit's list intake (`system-intake`, and `system-intake-offset` with both pixel offsets at 1,023), on the interface rule runs (`system-interface`) and on the FCO burst, reference stop and FCO limit runs, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of 37fca51 with an empty HOME it ran 927 tests (6 strict expected failures) in 15 min 51 s on 15 cores, of which the synthesis took 15 min 8 s.
+which runs pytest over tests/: the model unit tests, the document checks, and one case per make target listed in CI_TESTS (lint, every unit testbench, the scene regeneration check, the model figures check, the system testbench on short frames, on the pairing unit's list intake (`system-intake`, and `system-intake-offset` with both pixel offsets at 1,023), on the interface rule runs (`system-interface`) and on the FCO burst, reference stop and FCO limit runs, the planted-fault check, the carry map proof, and synthesis of the whole design with the pairing unit and its nextpnr pack for `--85k --package CABGA554 --speed 8`, which fails when the design does not fit). `.ci/run` installs the Debian packages it uses and calls it. It needs Yosys with read_slang, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH, and fails when one is missing. On a clean clone of a56067e with an empty HOME it ran 1,009 tests (6 strict expected failures) in 13 min 38 s on 15 cores, of which the synthesis took 12 min 46 s.
 
 Full-size runs are outside CI. `make full` runs every target in FULL_RUNS, which includes the whole-design place and route on four seeds (`make pnr`), the bitstream, full-length system testbench runs over every scene and fault (`make system-full system-faults-full`), line coverage (`make system-coverage`), the model figures over every scene (`make figures`), the out-of-context runs of each unit and the four-state runs. `make model` runs the Rumur models of the register crossing, the calibration store port and the frame ring (Debian package rumur). `make scenes` regenerates the scenes. `WITH_PAIRING=0` leaves the pairing unit out of synthesis and place and route for quicker flow trials, which also removes most of the solve, the calibration read path and the framer, because their input is then tied idle.
 
@@ -66,7 +66,7 @@ Figures name the run record they come from, and each record names its commit.
 | FCO loss detection, FCO limit crossing, RESET_CAUSE after a reference stop | a burst of 17 wrong FCO words counted at all ten phases and one of 16 never, a good side's limit unchanged by a write and a ctl_clk reset, RESET_CAUSE bits 1 and 2 after REF_CLK stops of 10, 20 and 40 us | system-6, system-7 |
 | Register access to a stopped domain | error within 64 ctl_clk cycles, no late completion | ctl unit testbench, make model |
 | Line coverage of the RTL by the system runs | 91.9 % | system-9 |
-| Whole design fits the LFE5U-85F | 71,526 LUT4 in synthesis, 71,653 logic cells after packing (85.7 %), 55,493 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | CI synth and pack on a clean clone of 37fca51 |
+| Whole design fits the LFE5U-85F | 73,212 LUT4 in synthesis, 73,339 logic cells after packing (87.7 %), 56,571 flip-flops, 189 of 208 block RAMs, 134 of 156 multipliers | CI synth and pack on a clean clone of f4b0c6b |
 | CI synthesis and pack of the whole design | with the pairing unit, failing when it does not fit | tests/test_targets.py |
 | FFT engine out of context at 160 MHz | 205.3 to 220.1 MHz on four seeds, 2,522 LUT4 equivalents, 8 EBR, 12 MULT18X18D | fft-ooc-7, at af45678 |
 | CFAR out of context at 160 MHz | 167.9 to 175.3 MHz on four seeds, 898 LUT4 equivalents, 3 MULT18X18D | cfar-ooc-6, at 40ee0ea |
@@ -94,7 +94,7 @@ The known issues below give each open item with its cause.
 
 ## Known issues
 
-1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit took 28,005 logic cells at cca29e9 against the 5,000 LUT4 of the plan, and the mends of its list intake and claims add about 600 logic cells to the whole design (71,589 at d85b9f4, system-9), while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
+1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit took 28,005 logic cells at cca29e9 against the 5,000 LUT4 of the plan, and the mends of its list intake and claims add about 600 logic cells to the whole design (71,589 at d85b9f4, system-9), and the Cross claim, the parked list ends and the retiming of pair-ooc-19 and pair-ooc-20 about 1,750 more (73,339 after packing at f4b0c6b), while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
 2. One pairing arbiter misses its out-of-context aim of 120 MHz (pair-ooc-20): 108.90 and 108.61 MHz at 9774fdd, against 112.11 and 105.19 MHz at f05ba42 (pair-ooc-16), so seed 1 stays below the figure stated before the mends of the list intake and claims. pair_top meets pt_clk out of context at 94.58 and 95.24 MHz (86.66 and 89.81 at 4db44b7, pair-ooc-18) and dp_clk at 204.46 and 225.48 MHz. The work of pair-ooc-19 and pair-ooc-20 registered the engine's joint-check spread from bounds a cycle ahead, a start flip-flop per engine, the bank window, the candidate FIFO's full test, the flag selects of the peak test and the completed fold sums. Both arbiter seeds now end in the engines' rank sequencer (the `buckets_left` enable, nine LUT levels, and `walk_state`, about 7.2 ns of wire), which was not worked on. Ten placements of five nearly equal trees in pair-ooc-19 gave the arbiter 95.72 to 108.86 MHz, so single seeds decide little. The arbiter without its engines takes 7,495 LUT4 equivalents at 9774fdd against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages, the flush, the per-neighbour and Cross claims and the parked list ends add to it. The unchanged behaviour of the retimed intake rests on the unit and system testbenches and on a bounded miter of 8 cycles (deeper ones timed out).
 3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
