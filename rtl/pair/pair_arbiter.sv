@@ -74,12 +74,16 @@ module pair_arbiter
     logic        word_direction;
     logic        word_end;
     logic        word_low;
+    logic [15:0] word_pixel;
+    logic [2:0]  word_status;
     peak_t       word_peak;
 
     assign word_end       = word[43];
     assign word_lane      = word[14:13];
     assign word_direction = word[16];
     assign word_low       = word[17];
+    assign word_pixel     = word[42:27];
+    assign word_status    = {word[12:5] != 8'd0, word[20], word[21]};
     assign word_peak      = '{position: word[42:28], magnitude: word[27:18],
                               corrected: 11'(word[27:18]) + 11'(pair_tables::SCALLOP[{~word[33], word[32:28]}])};
 
@@ -187,7 +191,7 @@ module pair_arbiter
                 current_next[lane][direction] = !reset && (current[lane][direction] ^ commit[lane][direction]);
                 for (int page = 0; page < 2; page++)
                     if (take_here[lane][direction] && word_end && current[lane][direction] != page[0])
-                        wanted_next[lane][direction][page] = word[42:27] == pixel_number;
+                        wanted_next[lane][direction][page] = word_pixel == pixel_number;
                     else
                         wanted_next[lane][direction][page] = page_pixel[lane][direction][page] == pixel_number;
             end
@@ -243,8 +247,8 @@ module pair_arbiter
                     parked[lane][direction] <= list_kept[lane][direction];
                 else if (park_here[lane][direction]) begin
                     parked[lane][direction]        <= 1'b1;
-                    parked_pixel[lane][direction]  <= word[42:27];
-                    parked_status[lane][direction] <= {word[12:5] != 8'd0, word[20], word[21]};
+                    parked_pixel[lane][direction]  <= word_pixel;
+                    parked_status[lane][direction] <= word_status;
                 end
 
     // page headers: no list end leaves the register while a header is parked, so the parked bit
@@ -255,9 +259,8 @@ module pair_arbiter
     always_comb
         for (int lane = 0; lane < 4; lane++)
             for (int direction = 0; direction < 2; direction++) begin
-                header_pixel[lane][direction]  = parked[lane][direction] ? parked_pixel[lane][direction] : word[42:27];
-                header_status[lane][direction] = parked[lane][direction] ? parked_status[lane][direction]
-                                                                         : {word[12:5] != 8'd0, word[20], word[21]};
+                header_pixel[lane][direction]  = parked[lane][direction] ? parked_pixel[lane][direction] : word_pixel;
+                header_status[lane][direction] = parked[lane][direction] ? parked_status[lane][direction] : word_status;
             end
 
     // committed lists, of which a flush keeps only those of a run that pair_top has started
