@@ -514,15 +514,21 @@ def fold_last(seed=31):
     return case.finish()
 
 
-def lost_early(seed=21):
-    case = Case("lost_early", seed=seed)
-    rng = case.random
+def tracked_pixels(rng, count):
+    """Up and down lists of every beam for count pixels of four steady targets per beam."""
     tracks = [[(bins(rng.uniform(60, 200)), bins(rng.uniform(-30, 30)), rng.randint(400, 470))
                for _ in range(4)] for _ in range(params.BEAMS)]
     pixels = []
-    for pixel in range(8):
+    for _ in range(count):
         lists = [targets_to_lists(tracks[beam], rng, magnitude_noise=2) for beam in range(params.BEAMS)]
         pixels.append(([up for up, _ in lists], [down for _, down in lists]))
+    return pixels
+
+
+def lost_early(seed=21):
+    case = Case("lost_early", seed=seed)
+    rng = case.random
+    pixels = tracked_pixels(rng, 8)
     for pixel, (up_lists, down_lists) in enumerate(pixels):
         lost = (pixel in (2, 3, 4), False)
         # a lost side sends its empty lists at once, so those of the next pixel run ahead of the
@@ -538,12 +544,7 @@ def lost_early(seed=21):
 def lost_two_ahead(seed=39):
     case = Case("lost_two_ahead", seed=seed)
     rng = case.random
-    tracks = [[(bins(rng.uniform(60, 200)), bins(rng.uniform(-30, 30)), rng.randint(400, 470))
-               for _ in range(4)] for _ in range(params.BEAMS)]
-    pixels = []
-    for pixel in range(10):
-        lists = [targets_to_lists(tracks[beam], rng, magnitude_noise=2) for beam in range(params.BEAMS)]
-        pixels.append(([up for up, _ in lists], [down for _, down in lists]))
+    pixels = tracked_pixels(rng, 10)
 
     # pixel n of each round, with its side and the beam whose down list of n comes last
     rounds = {1: (0, 2), 5: (1, 4)}
