@@ -397,6 +397,15 @@ def lists_ahead(lists):
     return times
 
 
+def held_record(records, pair_times, time_ps):
+    """The last pixel record taken by time_ps with its taking time, or None when
+    there is none or its pixel has been paired since."""
+    taken = [(taken_ps, record) for taken_ps, record in records if taken_ps <= time_ps]
+    if not taken or any(taken[-1][0] < done_ps <= time_ps for done_ps in pair_times):
+        return None
+    return taken[-1]
+
+
 def lost_leads(lists, records, pair_times, losses):
     """For each loss, the largest number of pixels by which a list end of the
     lost side runs ahead of the pixel record that the pairing unit holds, a
@@ -410,10 +419,10 @@ def lost_leads(lists, records, pair_times, losses):
             side = (word >> 13 & 7) // p.BEAMS_PER_SIDE
             if time_ps < loss["effect_ps"] or side != loss["side"] or not word >> 26 & 1:
                 continue
-            taken = [(taken_ps, record) for taken_ps, record in records if taken_ps <= time_ps]
-            if not taken or any(taken[-1][0] < done_ps <= time_ps for done_ps in pair_times):
+            held = held_record(records, pair_times, time_ps)
+            if held is None:
                 continue
-            ahead = (word >> 27) - taken[-1][1].number & 0xFFFF
+            ahead = (word >> 27) - held[1].number & 0xFFFF
             lead = ahead if lead is None else max(lead, ahead)
         leads.append(lead)
     return leads
@@ -427,12 +436,10 @@ def resets_while_waiting(events, records, pair_times, lists):
         if "release_ps" not in event:
             continue
         effect_ps = event["effect_ps"]
-        taken = [(time_ps, record) for time_ps, record in records if time_ps <= effect_ps]
-        if not taken:
+        held = held_record(records, pair_times, effect_ps)
+        if held is None:
             continue
-        taken_ps, record = taken[-1]
-        if any(taken_ps < time_ps <= effect_ps for time_ps in pair_times):
-            continue
+        taken_ps, record = held
         written = {word >> 13 & 7 for time_ps, word in lists
                    if taken_ps - LIST_WINDOW_PS <= time_ps <= effect_ps and word >> 16 & 1
                    and word >> 27 & 0xFFFF == record.number & 0xFFFF}

@@ -363,9 +363,9 @@ def test_lists_in_order_fail_the_loss_scenario(stimulus, frames, tmp_path):
 
 # a right loss, with the lost up list end of pixel 9 written while the record of pixel 7 is in hand
 RIGHT_LOSS = {"effect_ps": 2e6, "end_ps": 2.5e6, "side": 1}
-HELD = ["record %048x 3000000000" % framer.PixelRecord(number=7, timestamp=1, angle=0, left_index=0,
-                                                       right_index=0, flags=0).pack(),
-        list_end(9, 0, 5, lost=1) + " 4000000000"]
+RECORD = "record %048x 3000000000" % framer.PixelRecord(number=7, timestamp=1, angle=0, left_index=0,
+                                                        right_index=0, flags=0).pack()
+HELD = [RECORD, list_end(9, 0, 5, lost=1) + " 4000000000"]
 
 
 def test_lost_list_two_ahead_of_the_held_record_passes(stimulus, frames, tmp_path):
@@ -391,8 +391,6 @@ def test_pixel_of_a_loss_without_the_lost_flag_fails(stimulus, frames, tmp_path)
 
 # a dp_clk reset 5 us after a pixel record is taken, with three of its down lists written
 RESET = {"effect_ps": 8e6, "release_ps": 22e6}
-RECORD = "record %048x 3000000000" % framer.PixelRecord(number=7, timestamp=1, angle=0, left_index=0,
-                                                        right_index=0, flags=0).pack()
 WAITING = [RECORD] + [list_end(7, 1, beam) + " %d" % (4000000000 + 1000 * beam) for beam in range(3)]
 
 
