@@ -831,6 +831,8 @@ module pair_engine
         logic [3:0] magnitude;
         logic [3:0] ego_direct;
         logic [3:0] ego_folded;
+        logic       ego_equal;
+        logic       ego_folded_ahead;
     } late_t;
 
     localparam int LATE_DELAY = DEPTH - 6;
@@ -880,7 +882,8 @@ module pair_engine
             slot: s5_slot, age: age, up_folded: s5_up_folded,
             direct_valid: s5_direct_valid && !s5_gated, folded_valid: s5_folded_valid && !s5_gated,
             magnitude: s5_magnitude, ego_direct: s5_ego_direct,
-            ego_folded: s5_ego_folded};
+            ego_folded: s5_ego_folded, ego_equal: s5_ego_direct == s5_ego_folded,
+            ego_folded_ahead: s5_ego_folded < s5_ego_direct};
         for (int k = 1; k < LATE_DELAY - 1; k++)
             late_delay[k] <= late_delay[k - 1];
         late <= late_delay[LATE_DELAY - 2];
@@ -947,6 +950,7 @@ module pair_engine
     // stage 10: preferred reading of the track
     logic [1:0]  s10_preferred;
     logic [3:0]  s10_history [2];
+    logic        s10_history_equal, s10_history_folded;
     logic [10:0] s10_direct, s10_folded;
 
     always_ff @(posedge clk) begin
@@ -954,6 +958,8 @@ module pair_engine
                             : $signed({1'b0, s9_folded_need}) <= 13'(s9_lead) ? 2'd2
                             : $signed({2'b0, s9_direct_need}) + 14'(s9_lead) <= 14'sd0 ? 2'd1 : 2'd0;
         s10_history        <= s9_history;
+        s10_history_equal  <= s9_history[0] == s9_history[1];
+        s10_history_folded <= s9_history[1] < s9_history[0];
         s10_direct         <= s9_direct;
         s10_folded         <= s9_folded;
     end
@@ -970,6 +976,7 @@ module pair_engine
         logic        ego_equal, history_equal, folded_ahead;
         logic        take_folded, both, tie, track;
         logic [5:0]  total;
+        logic [4:0]  cost [2];
 
         // the keys (ego, evidence, history) compared term by term; the evidence terms differ only
         // when the track prefers a reading and the cap is not 0
@@ -977,22 +984,25 @@ module pair_engine
         decisive      = preferred && settings.continuity_cap != '0;
         evidence[0]   = s10_preferred == 2'd1 ? 4'd0 : settings.continuity_cap;
         evidence[1]   = s10_preferred == 2'd2 ? 4'd0 : settings.continuity_cap;
-        ego_equal     = late.ego_direct == late.ego_folded;
-        history_equal = s10_history[0] == s10_history[1];
-        folded_ahead  = late.ego_folded < late.ego_direct
-                        || (ego_equal && (decisive ? s10_preferred == 2'd2 : s10_history[1] < s10_history[0]));
+        ego_equal     = late.ego_equal;
+        history_equal = s10_history_equal;
+        folded_ahead  = late.ego_folded_ahead
+                        || (ego_equal && (decisive ? s10_preferred == 2'd2 : s10_history_folded));
         both          = late.direct_valid && late.folded_valid;
         take_folded   = !late.direct_valid || (late.folded_valid && folded_ahead);
         tie           = both && ego_equal && !decisive && history_equal;
         track         = both && ego_equal && decisive;
 
-        // cost of the chosen reading
-        total = 6'((take_folded ? late.ego_folded : late.ego_direct) >> 1) + 6'(late.magnitude)
-                + 6'(preferred ? evidence[take_folded] : s10_history[take_folded]);
+        // costs of both readings, formed beside the choice and selected after it
+        for (int r = 0; r < 2; r++) begin
+            total = 6'((r == 1 ? late.ego_folded : late.ego_direct) >> 1) + 6'(late.magnitude)
+                    + 6'(preferred ? evidence[r] : s10_history[r]);
+            cost[r] = total > 6'(COST_MAX) ? 5'(COST_MAX) : total[4:0];
+        end
 
         result_word.reading  <= !stage_present[10] || !(late.direct_valid || late.folded_valid) ? NONE
                               : take_folded ? (late.up_folded ? 2'd1 : 2'd2) : 2'd0;
-        result_word.cost     <= total > 6'(COST_MAX) ? 5'(COST_MAX) : total[4:0];
+        result_word.cost     <= cost[take_folded];
         result_word.match    <= late.slot;
         result_ambiguous     <= tie;
         result_track_decided <= track;
@@ -1061,31 +1071,32 @@ module pair_engine
     assign fold_read = cell_read;
 
     // bucket lists per beam, built by insertion at the head, so falling index order in gives
-    // rising index order out; a link holds the next entry and a flag for the end of the bucket.
-    // The heads are read by the costing of one beam and the walk of the other at once, the links
-    // only by the walk. The walk reads the links of its beam only once they are all written. One
-    // set of used flags serves both beams, because the walk copies them as it starts, long before
-    // the costing of the next beam clears them.
+    // rising index order out. A head holds an entry and a flag for an entry that ends its bucket,
+    // and a link the next entry and that flag of the next entry, so the flag of the current entry
+    // is always in a register and never waits for the block RAM. The heads are read by the costing
+    // of one beam and the walk of the other at once, each on a read port of its own, so that no
+    // costing result reaches the walk's addresses. The walk reads the links of its beam only once
+    // they are all written. One set of used flags serves both beams, because the walk copies them
+    // as it starts, long before the costing of the next beam clears them.
     logic [31:0] bucket_used;
     logic [4:0]  walk_bucket_address;
-    logic [5:0]  head_read [BEAMS];
+    logic [6:0]  cost_head [BEAMS];
+    logic [6:0]  walk_head_read [BEAMS];
     logic [6:0]  link_read;
-    logic        costing_beam [BEAMS];
 
     (* ram_style = "block", no_rw_check *) logic [6:0] link [64 * BEAMS];
 
     for (genvar beam = 0; beam < BEAMS; beam++) begin : buckets
-        logic [5:0] head [32];
-        logic [4:0] head_address;
+        logic [6:0] head [32];
         logic       mine;
 
-        assign mine         = append && result_beam == beam[0];
-        assign head_address = costing_beam[beam] ? result_word.cost : walk_bucket_address;
-        assign head_read[beam] = head[head_address];
+        assign mine                 = append && result_beam == beam[0];
+        assign cost_head[beam]      = head[result_word.cost];
+        assign walk_head_read[beam] = head[walk_bucket_address];
 
         always_ff @(posedge clk)
             if (mine)
-                head[result_word.cost] <= {result_up, result_down};
+                head[result_word.cost] <= {!bucket_used[result_word.cost], result_up, result_down};
 
     end
 
@@ -1095,33 +1106,21 @@ module pair_engine
         else if (append)
             bucket_used[result_word.cost] <= 1'b1;
 
-    // a beam is costing from its first step until the result of its last main entry (0, 0); the walk
-    // starts there, while the near-fold entries are still on their way
-    logic [BEAMS-1:0] cost_pending, main_finished, cost_finished;
-    logic             main_step;
-
-    assign main_step = front_state == FRONT_COST && front_row != 4'd8 && front_column != 4'd8;
+    // the walk of a beam starts at the result of its last main entry (0, 0), while the near-fold
+    // entries are still on their way
+    logic [BEAMS-1:0] main_finished, cost_finished;
 
     always_ff @(posedge clk)
         for (int beam = 0; beam < BEAMS; beam++)
             if (reset || start) begin
-                cost_pending[beam]  <= 1'b0;
                 main_finished[beam] <= 1'b0;
                 cost_finished[beam] <= 1'b0;
             end else begin
-                if (main_step && beam_of(front_beam) == beam[0])
-                    cost_pending[beam] <= 1'b1;
-                if (table_write && result_up == 3'd0 && result_down == 3'd0 && result_beam == beam[0]) begin
-                    cost_pending[beam]  <= 1'b0;
+                if (table_write && result_up == 3'd0 && result_down == 3'd0 && result_beam == beam[0])
                     main_finished[beam] <= 1'b1;
-                end
                 if (live[DEPTH] && !result_step.collect && result_step.last && result_beam == beam[0])
                     cost_finished[beam] <= 1'b1;
             end
-
-    always_comb
-        for (int beam = 0; beam < BEAMS; beam++)
-            costing_beam[beam] = cost_pending[beam];
 
     // rank sequencer; the next bucket is kept ready so a bucket change costs no cycle
     typedef enum logic [1:0] {SEQUENCE_IDLE, SEQUENCE_FIRST, SEQUENCE_SECOND, SEQUENCE_RUN} sequence_state_t;
@@ -1134,12 +1133,12 @@ module pair_engine
     logic [4:0]  bucket;
     logic [5:0]  next_bucket;
     logic [31:0] buckets_left;
-    logic [5:0]  walk_head;
-    logic [6:0]  walk_link;
+    logic [5:0]  walk_head, walk_link;
+    logic        head_last, link_last, entry_last;
 
-    assign walk_head           = head_read[beam_of(walk_beam)];
-    assign walk_link           = link_read;
-    assign walk_bucket_address = sequence_state == SEQUENCE_SECOND ? bucket : next_bucket[4:0];
+    assign {head_last, walk_head} = walk_head_read[beam_of(walk_beam)];
+    assign {link_last, walk_link} = link_read;
+    assign walk_bucket_address    = next_bucket[4:0];
 
     // the link bits come late from the block RAM, so every choice but theirs is made ahead
     (* keep *) logic       link_step;
@@ -1147,17 +1146,18 @@ module pair_engine
 
     assign link_step      = sequence_state == SEQUENCE_RUN && sequence_advance;
     assign sequence_early = sequence_state == SEQUENCE_SECOND || link_step ? walk_head : sequence_entry;
-    assign sequence_next  = link_step && !walk_link[6] ? walk_link[5:0] : sequence_early;
+    assign sequence_next  = link_step && !entry_last ? walk_link : sequence_early;
 
     // the link of the next entry is read as it becomes the current one. The read is enabled only
     // then, so that the late link bits pass one LUT before they address the block RAM again.
     always_ff @(posedge clk) begin
         if (append)
-            link[{result_beam, result_up, result_down}] <= {!bucket_used[result_word.cost],
-                                                            head_read[result_beam]};
-        if (sequence_state == SEQUENCE_SECOND || (sequence_state == SEQUENCE_RUN && sequence_advance))
-            link_read <= link[{beam_of(walk_beam),
-                               sequence_state == SEQUENCE_SECOND || walk_link[6] ? walk_head : walk_link[5:0]}];
+            link[{result_beam, result_up, result_down}] <= cost_head[result_beam];
+        if (sequence_state == SEQUENCE_SECOND || link_step) begin
+            link_read  <= link[{beam_of(walk_beam), sequence_state == SEQUENCE_SECOND || entry_last ? walk_head
+                                                                                                    : walk_link}];
+            entry_last <= sequence_state == SEQUENCE_SECOND || entry_last ? head_last : link_last;
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -1170,30 +1170,26 @@ module pair_engine
                 sequence_state <= SEQUENCE_IDLE;
         end else
             case (sequence_state)
+                // the first bucket passes through next_bucket, so the heads are read from it alone
                 SEQUENCE_FIRST: begin
-                    logic [5:0] first;
-                    first          = lowest(buckets_left);
-                    bucket         <= first[4:0];
+                    next_bucket    <= lowest(buckets_left);
                     buckets_left   <= buckets_left & (buckets_left - 1'b1);
                     sequence_state <= SEQUENCE_SECOND;
                 end
                 SEQUENCE_SECOND: begin
-                    logic [5:0] second;
-                    second         = lowest(buckets_left);
-                    next_bucket    <= second;
+                    bucket         <= next_bucket[4:0];
+                    next_bucket    <= lowest(buckets_left);
                     buckets_left   <= buckets_left & (buckets_left - 1'b1);
                     sequence_state <= SEQUENCE_RUN;
                 end
                 SEQUENCE_RUN:
                     if (sequence_advance) begin
-                        if (walk_link[6] && !next_bucket[5]) begin
+                        if (entry_last && !next_bucket[5]) begin
                             sequence_end   <= 1'b1;
                             sequence_state <= SEQUENCE_IDLE;
-                        end else if (walk_link[6]) begin
-                            logic [5:0] after;
-                            after          = lowest(buckets_left);
+                        end else if (entry_last) begin
                             bucket         <= next_bucket[4:0];
-                            next_bucket    <= after;
+                            next_bucket    <= lowest(buckets_left);
                             buckets_left   <= buckets_left & (buckets_left - 1'b1);
                         end
                     end
@@ -1221,6 +1217,7 @@ module pair_engine
     logic [4:0]  up_taker [8];
     logic [4:0]  down_taker [8];
     logic [3:0]  chosen_total;
+    logic        walk_full;
     logic [3:0]  swap_total;
     logic        take_valid_q, second_valid_q;
     logic signed [7:0] visit_lead, first_base, first_gain;
@@ -1234,6 +1231,7 @@ module pair_engine
     logic        walk_up_low, walk_down_low;
 
     logic [2:0]  visit_up, visit_down;
+    logic [4:0]  visit_bucket;
     cell_t       visit_cell;
     logic        across_found, first_found, second_found;
     logic [2:0]  across_down, first_up, second_up;
@@ -1263,12 +1261,14 @@ module pair_engine
     assign entry_down  = sequence_entry[2:0];
     assign entry_taken = up_taken[entry_up] || down_taken[entry_down];
 
+    // a beam takes at most eight pairs, so the top bit of the total marks a full list
+    assign walk_full = chosen_total[3];
+
     assign collect_reading  = live[DEPTH] && result_step.collect;
     assign sequence_begin   = walk_state == WALK_IDLE && main_finished[beam_of(walk_beam)];
-    assign sequence_advance = (walk_state == WALK_VISIT && sequence_state == SEQUENCE_RUN && chosen_total != 4'd8
-                               && entry_taken)
-                              || (walk_state == WALK_SECOND && (!across_found || !joint_enabled(settings)))
-                              || walk_state == WALK_GAIN;
+    // every cycle of VISIT moves on to the next entry, whether the current one is visited or skipped,
+    // so the taken test of the entry does not reach the sequencer or its bucket masks
+    assign sequence_advance = walk_state == WALK_VISIT && sequence_state == SEQUENCE_RUN && !walk_full;
 
     function automatic logic [7:0] takers_differ(logic [4:0] takers [8], table_t [7:0] words, logic [7:0] taken);
         logic [7:0] result;
@@ -1385,25 +1385,51 @@ module pair_engine
 
     // table addresses
     logic [3:0] scan_next;
-    logic       check_second;
-
-    assign check_second = walk_state == WALK_SECOND && across_found && joint_enabled(settings);
 
     // lone peaks of a recovery scan
-    logic       scan_down, scan_open;
     logic [7:0] scan_mask, scan_rest;
 
+    // the lone peaks that each scan starts from are registered a cycle ahead. No scan starts in
+    // the cycle after a take that marks its own chirp, and only the near-fold take before the
+    // down scan can fill the list, so that one is counted here.
+    logic [7:0] fold_up_start, fold_down_start, shared_up_start, shared_down_start;
+    logic       fold_up_any, fold_down_any, shared_up_any, shared_down_any;
+
+    always_ff @(posedge clk) begin
+        logic [7:0] free_up, free_down;
+        logic       full_next, fold_up_open, fold_down_open;
+        free_up           = ~up_taken & up_exists;
+        free_down         = ~down_taken & down_exists;
+        full_next         = walk_full || (walk_state == WALK_FOLD_UP_TAKE && !fold_live && scan_found
+                                          && chosen_total[2:0] == 3'd7);
+        fold_up_open      = near_fold_enabled(settings) && walk_down_low && !walk_full;
+        fold_down_open    = near_fold_enabled(settings) && walk_up_low && !full_next;
+        fold_up_start     <= fold_up_open ? free_up : 8'd0;
+        fold_down_start   <= fold_down_open ? free_down : 8'd0;
+        shared_up_start   <= shared_enabled(settings) ? free_up : 8'd0;
+        shared_down_start <= shared_enabled(settings) ? free_down : 8'd0;
+        fold_up_any       <= fold_up_open && free_up != '0;
+        fold_down_any     <= fold_down_open && free_down != '0;
+        shared_up_any     <= shared_enabled(settings) && free_up != '0;
+        shared_down_any   <= shared_enabled(settings) && free_down != '0;
+    end
+
+    // whether a lone peak is left is formed beside the search, not from its result
+    (* keep *) logic scan_any;
+
     always_comb begin
-        scan_down = walk_state == WALK_FOLD_DOWN || walk_state == WALK_SHARED_DOWN;
-        if (walk_state == WALK_SHARED_UP || walk_state == WALK_SHARED_DOWN)
-            scan_open = shared_enabled(settings);
-        else
-            scan_open = near_fold_enabled(settings) && (scan_down ? walk_up_low : walk_down_low)
-                        && chosen_total != 4'd8;
-        scan_mask   = scan_peak_live ? scan_left
-                    : !scan_open ? 8'd0 : scan_down ? ~down_taken & down_exists : ~up_taken & up_exists;
+        case (walk_state)
+            WALK_FOLD_DOWN:   {scan_any, scan_mask} = {fold_down_any, fold_down_start};
+            WALK_SHARED_UP:   {scan_any, scan_mask} = {shared_up_any, shared_up_start};
+            WALK_SHARED_DOWN: {scan_any, scan_mask} = {shared_down_any, shared_down_start};
+            default:          {scan_any, scan_mask} = {fold_up_any, fold_up_start};
+        endcase
+        if (scan_peak_live) begin
+            scan_mask = scan_left;
+            scan_any  = scan_left != '0;
+        end
         scan_next = lowest8(scan_mask);
-        scan_rest   = scan_mask & ~(8'd1 << scan_next[2:0]);
+        scan_rest = scan_mask & ~(8'd1 << scan_next[2:0]);
     end
 
     // a near-fold scan reads the entry of the lone peak that it moves to
@@ -1411,8 +1437,9 @@ module pair_engine
                           ? {2'b10, beam_of(walk_beam), 1'b0, walk_state == WALK_FOLD_DOWN, scan_next[2:0]}
                           : {1'b0, doppler_address};
 
-    // a link step comes only from VISIT, SECOND without a check or GAIN, where both addresses take
-    // the next entry, so the link bits pass one LUT behind the other choices
+    // a link step comes only from VISIT. The row takes the next entry, the link bits one LUT behind
+    // the other choices. The column is read only in ACROSS, SECOND and the shared recovery, so it
+    // takes the current entry in VISIT and holds otherwise.
     (* keep *) logic [2:0] row_early, column_early;
 
     always_comb begin
@@ -1425,13 +1452,13 @@ module pair_engine
         else if (walk_state == WALK_SHARED_DOWN) begin
             if (!scan_peak_live || shared_phase == 2'd2)
                 column_early = scan_next[2:0];
-        end else if (!check_second && walk_state != WALK_OTHER)
-            column_early = sequence_early[2:0];
+        end else if (walk_state == WALK_VISIT)
+            column_early = entry_down;
     end
 
     always_ff @(posedge clk) begin
-        row_address    <= link_step && !walk_link[6] ? walk_link[5:3] : row_early;
-        column_address <= link_step && !walk_link[6] ? walk_link[2:0] : column_early;
+        row_address    <= link_step && !entry_last ? walk_link[5:3] : row_early;
+        column_address <= column_early;
     end
 
     // doppler sums and spreads of the joint check. A sum is registered as it leaves the table, because
@@ -1455,10 +1482,10 @@ module pair_engine
         spread_high <= 20'(base) + 20'(settings.spread_cap);
     end
 
-    // the decision of a joint check and the peaks it marks, kept apart so that the late spread
-    // term passes few levels
-    (* keep *) logic   gain_second_now;
-    logic              gain_swap_now, gain_both_now;
+    // the decision of a joint check and the peaks it marks. The compare with the late spread is
+    // kept as a net, and every decision is one LUT behind it.
+    (* keep *) logic   second_ahead;
+    logic              gain_second_now, gain_swap_now, gain_both_now;
     logic [7:0]        gain_up_mark, gain_down_mark;
 
     // the peaks of a check are set at least two cycles before its gain, so their decodes are
@@ -1475,9 +1502,11 @@ module pair_engine
         one_below_full  <= chosen_total == 4'd7;
     end
 
-    assign gain_second_now = second_usable && second_margin > $signed({5'd0, second_swap_spread});
-    assign gain_swap_now   = use_first || gain_second_now;
-    assign gain_both_now   = gain_swap_now && !one_below_full;
+    assign second_ahead    = second_margin > $signed({5'd0, second_swap_spread});
+    assign gain_second_now = second_usable && second_ahead;
+    assign gain_swap_now   = second_ahead ? use_first || second_usable : use_first;
+    assign gain_both_now   = second_ahead ? !one_below_full && (use_first || second_usable)
+                                          : !one_below_full && use_first;
     assign gain_up_mark    = visit_up_bit
                              | (gain_both_now ? (gain_second_now ? second_up_bit : first_up_bit) : 8'd0);
     assign gain_down_mark  = gain_swap_now ? across_down_bit | (gain_both_now ? visit_down_bit : 8'd0)
@@ -1502,6 +1531,8 @@ module pair_engine
         down_mark       = '0;
 
         doppler_sum <= arriving_folded ? 18'(doppler_read.folded) : 18'(doppler_read.direct);
+        if (walk_state == WALK_VISIT)
+            visit_bucket <= bucket;
         if (walk_state == WALK_OTHER)
             doppler_visit <= doppler_sum;
         if (walk_state == WALK_FIRST_SWAP)
@@ -1516,7 +1547,7 @@ module pair_engine
             second_swap_spread <= spread_now;
 
         // the gains in parts, as their terms arrive
-        visit_lead    <= 8'(bucket) - 8'(across_cell.cost);
+        visit_lead    <= 8'(visit_bucket) - 8'(across_cell.cost);
         second_base   = visit_lead + 8'(second_partner_cell.cost) - 8'(second_other_cell.cost);
         first_base    <= visit_lead + 8'(first_partner_cell.cost) - 8'(first_other_cell.cost);
         first_gain    <= first_base + 8'(first_keep_spread) - 8'(first_swap_spread);
@@ -1563,7 +1594,7 @@ module pair_engine
                 end
 
                 WALK_VISIT:
-                    if (chosen_total == 4'd8 || sequence_end) begin
+                    if (walk_full || sequence_end) begin
                         walk_state   <= WALK_FOLD_UP;
                     end else if (sequence_state == SEQUENCE_RUN && !entry_taken) begin
                         visit_up   <= entry_up;
@@ -1639,14 +1670,12 @@ module pair_engine
                 // are the last results of the costing, so the scan waits for them.
                 WALK_FOLD_UP, WALK_FOLD_DOWN:
                     if (scan_peak_live || cost_finished[beam_of(walk_beam)]) begin
-                        logic [3:0] next;
-                        logic       down;
+                        logic down;
                         down = walk_state == WALK_FOLD_DOWN;
-                        next = scan_next;
-                        scan_peak      <= next[2:0];
+                        scan_peak      <= scan_next[2:0];
                         scan_left      <= scan_rest;
-                        scan_peak_live <= next[3];
-                        if (!next[3])
+                        scan_peak_live <= scan_any;
+                        if (!scan_any)
                             walk_state <= down ? WALK_FOLD_DOWN_TAKE : WALK_FOLD_UP_TAKE;
                     end
 
@@ -1671,16 +1700,14 @@ module pair_engine
                 // shared recovery: a lone peak with a taken peak whose first taker continued
                 // another slot; three cycles a lone peak, the options, the pick and the take
                 WALK_SHARED_UP, WALK_SHARED_DOWN: begin
-                    logic [3:0] next;
-                    logic       down;
+                    logic down;
                     down = walk_state == WALK_SHARED_DOWN;
                     if (!scan_peak_live) begin
-                        next = scan_next;
-                        scan_peak      <= next[2:0];
+                        scan_peak      <= scan_next[2:0];
                         scan_left      <= scan_rest;
-                        scan_peak_live <= next[3];
+                        scan_peak_live <= scan_any;
                         shared_phase   <= '0;
-                        if (!next[3] || chosen_total == 4'd8)
+                        if (!scan_any || walk_full)
                             walk_state <= down ? WALK_COUNT : WALK_SHARED_TURN;
                     end else if (shared_phase == 2'd0) begin
                         shared_phase <= 2'd1;
@@ -1689,7 +1716,7 @@ module pair_engine
                         shared_other <= pick.index;
                         shared_phase <= 2'd2;
                     end else begin
-                        if (shared_found && chosen_total != 4'd8) begin
+                        if (shared_found && !walk_full) begin
                             take_valid      = 1'b1;
                             take_marks_up   = !down;
                             take_marks_down = down;
@@ -1697,12 +1724,11 @@ module pair_engine
                                          down: {1'b0, down ? scan_peak : shared_other},
                                          match: '0, near_fold: 1'b0, shared: 1'b1};
                         end
-                        next = scan_next;
-                        scan_peak      <= next[2:0];
+                        scan_peak      <= scan_next[2:0];
                         scan_left      <= scan_rest;
-                        scan_peak_live <= next[3];
+                        scan_peak_live <= scan_any;
                         shared_phase   <= '0;
-                        if (!next[3] || chosen_total + 4'(shared_found) == 4'd8)
+                        if (!scan_any || chosen_total + 4'(shared_found) == 4'd8)
                             walk_state <= down ? WALK_COUNT : WALK_SHARED_TURN;
                     end
                 end
