@@ -343,7 +343,6 @@ module pair_arbiter
     // run parameters, held from the start of a run: a lost side has no lists, a stale up list is dropped
     list_run_t  run_next [4];
     list_run_t  held_run [4];
-    list_run_t  own_run [4];
     list_run_t  run [SEEN];
     logic [2:0] status [4];
     logic       armed;
@@ -367,8 +366,6 @@ module pair_arbiter
                 held_run[lane] <= run_next[lane];
                 status[lane]   <= held_status[lane][1] | (use_up ? held_status[lane][0] : 3'd0);
             end
-
-    assign own_run = run_start ? run_next : held_run;
 
     for (genvar beam = 0; beam < SEEN; beam++) begin : runs
         if (beam == 4) begin : edge_beam
@@ -405,8 +402,8 @@ module pair_arbiter
         logic [3:0] swapped [2];
         logic [4:0] lone [2];
 
-        assign up_count   = '{own_run[2 * engine].up_count, own_run[2 * engine + 1].up_count};
-        assign down_count = '{own_run[2 * engine].down_count, own_run[2 * engine + 1].down_count};
+        assign up_count   = '{held_run[2 * engine].up_count, held_run[2 * engine + 1].up_count};
+        assign down_count = '{held_run[2 * engine].down_count, held_run[2 * engine + 1].down_count};
         assign engine_swapped[2 * engine]     = swapped[0];
         assign engine_swapped[2 * engine + 1] = swapped[1];
         assign engine_lone[2 * engine]        = lone[0];
@@ -424,12 +421,12 @@ module pair_arbiter
             .list_index       (store_index),
             .list_peak        (store_peak),
             .start            (engine_start[engine]),
-            .up_page          ({own_run[2 * engine + 1].up_page, own_run[2 * engine].up_page}),
-            .down_page        ({own_run[2 * engine + 1].down_page, own_run[2 * engine].down_page}),
+            .up_page          ({held_run[2 * engine + 1].up_page, held_run[2 * engine].up_page}),
+            .down_page        ({held_run[2 * engine + 1].down_page, held_run[2 * engine].down_page}),
             .up_count         (up_count),
             .down_count       (down_count),
-            .up_low_present   ({own_run[2 * engine + 1].up_low_present, own_run[2 * engine].up_low_present}),
-            .down_low_present ({own_run[2 * engine + 1].down_low_present, own_run[2 * engine].down_low_present}),
+            .up_low_present   ({held_run[2 * engine + 1].up_low_present, held_run[2 * engine].up_low_present}),
+            .down_low_present ({held_run[2 * engine + 1].down_low_present, held_run[2 * engine].down_low_present}),
             .done             (engine_done[engine]),
             .pair_write       (pair_write[engine]),
             .pair_beam        (pair_beam[engine]),
@@ -720,21 +717,41 @@ module pair_arbiter
     assign mark_source   = 2'(route(mark_step[5], mark_step[4:3]));
     assign result_source = 2'(route(result_step[5], result_step[4:3]));
 
-    always_comb
-        case (probe_route[1:0])
+    // whether a probe may meet the slots is decided a step ahead, apart from the validity of the
+    // probe read: a fold probe of an early beam by its keep flag, an edge probe by the claim of the
+    // other arbiter. Those flags are final at least four cycles before the fold step is presented.
+    logic probe_gate, probe_needs_valid;
+
+    always_ff @(posedge clk) begin
+        logic [5:0] step;
+        logic [2:0] index, next_route;
+        step       = copy_start ? 6'd0 : pass_step + 6'd1;
+        index      = step[2:0];
+        next_route = route(step[5], step[4:3]);
+        case (next_route[1:0])
             EARLY_LOW: begin
-                probe    = probe_from(pair_read[0]);
-                eligible = pass_step[5] ? kept[0][probe_index] : probe.valid;
+                probe_gate        <= !step[5] || kept[0][index];
+                probe_needs_valid <= !step[5];
             end
             EARLY_HIGH: begin
-                probe    = probe_from(pair_read[1]);
-                eligible = pass_step[5] ? kept[2][probe_index] : probe.valid;
+                probe_gate        <= !step[5] || kept[2][index];
+                probe_needs_valid <= !step[5];
             end
             default: begin
-                probe    = edge_read;
-                eligible = SEEN == 5 && probe.valid && !(pass_step[5] && edge_claimed_in[probe_index]);
+                probe_gate        <= SEEN == 5 && !(step[5] && edge_claimed_in[index]);
+                probe_needs_valid <= 1'b1;
             end
         endcase
+    end
+
+    always_comb begin
+        case (probe_route[1:0])
+            EARLY_LOW:  probe = probe_from(pair_read[0]);
+            EARLY_HIGH: probe = probe_from(pair_read[1]);
+            default:    probe = edge_read;
+        endcase
+        eligible = probe_gate && (!probe_needs_valid || probe.valid);
+    end
 
 
     pair_boundary bank (
@@ -1192,6 +1209,11 @@ module pair_arbiter
                  variation_direct: stored.slot.variation_direct, variation_folded: stored.slot.variation_folded};
     endfunction
 
+    // the edge beam's entries for the other arbiter: beam 3 in steps 8 to 15, beam 4 in steps 88
+    // to 95. In those steps the reader has no beam of its own and reads the edge beam.
+    localparam int EDGE_BEAM = SIDE == 0 ? 3 : 0;
+    localparam int EDGE_FROM = SIDE == 0 ? 8 : 88;
+
     logic              history_engine, history_upper;
     logic [1:0]        group;
     logic [2:0]        history_index;
@@ -1200,21 +1222,34 @@ module pair_arbiter
     logic [2:0]        taken;
     history_write_t    write_next;
     logic              foreign_next, engine_next;
+    logic              edge_steps;
+    logic [6:0]        history_step_next;
 
-    always_comb begin
-        logic [5:0] offset;
-        logic [4:0] position;
-        history_engine = history_step >= 7'd48;
-        offset         = history_engine ? 6'(history_step - 7'd48) : history_step[5:0];
-        history_upper  = offset >= 6'd24;
-        position       = history_upper ? 5'(offset - 6'd24) : offset[4:0];
-        group          = position[4:3];
+    // the decodes of the step are registered from the step of the next cycle
+    assign history_step_next = reset || run_start ? history_step
+                             : history_start ? 7'd0
+                             : history_running ? history_step + 7'd1 : history_step;
+
+    always_ff @(posedge clk) begin
+        logic [5:0]        offset;
+        logic [4:0]        position;
+        logic              engine, upper;
+        logic signed [3:0] beam;
+        engine         = history_step_next >= 7'd48;
+        offset         = engine ? 6'(history_step_next - 7'd48) : history_step_next[5:0];
+        upper          = offset >= 6'd24;
+        position       = upper ? 5'(offset - 6'd24) : offset[4:0];
+        beam           = history_source(history_step_next);
+        history_engine <= engine;
+        history_upper  <= upper;
+        group          <= position[4:3];
+        source         <= beam;
+        foreign        <= (SIDE == 1 && beam == -4'sd1) || (SIDE == 0 && beam == 4'sd4);
+        present        <= beam >= 0 && beam <= 3;
+        edge_steps     <= history_step_next >= 7'(EDGE_FROM) && history_step_next < 7'(EDGE_FROM + 8);
     end
 
     assign history_index = history_step[2:0];
-    assign source        = history_source(history_step);
-    assign foreign       = (SIDE == 1 && source == -4'sd1) || (SIDE == 0 && source == 4'sd4);
-    assign present       = source >= 0 && source <= 3;
     assign keep          = history_running && present && kept[source[1:0]][history_index];
 
     always_ff @(posedge clk)
@@ -1245,16 +1280,11 @@ module pair_arbiter
         end
     end
 
-    // the edge beam's entries for the other arbiter: beam 3 in steps 8 to 15, beam 4 in steps 88
-    // to 95. In those steps the reader has no beam of its own and reads the edge beam.
-    localparam int EDGE_BEAM = SIDE == 0 ? 3 : 0;
-    localparam int EDGE_FROM = SIDE == 0 ? 8 : 88;
-
+    // the edge beam's entries for the other arbiter
     logic [2:0] edge_taken;
     logic       edge_keep;
 
-    assign edge_keep = history_running && history_step >= 7'(EDGE_FROM) && history_step < 7'(EDGE_FROM + 8)
-                       && kept[EDGE_BEAM][history_index];
+    assign edge_keep = history_running && edge_steps && kept[EDGE_BEAM][history_index];
 
     always_ff @(posedge clk)
         if (!history_running || history_index == 3'd7)
