@@ -36,22 +36,34 @@ module pair_boundary
     output logic [11:0]       slot_folded [8]
 );
 
+    // the pairs come from the engines across the arbiter, so they are registered before the slot
+    // write; the passes start well after the last pair of a run
     pair_probe_t slot [2][8];
+    logic [1:0]  loading;
+    logic [2:0]  loading_index [2];
+    pair_probe_t loading_pair [2];
+
+    always_ff @(posedge clk) begin
+        loading       <= reset ? 2'b00 : load;
+        loading_index <= load_index;
+        loading_pair  <= load_pair;
+    end
 
     for (genvar beam = 0; beam < 2; beam++) begin : slots
         always_ff @(posedge clk)
-            if (load[beam])
-                slot[beam][load_index[beam]] <= load_pair[beam];
+            if (loading[beam])
+                slot[beam][loading_index[beam]] <= loading_pair[beam];
     end
 
-    // probe register; the strength limits of the probe are formed once here for all eight slots
+    // probe register; the probe comes through the pass select, so its strength limits are formed
+    // in stage 1, once for all eight slots
     logic        p0_live;
     logic [5:0]  p0_step;
     logic        p0_beam;
     logic        p0_eligible;
     logic [14:0] p0_up, p0_down;
-    logic [11:0] p0_above;
-    logic signed [12:0] p0_below;
+    logic [10:0] p0_strength;
+    logic [8:0]  p0_ratio;
 
     // the slots of the step's late beam are registered beside the probe, so the select does not
     // reach the subtractors
@@ -64,27 +76,25 @@ module pair_boundary
     end
 
     always_ff @(posedge clk) begin
-        logic [8:0] ratio;
-        ratio       = probe_step[5] ? {settings.crosstalk_ratio, 1'b0} : 9'(settings.copy_ratio);
         p0_live     <= !reset && probe_live;
         p0_step     <= probe_step;
         p0_beam     <= probe_beam;
         p0_eligible <= probe_eligible;
         p0_up       <= probe.up_position;
         p0_down     <= probe.down_position;
-        p0_above    <= 12'(probe.strength) + 12'(ratio);
-        p0_below    <= 13'(probe.strength) - 13'(ratio);
+        p0_strength <= probe.strength;
+        p0_ratio    <= probe_step[5] ? {settings.crosstalk_ratio, 1'b0} : 9'(settings.copy_ratio);
     end
 
     // stage 1: steps from the probe to every slot of the beam, strength tests against the limits.
-    // A step beyond +-1023 can pass no window (10 bits), so only its low 11 bits are kept, with a
-    // flag for the rest.
+    // A step beyond +-1023 can pass no window (10 bits); whether it is that far is decided in
+    // stage 2 from the full steps, so that stage 1 holds only subtractors and compares.
     logic               c1_live;
     logic [5:0]         c1_step;
     logic               c1_beam;
-    logic [7:0]         c1_both, c1_near, c1_slot_stronger, c1_probe_stronger;
-    logic signed [10:0] c1_up_step [8];
-    logic signed [10:0] c1_down_step [8];
+    logic [7:0]         c1_both, c1_slot_stronger, c1_probe_stronger;
+    logic signed [15:0] c1_up_step [8];
+    logic signed [15:0] c1_down_step [8];
 
     function automatic logic reachable(logic signed [15:0] value);
         return value[15:10] == 6'b000000 || (value[15:10] == 6'b111111 && value[9:0] != 10'd0);
@@ -93,6 +103,12 @@ module pair_boundary
     // the window of the step is registered here, beside the tests, because the settings come
     // from across the unit
     logic [9:0] window;
+
+    logic [11:0]        above;
+    logic signed [12:0] below;
+
+    assign above = 12'(p0_strength) + 12'(p0_ratio);
+    assign below = 13'(p0_strength) - 13'(p0_ratio);
 
     always_ff @(posedge clk) begin
         c1_live <= !reset && p0_live;
@@ -106,11 +122,10 @@ module pair_boundary
             up_step   = 16'(other.up_position) - 16'(p0_up);
             down_step = 16'(other.down_position) - 16'(p0_down);
             c1_both[m]           <= p0_eligible && (p0_step[5] ? p0_kept[m] : other.valid);
-            c1_near[m]           <= reachable(up_step) && reachable(down_step);
-            c1_up_step[m]        <= up_step[10:0];
-            c1_down_step[m]      <= down_step[10:0];
-            c1_slot_stronger[m]  <= 12'(other.strength) >= p0_above;
-            c1_probe_stronger[m] <= $signed(13'(other.strength)) <= p0_below;
+            c1_up_step[m]        <= up_step;
+            c1_down_step[m]      <= down_step;
+            c1_slot_stronger[m]  <= 12'(other.strength) >= above;
+            c1_probe_stronger[m] <= $signed(13'(other.strength)) <= below;
         end
     end
 
@@ -127,17 +142,21 @@ module pair_boundary
         c2_step <= c1_step;
         c2_beam <= c1_beam;
         for (int m = 0; m < 8; m++) begin
-            logic [9:0] up_distance, down_distance;
-            logic       windowed;
-            up_distance   = c1_up_step[m] < 0 ? 10'(-c1_up_step[m]) : 10'(c1_up_step[m]);
-            down_distance = c1_down_step[m] < 0 ? 10'(-c1_down_step[m]) : 10'(c1_down_step[m]);
-            windowed      = c1_both[m] && c1_near[m] && up_distance <= window && down_distance <= window;
+            logic signed [10:0] up_step, down_step;
+            logic [9:0]         up_distance, down_distance;
+            logic               near, windowed;
+            up_step       = c1_up_step[m][10:0];
+            down_step     = c1_down_step[m][10:0];
+            near          = reachable(c1_up_step[m]) && reachable(c1_down_step[m]);
+            up_distance   = up_step < 0 ? 10'(-up_step) : 10'(up_step);
+            down_distance = down_step < 0 ? 10'(-down_step) : 10'(down_step);
+            windowed      = c1_both[m] && near && up_distance <= window && down_distance <= window;
             c2_copy_probe[m]    <= !c1_step[5] && windowed && c1_slot_stronger[m];
             c2_copy_slot[m]     <= !c1_step[5] && windowed && c1_probe_stronger[m];
             c2_found[m]         <= c1_step[5] && windowed && !c1_slot_stronger[m] && !c1_probe_stronger[m];
             c2_up_distance[m]   <= up_distance;
             c2_down_distance[m] <= down_distance;
-            c2_same_sign[m]     <= c1_up_step[m][10] == c1_down_step[m][10];
+            c2_same_sign[m]     <= up_step[10] == down_step[10];
         end
     end
 
