@@ -102,6 +102,7 @@ byte-identical on every one.
 | next bucket found above the current one instead of a popped mask | 106.19, 104.07, 105.93, 105.31, 103.50, 111.79 MHz | adder, shifter and lowest-bit search into `next_bucket` (9.80 ns); the end flag in the heads and links removed the cause instead |
 | explain units with their own copy of the run parameters (a96ffde plus the copy) | arbiter 108.74, 108.74, 111.81, 108.74, 118.71, 113.12; pair_top pt_clk 97.48, 97.38, 90.50, 87.19, 89.94, 93.19 MHz | no better over six seeds; seed 1 of the arbiter below 112.11 MHz |
 | `run_start` bypass for the engines restored | arbiter 111.02, 110.13, 110.17, 110.78; pair_top pt_clk 92.07 and 82.19 MHz | worse on pair_top |
+| next pass step and next history step each formed once, and the sequencer's advance under one name (a96ffde plus the mend) | arbiter 110.85, 112.79, 113.01, 112.21, 104.40, 117.62; pair_top pt_clk 81.31, 89.27, 84.67, 86.92, 82.39, 84.61 MHz, dp_clk 203.87 and 206.48 MHz | pair_top below 90 MHz on all six seeds, with 4 to 7.5 ns of wire inside the bank and explain units; the mend was a clean-up with no timing aim |
 | explain units given a list as present and its last index, registered per own beam | arbiter 105.30, 111.04, 119.02, 104.22, 105.78, 117.40; pair_top pt_clk 93.58, 87.96, 87.12, 90.03, 93.32, 90.34 MHz | seed 1 of the arbiter below 112.11 MHz, pair_top no better |
 
 ## Behaviour
@@ -116,6 +117,17 @@ all 88 runs at a96ffde; the ten full scenes give 527 frames and 8,052
 points equal to the model, none missing.
 
 ## Not met and not checked
+
+Two rules are written twice at a96ffde and were left so. The next pass step
+(`copy_start ? 0 : pass_step + 1`) is formed both in the store beam select
+and in the probe gate of the arbiter, and the history counter's rule is both
+in the counter's own block and in `history_step_next`, from which its
+decodes are registered, so a change to one copy alone would put the gate or
+the decodes a step off. In the engine, `link_step` repeats
+`sequence_advance` with a state test that the advance already holds. A mend
+of all three passed the unit, engine and system testbenches unchanged, but
+it changes synthesis by a few LUTs and its placements (the row above)
+moved pair_top's pt_clk to 81.31 to 89.27 MHz, so it was not kept.
 
 pair_top seed 2 reaches 88.18 MHz on pt_clk, below the 89.81 MHz of run 18
 and below the 90 MHz of pt_clk; seed 1 reaches 92.46 MHz. Over six seeds the
