@@ -32,7 +32,9 @@ ctl-align:
 
 ctl-scan:
 	sim/ctl/build_tb.sh tb_scan
-	sim/ctl/run_tests.sh $(CTL_BUILD)/tb_scan/tb_scan strobes sides clears
+	sim/ctl/build_tb.sh tb_scan_grade7
+	sim/ctl/run_tests.sh $(CTL_BUILD)/tb_scan/tb_scan strobes sides clears spacing release
+	sim/ctl/run_tests.sh $(CTL_BUILD)/tb_scan_grade7/tb_scan_grade7 spacing release
 
 ctl-mutants: $(CTL_BUILD)/images/good.hex
 	$(PYTHON) sim/ctl/run_mutants.py

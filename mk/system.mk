@@ -128,8 +128,8 @@ system-intake-clock-left: $(SYSTEM_TB)
 	$(call system_run,intake_clock_left,moving_pair,--pixels 24 --scenario clock_stop_left_phases)
 
 # frame alignment losses at five phases of a pixel with both offsets at 1,023, on either side, and on
-# the right with the strobes 25.509 us apart, which each side counts as 2,040 or 2,041 samples and the
-# sequencer as 3,061 or 3,062 dp_clk cycles
+# the right with the strobes exactly 2,040 nominal samples (25.5 us, 3,060 dp_clk cycles) apart, placed
+# 5 ns later against the samples so that the right ADC, 3 ppm slow, counts 2,040 samples between them all
 system-intake-offset:
 	$(MAKE) --no-print-directory system-tb-locked
 	$(MAKE) --no-print-directory -k system-intake-offset-right system-intake-offset-left system-intake-offset-right-2040
@@ -141,7 +141,7 @@ system-intake-offset-left: $(SYSTEM_TB)
 	$(call system_run,intake_offset_left,crossing,--pixels 54 --offset 1023 --scenario fco_offset_left_phases)
 
 system-intake-offset-right-2040: $(SYSTEM_TB)
-	$(call system_run,intake_offset_right_2040,crossing,--pixels 54 --offset 1023 --strobe-samples 2040.75 \
+	$(call system_run,intake_offset_right_2040,crossing,--pixels 54 --offset 1023 --strobe-samples 2040 --strobe-lag-ns 5 \
 	    --scenario fco_offset_right_phases)
 
 system-full-%: $(SYSTEM_TB)

@@ -115,7 +115,10 @@ The pixel sequencer in dp_clk samples PIXEL_STROBE through its own two-flop
 synchronizer and glitch filter (high for 6 dp_clk cycles at 120 MHz or 5 at
 100 MHz, both 50 ns). It accepts a strobe that comes at least 3,060 dp_clk
 cycles (2,550 at grade 7) after the last accepted one, which is the 2,040
-sample rule in dp_clk. For each accepted strobe it issues a pixel with:
+sample rule in dp_clk. The filter counts only once the synchronized pin has
+been low after the last dp_clk reset, so a strobe that is already high when
+the reset ends is not accepted, counted early or counted as a glitch. For
+each accepted strobe it issues a pixel with:
 
 * the pixel number, 32 bits, from 0 after a dp_clk reset
 * the angle word, captured from ANGLE when the strobe is accepted

@@ -61,7 +61,10 @@ module ctl_scan #(
     logic        strobe;
     logic [15:0] angle;
 
-    sync_2ff #(.WIDTH(17)) pin_sync (
+    // The strobe bit leaves reset high and the filter counter full, so a
+    // strobe that is high when the reset ends is never taken: the filter
+    // starts counting only after the synchronized pin has been low.
+    sync_2ff #(.WIDTH(17), .RESET_VALUE({1'b1, 16'h0})) pin_sync (
         .clk   (clk),
         .reset (reset),
         .in    ({pixel_strobe_pin, angle_pin}),
@@ -221,7 +224,7 @@ module ctl_scan #(
 
     always_ff @(posedge clk or posedge reset)
         if (reset) begin
-            run          <= '0;
+            run          <= 4'(FILTER);
             seen_before  <= 1'b0;
             spaced       <= 1'b0;
             now          <= '0;
@@ -259,8 +262,10 @@ module ctl_scan #(
             else if (run != 4'(FILTER))
                 run <= run + 1'b1;
 
-            // registered, so the spacing compare stays off the accept path
-            spaced <= !accept && since_last >= ($clog2(SPACING) + 1)'(SPACING - 1);
+            // Registered, so the spacing compare stays off the accept path.
+            // since_last is zero in the cycle after an accept and SPACING - 2
+            // one cycle before the strobe SPACING cycles after it.
+            spaced <= !accept && since_last >= ($clog2(SPACING) + 1)'(SPACING - 2);
 
             if (accept) begin
                 logic [1:0] slot;

@@ -43,7 +43,8 @@ module capture_tb_top (
 );
 
     // pixel sequencer stand-in: a strobe high for six dp_clk cycles issues the
-    // next number unless it comes within 2,040 samples of the last one
+    // next number unless it comes within 2,040 samples (3,060 cycles) of the
+    // last one; since_issue holds 3,059 in the cycle 3,060 after an issue
     logic [1:0]  strobe_seen;
     logic [11:0] since_issue;
     logic [3:0]  strobe_high;
@@ -66,7 +67,7 @@ module capture_tb_top (
                 strobe_high <= strobe_high + 1'b1;
             if (since_issue != 12'hfff)
                 since_issue <= since_issue + 1'b1;
-            if (strobe_seen[1] && strobe_high == 4'd5 && since_issue >= 12'd3060) begin
+            if (strobe_seen[1] && strobe_high == 4'd5 && since_issue >= 12'd3059) begin
                 since_issue  <= '0;
                 pixel_issue  <= 1'b1;
                 pixel_number <= next_number;

@@ -14,6 +14,11 @@ case $top in
                  sim/ctl/tb_domain.sv sim/ctl/tb_capture_stub.sv sim/ctl/tb_ctl.sv" ;;
     tb_scan)
         sources="$common rtl/ctl/ctl_counter.sv rtl/ctl/ctl_scan.sv sim/ctl/tb_scan.sv" ;;
+    tb_scan_grade7)
+        # the pixel sequencer with the grade 7 spacing of 2,550 dp_clk cycles
+        sources="$common rtl/ctl/ctl_counter.sv rtl/ctl/ctl_scan.sv sim/ctl/tb_scan.sv"
+        module=tb_scan
+        flags=-GSPACING=2550 ;;
     *)
         echo "unknown testbench $top" >&2
         exit 1 ;;
@@ -27,5 +32,5 @@ if [ -x "$out/$top" ] && [ -z "$(find $sources sim/ctl/*.svh -newer "$out/$top" 
     exit 0
 fi
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --assert \
-    -Isim/ctl -CFLAGS -O1 --Mdir "$out" -o "$top" --top-module "$top" $sources > "$out/build.log" 2>&1 \
+    -Isim/ctl -CFLAGS -O1 --Mdir "$out" -o "$top" --top-module "${module:-$top}" ${flags:-} $sources > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; exit 1; }

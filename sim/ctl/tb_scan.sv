@@ -1,10 +1,12 @@
 `timescale 1ns / 1ps
 
-module tb_scan;
+module tb_scan #(
+    // 3,060 dp_clk cycles at grade 8 and 2,550 at grade 7
+    parameter int SPACING = 3060
+);
 
     localparam real DP_PERIOD = 8.333;
     localparam int FILTER = 6;
-    localparam int SPACING = 3040;
     localparam int PIXEL_CYCLES = 3072;
     localparam int ACCEPT_MIN = 6;
     localparam int ACCEPT_MAX = 6;
@@ -43,7 +45,7 @@ module tb_scan;
     logic [5:0]  left_clear;
     logic [5:0]  right_clear;
 
-    ctl_scan dut (
+    ctl_scan #(.SPACING(SPACING)) dut (
         .clk(dp_clk), .reset, .por_reset,
         .pixel_strobe_pin(strobe_pin), .angle_pin, .pll_b_lock,
         .pixel_issue, .pixel_number, .left_offset(), .right_offset(),
@@ -228,6 +230,33 @@ module tb_scan;
         #(200.0);
     endtask
 
+    // A strobe whose pin rises just after the falling edge at which the time
+    // base reads `at`, so that its rise is sampled by the next rising edge and
+    // strobes placed this way are exactly as many cycles apart as their `at`.
+    task automatic strobe_at(longint unsigned at, logic [15:0] angle, bit accepted);
+        strobe_t entry;
+        @(negedge dp_clk);
+        checks++;
+        if (now + 3 > at)
+            fail($sformatf("strobe for cycle %0d placed at cycle %0d", at, now));
+        while (now + 3 < at)
+            @(negedge dp_clk);
+        angle_pin = angle;
+        repeat (3) @(negedge dp_clk);
+        #(0.5);
+        strobe_pin = 1;
+        entry.rise = at + 1;
+        entry.angle = angle;
+        entry.lost = {side_mode[0] inside {1, 2}, side_mode[1] inside {1, 2}};
+        entry.truncated = {side_mode[0] == 3, side_mode[1] == 3};
+        if (accepted)
+            expected.push_back(entry);
+        #(100.0);
+        angle_pin = ~angle;
+        #(20.0);
+        strobe_pin = 0;
+    endtask
+
     task automatic wait_cycles(int count);
         repeat (count) @(posedge dp_clk);
     endtask
@@ -368,6 +397,71 @@ module tb_scan;
             pixel_gap(PIXEL_NS);
             side_mode = '{0, 0};
             wait_cycles(3 * PIXEL_CYCLES);
+        end
+
+        if (test == "all" || test == "spacing") begin
+            // Strobes exactly SPACING cycles after the last accepted one are
+            // taken, one cycle sooner is early. The first pair alternates the
+            // shortest spacing with the 2,048 sample period.
+            longint unsigned at;
+            logic [31:0] early_before;
+            read_register(5'h06, early_before);
+            at = now + 100;
+            strobe_at(at, 16'h7000, 1);
+            for (int k = 1; k <= 6; k++) begin
+                at += k % 2 == 1 ? SPACING : PIXEL_CYCLES;
+                strobe_at(at, 16'h7000 + 16'(k), 1);
+            end
+            // one cycle short of the spacing: refused and counted early
+            strobe_at(at + SPACING - 1, 16'h7100, 0);
+            at += SPACING + 40;
+            strobe_at(at, 16'h7101, 1);
+            // a refused strobe does not restart the spacing, which runs from
+            // the last accepted one
+            strobe_at(at + SPACING / 2, 16'h7102, 0);
+            at += SPACING;
+            strobe_at(at, 16'h7103, 1);
+            wait_cycles(2 * PIXEL_CYCLES);
+            expect_register(5'h06, early_before + 2, "early count after the spacing strobes");
+            expect_register(5'h07, 0, "glitch count after the spacing strobes");
+        end
+
+        if (test == "all" || test == "release") begin
+            // A strobe that rose during a dp_clk reset and is still high at its
+            // release is no pixel; the next strobe is pixel 0, and the one after
+            // it pixel 1.
+            strobe(60, 16'h8000, 1);
+            pixel_gap(PIXEL_NS);
+            wait_cycles(2 * PIXEL_CYCLES);
+            checks++;
+            if (expected.size() != 0)
+                fail("records outstanding before the reset");
+            reset = 1;
+            #(2000.0);
+            angle_pin = 16'h8001;
+            #(20.0);
+            strobe_pin = 1;
+            #(100.0);
+            angle_pin = 16'h8002;
+            #(5000.0);
+            @(negedge dp_clk);
+            reset = 0;
+            next_pixel = 0;
+            #(11000.0);
+            strobe_pin = 0;
+            #(PIXEL_NS - 16120.0 - 200.0);
+            strobe(60, 16'h8003, 1);
+            pixel_gap(PIXEL_NS);
+            strobe(60, 16'h8004, 1);
+            pixel_gap(PIXEL_NS);
+            wait_cycles(PIXEL_CYCLES);
+            checks++;
+            if (next_pixel != 2)
+                fail($sformatf("%0d records after the release, expected 2", next_pixel));
+            expect_register(5'h00, 1, "last pixel number after the release");
+            expect_register(5'h03, 16'h8004, "last angle after the release");
+            expect_register(5'h06, 0, "early count after the release");
+            expect_register(5'h07, 0, "glitch count after the release");
         end
 
         if (test == "all" || test == "clears") begin

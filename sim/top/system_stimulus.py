@@ -179,7 +179,9 @@ SPI_STEP_READ_PS = 600e3 + 72 * 2 * SPI_HALF_PS
 # strobe filters in time: a pulse under this is rejected by every filter, one over the other is taken
 GLITCH_ALWAYS_S = 33e-9
 PULSE_ALWAYS_S = 60e-9
-SEQUENCER_SPACING_S = 3060 / p.DP_HZ
+# the sequencer takes a strobe 3,060 dp_clk cycles after the last accepted one;
+# strobes that far apart in exact time are that many cycles apart in the run
+SEQUENCER_SPACING_CYCLES = 3060
 
 
 def strobe_counts(sides, pulses):
@@ -193,7 +195,7 @@ def strobe_counts(sides, pulses):
     for rise, width in pulses:
         if width < GLITCH_ALWAYS_S:
             glitches += 1
-        elif last is not None and rise - last < SEQUENCER_SPACING_S:
+        elif last is not None and (rise - last) * p.DP_HZ < SEQUENCER_SPACING_CYCLES - 1e-3:
             early += 1
         else:
             last = rise
@@ -749,6 +751,8 @@ def main():
                         help="LEFT_OFFSET and RIGHT_OFFSET, with the strobes moved ahead of the sweeps to match")
     parser.add_argument("--strobe-samples", type=float, default=0.0,
                         help="strobes evenly spaced by this many nominal samples, 0 for the scene's strobes")
+    parser.add_argument("--strobe-lag-ns", type=float, default=0.0,
+                        help="with --strobe-samples, the strobes this much later against the samples")
     parser.add_argument("--ecc", type=int, nargs="+", default=[], metavar="BIT",
                         help="stored bits to flip in the calibration word of beam 2 at the angle of the second pixel")
     args = parser.parse_args()
@@ -772,7 +776,7 @@ def main():
     if args.strobe_samples:
         if any(kind for _, _, kind in driven):
             raise SystemExit("--strobe-samples needs a window without strobe faults")
-        driven = [(window_start + k * args.strobe_samples / p.SAMPLE_RATE, width, kind)
+        driven = [(window_start + args.strobe_lag_ns * 1e-9 + k * args.strobe_samples / p.SAMPLE_RATE, width, kind)
                   for k, (_, width, kind) in enumerate(driven)]
 
     # a larger offset is met by strobes that lead the sweeps by as many more left samples, so that

@@ -56,6 +56,7 @@ Figures name the run record they come from, and each record names its commit.
 | Engine cycles, last sample to spectrum end | 996 at most in the system run, 982 by the unit schedule, budget 1,024 | system-9, fft-ooc-7 |
 | Pairing cycles per pixel | 446 at most in the system run and 501 in the pairing unit testbench, bound 525 (537 with late pixel records), budget 560 | system-9, system-8, pair-ooc-16 |
 | Strobe faults (early, late, missing, glitched, ppm offsets) | frames bit exact, counters as expected, first-sample index checked | system-1 to system-3 |
+| Pixel sequencer spacing and reset release | a strobe exactly 3,060 dp_clk cycles after the last accepted one is taken and one a cycle sooner is counted early, also with the grade 7 spacing of 2,550; a strobe high across the release of a dp_clk reset is no pixel and the next strobe is pixel 0 (ctl unit testbench); `system-intake-offset` runs its right-side losses with the strobes exactly 2,040 samples (3,060 cycles) apart, every frame bit exact | system-13 |
 | ADC loss, FCO break, capture reset | other side bit exact, realigned within the 1 ms budget, also with the loss while the pixel before is still in the engines | system-1 to system-3, system-8 |
 | Domain resets alone in mid-traffic (dp, pt, mac, capture, ctl) | bit exact after recovery, both sides kept aligned over a ctl_clk reset, and a frame for every pixel accepted after a dp_clk reset at seven phases of a pixel | system-3, system-8, ctl unit testbench |
 | Pairing list intake (`make system-intake`, `make system-intake-offset`) | a frame for every pixel accepted after a dp_clk reset that met a pixel record in hand, for every pixel of a side lost while the pixel before is still in the engines, and for every pixel of a side lost at five phases with both pixel offsets at 1,023, two pixels ahead of the record in hand, bit exact, and the unit testbench case lost_two_ahead, whose lost list ends of three beams come ahead of the fourth beam's down list of the good pixel | system-8, system-11, pair-tb-2 |
@@ -122,7 +123,6 @@ The known issues below give each open item with its cause.
 26. Three register outcomes depart from the general rules of the register map and are specified as they are built (interface and framer sections): FRAMES_BUILT and FRAMES_DROPPED wrap instead of saturating, a write to clear FRAMES_SENT, FRAMES_STALE or FRAMES_DISABLED in the cycle of an event is lost, and a framer address write during the 16 header cycles of a frame can reach only part of its header, so that for SRC_IP, DEST_IP and IP_TTL_TOS the receiver discards that frame on its checksum.
 27. A host write of FCO_ERROR_LIMIT in the few cycles before a side becomes good can reach its capture domain in the cycle in which the side is set good, so a wrong FCO word there could meet a limit in change. No run places a wrong word in that window (system-7).
 28. The list intake is run against dp_clk resets, frame alignment losses, FCO bursts under the limit and clock stops (system-intake), but not against word slips, and the pairing unit testbench drives no flush (system-8). The lead of a lost side two pixels ahead of the record in hand, with both pixel offsets at 1,023, is run by system-intake-offset (system-11, pair-tb-2), but no run is known to flush a parked list end.
-29. The pixel sequencer accepts a strobe only 3,061 dp_clk cycles or more after the last accepted one, against the 3,060 of the capture section (Pixel sequencer and marker matching): its spacing compare is registered (`since_last >= SPACING - 1` in ctl_scan.sv), which adds a cycle. A scratch run with strobes 2,040.5 samples apart (3,060.75 cycles) had 14 of 54 strobes refused as early while both capture sides took them (system-11), so strobes exactly 2,040 samples apart can lose pixels. The offset runs of system-intake-offset use 2,040.75 samples for this reason. This was found by that run and by reading the RTL, and was not mended.
 
 ## Tools
 
