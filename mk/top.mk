@@ -79,17 +79,20 @@ capture-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider sim/capture/test_capture_model.py
 
 capture-sim:
-	mkdir -p $(CAPTURE_BUILD)/strobes $(CAPTURE_BUILD)/faults
+	mkdir -p $(CAPTURE_BUILD)/strobes $(CAPTURE_BUILD)/faults $(CAPTURE_BUILD)/release
 	$(PYTHON) sim/capture/make_stimulus.py $(CAPTURE_SCENE) $(CAPTURE_BUILD)/strobes
 	$(PYTHON) sim/capture/make_stimulus.py --faults $(CAPTURE_SCENE) $(CAPTURE_BUILD)/faults
+	$(PYTHON) sim/capture/make_stimulus.py --strobe-release 50 $(CAPTURE_SCENE) $(CAPTURE_BUILD)/release
 	verilator --cc --exe --build -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	    --top-module capture_tb_top -Mdir $(CAPTURE_BUILD)/obj -o capture_tb \
 	    rtl/common/*.sv rtl/capture/*.sv $(PRIMITIVE_MODELS) \
 	    sim/capture/capture_tb_top.sv sim/capture/capture_tb.cpp > $(CAPTURE_BUILD)/build.log
 	$(CAPTURE_BUILD)/obj/capture_tb $(CAPTURE_BUILD)/strobes
 	$(CAPTURE_BUILD)/obj/capture_tb $(CAPTURE_BUILD)/faults
+	$(CAPTURE_BUILD)/obj/capture_tb $(CAPTURE_BUILD)/release
 	$(PYTHON) sim/capture/check_capture.py $(CAPTURE_BUILD)/strobes
 	$(PYTHON) sim/capture/check_capture.py $(CAPTURE_BUILD)/faults
+	$(PYTHON) sim/capture/check_capture.py $(CAPTURE_BUILD)/release
 
 common-fifo:
 	mkdir -p $(COMMON_BUILD)

@@ -71,7 +71,9 @@ PIXEL_STROBE passes through a two-flop synchronizer in each capture domain
 and is sampled once per sample instant. The sample at which it has been seen
 high at four consecutive sample instants is marked. A pulse seen high at
 fewer than four is a glitch and is counted. The strobe must be low at a
-sample instant before it can be marked again.
+sample instant before it can be marked again, and after a reset of the
+capture domain it must be low at a sample instant before it can be marked or
+counted at all.
 
 Pixel framing
 -------------

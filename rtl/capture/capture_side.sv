@@ -135,7 +135,11 @@ module capture_side #(
     logic        glitch_clear;
     logic        glitch_seen;
 
-    sync_2ff strobe_sync (.clk(adc_clk), .reset(adc_reset), .in(pixel_strobe), .out(strobe));
+    // The strobe synchronizer leaves reset high and the filter counter full, so
+    // a strobe that is already high when the capture reset ends is neither
+    // marked nor counted as a glitch: the filter counts only after the pin has
+    // been low.
+    sync_2ff #(.RESET_VALUE(1'b1)) strobe_sync (.clk(adc_clk), .reset(adc_reset), .in(pixel_strobe), .out(strobe));
 
     assign word_ok      = words[8] == FCO_WORD;
     assign glitch_seen  = word_valid && !strobe && strobe_run != '0 && strobe_run != 3'(STROBE_FILTER);
@@ -143,7 +147,7 @@ module capture_side #(
 
     always_ff @(posedge adc_clk or posedge adc_reset)
         if (adc_reset) begin
-            strobe_run     <= '0;
+            strobe_run     <= 3'(STROBE_FILTER);
             sample_valid   <= 1'b0;
             samples        <= '0;
             sample_fco_ok  <= 1'b0;

@@ -30,6 +30,7 @@ struct Stimulus {
     double dp_wander_period = 1;
     double ctl_period = 0;
     int start_offset = 0;
+    double release_strobe_ps = 0;
     std::vector<Pulse> pulses;
     std::vector<Fault> faults;
     std::vector<uint16_t> words;
@@ -52,6 +53,7 @@ static bool load(const std::string& dir, Stimulus& stimulus) {
         else if (key == "dp_wander_period_ps") fields >> stimulus.dp_wander_period;
         else if (key == "ctl_period_ps") fields >> stimulus.ctl_period;
         else if (key == "start_offset") fields >> stimulus.start_offset;
+        else if (key == "release_strobe_ps") fields >> stimulus.release_strobe_ps;
         else if (key == "fault") {
             Fault fault;
             fields >> fault.kind >> fault.start >> fault.end;
@@ -125,13 +127,19 @@ int main(int argc, char** argv) {
 
     unsigned overflows_seen = 0;
     bool dp_reset_seen = true;
+    // a strobe_release fault resets the capture domain like capture_reset and
+    // holds PIXEL_STROBE high from its start until a fixed time after the
+    // release that ends it
+    bool strobe_held = false;
+    bool release_armed = false;
+    double held_strobe_end = never;
     double time = 0;
     while (time < end_time) {
         double next_strobe = never;
         if (pulse < stimulus.pulses.size())
             next_strobe = strobe_high ? stimulus.pulses[pulse].rise + stimulus.pulses[pulse].width
                                       : stimulus.pulses[pulse].rise;
-        time = std::min({next_bit, next_dco, next_dp, next_ctl, next_strobe});
+        time = std::min({next_bit, next_dco, next_dp, next_ctl, next_strobe, held_strobe_end});
         bool dp_rise = false;
         bool ctl_rise = false;
 
@@ -146,8 +154,13 @@ int main(int argc, char** argv) {
             // the supervisor sees a stopped clock after its activity time-out
             if (fault.kind == "dco" && time >= fault.start + 1.5e6 && time < fault.end + 0.2e6)
                 capture_held = true;
-            if (fault.kind == "capture_reset" && time >= fault.start && time < fault.end)
+            if ((fault.kind == "capture_reset" || fault.kind == "strobe_release")
+                    && time >= fault.start && time < fault.end)
                 capture_held = true;
+            if (fault.kind == "strobe_release" && time >= fault.start && time < fault.end) {
+                strobe_held = true;
+                release_armed = true;
+            }
             if (fault.kind == "dp_reset" && time >= fault.start && time < fault.end)
                 dp_held = true;
             if (fault.kind == "dp_stall" && time >= fault.start && time < fault.end)
@@ -188,10 +201,14 @@ int main(int argc, char** argv) {
         }
         if (next_strobe == time) {
             strobe_high = !strobe_high;
-            top->pixel_strobe = strobe_high;
             if (!strobe_high)
                 pulse++;
         }
+        if (held_strobe_end == time) {
+            strobe_held = false;
+            held_strobe_end = never;
+        }
+        top->pixel_strobe = strobe_high || strobe_held;
 
         top->eval();
 
@@ -243,8 +260,15 @@ int main(int argc, char** argv) {
                 held_cycles++;
                 top->delay_load_n = 1;
                 top->clkdiv_reset = 0;
-                if (held_cycles >= 16)
+                if (held_cycles >= 16 && top->capture_reset) {
                     top->capture_reset = 0;
+                    if (time > 500e3)
+                        std::fprintf(events, "release %.0f\n", time);
+                    if (release_armed) {
+                        release_armed = false;
+                        held_strobe_end = time + stimulus.release_strobe_ps;
+                    }
+                }
                 if (held_cycles >= 32 && time > stimulus.first_sample + 200e3) {
                     aligning = true;
                     aligned_checks = 0;

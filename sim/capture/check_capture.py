@@ -248,6 +248,16 @@ def main():
     else:
         lost = sum(1 for row in status if row["lost"])
         checks.check("faults made lost pixels", lost >= len(faults), f"{lost} lost")
+    if faults and all(kind == "strobe_release" for kind, _, _ in faults):
+        # the glitch counter restarts with the capture reset, and the strobe held high across the
+        # release is neither a mark nor a glitch
+        releases = [float(t) for kind, t in events if kind == "release"]
+        after = [rise for rise, width, _ in pulses if releases and rise > releases[-1]
+                 and sample_at(rise + width) - sample_at(rise) < capture.STROBE_FILTER]
+        checks.check("glitches counted after the release", bool(releases)
+                     and int(summary["glitches"]) == len(after),
+                     f"capture {summary['glitches']}, stimulus {len(after)} after the release at "
+                     f"{releases[-1] if releases else 'none'} ps")
 
     return checks.close()
 

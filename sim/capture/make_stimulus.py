@@ -21,6 +21,9 @@ def main():
     parser.add_argument("--dp-wander-us", type=float, default=37.0)
     parser.add_argument("--faults", action="store_true",
                         help="stop the DCO, stop dp_clk, reset the capture domain, break the FCO word and reset dp_clk")
+    parser.add_argument("--strobe-release", type=float, metavar="NS",
+                        help="reset the capture domain with PIXEL_STROBE held high from before the reset until "
+                             "NS after its release")
     args = parser.parse_args()
 
     scene = np.load(args.scene)
@@ -67,6 +70,12 @@ def main():
                                               ("dp_reset", 34, 200, 1.0)):
             start = edges[pixel] + position * sample_ps
             lines.append(f"fault {kind} {start:.0f} {start + length * 1e6:.0f}")
+    if args.strobe_release is not None:
+        # the reset starts 1,000 samples into pixel 24 and lasts 2 us
+        edges = shift_ps + scene["strobe_time"][scene["strobe_kind"] == 0] * 1e12
+        start = edges[24] + 1000 * sample_ps
+        lines.append(f"release_strobe_ps {args.strobe_release * 1e3:.0f}")
+        lines.append(f"fault strobe_release {start:.0f} {start + 2.0e6:.0f}")
     (args.out / "stimulus.txt").write_text("\n".join(lines) + "\n")
 
 
