@@ -50,7 +50,8 @@ The capture testbench (`make capture-sim`) gains a third run, `release`: stimulu
 
 The 80 ns hold lets the filter reach its four samples before the strobe falls, so no glitch is counted on either RTL; the run uses 50 ns. After the change `make capture-sim rtl-lint` and `make -k -j6 system-ci system-intake system-intake-offset system-release system-scenario-dp_reset system-scenario-capture_reset_left system-scenario-adc_loss_left system-scenario-adc_loss_right system-scenario-fco_break_left` passed at 7a37949: the capture testbench runs and 28 system runs.
 
+`make -k -j8 system-full system-faults-full` passed all 24 runs at 7a37949; the ten full scenes give 527 frames and 8,052 points equal to the model, as before.
+
 ## Not run
 
 - No system run drives a strobe high across a dp_clk or capture release; the cases are run in the ctl unit testbench and in the capture testbench only.
-- The full-length scene runs (`make system-full system-faults-full`) were not repeated for these changes.
