@@ -40,34 +40,56 @@ module pair_explain
         return {index < 4'd8 && low, 4'd8};
     endfunction
 
-    // the left candidate is read once and held while every right candidate is read against it
+    // The unit starts in the cycle after `start`, from a start register of its own, and takes the
+    // list sizes and low-band flags of every beam into registers in that cycle. The run parameters
+    // are loaded at `start` and held for the whole run. The registers are shifted by one beam as
+    // the boundary advances, so that entry 0 holds the left beam and entry 1 the right beam of the
+    // current boundary, and the sequencer's decisions need neither the long wires from the run
+    // parameters nor a select by boundary.
     typedef enum logic [1:0] {EXPLAIN_IDLE, EXPLAIN_SEEK, EXPLAIN_LEFT, EXPLAIN_RUN} explain_state_t;
 
     explain_state_t state;
+    logic           begin_run;
     logic [2:0]     boundary;
+    logic           advance;
     logic [3:0]     left_index, right_index;
     logic [4:0]     left_first, right_first, left_next, right_next;
-    logic [3:0]     left_count, right_count;
-    logic           left_low, right_low;
+    logic [3:0]     size [BOUNDARIES + 1];
+    logic           low [BOUNDARIES + 1];
+
+    always_ff @(posedge clk)
+        begin_run <= !reset && start;
 
     always_comb begin
-        left_count  = count[boundary];
-        right_count = count[boundary == 3'(BOUNDARIES) ? BOUNDARIES : boundary + 1];
-        left_low    = low_present[boundary];
-        right_low   = low_present[boundary == 3'(BOUNDARIES) ? BOUNDARIES : boundary + 1];
-        left_first  = first_of(left_count, left_low);
-        right_first = first_of(right_count, right_low);
-        left_next   = next_of(left_index, left_count, left_low);
-        right_next  = next_of(right_index, right_count, right_low);
+        left_first  = first_of(size[0], low[0]);
+        right_first = first_of(size[1], low[1]);
+        left_next   = next_of(left_index, size[0], low[0]);
+        right_next  = next_of(right_index, size[1], low[1]);
+        advance     = state == EXPLAIN_SEEK && boundary != 3'(BOUNDARIES) && !(left_first[4] && right_first[4])
+                      || state == EXPLAIN_RUN && !right_next[4] && !left_next[4];
     end
+
+    always_ff @(posedge clk)
+        if (begin_run)
+            for (int beam = 0; beam <= BOUNDARIES; beam++) begin
+                size[beam] <= count[beam];
+                low[beam]  <= low_present[beam];
+            end
+        else if (advance)
+            for (int beam = 0; beam <= BOUNDARIES; beam++) begin
+                size[beam] <= beam == BOUNDARIES ? 4'd0 : size[beam + 1];
+                low[beam]  <= beam == BOUNDARIES ? 1'b0 : low[beam + 1];
+            end
 
     always_ff @(posedge clk)
         if (reset)
             state <= EXPLAIN_IDLE;
-        else if (start) begin
+        else if (begin_run) begin
             state    <= EXPLAIN_SEEK;
             boundary <= '0;
-        end else
+        end else begin
+            if (advance)
+                boundary <= boundary + 1'b1;
             case (state)
                 EXPLAIN_SEEK:
                     if (boundary == 3'(BOUNDARIES))
@@ -76,8 +98,7 @@ module pair_explain
                         left_index  <= left_first[3:0];
                         right_index <= right_first[3:0];
                         state       <= EXPLAIN_LEFT;
-                    end else
-                        boundary <= boundary + 1'b1;
+                    end
                 EXPLAIN_LEFT:
                     state <= EXPLAIN_RUN;
                 EXPLAIN_RUN:
@@ -87,12 +108,11 @@ module pair_explain
                         left_index  <= left_next[3:0];
                         right_index <= right_first[3:0];
                         state       <= EXPLAIN_LEFT;
-                    end else begin
-                        boundary <= boundary + 1'b1;
-                        state    <= EXPLAIN_SEEK;
-                    end
+                    end else
+                        state <= EXPLAIN_SEEK;
                 default: ;
             endcase
+        end
 
     assign read_beam  = state == EXPLAIN_LEFT ? boundary : boundary + 3'd1;
     assign read_index = state == EXPLAIN_LEFT ? left_index : right_index;
@@ -107,14 +127,14 @@ module pair_explain
     candidate_t c0_left_peak, c0_right_peak;
 
     always_ff @(posedge clk) begin
-        issue_live     <= !reset && !start && (state == EXPLAIN_LEFT || state == EXPLAIN_RUN);
+        issue_live     <= !reset && !begin_run && (state == EXPLAIN_LEFT || state == EXPLAIN_RUN);
         issue_right    <= state == EXPLAIN_RUN;
         issue_boundary <= boundary;
         issue_left     <= left_index;
         issue_index    <= read_index;
         if (issue_live && !issue_right)
             held_left <= candidate;
-        c0_live        <= !reset && !start && issue_live && issue_right;
+        c0_live        <= !reset && !begin_run && issue_live && issue_right;
         c0_boundary    <= issue_boundary;
         c0_left        <= issue_left;
         c0_right       <= issue_index;
@@ -130,17 +150,28 @@ module pair_explain
     logic               c1_reachable;
     logic signed [10:0] c1_step;
     logic signed [11:0] c1_magnitude_step;
+
+    // The limits are formed from the settings into registers of their own, a cycle behind the
+    // settings. The arbiter's settings change only at their load in the second cycle after a pixel
+    // record is accepted, ahead of the 14 cycles of the T_ego products and so before that pixel's
+    // run starts, and not again until the next record is accepted after the run. The tests read
+    // the limits from the fifth cycle after the start on.
+    logic signed [10:0] window, negated_window;
     logic signed [11:0] ratio, negated_ratio, four_ratios, negated_four_ratios;
 
-    assign ratio               = 12'(settings.crosstalk_ratio);
-    assign negated_ratio       = -ratio;
-    assign four_ratios         = {2'b00, settings.crosstalk_ratio, 2'b00};
-    assign negated_four_ratios = -four_ratios;
+    always_ff @(posedge clk) begin
+        window              <= 11'(settings.claim_window);
+        negated_window      <= -11'(settings.claim_window);
+        ratio               <= 12'(settings.crosstalk_ratio);
+        negated_ratio       <= -12'(settings.crosstalk_ratio);
+        four_ratios         <= {2'b00, settings.crosstalk_ratio, 2'b00};
+        negated_four_ratios <= -{2'b00, settings.crosstalk_ratio, 2'b00};
+    end
 
     always_ff @(posedge clk) begin
         logic signed [15:0] step;
         step              = 16'(c0_right_peak.position) - 16'(c0_left_peak.position);
-        c1_live           <= !reset && !start && c0_live;
+        c1_live           <= !reset && !begin_run && c0_live;
         c1_boundary       <= c0_boundary;
         c1_left           <= c0_left;
         c1_right          <= c0_right;
@@ -156,12 +187,12 @@ module pair_explain
     logic       c2_left_explained, c2_right_explained;
     logic       c2_left_near, c2_right_near;
 
+    // a reachable step lies within +-1023, so its distance is within the window exactly when the
+    // step lies between the negated window and the window
     always_ff @(posedge clk) begin
-        logic [9:0] distance;
-        logic       in_window;
-        distance  = c1_step < 0 ? 10'(-c1_step) : 10'(c1_step);
-        in_window = c1_reachable && distance <= settings.claim_window;
-        c2_live            <= !reset && !start && c1_live;
+        logic in_window;
+        in_window = c1_reachable && c1_step <= window && c1_step >= negated_window;
+        c2_live            <= !reset && !begin_run && c1_live;
         c2_boundary        <= c1_boundary;
         c2_left            <= c1_left;
         c2_right           <= c1_right;
@@ -178,7 +209,7 @@ module pair_explain
     logic [8:0] near_by_left [BOUNDARIES];
 
     always_ff @(posedge clk)
-        if (reset || start) begin
+        if (reset || begin_run) begin
             for (int b = 0; b < BOUNDARIES; b++) begin
                 by_right[b]      <= '0;
                 by_left[b]       <= '0;
@@ -210,6 +241,7 @@ module pair_explain
     end
 
     always_ff @(posedge clk)
-        done <= !reset && !start && state == EXPLAIN_IDLE && !issue_live && !c0_live && !c1_live && !c2_live;
+        done <= !reset && !start && !begin_run && state == EXPLAIN_IDLE && !issue_live && !c0_live && !c1_live
+                && !c2_live;
 
 endmodule
