@@ -85,7 +85,7 @@ Figures name the run record they come from, and each record names its commit.
 | Item | State | Record |
 |---|---|---|
 | Whole-design place and route | does not route: all four seeds of `make pnr` place, but router2 turns at 36,000 to 38,000 overused wires and rises again, and with its alternate weights, now in the flow, it levels off at 30,000 to 32,000 (21,500 without timing weights), so no Fmax, hold or crossing figure exists for the whole design | top-pnr-9 at cca29e9, top-pnr-10 at fc21f5f, top-pnr-7 and top-pnr-8 |
-| Pairing timing | one arbiter 114.84 and 107.27 MHz (seeds 1 and 2; 107.27 to 114.84 over six seeds) against the 120 MHz aim; pair_top dp_clk 225.02 and 226.09 MHz against its 160 MHz aim, pt_clk 92.46 and 88.18 MHz out of context against 90 MHz (88.18 to 105.94 over six seeds) | pair-ooc-21, at a96ffde; pair-ooc-22 |
+| Pairing timing | one arbiter 116.06 and 108.65 MHz (seeds 1 and 2; 108.65 to 116.06 over six seeds) against the 120 MHz aim; pair_top dp_clk 205.42 and 196.00 MHz against its 160 MHz aim, pt_clk 98.43 and 94.76 MHz against its 120 MHz aim (88.00 to 98.43 over six seeds, three below the 90 MHz of pt_clk) | pair-ooc-23, at 883355b |
 | Solve timing | 118.15 MHz on seed 1 against 120 MHz (seed 2 135.78 MHz) | backend-ooc-3, at d72df16 |
 | Crossing bounds | last measured without the pairing unit (top-pnr-3), not yet on the whole design | top-pnr-3 |
 | Model figures | wrong pairs or missed returns above 1 % and 2 % on five of ten scenes | model-figures-5 |
@@ -96,7 +96,7 @@ The known issues below give each open item with its cause.
 ## Known issues
 
 1. The whole design does not route (top-pnr-9). It fits, and with the carry map all four floorplanned seeds of `make pnr` place, but router2 lowers the overused wires only to 36,000 to 38,000 by iteration 6 or 7 and then rises on every seed, also without timing weights (31,130 at best). Its alternate weights, which the flow now uses, do not turn but level off at 30,000 to 32,000 overused wires on the four seeds of `make pnr` from a clean clone (top-pnr-10), and at about 21,500 without timing weights. About three quarters of the length-2 wires and two thirds of the length-6 wires are in use, and at the plateau 83 % of the congestion lies in the bands of the engines and CFARs (rows 18 to 72), although these hold no more of their sites than the rows outside them. The pairing unit took 28,005 logic cells at cca29e9 against the 5,000 LUT4 of the plan, and the mends of its list intake and claims add about 600 logic cells to the whole design (71,589 at d85b9f4, system-9), and the Cross claim, the parked list ends and the retiming of pair-ooc-19 and pair-ooc-20 about 1,750 more (73,339 after packing at f4b0c6b), with about 340 LUT4 equivalents more in pair_top from pair-ooc-21, while the other units together stay under their plan, so the whole design needs the pairing unit much nearer its planned size, which would leave the engine bands room to spread. Holding the pairing logic outside the engine band stalled the annealing (top-pnr-10). HeAP cannot legalise the design (top-pnr-8), router1 routes too slowly to finish (top-pnr-7), and reloading a placed netlist to route it in a second run stops in the packer. The last routed runs leave the pairing unit out: dp_clk reached 116.14 MHz on seed 1 of top-pnr-5 and 92.79 MHz in top-pnr-6 against 120 MHz.
-2. One pairing arbiter misses its out-of-context aim of 120 MHz (pair-ooc-21): 114.84 and 107.27 MHz on seeds 1 and 2 at a96ffde, above the 112.11 and 105.19 MHz of f05ba42 (pair-ooc-16), and 107.27 to 114.84 MHz over six seeds against 101.68 to 113.11 MHz at 334a6d4. pair_top reaches dp_clk at 225.02 and 226.09 MHz, but pt_clk only at 92.46 and 88.18 MHz, so seed 2 is below the 90 MHz of pt_clk out of context and below the 89.81 MHz of 4db44b7 (pair-ooc-18); over six seeds pt_clk ranges from 88.18 to 105.94 MHz at a96ffde and from 77.16 to 100.11 MHz at 334a6d4, and seed 2 ends 5.16 ns of wire from `held_run` in an explain unit. A register of its own for the right arbiter's edge run parameters, which moved that path, gave pair_top pt_clk 89.21 and 89.05 MHz on seeds 1 and 2 (89.05 to 100.79 MHz over six seeds, each seed's worst path a different long wire) and was not kept (pair-ooc-22). The work of pair-ooc-19 to pair-ooc-21 registered the engine's joint-check spread from bounds a cycle ahead, a start flip-flop per engine, the bank window, the candidate FIFO's full test, the flag selects of the peak test, the completed fold sums, the end-of-bucket flags of the rank sequencer, which now moves on in every cycle of the visit state, the start masks of the recovery scans, the probe gate, the history decodes and the pair loads of the bank. The worst arbiter paths are now the engines' across pick, the strength test of bank stage 1, the collect step of the front end and the last cost stage (8.7 to 9.3 ns). Ten placements of five nearly equal trees in pair-ooc-19 gave the arbiter 95.72 to 108.86 MHz, so single seeds decide little. The arbiter without its engines takes 7,532 LUT4 equivalents at a96ffde against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages, the flush, the per-neighbour and Cross claims and the parked list ends add to it. The unchanged behaviour of the retimed intake rests on the unit and system testbenches and on a bounded miter of 8 cycles (deeper ones timed out), and that of the retimed engines, bank and passes on the unit, engine and system testbenches, whose outputs did not change.
+2. One pairing arbiter misses its out-of-context aim of 120 MHz (pair-ooc-23): 116.06 and 108.65 MHz on seeds 1 and 2 at 883355b, and 108.65 to 116.06 MHz over six seeds. pair_top reaches dp_clk at 205.42 and 196.00 MHz against its 160 MHz aim, but pt_clk only at 98.43 and 94.76 MHz against its 120 MHz aim, and over six seeds pt_clk ranges from 88.00 to 98.43 MHz, so three of the six placements are below the 90 MHz of pt_clk out of context; at a96ffde the range was 88.18 to 105.94 MHz (pair-ooc-21). Since the explain units take their inputs into registers of their own (pair-ooc-23), no explain unit ends a worst path; the worst pair_top paths are 4 to 9.6 ns of wire between units spread over the die (bank stage 1 and 2 inputs, the list intake's record memories, the settings copy, run_start), and the worst arbiter paths are 8.6 to 9.2 ns inside the engines (result word, ranking totals, across pick) and the strength test of bank stage 1. Placement decides much of it: ten placements of five nearly equal trees in pair-ooc-19 gave the arbiter 95.72 to 108.86 MHz, and changes that moved a worst path elsewhere left the six-seed ranges about where they were (pair-ooc-21, pair-ooc-22, and the bank window change of pair-ooc-23, which also added 255 LUT4 equivalents per bank). The arbiter without its engines takes 7,540 LUT4 equivalents at 883355b against its own target of 3,000, which the work of pair-ooc-16 (eleven steps, from 11,944) did not reach, and the waiting pages, the flush, the per-neighbour and Cross claims and the parked list ends add to it. The unchanged behaviour of the retimed intake rests on the unit and system testbenches and on a bounded miter of 8 cycles (deeper ones timed out), and that of the retimed engines, bank, passes and explain units on the unit, engine and system testbenches, whose outputs did not change.
 3. The solve with its calibration store reaches 118.15 MHz on seed 1 against its out-of-context aim of 120 MHz, and 135.78 MHz on seed 2 (backend-ooc-3). The bank multiplexer of the store (334 LUT4 equivalents, on the 4.10 ns path) could become an OR of six arrays with reset outputs, but the system testbench preloads the store by the name of its one array, so it was not changed.
 4. The CFARs of the upper band (beams 0, 1, 4 and 5) are held in rows 59 to 93, which contain no DSP row, so their threshold multipliers are placed far from them. In top-pnr-6 this set the worst dp_clk path at 92.79 MHz (6.95 ns of routing from DSP row 10 to row 86).
 5. `timing_summary.py` refuses a seed whose worst path starts at a multiplier output, because nextpnr's detailed net timings contain no net driven by a MULT18X18D, so the failing endpoint counts of such a seed are missing (top-pnr-6).
