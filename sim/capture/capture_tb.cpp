@@ -154,10 +154,10 @@ int main(int argc, char** argv) {
             // the supervisor sees a stopped clock after its activity time-out
             if (fault.kind == "dco" && time >= fault.start + 1.5e6 && time < fault.end + 0.2e6)
                 capture_held = true;
-            if ((fault.kind == "capture_reset" || fault.kind == "strobe_release")
-                    && time >= fault.start && time < fault.end)
+            if (fault.kind == "capture_reset" && time >= fault.start && time < fault.end)
                 capture_held = true;
             if (fault.kind == "strobe_release" && time >= fault.start && time < fault.end) {
+                capture_held = true;
                 strobe_held = true;
                 release_armed = true;
             }

@@ -200,9 +200,20 @@ module tb_scan #(
         end
     end
 
+    // the record that an accepted strobe rising before time base value `rise` must give
+    function automatic void expect_strobe(longint unsigned rise, logic [15:0] angle, bit accepted);
+        strobe_t entry;
+        entry.rise = rise;
+        entry.angle = angle;
+        entry.lost = {side_mode[0] inside {1, 2}, side_mode[1] inside {1, 2}};
+        entry.truncated = {side_mode[0] == 3, side_mode[1] == 3};
+        if (accepted)
+            expected.push_back(entry);
+    endfunction
+
     // scanner: ANGLE held only for the setup and hold of the interface
     task automatic strobe(int high_ns, logic [15:0] angle, bit accepted);
-        strobe_t entry;
+        longint unsigned rise;
         angle_pin = ~angle;
         #(180.0);
         angle_pin = angle;
@@ -211,7 +222,7 @@ module tb_scan #(
         fork
             begin
                 @(posedge dp_clk);
-                entry.rise = now + 1;
+                rise = now + 1;
             end
             begin
                 #(high_ns);
@@ -222,11 +233,7 @@ module tb_scan #(
                 angle_pin = ~angle;
             end
         join
-        entry.angle = angle;
-        entry.lost = {side_mode[0] inside {1, 2}, side_mode[1] inside {1, 2}};
-        entry.truncated = {side_mode[0] == 3, side_mode[1] == 3};
-        if (accepted)
-            expected.push_back(entry);
+        expect_strobe(rise, angle, accepted);
         #(200.0);
     endtask
 
@@ -234,7 +241,6 @@ module tb_scan #(
     // base reads `at`, so that its rise is sampled by the next rising edge and
     // strobes placed this way are exactly as many cycles apart as their `at`.
     task automatic strobe_at(longint unsigned at, logic [15:0] angle, bit accepted);
-        strobe_t entry;
         @(negedge dp_clk);
         checks++;
         if (now + 3 > at)
@@ -245,12 +251,7 @@ module tb_scan #(
         repeat (3) @(negedge dp_clk);
         #(0.5);
         strobe_pin = 1;
-        entry.rise = at + 1;
-        entry.angle = angle;
-        entry.lost = {side_mode[0] inside {1, 2}, side_mode[1] inside {1, 2}};
-        entry.truncated = {side_mode[0] == 3, side_mode[1] == 3};
-        if (accepted)
-            expected.push_back(entry);
+        expect_strobe(at + 1, angle, accepted);
         #(100.0);
         angle_pin = ~angle;
         #(20.0);
